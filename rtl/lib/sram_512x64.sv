@@ -1,0 +1,32 @@
+// Single-port 512x64 SRAM of the kit with its test pins tied off.
+module sram_512x64 (
+  input  logic        clk,
+  input  logic        enable,       // access this cycle
+  input  logic        write,        // with enable: write, else read
+  input  logic [8:0]  address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,   // bit enables of a write
+  output logic [63:0] read_data     // valid after the edge that follows a read
+);
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (enable & write),
+    .A_REN       (enable & ~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        (write_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+endmodule
