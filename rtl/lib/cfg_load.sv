@@ -22,61 +22,70 @@ module cfg_load #(
   logic             pending_q;
   logic             ack_at_ring;
   logic             loaded_at_ring;
-  logic             loaded_seen_q;
   logic             request_at_dom;
-  logic             ack_q;
+  logic [1:0]       settle_q;
+  logic             armed;
+  logic             request_seen_q;
   logic             loaded_q;
   logic [WIDTH-1:0] cfg_q;
   logic             start;
+  logic             take;
 
   // RING SIDE
-  // hold_q stays still from the request toggle until the domain has answered,
-  // so the domain samples a settled word.
+  // hold_q changes only with a request toggle, and only once the domain has
+  // answered the last one, so the domain always samples a settled word. A
+  // domain that is not loaded is loaded again, however short its reset was,
+  // because its loaded flag stays low until a load ends.
   assign ring_busy = (request_q != ack_at_ring);
-  assign start     = !ring_busy && (pending_q || ring_load || (loaded_seen_q && !loaded_at_ring));
+  assign start     = !ring_busy && (pending_q || ring_load || !loaded_at_ring);
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      request_q     <= 1'b0;
-      pending_q     <= 1'b0;
-      loaded_seen_q <= 1'b1;
-      hold_q        <= '0;
-    end else begin
-      loaded_seen_q <= loaded_at_ring;
-      if (start) begin
-        hold_q    <= ring_cfg;
-        request_q <= ~request_q;
-        pending_q <= 1'b0;
-      end else if (ring_load || (loaded_seen_q && !loaded_at_ring)) begin
-        pending_q <= 1'b1;
-      end
+      request_q <= 1'b0;
+      pending_q <= 1'b0;
+      hold_q    <= '0;
+    end else if (start) begin
+      hold_q    <= ring_cfg;
+      request_q <= ~request_q;
+      pending_q <= 1'b0;
+    end else if (ring_load) begin
+      pending_q <= 1'b1;
     end
   end
 
-  sync_bit u_sync_ack    (.clk(ring_clk), .rst_n(ring_rst_n), .async_in(ack_q),    .sync_out(ack_at_ring));
-  sync_bit u_sync_loaded (.clk(ring_clk), .rst_n(ring_rst_n), .async_in(loaded_q), .sync_out(loaded_at_ring));
+  sync_bit u_sync_ack    (.clk(ring_clk), .rst_n(ring_rst_n), .async_in(request_seen_q), .sync_out(ack_at_ring));
+  sync_bit u_sync_loaded (.clk(ring_clk), .rst_n(ring_rst_n), .async_in(loaded_q),       .sync_out(loaded_at_ring));
 
   assign ring_loaded = loaded_at_ring && !ring_busy;
 
   // DOMAIN SIDE
-  // A domain reset clears loaded_q, and the request toggle left unanswered or
-  // the fall of loaded seen in ring_clk starts a reload.
+  // After its reset the domain first lets the request synchronizer settle and
+  // takes the level it then shows as already answered. Only a later toggle
+  // loads the word, so a reset never makes the domain sample hold_q while the
+  // ring changes it.
   sync_bit u_sync_request (.clk(dom_clk), .rst_n(dom_rst_n), .async_in(request_q), .sync_out(request_at_dom));
+
+  assign armed = (settle_q == 2'd3);
+  assign take  = armed && (request_at_dom != request_seen_q);
 
   always_ff @(posedge dom_clk or negedge dom_rst_n) begin
     if (!dom_rst_n) begin
-      ack_q    <= 1'b0;
-      loaded_q <= 1'b0;
-    end else if (request_at_dom != ack_q) begin
-      ack_q    <= request_at_dom;
-      loaded_q <= 1'b1;
+      settle_q       <= 2'd0;
+      request_seen_q <= 1'b0;
+      loaded_q       <= 1'b0;
+    end else if (!armed) begin
+      settle_q       <= settle_q + 2'd1;
+      request_seen_q <= request_at_dom;
+    end else if (take) begin
+      request_seen_q <= request_at_dom;
+      loaded_q       <= 1'b1;
     end
   end
 
   always_ff @(posedge dom_clk or negedge dom_rst_n) begin
     if (!dom_rst_n) begin
       cfg_q <= '0;
-    end else if (request_at_dom != ack_q) begin
+    end else if (take) begin
       cfg_q <= hold_q;
     end
   end

@@ -17,14 +17,16 @@ module xing_link (
   logic       peer_stable;
   logic [1:0] state_q;
 
-  sync_bit u_sync_peer0 (.clk(clk), .rst_n(rst_n), .async_in(peer_state[0]), .sync_out(peer_sync[0]));
-  sync_bit u_sync_peer1 (.clk(clk), .rst_n(rst_n), .async_in(peer_state[1]), .sync_out(peer_sync[1]));
+  // The peer is taken as running until seen otherwise, so a side that comes
+  // out of reset clears nothing before it has watched the peer leave RUN.
+  sync_bit #(.RESET_VALUE(1'b1)) u_sync_peer0 (.clk(clk), .rst_n(rst_n), .async_in(peer_state[0]), .sync_out(peer_sync[0]));
+  sync_bit #(.RESET_VALUE(1'b1)) u_sync_peer1 (.clk(clk), .rst_n(rst_n), .async_in(peer_state[1]), .sync_out(peer_sync[1]));
 
   // Act only on a peer state seen twice, so that the one-cycle mix of bits
   // that an asynchronous reset of the peer can leave is never acted on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      peer_prev_q <= DOWN;
+      peer_prev_q <= RUN;
     end else begin
       peer_prev_q <= peer_sync;
     end
