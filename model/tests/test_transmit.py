@@ -1,0 +1,202 @@
+import random
+
+import pytest
+
+from rpr_model.frame import CTL_ABORT, CTL_IDLE, CTL_LAST, SC_A0, SC_A1, SC_B, SC_C, Header, make_frame
+from rpr_model.rates import RATE_WIDTHS, line_rate
+from rpr_model.transmit import Transmitter, TxConfig
+
+
+def frame(service_class, length=64, fill=0):
+    return make_frame(Header(sc=service_class, da=1, sa=2), length, fill)
+
+
+def wire_frames(transmitter):
+    """Cuts the line into frames, checking that every frame is one unbroken run."""
+    frames = []
+    current = None
+    for byte, ctl in transmitter.line:
+        if ctl == CTL_IDLE:
+            assert current is None, "idle inside a frame"
+            continue
+        if current is None:
+            current = bytearray()
+        if ctl != CTL_ABORT or byte:
+            current.append(byte)
+        if ctl in (CTL_LAST, CTL_ABORT):
+            frames.append((bytes(current), ctl == CTL_ABORT))
+            current = None
+    return frames
+
+
+def test_fairness_frame_waits_for_frame_boundary():
+    transmitter = Transmitter()
+    transmitter.offer_add("c", frame(SC_C, 100), SC_C)
+    transmitter.shapers["d"].credit = transmitter.shapers["d"].high
+    transmitter.run(10)
+    transmitter.peer_advertisement(0x1234)
+    transmitter.run(200)
+    sources = [record.source for record in transmitter.wire]
+    assert sources == ["add_c", "fairness"]
+    assert transmitter.wire[1].start == transmitter.wire[0].end + 1
+    assert all(not aborted for _, aborted in wire_frames(transmitter))
+
+
+def test_ptq_never_waits_behind_stq():
+    transmitter = Transmitter()
+    transmitter.shapers["d"].credit = transmitter.shapers["d"].high
+    for index in range(20):
+        transmitter.offer_transit(frame(SC_C, 200, index), SC_C)
+    transmitter.run(50)
+    transmitter.offer_transit(frame(SC_A1, 64), SC_A1)
+    transmitter.run(400)
+    starts = [(record.source, record.start) for record in transmitter.wire]
+    first_stq_end = transmitter.wire[0].end
+    assert ("ptq", first_stq_end + 1) in starts
+
+
+@pytest.mark.parametrize("width", RATE_WIDTHS)
+def test_no_frame_starts_without_credit(width):
+    config = TxConfig(rate_a0=0x1000_0000, rate_a1=0x0800_0000, rate_b=0x1000_0000)
+    transmitter = Transmitter(width, config)
+    generator = random.Random(width)
+    for clock in range(30000):
+        if clock % 50 == 0:
+            for region, classes in (("a", (SC_A0, SC_A1)), ("b", (SC_B,)), ("c", (SC_C,))):
+                if len(transmitter.add[region]) < 3:
+                    service_class = generator.choice(classes)
+                    transmitter.offer_add(region, frame(service_class, generator.randrange(24, 300)), service_class)
+        if clock % 97 == 0:
+            transmitter.offer_transit(frame(SC_C, generator.randrange(24, 200)), SC_C)
+        transmitter.tick()
+    one_byte = line_rate(width)
+    paid = {record.shaper for record in transmitter.wire}
+    assert {"a0", "a1", "b", "d"} <= paid
+    for record in transmitter.wire:
+        if record.shaper in ("a0", "a1", "b"):
+            assert record.credit >= 0
+        elif record.shaper == "d":
+            assert record.credit >= 1616 * one_byte
+        else:
+            assert record.source in ("ptq", "fairness")
+    for shaper in transmitter.shapers.values():
+        assert shaper.in_range()
+    frames = wire_frames(transmitter)
+    assert len(frames) == len([record for record in transmitter.wire if record.end is not None])
+
+
+@pytest.mark.parametrize("width", RATE_WIDTHS)
+def test_committed_class_held_to_its_rate(width):
+    config = TxConfig(rate_a0=0x2000_0000)
+    transmitter = Transmitter(width, config)
+    for clock in range(40000):
+        if len(transmitter.add["a"]) < 2:
+            transmitter.offer_add("a", frame(SC_A0, 200), SC_A0)
+        transmitter.tick()
+    sent = sum(len(record.data) for record in transmitter.wire if record.source == "add_a")
+    assert sent <= 40000 // 8 + 3232 + 200
+    assert sent >= 40000 // 8 - 200
+
+
+@pytest.mark.parametrize("width", RATE_WIDTHS)
+def test_stq_transit_held_to_unreserved_rate(width):
+    config = TxConfig(rate_a0=0x4000_0000)
+    transmitter = Transmitter(width, config)
+    for clock in range(40000):
+        if len(transmitter.stq) < 4:
+            transmitter.offer_transit(frame(SC_C, 100), SC_C)
+        transmitter.tick()
+    sent = sum(len(record.data) for record in transmitter.wire if record.source == "stq")
+    assert sent <= 40000 * 3 // 4 + 3232
+    assert sent >= 40000 * 3 // 4 - 1616 - 100
+
+
+def test_fair_eligible_add_stops_at_received_rate():
+    # the limit acts at frame starts, so it overshoots by part of a frame per aging interval
+    transmitter = Transmitter(32)
+    transmitter.peer_received(0x2000)
+    for clock in range(120000):
+        if len(transmitter.add["c"]) < 2:
+            transmitter.offer_add("c", frame(SC_C, 100), SC_C)
+        transmitter.tick()
+    sent = sum(len(record.data) for record in transmitter.wire if record.source == "add_c" and record.start >= 20000)
+    assert 100000 // 8 <= sent <= 100000 * 115 // 800
+    for record in transmitter.wire:
+        if record.source == "add_c":
+            assert record.fair_allowed
+
+
+def test_oos_aborts_cut_through_and_discards_staged_add():
+    transmitter = Transmitter()
+    transmitter.peer_received(0)
+    transmitter.offer_add("c", frame(SC_C, 300), SC_C)
+    transmitter.offer_transit(frame(SC_A0, 500), SC_A0)
+    transmitter.run(40)
+    assert transmitter.wire[0].source == "ptq"
+    transmitter.set_oos(True)
+    transmitter.run(5)
+    assert transmitter.tx_idle
+    assert transmitter.wire[-1].aborted and len(transmitter.wire) == 1
+    assert transmitter.add_discards == 1
+    assert wire_frames(transmitter)[-1][1]
+
+
+def test_oos_lets_stored_frame_finish():
+    transmitter = Transmitter()
+    transmitter.offer_transit(frame(SC_A1, 100), SC_A1)
+    transmitter.offer_transit(frame(SC_A1, 100, 5), SC_A1)
+    transmitter.run(110)
+    assert transmitter.wire[-1].source == "ptq" and transmitter.wire[-1].end is None
+    transmitter.set_oos(True)
+    transmitter.run(200)
+    assert not transmitter.wire[-1].aborted
+    assert len(transmitter.wire) == 2 and transmitter.tx_idle
+
+
+def test_every_frame_ends_and_queues_drain():
+    transmitter = Transmitter(32, TxConfig(rate_a0=0x1000_0000, rate_a1=0x1000_0000, rate_b=0x1000_0000))
+    generator = random.Random(3)
+    offered = 0
+    for clock in range(5000):
+        if generator.random() < 0.01:
+            service_class = generator.choice((SC_A0, SC_A1, SC_B, SC_C))
+            region = {SC_A0: "a", SC_A1: "a", SC_B: "b", SC_C: "c"}[service_class]
+            transmitter.offer_add(region, frame(service_class, generator.randrange(24, 400)), service_class)
+            offered += 1
+        if generator.random() < 0.01:
+            service_class = generator.choice((SC_A0, SC_C))
+            transmitter.offer_transit(frame(service_class, generator.randrange(24, 400)), service_class)
+            offered += 1
+        transmitter.tick()
+    transmitter.run(100000)
+    assert transmitter.current is None
+    assert not len(transmitter.ptq) and not len(transmitter.stq)
+    assert not any(transmitter.add.values())
+    sent = [record for record in transmitter.wire if record.source != "fairness"]
+    assert len(sent) == offered
+    assert all(not aborted for _, aborted in wire_frames(transmitter))
+
+
+def test_no_fairness_frame_while_out_of_service():
+    transmitter = Transmitter()
+    transmitter.set_oos(True)
+    transmitter.peer_advertisement(0x0100)
+    transmitter.run(100)
+    assert transmitter.wire == [] and transmitter.tx_idle
+    transmitter.set_oos(False)
+    transmitter.run(30)
+    assert [record.source for record in transmitter.wire] == ["fairness"]
+
+
+def test_bypass_frame_that_loses_is_stored():
+    transmitter = Transmitter()
+    transmitter.peer_advertisement(0x0100)
+    transmitter.offer_transit(frame(SC_A0, 64), SC_A0)
+    transmitter.run(200)
+    assert [record.source for record in transmitter.wire] == ["fairness", "ptq"]
+    assert transmitter.current is None
+    transmitter.offer_transit(frame(SC_A0, 64), SC_A0)
+    transmitter.run(5)
+    transmitter.set_oos(True)
+    transmitter.run(100)
+    assert len(transmitter.wire) == 3 and transmitter.wire[-1].aborted
