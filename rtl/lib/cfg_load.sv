@@ -14,7 +14,9 @@ module cfg_load #(
   input  logic             dom_clk,
   input  logic             dom_rst_n,
   output logic [WIDTH-1:0] dom_cfg,
-  output logic             dom_loaded       // low from reset until the first load ends
+  output logic             dom_loaded,      // low from reset until the first load ends
+
+  input  logic             test_mode
 );
 
   logic [WIDTH-1:0] hold_q;
@@ -22,6 +24,7 @@ module cfg_load #(
   logic             pending_q;
   logic             ack_at_ring;
   logic             loaded_at_ring;
+  logic             answer_rst_n;
   logic             request_at_dom;
   logic [1:0]       settle_q;
   logic             armed;
@@ -59,26 +62,41 @@ module cfg_load #(
   assign ring_loaded = loaded_at_ring && !ring_busy;
 
   // DOMAIN SIDE
-  // After its reset the domain first lets the request synchronizer settle and
-  // takes the level it then shows as already answered. Only a later toggle
-  // loads the word, so a reset never makes the domain sample hold_q while the
-  // ring changes it.
-  sync_bit u_sync_request (.clk(dom_clk), .rst_n(dom_rst_n), .async_in(request_q), .sync_out(request_at_dom));
+  // The answer to the ring (request_seen_q and its synchronizer) keeps its
+  // value through a domain reset and is cleared only at power-on, from the
+  // ring reset brought into dom_clk. A reset value read as an answer would let
+  // the ring rewrite hold_q before the domain had taken it. After its own
+  // reset the domain lets the request settle, takes the level it then shows
+  // as answered, and loads only on a later toggle.
+  reset_sync u_answer_rst (
+    .clk       (dom_clk),
+    .rst_req_n (ring_rst_n),
+    .test_mode (test_mode),
+    .por_n     (ring_rst_n),
+    .rst_n     (answer_rst_n)
+  );
+
+  sync_bit u_sync_request (.clk(dom_clk), .rst_n(answer_rst_n), .async_in(request_q), .sync_out(request_at_dom));
 
   assign armed = (settle_q == 2'd3);
   assign take  = armed && (request_at_dom != request_seen_q);
 
   always_ff @(posedge dom_clk or negedge dom_rst_n) begin
     if (!dom_rst_n) begin
-      settle_q       <= 2'd0;
-      request_seen_q <= 1'b0;
-      loaded_q       <= 1'b0;
+      settle_q <= 2'd0;
+      loaded_q <= 1'b0;
     end else if (!armed) begin
-      settle_q       <= settle_q + 2'd1;
-      request_seen_q <= request_at_dom;
+      settle_q <= settle_q + 2'd1;
     end else if (take) begin
+      loaded_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge dom_clk or negedge answer_rst_n) begin
+    if (!answer_rst_n) begin
+      request_seen_q <= 1'b0;
+    end else if (!armed || take) begin
       request_seen_q <= request_at_dom;
-      loaded_q       <= 1'b1;
     end
   end
 
