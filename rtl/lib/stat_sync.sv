@@ -1,0 +1,65 @@
+// Status snapshot from one clock domain into ring_clk, renewed continuously.
+module stat_sync #(
+  parameter int WIDTH = 32
+) (
+  // RING SIDE
+  input  logic             ring_clk,
+  input  logic             ring_rst_n,
+  output logic [WIDTH-1:0] ring_stat,    // last word taken from the domain
+
+  // DOMAIN SIDE
+  input  logic             dom_clk,
+  input  logic             dom_rst_n,
+  input  logic [WIDTH-1:0] dom_stat
+);
+
+  logic             request_q;
+  logic             started_q;
+  logic             ack_at_ring;
+  logic [WIDTH-1:0] kept_q;
+  logic             request_at_dom;
+  logic             ack_q;
+  logic [WIDTH-1:0] held_q;
+
+  // RING SIDE
+  // The word is taken only when the answer has come back, while held_q is
+  // still. The first round after a ring reset only starts the exchange,
+  // because held_q may not have been loaded yet.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      request_q <= 1'b0;
+      started_q <= 1'b0;
+      kept_q    <= '0;
+    end else if (ack_at_ring == request_q) begin
+      request_q <= ~request_q;
+      started_q <= 1'b1;
+      if (started_q) begin
+        kept_q <= held_q;
+      end
+    end
+  end
+
+  sync_bit u_sync_ack (.clk(ring_clk), .rst_n(ring_rst_n), .async_in(ack_q), .sync_out(ack_at_ring));
+
+  assign ring_stat = kept_q;
+
+  // DOMAIN SIDE
+  // held_q has no reset: the ring side may sample it while this domain is
+  // in reset, so a reset must not change it.
+  sync_bit u_sync_request (.clk(dom_clk), .rst_n(dom_rst_n), .async_in(request_q), .sync_out(request_at_dom));
+
+  always_ff @(posedge dom_clk or negedge dom_rst_n) begin
+    if (!dom_rst_n) begin
+      ack_q <= 1'b0;
+    end else begin
+      ack_q <= request_at_dom;
+    end
+  end
+
+  always_ff @(posedge dom_clk) begin
+    if (request_at_dom != ack_q) begin
+      held_q <= dom_stat;
+    end
+  end
+
+endmodule
