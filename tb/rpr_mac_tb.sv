@@ -1,0 +1,2037 @@
+`timescale 1ns/1ps
+
+module rpr_mac_tb;
+
+  import rpr_tb_pkg::*;
+
+  // RUN SETTINGS
+  real         core_period;
+  real         ring_period;
+  real         rx_period [4];
+  real         watchdog_ns;
+  bit          clocks_ready;
+  bit          tests_go;
+
+  // CLOCKS AND RESET
+  logic core_clk;
+  logic tx_clk;
+  logic ring_clk;
+  logic por_n;
+  logic rx_clk [4];
+  bit   rx_running [4];
+  real  tx_rise_ns [4];
+  longint tx_cycles;
+
+  // RINGLET PINS
+  logic [7:0] rxd [4];
+  logic [1:0] rx_ctl [4];
+  logic       los [4];
+  logic       tx_fwd [4];
+  logic [7:0] txd [4];
+  logic [1:0] tx_ctl [4];
+
+  // CLIENT PORTS
+  logic        s_axis_tvalid;
+  logic        s_axis_tready;
+  logic [63:0] s_axis_tdata;
+  logic [7:0]  s_axis_tkeep;
+  logic        s_axis_tlast;
+  logic [1:0]  s_axis_tdest;
+  logic [1:0]  s_axis_tuser;
+  logic [11:0] s_axis_send;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic [7:0]  m_axis_tkeep;
+  logic        m_axis_tlast;
+  logic [1:0]  m_axis_tid;
+
+  // REGISTER RING PORTS
+  logic [7:0]  rr_in_data;
+  logic        rr_in_valid;
+  logic [7:0]  rr_out_data;
+  logic        rr_out_valid;
+
+  // SCAN
+  logic        test_mode;
+  logic        scan_en;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  // DESIGN
+  rpr_mac dut (
+    .core_clk      (core_clk),
+    .tx_clk        (tx_clk),
+    .ring_clk      (ring_clk),
+    .por_n         (por_n),
+    .r0_rx_clk     (rx_clk[0]),
+    .r0_rxd        (rxd[0]),
+    .r0_rx_ctl     (rx_ctl[0]),
+    .r0_los        (los[0]),
+    .r0_tx_clk     (tx_fwd[0]),
+    .r0_txd        (txd[0]),
+    .r0_tx_ctl     (tx_ctl[0]),
+    .r1_rx_clk     (rx_clk[1]),
+    .r1_rxd        (rxd[1]),
+    .r1_rx_ctl     (rx_ctl[1]),
+    .r1_los        (los[1]),
+    .r1_tx_clk     (tx_fwd[1]),
+    .r1_txd        (txd[1]),
+    .r1_tx_ctl     (tx_ctl[1]),
+    .r2_rx_clk     (rx_clk[2]),
+    .r2_rxd        (rxd[2]),
+    .r2_rx_ctl     (rx_ctl[2]),
+    .r2_los        (los[2]),
+    .r2_tx_clk     (tx_fwd[2]),
+    .r2_txd        (txd[2]),
+    .r2_tx_ctl     (tx_ctl[2]),
+    .r3_rx_clk     (rx_clk[3]),
+    .r3_rxd        (rxd[3]),
+    .r3_rx_ctl     (rx_ctl[3]),
+    .r3_los        (los[3]),
+    .r3_tx_clk     (tx_fwd[3]),
+    .r3_txd        (txd[3]),
+    .r3_tx_ctl     (tx_ctl[3]),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tdest  (s_axis_tdest),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_send   (s_axis_send),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tid    (m_axis_tid),
+    .rr_in_data    (rr_in_data),
+    .rr_in_valid   (rr_in_valid),
+    .rr_out_data   (rr_out_data),
+    .rr_out_valid  (rr_out_valid),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // SCOREBOARD STATE
+
+  // LINE CONTROL
+  bit          rx_flush [4];
+  bit          rx_down [4];
+  real         rx_restart_ns [4];
+  real         copy_restart_ns [4];
+  bit          tx_reset_hold [4];       // transmit domain held in reset: wire must be idle
+  bit          reset_settled;
+  bit          wire_flush [4];          // por_n cut the frame on the wire
+  bit          egress_flush;            // por_n cut the frame at m_axis
+  bit          ingress_flush;           // por_n cut the frame at s_axis
+
+  // TRAFFIC SOURCES
+  int          background_rx [4];       // 0 off, 1 back-to-back 64 bytes, 2 mixed lengths with gaps
+  int          background_add [4];      // 0 off, 1 class C 64 bytes, 2 as 1 with a longest frame every 16th
+  int          background_count [4];
+  bit          client_respect_send [4];
+  int          egress_ready_mode;       // 0 always ready, 1 random
+  bit          stall_check;             // tready must not stay low for long
+  int          stall_limit;
+
+  // MEASUREMENTS
+  longint      wire_byte_total [4];
+  int          ingress_min_permille;
+  int          egress_min_permille;
+  int          ingress_frames_measured;
+  int          egress_spans_measured;
+  bit          burst_measure;
+  bit          backlog_on;
+  bit          fair_inject_on;
+
+  // RING
+  bytes_t      ring_responses [$];
+  bytes_t      ring_collect;
+
+
+
+
+
+  // SETTINGS
+  tb_board board;
+
+  initial begin
+    board = new();
+    board.failed = 0;
+    clocks_ready = 0;
+    egress_flush = 0;
+    ingress_flush = 0;
+    tests_go = 0;
+    board.next_tag = 0;
+    board.loss_events = 0;
+    backlog_on = 0;
+    fair_inject_on = 0;
+    tx_cycles = 0;
+    reset_settled = 0;
+    board.latency_on = 0;
+    board.latency_max = 0.0;
+    board.latency_count = 0;
+    ingress_min_permille = 1000;
+    egress_min_permille = 1000;
+    ingress_frames_measured = 0;
+    egress_spans_measured = 0;
+    burst_measure = 0;
+    egress_ready_mode = 0;
+    stall_check = 0;
+    stall_limit = 16;
+    for (int n = 0; n < 4; n++) begin
+      rx_running[n] = 1;
+      rx_flush[n] = 0;
+      wire_flush[n] = 0;
+      rx_down[n] = 0;
+      rx_restart_ns[n] = -1.0e9;
+      copy_restart_ns[n] = -1.0e9;
+      board.abort_ok[n] = 0;
+      board.cut_ok[n] = 0;
+      tx_reset_hold[n] = 0;
+      background_rx[n] = 0;
+      background_add[n] = 0;
+      background_count[n] = 0;
+      client_respect_send[n] = 1;
+      wire_byte_total[n] = 0;
+      board.wire_add_bytes[n] = 0;
+      board.wire_fair_frames[n] = 0;
+      board.wire_abort_frames[n] = 0;
+      board.wire_fair_rate[n] = 16'hFFFF;
+      board.wire_last_fair_end_ns[n] = -1.0e9;
+      tx_rise_ns[n] = 0.0;
+      board.ringlet_id[n] = n[0];
+      board.copy_enable[n] = 1;
+      board.fair_relaxed[n] = 1;
+      for (int c = 0; c < 4; c++) board.wire_class_bytes[n][c] = 0;
+      for (int s = 0; s < STREAMS; s++) begin
+        board.next_seq[n][s] = 1;
+        board.last_seq[n][s] = 0;
+      end
+    end
+
+    if (!$value$plusargs("test=%s", board.test_name)) board.test_name = "workload";
+    if (!$value$plusargs("seed=%d", board.seed_state)) board.seed_state = 1;
+    board.trace = $test$plusargs("trace");
+    board.seed_state = board.seed_state * 32'h9E3779B9 + 32'h7F4A7C15;
+    if (board.seed_state == 0) board.seed_state = 32'h1234_5678;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.695;
+    board.tx_period = 12.86;
+    ring_period = 40.0;
+    board.rx_nominal = 12.86;
+    for (int n = 0; n < 4; n++) rx_period[n] = board.rx_nominal;
+    watchdog_ns = 2.0e6;
+
+    for (int n = 0; n < 4; n++) begin
+      board.station[n] = {board.random32()[15:0], board.random32()} & ~48'h0100_0000_0000;
+      board.station_old[n] = 48'd0;
+    end
+    clocks_ready = 1;
+  end
+
+  // WATCHDOG
+  initial begin
+    wait (clocks_ready);
+    #(watchdog_ns);
+    board.fail("watchdog: the run did not end");
+  end
+
+  // CLOCK GENERATORS
+  initial begin : core_clock
+    real edge_ns;
+    core_clk = 0;
+    wait (clocks_ready);
+    edge_ns = $realtime + core_period * (0.2 + 0.6 * board.random_unit());
+    forever begin
+      #(edge_ns - $realtime);
+      core_clk = 1;
+      edge_ns = edge_ns + core_period / 2.0;
+      #(edge_ns - $realtime);
+      core_clk = 0;
+      edge_ns = edge_ns + core_period / 2.0;
+    end
+  end
+
+  initial begin : transmit_clock
+    real edge_ns;
+    tx_clk = 0;
+    wait (clocks_ready);
+    edge_ns = $realtime + board.tx_period * (0.2 + 0.6 * board.random_unit());
+    forever begin
+      #(edge_ns - $realtime);
+      tx_clk = 1;
+      tx_cycles++;
+      edge_ns = edge_ns + board.tx_period / 2.0;
+      #(edge_ns - $realtime);
+      tx_clk = 0;
+      edge_ns = edge_ns + board.tx_period / 2.0;
+    end
+  end
+
+  initial begin : ring_clock
+    real edge_ns;
+    ring_clk = 0;
+    wait (clocks_ready);
+    edge_ns = $realtime + ring_period * (0.2 + 0.6 * board.random_unit());
+    forever begin
+      #(edge_ns - $realtime);
+      ring_clk = 1;
+      edge_ns = edge_ns + ring_period / 2.0;
+      #(edge_ns - $realtime);
+      ring_clk = 0;
+      edge_ns = edge_ns + ring_period / 2.0;
+    end
+  end
+
+  // RESET PORT CHECKS
+  // Outputs are judged only after por_n has been low for a few cycles, so a random start state has been cleared.
+  initial begin : reset_checks
+    int low_cycles;
+    low_cycles = 0;
+    wait (clocks_ready);
+    forever begin
+      @(negedge core_clk);
+      if (por_n === 1'b0) begin
+        low_cycles++;
+      end else begin
+        low_cycles = 0;
+      end
+      reset_settled = (low_cycles >= 8);
+      if (reset_settled) begin
+        if (s_axis_tready === 1'b1) board.fail("s_axis_tready high while por_n is low");
+        if (m_axis_tvalid === 1'b1) board.fail("m_axis_tvalid high while por_n is low");
+        if (rr_out_valid === 1'b1) board.fail("rr_out_valid high while por_n is low");
+      end
+    end
+  end
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+  // RECEIVE LINE DRIVERS AND TRANSMIT LINE MONITORS
+  for (genvar line = 0; line < 4; line++) begin : g_line
+
+    initial begin : rx_clock
+      real edge_ns;
+      rx_clk[line] = 0;
+      wait (clocks_ready);
+      edge_ns = $realtime + rx_period[line] * (0.1 + 0.8 * board.random_unit());
+      forever begin
+        if (!rx_running[line]) begin
+          wait (rx_running[line]);
+          edge_ns = $realtime + rx_period[line] * (0.1 + 0.9 * board.random_unit());
+        end
+        #(edge_ns - $realtime);
+        rx_clk[line] = 1;
+        edge_ns = edge_ns + rx_period[line] / 2.0;
+        #(edge_ns - $realtime);
+        rx_clk[line] = 0;
+        edge_ns = edge_ns + rx_period[line] / 2.0;
+      end
+    end
+
+    initial begin : rx_driver
+      tb_frame frame;
+      int      index;
+      int      idle_run;
+      real     capture_ns;
+      frame = null;
+      index = 0;
+      idle_run = 0;
+      rxd[line] = 8'h00;
+      rx_ctl[line] = LINE_IDLE;
+      wait (clocks_ready);
+      forever begin
+        @(negedge rx_clk[line]);
+        capture_ns = $realtime + rx_period[line] / 2.0;
+
+        // restart after a clock stop
+        if (rx_flush[line]) begin
+          rx_flush[line] = 0;
+          if (frame != null) begin
+            frame.may_lose = 1;
+            frame = null;
+          end
+        end
+
+        // next frame
+        if (frame == null && board.rx_queue[line].size() > 0) begin
+          if (idle_run >= board.rx_queue[line][0].gap && capture_ns >= board.rx_queue[line][0].start_after_ns) begin
+            frame = board.rx_queue[line].pop_front();
+            index = 0;
+            frame.started = 1;
+            frame.first_in_ns = capture_ns;
+            frame.down_at_start = rx_down[line];
+            if (capture_ns < rx_restart_ns[line] + 512.0 * board.rx_nominal) frame.may_lose = 1;
+            if (capture_ns < copy_restart_ns[line] + 512.0 * board.rx_nominal) frame.copy_may_lose = 1;
+          end
+        end
+
+        if (frame == null) begin
+          rx_ctl[line] = LINE_IDLE;
+          rxd[line] = 8'h00;
+          idle_run++;
+        end else if (frame.cut_kind == CUT_IDLE && index == frame.cut_at) begin
+          rx_ctl[line] = LINE_IDLE;
+          rxd[line] = 8'h00;
+          idle_run = 1;
+          frame.last_in_ns = capture_ns;
+          frame = null;
+        end else begin
+          rxd[line] = frame.data[index];
+          idle_run = 0;
+          if (index == frame.data.size() - 1) begin
+            rx_ctl[line] = (frame.cut_kind == CUT_ABORT) ? LINE_ABORT : LINE_LAST;
+            frame.last_in_ns = capture_ns;
+            if (frame.down_at_start && rx_down[line]) begin
+              frame.to_wire = 0;
+              frame.to_client = 0;
+              frame.may_lose = 0;
+            end
+            frame = null;
+          end else begin
+            rx_ctl[line] = LINE_DATA;
+            index++;
+          end
+        end
+      end
+    end
+
+    always @(posedge tx_fwd[line]) tx_rise_ns[line] = $realtime;
+
+    initial begin : wire_monitor
+      bytes_t buffer;
+      real    first_ns;
+      first_ns = 0.0;
+      buffer.delete();
+      wait (clocks_ready);
+      forever begin
+        @(negedge tx_fwd[line]);
+        if (wire_flush[line]) begin
+          wire_flush[line] = 0;
+          buffer.delete();
+        end
+        if (por_n === 1'b1 && $isunknown(tx_ctl[line])) board.fail($sformatf("r%0d_tx_ctl unknown", line));
+        if (tx_reset_hold[line] && tx_ctl[line] !== LINE_IDLE) begin
+          board.fail($sformatf("r%0d_tx_ctl not idle while the transmit domain is in reset", line));
+        end
+        if (tx_ctl[line] !== LINE_IDLE) wire_byte_total[line]++;
+        case (tx_ctl[line])
+          LINE_DATA: begin
+            if (buffer.size() == 0) first_ns = tx_rise_ns[line];
+            buffer.push_back(txd[line]);
+          end
+          LINE_LAST, LINE_ABORT: begin
+            if (buffer.size() == 0) first_ns = tx_rise_ns[line];
+            buffer.push_back(txd[line]);
+            board.wire_frame_done(line, buffer, (tx_ctl[line] == LINE_ABORT) ? CUT_ABORT : CUT_NONE, first_ns);
+            buffer.delete();
+          end
+          default: begin
+            if (buffer.size() > 0) begin
+              board.wire_frame_done(line, buffer, CUT_IDLE, first_ns);
+              buffer.delete();
+            end
+          end
+        endcase
+      end
+    end
+
+  end
+
+
+
+  // CLIENT EGRESS
+  bytes_t egress_buffer [4];
+  int     egress_open;
+  int     egress_span_cycles;
+  int     egress_span_beats;
+
+
+  initial begin : egress_monitor
+    int tid;
+    bit beat;
+    egress_open = 0;
+    egress_span_cycles = 0;
+    egress_span_beats = 0;
+    m_axis_tready = 1'b0;
+    wait (clocks_ready);
+    forever begin
+      @(negedge core_clk);
+      m_axis_tready = (egress_ready_mode == 0) ? 1'b1 : board.random32()[0];
+      if (egress_flush) begin
+        egress_flush = 0;
+        for (int i = 0; i < 4; i++) egress_buffer[i].delete();
+        egress_open = 0;
+        egress_span_cycles = 0;
+        egress_span_beats = 0;
+      end
+      #0.1;
+      beat = (m_axis_tvalid === 1'b1) && m_axis_tready;
+      if (egress_open > 0 || beat) begin
+        egress_span_cycles++;
+      end
+      if (beat) begin
+        egress_span_beats++;
+        tid = m_axis_tid;
+        if ($isunknown(m_axis_tid) || $isunknown(m_axis_tkeep) || $isunknown(m_axis_tlast)) board.fail("m_axis control unknown with tvalid");
+        if (egress_buffer[tid].size() == 0) egress_open++;
+        if (!m_axis_tlast && m_axis_tkeep != 8'hFF) board.fail($sformatf("m_axis tid %0d: tkeep %02h before the last beat", tid, m_axis_tkeep));
+        if (m_axis_tlast && (m_axis_tkeep == 8'h00 || ((m_axis_tkeep + 8'd1) & m_axis_tkeep) != 8'h00)) begin
+          board.fail($sformatf("m_axis tid %0d: last tkeep %02h not contiguous from byte 0", tid, m_axis_tkeep));
+        end
+        for (int i = 0; i < 8; i++) begin
+          if (m_axis_tkeep[i]) egress_buffer[tid].push_back(m_axis_tdata[8*i +: 8]);
+        end
+        if (egress_buffer[tid].size() > LENGTH_MAX) board.fail($sformatf("m_axis tid %0d: frame longer than %0d bytes", tid, LENGTH_MAX));
+        if (m_axis_tlast) begin
+          board.client_frame_done(tid, egress_buffer[tid]);
+          egress_buffer[tid].delete();
+          egress_open--;
+          if (egress_open == 0) begin
+            if (burst_measure && egress_ready_mode == 0 && egress_span_cycles > 0) begin
+              int permille;
+              permille = egress_span_beats * 1000 / egress_span_cycles;
+              if (permille < egress_min_permille) egress_min_permille = permille;
+              egress_spans_measured++;
+            end
+            egress_span_cycles = 0;
+            egress_span_beats = 0;
+          end
+        end
+      end
+    end
+  end
+
+  // CLIENT INGRESS
+  int      ingress_rotate;
+  tb_frame urgent_unsent [4][$];   // started while s_axis_send was 0: stored, or discarded and counted
+
+  initial begin : ingress_driver
+    tb_frame frame;
+    int      beat;
+    int      beats;
+    int      presented;
+    int      stall_run;
+    int      send_index;
+    frame = null;
+    beat = 0;
+    beats = 0;
+    presented = 0;
+    stall_run = 0;
+    send_index = 0;
+    ingress_rotate = 0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = 64'd0;
+    s_axis_tkeep = 8'd0;
+    s_axis_tlast = 1'b0;
+    s_axis_tdest = 2'd0;
+    s_axis_tuser = 2'd0;
+    wait (clocks_ready);
+    forever begin
+      @(negedge core_clk);
+
+      // A client restarts its frame after por_n: the part already taken is lost.
+      if (ingress_flush) begin
+        ingress_flush = 0;
+        if (frame != null && beat > 0) begin
+          frame.may_lose = 1;
+          frame = null;
+          beat = 0;
+          presented = 0;
+        end
+      end
+
+      // next frame: urgent ones first, then round robin over ringlets
+      if (frame == null && board.client_urgent.size() > 0) begin
+        frame = board.client_urgent.pop_front();
+      end
+      if (frame == null) begin
+        for (int k = 0; k < 4 && frame == null; k++) begin
+          int r;
+          r = (ingress_rotate + k) % 4;
+          // The first frame whose region has room, so a full region holds back only its own class.
+          for (int i = 0; i < board.client_queue[r].size() && frame == null; i++) begin
+            if (!client_respect_send[r] || s_axis_send[3 * r + board.region_of_class(board.client_queue[r][i].sc)] === 1'b1) begin
+              frame = board.client_queue[r][i];
+              board.client_queue[r].delete(i);
+              ingress_rotate = (r + 1) % 4;
+            end
+          end
+        end
+      end
+      if (frame != null && beat == 0 && presented == 0) begin
+        beats = (frame.data.size() + 7) / 8;
+        frame.started = 1;
+      end
+
+      // present the beat
+      if (frame == null) begin
+        s_axis_tvalid = 1'b0;
+        stall_run = 0;
+      end else begin
+        s_axis_tvalid = 1'b1;
+        s_axis_tdest = frame.ringlet[1:0];
+        s_axis_tuser = frame.sc[1:0];
+        s_axis_tlast = (beat == beats - 1);
+        s_axis_tdata = 64'd0;
+        s_axis_tkeep = 8'd0;
+        for (int i = 0; i < 8; i++) begin
+          if (8 * beat + i < frame.data.size()) begin
+            s_axis_tdata[8*i +: 8] = frame.data[8 * beat + i];
+            s_axis_tkeep[i] = 1'b1;
+          end
+        end
+        presented++;
+        send_index = 3 * frame.ringlet + board.region_of_class(frame.sc);
+        #0.1;
+        if (s_axis_tready === 1'b1) begin
+          if (beat == 0) begin
+            frame.sent_with_send = (s_axis_send[send_index] === 1'b1);
+            frame.first_in_ns = $realtime;
+            frame.seq = board.next_seq[frame.ringlet][frame.stream];
+            board.next_seq[frame.ringlet][frame.stream]++;
+            if (!frame.sent_with_send) begin
+              frame.may_lose = 1;
+              urgent_unsent[frame.ringlet].push_back(frame);
+            end
+            if (board.trace) begin
+              $display("%0.1f client r%0d sc %0d tag %0d %0d bytes, send %03h", $realtime, frame.ringlet, frame.sc,
+                       frame.tag, frame.data.size(), s_axis_send);
+            end
+          end
+          stall_run = 0;
+          beat++;
+          if (beat == beats) begin
+            if (burst_measure) begin
+              int permille;
+              permille = beats * 1000 / presented;
+              if (permille < ingress_min_permille) ingress_min_permille = permille;
+              ingress_frames_measured++;
+            end
+            frame = null;
+            beat = 0;
+            presented = 0;
+          end
+        end else begin
+          stall_run++;
+          if (stall_check && stall_run > stall_limit) begin
+            board.fail($sformatf("s_axis_tready low for %0d cycles with a frame for ringlet %0d", stall_run, frame.ringlet));
+          end
+        end
+      end
+    end
+  end
+
+
+  initial begin : background
+    wait (clocks_ready);
+    forever begin
+      @(negedge tx_clk);
+      for (int n = 0; n < 4; n++) begin
+        if (background_rx[n] != 0 && board.rx_queue[n].size() < 2) begin
+          tb_frame f;
+          if (background_rx[n] == 1) begin
+            f = board.mixed_rx_frame(n, 64);
+          end else begin
+            f = board.mixed_rx_frame(n, board.random_range(24, 200));
+            f.gap = board.random_range(0, 12);
+          end
+          board.inject_rx(f);
+        end
+        if (background_add[n] != 0 && board.client_queue[n].size() < 2) begin
+          background_count[n]++;
+          if (background_add[n] == 2 && background_count[n] % 16 == 5) begin
+            board.push_add(board.make_add_frame(n, LENGTH_MAX, CLASS_C));
+          end else begin
+            board.push_add(board.make_add_frame(n, 64, CLASS_C));
+          end
+        end
+      end
+    end
+  end
+
+  // REGISTER RING
+  initial begin : ring_monitor
+    ring_collect.delete();
+    rr_in_valid = 1'b0;
+    rr_in_data = 8'd0;
+    wait (clocks_ready);
+    forever begin
+      @(negedge ring_clk);
+      if (rr_out_valid === 1'b1) begin
+        ring_collect.push_back(rr_out_data);
+        if (ring_collect.size() == 6) begin
+          ring_responses.push_back(ring_collect);
+          ring_collect.delete();
+        end
+      end else if (ring_collect.size() != 0) begin
+        board.fail($sformatf("rr_out: packet of %0d bytes, expected 6", ring_collect.size()));
+      end
+    end
+  end
+
+  function automatic int node_hop(input int node);
+    return (node == NODE_TOP) ? 4 : 3 - node;
+  endfunction
+
+  task automatic ring_transfer(input logic [7:0] head, input logic [7:0] address, input logic [31:0] data,
+                           output int status, output logic [31:0] read_data);
+    bytes_t packet;
+    bytes_t response;
+    int     waited;
+    ring_responses.delete();
+    packet = '{head, address, data[31:24], data[23:16], data[15:8], data[7:0]};
+    for (int i = 0; i < 6; i++) begin
+      @(negedge ring_clk);
+      rr_in_valid = 1'b1;
+      rr_in_data = packet[i];
+    end
+    @(negedge ring_clk);
+    rr_in_valid = 1'b0;
+    rr_in_data = 8'd0;
+    waited = 0;
+    while (ring_responses.size() == 0 && waited < 600) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (ring_responses.size() == 0) begin
+      board.fail($sformatf("register ring: no response to %02h %02h", head, address));
+      status = STATUS_TIMEOUT;
+      read_data = 32'd0;
+    end else begin
+      response = ring_responses.pop_front();
+      if (response[0][7:6] != 2'b11) board.fail($sformatf("register ring: response op %0d, expected 3", response[0][7:6]));
+      if (response[1] != address) board.fail($sformatf("register ring: response address %02h, expected %02h", response[1], address));
+      status = response[0][1:0];
+      read_data = {response[2], response[3], response[4], response[5]};
+      if (head[7:6] == 2'b10 && status == STATUS_OK && read_data != data) begin
+        board.fail($sformatf("register ring: write response data %08h, expected %08h", read_data, data));
+      end
+    end
+  endtask
+
+
+  // One command at a time goes round; callers queue their commands here so the transfer code exists once.
+  logic [7:0]  ring_queue_head [$];
+  logic [7:0]  ring_queue_address [$];
+  logic [31:0] ring_queue_data [$];
+  int          ring_issued;
+  int          ring_completed;
+  int          ring_result_status [int];
+  logic [31:0] ring_result_data [int];
+
+  initial begin : ring_server
+    logic [7:0]  head;
+    logic [7:0]  address;
+    logic [31:0] data;
+    int          status;
+    logic [31:0] read_data;
+    ring_issued = 0;
+    ring_completed = 0;
+    wait (clocks_ready);
+    forever begin
+      wait (ring_queue_head.size() > 0);
+      head = ring_queue_head.pop_front();
+      address = ring_queue_address.pop_front();
+      data = ring_queue_data.pop_front();
+      ring_transfer(head, address, data, status, read_data);
+      ring_result_status[ring_completed] = status;
+      ring_result_data[ring_completed] = read_data;
+      ring_completed++;
+    end
+  end
+
+  task automatic ring_send(input logic [7:0] head, input logic [7:0] address, input logic [31:0] data,
+                           output int status, output logic [31:0] read_data);
+    int id;
+    id = ring_issued;
+    ring_issued++;
+    ring_queue_head.push_back(head);
+    ring_queue_address.push_back(address);
+    ring_queue_data.push_back(data);
+    wait (ring_completed > id);
+    status = ring_result_status[id];
+    read_data = ring_result_data[id];
+    ring_result_status.delete(id);
+    ring_result_data.delete(id);
+  endtask
+
+  task automatic ring_access(input int node, input bit write, input logic [7:0] address, input logic [31:0] data,
+                             output int status, output logic [31:0] read_data);
+    logic [7:0] head;
+    head = {write ? 2'b10 : 2'b01, 3'(node_hop(node)), 3'b000};
+    ring_send(head, address, data, status, read_data);
+  endtask
+
+  // A domain answers status 01 while an earlier write is being loaded into it, so plain accesses retry for a while.
+  task automatic reg_read(input int node, input logic [7:0] address, output logic [31:0] data);
+    int status;
+    int tries;
+    tries = 0;
+    do begin
+      ring_access(node, 0, address, 32'd0, status, data);
+      tries++;
+    end while (status == STATUS_RESET && tries < 50 && !board.failed);
+    if (status != STATUS_OK) board.fail($sformatf("read of node %0d register %02h answered status %0d", node, address, status));
+  endtask
+
+  task automatic reg_write(input int node, input logic [7:0] address, input logic [31:0] data);
+    int          status;
+    int          tries;
+    logic [31:0] echo;
+    tries = 0;
+    do begin
+      ring_access(node, 1, address, data, status, echo);
+      tries++;
+    end while (status == STATUS_RESET && tries < 50 && !board.failed);
+    if (status != STATUS_OK) board.fail($sformatf("write of node %0d register %02h answered status %0d", node, address, status));
+  endtask
+
+  // Waits for a domain reset to show at the ring node as status 01.
+  task automatic wait_reset_seen(input int node, input logic [7:0] address);
+    int          status;
+    int          tries;
+    logic [31:0] data;
+    tries = 0;
+    do begin
+      ring_access(node, 0, address, 32'd0, status, data);
+      tries++;
+      if (status != STATUS_OK && status != STATUS_RESET) begin
+        board.fail($sformatf("node %0d register %02h answered status %0d during a reset", node, address, status));
+      end
+    end while (status != STATUS_RESET && tries < 20 && !board.failed);
+    if (status != STATUS_RESET) board.fail($sformatf("node %0d register %02h still answers OK after its domain reset was requested", node, address));
+  endtask
+
+  task automatic reg_expect(input int node, input logic [7:0] address, input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] data;
+    reg_read(node, address, data);
+    if ((data & mask) != (value & mask)) begin
+      board.fail($sformatf("node %0d register %02h reads %08h, expected %08h", node, address, data, value));
+    end
+  endtask
+
+  // Reads a domain register from the first ring cycle after a reset: errors are allowed, but the first OK must carry
+  // the programmed value.
+  task automatic read_after_reset(input int node, input logic [7:0] address, input logic [31:0] value, input logic [31:0] mask);
+    int          status;
+    logic [31:0] data;
+    real         deadline;
+    deadline = $realtime + 40000.0;
+    do begin
+      ring_access(node, 0, address, 32'd0, status, data);
+      if (status != STATUS_OK && status != STATUS_RESET) begin
+        board.fail($sformatf("node %0d register %02h answered status %0d after a reset", node, address, status));
+      end
+      if ($realtime > deadline) board.fail($sformatf("node %0d register %02h still in reset 40 us after its release", node, address));
+    end while (status != STATUS_OK && !board.failed);
+    if ((data & mask) != (value & mask)) begin
+      board.fail($sformatf("node %0d register %02h reads %08h after a reset, expected the programmed %08h", node, address, data, value));
+    end
+  endtask
+
+  task automatic expect_status(input int node, input bit write, input logic [7:0] address, input logic [31:0] data, input int expected);
+    int          status;
+    logic [31:0] read_data;
+    ring_access(node, write, address, data, status, read_data);
+    if (status != expected) begin
+      board.fail($sformatf("node %0d register %02h answered status %0d, expected %0d", node, address, status, expected));
+    end
+  endtask
+
+  // BRING-UP AND CONFIGURATION
+  task automatic wait_ring_cycles(input int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  task automatic wait_loaded(input int n);
+    logic [31:0] data;
+    real         deadline;
+    deadline = $realtime + 40000.0;
+    do begin
+      reg_read(n, REG_STATUS, data);
+      if ($realtime > deadline) board.fail($sformatf("ringlet %0d domains not loaded 40 us after reset (status %08h)", n, data));
+    end while (data[2:0] != 3'b111 && !board.failed);
+  endtask
+
+  task automatic program_station(input int n);
+    reg_write(n, REG_STATION_LO, board.station[n][31:0]);
+    reg_write(n, REG_STATION_HI, {16'd0, board.station[n][47:32]});
+  endtask
+
+  task automatic program_ringlet(input int n, input bit fair_enable);
+    program_station(n);
+    reg_write(n, REG_TX_CTRL, {30'd0, fair_enable, board.ringlet_id[n]});
+    wait_loaded(n);
+  endtask
+
+  task automatic por_pulse(input real low_ns);
+    por_n = 1'b0;
+    #(low_ns);
+    por_n = 1'b1;
+  endtask
+
+  task automatic bring_up(input bit fair_enable);
+    logic [31:0] data;
+    for (int n = 0; n < 4; n++) los[n] = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 20'd0;
+    por_n = 1'b0;
+    wait (clocks_ready);
+    #(20.0 * ring_period);
+    por_n = 1'b1;
+    wait_ring_cycles(4);
+    for (int n = 0; n < 4; n++) program_ringlet(n, fair_enable);
+    wait_ring_cycles(16);
+    #(2000.0);
+    for (int n = 0; n < 4; n++) board.fair_relaxed[n] = 0;
+  endtask
+
+
+  task automatic wait_delivered(input real timeout_ns);
+    tb_frame first;
+    real     deadline;
+    int      count;
+    deadline = $realtime + timeout_ns;
+    count = board.undelivered(first);
+    while (count > 0 && $realtime < deadline) begin
+      #(1000.0);
+      count = board.undelivered(first);
+    end
+    if (count > 0) begin
+      foreach (board.frame_by_tag[tag]) begin
+        tb_frame g;
+        g = board.frame_by_tag[tag];
+        if (!g.may_lose && ((g.to_wire && !g.seen_wire) || (g.to_client && !g.seen_client && !g.copy_may_lose))) begin
+          $display("lost: tag %0d ringlet %0d, %0d bytes, %s, first byte in or accepted at %0.1f ns", g.tag, g.ringlet,
+                   g.data.size(), g.from_client ? "client add" : (g.to_wire && !g.seen_wire) ? "received, for the wire" : "received, for the client",
+                   g.first_in_ns);
+        end
+      end
+      board.fail($sformatf("%0d frames lost, first tag %0d of ringlet %0d, %0d bytes, %s%s, first byte in at %0.1f ns", count,
+                     first.tag, first.ringlet, first.data.size(), first.from_client ? "client add" : "received",
+                     (first.to_wire && !first.seen_wire) ? " for the wire" : " for the client", first.first_in_ns));
+    end
+  endtask
+
+
+
+  task automatic pass();
+    int sent_wire;
+    int sent_client;
+    int excused;
+    sent_wire = 0;
+    sent_client = 0;
+    excused = 0;
+    if (board.failed) return;
+    foreach (board.frame_by_tag[tag]) begin
+      tb_frame f;
+      f = board.frame_by_tag[tag];
+      if (f.seen_wire) sent_wire++;
+      if (f.seen_client) sent_client++;
+      if (f.started && (f.may_lose || f.copy_may_lose) && ((f.to_wire && !f.seen_wire) || (f.to_client && !f.seen_client))) excused++;
+    end
+    $display("checked %0d frames on the wire and %0d at m_axis; %0d lost where a reset or restart allows it",
+             sent_wire, sent_client, excused);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic settle_traffic(input real timeout_ns);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    for (int n = 0; n < 4; n++) begin
+      background_rx[n] = 0;
+      background_add[n] = 0;
+    end
+    while ($realtime < deadline) begin
+      bit busy;
+      busy = (board.client_urgent.size() > 0) || s_axis_tvalid;
+      for (int n = 0; n < 4; n++) busy = busy || board.rx_queue[n].size() > 0 || board.client_queue[n].size() > 0;
+      if (!busy) break;
+      #(200.0);
+    end
+  endtask
+
+  // TEST: SUSTAINED WORKLOAD
+  task automatic test_workload();
+    longint start_bytes [4];
+    longint start_cycle;
+    int     line_min;
+    bring_up(1);
+    // Class C only: a small class B region leaves C room for a longest frame and a queue of short ones.
+    reg_write(NODE_TOP, REG_MAX_LEN_AB, {5'd0, 11'd256, 5'd0, 11'd512});
+    for (int n = 0; n < 4; n++) reg_write(NODE_TOP, REG_REGION + n, {7'd0, 9'd33, 7'd0, 9'd65});
+    wait_ring_cycles(32);
+
+    burst_measure = 1;
+    for (int n = 0; n < 4; n++) begin
+      background_rx[n] = 1;
+      background_add[n] = 1;
+    end
+
+    // window
+    repeat (600) @(posedge tx_clk);
+    start_cycle = tx_cycles;
+    for (int n = 0; n < 4; n++) start_bytes[n] = wire_byte_total[n];
+    repeat (2000) @(posedge tx_clk);
+    line_min = 1000;
+    for (int n = 0; n < 4; n++) begin
+      int permille;
+      permille = int'((wire_byte_total[n] - start_bytes[n]) * 1000 / (tx_cycles - start_cycle));
+      $display("ringlet %0d: %0d bytes in %0d tx clocks, %0d fairness frames", n, wire_byte_total[n] - start_bytes[n],
+               tx_cycles - start_cycle, board.wire_fair_frames[n]);
+      if (permille < line_min) line_min = permille;
+    end
+    $display("FIGURE line_permille %0d", line_min);
+
+    // longest adds to ringlets that keep adding and forwarding
+    for (int n = 0; n < 4; n++) begin
+      tb_frame f;
+      f = board.make_add_frame(n, LENGTH_MAX, CLASS_C);
+      board.push_add(f);
+    end
+    repeat (600) @(posedge tx_clk);
+
+    // longest copied frames for the egress figure
+    settle_traffic(40000.0);
+    for (int n = 0; n < 4; n++) board.inject_rx(board.make_rx_frame(n, LENGTH_MAX, KIND_COPY, CLASS_C));
+    wait_delivered(60000.0);
+    if (ingress_frames_measured == 0 || egress_spans_measured == 0) board.fail("no client burst was measured");
+    $display("ingress least %0d permille over %0d frames, egress least %0d permille over %0d bursts",
+             ingress_min_permille, ingress_frames_measured, egress_min_permille, egress_spans_measured);
+    $display("FIGURE client_burst_permille %0d", (ingress_min_permille < egress_min_permille) ? ingress_min_permille : egress_min_permille);
+    pass();
+  endtask
+
+  // TEST: CLASS A LATENCY WITH CLOCK OFFSET
+  task automatic test_latency();
+    int lengths [3] = '{24, 301, LENGTH_MAX};
+    bring_up(0);
+    board.latency_on = 1;
+
+    // receive clocks 100 ppm slow on ringlets 0 and 2, 100 ppm fast on 1 and 3
+    for (int n = 0; n < 4; n++) rx_period[n] = board.rx_nominal * ((n % 2 == 0) ? 1.0001 : 0.9999);
+    for (int n = 0; n < 4; n++) begin
+      foreach (lengths[i]) begin
+        tb_frame f;
+        f = board.make_rx_frame(n, lengths[i], KIND_TRANSIT, (i % 2 == 0) ? CLASS_A0 : CLASS_A1);
+        f.gap = 40;
+        board.inject_rx(f);
+      end
+      for (int i = 0; i < 2; i++) board.inject_rx(board.make_rx_frame(n, LENGTH_MAX, KIND_TRANSIT, CLASS_A0));
+    end
+    wait_delivered(200000.0);
+    if (board.latency_count == 0) board.fail("no class A latency was measured");
+    $display("class A latency measured on %0d frames", board.latency_count);
+    $display("FIGURE classa_latency_cycles %0d", int'($ceil(board.latency_max - 0.001)));
+    pass();
+  endtask
+
+  // RECEIVE CLOCK STOP AND RESTART
+  task automatic restart_checks(input int n, input bit longest);
+    tb_frame f;
+    // a frame exactly 512 periods after the restart, then strip and copy with the programmed station
+    f = board.make_rx_frame(n, longest ? LENGTH_MAX : 200, KIND_TRANSIT, CLASS_C);
+    f.start_after_ns = rx_restart_ns[n] + 512.0 * board.rx_nominal;
+    board.inject_rx(f);
+    board.inject_rx(board.make_rx_frame(n, 64, KIND_COPY, CLASS_C));
+    board.inject_rx(board.make_rx_frame(n, 64, KIND_STRIP, CLASS_A0));
+    board.inject_rx(board.make_rx_frame(n, 100, KIND_GROUP, CLASS_B));
+    board.inject_rx(board.make_rx_frame(n, 64, KIND_TRANSIT, CLASS_A0));
+  endtask
+
+  task automatic rx_clock_stop(input int n);
+    int saved;
+    saved = background_rx[n];
+    board.abort_ok[n]++;
+    board.allow_loss_rx(n);
+    rx_running[n] = 0;
+    rx_restart_ns[n] = 1.0e18;
+    #(40.0 * board.random_unit());
+    los[n] = 1'b1;
+    #(500.0 + 1000.0 * board.random_unit());
+    rx_flush[n] = 1;
+    rx_running[n] = 1;
+    repeat (4) @(posedge rx_clk[n]);
+    #(rx_period[n] * board.random_unit());
+    los[n] = 1'b0;
+    rx_restart_ns[n] = $realtime;
+    abort_window_close(n);
+    background_rx[n] = 0;
+    restart_checks(n, 1);
+    background_rx[n] = saved;
+  endtask
+
+  // OUT-OF-SERVICE CYCLE
+  logic [3:0] oos_mask;
+
+  task automatic wait_oos(input int n, input bit down);
+    logic [31:0] data;
+    real         deadline;
+    deadline = $realtime + 40000.0;
+    do begin
+      reg_read(NODE_TOP, REG_OOS_STATUS, data);
+      if ($realtime > deadline) begin
+        board.fail($sformatf("out-of-service sequence of ringlet %0d did not finish (OOS_STATUS %08h)", n, data));
+      end
+    end while ((data[n] != down || data[4 + n]) && !board.failed);
+  endtask
+
+  task automatic oos_cycle(input int n, input bit restart_checks_on);
+    int saved_add;
+    saved_add = background_add[n];
+    background_add[n] = 0;
+    while (board.client_queue[n].size() > 0) begin
+      tb_frame g;
+      g = board.client_queue[n].pop_front();
+      g.to_wire = 0;
+      g.may_lose = 1;
+    end
+    board.allow_loss_add(n, 0);
+    board.allow_loss_rx(n);
+    rx_restart_ns[n] = 1.0e18;
+    board.abort_ok[n]++;
+    oos_mask[n] = 1'b1;
+    if (board.trace) $display("%0.1f out of service r%0d", $realtime, n);
+    reg_write(NODE_TOP, REG_OOS_REQ, {28'd0, oos_mask});
+    board.allow_loss_add(n, 0);
+    wait_oos(n, 1);
+    rx_down[n] = 1;
+    #(1000.0 + 1000.0 * board.random_unit());
+    rx_down[n] = 0;
+    oos_mask[n] = 1'b0;
+    if (board.trace) $display("%0.1f back in service r%0d", $realtime, n);
+    reg_write(NODE_TOP, REG_OOS_REQ, {28'd0, oos_mask});
+    rx_restart_ns[n] = $realtime;
+    wait_oos(n, 0);
+    board.abort_ok[n]--;
+    read_after_reset(n, REG_STATION_LO, board.station[n][31:0], 32'hFFFF_FFFF);
+    background_add[n] = saved_add;
+    if (restart_checks_on) restart_checks(n, 1);
+  endtask
+
+  // TEST: CLOCK STOP AND RESTART UNDER TRAFFIC
+  task automatic test_clock_stop();
+    int order [4];
+    bring_up(1);
+    oos_mask = 4'd0;
+    for (int n = 0; n < 4; n++) begin
+      background_rx[n] = 2;
+      background_add[n] = 1;
+      order[n] = n;
+    end
+    for (int i = 3; i > 0; i--) begin
+      int j;
+      int t;
+      j = board.random_range(0, i);
+      t = order[i];
+      order[i] = order[j];
+      order[j] = t;
+    end
+    #(3000.0);
+    foreach (order[i]) begin
+      #(500.0 + 2000.0 * board.random_unit());
+      rx_clock_stop(order[i]);
+      #(500.0 + 2000.0 * board.random_unit());
+      oos_cycle(order[i], 1);
+    end
+    #(10000.0);
+    settle_traffic(40000.0);
+    wait_delivered(100000.0);
+    for (int n = 0; n < 4; n++) reg_expect(n, REG_STATION_HI, {16'd0, board.station[n][47:32]}, 32'h0000_FFFF);
+    pass();
+  endtask
+
+  // TEST: EACH RESET DOMAIN ALONE IN MID-TRAFFIC
+  task automatic domain_reset(input int n, input int domain);
+    logic [7:0]  address;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] soft_bits;
+    int          event_id;
+    tb_frame     f;
+    board.loss_events++;
+    event_id = board.loss_events;
+    case (domain)
+      0: begin address = REG_STATION_LO; value = board.station[n][31:0]; mask = 32'hFFFF_FFFF; end
+      1: begin address = REG_CORE_CTRL; value = 32'd1; mask = 32'h1; end
+      default: begin address = REG_TX_CTRL; value = {30'd0, 1'b1, board.ringlet_id[n]}; mask = 32'h3; end
+    endcase
+    soft_bits = 32'd1 << (4 * domain + n);
+    if (board.trace) $display("%0.1f soft reset r%0d domain %0d", $realtime, n, domain);
+
+    // what a reset of this domain may lose
+    if (domain == 0) begin
+      board.abort_ok[n]++;
+      board.allow_loss_rx(n);
+      rx_restart_ns[n] = 1.0e18;
+    end
+    if (domain == 1) begin
+      board.abort_ok[n]++;
+      foreach (board.frame_by_tag[tag]) begin
+        tb_frame g;
+        g = board.frame_by_tag[tag];
+        if (g.ringlet == n && !g.from_client && g.to_client && !g.seen_client && g.started) g.copy_may_lose = 1;
+      end
+      copy_restart_ns[n] = 1.0e18;
+      board.allow_loss_add(n, event_id);
+    end
+    if (domain == 2) begin
+      foreach (board.frame_by_tag[tag]) begin
+        tb_frame g;
+        g = board.frame_by_tag[tag];
+        if (g.ringlet == n && !g.from_client && g.to_wire && !g.seen_wire && g.started) g.may_lose = 1;
+      end
+      board.allow_loss_add(n, event_id);
+      rx_restart_ns[n] = 1.0e18;
+      board.cut_ok[n]++;
+      board.abort_ok[n]++;
+    end
+
+    reg_write(NODE_TOP, REG_SOFT_RESET, soft_bits);
+    if (domain == 0) rx_down[n] = 1;
+    if (domain == 2) begin
+      foreach (board.frame_by_tag[tag]) begin
+        tb_frame g;
+        g = board.frame_by_tag[tag];
+        if (g.ringlet == n && !g.from_client && g.to_wire && !g.seen_wire && g.started) g.may_lose = 1;
+      end
+      board.allow_loss_add(n, event_id);
+    end
+    if (domain == 1) board.allow_loss_add(n, event_id);
+    wait_reset_seen(n, address);
+    expect_status(n, 1, address, value ^ mask, STATUS_RESET);
+    if (domain == 2) begin
+      repeat (4) @(negedge tx_clk);
+      tx_reset_hold[n] = 1;
+    end
+    #(500.0 + 1000.0 * board.random_unit());
+    if (domain == 2) tx_reset_hold[n] = 0;
+    if (domain == 0) rx_down[n] = 0;
+    if (domain == 1 || domain == 2) board.allow_loss_add(n, event_id);
+    reg_write(NODE_TOP, REG_SOFT_RESET, 32'd0);
+
+    // first cycle after the reset: a client frame and a register access
+    board.push_urgent_add(board.make_add_frame(n, 64, CLASS_C));
+    if (domain == 0 || domain == 2) rx_restart_ns[n] = $realtime;
+    if (domain == 1) copy_restart_ns[n] = $realtime;
+    if (domain == 0) abort_window_close(n);
+    read_after_reset(n, address, value, mask);
+    if (domain == 2) board.cut_ok[n]--;
+    if (domain == 1 || domain == 2) abort_window_close(n);
+    if (domain == 0) restart_checks(n, 0);
+  endtask
+
+  // A receive reset may end a cut-through frame on the wire with the abort code, until shortly after the restart.
+  task automatic abort_window_close(input int n);
+    fork
+      begin
+        #(3000.0);
+        board.abort_ok[n]--;
+      end
+    join_none
+  endtask
+
+  task automatic los_pulse(input int n, input real width_ns);
+    if (board.trace) $display("%0.1f los pulse r%0d", $realtime, n);
+    board.abort_ok[n]++;
+    board.allow_loss_rx(n);
+    rx_restart_ns[n] = 1.0e18;
+    los[n] = 1'b1;
+    rx_down[n] = 1;
+    #(width_ns);
+    rx_down[n] = 0;
+    los[n] = 1'b0;
+    rx_restart_ns[n] = $realtime;
+    abort_window_close(n);
+  endtask
+
+  task automatic test_resets();
+    int      discards_before [4];
+    real     release_ns;
+    tb_frame urgent;
+    int      status;
+    logic [31:0] data;
+    bring_up(1);
+    for (int n = 0; n < 4; n++) begin
+      background_rx[n] = 2;
+      background_add[n] = 1;
+    end
+    #(3000.0);
+
+    // por_n in mid-traffic: the top domains
+    for (int n = 0; n < 4; n++) begin
+      background_rx[n] = 2;
+      background_add[n] = 1;
+    end
+    #(4000.0);
+    for (int n = 0; n < 4; n++) begin
+      background_rx[n] = 0;
+      background_add[n] = 0;
+    end
+    for (int n = 0; n < 4; n++) begin
+      board.allow_loss_rx(n);
+      board.allow_loss_add(n, 0);
+      rx_restart_ns[n] = 1.0e18;
+      board.fair_relaxed[n] = 1;
+      board.abort_ok[n]++;
+      board.cut_ok[n]++;
+      rx_down[n] = 1;
+    end
+    por_n = 1'b0;
+    ingress_flush = 1;
+    if (board.trace) $display("%0.1f por_n low", $realtime);
+    for (int n = 0; n < 4; n++) begin
+      rx_flush[n] = 1;
+      board.forget_queued(n);
+      board.allow_loss_rx(n);
+      board.allow_loss_add(n, 0);
+    end
+    // A frame held at s_axis through the reset must wait for tready and then be sent.
+    wait (!s_axis_tvalid || reset_settled);
+    wait (reset_settled);
+    for (int n = 0; n < 4; n++) begin
+      board.allow_loss_add(n, 0);
+      while (board.client_queue[n].size() > 0) begin
+        tb_frame g;
+        g = board.client_queue[n].pop_front();
+        g.may_lose = 1;
+      end
+    end
+    urgent = board.make_add_frame(1, 64, CLASS_C);
+    board.push_urgent_add(urgent);
+    // Short frames that start and end inside the reset must be ignored.
+    for (int n = 0; n < 4; n++) board.inject_rx(board.make_rx_frame(n, 24, KIND_TRANSIT, CLASS_A0));
+    #(20.0 * ring_period);
+    for (int n = 0; n < 4; n++) begin
+      rx_down[n] = 0;
+      tx_reset_hold[n] = 0;
+    end
+    egress_flush = 1;
+    for (int n = 0; n < 4; n++) wire_flush[n] = 1;
+    por_n = 1'b1;
+    release_ns = $realtime;
+    if (board.trace) $display("%0.1f por_n high", $realtime);
+
+    // first ring cycle after the ring domain's synchronizer releases
+    wait_ring_cycles(3);
+    ring_access(NODE_TOP, 0, REG_TOP_ID, 32'd0, status, data);
+    if (status != STATUS_OK || data != 32'h5250_1001) begin
+      board.fail($sformatf("top ID read right after por_n: status %0d data %08h", status, data));
+    end
+    for (int n = 0; n < 4; n++) begin
+      board.station_old[n] = board.station[n];
+      program_ringlet(n, 1);
+      rx_restart_ns[n] = $realtime;
+      board.abort_ok[n]--;
+      board.cut_ok[n]--;
+    end
+    #(2000.0);
+    for (int n = 0; n < 4; n++) begin
+      board.fair_relaxed[n] = 0;
+      for (int s = 0; s < STREAMS; s++) board.last_seq[n][s] = 0;
+    end
+    for (int n = 0; n < 4; n++) begin
+      background_rx[n] = 2;
+      background_add[n] = 1;
+    end
+    #(10000.0);
+    settle_traffic(40000.0);
+    wait_delivered(100000.0);
+    // Counters restart at por_n, so they hold exactly the frames started with s_axis_send at 0 since then.
+    for (int n = 0; n < 4; n++) begin
+      int unsent;
+      unsent = 0;
+      for (int i = 0; i < urgent_unsent[n].size(); i++) begin
+        if (urgent_unsent[n][i].first_in_ns > release_ns && !urgent_unsent[n][i].seen_wire) unsent++;
+      end
+      reg_read(NODE_TOP, REG_ADD_DISCARDS + n, data);
+      if (data != unsent) begin
+        board.fail($sformatf("ADD_DISCARDS_R%0d reads %0d after por_n, but %0d frames started with s_axis_send 0 were not sent%s",
+                             n, data, unsent, (n == 1 && !urgent.seen_wire) ? ", the frame held through the reset among them" : ""));
+      end
+      urgent_unsent[n].delete();
+    end
+
+    // each partition domain alone
+    for (int n = 0; n < 4; n++) begin
+      reg_read(NODE_TOP, REG_ADD_DISCARDS + n, data);
+      discards_before[n] = data;
+      background_rx[n] = 2;
+      background_add[n] = 1;
+    end
+    #(3000.0);
+    for (int n = 0; n < 4; n++) begin
+      #(1000.0 * board.random_unit() + 200.0);
+      los_pulse(n, 300.0 + 400.0 * board.random_unit());
+      read_after_reset(n, REG_STATION_LO, board.station[n][31:0], 32'hFFFF_FFFF);
+      restart_checks(n, 0);
+      for (int domain = 0; domain < 3; domain++) begin
+        #(1000.0 * board.random_unit() + 500.0);
+        domain_reset(n, domain);
+      end
+    end
+    #(10000.0);
+    settle_traffic(40000.0);
+    wait_delivered(100000.0);
+    board.check_loss_budget();
+    for (int n = 0; n < 4; n++) begin
+      int unsent;
+      int cut;
+      unsent = 0;
+      for (int i = 0; i < urgent_unsent[n].size(); i++) if (!urgent_unsent[n][i].seen_wire) unsent++;
+      cut = board.budget_lost(n);
+      reg_read(NODE_TOP, REG_ADD_DISCARDS + n, data);
+      // Frames cut by a core or transmit reset may or may not be counted.
+      if (data < discards_before[n] + unsent || data > discards_before[n] + unsent + cut) begin
+        board.fail($sformatf("ADD_DISCARDS_R%0d rose by %0d, but %0d frames started with s_axis_send 0 and %0d frames cut by resets were not sent",
+                             n, data - discards_before[n], unsent, cut));
+      end
+    end
+
+    pass();
+  endtask
+
+  // TEST: SHAPERS AND FAIRNESS
+  task automatic test_fairness();
+    longint start_class [4][4];
+    longint start_add [4];
+    longint start_total [4];
+    longint start_cycle;
+    longint window;
+    logic [31:0] data;
+    int discards_before;
+    int lost_before;
+    bring_up(1);
+
+    // congestion: ringlet 2 limited by the rate received on its partner, the others add at their full share
+    for (int n = 0; n < 4; n++) begin
+      while (board.client_queue[n].size() > 0) begin
+        tb_frame g;
+        g = board.client_queue[n].pop_front();
+        g.may_lose = 1;
+        g.to_wire = 0;
+      end
+    end
+    settle_traffic(100000.0);
+    wait_delivered(200000.0);
+    for (int n = 0; n < 4; n++) begin
+      reg_write(n, REG_RATE_A0, 32'd0);
+      reg_write(n, REG_RATE_A1, 32'd0);
+      reg_write(n, REG_RATE_B, 32'd0);
+    end
+    reg_read(NODE_TOP, REG_ADD_DISCARDS + 2, data);
+    discards_before = data;
+    lost_before = board.lost_count(2, 1);
+    client_respect_send[2] = 0;
+    stall_check = 1;
+    fair_inject_on = 1;
+    fork
+      begin
+        while (!board.failed && fair_inject_on) begin
+          board.inject_rx(board.make_fair_frame(3, 16'h2000));
+          repeat (400) @(negedge tx_clk);
+        end
+      end
+    join_none
+    for (int n = 0; n < 4; n++) background_add[n] = 1;
+    repeat (800) @(posedge tx_clk);
+    start_cycle = tx_cycles;
+    for (int n = 0; n < 4; n++) start_add[n] = board.wire_add_bytes[n];
+    repeat (2500) @(posedge tx_clk);
+    window = tx_cycles - start_cycle;
+    for (int n = 0; n < 4; n++) begin
+      longint sent;
+      sent = board.wire_add_bytes[n] - start_add[n];
+      $display("congestion: ringlet %0d added %0d bytes in %0d clocks", n, sent, window);
+      if (n == 2) begin
+        if (sent > window / 8 + 3232 + 128 || sent == 0) board.fail($sformatf("ringlet 2 added %0d bytes at a received fair rate of 1/8", sent));
+      end else if (n != 3) begin
+        if (sent * 100 < window * 95) board.fail($sformatf("ringlet %0d added %0d bytes in %0d clocks, not its full share", n, sent, window));
+      end
+    end
+    reg_read(2, REG_TX_FAIR, data);
+    if (data[31:16] != 16'h2000) board.fail($sformatf("ringlet 2 allowed rate %04h, expected the received 2000", data[31:16]));
+    fair_inject_on = 0;
+    stall_check = 0;
+    for (int n = 0; n < 4; n++) background_add[n] = 0;
+    settle_traffic(100000.0);
+    foreach (board.frame_by_tag[tag]) begin
+      tb_frame g;
+      g = board.frame_by_tag[tag];
+      if (g.ringlet == 2 && g.from_client && !g.sent_with_send) g.may_lose = 1;
+    end
+    wait_delivered(400000.0);
+    reg_read(NODE_TOP, REG_ADD_DISCARDS + 2, data);
+    if (int'(data) - discards_before != board.lost_count(2, 1) - lost_before) begin
+      board.fail($sformatf("ringlet 2 ADD_DISCARDS rose by %0d, but %0d frames were not sent", int'(data) - discards_before,
+                     board.lost_count(2, 1) - lost_before));
+    end
+    if (int'(data) == discards_before) board.fail("congestion run discarded no frame on the full region");
+
+    // committed rates on ringlet 0, and on ringlet 2 committed rates that sum to the whole line
+    reg_write(0, REG_RATE_A0, 32'h4000_0000);
+    reg_write(0, REG_RATE_A1, 32'h0000_0000);
+    reg_write(0, REG_RATE_B,  32'h2000_0000);
+    reg_write(2, REG_RATE_A0, 32'h8000_0000);
+    reg_write(2, REG_RATE_B,  32'h7FFF_FFFF);
+    reg_write(0, REG_SHAPER_LIMITS, {16'd512, 16'd256});
+    reg_write(2, REG_SHAPER_LIMITS, {16'd512, 16'd256});
+    for (int n = 0; n < 4; n++) reg_write(NODE_TOP, REG_REGION + n, {7'd0, 9'd160, 7'd0, 9'd100});
+    reg_write(NODE_TOP, REG_MAX_LEN_AB, {5'd0, 11'd512, 5'd0, 11'd512});
+    wait_ring_cycles(32);
+
+    // backlog of every class
+    backlog_on = 1;
+    fork
+      begin
+        while (backlog_on && !board.failed) begin
+          for (int n = 0; n < 4; n += 2) begin
+            // two frames of each class waiting, so a blocked class never starves the others
+            for (int c = 0; c < 3; c++) begin
+              int sc;
+              int waiting;
+              sc = (c == 0) ? CLASS_A0 : (c == 1) ? CLASS_B : CLASS_C;
+              waiting = 0;
+              for (int i = 0; i < board.client_queue[n].size(); i++) if (board.client_queue[n][i].sc == sc) waiting++;
+              if (waiting < 2) board.push_add(board.make_add_frame(n, 128, sc));
+            end
+          end
+          @(negedge core_clk);
+        end
+      end
+    join_none
+    for (int n = 0; n < 4; n += 2) client_respect_send[n] = 1;
+    repeat (1000) @(posedge tx_clk);
+    start_cycle = tx_cycles;
+    for (int n = 0; n < 4; n++) begin
+      start_total[n] = wire_byte_total[n];
+      start_add[n] = board.wire_add_bytes[n];
+      for (int c = 0; c < 4; c++) start_class[n][c] = board.wire_class_bytes[n][c];
+    end
+    repeat (4000) @(posedge tx_clk);
+    window = tx_cycles - start_cycle;
+    backlog_on = 0;
+    begin
+      longint a0;
+      longint a1;
+      longint b;
+      longint c;
+      longint total;
+      longint slack;
+      slack = 512 + 2 * 128;
+      a0 = board.wire_class_bytes[0][CLASS_A0] - start_class[0][CLASS_A0];
+      a1 = board.wire_class_bytes[0][CLASS_A1] - start_class[0][CLASS_A1];
+      b  = board.wire_class_bytes[0][CLASS_B] - start_class[0][CLASS_B];
+      c  = board.wire_class_bytes[0][CLASS_C] - start_class[0][CLASS_C];
+      total = wire_byte_total[0] - start_total[0];
+      $display("ringlet 0 over %0d clocks: A0 %0d A1 %0d B %0d C %0d total %0d", window, a0, a1, b, c, total);
+      if (a0 < window / 4 - slack || a0 > window / 4 + slack) board.fail($sformatf("ringlet 0 class A0 sent %0d bytes, committed %0d", a0, window / 4));
+      if (b < window / 8 - slack) board.fail($sformatf("ringlet 0 class B sent %0d bytes, committed %0d", b, window / 8));
+      if (total * 100 < window * 97) board.fail($sformatf("ringlet 0 line not full with backlogged adds: %0d bytes in %0d clocks", total, window));
+      a0 = board.wire_class_bytes[2][CLASS_A0] - start_class[2][CLASS_A0];
+      b  = board.wire_class_bytes[2][CLASS_B] - start_class[2][CLASS_B];
+      c  = board.wire_class_bytes[2][CLASS_C] - start_class[2][CLASS_C];
+      $display("ringlet 2 over %0d clocks: A0 %0d B %0d C %0d", window, a0, b, c);
+      // The downstream shaper may still hold its high limit (512 bytes) when the window opens.
+      if (c > 512 + 128) board.fail($sformatf("ringlet 2 class C sent %0d bytes with the whole line committed", c));
+      if (a0 < window / 2 - slack) board.fail($sformatf("ringlet 2 class A0 sent %0d bytes, committed half the line", a0));
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      while (board.client_queue[n].size() > 0) begin
+        tb_frame g;
+        g = board.client_queue[n].pop_front();
+        g.may_lose = 1;
+        g.to_wire = 0;
+      end
+    end
+    settle_traffic(100000.0);
+    wait_delivered(200000.0);
+    pass();
+  endtask
+
+  // TEST: REGISTER RING
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [7:0]  rw_address [10] = '{REG_STATION_LO, REG_STATION_HI, REG_TX_CTRL, REG_STQ_LOW_MED, REG_STQ_HIGH_FULL,
+                                     REG_RATE_A0, REG_RATE_A1, REG_RATE_B, REG_FAIR_COEF, REG_INTERVALS};
+    logic [31:0] rw_mask [10] = '{32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_0003, 32'h01FF_01FF, 32'h01FF_01FF,
+                                  32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'hFFFF_FFFF};
+    int status;
+    int focus;
+    for (int n = 0; n < 4; n++) los[n] = 1'b0;
+    focus = board.random_range(0, 3);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 20'd0;
+    por_n = 1'b0;
+    #(20.0 * ring_period);
+    por_n = 1'b1;
+    wait_ring_cycles(4);
+
+    // reset values
+    reg_expect(NODE_TOP, REG_TOP_ID, 32'h5250_1001, 32'hFFFF_FFFF);
+    reg_expect(NODE_TOP, REG_OOS_REQ, 32'd0, 32'hFFFF_FFFF);
+    reg_expect(NODE_TOP, REG_SOFT_RESET, 32'd0, 32'hFFFF_FFFF);
+    for (int n = 0; n < 4; n++) begin
+      reg_expect(NODE_TOP, REG_REGION + n, {7'd0, 9'd206, 7'd0, 9'd100}, 32'hFFFF_FFFF);
+      reg_expect(NODE_TOP, REG_ADD_DISCARDS + n, 32'd0, 32'hFFFF_FFFF);
+      reg_expect(NODE_TOP, REG_RCV_DROPS + n, 32'd0, 32'hFFFF_FFFF);
+    end
+    reg_expect(NODE_TOP, REG_MAX_LEN_AB, {5'd0, 11'd1616, 5'd0, 11'd512}, 32'hFFFF_FFFF);
+    reg_expect(NODE_TOP, REG_MAX_LEN_C, 32'd1616, 32'hFFFF_FFFF);
+    for (int n = 0; n < 4; n++) begin
+      wait_loaded(n);
+      reg_expect(n, REG_ID, 32'h5250_0001, 32'hFFFF_FFFF);
+      reg_expect(n, REG_STATUS, 32'd7, 32'hFFFF_FFFF);
+      if (n != focus) continue;
+      reg_expect(n, REG_STATION_LO, 32'd0, 32'hFFFF_FFFF);
+      reg_expect(n, REG_STATION_HI, 32'd0, 32'hFFFF_FFFF);
+      reg_expect(n, REG_TX_CTRL, 32'd2, 32'hFFFF_FFFF);
+      reg_expect(n, REG_STQ_LOW_MED, {7'd0, 9'd96, 7'd0, 9'd64}, 32'hFFFF_FFFF);
+      reg_expect(n, REG_STQ_HIGH_FULL, {7'd0, 9'd384, 7'd0, 9'd128}, 32'hFFFF_FFFF);
+      reg_expect(n, REG_RATE_A0, 32'd0, 32'hFFFF_FFFF);
+      reg_expect(n, REG_RATE_A1, 32'd0, 32'hFFFF_FFFF);
+      reg_expect(n, REG_RATE_B, 32'd0, 32'hFFFF_FFFF);
+      reg_expect(n, REG_FAIR_COEF, 32'h0000_6662, 32'hFFFF_FFFF);
+      reg_expect(n, REG_INTERVALS, {16'd1000, 16'd1000}, 32'hFFFF_FFFF);
+      reg_expect(n, REG_SHAPER_LIMITS, {16'd3232, 16'd1616}, 32'hFFFF_FFFF);
+      reg_expect(n, REG_CORE_CTRL, 32'd1, 32'hFFFF_FFFF);
+      for (logic [7:0] a = REG_RX_FRAMES; a <= REG_RX_ABORTS; a++) reg_expect(n, a, 32'd0, 32'hFFFF_FFFF);
+      reg_expect(n, REG_TX_STQ_WORDS, 32'd0, 32'hFFFF_FFFF);
+      reg_read(n, REG_TX_FAIR, data);
+      reg_read(n, REG_TX_FRAMES, data);
+      reg_expect(n, REG_CORE_COPIED, 32'd0, 32'hFFFF_FFFF);
+    end
+
+    // write and read back every writable register
+    for (int n = focus; n <= focus; n++) begin
+      foreach (rw_address[i]) begin
+        value = board.random32() & rw_mask[i];
+        reg_write(n, rw_address[i], value);
+        reg_expect(n, rw_address[i], value, 32'hFFFF_FFFF);
+      end
+      value = {board.random32()[15:0], board.random32()[15:0]};
+      reg_write(n, REG_SHAPER_LIMITS, value);
+      reg_expect(n, REG_SHAPER_LIMITS, value, 32'hFFFF_FFFF);
+      reg_write(n, REG_CORE_CTRL, 32'd0);
+      reg_expect(n, REG_CORE_CTRL, 32'd0, 32'hFFFF_FFFF);
+      reg_write(n, REG_CORE_CTRL, 32'd1);
+    end
+    for (int n = 0; n < 4; n++) begin
+      begin
+        int a;
+        a = board.random_range(65, 100);
+        value = {7'd0, 9'(board.random_range(203, 309 - a)), 7'd0, 9'(a)};
+      end
+      reg_write(NODE_TOP, REG_REGION + n, value);
+      reg_expect(NODE_TOP, REG_REGION + n, value, 32'hFFFF_FFFF);
+    end
+    value = {5'd0, 11'(board.random_range(24, 1616)), 5'd0, 11'(board.random_range(24, 512))};
+    reg_write(NODE_TOP, REG_MAX_LEN_AB, value);
+    reg_expect(NODE_TOP, REG_MAX_LEN_AB, value, 32'hFFFF_FFFF);
+    value = 32'(board.random_range(24, 1616));
+    reg_write(NODE_TOP, REG_MAX_LEN_C, value);
+    reg_expect(NODE_TOP, REG_MAX_LEN_C, value, 32'hFFFF_FFFF);
+
+    // unknown registers and nodes
+    expect_status(0, 0, 8'h0E, 32'd0, STATUS_NOREG);
+    expect_status(1, 0, 8'h18, 32'd0, STATUS_NOREG);
+    expect_status(2, 1, 8'hFF, 32'h1234_5678, STATUS_NOREG);
+    expect_status(NODE_TOP, 0, 8'h0A, 32'd0, STATUS_NOREG);
+    for (int hop = 5; hop < 8; hop++) begin
+      logic [31:0] echo;
+      ring_send({2'b01, 3'(hop), 3'b000}, REG_ID, 32'd0, status, echo);
+      if (status != STATUS_NOREG) board.fail($sformatf("read with hop %0d answered status %0d, expected 3", hop, status));
+    end
+
+    // programmed values, then domain resets with access errors and reload
+    for (int n = 0; n < 4; n++) begin
+      reg_write(n, REG_RATE_A0, 32'd0);
+      reg_write(n, REG_RATE_A1, 32'd0);
+      reg_write(n, REG_RATE_B, 32'd0);
+      reg_write(n, REG_SHAPER_LIMITS, {16'd3232, 16'd1616});
+      reg_write(n, REG_STQ_LOW_MED, {7'd0, 9'd96, 7'd0, 9'd64});
+      reg_write(n, REG_STQ_HIGH_FULL, {7'd0, 9'd384, 7'd0, 9'd128});
+      reg_write(n, REG_FAIR_COEF, 32'h0000_6662);
+      reg_write(n, REG_INTERVALS, {16'd1000, 16'd1000});
+      program_ringlet(n, 1);
+    end
+    for (int n = 0; n < 4; n++) reg_write(NODE_TOP, REG_REGION + n, {7'd0, 9'd206, 7'd0, 9'd100});
+    reg_write(NODE_TOP, REG_MAX_LEN_AB, {5'd0, 11'd1616, 5'd0, 11'd512});
+    reg_write(NODE_TOP, REG_MAX_LEN_C, 32'd1616);
+    for (int n = focus; n <= focus; n++) begin
+      logic [31:0] soft_bits;
+      // rx domain: status of STATUS during the reset, error on a station access, reload afterwards
+      reg_write(NODE_TOP, REG_SOFT_RESET, 32'd1 << n);
+      wait_reset_seen(n, REG_STATION_LO);
+      reg_read(n, REG_STATUS, data);
+      if (data[0] != 1'b0) board.fail($sformatf("ringlet %0d STATUS %08h shows rx loaded during its reset", n, data));
+      expect_status(n, 0, REG_STATION_LO, 32'd0, STATUS_RESET);
+      expect_status(n, 1, REG_STATION_LO, 32'h0BAD_0BAD, STATUS_RESET);
+      expect_status(n, 0, REG_RX_FRAMES, 32'd0, STATUS_RESET);
+      reg_expect(n, REG_CORE_CTRL, 32'd1, 32'hFFFF_FFFF);
+      reg_write(NODE_TOP, REG_SOFT_RESET, 32'd0);
+      read_after_reset(n, REG_STATION_LO, board.station[n][31:0], 32'hFFFF_FFFF);
+
+      // core and tx domains
+      for (int domain = 1; domain < 3; domain++) begin
+        logic [7:0] address;
+        address = (domain == 1) ? REG_CORE_CTRL : REG_TX_CTRL;
+        soft_bits = 32'd1 << (4 * domain + n);
+        reg_write(NODE_TOP, REG_SOFT_RESET, soft_bits);
+        wait_reset_seen(n, address);
+        reg_write(NODE_TOP, REG_SOFT_RESET, 32'd0);
+        read_after_reset(n, address, (domain == 1) ? 32'd1 : {30'd0, 1'b1, board.ringlet_id[n]}, 32'hFFFF_FFFF);
+      end
+    end
+
+    // frames for this station after a reset and after a short loss of signal
+    for (int n = 0; n < 4; n++) begin
+      board.inject_rx(board.make_rx_frame(n, 64, KIND_COPY, CLASS_C));
+      board.inject_rx(board.make_rx_frame(n, 64, KIND_STRIP, CLASS_C));
+      board.inject_rx(board.make_rx_frame(n, 64, KIND_TRANSIT, CLASS_A0));
+    end
+    wait_delivered(40000.0);
+    for (int n = 0; n < 4; n++) begin
+      los_pulse(n, 100.0);
+      read_after_reset(n, REG_STATION_HI, {16'd0, board.station[n][47:32]}, 32'hFFFF_FFFF);
+      restart_checks(n, 0);
+    end
+    wait_delivered(100000.0);
+    for (int n = 0; n < 4; n++) begin
+      reg_read(n, REG_CORE_COPIED, data);
+      if (data == 0) board.fail($sformatf("ringlet %0d CORE_COPIED still 0 after copies", n));
+    end
+    pass();
+  endtask
+
+  // TEST: RECEIVE ERRORS
+  task automatic test_errors();
+    int expect_frames [4];
+    int expect_hec [4];
+    int expect_ttl [4];
+    int expect_aborts [4];
+    logic [31:0] data;
+    bring_up(1);
+    for (int n = 0; n < 4; n++) begin
+      expect_frames[n] = 0;
+      expect_hec[n] = 0;
+      expect_ttl[n] = 0;
+      expect_aborts[n] = 0;
+      board.abort_ok[n]++;
+    end
+    for (int n = 0; n < 4; n++) begin
+      for (int round = 0; round < 2; round++) begin
+        for (int kind = 0; kind < 10; kind++) begin
+          tb_frame f;
+          int      sc;
+          sc = (round == 0) ? CLASS_A0 : CLASS_C;
+          case (kind)
+            0: begin  // bad HEC on a transit frame
+              f = board.make_rx_frame(n, 80, KIND_TRANSIT, sc);
+              f.data[16] = f.data[16] ^ 8'h01;
+              expect_hec[n]++;
+            end
+            1: begin  // bad HEC on a frame for this station
+              f = board.make_rx_frame(n, 64, KIND_COPY, sc);
+              f.data[5] = f.data[5] ^ 8'h80;
+              expect_hec[n]++;
+            end
+            2: begin  // TTL expiry
+              f = board.make_rx_frame(n, 64, KIND_TRANSIT, sc);
+              f.data[0] = (round == 0) ? 8'd1 : 8'd0;
+              seal_header(f.data);
+              expect_ttl[n]++;
+            end
+            3: begin  // abort code
+              f = board.make_rx_frame(n, 300, KIND_TRANSIT, sc);
+              f.cut_kind = CUT_ABORT;
+              expect_aborts[n]++;
+            end
+            4: begin  // abort code on a copied frame
+              f = board.make_rx_frame(n, 100, KIND_COPY, sc);
+              f.cut_kind = CUT_ABORT;
+              expect_aborts[n]++;
+            end
+            5: begin  // idle inside a frame
+              f = board.make_rx_frame(n, 200, KIND_TRANSIT, sc);
+              f.cut_kind = CUT_IDLE;
+              f.cut_at = board.random_range(30, 150);
+              expect_aborts[n]++;
+            end
+            6: begin  // runt, ends before byte 19
+              f = board.make_rx_frame(n, (round == 0) ? 12 : 19, KIND_TRANSIT, sc);
+              expect_aborts[n]++;
+            end
+            7: begin  // giant on the first round, one past the limit
+              if (round == 0) begin
+                f = board.make_rx_frame(n, LENGTH_MAX + 1, KIND_TRANSIT, (n % 2 == 0) ? CLASS_A0 : CLASS_C);
+                expect_aborts[n]++;
+              end else begin
+                f = board.make_rx_frame(n, 40, KIND_STRIP, sc);
+              end
+            end
+            8: begin  // fairness frame is consumed
+              f = board.make_fair_frame(n, 16'hFFFF);
+            end
+            default: begin  // good frames between
+              f = board.make_rx_frame(n, 64, KIND_GROUP, CLASS_B);
+            end
+          endcase
+          f.gap = board.random_range(0, 3);
+          board.inject_rx(f);
+          expect_frames[n]++;
+          board.inject_rx(board.mixed_rx_frame(n, board.random_range(24, 90)));
+          expect_frames[n]++;
+        end
+      end
+      board.inject_rx(board.make_rx_frame(n, 64, KIND_COPY, CLASS_C));
+      expect_frames[n]++;
+    end
+    wait_delivered(200000.0);
+
+    // counters
+    for (int n = 0; n < 4; n++) begin
+      reg_expect(n, REG_RX_FRAMES, expect_frames[n], 32'h0000_FFFF);
+      reg_expect(n, REG_RX_HEC_ERRORS, expect_hec[n], 32'h0000_FFFF);
+      reg_expect(n, REG_RX_TTL, expect_ttl[n], 32'h0000_FFFF);
+      reg_expect(n, REG_RX_ABORTS, expect_aborts[n], 32'h0000_FFFF);
+    end
+
+    // loss of signal in mid-frame, then recovery
+    for (int n = 0; n < 4; n++) begin
+      tb_frame f;
+      f = board.make_rx_frame(n, 600, KIND_TRANSIT, (n % 2 == 0) ? CLASS_A0 : CLASS_C);
+      board.inject_rx(f);
+      while (!f.started) @(negedge core_clk);
+      #(100.0 * board.rx_nominal);
+      los_pulse(n, 200.0);
+      if (f.to_wire) f.may_lose = 1;
+      restart_checks(n, 0);
+    end
+    wait_delivered(200000.0);
+    pass();
+  endtask
+
+  // TEST: FRAME-LENGTH SWEEP THROUGH EVERY QUEUE
+  task automatic test_lengths();
+    int lengths [$];
+    int add_class [4] = '{CLASS_A0, CLASS_B, CLASS_C, CLASS_A1};
+    bring_up(1);
+    for (int n = 0; n < 4; n++) begin
+      reg_write(n, REG_RATE_A0, 32'h2000_0000);
+      reg_write(n, REG_RATE_A1, 32'h2000_0000);
+      reg_write(n, REG_RATE_B, 32'h2000_0000);
+      reg_write(NODE_TOP, REG_REGION + n, {7'd0, 9'd223, 7'd0, 9'd66});
+    end
+    wait_ring_cycles(32);
+
+    // every residue of a 16-byte word, then one past the word boundaries of long frames
+    for (int length = 24; length <= 40; length++) lengths.push_back(length);
+    lengths = {lengths, 65, 129, 513, 1601, 1615, 1616};
+    foreach (lengths[i]) begin
+      int length;
+      length = lengths[i];
+      board.inject_rx(board.make_rx_frame(0, length, KIND_TRANSIT, (i % 2 == 0) ? CLASS_A0 : CLASS_A1));
+      board.inject_rx(board.make_rx_frame(1, length, KIND_TRANSIT, (i % 2 == 0) ? CLASS_C : CLASS_B));
+      board.inject_rx(board.make_rx_frame(2, length, KIND_COPY, board.random_range(0, 3)));
+      board.inject_rx(board.make_rx_frame(3, length, KIND_GROUP, (i % 2 == 0) ? CLASS_B : CLASS_C));
+      begin
+        int n;
+        int sc;
+        n = i % 4;
+        sc = add_class[(i / 4) % 4];
+        if (sc >= CLASS_A1 && length > 512) sc = CLASS_B;
+        board.push_add(board.make_add_frame(n, length, sc));
+      end
+    end
+    wait_delivered(900000.0);
+    pass();
+  endtask
+
+  // TEST: OUT OF SERVICE WITH A BLOCKED ADD AND DURING A CUT-THROUGH FRAME
+  task automatic test_oos();
+    logic [31:0] data;
+    int discards_before;
+    int lost_before;
+    tb_frame f;
+    bring_up(1);
+    oos_mask = 4'd0;
+
+    // ringlet 1: class A1 adds with no committed rate stay blocked by shaper credit
+    reg_read(NODE_TOP, REG_ADD_DISCARDS + 1, data);
+    discards_before = data;
+    for (int i = 0; i < 4; i++) begin
+      f = board.make_add_frame(1, 500, CLASS_A1);
+      f.may_lose = 1;
+      board.push_add(f);
+    end
+    for (int n = 0; n < 4; n++) background_rx[n] = 2;
+    background_add[0] = 1;
+    background_add[3] = 1;
+    #(8000.0);
+    lost_before = board.lost_count(1, 1);
+    oos_cycle(1, 1);
+    reg_read(NODE_TOP, REG_ADD_DISCARDS + 1, data);
+    $display("ringlet 1: ADD_DISCARDS rose by %0d", int'(data) - discards_before);
+    if (data == discards_before) board.fail("blocked class A1 adds were not discarded and counted at out of service");
+
+    // ringlet 2: out of service while a cut-through class A frame is on the wire
+    background_rx[2] = 0;
+    #(2000.0);
+    f = board.make_rx_frame(2, LENGTH_MAX, KIND_TRANSIT, CLASS_A0);
+    f.gap = 40;
+    board.inject_rx(f);
+    while (!f.started) @(negedge core_clk);
+    wait (tx_ctl[2] == LINE_DATA);
+    repeat (100) @(negedge tx_clk);
+    f.may_lose = 1;
+    oos_cycle(2, 1);
+    background_rx[2] = 2;
+
+    // ringlet 0: plain cycle under traffic, then quick cycles of ringlets 3 and 1 while copies arrive
+    oos_cycle(0, 1);
+    for (int i = 0; i < 2; i++) begin
+      #(1000.0 * board.random_unit());
+      oos_cycle(3, 0);
+      #(1000.0 * board.random_unit());
+      oos_cycle(1, 0);
+    end
+    #(5000.0);
+    settle_traffic(40000.0);
+    wait_delivered(100000.0);
+    pass();
+  endtask
+
+  // TEST: COPIED FRAMES FINISHING TOGETHER, AND TWO CLIENT FRAMES OF ONE CLASS
+  task automatic test_copy_burst();
+    real         start_ns;
+    logic [31:0] data;
+    int          discards_before;
+    tb_frame     first;
+    tb_frame     second;
+    bring_up(1);
+    egress_ready_mode = 0;
+    start_ns = $realtime + 2000.0;
+    for (int n = 0; n < 4; n++) begin
+      tb_frame f;
+      f = board.make_rx_frame(n, LENGTH_MAX, KIND_COPY, CLASS_C);
+      f.start_after_ns = start_ns;
+      board.inject_rx(f);
+      for (int i = 0; i < 60; i++) board.inject_rx(board.make_rx_frame(n, 24, KIND_COPY, board.random_range(0, 3)));
+    end
+    wait_delivered(100000.0);
+    for (int n = 0; n < 4; n++) reg_expect(NODE_TOP, REG_RCV_DROPS + n, 32'd0, 32'hFFFF_FFFF);
+
+    // 24 bytes then 1616 bytes of class C, each started while s_axis_send is 1
+    reg_read(NODE_TOP, REG_ADD_DISCARDS + 3, data);
+    discards_before = data;
+    client_respect_send[3] = 1;
+    first = board.make_add_frame(3, 24, CLASS_C);
+    second = board.make_add_frame(3, LENGTH_MAX, CLASS_C);
+    board.push_add(first);
+    board.push_add(second);
+    wait_delivered(60000.0);
+    if (!first.sent_with_send || !second.sent_with_send) board.fail("s_axis_send fell between the 24-byte and the longest frame");
+    reg_expect(NODE_TOP, REG_ADD_DISCARDS + 3, discards_before, 32'hFFFF_FFFF);
+    pass();
+  endtask
+
+  // SEQUENCE
+  initial begin : main
+    bytes_t check;
+    por_n = 1'b0;
+    los[0] = 1'b0;
+    los[1] = 1'b0;
+    los[2] = 1'b0;
+    los[3] = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 20'd0;
+    wait (clocks_ready);
+
+    // HEC self-test on the usual check string
+    check = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+    if (crc16(check, 9) != 16'h29B1) board.fail("bench HEC function is wrong");
+
+    $display("test %s, core_clk %0.3f ns", board.test_name, core_period);
+    case (board.test_name)
+      "workload", "latency", "clock_stop", "resets", "fairness", "registers", "errors", "lengths", "oos", "copy_burst": ;
+      default: board.fail($sformatf("unknown test %s", board.test_name));
+    endcase
+    tests_go = 1;
+  end
+
+  initial begin : run_workload
+    wait (tests_go);
+    if (board.test_name == "workload") test_workload();
+  end
+
+  initial begin : run_latency
+    wait (tests_go);
+    if (board.test_name == "latency") test_latency();
+  end
+
+  initial begin : run_clock_stop
+    wait (tests_go);
+    if (board.test_name == "clock_stop") test_clock_stop();
+  end
+
+  initial begin : run_resets
+    wait (tests_go);
+    if (board.test_name == "resets") test_resets();
+  end
+
+  initial begin : run_fairness
+    wait (tests_go);
+    if (board.test_name == "fairness") test_fairness();
+  end
+
+  initial begin : run_registers
+    wait (tests_go);
+    if (board.test_name == "registers") test_registers();
+  end
+
+  initial begin : run_errors
+    wait (tests_go);
+    if (board.test_name == "errors") test_errors();
+  end
+
+  initial begin : run_lengths
+    wait (tests_go);
+    if (board.test_name == "lengths") test_lengths();
+  end
+
+  initial begin : run_oos
+    wait (tests_go);
+    if (board.test_name == "oos") test_oos();
+  end
+
+  initial begin : run_copy_burst
+    wait (tests_go);
+    if (board.test_name == "copy_burst") test_copy_burst();
+  end
+
+endmodule
