@@ -1,0 +1,212 @@
+// Add staging per region from core_clk to tx_clk with credit return.
+module rlt_add_stage
+  import rpr_pkg::*;
+(
+  // CORE SIDE
+  input  logic            core_clk,
+  input  logic            core_rst_n,
+  input  logic            add_valid,
+  input  logic            add_sof,
+  input  logic [1:0]      add_region,
+  input  logic [15:0]     add_data,
+  output logic [2:0]      add_credit,
+
+  // TRANSMIT SIDE
+  input  logic            tx_clk,
+  input  logic            tx_rst_n,
+  input  logic            stop,
+  output logic [2:0]      out_ready,
+  output logic [2:0][1:0] out_class,
+  output logic [2:0][7:0] out_data,
+  output logic [2:0]      out_last,
+  output logic [2:0]      out_abort,    // staging ran dry inside a frame
+  input  logic [2:0]      out_take
+);
+
+  localparam int REGIONS = 3;
+
+  // STAGING FIFOS
+  logic [REGIONS-1:0]       stage_valid;
+  logic [REGIONS-1:0][16:0] stage_data;
+  logic [REGIONS-1:0]       stage_pop;
+  logic [REGIONS-1:0]       stage_run;
+
+  // CREDIT RETURN
+  logic [REGIONS-1:0][4:0]  freed_q;       // tx side, not yet sent back
+  logic                     return_ready;
+  logic                     return_push;
+  logic                     return_valid;
+  logic [3*5-1:0]           return_data;
+  logic                     return_run;
+  logic [REGIONS-1:0][5:0]  owed_q;        // core side, pulses still to give
+  logic [2:0]               credit_q;
+  logic                     return_wr_run;
+
+  for (genvar region = 0; region < REGIONS; region++) begin : g_region
+
+    logic        next_q;          // descriptor of the next frame held
+    logic [10:0] length_q;
+    logic [1:0]  class_q;
+    logic [15:0] slot_q [2];      // data words ahead of the line
+    logic [1:0]  count_q;
+    logic        active_q;        // frame on the line
+    logic [10:0] left_q;          // bytes after the current one
+    logic        high_q;
+    logic        skip_q;          // data words of a frame that will not be sent
+    logic        head_sof;
+    logic [15:0] head_word;
+    logic        dry;
+    logic        last_byte;
+    logic        consume;
+    logic        flush;
+    logic        take_descriptor;
+    logic        drop_descriptor;
+    logic        take_word;
+    logic        drop_word;
+    logic [1:0]  kept;
+
+    async_fifo #(.WIDTH(17), .DEPTH_LOG2(4)) u_fifo (
+      .wr_clk   (core_clk),
+      .wr_rst_n (core_rst_n),
+      .wr_valid (add_valid && add_region == 2'(region)),
+      .wr_ready (),
+      .wr_data  ({add_sof, add_data}),
+      .wr_run   (),
+      .rd_clk   (tx_clk),
+      .rd_rst_n (tx_rst_n),
+      .rd_valid (stage_valid[region]),
+      .rd_pop   (stage_pop[region]),
+      .rd_data  (stage_data[region]),
+      .rd_run   (stage_run[region])
+    );
+
+    assign head_sof  = stage_data[region][16];
+    assign head_word = stage_data[region][15:0];
+
+    // LINE BYTES
+    // Descriptors are taken out of the stream and two data words are held
+    // ahead of the line, so the next frame's descriptor and first word are in
+    // place by the last byte of the current frame, whatever its length.
+    assign dry       = (count_q == 2'd0);
+    assign last_byte = active_q ? (left_q == 11'd1) : (length_q == 11'd1);
+    assign consume   = out_take[region] && !dry && (high_q || last_byte);
+    assign kept      = count_q - 2'(consume);
+
+    assign out_ready[region] = next_q && !active_q && !stop && !dry;
+    assign out_class[region] = class_q;
+    assign out_data[region]  = high_q ? slot_q[0][15:8] : slot_q[0][7:0];
+    assign out_last[region]  = !dry && last_byte;
+    assign out_abort[region] = dry;
+
+    // STAGING READ
+    // While out of service every frame that has not started is emptied out
+    // of the staging, and after a frame ran dry the rest of it is dropped.
+    assign flush           = (stop || !stage_run[region]) && !active_q;
+    assign take_descriptor = stage_valid[region] && head_sof && !next_q && !stop;
+    assign drop_descriptor = stage_valid[region] && head_sof && stop;
+    assign take_word       = stage_valid[region] && !head_sof && !skip_q && !flush && (kept != 2'd2);
+    assign drop_word       = stage_valid[region] && !head_sof && (skip_q || flush);
+
+    assign stage_pop[region] = take_descriptor || drop_descriptor || take_word || drop_word;
+
+    always_ff @(posedge tx_clk) begin
+      if (consume) begin
+        slot_q[0] <= slot_q[1];
+      end
+      if (take_word) begin
+        slot_q[kept[0]] <= head_word;
+      end
+    end
+
+    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+      if (!tx_rst_n) begin
+        next_q   <= 1'b0;
+        length_q <= '0;
+        class_q  <= SC_C;
+        count_q  <= '0;
+        active_q <= 1'b0;
+        left_q   <= '0;
+        high_q   <= 1'b0;
+        skip_q   <= 1'b0;
+      end else begin
+        count_q <= flush ? 2'd0 : kept + 2'(take_word);
+
+        if (out_take[region]) begin
+          active_q <= !dry && !last_byte;
+          left_q   <= (active_q ? left_q : length_q) - 11'd1;
+          high_q   <= !dry && !last_byte && !high_q;
+        end
+
+        if (out_take[region] && !active_q) begin
+          next_q <= 1'b0;
+        end else if (!stage_run[region] || stop) begin
+          next_q <= 1'b0;
+        end else if (take_descriptor) begin
+          next_q   <= 1'b1;
+          length_q <= head_word[10:0];
+          class_q  <= head_word[15:14];
+        end
+
+        if (out_take[region] && dry) begin
+          skip_q <= 1'b1;
+        end else if (drop_descriptor) begin
+          skip_q <= 1'b1;
+        end else if (take_descriptor) begin
+          skip_q <= 1'b0;
+        end
+      end
+    end
+
+    // FREED ENTRIES, tx side
+    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+      if (!tx_rst_n) begin
+        freed_q[region] <= '0;
+      end else if (!return_wr_run) begin
+        freed_q[region] <= '0;
+      end else begin
+        freed_q[region] <= (return_push ? 5'd0 : freed_q[region]) + 5'(stage_pop[region]);
+      end
+    end
+
+  end
+
+  // CREDIT RETURN CROSSING
+  // Freed entries travel back as counts, so that a crossing that is busy
+  // never loses a credit.
+  assign return_push = return_ready && (freed_q != '0);
+
+  async_fifo #(.WIDTH(3*5), .DEPTH_LOG2(2)) u_return (
+    .wr_clk   (tx_clk),
+    .wr_rst_n (tx_rst_n),
+    .wr_valid (return_push),
+    .wr_ready (return_ready),
+    .wr_data  (freed_q),
+    .wr_run   (return_wr_run),
+    .rd_clk   (core_clk),
+    .rd_rst_n (core_rst_n),
+    .rd_valid (return_valid),
+    .rd_pop   (return_valid),
+    .rd_data  (return_data),
+    .rd_run   (return_run)
+  );
+
+  // CREDIT PULSES, core side
+  for (genvar region = 0; region < REGIONS; region++) begin : g_credit
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        owed_q[region]   <= '0;
+        credit_q[region] <= 1'b0;
+      end else if (!return_run) begin
+        owed_q[region]   <= '0;
+        credit_q[region] <= 1'b0;
+      end else begin
+        owed_q[region]   <= owed_q[region] - 6'(owed_q[region] != '0)
+                            + (return_valid ? 6'(return_data[5*region +: 5]) : 6'd0);
+        credit_q[region] <= (owed_q[region] != '0);
+      end
+    end
+  end
+
+  assign add_credit = credit_q;
+
+endmodule

@@ -1,0 +1,94 @@
+// Crossings of the fair rates between core_clk and tx_clk.
+module rlt_fair_cross (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        tx_clk,
+  input  logic        tx_rst_n,
+
+  // CORE SIDE
+  output logic        fair_adv_valid,
+  output logic [15:0] fair_adv_rate,
+  input  logic        peer_adv_valid,
+  input  logic [15:0] peer_adv_rate,
+  input  logic        peer_rcv_valid,
+  input  logic [15:0] peer_rcv_rate,
+
+  // TRANSMIT SIDE
+  input  logic        adv_valid,
+  input  logic [15:0] adv_rate,
+  output logic        frame_valid,      // a fairness frame is waiting
+  output logic [15:0] frame_rate,
+  input  logic        frame_pop,
+  output logic        rcv_valid,
+  output logic [15:0] rcv_rate
+);
+
+  logic        adv_out_valid;
+  logic [15:0] adv_out_rate;
+  logic        fair_adv_valid_q;
+  logic [15:0] fair_adv_rate_q;
+
+  // LOCAL FAIR RATE, tx to core
+  async_fifo #(.WIDTH(16), .DEPTH_LOG2(2)) u_adv (
+    .wr_clk   (tx_clk),
+    .wr_rst_n (tx_rst_n),
+    .wr_valid (adv_valid),
+    .wr_ready (),
+    .wr_data  (adv_rate),
+    .wr_run   (),
+    .rd_clk   (core_clk),
+    .rd_rst_n (core_rst_n),
+    .rd_valid (adv_out_valid),
+    .rd_pop   (adv_out_valid),
+    .rd_data  (adv_out_rate),
+    .rd_run   ()
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fair_adv_valid_q <= 1'b0;
+      fair_adv_rate_q  <= '0;
+    end else begin
+      fair_adv_valid_q <= adv_out_valid;
+      if (adv_out_valid) begin
+        fair_adv_rate_q <= adv_out_rate;
+      end
+    end
+  end
+
+  assign fair_adv_valid = fair_adv_valid_q;
+  assign fair_adv_rate  = fair_adv_rate_q;
+
+  // PARTNER RATE FOR A FAIRNESS FRAME, core to tx
+  async_fifo #(.WIDTH(16), .DEPTH_LOG2(2)) u_peer_adv (
+    .wr_clk   (core_clk),
+    .wr_rst_n (core_rst_n),
+    .wr_valid (peer_adv_valid),
+    .wr_ready (),
+    .wr_data  (peer_adv_rate),
+    .wr_run   (),
+    .rd_clk   (tx_clk),
+    .rd_rst_n (tx_rst_n),
+    .rd_valid (frame_valid),
+    .rd_pop   (frame_pop),
+    .rd_data  (frame_rate),
+    .rd_run   ()
+  );
+
+  // RATE RECEIVED BY THE PARTNER, core to tx
+  async_fifo #(.WIDTH(16), .DEPTH_LOG2(2)) u_peer_rcv (
+    .wr_clk   (core_clk),
+    .wr_rst_n (core_rst_n),
+    .wr_valid (peer_rcv_valid),
+    .wr_ready (),
+    .wr_data  (peer_rcv_rate),
+    .wr_run   (),
+    .rd_clk   (tx_clk),
+    .rd_rst_n (tx_rst_n),
+    .rd_valid (rcv_valid),
+    .rd_pop   (rcv_valid),
+    .rd_data  (rcv_rate),
+    .rd_run   ()
+  );
+
+endmodule
