@@ -1,0 +1,102 @@
+include tools/equiv.mk
+
+# TOP LEVEL
+# The four partitions are black boxes in the top's synthesis and layout. They
+# take the abstract and timing views that the partition's flow writes.
+MAC_RTL       := $(call rtl_files,rpr_mac,)
+RINGLET_VIEWS ?= $(BUILD)/rpr_ringlet/views
+export RINGLET_VIEWS
+MAC_SRAM      := RM_IHPSG13_1P_512x64_c2_bm_bist
+MAC_LIBS      := $(SRAM_VIEWS)/lib/$(MAC_SRAM)_slow_1p08V_125C.lib $(wildcard $(RINGLET_VIEWS)/rpr_ringlet_slow.lib)
+MAC_LEFS      := $(CELL_LEF) $(SRAM_VIEWS)/lef/$(MAC_SRAM).lef $(wildcard $(RINGLET_VIEWS)/rpr_ringlet.lef)
+
+$(BUILD)/rpr_mac/synth.stamp: $(MAC_RTL) constraints/rpr_mac.func.sdc tools/synth.tcl FORCE
+	$(call stamp,$@,$(MAC_RTL) constraints/rpr_mac.func.sdc tools/synth.tcl $(MAC_LIBS),)
+
+$(BUILD)/rpr_mac/synth.v: $(BUILD)/rpr_mac/synth.stamp
+	rm -rf $(BUILD)/rpr_mac/stages
+	cd $(ROOT) && SYNTH_TOP=rpr_mac SYNTH_OUT=$(BUILD)/rpr_mac SYNTH_RTL="$(MAC_RTL)" SYNTH_PARAMETERS="" \
+	SYNTH_BLACKBOXES=rpr_ringlet SYNTH_SDC=constraints/rpr_mac.func.sdc SYNTH_CELL_LIB=$(SLOW_LIB) \
+	SYNTH_MACRO_LIBS="$(MAC_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(MAC_LEFS)" \
+	$(call synthesize,$(BUILD)/rpr_mac)
+	@test "$$(grep -c '^ *rpr_ringlet ' $(BUILD)/rpr_mac/synth.v)" = 4 \
+	  || { echo "synthesis did not keep the four partitions as black boxes"; exit 1; }
+
+$(eval $(call stage_rules,rpr_mac,floorplan,synth,$(wildcard flow/lib/*.tcl) flow/rpr_mac/setup.tcl tools/tools.mk \
+	flow/rpr_mac/floorplan.tcl flow/rpr_mac/pdn.tcl scripts/scan_swap.tcl constraints/rpr_mac.func.sdc \
+	$(RINGLET_VIEWS)/rpr_ringlet.lef $(wildcard $(RINGLET_VIEWS)/rpr_ringlet_slow.lib)))
+$(eval $(call stage_rules,rpr_mac,global,floorplan,flow/rpr_mac/global.tcl scripts/scan_stitch.tcl))
+$(eval $(call stage_rules,rpr_mac,place,global,flow/rpr_mac/place.tcl))
+$(eval $(call stage_rules,rpr_mac,cts,place,flow/rpr_mac/cts.tcl))
+
+.PHONY: synth-rpr_mac floorplan-rpr_mac global-rpr_mac place-rpr_mac cts-rpr_mac
+synth-rpr_mac: $(BUILD)/rpr_mac/synth.v
+floorplan-rpr_mac: $(BUILD)/rpr_mac/floorplan.odb
+global-rpr_mac: $(BUILD)/rpr_mac/global.odb
+place-rpr_mac: $(BUILD)/rpr_mac/place.odb
+cts-rpr_mac: $(BUILD)/rpr_mac/cts.odb
+
+# PLACED DESIGN CHECKS
+# $(1) block, $(2) stage. Fails on a constraint that names nothing, a macro
+# that is loose, off the grid, outside the die or overlapping, or a supply pin
+# left open. Unconstrained endpoints are judged by the early sign-off run on
+# the same placement, which knows the exempt ones (forwarded clock outputs,
+# inputs bounded by set_max_delay).
+define placed_check
+.PHONY: check-placed-$(1)
+check-placed-$(1): $(BUILD)/$(1)/$(2).odb
+	cd $(ROOT) && CHECK_BLOCK=$(1) CHECK_STAGE=$(2) $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit \
+	  -log $(BUILD)/$(1)/$(2).checks.log scripts/ci_placed_checks.tcl > /dev/null
+	@! grep -E "^\[WARNING STA-[0-9]+\].*not found" $(BUILD)/$(1)/$(2).checks.log
+	@grep -q "^placed checks: pass" $(BUILD)/$(1)/$(2).checks.log
+endef
+$(eval $(call placed_check,rpr_ringlet,global))
+$(eval $(call placed_check,rpr_mac,place))
+
+# CONTINUOUS INTEGRATION
+# Each step runs on its own and leaves a result file, so one failure does not
+# hide the others. Mutants cost most of the time and are off unless
+# CI_MUTANTS=1.
+CI_MUTANTS ?= 0
+CI_STEPS := signoff-rpr_ringlet signoff-rpr_mac $(if $(filter 1,$(CI_MUTANTS)),mutants-rpr_ringlet mutants-rpr_mac) \
+	place-rpr_ringlet equiv-rpr_ringlet early-rpr_ringlet early-rpr_mac floorplan-rpr_ringlet
+
+.PHONY: ci ci-tools $(addprefix ci-step-,$(CI_STEPS))
+ci-tools:
+	@echo $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(VIEWER_EXE)
+
+ci:
+	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	@failed=0; for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-step-$$step > $(BUILD)/ci/$$step.log 2>&1; then result=pass; \
+	  else result=fail; failed=1; fi; \
+	  echo "$$result $$(( $$(date +%s) - start ))" > $(BUILD)/ci/$$step.result; \
+	  echo "$$result  $$step  ($$(( $$(date +%s) - start )) s)"; \
+	  if [ $$result = fail ]; then tail -n 15 $(BUILD)/ci/$$step.log | sed 's/^/    /'; fi; \
+	done; exit $$failed
+
+define signoff_steps
+ci-step-signoff-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench --out $(BUILD)/ci/signoff-$(1)
+
+ci-step-mutants-$(1):
+	signoff run signoff/$(1).toml --only mutants --out $(BUILD)/ci/mutants-$(1)
+endef
+$(foreach level,rpr_ringlet rpr_mac,$(eval $(call signoff_steps,$(level))))
+
+ci-step-place-rpr_ringlet:
+	$(MAKE) --no-print-directory ci-place-rpr_ringlet
+	$(MAKE) --no-print-directory check-placed-rpr_ringlet
+
+ci-step-equiv-rpr_ringlet:
+	$(MAKE) --no-print-directory equiv-rpr_ringlet
+
+ci-step-early-rpr_ringlet: $(BUILD)/rpr_ringlet/global.odb
+	signoff run signoff/rpr_ringlet.toml --early $(BUILD)/rpr_ringlet/global.def --out $(BUILD)/ci/early-rpr_ringlet
+
+ci-step-early-rpr_mac: $(BUILD)/rpr_mac/synth.v
+	signoff run signoff/rpr_mac.toml --early $(BUILD)/rpr_mac/synth.v --out $(BUILD)/ci/early-rpr_mac
+
+ci-step-floorplan-rpr_ringlet:
+	$(MAKE) --no-print-directory check-floorplan-rpr_ringlet
