@@ -30,6 +30,8 @@ module rlt_add_stage
   logic [REGIONS-1:0][16:0] stage_data;
   logic [REGIONS-1:0]       stage_pop;
   logic [REGIONS-1:0]       stage_run;
+  logic [REGIONS-1:0]       unused_stage_ready;   // the top keeps to its credits
+  logic [REGIONS-1:0]       unused_stage_wr_run;
 
   // CREDIT RETURN
   logic [REGIONS-1:0][4:0]  freed_q;       // tx side, not yet sent back
@@ -69,9 +71,9 @@ module rlt_add_stage
       .wr_clk   (core_clk),
       .wr_rst_n (core_rst_n),
       .wr_valid (add_valid && add_region == 2'(region)),
-      .wr_ready (),
+      .wr_ready (unused_stage_ready[region]),
       .wr_data  ({add_sof, add_data}),
-      .wr_run   (),
+      .wr_run   (unused_stage_wr_run[region]),
       .rd_clk   (tx_clk),
       .rd_rst_n (tx_rst_n),
       .rd_valid (stage_valid[region]),

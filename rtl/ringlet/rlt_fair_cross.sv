@@ -27,21 +27,24 @@ module rlt_fair_cross (
   logic [15:0] adv_out_rate;
   logic        fair_adv_valid_q;
   logic [15:0] fair_adv_rate_q;
+  logic [2:0]  unused_wr_ready;   // rates are sent without back-pressure
+  logic [2:0]  unused_wr_run;
+  logic [2:0]  unused_rd_run;
 
   // LOCAL FAIR RATE, tx to core
   async_fifo #(.WIDTH(16), .DEPTH_LOG2(2)) u_adv (
     .wr_clk   (tx_clk),
     .wr_rst_n (tx_rst_n),
     .wr_valid (adv_valid),
-    .wr_ready (),
+    .wr_ready (unused_wr_ready[0]),
     .wr_data  (adv_rate),
-    .wr_run   (),
+    .wr_run   (unused_wr_run[0]),
     .rd_clk   (core_clk),
     .rd_rst_n (core_rst_n),
     .rd_valid (adv_out_valid),
     .rd_pop   (adv_out_valid),
     .rd_data  (adv_out_rate),
-    .rd_run   ()
+    .rd_run   (unused_rd_run[0])
   );
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -64,15 +67,15 @@ module rlt_fair_cross (
     .wr_clk   (core_clk),
     .wr_rst_n (core_rst_n),
     .wr_valid (peer_adv_valid),
-    .wr_ready (),
+    .wr_ready (unused_wr_ready[1]),
     .wr_data  (peer_adv_rate),
-    .wr_run   (),
+    .wr_run   (unused_wr_run[1]),
     .rd_clk   (tx_clk),
     .rd_rst_n (tx_rst_n),
     .rd_valid (frame_valid),
     .rd_pop   (frame_pop),
     .rd_data  (frame_rate),
-    .rd_run   ()
+    .rd_run   (unused_rd_run[1])
   );
 
   // RATE RECEIVED BY THE PARTNER, core to tx
@@ -80,15 +83,15 @@ module rlt_fair_cross (
     .wr_clk   (core_clk),
     .wr_rst_n (core_rst_n),
     .wr_valid (peer_rcv_valid),
-    .wr_ready (),
+    .wr_ready (unused_wr_ready[2]),
     .wr_data  (peer_rcv_rate),
-    .wr_run   (),
+    .wr_run   (unused_wr_run[2]),
     .rd_clk   (tx_clk),
     .rd_rst_n (tx_rst_n),
     .rd_valid (rcv_valid),
     .rd_pop   (rcv_valid),
     .rd_data  (rcv_rate),
-    .rd_run   ()
+    .rd_run   (unused_rd_run[2])
   );
 
 endmodule

@@ -36,95 +36,150 @@ module rlt_fairness #(
 );
 
   // Rates are fractions of the line rate in RATE_WIDTH bits, all ones being
-  // the full line. Byte counts of one aging interval are turned into such
-  // fractions by a serial divider, one count after the other.
-  localparam int W = RATE_WIDTH;
-  localparam logic [15:0] FULL_RATE     = 16'hFFFF;
-  localparam logic [15:0] INTERVAL_MIN  = 16'd64;
+  // the full line.
+  localparam int W    = RATE_WIDTH;
+  localparam int LOW  = (W + 1) / 2;
+  localparam int HIGH = W + 1 - LOW;
 
-  // Each filter takes three steps and the fair rate four, with the shifted
-  // operands, differences and sums held in registers between them, so that
-  // no update needs more than one adder in a tx clock.
-  typedef enum logic [3:0] {
+  localparam logic [15:0] FULL_RATE = 16'hFFFF;
+
+  // The whole update after an aging interval takes 94 tx clocks, and an add
+  // limit update asked for just before it delays it by up to 25 more, so
+  // shorter intervals are raised to 128 clocks.
+  localparam logic [15:0] INTERVAL_MIN = 16'd128;
+
+  // Every wide sum goes through one adder of W+1 bits that is split into two
+  // halves with the carry registered between them. An operation loads its
+  // operands, adds the low half, then adds the high half and writes the
+  // result, so no tx clock holds more than half an adder.
+  typedef enum logic [4:0] {
     STEP_IDLE,
     STEP_DIVIDE_ADD,
     STEP_DIVIDE_FORWARD,
-    STEP_AGE_ADD,
-    STEP_AGE_ADD_DELTA,
-    STEP_AGE_ADD_SUM,
-    STEP_AGE_FORWARD,
-    STEP_AGE_FORWARD_DELTA,
-    STEP_AGE_FORWARD_SUM,
-    STEP_LOW_PASS,
-    STEP_LOW_PASS_DELTA,
-    STEP_LOW_PASS_SUM,
-    STEP_FAIR_OPERAND,
-    STEP_FAIR_STEP,
-    STEP_FAIR_SUM,
-    STEP_FAIR_RATE
+    STEP_ADD_DECAY,
+    STEP_ADD_GAIN,
+    STEP_FORWARD_DECAY,
+    STEP_FORWARD_GAIN,
+    STEP_LOW_PASS_DECAY,
+    STEP_LOW_PASS_GAIN,
+    STEP_TRANSMIT,
+    STEP_OVERLOAD,
+    STEP_HEADROOM,
+    STEP_LOW_PASS_COMPARE,
+    STEP_RAMP_SHIFT,
+    STEP_RAMP,
+    STEP_CAP,
+    STEP_BASE,
+    STEP_NEED,
+    STEP_SCALE,
+    STEP_MULTIPLY,
+    STEP_LIMIT
   } step_t;
 
+  typedef enum logic [1:0] {
+    PHASE_LOAD,
+    PHASE_LOW,
+    PHASE_HIGH
+  } phase_t;
+
   step_t        step_q;
+  phase_t       phase_q;
+  logic [15:0]  age_period_q;
+  logic [15:0]  age_last_q;
+  logic [15:0]  advert_last_q;
   logic [15:0]  age_timer_q;
   logic [15:0]  advert_timer_q;
+  logic         age_due_q;          // an interval ended, update pending
+  logic         limit_due_q;        // allowed rate changed, add limit pending
+  logic         add_byte_q;         // bytes are counted a clock after they are sent
+  logic         forward_byte_q;
   logic [15:0]  add_count_q;
   logic [15:0]  forward_count_q;
-  logic [15:0]  forward_sample_q;   // count of the last interval
+  logic [15:0]  add_sample_q;       // counts of the last interval
+  logic [15:0]  forward_sample_q;
   logic [15:0]  remainder_q;
   logic [14:0]  quotient_q;
   logic [3:0]   bit_q;
   logic [15:0]  add_fraction_q;
   logic [15:0]  forward_fraction_q;
+  logic [W-1:0] unreserved_q;
   logic [W-1:0] add_rate_q;         // aged
   logic [W-1:0] forward_rate_q;     // aged
   logic [W-1:0] lp_add_rate_q;      // aged and low-pass filtered
   logic [W-1:0] fair_rate_q;        // local fair rate
   logic         congested_q;
-  logic [W-1:0] decay_q;            // old >> k of the filter in progress
-  logic [W-1:0] gain_q;             // in >> k of the filter in progress
-  logic [W:0]   delta_q;            // gain_q - decay_q
-  logic [W-1:0] ramp_operand_q;
-  logic [3:0]   ramp_shift_q;
-  logic [W-1:0] ramp_step_q;
+  logic         stq_over_low_q;
+  logic         stq_over_med_q;
+  logic         stq_over_high_q;
+  logic [W:0]   operand_a_q;
+  logic [W:0]   operand_b_q;
+  logic         carry_in_q;
+  logic [LOW-1:0] low_sum_q;
+  logic         low_carry_q;
+  logic [W:0]   work_q;             // intermediate result
+  logic         overload_q;         // add plus forward above unreserved
+  logic         lp_below_q;         // low-pass add rate under the local fair rate
   logic         congested_now_q;
   logic         ramp_down_q;
-  logic [W-1:0] fair_up_q;          // local fair rate plus the step
-  logic [W-1:0] fair_down_q;        // local fair rate less the step
-  logic         lp_below_q;         // low-pass add rate under the local fair rate
-  logic         over_unreserved_q;
+  logic [W-1:0] ramp_shifted_q;
+  logic         ramp_round_q;       // ramp operand not a multiple of the step
+  logic [15:0]  multiplier_q;
+  logic [15:0]  product_q;
+  logic         sticky_q;
+  logic         open_next_q;
+  logic [15:0]  count_limit_q;      // add bytes of an interval below the allowed rate
+  logic [15:0]  limit_count_q;      // add bytes counted against count_limit_q
+  logic         limit_open_q;       // allowed rate out of reach this interval
   logic [15:0]  allowed_q;
   logic         add_allowed_q;
   logic         adv_valid_q;
   logic [15:0]  adv_rate_q;
 
-  logic [15:0]  age_period;
-  logic [15:0]  advert_period;
   logic         age_tick;
   logic         advert_tick;
   logic [16:0]  remainder_shift;
   logic         divide_fits;
+  logic [W:0]   committed;
   logic [W-1:0] unreserved;
-  logic [W-1:0] filter_old;
-  logic [W-1:0] filter_in;
-  logic [3:0]   filter_shift;
-  logic [W-1:0] filter_next;
-  logic [W:0]   nr_rate;
-  logic         stq_over_low;
-  logic         stq_over_med;
-  logic         stq_over_high;
+  logic         operation;
+  logic [W:0]   operand_a;
+  logic [W-1:0] shift_in;
+  logic [3:0]   shift_by;
+  logic [W:0]   operand_b;
+  logic         subtract;
+  logic         carry_in;
+  logic [HIGH:0] high_sum;
+  logic [W:0]   result;
+  logic         carry_out;
   logic         congested;
   logic [W-1:0] ramp_operand;
   logic [3:0]   ramp_shift;
-  logic [W-1:0] ramp_shifted;
-  logic [W-1:0] ramp_step;
-  logic [W-1:0] fair_next;
+  logic [W-1:0] candidate;
+  logic [W-1:0] need;
+  logic [5:0]   scale_shift;
+  logic [W+14:0] scaled;
+  logic         scale_round;
+  logic [16:0]  least_fraction;
+  logic [16:0]  partial;
   logic [15:0]  advertised;
 
   // INTERVAL TIMERS
-  assign age_period    = (age_interval < INTERVAL_MIN) ? INTERVAL_MIN : age_interval;
-  assign advert_period = (advert_interval < INTERVAL_MIN) ? INTERVAL_MIN : advert_interval;
-  assign age_tick      = loaded && (age_timer_q >= age_period - 16'd1);
-  assign advert_tick   = loaded && (advert_timer_q >= advert_period - 16'd1);
+  // The periods are registered to keep the configuration words out of the
+  // tick paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_period_q  <= INTERVAL_MIN;
+      age_last_q    <= INTERVAL_MIN - 16'd1;
+      advert_last_q <= INTERVAL_MIN - 16'd1;
+    end else begin
+      age_period_q  <= (age_interval < INTERVAL_MIN) ? INTERVAL_MIN : age_interval;
+      age_last_q    <= age_period_q - 16'd1;
+      advert_last_q <= ((advert_interval < INTERVAL_MIN) ? INTERVAL_MIN : advert_interval) - 16'd1;
+    end
+  end
+
+  assign age_tick    = loaded && (age_timer_q >= age_last_q);
+  assign advert_tick = loaded && (advert_timer_q >= advert_last_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,18 +197,30 @@ module rlt_fairness #(
   // BYTE COUNTS PER AGING INTERVAL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      add_byte_q     <= 1'b0;
+      forward_byte_q <= 1'b0;
+    end else begin
+      add_byte_q     <= add_byte;
+      forward_byte_q <= forward_byte;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       add_count_q      <= '0;
       forward_count_q  <= '0;
+      add_sample_q     <= '0;
       forward_sample_q <= '0;
     end else if (age_tick) begin
-      add_count_q      <= 16'(add_byte);
-      forward_count_q  <= 16'(forward_byte);
+      add_count_q      <= 16'(add_byte_q);
+      forward_count_q  <= 16'(forward_byte_q);
+      add_sample_q     <= add_count_q;
       forward_sample_q <= forward_count_q;
     end else begin
-      if (add_byte && add_count_q != '1) begin
+      if (add_byte_q && add_count_q != '1) begin
         add_count_q <= add_count_q + 16'd1;
       end
-      if (forward_byte && forward_count_q != '1) begin
+      if (forward_byte_q && forward_count_q != '1) begin
         forward_count_q <= forward_count_q + 16'd1;
       end
     end
@@ -163,127 +230,198 @@ module rlt_fairness #(
   // count / interval as a 16-bit fraction, one quotient bit a clock. A count
   // equal to the interval gives all ones.
   assign remainder_shift = {remainder_q, 1'b0};
-  assign divide_fits     = (remainder_shift >= {1'b0, age_period});
+  assign divide_fits     = (remainder_shift >= {1'b0, age_period_q});
 
-  // RATE FILTERS
-  // One filter for the three rates: old - old/2^k + in/2^k. The truncations lose at most
-  // 2^k units of 2^-RATE_WIDTH, far below the 16-bit rates exchanged.
+  // UNRESERVED RATE
+  // The line less the reserved rate rounded up. A reserved rate that rounds
+  // up to the whole line carries out of W bits and leaves nothing.
+  if (W <= 32) begin : g_unreserved_narrow
+    assign committed = (W+1)'(({1'b0, rate_a0} + ((33'd1 << (32 - W)) - 33'd1)) >> (32 - W));
+  end else begin : g_unreserved_wide
+    assign committed = {1'b0, rate_a0, {(W-32){1'b0}}};
+  end
+
+  assign unreserved = committed[W] ? '0 : ~committed[W-1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unreserved_q <= '1;
+    end else begin
+      unreserved_q <= unreserved;
+    end
+  end
+
+  // OPERANDS
+  // Filters: old - old/2^k + in/2^k in two operations. The truncations lose
+  // at most 2^k units of 2^-RATE_WIDTH, far below the 16-bit rates exchanged.
+  assign operation = step_q inside {STEP_ADD_DECAY, STEP_ADD_GAIN, STEP_FORWARD_DECAY, STEP_FORWARD_GAIN,
+                                    STEP_LOW_PASS_DECAY, STEP_LOW_PASS_GAIN, STEP_TRANSMIT, STEP_OVERLOAD,
+                                    STEP_HEADROOM, STEP_LOW_PASS_COMPARE, STEP_RAMP, STEP_CAP, STEP_BASE,
+                                    STEP_NEED};
+
   always_comb begin
-    filter_old   = add_rate_q;
-    filter_in    = {add_fraction_q, {(W-16){1'b0}}};
-    filter_shift = age_coef;
+    operand_a = {1'b0, add_rate_q};
+    shift_in  = add_rate_q;
+    shift_by  = age_coef;
+    subtract  = 1'b1;
     case (step_q)
-      STEP_AGE_FORWARD,
-      STEP_AGE_FORWARD_DELTA,
-      STEP_AGE_FORWARD_SUM: begin
-        filter_old = forward_rate_q;
-        filter_in  = {forward_fraction_q, {(W-16){1'b0}}};
+      STEP_ADD_GAIN: begin
+        shift_in = {add_fraction_q, {(W-16){1'b0}}};
+        subtract = 1'b0;
       end
-      STEP_LOW_PASS,
-      STEP_LOW_PASS_DELTA,
-      STEP_LOW_PASS_SUM: begin
-        filter_old   = lp_add_rate_q;
-        filter_in    = add_rate_q;
-        filter_shift = lp_coef;
+      STEP_FORWARD_DECAY: begin
+        operand_a = {1'b0, forward_rate_q};
+        shift_in  = forward_rate_q;
+      end
+      STEP_FORWARD_GAIN: begin
+        operand_a = {1'b0, forward_rate_q};
+        shift_in  = {forward_fraction_q, {(W-16){1'b0}}};
+        subtract  = 1'b0;
+      end
+      STEP_LOW_PASS_DECAY: begin
+        operand_a = {1'b0, lp_add_rate_q};
+        shift_in  = lp_add_rate_q;
+        shift_by  = lp_coef;
+      end
+      STEP_LOW_PASS_GAIN: begin
+        operand_a = {1'b0, lp_add_rate_q};
+        shift_by  = lp_coef;
+        subtract  = 1'b0;
+      end
+      STEP_TRANSMIT: begin
+        shift_in = forward_rate_q;
+        shift_by = 4'd0;
+        subtract = 1'b0;
+      end
+      STEP_OVERLOAD,
+      STEP_HEADROOM: begin
+        operand_a = {1'b0, unreserved_q};
+        shift_in  = fair_rate_q;
+        shift_by  = 4'd0;
+      end
+      STEP_LOW_PASS_COMPARE: begin
+        operand_a = {1'b0, lp_add_rate_q};
+        shift_in  = fair_rate_q;
+        shift_by  = 4'd0;
+      end
+      STEP_RAMP: begin
+        operand_a = {1'b0, fair_rate_q};
+        shift_in  = ramp_shifted_q;
+        shift_by  = 4'd0;
+        subtract  = congested_now_q;
+      end
+      STEP_CAP: begin
+        operand_a = {1'b0, unreserved_q};
+        shift_in  = candidate;
+        shift_by  = 4'd0;
+      end
+      STEP_NEED: begin
+        operand_a = {1'b0, allowed_q, {(W-16){1'b0}}};
+        shift_by  = 4'd0;
       end
       default: ;
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      decay_q <= '0;
-      gain_q  <= '0;
-      delta_q <= '0;
-    end else begin
-      decay_q <= filter_old >> filter_shift;
-      gain_q  <= filter_in >> filter_shift;
-      delta_q <= {1'b0, gain_q} - {1'b0, decay_q};
+  always_comb begin
+    operand_b = {1'b0, shift_in >> shift_by};
+    if (step_q == STEP_OVERLOAD || step_q == STEP_NEED) begin
+      operand_b = work_q;
     end
   end
 
-  assign filter_next = W'({1'b0, filter_old} + delta_q);
+  // Ramp steps are rounded up: the remainder enters as the carry of a ramp up,
+  // and a ramp down takes away the step plus one less the remainder.
+  always_comb begin
+    carry_in = subtract;
+    if (step_q == STEP_RAMP) begin
+      carry_in = congested_now_q ^ ramp_round_q;
+    end
+  end
 
-  // UNRESERVED RATE
-  // The line less the reserved rate rounded up, so the unreserved rate is
-  // rounded down.
-  if (W <= 32) begin : g_unreserved_narrow
-    assign unreserved = ~W'(({1'b0, rate_a0} + ((33'd1 << (32 - W)) - 33'd1)) >> (32 - W));
-  end else begin : g_unreserved_wide
-    assign unreserved = ~({rate_a0, {(W-32){1'b0}}});
+  // SPLIT ADDER
+  assign high_sum  = {1'b0, operand_a_q[W:LOW]} + {1'b0, operand_b_q[W:LOW]} + (HIGH+1)'(low_carry_q);
+  assign result    = {high_sum[HIGH-1:0], low_sum_q};
+  assign carry_out = high_sum[HIGH];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_a_q <= '0;
+      operand_b_q <= '0;
+      carry_in_q  <= 1'b0;
+      low_sum_q   <= '0;
+      low_carry_q <= 1'b0;
+    end else begin
+      if (operation && phase_q == PHASE_LOAD) begin
+        operand_a_q <= operand_a;
+        operand_b_q <= subtract ? ~operand_b : operand_b;
+        carry_in_q  <= carry_in;
+      end
+      {low_carry_q, low_sum_q} <= {1'b0, operand_a_q[LOW-1:0]} + {1'b0, operand_b_q[LOW-1:0]} + (LOW+1)'(carry_in_q);
+    end
   end
 
   // CONGESTION
-  assign nr_rate       = {1'b0, add_rate_q} + {1'b0, forward_rate_q};
-  assign stq_over_low  = (stq_words >= {1'b0, stq_low});
-  assign stq_over_med  = (stq_words >= {1'b0, stq_med});
-  assign stq_over_high = (stq_words >= {1'b0, stq_high});
-  assign congested     = stq_over_low || (nr_rate > {1'b0, unreserved});
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stq_over_low_q  <= 1'b0;
+      stq_over_med_q  <= 1'b0;
+      stq_over_high_q <= 1'b0;
+    end else begin
+      stq_over_low_q  <= (stq_words >= {1'b0, stq_low});
+      stq_over_med_q  <= (stq_words >= {1'b0, stq_med});
+      stq_over_high_q <= (stq_words >= {1'b0, stq_high});
+    end
+  end
+
+  assign congested = stq_over_low_q || overload_q;
 
   // LOCAL FAIR RATE
-  // A step is never less than one unit, so that the rate always reaches its
-  // target, even with a ramp coefficient of 2^15.
   always_comb begin
     if (congested) begin
       ramp_operand = fair_rate_q;
       ramp_shift   = ramp_down_coef;
-      if (stq_over_high && ramp_down_coef != 4'd0) begin
+      if (stq_over_high_q && ramp_down_coef != 4'd0) begin
         ramp_shift = ramp_down_coef - 4'd1;
       end
     end else begin
-      ramp_operand = (unreserved > fair_rate_q) ? unreserved - fair_rate_q : '0;
+      ramp_operand = work_q[W-1:0];
       ramp_shift   = ramp_up_coef;
     end
   end
 
-  assign ramp_shifted = ramp_operand_q >> ramp_shift_q;
-  assign ramp_step    = {ramp_shifted[W-1:1], ramp_shifted[0] || (ramp_shifted == '0 && ramp_operand_q != '0)};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ramp_operand_q    <= '0;
-      ramp_shift_q      <= '0;
-      ramp_step_q       <= '0;
-      congested_now_q   <= 1'b0;
-      ramp_down_q       <= 1'b0;
-      fair_up_q         <= '0;
-      fair_down_q       <= '0;
-      lp_below_q        <= 1'b0;
-      over_unreserved_q <= 1'b0;
-    end else begin
-      if (step_q == STEP_FAIR_OPERAND) begin
-        ramp_operand_q  <= ramp_operand;
-        ramp_shift_q    <= ramp_shift;
-        congested_now_q <= congested;
-        ramp_down_q     <= stq_over_med || (nr_rate > {1'b0, unreserved});
-      end
-      ramp_step_q       <= ramp_step;
-      fair_up_q         <= fair_rate_q + ramp_step_q;
-      fair_down_q       <= fair_rate_q - ramp_step_q;
-      lp_below_q        <= (lp_add_rate_q < fair_rate_q);
-      over_unreserved_q <= (fair_rate_q > unreserved);
-    end
-  end
-
   always_comb begin
-    fair_next = fair_rate_q;
+    candidate = fair_rate_q;
     if (!fair_enable) begin
-      fair_next = unreserved;
-    end else if (over_unreserved_q) begin
-      fair_next = unreserved;
+      candidate = unreserved_q;
     end else if (!congested_now_q) begin
-      fair_next = fair_up_q;
+      candidate = work_q[W-1:0];
     end else if (!congested_q) begin
-      fair_next = lp_below_q ? lp_add_rate_q : fair_rate_q;
+      candidate = lp_below_q ? lp_add_rate_q : fair_rate_q;
     end else if (ramp_down_q) begin
-      fair_next = fair_down_q;
+      candidate = work_q[W-1:0];
     end
   end
+
+  // ADD LIMIT
+  // The add rate that the next aging would give stays below the allowed rate
+  // while fewer than count_limit add bytes are counted in the interval. With
+  // base = add - add/2^k, need = allowed - base and I the interval, that is
+  // ceil(ceil(need * 2^k / 2^(W-16)) * I / 2^16) bytes.
+  assign need           = work_q[W-1:0];
+  assign scale_shift    = 6'(W - 1) - 6'(age_coef);
+  assign scaled         = {need, 15'b0} >> scale_shift;
+  assign scale_round    = ({need, 15'b0} & ~({(W+15){1'b1}} << scale_shift)) != '0;
+  assign least_fraction = {|scaled[W+14:16], scaled[15:0]} + 17'(scale_round);
+  assign partial        = {1'b0, product_q} + (multiplier_q[0] ? {1'b0, age_period_q} : 17'd0);
 
   // SEQUENCE AFTER EACH AGING INTERVAL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_q             <= STEP_IDLE;
+      phase_q            <= PHASE_LOAD;
+      age_due_q          <= 1'b0;
+      limit_due_q        <= 1'b0;
       remainder_q        <= '0;
       quotient_q         <= '0;
       bit_q              <= '0;
@@ -294,19 +432,53 @@ module rlt_fairness #(
       lp_add_rate_q      <= '0;
       fair_rate_q        <= '1;
       congested_q        <= 1'b0;
+      work_q             <= '0;
+      overload_q         <= 1'b0;
+      lp_below_q         <= 1'b0;
+      congested_now_q    <= 1'b0;
+      ramp_down_q        <= 1'b0;
+      ramp_shifted_q     <= '0;
+      ramp_round_q       <= 1'b0;
+      multiplier_q       <= '0;
+      product_q          <= '0;
+      sticky_q           <= 1'b0;
+      open_next_q        <= 1'b1;
+      count_limit_q      <= '0;
+      limit_open_q       <= 1'b1;
     end else begin
+      if (age_tick) begin
+        age_due_q <= 1'b1;
+      end else if (step_q == STEP_IDLE) begin
+        age_due_q <= 1'b0;
+      end
+
+      if (peer_rcv_valid) begin
+        limit_due_q <= 1'b1;
+      end else if (step_q == STEP_BASE) begin
+        limit_due_q <= 1'b0;
+      end
+
+      if (operation && phase_q != PHASE_HIGH) begin
+        phase_q <= phase_t'(phase_q + 2'd1);
+      end else begin
+        phase_q <= PHASE_LOAD;
+      end
+
       case (step_q)
         STEP_IDLE: begin
-          if (age_tick) begin
+          if (age_due_q) begin
             step_q <= STEP_DIVIDE_ADD;
+          end else if (limit_due_q) begin
+            step_q <= STEP_BASE;
           end
-          remainder_q <= add_count_q;
+          remainder_q <= add_sample_q;
           bit_q       <= 4'd15;
         end
+
         STEP_DIVIDE_ADD,
         STEP_DIVIDE_FORWARD: begin
           if (divide_fits) begin
-            remainder_q <= 16'(remainder_shift - {1'b0, age_period});
+            remainder_q <= 16'(remainder_shift - {1'b0, age_period_q});
           end else begin
             remainder_q <= remainder_shift[15:0];
           end
@@ -319,53 +491,132 @@ module rlt_fairness #(
               step_q         <= STEP_DIVIDE_FORWARD;
             end else begin
               forward_fraction_q <= {quotient_q, divide_fits};
-              step_q             <= STEP_AGE_ADD;
+              step_q             <= STEP_ADD_DECAY;
             end
           end
         end
-        STEP_AGE_ADD: begin
-          step_q <= STEP_AGE_ADD_DELTA;
+
+        // rate filters
+        STEP_ADD_DECAY: begin
+          if (phase_q == PHASE_HIGH) begin
+            add_rate_q <= result[W-1:0];
+            step_q     <= STEP_ADD_GAIN;
+          end
         end
-        STEP_AGE_ADD_DELTA: begin
-          step_q <= STEP_AGE_ADD_SUM;
+        STEP_ADD_GAIN: begin
+          if (phase_q == PHASE_HIGH) begin
+            add_rate_q <= result[W-1:0];
+            step_q     <= STEP_FORWARD_DECAY;
+          end
         end
-        STEP_AGE_ADD_SUM: begin
-          add_rate_q <= filter_next;
-          step_q     <= STEP_AGE_FORWARD;
+        STEP_FORWARD_DECAY: begin
+          if (phase_q == PHASE_HIGH) begin
+            forward_rate_q <= result[W-1:0];
+            step_q         <= STEP_FORWARD_GAIN;
+          end
         end
-        STEP_AGE_FORWARD: begin
-          step_q <= STEP_AGE_FORWARD_DELTA;
+        STEP_FORWARD_GAIN: begin
+          if (phase_q == PHASE_HIGH) begin
+            forward_rate_q <= result[W-1:0];
+            step_q         <= STEP_LOW_PASS_DECAY;
+          end
         end
-        STEP_AGE_FORWARD_DELTA: begin
-          step_q <= STEP_AGE_FORWARD_SUM;
+        STEP_LOW_PASS_DECAY: begin
+          if (phase_q == PHASE_HIGH) begin
+            lp_add_rate_q <= result[W-1:0];
+            step_q        <= STEP_LOW_PASS_GAIN;
+          end
         end
-        STEP_AGE_FORWARD_SUM: begin
-          forward_rate_q <= filter_next;
-          step_q         <= STEP_LOW_PASS;
+        STEP_LOW_PASS_GAIN: begin
+          if (phase_q == PHASE_HIGH) begin
+            lp_add_rate_q <= result[W-1:0];
+            step_q        <= STEP_TRANSMIT;
+          end
         end
-        STEP_LOW_PASS: begin
-          step_q <= STEP_LOW_PASS_DELTA;
+
+        // congestion and ramp
+        STEP_TRANSMIT: begin
+          if (phase_q == PHASE_HIGH) begin
+            work_q <= result;
+            step_q <= STEP_OVERLOAD;
+          end
         end
-        STEP_LOW_PASS_DELTA: begin
-          step_q <= STEP_LOW_PASS_SUM;
+        STEP_OVERLOAD: begin
+          if (phase_q == PHASE_HIGH) begin
+            overload_q <= !carry_out;
+            step_q     <= STEP_HEADROOM;
+          end
         end
-        STEP_LOW_PASS_SUM: begin
-          lp_add_rate_q <= filter_next;
-          step_q        <= STEP_FAIR_OPERAND;
+        STEP_HEADROOM: begin
+          if (phase_q == PHASE_HIGH) begin
+            work_q <= carry_out ? result : '0;
+            step_q <= STEP_LOW_PASS_COMPARE;
+          end
         end
-        STEP_FAIR_OPERAND: begin
-          step_q <= STEP_FAIR_STEP;
+        STEP_LOW_PASS_COMPARE: begin
+          if (phase_q == PHASE_HIGH) begin
+            lp_below_q <= !carry_out;
+            step_q     <= STEP_RAMP_SHIFT;
+          end
         end
-        STEP_FAIR_STEP: begin
-          step_q <= STEP_FAIR_SUM;
+        STEP_RAMP_SHIFT: begin
+          congested_now_q <= congested;
+          ramp_down_q     <= stq_over_med_q || overload_q;
+          ramp_shifted_q  <= ramp_operand >> ramp_shift;
+          ramp_round_q    <= (ramp_operand & ~({W{1'b1}} << ramp_shift)) != '0;
+          step_q          <= STEP_RAMP;
         end
-        STEP_FAIR_SUM: begin
-          step_q <= STEP_FAIR_RATE;
+        STEP_RAMP: begin
+          if (phase_q == PHASE_HIGH) begin
+            work_q <= result;
+            step_q <= STEP_CAP;
+          end
+        end
+        STEP_CAP: begin
+          if (phase_q == PHASE_LOAD) begin
+            work_q <= {1'b0, candidate};
+          end
+          if (phase_q == PHASE_HIGH) begin
+            fair_rate_q <= carry_out ? work_q[W-1:0] : unreserved_q;
+            congested_q <= fair_enable && congested_now_q;
+            step_q      <= STEP_BASE;
+          end
+        end
+
+        // add limit
+        STEP_BASE: begin
+          if (phase_q == PHASE_HIGH) begin
+            work_q <= result;
+            step_q <= STEP_NEED;
+          end
+        end
+        STEP_NEED: begin
+          if (phase_q == PHASE_HIGH) begin
+            work_q <= carry_out ? result : '0;
+            step_q <= STEP_SCALE;
+          end
+        end
+        STEP_SCALE: begin
+          multiplier_q <= least_fraction[15:0];
+          open_next_q  <= least_fraction[16];
+          product_q    <= '0;
+          sticky_q     <= 1'b0;
+          bit_q        <= 4'd15;
+          step_q       <= STEP_MULTIPLY;
+        end
+        STEP_MULTIPLY: begin
+          product_q    <= partial[16:1];
+          sticky_q     <= sticky_q || partial[0];
+          multiplier_q <= {1'b0, multiplier_q[15:1]};
+          bit_q        <= bit_q - 4'd1;
+          if (bit_q == 4'd0) begin
+            step_q <= STEP_LIMIT;
+          end
         end
         default: begin
-          fair_rate_q <= fair_next;
-          congested_q <= fair_enable && congested_now_q;
-          step_q      <= STEP_IDLE;
+          count_limit_q <= product_q + 16'(sticky_q);
+          limit_open_q  <= open_next_q;
+          step_q        <= STEP_IDLE;
         end
       endcase
     end
@@ -374,8 +625,8 @@ module rlt_fairness #(
   // ADVERTISEMENT
   // The full rate is advertised once the local fair rate is back within the
   // last 16-bit step of the unreserved rate, which the ramp only approaches.
-  assign advertised = (!fair_enable || fair_rate_q[W-1 -: 16] >= unreserved[W-1 -: 16]) ? FULL_RATE
-                                                                                       : fair_rate_q[W-1 -: 16];
+  assign advertised = (!fair_enable || fair_rate_q[W-1 -: 16] >= unreserved_q[W-1 -: 16]) ? FULL_RATE
+                                                                                         : fair_rate_q[W-1 -: 16];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -400,7 +651,20 @@ module rlt_fairness #(
       end else if (peer_rcv_valid) begin
         allowed_q <= peer_rcv_rate;
       end
-      add_allowed_q <= !fair_enable || (allowed_q == FULL_RATE) || (add_rate_q[W-1 -: 16] < allowed_q);
+      add_allowed_q <= !fair_enable || (allowed_q == FULL_RATE) || limit_open_q || (limit_count_q < count_limit_q);
+    end
+  end
+
+  // Until the limit of a new interval is in place, the bytes after the aging
+  // tick are still counted against the limit of the last interval. Starting
+  // from zero there would let a long frame through on a stale limit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_count_q <= '0;
+    end else if (step_q == STEP_LIMIT && !age_due_q && !age_tick) begin
+      limit_count_q <= add_count_q + 16'(add_byte_q && add_count_q != '1);
+    end else if (add_byte_q && limit_count_q != '1) begin
+      limit_count_q <= limit_count_q + 16'd1;
     end
   end
 

@@ -23,11 +23,15 @@ module rlt_shaper #(
 
   logic signed [INT_WIDTH-1:0] whole_q;      // integer part of the credit
   logic [FRAC-1:0]             part_q;       // fraction of a byte
+  logic                        carry_q;      // part_q + earn carries into the bytes
   logic                        pass_q;
   logic                        seen_q;
+  logic [FRAC:0]               committed_q;
+  logic [FRAC:0]               earn_q;
   logic [FRAC:0]               committed;
-  logic [FRAC:0]               earn;
-  logic [FRAC:0]               part_sum;
+  logic [FRAC-1:0]             part_sum;
+  logic [FRAC+1:0]             lookahead;
+  logic                        carry_after;
   logic signed [2:0]           step;
   logic signed [INT_WIDTH-1:0] high_bytes;
   logic signed [INT_WIDTH-1:0] low_bytes;
@@ -39,12 +43,24 @@ module rlt_shaper #(
   logic [1:0]                  choice;
   logic signed [INT_WIDTH-1:0] whole_next;
   logic [FRAC-1:0]             part_next;
+  logic                        carry_next;
 
   // EARNING PER CLOCK
   // The committed share is rounded up and the unreserved share is the line
   // less that rounded value, so the two never add up to more than the line.
+  // Both are registered, so a rate written by the ring node takes effect two
+  // clocks later.
   assign committed = (FRAC+1)'(({1'b0, rate} + ((33'd1 << SHIFT) - 33'd1)) >> SHIFT);
-  assign earn      = UNRESERVED ? ((FRAC+1)'(1) << FRAC) - committed : committed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      committed_q <= '0;
+      earn_q      <= '0;
+    end else begin
+      committed_q <= committed;
+      earn_q      <= UNRESERVED ? ((FRAC+1)'(1) << FRAC) - committed_q : committed_q;
+    end
+  end
 
   assign high_bytes  = {2'b00, high_limit};
   assign low_bytes   = {2'b00, low_limit};
@@ -54,9 +70,15 @@ module rlt_shaper #(
   // The fraction sum only yields a carry, so the integer part moves by -1 to
   // +2 bytes a clock. The four outcomes are formed and compared with the
   // limits straight from the registers, and the carry and the byte chosen
-  // this cycle only pick one of them. This keeps the update and the pass
-  // flag within one tx clock at any RATE_WIDTH.
-  assign part_sum = {1'b0, part_q} + {1'b0, earn[FRAC-1:0]};
+  // this cycle only pick one of them.
+  assign part_sum = part_q + earn_q[FRAC-1:0];
+
+  // The carry is registered a clock ahead, so no fraction adder lies in front
+  // of the choice. The next sum carries when part + 2 * earn reaches 2^FRAC
+  // without a carry now, or 2^(FRAC+1) with one. After a rate change one
+  // carry can still follow the old rate.
+  assign lookahead   = {2'b00, part_q} + {1'b0, earn_q[FRAC-1:0], 1'b0};
+  assign carry_after = carry_q ? lookahead[FRAC+1] : (lookahead[FRAC+1] || lookahead[FRAC]);
 
   for (genvar index = 0; index < 4; index++) begin : g_outcome
     assign candidate[index]   = whole_q + INT_WIDTH'(index - 1);
@@ -65,18 +87,21 @@ module rlt_shaper #(
     assign under_floor[index] = (candidate[index] < FLOOR_BYTES);
   end
 
-  assign step   = 3'(earn[FRAC]) + 3'(part_sum[FRAC]) - 3'(spend);
+  assign step   = 3'(earn_q[FRAC]) + 3'(carry_q) - 3'(spend);
   assign choice = 2'(step + 3'sd1);
 
   always_comb begin
     whole_next = candidate[choice];
-    part_next  = part_sum[FRAC-1:0];
+    part_next  = part_sum;
+    carry_next = carry_after;
     if (over_high[choice]) begin
       whole_next = high_bytes;
       part_next  = '0;
+      carry_next = 1'b0;
     end else if (under_floor[choice]) begin
       whole_next = FLOOR_BYTES;
       part_next  = '0;
+      carry_next = 1'b0;
     end
   end
 
@@ -87,6 +112,7 @@ module rlt_shaper #(
     if (!rst_n) begin
       whole_q <= '0;
       part_q  <= '0;
+      carry_q <= 1'b0;
       pass_q  <= 1'b0;
       seen_q  <= 1'b0;
     end else begin
@@ -94,14 +120,17 @@ module rlt_shaper #(
       if (!loaded) begin
         whole_q <= '0;
         part_q  <= '0;
+        carry_q <= 1'b0;
         pass_q  <= 1'b0;
       end else if (!seen_q) begin
         whole_q <= UNRESERVED ? low_bytes : '0;
         part_q  <= '0;
+        carry_q <= 1'b0;
         pass_q  <= UNRESERVED && limits_sane;
       end else begin
         whole_q <= whole_next;
         part_q  <= part_next;
+        carry_q <= carry_next;
         pass_q  <= limits_sane && at_low[choice];
       end
     end

@@ -102,8 +102,8 @@ module rlt_tx_sel
   logic           spend_b;
   logic           spend_d;
 
-  logic           stq_above_high;
-  logic           stq_at_full;
+  logic           stq_above_high_q;
+  logic           stq_at_full_q;
   logic           start_allowed;
   logic           pick_fair;
   logic           pick_ptq;
@@ -177,19 +177,30 @@ module rlt_tx_sel
     .pass       (pass_d)
   );
 
+  // STQ THRESHOLDS
+  // Compared a clock ahead to keep the occupancy subtraction out of the
+  // selection path. The flags lag the STQ by one tx clock, less than a word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stq_above_high_q <= 1'b0;
+      stq_at_full_q    <= 1'b0;
+    end else begin
+      stq_above_high_q <= (stq_words >= {1'b0, stq_high});
+      stq_at_full_q    <= (stq_words >= {1'b0, stq_full});
+    end
+  end
+
   // CANDIDATES AT A FRAME BOUNDARY
-  assign stq_above_high = (stq_words >= {1'b0, stq_high});
-  assign stq_at_full    = (stq_words >= {1'b0, stq_full});
-  assign start_allowed  = loaded && !stop && !in_frame_q;
+  assign start_allowed = loaded && !stop && !in_frame_q;
 
   assign pick_fair        = fair_valid;
   assign pick_ptq         = ptq_ready;
   assign pick_a0          = add_ready[REGION_A] && (add_class[REGION_A] == SC_A0) && pass_a0;
-  assign pick_a1          = add_ready[REGION_A] && (add_class[REGION_A] != SC_A0) && pass_a1 && !stq_at_full;
-  assign pick_stq_high    = stq_ready && stq_above_high && pass_d;
-  assign pick_b_committed = add_ready[REGION_B] && pass_b && !stq_above_high;
-  assign pick_b_excess    = add_ready[REGION_B] && !pass_b && pass_d && add_allowed && !stq_above_high;
-  assign pick_c           = add_ready[REGION_C] && pass_d && add_allowed && !stq_above_high;
+  assign pick_a1          = add_ready[REGION_A] && (add_class[REGION_A] != SC_A0) && pass_a1 && !stq_at_full_q;
+  assign pick_stq_high    = stq_ready && stq_above_high_q && pass_d;
+  assign pick_b_committed = add_ready[REGION_B] && pass_b && !stq_above_high_q;
+  assign pick_b_excess    = add_ready[REGION_B] && !pass_b && pass_d && add_allowed && !stq_above_high_q;
+  assign pick_c           = add_ready[REGION_C] && pass_d && add_allowed && !stq_above_high_q;
   assign pick_stq         = stq_ready && pass_d;
 
   // PRIORITY
