@@ -232,7 +232,11 @@ module rlt_stq
         write_data[16*index +: 16] = pack_q[index];
       end
     end
-    write_data[16*packed_q +: 16] = in_data;
+    for (int index = 0; index < 8; index++) begin
+      if (3'(index) == packed_q) begin
+        write_data[16*index +: 16] = in_data;
+      end
+    end
   end
 
   always_comb begin
