@@ -85,7 +85,6 @@
       "rtl/mac/mac_rcv_buf.sv",
       "rtl/mac/mac_regs.sv",
       "rtl/mac/mac_ring_master.sv",
-      "rtl/mac/mac_stat_sync.sv",
       "rtl/mac/rpr_mac.sv",
       "tb/models/sg13g2_slgcp_1.v",
       "tb/rpr_tb_pkg.sv",
@@ -95,16 +94,18 @@
     "data": [],
     "instance": "dut.u_ringlet0",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=clock_stop",
-      "+test=resets",
-      "+test=fairness",
-      "+test=registers",
-      "+test=errors",
-      "+test=lengths",
-      "+test=oos",
-      "+test=copy_burst"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=clock_stop +seed=3",
+      "+test=resets +seed=4",
+      "+test=fairness +seed=5",
+      "+test=registers +seed=6",
+      "+test=errors +seed=7",
+      "+test=lengths +seed=8",
+      "+test=oos +seed=4",
+      "+test=copy_burst +seed=10",
+      "+test=resets +seed=10",
+      "+test=oos +seed=18"
     ]
   },
   "spec": "doc/plan.rst",

@@ -34,7 +34,6 @@ rtl/mac/mac_fair_xchg.sv
 rtl/mac/mac_rcv_buf.sv
 rtl/mac/mac_regs.sv
 rtl/mac/mac_ring_master.sv
-rtl/mac/mac_stat_sync.sv
 rtl/mac/rpr_mac.sv
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v

@@ -415,10 +415,16 @@ module rpr_mac_tb;
 
     always @(posedge tx_fwd[line]) tx_rise_ns[line] = $realtime;
 
+    // The wire is judged from the first idle byte after por_n has been low and released, and is dropped again
+    // while por_n is low, because before that the pin registers may hold any value.
     initial begin : wire_monitor
       bytes_t buffer;
       real    first_ns;
+      bit     reset_seen;
+      bit     armed;
       first_ns = 0.0;
+      reset_seen = 0;
+      armed = 0;
       buffer.delete();
       wait (clocks_ready);
       forever begin
@@ -427,7 +433,17 @@ module rpr_mac_tb;
           wire_flush[line] = 0;
           buffer.delete();
         end
-        if (por_n === 1'b1 && $isunknown(tx_ctl[line])) board.fail($sformatf("r%0d_tx_ctl unknown", line));
+        if (por_n !== 1'b1) begin
+          reset_seen = (por_n === 1'b0);
+          armed = 0;
+          buffer.delete();
+          continue;
+        end
+        if (!armed) begin
+          armed = reset_seen && (tx_ctl[line] === LINE_IDLE);
+          continue;
+        end
+        if ($isunknown(tx_ctl[line])) board.fail($sformatf("r%0d_tx_ctl unknown", line));
         if (tx_reset_hold[line] && tx_ctl[line] !== LINE_IDLE) begin
           board.fail($sformatf("r%0d_tx_ctl not idle while the transmit domain is in reset", line));
         end
@@ -467,6 +483,8 @@ module rpr_mac_tb;
   initial begin : egress_monitor
     int tid;
     bit beat;
+    bit reset_seen;
+    reset_seen = 0;
     egress_open = 0;
     egress_span_cycles = 0;
     egress_span_beats = 0;
@@ -483,6 +501,12 @@ module rpr_mac_tb;
         egress_span_beats = 0;
       end
       #0.1;
+      if (por_n === 1'b0) reset_seen = 1;
+      if (!reset_seen || por_n !== 1'b1) begin
+        for (int i = 0; i < 4; i++) egress_buffer[i].delete();
+        egress_open = 0;
+        continue;
+      end
       beat = (m_axis_tvalid === 1'b1) && m_axis_tready;
       if (egress_open > 0 || beat) begin
         egress_span_cycles++;
@@ -669,12 +693,19 @@ module rpr_mac_tb;
 
   // REGISTER RING
   initial begin : ring_monitor
+    bit reset_seen;
+    reset_seen = 0;
     ring_collect.delete();
     rr_in_valid = 1'b0;
     rr_in_data = 8'd0;
     wait (clocks_ready);
     forever begin
       @(negedge ring_clk);
+      if (por_n === 1'b0) reset_seen = 1;
+      if (!reset_seen || por_n !== 1'b1) begin
+        ring_collect.delete();
+        continue;
+      end
       if (rr_out_valid === 1'b1) begin
         ring_collect.push_back(rr_out_data);
         if (ring_collect.size() == 6) begin
