@@ -1,0 +1,348 @@
+// Client ingress: port registers, region accounting, discards and the ingress FIFO.
+module mac_axis_in
+  import rpr_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             cfg_loaded,
+  input  logic [3:0]       in_service,
+
+  // CONFIGURATION, applied to a ringlet while it is out of service
+  input  logic [3:0][8:0]  region_a,
+  input  logic [3:0][8:0]  region_b,
+  input  logic [10:0]      max_len_a,
+  input  logic [10:0]      max_len_b,
+  input  logic [10:0]      max_len_c,
+
+  // CLIENT STREAM
+  input  logic             s_axis_tvalid,
+  output logic             s_axis_tready,
+  input  logic [63:0]      s_axis_tdata,
+  input  logic [7:0]       s_axis_tkeep,
+  input  logic             s_axis_tlast,
+  input  logic [1:0]       s_axis_tdest,
+  input  logic [1:0]       s_axis_tuser,
+  output logic [11:0]      s_axis_send,
+
+  // WORDS FREED BY THE ADD BUFFERS
+  input  logic [3:0]       free_valid,
+  input  logic [3:0][1:0]  free_region,
+
+  // DISCARDED FRAMES
+  output logic [3:0]       discard,
+
+  // FIFO HEAD, to the add buffers
+  output logic             head_valid,
+  output logic [1:0]       head_ringlet,
+  output logic [1:0]       head_sc,
+  output logic             head_first,
+  output logic             head_last,
+  output logic             head_abort,     // roll back the frame being written
+  output logic [2:0]       head_bytes,     // bytes in a last beat, 0 for eight
+  output logic [63:0]      head_data,
+  input  logic             head_pop
+);
+
+  localparam int FIFO_DEPTH   = 32;
+  localparam int FIFO_LOG2    = 5;
+  localparam int ENTRY_WIDTH  = 2 + 2 + 1 + 1 + 1 + 3 + 64;
+  localparam int READY_LIMIT  = FIFO_DEPTH - 2;
+
+  function automatic logic [1:0] class_region(input logic [1:0] sc);
+    if (sc == SC_A0 || sc == SC_A1) begin
+      return REGION_A;
+    end else if (sc == SC_B) begin
+      return REGION_B;
+    end
+    return REGION_C;
+  endfunction
+
+  function automatic logic [15:0] hec_word(input logic [15:0] crc, input logic [63:0] data);
+    logic [15:0] next;
+    next = crc;
+    for (int lane = 0; lane < 8; lane++) begin
+      next = hec_byte(next, data[8 * lane +: 8]);
+    end
+    return next;
+  endfunction
+
+  // PORT REGISTERS
+  logic        in_valid_q;
+  logic [63:0] in_data_q;
+  logic [7:0]  in_keep_q;
+  logic        in_last_q;
+  logic [1:0]  in_dest_q;
+  logic [1:0]  in_user_q;
+  logic        tready_q;
+  logic [11:0] send_q;
+
+  // PER-RINGLET LIMITS AND ACCOUNTING
+  logic [3:0][2:0][8:0]  max_words_q;     // largest frame in words, length word included
+  logic [3:0][2:0][10:0] max_bytes_q;
+  logic [3:0][2:0][10:0] headroom_q;      // free words less the largest frame, signed
+  logic [3:0][2:0][10:0] headroom_next;
+
+  // FRAME STATE
+  logic        active_q;
+  logic        dropping_q;
+  logic [1:0]  ring_q;
+  logic [1:0]  sc_q;
+  logic [11:0] bytes_q;
+  logic [8:0]  reserved_q;
+  logic [8:0]  unused_q;                  // words returned if the next beat is the last
+  logic [1:0]  beat_index_q;
+  logic [15:0] hec_q;
+
+  // DECISION
+  logic        first;
+  logic [1:0]  ring;
+  logic [1:0]  sc;
+  logic [1:0]  region;
+  logic [3:0]  keep_count;
+  logic [3:0]  beat_bytes;
+  logic [11:0] total;
+  logic [10:0] limit_bytes;
+  logic [8:0]  limit_words;
+  logic        fits;
+  logic        bad_length;
+  logic        push;
+  logic        push_abort;
+  logic [63:0] push_data;
+  logic        ev_valid;
+  logic [10:0] ev_amount;
+  logic        drop_frame;
+
+  // FIFO
+  logic [ENTRY_WIDTH-1:0] fifo_q [FIFO_DEPTH];
+  logic [FIFO_LOG2:0]     wr_ptr_q;
+  logic [FIFO_LOG2:0]     rd_ptr_q;
+  logic [FIFO_LOG2:0]     count_q;
+  logic [FIFO_LOG2:0]     count_next;
+  logic [ENTRY_WIDTH-1:0] head_entry;
+
+  // PORT REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid_q <= 1'b0;
+      in_keep_q  <= '0;
+      in_last_q  <= 1'b0;
+      in_dest_q  <= '0;
+      in_user_q  <= '0;
+    end else begin
+      in_valid_q <= s_axis_tvalid && tready_q;
+      in_keep_q  <= s_axis_tkeep;
+      in_last_q  <= s_axis_tlast;
+      in_dest_q  <= s_axis_tdest;
+      in_user_q  <= s_axis_tuser;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data_q <= s_axis_tdata;
+  end
+
+  // BEAT DECODE
+  always_comb begin
+    keep_count = 4'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (in_keep_q[lane]) begin
+        keep_count = 4'(lane + 1);
+      end
+    end
+  end
+
+  assign first       = !active_q;
+  assign ring        = first ? in_dest_q : ring_q;
+  assign sc          = first ? in_user_q : sc_q;
+  assign region      = class_region(sc);
+  assign beat_bytes  = in_last_q ? keep_count : 4'd8;
+  assign total       = (first ? 12'd0 : bytes_q) + 12'(beat_bytes);
+  assign limit_bytes = max_bytes_q[ring][region];
+  assign limit_words = max_words_q[ring][region];
+  assign fits        = send_q[3 * ring + region] && in_service[ring];
+  assign bad_length  = (total > 12'(limit_bytes)) || (in_last_q && total < 12'(FRAME_MIN));
+
+  // FRAME DECISION
+  // A frame is checked at its first beat against s_axis_send and service, and
+  // at every beat against its class limit. Beats already in the FIFO are taken
+  // back by an abort entry; the rest of the frame is dropped here.
+  always_comb begin
+    push       = 1'b0;
+    push_abort = 1'b0;
+    ev_valid   = 1'b0;
+    ev_amount  = '0;
+    drop_frame = 1'b0;
+    if (in_valid_q) begin
+      if (first) begin
+        if (!fits || bad_length) begin
+          drop_frame = 1'b1;
+        end else begin
+          push      = 1'b1;
+          ev_valid  = 1'b1;
+          ev_amount = -11'(limit_words);
+        end
+      end else if (!dropping_q) begin
+        if (!in_service[ring]) begin
+          drop_frame = 1'b1;
+        end else if (bad_length) begin
+          drop_frame = 1'b1;
+          push       = 1'b1;
+          push_abort = 1'b1;
+          ev_valid   = 1'b1;
+          ev_amount  = 11'(reserved_q);
+        end else begin
+          push = 1'b1;
+          if (in_last_q) begin
+            ev_valid  = 1'b1;
+            ev_amount = 11'(unused_q);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q     <= 1'b0;
+      dropping_q   <= 1'b0;
+      ring_q       <= '0;
+      sc_q         <= '0;
+      bytes_q      <= '0;
+      reserved_q   <= '0;
+      unused_q     <= '0;
+      beat_index_q <= '0;
+      hec_q        <= HEC_PRESET;
+      discard      <= '0;
+    end else begin
+      discard <= '0;
+      if (in_valid_q) begin
+        if (drop_frame) begin
+          discard[ring] <= 1'b1;
+        end
+
+        if (in_last_q) begin
+          active_q   <= 1'b0;
+          dropping_q <= 1'b0;
+        end else begin
+          active_q <= 1'b1;
+          if (drop_frame) begin
+            dropping_q <= 1'b1;
+          end
+        end
+
+        if (first) begin
+          ring_q       <= in_dest_q;
+          sc_q         <= in_user_q;
+          reserved_q   <= limit_words;
+          unused_q     <= limit_words - 9'd3;
+          beat_index_q <= 2'd1;
+          hec_q        <= hec_word(HEC_PRESET, push_data);
+        end else begin
+          unused_q <= unused_q - 1'b1;
+          if (beat_index_q != 2'd3) begin
+            beat_index_q <= beat_index_q + 1'b1;
+          end
+          if (beat_index_q == 2'd1) begin
+            hec_q <= hec_word(hec_q, in_data_q);
+          end
+        end
+        bytes_q <= total;
+      end
+    end
+  end
+
+  // HEADER EDITS
+  // The service class goes into byte 1 from tuser, and the HEC of bytes 0..15
+  // into bytes 16 and 17, high byte first.
+  always_comb begin
+    push_data = in_data_q;
+    if (first) begin
+      push_data[8 + BRC_SC_MSB -: 2] = in_user_q;
+    end else if (beat_index_q == 2'd2) begin
+      push_data[7:0]  = hec_q[15:8];
+      push_data[15:8] = hec_q[7:0];
+    end
+  end
+
+  // ACCOUNTING
+  // s_axis_send is a register made from the headroom after this cycle's
+  // reservation, so a frame started while it is 1 always fits.
+  for (genvar n = 0; n < 4; n++) begin : g_ring
+    logic [2:0][9:0]  size;
+    logic [2:0][10:0] limit_bytes_cfg;
+    logic [2:0][8:0]  limit_words_cfg;
+
+    assign size[0] = 10'(region_a[n]);
+    assign size[1] = 10'(region_b[n]);
+    assign size[2] = 10'd512 - 10'(region_a[n]) - 10'(region_b[n]);
+
+    assign limit_bytes_cfg[0] = max_len_a;
+    assign limit_bytes_cfg[1] = max_len_b;
+    assign limit_bytes_cfg[2] = max_len_c;
+
+    for (genvar r = 0; r < 3; r++) begin : g_region
+      logic ev_hit;
+      logic free_hit;
+
+      assign limit_words_cfg[r] = 9'((12'(limit_bytes_cfg[r]) + 12'd7) >> 3) + 9'd1;
+      assign ev_hit   = ev_valid && ring == 2'(n) && region == 2'(r);
+      assign free_hit = free_valid[n] && free_region[n] == 2'(r);
+      assign headroom_next[n][r] = headroom_q[n][r] + (ev_hit ? ev_amount : 11'd0) + 11'(free_hit);
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          max_words_q[n][r] <= '0;
+          max_bytes_q[n][r] <= '0;
+          headroom_q[n][r]  <= '0;
+          send_q[3 * n + r] <= 1'b0;
+        end else if (!in_service[n]) begin
+          max_words_q[n][r] <= limit_words_cfg[r];
+          max_bytes_q[n][r] <= limit_bytes_cfg[r];
+          headroom_q[n][r]  <= 11'(size[r]) - 11'(limit_words_cfg[r]);
+          send_q[3 * n + r] <= 1'b0;
+        end else begin
+          headroom_q[n][r]  <= headroom_next[n][r];
+          send_q[3 * n + r] <= !headroom_next[n][r][10];
+        end
+      end
+    end
+  end
+
+  assign s_axis_send = send_q;
+
+  // INGRESS FIFO
+  // 32 beats: a 202-beat frame to one add buffer loses at most 26 cycles to
+  // its read slots, and tready sees two beats in flight.
+  assign count_next = count_q + (FIFO_LOG2 + 1)'(push) - (FIFO_LOG2 + 1)'(head_pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_ptr_q <= '0;
+      rd_ptr_q <= '0;
+      count_q  <= '0;
+      tready_q <= 1'b0;
+    end else begin
+      if (push) begin
+        wr_ptr_q <= wr_ptr_q + 1'b1;
+      end
+      if (head_pop) begin
+        rd_ptr_q <= rd_ptr_q + 1'b1;
+      end
+      count_q  <= count_next;
+      tready_q <= cfg_loaded && (count_next <= (FIFO_LOG2 + 1)'(READY_LIMIT));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo_q[wr_ptr_q[FIFO_LOG2-1:0]] <= {ring, sc, first, in_last_q, push_abort, beat_bytes[2:0], push_data};
+    end
+  end
+
+  assign s_axis_tready = tready_q;
+
+  assign head_entry = fifo_q[rd_ptr_q[FIFO_LOG2-1:0]];
+  assign head_valid = (count_q != '0);
+  assign {head_ringlet, head_sc, head_first, head_last, head_abort, head_bytes, head_data} = head_entry;
+
+endmodule
