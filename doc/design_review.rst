@@ -1,0 +1,207 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone. Each
+finding was worked through as a concrete case, and only faults that could be
+shown were kept. The plan was then changed. Rows DR-1 to DR-12 come from the
+first review of the whole plan, and rows R2-1 to R2-5 from a second review of
+the plan as changed by the first.
+
+Severity is high where frames are lost, duplicated or misrouted, or the block
+hangs, medium where a target or a check fails, and "not a fault" where the case
+was shown to pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix in the plan
+     - covered by
+   * - DR-1
+     - One side of a crossing is reset alone (receive on loss of signal,
+       core or transmit in a reset test) and clears its Gray pointer while
+       the other side runs. The reader then takes old entries as new and
+       duplicates a frame, or the writer sees a false full and loses bytes.
+       The top's add credits drift the same way.
+     - high
+     - Each crossing has one reset made from both sides' requests and
+       released on each side. Either side's reset clears both pointers, their
+       synchronizers and the credits, and the running side aborts or drops
+       its frame in flight.
+     - ``+test=clock_stop`` and ``+test=resets`` (no loss or duplication on the
+       other ringlets), and the Murphi ``crossing`` and
+       ``crossing_staging`` models with single-side resets, which found
+       CX-1 in the link and pass with its fix
+   * - DR-2
+     - After an out-of-service restart the receive, core and transmit copies
+       of the configuration are back at reset values while the ring node
+       still reads back the programmed ones, so frames for this station are
+       transited. A write to a receive domain held in reset by a stopped
+       clock never completes.
+     - high
+     - Each domain's reset state is seen in ``ring_clk``. Accesses answer
+       status 01 while it is asserted, and on release the node reloads all
+       of that domain's configuration before it accepts an access.
+     - ``+test=clock_stop`` (strip and copy with the programmed station after
+       each restart), ``+test=resets`` and ``+test=registers`` (status
+       01 during reset, the first access after it)
+   * - DR-3
+     - With a single ingress stream, one class region of a throttled ringlet fills,
+       ``tready`` falls, and adds to the other three ringlets and class A0 of
+       the same ringlet stall behind it.
+     - high
+     - A frame that does not fit its region is discarded and counted, and
+       ``tready`` never falls for one full region. ``s_axis_send`` tells the
+       client per ringlet and class, and each region holds at least one
+       largest frame of its class.
+     - ``+test=fairness`` (one ringlet limited by a received fair rate, the
+       others adding at full share, discards counted)
+   * - DR-4
+     - A single-port 512x64 add buffer must take a 202-beat burst at one beat
+       a cycle while its partition reads about 17 words in the same window. A
+       two-entry skid buffer fills and ``tready`` falls to about 922 per
+       mille.
+     - high
+     - An ingress FIFO of at least 24 beats in front of the add buffers, and
+       a read slot guaranteed every 8 cycles to each partition.
+     - ``+test=workload``, ``FIGURE client_burst_permille`` with 1616-byte
+       frames to a ringlet that is adding, goal 1000
+   * - DR-5
+     - 802.17 frames carry no length, and each word in the STQ, PTQ, add and
+       receive memories is data, so a 65-byte frame read back from the STQ
+       cannot mark its last byte.
+     - medium
+     - A length word ahead of each frame in each store-and-forward memory.
+       The PTQ cuts through only by its bypass, and the thresholds count the
+       length words.
+     - ``+test=lengths`` (24 to 40 bytes and lengths one past a word boundary,
+       through every queue)
+   * - DR-6
+     - The partition outline of 2.44 mm by 0.57 mm was sized with plain
+       flops. With scan flops and tree and repair cells it reaches 59 to 61%
+       utilization against 52%.
+     - medium
+     - First estimate 2.44 mm by 0.65 mm per partition and 2.5 mm by 3.5 mm
+       for the block, derived again from the first placement.
+     - utilization check on the first placed partition, outline set at RTL
+       freeze
+   * - DR-7
+     - A receive reset released one byte into a 1616-byte frame. No design
+       can forward that frame, so forwarding within 512 periods of the
+       restart cannot be shown on it.
+     - medium
+     - The rule now reads that, after a restart, every frame whose first byte
+       reaches the pins 512 or more ringlet periods later is forwarded.
+     - ``+test=clock_stop`` (a 1616-byte frame exactly 512 periods after each
+       restart)
+   * - DR-8
+     - In ``test_mode`` only the synchronizer output was bypassed. A scan flop
+       of the top's reset requests shifting a 0 clears the synchronizer
+       flops, which are on a chain themselves.
+     - medium
+     - The synchronizer flops' reset is also taken from ``por_n`` in
+       ``test_mode``.
+     - shift simulation through all chains with random data
+   * - DR-9
+     - Out of service asserted during a cut-through frame. The asynchronous
+       reset drops ``tx_ctl`` to idle mid-frame while the forwarded clock
+       still runs, and can change it near a clock edge.
+     - medium
+     - The transmitter ends its frame, with the abort code if it is cut
+       through, and goes idle before the reset. An idle inside a frame
+       counts as an abort at a receiver.
+     - ``+test=oos`` (out of service during a cut-through 1616-byte frame,
+       checked at the transmit pins), and ``+test=errors`` for the
+       receiver side
+   * - DR-10
+     - The top's gate-enable registers on the ungated ``tx_clk`` belonged to
+       no reset domain, so their reset release had no recovery check and
+       could leave a runt pulse.
+     - medium
+     - A top transmit reset domain with its own synchronizer, 15 domains in
+       all.
+     - recovery and removal report for all reset domains at both corners, and
+       ``+test=resets`` for the function
+   * - DR-11
+     - With cut-through from the first visible FIFO entry and the two clocks
+       drifting apart, an entry seen one edge late starves the frame on the
+       wire.
+     - not a fault
+     - Cut-through starts only after the HEC decision has crossed, when the
+       FIFO already holds the header, so the reader has more than 16 bytes in
+       hand. The latency is recounted at 27 periods against 32.
+     - ``+test=latency`` (clocks 100 ppm apart each way, 1616-byte class A
+       frames, no abort on the wire)
+   * - DR-12
+     - Client outputs need their registers at most about 4.2 ns into a tree
+       allowed 5.1 ns of insertion.
+     - not a fault
+     - Client budgets count from the mean clock arrival at the registers, so
+       insertion is not subtracted. Port registers sit in a south logic band
+       with no SRAM row between them and their pins.
+     - sign-off timing run at the top
+   * - R2-1
+     - A short ``rN_los`` pulse resets the receive domain but falls before
+       ``ring_clk`` samples it. The node sees no reset, reloads nothing, and
+       the domain runs with station address 0.
+     - high
+     - Each domain has a ``loaded`` flag that its reset clears and only a
+       finished reload sets. The node reloads when it sees the flag low, and
+       the domain discards frames while the flag is low.
+     - ``+test=registers`` (strip and copy after a 100 ns ``rN_los`` pulse on
+       every ringlet), ``+test=resets`` (a short ``rN_los`` pulse), and
+       the Murphi ``cfg_load`` model, which found CX-2 and CX-4
+   * - R2-2
+     - The asynchronous reset of one domain clears flops that a running
+       domain samples without a synchronizer (Gray pointers, the top's
+       ``rcv`` and fairness inputs), so the running domain acts on a value
+       that changed near its clock edge.
+     - high
+     - Gray pointers have no reset and are cleared only by the link
+       handshake after the peer has stopped using them. The top masks
+       ``rcv_*`` and ``fair_*`` of a partition from before its core reset
+       until 64 cycles after it.
+     - ``+test=resets`` and ``+test=clock_stop`` (each reset alone under
+       traffic), and the Murphi ``crossing`` models
+   * - R2-3
+     - Out of service waits for the transmitter to go idle, but an add frame
+       that has been staged is never selected (its shaper or the fairness
+       limit holds it), so the sequence hangs.
+     - high
+     - On ``oos_req`` the transmitter stops selecting and discards partly
+       staged add frames that have not started. It waits only for the frame
+       already on the wire.
+     - ``+test=oos`` (class A1 add frames held by zero shaper credit, the
+       sequence must finish and the frames are counted)
+   * - R2-4
+     - With fixed receive-buffer regions of 256 words, four 1616-byte frames
+       finish together, egress serves them one after another, and the last
+       region overflows with its next frame before it drains.
+     - high
+     - Egress interleaves the beats of complete frames by ``tid``, so every
+       region drains at once.
+     - ``+test=copy_burst`` (four 1616-byte copies finishing together, then
+       short copies, ``RCV_DROPS`` 0)
+   * - R2-5
+     - A client that sends only while ``s_axis_send`` is 1 still has a frame
+       discarded, because send did not yet show the space taken by a frame
+       started the cycle before.
+     - medium
+     - The largest frame of the class is reserved at the first beat, and send
+       is computed from the state after this cycle's reservation.
+     - ``+test=copy_burst`` (frames started with the send bit at 1, none
+       discarded), ``+test=fairness`` and ``+test=resets`` (discards
+       counted)
+
+Smaller points were taken into the plan without a row: a handshake for
+received fair rates out of the receive domain, discarding to the next frame
+start after an abort at the transmit intake, TopMetal1 straps symmetric about
+the partition's centre, a short receive clock tree so the hold window needs no
+padding, the forwarded clock from the output registers' tree level, the
+rounding direction of committed and unreserved rates, partner defaults while a
+partner is in reset, the ring master in the north margin with the ring running
+down the stack, and the receive buffer as two banks interleaved by address.

@@ -1,0 +1,1434 @@
+========================
+Interface specification
+========================
+
+The block meets four framers on byte-wide ports with forwarded clocks, the
+packet switch on two 64-bit AXI4-Stream ports and a host on a byte-wide
+register ring. Inside it, the top meets each partition on 16-bit streams in
+``core_clk``. Wherever two requests can meet on one address or resource, the
+outcome is given below, or the order is stated to be free. Times in ringlet
+clock periods refer to that ringlet's receive clock unless stated.
+
+Ports of rpr_mac
+================
+
+N is the ringlet, 0 to 3. Budgets are in ns. Receive and transmit budgets are
+taken at the block pins against the ringlet's own clock at its pin. Client
+budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 6 12 12 15 32
+
+   * - name
+     - dir
+     - width
+     - clock
+     - edge
+     - budget
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - south, centre
+     - 8.695 period
+     - core clock, 115 MHz
+   * - ``tx_clk``
+     - in
+     - 1
+     - 
+     - south, centre
+     - 12.86 period
+     - transmit clock for all four ringlets, 77.76 MHz
+   * - ``ring_clk``
+     - in
+     - 1
+     - 
+     - north
+     - 40 period
+     - register ring clock, 25 MHz
+   * - ``por_n``
+     - in
+     - 1
+     - async
+     - south, centre
+     - asynchronous
+     - power-on reset, low resets all domains
+   * - ``rN_rx_clk``
+     - in
+     - 1
+     - 
+     - receive edge
+     - 12.86 period
+     - receive clock forwarded by the framer, may stop at any time
+   * - ``rN_rxd``
+     - in
+     - 8
+     - ``rN_rx_clk``
+     - receive edge
+     - in 6.4 max, 1.5 min
+     - received byte
+   * - ``rN_rx_ctl``
+     - in
+     - 2
+     - ``rN_rx_clk``
+     - receive edge
+     - in 6.4 max, 1.5 min
+     - line code of ``rN_rxd``
+   * - ``rN_los``
+     - in
+     - 1
+     - async
+     - receive edge
+     - asynchronous
+     - loss of signal, high resets the ringlet's receive domain
+   * - ``rN_tx_clk``
+     - out
+     - 1
+     - 
+     - transmit edge
+     - 12.86 period
+     - forwarded transmit clock
+   * - ``rN_txd``
+     - out
+     - 8
+     - ``rN_tx_clk``
+     - transmit edge
+     - out 5.8 max, 0 min
+     - transmitted byte
+   * - ``rN_tx_ctl``
+     - out
+     - 2
+     - ``rN_tx_clk``
+     - transmit edge
+     - out 5.8 max, 0 min
+     - line code of ``rN_txd``
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``core_clk``
+     - south
+     - in 3.3
+     - ingress beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``core_clk``
+     - south
+     - out 3.3
+     - ingress beat accepted
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - ``core_clk``
+     - south
+     - in 3.3
+     - frame bytes, first byte in [7:0]
+   * - ``s_axis_tkeep``
+     - in
+     - 8
+     - ``core_clk``
+     - south
+     - in 3.3
+     - byte enables, partial only on the last beat
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``core_clk``
+     - south
+     - in 3.3
+     - last beat of the frame
+   * - ``s_axis_tdest``
+     - in
+     - 2
+     - ``core_clk``
+     - south
+     - in 3.3
+     - ringlet, taken on the first beat
+   * - ``s_axis_tuser``
+     - in
+     - 2
+     - ``core_clk``
+     - south
+     - in 3.3
+     - service class coded as the header's sc, taken on the first beat
+   * - ``s_axis_send``
+     - out
+     - 12
+     - ``core_clk``
+     - south
+     - out 3.3
+     - bit 3N+r: region r of ringlet N takes a largest frame
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     - south
+     - out 3.3
+     - egress beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - south
+     - in 3.3
+     - egress beat accepted
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``core_clk``
+     - south
+     - out 3.3
+     - frame bytes, first byte in [7:0]
+   * - ``m_axis_tkeep``
+     - out
+     - 8
+     - ``core_clk``
+     - south
+     - out 3.3
+     - byte enables, partial only on the last beat
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - south
+     - out 3.3
+     - last beat of the frame of ringlet ``m_axis_tid``
+   * - ``m_axis_tid``
+     - out
+     - 2
+     - ``core_clk``
+     - south
+     - out 3.3
+     - ringlet the beat came from
+   * - ``rr_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - north
+     - in 20
+     - command packet byte
+   * - ``rr_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - north
+     - in 20
+     - packet byte valid
+   * - ``rr_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - north
+     - out 20
+     - response packet byte
+   * - ``rr_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - north
+     - out 20
+     - packet byte valid
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - constant in each mode
+     - 1 in ``shift``: resets from ``por_n``, clock gates open
+   * - ``scan_en``
+     - in
+     - 1
+     - shift clocks
+     - south
+     - constant in each mode
+     - 1 shifts the chains
+   * - ``scan_in``
+     - in
+     - 20
+     - shift clocks
+     - south
+     - 50% of the shift period
+     - chain inputs (table below)
+   * - ``scan_out``
+     - out
+     - 20
+     - shift clocks
+     - south
+     - 50% of the shift period
+     - chain outputs (table below)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ringlet
+     - receive edge
+     - transmit edge
+   * - 0 and 2
+     - west
+     - east
+   * - 1 and 3
+     - east
+     - west
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - scan bit
+     - chain
+   * - 4N+0
+     - partition N receive (``rN_rx_clk``)
+   * - 4N+1
+     - partition N core (gated ``core_clk``)
+   * - 4N+2
+     - partition N transmit (gated ``tx_clk``)
+   * - 4N+3
+     - partition N ring (``ring_clk``)
+   * - 16 and 17
+     - top core (``core_clk``)
+   * - 18
+     - top transmit (``tx_clk``)
+   * - 19
+     - top ring (``ring_clk``)
+
+Ports of rpr_ringlet
+====================
+
+Edges are given for the unmirrored copy. The copies placed MY have west and
+east swapped. Partition budgets are in ns. The receive and transmit budgets
+are the block's, tightened by 0.2 ns each way to leave room for the skew
+between data and clock through the top's port buffers. Core and ring budgets count from the mean clock
+arrival. Of the 8.434 ns of a core period left after uncertainty, the top keeps
+4.3 ns for its register, the buffered wire and setup, and the partition keeps
+4.1 ns. Flat timing across the hierarchy checks the sum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 6 12 12 15 32
+
+   * - name
+     - dir
+     - width
+     - clock
+     - edge
+     - budget
+     - meaning
+   * - ``rx_clk``
+     - in
+     - 1
+     - 
+     - west
+     - 12.86 period
+     - receive clock
+   * - ``rxd``
+     - in
+     - 8
+     - ``rx_clk``
+     - west
+     - in 6.6 max, 1.3 min
+     - received byte, registered at the pins
+   * - ``rx_ctl``
+     - in
+     - 2
+     - ``rx_clk``
+     - west
+     - in 6.6 max, 1.3 min
+     - line code
+   * - ``tx_clk_fwd``
+     - out
+     - 1
+     - 
+     - east
+     - 
+     - forwarded transmit clock
+   * - ``txd``
+     - out
+     - 8
+     - ``tx_clk_fwd``
+     - east
+     - out 6.0 max, -0.2 min
+     - transmitted byte, straight from the output registers
+   * - ``tx_ctl``
+     - out
+     - 2
+     - ``tx_clk_fwd``
+     - east
+     - out 6.0 max, -0.2 min
+     - line code
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - south, centre
+     - 8.695 period
+     - core clock, gated in the top
+   * - ``tx_clk``
+     - in
+     - 1
+     - 
+     - south, centre
+     - 12.86 period
+     - transmit clock, gated in the top
+   * - ``ring_clk``
+     - in
+     - 1
+     - 
+     - south, centre
+     - 40 period
+     - register ring clock
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - asynchronous, wire at most 4.0
+     - receive reset request, synchronized inside
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - asynchronous, wire at most 4.0
+     - core reset request, synchronized inside
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - asynchronous, wire at most 4.0
+     - transmit reset request, synchronized inside
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - south
+     - in 16
+     - ring reset, already synchronized in the top
+   * - ``oos_req``
+     - in
+     - 1
+     - async
+     - south
+     - asynchronous, wire at most 4.0
+     - out-of-service request, level, synchronized in ``tx_clk``
+   * - ``tx_idle``
+     - out
+     - 1
+     - ``tx_clk``
+     - south
+     - out 6.43, sampled by a synchronizer
+     - transmitter quiet after ``oos_req``, a register in ``tx_clk``
+   * - ``add_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - south, east third
+     - in 4.3
+     - add word valid
+   * - ``add_sof``
+     - in
+     - 1
+     - ``core_clk``
+     - south, east third
+     - in 4.3
+     - the word is a frame descriptor
+   * - ``add_region``
+     - in
+     - 2
+     - ``core_clk``
+     - south, east third
+     - in 4.3
+     - staging region of the word: 0 A, 1 B, 2 C
+   * - ``add_data``
+     - in
+     - 16
+     - ``core_clk``
+     - south, east third
+     - in 4.3
+     - descriptor or two frame bytes, first in [7:0]
+   * - ``add_credit``
+     - out
+     - 3
+     - ``core_clk``
+     - south, east third
+     - out 4.3
+     - bit r pulses once per staging entry freed in region r, at most once
+       a cycle
+   * - ``rcv_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - south, west third
+     - out 4.3
+     - copied word valid
+   * - ``rcv_data``
+     - out
+     - 16
+     - ``core_clk``
+     - south, west third
+     - out 4.3
+     - two frame bytes, first in [7:0]
+   * - ``rcv_last``
+     - out
+     - 1
+     - ``core_clk``
+     - south, west third
+     - out 4.3
+     - last word of the frame
+   * - ``rcv_odd``
+     - out
+     - 1
+     - ``core_clk``
+     - south, west third
+     - out 4.3
+     - with ``rcv_last``: one byte, in [7:0]
+   * - ``rcv_abort``
+     - out
+     - 1
+     - ``core_clk``
+     - south, west third
+     - out 4.3
+     - with ``rcv_last``: drop the frame
+   * - ``fair_adv_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - south, about the centre
+     - out 4.3
+     - local fair rate for advertisement, one pulse per interval
+   * - ``fair_adv_rate``
+     - out
+     - 16
+     - ``core_clk``
+     - south, about the centre
+     - out 4.3
+     - local fair rate, to be sent on the partner ringlet
+   * - ``fair_rcv_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - south, about the centre
+     - out 4.3
+     - a fairness frame was received
+   * - ``fair_rcv_rate``
+     - out
+     - 16
+     - ``core_clk``
+     - south, about the centre
+     - out 4.3
+     - its rate, for the partner's add limiting
+   * - ``peer_adv_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - south, about the centre
+     - in 4.3
+     - partner's fair rate to send
+   * - ``peer_adv_rate``
+     - in
+     - 16
+     - ``core_clk``
+     - south, about the centre
+     - in 4.3
+     - sent in a fairness frame on this ringlet
+   * - ``peer_rcv_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - south, about the centre
+     - in 4.3
+     - partner received a rate
+   * - ``peer_rcv_rate``
+     - in
+     - 16
+     - ``core_clk``
+     - south, about the centre
+     - in 4.3
+     - this ringlet's add limiting follows it
+   * - ``rr_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - north
+     - in 16
+     - register ring byte in
+   * - ``rr_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - north
+     - in 16
+     - byte valid
+   * - ``rr_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - south
+     - out 16
+     - register ring byte out
+   * - ``rr_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - south
+     - out 16
+     - byte valid
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - constant in each mode
+     - resets from ``por_n`` requests, gates open
+   * - ``scan_en``
+     - in
+     - 1
+     - shift clocks
+     - south
+     - constant in each mode
+     - shift
+   * - ``scan_in``
+     - in
+     - 4
+     - shift clocks
+     - south
+     - half the chain clock period
+     - chains: 0 receive, 1 core, 2 transmit, 3 ring
+   * - ``scan_out``
+     - out
+     - 4
+     - shift clocks
+     - south
+     - half the chain clock period
+     - tied to 0 in the RTL, driven after stitching
+
+The parameter ``RATE_WIDTH`` (default 32, 24 to 40 accepted) sets the width of
+the rate filters and shaper credits and changes no port.
+
+Line codes
+==========
+
+``rx_ctl`` and ``tx_ctl`` qualify the byte of the same clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - code
+     - meaning
+   * - 00
+     - idle, the byte is ignored
+   * - 01
+     - data byte of a frame
+   * - 10
+     - last byte of a frame
+   * - 11
+     - last byte of a frame, the frame is aborted
+
+A frame starts with the first 01 or 10 after an idle or a last byte, so frames
+can follow back to back. An idle inside a frame ends it as an abort. Byte
+orders in this document are the order on the wire.
+
+Frame format
+============
+
+Frames are 24 to 1616 bytes. The 18-byte header is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - byte
+     - field
+     - notes
+   * - 0
+     - ``ttl``
+     - time to live
+   * - 1
+     - ``baseRingControl``
+     - ri [7], fe [6], ft [5:4], sc [3:2], we [1], parity [0]
+   * - 2 to 7
+     - ``da``
+     - destination, byte 2 most significant, group bit in bit 0 of byte 2
+   * - 8 to 13
+     - ``sa``
+     - source, byte 8 most significant
+   * - 14
+     - ``ttlBase``
+     - 
+   * - 15
+     - ``extendedControl``
+     - 
+   * - 16, 17
+     - ``hec``
+     - header check, high byte first
+
+ft is 0 idle, 1 control, 2 fairness, 3 data. sc is 0 class C, 1 class B,
+2 class A1, 3 class A0. Bytes after the header are carried as they are. The
+MAC neither checks nor makes the 4-byte FCS.
+
+In the 16-bit and 64-bit words of the design, the first byte of the frame is
+in bits [7:0] (AXI little-endian lanes).
+
+HEC
+---
+
+The HEC is a CRC-16 over bytes 0 to 15 with polynomial x^16 + x^12 + x^5 + 1
+(0x1021), preset to 0xFFFF, no final inversion, bits taken most significant
+first within each byte. Byte 16 holds bits [15:8] and byte 17 bits [7:0]. Two
+check values:
+
+* the nine ASCII bytes ``123456789`` give 0x29B1.
+* bytes 0x00, 0x01, ... 0x0F give 0x3B37, so bytes 16 and 17 are 0x3B, 0x37.
+
+Receive decisions
+=================
+
+Bytes of a frame are numbered from 0. A frame starts with any byte that is not
+idle outside a frame. It is taken only if the receive domain is loaded when its
+first byte arrives. Otherwise it is ignored to its end and not counted. When
+the receive reset ends, bytes are ignored up to the first idle or last-byte
+code, so a frame cut by the reset is not taken from its middle.
+
+A taken frame gets one decision, registered at the clock that takes byte 17.
+The rules are tried in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 8 36
+
+   * - rule
+     - condition
+     - transit
+     - copy
+     - counted
+   * - 1
+     - HEC does not match
+     - no
+     - no
+     - ``hec_errors``
+   * - 2
+     - ft is fairness
+     - no
+     - no
+     - fair rate passed on
+   * - 3
+     - sa equals the station address
+     - no
+     - no
+     - 
+   * - 4
+     - da equals the station address
+     - no
+     - yes
+     - 
+   * - 5
+     - group bit of da set, ``ttl`` above 1
+     - yes
+     - yes
+     - 
+   * - 6
+     - group bit of da set, ``ttl`` 0 or 1
+     - no
+     - yes
+     - ``ttl_expired``
+   * - 7
+     - otherwise, ``ttl`` above 1
+     - yes
+     - no
+     - 
+   * - 8
+     - otherwise, ``ttl`` 0 or 1
+     - no
+     - no
+     - ``ttl_expired``
+
+The group bit is bit 0 of byte 2, and ft and ``ttl`` are taken as received. A
+transit frame is sent on with ``ttl`` - 1 in byte 0, a HEC over bytes 0 to 15
+with that ``ttl`` in bytes 16 and 17, and the other bytes as received.
+Classes A0 and A1 transit through the PTQ, classes B and C through the STQ.
+
+A frame that ends badly is an abort, whatever its decision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - frame end
+     - result
+   * - last-byte code 10, 24 to 1616 bytes
+     - good frame
+   * - last-byte code 11
+     - abort
+   * - idle inside the frame
+     - abort
+   * - shorter than 24 bytes
+     - abort
+   * - byte 1616 arrives (giant)
+     - abort after the first 1616 bytes, the rest ignored
+
+Each abort counts one in ``aborts``. A transit frame that aborts is ended on
+the wire with the abort code if it has started there, and dropped otherwise. A
+copied frame that aborts ends on ``rcv_*`` with ``rcv_abort``. A frame that
+reaches byte 17 has its HEC checked, so a short frame with a bad HEC counts in
+both ``hec_errors`` and ``aborts``. A fairness frame passes its rate (bytes 18
+and 19, high first) to ``fair_rcv_*`` only if it ends with code 10 and is 24
+bytes or longer.
+
+The receive counters are 16 bits, wrap, and are cleared by the receive reset.
+``frames`` counts the frames taken.
+
+A copied frame goes to the core domain, which delivers it on ``rcv_*`` as
+received at the pins, with its original ``ttl`` and HEC, while
+CORE_CTRL.copy_enable is 1 and the core domain is loaded. It is dropped
+otherwise.
+
+Fairness frame
+==============
+
+The transmitter makes a 24-byte fairness frame each time a partner rate
+arrives on ``peer_adv_*``, and sends it ahead of any other frame at the next
+frame boundary, never while out of service:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - byte
+     - value
+   * - 0
+     - ``ttl`` = 1
+   * - 1
+     - ri = the partner's ringlet id (the inverse of TX_CTRL.ringlet_id),
+       fe = 0, ft = fairness, sc = A0, we = 0, and the parity bit set so that
+       the byte has odd parity
+   * - 2 to 7
+     - da = all ones (broadcast)
+   * - 8 to 13
+     - sa = station address, most significant byte first
+   * - 14
+     - ``ttlBase`` = 1
+   * - 15
+     - ``extendedControl`` = 0
+   * - 16, 17
+     - HEC
+   * - 18, 19
+     - fair rate, high byte first
+   * - 20 to 23
+     - zero
+
+The frame travels on this ringlet but carries the partner ringlet's fair rate.
+Rates on the ports are 16-bit fractions of the line rate, 0xFFFF being the
+full line rate and 0 nothing.
+
+Client streams
+==============
+
+Ingress
+-------
+
+A client frame is a whole 802.17 frame, header included, sent as consecutive
+beats of ``s_axis`` with no other frame between them. ``tdest`` (ringlet) and
+``tuser`` (class) are taken from the first beat. Every beat but the last has
+all eight ``tkeep`` bits set, and the last has its kept bytes contiguous from
+[7:0], so the length is 8 x (beats - 1) plus the kept bytes of the last beat.
+The MAC writes sc from ``tuser`` into bits [3:2] of byte 1 and the HEC over
+bytes 0 to 15 into bytes 16 and 17. TTL, the parity bit and the other bytes
+are sent as given.
+
+Classes map to the three regions of each ringlet's add buffer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - ``tuser``
+     - region r
+     - largest frame M
+   * - 3 (A0), 2 (A1)
+     - 0 (A)
+     - MAX_LEN_AB [10:0]
+   * - 1 (B)
+     - 1 (B)
+     - MAX_LEN_AB [26:16]
+   * - 0 (C)
+     - 2 (C)
+     - MAX_LEN_C [10:0]
+
+A frame of L bytes takes ceil(L / 8) + 1 words of its region (a length word
+and the data). The largest frame of a region takes W = ceil(M / 8) + 1 words.
+
+Reservation and send
+--------------------
+
+* When a frame's first beat is accepted, the MAC reserves W words of its
+  region if the free words less the words already reserved are at least W.
+  Otherwise the whole frame is accepted, discarded and counted in
+  ADD_DISCARDS_Rn.
+* At the frame's last beat the reservation is replaced by the words the frame
+  really takes.
+* ``s_axis_send[3N+r]`` is a register. It is 1 when region r of ringlet N has
+  free words less reserved words of at least W, computed from the state after
+  this cycle's reservation and frees, and ringlet N is in service.
+* A frame whose first beat is accepted in a cycle in which its send bit is 1,
+  and whose length is at most M, is never discarded for space. A frame started
+  while its send bit is 0 may be stored or discarded, and a discard is
+  counted.
+
+A frame is accepted to its last beat, discarded and counted once in
+ADD_DISCARDS_Rn when:
+
+* its send bit is 0 in the cycle after its first beat is accepted, when the
+  MAC judges it (no room, or the ringlet out of service),
+* it is longer than M of its class (found at the beat that exceeds it) or
+  shorter than 24 bytes (found at its last beat),
+* its ringlet leaves service while it is coming in.
+
+Beats of a discarded frame that were already queued are taken back, and the
+add buffer's write pointer returns to the frame's start.
+
+``s_axis_tready`` and ``s_axis_send`` are registers. ``s_axis_tready`` never
+falls because one region is full. It falls only while the 32-beat ingress FIFO
+holds more than 30 beats, and while the top core domain is in reset or not yet
+loaded. The FIFO fills only while add buffers give SRAM cycles to reads (one in
+eight at most). A single maximum-length frame into an empty FIFO sees no
+stall, but back-to-back maximum-length frames to a ringlet that is also adding
+can see ``tready`` fall for single cycles.
+
+Egress
+------
+
+The receive buffer keeps a 256-word region per ringlet and releases a frame to
+``m_axis`` only when its last word is stored. A frame takes ceil(L / 8) + 1
+words. One beat a cycle leaves within a frame of one ringlet, and each frame
+costs one more read cycle for its length word. ``m_axis`` carries the bytes of each copied frame with ``tid`` = its
+ringlet. Beats of complete frames of different ringlets may interleave beat
+by beat. The beats of one ringlet's frame are in order and never interleaved
+with another frame of the same ringlet, and frames of one ringlet leave in the
+order they were received. The order among ringlets is free. ``tlast`` marks
+the last beat of the frame of ringlet ``tid``, and ``tkeep`` is all ones
+except on that beat, where it is (1 << (L mod 8)) - 1 unless L is a multiple
+of 8.
+
+A copied frame is dropped whole and counted in RCV_DROPS_Rn when it ends with
+``rcv_abort``, when its region or its ringlet's two-word write queue has no
+room for its next word, or when its ringlet's ``rcv_*`` become masked while it
+comes in (a partition core reset). A frame that the partition began while its
+``rcv_*`` were masked is still dropped, without a count, when the mask clears
+in its middle. A dropped frame does not reach ``m_axis``. With every ringlet
+at its line rate the write queues do not fill.
+
+Streams between the top and a partition
+=======================================
+
+Add stream
+----------
+
+The top sends a frame on ``add_*`` as a descriptor word with ``add_sof`` = 1,
+``{sc[1:0], 3'b000, len[10:0]}``, followed by ceil(len / 2) data words, all
+with the ``add_region`` of the frame. The last data word of an odd-length
+frame holds one byte in [7:0]. The header bytes are those the client gave.
+
+Each region has a staging FIFO of 16 entries, so the top holds 16 credits per
+region. A word uses one credit, and ``add_credit[r]`` returns one per entry
+freed. The top may send at most one word a cycle and only with a credit for
+its region. Words of different regions may interleave. The words of one
+region are one frame after another.
+
+A partition core or transmit reset empties the staging. The top, which
+asserts those resets, discards the rest of the frame it was sending and sends
+nothing more to that partition until 64 core cycles after it releases the
+reset. It then sets each credit counter of the partition to 16 and starts
+again. The wait stands in for a pin that shows the staging link is up, and
+setting the counters after it, not at the reset, keeps credits returned by
+the old link from being counted twice.
+
+Copied-frame stream
+-------------------
+
+``rcv_*`` are registers and carry copied frames with no back-pressure, one
+word per ``rcv_valid``. The first word after reset or after a word with
+``rcv_last`` starts a frame. ``rcv_odd`` with ``rcv_last`` says the last word
+holds one byte in [7:0]. ``rcv_abort`` with ``rcv_last`` means drop the frame.
+
+A frame appears only once its decision is known. The partition holds the
+first ten words (bytes 0 to 19) and then sends them one a cycle, followed by
+the rest as it arrives. A frame that has started on ``rcv_*`` ends with
+``rcv_last`` and ``rcv_abort`` when it aborts at the pins (the word carries
+its last data), when the receive-to-core link goes down, or when a new frame
+starts at the receiver before its end (the word is empty). CORE_COPIED counts
+copied frames that ended without an abort.
+
+Fairness exchange
+-----------------
+
+All four fairness groups are in ``core_clk``, one pulse of ``*_valid`` per
+rate. The top connects partners (0, 1) and (2, 3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - partition output
+     - partner input
+   * - ``fair_adv_*`` (local fair rate, once per advertisement interval)
+     - ``peer_adv_*``: sent as a fairness frame on the partner ringlet
+   * - ``fair_rcv_*`` (rate in a fairness frame received here)
+     - ``peer_rcv_*``: the partner's allowed add rate follows it
+
+Inside the partition ``peer_adv_*`` and ``peer_rcv_*`` cross into the
+transmit clock, ``fair_adv_*`` comes out of it, and ``fair_rcv_*`` comes from
+the receive clock, each through a FIFO of depth 4. A rate that finds its FIFO
+full is lost, and later rates pass as usual. Rates arrive once per interval
+(1000 transmit clocks by default), so the FIFOs do not fill in service. While a
+partner is in reset the top sends the defaults given under "Where requests
+meet".
+
+Register ring
+=============
+
+Packets
+-------
+
+A packet is 6 bytes on consecutive ring clocks with ``*_valid`` high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - byte
+     - content
+   * - 0
+     - op [7:6], hop [5:3], 0 [2], status [1:0]
+   * - 1
+     - register address
+   * - 2 to 5
+     - data [31:24], [23:16], [15:8], [7:0]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 15 35
+
+   * - op
+     - meaning
+     - status
+     - meaning
+   * - 01
+     - read
+     - 00
+     - ok
+   * - 10
+     - write
+     - 01
+     - target domain in reset or not yet reloaded, nothing written
+   * - 11
+     - response
+     - 10
+     - timeout (from the master)
+   * - 00
+     - not used
+     - 11
+     - no such node or register
+
+Route and timing
+----------------
+
+The ring runs master, ``u_ringlet3``, ``u_ringlet2``, ``u_ringlet1``,
+``u_ringlet0``, top node, master. Each partition node decrements the hop of a
+command that passes it, and a command that arrives with hop 0 is for that node.
+The host therefore addresses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - hop
+     - node
+   * - 0
+     - ``u_ringlet3``
+   * - 1
+     - ``u_ringlet2``
+   * - 2
+     - ``u_ringlet1``
+   * - 3
+     - ``u_ringlet0``
+   * - 4
+     - top node (``mac_regs``)
+   * - 5 to 7
+     - none: the command returns to the master, which answers status 11
+
+A node turns a command for itself into a response in place, with op 11, hop
+0, the status, the address and the data. Responses pass the nodes unchanged.
+Each node adds exactly one ``ring_clk`` stage from ``rr_in`` to ``rr_out``,
+both for packets it passes and for responses it makes. The host must ignore
+the hop field of a response.
+
+The master takes a command from ``rr_in_*``, sends it round the ring and
+returns the response on ``rr_out_*`` as six consecutive bytes. It has one
+command on the ring and holds one more, and sends them in arrival order. On an
+idle master a command takes 30 ring clocks from its first byte on ``rr_in`` to
+the last response byte on ``rr_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - response
+   * - a response (op 11) returns
+     - passed on as it came, with the node's status
+   * - the command itself returns (op 01 or 10, no node took it)
+     - op 11, status 11, the other bytes as returned
+   * - nothing returns within 256 ring clocks after the command's first byte
+       left the master
+     - op 11, status 10, the command's hop, address and data, and a
+       response that returns later is dropped
+   * - a host packet with op 00 or 11
+     - op 11, status 11 at once, the other bytes echoed, never sent round
+   * - a run of valid bytes shorter than six
+     - none, the bytes are dropped
+
+In the data bytes of a response a write echoes the written data. A read answered 00
+returns the register. A partition node returns 0 for a read it does not answer
+00, and the top node and the master echo the command's data bytes.
+
+The ring domain leaves reset on the second ``ring_clk`` edge after ``por_n``
+rises. A command that starts before then gets no answer.
+
+A write takes effect in its domain after the domain's load, a few ring clocks
+and domain clocks after the response. While that load is under way, an access
+to the same domain answers status 01.
+
+Partition registers
+===================
+
+Registers are 32 bits. Bits not listed read as 0 and are ignored on write.
+Domain names the clock domain that receives the value or gives the status.
+RW registers are kept in the ring node and read back from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 8 38 18
+
+   * - addr
+     - name
+     - domain
+     - access
+     - fields
+     - reset value
+   * - 0x00
+     - ID
+     - none
+     - RO
+     - [31:0] identifier
+     - 0x5250_0001
+   * - 0x01
+     - STATUS
+     - none
+     - RO
+     - [0] rx ready, [1] core ready, [2] tx ready
+     - 0
+   * - 0x02
+     - STATION_LO
+     - rx, tx
+     - RW
+     - [31:0] station address bits [31:0]
+     - 0
+   * - 0x03
+     - STATION_HI
+     - rx, tx
+     - RW
+     - [15:0] station address bits [47:32]
+     - 0
+   * - 0x04
+     - TX_CTRL
+     - tx
+     - RW
+     - [0] ringlet_id, [1] fair_enable
+     - ringlet_id 0, fair_enable 1
+   * - 0x05
+     - STQ_LOW_MED
+     - tx
+     - RW
+     - [8:0] low, [24:16] medium, in 128-bit STQ words
+     - low 64, medium 96
+   * - 0x06
+     - STQ_HIGH_FULL
+     - tx
+     - RW
+     - [8:0] high, [24:16] full, in 128-bit STQ words
+     - high 128, full 384
+   * - 0x07
+     - RATE_A0
+     - tx
+     - RW
+     - [31:0] committed rate of class A0, fraction of the line rate
+     - 0
+   * - 0x08
+     - RATE_A1
+     - tx
+     - RW
+     - [31:0] committed rate of class A1
+     - 0
+   * - 0x09
+     - RATE_B
+     - tx
+     - RW
+     - [31:0] committed rate of class B
+     - 0
+   * - 0x0A
+     - FAIR_COEF
+     - tx
+     - RW
+     - [3:0] age, [7:4] low-pass, [11:8] ramp up, [15:12] ramp down, each a
+       power of two
+     - 2, 6, 6, 6
+   * - 0x0B
+     - INTERVALS
+     - tx
+     - RW
+     - [15:0] advertisement, [31:16] aging, in tx clocks, values below 128
+       act as 128
+     - 1000, 1000
+   * - 0x0C
+     - SHAPER_LIMITS
+     - tx
+     - RW
+     - [15:0] low limit, [31:16] high limit, in bytes
+     - 1616, 3232
+   * - 0x0D
+     - CORE_CTRL
+     - core
+     - RW
+     - [0] copy_enable
+     - 1
+   * - 0x10
+     - RX_FRAMES
+     - rx
+     - RO
+     - [15:0] frames started at the pins
+     - 0
+   * - 0x11
+     - RX_HEC_ERRORS
+     - rx
+     - RO
+     - [15:0] frames stripped for a bad HEC
+     - 0
+   * - 0x12
+     - RX_TTL_EXPIRED
+     - rx
+     - RO
+     - [15:0] transit frames stripped for TTL
+     - 0
+   * - 0x13
+     - RX_ABORTS
+     - rx
+     - RO
+     - [15:0] abort code, idle inside a frame, runt or giant
+     - 0
+   * - 0x14
+     - TX_FAIR
+     - tx
+     - RO
+     - [15:0] local fair rate (upper 16 bits), [31:16] allowed rate
+     - see below
+   * - 0x15
+     - TX_STQ_WORDS
+     - tx
+     - RO
+     - [9:0] STQ occupancy in 128-bit words: stored frames, their length
+       words and the frame being written, less words read ahead
+     - 0
+   * - 0x16
+     - TX_FRAMES
+     - tx
+     - RO
+     - [15:0] frames ended on the line (last byte or abort), fairness frames
+       included
+     - 0
+   * - 0x17
+     - CORE_COPIED
+     - core
+     - RO
+     - [15:0] frames delivered on ``rcv_*``
+     - 0
+
+RATE_* hold fractions of the line rate in units of 2^-32. The shapers round a
+committed rate up to their credit step, 2^-(``RATE_WIDTH`` - 18) of the line
+(1/64 at width 24, 1/16384 at 32), and the unreserved rate, the line less the
+A0 rate, down to the same step, as given under "Rounding" in the
+specification. Counters are 16 bits, wrap, and are cleared
+by their domain's reset. After a transmit reset TX_FAIR holds the full line
+(0xFFFF) in both fields until the first aging interval brings the local fair
+rate down to the unreserved rate. The allowed rate stays 0xFFFF until a rate
+arrives on ``peer_rcv_*``.
+
+A domain is ready when it is out of reset, holds the ring's values, and no
+load to it is under way. A write makes its domain not ready for about three
+ring clocks while the new word is loaded. The ring node refreshes its copy of
+each domain's status about every four ring clocks, and keeps the last copy
+while the domain is in reset.
+
+Rules:
+
+* ID and STATUS always answer status 00, whatever the domains do.
+* A write to a read-only register answers status 11 and writes nothing,
+  whatever the state of its domain.
+* Any other access to a register of a domain that is not ready answers status
+  01 and writes nothing. This includes reads of the status registers.
+* STATION_LO and STATION_HI are loaded into both the receive and the
+  transmit domain. A write answers status 01 and changes neither domain when
+  either is in reset or not loaded, so the two copies stay equal.
+* An address not in the table answers status 11.
+
+Top registers
+=============
+
+The top node (hop 4) keeps its registers in ``ring_clk`` and delivers them to
+the top core domain with ``cfg_load``. The top core domain is reset only by
+``por_n``, so its registers answer status 01 only until its first load after
+power-on, and 00 from then on. ID always answers 00. A write to ID, OOS_STATUS
+or a counter answers 11, and so does an address not in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 8 38 18
+
+   * - addr
+     - name
+     - domain
+     - access
+     - fields
+     - reset value
+   * - 0x00
+     - ID
+     - none
+     - RO
+     - [31:0] identifier
+     - 0x5250_1001
+   * - 0x01
+     - OOS_REQ
+     - top core
+     - RW
+     - [3:0] take ringlet N out of service while bit N is 1
+     - 0
+   * - 0x02
+     - OOS_STATUS
+     - top core
+     - RO
+     - [3:0] ringlet N out of service (its transmit gate seen off), [7:4]
+       its sequence busy
+     - 0
+   * - 0x03
+     - SOFT_RESET
+     - top core
+     - RW
+     - [3:0] receive, [7:4] core, [11:8] transmit reset of ringlet N, held
+       while the bit is 1
+     - 0
+   * - 0x04 to 0x07
+     - REGION_R0 to REGION_R3
+     - top core
+     - RW
+     - [8:0] region A words, [24:16] region B words, region C has
+       512 - A - B
+     - A 100, B 206 (C 206)
+   * - 0x08
+     - MAX_LEN_AB
+     - top core
+     - RW
+     - [10:0] largest class A frame, [26:16] largest class B frame, in bytes
+     - 512, 1616
+   * - 0x09
+     - MAX_LEN_C
+     - top core
+     - RW
+     - [10:0] largest class C frame, in bytes
+     - 1616
+   * - 0x10 to 0x13
+     - ADD_DISCARDS_R0 to _R3
+     - top core
+     - RO
+     - [15:0] ingress frames of ringlet N discarded, at ingress, at a flush
+       or when the add stream stopped inside a frame
+     - 0
+   * - 0x14 to 0x17
+     - RCV_DROPS_R0 to _R3
+     - top core
+     - RO
+     - [15:0] copied frames of ringlet N dropped before egress
+     - 0
+
+Each region must hold at least one largest frame of its class (W words, as
+under "Client streams"). With the reset values region A holds 100 words against
+W = 65, and regions B and C hold 206 words against W = 203. The add buffer and
+the ingress accounting of a ringlet take REGION_Rn and MAX_LEN_AB and
+MAX_LEN_C only while that ringlet is out of service, which includes the restart
+after ``por_n``. A new value therefore applies to a ringlet after it has been
+taken out of service and restarted, and its queued frames are discarded then.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - ingress frame to a region with less than W words free and unreserved
+     - accepted to its last beat, discarded, ADD_DISCARDS_Rn counts it,
+       ``tready`` stays high (timing under "Reservation and
+       send")
+   * - ingress frame to an out-of-service ringlet
+     - accepted, discarded and counted
+   * - out-of-service request while a frame of that ringlet is being added
+     - the rest of that frame and every queued frame of the ringlet in the add
+       buffer are discarded and counted, and if the frame has started on the
+       wire it ends with the abort code
+   * - register access to a domain in reset or not loaded
+     - status 01, nothing written, read data 0 from a partition node
+   * - write to REGION_Rn or MAX_LEN while the ringlet is in service
+     - status 00, taken by the add buffer at the ringlet's next restart
+   * - write to STATION with one of its two domains in reset
+     - status 01, neither domain written
+   * - partner exchange while the partner's core domain is in reset (its
+       ``fair_*`` masked)
+     - the top sends ``peer_rcv_rate`` = 0xFFFF once when the mask is set,
+       so add limiting is released, and sends no ``peer_adv_*``, so no
+       fairness frame is made for the partner
+   * - ``peer_*`` to a partition whose core is in reset
+     - not sent by the top, ignored by the partition
+   * - two or more frames complete in the receive buffer together
+     - all drain at once, their beats interleaved by ``tid``, and the order among
+       ringlets is free
+   * - a command reaches the master while one is outstanding
+     - queued, one deep, and sent when the response of the outstanding one
+       has been returned
+   * - a third command while one is outstanding and one is queued
+     - dropped, and answered with status 10 after the responses of the other
+       two
+   * - a host packet with op 00 or 11 while commands are outstanding
+     - answered at once with status 11, so its response can come before
+       theirs
+   * - ``peer_adv_*`` arrives while a fairness frame is pending
+     - the rate waits in the FIFO (depth 4) and is sent in its own fairness
+       frame after the pending one
+   * - a fairness frame pending and a PTQ frame ready at the same frame
+       boundary
+     - the fairness frame goes first
+   * - SOFT_RESET bit and the out-of-service sequence ask for the same domain
+     - the domain is held in reset while either asks
+   * - OOS_REQ bit cleared before its ringlet is out of service
+     - the sequence finishes taking the ringlet out, then restarts it
+   * - SOFT_RESET core or tx bit set while a frame is on the add stream
+     - if its descriptor was sent, the rest of the frame is read out, dropped
+       and counted, and if not, the frame waits in the add buffer and is sent
+       whole 64 cycles after the release
+   * - ``rcv_*`` mask clears while the partition is inside a copied frame
+     - the tail is dropped without a count
+   * - ``rN_los`` while the ringlet is out of service
+     - no effect beyond the reset already asserted

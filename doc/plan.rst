@@ -1,0 +1,1096 @@
+=========================================
+Lumajang-RPR MAC datapath specification
+=========================================
+
+The block is the MAC datapath of a metro-access ring switch. It joins two
+IEEE 802.17 dual rings, so it serves four ringlets at OC-12 (77.76 MHz byte
+clock, one byte a clock). Framers sit at pads west and east of the block and
+the packet switch sits to the south. The kit is IHP SG13G2, the core clock is
+115 MHz, and the block holds about 77,000 placed cells and 18 SRAMs.
+
+Figures below are at the slow corner (1.08 V, 125 C) unless stated.
+Sizes that rest on the SRAM abstracts (LEF) and timing that rests on the SRAM
+Liberty models are estimates until the routed block has been signed off.
+
+What the ports and registers show is specified in the interface
+specification. How chip integration uses the block is in the integration notes,
+and the review of this plan is kept in the design review.
+
+Data flow
+=========
+
+Ringlets 0 and 1 are the two ringlets of ring A, and 2 and 3 those of ring B.
+Ringlets 0 and 2 flow west to east, 1 and 3 east to west. The partners (0, 1)
+and (2, 3) exchange fairness information, because the fair rate of one ringlet
+is advertised upstream on the other.
+
+A frame arrives byte-wide with a forwarded receive clock. The partition checks
+the 18-byte header and its HEC, then strips, copies or transits the frame by
+station address and TTL. A transit frame crosses once into the transmit clock
+and waits in the primary transit queue (PTQ, class A) or the secondary transit
+queue (STQ, classes B and C). A copied frame crosses into the core clock and
+goes to the top's receive buffer, which the client reads as a 64-bit
+AXI4-Stream. Client frames enter on a second 64-bit stream, wait in the add
+buffer of their ringlet, and are staged into the partition's transmit clock
+by class. The transmitter chooses among the fairness frame, the PTQ, the add
+classes and the STQ by dual-queue selection, gated by the credit shapers and
+the fairness limit, and sends byte-wide with a forwarded clock.
+
+Configuration and status travel on a 25 MHz register ring that runs through
+the top and all four partitions.
+
+Levels and instances
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 16 40
+
+   * - level
+     - instances
+     - size estimate
+     - macros
+   * - ``rpr_ringlet``
+     - ``u_ringlet0`` to ``u_ringlet3``
+     - 16,000 cells
+     - PTQ 1 x 512x32, STQ 2 x 512x64
+   * - ``rpr_mac`` (own logic)
+     - one
+     - 13,000 cells
+     - add buffer 4 x 512x64, receive buffer 2 x 512x64
+
+The partition is hardened once and placed four times. The SRAMs are
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` and ``RM_IHPSG13_1P_512x64_c2_bm_bist``,
+each behind a wrapper (``sram_512x32``, ``sram_512x64``) that ties the BIST
+pins off and ``A_DLY`` to 1. Their read access is 6.4 ns at the slow corner
+(kit Liberty), so each SRAM output is captured by a register at its pins with
+no logic in front of it.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 16 38
+
+   * - clock (SDC name)
+     - source
+     - period
+     - reaches
+   * - ``core_clk``
+     - chip clock pad, port ``core_clk``
+     - 8.695 ns (115 MHz)
+     - top core logic, and each partition through its own gate
+   * - ``r0_rx_clk`` to ``r3_rx_clk``
+     - forwarded by each framer
+     - 12.86 ns (77.76 MHz)
+     - one partition's receive logic (partition pin ``rx_clk``)
+   * - ``tx_clk``
+     - timing-reference pad
+     - 12.86 ns
+     - top transmit domain, and each partition through its own gate
+   * - ``r0_tx_clk`` to ``r3_tx_clk``
+     - generated from ``tx_clk`` at partition pin ``tx_clk_fwd``
+     - 12.86 ns
+     - the framer, as the transmit port's clock
+   * - ``ring_clk``
+     - register ring, port ``ring_clk``
+     - 40 ns (25 MHz)
+     - ring master, top registers and the ring nodes
+
+All clocks are asynchronous to each other, and the four receive clocks are
+asynchronous among themselves. A receive clock stops without warning on loss
+of signal. The partition's constraints use the pin names ``rx_clk``,
+``core_clk``, ``tx_clk``, ``tx_clk_fwd`` and ``ring_clk``.
+
+There are two modes:
+
+* ``func``: the clocks above, ``test_mode`` and ``scan_en`` at 0.
+* ``shift``: all clock ports run at 40 ns (25 MHz), ``test_mode`` and
+  ``scan_en`` are 1, and the clock gates pass their clocks through their test
+  enables.
+
+Clock gates (``clock_gate`` on ``sg13g2_slgcp_1``) for each partition's core
+and transmit clock sit in the top, near the clock roots. The enable of each
+gate is a register in that gate's own clock, so a stop or a restart never
+leaves a runt pulse. The forwarded transmit clock leaves the partition through
+one more gate cell with its enable tied to 1, taken from the same tree level
+as the transmit output registers, so the clock and data paths to the pins
+match.
+
+Reset domains
+=============
+
+Each domain asserts its reset asynchronously and releases it through a
+``reset_sync`` in its own clock, on the second rising edge after the request
+rises. There are 15 domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 20 34
+
+   * - domain
+     - clock
+     - synchronizer in
+     - reset requested by
+   * - partition receive (4)
+     - ``rx_clk`` of that ringlet
+     - the partition
+     - ``por_n``, ``rN_los``, SOFT_RESET rx bit, out-of-service sequence
+   * - partition core (4)
+     - gated ``core_clk``
+     - the partition
+     - ``por_n``, SOFT_RESET core bit, out-of-service sequence
+   * - partition transmit (4)
+     - gated ``tx_clk``
+     - the partition
+     - ``por_n``, SOFT_RESET tx bit, out-of-service sequence
+   * - top core
+     - ``core_clk``
+     - the top
+     - ``por_n``
+   * - top transmit
+     - ungated ``tx_clk``
+     - the top
+     - ``por_n``
+   * - ring
+     - ``ring_clk``
+     - the top
+     - ``por_n``
+
+The top transmit domain holds the enable registers of the four transmit clock
+gates. The ring reset is synchronized once in the top and reaches the ring
+nodes of the partitions as ``ring_rst_n``.
+
+The partition pins ``rx_rst_n``, ``core_rst_n`` and ``tx_rst_n`` carry raw
+requests from the top. In ``test_mode`` the top drives each request from
+``por_n``, and ``reset_sync`` takes both its flops' reset and its output from
+``por_n``, so scan controls the resets and shifting a chain clears no
+synchronizer or a domain.
+
+We build and time the reset trees like clock trees. Recovery and removal at
+115 MHz must be met at all flops of the core domains, around the macros, at
+both corners with OCV.
+
+Crossings
+=========
+
+Each crossing of data between two clocks uses ``async_fifo``, which embeds
+the two-sided reset handshake ``xing_link``, or ``cfg_load`` for
+configuration. Single control levels use ``sync_bit``. There are no other
+crossing structures.
+
+Crossing reset handshake
+------------------------
+
+Each side of a crossing has its own ``xing_link``, whose state register
+(down, ready, run) the other side reads through two flops. The rules:
+
+* A reset of either side takes that side down, and the other side sees it and
+  goes down too. A side leaves down only after the peer has left run, so a
+  reset of any length is always seen.
+* A side in reset holds its view of the peer at run. On release it clears
+  nothing and stays down until it has really sampled the peer leaving run
+  (CX-1 under "Model-checked protocols").
+* The Gray pointers and their synchronizers have no reset of their own. Each
+  side clears its pointers only from its own link, after the peer has stopped
+  using them, so an asynchronous reset never changes a value that the other
+  clock samples.
+* The FIFO moves data only while both sides are in run. A side acts only on a
+  peer state seen twice in a row, because an asynchronous reset of the peer
+  can leave a one-cycle mix of bits.
+* The side that keeps running ends its frame in flight. A transmitter ends a
+  cut-through frame with the abort code, and a receiver of a stored frame
+  drops it.
+
+Credit counters that mirror a FIFO (the top's add credits) follow the same
+rule. The top, which asserts the resets that empty the staging, resets its
+counters once the link is back up (64 core cycles after the release), so that
+credits returned by the old link are not counted.
+
+Configuration load
+------------------
+
+The ring node keeps the configuration registers in ``ring_clk`` and delivers
+each domain's word with its own ``cfg_load``. A load is a request toggle with
+the word held still until the domain acknowledges it. The domain's ``loaded``
+flag is cleared by the domain's reset and set only by a finished load. When
+the ring side sees the flag fall, it starts a reload of all registers of that
+domain, so a reset of any length, even one that ``ring_clk`` never samples,
+ends in a reload.
+
+The domain must never answer a request level that it first saw after its own
+reset, and the ring must never take an acknowledgement that a domain reset
+produced. Otherwise a short domain reset followed by a write lets the domain
+take the held word while it changes (CX-2 and CX-4 under "Model-checked
+protocols"). The domain's answer and its request synchronizer therefore keep
+their value through a domain reset and are cleared only at power-on, and a
+domain reset shows to the ring only through the ``loaded`` flag.
+
+A domain whose ``loaded`` flag is low discards the frames it receives and
+starts no transfer. The receive domain writes nothing into the transit or copy
+crossings, the core domain delivers no copied frame, and the transmit domain
+selects no frame, discards transit entries at its intake and sends idle. A
+register access to a domain that is in reset or not loaded is answered with
+status 01 and writes nothing. Because a domain cannot run on reset values, a
+short ``rN_los`` pulse can at worst delay the ringlet by one reload.
+
+Status words go the other way. The ring node keeps a recent copy of each
+domain's status in ``ring_clk`` by a continuous snapshot handshake, so a read
+answers without waiting on the domain.
+
+Ringlet partition
+=================
+
+Units, west to east in the unmirrored copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - unit
+     - clock
+     - job
+   * - ``rlt_rx_if``
+     - rx
+     - captures ``rxd`` and ``rx_ctl`` in registers at the pins
+   * - ``rlt_rx_parse``
+     - rx
+     - header, HEC check, strip, copy or transit decision, TTL decrement and
+       new HEC on transit, fairness frames taken off
+   * - ``rlt_rx_cross``
+     - rx to tx, rx to core
+     - transit FIFO to tx (16 entries of two bytes with frame codes), copy
+       FIFO to core (16 entries), and a FIFO of 4 for received fair rates
+   * - ``rlt_tx_intake``
+     - tx
+     - holds each header until its decision, drops stripped frames, feeds
+       class A to the PTQ and classes B and C to the STQ
+   * - ``rlt_ptq``
+     - tx
+     - PTQ in the 512x32, store and forward with a length word ahead of each
+       frame, and a cut-through bypass while the queue is empty
+   * - ``rlt_stq``
+     - tx
+     - STQ in the two 512x64 as one 128-bit word (8 KB), store and forward with
+       a length word per frame, low, medium, high and full thresholds
+   * - ``rlt_add_stage``
+     - core to tx
+     - add staging per class (A, B, C), 16 entries each, with credit return
+   * - ``rlt_fair_cross``
+     - core to tx, tx to core
+     - FIFOs (depth 4) for the advertised, partner and received fair rates
+   * - ``rlt_shaper`` x4
+     - tx
+     - credit shapers A0, A1, B (committed rate) and D (downstream)
+   * - ``rlt_fairness``
+     - tx
+     - conservative-mode fairness, advertisements, add limiting
+   * - ``rlt_tx_sel``
+     - tx
+     - dual-queue selection, fairness frame, HEC of add frames
+   * - ``rlt_tx_if``
+     - tx
+     - output registers, ``tx_ctl`` and the forwarded clock
+   * - ``rlt_copy``
+     - core
+     - copied frames to the top's receive buffer
+   * - ``rlt_ring_node``
+     - ring
+     - register node and configuration registers, one ``cfg_load`` per domain
+
+We run the transit queues and their SRAMs on the partition's transmit clock, so
+a class A frame crosses one clock boundary between the pins. Frames are 24 to
+1616 bytes, and 802.17 frames carry no length field, so each store-and-forward
+memory keeps a length word ahead of each frame. The STQ thresholds count these
+length words.
+
+Transit queues
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - queue
+     - word
+     - length word
+     - words per frame of L bytes
+   * - PTQ
+     - 32 bits, 4 bytes
+     - [10:0] length, [13:12] class
+     - 1 + ceil(L / 4), 405 for 1616 bytes
+   * - STQ
+     - 128 bits, 16 bytes
+     - [10:0] length
+     - 1 + ceil(L / 16), 5 for 64 bytes, 103 for 1616
+
+The first byte of a frame is in bits [7:0] of a word (of the low macro in the
+STQ). The slot of the length word is reserved when a frame starts and written
+after its last data word, and only then is the frame counted as stored, so the
+reader sees complete frames only. A frame that ends with an abort, or whose
+next word does not fit, is removed by moving the write pointer back to its
+length word, and the rest of it is discarded. A frame of 1616 bytes always fits
+an empty PTQ. The transmit intake holds each frame until its decision entry,
+drops stripped frames there, and routes classes A0 and A1 to the PTQ and B
+and C to the STQ by header byte 1.
+
+The STQ occupancy is the write pointer less the read pointer. It counts stored
+words, length words and the words of the frame being written, less the words
+already read ahead of the line. The thresholds compare with it. SRAM read data are
+registered at the macro pins and used two cycles after the read. Four PTQ words
+and three STQ words are read ahead of the line, and the next frame's length
+word is read as soon as the current frame has started, so stored frames also
+leave back to back.
+
+Transit latency
+---------------
+
+A cut-through frame leaves only after the HEC decision has crossed. By then
+the transit FIFO already holds the header, so the reader has more than 16
+bytes in hand and does not starve on synchronizer phase or clock tolerance. The
+target is 32 ringlet clock periods, first byte in to first byte out, for class
+A with an empty PTQ and an idle transmitter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - step
+     - periods
+   * - input register, 18 header bytes, HEC decision registered
+     - 19
+   * - decision written with the next FIFO entry
+     - 1
+   * - write pointer through a two-flop synchronizer, with phase
+     - 4
+   * - read register
+     - 1
+   * - PTQ bypass and transmit selection
+     - 1
+   * - output register
+     - 1
+   * - total, against 32
+     - 27
+
+With the two clocks 100 ppm apart each way, a 1616-byte frame drifts by 0.3
+periods, well inside the 5 periods of margin. The partition's unit testbench
+measured 24.7 periods for a class A0 transit frame. The figure against the
+target comes from the top-level latency run.
+
+Transmit selection
+------------------
+
+The transmitter makes one selection at each frame boundary and takes the first
+row that can start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - row
+     - source
+     - condition
+   * - 1
+     - nothing
+     - out of service, or the transmit domain not loaded
+   * - 2
+     - fairness frame
+     - one is pending
+   * - 3
+     - PTQ (stored, or the bypass)
+     - a class A transit frame is ready
+   * - 4
+     - add A0
+     - passA0
+   * - 5
+     - add A1
+     - passA1, STQ below full
+   * - 6
+     - STQ
+     - STQ at or above high, passD
+   * - 7
+     - add B (committed)
+     - passB, STQ below high
+   * - 8
+     - add B (above committed) or add C
+     - passD, add limit not reached, STQ below high
+   * - 9
+     - STQ
+     - passD
+
+The next frame is chosen in the cycle after the last byte of the current one
+has been taken, so frames leave back to back with no idle byte between them.
+Region A is one FIFO, so a frame of either A class at its head waits for its
+own shaper and holds back the frame behind it. The STQ conditions use
+threshold flags registered a clock earlier, so they lag the STQ by one
+transmit clock, and a new shaper rate takes effect two clocks after it is
+loaded.
+
+The bypass serves a class A transit frame only when row 3 wins the first
+selection after the frame's decision has crossed, the PTQ holds no frame and
+the line is free. A frame that loses to a fairness frame, or arrives during
+out of service, is written to the PTQ and sent from there, which keeps class A
+order. A cut-through frame whose next entry is missing ends with the abort
+code. A fairness frame waits for the next boundary like any other and is not
+sent while out of service. An add frame whose staged words run dry ends with
+the abort code.
+
+Shapers
+-------
+
+There are four credit shapers: A0, A1 and B at their committed rates, and D
+(downstream) at the unreserved rate, the line rate less the A0 rate. A credit
+is a signed ``RATE_WIDTH`` word with 18 integer bits, so one byte is
+2^(``RATE_WIDTH`` - 18) units and a 16-bit limit fits with a frame below
+zero. The line rate is one byte per transmit clock. The credit floor is
+-65536 bytes.
+
+* Each shaper earns its rate, caps at the high limit and spends the bytes sent
+  in the same clock. A selection reads the credit after all bytes sent so
+  far, the last byte of the previous frame included.
+* A0, A1 and B pass at a credit of 0 or more, D at the low limit or more.
+* D is spent by all bytes except class A0 adds, class A0 transit and
+  fairness frames. A1 and committed B adds pay their own shaper and D, and
+  only their own shaper decides whether they start. STQ transit and
+  fairness-eligible adds (B above its committed rate, and C) need passD.
+* While the transmit domain is not loaded the credits are 0 and no shaper
+  passes. When it is loaded, A0, A1 and B start at 0 and D at the low limit,
+  so transit and fairness-eligible traffic may leave at once after a restart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 22
+
+   * - frame
+     - A0
+     - A1
+     - B
+     - D
+     - fairness count
+   * - fairness frame, PTQ transit of class A0
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - PTQ transit of class A1, STQ transit
+     - 
+     - 
+     - 
+     - charged
+     - forward
+   * - add A0
+     - charged
+     - 
+     - 
+     - 
+     - 
+   * - add A1
+     - 
+     - charged
+     - 
+     - charged
+     - 
+   * - add B within its committed rate
+     - 
+     - 
+     - charged
+     - charged
+     - 
+   * - add B above its committed rate, add C
+     - 
+     - 
+     - 
+     - charged
+     - add
+
+Fairness
+--------
+
+Fairness runs in conservative mode. The working group's simulation study of
+service-class coexistence with conservative-mode fairness defines the
+behaviour, including separate ramp-up and ramp-down coefficients and D gating
+STQ transit, and warns about integer rounding of rates. The study of
+transmission selection algorithms covers the credit shaper.
+
+* Rates are ``RATE_WIDTH``-bit fractions of the line rate, all ones being the
+  full line. The exchanged 16-bit rates are their upper 16 bits, with 0xFFFF
+  for the full line.
+* Each aging interval (at least 128 transmit clocks) the fairness-eligible add
+  bytes and the forward bytes of the interval become 16-bit fractions of the
+  interval. Aged and low-pass rates use old - old/2^k + new/2^k with
+  truncation, k being the age or low-pass coefficient register.
+* The station is congested when the STQ holds its low threshold or more, or
+  the aged add rate plus the aged forward rate exceeds the unreserved rate.
+* Ramp steps round up and are at least one unit, because a truncating
+  shift stops short of its target by up to 2^k - 1 units, a quarter of the
+  line at width 24 with k = 8.
+* The local fair rate is updated after each aging interval, 71 transmit
+  clocks after its end, and the add limit 95 clocks after it. It starts at the
+  full line after reset and comes down to the unreserved rate at the first
+  update.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - condition
+     - local fair rate
+   * - fairness disabled
+     - unreserved
+   * - not congested
+     - up by (unreserved - rate) / 2^up
+   * - congested, not congested at the last interval
+     - the lower of the rate and the low-pass add rate
+   * - congested, STQ at or above high
+     - down by rate / 2^(down - 1)
+   * - congested, STQ at or above medium, or add plus forward above unreserved
+     - down by rate / 2^down
+   * - congested otherwise (STQ between low and medium)
+     - held
+
+The result stays at or below the unreserved rate. Each advertisement interval (at
+least 128 transmit clocks) one rate goes out on ``fair_adv_*``. It is 0xFFFF
+when fairness is disabled or the upper 16 bits of the local fair rate equal
+those of the unreserved rate, and those upper 16 bits otherwise.
+
+The allowed rate is the last rate received on ``peer_rcv_*``, 0xFFFF after
+reset and while fairness is disabled. A fairness-eligible add frame may start
+while the add rate, as the next aging would leave it with this interval's
+bytes included, is below the allowed rate, or while the allowed rate is
+0xFFFF. Comparing the aged rate alone lets such adds run 60% above a received
+limit of 1/8.
+
+Rounding
+--------
+
+The rate registers are 32-bit fractions of the line. With a credit step of
+2^-F bytes, F = ``RATE_WIDTH`` - 18, each clock a shaper earns:
+
+* A0, A1 and B: ceil(rate x 2^F / 2^32) steps, rounded up.
+* D: 2^F - ceil(rate_A0 x 2^F / 2^32) steps, rounded down.
+
+A0 and D therefore add up to exactly one byte per clock at any width from 24
+to 40, so reserved and unreserved traffic never exceed the line. The cost is
+resolution. At width 24 a committed rate rises to the next 1/64 of the line
+(about 9.7 Mb/s per step at OC-12), at 32 to the next 1/16384.
+
+For fairness the unreserved rate is the ``RATE_WIDTH``-bit all-ones value less
+the A0 rate rounded up to ``RATE_WIDTH`` bits, and 0 when that rounds up to
+the whole line.
+
+RATE_WIDTH
+----------
+
+``RATE_WIDTH`` is the width of the rate filters and shaper credits, a
+parameter of ``rpr_ringlet``. We plan 32 bits, and 24 to 40 are accepted with
+the line rate unchanged. The rate registers stay 32 bits wide at any
+setting. The value is set after the first synthesis count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - ``RATE_WIDTH`` chosen
+     - to be set after the first synthesis count
+   * - partition cells at that width
+     - to be measured at first synthesis
+   * - reason
+     - to be written with the choice
+
+Top level
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - unit
+     - clock
+     - job
+   * - ``mac_axis_in``
+     - core
+     - client ingress, 64-bit, ``tdest`` selects the ringlet and ``tuser`` the
+       class, a reservation per region, an ingress FIFO of 32 beats (at least
+       24 are needed)
+   * - ``mac_add_buf`` x4
+     - core
+     - one 512x64 per ringlet, per-class regions set by register, a length
+       word per frame, a read slot every 8 cycles for the partition's staging
+   * - ``mac_rcv_buf``
+     - core
+     - the two 512x64 as two banks interleaved by address, a 256-word region
+       per ringlet, store and forward
+   * - ``mac_axis_out``
+     - core
+     - client egress, 64-bit, ``tid`` gives the source ringlet, beats of
+       complete frames interleaved across ringlets, a FIFO of 8 beats
+   * - ``mac_ring_master``
+     - ring
+     - takes a command from the north port, runs it round the ring and returns
+       the response or a timeout
+   * - ``mac_regs``
+     - ring
+     - top registers (class regions, largest frames, out of service, soft
+       resets, counters)
+   * - ``mac_fair_xchg``
+     - core
+     - partner exchange of fair rates, with defaults while a partner is in
+       reset
+   * - ``mac_clkrst``
+     - core, tx, ring
+     - clock gates, reset requests, masks and the out-of-service sequence
+
+The ingress FIFO covers the add-buffer cycles taken by partition reads during
+a maximum-length burst (202 beats with about 17 reads in the same window), so
+the client sees one beat a cycle. A frame that does not fit its class region
+is discarded and counted, so ``tready`` never falls for one full region. The
+receive buffer is store and forward, so a frame cut by a reset is dropped
+there and does not reach the client.
+
+Reset of one domain alone
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - domain reset
+     - effect
+   * - partition receive
+     - Bytes at the pins are ignored, and after the release up to the first
+       idle or last-byte code. The transit link goes down, so the
+       transmitter ends a cut-through frame from this receiver with the abort
+       code and drops a partly queued one. The copy link goes down and the
+       copied frame in flight ends with ``rcv_abort``. Received fair rates
+       stop. Register accesses to the receive domain answer status 01 until
+       the reload after the reset.
+   * - partition core
+     - The top masks ``rcv_*`` and ``fair_*`` of the partition and stops its
+       add stream first. Add staging is emptied. A frame from the add
+       staging that is on the wire ends with the abort code. The top resets
+       its credits to 16 after the release and discards the rest of the frame
+       it was sending. Frames still queued in the add buffer are sent after
+       the release.
+   * - partition transmit
+     - PTQ, STQ, staging and shaper state are lost. The receive side drops
+       transit frames while the link is down. The top resets its add credits
+       after the release. A reset outside the out-of-service sequence cuts a
+       frame on the wire, which the next station sees as an abort. Because
+       that asynchronous reset can change ``tx_ctl`` near a forwarded clock
+       edge, software stops a transmitter in service with the out-of-service
+       sequence, not with SOFT_RESET.
+   * - top core, top transmit, ring
+     - Only ``por_n`` resets these, so the whole block restarts.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Out of service and restart
+==========================
+
+Writing a 1 to bit N of OOS_REQ takes ringlet N out of service, while the
+other three ringlets keep forwarding:
+
+#. Stop the ringlet's add stream at a word boundary, discard the rest of the
+   frame being sent and every queued frame of that ringlet in the add buffer,
+   and count them.
+#. Assert ``oos_req`` to the partition. The transmitter stops selecting,
+   discards partly staged add frames that have not started, ends a
+   cut-through frame with the abort code, lets a stored PTQ or STQ frame or a
+   fairness frame that is on the wire finish, and raises ``tx_idle`` in the
+   cycle its pin register first holds idle. An add frame on
+   the wire lost its rest in step 1, so it ends with the abort code when its
+   staged words run out.
+#. Wait for ``tx_idle``, synchronized into ``core_clk``.
+#. Mask ``rcv_*`` and ``fair_*`` of the partition.
+#. Assert its receive, core and transmit reset requests.
+#. Clear both gate enables.
+
+Writing a 0 to the bit restarts the ringlet:
+
+#. Set both gate enables with the resets still asserted.
+#. Wait 16 cycles of each gated clock.
+#. Release the resets, which the partition's synchronizers end on their own
+   clocks, and clear ``oos_req``.
+#. Unmask ``rcv_*`` and ``fair_*`` 64 cycles later and reset the add credits
+   to 16.
+
+The ring node reloads each domain when it leaves reset. The sequence counts
+the 16 cycles on each gated clock (the transmit side reports back through a
+synchronizer), and the ringlet is back in service about 100 core cycles after
+the cleared bit is seen, 64 of them after the release. Clearing the bit before
+the ringlet is out lets the sequence finish and then restarts it. After
+``por_n`` the same restart runs for each ringlet once the top core domain
+leaves reset, and service also waits for the first configuration load. After a restart every
+frame whose first byte reaches the ringlet's pins 512 or more ringlet clock
+periods later is forwarded. A frame that was already arriving when the receive
+reset ended cannot be forwarded by any design, so the rule starts there.
+Ingress frames for an out-of-service ringlet are discarded and counted.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The first estimate, with scan flops counted, is 2.44 mm by 0.65 mm. It will be
+derived again from the first placed cell area.
+
+* The three SRAMs sit in a row along the north edge with their pins facing
+  south into the logic (orientation R0 in the unmirrored copy). The STQ pair
+  is centred on the vertical centre line with a channel of two halos between
+  its halves, so ``rr_in_*`` enters on that line in the R0 and MY copies
+  alike. The PTQ follows to the east, near the transmit logic.
+* Receive logic is at the west end, core logic in the middle and transmit
+  logic at the east end.
+* Pins: receive on the west short end, transmit on the east short end,
+  ``rr_in_*`` on the north edge and ``rr_out_*`` on the south edge, both on
+  the centre line, so the ring runs straight down the stack, and everything
+  else on the south edge.
+  The pin table is in the interface specification.
+
+Block
+-----
+
+The block is about 2.5 mm by 3.5 mm.
+
+* We stack the partitions south to north: ``u_ringlet0`` (R0), ``u_ringlet1``
+  (MY), ``u_ringlet2`` (R0), ``u_ringlet3`` (MY). Each partition's short ends
+  face the framers, and the mirrored copies put ringlets 1 and 3 on the
+  opposite edges. Channels between partitions are at most 40 um and carry
+  top buffers and wiring.
+* The top's logic and its six SRAMs form a band south of ``u_ringlet0``, in
+  two rows of three. The lower row (R0, pins south) faces a south logic band
+  along the block's south edge that holds the client interfaces and their
+  port registers. The upper row (MX, pins north) faces a north logic band
+  under ``u_ringlet0`` that holds the partition interfaces and the clock and
+  reset controller.
+* Add buffers of ringlets 1 and 3 are at the west end and of 0 and 2 at the
+  east end, next to the partition pins they feed. Ringlets 0 and 1 use the
+  lower row and 2 and 3 the upper row. The two receive banks are in the
+  centre, one in each row.
+* The ring master sits in a narrow north margin. Narrow west and east margins
+  hold the ringlet port buffers.
+* Top signals to partitions 1 to 3 run over the partitions on TopMetal1
+  between the partitions' straps and drop into the channel below each
+  partition.
+
+Derived sizes
+-------------
+
+Utilization is standard-cell area (fill excluded) over core area less macro
+area, 52% for each partition. The SRAM sizes come from the kit's abstracts:
+784.48 um by 191.34 um for 512x64 (150,102 um²) and 416.64 um by 191.34 um for
+512x32 (79,720 um²).
+
+Partition:
+
+* Outline 2440 um by 650 um, 1.586 mm², snapped to the 0.48 um by 3.78 um
+  placement grid (2440.32 um by 650.16 um, 172 rows).
+* SRAM row length 2 x 784.48 + 416.64 = 1985.6 um, leaving 454.4 um of the
+  north edge for halos, the gaps between macros and logic at the ends.
+* Macro area 379,925 um², so core less macros is 1.206 mm² and 52% allows
+  0.627 mm² of standard cells. For 16,000 cells this is an average of 39 um²
+  a cell, scan flops and tree and repair cells included.
+* Logic below the SRAM row is 650 - 191.34 = 458.7 um deep, less the halo.
+* For scale, a scan flop with reset (``sg13g2_sdfrbpq_1``, 63.5 um²) is 30%
+  larger than the same flop without scan (``sg13g2_dfrbpq_1``, 49.0 um²).
+  The review's 59 to 61% for the earlier 0.57 mm outline corresponds to about
+  0.60 mm² of cells, which this outline holds at 49 to 51%.
+
+Block:
+
+* Stack height 4 x 650 + 3 x 40 = 2720 um, leaving 780 um of the 3.5 mm for
+  the top band and the north margin.
+* West and east margins (2500 - 2440) / 2 = 30 um each.
+* Three 512x64 in a row take 2353.4 um, leaving 86.6 um of the 2440 um for
+  the two gaps and the halos at the ends of each row.
+* Two SRAM rows back to back take 382.7 um plus the gap between them. With a
+  40 um north margin, the south and north logic bands share about 350 um of
+  height. The floorplan sizes the two bands from the synthesized cell area,
+  grown by 30% for scan, tree and repair cells and placed at 55%, half on each
+  side of the SRAM rows, so the block height follows the top's cell area.
+* Block area 8.75 mm², less four partitions (6.344 mm²) and six SRAMs
+  (0.901 mm²), leaves 1.505 mm² for the top's own cells, channels and margins.
+
+These are first estimates. The table below is completed by the flow with
+measured figures, and the outlines are set at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - quantity
+     - partition
+     - top
+   * - standard-cell area after synthesis
+     - to be measured at first synthesis
+     - to be measured at first synthesis
+   * - standard-cell area after global placement, with scan
+     - to be measured at first placement
+     - to be measured at first placement
+   * - utilization in the estimated outline
+     - to be measured at first placement
+     - to be measured at first placement
+   * - outline set at RTL freeze
+     - to be derived from the rows above
+     - to be derived from the rows above
+
+Clock trees
+===========
+
+``core_clk`` and ``tx_clk`` enter at the south centre and run up a central
+spine to each partition's centre pins, balanced by delay so that the nearest
+and farthest partitions match. Skew targets are 0.7 ns for ``core_clk``
+across the block and 0.5 ns for ``rx_clk`` and ``tx_clk``. Insertion delay
+from the block port is at most 5.1 ns for ``core_clk`` and 4.6 ns for
+``tx_clk`` and the receive clocks.
+
+Each receive clock tree stays short (about 1 ns) because the receive budget is
+taken at the pins, and its 1.5 ns hold window must need no padding. Client
+budgets count from the mean clock arrival at the port registers, so insertion
+is not subtracted from them. The port registers sit in the south logic band
+with no SRAM row between them and their pins.
+
+Power grid and IR drop
+======================
+
+* Partitions: Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply
+  pins, and TopMetal1 straps that are the partition's supply pins. The
+  TopMetal1 straps are symmetric about the partition's vertical centre line,
+  so the R0 and MY copies leave the same tracks free for the top's wiring.
+* Top: Metal1 rails in its own rows, TopMetal1 straps, and TopMetal2 straps
+  that join the partitions' TopMetal1 straps.
+
+We split the static IR-drop limit of 3% per rail between the levels, because
+their drops add. A partition keeps 2.0% and the top 1.0% (24 mV and 12 mV at
+the nominal 1.2 V).
+
+Routing layers
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - signal routing
+     - power
+   * - partition
+     - Metal1 to Metal5
+     - Metal1, Metal5, TopMetal1
+   * - top
+     - Metal1 to TopMetal1
+     - Metal1, TopMetal1, TopMetal2
+
+Scan
+====
+
+Each chain stays within one clock domain, so no lockup latches are needed.
+Each partition has four chains (receive, core, transmit, ring) and the top has
+four (two core, transmit, ring), 20 in all. The RTL ties ``scan_out`` to 0.
+Flops are swapped for scan flops after the floorplan, and the chains are
+stitched by location after a first global placement. A shift simulation
+through all chains with random data checks them.
+
+Model-checked protocols
+=======================
+
+The crossings, the transmit selection and the configuration load are checked
+in Murphi at their smallest colliding size, and a Python reference model
+(``model/rpr_model``) works one transmit clock at a time as the executable
+companion of this specification. The checkers are built with ``-O2 -mcx16`` and
+each run is limited to 300 s. A negative control passes only when it stops at
+its own expected error.
+
+The last recorded runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 12 28
+
+   * - model
+     - size
+     - states
+     - result
+   * - reference model tests
+     - 84 cases
+     - 
+     - 84 passed
+   * - ``crossing`` (transit)
+     - 2 entries, 2-bit pointers, 3 frames of 2 entries, 2 resets
+     - 6,170
+     - no error, liveness proved
+   * - ``crossing_staging``
+     - as above, credits of 2
+     - 6,933
+     - no error, liveness proved
+   * - ``tx_select``
+     - see below
+     - 1,847,272
+     - no error
+   * - ``cfg_load``
+     - 3 word versions, 2 writes, 2 domain resets after power-up
+     - 1,783
+     - error, CX-4
+   * - ``cfg_load_ack_kept``
+     - as above, the domain's answer kept through a domain reset
+     - 3,132
+     - no error, liveness proved
+   * - controls (old link, stale credit)
+     - as the models they copy
+     - 
+     - each stops at its own error
+
+The ``cfg_load`` run was made on the library's form before its answer was kept
+through a domain reset. The library now follows the ``cfg_load_ack_kept``
+form, and the run must be repeated on it before ``make model`` can pass.
+
+Findings:
+
+* CX-1 (crossing). A side reset while both ran reset its view of the peer to
+  down, so on release it cleared its pointers and went back to run before the
+  peer had seen it go down. The writer then overwrote an unread entry, or a
+  reader took entries twice. The link now takes the peer as running until it
+  has seen otherwise, and both crossing models pass with it.
+* CX-2 and CX-4 (configuration load). A domain reset shorter than two ring
+  clocks, followed by a write, let the domain take the held word while the
+  ring changed it, first because the domain answered a level it saw after its
+  reset, then because the ring took the reset value of the domain's answer as
+  an acknowledgement. The rule is under "Configuration load".
+* CX-3 (selection). Selecting on the registered credit instead of the credit
+  after this cycle's update starts an A0 frame without credit. The same-cycle
+  update of the plan passes.
+
+The models' writer had to decide the bypass rule and the fairness-frame timing
+under "Transmit selection", the unspecified fairness-frame fields (fe 0,
+``ttlBase`` 1, ``extendedControl`` 0), and the abort of an add frame on the
+wire when out of service starts. These decisions are part of this
+specification.
+
+What the models leave out:
+
+* ``crossing`` checks one FIFO at a time and takes Gray coding as correct, so a
+  synchronized pointer is always a value the other side held. The PTQ and STQ
+  are reduced to their intake and the order of delivered frames, and the top's
+  64-cycle wait is taken as long enough for the staging link to be up. Credit
+  return is modelled from the write side's view of the read pointer, and the
+  transmit side's separate credit FIFO is safe only because the top resets its
+  credits after the link is back up.
+* ``tx_select`` uses credits in thirds of a byte, A0 and A1 at 1/3 of the line
+  and D at 2/3, a credit floor of -8 units, frames of one or two bytes, a PTQ
+  of 2 frames and an STQ of 3 with thresholds 1, 2 and 3. Class B is left out
+  because its rows repeat those of A1 and C. Its liveness pass ran past five
+  minutes and was cut, so progress is checked only as PTQ progress at each
+  selection.
+* ``cfg_load`` takes words as versions and models both two-flop
+  synchronizers flop by flop with freely interleaved edges. Ring resets, the
+  domain's reset synchronizer and a stopped clock beyond what interleaving
+  gives are left out.
+* The Python model leaves out byte timing across clocks, the SRAM read
+  pipeline, register ring packets, scan and the counters other than the
+  receive ones.
+
+Each counterexample is a test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - case
+     - test
+   * - CX-1
+     - With a class A frame of at least 32 bytes in the transit FIFO, pulse
+       ``rN_los`` for 0.5, 1, 2, 5, 10 and 20 ns at 20 phases across one
+       receive period, and repeat with a one-cycle partition core reset during
+       an add frame with ``tx_clk`` 100 ppm slow. No frame on the wire may
+       carry bytes of two frames or appear twice, and every cut frame ends with
+       the abort code or is absent.
+   * - CX-2
+     - Pulse the transmit reset request for 1 to 3 transmit periods and write
+       RATE_A0 0 to 3 ring clocks later, over 40 phases of ``ring_clk``.
+       TX_FAIR and the A0 rate must follow the old or the new value only, and
+       the register must read back the new value with status 00 within 16 ring
+       clocks.
+   * - CX-4
+     - Pulse ``core_rst_n`` of a partition for 1 to 3 core periods and write a
+       configuration register 0 to 6 ring clocks after the release, over 40
+       phases. The domain's word may only ever show the old or the new value.
+   * - CX-3
+     - A0 rate 1/8 of the line, back-to-back 24-byte A0 add frames for 100,000
+       transmit clocks. A0 bytes on the wire stay at most rate x clocks plus
+       the high limit plus 24.
+
+Verification
+============
+
+The top-level testbench (``tb/rpr_mac_tb.sv``) is self-checking and drives
+``rpr_mac`` at its ports only, as its neighbours would (four framers, the next
+stations on the transmit ports, a client and a host on the register ring). It
+was written from this specification by someone other than the RTL's authors,
+and builds in Verilator (``--binary --timing``) and in the simulator.
+
+Each frame carries a 32-bit tag in bytes 18 to 21, and the scoreboard works
+out each received frame's outcome by the receive decisions when it is injected.
+A frame seen twice or at the wrong port, a changed byte, a bad HEC, a runt or
+giant on the wire, a ``tkeep`` gap or an idle inside a frame on the wire stops
+the run. Order is checked within each group that is kept in order: PTQ transit,
+STQ transit, each add region, and each ringlet's copies at ``m_axis``. Loss is
+checked when the run drains, except where a reset or restart may lose frames
+of its own ringlet. Nothing of the other three ringlets may be lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - checks
+   * - ``+test=workload +seed=1``
+     - back-to-back 64-byte frames on each ringlet while it adds, then
+       1616-byte client and copied frames. Prints ``FIGURE line_permille``
+       and ``FIGURE client_burst_permille``, and is the power workload.
+   * - ``+test=latency +seed=2``
+     - class A transit of 24, 301 and 1616 bytes with the receive clocks
+       100 ppm slow or fast, no abort allowed. Prints
+       ``FIGURE classa_latency_cycles``.
+   * - ``+test=clock_stop +seed=3``
+     - each receive clock stopped with ``rN_los`` and restarted at random
+       phase, then each ringlet out of service and back, a 1616-byte frame
+       exactly 512 periods after each restart, programmed values checked
+   * - ``+test=resets +seed=4``
+     - ``por_n`` in mid-traffic, then for each ringlet a short ``rN_los`` pulse
+       and each SOFT_RESET bit alone, status 01 during the reset, an access
+       and a client frame in the first cycle after it
+   * - ``+test=fairness +seed=5``
+     - a ringlet limited by received fairness frames, the others adding at
+       full share, discards counted, and the shapers with committed rates up
+       to the whole line
+   * - ``+test=registers +seed=6``
+     - reset values, write and read back, status 11 and 01, reload after a
+       100 ns ``rN_los`` pulse
+   * - ``+test=errors +seed=7``
+     - bad HEC, ``ttl`` 1 and 0, abort code, idle inside, runts, a giant and a
+       fairness frame, the receive counters exact, loss of signal mid-frame
+   * - ``+test=lengths +seed=8``
+     - lengths 24 to 40 and 65 to 1616 through PTQ, STQ, receive buffer and
+       add path
+   * - ``+test=oos +seed=4``
+     - out of service with add frames held by zero credit, and during a
+       cut-through 1616-byte frame
+   * - ``+test=copy_burst +seed=10``
+     - four 1616-byte copies finishing together and 60 short copies per
+       ringlet with no drop, then client frames started with ``s_axis_send``
+       at 1 and none discarded
+
+Each run is given ``+period_ns`` last. Two more entries repeat a test with
+the seed of an open finding (``+test=resets +seed=10`` and ``+test=oos
++seed=18``). The bench drives inputs and samples
+outputs at falling clock edges, so it runs unchanged on the netlists. It does
+not exercise a third command at the ring master, rounding below a
+``RATE_WIDTH`` of 32, the fairness rate values against the model, or scan.
+DR-6, DR-8, DR-10 and DR-12 are left to the layout scripts, the shift
+simulation and the timing reports. This specification records no testbench
+results, which belong with the run records.
