@@ -5,7 +5,7 @@ module mac_add_buf
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_service,     // low: flush, take new regions
-  input  logic        add_enable,     // low: add stream stopped, credits back to 16
+  input  logic        add_enable,     // low: add stream stopped, no credits
   input  logic [8:0]  region_a,
   input  logic [8:0]  region_b,
 
@@ -33,7 +33,6 @@ module mac_add_buf
   input  logic [2:0]  add_credit
 );
 
-  localparam int CREDITS     = 16;
   localparam int STARVE_LIMIT = 7;
 
   typedef enum logic [1:0] {
@@ -52,8 +51,9 @@ module mac_add_buf
   endfunction
 
   // REGIONS
-  logic [2:0][8:0] base_q;
-  logic [2:0][8:0] last_q;
+  logic [2:1][8:0] start_q;          // first word of regions B and C
+  logic [2:0][8:0] region_base;
+  logic [2:0][8:0] region_last;
 
   // WRITE SIDE
   logic [2:0][8:0] wr_ptr_q;
@@ -69,7 +69,7 @@ module mac_add_buf
   // READ CONTEXTS, one per region
   ctx_state_t [2:0]       ctx_state_q;
   logic [2:0][8:0]        rd_ptr_q;
-  logic [2:0][15:0]       desc_q;
+  logic [2:0][12:0]       desc_q;           // sc and length of the descriptor
   logic [2:0]             desc_pending_q;
   logic [2:0][8:0]        read_left_q;
   logic [2:0][10:0]       emit_left_q;
@@ -141,17 +141,19 @@ module mac_add_buf
   // REGION BOUNDS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      base_q <= '0;
-      last_q <= '0;
+      start_q <= '0;
     end else if (!in_service) begin
-      base_q[REGION_A] <= 9'd0;
-      base_q[REGION_B] <= region_a;
-      base_q[REGION_C] <= region_a + region_b;
-      last_q[REGION_A] <= region_a - 9'd1;
-      last_q[REGION_B] <= region_a + region_b - 9'd1;
-      last_q[REGION_C] <= 9'd511;
+      start_q[REGION_B] <= region_a;
+      start_q[REGION_C] <= region_a + region_b;
     end
   end
+
+  assign region_base[REGION_A] = 9'd0;
+  assign region_base[REGION_B] = start_q[REGION_B];
+  assign region_base[REGION_C] = start_q[REGION_C];
+  assign region_last[REGION_A] = start_q[REGION_B] - 9'd1;
+  assign region_last[REGION_B] = start_q[REGION_C] - 9'd1;
+  assign region_last[REGION_C] = 9'd511;
 
   // SRAM ARBITRATION
   // Ingress writes come first, but a waiting read is forced through after
@@ -194,8 +196,8 @@ module mac_add_buf
   // WRITE ADDRESS
   // A first beat leaves one word free ahead of it for the length word.
   assign head_ptr       = wr_ptr_q[head_region];
-  assign head_ptr_next  = next_addr(head_ptr, last_q[head_region], base_q[head_region]);
-  assign head_ptr_after = next_addr(head_ptr_next, last_q[head_region], base_q[head_region]);
+  assign head_ptr_next  = next_addr(head_ptr, region_last[head_region], region_base[head_region]);
+  assign head_ptr_after = next_addr(head_ptr_next, region_last[head_region], region_base[head_region]);
   assign head_byte_count = (head_last && head_bytes != 3'd0) ? {1'b0, head_bytes} : 4'd8;
 
   always_comb begin
@@ -329,7 +331,7 @@ module mac_add_buf
   assign emit      = in_service && (emit_ready != 3'd0);
   assign emit_ctx  = emit_ready[0] ? 2'd0 : (emit_ready[1] ? 2'd1 : 2'd2);
   assign emit_desc = desc_pending_q[emit_ctx];
-  assign emit_word = emit_desc ? desc_q[emit_ctx] : hold0_q[emit_ctx][15:0];
+  assign emit_word = emit_desc ? {desc_q[emit_ctx][12:11], 3'b000, desc_q[emit_ctx][10:0]} : hold0_q[emit_ctx][15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -382,7 +384,7 @@ module mac_add_buf
         hold1_valid_q[r]  <= 1'b0;
         inflight_q[r]     <= 1'b0;
         drop_q[r]         <= 1'b0;
-        credit_q[r]       <= 5'(CREDITS);
+        credit_q[r]       <= '0;
       end else if (!in_service) begin
         ctx_state_q[r]    <= CTX_IDLE;
         rd_ptr_q[r]       <= (r == 0) ? 9'd0 : ((r == 1) ? region_a : region_a + region_b);
@@ -393,18 +395,19 @@ module mac_add_buf
         hold1_valid_q[r]  <= 1'b0;
         inflight_q[r]     <= 1'b0;
         drop_q[r]         <= 1'b0;
-        credit_q[r]       <= 5'(CREDITS);
+        credit_q[r]       <= '0;
       end else begin
-        // credits
+        // Credits start from zero after a partition reset and are all granted
+        // by the partition once its staging link runs.
         if (!add_enable) begin
-          credit_q[r] <= 5'(CREDITS);
+          credit_q[r] <= '0;
         end else begin
           credit_q[r] <= credit_q[r] + 5'(credit_in_q[r]) - 5'(emitted && !drop_q[r]);
         end
 
         // read fetch
         if (fetched) begin
-          rd_ptr_q[r]   <= next_addr(rd_ptr_q[r], last_q[r], base_q[r]);
+          rd_ptr_q[r]   <= next_addr(rd_ptr_q[r], region_last[r], region_base[r]);
           inflight_q[r] <= 1'b1;
           if (ctx_state_q[r] == CTX_IDLE) begin
             ctx_state_q[r] <= CTX_LENGTH;
@@ -418,7 +421,7 @@ module mac_add_buf
           inflight_q[r] <= 1'b0;
           if (cap_length_q) begin
             ctx_state_q[r]    <= CTX_ACTIVE;
-            desc_q[r]         <= rdata_q[15:0];
+            desc_q[r]         <= {rdata_q[15:14], rdata_q[10:0]};
             desc_pending_q[r] <= 1'b1;
             read_left_q[r]    <= 9'((length + 11'd7) >> 3);
             emit_left_q[r]    <= words;

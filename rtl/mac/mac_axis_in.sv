@@ -43,7 +43,12 @@ module mac_axis_in
   input  logic             head_pop
 );
 
-  localparam int FIFO_DEPTH   = 32;
+  // INGRESS FIFO DEPTH
+  // A frame of 1616 bytes is 202 beats at one a cycle. Its add buffer gives
+  // the SRAM to a waiting read at most one cycle in eight, which is 26 read
+  // slots during the burst, so 26 beats back up. Two more beats are already
+  // past the registered tready when it falls.
+  localparam int FIFO_DEPTH   = 28;
   localparam int FIFO_LOG2    = 5;
   localparam int ENTRY_WIDTH  = 2 + 2 + 1 + 1 + 1 + 3 + 64;
   localparam int READY_LIMIT  = FIFO_DEPTH - 2;
@@ -55,6 +60,10 @@ module mac_axis_in
       return REGION_B;
     end
     return REGION_C;
+  endfunction
+
+  function automatic logic [FIFO_LOG2-1:0] next_slot(input logic [FIFO_LOG2-1:0] slot);
+    return (slot == FIFO_LOG2'(FIFO_DEPTH - 1)) ? '0 : slot + 1'b1;
   endfunction
 
   function automatic logic [15:0] hec_word(input logic [15:0] crc, input logic [63:0] data);
@@ -77,7 +86,6 @@ module mac_axis_in
   logic [11:0] send_q;
 
   // PER-RINGLET LIMITS AND ACCOUNTING
-  logic [3:0][2:0][8:0]  max_words_q;     // largest frame in words, length word included
   logic [3:0][2:0][10:0] max_bytes_q;
   logic [3:0][2:0][10:0] headroom_q;      // free words less the largest frame, signed
   logic [3:0][2:0][10:0] headroom_next;
@@ -114,8 +122,8 @@ module mac_axis_in
 
   // FIFO
   logic [ENTRY_WIDTH-1:0] fifo_q [FIFO_DEPTH];
-  logic [FIFO_LOG2:0]     wr_ptr_q;
-  logic [FIFO_LOG2:0]     rd_ptr_q;
+  logic [FIFO_LOG2-1:0]   wr_ptr_q;
+  logic [FIFO_LOG2-1:0]   rd_ptr_q;
   logic [FIFO_LOG2:0]     count_q;
   logic [FIFO_LOG2:0]     count_next;
   logic [ENTRY_WIDTH-1:0] head_entry;
@@ -158,7 +166,7 @@ module mac_axis_in
   assign beat_bytes  = in_last_q ? keep_count : 4'd8;
   assign total       = (first ? 12'd0 : bytes_q) + 12'(beat_bytes);
   assign limit_bytes = max_bytes_q[ring][region];
-  assign limit_words = max_words_q[ring][region];
+  assign limit_words = 9'((12'(limit_bytes) + 12'd7) >> 3) + 9'd1;
   assign fits        = send_q[3 * ring + region] && in_service[ring];
   assign bad_length  = (total > 12'(limit_bytes)) || (in_last_q && total < 12'(FRAME_MIN));
 
@@ -291,12 +299,10 @@ module mac_axis_in
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          max_words_q[n][r] <= '0;
           max_bytes_q[n][r] <= '0;
           headroom_q[n][r]  <= '0;
           send_q[3 * n + r] <= 1'b0;
         end else if (!in_service[n]) begin
-          max_words_q[n][r] <= limit_words_cfg[r];
           max_bytes_q[n][r] <= limit_bytes_cfg[r];
           headroom_q[n][r]  <= 11'(size[r]) - 11'(limit_words_cfg[r]);
           send_q[3 * n + r] <= 1'b0;
@@ -311,8 +317,6 @@ module mac_axis_in
   assign s_axis_send = send_q;
 
   // INGRESS FIFO
-  // 32 beats: a 202-beat frame to one add buffer loses at most 26 cycles to
-  // its read slots, and tready sees two beats in flight.
   assign count_next = count_q + (FIFO_LOG2 + 1)'(push) - (FIFO_LOG2 + 1)'(head_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -323,10 +327,10 @@ module mac_axis_in
       tready_q <= 1'b0;
     end else begin
       if (push) begin
-        wr_ptr_q <= wr_ptr_q + 1'b1;
+        wr_ptr_q <= next_slot(wr_ptr_q);
       end
       if (head_pop) begin
-        rd_ptr_q <= rd_ptr_q + 1'b1;
+        rd_ptr_q <= next_slot(rd_ptr_q);
       end
       count_q  <= count_next;
       tready_q <= cfg_loaded && (count_next <= (FIFO_LOG2 + 1)'(READY_LIMIT));
@@ -335,13 +339,13 @@ module mac_axis_in
 
   always_ff @(posedge clk) begin
     if (push) begin
-      fifo_q[wr_ptr_q[FIFO_LOG2-1:0]] <= {ring, sc, first, in_last_q, push_abort, beat_bytes[2:0], push_data};
+      fifo_q[wr_ptr_q] <= {ring, sc, first, in_last_q, push_abort, beat_bytes[2:0], push_data};
     end
   end
 
   assign s_axis_tready = tready_q;
 
-  assign head_entry = fifo_q[rd_ptr_q[FIFO_LOG2-1:0]];
+  assign head_entry = fifo_q[rd_ptr_q];
   assign head_valid = (count_q != '0);
   assign {head_ringlet, head_sc, head_first, head_last, head_abort, head_bytes, head_data} = head_entry;
 

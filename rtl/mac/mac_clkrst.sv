@@ -28,7 +28,7 @@ module mac_clkrst (
 
   // DATAPATH CONTROL, top core domain
   output logic [3:0]  stream_mask,      // ignore rcv_* and fair_* of the partition
-  output logic [3:0]  add_enable,       // add stream may run, credits are live
+  output logic [3:0]  add_enable,       // add stream may run, credits count from zero
   output logic [3:0]  in_service,       // ringlet takes frames
   output logic [3:0]  oos_status,
   output logic [3:0]  oos_busy
@@ -75,15 +75,17 @@ module mac_clkrst (
     logic       tx_req_q;
     logic       mask_q;
     logic [6:0] core_settle_q;
-    logic [6:0] add_settle_q;
     logic       add_enable_q;
     logic       in_service_q;
+    logic       core_owed_q;            // core reset not yet given
+    logic       tx_owed_q;              // tx reset not yet given
     logic       soft_rx;
     logic       soft_core;
     logic       soft_tx;
+    logic       core_down;
+    logic       tx_down;
     logic       hold_reset;
     logic       core_settled;
-    logic       add_settled;
 
     assign soft_rx   = soft_reset[n];
     assign soft_core = soft_reset[4 + n];
@@ -175,27 +177,36 @@ module mac_clkrst (
 
     // RESET REQUESTS
     // The core request falls only after the mask has been set for a cycle, and
-    // the tx request only after the add stream has stopped.
+    // the tx request only after the add stream has stopped. A soft bit that
+    // stopped the add stream always gives its reset, however short, because
+    // the add credits are rebuilt only by the partition after a reset.
+    assign core_down = soft_core || core_owed_q;
+    assign tx_down   = soft_tx || tx_owed_q;
+
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        rx_req_q   <= 1'b0;
-        core_req_q <= 1'b0;
-        tx_req_q   <= 1'b0;
+        rx_req_q    <= 1'b0;
+        core_req_q  <= 1'b0;
+        tx_req_q    <= 1'b0;
+        core_owed_q <= 1'b0;
+        tx_owed_q   <= 1'b0;
       end else begin
-        rx_req_q   <= !(los_sync || soft_rx || hold_reset);
-        core_req_q <= !((soft_core && mask_q) || hold_reset);
-        tx_req_q   <= !((soft_tx && !add_enable_q) || hold_reset);
+        rx_req_q    <= !(los_sync || soft_rx || hold_reset);
+        core_req_q  <= !((core_down && mask_q) || hold_reset);
+        tx_req_q    <= !((tx_down && !add_enable_q) || hold_reset);
+        core_owed_q <= soft_core || (core_owed_q && core_req_q);
+        tx_owed_q   <= soft_tx || (tx_owed_q && tx_req_q);
       end
     end
 
     // MASK AND ADD STREAM
+    // add_enable rises in the same cycle as the requests, before the partition
+    // can grant its first credit, so the add buffer counts every grant.
     assign core_settled = (core_settle_q == 7'(SETTLE_CYCLES));
-    assign add_settled  = (add_settle_q == 7'(SETTLE_CYCLES));
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         core_settle_q <= '0;
-        add_settle_q  <= '0;
         mask_q        <= 1'b1;
         add_enable_q  <= 1'b0;
         in_service_q  <= 1'b0;
@@ -206,20 +217,14 @@ module mac_clkrst (
           core_settle_q <= core_settle_q + 1'b1;
         end
 
-        if (!core_req_q || !tx_req_q) begin
-          add_settle_q <= '0;
-        end else if (!add_settled) begin
-          add_settle_q <= add_settle_q + 1'b1;
-        end
-
-        if (soft_core || state_q == ST_MASK || hold_reset) begin
+        if (core_down || state_q == ST_MASK || hold_reset) begin
           mask_q <= 1'b1;
         end else if (core_settled) begin
           mask_q <= 1'b0;
         end
 
-        add_enable_q <= (state_q == ST_RUN) && !oos_request[n] && !soft_core && !soft_tx && add_settled;
-        in_service_q <= (state_q == ST_RUN) && !oos_request[n] && cfg_loaded && (in_service_q || add_settled);
+        add_enable_q <= (state_q == ST_RUN || state_q == ST_RELEASE) && !oos_request[n] && !core_down && !tx_down;
+        in_service_q <= (state_q == ST_RUN) && !oos_request[n] && cfg_loaded;
       end
     end
 

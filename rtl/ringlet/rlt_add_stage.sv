@@ -24,6 +24,7 @@ module rlt_add_stage
 );
 
   localparam int REGIONS = 3;
+  localparam int CREDITS = 16;              // staging entries per region
 
   // STAGING FIFOS
   logic [REGIONS-1:0]       stage_valid;
@@ -31,7 +32,7 @@ module rlt_add_stage
   logic [REGIONS-1:0]       stage_pop;
   logic [REGIONS-1:0]       stage_run;
   logic [REGIONS-1:0]       unused_stage_ready;   // the top keeps to its credits
-  logic [REGIONS-1:0]       unused_stage_wr_run;
+  logic [REGIONS-1:0]       stage_wr_run;         // link up on the core side
 
   // CREDIT RETURN
   logic [REGIONS-1:0][4:0]  freed_q;       // tx side, not yet sent back
@@ -40,9 +41,11 @@ module rlt_add_stage
   logic                     return_valid;
   logic [3*5-1:0]           return_data;
   logic                     return_run;
-  logic [REGIONS-1:0][5:0]  owed_q;        // core side, pulses still to give
+  logic [REGIONS-1:0][5:0]  owed_q;        // core side, freed entries still to give
+  logic [REGIONS-1:0][4:0]  grant_q;       // core side, initial credits still to give
+  logic [REGIONS-1:0]       was_run_q;
   logic [2:0]               credit_q;
-  logic                     return_wr_run;
+  logic                     unused_return_wr_run;
 
   for (genvar region = 0; region < REGIONS; region++) begin : g_region
 
@@ -73,7 +76,7 @@ module rlt_add_stage
       .wr_valid (add_valid && add_region == 2'(region)),
       .wr_ready (unused_stage_ready[region]),
       .wr_data  ({add_sof, add_data}),
-      .wr_run   (unused_stage_wr_run[region]),
+      .wr_run   (stage_wr_run[region]),
       .rd_clk   (tx_clk),
       .rd_rst_n (tx_rst_n),
       .rd_valid (stage_valid[region]),
@@ -160,10 +163,12 @@ module rlt_add_stage
     end
 
     // FREED ENTRIES, tx side
+    // Counts wait here while the return crossing is still coming up, and are
+    // dropped only with the staging link that freed them.
     always_ff @(posedge tx_clk or negedge tx_rst_n) begin
       if (!tx_rst_n) begin
         freed_q[region] <= '0;
-      end else if (!return_wr_run) begin
+      end else if (!stage_run[region]) begin
         freed_q[region] <= '0;
       end else begin
         freed_q[region] <= (return_push ? 5'd0 : freed_q[region]) + 5'(stage_pop[region]);
@@ -183,7 +188,7 @@ module rlt_add_stage
     .wr_valid (return_push),
     .wr_ready (return_ready),
     .wr_data  (freed_q),
-    .wr_run   (return_wr_run),
+    .wr_run   (unused_return_wr_run),
     .rd_clk   (core_clk),
     .rd_rst_n (core_rst_n),
     .rd_valid (return_valid),
@@ -193,18 +198,44 @@ module rlt_add_stage
   );
 
   // CREDIT PULSES, core side
+  // The top starts from zero credits after any reset of this partition. Each
+  // region's initial credits are granted once its staging link runs on the
+  // core side, because a word written before that is not taken. While the
+  // link is down nothing is granted and owed counts are dropped.
   for (genvar region = 0; region < REGIONS; region++) begin : g_credit
+    logic link_rise;
+    logic give_grant;
+    logic give_owed;
+
+    assign link_rise  = stage_wr_run[region] && !was_run_q[region];
+    assign give_grant = (grant_q[region] != '0);
+    assign give_owed  = !give_grant && (owed_q[region] != '0);
+
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        owed_q[region]   <= '0;
-        credit_q[region] <= 1'b0;
-      end else if (!return_run) begin
-        owed_q[region]   <= '0;
-        credit_q[region] <= 1'b0;
+        was_run_q[region] <= 1'b0;
+        grant_q[region]   <= '0;
+        owed_q[region]    <= '0;
+        credit_q[region]  <= 1'b0;
       end else begin
-        owed_q[region]   <= owed_q[region] - 6'(owed_q[region] != '0)
+        was_run_q[region] <= stage_wr_run[region];
+
+        if (!stage_wr_run[region]) begin
+          grant_q[region] <= '0;
+        end else if (link_rise) begin
+          grant_q[region] <= 5'(CREDITS);
+        end else begin
+          grant_q[region] <= grant_q[region] - 5'(give_grant);
+        end
+
+        if (!stage_wr_run[region] || !return_run) begin
+          owed_q[region] <= '0;
+        end else begin
+          owed_q[region] <= owed_q[region] - 6'(give_owed)
                             + (return_valid ? 6'(return_data[5*region +: 5]) : 6'd0);
-        credit_q[region] <= (owed_q[region] != '0);
+        end
+
+        credit_q[region] <= stage_wr_run[region] && (give_grant || give_owed);
       end
     end
   end
