@@ -1,6 +1,6 @@
 // Ringlet partition: receive, transit queues, shapers, fairness and transmit of one ringlet.
 module rpr_ringlet #(
-  parameter int RATE_WIDTH = 32
+  parameter int RATE_WIDTH = 24   // rate filters and shaper credits, 24 to 40
 ) (
   // RECEIVE, west end
   input  logic        rx_clk,
