@@ -1,0 +1,29 @@
+# SYNTHESIS
+SYNTH_EXE     ?= gatesyn
+SYNTH_THREADS := 4
+synthesize = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) --run-record $(1)/synth.record.json tools/synth.tcl > $(1)/synth.log 2>&1
+
+# PLACE AND ROUTE
+# The thread count stays fixed so that a rerun gives the same layout.
+PNR_EXE     ?= laypnr
+PNR_THREADS := 4
+run_layout = cd $(ROOT) && FLOW_BLOCK=$(1) FLOW_STAGE=$(2) $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit -log build/$(1)/$(2).log flow/lib/run.tcl
+
+run_views = cd $(ROOT) && FLOW_BLOCK=$(1) FLOW_STAGE=$(2) FLOW_CORNER=$(3) $(PNR_EXE) -no_init -no_splash \
+	-threads $(PNR_THREADS) -exit -log build/$(1)/views/$(3).log flow/lib/views.tcl
+
+# PICTURES
+# The router draws nothing, so the stock OpenROAD renders the saved DEF.
+VIEWER_EXE ?= openroad
+run_viewer = cd $(ROOT) && QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(1) FLOW_STAGE=$(2) \
+	$(VIEWER_EXE) -no_init -no_splash -threads 4 -exit -log build/$(1)/$(2).picture.log flow/lib/picture.tcl
+
+# GDS
+# KLayout streams the routed DEF and merges the kit's cell layouts.
+STREAM_EXE ?= klayout
+run_stream = $(STREAM_EXE) -zz -rd def_file=$(1) -rd gds_file=$(2) -rd layer_map=$(3) -rd lef_files="$(4)" \
+	-rd gds_files="$(5)" -r flow/lib/gds.py
+
+# SIMULATION AND EQUIVALENCE
+SIM_EXE   ?= poppy
+EQUIV_EXE ?= eqcheck
