@@ -1,0 +1,72 @@
+# KIT
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set stq_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set ptq_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set macro_lefs {}
+foreach master [list $stq_master $ptq_master] {
+  lappend macro_lefs $sram_views/lef/$master.lef
+}
+foreach {corner cells macros} {
+  slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C
+  typical sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C
+  fast sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C
+} {
+  set cell_libs($corner) [list $platform/lib/$cells.lib]
+  set macro_libs($corner) {}
+  foreach master [list $stq_master $ptq_master] {
+    lappend macro_libs($corner) $sram_views/lib/${master}_$macros.lib
+  }
+}
+
+# DESIGN
+set top rpr_ringlet
+set func_sdc constraints/rpr_ringlet.func.sdc
+
+# FLOORPLAN
+# The height stays at the first estimate so that four copies and their
+# channels stack within the block. The width follows from the placed cell
+# area, 672,900 um2: at 52% it needs 1,294,100 um2 beside the SRAMs'
+# 379,900 um2, so a core of 1,674,000 um2, 2605.7 um wide by 642.4 um.
+set die_width 2613.12
+set die_height 650.0
+set core_margin 3.78                   ;# one row all round
+set utilization 0.52
+set sram_orientation R0                ;# pins on the south edge, facing the logic
+set macro_halo 10.0
+set macro_channel 20.0                 ;# two halos: routes only, no rows
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# POWER GRID
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6
+set sram_strap_layer Metal5
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+
+# ROUTING
+# Metal1 keeps to the rails and the cells' own pins.
+set min_route_layer Metal2
+set max_route_layer Metal5
+
+# PLACEMENT
+set place_density 0.60
+set place_seed 1
+
+# SCAN
+set scan_chains {rx_clk 0 core_clk 1 tx_clk 2 ring_clk 3}
+set scan_band 60.0                     ;# column width of the serpentine order
+
+# CLOCK TREE
+set cts_cluster_size 8                 ;# the kit's fanout limit binds clock nets too
+set cts_max_skew 0.4                   ;# receive and transmit allow 0.5 ns, core 0.7 ns
+set hold_margin 0.1                    ;# hold into the SRAMs at the fast corner
+
+# ROUTE
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
