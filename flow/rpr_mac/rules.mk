@@ -55,8 +55,8 @@ $(eval $(call placed_check,rpr_mac,place))
 
 # CONTINUOUS INTEGRATION
 # Each step runs on its own and leaves a result file, so one failure does not
-# hide the others. Mutants cost most of the time and are off unless
-# CI_MUTANTS=1.
+# hide the others. Mutants cost most of the time; CI_MUTANTS=0 leaves them
+# out of a local run.
 CI_MUTANTS ?= 1
 CI_STEPS := signoff-rpr_ringlet signoff-rpr_mac $(if $(filter 1,$(CI_MUTANTS)),mutants-rpr_ringlet mutants-rpr_mac) \
 	place-rpr_ringlet equiv-rpr_ringlet early-rpr_ringlet early-rpr_mac floorplan-rpr_ringlet
