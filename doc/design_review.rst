@@ -6,7 +6,8 @@ The plan was reviewed before design work, against the requirements alone. Each
 finding was worked through as a concrete case, and only faults that could be
 shown were kept. The plan was then changed. Rows DR-1 to DR-12 come from the
 first review of the whole plan, and rows R2-1 to R2-5 from a second review of
-the plan as changed by the first.
+the plan as changed by the first. Row DR-13 was found by the testbench once
+the RTL ran, and it is still open.
 
 Severity is high where frames are lost, duplicated or misrouted, or the block
 hangs, medium where a target or a check fails, and "not a fault" where the case
@@ -28,10 +29,10 @@ was shown to pass.
        duplicates a frame, or the writer sees a false full and loses bytes.
        The top's add credits drift the same way.
      - high
-     - Each crossing has one reset made from both sides' requests and
-       released on each side. Either side's reset clears both pointers, their
-       synchronizers and the credits, and the running side aborts or drops
-       its frame in flight.
+     - Each side of a crossing has its own link handshake, and a side
+       clears its pointers only after the peer has seen it go down. The
+       running side aborts or drops its frame in flight. The top's add
+       credits are granted by the partition once the staging link runs.
      - ``+test=clock_stop`` and ``+test=resets`` (no loss or duplication on the
        other ringlets), and the Murphi ``crossing`` and
        ``crossing_staging`` models with single-side resets, which found
@@ -66,8 +67,10 @@ was shown to pass.
        two-entry skid buffer fills and ``tready`` falls to about 922 per
        mille.
      - high
-     - An ingress FIFO of at least 24 beats in front of the add buffers, and
-       a read slot guaranteed every 8 cycles to each partition.
+     - An ingress FIFO of 28 beats in front of the add buffers (26 read
+       slots in a 202-beat burst, and two beats for the registered
+       ``tready``), and a read slot guaranteed every 8 cycles to each
+       partition.
      - ``+test=workload``, ``FIGURE client_burst_permille`` with 1616-byte
        frames to a ringlet that is adding, goal 1000
    * - DR-5
@@ -86,9 +89,11 @@ was shown to pass.
        utilization against 52%.
      - medium
      - First estimate 2.44 mm by 0.65 mm per partition and 2.5 mm by 3.5 mm
-       for the block, derived again from the first placement.
-     - utilization check on the first placed partition, outline set at RTL
-       freeze
+       for the block, derived again from the placed area. The partition is
+       now 2613.12 um by 650 um (run ringlet-r13).
+     - utilization of the placed partition, 52.9% in the first estimate
+       (run ringlet-r1) and 54.5% routed in the present outline (run
+       ringlet-r20)
    * - DR-7
      - A receive reset released one byte into a 1616-byte frame. No design
        can forward that frame, so forwarding within 512 periods of the
@@ -154,7 +159,8 @@ was shown to pass.
        the domain discards frames while the flag is low.
      - ``+test=registers`` (strip and copy after a 100 ns ``rN_los`` pulse on
        every ringlet), ``+test=resets`` (a short ``rN_los`` pulse), and
-       the Murphi ``cfg_load`` model, which found CX-2 and CX-4
+       the Murphi ``cfg_load`` model, which found CX-2 and CX-4 and passes
+       on the committed ``cfg_load`` (run model-final)
    * - R2-2
      - The asynchronous reset of one domain clears flops that a running
        domain samples without a synchronizer (Gray pointers, the top's
@@ -196,6 +202,15 @@ was shown to pass.
      - ``+test=copy_burst`` (frames started with the send bit at 1, none
        discarded), ``+test=fairness`` and ``+test=resets`` (discards
        counted)
+   * - DR-13
+     - Classes A0 and A1 share region A and one staging FIFO. An A1 frame
+       held by its own shaper at the head delays every A0 frame behind it.
+       With RATE_A1 1/8 and A1 backlogged, A0 got 512 bytes in 4000 clocks
+       against a committed quarter of 1000 (run bench-region-a).
+     - medium
+     - still open. The plan keeps one FIFO for region A.
+     - none. ``+test=fairness`` adds A0, B and C only, so it does not show
+       the case
 
 Smaller points were taken into the plan without a row: a handshake for
 received fair rates out of the receive domain, discarding to the next frame

@@ -2,8 +2,10 @@
 Integration notes
 =================
 
-We deliver ``rpr_mac`` as a hard block of about 2.5 mm by 3.5 mm in IHP
-SG13G2. The framers of the two rings sit at pads west and east of it and the
+We deliver ``rpr_mac`` as a hard block in IHP SG13G2. It was planned at about
+2.5 mm by 3.5 mm. Placed with the earlier partition views (run mac-global6) it
+is 2552.16 um by 3946.56 um, and the present 2613.12 um partition makes it
+2688.48 um wide, with the height derived again from the top's cell area. The framers of the two rings sit at pads west and east of it and the
 packet switch sits to the south, so the block's ringlet ports are on its west
 and east edges, the client streams on the south edge and the register ring on
 the north edge. It holds four copies of the hardened partition ``rpr_ringlet``
@@ -213,9 +215,11 @@ node loads each domain with the reset values.
 
 ``rN_los`` high holds ringlet N's receive domain in reset. It may rise and fall
 at any time. It passes a two-flop synchronizer in ``core_clk`` before it
-requests the reset, so the reset follows within about three core cycles, and a
-pulse must last at least two core periods (17.4 ns) to be sure of a reset. When it falls, the receive domain leaves reset on the second edge
-of ``rN_rx_clk`` and is reloaded with the programmed configuration before it
+requests the reset, so the reset follows within about three core cycles. A
+pulse must last at least two core periods (17.4 ns) to be sure of a reset. A
+shorter pulse may be filtered and then resets nothing, and a pulse that does
+reset the domain is always followed by a reload. When it falls, the receive
+domain leaves reset on the second edge of ``rN_rx_clk`` and is reloaded with the programmed configuration before it
 accepts a frame. The other three ringlets are not disturbed.
 
 The partitions' core and transmit clocks are stopped and restarted only by the
@@ -226,7 +230,9 @@ Software sequences
 ==================
 
 Register access goes through the ring master on the north port, one command
-at a time. The packet format and addressing are in the interface
+at a time. The master holds two commands and answers a third at once with
+status 10, so software that sends more must match responses by hop and
+address, not by order. The packet format and addressing are in the interface
 specification.
 
 Bring-up

@@ -82,7 +82,8 @@ budgets count from the mean clock arrival at the port registers.
      - async
      - receive edge
      - asynchronous
-     - loss of signal, high resets the ringlet's receive domain
+     - loss of signal, high resets the ringlet's receive domain through a
+       synchronizer in ``core_clk``
    * - ``rN_tx_clk``
      - out
      - 1
@@ -605,7 +606,7 @@ arrival. Of the 8.434 ns of a core period left after uncertainty, the top keeps
      - half the chain clock period
      - tied to 0 in the RTL, driven after stitching
 
-The parameter ``RATE_WIDTH`` (default 32, 24 to 40 accepted) sets the width of
+The parameter ``RATE_WIDTH`` (24, and 24 to 40 accepted) sets the width of
 the rate filters and shaper credits and changes no port.
 
 Line codes
@@ -891,9 +892,9 @@ Beats of a discarded frame that were already queued are taken back, and the
 add buffer's write pointer returns to the frame's start.
 
 ``s_axis_tready`` and ``s_axis_send`` are registers. ``s_axis_tready`` never
-falls because one region is full. It falls only while the 32-beat ingress FIFO
-holds more than 30 beats, and while the top core domain is in reset or not yet
-loaded. The FIFO fills only while add buffers give SRAM cycles to reads (one in
+falls because one region is full. It falls only while the 28-beat ingress FIFO
+holds more than 26 beats after this cycle's push and pop, and while the top
+core domain is in reset or not yet loaded. The FIFO fills only while add buffers give SRAM cycles to reads (one in
 eight at most). A single maximum-length frame into an empty FIFO sees no
 stall, but back-to-back maximum-length frames to a ringlet that is also adding
 can see ``tready`` fall for single cycles.
@@ -932,19 +933,37 @@ The top sends a frame on ``add_*`` as a descriptor word with ``add_sof`` = 1,
 with the ``add_region`` of the frame. The last data word of an odd-length
 frame holds one byte in [7:0]. The header bytes are those the client gave.
 
-Each region has a staging FIFO of 16 entries, so the top holds 16 credits per
-region. A word uses one credit, and ``add_credit[r]`` returns one per entry
-freed. The top may send at most one word a cycle and only with a credit for
-its region. Words of different regions may interleave. The words of one
-region are one frame after another.
+Each region has a staging FIFO of 16 entries, and the partition grants every
+credit the top holds. A word uses one credit, and ``add_credit[r]`` gives one.
+The top may send at most one word a cycle and only with a credit for its
+region. Words of different regions may interleave. The words of one region
+are one frame after another.
 
 A partition core or transmit reset empties the staging. The top, which
-asserts those resets, discards the rest of the frame it was sending and sends
-nothing more to that partition until 64 core cycles after it releases the
-reset. It then sets each credit counter of the partition to 16 and starts
-again. The wait stands in for a pin that shows the staging link is up, and
-setting the counters after it, not at the reset, keeps credits returned by
-the old link from being counted twice.
+asserts those resets, discards the rest of the frame it was sending and holds
+each credit counter of the partition at 0, ignoring ``add_credit``, until it
+releases the reset. Once the core side of a region's staging link runs, the
+partition grants that region 16 credits, one pulse per core cycle, and then
+one per entry freed. It grants nothing while the link is down, and a word
+that reaches a link that is down is not taken and returns no credit. There is
+no fixed wait, and credits returned by the old link are never counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - event
+     - top's counter
+     - partition
+   * - add stream stopped (soft reset bit, out of service)
+     - held at 0, pulses ignored
+     - freed entries still returned, ignored by the top
+   * - partition core or transmit reset
+     - held at 0
+     - staging and credit return emptied, nothing granted
+   * - reset released
+     - counts pulses from 0
+     - link comes up, 16 grants per region, then one per entry freed
 
 Copied-frame stream
 -------------------
@@ -1027,7 +1046,7 @@ A packet is 6 bytes on consecutive ring clocks with ``*_valid`` high:
    * - 11
      - response
      - 10
-     - timeout (from the master)
+     - timeout, or a command refused by a full master (from the master)
    * - 00
      - not used
      - 11
@@ -1062,15 +1081,21 @@ The host therefore addresses:
 
 A node turns a command for itself into a response in place, with op 11, hop
 0, the status, the address and the data. Responses pass the nodes unchanged.
-Each node adds exactly one ``ring_clk`` stage from ``rr_in`` to ``rr_out``,
-both for packets it passes and for responses it makes. The host must ignore
-the hop field of a response.
+The host must ignore the hop field of a response.
+
+A response made at a partition node or at the top node leaves two ring clocks
+after each input byte, because the status in byte 0 depends on the address in
+byte 1. The six bytes stay on consecutive clocks. A partition node passes
+every other packet in one ring clock. The top node registers its input before
+it decodes, so it passes packets in two ring clocks as well.
 
 The master takes a command from ``rr_in_*``, sends it round the ring and
 returns the response on ``rr_out_*`` as six consecutive bytes. It has one
-command on the ring and holds one more, and sends them in arrival order. On an
-idle master a command takes 30 ring clocks from its first byte on ``rr_in`` to
-the last response byte on ``rr_out``.
+command on the ring and holds one more, and sends them in arrival order. A
+command beyond these two is answered at once and never goes round the ring,
+so its response can come before those of the earlier commands, and the order
+between them is free. On an idle master a command takes 30 ring clocks from
+its first byte on ``rr_in`` to the last response byte on ``rr_out``.
 
 .. list-table::
    :header-rows: 1
@@ -1086,6 +1111,8 @@ the last response byte on ``rr_out``.
        left the master
      - op 11, status 10, the command's hop, address and data, and a
        response that returns later is dropped
+   * - a command while one is on the ring and one is held
+     - op 11, status 10 at once, the command's hop, address and data
    * - a host packet with op 00 or 11
      - op 11, status 11 at once, the other bytes echoed, never sent round
    * - a run of valid bytes shorter than six
@@ -1197,7 +1224,8 @@ RW registers are kept in the ring node and read back from it.
      - SHAPER_LIMITS
      - tx
      - RW
-     - [15:0] low limit, [31:16] high limit, in bytes
+     - [15:0] low limit, [31:16] high limit, in bytes. Every shaper passes at
+       a credit at or above the low limit, and none while high is below low
      - 1616, 3232
    * - 0x0D
      - CORE_CTRL
@@ -1409,8 +1437,8 @@ Where requests meet
      - queued, one deep, and sent when the response of the outstanding one
        has been returned
    * - a third command while one is outstanding and one is queued
-     - dropped, and answered with status 10 after the responses of the other
-       two
+     - answered at once with status 10 and never sent round, so its response
+       can come before theirs, and the order between them is free
    * - a host packet with op 00 or 11 while commands are outstanding
      - answered at once with status 11, so its response can come before
        theirs
@@ -1427,8 +1455,11 @@ Where requests meet
    * - SOFT_RESET core or tx bit set while a frame is on the add stream
      - if its descriptor was sent, the rest of the frame is read out, dropped
        and counted, and if not, the frame waits in the add buffer and is sent
-       whole 64 cycles after the release
+       whole once the partition's grants arrive after the release
    * - ``rcv_*`` mask clears while the partition is inside a copied frame
      - the tail is dropped without a count
    * - ``rN_los`` while the ringlet is out of service
      - no effect beyond the reset already asserted
+   * - ``rN_los`` pulse shorter than about two ``core_clk`` periods
+     - may be filtered by its synchronizer and reset nothing. A pulse that
+       resets the receive domain is always followed by a reload

@@ -6,7 +6,9 @@ The block is the MAC datapath of a metro-access ring switch. It joins two
 IEEE 802.17 dual rings, so it serves four ringlets at OC-12 (77.76 MHz byte
 clock, one byte a clock). Framers sit at pads west and east of the block and
 the packet switch sits to the south. The kit is IHP SG13G2, the core clock is
-115 MHz, and the block holds about 77,000 placed cells and 18 SRAMs.
+115 MHz. The block holds four partitions of about 37,400 placed cells each,
+about 59,000 placed cells of the top's own and 18 SRAMs (runs ringlet-r20 and
+mac-cts1).
 
 Figures below are at the slow corner (1.08 V, 125 C) unless stated.
 Sizes that rest on the SRAM abstracts (LEF) and timing that rests on the SRAM
@@ -44,20 +46,37 @@ Levels and instances
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 26 16 40
+   :widths: 16 20 13 25 26
 
    * - level
      - instances
      - size estimate
+     - synthesized
      - macros
    * - ``rpr_ringlet``
      - ``u_ringlet0`` to ``u_ringlet3``
      - 16,000 cells
+     - 29,597 logic cells at ``RATE_WIDTH`` 32 (ringlet-synth), to be
+       recounted at 24
      - PTQ 1 x 512x32, STQ 2 x 512x64
    * - ``rpr_mac`` (own logic)
      - one
      - 13,000 cells
+     - 43,208 logic cells (rtl-credit-grant)
      - add buffer 4 x 512x64, receive buffer 2 x 512x64
+
+Logic cells leave out the SRAMs, the partitions, buffers and tie cells, as the
+sign-off size check counts them.
+
+Both levels are well over their estimates. The partition is about 1.8 times
+its 16,000 cells. It still passes the size check, which allows 1.5 times the
+32,000 cells of the limits (48,000 logic cells). The top's own logic is about
+3.3 times its 13,000 cells and over its ceiling of 39,000 logic cells (1.5
+times the 26,000 cells of the limits), so the top fails the size check as it
+stands. We have neither padded the estimates nor cut function to meet them.
+The largest users in the top are the ingress (5,781 cells), the receive buffer
+(2,559) and each add buffer (1,707), counted in run mac-synth. The outlines
+under "Derived sizes" follow the measured areas.
 
 The partition is hardened once and placed four times. The SRAMs are
 ``RM_IHPSG13_1P_512x32_c2_bm_bist`` and ``RM_IHPSG13_1P_512x64_c2_bm_bist``,
@@ -136,7 +155,8 @@ rises. There are 15 domains.
    * - partition receive (4)
      - ``rx_clk`` of that ringlet
      - the partition
-     - ``por_n``, ``rN_los``, SOFT_RESET rx bit, out-of-service sequence
+     - ``por_n``, ``rN_los`` (synchronized in ``core_clk``), SOFT_RESET rx
+       bit, out-of-service sequence
    * - partition core (4)
      - gated ``core_clk``
      - the partition
@@ -157,6 +177,11 @@ rises. There are 15 domains.
      - ``ring_clk``
      - the top
      - ``por_n``
+
+``rN_los`` passes a two-flop synchronizer in the top's ``core_clk`` before it
+requests the receive reset. A pulse shorter than about two ``core_clk``
+periods may be filtered there and then resets nothing. A pulse that does reset
+the domain clears its ``loaded`` flag, so it is always followed by a reload.
 
 The top transmit domain holds the enable registers of the four transmit clock
 gates. The ring reset is synchronized once in the top and reaches the ring
@@ -203,10 +228,13 @@ Each side of a crossing has its own ``xing_link``, whose state register
   cut-through frame with the abort code, and a receiver of a stored frame
   drops it.
 
-Credit counters that mirror a FIFO (the top's add credits) follow the same
-rule. The top, which asserts the resets that empty the staging, resets its
-counters once the link is back up (64 core cycles after the release), so that
-credits returned by the old link are not counted.
+The top's add credits are granted, not assumed. After a partition core or
+transmit reset the top holds its credit counters for that partition at 0. The
+partition grants 16 credits per region, one pulse per core cycle, once the
+core side of that region's staging link runs, and grants nothing while the
+link is down. A word that reaches a link that is down is not taken and returns
+no credit. No fixed wait is needed, and credits returned by the old link
+cannot be counted.
 
 Configuration load
 ------------------
@@ -224,8 +252,9 @@ reset, and the ring must never take an acknowledgement that a domain reset
 produced. Otherwise a short domain reset followed by a write lets the domain
 take the held word while it changes (CX-2 and CX-4 under "Model-checked
 protocols"). The domain's answer and its request synchronizer therefore keep
-their value through a domain reset and are cleared only at power-on, and a
-domain reset shows to the ring only through the ``loaded`` flag.
+their value through a domain reset. They are reset only by the ring reset,
+brought into the domain clock by a reset synchronizer, and a domain reset
+shows to the ring only through the ``loaded`` flag.
 
 A domain whose ``loaded`` flag is low discards the frames it receives and
 starts no transfer. The receive domain writes nothing into the transit or copy
@@ -434,7 +463,12 @@ out of service, is written to the PTQ and sent from there, which keeps class A
 order. A cut-through frame whose next entry is missing ends with the abort
 code. A fairness frame waits for the next boundary like any other and is not
 sent while out of service. An add frame whose staged words run dry ends with
-the abort code.
+the abort code. Out of service cuts an add frame on the wire in this way,
+because the top stops the add stream and discards the rest of the frame.
+
+Region A is an open weakness. An A1 frame held by its shaper delays every A0
+frame behind it, so A0 can fall well below its committed rate while A1 is
+backlogged (DR-13 in the design review).
 
 Shapers
 -------
@@ -449,7 +483,9 @@ zero. The line rate is one byte per transmit clock. The credit floor is
 * Each shaper earns its rate, caps at the high limit and spends the bytes sent
   in the same clock. A selection reads the credit after all bytes sent so
   far, the last byte of the previous frame included.
-* A0, A1 and B pass at a credit of 0 or more, D at the low limit or more.
+* Every shaper passes at a credit at or above the low limit of
+  SHAPER_LIMITS, and none passes while the high limit is below the low limit.
+  The pass flag is registered together with the credit.
 * D is spent by all bytes except class A0 adds, class A0 transit and
   fairness frames. A1 and committed B adds pay their own shaper and D, and
   only their own shaper decides whether they start. STQ transit and
@@ -457,6 +493,8 @@ zero. The line rate is one byte per transmit clock. The credit floor is
 * While the transmit domain is not loaded the credits are 0 and no shaper
   passes. When it is loaded, A0, A1 and B start at 0 and D at the low limit,
   so transit and fairness-eligible traffic may leave at once after a restart.
+  A committed class waits until its shaper has earned the low limit (1616
+  bytes by default, 12,928 transmit clocks at 1/8 of the line).
 
 .. list-table::
    :header-rows: 1
@@ -584,22 +622,30 @@ RATE_WIDTH
 ----------
 
 ``RATE_WIDTH`` is the width of the rate filters and shaper credits, a
-parameter of ``rpr_ringlet``. We plan 32 bits, and 24 to 40 are accepted with
-the line rate unchanged. The rate registers stay 32 bits wide at any
-setting. The value is set after the first synthesis count:
+parameter of ``rpr_ringlet``. Widths of 24 to 40 are accepted with the line
+rate unchanged, and the rate registers stay 32 bits wide at any setting.
+
+We set it to 24, the accepted width nearest the partition's 16,000-cell
+estimate. The transmit side alone synthesized to (run rtl-rate-width):
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - item
-     - value
-   * - ``RATE_WIDTH`` chosen
-     - to be set after the first synthesis count
-   * - partition cells at that width
-     - to be measured at first synthesis
-   * - reason
-     - to be written with the choice
+   * - ``RATE_WIDTH``
+     - transmit side cells
+   * - 24
+     - 20,116
+   * - 32
+     - 20,965
+   * - 40
+     - 21,890
+
+The whole partition was counted at 32 (29,597 logic cells, run
+ringlet-synth) and is to be recounted at 24. Each 8 bits of width cost about
+900 cells, so no accepted width brings the partition near its estimate. The
+price of 24 is resolution, as given under "Rounding". Every bench run passed
+at 24 (21 of 21 items, ``line_permille`` 1000, run rtl-rate-width).
 
 Top level
 =========
@@ -614,8 +660,7 @@ Top level
    * - ``mac_axis_in``
      - core
      - client ingress, 64-bit, ``tdest`` selects the ringlet and ``tuser`` the
-       class, a reservation per region, an ingress FIFO of 32 beats (at least
-       24 are needed)
+       class, a reservation per region, an ingress FIFO of 28 beats
    * - ``mac_add_buf`` x4
      - core
      - one 512x64 per ringlet, per-class regions set by register, a length
@@ -645,8 +690,11 @@ Top level
      - clock gates, reset requests, masks and the out-of-service sequence
 
 The ingress FIFO covers the add-buffer cycles taken by partition reads during
-a maximum-length burst (202 beats with about 17 reads in the same window), so
-the client sees one beat a cycle. A frame that does not fit its class region
+a maximum-length burst. A 1616-byte frame is 202 beats at one a cycle, and a
+waiting read takes the add buffer's SRAM at most one cycle in eight, which
+gives 26 read slots during the burst. The FIFO absorbs these 26 beats and two
+more because ``s_axis_tready`` is a register, 28 in all, so a maximum-length
+frame that finds the FIFO empty sees one beat a cycle. A frame that does not fit its class region
 is discarded and counted, so ``tready`` never falls for one full region. The
 receive buffer is store and forward, so a frame cut by a reset is dropped
 there and does not reach the client.
@@ -671,14 +719,14 @@ Reset of one domain alone
    * - partition core
      - The top masks ``rcv_*`` and ``fair_*`` of the partition and stops its
        add stream first. Add staging is emptied. A frame from the add
-       staging that is on the wire ends with the abort code. The top resets
-       its credits to 16 after the release and discards the rest of the frame
-       it was sending. Frames still queued in the add buffer are sent after
-       the release.
+       staging that is on the wire ends with the abort code. The top
+       discards the rest of the frame it was sending and holds its credit
+       counters of the partition at 0. Frames still queued in the add buffer
+       are sent as the partition's grants arrive after the release.
    * - partition transmit
      - PTQ, STQ, staging and shaper state are lost. The receive side drops
-       transit frames while the link is down. The top resets its add credits
-       after the release. A reset outside the out-of-service sequence cuts a
+       transit frames while the link is down. The top's add credits stay
+       at 0 until the partition grants them again. A reset outside the out-of-service sequence cuts a
        frame on the wire, which the next station sees as an abort. Because
        that asynchronous reset can change ``tx_ctl`` near a forwarded clock
        edge, software stops a transmitter in service with the out-of-service
@@ -715,13 +763,14 @@ Writing a 0 to the bit restarts the ringlet:
 #. Wait 16 cycles of each gated clock.
 #. Release the resets, which the partition's synchronizers end on their own
    clocks, and clear ``oos_req``.
-#. Unmask ``rcv_*`` and ``fair_*`` 64 cycles later and reset the add credits
-   to 16.
+#. Unmask ``rcv_*`` and ``fair_*`` 64 cycles later. The add credits count
+   from 0 at the release, and add frames leave as the partition grants them.
 
 The ring node reloads each domain when it leaves reset. The sequence counts
 the 16 cycles on each gated clock (the transmit side reports back through a
-synchronizer), and the ringlet is back in service about 100 core cycles after
-the cleared bit is seen, 64 of them after the release. Clearing the bit before
+synchronizer). In the unit simulation of the controller the resets were
+released 32 core cycles after the cleared bit was seen, the ringlet was back in
+service one cycle later, and the mask cleared 64 cycles after the release. Clearing the bit before
 the ringlet is out lets the sequence finish and then restarts it. After
 ``por_n`` the same restart runs for each ringlet once the top core domain
 leaves reset, and service also waits for the first configuration load. After a restart every
@@ -736,8 +785,9 @@ Floorplan
 Partition
 ---------
 
-The first estimate, with scan flops counted, is 2.44 mm by 0.65 mm. It will be
-derived again from the first placed cell area.
+The first estimate, with scan flops counted, was 2.44 mm by 0.65 mm. The
+outline is now 2613.12 um by 650 um, derived from the placed cell area at 52%
+(run ringlet-r13).
 
 * The three SRAMs sit in a row along the north edge with their pins facing
   south into the logic (orientation R0 in the unmirrored copy). The STQ pair
@@ -755,7 +805,9 @@ derived again from the first placed cell area.
 Block
 -----
 
-The block is about 2.5 mm by 3.5 mm.
+The block was planned at about 2.5 mm by 3.5 mm. Placed with partition views
+2476.8 um wide (run mac-global6) it is 2552.16 um by 3946.56 um, 0.45 mm taller
+than planned because the top's own logic is 3.3 times its estimate.
 
 * We stack the partitions south to north: ``u_ringlet0`` (R0), ``u_ringlet1``
   (MY), ``u_ringlet2`` (R0), ``u_ringlet3`` (MY). Each partition's short ends
@@ -816,28 +868,41 @@ Block:
 * Block area 8.75 mm², less four partitions (6.344 mm²) and six SRAMs
   (0.901 mm²), leaves 1.505 mm² for the top's own cells, channels and margins.
 
-These are first estimates. The table below is completed by the flow with
-measured figures, and the outlines are set at RTL freeze.
+The bullets above are the first estimates. The measured figures follow, each
+with the run that made it (the run records are in ``runs/``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 36 36
 
    * - quantity
      - partition
      - top
-   * - standard-cell area after synthesis
-     - to be measured at first synthesis
-     - to be measured at first synthesis
+   * - cells after synthesis
+     - 32,073 cells, 29,597 logic cells, 6,806 registers at ``RATE_WIDTH``
+       32 (ringlet-synth), to be recounted at 24
+     - 47,215 cells, 10,001 registers, 823,223 um² (mac-synth), then
+       43,208 logic cells (rtl-credit-grant)
    * - standard-cell area after global placement, with scan
-     - to be measured at first placement
-     - to be measured at first placement
+     - 621,396 um² (ringlet-r1), 672,556 um² in the present outline
+       (ringlet-r18)
+     - 1,050,289 um², 56,421 cells (mac-global6)
    * - utilization in the estimated outline
-     - to be measured at first placement
-     - to be measured at first placement
-   * - outline set at RTL freeze
-     - to be derived from the rows above
-     - to be derived from the rows above
+     - 52.9% in 2440 um by 650 um (ringlet-r1)
+     - not placed in 2.5 mm by 3.5 mm, the bands are sized from the cell
+       area, 40.0% of the core less macros (mac-global6)
+   * - after routing or the clock tree
+     - 700,286 um², 37,404 cells, 54.5% after routing (ringlet-r20)
+     - 59,158 cells, 40.4% after the clock tree (mac-cts1), not routed
+   * - outline
+     - 2613.12 um by 650 um, from the placed area at 52% (ringlet-r13)
+     - 2552.16 um by 3946.56 um with the 2476.8 um partition
+       (mac-global6)
+
+The top's width is the partition's plus two 30 um side margins and two
+7.68 um core margins, so the 2613.12 um partition gives a die 2688.48 um wide.
+The bands are then derived again from the top's cell area, and that floorplan
+has not been recorded as a run.
 
 Clock trees
 ===========
@@ -917,9 +982,9 @@ The last recorded runs:
      - states
      - result
    * - reference model tests
-     - 84 cases
+     - 88 cases
      - 
-     - 84 passed
+     - 88 passed
    * - ``crossing`` (transit)
      - 2 entries, 2-bit pointers, 3 frames of 2 entries, 2 resets
      - 6,170
@@ -931,23 +996,25 @@ The last recorded runs:
    * - ``tx_select``
      - see below
      - 1,847,272
-     - no error
+     - no error, 146 s
    * - ``cfg_load``
      - 3 word versions, 2 writes, 2 domain resets after power-up
-     - 1,783
-     - error, CX-4
-   * - ``cfg_load_ack_kept``
-     - as above, the domain's answer kept through a domain reset
      - 3,132
      - no error, liveness proved
-   * - controls (old link, stale credit)
-     - as the models they copy
-     - 
-     - each stops at its own error
+   * - ``crossing_view_down``, ``crossing_staging_view_down`` (controls)
+     - the crossing models with the old link
+     - 723, 736
+     - each stops at its CX-1 error
+   * - ``tx_select_stale`` (control)
+     - selection from the registered credit
+     - 345
+     - stops at the CX-3 error
+   * - ``cfg_load_ack_cleared`` (control)
+     - the domain's answer cleared by a domain reset
+     - 1,783
+     - stops at the CX-4 error
 
-The ``cfg_load`` run was made on the library's form before its answer was kept
-through a domain reset. The library now follows the ``cfg_load_ack_kept``
-form, and the run must be repeated on it before ``make model`` can pass.
+All of these come from run model-final, in which ``make model`` passed.
 
 Findings:
 
@@ -960,7 +1027,8 @@ Findings:
   clocks, followed by a write, let the domain take the held word while the
   ring changed it, first because the domain answered a level it saw after its
   reset, then because the ring took the reset value of the domain's answer as
-  an acknowledgement. The rule is under "Configuration load".
+  an acknowledgement. The rule is under "Configuration load", and the
+  committed ``cfg_load`` follows it.
 * CX-3 (selection). Selecting on the registered credit instead of the credit
   after this cycle's update starts an A0 frame without credit. The same-cycle
   update of the plan passes.
@@ -975,15 +1043,17 @@ What the models leave out:
 
 * ``crossing`` checks one FIFO at a time and takes Gray coding as correct, so a
   synchronized pointer is always a value the other side held. The PTQ and STQ
-  are reduced to their intake and the order of delivered frames, and the top's
-  64-cycle wait is taken as long enough for the staging link to be up. Credit
-  return is modelled from the write side's view of the read pointer, and the
-  transmit side's separate credit FIFO is safe only because the top resets its
-  credits after the link is back up.
+  are reduced to their intake and the order of delivered frames, and the
+  top's credits are taken as restored only once the staging link is up, which
+  the partition's grant gives in the design. Credit return is modelled from
+  the write side's view of the read pointer. The transmit side's separate
+  credit FIFO is safe because the top counts only credits granted after the
+  link is up.
 * ``tx_select`` uses credits in thirds of a byte, A0 and A1 at 1/3 of the line
   and D at 2/3, a credit floor of -8 units, frames of one or two bytes, a PTQ
   of 2 frames and an STQ of 3 with thresholds 1, 2 and 3. Class B is left out
-  because its rows repeat those of A1 and C. Its liveness pass ran past five
+  because its rows repeat those of A1 and C. The committed shapers pass at 0
+  and D at one byte, which stand for the low limit. Its liveness pass ran past five
   minutes and was cut, so progress is checked only as PTQ progress at each
   selection.
 * ``cfg_load`` takes words as versions and models both two-flop
@@ -1086,11 +1156,11 @@ of its own ringlet. Nothing of the other three ringlets may be lost.
        at 1 and none discarded
 
 Each run is given ``+period_ns`` last. Two more entries repeat a test with
-the seed of an open finding (``+test=resets +seed=10`` and ``+test=oos
-+seed=18``). The bench drives inputs and samples
-outputs at falling clock edges, so it runs unchanged on the netlists. It does
-not exercise a third command at the ring master, rounding below a
-``RATE_WIDTH`` of 32, the fairness rate values against the model, or scan.
-DR-6, DR-8, DR-10 and DR-12 are left to the layout scripts, the shift
-simulation and the timing reports. This specification records no testbench
-results, which belong with the run records.
+a seed that once found an RTL fault (``+test=resets +seed=10`` and
+``+test=oos +seed=18``). The bench drives inputs and samples outputs at
+falling clock edges, so it runs unchanged on the netlists, and it judges no
+output before reset has acted. It does not exercise a third command at the
+ring master, rounding at a ``RATE_WIDTH`` other than 24, the fairness rate
+values against the model, or scan. DR-6, DR-8, DR-10 and DR-12 are left to
+the layout scripts, the shift simulation and the timing reports. Testbench
+results are kept in the run records, not here.

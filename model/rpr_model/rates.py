@@ -47,14 +47,19 @@ def unreserved_fraction(rate_a0, width):
 class Shaper:
     """Credit shaper: earns its rate every tx clock, spends one byte per byte sent."""
 
-    def __init__(self, width, rate, high_limit, pass_limit=0):
+    def __init__(self, width, rate, high_limit, low_limit=0, start_at_low=False):
         self.width = width
         self.one_byte = line_rate(width)
         self.rate = rate
         self.high = high_limit * self.one_byte
-        self.low = pass_limit * self.one_byte
+        self.low = low_limit * self.one_byte
         self.floor = -65536 * self.one_byte
-        self.credit = 0
+        self.start_at_low = start_at_low
+        self.reload()
+
+    def reload(self):
+        # D starts at its low limit so transit may leave at once after a restart
+        self.credit = self.low if self.start_at_low else 0
 
     def update(self, bytes_sent):
         # earn, cap, then spend, all in the same clock
@@ -64,7 +69,8 @@ class Shaper:
 
     @property
     def passed(self):
-        return self.credit >= self.low
+        # every shaper passes at its low limit, and none with the limits crossed
+        return self.high >= self.low and self.credit >= self.low
 
     def in_range(self):
         top = (1 << (self.width - 1)) - 1

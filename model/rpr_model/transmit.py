@@ -71,10 +71,10 @@ class Transmitter:
 
         unreserved = unreserved_rate(cfg.rate_a0, width)
         self.shapers = {
-            "a0": Shaper(width, committed_rate(cfg.rate_a0, width), cfg.shaper_high_limit),
-            "a1": Shaper(width, committed_rate(cfg.rate_a1, width), cfg.shaper_high_limit),
-            "b": Shaper(width, committed_rate(cfg.rate_b, width), cfg.shaper_high_limit),
-            "d": Shaper(width, unreserved, cfg.shaper_high_limit, cfg.shaper_low_limit),
+            "a0": Shaper(width, committed_rate(cfg.rate_a0, width), cfg.shaper_high_limit, cfg.shaper_low_limit),
+            "a1": Shaper(width, committed_rate(cfg.rate_a1, width), cfg.shaper_high_limit, cfg.shaper_low_limit),
+            "b": Shaper(width, committed_rate(cfg.rate_b, width), cfg.shaper_high_limit, cfg.shaper_low_limit),
+            "d": Shaper(width, unreserved, cfg.shaper_high_limit, cfg.shaper_low_limit, start_at_low=True),
         }
         self.fairness = Fairness(width, cfg.rate_a0, cfg.fair_enable, cfg.age_coef, cfg.lp_coef,
                                  cfg.ramp_up_coef, cfg.ramp_down_coef, cfg.advert_interval,

@@ -57,7 +57,8 @@ def test_ptq_never_waits_behind_stq():
 
 @pytest.mark.parametrize("width", RATE_WIDTHS)
 def test_no_frame_starts_without_credit(width):
-    config = TxConfig(rate_a0=0x1000_0000, rate_a1=0x0800_0000, rate_b=0x1000_0000)
+    config = TxConfig(rate_a0=0x1000_0000, rate_a1=0x0800_0000, rate_b=0x1000_0000,
+                      shaper_low_limit=300, shaper_high_limit=600)
     transmitter = Transmitter(width, config)
     generator = random.Random(width)
     for clock in range(30000):
@@ -66,17 +67,16 @@ def test_no_frame_starts_without_credit(width):
                 if len(transmitter.add[region]) < 3:
                     service_class = generator.choice(classes)
                     transmitter.offer_add(region, frame(service_class, generator.randrange(24, 300)), service_class)
-        if clock % 97 == 0:
+        # transit below the unreserved rate, so the STQ never reaches full
+        if clock % 197 == 0:
             transmitter.offer_transit(frame(SC_C, generator.randrange(24, 200)), SC_C)
         transmitter.tick()
     one_byte = line_rate(width)
     paid = {record.shaper for record in transmitter.wire}
     assert {"a0", "a1", "b", "d"} <= paid
     for record in transmitter.wire:
-        if record.shaper in ("a0", "a1", "b"):
-            assert record.credit >= 0
-        elif record.shaper == "d":
-            assert record.credit >= 1616 * one_byte
+        if record.shaper:
+            assert record.credit >= 300 * one_byte
         else:
             assert record.source in ("ptq", "fairness")
     for shaper in transmitter.shapers.values():
@@ -94,8 +94,9 @@ def test_committed_class_held_to_its_rate(width):
             transmitter.offer_add("a", frame(SC_A0, 200), SC_A0)
         transmitter.tick()
     sent = sum(len(record.data) for record in transmitter.wire if record.source == "add_a")
-    assert sent <= 40000 // 8 + 3232 + 200
-    assert sent >= 40000 // 8 - 200
+    # the credit starts at 0 and a frame needs the low limit
+    assert sent <= 40000 // 8 + 200
+    assert sent >= 40000 // 8 - 1616 - 200
 
 
 @pytest.mark.parametrize("width", RATE_WIDTHS)
@@ -200,3 +201,24 @@ def test_bypass_frame_that_loses_is_stored():
     transmitter.set_oos(True)
     transmitter.run(100)
     assert len(transmitter.wire) == 3 and transmitter.wire[-1].aborted
+
+
+@pytest.mark.parametrize("width", RATE_WIDTHS)
+def test_committed_shapers_pass_at_low_limit(width):
+    config = TxConfig(rate_a0=0x4000_0000, shaper_low_limit=100, shaper_high_limit=200)
+    transmitter = Transmitter(width, config)
+    transmitter.offer_add("a", frame(SC_A0, 24), SC_A0)
+    transmitter.run(390)
+    assert not transmitter.wire
+    transmitter.run(20)
+    assert transmitter.wire[0].source == "add_a"
+    assert transmitter.wire[0].credit >= 100 * line_rate(width)
+
+
+def test_crossed_limits_pass_nothing():
+    config = TxConfig(rate_a0=0x4000_0000, shaper_low_limit=300, shaper_high_limit=200)
+    transmitter = Transmitter(32, config)
+    transmitter.offer_add("a", frame(SC_A0, 24), SC_A0)
+    transmitter.offer_transit(frame(SC_C, 24), SC_C)
+    transmitter.run(2000)
+    assert not transmitter.wire

@@ -1,0 +1,321 @@
+====
+Runs
+====
+
+These are the layout runs that decided something, for the partition
+(``rpr_ringlet``) and the top (``rpr_mac``). Setup figures are at the slow
+corner (1.08 V, 125 C) with 5% OCV derates and the limits' uncertainty, and
+hold is the worse of the slow and fast corners. Before the clock tree, clocks
+are ideal and the figures are the router's estimates. Partition WNS is given
+as ``core_clk`` / ``tx_clk`` / ``rx_clk`` / ``ring_clk``, top WNS for
+``core_clk``. Area is standard-cell area without fill and macros. "Not run"
+means that the stage did not reach the check, and "not recorded" means that
+the run had the figure but it was not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 24 8 15 10 10 8
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC count
+     - area (um²)
+   * - ringlet-r1
+     - global
+     - +2.10 / +2.64 / +4.80 / +15.72
+     - 0
+     - -0.55 tx, ideal clocks
+     - 0.099
+     - not run
+     - 621,396
+   * - ringlet-r2
+     - place
+     - +1.97 / +2.04 / +4.49 / +15.22
+     - 0
+     - -0.56 tx, ideal clocks
+     - not run
+     - not run
+     - 627,258
+   * - ringlet-r3
+     - floorplan
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ringlet-r4
+     - floorplan
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ringlet-r5
+     - global
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0.0995
+     - not run
+     - not recorded
+   * - ringlet-r6
+     - route
+     - +1.98 / +1.99 / +4.92 / +16.83
+     - 0
+     - +0.10 tx
+     - 0
+     - 22 antenna, then 0
+     - 645,279
+   * - ringlet-r7
+     - place
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 653,567
+   * - ringlet-r8
+     - floorplan
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ringlet-r9
+     - floorplan
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ringlet-r10
+     - global
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0.0999
+     - not run
+     - 652,346
+   * - ringlet-r11
+     - final
+     - +2.07 / +4.23 / +4.79 / +17.40
+     - 0
+     - +0.08 rx and tx
+     - 0
+     - 0
+     - 679,337
+   * - ringlet-r12
+     - floorplan
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ringlet-r13
+     - place
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 672,908
+   * - ringlet-r14
+     - global
+     - cut by CI
+     - cut by CI
+     - cut by CI
+     - 0.0991
+     - not run
+     - 669,864
+   * - ringlet-r15
+     - place
+     - +2.03 / +3.63 / +4.62 / +16.14
+     - 0
+     - -0.56 tx, ideal clocks
+     - not run
+     - not run
+     - 675,786
+   * - ringlet-r16
+     - final
+     - +2.06 / +3.76 / +4.87 / +16.43
+     - 0
+     - +0.08 tx
+     - 0 (2 after the first pass)
+     - 0
+     - 695,314
+   * - ringlet-r17
+     - final, sign-off
+     - recovery -8.25 on ``ring_rst_n``
+     - not recorded
+     - removal -0.0014 in shift
+     - not recorded
+     - not recorded
+     - 700,286
+   * - ringlet-r18
+     - global
+     - cut by CI
+     - cut by CI
+     - cut by CI
+     - 0.0999
+     - not run
+     - 672,556
+   * - ringlet-r19
+     - place
+     - +1.90 / +4.07 / +4.44 / +16.01
+     - 0
+     - -0.56 tx, ideal clocks
+     - not run
+     - not run
+     - 679,310
+   * - ringlet-r20
+     - final, sign-off
+     - +1.99 / +4.03 / +4.80 / +16.44
+     - 0
+     - +0.10 tx, +0.12 core
+     - 0 (1 after the first pass)
+     - 0
+     - 700,286
+   * - ringlet-r21
+     - final
+     - +2.18 / +3.56 / +4.80 / +16.30
+     - 0
+     - +0.09 tx
+     - not recorded
+     - 0
+     - 700,014
+   * - mac-synth
+     - synthesis
+     - +0.04, estimate
+     - not run
+     - not run
+     - not run
+     - not run
+     - 823,223
+   * - mac-floorplan
+     - floorplan
+     - -3.60
+     - -800.0
+     - -0.65
+     - not run
+     - not run
+     - 968,763
+   * - mac-global1
+     - global
+     - -1.69
+     - -37.5
+     - -0.53
+     - 0.100
+     - not run
+     - 1,015,242
+   * - mac-global2
+     - global
+     - -1.29
+     - -25.5
+     - -0.53
+     - 0.100
+     - not run
+     - 1,033,177
+   * - mac-global3
+     - global
+     - +0.33
+     - 0
+     - -0.54
+     - 0.100
+     - not run
+     - 1,024,590
+   * - mac-global4
+     - global
+     - +0.51
+     - 0
+     - -0.54
+     - not recorded
+     - not run
+     - 1,066,225
+   * - mac-global5
+     - global
+     - +0.46
+     - 0
+     - -0.51
+     - not recorded
+     - not run
+     - 1,067,700
+   * - mac-global6
+     - global
+     - +0.65
+     - 0
+     - -0.51
+     - 0.0997
+     - not run
+     - 1,050,289
+   * - mac-place1
+     - place
+     - +0.91
+     - 0
+     - -0.52
+     - not run
+     - not run
+     - 1,052,515
+   * - mac-place2
+     - place
+     - -2.33 on ``r3_rx_clk``
+     - -7.24
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - mac-place3
+     - place
+     - +1.11
+     - 0
+     - -0.52
+     - not run
+     - not run
+     - not recorded
+   * - mac-cts1
+     - clock tree
+     - +1.07
+     - 0
+     - +0.10
+     - not run
+     - not run
+     - not recorded
+
+Top hold before ``mac-cts1`` is with ideal clocks into the SRAM data pins,
+which the clock tree stage repairs. The top's overflow is the global
+placement figure, and the partition's "0" after routing is the global
+router's overflow in tracks. The top has not been routed.
+
+Records:
+
+* ``ringlet-synthesis.rst``: the partition's cell counts as the RTL landed
+* ``ringlet-first-placement.rst``: ringlet-r1 and ringlet-r2
+* ``ringlet-floorplan-checks.rst``: ringlet-r3, r4, r5, r8, r9 and r12
+* ``ringlet-first-route.rst``: ringlet-r6
+* ``ringlet-outline.rst``: ringlet-r7, r10, r13 to r16, r18, r19 and r21
+* ``ringlet-signoff-layout.rst``: sign-off on ringlet-r6, r11, r17 and r20
+* ``mac-synthesis.rst``: mac-synth
+* ``mac-first-placement.rst``: mac-floorplan, mac-global1 to mac-global3
+* ``mac-power-grid.rst``: mac-global4 and mac-global5
+* ``mac-partition-views.rst``: mac-global6, mac-place1 to mac-place3
+* ``mac-clock-tree.rst``: mac-cts1
+* ``model-crossing.rst``: the protocol models, runs model-first and
+  model-final
+* ``bench-random-start.rst``: the testbench from random start states and
+  the mutant flow's reading of the RTL
+* ``bench-region-a.rst``: A0 held behind A1 in region A
+* ``rtl-credit-grant.rst``: add credits granted by the partition
+* ``rtl-rate-width.rst``: the choice of ``RATE_WIDTH``
+
+Not run on any database: power, IR drop, gate-level simulation, coverage,
+the fast-corner top timing, shift-mode top timing with the real partition
+views, and routing of the top. Run ringlet-r21 (the newest RTL) has not
+been through sign-off.
