@@ -37,5 +37,5 @@ equiv-$(1): $(BUILD)/$(1)/$(2).odb
 	  if [ $$$$status -ne 0 ]; then echo "equivalence of $(1): exit $$$$status, and only 0 passes"; exit 1; fi
 endef
 
-$(eval $(call equiv_rules,rpr_ringlet,global,$(RINGLET_RTL),RATE_WIDTH=32,core_clk tx_clk rx_clk ring_clk,\
+$(eval $(call equiv_rules,rpr_ringlet,global,$(RINGLET_RTL),$(RINGLET_PARAMS),core_clk tx_clk rx_clk ring_clk,\
 	$(SLOW_LIB) $(SRAM_SLOW),$(SRAM_LEFS)))
