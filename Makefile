@@ -24,7 +24,8 @@ rtl_files = $(shell test -f designs/$(1).json \
 	|| echo rtl/lib/rpr_pkg.sv $(filter-out rtl/lib/rpr_pkg.sv,$(wildcard rtl/lib/*.sv)) $(2))
 
 RINGLET_RTL    := $(call rtl_files,rpr_ringlet,rtl/ringlet/rlt_cfg_pkg.sv $(filter-out rtl/ringlet/rlt_cfg_pkg.sv,$(wildcard rtl/ringlet/*.sv)))
-RINGLET_PARAMS := RATE_WIDTH 32
+# No overrides: synthesis takes the RTL's parameter defaults, as sign-off does.
+RINGLET_PARAMS :=
 
 # CONTENT STAMPS
 # A stamp holds the sum of a stage's inputs and of the stamp before it. It is
