@@ -72,6 +72,46 @@ proc output_net {inst} {
   return $net
 }
 
+# Removes a net that nothing reads, with its tie, buffer and inverter drivers,
+# and then each of their input nets that is left without a load.
+proc remove_unloaded {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [$net getBTerms]]} {
+      continue
+    }
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads} {
+      continue
+    }
+    foreach inst $drivers {
+      if {![regexp {^sg13g2_(buf|inv|tielo|tiehi)} [[$inst getMaster] getName]]} {
+        error "scan stitch: [$inst getName] drives the tied scan output"
+      }
+    }
+    foreach inst $drivers {
+      foreach iterm [$inst getITerms] {
+        set input [$iterm getNet]
+        if {[$iterm isInputSignal] && $input ne "NULL" && $input ni $nets} {
+          lappend nets $input
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
 set order [open $scan_order_file w]
 puts $order "chain\tposition\tinstance\tclock\tx_um\ty_um"
 foreach {port index} $scan_chains {
@@ -108,28 +148,13 @@ foreach {port index} $scan_chains {
     incr position
   }
 
-  # The RTL ties the scan output low: drop the tie and drive it from the chain.
+  # The RTL ties the scan output low: drop the tie and the buffers that
+  # synthesis put after it, and drive the port from the chain.
   set out_port [port_term scan_out\[$index\]]
   set tied [$out_port getNet]
   if {$tied ne "NULL"} {
     $out_port disconnect
-    if {![llength [$tied getBTerms]]} {
-      set loads 0
-      set ties {}
-      foreach iterm [$tied getITerms] {
-        if {[[$iterm getMTerm] getName] in {L_LO L_HI}} {
-          lappend ties [$iterm getInst]
-        } else {
-          incr loads
-        }
-      }
-      if {!$loads} {
-        foreach tie $ties {
-          odb::dbInst_destroy $tie
-        }
-        odb::dbNet_destroy $tied
-      }
-    }
+    remove_unloaded $tied
   }
   $out_port connect $source
   puts "scan stitch: chain $index ($port) holds [llength $chain] flops"

@@ -134,3 +134,82 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# IR DROP FEEDS
+# The top feeds the TopMetal1 straps through vias from its TopMetal2 straps,
+# every 75.6 um, and each pair below is such a crossing. They are those of
+# u_ringlet3, the copy whose straps end furthest from a feed: its last VDD
+# crossing lies 73 um short of the straps' north end, and the TopMetal2 strap
+# at its south edge overlaps the VSS straps only in part, so it gets no via.
+[power]
+sources.VDD = [
+  ["TopMetal1", 77.28, 40.56], ["TopMetal1", 77.28, 116.16], ["TopMetal1", 77.28, 191.76], ["TopMetal1", 77.28, 267.36], ["TopMetal1", 77.28, 342.96], ["TopMetal1", 77.28, 418.56], ["TopMetal1", 77.28, 494.16], ["TopMetal1", 77.28, 569.76],
+  ["TopMetal1", 152.88, 40.56], ["TopMetal1", 152.88, 116.16], ["TopMetal1", 152.88, 191.76], ["TopMetal1", 152.88, 267.36], ["TopMetal1", 152.88, 342.96], ["TopMetal1", 152.88, 418.56], ["TopMetal1", 152.88, 494.16], ["TopMetal1", 152.88, 569.76],
+  ["TopMetal1", 228.48, 40.56], ["TopMetal1", 228.48, 116.16], ["TopMetal1", 228.48, 191.76], ["TopMetal1", 228.48, 267.36], ["TopMetal1", 228.48, 342.96], ["TopMetal1", 228.48, 418.56], ["TopMetal1", 228.48, 494.16], ["TopMetal1", 228.48, 569.76],
+  ["TopMetal1", 304.08, 40.56], ["TopMetal1", 304.08, 116.16], ["TopMetal1", 304.08, 191.76], ["TopMetal1", 304.08, 267.36], ["TopMetal1", 304.08, 342.96], ["TopMetal1", 304.08, 418.56], ["TopMetal1", 304.08, 494.16], ["TopMetal1", 304.08, 569.76],
+  ["TopMetal1", 379.68, 40.56], ["TopMetal1", 379.68, 116.16], ["TopMetal1", 379.68, 191.76], ["TopMetal1", 379.68, 267.36], ["TopMetal1", 379.68, 342.96], ["TopMetal1", 379.68, 418.56], ["TopMetal1", 379.68, 494.16], ["TopMetal1", 379.68, 569.76],
+  ["TopMetal1", 455.28, 40.56], ["TopMetal1", 455.28, 116.16], ["TopMetal1", 455.28, 191.76], ["TopMetal1", 455.28, 267.36], ["TopMetal1", 455.28, 342.96], ["TopMetal1", 455.28, 418.56], ["TopMetal1", 455.28, 494.16], ["TopMetal1", 455.28, 569.76],
+  ["TopMetal1", 530.88, 40.56], ["TopMetal1", 530.88, 116.16], ["TopMetal1", 530.88, 191.76], ["TopMetal1", 530.88, 267.36], ["TopMetal1", 530.88, 342.96], ["TopMetal1", 530.88, 418.56], ["TopMetal1", 530.88, 494.16], ["TopMetal1", 530.88, 569.76],
+  ["TopMetal1", 606.48, 40.56], ["TopMetal1", 606.48, 116.16], ["TopMetal1", 606.48, 191.76], ["TopMetal1", 606.48, 267.36], ["TopMetal1", 606.48, 342.96], ["TopMetal1", 606.48, 418.56], ["TopMetal1", 606.48, 494.16], ["TopMetal1", 606.48, 569.76],
+  ["TopMetal1", 682.08, 40.56], ["TopMetal1", 682.08, 116.16], ["TopMetal1", 682.08, 191.76], ["TopMetal1", 682.08, 267.36], ["TopMetal1", 682.08, 342.96], ["TopMetal1", 682.08, 418.56], ["TopMetal1", 682.08, 494.16], ["TopMetal1", 682.08, 569.76],
+  ["TopMetal1", 757.68, 40.56], ["TopMetal1", 757.68, 116.16], ["TopMetal1", 757.68, 191.76], ["TopMetal1", 757.68, 267.36], ["TopMetal1", 757.68, 342.96], ["TopMetal1", 757.68, 418.56], ["TopMetal1", 757.68, 494.16], ["TopMetal1", 757.68, 569.76],
+  ["TopMetal1", 833.28, 40.56], ["TopMetal1", 833.28, 116.16], ["TopMetal1", 833.28, 191.76], ["TopMetal1", 833.28, 267.36], ["TopMetal1", 833.28, 342.96], ["TopMetal1", 833.28, 418.56], ["TopMetal1", 833.28, 494.16], ["TopMetal1", 833.28, 569.76],
+  ["TopMetal1", 908.88, 40.56], ["TopMetal1", 908.88, 116.16], ["TopMetal1", 908.88, 191.76], ["TopMetal1", 908.88, 267.36], ["TopMetal1", 908.88, 342.96], ["TopMetal1", 908.88, 418.56], ["TopMetal1", 908.88, 494.16], ["TopMetal1", 908.88, 569.76],
+  ["TopMetal1", 984.48, 40.56], ["TopMetal1", 984.48, 116.16], ["TopMetal1", 984.48, 191.76], ["TopMetal1", 984.48, 267.36], ["TopMetal1", 984.48, 342.96], ["TopMetal1", 984.48, 418.56], ["TopMetal1", 984.48, 494.16], ["TopMetal1", 984.48, 569.76],
+  ["TopMetal1", 1060.08, 40.56], ["TopMetal1", 1060.08, 116.16], ["TopMetal1", 1060.08, 191.76], ["TopMetal1", 1060.08, 267.36], ["TopMetal1", 1060.08, 342.96], ["TopMetal1", 1060.08, 418.56], ["TopMetal1", 1060.08, 494.16], ["TopMetal1", 1060.08, 569.76],
+  ["TopMetal1", 1135.68, 40.56], ["TopMetal1", 1135.68, 116.16], ["TopMetal1", 1135.68, 191.76], ["TopMetal1", 1135.68, 267.36], ["TopMetal1", 1135.68, 342.96], ["TopMetal1", 1135.68, 418.56], ["TopMetal1", 1135.68, 494.16], ["TopMetal1", 1135.68, 569.76],
+  ["TopMetal1", 1211.28, 40.56], ["TopMetal1", 1211.28, 116.16], ["TopMetal1", 1211.28, 191.76], ["TopMetal1", 1211.28, 267.36], ["TopMetal1", 1211.28, 342.96], ["TopMetal1", 1211.28, 418.56], ["TopMetal1", 1211.28, 494.16], ["TopMetal1", 1211.28, 569.76],
+  ["TopMetal1", 1286.88, 40.56], ["TopMetal1", 1286.88, 116.16], ["TopMetal1", 1286.88, 191.76], ["TopMetal1", 1286.88, 267.36], ["TopMetal1", 1286.88, 342.96], ["TopMetal1", 1286.88, 418.56], ["TopMetal1", 1286.88, 494.16], ["TopMetal1", 1286.88, 569.76],
+  ["TopMetal1", 1362.48, 40.56], ["TopMetal1", 1362.48, 116.16], ["TopMetal1", 1362.48, 191.76], ["TopMetal1", 1362.48, 267.36], ["TopMetal1", 1362.48, 342.96], ["TopMetal1", 1362.48, 418.56], ["TopMetal1", 1362.48, 494.16], ["TopMetal1", 1362.48, 569.76],
+  ["TopMetal1", 1438.08, 40.56], ["TopMetal1", 1438.08, 116.16], ["TopMetal1", 1438.08, 191.76], ["TopMetal1", 1438.08, 267.36], ["TopMetal1", 1438.08, 342.96], ["TopMetal1", 1438.08, 418.56], ["TopMetal1", 1438.08, 494.16], ["TopMetal1", 1438.08, 569.76],
+  ["TopMetal1", 1513.68, 40.56], ["TopMetal1", 1513.68, 116.16], ["TopMetal1", 1513.68, 191.76], ["TopMetal1", 1513.68, 267.36], ["TopMetal1", 1513.68, 342.96], ["TopMetal1", 1513.68, 418.56], ["TopMetal1", 1513.68, 494.16], ["TopMetal1", 1513.68, 569.76],
+  ["TopMetal1", 1589.28, 40.56], ["TopMetal1", 1589.28, 116.16], ["TopMetal1", 1589.28, 191.76], ["TopMetal1", 1589.28, 267.36], ["TopMetal1", 1589.28, 342.96], ["TopMetal1", 1589.28, 418.56], ["TopMetal1", 1589.28, 494.16], ["TopMetal1", 1589.28, 569.76],
+  ["TopMetal1", 1664.88, 40.56], ["TopMetal1", 1664.88, 116.16], ["TopMetal1", 1664.88, 191.76], ["TopMetal1", 1664.88, 267.36], ["TopMetal1", 1664.88, 342.96], ["TopMetal1", 1664.88, 418.56], ["TopMetal1", 1664.88, 494.16], ["TopMetal1", 1664.88, 569.76],
+  ["TopMetal1", 1740.48, 40.56], ["TopMetal1", 1740.48, 116.16], ["TopMetal1", 1740.48, 191.76], ["TopMetal1", 1740.48, 267.36], ["TopMetal1", 1740.48, 342.96], ["TopMetal1", 1740.48, 418.56], ["TopMetal1", 1740.48, 494.16], ["TopMetal1", 1740.48, 569.76],
+  ["TopMetal1", 1816.08, 40.56], ["TopMetal1", 1816.08, 116.16], ["TopMetal1", 1816.08, 191.76], ["TopMetal1", 1816.08, 267.36], ["TopMetal1", 1816.08, 342.96], ["TopMetal1", 1816.08, 418.56], ["TopMetal1", 1816.08, 494.16], ["TopMetal1", 1816.08, 569.76],
+  ["TopMetal1", 1891.68, 40.56], ["TopMetal1", 1891.68, 116.16], ["TopMetal1", 1891.68, 191.76], ["TopMetal1", 1891.68, 267.36], ["TopMetal1", 1891.68, 342.96], ["TopMetal1", 1891.68, 418.56], ["TopMetal1", 1891.68, 494.16], ["TopMetal1", 1891.68, 569.76],
+  ["TopMetal1", 1967.28, 40.56], ["TopMetal1", 1967.28, 116.16], ["TopMetal1", 1967.28, 191.76], ["TopMetal1", 1967.28, 267.36], ["TopMetal1", 1967.28, 342.96], ["TopMetal1", 1967.28, 418.56], ["TopMetal1", 1967.28, 494.16], ["TopMetal1", 1967.28, 569.76],
+  ["TopMetal1", 2042.88, 40.56], ["TopMetal1", 2042.88, 116.16], ["TopMetal1", 2042.88, 191.76], ["TopMetal1", 2042.88, 267.36], ["TopMetal1", 2042.88, 342.96], ["TopMetal1", 2042.88, 418.56], ["TopMetal1", 2042.88, 494.16], ["TopMetal1", 2042.88, 569.76],
+  ["TopMetal1", 2118.48, 40.56], ["TopMetal1", 2118.48, 116.16], ["TopMetal1", 2118.48, 191.76], ["TopMetal1", 2118.48, 267.36], ["TopMetal1", 2118.48, 342.96], ["TopMetal1", 2118.48, 418.56], ["TopMetal1", 2118.48, 494.16], ["TopMetal1", 2118.48, 569.76],
+  ["TopMetal1", 2194.08, 40.56], ["TopMetal1", 2194.08, 116.16], ["TopMetal1", 2194.08, 191.76], ["TopMetal1", 2194.08, 267.36], ["TopMetal1", 2194.08, 342.96], ["TopMetal1", 2194.08, 418.56], ["TopMetal1", 2194.08, 494.16], ["TopMetal1", 2194.08, 569.76],
+  ["TopMetal1", 2269.68, 40.56], ["TopMetal1", 2269.68, 116.16], ["TopMetal1", 2269.68, 191.76], ["TopMetal1", 2269.68, 267.36], ["TopMetal1", 2269.68, 342.96], ["TopMetal1", 2269.68, 418.56], ["TopMetal1", 2269.68, 494.16], ["TopMetal1", 2269.68, 569.76],
+  ["TopMetal1", 2345.28, 40.56], ["TopMetal1", 2345.28, 116.16], ["TopMetal1", 2345.28, 191.76], ["TopMetal1", 2345.28, 267.36], ["TopMetal1", 2345.28, 342.96], ["TopMetal1", 2345.28, 418.56], ["TopMetal1", 2345.28, 494.16], ["TopMetal1", 2345.28, 569.76],
+  ["TopMetal1", 2420.88, 40.56], ["TopMetal1", 2420.88, 116.16], ["TopMetal1", 2420.88, 191.76], ["TopMetal1", 2420.88, 267.36], ["TopMetal1", 2420.88, 342.96], ["TopMetal1", 2420.88, 418.56], ["TopMetal1", 2420.88, 494.16], ["TopMetal1", 2420.88, 569.76],
+  ["TopMetal1", 2496.48, 40.56], ["TopMetal1", 2496.48, 116.16], ["TopMetal1", 2496.48, 191.76], ["TopMetal1", 2496.48, 267.36], ["TopMetal1", 2496.48, 342.96], ["TopMetal1", 2496.48, 418.56], ["TopMetal1", 2496.48, 494.16], ["TopMetal1", 2496.48, 569.76],
+]
+sources.VSS = [
+  ["TopMetal1", 39.48, 78.36], ["TopMetal1", 39.48, 153.96], ["TopMetal1", 39.48, 229.56], ["TopMetal1", 39.48, 305.16], ["TopMetal1", 39.48, 380.76], ["TopMetal1", 39.48, 456.36], ["TopMetal1", 39.48, 531.96], ["TopMetal1", 39.48, 607.56],
+  ["TopMetal1", 115.08, 78.36], ["TopMetal1", 115.08, 153.96], ["TopMetal1", 115.08, 229.56], ["TopMetal1", 115.08, 305.16], ["TopMetal1", 115.08, 380.76], ["TopMetal1", 115.08, 456.36], ["TopMetal1", 115.08, 531.96], ["TopMetal1", 115.08, 607.56],
+  ["TopMetal1", 190.68, 78.36], ["TopMetal1", 190.68, 153.96], ["TopMetal1", 190.68, 229.56], ["TopMetal1", 190.68, 305.16], ["TopMetal1", 190.68, 380.76], ["TopMetal1", 190.68, 456.36], ["TopMetal1", 190.68, 531.96], ["TopMetal1", 190.68, 607.56],
+  ["TopMetal1", 266.28, 78.36], ["TopMetal1", 266.28, 153.96], ["TopMetal1", 266.28, 229.56], ["TopMetal1", 266.28, 305.16], ["TopMetal1", 266.28, 380.76], ["TopMetal1", 266.28, 456.36], ["TopMetal1", 266.28, 531.96], ["TopMetal1", 266.28, 607.56],
+  ["TopMetal1", 341.88, 78.36], ["TopMetal1", 341.88, 153.96], ["TopMetal1", 341.88, 229.56], ["TopMetal1", 341.88, 305.16], ["TopMetal1", 341.88, 380.76], ["TopMetal1", 341.88, 456.36], ["TopMetal1", 341.88, 531.96], ["TopMetal1", 341.88, 607.56],
+  ["TopMetal1", 417.48, 78.36], ["TopMetal1", 417.48, 153.96], ["TopMetal1", 417.48, 229.56], ["TopMetal1", 417.48, 305.16], ["TopMetal1", 417.48, 380.76], ["TopMetal1", 417.48, 456.36], ["TopMetal1", 417.48, 531.96], ["TopMetal1", 417.48, 607.56],
+  ["TopMetal1", 493.08, 78.36], ["TopMetal1", 493.08, 153.96], ["TopMetal1", 493.08, 229.56], ["TopMetal1", 493.08, 305.16], ["TopMetal1", 493.08, 380.76], ["TopMetal1", 493.08, 456.36], ["TopMetal1", 493.08, 531.96], ["TopMetal1", 493.08, 607.56],
+  ["TopMetal1", 568.68, 78.36], ["TopMetal1", 568.68, 153.96], ["TopMetal1", 568.68, 229.56], ["TopMetal1", 568.68, 305.16], ["TopMetal1", 568.68, 380.76], ["TopMetal1", 568.68, 456.36], ["TopMetal1", 568.68, 531.96], ["TopMetal1", 568.68, 607.56],
+  ["TopMetal1", 644.28, 78.36], ["TopMetal1", 644.28, 153.96], ["TopMetal1", 644.28, 229.56], ["TopMetal1", 644.28, 305.16], ["TopMetal1", 644.28, 380.76], ["TopMetal1", 644.28, 456.36], ["TopMetal1", 644.28, 531.96], ["TopMetal1", 644.28, 607.56],
+  ["TopMetal1", 719.88, 78.36], ["TopMetal1", 719.88, 153.96], ["TopMetal1", 719.88, 229.56], ["TopMetal1", 719.88, 305.16], ["TopMetal1", 719.88, 380.76], ["TopMetal1", 719.88, 456.36], ["TopMetal1", 719.88, 531.96], ["TopMetal1", 719.88, 607.56],
+  ["TopMetal1", 795.48, 78.36], ["TopMetal1", 795.48, 153.96], ["TopMetal1", 795.48, 229.56], ["TopMetal1", 795.48, 305.16], ["TopMetal1", 795.48, 380.76], ["TopMetal1", 795.48, 456.36], ["TopMetal1", 795.48, 531.96], ["TopMetal1", 795.48, 607.56],
+  ["TopMetal1", 871.08, 78.36], ["TopMetal1", 871.08, 153.96], ["TopMetal1", 871.08, 229.56], ["TopMetal1", 871.08, 305.16], ["TopMetal1", 871.08, 380.76], ["TopMetal1", 871.08, 456.36], ["TopMetal1", 871.08, 531.96], ["TopMetal1", 871.08, 607.56],
+  ["TopMetal1", 946.68, 78.36], ["TopMetal1", 946.68, 153.96], ["TopMetal1", 946.68, 229.56], ["TopMetal1", 946.68, 305.16], ["TopMetal1", 946.68, 380.76], ["TopMetal1", 946.68, 456.36], ["TopMetal1", 946.68, 531.96], ["TopMetal1", 946.68, 607.56],
+  ["TopMetal1", 1022.28, 78.36], ["TopMetal1", 1022.28, 153.96], ["TopMetal1", 1022.28, 229.56], ["TopMetal1", 1022.28, 305.16], ["TopMetal1", 1022.28, 380.76], ["TopMetal1", 1022.28, 456.36], ["TopMetal1", 1022.28, 531.96], ["TopMetal1", 1022.28, 607.56],
+  ["TopMetal1", 1097.88, 78.36], ["TopMetal1", 1097.88, 153.96], ["TopMetal1", 1097.88, 229.56], ["TopMetal1", 1097.88, 305.16], ["TopMetal1", 1097.88, 380.76], ["TopMetal1", 1097.88, 456.36], ["TopMetal1", 1097.88, 531.96], ["TopMetal1", 1097.88, 607.56],
+  ["TopMetal1", 1173.48, 78.36], ["TopMetal1", 1173.48, 153.96], ["TopMetal1", 1173.48, 229.56], ["TopMetal1", 1173.48, 305.16], ["TopMetal1", 1173.48, 380.76], ["TopMetal1", 1173.48, 456.36], ["TopMetal1", 1173.48, 531.96], ["TopMetal1", 1173.48, 607.56],
+  ["TopMetal1", 1249.08, 78.36], ["TopMetal1", 1249.08, 153.96], ["TopMetal1", 1249.08, 229.56], ["TopMetal1", 1249.08, 305.16], ["TopMetal1", 1249.08, 380.76], ["TopMetal1", 1249.08, 456.36], ["TopMetal1", 1249.08, 531.96], ["TopMetal1", 1249.08, 607.56],
+  ["TopMetal1", 1324.68, 78.36], ["TopMetal1", 1324.68, 153.96], ["TopMetal1", 1324.68, 229.56], ["TopMetal1", 1324.68, 305.16], ["TopMetal1", 1324.68, 380.76], ["TopMetal1", 1324.68, 456.36], ["TopMetal1", 1324.68, 531.96], ["TopMetal1", 1324.68, 607.56],
+  ["TopMetal1", 1400.28, 78.36], ["TopMetal1", 1400.28, 153.96], ["TopMetal1", 1400.28, 229.56], ["TopMetal1", 1400.28, 305.16], ["TopMetal1", 1400.28, 380.76], ["TopMetal1", 1400.28, 456.36], ["TopMetal1", 1400.28, 531.96], ["TopMetal1", 1400.28, 607.56],
+  ["TopMetal1", 1475.88, 78.36], ["TopMetal1", 1475.88, 153.96], ["TopMetal1", 1475.88, 229.56], ["TopMetal1", 1475.88, 305.16], ["TopMetal1", 1475.88, 380.76], ["TopMetal1", 1475.88, 456.36], ["TopMetal1", 1475.88, 531.96], ["TopMetal1", 1475.88, 607.56],
+  ["TopMetal1", 1551.48, 78.36], ["TopMetal1", 1551.48, 153.96], ["TopMetal1", 1551.48, 229.56], ["TopMetal1", 1551.48, 305.16], ["TopMetal1", 1551.48, 380.76], ["TopMetal1", 1551.48, 456.36], ["TopMetal1", 1551.48, 531.96], ["TopMetal1", 1551.48, 607.56],
+  ["TopMetal1", 1627.08, 78.36], ["TopMetal1", 1627.08, 153.96], ["TopMetal1", 1627.08, 229.56], ["TopMetal1", 1627.08, 305.16], ["TopMetal1", 1627.08, 380.76], ["TopMetal1", 1627.08, 456.36], ["TopMetal1", 1627.08, 531.96], ["TopMetal1", 1627.08, 607.56],
+  ["TopMetal1", 1702.68, 78.36], ["TopMetal1", 1702.68, 153.96], ["TopMetal1", 1702.68, 229.56], ["TopMetal1", 1702.68, 305.16], ["TopMetal1", 1702.68, 380.76], ["TopMetal1", 1702.68, 456.36], ["TopMetal1", 1702.68, 531.96], ["TopMetal1", 1702.68, 607.56],
+  ["TopMetal1", 1778.28, 78.36], ["TopMetal1", 1778.28, 153.96], ["TopMetal1", 1778.28, 229.56], ["TopMetal1", 1778.28, 305.16], ["TopMetal1", 1778.28, 380.76], ["TopMetal1", 1778.28, 456.36], ["TopMetal1", 1778.28, 531.96], ["TopMetal1", 1778.28, 607.56],
+  ["TopMetal1", 1853.88, 78.36], ["TopMetal1", 1853.88, 153.96], ["TopMetal1", 1853.88, 229.56], ["TopMetal1", 1853.88, 305.16], ["TopMetal1", 1853.88, 380.76], ["TopMetal1", 1853.88, 456.36], ["TopMetal1", 1853.88, 531.96], ["TopMetal1", 1853.88, 607.56],
+  ["TopMetal1", 1929.48, 78.36], ["TopMetal1", 1929.48, 153.96], ["TopMetal1", 1929.48, 229.56], ["TopMetal1", 1929.48, 305.16], ["TopMetal1", 1929.48, 380.76], ["TopMetal1", 1929.48, 456.36], ["TopMetal1", 1929.48, 531.96], ["TopMetal1", 1929.48, 607.56],
+  ["TopMetal1", 2005.08, 78.36], ["TopMetal1", 2005.08, 153.96], ["TopMetal1", 2005.08, 229.56], ["TopMetal1", 2005.08, 305.16], ["TopMetal1", 2005.08, 380.76], ["TopMetal1", 2005.08, 456.36], ["TopMetal1", 2005.08, 531.96], ["TopMetal1", 2005.08, 607.56],
+  ["TopMetal1", 2080.68, 78.36], ["TopMetal1", 2080.68, 153.96], ["TopMetal1", 2080.68, 229.56], ["TopMetal1", 2080.68, 305.16], ["TopMetal1", 2080.68, 380.76], ["TopMetal1", 2080.68, 456.36], ["TopMetal1", 2080.68, 531.96], ["TopMetal1", 2080.68, 607.56],
+  ["TopMetal1", 2156.28, 78.36], ["TopMetal1", 2156.28, 153.96], ["TopMetal1", 2156.28, 229.56], ["TopMetal1", 2156.28, 305.16], ["TopMetal1", 2156.28, 380.76], ["TopMetal1", 2156.28, 456.36], ["TopMetal1", 2156.28, 531.96], ["TopMetal1", 2156.28, 607.56],
+  ["TopMetal1", 2231.88, 78.36], ["TopMetal1", 2231.88, 153.96], ["TopMetal1", 2231.88, 229.56], ["TopMetal1", 2231.88, 305.16], ["TopMetal1", 2231.88, 380.76], ["TopMetal1", 2231.88, 456.36], ["TopMetal1", 2231.88, 531.96], ["TopMetal1", 2231.88, 607.56],
+  ["TopMetal1", 2307.48, 78.36], ["TopMetal1", 2307.48, 153.96], ["TopMetal1", 2307.48, 229.56], ["TopMetal1", 2307.48, 305.16], ["TopMetal1", 2307.48, 380.76], ["TopMetal1", 2307.48, 456.36], ["TopMetal1", 2307.48, 531.96], ["TopMetal1", 2307.48, 607.56],
+  ["TopMetal1", 2383.08, 78.36], ["TopMetal1", 2383.08, 153.96], ["TopMetal1", 2383.08, 229.56], ["TopMetal1", 2383.08, 305.16], ["TopMetal1", 2383.08, 380.76], ["TopMetal1", 2383.08, 456.36], ["TopMetal1", 2383.08, 531.96], ["TopMetal1", 2383.08, 607.56],
+  ["TopMetal1", 2458.68, 78.36], ["TopMetal1", 2458.68, 153.96], ["TopMetal1", 2458.68, 229.56], ["TopMetal1", 2458.68, 305.16], ["TopMetal1", 2458.68, 380.76], ["TopMetal1", 2458.68, 456.36], ["TopMetal1", 2458.68, 531.96], ["TopMetal1", 2458.68, 607.56],
+  ["TopMetal1", 2534.28, 78.36], ["TopMetal1", 2534.28, 153.96], ["TopMetal1", 2534.28, 229.56], ["TopMetal1", 2534.28, 305.16], ["TopMetal1", 2534.28, 380.76], ["TopMetal1", 2534.28, 456.36], ["TopMetal1", 2534.28, 531.96], ["TopMetal1", 2534.28, 607.56],
+]
