@@ -79,6 +79,7 @@ module rpr_mac (
   logic [3:0]       part_core_clk;
   logic [3:0]       part_tx_clk;
   logic [3:0]       rx_rst_req_n;
+  logic [15:0]      ringlet_scan_out;   // partition chains, 4N+0..3
   logic [3:0]       core_rst_req_n;
   logic [3:0]       tx_rst_req_n;
   logic [3:0]       oos_req;
@@ -244,7 +245,7 @@ module rpr_mac (
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
-    .scan_out       ()
+    .scan_out       (ringlet_scan_out[3:0])
   );
 
   rpr_ringlet u_ringlet1 (
@@ -288,7 +289,7 @@ module rpr_mac (
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:4]),
-    .scan_out       ()
+    .scan_out       (ringlet_scan_out[7:4])
   );
 
   rpr_ringlet u_ringlet2 (
@@ -332,7 +333,7 @@ module rpr_mac (
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:8]),
-    .scan_out       ()
+    .scan_out       (ringlet_scan_out[11:8])
   );
 
   rpr_ringlet u_ringlet3 (
@@ -376,7 +377,7 @@ module rpr_mac (
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:12]),
-    .scan_out       ()
+    .scan_out       (ringlet_scan_out[15:12])
   );
 
   // REGISTER RING
@@ -531,7 +532,8 @@ module rpr_mac (
   );
 
   // SCAN
-  // Chains are stitched after placement; until then the outputs are held low.
-  assign scan_out = '0;
+  // The top's own chains (16 to 19) are stitched after placement, which
+  // replaces their ties.
+  assign scan_out = {4'b0000, ringlet_scan_out};
 
 endmodule
