@@ -134,3 +134,6 @@ check-floorplan-bad:
 	@echo "the floorplan check refuses the bad floorplan"
 
 -include flow/rpr_mac/rules.mk
+
+# MODELS AND THE PROJECT'S OWN CHECKS
+include $(sort $(wildcard mk/*.mk))

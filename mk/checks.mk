@@ -1,0 +1,191 @@
+include tools/checks.mk
+
+CHECKS_DIR ?= $(BUILD)/checks2
+
+# MODELS AND SOURCES
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(foreach memory,$(SRAMS),$(SRAM_VIEWS)/verilog/$(memory).v) \
+	$(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+KIT_DEFINES := FUNCTIONAL
+
+check_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+check_comma := ,
+
+# The newest stage netlist of a level, from which the chains are read.
+latest_netlist = $(firstword $(wildcard $(foreach stage,final route cts place global,$(BUILD)/$(1)/$(stage).v)))
+
+# X PROPAGATION
+# After reset with every clock running, no control output may be unknown.
+# Each level runs as RTL and as its synthesized netlist, the top's linked
+# with the partition's.
+XPROP_RINGLET_NETLIST ?= $(BUILD)/rpr_ringlet/synth.v
+XPROP_MAC_NETLIST ?= $(BUILD)/rpr_mac/synth.v
+XPROP_RINGLET_PARAMETERS = $(if $(RINGLET_PARAMS),$(word 1,$(RINGLET_PARAMS))=$(word 2,$(RINGLET_PARAMS)))
+
+# $(1) run name, $(2) bench top, $(3) sources, $(4) parameters
+define xprop_run
+	@mkdir -p $(CHECKS_DIR)/xprop
+	@status=0; $(call simulate_check,$(2),$(3),$(4),$(KIT_DEFINES),,$(CHECKS_DIR)/xprop/$(1).log) || status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/xprop/$(1).log | sed 's/^/$(1): /'; \
+	  test $$status -eq 0 && grep -q '^xprop: every control output known' $(CHECKS_DIR)/xprop/$(1).log \
+	  || { tail -n 5 $(CHECKS_DIR)/xprop/$(1).log; echo "$(1): x propagation check failed (exit $$status)"; exit 1; }
+endef
+
+.PHONY: check-xprop-rpr_ringlet check-xprop-rpr_mac check-xprop-bad
+check-xprop-rpr_ringlet: $(XPROP_RINGLET_NETLIST)
+	$(call xprop_run,rpr_ringlet_rtl,xprop_ringlet_tb,$(call check_rtl,rpr_ringlet) scripts/xprop_ringlet_tb.sv,$(XPROP_RINGLET_PARAMETERS))
+	$(call xprop_run,rpr_ringlet_netlist,xprop_ringlet_tb,$(XPROP_RINGLET_NETLIST) scripts/xprop_ringlet_tb.sv,)
+
+check-xprop-rpr_mac: $(XPROP_MAC_NETLIST) $(XPROP_RINGLET_NETLIST)
+	$(call xprop_run,rpr_mac_rtl,xprop_mac_tb,$(call check_rtl,rpr_mac) scripts/xprop_mac_tb.sv,)
+	$(call xprop_run,rpr_mac_netlist,xprop_mac_tb,$(XPROP_MAC_NETLIST) $(XPROP_RINGLET_NETLIST) scripts/xprop_mac_tb.sv,)
+
+# A reset synchronizer whose second stage samples itself leaves its domain
+# unknown. The check must end with exit 1 and name the outputs behind it.
+XPROP_BAD_OUTPUTS := add_credit fair_adv_valid fair_rcv_valid
+check-xprop-bad:
+	@mkdir -p $(CHECKS_DIR)/xprop
+	@status=0; $(call simulate_check,xprop_ringlet_tb,$(subst rtl/lib/reset_sync.sv,tests/cases/xprop_reset_sync_slip.sv,\
+	  $(call check_rtl,rpr_ringlet)) scripts/xprop_ringlet_tb.sv,$(XPROP_RINGLET_PARAMETERS),$(KIT_DEFINES),,\
+	  $(CHECKS_DIR)/xprop/bad.log) || status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/xprop/bad.log; \
+	  test $$status -eq 1 || { echo "the x propagation check ended with $$status on the bad reset synchronizer"; exit 1; }
+	@for output in $(XPROP_BAD_OUTPUTS); do \
+	  grep -q "^FAIL $$output" $(CHECKS_DIR)/xprop/bad.log || { echo "the x propagation check missed $$output"; exit 1; }; \
+	done
+	@echo "the x propagation check refuses the bad reset synchronizer"
+
+# SCAN SHIFT
+# A random pattern goes through every chain in test mode with scan enabled,
+# and must leave each chain intact after exactly its length in shifts.
+SCAN_RINGLET_NETLIST ?= $(call latest_netlist,rpr_ringlet)
+SCAN_RINGLET_CHAINS ?= $(BUILD)/rpr_ringlet/scan_chains.tsv
+SCAN_MAC_NETLIST ?= $(call latest_netlist,rpr_mac)
+SCAN_MAC_CHAINS ?= $(BUILD)/rpr_mac/scan_chains.tsv
+SCAN_SEED ?= 1
+
+# $(1) run name, $(2) netlists, $(3) defines, $(4) chain tables, $(5) scan ports
+define scan_simulate
+	@mkdir -p $(CHECKS_DIR)/scan
+	@for input in $(2) $(filter %.tsv,$(4)); do \
+	  test -f $$input || { echo "scan shift $(1): $$input is missing"; exit 1; }; \
+	done
+	@rm -f $(CHECKS_DIR)/scan/$(1).response $(CHECKS_DIR)/scan/$(1).txt
+	@cycles=$$(python3 scripts/scan_shift.py prepare $(4) --ports $(5) --seed $(SCAN_SEED) \
+	  --pattern $(CHECKS_DIR)/scan/$(1).pattern) && \
+	  $(call simulate_check,scan_shift_tb,$(2) scripts/scan_shift_tb.sv,CHAINS=$(5) CYCLES=$$cycles,\
+	  $(KIT_DEFINES) $(3),+pattern=$(CHECKS_DIR)/scan/$(1).pattern +response=$(CHECKS_DIR)/scan/$(1).response,\
+	  $(CHECKS_DIR)/scan/$(1).log) || { tail -n 5 $(CHECKS_DIR)/scan/$(1).log; echo "scan shift $(1): the simulation failed"; exit 1; }
+endef
+
+scan_judge = python3 scripts/scan_shift.py judge $(2) --ports $(3) --pattern $(CHECKS_DIR)/scan/$(1).pattern \
+	--response $(CHECKS_DIR)/scan/$(1).response --report $(CHECKS_DIR)/scan/$(1).txt
+
+SCAN_MAC_TABLES = --chains $(SCAN_MAC_CHAINS) --block-chains $(SCAN_RINGLET_CHAINS) \
+	--block-offsets 0$(check_comma)4$(check_comma)8$(check_comma)12
+
+.PHONY: check-scan-rpr_ringlet check-scan-rpr_mac check-scan-bad
+check-scan-rpr_ringlet:
+	$(call scan_simulate,rpr_ringlet,$(SCAN_RINGLET_NETLIST),,--chains $(SCAN_RINGLET_CHAINS),4)
+	$(call scan_judge,rpr_ringlet,--chains $(SCAN_RINGLET_CHAINS),4)
+
+# The partitions' chains leave the top on scan ports 4N to 4N+3.
+check-scan-rpr_mac:
+	$(call scan_simulate,rpr_mac,$(SCAN_MAC_NETLIST) $(SCAN_RINGLET_NETLIST),SCAN_TOP_MAC,$(SCAN_MAC_TABLES),20)
+	$(call scan_judge,rpr_mac,$(SCAN_MAC_TABLES),20)
+
+# The broken stand-in has a clock gate that test mode leaves shut (chain 1)
+# and a flop whose scan enable is tied low (chain 2). Chains 0 and 3 must pass.
+SCAN_BAD_CASE := tests/cases/scan_broken_chains
+check-scan-bad:
+	$(call scan_simulate,bad,$(SCAN_BAD_CASE).v,,--chains $(SCAN_BAD_CASE).tsv,4)
+	@status=0; $(call scan_judge,bad,--chains $(SCAN_BAD_CASE).tsv,4) > /dev/null || status=$$?; \
+	  cat $(CHECKS_DIR)/scan/bad.txt; \
+	  test $$status -eq 1 || { echo "the scan shift check ended with $$status on the broken chains"; exit 1; }
+	@grep -q '^FAIL chain 1 ' $(CHECKS_DIR)/scan/bad.txt && grep -q '^FAIL chain 2 ' $(CHECKS_DIR)/scan/bad.txt \
+	  && grep -q '^PASS chain 0 ' $(CHECKS_DIR)/scan/bad.txt && grep -q '^PASS chain 3 ' $(CHECKS_DIR)/scan/bad.txt \
+	  || { echo "the scan shift check did not single out chains 1 and 2"; exit 1; }
+	@echo "the scan shift check refuses the broken chains"
+
+# FLAT TIMING
+# The top's netlist is linked with the partition's, and each level takes the
+# parasitics that its own sign-off run extracted, corner by corner.
+FLAT_TOP_RUN ?= $(BUILD)/signoff-mac-full
+FLAT_BLOCK_RUN ?= $(BUILD)/signoff-ringlet-full
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_BLOCK_NETLIST ?= $(FLAT_BLOCK_RUN)/layout/final.v
+FLAT_TOP_PARASITICS ?= $(FLAT_TOP_RUN)/parasitics
+FLAT_BLOCK_PARASITICS ?= $(FLAT_BLOCK_RUN)/parasitics
+FLAT_INSTANCES := u_ringlet0 u_ringlet1 u_ringlet2 u_ringlet3
+FLAT_LIMITS := signoff/rpr_mac.limits.toml
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+
+# Skew and insertion delay from the block's ports (clock, skew, insertion, in ns).
+CLOCK_TARGETS := core_clk 0.7 5.1 r*_rx_clk 0.5 4.6 tx_clk 0.5 4.6
+
+# $(1) mode, $(2) corner, $(3) result file, $(4) partition parasitics. The
+# parasitics are file patterns, which the session resolves to one file each.
+flat_environment = FLAT_TOP=rpr_mac FLAT_INSTANCES="$(FLAT_INSTANCES)" FLAT_MODE=$(strip $(1)) FLAT_CORNER=$(strip $(2)) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) \
+	FLAT_TOP_SPEF="$(FLAT_TOP_PARASITICS)/$(strip $(2))*.spef" FLAT_BLOCK_SPEF="$(strip $(4))" \
+	FLAT_SDC=constraints/rpr_mac.$(strip $(1)).sdc FLAT_LIMITS=$(FLAT_LIMITS) FLAT_RESULT=$(strip $(3))
+
+flat_sources = --source "top netlist=$(FLAT_TOP_NETLIST)" --source "top parasitics=$(FLAT_TOP_PARASITICS)/CORNER*.spef" \
+	--source "partition netlist=$(FLAT_BLOCK_NETLIST)" --source "partition parasitics=$(1)"
+
+# $(1) script, $(2) sessions, $(3) partition parasitics with CORNER in place
+# of the corner, $(4) folder of the results. A session that stops leaves no
+# closing line in its result, which the report then refuses.
+define flat_sessions
+	@mkdir -p $(4)
+	@for session in $(2); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  rm -f $(4)/$$session.txt; \
+	  echo "flat session $$session"; \
+	  $(call run_flat_session,$(1),$(4)/$$session.log,$(call flat_environment,$$mode,$$corner,\
+	    $(4)/$$session.txt,$(subst CORNER,$$corner,$(3)))) \
+	    || echo "flat session $$session ended with an error: $(4)/$$session.log"; \
+	done
+endef
+
+.PHONY: check-flat-timing check-flat-timing-bad check-clock-targets check-clock-targets-bad
+check-flat-timing:
+	$(call flat_sessions,scripts/flat_timing.tcl,$(FLAT_SESSIONS),$(FLAT_BLOCK_PARASITICS)/CORNER*.spef,$(CHECKS_DIR)/flat)
+	python3 scripts/flat_timing_report.py timing --top rpr_mac --limits $(FLAT_LIMITS) \
+	  --results $(foreach session,$(FLAT_SESSIONS),$(CHECKS_DIR)/flat/$(session).txt) \
+	  --expect $(subst _,:,$(FLAT_SESSIONS)) $(call flat_sources,$(FLAT_BLOCK_PARASITICS)/CORNER*.spef) \
+	  --out $(CHECKS_DIR)/FLAT_TIMING.txt --resets $(CHECKS_DIR)/RESET_TIMING.txt
+
+# Partitions read from a SPEF that holds only a port are left without
+# parasitics, which the check must refuse rather than time as ideal wires.
+FLAT_BAD_PARASITICS := tests/cases/flat_timing_ports_only.spef
+check-flat-timing-bad:
+	$(call flat_sessions,scripts/flat_timing.tcl,func_slow,$(FLAT_BAD_PARASITICS),$(CHECKS_DIR)/flat_bad)
+	@status=0; python3 scripts/flat_timing_report.py timing --top rpr_mac --limits $(FLAT_LIMITS) \
+	  --results $(CHECKS_DIR)/flat_bad/func_slow.txt --expect func:slow $(call flat_sources,$(FLAT_BAD_PARASITICS)) \
+	  --out $(CHECKS_DIR)/flat_bad/FLAT_TIMING.txt --resets $(CHECKS_DIR)/flat_bad/RESET_TIMING.txt > /dev/null \
+	  || status=$$?; \
+	  grep '^problem' $(CHECKS_DIR)/flat_bad/FLAT_TIMING.txt; \
+	  test $$status -eq 1 && grep -q '^problem: func slow: [0-9]* drivers without parasitics' \
+	  $(CHECKS_DIR)/flat_bad/FLAT_TIMING.txt || { echo "flat timing did not refuse the missing parasitics"; exit 1; }
+	@echo "flat timing refuses partitions without parasitics"
+
+check-clock-targets:
+	$(call flat_sessions,scripts/clock_targets.tcl,func_slow func_fast,$(FLAT_BLOCK_PARASITICS)/CORNER*.spef,$(CHECKS_DIR)/clocks)
+	python3 scripts/flat_timing_report.py clocks --top rpr_mac --targets "$(CLOCK_TARGETS)" \
+	  --results $(CHECKS_DIR)/clocks/func_slow.txt $(CHECKS_DIR)/clocks/func_fast.txt \
+	  $(call flat_sources,$(FLAT_BLOCK_PARASITICS)/CORNER*.spef) --out $(CHECKS_DIR)/CLOCK_TARGETS.txt
+
+# The measured latencies, judged against targets tighter than the tree can meet.
+check-clock-targets-bad:
+	@test -f $(CHECKS_DIR)/clocks/func_slow.txt -a -f $(CHECKS_DIR)/clocks/func_fast.txt \
+	  || { echo "no measured latencies: run check-clock-targets first"; exit 1; }
+	@status=0; python3 scripts/flat_timing_report.py clocks --top rpr_mac --targets tests/cases/clock_targets_tight.txt \
+	  --results $(CHECKS_DIR)/clocks/func_slow.txt $(CHECKS_DIR)/clocks/func_fast.txt \
+	  --out $(CHECKS_DIR)/clock_targets_bad.txt > /dev/null || status=$$?; \
+	  grep '^problem' $(CHECKS_DIR)/clock_targets_bad.txt || true; \
+	  test $$status -eq 1 && grep -q '^problem: core_clk: insertion' $(CHECKS_DIR)/clock_targets_bad.txt \
+	  || { echo "the clock target check did not refuse core_clk against the tight targets"; exit 1; }
+	@echo "the clock target check refuses targets that the tree misses"
