@@ -127,8 +127,9 @@ foreach clock [all_clocks] {
 # Each partition bounds the crossings between its own clocks by the faster
 # period, without a hold check, as the top does between its clocks. Flat,
 # those crossings run between the top's clocks, so the same rule is applied
-# to every pair of source clocks.
-if {$mode eq "func"} {
+# to every pair of source clocks, in both modes as the partition's own
+# constraints do.
+if {$mode in {func shift}} {
   set sources {}
   foreach clock [all_clocks] {
     if {![get_property $clock is_generated]} {
