@@ -124,6 +124,7 @@ module rpr_mac_tb;
   real         rx_restart_ns [4];
   real         copy_restart_ns [4];
   bit          tx_reset_hold [4];       // transmit domain held in reset: wire must be idle
+  bit          phase_check;             // txd must change only early in the rN_tx_clk period
   bit          reset_settled;
   bit          wire_flush [4];          // por_n cut the frame on the wire
   bit          egress_flush;            // por_n cut the frame at m_axis
@@ -181,6 +182,7 @@ module rpr_mac_tb;
     egress_spans_measured = 0;
     burst_measure = 0;
     egress_ready_mode = 0;
+    phase_check = 0;
     stall_check = 0;
     stall_limit = 16;
     for (int n = 0; n < 4; n++) begin
@@ -207,6 +209,7 @@ module rpr_mac_tb;
       board.ringlet_id[n] = n[0];
       board.copy_enable[n] = 1;
       board.fair_relaxed[n] = 1;
+      board.rate_full[n] = 0;
       for (int c = 0; c < 4; c++) board.wire_class_bytes[n][c] = 0;
       for (int s = 0; s < STREAMS; s++) begin
         board.next_seq[n][s] = 1;
@@ -414,6 +417,17 @@ module rpr_mac_tb;
     end
 
     always @(posedge tx_fwd[line]) tx_rise_ns[line] = $realtime;
+
+    // OUTPUT TIMING
+    // txd and tx_ctl may move from 0 to 5.8 ns after the rising edge of rN_tx_clk. A change in the same time step
+    // as the edge can be seen before the edge itself, a whole period after the last one.
+    always @(txd[line] or tx_ctl[line]) begin
+      real since;
+      since = $realtime - tx_rise_ns[line];
+      if (phase_check && por_n === 1'b1 && since > 5.8 && since < board.tx_period - 0.01) begin
+        board.fail($sformatf("r%0d_txd changed %0.2f ns after the rising edge of r%0d_tx_clk", line, since, line));
+      end
+    end
 
     // The wire is judged from the first idle byte after por_n has been low and released, and is dropped again
     // while por_n is low, because before that the pin registers may hold any value.
@@ -1007,6 +1021,7 @@ module rpr_mac_tb;
     longint start_bytes [4];
     longint start_cycle;
     int     line_min;
+    phase_check = 1;
     bring_up(1);
     // Class C only: a small class B region leaves C room for a longest frame and a queue of short ones.
     reg_write(NODE_TOP, REG_MAX_LEN_AB, {5'd0, 11'd256, 5'd0, 11'd512});
@@ -1056,6 +1071,9 @@ module rpr_mac_tb;
   // TEST: CLASS A LATENCY WITH CLOCK OFFSET
   task automatic test_latency();
     int lengths [3] = '{24, 301, LENGTH_MAX};
+    // With fairness off every ringlet advertises the full rate.
+    for (int n = 0; n < 4; n++) board.rate_full[n] = 1;
+    phase_check = 1;
     bring_up(0);
     board.latency_on = 1;
 
@@ -1074,6 +1092,11 @@ module rpr_mac_tb;
     if (board.latency_count == 0) board.fail("no class A latency was measured");
     $display("class A latency measured on %0d frames", board.latency_count);
     $display("FIGURE classa_latency_cycles %0d", int'($ceil(board.latency_max - 0.001)));
+    if (board.latency_max > 32.0) board.fail($sformatf("class A latency %0.1f receive periods, over the target of 32", board.latency_max));
+    for (int n = 0; n < 4; n++) begin
+      if (board.wire_fair_frames[n] == 0) board.fail($sformatf("r%0d_txd: no fairness frame in the whole run", n));
+      reg_expect(n, REG_TX_FAIR, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    end
     pass();
   endtask
 
@@ -1480,6 +1503,7 @@ module rpr_mac_tb;
       begin
         while (!board.failed && fair_inject_on) begin
           board.inject_rx(board.make_fair_frame(3, 16'h2000));
+          board.inject_rx(board.make_fair_frame(1, 16'h1000));
           repeat (400) @(negedge tx_clk);
         end
       end
@@ -1490,21 +1514,29 @@ module rpr_mac_tb;
     for (int n = 0; n < 4; n++) start_add[n] = board.wire_add_bytes[n];
     repeat (2500) @(posedge tx_clk);
     window = tx_cycles - start_cycle;
+    // The aged add rate with coefficient 2^2 lets a limited ringlet catch up by up to four intervals of its allowed
+    // rate, plus the two partial intervals at the edges of the window and one frame started in each interval.
     for (int n = 0; n < 4; n++) begin
       longint sent;
+      longint limit;
       sent = board.wire_add_bytes[n] - start_add[n];
+      limit = (window + 6 * 1000) * ((n == 0) ? 16'h1000 : 16'h2000) / 65536 + 128 * (window / 1000 + 2);
       $display("congestion: ringlet %0d added %0d bytes in %0d clocks", n, sent, window);
-      if (n == 2) begin
-        if (sent > window / 8 + 3232 + 128 || sent == 0) board.fail($sformatf("ringlet 2 added %0d bytes at a received fair rate of 1/8", sent));
+      if (n == 0 || n == 2) begin
+        if (sent > limit || sent == 0) board.fail($sformatf("ringlet %0d added %0d bytes at its received fair rate, at most %0d allowed", n, sent, limit));
       end else if (n != 3) begin
         if (sent * 100 < window * 95) board.fail($sformatf("ringlet %0d added %0d bytes in %0d clocks, not its full share", n, sent, window));
       end
     end
     reg_read(2, REG_TX_FAIR, data);
     if (data[31:16] != 16'h2000) board.fail($sformatf("ringlet 2 allowed rate %04h, expected the received 2000", data[31:16]));
+    reg_read(0, REG_TX_FAIR, data);
+    if (data[31:16] != 16'h1000) board.fail($sformatf("ringlet 0 allowed rate %04h, expected the received 1000", data[31:16]));
     fair_inject_on = 0;
     stall_check = 0;
     for (int n = 0; n < 4; n++) background_add[n] = 0;
+    // ringlet 0 back to the full rate for the shaper checks
+    board.inject_rx(board.make_fair_frame(1, 16'hFFFF));
     settle_traffic(100000.0);
     foreach (board.frame_by_tag[tag]) begin
       tb_frame g;
@@ -1520,6 +1552,8 @@ module rpr_mac_tb;
     if (int'(data) == discards_before) board.fail("congestion run discarded no frame on the full region");
 
     // committed rates on ringlet 0, and on ringlet 2 committed rates that sum to the whole line
+    reg_read(0, REG_TX_FAIR, data);
+    if (data[31:16] != 16'hFFFF) board.fail($sformatf("ringlet 0 allowed rate %04h, expected the received FFFF", data[31:16]));
     reg_write(0, REG_RATE_A0, 32'h4000_0000);
     reg_write(0, REG_RATE_A1, 32'h0000_0000);
     reg_write(0, REG_RATE_B,  32'h2000_0000);
@@ -1598,6 +1632,63 @@ module rpr_mac_tb;
     end
     settle_traffic(100000.0);
     wait_delivered(200000.0);
+
+    // Ramp back up to the unreserved rate. A0 at 0000_FF00 leaves the unreserved rate with zeros below its upper
+    // 16 bits at the partition's rate width of 24, so a ramp that stops short of it shows in TX_FAIR. At any other
+    // width the upper 16 bits still read FFFF.
+    reg_write(0, REG_RATE_A0, 32'h0000_FF00);
+    reg_write(0, REG_RATE_B, 32'd0);
+    reg_write(0, REG_INTERVALS, {16'd128, 16'd128});
+    reg_write(0, REG_FAIR_COEF, 32'h0000_6262);
+    reg_write(0, REG_STQ_LOW_MED, {7'd0, 9'd96, 7'd0, 9'd0});
+    #(6.0 * 128.0 * board.tx_period);
+    reg_read(0, REG_TX_FAIR, data);
+    if (data[15:0] == 16'hFFFF) board.fail("ringlet 0 local fair rate still full while congested");
+    reg_write(0, REG_STQ_LOW_MED, {7'd0, 9'd96, 7'd0, 9'd64});
+    begin
+      real deadline;
+      deadline = $realtime + 100.0 * 128.0 * board.tx_period;
+      do begin
+        #(5.0 * 128.0 * board.tx_period);
+        reg_read(0, REG_TX_FAIR, data);
+      end while (data[15:0] != 16'hFFFF && $realtime < deadline && !board.failed);
+      if (data[15:0] != 16'hFFFF) board.fail($sformatf("ringlet 0 local fair rate %04h, not back at the unreserved FFFF", data[15:0]));
+    end
+    #(3.0 * 128.0 * board.tx_period);
+    board.rate_full[1] = 1;
+    begin
+      int frames_before;
+      frames_before = board.wire_fair_frames[1];
+      #(3.0 * 128.0 * board.tx_period);
+      if (board.wire_fair_frames[1] == frames_before) board.fail("r1_txd: no fairness frame with ringlet 0's rate");
+    end
+    board.rate_full[1] = 0;
+
+    // At the onset of congestion the rate drops to the low-pass add rate only if that is lower. The rate is first
+    // brought down with no adds and held there by a slow ramp (2^15), then adds at the full line raise the
+    // low-pass add rate (coefficient 2) above it before congestion returns.
+    reg_write(0, REG_FAIR_COEF, 32'h0000_6F22);
+    reg_write(0, REG_STQ_LOW_MED, {7'd0, 9'd96, 7'd0, 9'd0});
+    #(6.0 * 128.0 * board.tx_period);
+    reg_write(0, REG_STQ_LOW_MED, {7'd0, 9'd96, 7'd0, 9'd64});
+    client_respect_send[0] = 1;
+    background_add[0] = 1;
+    #(10.0 * 128.0 * board.tx_period);
+    begin
+      logic [31:0] earlier;
+      reg_read(0, REG_TX_FAIR, earlier);
+      reg_write(0, REG_STQ_LOW_MED, {7'd0, 9'd96, 7'd0, 9'd0});
+      #(3.0 * 128.0 * board.tx_period);
+      reg_read(0, REG_TX_FAIR, data);
+      // The slow ramp adds at most two units an interval until congestion is seen.
+      if (data[15:0] > earlier[15:0] + 16) begin
+        board.fail($sformatf("ringlet 0 local fair rate rose from %04h to %04h when congestion began", earlier[15:0], data[15:0]));
+      end
+    end
+    background_add[0] = 0;
+    reg_write(0, REG_STQ_LOW_MED, {7'd0, 9'd96, 7'd0, 9'd64});
+    settle_traffic(100000.0);
+    wait_delivered(200000.0);
     pass();
   endtask
 
@@ -1636,6 +1727,7 @@ module rpr_mac_tb;
       wait_loaded(n);
       reg_expect(n, REG_ID, 32'h5250_0001, 32'hFFFF_FFFF);
       reg_expect(n, REG_STATUS, 32'd7, 32'hFFFF_FFFF);
+      reg_expect(n, REG_TX_FAIR, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
       if (n != focus) continue;
       reg_expect(n, REG_STATION_LO, 32'd0, 32'hFFFF_FFFF);
       reg_expect(n, REG_STATION_HI, 32'd0, 32'hFFFF_FFFF);
@@ -1755,6 +1847,24 @@ module rpr_mac_tb;
       reg_read(n, REG_CORE_COPIED, data);
       if (data == 0) board.fail($sformatf("ringlet %0d CORE_COPIED still 0 after copies", n));
     end
+
+    // copying off: frames for the station are dropped, group frames only forwarded
+    for (int n = 0; n < 4; n++) begin
+      reg_write(n, REG_CORE_CTRL, 32'd0);
+      board.copy_enable[n] = 0;
+    end
+    for (int n = 0; n < 4; n++) begin
+      board.inject_rx(board.make_rx_frame(n, 64, KIND_COPY, CLASS_C));
+      board.inject_rx(board.make_rx_frame(n, 80, KIND_GROUP, CLASS_A0));
+      board.inject_rx(board.make_rx_frame(n, 64, KIND_COPY, CLASS_B));
+    end
+    wait_delivered(40000.0);
+    for (int n = 0; n < 4; n++) begin
+      reg_write(n, REG_CORE_CTRL, 32'd1);
+      board.copy_enable[n] = 1;
+      board.inject_rx(board.make_rx_frame(n, 64, KIND_COPY, CLASS_C));
+    end
+    wait_delivered(40000.0);
     pass();
   endtask
 
@@ -1870,6 +1980,7 @@ module rpr_mac_tb;
   task automatic test_lengths();
     int lengths [$];
     int add_class [4] = '{CLASS_A0, CLASS_B, CLASS_C, CLASS_A1};
+    phase_check = 1;
     bring_up(1);
     for (int n = 0; n < 4; n++) begin
       reg_write(n, REG_RATE_A0, 32'h2000_0000);
@@ -1963,6 +2074,7 @@ module rpr_mac_tb;
     int          discards_before;
     tb_frame     first;
     tb_frame     second;
+    int          discards_b [4];
     bring_up(1);
     egress_ready_mode = 0;
     start_ns = $realtime + 2000.0;
@@ -1975,6 +2087,12 @@ module rpr_mac_tb;
     end
     wait_delivered(100000.0);
     for (int n = 0; n < 4; n++) reg_expect(NODE_TOP, REG_RCV_DROPS + n, 32'd0, 32'hFFFF_FFFF);
+    for (int n = 0; n < 4; n++) begin
+      int copied;
+      copied = 0;
+      foreach (board.frame_by_tag[tag]) if (board.frame_by_tag[tag].ringlet == n && board.frame_by_tag[tag].seen_client) copied++;
+      reg_expect(n, REG_CORE_COPIED, copied, 32'hFFFF_FFFF);
+    end
 
     // 24 bytes then 1616 bytes of class C, each started while s_axis_send is 1
     reg_read(NODE_TOP, REG_ADD_DISCARDS + 3, data);
@@ -1987,6 +2105,31 @@ module rpr_mac_tb;
     wait_delivered(60000.0);
     if (!first.sent_with_send || !second.sent_with_send) board.fail("s_axis_send fell between the 24-byte and the longest frame");
     reg_expect(NODE_TOP, REG_ADD_DISCARDS + 3, discards_before, 32'hFFFF_FFFF);
+
+    // Longest class B frames fill region B (206 words) one at a time: each must be started only when it fits.
+    for (int n = 0; n < 4; n++) begin
+      reg_read(NODE_TOP, REG_ADD_DISCARDS + n, data);
+      discards_b[n] = data;
+      client_respect_send[n] = 1;
+      for (int i = 0; i < 2; i++) board.push_add(board.make_add_frame(n, LENGTH_MAX, CLASS_B));
+    end
+    wait_delivered(100000.0);
+    for (int n = 0; n < 4; n++) reg_expect(NODE_TOP, REG_ADD_DISCARDS + n, discards_b[n], 32'hFFFF_FFFF);
+
+    // Class A0 frames over the largest class A frame (512 bytes) are discarded and counted, and each returns its
+    // reservation, so the 512-byte frame behind them still fits in region A (100 words against 65).
+    for (int n = 0; n < 4; n++) begin
+      reg_write(n, REG_RATE_A0, 32'hC000_0000);
+      for (int i = 0; i < 2; i++) begin
+        tb_frame f;
+        f = board.make_add_frame(n, 600, CLASS_A0);
+        f.to_wire = 0;
+        board.push_add(f);
+      end
+      board.push_add(board.make_add_frame(n, 512, CLASS_A0));
+    end
+    wait_delivered(100000.0);
+    for (int n = 0; n < 4; n++) reg_expect(NODE_TOP, REG_ADD_DISCARDS + n, discards_b[n] + 2, 32'hFFFF_FFFF);
     pass();
   endtask
 

@@ -212,6 +212,7 @@ package rpr_tb_pkg;
     logic [47:0] station_old [4];
     bit          ringlet_id [4];
     bit          fair_relaxed [4];      // ri and sa of fairness frames may still be the old ones
+    bit          rate_full [4];         // the partner advertises the full rate, so fairness frames carry 0xFFFF
     bit          copy_enable [4];
     int          abort_ok [4];            // an aborted frame on this wire is allowed
     int          cut_ok [4];              // idle inside a frame on this wire is allowed
@@ -479,6 +480,9 @@ package rpr_tb_pkg;
         if (data[i] != 8'd0) fail($sformatf("r%0d_txd: fairness frame byte %0d not zero", n, i));
       end
       wire_fair_rate[n] = {data[18], data[19]};
+      if (rate_full[n] && wire_fair_rate[n] != 16'hFFFF) begin
+        fail($sformatf("r%0d_txd: fairness frame rate %04h, expected the partner's full rate FFFF", n, wire_fair_rate[n]));
+      end
       wire_fair_frames[n]++;
       wire_last_fair_end_ns[n] = $realtime;
       wire_last_end_ns[n] = $realtime;
