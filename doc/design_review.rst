@@ -36,7 +36,7 @@ was shown to pass.
      - ``+test=clock_stop`` and ``+test=resets`` (no loss or duplication on the
        other ringlets), and the Murphi ``crossing`` and
        ``crossing_staging`` models with single-side resets, which found
-       CX-1 in the link and pass with its fix
+       CX-1 in the link and pass with its fix (run model-final)
    * - DR-2
      - After an out-of-service restart the receive, core and transmit copies
        of the configuration are back at reset values while the ring node
@@ -90,10 +90,10 @@ was shown to pass.
      - medium
      - First estimate 2.44 mm by 0.65 mm per partition and 2.5 mm by 3.5 mm
        for the block, derived again from the placed area. The partition is
-       now 2613.12 um by 650 um (run ringlet-r13).
+       now 2573.76 um by 650 um (run ringlet-r23).
      - utilization of the placed partition, 52.9% in the first estimate
-       (run ringlet-r1) and 54.5% routed in the present outline (run
-       ringlet-r20)
+       (run ringlet-r1) and 54.1% routed in the present outline (run
+       ringlet-r26)
    * - DR-7
      - A receive reset released one byte into a 1616-byte frame. No design
        can forward that frame, so forwarding within 512 periods of the
@@ -110,7 +110,10 @@ was shown to pass.
      - medium
      - The synchronizer flops' reset is also taken from ``por_n`` in
        ``test_mode``.
-     - shift simulation through all chains with random data
+     - run scan-shift (``checks-flat.rst``), random data through every
+       chain. The partition's four chains pass. The top's chains 0 to 15
+       failed on a netlist that left the partition chains open, and the run
+       has not been repeated on mac-final-3
    * - DR-9
      - Out of service asserted during a cut-through frame. The asynchronous
        reset drops ``tx_ctl`` to idle mid-frame while the forwarded clock
@@ -129,8 +132,9 @@ was shown to pass.
      - medium
      - A top transmit reset domain with its own synchronizer, 15 domains in
        all.
-     - recovery and removal report for all reset domains at both corners, and
-       ``+test=resets`` for the function
+     - run flat-resets (``checks-flat.rst``), recovery and removal of all
+       15 reset domains at both corners, and ``+test=resets`` for the
+       function
    * - DR-11
      - With cut-through from the first visible FIFO entry and the two clocks
        drifting apart, an entry seen one edge late starves the frame on the
@@ -148,7 +152,8 @@ was shown to pass.
      - Client budgets count from the mean clock arrival at the registers, so
        insertion is not subtracted. Port registers sit in a south logic band
        with no SRAM row between them and their pins.
-     - sign-off timing run at the top
+     - the slack check of mac-signoff-full (45 of 45) and the functional
+       flat timing of run flat-timing (``checks-flat.rst``)
    * - R2-1
      - A short ``rN_los`` pulse resets the receive domain but falls before
        ``ring_clk`` samples it. The node sees no reset, reloads nothing, and
@@ -172,7 +177,7 @@ was shown to pass.
        ``rcv_*`` and ``fair_*`` of a partition from before its core reset
        until 64 cycles after it.
      - ``+test=resets`` and ``+test=clock_stop`` (each reset alone under
-       traffic), and the Murphi ``crossing`` models
+       traffic), and the Murphi ``crossing`` models (run model-final)
    * - R2-3
      - Out of service waits for the transmitter to go idle, but an add frame
        that has been staged is never selected (its shaper or the fairness

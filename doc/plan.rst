@@ -56,8 +56,8 @@ Levels and instances
    * - ``rpr_ringlet``
      - ``u_ringlet0`` to ``u_ringlet3``
      - 16,000 cells
-     - 29,597 logic cells at ``RATE_WIDTH`` 32 (ringlet-synth), to be
-       recounted at 24
+     - 28,822 logic cells at ``RATE_WIDTH`` 24 (ringlet-signoff-full;
+       29,597 at 32 in ringlet-synth)
      - PTQ 1 x 512x32, STQ 2 x 512x64
    * - ``rpr_mac`` (own logic)
      - one
@@ -642,7 +642,8 @@ estimate. The transmit side alone synthesized to (run rtl-rate-width):
      - 21,890
 
 The whole partition was counted at 32 (29,597 logic cells, run
-ringlet-synth) and is to be recounted at 24. Each 8 bits of width cost about
+ringlet-synth). At 24 it has 28,822 logic cells, 31,311 cells after synthesis
+and 6,634 registers (run ringlet-signoff-full). Each 8 bits of width cost about
 900 cells, so no accepted width brings the partition near its estimate. The
 price of 24 is resolution, as given under "Rounding". Every bench run passed
 at 24 (21 of 21 items, ``line_permille`` 1000, run rtl-rate-width).
@@ -786,8 +787,8 @@ Partition
 ---------
 
 The first estimate, with scan flops counted, was 2.44 mm by 0.65 mm. The
-outline is now 2613.12 um by 650 um, derived from the placed cell area at 52%
-(run ringlet-r13).
+outline is now 2573.76 um by 650 um, derived from the placed cell area at
+``RATE_WIDTH`` 24 at 52% (run ringlet-r23).
 
 * The three SRAMs sit in a row along the north edge with their pins facing
   south into the logic (orientation R0 in the unmirrored copy). The STQ pair
@@ -805,9 +806,9 @@ outline is now 2613.12 um by 650 um, derived from the placed cell area at 52%
 Block
 -----
 
-The block was planned at about 2.5 mm by 3.5 mm. Placed with partition views
-2476.8 um wide (run mac-global6) it is 2552.16 um by 3946.56 um, 0.45 mm taller
-than planned because the top's own logic is 3.3 times its estimate.
+The block was planned at about 2.5 mm by 3.5 mm. Built with partition views
+2573.76 um wide (run mac-final-3) it is 2649.12 um by 3878.52 um, 0.38 mm
+taller than planned because the top's own logic is 3.3 times its estimate.
 
 * We stack the partitions south to north: ``u_ringlet0`` (R0), ``u_ringlet1``
   (MY), ``u_ringlet2`` (R0), ``u_ringlet3`` (MY). Each partition's short ends
@@ -879,8 +880,9 @@ with the run that made it (the run records are in ``runs/``).
      - partition
      - top
    * - cells after synthesis
-     - 32,073 cells, 29,597 logic cells, 6,806 registers at ``RATE_WIDTH``
-       32 (ringlet-synth), to be recounted at 24
+     - 31,311 cells, 28,822 logic cells, 6,634 registers at ``RATE_WIDTH``
+       24 (ringlet-signoff-full), after 32,073 cells, 29,597 logic cells and
+       6,806 registers at 32 (ringlet-synth)
      - 47,215 cells, 10,001 registers, 823,223 um² (mac-synth), then
        43,208 logic cells (rtl-credit-grant)
    * - standard-cell area after global placement, with scan
@@ -891,18 +893,19 @@ with the run that made it (the run records are in ``runs/``).
      - 52.9% in 2440 um by 650 um (ringlet-r1)
      - not placed in 2.5 mm by 3.5 mm, the bands are sized from the cell
        area, 40.0% of the core less macros (mac-global6)
-   * - after routing or the clock tree
-     - 700,286 um², 37,404 cells, 54.5% after routing (ringlet-r20)
-     - 59,158 cells, 40.4% after the clock tree (mac-cts1), not routed
+   * - after routing
+     - 680,848 um², 36,139 cells, 54.1% (ringlet-r26)
+     - 1,075,872 um², 62,267 cells, 41.8% of the core less partitions and
+       SRAMs (mac-final-3)
    * - outline
-     - 2613.12 um by 650 um, from the placed area at 52% (ringlet-r13)
-     - 2552.16 um by 3946.56 um with the 2476.8 um partition
-       (mac-global6)
+     - 2573.76 um by 650 um, from the placed area at 52% (ringlet-r23,
+       built in ringlet-r26)
+     - 2649.12 um by 3878.52 um, channels 37.96 um, bands 359.10 um
+       (mac-final-3)
 
-The top's width is the partition's plus two 30 um side margins and two
-7.68 um core margins, so the 2613.12 um partition gives a die 2688.48 um wide.
-The bands are then derived again from the top's cell area, and that floorplan
-has not been recorded as a run.
+The top's width is the partition's plus side margins of 29.76 um and
+30.24 um and two 7.68 um core margins, so the 2573.76 um partition gives the
+die of 2649.12 um. The bands are derived again from the top's cell area.
 
 Clock trees
 ===========

@@ -192,6 +192,46 @@ the run had the figure but it was not kept.
      - not recorded
      - 0
      - 700,014
+   * - ringlet-r22
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - ringlet-r23
+     - place
+     - +2.05 / +3.26 / +4.15 / +16.48
+     - 0
+     - -0.55 tx, ideal clocks
+     - not recorded
+     - not run
+     - 659,654
+   * - ringlet-r24
+     - place
+     - +2.00 / +3.54 / +4.45 / +17.01
+     - 0
+     - -0.56 tx, ideal clocks
+     - not recorded
+     - not run
+     - 660,160
+   * - ringlet-r25
+     - final
+     - +1.88 / +3.52 / +4.84 / +17.06
+     - 0
+     - +0.08 tx
+     - 0 (15 after the first pass)
+     - 0
+     - 678,691
+   * - ringlet-r26
+     - final, sign-off
+     - +2.04 / +3.38 / +4.76 / +17.26
+     - 0
+     - +0.08 tx
+     - 0 (12 after the first pass)
+     - 0
+     - 680,848
    * - mac-synth
      - synthesis
      - +0.04, estimate
@@ -288,11 +328,38 @@ the run had the figure but it was not kept.
      - not run
      - not run
      - not recorded
+   * - mac-final-1
+     - final
+     - +0.84
+     - 0
+     - +0.000
+     - 0
+     - 0
+     - 1,032,270
+   * - mac-final-2
+     - final
+     - +1.04
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 1,081,593
+   * - mac-final-3
+     - final, sign-off
+     - +0.80
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,075,872
 
 Top hold before ``mac-cts1`` is with ideal clocks into the SRAM data pins,
 which the clock tree stage repairs. The top's overflow is the global
-placement figure, and the partition's "0" after routing is the global
-router's overflow in tracks. The top has not been routed.
+placement figure up to ``mac-cts1``. From ``mac-final-1`` on it is the
+global router's count of edges over capacity, and the DRC count is the
+detailed router's, both from the route run before each final run. The
+partition's "0" after routing is the global router's overflow in tracks.
+Run ringlet-r22 is synthesis alone, with 31,314 cells.
 
 Records:
 
@@ -314,8 +381,17 @@ Records:
 * ``bench-region-a.rst``: A0 held behind A1 in region A
 * ``rtl-credit-grant.rst``: add credits granted by the partition
 * ``rtl-rate-width.rst``: the choice of ``RATE_WIDTH``
+* ``ringlet-signoff-full.rst``: ringlet-r22 to ringlet-r26 and the
+  partition's whole sign-off run ringlet-signoff-full
+* ``mac-signoff-full.rst``: mac-final-1 to mac-final-3 and the top's whole
+  sign-off run mac-signoff-full, with its crossings and levels runs
+* ``verif-mutants.rst``: the mutant and coverage round of the bench
+* ``checks-flat.rst``: flat timing, reset domains, clock targets, scan
+  shift and four-state runs on the sign-off databases
 
-Not run on any database: power, IR drop, gate-level simulation, coverage,
-the fast-corner top timing, shift-mode top timing with the real partition
-views, and routing of the top. Run ringlet-r21 (the newest RTL) has not
-been through sign-off.
+Not yet done: a sign-off run of the record check on the partition's row,
+which was added to ``runs/signoff.csv`` after ringlet-signoff-full, the
+flat shift-mode timing with the crossing bounds applied in both modes, the
+kit's density deck, and a top sign-off on the RTL of commit fe2af60. The
+top's levels check fails until the partition passes a run on the current
+RTL.
