@@ -72,3 +72,23 @@ shift_ports ring_clk {rr_in_data[*] rr_in_valid scan_in[19]} {rr_out_data[*] rr_
 set async_inputs [get_ports {por_n r*_los}]
 set_max_delay 40.0 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
+
+# CLOCK DOMAIN CROSSINGS
+# Shift takes every flop's scan input, so the functional crossings carry no
+# data here. They keep the bound and the open hold of functional mode, at
+# the shift period, instead of being timed as synchronous paths between trees
+# that were balanced apart. The partition crossings of functional mode have
+# no path in shift and are left out.
+proc bound_crossing {from to} {
+    set limit [expr {min([get_property [get_clocks $from] period], [get_property [get_clocks $to] period])}]
+    set_max_delay $limit -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
+# out-of-service control, gate enables and transmit idle
+bound_crossing core_clk tx_clk
+bound_crossing tx_clk core_clk
+
+# register ring to the top core and status back
+bound_crossing ring_clk core_clk
+bound_crossing core_clk ring_clk

@@ -28,13 +28,41 @@ $(eval $(call stage_rules,rpr_mac,floorplan,synth,$(wildcard flow/lib/*.tcl) flo
 $(eval $(call stage_rules,rpr_mac,global,floorplan,flow/rpr_mac/global.tcl scripts/scan_stitch.tcl))
 $(eval $(call stage_rules,rpr_mac,place,global,flow/rpr_mac/place.tcl))
 $(eval $(call stage_rules,rpr_mac,cts,place,flow/rpr_mac/cts.tcl))
+$(eval $(call stage_rules,rpr_mac,route,cts,flow/rpr_mac/route.tcl))
+$(eval $(call stage_rules,rpr_mac,final,route,flow/rpr_mac/final.tcl))
 
-.PHONY: synth-rpr_mac floorplan-rpr_mac global-rpr_mac place-rpr_mac cts-rpr_mac
+# TOP GDS
+# The partitions' and SRAMs' own layouts go under the top's empty cells.
+# KLayout takes LEF paths from the DEF's folder, so they are given whole.
+RINGLET_GDS ?= $(BUILD)/rpr_ringlet/final.gds
+MAC_GDS     := $(CELL_GDS) $(SRAM_VIEWS)/gds/$(MAC_SRAM).gds
+
+$(BUILD)/rpr_mac/final.gds: $(BUILD)/rpr_mac/final.odb flow/rpr_mac/gds.py $(RINGLET_GDS)
+	$(STREAM_EXE) -zz -rd def_file=$(BUILD)/rpr_mac/final.def -rd gds_file=$@ -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd lef_files="$(abspath $(TECH_LEF) $(MAC_LEFS))" -rd gds_files="$(MAC_GDS)" -rd block_gds="$(RINGLET_GDS)" \
+	  -r flow/rpr_mac/gds.py > $(BUILD)/rpr_mac/gds.log 2>&1
+
+$(BUILD)/rpr_mac/final.png: $(BUILD)/rpr_mac/final.odb flow/lib/picture.tcl
+	$(call run_viewer,rpr_mac,final)
+
+# CLOCK ARRIVALS
+# The tree's insertion delay at the partitions' clock pins and the top's
+# registers, one corner a session, on the extracted final database.
+$(BUILD)/rpr_mac/final.clock_%.txt: $(BUILD)/rpr_mac/final.odb flow/rpr_mac/clock_report.tcl
+	cd $(ROOT) && FLOW_CORNER=$* $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit \
+	  -log $(BUILD)/rpr_mac/final.clock_$*.log flow/rpr_mac/clock_report.tcl > /dev/null
+
+.PHONY: clocks-rpr_mac
+clocks-rpr_mac: $(BUILD)/rpr_mac/final.clock_slow.txt $(BUILD)/rpr_mac/final.clock_fast.txt
+
+.PHONY: synth-rpr_mac floorplan-rpr_mac global-rpr_mac place-rpr_mac cts-rpr_mac route-rpr_mac final-rpr_mac
 synth-rpr_mac: $(BUILD)/rpr_mac/synth.v
 floorplan-rpr_mac: $(BUILD)/rpr_mac/floorplan.odb
 global-rpr_mac: $(BUILD)/rpr_mac/global.odb
 place-rpr_mac: $(BUILD)/rpr_mac/place.odb
 cts-rpr_mac: $(BUILD)/rpr_mac/cts.odb
+route-rpr_mac: $(BUILD)/rpr_mac/route.odb
+final-rpr_mac: $(BUILD)/rpr_mac/final.odb $(BUILD)/rpr_mac/final.gds
 
 # PLACED DESIGN CHECKS
 # $(1) block, $(2) stage. Fails on a constraint that names nothing, a macro

@@ -63,6 +63,13 @@ set sram_strap_pitch 20.0
 # ROUTING
 set min_route_layer Metal2
 set max_route_layer TopMetal1
+set route_adjustments {Metal2 0.15 Metal3 0.1 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set route_setup_margin 0.1             ;# worst setup after global routing, ns
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set diode_cell sg13g2_antennanp
+set route_cap_margin 10                ;# percent, for extraction over the global-route estimate
+set route_slew_margin 10
+set route_hold_margin 0.2              ;# ns, covers extraction and sign-off's min RC at SRAM inputs
 
 # PLACEMENT
 set place_density 0.60
@@ -70,9 +77,12 @@ set place_seed 1
 
 # SCAN
 set scan_chains {core_clk 16 tx_clk 18 ring_clk 19}
+set core_chains {16 17}
 set scan_band 120.0                    ;# column width of the serpentine order
 
 # CLOCK TREES
 set cts_cluster_size 8                 ;# the kit's fanout limit binds the tree too
 set cts_max_skew 0.3
 set hold_margin 0.1                    ;# SRAM data and address pins
+set spine_clocks {core_clk tx_clk}
+set spine_buffer sg13g2_buf_16
