@@ -32,8 +32,17 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff
 signoff: final-rpr_ringlet views-rpr_ringlet final-rpr_mac
-	signoff run signoff/rpr_ringlet.toml --out $(SIGNOFF_OUT)/rpr_ringlet
-	signoff run signoff/rpr_mac.toml --out $(SIGNOFF_OUT)/rpr_mac
-	$(MAKE) --no-print-directory check-floorplan-rpr_ringlet check-xprop-rpr_ringlet check-xprop-rpr_mac \
-	  check-scan-rpr_ringlet check-scan-rpr_mac check-flat-timing check-clock-targets
-	$(MAKE) --no-print-directory handoff
+	@failed=0; \
+	signoff run signoff/rpr_ringlet.toml --out $(SIGNOFF_OUT)/rpr_ringlet || failed=1; \
+	signoff run signoff/rpr_mac.toml --out $(SIGNOFF_OUT)/rpr_mac || failed=1; \
+	for check in check-floorplan-rpr_ringlet check-xprop-rpr_ringlet check-xprop-rpr_mac check-scan-rpr_ringlet \
+	    check-scan-rpr_mac check-flat-timing check-clock-targets handoff; do \
+	  $(MAKE) --no-print-directory FLAT_TOP_RUN=$(SIGNOFF_OUT)/rpr_mac FLAT_BLOCK_RUN=$(SIGNOFF_OUT)/rpr_ringlet \
+	    $$check || { echo "failed: $$check"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# README PICTURE
+# A small copy of the top's layout picture, committed with the README.
+doc/images/rpr_mac.png: $(BUILD)/rpr_mac/final.png
+	convert $< -resize 420x -strip PNG8:$@
