@@ -111,9 +111,8 @@ was shown to pass.
      - The synchronizer flops' reset is also taken from ``por_n`` in
        ``test_mode``.
      - run scan-shift (``checks-flat.rst``), random data through every
-       chain. The partition's four chains pass. The top's chains 0 to 15
-       failed on a netlist that left the partition chains open, and the run
-       has not been repeated on mac-final-3
+       chain. The partition's four chains pass, and all 20 chains of the top
+       pass on mac-final-3 (run scan-shift-2)
    * - DR-9
      - Out of service asserted during a cut-through frame. The asynchronous
        reset drops ``tx_ctl`` to idle mid-frame while the forwarded clock

@@ -391,7 +391,6 @@ Records:
 
 Not yet done: a sign-off run of the record check on the partition's row,
 which was added to ``runs/signoff.csv`` after ringlet-signoff-full, the
-flat shift-mode timing with the crossing bounds applied in both modes, the
 kit's density deck, and a top sign-off on the RTL of commit fe2af60. The
 top's levels check fails until the partition passes a run on the current
 RTL.

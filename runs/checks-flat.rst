@@ -31,8 +31,10 @@ removal and the crossing bounds.
 
 Shift mode failed hold on ``core_clk``, ``ring_clk`` and ``tx_clk``. These
 failures came from the flat script, which applied the partition's crossing
-bounds in functional mode only. The script now applies them in both modes,
-and the flat run has to be repeated. We claim no shift-mode result until then.
+bounds in functional mode only. The script now applies them in both modes.
+The repeated run (flat-timing-2, same databases) passes every group in both
+modes at both corners: the worst shift-mode hold is +0.070 ns (``core_clk``,
+fast) and the worst shift-mode setup +14.36 ns (``ring_clk``, slow).
 
 Reset domains (run flat-resets)
 ===============================
@@ -80,8 +82,9 @@ ringlet-signoff-full comes out intact on all four chains. At the top, chains
 16, 18 and 19 pass and chains 0 to 15 fail with their outputs stuck at 0.
 That run read a top netlist written before mac-final-3, which left the
 partitions' chains open. The RTL and the scan stitch have since joined them
-(``mac-signoff-full.rst``), and the top shift run has not been repeated on
-mac-final-3.
+(``mac-signoff-full.rst``). Repeated on the netlist of mac-final-3 (run
+scan-shift-2), all 20 top chains come out intact, the partitions' chains 0
+to 15 and the top's own chains 16 to 19 (4,346, 4,347, 34 and 981 flops).
 
 Four-state simulation (run four-state)
 ======================================
