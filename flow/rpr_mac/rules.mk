@@ -106,7 +106,7 @@ ci:
 
 define signoff_steps
 ci-step-signoff-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench --out $(BUILD)/ci/signoff-$(1)
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage --out $(BUILD)/ci/signoff-$(1)
 
 ci-step-mutants-$(1):
 	signoff run signoff/$(1).toml --only mutants --out $(BUILD)/ci/mutants-$(1)
