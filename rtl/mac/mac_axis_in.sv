@@ -4,6 +4,7 @@ module mac_axis_in
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             cfg_loaded,
   input  logic [3:0]       in_service,
 
@@ -126,6 +127,7 @@ module mac_axis_in
   logic [FIFO_LOG2-1:0]   rd_ptr_q;
   logic [FIFO_LOG2:0]     count_q;
   logic [FIFO_LOG2:0]     count_next;
+  logic [ENTRY_WIDTH-1:0] push_entry;
   logic [ENTRY_WIDTH-1:0] head_entry;
 
   // PORT REGISTERS
@@ -337,9 +339,26 @@ module mac_axis_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_q[wr_ptr_q] <= {ring, sc, first, in_last_q, push_abort, beat_bytes[2:0], push_data};
+  // FIFO ENTRIES
+  // Each entry has its own clock gate, which takes the place of a hold
+  // multiplexer in front of every one of its flops.
+  assign push_entry = {ring, sc, first, in_last_q, push_abort, beat_bytes[2:0], push_data};
+
+  for (genvar slot = 0; slot < FIFO_DEPTH; slot++) begin : g_entry
+    logic write;
+    logic entry_clk;
+
+    assign write = push && (wr_ptr_q == FIFO_LOG2'(slot));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_q[slot] <= push_entry;
     end
   end
 

@@ -2,6 +2,7 @@
 module mac_axis_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // BEATS FROM THE RECEIVE BUFFER
   input  logic        beat_valid,
@@ -55,9 +56,23 @@ module mac_axis_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      fifo_q[wr_ptr_q[DEPTH_LOG2-1:0]] <= {beat_ringlet, beat_last, beat_keep, beat_data};
+  // FIFO ENTRIES
+  // One clock gate an entry, in place of a hold multiplexer at each flop
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic write;
+    logic entry_clk;
+
+    assign write = beat_valid && (wr_ptr_q[DEPTH_LOG2-1:0] == DEPTH_LOG2'(slot));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_q[slot] <= {beat_ringlet, beat_last, beat_keep, beat_data};
     end
   end
 

@@ -422,6 +422,7 @@ module rpr_mac (
   mac_axis_in u_axis_in (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .cfg_loaded     (cfg_loaded),
     .in_service     (in_service),
     .region_a       (region_a),
@@ -502,6 +503,7 @@ module rpr_mac (
   mac_axis_out u_axis_out (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_keep      (beat_keep),
