@@ -3,7 +3,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set output_pins {X Y Q Q_N GCLK}
 
 # CLOCK DOMAIN
-# The clock port behind a clock pin, through any buffers and inverters.
+# The clock port behind a clock pin, through any buffers, inverters and
+# clock gates.
 proc clock_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -14,6 +15,9 @@ proc clock_root {net} {
       if {[[$iterm getMTerm] getName] in $::output_pins} {
         set driver [$iterm getInst]
         set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+          set input [$driver findITerm CLK]
+        }
         if {$input ne "NULL" && [$input getNet] ne "NULL"} {
           set next [$input getNet]
         }

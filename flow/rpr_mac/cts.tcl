@@ -54,6 +54,85 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
+# TRANSMIT REGISTERS
+# The tree builder balances the top's tx_clk registers to the longest clock
+# path inside the partitions, so they arrive after every partition sink and
+# set the flat skew. Buffers of their delay chain are taken out until they
+# arrive near the middle of the partition's own range, as its timing view
+# gives it (min and max clock tree path at tx_clk).
+estimate_parasitics -placement
+set view [open $ringlet_views/${ringlet_master}_slow.lib]
+set text [read $view]
+close $view
+set pin_start [string first {pin("tx_clk")} $text]
+set tree_path {}
+foreach type {min_clock_tree_path max_clock_tree_path} {
+  regexp -start $pin_start "timing_type : $type;\\s+cell_rise\\(\\w+\\) \\{\\s+values\\(\"(\[0-9.\]+)" $text -> value
+  lappend tree_path $value
+}
+set pin_arrival 0.0
+foreach index {0 1 2 3} {
+  set pin_arrival [expr {max($pin_arrival, [get_property [get_pins u_ringlet$index/tx_clk] arrival_max_rise])}]
+}
+set target [expr {$pin_arrival + ([lindex $tree_path 0] + [lindex $tree_path 1]) / 2.0}]
+
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+set tx_pins [get_pins -of_objects [all_registers -clock tx_clk] -filter "is_clock"]
+set top_pins {}
+foreach pin $tx_pins {
+  if {![string match u_ringlet* [get_full_name $pin]]} {
+    lappend top_pins $pin
+  }
+}
+set latest [latest_arrival $top_pins]
+puts "tx_clk trim: partition pins [format %.3f $pin_arrival] ns, view tree path $tree_path ns, target [format %.3f $target] ns, top registers [format %.3f $latest] ns"
+
+# The chain is the run of single-load buffers above the first top register.
+set chain {}
+set net [[[$block findInst [get_full_name [get_cells -of_objects [lindex $top_pins 0]]]] findITerm CLK] getNet]
+while {$net ne "NULL"} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    break
+  }
+  if {[llength [$net getITerms]] == 2 && [[$driver getMaster] getName] eq "sg13g2_buf_4"} {
+    lappend chain $driver
+  }
+  set net [[$driver findITerm A] getNet]
+}
+
+foreach buffer $chain {
+  if {$latest - $target < 0.1} {
+    break
+  }
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  set delay [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  set latest [expr {$latest - $delay}]
+}
+estimate_parasitics -placement
+puts "tx_clk trim: top registers now [format %.3f [latest_arrival $top_pins]] ns"
+
 # Port budgets now count from the mean arrival of each tree.
 set ::clock_tree_built 1
 read_sdc $func_sdc
