@@ -62,21 +62,23 @@ Levels and instances
    * - ``rpr_mac`` (own logic)
      - one
      - 13,000 cells
-     - 43,208 logic cells (rtl-credit-grant)
+     - 37,344 logic cells (mac-final-4; 43,208 before the FIFO clock
+       gates, rtl-credit-grant)
      - add buffer 4 x 512x64, receive buffer 2 x 512x64
 
 Logic cells leave out the SRAMs, the partitions, buffers and tie cells, as the
 sign-off size check counts them.
 
 Both levels are well over their estimates. The partition is about 1.8 times
-its 16,000 cells. It still passes the size check, which allows 1.5 times the
-32,000 cells of the limits (48,000 logic cells). The top's own logic is about
-3.3 times its 13,000 cells and over its ceiling of 39,000 logic cells (1.5
-times the 26,000 cells of the limits), so the top fails the size check as it
-stands. We have neither padded the estimates nor cut function to meet them.
-The largest users in the top are the ingress (5,781 cells), the receive buffer
-(2,559) and each add buffer (1,707), counted in run mac-synth. The outlines
-under "Derived sizes" follow the measured areas.
+its 16,000 cells. It passes the size check, which allows 1.5 times the 32,000
+cells of the limits (48,000 logic cells). The top's own logic is about 2.9
+times its 13,000 cells and under its ceiling of 39,000 logic cells (1.5 times
+the 26,000 cells of the limits). It was over that ceiling until each entry of
+the ingress and egress FIFOs got a clock gate in place of its hold
+multiplexers (43,208 to 37,344 logic cells). We have neither padded the
+estimates nor cut function to meet them. The largest users in the top are the
+ingress, the receive buffer and the four add buffers. The outlines under
+"Derived sizes" follow the measured areas.
 
 The partition is hardened once and placed four times. The SRAMs are
 ``RM_IHPSG13_1P_512x32_c2_bm_bist`` and ``RM_IHPSG13_1P_512x64_c2_bm_bist``,
@@ -136,6 +138,12 @@ leaves a runt pulse. The forwarded transmit clock leaves the partition through
 one more gate cell with its enable tied to 1, taken from the same tree level
 as the transmit output registers, so the clock and data paths to the pins
 match.
+
+Each entry of the top's ingress FIFO (28 entries) and egress FIFO (8 entries)
+has a clock gate of its own on ``core_clk``, enabled by the write to that
+entry. This takes the place of a hold multiplexer in front of each of the
+2,672 storage flops. These gates pass their clocks while ``scan_en`` is 1, so
+shift reaches the storage flops and capture still tests the write enables.
 
 Reset domains
 =============
@@ -916,6 +924,13 @@ and farthest partitions match. Skew targets are 0.7 ns for ``core_clk``
 across the block and 0.5 ns for ``rx_clk`` and ``tx_clk``. Insertion delay
 from the block port is at most 5.1 ns for ``core_clk`` and 4.6 ns for
 ``tx_clk`` and the receive clocks.
+
+The tree builder balances the top's own ``tx_clk`` registers (34 flops of
+gate enables and counters) to the longest clock path inside the partitions,
+which put them after every partition sink and set the flat skew at 0.53 ns.
+The route stage therefore takes buffers out of the delay chain above them
+until they arrive with the partition's latest sink as its timing view gives
+it, which leaves the partition's own spread of about 0.4 ns as the skew.
 
 Each receive clock tree stays short (about 1 ns) because the receive budget is
 taken at the pins, and its 1.5 ns hold window must need no padding. Client

@@ -65,6 +65,97 @@ global_route -verbose -congestion_report_file $build/route.congestion.rpt
 estimate_parasitics -global_routing
 repair_antennas
 global_route -start_incremental
+
+# TRANSMIT REGISTERS
+# The tree builder balances the top's tx_clk registers to the longest clock
+# path inside the partitions, so they arrive after every partition sink and
+# set the flat skew. Buffers of the delay chain above all of them are taken
+# out until they arrive with the partition's latest sink as its timing view
+# gives it (max clock tree path at tx_clk). The view's paths are shorter
+# than the flat figures by about 0.2 ns, so this puts the registers inside
+# the partition's own range. This is done on global routes, since the
+# placement estimate puts the long spine nets about 0.5 ns late.
+set view [open $ringlet_views/${ringlet_master}_slow.lib]
+set text [read $view]
+close $view
+set pin_start [string first {pin("tx_clk")} $text]
+set tree_path {}
+foreach type {min_clock_tree_path max_clock_tree_path} {
+  set pattern [string map [list TYPE $type] {timing_type : TYPE;\s+cell_rise\(\w+\) \{\s+values\("([0-9.]+)}]
+  if {![regexp -start $pin_start $pattern $text -> value]} {
+    error "tx_clk trim: no $type at tx_clk in the partition's slow view"
+  }
+  lappend tree_path $value
+}
+set pin_arrival 0.0
+foreach index {0 1 2 3} {
+  set pin_arrival [expr {max($pin_arrival, [get_property [get_pins u_ringlet$index/tx_clk] arrival_max_rise])}]
+}
+set target [expr {$pin_arrival + [lindex $tree_path 1]}]
+
+proc clock_buffers {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend found $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $found
+}
+
+set latest 0.0
+set chain {}
+set registers 0
+foreach pin [get_pins -of_objects [all_registers -clock tx_clk] -filter "is_clock"] {
+  set name [get_full_name $pin]
+  if {[string match u_ringlet* $name]} {
+    continue
+  }
+  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  set buffers [clock_buffers [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]]
+  if {$registers == 0} {
+    set chain $buffers
+  } else {
+    set chain [lmap buffer $chain {expr {$buffer in $buffers ? $buffer : [continue]}}]
+  }
+  incr registers
+}
+puts [format "tx_clk trim: partition pins %.3f ns, view tree path %s ns, target %.3f ns, %d top registers at %.3f ns, %d shared buffers" \
+  $pin_arrival $tree_path $target $registers $latest [llength $chain]]
+
+set removed 0
+foreach buffer $chain {
+  if {$latest - $target < 0.1} {
+    break
+  }
+  set output [[$buffer findITerm X] getNet]
+  if {[llength [$output getITerms]] != 2} {
+    continue
+  }
+  set input [[$buffer findITerm A] getNet]
+  set delay [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  set latest [expr {$latest - $delay}]
+  incr removed
+}
+puts [format "tx_clk trim: %d buffers taken out, top registers expected at %.3f ns" $removed $latest]
+
 repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $route_hold_margin
