@@ -122,7 +122,7 @@ module mac_axis_in
   logic        drop_frame;
 
   // FIFO
-  logic [ENTRY_WIDTH-1:0] fifo_q [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0][ENTRY_WIDTH-1:0] fifo_q;
   logic [FIFO_LOG2-1:0]   wr_ptr_q;
   logic [FIFO_LOG2-1:0]   rd_ptr_q;
   logic [FIFO_LOG2:0]     count_q;
@@ -345,8 +345,9 @@ module mac_axis_in
   assign push_entry = {ring, sc, first, in_last_q, push_abort, beat_bytes[2:0], push_data};
 
   for (genvar slot = 0; slot < FIFO_DEPTH; slot++) begin : g_entry
-    logic write;
-    logic entry_clk;
+    logic                   write;
+    logic                   entry_clk;
+    logic [ENTRY_WIDTH-1:0] entry_q;
 
     assign write = push && (wr_ptr_q == FIFO_LOG2'(slot));
 
@@ -358,8 +359,10 @@ module mac_axis_in
     );
 
     always_ff @(posedge entry_clk) begin
-      fifo_q[slot] <= push_entry;
+      entry_q <= push_entry;
     end
+
+    assign fifo_q[slot] = entry_q;
   end
 
   assign s_axis_tready = tready_q;

@@ -27,7 +27,7 @@ module mac_axis_out (
   localparam int DEPTH       = 1 << DEPTH_LOG2;
   localparam int ENTRY_WIDTH = 64 + 8 + 1 + 2;
 
-  logic [ENTRY_WIDTH-1:0] fifo_q [DEPTH];
+  logic [DEPTH-1:0][ENTRY_WIDTH-1:0] fifo_q;
   logic [DEPTH_LOG2:0]    wr_ptr_q;
   logic [DEPTH_LOG2:0]    rd_ptr_q;
   logic                   fifo_empty;
@@ -59,8 +59,9 @@ module mac_axis_out (
   // FIFO ENTRIES
   // One clock gate an entry, in place of a hold multiplexer at each flop
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
-    logic write;
-    logic entry_clk;
+    logic                   write;
+    logic                   entry_clk;
+    logic [ENTRY_WIDTH-1:0] entry_q;
 
     assign write = beat_valid && (wr_ptr_q[DEPTH_LOG2-1:0] == DEPTH_LOG2'(slot));
 
@@ -72,8 +73,10 @@ module mac_axis_out (
     );
 
     always_ff @(posedge entry_clk) begin
-      fifo_q[slot] <= {beat_ringlet, beat_last, beat_keep, beat_data};
+      entry_q <= {beat_ringlet, beat_last, beat_keep, beat_data};
     end
+
+    assign fifo_q[slot] = entry_q;
   end
 
   assign beat_pop = load;
