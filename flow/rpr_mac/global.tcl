@@ -1,3 +1,29 @@
+# SIDE MARGINS
+# The margins beside the partition stack carry the ringlet port wires and
+# their buffers. Left open, global placement spreads band logic into them,
+# and their vertical routing overflowed beside u_ringlet0. A soft blockage
+# keeps global placement out. The port buffers, placed later, still go there.
+set block_db [ord::get_db_block]
+set core [$block_db getCoreArea]
+set halo [expr {round($macro_halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set stack_low {}
+set stack_high {}
+set stack_west {}
+set stack_east {}
+foreach ringlet [find_macros $ringlet_master] {
+  set box [$ringlet getBBox]
+  lappend stack_low [$box yMin]
+  lappend stack_high [$box yMax]
+  lappend stack_west [$box xMin]
+  lappend stack_east [$box xMax]
+}
+set low [expr {[tcl::mathfunc::min {*}$stack_low] - $halo}]
+set high [expr {[tcl::mathfunc::max {*}$stack_high] + $halo}]
+set west [odb::dbBlockage_create $block_db [$core xMin] $low [expr {[tcl::mathfunc::min {*}$stack_west] - $halo}] $high]
+set east [odb::dbBlockage_create $block_db [expr {[tcl::mathfunc::max {*}$stack_east] + $halo}] $low [$core xMax] $high]
+$west setSoft
+$east setSoft
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal $min_route_layer-$max_route_layer
 global_placement -timing_driven -density $place_density -random_seed $place_seed
