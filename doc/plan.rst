@@ -62,7 +62,7 @@ Levels and instances
    * - ``rpr_mac`` (own logic)
      - one
      - 13,000 cells
-     - 37,344 logic cells (mac-final-4; 43,208 before the FIFO clock
+     - 37,512 logic cells (mac-signoff-pre3; 43,208 before the FIFO clock
        gates, rtl-credit-grant)
      - add buffer 4 x 512x64, receive buffer 2 x 512x64
 
@@ -75,7 +75,7 @@ cells of the limits (48,000 logic cells). The top's own logic is about 2.9
 times its 13,000 cells and under its ceiling of 39,000 logic cells (1.5 times
 the 26,000 cells of the limits). It was over that ceiling until each entry of
 the ingress and egress FIFOs got a clock gate in place of its hold
-multiplexers (43,208 to 37,344 logic cells). We have neither padded the
+multiplexers (43,208 to 37,512 logic cells). We have neither padded the
 estimates nor cut function to meet them. The largest users in the top are the
 ingress, the receive buffer and the four add buffers. The outlines under
 "Derived sizes" follow the measured areas.
@@ -1182,3 +1182,12 @@ ring master, rounding at a ``RATE_WIDTH`` other than 24, the fairness rate
 values against the model, or scan. DR-6, DR-8, DR-10 and DR-12 are left to
 the layout scripts, the shift simulation and the timing reports. Testbench
 results are kept in the run records, not here.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``e014f29``. Line coverage of the bench is 97%
+and branch coverage 94% at both levels, against the sign-off bar of 90%, and
+CI runs the coverage check. After the freeze, a change under ``rtl/`` needs a
+reason from a sign-off report, a review or a failing test, stated in its
+commit.
