@@ -352,6 +352,54 @@ the run had the figure but it was not kept.
      - 0
      - 0
      - 1,075,872
+   * - mac-final-4a
+     - final
+     - +0.56
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 1,049,705
+   * - mac-final-4b
+     - final
+     - +0.44
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - 1,056,128
+   * - mac-final-4c
+     - final
+     - +0.52
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 1,056,072
+   * - mac-final-4d
+     - route gate
+     - not run
+     - not run
+     - not run
+     - 1
+     - not run
+     - not recorded
+   * - mac-final-4e
+     - route gate
+     - not run
+     - not run
+     - not run
+     - 2
+     - not run
+     - not recorded
+   * - mac-final-4
+     - final, sign-off
+     - +0.49
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 1,050,071
 
 Top hold before ``mac-cts1`` is with ideal clocks into the SRAM data pins,
 which the clock tree stage repairs. The top's overflow is the global
@@ -385,6 +433,9 @@ Records:
   partition's whole sign-off run ringlet-signoff-full
 * ``mac-signoff-full.rst``: mac-final-1 to mac-final-3 and the top's whole
   sign-off run mac-signoff-full, with its crossings and levels runs
+* ``mac-tx-skew.rst``: mac-final-4a to mac-final-4c, the ``tx_clk`` trim
+* ``mac-final-4.rst``: the FIFO clock gates, mac-final-4d, mac-final-4e and
+  mac-final-4
 * ``verif-mutants.rst``: the mutant and coverage round of the bench
 * ``checks-flat.rst``: flat timing, reset domains, clock targets, scan
   shift and four-state runs on the sign-off databases

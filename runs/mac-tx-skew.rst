@@ -17,7 +17,7 @@ register only. It took out one buffer and left 0.47 ns. The route stage now
 does the trim on global routes, over the buffers shared by all 34 registers.
 Run mac-final-4b aimed at the middle of the view's range (0.64 to 0.96 ns
 after the partition pin) and put the registers before the SRAM pins (0.46
-ns). Run mac-final-4 aims at the view's longest path, which lies inside the
+ns). Run mac-final-4c aims at the view's longest path, which lies inside the
 flat range because the view's paths are about 0.2 ns shorter than the flat
 figures.
 
@@ -51,13 +51,19 @@ figures.
      - 2.26 ns
      - 0.46 ns
      - 0.17 ns
-   * - mac-final-4
+   * - mac-final-4c
      - 4
      - 2.19 ns
      - 0.37 ns
      - 0.17 ns
+   * - mac-final-4
+     - 3
+     - 2.18 ns
+     - 0.36 ns
+     - 0.16 ns
 
-The figures of mac-final-4a to mac-final-4 come from the flat clock script
+Run mac-final-4 is the later build of ``mac-final-4.rst`` with the same
+trim. The figures of mac-final-4a to mac-final-4 come from the flat clock script
 on the sign-off extraction of each database (``--only parasitics``) with the
 partition of ringlet-signoff-full. The skew that is left is the partition's
 own spread from its SRAM clock pins to its latest flops.
