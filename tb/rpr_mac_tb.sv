@@ -1097,6 +1097,26 @@ module rpr_mac_tb;
       if (board.wire_fair_frames[n] == 0) board.fail($sformatf("r%0d_txd: no fairness frame in the whole run", n));
       reg_expect(n, REG_TX_FAIR, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
     end
+
+    // congestion by forward traffic
+    // Ringlet 2 reserves half the line for class A0 and forwards class A1 frames back to back, with nothing added
+    // and the STQ empty. The aged forward rate soon exceeds the unreserved half, and at that first congested
+    // interval the local fair rate falls to the low-pass add rate, which is 0, and stays there.
+    board.latency_on = 0;
+    board.rate_full[3] = 0;
+    reg_write(2, REG_RATE_A0, 32'h8000_0000);
+    reg_write(2, REG_INTERVALS, {16'd128, 16'd128});
+    reg_write(2, REG_TX_CTRL, {30'd0, 1'b1, board.ringlet_id[2]});
+    for (int i = 0; i < 28; i++) board.inject_rx(board.make_rx_frame(2, 64, KIND_TRANSIT, CLASS_A1));
+    #(14000.0);
+    begin
+      logic [31:0] data;
+      reg_read(2, REG_TX_FAIR, data);
+      if (data[15:0] != 16'h0000) board.fail($sformatf("ringlet 2 local fair rate %04h while forwarding above the unreserved rate, expected 0", data[15:0]));
+      repeat (3 * 128) @(posedge tx_clk);
+      if (board.wire_fair_rate[3] != 16'h0000) board.fail($sformatf("r3_txd: fairness frame rate %04h, expected ringlet 2's local fair rate 0", board.wire_fair_rate[3]));
+    end
+    wait_delivered(100000.0);
     pass();
   endtask
 
@@ -1874,6 +1894,7 @@ module rpr_mac_tb;
     int expect_hec [4];
     int expect_ttl [4];
     int expect_aborts [4];
+    logic [15:0] last_fair_rate [4];
     logic [31:0] data;
     bring_up(1);
     for (int n = 0; n < 4; n++) begin
@@ -1961,6 +1982,16 @@ module rpr_mac_tb;
       reg_expect(n, REG_RX_ABORTS, expect_aborts[n], 32'h0000_FFFF);
     end
 
+    // fair rates for the partners
+    // Five more fairness frames make seven rates received on each ringlet since por_n, more than the partner's rate
+    // FIFO holds, so a receive reset that sent old rates again would leave the partner at an older one.
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 5; i++) begin
+        last_fair_rate[n] = 16'h1000 * 16'(n + 1) + 16'h0100 * 16'(i) + 16'h0011;
+        board.inject_rx(board.make_fair_frame(n, last_fair_rate[n]));
+      end
+    end
+
     // loss of signal in mid-frame, then recovery
     for (int n = 0; n < 4; n++) begin
       tb_frame f;
@@ -1973,6 +2004,15 @@ module rpr_mac_tb;
       restart_checks(n, 0);
     end
     wait_delivered(200000.0);
+
+    // A receive reset ends the rate stream of its ringlet, so each partner still holds the last rate received.
+    for (int n = 0; n < 4; n++) begin
+      reg_read(n ^ 1, REG_TX_FAIR, data);
+      if (data[31:16] != last_fair_rate[n]) begin
+        board.fail($sformatf("ringlet %0d allowed rate %04h, expected %04h, the last rate received on ringlet %0d", n ^ 1,
+                             data[31:16], last_fair_rate[n], n));
+      end
+    end
     pass();
   endtask
 
@@ -1980,12 +2020,18 @@ module rpr_mac_tb;
   task automatic test_lengths();
     int lengths [$];
     int add_class [4] = '{CLASS_A0, CLASS_B, CLASS_C, CLASS_A1};
+    tb_frame add;
+    tb_frame slow_a1;
     phase_check = 1;
     bring_up(1);
+    // Shapers pass from 32 bytes, so committed adds start after 256 clocks at 1/8 instead of 12,928. Ringlet 1 earns
+    // class A1 credit in single 1/64 steps, the smallest and odd step at width 24, so its class A1 frame leaves
+    // only on credit earned one step at a time.
     for (int n = 0; n < 4; n++) begin
       reg_write(n, REG_RATE_A0, 32'h2000_0000);
-      reg_write(n, REG_RATE_A1, 32'h2000_0000);
+      reg_write(n, REG_RATE_A1, (n == 1) ? 32'h0400_0000 : 32'h2000_0000);
       reg_write(n, REG_RATE_B, 32'h2000_0000);
+      reg_write(n, REG_SHAPER_LIMITS, {16'd1616, 16'd32});
       reg_write(NODE_TOP, REG_REGION + n, {7'd0, 9'd223, 7'd0, 9'd66});
     end
     wait_ring_cycles(32);
@@ -2006,8 +2052,19 @@ module rpr_mac_tb;
         n = i % 4;
         sc = add_class[(i / 4) % 4];
         if (sc >= CLASS_A1 && length > 512) sc = CLASS_B;
-        board.push_add(board.make_add_frame(n, length, sc));
+        add = board.make_add_frame(n, length, sc);
+        if (n == 1 && sc == CLASS_A1) slow_a1 = add;
+        board.push_add(add);
       end
+    end
+
+    // 32 bytes of class A1 credit take 2048 transmit clocks at 1/64, so 60 us covers the frames ahead as well.
+    while (!slow_a1.started) @(negedge core_clk);
+    begin
+      real deadline;
+      deadline = $realtime + 60000.0;
+      while (!slow_a1.seen_wire && $realtime < deadline) #(1000.0);
+      if (!slow_a1.seen_wire) board.fail("r1_txd: class A1 frame not sent 60 us after it was added, at a committed rate of 1/64");
     end
     wait_delivered(900000.0);
     pass();
@@ -2130,6 +2187,45 @@ module rpr_mac_tb;
     end
     wait_delivered(100000.0);
     for (int n = 0; n < 4; n++) reg_expect(NODE_TOP, REG_ADD_DISCARDS + n, discards_b[n] + 2, 32'hFFFF_FFFF);
+
+    // reservation returned after a class change
+    // An over-long class A1 frame follows a class C frame, with tuser still at class C in the idle cycles between.
+    // Its discard must return the class A reservation (65 words), not the class C one. Class A1 has no committed
+    // rate here, so a 512-byte A1 frame stays in region A and leaves 35 of its 100 words, too few for another.
+    begin
+      tb_frame leader;
+      tb_frame held;
+      leader = board.make_add_frame(3, 64, CLASS_C);
+      board.push_add(leader);
+      while (!leader.started || s_axis_tvalid) @(negedge core_clk);
+      repeat (4) @(negedge core_clk);
+      begin
+        tb_frame f;
+        f = board.make_add_frame(3, 600, CLASS_A1);
+        f.to_wire = 0;
+        board.push_add(f);
+      end
+      held = board.make_add_frame(3, 512, CLASS_A1);
+      board.push_add(held);
+      while (!held.started || s_axis_tvalid) @(negedge core_clk);
+      repeat (8) @(negedge core_clk);
+      repeat (64) begin
+        @(negedge core_clk);
+        if (s_axis_send[9] !== 1'b0) board.fail("s_axis_send[9] is 1 with 35 words of region A free, fewer than a largest frame");
+      end
+      reg_write(3, REG_SHAPER_LIMITS, {16'd3232, 16'd0});
+      wait_delivered(40000.0);
+      begin
+        int waited;
+        waited = 0;
+        while (s_axis_send[9] !== 1'b1 && waited < 512) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        if (s_axis_send[9] !== 1'b1) board.fail("s_axis_send[9] still 0 after region A of ringlet 3 emptied");
+      end
+      reg_expect(NODE_TOP, REG_ADD_DISCARDS + 3, discards_b[3] + 3, 32'hFFFF_FFFF);
+    end
     pass();
   endtask
 

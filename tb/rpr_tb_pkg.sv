@@ -505,6 +505,7 @@ package rpr_tb_pkg;
                        frame_by_tag.exists(payload_tag(data)) && frame_by_tag[payload_tag(data)].from_client ? ", client add" : ""));
         end
         wire_abort_frames[n]++;
+        if (trace) $display("%0.1f wire r%0d aborted after %0d bytes", $realtime, n, data.size());
         return;
       end
 
@@ -518,6 +519,7 @@ package rpr_tb_pkg;
         return;
       end
       if (data[1][5:4] == TYPE_FAIRNESS) begin
+        if (trace) $display("%0.1f wire r%0d fairness frame, rate %02h%02h", $realtime, n, data[18], data[19]);
         check_fairness_frame(n, data);
         return;
       end
