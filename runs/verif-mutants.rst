@@ -89,3 +89,131 @@ computed in ``mac_axis_in``, the replay branch of ``copy_end`` in
 class A0 add after ``RATE_A0`` is raised leaves about 88 us late on every
 ringlet, and we did not find the cause. The bench allows for it, and it is
 left to the transmit design.
+
+Third round (run verif-round3)
+==============================
+
+We added four checks taken from the interface specification and the plan,
+and changed no RTL, plusargs entry or existing check. The figures come from
+our own builds of each level's ``mutated.v`` of the last whole runs, compiled
+with the new bench as the sign-off builds it and run one survivor at a time
+against all twelve runs. Every mutant that those whole runs caught is still
+caught by the run that caught it. The whole runs of the landing commit
+repeat the draw (``ringlet-signoff-final`` and ``mac-signoff-final``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 16 20
+
+   * - run
+     - new check
+     - catches
+     - seen to fail
+   * - ``lengths``
+     - ringlet 1 commits class A1 at 1/64 of the line (one credit step at
+       width 24) with a low limit of 32 bytes, and its class A1 frame must
+       reach the wire within 60 us of entering (32 bytes take 26.3 us)
+     - ``rpr_mac`` 13
+     - "class A1 frame not sent 60 us after it was added"
+   * - ``latency``
+     - ringlet 2 commits half the line to class A0 and forwards class A1
+       frames back to back with fairness on, so TX_FAIR[15:0] and the rate of
+       the fairness frames on ``r3_txd`` must be 0
+     - ``rpr_mac`` 103
+     - "local fair rate 7fff while forwarding above the unreserved rate"
+   * - ``errors``
+     - each ringlet receives five more distinct fair rates and then a loss of
+       signal, and the partner's allowed rate must still be the last received
+     - ``rpr_ringlet`` 13
+     - "allowed rate 1211, expected 1411"
+   * - ``copy_burst``
+     - an over-long class A1 frame follows a class C frame, and a held
+       512-byte A1 frame leaves 35 of 100 words, so ``s_axis_send[9]`` must
+       be 0 until it leaves and 1 after, with one more discard counted
+     - ``rpr_mac`` 95
+     - "s_axis_send[9] is 1 with 35 words of region A free"
+
+Three of these checks sit behind one that fails first. We showed them on
+scratch designs outside the repository: mutant 103 without the TX_FAIR check
+fails the rate on ``r3_txd``, a ``mac_axis_in`` that ignores the frees of
+region A fails the return of ``s_axis_send[9]``, and one that does not count
+class A1 discards fails ADD_DISCARDS_R3. The ``lengths`` run lowers the
+shapers' low limit to 32 bytes, so committed adds no longer wait 12,928
+clocks for 1616 bytes of credit. It shrank from 206 us to 152 us, which pays
+for the new stimulus. Simulated time of the twelve runs fell from 2251 us to
+2243 us, and CPU time rose by 2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 20 20 24
+
+   * - level
+     - draw
+     - before
+     - after
+     - bar
+   * - ``rpr_ringlet``
+     - all
+     - 23 of 30
+     - 24 of 30
+     - 26, not met
+   * - ``rpr_ringlet``
+     - control
+     - 16 of 20
+     - 16 of 20
+     - 14, met
+   * - ``rpr_mac``
+     - all
+     - 21 of 30
+     - 22 of 30
+     - 26, not met
+   * - ``rpr_mac``
+     - control
+     - 15 of 20
+     - 17 of 20
+     - 14, met
+
+Survivors left in the draw over all modules, and why no run reaches them:
+
+* ``rpr_mac`` 9, a HEC bit in ``mac_axis_in``. The partition writes the
+  class and the HEC of every add frame again (``rlt_tx_sel``), so the top's
+  HEC and class byte never reach a pin. The wire monitor checks the HEC of
+  every frame. This makes the top's HEC logic redundant, which we list as a
+  weakness. We left it in, because the RTL is frozen and the rule for mutants
+  keeps the design as it is drawn.
+* ``rpr_mac`` 30, the held value of ``fair_adv_rate_q``. The top takes the
+  rate only with its valid, and the loaded value is checked on ``r2_txd``.
+* ``rpr_mac`` 14, ``add_take`` of class C without ``take``. It differs only
+  when class C could start while the transmitter is stopped or unloaded, and
+  no state combines those.
+* ``rpr_mac`` 6, ``drop_descriptor`` inverted. It acts only while the
+  ringlet is taken out of service, when the add frame on the wire must end
+  with the abort code anyway.
+* ``rpr_mac`` 18, a link's clear without its DOWN term. It clears for a few
+  cycles at link-up, before the FIFO moves data.
+* ``rpr_mac`` 24, the status snapshot's ``started_q`` toggling. The
+  ``errors`` run still reads exact counters with it. We take it that the
+  snapshot round trip is an odd number of ring clocks, but did not measure
+  it.
+* ``rpr_mac`` 28 and ``rpr_ringlet`` 21, a ``reset_sync`` stage not reset.
+  The release comes one clock early, which zero-delay simulation hides
+  behind the first configuration load.
+* ``rpr_mac`` 23, the ``rlt_tx_intake`` state at a frame's last entry. Most
+  likely the DROP arm, after which the intake waits in HEAD instead of SKIP
+  with the write pointer already set back. A scratch copy with that change
+  passed all twelve runs, so we take it as equivalent, without a proof.
+* ``rpr_ringlet`` 1, ``own_start`` without ``!own_q``. It needs a second
+  command for the same node while it answers, which the master never sends.
+* ``rpr_ringlet`` 2, the full flag of the received-rate FIFO. Rates come at
+  least one 24-byte frame apart and the core side reads each at once.
+* ``rpr_ringlet`` 14, the PTQ SRAM read enable stuck at 1. The PTQ takes the
+  read data on the same edge as the next write.
+* ``rpr_ringlet`` 25, ``out_data_q`` of the ring node not reset. The top node
+  zeroes data without valid, so it never reaches ``rr_out_data``.
+* ``rpr_ringlet`` 28, a case match of ``limit_open_q``. It loads a value that
+  always equals the held one at that step.
+
+The control draw meets its bar at both levels. Its survivors ``rpr_mac`` 90,
+97 and 108 and ``rpr_ringlet`` 90, 96, 97 and 109 were looked at only
+briefly: ``rpr_mac`` 90 needs a full copy FIFO, which the core side never
+allows, and 108 needs a frame of one byte.
