@@ -11,3 +11,7 @@ simulate_check = $(SIM_EXE) sim -nospecify --threads $(CHECK_SIM_THREADS) --buil
 CHECK_PNR_THREADS := 2
 run_flat_session = cd $(ROOT) && env $(3) $(PNR_EXE) -no_init -no_splash -threads $(CHECK_PNR_THREADS) -exit \
 	-log $(2) $(1) > /dev/null
+
+# UNMATCHED NAMES
+# Fails when the timer's log $(1) warns that a constraint names nothing.
+no_unmatched_names = ! grep -E "^\[WARNING STA-[0-9]+\].*not found" $(1)

@@ -9,6 +9,10 @@ PNR_EXE     ?= laypnr
 PNR_THREADS := 4
 run_layout = cd $(ROOT) && FLOW_BLOCK=$(1) FLOW_STAGE=$(2) $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit -log build/$(1)/$(2).log flow/lib/run.tcl
 
+# A script of our own in the layout tool: $(1) its environment, $(2) its log,
+# $(3) the script.
+run_layout_script = cd $(ROOT) && $(1) $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit -log $(2) $(3)
+
 run_views = cd $(ROOT) && FLOW_BLOCK=$(1) FLOW_STAGE=$(2) FLOW_CORNER=$(3) $(PNR_EXE) -no_init -no_splash \
 	-threads $(PNR_THREADS) -exit -log build/$(1)/views/$(3).log flow/lib/views.tcl
 
@@ -27,3 +31,6 @@ run_stream = $(STREAM_EXE) -zz -rd def_file=$(1) -rd gds_file=$(2) -rd layer_map
 # SIMULATION AND EQUIVALENCE
 SIM_EXE   ?= poppy
 EQUIV_EXE ?= eqcheck
+
+# The programs that CI must find on the path.
+ci_tool_names = $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(VIEWER_EXE)
