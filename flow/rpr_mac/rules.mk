@@ -49,8 +49,7 @@ $(BUILD)/rpr_mac/final.png: $(BUILD)/rpr_mac/final.odb flow/lib/picture.tcl
 # The tree's insertion delay at the partitions' clock pins and the top's
 # registers, one corner a session, on the extracted final database.
 $(BUILD)/rpr_mac/final.clock_%.txt: $(BUILD)/rpr_mac/final.odb flow/rpr_mac/clock_report.tcl
-	cd $(ROOT) && FLOW_CORNER=$* $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit \
-	  -log $(BUILD)/rpr_mac/final.clock_$*.log flow/rpr_mac/clock_report.tcl > /dev/null
+	$(call run_layout_script,FLOW_CORNER=$*,$(BUILD)/rpr_mac/final.clock_$*.log,flow/rpr_mac/clock_report.tcl) > /dev/null
 
 .PHONY: clocks-rpr_mac
 clocks-rpr_mac: $(BUILD)/rpr_mac/final.clock_slow.txt $(BUILD)/rpr_mac/final.clock_fast.txt
@@ -73,9 +72,8 @@ final-rpr_mac: $(BUILD)/rpr_mac/final.odb $(BUILD)/rpr_mac/final.gds
 define placed_check
 .PHONY: check-placed-$(1)
 check-placed-$(1): $(BUILD)/$(1)/$(2).odb
-	cd $(ROOT) && CHECK_BLOCK=$(1) CHECK_STAGE=$(2) $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit \
-	  -log $(BUILD)/$(1)/$(2).checks.log scripts/ci_placed_checks.tcl > /dev/null
-	@! grep -E "^\[WARNING STA-[0-9]+\].*not found" $(BUILD)/$(1)/$(2).checks.log
+	$$(call run_layout_script,CHECK_BLOCK=$(1) CHECK_STAGE=$(2),$(BUILD)/$(1)/$(2).checks.log,scripts/ci_placed_checks.tcl) > /dev/null
+	@$$(call no_unmatched_names,$(BUILD)/$(1)/$(2).checks.log)
 	@grep -q "^placed checks: pass" $(BUILD)/$(1)/$(2).checks.log
 endef
 $(eval $(call placed_check,rpr_ringlet,global))
@@ -91,7 +89,7 @@ CI_STEPS := signoff-rpr_ringlet signoff-rpr_mac $(if $(filter 1,$(CI_MUTANTS)),m
 
 .PHONY: ci ci-tools $(addprefix ci-step-,$(CI_STEPS))
 ci-tools:
-	@echo $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(VIEWER_EXE)
+	@echo $(ci_tool_names)
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
