@@ -120,6 +120,38 @@ $(eval $(call block_rules,rpr_ringlet,$(RINGLET_RTL),$(RINGLET_PARAMS)))
 check-floorplan-rpr_ringlet: $(BUILD)/rpr_ringlet/global.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/rpr_ringlet/global.def --settings flow/rpr_ringlet/setup.tcl
 
+# SUPPLY FEED POINTS
+# The top's sign-off configuration takes its feed points from the routed DEF.
+# They are written again, and committed, whenever the die changes size.
+.PHONY: feed-points
+feed-points: $(BUILD)/rpr_mac/final.odb
+	python3 scripts/feed_points.py --def $(BUILD)/rpr_mac/final.def --config signoff/rpr_mac.toml
+
+# The top's routed layout, measured against its floorplan targets.
+.PHONY: check-floorplan-rpr_mac check-floorplan-rpr_mac-bad
+MAC_FLOORPLAN_CHECK = python3 scripts/check_mac_floorplan.py --settings flow/rpr_mac/setup.tcl \
+	--ringlet-lef $(BUILD)/rpr_ringlet/views/rpr_ringlet.lef
+check-floorplan-rpr_mac: $(BUILD)/rpr_mac/final.odb
+	$(MAC_FLOORPLAN_CHECK) --def $(BUILD)/rpr_mac/final.def
+
+# A copy of that layout with u_ringlet1 unmirrored, one SRAM of the lower row
+# flipped, r1_rxd[0] moved to the west edge and a channel limit under the
+# built channels must be refused for each of these faults.
+BAD_MAC_FLOORPLAN_FAULTS := "partition orientation: u_ringlet1" "SRAM orientation" "pin side: r1_rxd\[0\]" "channel"
+check-floorplan-rpr_mac-bad: $(BUILD)/rpr_mac/final.odb
+	@mkdir -p $(BUILD)/checks
+	sed -e 's/^\(    - u_ringlet1 rpr_ringlet + FIXED ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' \
+	  -e '0,/RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( \([0-9]*\) \([0-9]*\) ) N ;/s//RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( \1 \2 ) FS ;/' \
+	  -e '/^    - r1_rxd\[0\] /,/PLACED/s/PLACED ( [0-9]* \([0-9]*\) )/PLACED ( 360 \1 )/' \
+	  $(BUILD)/rpr_mac/final.def > $(BUILD)/checks/bad_mac.def
+	@status=0; $(MAC_FLOORPLAN_CHECK) --def $(BUILD)/checks/bad_mac.def --channel-limit 30 \
+	  > $(BUILD)/checks/bad_mac_floorplan.txt || status=$$?; cat $(BUILD)/checks/bad_mac_floorplan.txt; \
+	  test $$status -eq 1 || { echo "the top floorplan check ended with $$status on the bad layout"; exit 1; }
+	@for fault in $(BAD_MAC_FLOORPLAN_FAULTS); do \
+	  grep -q "^FAIL $$fault" $(BUILD)/checks/bad_mac_floorplan.txt || { echo "the top floorplan check missed: $$fault"; exit 1; }; \
+	done
+	@echo "the top floorplan check refuses the bad layout"
+
 # The kept bad floorplan must be refused for its known faults, and by a clean
 # verdict (exit 1), not by a crash.
 BAD_FLOORPLAN_FAULTS := "macro orientation" "macro order" "keep-out" "pin side" "supply symmetry" "ring pins" "scan chain 0: clocked by"

@@ -35,7 +35,7 @@ signoff: final-rpr_ringlet views-rpr_ringlet final-rpr_mac
 	@failed=0; \
 	signoff run signoff/rpr_ringlet.toml --out $(SIGNOFF_OUT)/rpr_ringlet || failed=1; \
 	signoff run signoff/rpr_mac.toml --out $(SIGNOFF_OUT)/rpr_mac || failed=1; \
-	for check in check-floorplan-rpr_ringlet check-xprop-rpr_ringlet check-xprop-rpr_mac check-scan-rpr_ringlet \
+	for check in check-floorplan-rpr_ringlet check-floorplan-rpr_mac check-xprop-rpr_ringlet check-xprop-rpr_mac check-scan-rpr_ringlet \
 	    check-scan-rpr_mac check-flat-timing check-clock-targets handoff; do \
 	  $(MAKE) --no-print-directory FLAT_TOP_RUN=$(SIGNOFF_OUT)/rpr_mac FLAT_BLOCK_RUN=$(SIGNOFF_OUT)/rpr_ringlet \
 	    $$check || { echo "failed: $$check"; failed=1; }; \
