@@ -10,9 +10,10 @@ gds = "build/rpr_mac/final.gds"
 # SUPPLY FEEDS
 # The chip's core ring meets every full-length strap at the core edge: the
 # TopMetal2 straps at their west and east ends and the TopMetal1 straps at
-# their south and north ends. These points follow the floorplan of the last
-# routed database (build/rpr_mac/final.def) and must be taken again when the
-# die changes size.
+# their south and north ends. The points below follow the routed database and
+# are written again by 'make feed-points' when the die changes size.
+# BEGIN FEED POINTS
+# Written by scripts/feed_points.py from build/rpr_mac/final.def: 'make feed-points'.
 [power]
 sources.VDD = [
   ["TopMetal2", 8.68, 30.24], ["TopMetal2", 2640.44, 30.24], ["TopMetal2", 8.68, 105.84],
@@ -49,22 +50,22 @@ sources.VDD = [
   ["TopMetal2", 2640.44, 3507.84], ["TopMetal2", 8.68, 3583.44], ["TopMetal2", 2640.44, 3583.44],
   ["TopMetal2", 8.68, 3659.04], ["TopMetal2", 2640.44, 3659.04], ["TopMetal2", 8.68, 3734.64],
   ["TopMetal2", 2640.44, 3734.64], ["TopMetal2", 8.68, 3810.24], ["TopMetal2", 2640.44, 3810.24],
-  ["TopMetal1", 18.48, 15.49], ["TopMetal1", 18.48, 3870.35], ["TopMetal1", 95.06, 15.49],
-  ["TopMetal1", 95.06, 3870.35], ["TopMetal1", 171.64, 15.49], ["TopMetal1", 171.64, 3870.35],
-  ["TopMetal1", 248.22, 15.49], ["TopMetal1", 248.22, 3870.35], ["TopMetal1", 324.80, 15.49],
-  ["TopMetal1", 324.80, 3870.35], ["TopMetal1", 401.38, 15.49], ["TopMetal1", 401.38, 3870.35],
-  ["TopMetal1", 477.96, 15.49], ["TopMetal1", 477.96, 3870.35], ["TopMetal1", 554.54, 15.49],
-  ["TopMetal1", 554.54, 3870.35], ["TopMetal1", 631.12, 15.49], ["TopMetal1", 631.12, 3870.35],
-  ["TopMetal1", 707.70, 15.49], ["TopMetal1", 707.70, 3870.35], ["TopMetal1", 784.28, 15.49],
-  ["TopMetal1", 784.28, 3870.35], ["TopMetal1", 860.86, 15.49], ["TopMetal1", 860.86, 3870.35],
-  ["TopMetal1", 937.44, 15.49], ["TopMetal1", 937.44, 3870.35], ["TopMetal1", 1014.02, 15.49],
-  ["TopMetal1", 1014.02, 3870.35], ["TopMetal1", 1090.60, 15.49], ["TopMetal1", 1090.60, 3870.35],
-  ["TopMetal1", 1167.18, 15.49], ["TopMetal1", 1167.18, 3870.35], ["TopMetal1", 2086.14, 15.49],
-  ["TopMetal1", 2086.14, 3870.35], ["TopMetal1", 2162.72, 15.49], ["TopMetal1", 2162.72, 3870.35],
-  ["TopMetal1", 2239.30, 15.49], ["TopMetal1", 2239.30, 3870.35], ["TopMetal1", 2315.88, 15.49],
-  ["TopMetal1", 2315.88, 3870.35], ["TopMetal1", 2392.46, 15.49], ["TopMetal1", 2392.46, 3870.35],
-  ["TopMetal1", 2469.04, 15.49], ["TopMetal1", 2469.04, 3870.35], ["TopMetal1", 2545.62, 15.49],
-  ["TopMetal1", 2545.62, 3870.35], ["TopMetal1", 2622.20, 15.49], ["TopMetal1", 2622.20, 3870.35],
+  ["TopMetal1", 18.48, 15.49], ["TopMetal1", 18.48, 3824.99], ["TopMetal1", 95.06, 15.49],
+  ["TopMetal1", 95.06, 3824.99], ["TopMetal1", 171.64, 15.49], ["TopMetal1", 171.64, 3824.99],
+  ["TopMetal1", 248.22, 15.49], ["TopMetal1", 248.22, 3824.99], ["TopMetal1", 324.80, 15.49],
+  ["TopMetal1", 324.80, 3824.99], ["TopMetal1", 401.38, 15.49], ["TopMetal1", 401.38, 3824.99],
+  ["TopMetal1", 477.96, 15.49], ["TopMetal1", 477.96, 3824.99], ["TopMetal1", 554.54, 15.49],
+  ["TopMetal1", 554.54, 3824.99], ["TopMetal1", 631.12, 15.49], ["TopMetal1", 631.12, 3824.99],
+  ["TopMetal1", 707.70, 15.49], ["TopMetal1", 707.70, 3824.99], ["TopMetal1", 784.28, 15.49],
+  ["TopMetal1", 784.28, 3824.99], ["TopMetal1", 860.86, 15.49], ["TopMetal1", 860.86, 3824.99],
+  ["TopMetal1", 937.44, 15.49], ["TopMetal1", 937.44, 3824.99], ["TopMetal1", 1014.02, 15.49],
+  ["TopMetal1", 1014.02, 3824.99], ["TopMetal1", 1090.60, 15.49], ["TopMetal1", 1090.60, 3824.99],
+  ["TopMetal1", 1167.18, 15.49], ["TopMetal1", 1167.18, 3824.99], ["TopMetal1", 2086.14, 15.49],
+  ["TopMetal1", 2086.14, 3824.99], ["TopMetal1", 2162.72, 15.49], ["TopMetal1", 2162.72, 3824.99],
+  ["TopMetal1", 2239.30, 15.49], ["TopMetal1", 2239.30, 3824.99], ["TopMetal1", 2315.88, 15.49],
+  ["TopMetal1", 2315.88, 3824.99], ["TopMetal1", 2392.46, 15.49], ["TopMetal1", 2392.46, 3824.99],
+  ["TopMetal1", 2469.04, 15.49], ["TopMetal1", 2469.04, 3824.99], ["TopMetal1", 2545.62, 15.49],
+  ["TopMetal1", 2545.62, 3824.99], ["TopMetal1", 2622.20, 15.49], ["TopMetal1", 2622.20, 3824.99],
 ]
 sources.VSS = [
   ["TopMetal2", 8.68, 68.04], ["TopMetal2", 2640.44, 68.04], ["TopMetal2", 8.68, 143.64],
@@ -100,24 +101,25 @@ sources.VSS = [
   ["TopMetal2", 8.68, 3470.04], ["TopMetal2", 2640.44, 3470.04], ["TopMetal2", 8.68, 3545.64],
   ["TopMetal2", 2640.44, 3545.64], ["TopMetal2", 8.68, 3621.24], ["TopMetal2", 2640.44, 3621.24],
   ["TopMetal2", 8.68, 3696.84], ["TopMetal2", 2640.44, 3696.84], ["TopMetal2", 8.68, 3772.44],
-  ["TopMetal2", 2640.44, 3772.44], ["TopMetal2", 8.68, 3848.04], ["TopMetal2", 2640.44, 3848.04],
-  ["TopMetal1", 24.68, 11.71], ["TopMetal1", 24.68, 3866.57], ["TopMetal1", 101.26, 11.71],
-  ["TopMetal1", 101.26, 3866.57], ["TopMetal1", 177.84, 11.71], ["TopMetal1", 177.84, 3866.57],
-  ["TopMetal1", 254.42, 11.71], ["TopMetal1", 254.42, 3866.57], ["TopMetal1", 331.00, 11.71],
-  ["TopMetal1", 331.00, 3866.57], ["TopMetal1", 407.58, 11.71], ["TopMetal1", 407.58, 3866.57],
-  ["TopMetal1", 484.16, 11.71], ["TopMetal1", 484.16, 3866.57], ["TopMetal1", 560.74, 11.71],
-  ["TopMetal1", 560.74, 3866.57], ["TopMetal1", 637.32, 11.71], ["TopMetal1", 637.32, 3866.57],
-  ["TopMetal1", 713.90, 11.71], ["TopMetal1", 713.90, 3866.57], ["TopMetal1", 1632.86, 11.71],
-  ["TopMetal1", 1632.86, 3866.57], ["TopMetal1", 1709.44, 11.71], ["TopMetal1", 1709.44, 3866.57],
-  ["TopMetal1", 1786.02, 11.71], ["TopMetal1", 1786.02, 3866.57], ["TopMetal1", 1862.60, 11.71],
-  ["TopMetal1", 1862.60, 3866.57], ["TopMetal1", 1939.18, 11.71], ["TopMetal1", 1939.18, 3866.57],
-  ["TopMetal1", 2015.76, 11.71], ["TopMetal1", 2015.76, 3866.57], ["TopMetal1", 2092.34, 11.71],
-  ["TopMetal1", 2092.34, 3866.57], ["TopMetal1", 2168.92, 11.71], ["TopMetal1", 2168.92, 3866.57],
-  ["TopMetal1", 2245.50, 11.71], ["TopMetal1", 2245.50, 3866.57], ["TopMetal1", 2322.08, 11.71],
-  ["TopMetal1", 2322.08, 3866.57], ["TopMetal1", 2398.66, 11.71], ["TopMetal1", 2398.66, 3866.57],
-  ["TopMetal1", 2475.24, 11.71], ["TopMetal1", 2475.24, 3866.57], ["TopMetal1", 2551.82, 11.71],
-  ["TopMetal1", 2551.82, 3866.57], ["TopMetal1", 2628.40, 11.71], ["TopMetal1", 2628.40, 3866.57],
+  ["TopMetal2", 2640.44, 3772.44], ["TopMetal1", 24.68, 11.71], ["TopMetal1", 24.68, 3821.21],
+  ["TopMetal1", 101.26, 11.71], ["TopMetal1", 101.26, 3821.21], ["TopMetal1", 177.84, 11.71],
+  ["TopMetal1", 177.84, 3821.21], ["TopMetal1", 254.42, 11.71], ["TopMetal1", 254.42, 3821.21],
+  ["TopMetal1", 331.00, 11.71], ["TopMetal1", 331.00, 3821.21], ["TopMetal1", 407.58, 11.71],
+  ["TopMetal1", 407.58, 3821.21], ["TopMetal1", 484.16, 11.71], ["TopMetal1", 484.16, 3821.21],
+  ["TopMetal1", 560.74, 11.71], ["TopMetal1", 560.74, 3821.21], ["TopMetal1", 637.32, 11.71],
+  ["TopMetal1", 637.32, 3821.21], ["TopMetal1", 713.90, 11.71], ["TopMetal1", 713.90, 3821.21],
+  ["TopMetal1", 1632.86, 11.71], ["TopMetal1", 1632.86, 3821.21], ["TopMetal1", 1709.44, 11.71],
+  ["TopMetal1", 1709.44, 3821.21], ["TopMetal1", 1786.02, 11.71], ["TopMetal1", 1786.02, 3821.21],
+  ["TopMetal1", 1862.60, 11.71], ["TopMetal1", 1862.60, 3821.21], ["TopMetal1", 1939.18, 11.71],
+  ["TopMetal1", 1939.18, 3821.21], ["TopMetal1", 2015.76, 11.71], ["TopMetal1", 2015.76, 3821.21],
+  ["TopMetal1", 2092.34, 11.71], ["TopMetal1", 2092.34, 3821.21], ["TopMetal1", 2168.92, 11.71],
+  ["TopMetal1", 2168.92, 3821.21], ["TopMetal1", 2245.50, 11.71], ["TopMetal1", 2245.50, 3821.21],
+  ["TopMetal1", 2322.08, 11.71], ["TopMetal1", 2322.08, 3821.21], ["TopMetal1", 2398.66, 11.71],
+  ["TopMetal1", 2398.66, 3821.21], ["TopMetal1", 2475.24, 11.71], ["TopMetal1", 2475.24, 3821.21],
+  ["TopMetal1", 2551.82, 11.71], ["TopMetal1", 2551.82, 3821.21], ["TopMetal1", 2628.40, 11.71],
+  ["TopMetal1", 2628.40, 3821.21],
 ]
+# END FEED POINTS
 
 # MODES
 [[mode]]
@@ -140,7 +142,7 @@ name = "rpr_ringlet"
 lef = "build/rpr_ringlet/views/rpr_ringlet.lef"
 gds = "build/rpr_ringlet/final.gds"
 lib = { slow = "build/rpr_ringlet/views/rpr_ringlet_slow.lib", typical = "build/rpr_ringlet/views/rpr_ringlet_typical.lib", fast = "build/rpr_ringlet/views/rpr_ringlet_fast.lib" }
-report = "build/signoff-ringlet-full/report.json"
+report = "build/signoff/rpr_ringlet/report.json"
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # The partitions' chains pass straight through the top, so their ports stay

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+"""Writes the supply feed points of the top's sign-off configuration from its routed DEF."""
+
+import argparse
+import re
+import sys
+
+BEGIN = "# BEGIN FEED POINTS"
+END = "# END FEED POINTS"
+
+
+def full_straps(def_text, net, layer, axis, low, high, slack):
+    """Stripes of a supply net on a layer that run from low to high along the axis, within slack at each end."""
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", def_text, re.S | re.M).group(1)
+    entry = re.search(rf"^\s+- {net} (.*?);\s*$", section, re.S | re.M)
+    if entry is None:
+        raise SystemExit(f"feed points: no special net {net}")
+    straps = set()
+    for x0, y0, x1, y1 in re.findall(rf"{layer} \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", entry.group(1)):
+        x0, y0, x1, y1 = map(int, (x0, y0, x1, y1))
+        start, end, across = (x0, x1, y0) if axis == "x" else (y0, y1, x0)
+        if start <= low + slack and end >= high - slack:
+            straps.add((start, end, across))
+    return sorted(straps, key=lambda strap: strap[2])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--inset", type=float, default=1.0, help="um inside each strap end")
+    parser.add_argument("--slack", type=float, default=5.0, help="um that a full strap may stop short of the core edge")
+    args = parser.parse_args()
+
+    text = open(args.def_file).read()
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = [tuple(map(int, r)) for r in re.findall(r"^ROW \S+ \S+ (\d+) (\d+)", text, re.M)]
+    core_low_x, core_low_y = min(x for x, _ in rows), min(y for _, y in rows)
+    die = tuple(map(int, re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()))
+    # The core margin is the same on every side, before the rows snap up at the south.
+    core_high_x = die[2] - core_low_x
+    core_high_y = die[3] - core_low_x
+    inset = round(args.inset * dbu)
+    slack = round(args.slack * dbu)
+
+    lines = [BEGIN, f"# Written by scripts/feed_points.py from {args.def_file}: 'make feed-points'.", "[power]"]
+    for net in ("VDD", "VSS"):
+        points = []
+        for start, end, y in full_straps(text, net, "TopMetal2", "x", core_low_x, core_high_x, slack):
+            points += [("TopMetal2", start + inset, y), ("TopMetal2", end - inset, y)]
+        for start, end, x in full_straps(text, net, "TopMetal1", "y", core_low_y, core_high_y, slack):
+            points += [("TopMetal1", x, start + inset), ("TopMetal1", x, end - inset)]
+        if not points:
+            raise SystemExit(f"feed points: {net} has no full-length strap")
+        lines.append(f"sources.{net} = [")
+        for index in range(0, len(points), 3):
+            lines.append("  " + " ".join(f'["{layer}", {x / dbu:.2f}, {y / dbu:.2f}],' for layer, x, y in points[index:index + 3]))
+        lines.append("]")
+    lines.append(END)
+
+    config = open(args.config).read()
+    if config.count(BEGIN) != 1 or config.count(END) != 1:
+        raise SystemExit(f"feed points: {args.config} needs one '{BEGIN}' and one '{END}' line")
+    head, rest = config.split(BEGIN + "\n", 1)
+    _, tail = rest.split(END + "\n", 1)
+    open(args.config, "w").write(head + "\n".join(lines) + "\n" + tail)
+    count = sum(line.count("TopMetal") for line in lines)
+    print(f"feed points: {count} points written to {args.config}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
