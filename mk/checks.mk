@@ -1,6 +1,6 @@
 include tools/checks.mk
 
-CHECKS_DIR ?= $(BUILD)/checks2
+CHECKS_DIR ?= $(BUILD)/checks
 
 # MODELS AND SOURCES
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -112,8 +112,8 @@ check-scan-bad:
 # FLAT TIMING
 # The top's netlist is linked with the partition's, and each level takes the
 # parasitics that its own sign-off run extracted, corner by corner.
-FLAT_TOP_RUN ?= $(BUILD)/signoff-mac-full
-FLAT_BLOCK_RUN ?= $(BUILD)/signoff-ringlet-full
+FLAT_TOP_RUN ?= $(BUILD)/signoff/rpr_mac
+FLAT_BLOCK_RUN ?= $(BUILD)/signoff/rpr_ringlet
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
 FLAT_BLOCK_NETLIST ?= $(FLAT_BLOCK_RUN)/layout/final.v
 FLAT_TOP_PARASITICS ?= $(FLAT_TOP_RUN)/parasitics
