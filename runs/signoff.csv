@@ -5,9 +5,13 @@ rpr_ringlet,bench_line_permille,1000
 rpr_ringlet,cell_area_um2,680848
 rpr_ringlet,core_area_um2,1.63926e+06
 rpr_ringlet,die_area_um2,1.67294e+06
+rpr_ringlet,excepted_endpoints,5862
+rpr_ringlet,exceptions,12
 rpr_ringlet,hold_slack_ns,0.041609
+rpr_ringlet,max_delays_ns,85.555
 rpr_ringlet,period_ns,8.695
 rpr_ringlet,power_mw,29.2721
 rpr_ringlet,setup_slack_ns,1.99993
 rpr_ringlet,synth_cells,31311
+rpr_ringlet,timed_endpoints,33263
 rpr_ringlet,wire_length_um,1.7138e+06
