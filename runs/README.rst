@@ -439,9 +439,8 @@ Records:
 * ``verif-mutants.rst``: the mutant and coverage round of the bench
 * ``checks-flat.rst``: flat timing, reset domains, clock targets, scan
   shift and four-state runs on the sign-off databases
+* ``signoff-final.rst``: the whole sign-off runs of both levels on one
+  commit (ringlet-signoff-final and mac-signoff-final), with the project's
+  own checks on them (flat-final, scan-final, check-floorplan)
 
-Not yet done: a sign-off run of the record check on the partition's row,
-which was added to ``runs/signoff.csv`` after ringlet-signoff-full, the
-kit's density deck, and a top sign-off on the RTL of commit fe2af60. The
-top's levels check fails until the partition passes a run on the current
-RTL.
+Not yet done: the kit's density deck.

@@ -1,4 +1,20 @@
 name,figure,value
+rpr_mac,bench_classa_latency_cycles,24
+rpr_mac,bench_client_burst_permille,1000
+rpr_mac,bench_line_permille,1000
+rpr_mac,cell_area_um2,1.05007e+06
+rpr_mac,core_area_um2,1.00452e+07
+rpr_mac,die_area_um2,1.01545e+07
+rpr_mac,excepted_endpoints,12720
+rpr_mac,exceptions,30
+rpr_mac,hold_slack_ns,0.088222
+rpr_mac,max_delays_ns,61.555
+rpr_mac,period_ns,8.695
+rpr_mac,power_mw,163.154
+rpr_mac,setup_slack_ns,0.28288
+rpr_mac,synth_cells,39460
+rpr_mac,timed_endpoints,47332
+rpr_mac,wire_length_um,4.34021e+06
 rpr_ringlet,bench_classa_latency_cycles,24
 rpr_ringlet,bench_client_burst_permille,1000
 rpr_ringlet,bench_line_permille,1000
