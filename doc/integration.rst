@@ -3,8 +3,8 @@ Integration notes
 =================
 
 We deliver ``rpr_mac`` as a hard block in IHP SG13G2. It was planned at about
-2.5 mm by 3.5 mm. Built with the 2573.76 um partition (run mac-final-3) it is
-2649.12 um by 3878.52 um. The framers of the two rings sit at pads west and east of it and the
+2.5 mm by 3.5 mm. Built with the 2573.76 um partition (run mac-final-4) it is
+2649.12 um by 3833.16 um. The framers of the two rings sit at pads west and east of it and the
 packet switch sits to the south, so the block's ringlet ports are on its west
 and east edges, the client streams on the south edge and the register ring on
 the north edge. It holds four copies of the hardened partition ``rpr_ringlet``

@@ -815,8 +815,8 @@ Block
 -----
 
 The block was planned at about 2.5 mm by 3.5 mm. Built with partition views
-2573.76 um wide (run mac-final-3) it is 2649.12 um by 3878.52 um, 0.38 mm
-taller than planned because the top's own logic is 3.3 times its estimate.
+2573.76 um wide (run mac-final-4) it is 2649.12 um by 3833.16 um, 0.33 mm
+taller than planned because the top's own logic is 2.9 times its estimate.
 
 * We stack the partitions south to north: ``u_ringlet0`` (R0), ``u_ringlet1``
   (MY), ``u_ringlet2`` (R0), ``u_ringlet3`` (MY). Each partition's short ends
@@ -892,7 +892,9 @@ with the run that made it (the run records are in ``runs/``).
        24 (ringlet-signoff-full), after 32,073 cells, 29,597 logic cells and
        6,806 registers at 32 (ringlet-synth)
      - 47,215 cells, 10,001 registers, 823,223 um² (mac-synth), then
-       43,208 logic cells (rtl-credit-grant)
+       43,208 logic cells (rtl-credit-grant), and 39,460 cells, 37,512
+       logic cells and 9,708 registers with the FIFO clock gates
+       (mac-signoff-final)
    * - standard-cell area after global placement, with scan
      - 621,396 um² (ringlet-r1), 672,556 um² in the present outline
        (ringlet-r18)
@@ -903,13 +905,13 @@ with the run that made it (the run records are in ``runs/``).
        area, 40.0% of the core less macros (mac-global6)
    * - after routing
      - 680,848 um², 36,139 cells, 54.1% (ringlet-r26)
-     - 1,075,872 um², 62,267 cells, 41.8% of the core less partitions and
-       SRAMs (mac-final-3)
+     - 1,050,071 um², 57,641 cells, 42.8% of the core less partitions and
+       SRAMs (mac-final-4)
    * - outline
      - 2573.76 um by 650 um, from the placed area at 52% (ringlet-r23,
        built in ringlet-r26)
-     - 2649.12 um by 3878.52 um, channels 37.96 um, bands 359.10 um
-       (mac-final-3)
+     - 2649.12 um by 3833.16 um, channels 37.96 um, bands 336.42 um
+       (mac-final-4)
 
 The top's width is the partition's plus side margins of 29.76 um and
 30.24 um and two 7.68 um core margins, so the 2573.76 um partition gives the
