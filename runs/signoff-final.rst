@@ -101,6 +101,13 @@ flat-final, scan-final and the floorplan checks), all passing:
      - 4 of 4 partition chains and 20 of 20 top chains intact
    * - four-state run after reset
      - 13 partition and 28 top outputs known, on RTL and netlist
+   * - clock stop and restart (bench ``+test=clock_stop +seed=3`` in
+       mac-signoff-final)
+     - 261 frames checked on the wire and 31 at ``m_axis``, none lost or
+       duplicated on the running ringlets, 27 lost on stopped ringlets where
+       a reset or restart allows it. Each restarted ringlet forwards a
+       1616-byte frame that reaches its pins exactly 512 periods after the
+       restart.
    * - partition floorplan (routed)
      - utilization 53.7% against 52% +- 2%
    * - top floorplan (routed)
