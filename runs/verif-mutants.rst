@@ -213,6 +213,14 @@ Survivors left in the draw over all modules, and why no run reaches them:
 * ``rpr_ringlet`` 28, a case match of ``limit_open_q``. It loads a value that
   always equals the held one at that step.
 
+The whole runs on commit ``cf2cad2`` repeat the draw on the frozen RTL. The
+partition's (ringlet-signoff-final) catches 24 of 30, as above. The top's
+(mac-signoff-final) catches 21 of 30, because the FIFO change redrew one
+mutant in ``mac_axis_out``: ``beat_valid`` stuck at 1 in the write enable of
+entry 1. It writes that entry only while the write pointer rests on it, which
+is before the entry holds a beat, so no run can see it. We take it as
+equivalent, without a proof.
+
 The control draw meets its bar at both levels. Its survivors ``rpr_mac`` 90,
 97 and 108 and ``rpr_ringlet`` 90, 96, 97 and 109 were looked at only
 briefly: ``rpr_mac`` 90 needs a full copy FIFO, which the core side never
