@@ -217,9 +217,11 @@ The whole runs on commit ``cf2cad2`` repeat the draw on the frozen RTL. The
 partition's (ringlet-signoff-final) catches 24 of 30, as above. The top's
 (mac-signoff-final) catches 21 of 30, because the FIFO change redrew one
 mutant in ``mac_axis_out``: ``beat_valid`` stuck at 1 in the write enable of
-entry 1. It writes that entry only while the write pointer rests on it, which
-is before the entry holds a beat, so no run can see it. We take it as
-equivalent, without a proof.
+entry 1. It writes that entry whenever the write pointer rests on it. That
+is harmless while the entry is free, but when the FIFO is full the pointer
+rests on the oldest beat, which the mutant then overwrites. No run holds
+``m_axis_tready`` low long enough to fill the FIFO, so this is a gap in the
+bench.
 
 The control draw meets its bar at both levels. Its survivors ``rpr_mac`` 90,
 97 and 108 and ``rpr_ringlet`` 90, 96, 97 and 109 were looked at only
