@@ -136,6 +136,7 @@ module rpr_mac_tb;
   int          background_count [4];
   bit          client_respect_send [4];
   int          egress_ready_mode;       // 0 always ready, 1 random
+  bit          egress_hold;             // m_axis_tready held low
   bit          stall_check;             // tready must not stay low for long
   int          stall_limit;
 
@@ -182,6 +183,7 @@ module rpr_mac_tb;
     egress_spans_measured = 0;
     burst_measure = 0;
     egress_ready_mode = 0;
+    egress_hold = 0;
     phase_check = 0;
     stall_check = 0;
     stall_limit = 16;
@@ -492,7 +494,7 @@ module rpr_mac_tb;
   int     egress_open;
   int     egress_span_cycles;
   int     egress_span_beats;
-
+  int     egress_beats;                 // accepted since por_n rose
 
   initial begin : egress_monitor
     int tid;
@@ -502,11 +504,13 @@ module rpr_mac_tb;
     egress_open = 0;
     egress_span_cycles = 0;
     egress_span_beats = 0;
+    egress_beats = 0;
     m_axis_tready = 1'b0;
     wait (clocks_ready);
     forever begin
       @(negedge core_clk);
-      m_axis_tready = (egress_ready_mode == 0) ? 1'b1 : board.random32()[0];
+      if (egress_hold) m_axis_tready = 1'b0;
+      else m_axis_tready = (egress_ready_mode == 0) ? 1'b1 : board.random32()[0];
       if (egress_flush) begin
         egress_flush = 0;
         for (int i = 0; i < 4; i++) egress_buffer[i].delete();
@@ -519,6 +523,7 @@ module rpr_mac_tb;
       if (!reset_seen || por_n !== 1'b1) begin
         for (int i = 0; i < 4; i++) egress_buffer[i].delete();
         egress_open = 0;
+        egress_beats = 0;
         continue;
       end
       beat = (m_axis_tvalid === 1'b1) && m_axis_tready;
@@ -527,6 +532,7 @@ module rpr_mac_tb;
       end
       if (beat) begin
         egress_span_beats++;
+        egress_beats++;
         tid = m_axis_tid;
         if ($isunknown(m_axis_tid) || $isunknown(m_axis_tkeep) || $isunknown(m_axis_tlast)) board.fail("m_axis control unknown with tvalid");
         if (egress_buffer[tid].size() == 0) egress_open++;
@@ -2124,6 +2130,33 @@ module rpr_mac_tb;
     pass();
   endtask
 
+  // Each hold starts once the count of accepted beats modulo 8 is the hold's index. The output register and the
+  // eight egress FIFO entries then fill, and the write pointer rests on a different entry in every hold while no
+  // beat arrives. A 400-cycle hold stores under 40 words a ringlet, far from a full region, so nothing may drop.
+  task automatic egress_holds();
+    int cycles [8] = '{140, 310, 100, 230, 400, 170, 260, 120};
+    for (int k = 0; k < 8; k++) begin
+      int waited;
+      waited = 0;
+      repeat (24) @(negedge core_clk);
+      #0.2;
+      while (egress_beats % 8 != k && waited < 2000) begin
+        @(negedge core_clk);
+        #0.2;
+        waited++;
+      end
+      if (egress_beats % 8 != k) begin
+        board.fail($sformatf("egress hold %0d: copied beats stopped before the hold began", k));
+        return;
+      end
+      egress_hold = 1;
+      repeat (cycles[k]) @(negedge core_clk);
+      #0.2;
+      if (m_axis_tvalid !== 1'b1) board.fail($sformatf("egress hold %0d: no beat waiting at m_axis after %0d cycles", k, cycles[k]));
+      egress_hold = 0;
+    end
+  endtask
+
   // TEST: COPIED FRAMES FINISHING TOGETHER, AND TWO CLIENT FRAMES OF ONE CLASS
   task automatic test_copy_burst();
     real         start_ns;
@@ -2132,17 +2165,29 @@ module rpr_mac_tb;
     tb_frame     first;
     tb_frame     second;
     int          discards_b [4];
+    tb_frame     longest [4];
     bring_up(1);
     egress_ready_mode = 0;
     start_ns = $realtime + 2000.0;
     for (int n = 0; n < 4; n++) begin
-      tb_frame f;
-      f = board.make_rx_frame(n, LENGTH_MAX, KIND_COPY, CLASS_C);
-      f.start_after_ns = start_ns;
-      board.inject_rx(f);
+      longest[n] = board.make_rx_frame(n, LENGTH_MAX, KIND_COPY, CLASS_C);
+      longest[n].start_after_ns = start_ns;
+      board.inject_rx(longest[n]);
       for (int i = 0; i < 60; i++) board.inject_rx(board.make_rx_frame(n, 24, KIND_COPY, board.random_range(0, 3)));
     end
-    wait_delivered(100000.0);
+
+    // held egress
+    // Mixed lengths behind the short frames keep copies arriving until the last hold ends.
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 16; i++) board.inject_rx(board.make_rx_frame(n, board.random_range(24, 160), KIND_COPY, board.random_range(0, 3)));
+    end
+    fork
+      begin
+        while (!(longest[0].seen_client && longest[1].seen_client && longest[2].seen_client && longest[3].seen_client)) #(100.0);
+        egress_holds();
+      end
+      wait_delivered(100000.0);
+    join
     for (int n = 0; n < 4; n++) reg_expect(NODE_TOP, REG_RCV_DROPS + n, 32'd0, 32'hFFFF_FFFF);
     for (int n = 0; n < 4; n++) begin
       int copied;
