@@ -2,9 +2,10 @@
 Whole sign-off, both levels
 ===========================
 
-Both levels were signed off whole on the layouts, RTL and configuration of
-commit ``cf2cad2``: the partition first (run ringlet-signoff-final, 23
-minutes), then the top (run mac-signoff-final, 48 minutes). The partition's
+Both levels were signed off whole on the layouts, RTL, bench and
+configuration of commit ``82c68d8``: the partition first (run
+ringlet-signoff-final, 26 minutes), then the top (run mac-signoff-final,
+about 50 minutes). The partition's
 layout is ringlet-r26, rebuilt from synthesis with the present flow to the
 same DEF, and the top's is mac-final-4. Each run wrote its record rows
 (``--record``) into ``runs/signoff.csv``.
@@ -40,10 +41,10 @@ same DEF, and the top's is mac-final-4. Each run wrote its record rows
      - 37,512 (39,000)
    * - coverage, lines / branches
      - 97.09% / 94.26%
-     - 97.35% / 94.63%
+     - 97.35% / 94.72%
    * - mutants, all modules / control (bars 26 and 14)
      - 24 / 16 of 30 and 20
-     - 21 / 17 of 30 and 20
+     - 22 / 17 of 30 and 20
 
 Both runs leave the mutant check open. ``runs/verif-mutants.rst`` gives
 each survivor and its reason. The top's check of levels stays open because
@@ -57,8 +58,13 @@ the partition's own run says OPEN, not PASS:
 The top's LVS and DRC take the partition as clean from that same report,
 whose LVS and DRC passed on the same GDS. Neither run checked density.
 
-The first pair of runs
-======================
+Earlier pairs of runs
+=====================
+
+A pair on commit ``cf2cad2`` (ringlet-signoff-5 and mac-signoff-5) gave the
+same results on the same layouts, except that the top caught 21 of 30
+mutants. Its draw had a survivor in the egress FIFO that no run reached,
+which a new check in ``copy_burst`` now catches (``verif-mutants.rst``).
 
 A first pair on commit ``979c28d`` (ringlet-signoff-4 and mac-signoff-4)
 found three faults of our own making, none in the layout.
@@ -80,7 +86,8 @@ Own checks on these runs
 ========================
 
 The project's own checks ran on the two runs' netlists and parasitics (runs
-flat-final, scan-final and the floorplan checks), all passing:
+flat-final, scan-final and the floorplan checks), all passing. They gave the
+same figures on the runs of ``cf2cad2`` and ``82c68d8``:
 
 .. list-table::
    :header-rows: 1

@@ -214,14 +214,22 @@ Survivors left in the draw over all modules, and why no run reaches them:
   always equals the held one at that step.
 
 The whole runs on commit ``cf2cad2`` repeat the draw on the frozen RTL. The
-partition's (ringlet-signoff-final) catches 24 of 30, as above. The top's
-(mac-signoff-final) catches 21 of 30, because the FIFO change redrew one
+partition's (ringlet-signoff-5) catches 24 of 30, as above. The top's
+(mac-signoff-5) catches 21 of 30, because the FIFO change redrew one
 mutant in ``mac_axis_out``: ``beat_valid`` stuck at 1 in the write enable of
 entry 1. It writes that entry whenever the write pointer rests on it. That
 is harmless while the entry is free, but when the FIFO is full the pointer
-rests on the oldest beat, which the mutant then overwrites. No run holds
-``m_axis_tready`` low long enough to fill the FIFO, so this is a gap in the
-bench.
+rests on the oldest beat, which the mutant then overwrites. No run held
+``m_axis_tready`` low long enough to fill the FIFO, so this was a gap in the
+bench. The ``copy_burst`` run now holds it low eight times, for 100 to 400
+core cycles, each hold starting when a different entry is next to be
+written, while copies keep arriving. The FIFO then stays full with the write
+pointer on each entry in turn, and no frame may be lost, since a 400-cycle
+hold fills about 34 of the 256 words of a receive region. The mutant fails
+the run (``m_axis tid 1: unexpected frame of 16 bytes``), and the run's
+earlier catches (13, 20, 95 and 98 of that draw) still fail it. The run grew
+from 211 to 232 us. The whole runs on commit ``82c68d8`` give 22 of 30 at
+the top and 24 of 30 at the partition.
 
 The control draw meets its bar at both levels. Its survivors ``rpr_mac`` 90,
 97 and 108 and ``rpr_ringlet`` 90, 96, 97 and 109 were looked at only
