@@ -917,6 +917,28 @@ The top's width is the partition's plus side margins of 29.76 um and
 30.24 um and two 7.68 um core margins, so the 2573.76 um partition gives the
 die of 2649.12 um. The bands are derived again from the top's cell area.
 
+Outline goals at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At RTL freeze each level's outline is held to the area that 52% utilization
+gives for the frozen design. The sign-off limits carry it as a goal on the
+die area.
+
+* Partition: the routed standard-cell area of 680,848 um² at 52% needs
+  1,309,323 um² of core outside the SRAMs. With the three SRAMs
+  (379,925 um²) the core is 1,689,248 um², and the present core margins
+  (3.84 um at the ends and 3.78 um at the bottom and 7.4 um at the top, 33,681
+  um² in all) bring the die to 1,722,929 um². The goal is 1,723,000 um².
+* Block: a partition at that ceiling and 650 um tall is 2650.77 um wide. The
+  top's routed cell area of 1,050,071 um² at 52%, plus its six 512x64 SRAMs
+  (900,612 um²), needs a band 1077.18 um tall across the 2710.77 um between
+  the core margins. The die is then 2650.77 + 2 x 30 + 2 x 7.68 = 2726.13 um
+  wide and 4 x 650 + 3 x 40 + 40 + 2 x 7.68 + 1077.18 = 3852.54 um tall, so
+  10,502,515 um². The goal is 10,503,000 um².
+
+The layouts of commit ``82c68d8`` meet both goals, with 1,672,944 um² for the
+partition and 10,154,501 um² for the block.
+
 Clock trees
 ===========
 

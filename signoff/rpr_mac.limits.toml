@@ -88,3 +88,11 @@ min = 1000                     # one beat per core cycle within a burst
 [[goal]]
 figure = "bench_max_classa_latency_cycles"
 max = 32                       # class A transit, first byte in to first byte out
+
+# OUTLINE, from RTL freeze
+# Four partitions at their own outline ceiling, three 40 um channels, 30 um
+# side margins, a 40 um north margin and the top's own routed cell area
+# (1,050,071 um²) at 52% of its band less its six SRAMs.
+[[goal]]
+figure = "die_area_um2"
+max = 10503000

@@ -35,3 +35,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0               # 25 MHz on every clock port
 uncertainty_ns = [0.05, 1.2]
+
+# OUTLINE, from RTL freeze
+# The frozen design's routed standard-cell area (680,848 um²) at 52% of the
+# core less its three SRAMs (379,925 um²), plus the present core margins.
+[[goal]]
+figure = "die_area_um2"
+max = 1723000
