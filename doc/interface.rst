@@ -609,6 +609,264 @@ arrival. Of the 8.434 ns of a core period left after uncertainty, the top keeps
 The parameter ``RATE_WIDTH`` (24, and 24 to 40 accepted) sets the width of
 the rate filters and shaper credits and changes no port.
 
+Edges in this section are counted in the clock of the pin. A pin sampled "at
+edge k" is taken by the k-th rising edge. An output that changes "after edge
+k" changes at edge k and is first seen by edge k + 1. Figures that cross
+between clocks were measured at the nominal periods (core 8.695 ns, transmit
+and receive 12.86 ns, ring 40 ns) over many clock phases. Where a figure has
+a range, a bench must accept every value in it.
+
+Outputs at rest and in reset
+----------------------------
+
+Every output is a register, except ``tx_clk_fwd`` and ``scan_out``. "In
+reset" means that the reset input of the output's domain is low, and the
+output takes that value at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 16 16 30
+
+   * - output
+     - clock
+     - in reset
+     - after reset
+     - while idle
+   * - ``txd``, ``tx_ctl``
+     - ``tx_clk``
+     - 0, 00
+     - 0, 00
+     - 0, 00. ``txd`` is 0 whenever ``tx_ctl`` is 00
+   * - ``tx_clk_fwd``
+     - ``tx_clk``
+     - runs
+     - runs
+     - a copy of the ``tx_clk`` it is given
+   * - ``tx_idle``
+     - ``tx_clk``
+     - 0
+     - 0
+     - 0 while ``oos_req`` is low
+   * - ``add_credit``
+     - ``core_clk``
+     - 000
+     - 000
+     - 000
+   * - ``rcv_valid``, ``rcv_last``, ``rcv_odd``, ``rcv_abort``
+     - ``core_clk``
+     - 0
+     - 0
+     - 0
+   * - ``rcv_data``
+     - ``core_clk``
+     - 0
+     - 0
+     - the last word sent
+   * - ``fair_adv_valid``, ``fair_rcv_valid``
+     - ``core_clk``
+     - 0
+     - 0
+     - 0
+   * - ``fair_adv_rate``, ``fair_rcv_rate``
+     - ``core_clk``
+     - 0
+     - 0
+     - the last rate
+   * - ``rr_out_valid``
+     - ``ring_clk``
+     - 0
+     - 0
+     - 0
+   * - ``rr_out_data``
+     - ``ring_clk``
+     - 0
+     - ``rr_in_data`` of the edge before
+     - ``rr_in_data`` of the edge before
+   * - ``scan_out``
+     - 
+     - 0
+     - 0
+     - 0
+
+``rr_out_data`` follows ``rr_in_data`` one ring clock late whether or not the
+byte is valid. The one exception is the ring clock between a command for this
+node and its response, in which ``rr_out_data`` is 0.
+
+Input limits
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - input
+     - limit
+   * - ``rxd``, ``rx_ctl``
+     - any sequence of line codes. Frames, fairness frames included, may
+       follow back to back, a new first byte in the clock after a last byte
+   * - ``add_*``
+     - one word per core clock, and only with a credit of its region held.
+       Each region takes a descriptor and then the frame's data words
+   * - ``peer_adv_*``
+     - one pulse per rate. Four rates may wait for their fairness frames, and
+       a fifth that comes before the first of them has started on ``txd`` is
+       lost
+   * - ``peer_rcv_*``
+     - one pulse per rate, at least two core clocks apart
+   * - ``rr_in_*``
+     - packets of six bytes on consecutive ring clocks, back to back if
+       needed. After a command for this node (hop 0) the next packet must not
+       start until the seventh ring clock after its first byte
+   * - ``oos_req``
+     - a level, changed at any time
+   * - ``rx_rst_n``, ``core_rst_n``, ``tx_rst_n``
+     - asynchronous, any length
+   * - ``ring_rst_n``
+     - synchronous to ``ring_clk``
+
+Register ring at a partition node
+---------------------------------
+
+A packet whose first byte is sampled at edge k is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - packet
+     - at ``rr_out``
+   * - command with hop 0
+     - ``rr_out_valid`` low after edge k, then the six response bytes after
+       edges k + 1 to k + 6
+   * - command with hop 1 to 7
+     - the six bytes after edges k to k + 5, hop less one
+   * - response, or op 00
+     - the six bytes after edges k to k + 5, unchanged
+
+A response returns the register value as it was at the edge that sampled the
+address byte (k + 1). A write takes effect after byte 5 only if byte 5 is
+valid.
+
+If a packet starts at edge k + 6, right after a command for this node, its
+first byte is lost and its other five bytes follow the response with no gap,
+so the packets after it on the ring are misaligned. The master never does
+this, because it keeps one command on the ring.
+
+Timing at the pins
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - from
+     - to
+   * - ``rx_clk`` edge that samples byte 19 of a copied frame
+     - first ``rcv_valid`` after the 5th or 6th ``core_clk`` edge after it.
+       The first ten words then leave on consecutive core clocks, and later
+       words one per word received
+   * - ``rx_clk`` edge that samples the last byte of a copied frame
+     - ``rcv_last`` after the 4th or 5th ``core_clk`` edge after it
+   * - ``rx_clk`` edge that samples byte 0 of a class A transit frame, idle
+       line
+     - byte 0 on ``txd`` 23 to 24 transmit periods later
+   * - ``core_clk`` edge that samples ``peer_adv_valid``, idle line
+     - byte 0 of the fairness frame on ``txd`` after the 3rd ``tx_clk`` edge
+       after it
+   * - one ``fair_adv_valid`` pulse
+     - the next one advertisement interval later (INTERVALS [15:0] transmit
+       clocks, so 1479 or 1480 core clocks at the default 1000). The first
+       comes about one interval after the transmit domain is loaded
+
+The status snapshots are described under "Partition registers".
+
+Out of service
+--------------
+
+``oos_req`` passes through a two-flop synchronizer in ``tx_clk``. Counted from
+the ``tx_clk`` edge k at which its first flop samples the new level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - ``tx_idle`` and ``txd``
+   * - ``oos_req`` rises, no frame on ``txd``
+     - ``tx_idle`` high after edge k + 2
+   * - ``oos_req`` rises inside a frame
+     - the frame is sent to its end, and ``tx_idle`` rises one clock after
+       its last byte, with the first idle code on ``tx_ctl``
+   * - ``oos_req`` high
+     - no frame starts on ``txd`` after edge k + 2, and staged add frames
+       that have not started are discarded
+   * - ``oos_req`` falls
+     - ``tx_idle`` low after edge k + 2
+   * - ``tx_rst_n`` rises while ``oos_req`` is high
+     - ``tx_idle`` high after edge 5 of the release
+
+Reset release
+-------------
+
+Each of ``rx_rst_n``, ``core_rst_n`` and ``tx_rst_n`` ends its domain's reset
+on the second edge of the domain clock after it rises. The reset input is
+taken to rise between two edges, at least 1 ns before the next one, and that
+next edge is edge 1. ``ring_rst_n`` is sampled, so edge 1 is the first edge
+that samples it high.
+
+The receive, core and transmit domains then load their configuration from
+the ring node. A domain waits three of its own clocks after its reset ends,
+and takes the next load request of the ring node. While a domain is not
+loaded the ring node repeats its request every few ring clocks, so
+the load ends between edge 6 and about four ring clocks later. The receive
+and core domains pass nothing on until they are loaded, and the transmit
+domain starts no frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 24 24
+
+   * - input rises
+     - first observable event
+     - at or after
+     - before
+   * - ``ring_rst_n``
+     - a command sampled at edge 1 is answered, its response after edges 2
+       to 7
+     - edge 1: answered
+     - edge 0: not answered
+   * - ``ring_rst_n``, other domains running
+     - a read of a transmit register answers status 00 (the domain reloads
+       the reset values)
+     - byte 0 at edge 3: 00
+     - byte 0 at edge 2: 01
+   * - ``rx_rst_n``
+     - a frame is taken (counted in RX_FRAMES, passed on) if byte 0 is
+       sampled at the edge at which the load ends, or later
+     - edge 16 or later: taken
+     - edge 5 or earlier: ignored
+   * - ``core_rst_n``, transmit running
+     - first ``add_credit`` pulse, 111, then 111 on each of the next 15 core
+       clocks
+     - after edge 9 to 11
+     - 000
+   * - ``core_rst_n``
+     - ``rcv_*`` and ``fair_rcv_*`` start once the core domain is loaded
+     - edge 6 to 19
+     - 
+   * - ``tx_rst_n``, core running
+     - first ``add_credit`` pulse, 111, then 16 in all as above
+     - 119 to 137 ns after the rise
+     - 000
+   * - ``tx_rst_n``
+     - the transmit domain is loaded, and frames may start on ``txd``
+     - edge 6 to 15
+     - 
+
+For the receive domain the load edge L lies from 6 to 15. A frame whose byte
+0 is sampled at edge L is taken and one sampled at edge L - 1 is ignored. The
+line must also have shown an idle or a last-byte code since the reset ended.
+
 Line codes
 ==========
 
@@ -1296,9 +1554,20 @@ arrives on ``peer_rcv_*``.
 
 A domain is ready when it is out of reset, holds the ring's values, and no
 load to it is under way. A write makes its domain not ready for about three
-ring clocks while the new word is loaded. The ring node refreshes its copy of
-each domain's status about every four ring clocks, and keeps the last copy
-while the domain is in reset.
+ring clocks while the new word is loaded.
+
+The counters reach the ring node as snapshots. The node takes a new snapshot
+of each domain's counters every three ring clocks, whatever the domain's
+clock, and keeps the last one while the domain is in reset. A read does not
+wait for a snapshot. It returns the node's copy at the clock of its address
+byte, so the response leaves as early as any other. Counted from the domain
+clock edge at which a counter changes, a read whose byte 0 is sampled at the
+6th ring clock edge after it or later returns the new value, and one sampled
+at the 2nd edge or earlier returns the old value (measured 2.4 to 5.4 ring
+periods). All counters of a domain are taken at the same domain clock edge,
+so a read never returns a value half changed, and two counters of one domain
+read in one snapshot agree with each other. Reads in separate commands may
+come from different snapshots.
 
 Rules:
 
