@@ -939,6 +939,248 @@ die area.
 The layouts of commit ``82c68d8`` meet both goals, with 1,672,944 um² for the
 partition and 10,154,501 um² for the block.
 
+Cells and registers by unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. BEGIN UNIT COUNTS (written by scripts/unit_counts.py, 'make unit-counts')
+
+The counts below are taken from the synthesized netlists
+``build/rpr_ringlet/synth.v`` and ``build/rpr_mac/synth.v``, which the sign-off
+runs ringlet-signoff-final and mac-signoff-final read. Synthesis flattens each
+level, and only the registers, SRAMs and clock gates keep their instance path
+(``u_tx.u_stq``, ``g_add[2].u_add_buf``), which names their unit. Each cell
+that synthesis named afresh is counted with the nearest named cells that it
+feeds, if cells of that unit are also in its fan-in, and otherwise with the
+nearest named cells that feed it. Logic that a unit computes only for a
+neighbour's registers therefore stays with it (``rlt_tx_sel`` in front of the
+pin registers of ``rlt_tx_if``), but logic at a boundary between two units may
+land on either side. Every cell is counted once, so each total equals the
+level's own count. Logic cells leave out buffers and tie cells, as the sign-off
+size check does, and cell area is the Liberty area of the standard cells
+without the SRAMs. A unit that contains other units is given with its own logic
+only.
+
+.. list-table:: ``rpr_ringlet``
+   :header-rows: 1
+   :widths: 30 12 12 12 14 10 10
+
+   * - unit
+     - cells
+     - logic cells
+     - registers
+     - cell area (um²)
+     - share of logic cells
+     - SRAMs
+   * - ``rlt_rx_if``
+     - 52
+     - 41
+     - 10
+     - 873
+     - 0.1%
+     -
+   * - ``rlt_rx_parse``
+     - 942
+     - 908
+     - 190
+     - 16,417
+     - 3.2%
+     -
+   * - ``rlt_rx_cross``
+     - 4,096
+     - 3,714
+     - 941
+     - 73,645
+     - 12.9%
+     -
+   * - ``rlt_tx_intake``
+     - 1,803
+     - 1,634
+     - 377
+     - 30,834
+     - 5.7%
+     -
+   * - ``rlt_ptq``
+     - 1,325
+     - 1,242
+     - 283
+     - 23,074
+     - 4.3%
+     - 1
+   * - ``rlt_stq``
+     - 3,232
+     - 2,997
+     - 726
+     - 57,170
+     - 10.4%
+     - 2
+   * - ``rlt_add_stage``
+     - 5,787
+     - 5,315
+     - 1,324
+     - 104,092
+     - 18.4%
+     -
+   * - ``rlt_fair_cross``
+     - 1,209
+     - 1,141
+     - 329
+     - 23,583
+     - 4.0%
+     -
+   * - ``rlt_shaper`` x4
+     - 2,033
+     - 2,016
+     - 164
+     - 26,335
+     - 7.0%
+     -
+   * - ``rlt_fairness``
+     - 3,588
+     - 3,349
+     - 565
+     - 55,093
+     - 11.6%
+     -
+   * - ``rlt_tx_sel`` own logic
+     - 770
+     - 753
+     - 75
+     - 10,239
+     - 2.6%
+     -
+   * - ``rlt_tx_if``
+     - 11
+     - 11
+     - 10
+     - 521
+     - 0.0%
+     -
+   * - ``rlt_copy``
+     - 976
+     - 892
+     - 208
+     - 17,198
+     - 3.1%
+     -
+   * - ``rlt_ring_node``
+     - 5,410
+     - 4,736
+     - 1,366
+     - 102,797
+     - 16.4%
+     -
+   * - ``rlt_tx`` own logic
+     - 64
+     - 64
+     - 60
+     - 2,967
+     - 0.2%
+     -
+   * - ``rpr_ringlet`` own logic
+     - 13
+     - 9
+     - 6
+     - 377
+     - 0.0%
+     -
+   * - total
+     - 31,311
+     - 28,822
+     - 6,634
+     - 545,215
+     - 100%
+     - 3
+
+``rlt_add_stage``, ``rlt_ring_node`` and ``rlt_rx_cross`` hold 48% of the logic
+cells of ``rpr_ringlet``.
+
+.. list-table:: ``rpr_mac``
+   :header-rows: 1
+   :widths: 30 12 12 12 14 10 10
+
+   * - unit
+     - cells
+     - logic cells
+     - registers
+     - cell area (um²)
+     - share of logic cells
+     - SRAMs
+   * - ``mac_axis_in``
+     - 6,653
+     - 6,535
+     - 2,501
+     - 164,808
+     - 17.4%
+     -
+   * - ``mac_add_buf`` x4
+     - 16,748
+     - 16,011
+     - 3,240
+     - 279,632
+     - 42.7%
+     - 4
+   * - ``mac_rcv_buf``
+     - 7,721
+     - 7,254
+     - 1,590
+     - 131,420
+     - 19.3%
+     - 2
+   * - ``mac_axis_out``
+     - 1,391
+     - 1,285
+     - 684
+     - 40,665
+     - 3.4%
+     -
+   * - ``mac_ring_master``
+     - 2,069
+     - 1,882
+     - 533
+     - 39,610
+     - 5.0%
+     -
+   * - ``mac_regs``
+     - 3,600
+     - 3,365
+     - 714
+     - 60,768
+     - 9.0%
+     -
+   * - ``mac_fair_xchg``
+     - 367
+     - 357
+     - 276
+     - 14,328
+     - 1.0%
+     -
+   * - ``mac_clkrst``
+     - 907
+     - 823
+     - 170
+     - 14,803
+     - 2.2%
+     -
+   * - ``rpr_mac`` own logic
+     - 4
+     - 0
+     - 0
+     - 29
+     - 0.0%
+     -
+   * - total
+     - 39,460
+     - 37,512
+     - 9,708
+     - 746,063
+     - 100%
+     - 6
+
+``mac_add_buf`` (x4), ``mac_rcv_buf`` and ``mac_axis_in`` hold 79% of the logic
+cells of ``rpr_mac``.
+
+.. END UNIT COUNTS
+
 Clock trees
 ===========
 

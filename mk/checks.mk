@@ -189,3 +189,112 @@ check-clock-targets-bad:
 	  test $$status -eq 1 && grep -q '^problem: core_clk: insertion' $(CHECKS_DIR)/clock_targets_bad.txt \
 	  || { echo "the clock target check did not refuse core_clk against the tight targets"; exit 1; }
 	@echo "the clock target check refuses targets that the tree misses"
+
+# A session result whose derates were taken off and which lacks one domain's
+# endpoint count must be refused for both.
+FLAT_BAD_RESULT := tests/cases/flat_timing_no_derate.txt
+.PHONY: check-flat-timing-report-bad
+check-flat-timing-report-bad:
+	@mkdir -p $(CHECKS_DIR)/flat_bad
+	@status=0; python3 scripts/flat_timing_report.py timing --top rpr_mac --limits $(FLAT_LIMITS) \
+	  --results $(FLAT_BAD_RESULT) --expect func:slow --out $(CHECKS_DIR)/flat_bad/REPORT_TIMING.txt \
+	  --resets $(CHECKS_DIR)/flat_bad/REPORT_RESETS.txt > /dev/null || status=$$?; \
+	  grep '^problem' $(CHECKS_DIR)/flat_bad/REPORT_TIMING.txt; \
+	  test $$status -eq 1 && grep -q '^problem: r2_tx slow: no endpoint count' $(CHECKS_DIR)/flat_bad/REPORT_TIMING.txt \
+	  && grep -q '^problem: func slow: derate late 1.000 early 1.000' $(CHECKS_DIR)/flat_bad/REPORT_TIMING.txt \
+	  || { echo "the flat timing report did not refuse the missing derate and endpoint count"; exit 1; }
+	@echo "the flat timing report refuses a result without derates or endpoint counts"
+
+# RESET RESULTS
+# The reset results are written from the flat run's reset lines, each level's
+# sign-off report and the bench's RESTART lines of the clock stop and
+# out-of-service runs. RESULTS_NAMES gives run names as PATH=NAME.
+RESULTS_FLAT ?= $(CHECKS_DIR)
+RESULTS_SIGNOFF ?= $(BUILD)/signoff/rpr_ringlet $(BUILD)/signoff/rpr_mac
+RESULTS_NAMES ?=
+RESULTS_OUT ?= doc/reset_results.rst
+RESTART_RUNS ?= clock_stop-3 oos-4
+RESTART_LOGS ?= $(foreach run,$(RESTART_RUNS),$(CHECKS_DIR)/restart/$(run).log)
+
+RESTART_SOURCES = $(call check_rtl,rpr_mac) \
+	$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rpr_mac.json"))["bench"]["files"]))')
+RESTART_PERIOD = $(shell python3 -c 'import json; print(json.load(open("designs/rpr_mac.json"))["clocks"][0]["period_ns"])')
+
+# $* is TEST-SEED, run as the sign-off bench runs it, with the core period last.
+$(CHECKS_DIR)/restart/%.log: FORCE
+	@mkdir -p $(@D)
+	@echo "bench run $*"
+	@$(call simulate_check,rpr_mac_tb,$(RESTART_SOURCES),,$(KIT_DEFINES),\
+	  +test=$(firstword $(subst -, ,$*)) +seed=$(lastword $(subst -, ,$*)) +period_ns=$(RESTART_PERIOD),$@) \
+	  || { tail -n 5 $@; echo "bench run $* failed"; exit 1; }
+
+.PHONY: reset-results check-reset-results-bad check-reset-results-lines
+reset-results: $(RESTART_LOGS)
+	python3 scripts/reset_results.py --flat $(RESULTS_FLAT) --signoff $(RESULTS_SIGNOFF) \
+	  --bench-logs $(RESTART_LOGS) $(addprefix --name ,$(RESULTS_NAMES)) --out $(RESULTS_OUT)
+
+# Hand-written RESTART lines with a loss, a duplicate, a late restart, a
+# missing receive stop and an unknown clock must each be refused.
+RESTART_BAD_FAULTS := "unparsed line" "no restart of ringlet 3 after its receive" "0 lost, 1 duplicated" \
+	"2 lost, 0 duplicated" "after 530 periods"
+check-reset-results-bad:
+	@mkdir -p $(CHECKS_DIR)/restart_bad
+	@status=0; python3 scripts/reset_results.py --bench-logs tests/cases/restart_lines_bad.log \
+	  --out $(CHECKS_DIR)/restart_bad/reset_results.rst 2> $(CHECKS_DIR)/restart_bad/problems.txt || status=$$?; \
+	  cat $(CHECKS_DIR)/restart_bad/problems.txt; \
+	  test $$status -eq 1 || { echo "the reset results ended with $$status on the bad RESTART lines"; exit 1; }
+	@for fault in $(RESTART_BAD_FAULTS); do \
+	  grep -q "^problem: .*$$fault" $(CHECKS_DIR)/restart_bad/problems.txt \
+	  || { echo "the reset results missed: $$fault"; exit 1; }; \
+	done
+	@echo "the reset results refuse the bad RESTART lines"
+
+# The hand-written log holds one RESTART line for each ringlet and kind of
+# stop, all within their limits, so it must pass with eight rows.
+check-reset-results-lines:
+	@mkdir -p $(CHECKS_DIR)/restart_lines
+	python3 scripts/reset_results.py --bench-logs tests/cases/restart_lines.log \
+	  --out $(CHECKS_DIR)/restart_lines/reset_results.rst
+	@test $$(grep -c '^     - pass$$' $(CHECKS_DIR)/restart_lines/reset_results.rst) -eq 8 \
+	  || { echo "the reset results did not pass the eight RESTART lines"; exit 1; }
+	@echo "the reset results read the eight RESTART lines"
+
+# CELLS BY UNIT
+# Each level's synthesized netlist, counted by unit against the sign-off run
+# that read it, is written into the plan between its markers. UNIT_RUN_NAMES
+# names the runs as LEVEL=NAME.
+UNIT_RUNS ?= $(BUILD)/signoff
+UNIT_RUN_NAMES ?=
+UNIT_ORDER := rlt_rx_if rlt_rx_parse rlt_rx_cross rlt_tx_intake rlt_ptq rlt_stq rlt_add_stage rlt_fair_cross \
+	rlt_shaper rlt_fairness rlt_tx_sel rlt_tx_if rlt_copy rlt_ring_node rlt_tx \
+	mac_axis_in mac_add_buf mac_rcv_buf mac_axis_out mac_ring_master mac_regs mac_fair_xchg mac_clkrst
+unit_run_name = $(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(UNIT_RUN_NAMES))),$(UNIT_RUNS)/$(1))
+
+# $(1) level, $(2) cell types of other levels
+define unit_count
+	@mkdir -p $(CHECKS_DIR)/units
+	python3 scripts/unit_counts.py count --netlist $(BUILD)/$(1)/synth.v --cells $(BUILD)/$(1)/synth.cells.txt \
+	  --design designs/$(1).json --liberty $(SLOW_LIB) $(SRAM_SLOW) --report $(UNIT_RUNS)/$(1)/report.json \
+	  --run $(call unit_run_name,$(1)) $(if $(2),--boundaries $(2)) --out $(CHECKS_DIR)/units/$(1).json
+endef
+
+.PHONY: unit-counts check-unit-counts-bad
+unit-counts:
+	$(call unit_count,rpr_ringlet,)
+	$(call unit_count,rpr_mac,rpr_ringlet)
+	python3 scripts/unit_counts.py place --levels $(CHECKS_DIR)/units/rpr_ringlet.json $(CHECKS_DIR)/units/rpr_mac.json \
+	  --order $(UNIT_ORDER) --plan doc/plan.rst
+
+# The partition's netlist counted against the top's sign-off report must be
+# refused, both for the netlist and for its totals.
+check-unit-counts-bad:
+	@mkdir -p $(CHECKS_DIR)/units_bad
+	@status=0; python3 scripts/unit_counts.py count --netlist $(BUILD)/rpr_ringlet/synth.v \
+	  --cells $(BUILD)/rpr_ringlet/synth.cells.txt --design designs/rpr_ringlet.json --liberty $(SLOW_LIB) $(SRAM_SLOW) \
+	  --report $(UNIT_RUNS)/rpr_mac/report.json --run bad --out $(CHECKS_DIR)/units_bad/rpr_ringlet.json \
+	  2> $(CHECKS_DIR)/units_bad/problems.txt || status=$$?; \
+	  cat $(CHECKS_DIR)/units_bad/problems.txt; \
+	  test $$status -eq 1 && grep -q '^problem: .* is not the netlist that' $(CHECKS_DIR)/units_bad/problems.txt \
+	  && grep -q '^problem: registers: 6634 counted' $(CHECKS_DIR)/units_bad/problems.txt \
+	  || { echo "the unit counts did not refuse the partition's netlist against the top's report"; exit 1; }
+	@echo "the unit counts refuse a netlist that the sign-off report did not read"

@@ -84,6 +84,7 @@ if {$mode eq "func"} {
   lappend domains ring {u_clkrst.u_ring_rst.stage2_q*}
 
   set reset_pins [get_pins -hierarchical */RESET_B]
+  set probes {}
   foreach {domain pattern} $domains {
     set cells [get_cells $pattern]
     if {[llength $cells] != 1} {
@@ -91,16 +92,42 @@ if {$mode eq "func"} {
     }
     set clock_pin [get_pins [get_full_name [lindex $cells 0]]/CLK]
     set figures {}
+    set counts {}
+    set clock none
     foreach {check side} {recovery max removal min} {
-      set paths [find_timing_paths -from $clock_pin -to $reset_pins -path_delay $side -group_path_count 1]
+      set paths [find_timing_paths -from $clock_pin -to $reset_pins -path_delay $side \
+        -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+      lappend counts [llength $paths]
       if {![llength $paths]} {
         lappend figures none
-      } else {
-        lappend figures [format %.3f [get_property [lindex $paths 0] slack]]
+        continue
+      }
+      set worst [lindex $paths 0]
+      lappend figures [format %.3f [get_property $worst slack]]
+      set clock [get_name [get_property $worst startpoint_clock]]
+      if {![dict exists $probes $side]} {
+        dict set probes $side [list $clock_pin [get_property $worst endpoint] [get_property $worst arrival]]
       }
     }
     puts $result "reset $mode $corner $domain [join $figures { }]"
+    puts $result "endpoints $mode $corner $domain $clock [join $counts { }]"
   }
+
+  # DERATE IN FORCE
+  # The first domain's worst paths are timed again without derates, and the
+  # ratio of their arrivals is the derate that the figures above carry.
+  unset_timing_derate
+  set ratios {}
+  foreach side {max min} {
+    if {![dict exists $probes $side]} {
+      lappend ratios none
+      continue
+    }
+    lassign [dict get $probes $side] from to derated
+    set plain [get_property [lindex [find_timing_paths -from $from -to $to -path_delay $side] 0] arrival]
+    lappend ratios [format %.3f [expr {$derated / $plain}]]
+  }
+  puts $result "derate $mode $corner [join $ratios { }]"
 }
 
 puts $result "complete $mode $corner"

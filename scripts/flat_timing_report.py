@@ -6,6 +6,8 @@ import sys
 from pathlib import Path
 
 RESET_DOMAINS = 15
+LATE_DERATE = 1.05
+EARLY_DERATE = 0.95
 
 
 def read_result(path):
@@ -22,10 +24,21 @@ def sources(args):
     return [f"{name}: {value}" for name, value in (entry.split("=", 1) for entry in args.source or [])]
 
 
+def derate_lines(derates):
+    if not derates:
+        return []
+    lines = ["Derates in force, measured on the worst reset paths (late, early):"]
+    for (mode, corner), (late, early) in sorted(derates.items()):
+        lines.append(f"{mode:6} {corner:6} {late:>6} {early:>6}")
+    return lines + [""]
+
+
 def timing(args):
     rows = []
     violators = []
     resets = []
+    endpoints = {}
+    derates = {}
     problems = []
     sessions = []
     for path in args.results:
@@ -52,6 +65,12 @@ def timing(args):
                         verdict = "FAIL"
                         problems.append(f"{domain} {corner} {check}: {figure}")
                 resets.append((domain, corner, recovery, removal, verdict))
+            elif kind == "endpoints" and len(fields) == 7:
+                _, mode, corner, domain, clock, recovery_count, removal_count = fields
+                endpoints[(domain, corner)] = (clock, int(recovery_count), int(removal_count))
+            elif kind == "derate" and len(fields) == 5:
+                _, mode, corner, late, early = fields
+                derates[(mode, corner)] = (late, early)
             else:
                 raise SystemExit(f"flat timing: {path}: unparsed line {' '.join(fields)}")
     for needed in args.expect:
@@ -62,6 +81,20 @@ def timing(args):
         if len(domains) != RESET_DOMAINS:
             problems.append(f"{len(domains)} reset domains timed at {corner}, {RESET_DOMAINS} expected")
 
+    # Every reset figure needs its endpoint count, and every functional
+    # session the derate that its paths carried.
+    for domain, corner, _, _, _ in resets:
+        if (domain, corner) not in endpoints:
+            problems.append(f"{domain} {corner}: no endpoint count")
+    for mode, corner in sorted({session for session in sessions if session[0] == "func"}):
+        if (mode, corner) not in derates:
+            problems.append(f"{mode} {corner}: no derate stated")
+            continue
+        late, early = derates[(mode, corner)]
+        if "none" in (late, early) or float(late) < LATE_DERATE - 0.0005 or float(early) > EARLY_DERATE + 0.0005:
+            problems.append(f"{mode} {corner}: derate late {late} early {early}, "
+                            f"{LATE_DERATE:.3f} and {EARLY_DERATE:.3f} expected")
+
     verdict = "FAIL" if problems else "PASS"
     text = [f"Flat timing of {args.top} with its partitions linked in, against {args.limits}", ""]
     text += sources(args) + [""]
@@ -70,6 +103,7 @@ def timing(args):
         text.append(f"{mode:6} {corner:6} {check:6} {group:14} {float(worst):9.3f} {float(total):10.3f} {int(count):9d}  {result}")
     text += ["", "Setup groups hold recovery (asynchronous) and the crossing bounds (path_delay);",
              "hold groups hold removal (asynchronous).", ""]
+    text += derate_lines(derates)
     if violators:
         text.append("Failing endpoints by pin:")
         for mode, corner, check, pin, count in violators:
@@ -80,10 +114,16 @@ def timing(args):
     Path(args.out).write_text("\n".join(text) + "\n")
 
     table = [f"Reset domains of {args.top}, flat, functional mode", ""]
-    table.append(f"{'domain':10} {'corner':6} {'recovery WNS (ns)':>18} {'removal WNS (ns)':>17}  result")
+    table.append(f"{'domain':10} {'clock':10} {'corner':6} {'endpoints':>9} {'recovery WNS (ns)':>18} "
+                 f"{'removal WNS (ns)':>17}  result")
     for domain, corner, recovery, removal, result in resets:
-        table.append(f"{domain:10} {corner:6} {recovery:>18} {removal:>17}  {result}")
-    reset_problems = [problem for problem in problems if "reset domains" in problem
+        clock, recovery_count, removal_count = endpoints.get((domain, corner), ("none", 0, 0))
+        count = str(recovery_count) if recovery_count == removal_count else f"{recovery_count}/{removal_count}"
+        table.append(f"{domain:10} {clock:10} {corner:6} {count:>9} {recovery:>18} {removal:>17}  {result}")
+    table += ["", "Endpoints are the reset pins that each domain's synchronizer reaches, timed for",
+              "recovery (and removal, after the slash where the two counts differ).", ""]
+    table += derate_lines(derates)
+    reset_problems = [problem for problem in problems if "reset domains" in problem or "derate" in problem
                       or any(problem.startswith(row[0] + " ") for row in resets)]
     table.append("")
     table.append(f"reset timing: {'FAIL' if reset_problems else 'PASS'}")
