@@ -1,0 +1,25 @@
+# SIGN-OFF
+# Every level from its RTL to GDS, then the sign-off command on each level,
+# partition first because the top's check of levels reads its verdict, then
+# the project's own checks on those runs. One whole run at a time. The runs'
+# main figures are recorded in runs/signoff.csv.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_CHECKS := check-floorplan-rpr_ringlet check-floorplan-rpr_mac check-xprop-rpr_ringlet check-xprop-rpr_mac \
+	check-scan-rpr_ringlet check-scan-rpr_mac check-flat-timing check-clock-targets reset-results
+
+.PHONY: signoff
+signoff: final-rpr_ringlet views-rpr_ringlet final-rpr_mac
+	@failed=0; \
+	signoff run signoff/rpr_ringlet.toml --out $(SIGNOFF_OUT)/rpr_ringlet $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/rpr_mac.toml --out $(SIGNOFF_OUT)/rpr_mac $(SIGNOFF_FLAGS) || failed=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory FLAT_TOP_RUN=$(SIGNOFF_OUT)/rpr_mac FLAT_BLOCK_RUN=$(SIGNOFF_OUT)/rpr_ringlet \
+	    $$check || { echo "failed: $$check"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# README PICTURE
+# A small copy of the top's layout picture, committed with the README.
+doc/images/rpr_mac.png: $(BUILD)/rpr_mac/final.png
+	convert $< -resize 420x -strip PNG8:$@
