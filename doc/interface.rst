@@ -1552,6 +1552,33 @@ by their domain's reset. After a transmit reset TX_FAIR holds the full line
 rate down to the unreserved rate. The allowed rate stays 0xFFFF until a rate
 arrives on ``peer_rcv_*``.
 
+The A0 credit starts at 0 when the transmit domain is loaded and earns
+nothing while RATE_A0 is 0. After RATE_A0 is raised from 0, the first class
+A0 frame therefore waits until the credit has reached the low limit of
+SHAPER_LIMITS, even if no A0 frame was ever sent. With F = ``RATE_WIDTH`` - 18,
+c = ceil(RATE_A0 x 2^F / 2^32) credit steps of 2^-F byte per transmit clock
+and a low limit Lo above 0, its first byte is on ``txd``
+
+   W = ceil(Lo x 2^F / c) + 3
+
+transmit clocks after the new rate is loaded, and its last byte L - 1 clocks
+later for a frame of L bytes. Two of the three clocks are the registered rate
+and one is the registered pass flag. The high limit does not change W while
+it is at least Lo, and no A0 frame starts while it is below Lo. W assumes that
+the frame is staged and that nothing of a higher row of transmit selection is
+on the line or pending, so a fairness frame or class A transit delays it by
+its own length. Classes A1 and B wait for their own credit in the same way.
+With the reset limits (Lo 1616, high 3232) and RATE_A0 0x4000_0000, c is 16
+at width 24, and W is 6467 clocks (83.2 us) at any width, because a quarter
+of the line needs no rounding. A 512-byte frame then ends 6978 clocks
+(89.7 us) after the load.
+
+Because a frame starts only at a credit of Lo or more, class A0 sends at most
+rate x t + M - Lo bytes in the t clocks after the raise, M being the largest
+class A frame. With Lo at least M (1616 against 512 at reset) it never runs
+ahead of its reservation, so reserved and unreserved traffic together stay
+within the line.
+
 A domain is ready when it is out of reset, holds the ring's values, and no
 load to it is under way. A write makes its domain not ready for about three
 ring clocks while the new word is loaded.

@@ -501,8 +501,9 @@ zero. The line rate is one byte per transmit clock. The credit floor is
 * While the transmit domain is not loaded the credits are 0 and no shaper
   passes. When it is loaded, A0, A1 and B start at 0 and D at the low limit,
   so transit and fairness-eligible traffic may leave at once after a restart.
-  A committed class waits until its shaper has earned the low limit (1616
-  bytes by default, 12,928 transmit clocks at 1/8 of the line).
+  A committed class waits until its shaper has earned the low limit. The
+  wait of the first class A0 frame after RATE_A0 is raised is given exactly
+  under "Partition registers" in the interface specification.
 
 .. list-table::
    :header-rows: 1
