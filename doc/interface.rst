@@ -867,6 +867,10 @@ For the receive domain the load edge L lies from 6 to 15. A frame whose byte
 0 is sampled at edge L is taken and one sampled at edge L - 1 is ignored. The
 line must also have shown an idle or a last-byte code since the reset ended.
 
+The same releases as seen at the block's pins, after ``por_n``, ``rN_los``,
+SOFT_RESET and the out-of-service restart, are given under `Reset release of
+the block`_.
+
 Line codes
 ==========
 
@@ -1352,8 +1356,36 @@ returns the response on ``rr_out_*`` as six consecutive bytes. It has one
 command on the ring and holds one more, and sends them in arrival order. A
 command beyond these two is answered at once and never goes round the ring,
 so its response can come before those of the earlier commands, and the order
-between them is free. On an idle master a command takes 30 ring clocks from
-its first byte on ``rr_in`` to the last response byte on ``rr_out``.
+between them is free.
+
+On an idle master a command whose byte 0 is sampled on ``rr_in_*`` at ring
+edge k is handled at the following edges. The status and the read value are
+those at the edge that samples the address byte at the node.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 28 28
+
+   * - answered by
+     - address byte at the node
+     - data bytes 2 to 5 taken
+     - response on ``rr_out_*``
+   * - ``u_ringletN`` (hop 3 - N)
+     - edge k + 13 - N
+     - with the address byte
+     - after edges k + 23 to k + 28
+   * - top node (hop 4)
+     - edge k + 14
+     - at edges k + 16 to k + 19, one each
+     - after edges k + 22 to k + 27
+   * - master (hop 5 to 7)
+     - 
+     - 
+     - after edges k + 22 to k + 27
+
+A command that is held leaves the master as if its byte 0 had been sampled at
+edge j - 12, where j is the edge after which the last response byte of the
+command ahead appears, or at its own edge if that is later.
 
 .. list-table::
    :header-rows: 1
@@ -1381,7 +1413,8 @@ returns the register. A partition node returns 0 for a read it does not answer
 00, and the top node and the master echo the command's data bytes.
 
 The ring domain leaves reset on the second ``ring_clk`` edge after ``por_n``
-rises. A command that starts before then gets no answer.
+rises, so the first command taken is one whose byte 0 is sampled at edge 3. A
+command that starts before then gets no answer.
 
 A write takes effect in its domain after the domain's load, a few ring clocks
 and domain clocks after the response. While that load is under way, an access
@@ -1693,6 +1726,270 @@ the ingress accounting of a ringlet take REGION_Rn and MAX_LEN_AB and
 MAX_LEN_C only while that ringlet is out of service, which includes the restart
 after ``por_n``. A new value therefore applies to a ringlet after it has been
 taken out of service and restarted, and its queued frames are discarded then.
+
+OOS_STATUS and the counters reach the top node as snapshots of the top core
+domain, taken with the same handshake as in the partitions. The node takes a
+new snapshot every three ring clocks. Counted from the core clock edge at
+which a counter changes, the node's copy holds the new value from the 3rd to
+the 6th ring clock edge after it (measured 2.57 to 5.53 ring periods). On an
+idle master, a read whose byte 0 is sampled on ``rr_in_*`` at ring edge k
+returns the new value of a counter that changed before ring edge k + 12, and
+the old value of one that changed after ring edge k + 16. Its response leaves
+after edges k + 22 to k + 27, and a read held behind one command leaves as
+given under "Route and timing".
+
+Unlike a partition node, the top node takes the four data bytes of a read
+from its copy at four successive ring clocks. A read during which the copy is
+renewed between bytes 4 and 5 returns the high byte of one snapshot and the
+low byte of the next. While a counter passes a multiple of 256 a read can
+therefore be off by 256 (a run of discards read 0x467F and then 0x4609). A
+read is exact if the counter does not change between ring edges k + 12 and
+k + 16.
+
+Reset release of the block
+==========================
+
+``por_n`` resets every domain. It passes through a two-flop synchronizer in
+each of the top's three domains (core, transmit and ring), and the top core
+domain drives the reset requests of the four partitions. After power-on the
+top runs the restart of the out-of-service sequence for every ringlet, so the
+partitions leave reset together about 30 core clocks after the top. Each
+partition ends its own resets and loads its domains as given under `Reset
+release`_. This section gives the releases as seen at the block's pins.
+
+Edges are counted as under "Ports of rpr_ringlet", in the clock of the pin
+that is accessed. Edge 1 of a clock is its first rising edge after the
+reference event, a pin "sampled at edge k" is taken by the k-th edge, and an
+output that changes "after edge k" is first seen by edge k + 1. The figures
+were measured in simulations of the whole block at the nominal periods over
+random phases of all the clocks (600 to 1000 phases for the internal events,
+12 to 100 for each access boundary), and each was traced through the RTL.
+Where a figure is a range over phases, an access at its upper bound always
+sees the released behaviour and one before its lower bound never does.
+
+Power-on
+--------
+
+The reference is the rise of ``por_n``, with every clock edge at least 1 ns
+away from it. The release runs as follows:
+
+#. Each top domain leaves reset at its edge 2.
+#. The top node's load request leaves at ring edge 3. The top core domain
+   takes it at the third core edge after that (core edge 12 to 17) and raises
+   ``s_axis_tready`` one clock later.
+#. The top transmit domain counts 16 cycles of the open transmit gates and
+   reports at transmit edge 19. The report crosses into the core clock, and
+   the top core domain releases the receive, core and transmit requests of
+   all four partitions at core edge R, 30 to 32. Every ringlet is in service
+   from R + 1.
+#. Each partition ends its resets and loads its domains from its ring node.
+#. ``rcv_*`` and ``fair_*`` are unmasked after core edge R + 65.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 30 26
+
+   * - pins
+     - first event
+     - at or after
+     - before
+   * - ``rr_in_*``
+     - command taken and answered
+     - byte 0 sampled at ring edge 3
+     - edge 2 or earlier: no answer, the bytes are dropped
+   * - ``rr_out_*``
+     - response to the first command
+     - after ring edges 25 to 30, or 26 to 31 from a partition node
+     - 
+   * - ``rr_in_*``
+     - status 00 from every register of the top and the partitions
+     - every command taken
+     - 
+   * - ``s_axis_tready``
+     - first high
+     - after core edge 13 to 18
+     - low, no beat taken
+   * - ``s_axis_send``
+     - the three bits of each ringlet first 1
+     - after core edge 32 to 34 (R + 2)
+     - 0
+   * - ``s_axis_*``
+     - frame stored and sent
+     - first beat taken at the edge at which its ``s_axis_send`` bit first
+       rises (32 to 34), or later
+     - one edge earlier: discarded and counted in ADD_DISCARDS_Rn
+   * - ``rN_rxd``
+     - frame taken and counted in RX_FRAMES
+     - byte 0 sampled at receive edge 31 or later (boundary 28 to 31)
+     - edge 27 or earlier: ignored
+   * - ``rN_rxd`` to ``rN_txd``
+     - transit frame forwarded
+     - byte 0 at receive edge 31 or later (boundary 29 to 31)
+     - edge 28 or earlier: not forwarded
+   * - ``rN_rxd`` to ``m_axis_*``
+     - copied frame delivered
+     - byte 0 at receive edge 44 or later (boundary 42 to 44)
+     - edge 41 or earlier: dropped without a count
+   * - ``rN_txd``
+     - frames may start
+     - transmit domain loaded after transmit edge 28 to 31
+     - idle
+   * - ``rN_tx_clk``
+     - runs
+     - from the first ``tx_clk`` cycle, while ``por_n`` is low as well
+     - 
+
+No register access after power-on answers 01. The top node counts its core
+domain as loaded from ring edge 6 and every partition domain is ready after
+ring edge 11, while the first command taken reaches the address decode of a
+node at ring edge 13 at the earliest. A frame
+whose byte 0 arrives after the receive domain has loaded but before the
+transmit domain has is counted in RX_FRAMES and not forwarded, so the two
+boundaries differ. Delivery on ``m_axis`` waits for the unmasking, and its
+boundary holds for any frame length because the first copied word leaves
+only after byte 19. The partition core domains are loaded after core edge 40
+to 45 and grant their first add credits after core edge 44 to 46, so a frame
+stored before then waits in the add buffer.
+
+Loss of signal
+--------------
+
+The reference is the fall of ``rN_los``, at least 1 ns before the next
+``rN_rx_clk`` edge, which is edge 1. The level passes a two-flop synchronizer
+in ``core_clk`` and the request register, so the receive request of ringlet N
+rises at core edge 3 and the partition's receive reset ends at receive edge 3
+or 4. The receive domain then reloads from its ring node. No other domain is
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 30 26
+
+   * - pins
+     - first event
+     - at or after
+     - before
+   * - ``rN_rxd``
+     - frame taken
+     - byte 0 sampled at receive edge 11 or later (boundary 8 to 11)
+     - edge 7 or earlier: ignored
+   * - ``rr_in_*``
+     - receive registers of ringlet N answer 00
+     - the domain is ready again after ring edge 4 or 5
+     - 01 while not ready
+
+SOFT_RESET
+----------
+
+The reference is ring edge 0, the edge that samples byte 0 of the write that
+clears the bit, on an idle master. Edge 1 of every clock is its first edge
+after it. The top node commits the write at ring edge 19 and its load request
+leaves at ring edge 20. The top core domain takes the new value at core edge
+95, or 96 in a few phases, which is the third core edge after ring edge 20.
+The receive request rises one core clock later, and the core and transmit
+requests two clocks later. The partition then ends its reset and loads the
+domain.
+
+Ingress frames for the ringlet are accepted and stored all the while, because
+``s_axis_send`` does not depend on SOFT_RESET. They wait in the add buffer
+until the partition grants credits on ``add_credit``, and their first word
+leaves on ``add_*`` three core clocks after the first credit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 28 24
+
+   * - bit
+     - first event
+     - at or after
+     - before
+   * - receive
+     - frame taken on ``rN_rxd``
+     - byte 0 sampled at receive edge 78 or later (boundary 77 to 78)
+     - edge 76 or earlier: ignored
+   * - core
+     - first ``add_credit`` pulse, 111, then one on each of the next 15
+       core clocks
+     - after core edge 106 or 107
+     - 000
+   * - core
+     - first word of a waiting frame on ``add_*``
+     - after core edge 109 or 110
+     - none
+   * - core
+     - ``rcv_*`` of the ringlet taken again
+     - after core edge 162 or 163
+     - masked
+   * - transmit
+     - first ``add_credit`` pulse, 111, then 16 in all as above
+     - after core edge 110 to 113
+     - 000
+   * - transmit
+     - first word of a waiting frame on ``add_*``
+     - after core edge 113 to 116
+     - none
+   * - any
+     - registers of the domain in ringlet N answer 00
+     - byte 0 sampled at ring edge 14 + N or later, which for ringlets 0 and
+       1 is every command after the write
+     - receive registers of ringlets 2 and 3 at edge 13 + N or earlier: 01
+
+The domain is ready again after ring edge 26 (receive) or 24 to 26 (core and
+transmit). A command sent before the write's response is back is held by the
+master and handled as if its byte 0 had been sampled at ring edge 15, as
+under "Route and timing". The core and transmit registers of ringlets 2 and 3
+may answer either status up to edge 13 + N.
+
+Out-of-service restart
+----------------------
+
+The reference is ring edge 0, the edge that samples byte 0 of the write that
+clears bit N of OOS_REQ, with ringlet N out of service and an idle master.
+The top core domain takes the new value at core edge 95 or 96 and opens the
+gates one clock later. The transmit side sees the open gate at transmit edge
+66 or 67 and reports 16 gated cycles later, at transmit edge 83 or 84. The
+top core domain then releases the partition's requests at core edge R, 126
+to 128. The ringlet is in service from R + 1, ``s_axis_send`` rises after
+R + 2, and ``rcv_*`` and ``fair_*`` are unmasked after R + 65.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 30 26
+
+   * - pins
+     - first event
+     - at or after
+     - before
+   * - ``s_axis_send``
+     - the three bits of ringlet N first 1
+     - after core edge 128 to 130
+     - 0
+   * - ``s_axis_*``
+     - frame to ringlet N stored and sent
+     - first beat taken at the edge at which its ``s_axis_send`` bit first
+       rises (128 to 130), or later
+     - one edge earlier: discarded and counted in ADD_DISCARDS_Rn
+   * - ``rN_rxd`` to ``rN_txd``
+     - transit frame forwarded
+     - byte 0 sampled at receive edge 100 or later (boundary 95 to 100)
+     - edge 94 or earlier: not forwarded
+   * - ``rr_in_*``
+     - registers of ringlet N answer 00
+     - byte 0 sampled at ring edge 21 + N or later
+     - edge 17 + N or earlier: 01
+   * - ``add_credit``
+     - first pulse, 111
+     - after core edge 140 to 142
+     - 000
+   * - ``rcv_*`` of ringlet N
+     - unmasked, copied frames reach ``m_axis`` again
+     - after core edge 191 to 193
+     - a frame begun while masked is dropped
+
+The partition domains are ready after ring edge 30 to 33 (receive), 32
+(core) and 32 or 33 (transmit). A read sent before the write's response is
+back is held by the master, as under "Route and timing", and one at edge 18 +
+N to 20 + N may answer either status.
 
 Where requests meet
 ===================
