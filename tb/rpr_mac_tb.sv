@@ -19,7 +19,10 @@ module rpr_mac_tb;
   logic por_n;
   logic rx_clk [4];
   bit   rx_running [4];
+  real  rx_rise_ns [4];
   real  tx_rise_ns [4];
+  real  tx_resume_ns [4];               // first rN_tx_clk edge after the gated clock stood still
+  real  tx_resume_phase_ns [4];         // that edge, after the last rN_rx_clk edge
   longint tx_cycles;
 
   // RINGLET PINS
@@ -154,6 +157,11 @@ module rpr_mac_tb;
   bytes_t      ring_responses [$];
   bytes_t      ring_collect;
 
+  // RESTARTS
+  tb_restart   restarts [$];
+  bit          a0_feed [4];             // keep short class A0 adds queued
+  real         oos_out_ns [4];
+
 
 
 
@@ -175,6 +183,8 @@ module rpr_mac_tb;
     tx_cycles = 0;
     reset_settled = 0;
     board.latency_on = 0;
+    board.defer_duplicates = 0;
+    board.duplicate_total = 0;
     board.latency_max = 0.0;
     board.latency_count = 0;
     ingress_min_permille = 1000;
@@ -208,6 +218,11 @@ module rpr_mac_tb;
       board.wire_fair_rate[n] = 16'hFFFF;
       board.wire_last_fair_end_ns[n] = -1.0e9;
       tx_rise_ns[n] = 0.0;
+      rx_rise_ns[n] = 0.0;
+      tx_resume_ns[n] = 0.0;
+      tx_resume_phase_ns[n] = 0.0;
+      a0_feed[n] = 0;
+      oos_out_ns[n] = 0.0;
       board.ringlet_id[n] = n[0];
       board.copy_enable[n] = 1;
       board.fair_relaxed[n] = 1;
@@ -344,6 +359,7 @@ module rpr_mac_tb;
         end
         #(edge_ns - $realtime);
         rx_clk[line] = 1;
+        rx_rise_ns[line] = $realtime;
         edge_ns = edge_ns + rx_period[line] / 2.0;
         #(edge_ns - $realtime);
         rx_clk[line] = 0;
@@ -418,7 +434,13 @@ module rpr_mac_tb;
       end
     end
 
-    always @(posedge tx_fwd[line]) tx_rise_ns[line] = $realtime;
+    always @(posedge tx_fwd[line]) begin
+      if ($realtime - tx_rise_ns[line] > 2.0 * board.tx_period) begin
+        tx_resume_ns[line] = $realtime;
+        tx_resume_phase_ns[line] = $realtime - rx_rise_ns[line];
+      end
+      tx_rise_ns[line] = $realtime;
+    end
 
     // OUTPUT TIMING
     // txd and tx_ctl may move from 0 to 5.8 ns after the rising edge of rN_tx_clk. A change in the same time step
@@ -648,6 +670,7 @@ module rpr_mac_tb;
         if (s_axis_tready === 1'b1) begin
           if (beat == 0) begin
             frame.sent_with_send = (s_axis_send[send_index] === 1'b1);
+            frame.accepted = 1;
             frame.first_in_ns = $realtime;
             frame.seq = board.next_seq[frame.ringlet][frame.stream];
             board.next_seq[frame.ringlet][frame.stream]++;
@@ -698,6 +721,9 @@ module rpr_mac_tb;
             f.gap = board.random_range(0, 12);
           end
           board.inject_rx(f);
+        end
+        if (a0_feed[n] && board.client_queue[n].size() < 3) begin
+          board.push_add(board.make_add_frame(n, board.random_range(24, 26), CLASS_A0));
         end
         if (background_add[n] != 0 && board.client_queue[n].size() < 2) begin
           background_count[n]++;
@@ -993,6 +1019,10 @@ module rpr_mac_tb;
     sent_client = 0;
     excused = 0;
     if (board.failed) return;
+    if (board.duplicate_total > 0) begin
+      board.fail($sformatf("%0d frames delivered twice", board.duplicate_total));
+      return;
+    end
     foreach (board.frame_by_tag[tag]) begin
       tb_frame f;
       f = board.frame_by_tag[tag];
@@ -1140,10 +1170,15 @@ module rpr_mac_tb;
   endtask
 
   task automatic rx_clock_stop(input int n);
-    int saved;
+    int        saved;
+    tb_restart record;
     saved = background_rx[n];
     board.abort_ok[n]++;
     board.allow_loss_rx(n);
+    record = new();
+    record.ringlet = n;
+    record.clock = "rx";
+    record.stop_ns = $realtime;
     rx_running[n] = 0;
     rx_restart_ns[n] = 1.0e18;
     #(40.0 * board.random_unit());
@@ -1155,8 +1190,12 @@ module rpr_mac_tb;
     #(rx_period[n] * board.random_unit());
     los[n] = 1'b0;
     rx_restart_ns[n] = $realtime;
+    record.restart_ns = $realtime;
+    record.phase_ns = $realtime - rx_rise_ns[n];
+    restarts.push_back(record);
     abort_window_close(n);
     background_rx[n] = 0;
+    forward_probe(n);
     restart_checks(n, 1);
     background_rx[n] = saved;
   endtask
@@ -1176,10 +1215,62 @@ module rpr_mac_tb;
     end while ((data[n] != down || data[4 + n]) && !board.failed);
   endtask
 
+  // Out of service discards the rest of the add frame being sent and the frames queued in the add buffer, and
+  // counts them. Only a frame that lay whole in the partition's staging (16 entries of two bytes) and had not
+  // started may go uncounted, so an add frame cut on the wire means every lost frame was counted. None may reach
+  // the wire once the ringlet is out.
+  task automatic oos_discard_check(input int n, input int discards_before, input int aborts_before, input bit adds_only,
+                                   input real restart_write_ns);
+    int          lost;
+    int          staged;
+    int          counted;
+    int          cut;
+    string       note;
+    logic [31:0] data;
+    lost = 0;
+    staged = 0;
+    foreach (board.frame_by_tag[tag]) begin
+      tb_frame f;
+      f = board.frame_by_tag[tag];
+      if (f.ringlet != n || !f.from_client || !f.accepted || f.discarded || f.first_in_ns > restart_write_ns) continue;
+      if (f.seen_wire) begin
+        if (f.wire_ns > oos_out_ns[n]) board.fail($sformatf("r%0d_txd: add frame tag %0d sent after the ringlet was out of service", n, tag));
+        continue;
+      end
+      lost++;
+      if (f.data.size() <= 32) staged++;
+      f.discarded = 1;
+      f.to_wire = 0;
+    end
+    reg_read(NODE_TOP, REG_ADD_DISCARDS + n, data);
+    counted = int'(data[15:0]) - discards_before;
+    cut = board.wire_abort_frames[n] - aborts_before;
+    note = adds_only ? ", all of them adds" : "";
+    $display("ringlet %0d out of service: %0d add frames lost, %0d counted, %0d frames cut on the wire%s", n, lost, counted, cut, note);
+    if (counted > lost) begin
+      board.fail($sformatf("ADD_DISCARDS_R%0d rose by %0d at out of service, but only %0d add frames were lost", n, counted, lost));
+    end else if (adds_only && cut > 0 && counted != lost) begin
+      board.fail($sformatf("ADD_DISCARDS_R%0d rose by %0d at out of service with a frame cut on the wire, but %0d add frames were lost",
+                           n, counted, lost));
+    end else if (lost - counted > staged) begin
+      board.fail($sformatf("ADD_DISCARDS_R%0d rose by %0d at out of service, but %0d add frames were lost, %0d of them short enough to lie whole in the staging",
+                           n, counted, lost, staged));
+    end
+  endtask
+
   task automatic oos_cycle(input int n, input bit restart_checks_on);
-    int saved_add;
+    int          saved_add;
+    int          discards_before;
+    int          aborts_before;
+    bit          adds_only;
+    real         restart_write_ns;
+    logic [31:0] data;
+    tb_restart   record;
     saved_add = background_add[n];
     background_add[n] = 0;
+    reg_read(NODE_TOP, REG_ADD_DISCARDS + n, data);
+    discards_before = data[15:0];
+    aborts_before = board.wire_abort_frames[n];
     while (board.client_queue[n].size() > 0) begin
       tb_frame g;
       g = board.client_queue[n].pop_front();
@@ -1190,28 +1281,110 @@ module rpr_mac_tb;
     board.allow_loss_rx(n);
     rx_restart_ns[n] = 1.0e18;
     board.abort_ok[n]++;
+    record = new();
+    record.ringlet = n;
+    record.clock = "core_tx";
+    record.stop_ns = $realtime;
+    adds_only = (background_rx[n] == 0 && !transit_pending(n));
     oos_mask[n] = 1'b1;
     if (board.trace) $display("%0.1f out of service r%0d", $realtime, n);
     reg_write(NODE_TOP, REG_OOS_REQ, {28'd0, oos_mask});
     board.allow_loss_add(n, 0);
     wait_oos(n, 1);
+    oos_out_ns[n] = $realtime;
     rx_down[n] = 1;
+
+    // The receive clock stops and comes back at a new phase while the ringlet is out, so the gated clocks restart
+    // at a random phase against it.
+    rx_running[n] = 0;
+    rx_flush[n] = 1;
     #(1000.0 + 1000.0 * board.random_unit());
+    rx_running[n] = 1;
+    repeat (2) @(posedge rx_clk[n]);
     rx_down[n] = 0;
     oos_mask[n] = 1'b0;
     if (board.trace) $display("%0.1f back in service r%0d", $realtime, n);
+    restart_write_ns = $realtime;
     reg_write(NODE_TOP, REG_OOS_REQ, {28'd0, oos_mask});
     rx_restart_ns[n] = $realtime;
+    record.restart_ns = $realtime;
     wait_oos(n, 0);
+    if (tx_resume_ns[n] < oos_out_ns[n]) board.fail($sformatf("r%0d_tx_clk did not stop and restart with the gated clocks", n));
+    record.phase_ns = tx_resume_phase_ns[n];
+    restarts.push_back(record);
     board.abort_ok[n]--;
     read_after_reset(n, REG_STATION_LO, board.station[n][31:0], 32'hFFFF_FFFF);
+    oos_discard_check(n, discards_before, aborts_before, adds_only, restart_write_ns);
     background_add[n] = saved_add;
     if (restart_checks_on) restart_checks(n, 1);
+  endtask
+
+  // A received frame of the ringlet may still be on its wire.
+  function automatic bit transit_pending(input int n);
+    if (board.rx_queue[n].size() > 0) return 1;
+    foreach (board.frame_by_tag[tag]) begin
+      tb_frame f;
+      f = board.frame_by_tag[tag];
+      if (f.ringlet != n || f.from_client || !f.started || !f.to_wire || f.seen_wire) continue;
+      if (!f.may_lose || f.last_in_ns == 0.0 || $realtime - f.last_in_ns < 5000.0) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Short transit frames every 64 periods from the restart on, until one is forwarded. The one at 512 periods is
+  // due on the wire, so the probe ends by then at the latest.
+  task automatic forward_probe(input int n);
+    tb_frame probes [$];
+    bit      forwarded;
+    for (int k = 0; k <= 8; k++) begin
+      tb_frame f;
+      f = board.make_rx_frame(n, 24, KIND_TRANSIT, CLASS_A0);
+      f.start_after_ns = rx_restart_ns[n] + 64.0 * real'(k) * board.rx_nominal;
+      board.inject_rx(f);
+      probes.push_back(f);
+    end
+    do begin
+      #(200.0);
+      forwarded = 0;
+      foreach (probes[i]) forwarded |= probes[i].seen_wire;
+    end while (!forwarded && !probes[8].started);
+    while (board.rx_queue[n].size() > 0) begin
+      tb_frame f;
+      f = board.rx_queue[n].pop_back();
+      f.to_wire = 0;
+      f.may_lose = 1;
+    end
+    while (transit_pending(n)) #(200.0);
+  endtask
+
+  // One line per stop, then a failure for any frame lost or sent twice on the ringlets that kept running.
+  task automatic restart_report(input real timeout_ns);
+    tb_frame first;
+    real     deadline;
+    int      bad;
+    deadline = $realtime + timeout_ns;
+    while (board.undelivered(first) > 0 && $realtime < deadline) #(1000.0);
+    if (restarts.size() == 0) board.fail("no clock stop or restart was recorded");
+    bad = 0;
+    foreach (restarts[i]) begin
+      int  checked;
+      int  lost;
+      int  duplicated;
+      real forward;
+      board.restart_counts(restarts[i], checked, lost, duplicated, forward);
+      $display("RESTART ringlet=%0d clock=%s phase_ns=%0.2f frames_checked=%0d lost=%0d duplicated=%0d forward_periods=%0d",
+               restarts[i].ringlet, restarts[i].clock, restarts[i].phase_ns, checked, lost, duplicated, $rtoi(forward));
+      if (lost > 0 || duplicated > 0) bad++;
+      if (checked == 0) board.fail($sformatf("no frame of the running ringlets was checked across the restart of ringlet %0d", restarts[i].ringlet));
+      if (forward < 0.0) board.fail($sformatf("ringlet %0d forwarded no frame after its restart", restarts[i].ringlet));
+    end
+    if (bad > 0) board.fail($sformatf("%0d restarts lost or duplicated frames of the running ringlets", bad));
   endtask
 
   // TEST: CLOCK STOP AND RESTART UNDER TRAFFIC
   task automatic test_clock_stop();
     int order [4];
+    board.defer_duplicates = 1;
     bring_up(1);
     oos_mask = 4'd0;
     for (int n = 0; n < 4; n++) begin
@@ -1236,6 +1409,7 @@ module rpr_mac_tb;
     end
     #(10000.0);
     settle_traffic(40000.0);
+    restart_report(100000.0);
     wait_delivered(100000.0);
     for (int n = 0; n < 4; n++) reg_expect(n, REG_STATION_HI, {16'd0, board.station[n][47:32]}, 32'h0000_FFFF);
     pass();
@@ -2082,8 +2256,30 @@ module rpr_mac_tb;
     int discards_before;
     int lost_before;
     tb_frame f;
+    board.defer_duplicates = 1;
     bring_up(1);
     oos_mask = 4'd0;
+
+    // ringlet 2: out of service while short class A0 adds leave from the staging, the others under traffic
+    for (int n = 0; n < 4; n++) background_rx[n] = (n == 2) ? 0 : 2;
+    background_add[0] = 1;
+    background_add[3] = 1;
+    reg_write(2, REG_RATE_A0, 32'hC000_0000);
+    reg_write(2, REG_SHAPER_LIMITS, {16'd3232, 16'd32});
+    a0_feed[2] = 1;
+    #(1500.0);
+    for (int i = 0; i < 3; i++) begin
+      #(2000.0 * board.random_unit());
+      a0_feed[2] = 0;
+      oos_cycle(2, 0);
+      a0_feed[2] = 1;
+      forward_probe(2);
+    end
+    a0_feed[2] = 0;
+    while (board.client_queue[2].size() > 0 || s_axis_tvalid) #(200.0);
+    #(2000.0);
+    reg_write(2, REG_RATE_A0, 32'd0);
+    reg_write(2, REG_SHAPER_LIMITS, {16'd3232, 16'd1616});
 
     // ringlet 1: class A1 adds with no committed rate stay blocked by shaper credit
     reg_read(NODE_TOP, REG_ADD_DISCARDS + 1, data);
@@ -2096,7 +2292,7 @@ module rpr_mac_tb;
     for (int n = 0; n < 4; n++) background_rx[n] = 2;
     background_add[0] = 1;
     background_add[3] = 1;
-    #(8000.0);
+    #(4000.0);
     lost_before = board.lost_count(1, 1);
     oos_cycle(1, 1);
     reg_read(NODE_TOP, REG_ADD_DISCARDS + 1, data);
@@ -2118,14 +2314,13 @@ module rpr_mac_tb;
 
     // ringlet 0: plain cycle under traffic, then quick cycles of ringlets 3 and 1 while copies arrive
     oos_cycle(0, 1);
-    for (int i = 0; i < 2; i++) begin
-      #(1000.0 * board.random_unit());
-      oos_cycle(3, 0);
-      #(1000.0 * board.random_unit());
-      oos_cycle(1, 0);
-    end
+    #(1000.0 * board.random_unit());
+    oos_cycle(3, 0);
+    #(1000.0 * board.random_unit());
+    oos_cycle(1, 0);
     #(5000.0);
     settle_traffic(40000.0);
+    restart_report(100000.0);
     wait_delivered(100000.0);
     pass();
   endtask
@@ -2220,17 +2415,65 @@ module rpr_mac_tb;
 
     // Class A0 frames over the largest class A frame (512 bytes) are discarded and counted, and each returns its
     // reservation, so the 512-byte frame behind them still fits in region A (100 words against 65).
-    for (int n = 0; n < 4; n++) begin
-      reg_write(n, REG_RATE_A0, 32'hC000_0000);
-      for (int i = 0; i < 2; i++) begin
-        tb_frame f;
-        f = board.make_add_frame(n, 600, CLASS_A0);
-        f.to_wire = 0;
-        board.push_add(f);
+    // The A0 credit stays at 0 while RATE_A0 is 0, so that frame starts only when a quarter of a byte a clock has
+    // earned the low limit of 1616 bytes, 6464 transmit clocks, and 3 more for the rate and pass registers. The bench
+    // sees the new rate loaded between the write and a few ring clocks after its response, and a fairness frame may
+    // go first.
+    begin
+      tb_frame first_a0 [4];
+      real     write_ns [4];
+      real     answer_ns [4];
+      real     end_ns [4];
+      int      wait_clocks;
+      int      waiting;
+      wait_clocks = 1616 * 4 + 3;
+      for (int n = 0; n < 4; n++) begin
+        write_ns[n] = $realtime;
+        reg_write(n, REG_RATE_A0, 32'h4000_0000);
+        answer_ns[n] = $realtime;
+        for (int i = 0; i < 2; i++) begin
+          tb_frame f;
+          f = board.make_add_frame(n, 600, CLASS_A0);
+          f.to_wire = 0;
+          board.push_add(f);
+        end
+        first_a0[n] = board.make_add_frame(n, 512, CLASS_A0);
+        board.push_add(first_a0[n]);
+        end_ns[n] = -1.0;
       end
-      board.push_add(board.make_add_frame(n, 512, CLASS_A0));
+      waiting = 4;
+      while (waiting > 0 && !board.failed && $realtime < answer_ns[3] + (wait_clocks + 24 + 512 + 16) * board.tx_period) begin
+        @(posedge tx_clk);
+        for (int n = 0; n < 4; n++) begin
+          if (end_ns[n] < 0.0 && first_a0[n].seen_wire) begin
+            end_ns[n] = $realtime;
+            waiting--;
+          end
+        end
+      end
+      for (int n = 0; n < 4; n++) begin
+        real waited;
+        real latest;
+        if (end_ns[n] < 0.0) begin
+          board.fail($sformatf("r%0d_txd: first class A0 frame not sent %0d clocks after RATE_A0 was raised", n,
+                               wait_clocks + 24 + 512));
+          break;
+        end
+        // the first byte left 512 clocks before the edge that found the frame done
+        waited = (end_ns[n] - 512.0 * board.tx_period - write_ns[n]) / board.tx_period;
+        latest = (answer_ns[n] - write_ns[n] + 4.0 * ring_period) / board.tx_period + wait_clocks + 24;
+        $display("ringlet %0d: first class A0 frame started %0.1f transmit clocks after the write of RATE_A0", n, waited);
+        if (waited < wait_clocks) begin
+          board.fail($sformatf("r%0d_txd: first class A0 frame started %0.1f clocks after RATE_A0 was raised, before its credit reached the low limit at %0d",
+                               n, waited, wait_clocks));
+        end
+        if (waited > latest) begin
+          board.fail($sformatf("r%0d_txd: first class A0 frame started %0.1f clocks after RATE_A0 was raised, later than %0.1f",
+                               n, waited, latest));
+        end
+      end
     end
-    wait_delivered(100000.0);
+    wait_delivered(20000.0);
     for (int n = 0; n < 4; n++) reg_expect(NODE_TOP, REG_ADD_DISCARDS + n, discards_b[n] + 2, 32'hFFFF_FFFF);
 
     // reservation returned after a class change

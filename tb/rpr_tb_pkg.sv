@@ -159,6 +159,10 @@ package rpr_tb_pkg;
     real         last_in_ns;
     bit          latency_probe;
     int          loss_event;
+    bit          accepted;         // client: first beat taken
+    bit          discarded;        // counted as discarded, must never reach the wire
+    int          duplicates;
+    real         wire_ns;          // last byte on txd
 
     function new();
       tag = 0;
@@ -185,7 +189,20 @@ package rpr_tb_pkg;
       last_in_ns = 0.0;
       latency_probe = 0;
       loss_event = 0;
+      accepted = 0;
+      discarded = 0;
+      duplicates = 0;
+      wire_ns = 0.0;
     endfunction
+  endclass
+
+  // ONE CLOCK STOP OR OUT-OF-SERVICE CYCLE
+  class tb_restart;
+    int    ringlet;
+    string clock;                  // rx or core_tx
+    real   phase_ns;
+    real   stop_ns;
+    real   restart_ns;
   endclass
 
   // RECEIVED FRAME KINDS
@@ -230,6 +247,8 @@ package rpr_tb_pkg;
     int          loss_events;
     real         tx_period;
     real         rx_nominal;
+    bit          defer_duplicates;      // count duplicates for the restart report instead of stopping at once
+    int          duplicate_total;
 
     // RANDOM NUMBERS
     function int unsigned random32();
@@ -506,6 +525,10 @@ package rpr_tb_pkg;
         end
         wire_abort_frames[n]++;
         if (trace) $display("%0.1f wire r%0d aborted after %0d bytes", $realtime, n, data.size());
+        tag = payload_tag(data);
+        if (data.size() >= 22 && frame_by_tag.exists(tag) && frame_by_tag[tag].discarded) begin
+          fail($sformatf("r%0d_txd: bytes of add frame tag %0d, which was discarded and counted at out of service", n, tag));
+        end
         return;
       end
 
@@ -535,11 +558,21 @@ package rpr_tb_pkg;
         fail($sformatf("r%0d_txd: frame tag %0d belongs to ringlet %0d", n, tag, f.ringlet));
         return;
       end
+      if (f.discarded) begin
+        fail($sformatf("r%0d_txd: add frame tag %0d sent after it was discarded and counted at out of service", n, tag));
+        return;
+      end
       if (!f.to_wire) begin
         fail($sformatf("r%0d_txd: frame tag %0d should have been dropped or stripped", n, tag));
         return;
       end
       if (f.seen_wire) begin
+        if (defer_duplicates) begin
+          $display("r%0d_txd: frame tag %0d sent twice", n, tag);
+          f.duplicates++;
+          duplicate_total++;
+          return;
+        end
         fail($sformatf("r%0d_txd: frame tag %0d sent twice", n, tag));
         return;
       end
@@ -561,6 +594,7 @@ package rpr_tb_pkg;
       if (trace) $display("%0.1f wire r%0d tag %0d %0d bytes sc %0d%s", $realtime, n, tag, data.size(), data[1][3:2],
                           f.from_client ? " add" : " transit");
       f.seen_wire = 1;
+      f.wire_ns = $realtime;
       wire_class_bytes[n][data[1][3:2]] += data.size();
       if (f.from_client) wire_add_bytes[n] += data.size();
 
@@ -595,6 +629,12 @@ package rpr_tb_pkg;
         return;
       end
       if (f.seen_client) begin
+        if (defer_duplicates) begin
+          $display("m_axis tid %0d: frame tag %0d delivered twice", n, tag);
+          f.duplicates++;
+          duplicate_total++;
+          return;
+        end
         fail($sformatf("m_axis tid %0d: frame tag %0d delivered twice", n, tag));
         return;
       end
@@ -682,6 +722,41 @@ package rpr_tb_pkg;
       end
     endfunction
 
+
+    // Frames of the other ringlets that started between the stop and 512 periods after the restart, and the first
+    // frame of the stopped ringlet forwarded after the restart, counted from its first byte at rxd.
+    function void restart_counts(tb_restart r, output int checked, output int lost, output int duplicated,
+                                 output real forward_periods);
+      real window_end;
+      real first_forward;
+      window_end = r.restart_ns + 512.0 * rx_nominal;
+      first_forward = -1.0;
+      checked = 0;
+      lost = 0;
+      duplicated = 0;
+      foreach (frame_by_tag[tag]) begin
+        tb_frame f;
+        bit      wire_due;
+        bit      client_due;
+        f = frame_by_tag[tag];
+        if (!f.started) continue;
+        if (f.ringlet == r.ringlet) begin
+          if (!f.from_client && f.to_wire && f.seen_wire && f.first_in_ns >= r.restart_ns &&
+              (first_forward < 0.0 || f.first_in_ns < first_forward)) begin
+            first_forward = f.first_in_ns;
+          end
+          continue;
+        end
+        if (f.first_in_ns < r.stop_ns || f.first_in_ns > window_end) continue;
+        duplicated += f.duplicates;
+        wire_due = f.to_wire && !f.may_lose;
+        client_due = f.to_client && !f.may_lose && !f.copy_may_lose;
+        if (!wire_due && !client_due) continue;
+        checked++;
+        if ((wire_due && !f.seen_wire) || (client_due && !f.seen_client)) lost++;
+      end
+      forward_periods = (first_forward < 0.0) ? -1.0 : (first_forward - r.restart_ns) / rx_nominal;
+    endfunction
 
     function int budget_lost(input int n);
       int count;
