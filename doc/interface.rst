@@ -1733,18 +1733,12 @@ new snapshot every three ring clocks. Counted from the core clock edge at
 which a counter changes, the node's copy holds the new value from the 3rd to
 the 6th ring clock edge after it (measured 2.57 to 5.53 ring periods). On an
 idle master, a read whose byte 0 is sampled on ``rr_in_*`` at ring edge k
-returns the new value of a counter that changed before ring edge k + 12, and
-the old value of one that changed after ring edge k + 16. Its response leaves
-after edges k + 22 to k + 27, and a read held behind one command leaves as
-given under "Route and timing".
-
-Unlike a partition node, the top node takes the four data bytes of a read
-from its copy at four successive ring clocks. A read during which the copy is
-renewed between bytes 4 and 5 returns the high byte of one snapshot and the
-low byte of the next. While a counter passes a multiple of 256 a read can
-therefore be off by 256 (a run of discards read 0x467F and then 0x4609). A
-read is exact if the counter does not change between ring edges k + 12 and
-k + 16.
+returns the new value of a counter that changed before ring edge k + 9, and
+the old value of one that changed after ring edge k + 12 (measured 9.54 to
+11.41 ring periods after edge k). Its response leaves after edges k + 22 to
+k + 27, and a read held behind one command leaves as given under "Route and
+timing". As at a partition node, the value is taken at the address byte, so a
+read never returns a value half changed.
 
 Reset release of the block
 ==========================

@@ -68,6 +68,7 @@ module mac_regs
   logic [7:0]  addr_q;
   logic [23:0] wbytes_q;
   logic [31:0] read_data;
+  logic [31:0] read_q;
 
   // DECODE OF THE BYTE IN in_data_q
   logic [1:0]  head_op;
@@ -224,6 +225,16 @@ module mac_regs
     endcase
   end
 
+  // The value is held at the address byte, so that a snapshot taken while the
+  // data bytes leave cannot mix two counter values in one response.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      read_q <= '0;
+    end else if (in_valid_q && in_pos_q == 3'd1) begin
+      read_q <= read_data;
+    end
+  end
+
   // OUTPUT STAGE
   always_comb begin
     out_next = in_data_q;
@@ -235,10 +246,10 @@ module mac_regs
       end
     end else if (in_pos_q >= 3'd2 && mine_q && op_q == RR_OP_READ && status_q == RR_ST_OK) begin
       case (in_pos_q)
-        3'd2:    out_next = read_data[31:24];
-        3'd3:    out_next = read_data[23:16];
-        3'd4:    out_next = read_data[15:8];
-        default: out_next = read_data[7:0];
+        3'd2:    out_next = read_q[31:24];
+        3'd3:    out_next = read_q[23:16];
+        3'd4:    out_next = read_q[15:8];
+        default: out_next = read_q[7:0];
       endcase
     end
   end
