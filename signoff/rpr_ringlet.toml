@@ -135,6 +135,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# BENCHES AT THE PARTITION'S PINS
+# The partition is handed on as its own views, so it is also verified with
+# itself as the design under test. The fairness bench compares every
+# advertised rate, allowed rate and add decision with a reference model.
+[[extra_bench]]
+top = "rpr_ringlet_fair_tb"
+files = ["tb/models/sg13g2_slgcp_1.v", "tb/ringlet/rlt_fair_ref_pkg.sv", "tb/ringlet/rpr_ringlet_fair_tb.sv"]
+plusargs = ["+test=ramp +seed=1", "+test=ramp +seed=2", "+test=rates +seed=3", "+test=rates +seed=4",
+            "+test=limit +seed=5", "+test=limit +seed=6", "+test=limit +seed=8", "+test=queue +seed=7"]
+
 # IR DROP FEEDS
 # The top feeds the TopMetal1 straps through vias from its TopMetal2 straps,
 # every 75.6 um, and each pair below is such a crossing. They are those of
