@@ -1779,6 +1779,48 @@ away from it. The release runs as follows:
 #. Each partition ends its resets and loads its domains from its ring node.
 #. ``rcv_*`` and ``fair_*`` are unmasked after core edge R + 65.
 
+The release edge R is set by whichever of two waits ends last. The top core
+domain leaves reset at its edge 2 and counts 16 clocks, which alone would
+release the partitions at core edge 20. The transmit report of step 3 is
+taken by the core clock through a two-flop synchronizer. With k the first
+core edge after transmit edge 19,
+
+   R = max(20, k + 3)
+
+and ``s_axis_send`` rises after core edge R + 2. With ``tx_clk`` at 12.86 ns,
+transmit edge 19 comes 232.5 to 243.3 ns after ``por_n`` rises, so R is 20 in
+every phase when ``core_clk`` is slower than 15.15 ns, and above 20 in every
+phase when it is faster than 13.74 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``core_clk`` period (ns)
+     - R
+     - ``s_axis_send`` first 1 after core edge
+   * - 8.695
+     - 30 to 32
+     - 32 to 34
+   * - 10
+     - 27 to 29
+     - 29 to 31
+   * - 12
+     - 23 to 25
+     - 25 to 27
+   * - 13
+     - 22 or 23
+     - 24 or 25
+   * - 14
+     - 20 to 22
+     - 22 to 24
+   * - 15
+     - 20 or 21
+     - 22 or 23
+   * - 16 to 25
+     - 20
+     - 22
+
 .. list-table::
    :header-rows: 1
    :widths: 16 28 30 26
@@ -1855,6 +1897,13 @@ rises at core edge 3 and the partition's receive reset ends at receive edge 3
 or 4. The receive domain then reloads from its ring node. No other domain is
 reset.
 
+While the receive domain is in reset its ring node repeats the load request
+about every four ring clocks, and the domain takes the first request that
+arrives after it has settled. Where that cycle stands at the fall depends on
+how long ``rN_los`` was high, so the load ends at receive edge 7 to 17 over
+clock phases and pulse widths. A frame is taken when its byte 0 is sampled at
+the load edge or later, as under `Reset release`_.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 28 30 26
@@ -1864,13 +1913,19 @@ reset.
      - at or after
      - before
    * - ``rN_rxd``
-     - frame taken
-     - byte 0 sampled at receive edge 11 or later (boundary 8 to 11)
-     - edge 7 or earlier: ignored
+     - frame taken (counted in RX_FRAMES, passed on)
+     - byte 0 sampled at receive edge 17 or later (boundary 7 to 17)
+     - edge 6 or earlier: ignored
    * - ``rr_in_*``
      - receive registers of ringlet N answer 00
-     - the domain is ready again after ring edge 4 or 5
-     - 01 while not ready
+     - address byte at the node at ring edge 8 or later (the domain is
+       ready again after ring edge 4 to 7)
+     - address byte at edge 4 or earlier: 01
+
+The ring node sees the reset through a two-flop synchronizer, so the receive
+registers answer 01 from at most three ring clocks after ``rN_los`` rises. A
+pulse shorter than that can leave a read that reaches the node just after the
+fall answering 00.
 
 SOFT_RESET
 ----------
@@ -1882,7 +1937,9 @@ leaves at ring edge 20. The top core domain takes the new value at core edge
 95, or 96 in a few phases, which is the third core edge after ring edge 20.
 The receive request rises one core clock later, and the core and transmit
 requests two clocks later. The partition then ends its reset and loads the
-domain.
+domain as under `Reset release`_. How long the bits were held decides where
+the ring node's repeated load request stands at the release, so each load
+edge is a range over phases.
 
 Ingress frames for the ringlet are accepted and stored all the while, because
 ``s_axis_send`` does not depend on SOFT_RESET. They wait in the add buffer
@@ -1899,8 +1956,8 @@ leaves on ``add_*`` three core clocks after the first credit.
      - before
    * - receive
      - frame taken on ``rN_rxd``
-     - byte 0 sampled at receive edge 78 or later (boundary 77 to 78)
-     - edge 76 or earlier: ignored
+     - byte 0 sampled at receive edge 78 or later (boundary 71 to 78)
+     - edge 70 or earlier: ignored
    * - core
      - first ``add_credit`` pulse, 111, then one on each of the next 15
        core clocks
@@ -1922,17 +1979,26 @@ leaves on ``add_*`` three core clocks after the first credit.
      - first word of a waiting frame on ``add_*``
      - after core edge 113 to 116
      - none
-   * - any
+   * - receive, core
      - registers of the domain in ringlet N answer 00
-     - byte 0 sampled at ring edge 14 + N or later, which for ringlets 0 and
-       1 is every command after the write
-     - receive registers of ringlets 2 and 3 at edge 13 + N or earlier: 01
+     - byte 0 sampled at ring edge 14 + N or later, which for ringlets 0
+       and 1 is every command after the write
+     - byte 0 at ring edge 11 + N or earlier: 01
+   * - transmit
+     - registers of the domain in ringlet N answer 00
+     - byte 0 sampled at ring edge 15 + N or later, which for ringlet 0 is
+       every command after the write
+     - byte 0 at ring edge 11 + N or earlier: 01
 
-The domain is ready again after ring edge 26 (receive) or 24 to 26 (core and
-transmit). A command sent before the write's response is back is held by the
-master and handled as if its byte 0 had been sampled at ring edge 15, as
-under "Route and timing". The core and transmit registers of ringlets 2 and 3
-may answer either status up to edge 13 + N.
+The receive domain is loaded at receive edge 71 to 78 and the core domain at
+core edge 104 to 114. The transmit domain is loaded at transmit edge 71 to
+81. The domains are ready again after ring edge 24 to 26 (receive and core)
+or 24 to 27 (transmit). A command sent before the write's response is back is
+held by the master and handled as if its byte 0 had been sampled at ring edge
+15, as under "Route and timing". Such a read answers 00 for every domain of
+ringlet 0 and for the receive and core domains of ringlet 1. It may answer
+either status for the transmit domain of ringlet 1 and for every domain of
+ringlets 2 and 3.
 
 Out-of-service restart
 ----------------------
@@ -1965,8 +2031,8 @@ R + 2, and ``rcv_*`` and ``fair_*`` are unmasked after R + 65.
      - one edge earlier: discarded and counted in ADD_DISCARDS_Rn
    * - ``rN_rxd`` to ``rN_txd``
      - transit frame forwarded
-     - byte 0 sampled at receive edge 100 or later (boundary 95 to 100)
-     - edge 94 or earlier: not forwarded
+     - byte 0 sampled at receive edge 100 or later (boundary 93 to 100)
+     - edge 92 or earlier: not forwarded
    * - ``rr_in_*``
      - registers of ringlet N answer 00
      - byte 0 sampled at ring edge 21 + N or later

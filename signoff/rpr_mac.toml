@@ -226,12 +226,14 @@ stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 # SECOND BENCH
-# Exact reset release after por_n, the status snapshot's round trip and
-# counter reads across a snapshot, in runs of their own so that the main bench
+# Exact reset release after por_n, loss of signal, a soft reset and an
+# out-of-service restart, the status snapshot's round trip and counter reads
+# across a snapshot, in runs of their own so that the main bench
 # keeps its time.
 [[extra_bench]]
 top = "rpr_mac_reset_tb"
 files = ["tb/models/sg13g2_slgcp_1.v", "tb/rpr_tb_pkg.sv", "tb/rpr_mac_reset_tb.sv"]
 plusargs = ["+test=ring_release +seed=1", "+test=ring_release +seed=2", "+test=snapshot +seed=1",
             "+test=snapshot +seed=2", "+test=snapshot +seed=3", "+test=power_on +seed=1",
-            "+test=power_on +seed=2", "+test=power_on +seed=3", "+test=counters +seed=1"]
+            "+test=power_on +seed=2", "+test=power_on +seed=3", "+test=counters +seed=1",
+            "+test=los +seed=1", "+test=soft_reset +seed=1", "+test=oos_restart +seed=1"]

@@ -769,6 +769,7 @@ module rpr_mac_reset_tb;
     beat = 0;
     taken_edge = 0;
     n = (first_edge != 0) ? first_edge : edge_index(CLOCK_CORE, reference, $realtime) + 1;
+    if (edge_at(CLOCK_CORE, reference, n) - period / 2.0 < $realtime) board.fail("bench: client frame planned in the past");
     f.seq = board.next_seq[f.ringlet][f.stream];
     board.next_seq[f.ringlet][f.stream]++;
     board.register_frame(f);
@@ -981,7 +982,7 @@ module rpr_mac_reset_tb;
     pass();
   endtask
 
-  // With core_clk slower than about 14.2 ns the top core domain's own wait of 16 gated clocks ends after the transmit
+  // With core_clk slower than about 15.2 ns the top core domain's own wait of 16 gated clocks ends after the transmit
   // report has arrived, so the requests are released at core edge 20 (edge 2, 16 clocks, then the release state) in
   // every phase, and s_axis_send rises after edge 22.
   task automatic power_on_slow_core();
@@ -1001,9 +1002,11 @@ module rpr_mac_reset_tb;
   endtask
 
   // TEST: RECEIVE DOMAIN AFTER LOSS OF SIGNAL
-  // rN_los of every ringlet falls at its own time in each round. A frame follows on each line at a chosen receive
-  // edge, and one ringlet's receive registers are read with the address reaching the node at ring edge 4 (answered
-  // 01) or 6 (answered 00), that is with byte 0 nine or seven edges less the hop before the fall.
+  // rN_los of every ringlet rises and falls at its own time in each round, high for 30 to 1000 ns, so that settings
+  // meet the ring node's repeated load request at different points. A frame follows on each line at a chosen receive
+  // edge: edge 6 is ignored, edge 17 is taken and later rounds halve between them. One ringlet's receive registers
+  // are read with the address reaching the node at ring edge 4 (answered 01) or 8 (answered 00), that is with byte 0
+  // nine or five edges less the hop before the fall.
   task automatic test_los();
     int settings;
     int take_low, take_high;
@@ -1013,13 +1016,17 @@ module rpr_mac_reset_tb;
       int  below [4];
       int  from [4];
       real fall_lead [4];
+      real width [4];
+      bit  searching;
       random_leads();
       for (int n = 0; n < 4; n++) begin
-        below[n] = 7;
-        from[n] = 11;
+        below[n] = 6;
+        from[n] = 17;
         fall_lead[n] = random_lead(rx_period);
+        width[n] = 30.0 + 970.0 * board.random_unit();
       end
-      for (int round = 0; round < 4 && !board.failed; round++) begin
+      searching = 1;
+      for (int round = 0; round < 6 && searching && !board.failed; round++) begin
         real     fall_ns [4];
         tb_frame frames [4];
         int      edges [4];
@@ -1028,26 +1035,24 @@ module rpr_mac_reset_tb;
         int      status;
         logic [31:0] data;
         release_round();
-        at_ns(release_ns + 2500.0);
-        for (int n = 0; n < 4; n++) los[n] = 1'b1;
         for (int n = 0; n < 4; n++) begin
           fall_ns[n] = edge_at(CLOCK_RX + n, release_ns + 3500.0 + 40.0 * n, 1) - fall_lead[n];
           edges[n] = (round == 0) ? below[n] : (round == 1) ? from[n] : (below[n] + from[n] + 1) / 2;
           frames[n] = rx_frame_at(n, KIND_TRANSIT, fall_ns[n], edges[n]);
         end
-        fork
-          for (int n = 0; n < 4; n++) begin
-            automatic int line = n;
-            fork
-              begin
-                at_ns(fall_ns[line]);
-                los[line] = 1'b0;
-              end
-            join_none
-          end
-        join
+        for (int n = 0; n < 4; n++) begin
+          automatic int line = n;
+          fork
+            begin
+              at_ns(fall_ns[line] - width[line]);
+              los[line] = 1'b1;
+              at_ns(fall_ns[line]);
+              los[line] = 1'b0;
+            end
+          join_none
+        end
         reader = (setting + round) % 4;
-        read_edge = reader - ((round % 2 == 0) ? 9 : 7);
+        read_edge = reader - ((round % 2 == 0) ? 9 : 5);
         ring_command_at(command_head(reader, 0), REG_RX_FRAMES, 32'd0, fall_ns[reader], read_edge);
         expect_answer(REG_RX_FRAMES, "read across the fall of los", status, data);
         if (status != ((round % 2 == 0) ? STATUS_RESET : STATUS_OK)) begin
@@ -1055,10 +1060,11 @@ module rpr_mac_reset_tb;
                                reader, read_edge, reader, status, (round % 2 == 0) ? STATUS_RESET : STATUS_OK));
         end
         at_ns(fall_ns[3] + 3000.0);
+        searching = 0;
         for (int n = 0; n < 4; n++) begin
           int count;
-          if (board.trace) $display("r%0d los fell %0.3f, byte 0 at %0.3f, rx edge 1 at %0.3f", n, fall_ns[n], frames[n].first_in_ns,
-                                    edge_at(CLOCK_RX + n, fall_ns[n], 1));
+          if (board.trace) $display("r%0d los high %0.1f ns, fell %0.3f, byte 0 at %0.3f, rx edge 1 at %0.3f", n, width[n], fall_ns[n],
+                                    frames[n].first_in_ns, edge_at(CLOCK_RX + n, fall_ns[n], 1));
           check_rx_edge(frames[n], fall_ns[n], edges[n]);
           read_count(n, REG_RX_FRAMES, count);
           if (round == 0 && count != 0) board.fail($sformatf("r%0d_rxd: a frame with byte 0 at receive edge %0d after los fell was taken", n, edges[n]));
@@ -1067,10 +1073,11 @@ module rpr_mac_reset_tb;
             if (count == 1) from[n] = edges[n];
             else below[n] = edges[n];
           end
+          if (from[n] - below[n] > 1) searching = 1;
         end
       end
       for (int n = 0; n < 4; n++) begin
-        if (from[n] - below[n] != 1) board.fail("bench: a boundary was not found in four rounds");
+        if (from[n] - below[n] != 1) board.fail("bench: a boundary was not found in six rounds");
         widen(take_low, take_high, from[n]);
       end
       $display("LOS setting %0d: frames taken from receive edge %0d %0d %0d %0d", setting, from[0], from[1], from[2], from[3]);
@@ -1109,12 +1116,12 @@ module rpr_mac_reset_tb;
       int from [4];
       random_leads();
       for (int n = 0; n < 4; n++) begin
-        below[n] = 76;
+        below[n] = 70;
         from[n] = 78;
       end
 
-      // receive bits
-      for (int round = 0; round < 3 && !board.failed; round++) begin
+      // receive bits: edge 70 is ignored, edge 78 is taken and later rounds halve between them
+      for (int round = 0; round < 5 && !board.failed; round++) begin
         real     zero_ns;
         tb_frame frames [4];
         int      edges [4];
@@ -1123,12 +1130,12 @@ module rpr_mac_reset_tb;
         release_round();
         zero_ns = edge_at(CLOCK_RING, release_ns + 5000.0, 1);
         for (int n = 0; n < 4; n++) begin
-          edges[n] = (round == 0) ? below[n] : (round == 1) ? from[n] : 77;
+          edges[n] = (round == 0) ? below[n] : (round == 1) ? from[n] : (below[n] + from[n] + 1) / 2;
           frames[n] = rx_frame_at(n, KIND_TRANSIT, zero_ns, edges[n]);
         end
         reader = (setting + round) % 4;
         soft_reset_cycle(12'h00F, reader, REG_RX_FRAMES, zero_ns, status);
-        if (status != ((reader >= 2) ? STATUS_RESET : STATUS_OK)) begin
+        if (reader < 2 ? status != STATUS_OK : (status != STATUS_OK && status != STATUS_RESET)) begin
           board.fail($sformatf("ringlet %0d RX_FRAMES read held behind the write that cleared its receive bit answered %0d", reader, status));
         end
         at_ns(zero_ns + 3000.0);
@@ -1138,17 +1145,21 @@ module rpr_mac_reset_tb;
           read_count(n, REG_RX_FRAMES, count);
           if (round == 0 && count != 0) board.fail($sformatf("r%0d_rxd: a frame with byte 0 at receive edge %0d after the receive bit cleared was taken", n, edges[n]));
           if (round == 1 && count != 1) board.fail($sformatf("r%0d_rxd: a frame with byte 0 at receive edge %0d after the receive bit cleared was not taken", n, edges[n]));
-          if (round == 2) begin
+          if (round >= 2) begin
             if (count == 1) from[n] = edges[n];
             else below[n] = edges[n];
           end
         end
       end
-      for (int n = 0; n < 4; n++) widen(take_low, take_high, from[n]);
+      for (int n = 0; n < 4; n++) begin
+        if (from[n] - below[n] != 1) board.fail("bench: a boundary was not found in five rounds");
+        widen(take_low, take_high, from[n]);
+      end
       $display("SOFT_RESET setting %0d: receive bit, frames taken from receive edge %0d %0d %0d %0d", setting, from[0], from[1], from[2], from[3]);
 
       // core and transmit bits: frames of ringlets 0 and 1 are taken while the bits are set and leave after the
-      // release, and the send bits of ringlets 2 and 3, which get no frames, never fall
+      // release, and the send bits of ringlets 2 and 3, which get no frames, never fall. The frames are class C
+      // because classes A1 and B earn no credit while RATE_A1 and RATE_B keep their reset value of 0.
       begin
         real     zero_ns;
         tb_frame frames [2];
@@ -1162,7 +1173,7 @@ module rpr_mac_reset_tb;
           begin
             at_ns(release_ns + 4500.0);
             for (int n = 0; n < 2; n++) begin
-              frames[n] = board.make_add_frame(n, 64, (setting % 2 == 0) ? CLASS_C : CLASS_A1);
+              frames[n] = board.make_add_frame(n, 64, CLASS_C);
               client_frame(frames[n], release_ns, 0, taken_edge);
             end
           end
@@ -1171,7 +1182,9 @@ module rpr_mac_reset_tb;
         watch_clear();
         soft_reset_cycle((setting % 3 == 0) ? 12'hFF0 : (setting % 3 == 1) ? 12'h0F0 : 12'hF00, reader,
                          (setting % 3 == 2) ? REG_TX_FRAMES : REG_CORE_COPIED, zero_ns, status);
-        if (reader < 2 && status != STATUS_OK) begin
+        // The transmit domain can be ready as late as ring edge 27, so only ringlet 0, and ringlet 1's core
+        // registers, must answer 00 to the held read.
+        if ((reader == 0 || (reader == 1 && setting % 3 != 2)) ? status != STATUS_OK : (status != STATUS_OK && status != STATUS_RESET)) begin
           board.fail($sformatf("ringlet %0d read held behind the write that cleared its core and transmit bits answered %0d", reader, status));
         end
         ring_access(reader, 0, (setting % 3 == 2) ? REG_TX_FRAMES : REG_CORE_COPIED, 32'd0, status, data);
@@ -1207,7 +1220,7 @@ module rpr_mac_reset_tb;
       int send_edge;
       random_leads();
       ringlet = setting % 4;
-      below = 94;
+      below = 92;
       from = 100;
       for (int round = 0; round < 5 && !board.failed; round++) begin
         real         zero_ns;
@@ -1226,35 +1239,43 @@ module rpr_mac_reset_tb;
         if (data[ringlet] !== 1'b1) board.fail($sformatf("ringlet %0d not out of service 3 us after OOS_REQ (OOS_STATUS %08h)", ringlet, data));
         watch_clear();
         transit = rx_frame_at(ringlet, KIND_TRANSIT, zero_ns, try_edge);
-        ring_command_at(command_head(NODE_TOP, 1), REG_OOS_REQ, 32'd0, zero_ns, 0);
-        if (round % 2 == 0) ring_command(command_head(ringlet, 0), read_address, 32'd0, first_unused);
-        expect_answer(REG_OOS_REQ, "OOS_REQ write", status, data);
-        if (status != STATUS_OK) board.fail($sformatf("OOS_REQ write answered %0d", status));
-        if (round % 2 == 0) begin
-          expect_answer(read_address, "read held behind the OOS_REQ write", status, data);
-          if (status != STATUS_RESET) board.fail($sformatf("ringlet %0d register %02h read held behind the restart write answered %0d", ringlet, read_address, status));
-        end else begin
-          ring_access(ringlet, 0, read_address, 32'd0, status, data);
-          if (status != STATUS_OK) board.fail($sformatf("ringlet %0d register %02h read after the restart write's response answered %0d", ringlet, read_address, status));
+        add_frame = null;
+        if (round >= 1 && round <= 3) begin
+          add_frame = board.make_add_frame(ringlet, 64, CLASS_C);
+          add_frame.discarded = (round == 1);
         end
 
-        // client frame
-        add_frame = null;
+        // The client frame is planned from the send edge of round 0 and goes in while the restart write and the read
+        // are still on the ring.
+        fork
+          if (add_frame != null) begin
+            client_frame(add_frame, zero_ns, send_edge + round - 2, taken_edge);
+            if (taken_edge != send_edge + round - 2) board.fail("bench: client frame not taken at its edge");
+          end
+          begin
+            ring_command_at(command_head(NODE_TOP, 1), REG_OOS_REQ, 32'd0, zero_ns, 0);
+            if (round % 2 == 0) ring_command(command_head(ringlet, 0), read_address, 32'd0, first_unused);
+            expect_answer(REG_OOS_REQ, "OOS_REQ write", status, data);
+            if (status != STATUS_OK) board.fail($sformatf("OOS_REQ write answered %0d", status));
+            if (round % 2 == 0) begin
+              expect_answer(read_address, "read held behind the OOS_REQ write", status, data);
+              if (status != STATUS_RESET) board.fail($sformatf("ringlet %0d register %02h read held behind the restart write answered %0d", ringlet, read_address, status));
+            end else begin
+              ring_access(ringlet, 0, read_address, 32'd0, status, data);
+              if (status != STATUS_OK) board.fail($sformatf("ringlet %0d register %02h read after the restart write's response answered %0d", ringlet, read_address, status));
+            end
+          end
+        join
+
+        // send edge
+        at_ns(zero_ns + 140.0 * core_period);
         if (round == 0) begin
-          at_ns(zero_ns + 140.0 * core_period);
           send_edge = edge_index(CLOCK_CORE, zero_ns, send_rise_ns[ringlet]);
           expect_range($sformatf("s_axis_send of ringlet %0d first 1 after the restart", ringlet), send_edge, 128, 130);
           if (send_any_rise_ns[ringlet] != send_rise_ns[ringlet]) board.fail($sformatf("s_axis_send bits of ringlet %0d rose apart", ringlet));
           widen(send_low, send_high, send_edge);
-        end else if (round <= 3) begin
-          add_frame = board.make_add_frame(ringlet, 64, CLASS_C);
-          add_frame.discarded = (round == 1);
-          client_frame(add_frame, zero_ns, send_edge + round - 2, taken_edge);
-          if (taken_edge != send_edge + round - 2) board.fail("bench: client frame not taken at its try_edge");
-          at_ns(zero_ns + 140.0 * core_period);
-          if (edge_index(CLOCK_CORE, zero_ns, send_rise_ns[ringlet]) != send_edge) begin
-            board.fail("bench: a repeated restart did not repeat the edges of the first");
-          end
+        end else if (edge_index(CLOCK_CORE, zero_ns, send_rise_ns[ringlet]) != send_edge) begin
+          board.fail("bench: a repeated restart did not repeat the edges of the first");
         end
 
         // outcomes
