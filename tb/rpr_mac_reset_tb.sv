@@ -1006,7 +1006,8 @@ module rpr_mac_reset_tb;
   // meet the ring node's repeated load request at different points. A frame follows on each line at a chosen receive
   // edge: edge 6 is ignored, edge 17 is taken and later rounds halve between them. One ringlet's receive registers
   // are read with the address reaching the node at ring edge 4 (answered 01) or 8 (answered 00), that is with byte 0
-  // nine or five edges less the hop before the fall.
+  // nine or five edges less the hop before the fall. Two frames ahead of the pulse leave a count of 2, which a read
+  // answered 00 must no longer return.
   task automatic test_los();
     int settings;
     int take_low, take_high;
@@ -1035,6 +1036,13 @@ module rpr_mac_reset_tb;
         int      status;
         logic [31:0] data;
         release_round();
+
+        // two frames ahead of the pulse, so a count from before the reset can be told from a new one
+        for (int n = 0; n < 4; n++) begin
+          void'(rx_frame_at(n, KIND_TRANSIT, release_ns, 50));
+          void'(rx_frame_at(n, KIND_TRANSIT, release_ns, 120));
+        end
+
         for (int n = 0; n < 4; n++) begin
           fall_ns[n] = edge_at(CLOCK_RX + n, release_ns + 3500.0 + 40.0 * n, 1) - fall_lead[n];
           edges[n] = (round == 0) ? below[n] : (round == 1) ? from[n] : (below[n] + from[n] + 1) / 2;
@@ -1058,6 +1066,10 @@ module rpr_mac_reset_tb;
         if (status != ((round % 2 == 0) ? STATUS_RESET : STATUS_OK)) begin
           board.fail($sformatf("ringlet %0d RX_FRAMES with byte 0 at ring edge %0d of the fall of r%0d_los answered %0d, expected %0d",
                                reader, read_edge, reader, status, (round % 2 == 0) ? STATUS_RESET : STATUS_OK));
+        end
+        if (status == STATUS_OK && data[15:0] > 16'd1) begin
+          board.fail($sformatf("ringlet %0d RX_FRAMES with byte 0 at ring edge %0d of the fall of r%0d_los read %0d, the count from before the reset",
+                               reader, read_edge, reader, data[15:0]));
         end
         at_ns(fall_ns[3] + 3000.0);
         searching = 0;
