@@ -2068,6 +2068,37 @@ module rpr_mac_tb;
     pass();
   endtask
 
+  // Runts of 1 to 17 bytes end before the decision, so no byte of them may reach the wire. Each follows a stripped,
+  // copied or transit frame and comes before a transit frame, either back to back or with an idle byte on each side,
+  // and carries that frame's class. The class turns with the ringlet, so the four ringlets together send every
+  // combination of length, spacing, leading frame and class once.
+  task automatic runt_sweep(output int runts);
+    int lead_kind [3] = '{KIND_STRIP, KIND_COPY, KIND_TRANSIT};
+    runts = 0;
+    foreach (lead_kind[k]) begin
+      for (int length = 1; length < HEADER_BYTES; length++) begin
+        for (int spacing = 0; spacing < 2; spacing++) begin
+          for (int n = 0; n < 4; n++) begin
+            tb_frame f;
+            int      sc;
+            sc = (n + length + k + spacing) % 4;
+            f = board.make_rx_frame(n, LENGTH_MIN, lead_kind[k], board.random_range(0, 3));
+            f.gap = 1;
+            board.inject_rx(f);
+            f = board.make_rx_frame(n, length, KIND_TRANSIT, sc);
+            f.gap = spacing;
+            board.inject_rx(f);
+            f = board.make_rx_frame(n, LENGTH_MIN, KIND_TRANSIT, sc);
+            f.gap = spacing;
+            board.inject_rx(f);
+          end
+          runts++;
+        end
+      end
+    end
+    wait_delivered(200000.0);
+  endtask
+
   // TEST: RECEIVE ERRORS
   task automatic test_errors();
     int expect_frames [4];
@@ -2076,12 +2107,16 @@ module rpr_mac_tb;
     int expect_aborts [4];
     logic [15:0] last_fair_rate [4];
     logic [31:0] data;
+    int          runts;
     bring_up(1);
+
+    // runts, with no abort allowed on the wire
+    runt_sweep(runts);
     for (int n = 0; n < 4; n++) begin
-      expect_frames[n] = 0;
+      expect_frames[n] = 3 * runts;
       expect_hec[n] = 0;
       expect_ttl[n] = 0;
-      expect_aborts[n] = 0;
+      expect_aborts[n] = runts;
       board.abort_ok[n]++;
     end
     for (int n = 0; n < 4; n++) begin

@@ -144,6 +144,8 @@ package rpr_tb_pkg;
     bit          from_client;
     bit          to_wire;
     bit          to_client;
+    bit          may_cut;          // decided transit, then ended badly: may end on the wire with the abort code
+    bit          wire_cut;         // cut or aborted on the wire
     bit          may_lose;
     bit          copy_may_lose;    // the copy alone may be lost
     bit          seen_wire;
@@ -174,6 +176,8 @@ package rpr_tb_pkg;
       from_client = 0;
       to_wire = 0;
       to_client = 0;
+      may_cut = 0;
+      wire_cut = 0;
       may_lose = 0;
       copy_may_lose = 0;
       seen_wire = 0;
@@ -352,9 +356,13 @@ package rpr_tb_pkg;
     endfunction
 
     // EXPECTED OUTCOME OF A RECEIVED FRAME
+    // A frame gets its decision at byte 17. One that ends badly after a transit decision is not due on the wire,
+    // but it may have started there, so its wire bytes are kept to identify a frame cut on the wire.
     function void classify_rx(tb_frame f);
       int          n;
       int          length;
+      int          reach;
+      bit          whole;
       logic [47:0] da;
       logic [47:0] sa;
       logic [15:0] hec;
@@ -362,9 +370,11 @@ package rpr_tb_pkg;
       length = f.data.size();
       f.to_wire = 0;
       f.to_client = 0;
+      f.may_cut = 0;
       f.wire_data.delete();
-      if (f.cut_kind != CUT_NONE) return;
-      if (length < LENGTH_MIN || length > LENGTH_MAX) return;
+      reach = (f.cut_kind == CUT_IDLE) ? f.cut_at : length;
+      whole = (f.cut_kind == CUT_NONE) && length >= LENGTH_MIN && length <= LENGTH_MAX;
+      if (reach < HEADER_BYTES) return;
       hec = crc16(f.data, 16);
       if (hec != {f.data[16], f.data[17]}) return;
       if (f.data[1][5:4] == TYPE_FAIRNESS) return;
@@ -372,12 +382,13 @@ package rpr_tb_pkg;
       sa = header_sa(f.data);
       if (sa == station[n]) return;
       if (da == station[n]) begin
-        f.to_client = copy_enable[n];
+        f.to_client = whole && copy_enable[n];
         return;
       end
-      if (da[40]) f.to_client = copy_enable[n];
+      if (da[40]) f.to_client = whole && copy_enable[n];
       if (f.data[0] > 1) begin
-        f.to_wire = 1;
+        f.to_wire = whole;
+        f.may_cut = !whole;
         f.wire_data = f.data;
         f.wire_data[0] = f.data[0] - 1;
         seal_header(f.wire_data);
@@ -507,6 +518,62 @@ package rpr_tb_pkg;
       wire_last_end_ns[n] = $realtime;
     endfunction
 
+    // ABORTED FRAME IDENTITY
+    function bit fairness_start(input int n, input bytes_t data, input int count);
+      logic [15:0] hec;
+      if (count >= HEADER_BYTES) hec = crc16(data, 16);
+      for (int i = 0; i < count; i++) begin
+        bit ok;
+        case (i)
+          0, 14: ok = (data[i] == 8'd1);
+          1: ok = data[1][5:4] == TYPE_FAIRNESS && data[1][3:2] == CLASS_A0 && (data[1][7] == !ringlet_id[n] || fair_relaxed[n]);
+          2, 3, 4, 5, 6, 7: ok = (data[i] == 8'hFF);
+          8, 9, 10, 11, 12, 13: ok = data[i] == station[n][8 * (13 - i) +: 8] || data[i] == station_old[n][8 * (13 - i) +: 8] ||
+                                    fair_relaxed[n];
+          15: ok = (data[i] == 8'd0);
+          16: ok = (data[i] == hec[15:8]);
+          17: ok = (data[i] == hec[7:0]);
+          18, 19: ok = 1;
+          20, 21, 22, 23: ok = (data[i] == 8'd0);
+          default: ok = 0;
+        endcase
+        if (!ok) return 0;
+      end
+      return 1;
+    endfunction
+
+    // The frame whose wire bytes begin with the first count bytes of the aborted frame: a received or add frame of
+    // this ringlet that had started before the aborted frame's first byte and was neither sent whole nor cut before.
+    // The earliest wins.
+    function tb_frame cut_frame_of(input int n, input bytes_t data, input int count, input real first_ns);
+      tb_frame found;
+      found = null;
+      foreach (frame_by_tag[tag]) begin
+        tb_frame f;
+        bit      same;
+        f = frame_by_tag[tag];
+        if (f.ringlet != n || f.seen_wire || f.wire_cut || !(f.to_wire || f.may_cut)) continue;
+        if (!f.started || (f.from_client && !f.accepted) || f.first_in_ns > first_ns) continue;
+        if (f.wire_data.size() < count) continue;
+        same = 1;
+        for (int i = 0; i < count; i++) begin
+          if (data[i] != f.wire_data[i]) begin
+            same = 0;
+            break;
+          end
+        end
+        if (same && (found == null || f.first_in_ns < found.first_in_ns)) found = f;
+      end
+      return found;
+    endfunction
+
+    function string head_text(input bytes_t data);
+      string text;
+      text = "";
+      for (int i = 0; i < data.size() && i < 4; i++) text = {text, $sformatf("%02h", data[i])};
+      return text;
+    endfunction
+
     function void wire_frame_done(input int n, input bytes_t data, input int end_kind, input real first_ns);
       tb_frame     f;
       int unsigned tag;
@@ -514,21 +581,41 @@ package rpr_tb_pkg;
       real         cycles;
 
       // aborted on the wire
-      if (end_kind == CUT_IDLE && cut_ok[n] == 0) begin
-        fail($sformatf("r%0d_txd: idle inside a frame after %0d bytes", n, data.size()));
-        return;
-      end
+      // Every aborted frame must be the start of a transit, add or fairness frame that was due on this wire. The byte
+      // with the abort code may be a filler, so only the bytes ahead of it are compared, and there must be at least
+      // one: a frame that has not started on the wire is never aborted there.
       if (end_kind != CUT_NONE) begin
-        if (abort_ok[n] == 0 && cut_ok[n] == 0) begin
-          fail($sformatf("r%0d_txd: frame aborted after %0d bytes (tag %0d%s)", n, data.size(), payload_tag(data),
-                       frame_by_tag.exists(payload_tag(data)) && frame_by_tag[payload_tag(data)].from_client ? ", client add" : ""));
-        end
-        wire_abort_frames[n]++;
-        if (trace) $display("%0.1f wire r%0d aborted after %0d bytes", $realtime, n, data.size());
+        int compared;
         tag = payload_tag(data);
         if (data.size() >= 22 && frame_by_tag.exists(tag) && frame_by_tag[tag].discarded) begin
           fail($sformatf("r%0d_txd: bytes of add frame tag %0d, which was discarded and counted at out of service", n, tag));
+          return;
         end
+        compared = (end_kind == CUT_ABORT) ? data.size() - 1 : data.size();
+        if (compared == 0) begin
+          fail($sformatf("r%0d_txd: abort code on the first byte of a frame (%02h), which had not started on the wire", n, data[0]));
+          return;
+        end
+        if (!fairness_start(n, data, compared)) begin
+          f = cut_frame_of(n, data, compared, first_ns);
+          if (f == null) begin
+            fail($sformatf("r%0d_txd: %s frame of %0d bytes (%s) is the start of no transit, add or fairness frame due on this wire",
+                           n, (end_kind == CUT_IDLE) ? "cut" : "aborted", data.size(), head_text(data)));
+            return;
+          end
+          f.wire_cut = 1;
+        end
+        if (end_kind == CUT_IDLE && cut_ok[n] == 0) begin
+          fail($sformatf("r%0d_txd: idle inside a frame after %0d bytes", n, data.size()));
+          return;
+        end
+        if (abort_ok[n] == 0 && cut_ok[n] == 0) begin
+          fail($sformatf("r%0d_txd: frame aborted after %0d bytes (tag %0d%s)", n, data.size(), tag,
+                       frame_by_tag.exists(tag) && frame_by_tag[tag].from_client ? ", client add" : ""));
+        end
+        wire_abort_frames[n]++;
+        if (trace) $display("%0.1f wire r%0d aborted after %0d bytes%s", $realtime, n, data.size(),
+                            (f == null) ? ", a fairness frame" : $sformatf(", tag %0d", f.tag));
         return;
       end
 

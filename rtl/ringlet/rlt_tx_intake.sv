@@ -117,7 +117,9 @@ module rlt_tx_intake
     if (xt_valid && !marker_q) begin
       case (state_q)
         SKIP: begin
-          if (!xt_first || !loaded) begin
+          // A runt of one entry is dropped here, because HEAD would hold it
+          // until the next frame's decision.
+          if (!xt_first || xt_last || !loaded) begin
             accept = 1'b1;
           end else if (room) begin
             accept = 1'b1;
