@@ -7,7 +7,9 @@ finding was worked through as a concrete case, and only faults that could be
 shown were kept. The plan was then changed. Rows DR-1 to DR-12 come from the
 first review of the whole plan, and rows R2-1 to R2-5 from a second review of
 the plan as changed by the first. Row DR-13 was found by the testbench once
-the RTL ran, and it is still open.
+the RTL ran, and it is still open. Rows CR-1 to CR-9 come from a review of
+the routed design and its bench at closure, and from the probes that the new
+benches and the completed specification made.
 
 Severity is high where frames are lost, duplicated or misrouted, or the block
 hangs, medium where a target or a check fails, and "not a fault" where the case
@@ -215,6 +217,81 @@ was shown to pass.
      - still open. The plan keeps one FIFO for region A.
      - none. ``+test=fairness`` adds A0, B and C only, so it does not show
        the case
+   * - CR-1
+     - The first class A0 frame after RATE_A0 is raised from 0 leaves about
+       88 us late on every ringlet, and the bench allowed 100 us for it.
+     - not a fault
+     - The A0 credit starts at 0 and a frame starts only at the low limit, so
+       the wait is ceil(Lo x 2^F / c) + 3 transmit clocks (6467 at a quarter
+       of the line). The interface specification states it under "Partition
+       registers", and the allowance is gone.
+     - ``+test=copy_burst`` (start no earlier than 6467 clocks after the
+       write and within the register path's window after it)
+   * - CR-2
+     - The partition was verified only where it stands in the top, although
+       it is handed on as its own views, and its boundary specification did
+       not give idle, reset and first-cycle values or input limits.
+     - medium
+     - The boundary is specified under "Ports of rpr_ringlet", and two
+       benches run with ``rpr_ringlet`` itself as the design under test.
+     - ``rpr_ringlet_tb`` (twelve runs) and ``rpr_ringlet_fair_tb`` (fairness
+       value by value against a reference model)
+   * - CR-3
+     - The specification gave no exact edge at which a domain accepts a
+       transfer after its reset, so an early or late release passed.
+     - medium
+     - "Reset release" (partition) and "Reset release of the block" give
+       each edge with both outcomes. The load edge after loss of signal, a
+       soft reset and a restart is a range, because the ring node repeats
+       its load request.
+     - ``rpr_mac_reset_tb`` (power_on, los, soft_reset, oos_restart,
+       ring_release), ``rpr_ringlet_tb`` (resets)
+   * - CR-4
+     - A read of a top counter while it passed a multiple of 256 could
+       return 256 too little, because the top node sent the four data bytes
+       from a snapshot that could renew between them.
+     - medium
+     - ``mac_regs`` holds the value at the address byte, as the partition
+       nodes do.
+     - ``rpr_mac_reset_tb`` ``+test=counters`` (fails on the old RTL)
+   * - CR-5
+     - A one-entry runt (1 or 2 bytes) after any frame was held by the
+       transmit intake and released by the next transit decision as a
+       1-byte aborted frame on the wire.
+     - medium
+     - ``rlt_tx_intake`` drops a one-entry runt in its SKIP state.
+     - ``+test=errors`` (runt sweep, every aborted frame on a wire must be
+       the start of an expected frame)
+   * - CR-6
+     - A second packet at the sixth ring clock after a command for a
+       partition node loses its first byte and misaligns the ring.
+     - low
+     - none. The master keeps one command on the ring, so the top never
+       does this. The interface gives it as an input limit of the node.
+     - ``rpr_ringlet_tb`` ``+test=ring`` (``+ring_head_loss``, checks the
+       stated outcome)
+   * - CR-7
+     - At power-on a frame that arrives after the receive domain is loaded
+       but before the transmit domain is loaded is counted in RX_FRAMES and
+       not forwarded, and no counter shows the loss.
+     - low
+     - none. The specification states the two boundaries.
+     - ``rpr_mac_reset_tb`` ``+test=power_on``
+   * - CR-8
+     - An add frame that lies whole in the partition's staging and has not
+       started is lost at out of service without a count in ADD_DISCARDS.
+     - low
+     - none. The specification allows it, and a frame that has started on
+       the wire is counted.
+     - ``+test=oos`` (counts every lost frame against the counter's rule)
+   * - CR-9
+     - Hold margins are thin: +0.042 ns in the partition (shift mode, fast,
+       ``oos_req`` to its synchronizer) and +0.070 ns flat.
+     - low
+     - none. Both pass with the limits' 50 ps of uncertainty. The closure
+       record names the worst endpoints of each mode and corner in the
+       final layouts.
+     - the sign-off timing of both levels and the flat run
 
 Smaller points were taken into the plan without a row: a handshake for
 received fair rates out of the receive domain, discarding to the next frame
