@@ -383,10 +383,13 @@ module rpr_mac_tb;
         capture_ns = $realtime + rx_period[line] / 2.0;
 
         // restart after a clock stop
+        // The cut frame is given an end time here. Without one it looks still in flight at rxd, and the wait for
+        // pending transit frames after a clock stop never ends.
         if (rx_flush[line]) begin
           rx_flush[line] = 0;
           if (frame != null) begin
             frame.may_lose = 1;
+            frame.last_in_ns = capture_ns;
             frame = null;
           end
         end
@@ -2070,31 +2073,52 @@ module rpr_mac_tb;
 
   // Runts of 1 to 17 bytes end before the decision, so no byte of them may reach the wire. Each follows a stripped,
   // copied or transit frame and comes before a transit frame, either back to back or with an idle byte on each side,
-  // and carries that frame's class. The class turns with the ringlet, so the four ringlets together send every
-  // combination of length, spacing, leading frame and class once.
+  // and carries that frame's class.
+  task automatic runt_group(input int n, input int lead_length, input int lead_kind, input int length, input int spacing,
+                            input int sc);
+    tb_frame f;
+    f = board.make_rx_frame(n, lead_length, lead_kind, board.random_range(0, 3));
+    f.gap = 1;
+    board.inject_rx(f);
+    f = board.make_rx_frame(n, length, KIND_TRANSIT, sc);
+    f.gap = spacing;
+    board.inject_rx(f);
+    f = board.make_rx_frame(n, LENGTH_MIN, KIND_TRANSIT, sc);
+    f.gap = spacing;
+    board.inject_rx(f);
+  endtask
+
   task automatic runt_sweep(output int runts);
     int lead_kind [3] = '{KIND_STRIP, KIND_COPY, KIND_TRANSIT};
+    int lead_length [12] = '{25, 29, 35, 42, 47, 53, 59, 70, 71, 77, 88, 100};
     runts = 0;
+
+    // shortest frames in front
+    // The class turns with the ringlet, so the four ringlets together send every combination of length, spacing,
+    // leading frame and class once.
     foreach (lead_kind[k]) begin
       for (int length = 1; length < HEADER_BYTES; length++) begin
         for (int spacing = 0; spacing < 2; spacing++) begin
           for (int n = 0; n < 4; n++) begin
-            tb_frame f;
-            int      sc;
-            sc = (n + length + k + spacing) % 4;
-            f = board.make_rx_frame(n, LENGTH_MIN, lead_kind[k], board.random_range(0, 3));
-            f.gap = 1;
-            board.inject_rx(f);
-            f = board.make_rx_frame(n, length, KIND_TRANSIT, sc);
-            f.gap = spacing;
-            board.inject_rx(f);
-            f = board.make_rx_frame(n, LENGTH_MIN, KIND_TRANSIT, sc);
-            f.gap = spacing;
-            board.inject_rx(f);
+            runt_group(n, LENGTH_MIN, lead_kind[k], length, spacing, (n + length + k + spacing) % 4);
           end
           runts++;
         end
       end
+    end
+    wait_delivered(200000.0);
+
+    // longer frames in front
+    // Leading frames of 13 to 50 entries leave the FIFO and hold buffer pointers at other places when the runt
+    // arrives. Every ringlet sends runts of one entry behind a transit frame of each length, one back to back and one
+    // with idle bytes, and one longer runt behind a frame of turning kind.
+    foreach (lead_length[i]) begin
+      for (int n = 0; n < 4; n++) begin
+        runt_group(n, lead_length[i], KIND_TRANSIT, 1, (i + 1) % 2, (n + i) % 4);
+        runt_group(n, lead_length[i], KIND_TRANSIT, 2, i % 2, (n + i + 1) % 4);
+        runt_group(n, lead_length[i], lead_kind[(n + i) % 3], 3 + (5 * i + n) % 15, (n + i) % 2, (n + i + 2) % 4);
+      end
+      runts += 3;
     end
     wait_delivered(200000.0);
   endtask
