@@ -1582,8 +1582,12 @@ A0 rate, down to the same step, as given under "Rounding" in the
 specification. Counters are 16 bits, wrap, and are cleared
 by their domain's reset. After a transmit reset TX_FAIR holds the full line
 (0xFFFF) in both fields until the first aging interval brings the local fair
-rate down to the unreserved rate. The allowed rate stays 0xFFFF until a rate
-arrives on ``peer_rcv_*``.
+rate down to the unreserved rate. The allowed rate stays 0xFFFF until a rate arrives on ``peer_rcv_*``. It
+returns to 0xFFFF when fair_enable is cleared, and stays there after
+fair_enable is set again until the next rate arrives. After fair_enable is
+cleared, TX_FAIR[15:0] changes to the unreserved rate at the next update of
+the local fair rate, 71 transmit clocks after the end of an aging interval,
+and not at the write.
 
 The A0 credit starts at 0 when the transmit domain is loaded and earns
 nothing while RATE_A0 is 0. After RATE_A0 is raised from 0, the first class

@@ -574,9 +574,12 @@ transmission selection algorithms covers the credit shaper.
   shift stops short of its target by up to 2^k - 1 units, a quarter of the
   line at width 24 with k = 8.
 * The local fair rate is updated after each aging interval, 71 transmit
-  clocks after its end, and the add limit 95 clocks after it. It starts at the
-  full line after reset and comes down to the unreserved rate at the first
-  update.
+  clocks after its end, and the add limit 95 clocks after it. The update
+  takes fair_enable as it stands 68 clocks after the end of the interval, so
+  a write of TX_CTRL that the transmit domain has loaded by then decides the
+  row of that update, even if it was written after the interval ended. The
+  rate starts at the full line after reset and comes down to the unreserved
+  rate at the first update.
 
 .. list-table::
    :header-rows: 1
@@ -597,17 +600,36 @@ transmission selection algorithms covers the credit shaper.
    * - congested otherwise (STQ between low and medium)
      - held
 
+The row "fairness disabled" applies from the first update after fairness
+is disabled. Until that update the local fair rate, and TX_FAIR[15:0],
+keep their last value. The allowed rate in TX_FAIR[31:16] reads 0xFFFF
+from the clock after the write is loaded, and the advertisement is 0xFFFF
+from the next advertisement.
+
 The result stays at or below the unreserved rate. Each advertisement interval (at
 least 128 transmit clocks) one rate goes out on ``fair_adv_*``. It is 0xFFFF
 when fairness is disabled or the upper 16 bits of the local fair rate equal
 those of the unreserved rate, and those upper 16 bits otherwise.
 
-The allowed rate is the last rate received on ``peer_rcv_*``, 0xFFFF after
-reset and while fairness is disabled. A fairness-eligible add frame may start
-while the add rate, as the next aging would leave it with this interval's
-bytes included, is below the allowed rate, or while the allowed rate is
-0xFFFF. Comparing the aged rate alone lets such adds run 60% above a received
-limit of 1/8.
+The allowed rate is the last rate received on ``peer_rcv_*`` while
+fairness is enabled. It is 0xFFFF after reset and from the clock after
+fairness is disabled, and rates that arrive while fairness is disabled are
+dropped. When fairness is enabled again the allowed rate stays 0xFFFF, so
+adds are not limited until the next rate arrives, which the partner sends
+within one of its advertisement intervals.
+
+A fairness-eligible add frame may start while the add rate, as the next
+aging would leave it with this interval's counted add bytes, is below the
+allowed rate, or while the allowed rate is 0xFFFF. For a frame whose first
+byte is on txd at transmit clock t, the count holds the add bytes on txd up
+to clock t - 3. Each byte is counted a clock after it is sent and the
+decision is registered, so the two add bytes just ahead of a start are not
+counted. An add frame that follows another add frame back to back
+therefore starts on a count that leaves out the last two bytes of that
+frame, and may start when the interval's add bytes are up to one past the
+count at which the limit is reached. After one idle clock the count misses
+one byte, and after two idle clocks none. Comparing the aged rate alone
+lets such adds run 60% above a received limit of 1/8.
 
 Rounding
 --------

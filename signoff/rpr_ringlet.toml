@@ -143,7 +143,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 top = "rpr_ringlet_fair_tb"
 files = ["tb/models/sg13g2_slgcp_1.v", "tb/ringlet/rlt_fair_ref_pkg.sv", "tb/ringlet/rpr_ringlet_fair_tb.sv"]
 plusargs = ["+test=ramp +seed=1", "+test=ramp +seed=2", "+test=rates +seed=3", "+test=rates +seed=4",
-            "+test=limit +seed=5", "+test=limit +seed=6", "+test=limit +seed=8", "+test=queue +seed=7"]
+            "+test=limit +seed=5", "+test=limit +seed=6", "+test=limit +seed=8", "+test=queue +seed=7",
+            "+test=limit_edge +seed=5", "+test=reenable +seed=1", "+test=disable_local +seed=1"]
 
 # The boundary bench drives every input to the limits of the partition's own
 # interface and checks every output in every cycle.

@@ -1,6 +1,12 @@
+from collections import deque
+
 from .rates import full_fraction, unreserved_fraction
 
 FULL_RATE = 0xFFFF
+
+# An add start misses the add bytes of the last two clocks, because the design
+# counts each byte a clock after it is sent and registers the decision.
+START_LAG = 2
 
 
 class Fairness:
@@ -21,6 +27,7 @@ class Fairness:
 
         self.add_count = 0
         self.forward_count = 0
+        self.recent_adds = deque(maxlen=START_LAG)
         self.add_rate = 0
         self.forward_rate = 0
         self.lp_add_rate = 0
@@ -32,9 +39,11 @@ class Fairness:
         self.row = "idle"
 
     # COUNTING
+    # One call a clock. The add limit sees the count of START_LAG calls ago.
     def count(self, added_bytes=0, forwarded_bytes=0):
         self.add_count += added_bytes
         self.forward_count += forwarded_bytes
+        self.recent_adds.append(added_bytes)
 
     def sample(self, count):
         # count / interval as a 16-bit fraction, all ones for a full interval
@@ -51,6 +60,7 @@ class Fairness:
         self.lp_add_rate = self.filtered(self.lp_add_rate, self.add_rate, self.lp_coef)
         self.add_count = 0
         self.forward_count = 0
+        self.recent_adds.clear()
         self.update_local(stq)
 
     @property
@@ -89,17 +99,22 @@ class Fairness:
         return self.local_fair_rate
 
     def advertised(self):
-        if not self.enable or self.local_fair_rate >= self.unreserved:
+        # full once the upper 16 bits reach those of the unreserved rate, which
+        # the ramp only approaches in the lower bits
+        local16 = self.local_fair_rate >> (self.width - 16)
+        if not self.enable or local16 >= self.unreserved >> (self.width - 16):
             return FULL_RATE
-        return self.local_fair_rate >> (self.width - 16)
+        return local16
 
     # ADD LIMITING
     def receive(self, fair16):
         self.allowed = fair16
 
     def live_add_rate(self):
-        # the aged rate as the next aging would leave it, with this interval's bytes so far
-        return self.filtered(self.add_rate, self.sample(self.add_count), self.age_coef)
+        # the aged rate as the next aging would leave it, with this interval's
+        # bytes up to START_LAG clocks ago
+        counted = self.add_count - sum(self.recent_adds)
+        return self.filtered(self.add_rate, self.sample(counted), self.age_coef)
 
     def add_allowed(self):
         if not self.enable or self.allowed == FULL_RATE:

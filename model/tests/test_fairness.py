@@ -98,11 +98,44 @@ def test_add_limited_by_received_rate():
     fairness.add_rate = (0x4000 << 16) - (1 << 20)
     assert fairness.add_allowed()
     fairness.count(added_bytes=fairness.age_interval)
+    fairness.count()
+    fairness.count()
     assert not fairness.add_allowed()
     fairness.receive(0)
     fairness.add_rate = 0
     fairness.add_count = 0
     assert not fairness.add_allowed()
+
+
+@pytest.mark.parametrize("width", RATE_WIDTHS)
+def test_advertisement_full_within_last_16_bit_step(width):
+    # the unreserved rate has ones below its upper 16 bits, which the ramp only approaches
+    fairness = Fairness(width, rate_a0=0x4000_0000)
+    top = fairness.unreserved >> (width - 16)
+    assert fairness.unreserved & ((1 << (width - 16)) - 1)
+    fairness.local_fair_rate = top << (width - 16)
+    assert fairness.local_fair_rate < fairness.unreserved
+    assert fairness.advertised() == FULL_RATE
+    fairness.local_fair_rate = ((top - 1) << (width - 16)) | ((1 << (width - 16)) - 1)
+    assert fairness.advertised() == top - 1
+
+
+def test_add_decision_misses_the_last_two_clocks():
+    # at width 32 and age coefficient 2 the limit of 0x0400 is reached at 63 bytes of 1000
+    fairness = Fairness(32)
+    fairness.receive(0x0400)
+    fairness.count(added_bytes=62)
+    fairness.count()
+    fairness.count()
+    assert fairness.add_allowed()
+    fairness.count(added_bytes=1)
+    assert fairness.add_allowed()
+    fairness.count()
+    assert fairness.add_allowed()
+    fairness.count()
+    assert not fairness.add_allowed()
+    fairness.age(queue_at(0))
+    assert fairness.add_count == 0 and not fairness.recent_adds
 
 
 def test_advertisement_every_interval():

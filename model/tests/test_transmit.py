@@ -127,6 +127,31 @@ def test_fair_eligible_add_stops_at_received_rate():
             assert record.fair_allowed
 
 
+@pytest.mark.parametrize("first, follows", [(63, True), (64, True), (65, False)])
+def test_add_follows_back_to_back_on_the_lagging_count(first, follows):
+    # The limit of 0x0400 is reached at 63 bytes. A successor that follows
+    # back to back misses the last two bytes of the frame ahead.
+    transmitter = Transmitter(32)
+    transmitter.peer_received(0x0400)
+    transmitter.offer_add("c", frame(SC_C, first), SC_C)
+    transmitter.offer_add("c", frame(SC_C, 24), SC_C)
+    transmitter.run(300)
+    starts = [record.start for record in transmitter.wire if record.source == "add_c"]
+    assert starts == ([1, first + 1] if follows else [1])
+
+
+@pytest.mark.parametrize("first, starts", [(62, True), (63, False)])
+def test_add_after_idle_line_sees_every_byte(first, starts):
+    transmitter = Transmitter(32)
+    transmitter.peer_received(0x0400)
+    transmitter.offer_add("c", frame(SC_C, first), SC_C)
+    transmitter.run(first + 10)
+    transmitter.offer_add("c", frame(SC_C, 24), SC_C)
+    transmitter.run(300)
+    adds = [record for record in transmitter.wire if record.source == "add_c"]
+    assert len(adds) == (2 if starts else 1)
+
+
 def test_oos_aborts_cut_through_and_discards_staged_add():
     transmitter = Transmitter()
     transmitter.peer_received(0)

@@ -175,8 +175,9 @@ package rlt_fair_ref_pkg;
       return filtered(add_rate, sample(count), age_coef);
     endfunction
 
-    // A fairness-eligible add may start with count bytes already added in the
-    // interval. The live rate is compared in its upper 16 bits, truncated.
+    // A fairness-eligible add may start with count bytes counted in the
+    // interval, those on txd up to three clocks before the start. The live
+    // rate is compared in its upper 16 bits, truncated.
     function bit add_allowed(input longint count);
       if (!enable || allowed == FULL_RATE) return 1;
       return 16'(live_add_rate(count) >>> (width - 16)) < allowed;

@@ -318,10 +318,15 @@ module rpr_ringlet_fair_tb;
   // The grid is locked to the first two fair_adv_valid pulses after
   // INTERVALS is written. An interval k starts at transmit clock tick(k), two
   // clocks before its pulse is seen in core_clk, and a byte on txd belongs to
-  // the interval in which it is sampled.
-  localparam int PULSE_LAG    = 2;
-  localparam int LIMIT_UPDATE = 95;   // first txd clock of an add started by the new add limit
-  localparam int EDGE_SLACK   = 4;
+  // the interval in which it is sampled. The pulse crosses into core_clk in
+  // two or three of its clocks, so the grid lies one or two clocks after the
+  // design's own ticks. Adds keep 16 clocks away from every tick, and the
+  // figures taken from the tick below allow for it.
+  localparam int PULSE_LAG     = 2;
+  localparam int LIMIT_UPDATE  = 95;   // first txd clock of an add started by the new add limit
+  localparam int EDGE_SLACK    = 4;
+  localparam int START_LAG     = 2;    // add bytes just ahead of a start that its decision misses
+  localparam int ENABLE_SAMPLE = 66;   // fair_enable as loaded by then decides the update
 
   longint tick0;
   int     interval;
@@ -342,7 +347,8 @@ module rpr_ringlet_fair_tb;
 
   // CONFIGURATION AS THE MODEL SEES IT
   // A write must land well inside an interval, so every aging sees either
-  // the old or the new value and never a value in flight.
+  // the old or the new value and never a value in flight. The transmit
+  // domain loads a write up to a few clocks after the ring has answered it.
   int     stq_low;
   int     stq_medium;
   int     stq_high;
@@ -350,6 +356,8 @@ module rpr_ringlet_fair_tb;
   longint thresholds_changed;
   bit     fair_enable;
   longint enable_changed;
+  longint enable_issued;
+  logic [15:0] allowed_held;     // allowed rate when fairness was last disabled
 
   task automatic settle_write(input logic [7:0] address, input logic [31:0] data);
     int k;
@@ -371,10 +379,26 @@ module rpr_ringlet_fair_tb;
     thresholds_changed = tx_count;
   endtask
 
+  task automatic set_shaper_limits(input int high, input int low);
+    settle_write(REG_SHAPER_LIMITS, {16'(high), 16'(low)});
+    d_high_limit = high;
+    d_low_limit = low;
+    if (d_credit > high) d_credit = high;
+  endtask
+
+  // Disabling clears the allowed rate to FFFF, and it stays there once
+  // fairness is enabled again, until the next rate arrives.
   task automatic set_enable(input bit enable);
+    enable_issued = tx_count;
     settle_write(REG_TX_CTRL, {30'd0, enable, 1'b0});
     fair_enable = enable;
     enable_changed = tx_count;
+    if (!enable) begin
+      allowed_held = allowed_now;
+      allowed_before = allowed_now;
+      allowed_now = 16'hFFFF;
+      allowed_changed = tx_count;
+    end
     if (trace) $display("%0d enable %0d", tx_count, enable);
   endtask
 
@@ -386,6 +410,7 @@ module rpr_ringlet_fair_tb;
   int     credits [3];
   int     add_lengths [$];     // offered, not yet seen on txd
   longint add_offer_time [$];
+  longint add_handed [$];      // descriptor and two data words on add_*
 
   function automatic int region_of(input int sc);
     return (sc >= 2) ? 0 : (sc == 1) ? 1 : 2;
@@ -428,6 +453,7 @@ module rpr_ringlet_fair_tb;
         end
         credits[region]--;
         word++;
+        if (word == 3 && region == 2) add_handed.push_back(tx_count);
         if (word == words) word = -1;
       end
     end
@@ -454,6 +480,7 @@ module rpr_ringlet_fair_tb;
   localparam logic [47:0] UPSTREAM = 48'h02_C1_58_6E_A3_07;
 
   task automatic offer_transit(input int length, input int sc);
+    transit_offered++;
     rx_queue.push_back(make_frame(length, 3, sc, FAR, UPSTREAM, 8'd40, 8'h50));
   endtask
 
@@ -466,6 +493,30 @@ module rpr_ringlet_fair_tb;
   int     wire_forwards;
   int     line_idle_run;
   longint add_line_free;    // end of the add frame on the line
+  longint recent_adds [$];  // txd clocks of the last add bytes
+  longint add_end;          // last byte of the last add frame
+  int     transit_offered;
+
+  // D SHAPER, FROM BELOW
+  // The credit is followed with every byte on txd spent and the earning
+  // rounded down, so it never runs above the design's own.
+  real d_credit;
+  real d_earn;
+  int  d_low_limit;
+  int  d_high_limit;
+
+  function automatic void shaper_d_reset(input logic [31:0] rate_a0);
+    d_earn = real'(64 - ((longint'(rate_a0) * 64 + 64'hFFFF_FFFF) >> 32)) / 64.0;
+    d_low_limit = 1616;
+    d_high_limit = 3232;
+    d_credit = d_low_limit;
+  endfunction
+
+  function automatic void shaper_d_clock(input bit spent);
+    d_credit += d_earn;
+    if (d_credit > d_high_limit) d_credit = d_high_limit;
+    if (spent) d_credit -= 1.0;
+  endfunction
 
   logic [15:0] fair_expect [$];
   longint      fair_sent_time [$];
@@ -482,7 +533,11 @@ module rpr_ringlet_fair_tb;
       fail($sformatf("bench timing: a counted frame from clock %0d runs across the start of interval %0d", start, k));
       return;
     end
-    if (add) add_bytes[k] = add_bytes.exists(k) ? add_bytes[k] + 1 : 1;
+    if (add) begin
+      add_bytes[k] = add_bytes.exists(k) ? add_bytes[k] + 1 : 1;
+      recent_adds.push_back(t);
+      if (recent_adds.size() > 8) void'(recent_adds.pop_front());
+    end
     else forward_bytes[k] = forward_bytes.exists(k) ? forward_bytes[k] + 1 : 1;
   endfunction
 
@@ -527,10 +582,12 @@ module rpr_ringlet_fair_tb;
         frame.delete();
         continue;
       end
+      shaper_d_clock(tx_ctl !== 2'b00);
       if ($isunknown(tx_ctl) || tx_ctl === 2'b00) begin
         if (frame.size() != 0) fail($sformatf("txd: idle inside a frame after %0d bytes", frame.size()));
         frame.delete();
         line_idle_run++;
+        if (locked && tx_count == add_end + 1) check_follow(tx_count);
         continue;
       end
       line_idle_run = 0;
@@ -563,6 +620,7 @@ module rpr_ringlet_fair_tb;
           if (add_lengths.size() == 0) fail("txd: add frame that was never offered");
           else begin
             void'(add_lengths.pop_front());
+            if (add_handed.size() > 0) void'(add_handed.pop_front());
             void'(add_offer_time.pop_front());
           end
         end else if (ft == 3 && sa == STATION && sc == 3) begin
@@ -582,6 +640,7 @@ module rpr_ringlet_fair_tb;
 
       if (tx_ctl == 2'b10) begin
         if (frame[1][5:4] == 2) check_fair_frame(frame);
+        if (kind == 1) add_end = tx_count;
         if (trace) $display("%0d txd ft %0d sc %0d length %0d kind %0d", start, frame[1][5:4], frame[1][3:2], frame.size(), kind);
         frame.delete();
       end
@@ -623,13 +682,17 @@ module rpr_ringlet_fair_tb;
     end
   end
 
+  // A rate that arrives while fairness is disabled is dropped.
   task automatic send_peer_rcv(input logic [15:0] rate);
+    if (tx_count - enable_changed < 100 || enable_issued > enable_changed) fail("bench timing: rate sent as fairness is enabled or disabled");
     @(negedge core_clk);
     peer_rcv_valid = 1;
     peer_rcv_rate = rate;
-    allowed_before = allowed_now;
-    allowed_now = rate;
-    allowed_changed = tx_count;
+    if (fair_enable) begin
+      allowed_before = allowed_now;
+      allowed_now = rate;
+      allowed_changed = tx_count;
+    end
     if (trace) $display("%0d peer_rcv %04h", tx_count, rate);
     @(negedge core_clk);
     peer_rcv_valid = 0;
@@ -648,7 +711,9 @@ module rpr_ringlet_fair_tb;
   // REFERENCE MODEL OVER THE INTERVALS
   // At each tick the advertisement that leaves is the local fair rate of the
   // aging before, because the rate is only updated 71 clocks after the tick.
-  // The model then ages with the interval that has just ended.
+  // The model then ages with the interval that has just ended, once the
+  // update has taken fair_enable. A write of TX_CTRL loaded before that
+  // counts for this update, even though it came after the tick.
   longint add_rate_after [int];    // aged add rate after the tick of interval k
   int     aged;
   int     row_count [row_t];
@@ -681,6 +746,13 @@ module rpr_ringlet_fair_tb;
       adv_checked++;
       checks++;
       adv_pulses = adv_pulses.find(p) with (p.tx > tick(k) + PULSE_LAG + EDGE_SLACK);
+
+      // no write of TX_CTRL in flight as the update takes fair_enable
+      wait_tx(tick(k) + ENABLE_SAMPLE - 8);
+      while (tx_count <= tick(k) + ENABLE_SAMPLE + 4 && !failed) begin
+        if (enable_issued > enable_changed) fail($sformatf("bench timing: TX_CTRL written at the update of interval %0d", k));
+        @(posedge tx_clk);
+      end
 
       // aging at this tick
       adds = (k > 0 && add_bytes.exists(k - 1)) ? add_bytes[k - 1] : 0;
@@ -722,19 +794,31 @@ module rpr_ringlet_fair_tb;
 
   // ADD LIMITING
   // An add may start while the add rate, aged with the bytes added so far in
-  // the interval, is below the allowed rate in its upper 16 bits. The limit
-  // of an interval takes over LIMIT_UPDATE clocks after its tick. Until then
-  // the limit of the interval before applies, with its bytes and those added
-  // since counted together.
+  // the interval, is below the allowed rate in its upper 16 bits. The count
+  // for a start at clock t holds the add bytes on txd up to t - 3, because
+  // the design counts each byte a clock after it is sent and registers the
+  // decision. The last two bytes of an add frame just ahead are left out.
+  // The limit of an interval takes over LIMIT_UPDATE clocks after its tick.
+  // Until then the limit of the interval before applies, with its bytes and
+  // those added since counted together.
+  function automatic longint counted_adds(input longint t, input int k, input bit old_limit);
+    longint count;
+    count = add_bytes.exists(k) ? add_bytes[k] : 0;
+    if (old_limit) count += add_bytes.exists(k - 1) ? add_bytes[k - 1] : 0;
+    foreach (recent_adds[i]) begin
+      if (recent_adds[i] > t - START_LAG - 1 && (interval_of(recent_adds[i]) == k || (old_limit && interval_of(recent_adds[i]) == k - 1))) count--;
+    end
+    return count;
+  endfunction
+
   function automatic bit limit_open(input longint t, input logic [15:0] allowed, input bit enable, input bit old_limit);
     int     k;
     longint count;
     longint rate;
     if (!enable || allowed == 16'hFFFF) return 1;
     k = interval_of(t);
-    count = add_bytes.exists(k) ? add_bytes[k] : 0;
+    count = counted_adds(t, k, old_limit);
     if (old_limit) begin
-      count += add_bytes.exists(k - 1) ? add_bytes[k - 1] : 0;
       rate = add_rate_after.exists(k - 1) ? add_rate_after[k - 1] : 0;
     end else begin
       if (!add_rate_after.exists(k)) fail($sformatf("bench timing: add limit asked before the aging of interval %0d", k));
@@ -771,16 +855,64 @@ module rpr_ringlet_fair_tb;
     return (open_count == total) ? 2 : (open_count > 0) ? 1 : 0;
   endfunction
 
+  // Count at the decision for clock t less the count at which the limit is
+  // reached, or 1000 while the limit is not settled or there is none.
+  function automatic int edge_offset(input longint t);
+    int k;
+    bit old_limit;
+    k = interval_of(t);
+    if (!fair_enable || allowed_now == 16'hFFFF || t - allowed_changed < 60 || t - enable_changed < 80) return 1000;
+    if (t - tick(k) < LIMIT_UPDATE - 1) old_limit = 1;
+    else if (t - tick(k) > LIMIT_UPDATE + 1) old_limit = 0;
+    else return 1000;
+    if (!add_rate_after.exists(old_limit ? k - 1 : k)) return 1000;
+    return int'(counted_adds(t, k, old_limit) - limit_threshold(add_rate_after[old_limit ? k - 1 : k], allowed_now));
+  endfunction
+
+  // An add that was staged well before the add frame ahead of it ended must
+  // follow it back to back while the limit is open, when nothing else can
+  // take the line and the D shaper passes.
+  localparam int STAGE_LEAD = 16;
+  int follow_checks;
+  longint edge_held;
+  int edge_open;
+  int edge_open_follow;
+  int edge_closed;
+  int back_to_back;
+
+  function automatic void check_follow(input longint t);
+    int state;
+    int k;
+    if (!withheld_check_on || add_handed.size() == 0 || add_handed[0] > t - 1 - STAGE_LEAD) return;
+    if (fair_expect.size() != 0 || a0_offer_time.size() != 0 || rx_queue.size() != 0 || transit_offered != wire_forwards) return;
+    if (stq_words >= stq_high || t - thresholds_changed <= 60 || d_credit < d_low_limit + 64) return;
+    state = limit_states(t);
+    k = interval_of(t);
+    follow_checks++;
+    if (state == 2) begin
+      fail($sformatf("interval %0d: add frame staged %0d clocks before the add ahead ended did not follow it, with %0d bytes counted and the limit at %0d",
+                     k, t - 1 - add_handed[0], counted_adds(t, k, t - tick(k) < LIMIT_UPDATE),
+                     limit_threshold(add_rate_after[(t - tick(k) < LIMIT_UPDATE) ? k - 1 : k], allowed_now)));
+    end
+    if (state == 0 && edge_offset(t) == 0) edge_closed++;
+    if (trace) $display("%0d add staged, held after the add ahead, %0d from the limit", t, edge_offset(t));
+  endfunction
+
   // an add frame that starts on txd at clock t must find the limit open
   function automatic void check_add_start(input longint t);
     int state;
     state = limit_states(t);
     if (t - tick(interval_of(t)) < LIMIT_UPDATE - 1) window_starts++;
+    if (t == add_end + 1) back_to_back++;
+    if (edge_offset(t) == -1) begin
+      edge_open++;
+      if (t == add_end + 1) edge_open_follow++;
+    end
     if (trace) begin
       int k;
       k = interval_of(t);
-      $display("%0d add start %0d clocks into interval %0d after %0d bytes, limit state %0d", t, t - tick(k), k,
-               add_bytes.exists(k) ? add_bytes[k] : 0, state);
+      $display("%0d add start %0d clocks into interval %0d after %0d bytes, limit state %0d, %0d from the limit%s", t, t - tick(k), k,
+               add_bytes.exists(k) ? add_bytes[k] : 0, state, edge_offset(t), (t == add_end + 1) ? ", back to back" : "");
     end
     gate_checks++;
     checks++;
@@ -802,8 +934,8 @@ module rpr_ringlet_fair_tb;
     if (state == 0) begin
       int k;
       k = interval_of(t);
-      fail($sformatf("interval %0d: add frame started %0d clocks in, after %0d bytes, with the add limit reached (allowed %04h, add rate %06h)",
-                     k, t - tick(k), add_bytes.exists(k) ? add_bytes[k] : 0, allowed_now,
+      fail($sformatf("interval %0d: add frame started %0d clocks in, with %0d bytes counted (%0d on txd), with the add limit reached (allowed %04h, add rate %06h)",
+                     k, t - tick(k), counted_adds(t, k, t - tick(k) < LIMIT_UPDATE), add_bytes.exists(k) ? add_bytes[k] : 0, allowed_now,
                      add_rate_after.exists(k) ? add_rate_after[k] : -1));
     end
   endfunction
@@ -838,6 +970,13 @@ module rpr_ringlet_fair_tb;
         end
       end else begin
         waited = 0;
+      end
+
+      // a staged add held on an idle line at exactly the limit
+      if (line_idle_run >= 2 && add_handed.size() > 0 && add_handed[0] < tx_count - STAGE_LEAD && add_handed[0] != edge_held &&
+          stq_words < stq_high && d_credit >= d_low_limit + 64 && limit_states(tx_count) == 0 && edge_offset(tx_count) == 0) begin
+        edge_closed++;
+        edge_held = add_handed[0];
       end
     end
   end
@@ -906,24 +1045,33 @@ module rpr_ringlet_fair_tb;
     return (low > 2 * interval) ? 65536 : low;
   endfunction
 
-  function automatic bit near_limit(input longint count, input longint threshold);
-    return count >= threshold && count < threshold + limit_edge;
-  endfunction
-
   // One add frame waits at a time, offered only where it can end inside the
-  // interval, and never before the limit of the interval is in place. The
-  // design lets an add start up to a few bytes past the limit (test
-  // limit_edge), so the lengths keep every decision clear of those counts:
-  // the next decision of this interval, or of the next one for a frame that
-  // waits, and for the allowed rate now and the one to come.
+  // interval, and never before the limit of the interval is in place. Most
+  // lengths bring the count, once the frame has ended, to the limit less one
+  // or up to START_LAG past it. A successor on an idle line then decides at
+  // the limit less one or at the limit, and one that follows back to back,
+  // missing START_LAG bytes, decides at the same two counts. An interval
+  // with a quiet tail aims only at the limit less one, which leaves the
+  // limit open for the add that runs on past the tick. Frames short of
+  // the limit leave room for an aimed one of 60 bytes or more, which gives
+  // its successor time to be staged before it ends.
   bit          continuous_adds;
-  int          limit_edge;
   longint      add_count_after;   // count of the interval once the add frame on the line ends
-  logic [15:0] allowed_next;
   bit          aim_at_limit;
   bit          window_adds;
   int          window_run;        // interval whose first clocks carry adds under the limit before
   bit          quiet_tail [int];
+
+  function automatic int aimed_length(input longint room, input int highest);
+    longint target;
+    bit     aim;
+    target = room + random_range(-1, highest);
+    aim = aim_at_limit || random_range(0, 3) != 0;
+    if (aim && target >= 60 && target <= 96) return int'(target);
+    if (room - 61 >= 24) return random_range(24, (room - 61 < 96) ? int'(room - 61) : 96);
+    if (aim && target >= 24 && target <= 96) return int'(target);
+    return random_range(24, 96);
+  endfunction
 
   initial begin
     int     k;
@@ -931,14 +1079,8 @@ module rpr_ringlet_fair_tb;
     longint line_free;
     longint count;
     longint rate;
-    longint next_rate;
-    longint threshold [$];
+    longint limit;
     bit     waits;
-    bit     clear;
-    logic [15:0] pair [2];
-    int     future;
-    longint aim;
-    longint base;
     continuous_adds = 0;
     forever begin
       @(posedge tx_clk);
@@ -948,76 +1090,41 @@ module rpr_ringlet_fair_tb;
 
       // Now and then adds run on past the tick, under the limit of the interval
       // before and with its count running on, until the new limit is in place.
-      if (!quiet_tail.exists(k)) quiet_tail[k] = window_adds && random_range(0, 3) != 0;
+      if (!quiet_tail.exists(k)) quiet_tail[k] = window_adds && random_range(0, 3) >= (aim_at_limit ? 3 : 1);
       if (quiet_tail[k] && tx_count == tick(k + 1) - 1 && add_line_free < tx_count - 4 && fair_enable && aged >= k) begin
         count = add_bytes.exists(k) ? add_bytes[k] : 0;
         if (count < limit_threshold(add_rate_after[k], allowed_now)) begin
-          threshold = '{limit_threshold(add_rate_after[k], allowed_now)};
-          length = random_range(24, 40);
-          for (int tries = 0; tries < 50 && near_limit(count + length, threshold[0]); tries++) length = random_range(24, 40);
-          if (!near_limit(count + length, threshold[0])) begin
-            offer_add(length);
-            window_run = k + 1;
-          end
+          offer_add(random_range(24, 40));
+          window_run = k + 1;
         end
         continue;
       end
       if (window_run == k && aged >= k - 1 && tx_count - tick(k) < 30) begin
         count = (add_line_free > tx_count) ? add_count_after : (add_bytes.exists(k) ? add_bytes[k] : 0);
         count += add_bytes.exists(k - 1) ? add_bytes[k - 1] : 0;
-        threshold = '{limit_threshold(add_rate_after[k - 1], allowed_now)};
         length = random_range(24, 40);
-        if (count < threshold[0] && line_free + 20 + length < tick(k) + LIMIT_UPDATE - 6) begin
-          for (int tries = 0; tries < 50 && near_limit(count + length, threshold[0]); tries++) length = random_range(24, 40);
-          if (!near_limit(count + length, threshold[0])) offer_add(length);
+        if (count < limit_threshold(add_rate_after[k - 1], allowed_now) && line_free + 20 + length < tick(k) + LIMIT_UPDATE - 6) begin
+          offer_add(length);
         end
         continue;
       end
       if (tx_count - tick(k) < LIMIT_UPDATE + 8 || aged < k) continue;
       count = (add_line_free > tx_count) ? add_count_after : (add_bytes.exists(k) ? add_bytes[k] : 0);
       rate = add_rate_after[k];
-      threshold.delete();
-      pair = '{allowed_now, allowed_next};
-      waits = fair_enable && count >= limit_threshold(rate, allowed_now);
+      limit = fair_enable ? limit_threshold(rate, allowed_now) : 65536;
+      waits = count >= limit;
 
-      // A frame that cannot start in this interval, or that a rate about to
-      // arrive holds back, starts in a later one with nothing added before
-      // it. Its length then decides against the limits of the next few
-      // intervals.
-      foreach (pair[j]) begin
-        next_rate = model.filtered(rate, model.sample(count), model.age_coef);
-        for (int later = 0; later < 6; later++) begin
-          threshold.push_back(limit_threshold(next_rate, pair[j]));
-          next_rate = model.filtered(next_rate, 0, model.age_coef);
-        end
-      end
-      future = threshold.size();
-      if (!waits) begin
-        threshold.push_back(fair_enable ? limit_threshold(rate, allowed_now) : 65536);
-        threshold.push_back(fair_enable ? limit_threshold(rate, allowed_next) : 65536);
+      // A frame that cannot start in this interval starts in a later one
+      // with nothing added before it, and aims at the limit there.
+      if (waits) begin
+        length = aimed_length(limit_threshold(model.filtered(rate, model.sample(count), model.age_coef), allowed_now), START_LAG);
+      end else begin
+        length = aimed_length(limit - count, quiet_tail[k] ? -1 : START_LAG);
         line_free += 24 * fair_expect.size() + 32;
       end
 
-      for (int tries = 0; tries < 200; tries++) begin
-        length = random_range(24, 96);
-        // half the decisions just below the limit or just past the counts avoided
-        aim = waits ? threshold[0] : threshold[future];
-        base = waits ? 0 : count;
-        if (random_range(0, 1) == 0 && tries < 100) begin
-          longint target;
-          target = aim + ((random_range(0, 1) == 0) ? random_range(-4, -1) : limit_edge + random_range(0, 3));
-          if (target - base >= 24 && target - base <= 96) length = int'(target - base);
-        end
-        if (aim_at_limit && aim - base >= 24 && aim - base <= 96) length = int'(aim - base) + tries % 2;
-        clear = 1;
-        foreach (threshold[i]) begin
-          if (near_limit(((i < future) ? 0 : count) + length, threshold[i]) && !aim_at_limit) clear = 0;
-        end
-        if (clear) break;
-      end
-      if (!clear) continue;
       // a quiet tail leaves the limit open at the tick
-      if (quiet_tail[k] && (waits || count + length + 8 >= threshold[future])) continue;
+      if (quiet_tail[k] && (waits || count + length >= limit)) continue;
       if (waits || line_free + length < tick(k + 1) - 16) offer_add(length);
     end
   end
@@ -1066,6 +1173,7 @@ module rpr_ringlet_fair_tb;
     reg_read(REG_TX_FAIR, data);
     if (data !== 32'hFFFF_FFFF) fail($sformatf("TX_FAIR %08h after reset, expected FFFF_FFFF", data));
     model.set_rate_a0(rate_a0);
+    shaper_d_reset(rate_a0);
     model.age_coef = age;
     model.lp_coef = low_pass;
     model.up_coef = up;
@@ -1105,6 +1213,8 @@ module rpr_ringlet_fair_tb;
     $display("rows:%s", text);
     $display("%0d advertisements, %0d TX_FAIR reads, %0d add starts (%0d under the limit before), %0d clocks with an add held over 40 clocks against an open limit, %0d fairness frames, %0d adds and %0d forwards on txd",
              adv_checked, fair_reads, gate_checks, window_starts, withheld_checks, fair_frames, wire_adds, wire_forwards);
+    $display("%0d adds back to back, %0d staged adds judged at the end of the add ahead, %0d starts one byte under the limit (%0d back to back), %0d held at the limit",
+             back_to_back, follow_checks, edge_open, edge_open_follow, edge_closed);
   endfunction
 
   function automatic void need_row(input row_t row, input int times);
@@ -1155,7 +1265,7 @@ module rpr_ringlet_fair_tb;
     // Adds raise the low-pass add rate, then congestion begins below it.
     // Class A0 adds go along, at a rate below that of their shaper, and
     // must be left out of the add rate.
-    settle_write(REG_SHAPER_LIMITS, {16'd600, 16'd48});
+    set_shaper_limits(600, 48);
     next_interval(k, 1);
     adds = interval / 2;
     repeat (24) begin
@@ -1302,7 +1412,6 @@ module rpr_ringlet_fair_tb;
     // A new rate is sent early in an interval, before the new limit is in
     // place, or late, while adds run against the limit in place.
     foreach (rates[i]) begin
-      allowed_next = rates[i];
       k++;
       if (late[i]) begin
         wait_interval(k, 100);
@@ -1314,7 +1423,6 @@ module rpr_ringlet_fair_tb;
         wait_interval(k, 40);
         send_peer_rcv(rates[i]);
       end
-      allowed_next = (i + 1 < rates.size()) ? rates[i + 1] : rates[i];
       wait_interval(k, 100);
       check_tx_fair();
       repeat (holds[i] - 1) begin
@@ -1334,30 +1442,36 @@ module rpr_ringlet_fair_tb;
     set_thresholds(64, 96, 128);
     repeat (3) next_interval(k, 1);
 
-    // Disabled, then enabled with a new allowed rate. Whether the rate held
-    // from before disabling applies again is left to test reenable.
+    // Disabled, then enabled again with no limit until the rate held before
+    // disabling is received once more.
     wait_interval(k, 130);
     set_enable(0);
     repeat (3) next_interval(k, 1);
     k++;
     wait_interval(k, 20);
     set_enable(1);
-    send_peer_rcv(allowed_now);
     wait_interval(k, 100);
     check_tx_fair();
+    wait_interval(k, 170);
+    send_peer_rcv(allowed_held);
     repeat (4) next_interval(k, 1);
     continuous_adds = 0;
     window_adds = 0;
     repeat (2) next_interval(k, 1);
     withheld_check_on = 0;
-    if (window_starts < 5) fail($sformatf("only %0d adds started under the limit of the interval before", window_starts));
+    if (window_starts < (aim_at_limit ? 1 : 5)) fail($sformatf("only %0d adds started under the limit of the interval before", window_starts));
     if (gate_checks < 40) fail($sformatf("only %0d add frames judged against the limit", gate_checks));
+    if (edge_open < 4 || edge_closed < 2) fail($sformatf("only %0d adds started one byte under the limit and %0d held at it", edge_open, edge_closed));
+    if (aim_at_limit && edge_open_follow < 1) fail("no add followed back to back one byte under the limit");
   endtask
 
-  // The allowed rate received before fairness is disabled applies again
-  // once it is enabled, as the last rate received.
+  // Disabling clears the allowed rate, a rate received while disabled is
+  // dropped, and after enabling again adds run without a limit until a new
+  // rate arrives. The adds must then go well past the limit of the rate held
+  // before.
   task automatic test_reenable();
     int k;
+    int unlimited;
     bring_up();
     configure(32'h1A2B_3C4D, 2, 3, 6, 6, 512);
     k = 1;
@@ -1369,15 +1483,27 @@ module rpr_ringlet_fair_tb;
     send_peer_rcv(16'h1B7D);
     repeat (4) next_interval(k, 1);
     set_enable(0);
-    repeat (3) next_interval(k, 1);
+    repeat (2) next_interval(k, 1);
+    wait_interval(k, 250);
+    send_peer_rcv(16'h0C00);
+    next_interval(k, 1);
     set_enable(1);
+    unlimited = 0;
+    repeat (4) begin
+      next_interval(k, 1);
+      if (add_bytes.exists(k - 1) && add_bytes[k - 1] > limit_threshold(add_rate_after[k - 1], 16'h1B7D) + 96) unlimited++;
+    end
+    if (unlimited < 3) fail($sformatf("adds went past the limit of the rate held before disabling in only %0d intervals", unlimited));
+    wait_interval(k, 250);
+    send_peer_rcv(16'h1B7D);
     repeat (4) next_interval(k, 1);
     continuous_adds = 0;
     repeat (2) next_interval(k, 1);
   endtask
 
-  // Disabling fairness early in an interval leaves the local fair rate of
-  // that interval in TX_FAIR until the next update.
+  // TX_FAIR shows FFFF as the allowed rate once fairness is disabled, but the
+  // local fair rate changes only at an update. A write loaded before the
+  // update of its interval counts for that update.
   task automatic test_disable_local();
     int k;
     bring_up();
@@ -1385,14 +1511,29 @@ module rpr_ringlet_fair_tb;
     k = 1;
     wait_interval(k, 100);
     check_tx_fair();
+    wait_interval(k, 130);
+    send_peer_rcv(16'h2A3B);
     set_thresholds(0, 96, 128);
     repeat (2) next_interval(k, 1);
+
+    // after the update
+    wait_interval(k, 130);
+    set_enable(0);
+    wait_interval(k, 220);
+    check_tx_fair();
+    next_interval(k, 1);
+    wait_interval(k, 130);
+    set_enable(1);
+    repeat (2) next_interval(k, 1);
+
+    // before the update
     k++;
     wait_interval(k, 20);
     set_enable(0);
     wait_interval(k, 100);
     check_tx_fair();
-    repeat (2) next_interval(k, 1);
+    next_interval(k, 1);
+    need_row(ROW_DISABLED, 2);
   endtask
 
   // Onset, ramp down and fast ramp down at the STQ thresholds, with the STQ
@@ -1413,7 +1554,7 @@ module rpr_ringlet_fair_tb;
       next_interval(k, 1);
     end
     next_interval(k, 1);
-    settle_write(REG_SHAPER_LIMITS, {16'd64, 16'd128});
+    set_shaper_limits(64, 128);
     next_interval(k, 1);
     set_thresholds(10, 20, 64);
     next_interval(k, 1);
@@ -1470,11 +1611,19 @@ module rpr_ringlet_fair_tb;
     window_starts = 0;
     withheld_checks = 0;
     for (int r = 0; r < 3; r++) credits[r] = 0;
-    limit_edge = 6;
     aim_at_limit = 0;
     window_adds = 0;
     window_run = -1;
-    allowed_next = 16'hFFFF;
+    enable_issued = -1000;
+    allowed_held = 16'hFFFF;
+    add_end = -1000;
+    transit_offered = 0;
+    follow_checks = 0;
+    edge_held = -1;
+    edge_open = 0;
+    edge_open_follow = 0;
+    edge_closed = 0;
+    back_to_back = 0;
     add_line_free = 0;
     add_count_after = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "ramp";
