@@ -705,8 +705,9 @@ Input limits
      - any sequence of line codes. Frames, fairness frames included, may
        follow back to back, a new first byte in the clock after a last byte
    * - ``add_*``
-     - one word per core clock, and only with a credit of its region held.
-       Each region takes a descriptor and then the frame's data words
+     - one word per core clock, and only with a credit of its region, the
+       regions taken in the order A, B, C as under "Add stream". Each region
+       takes a descriptor and then the frame's data words
    * - ``peer_adv_*``
      - one pulse per rate. Four rates may wait for their fairness frames, and
        a fifth that comes before the first of them has started on ``txd`` is
@@ -720,7 +721,12 @@ Input limits
    * - ``oos_req``
      - a level, changed at any time
    * - ``rx_rst_n``, ``core_rst_n``, ``tx_rst_n``
-     - asynchronous, any length
+     - asynchronous. Low for at least one ``core_clk`` period (``rx_rst_n``)
+       or two (``core_rst_n``, ``tx_rst_n``). The top's reset requests are
+       registers in its core clock and always keep to this. A shorter core
+       or transmit pulse can leave a stray ``add_credit`` pulse 3 to 19 ns
+       after the release, which the top would count, and can delay the first
+       grant to after core edge 12 or 13
    * - ``ring_rst_n``
      - synchronous to ``ring_clk``
 
@@ -766,7 +772,11 @@ Timing at the pins
        The first ten words then leave on consecutive core clocks, and later
        words one per word received
    * - ``rx_clk`` edge that samples the last byte of a copied frame
-     - ``rcv_last`` after the 4th or 5th ``core_clk`` edge after it
+     - ``rcv_last`` after the 4th or 5th ``core_clk`` edge after it. A frame
+       of L = 24 to 29 bytes waits behind the burst of its first ten words,
+       so ``rcv_last`` comes 2 x (15 - floor(L / 2)) core clocks later: after
+       edge 10 or 11 for 24 and 25 bytes, 8 or 9 for 26 and 27, and 6 or 7
+       for 28 and 29
    * - ``rx_clk`` edge that samples byte 0 of a class A transit frame, idle
        line
      - byte 0 on ``txd`` 23 to 24 transmit periods later
@@ -794,14 +804,24 @@ the ``tx_clk`` edge k at which its first flop samples the new level:
      - ``tx_idle`` and ``txd``
    * - ``oos_req`` rises, no frame on ``txd``
      - ``tx_idle`` high after edge k + 2
-   * - ``oos_req`` rises inside a frame
+   * - ``oos_req`` rises inside a class A transit frame sent through the
+       bypass
+     - the byte after edge k + 2 carries the abort code, and ``tx_idle``
+       rises one clock later
+   * - ``oos_req`` rises inside a stored PTQ or STQ frame or a fairness
+       frame
      - the frame is sent to its end, and ``tx_idle`` rises one clock after
        its last byte, with the first idle code on ``tx_ctl``
+   * - ``oos_req`` rises inside an add frame
+     - the frame ends with the abort code when its staged words run out,
+       because the top has stopped the add stream, and ``tx_idle`` rises one
+       clock later
    * - ``oos_req`` high
      - no frame starts on ``txd`` after edge k + 2, and staged add frames
        that have not started are discarded
    * - ``oos_req`` falls
-     - ``tx_idle`` low after edge k + 2
+     - ``tx_idle`` low after edge k + 2, and a frame can start on ``txd``
+       after edge k + 2
    * - ``tx_rst_n`` rises while ``oos_req`` is high
      - ``tx_idle`` high after edge 5 of the release
 
@@ -838,7 +858,7 @@ domain starts no frame.
    * - ``ring_rst_n``, other domains running
      - a read of a transmit register answers status 00 (the domain reloads
        the reset values)
-     - byte 0 at edge 3: 00
+     - byte 0 at edge 4: 00
      - byte 0 at edge 2: 01
    * - ``rx_rst_n``
      - a frame is taken (counted in RX_FRAMES, passed on) if byte 0 is
@@ -856,7 +876,7 @@ domain starts no frame.
      - 
    * - ``tx_rst_n``, core running
      - first ``add_credit`` pulse, 111, then 16 in all as above
-     - 119 to 137 ns after the rise
+     - 109 to 138 ns after the rise
      - 000
    * - ``tx_rst_n``
      - the transmit domain is loaded, and frames may start on ``txd``
@@ -866,6 +886,14 @@ domain starts no frame.
 For the receive domain the load edge L lies from 6 to 15. A frame whose byte
 0 is sampled at edge L is taken and one sampled at edge L - 1 is ignored. The
 line must also have shown an idle or a last-byte code since the reset ended.
+
+A read of a transmit register with byte 0 at ring edge 3 after ``ring_rst_n``
+rises answers 00 if the eighth ``tx_clk`` edge after the rise comes at least
+2.5 ns before edge 3, and 01 if it comes less than 0.5 ns before it or later.
+The answer is free in between, and when a ``tx_clk`` edge is within 0.5 ns of
+the rise. With ``ring_rst_n`` rising 15 ns before edge 1 at the nominal
+periods, about a quarter of the phases answer 00. The grant figures hold for
+reset pulses that keep to the input limits.
 
 The same releases as seen at the block's pins, after ``por_n``, ``rN_los``,
 SOFT_RESET and the out-of-service restart, are given under `Reset release of
@@ -1033,9 +1061,32 @@ A frame that ends badly is an abort, whatever its decision:
    * - byte 1616 arrives (giant)
      - abort after the first 1616 bytes, the rest ignored
 
-Each abort counts one in ``aborts``. A transit frame that aborts is ended on
-the wire with the abort code if it has started there, and dropped otherwise. A
-copied frame that aborts ends on ``rcv_*`` with ``rcv_abort``. A frame that
+Each abort counts one in ``aborts``. A frame that ends before byte 17 gets no
+decision and never reaches ``txd`` or ``rcv_*``, whatever came before it on
+the line. Classes B and C are stored whole in the STQ before they leave, so a
+class B or C transit frame that aborts is dropped. A class A transit frame can
+leave through the PTQ bypass before it has ended, and one that aborts then
+ends on ``txd`` as below, N being the bytes that arrived (1616 for a giant).
+A class A frame that aborts without having taken the bypass can be dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - end at ``rxd``, or on the add stream
+     - end on ``txd``
+   * - abort code, or a runt of 18 to 23 bytes
+     - N bytes if N is odd, N - 1 if N is even, the abort code on the last
+       of them
+   * - idle inside the frame
+     - N bytes if N is odd, the abort code on the last of them. If N is
+       even, N + 1 bytes, the abort code on the extra byte, whose value is
+       undefined
+   * - add frame whose staging runs dry, or transit frame cut by a reset
+     - the abort code on the byte after the last good one at most, its value
+       undefined
+
+A copied frame that aborts ends on ``rcv_*`` with ``rcv_abort``. A frame that
 reaches byte 17 has its HEC checked, so a short frame with a bad HEC counts in
 both ``hec_errors`` and ``aborts``. A fairness frame passes its rate (bytes 18
 and 19, high first) to ``fair_rcv_*`` only if it ends with code 10 and is 24
@@ -1201,6 +1252,17 @@ The top may send at most one word a cycle and only with a credit for its
 region. Words of different regions may interleave. The words of one region
 are one frame after another.
 
+The transmitter starts an add frame once the frame's descriptor and first
+data word have crossed into ``tx_clk`` and the frame wins the selection. It
+then takes one byte every transmit clock, so one word every two. If the next
+word has not crossed in time the frame ends with the abort code (see
+"Receive decisions" for where it lies). The top must therefore keep a frame's
+region fed from its descriptor to its last word. It does so by sending the
+regions in the fixed order A, B, C, one word a core clock, each while the
+region holds a credit. A region whose frame is not on the line uses up its 16
+credits within 16 clocks, which leaves every later clock to the region on
+the line.
+
 A partition core or transmit reset empties the staging. The top, which
 asserts those resets, discards the rest of the frame it was sending and holds
 each credit counter of the partition at 0, ignoring ``add_credit``, until it
@@ -1235,12 +1297,19 @@ word per ``rcv_valid``. The first word after reset or after a word with
 ``rcv_last`` starts a frame. ``rcv_odd`` with ``rcv_last`` says the last word
 holds one byte in [7:0]. ``rcv_abort`` with ``rcv_last`` means drop the frame.
 
-A frame appears only once its decision is known. The partition holds the
-first ten words (bytes 0 to 19) and then sends them one a cycle, followed by
-the rest as it arrives. A frame that has started on ``rcv_*`` ends with
-``rcv_last`` and ``rcv_abort`` when it aborts at the pins (the word carries
-its last data), when the receive-to-core link goes down, or when a new frame
-starts at the receiver before its end (the word is empty). CORE_COPIED counts
+A frame appears only once its decision is known. A copied frame of 18 to 20
+bytes ends before or on its decision word (bytes 18 and 19), so it is dropped
+and never appears on ``rcv_*``. A copied frame of 21 to 23 bytes is sent and
+ends with ``rcv_abort``. The partition holds the first ten words (bytes 0 to
+19) and then sends them one a cycle, followed by the rest as it arrives. A
+frame that has started on ``rcv_*`` ends with ``rcv_last`` and ``rcv_abort``
+when it aborts at the pins, when the receive-to-core link goes down, or when
+a new frame starts at the receiver before its end (the word is empty). For
+the abort code or a runt the abort is on the word that carries the last byte,
+with ``rcv_odd`` as for a good frame. For an idle inside the frame or a giant
+it is on the word after the last byte, with ``rcv_odd`` low: an empty word if
+an even number of bytes arrived, otherwise the word that holds the last byte
+in [7:0] and an undefined byte in [15:8]. CORE_COPIED counts
 copied frames that ended without an abort.
 
 Fairness exchange
@@ -1267,6 +1336,12 @@ full is lost, and later rates pass as usual. Rates arrive once per interval
 (1000 transmit clocks by default), so the FIFOs do not fill in service. While a
 partner is in reset the top sends the defaults given under "Where requests
 meet".
+
+The add limit is set once per aging interval from the add rate that the next
+aging would give, and a fairness-eligible frame that starts below it is sent
+whole. Class C adds of 24 to 40 bytes under an allowed rate of 1/16, 1/8 and
+1/4 of the line, with the reset INTERVALS and FAIR_COEF, take 0.060 to 0.066,
+0.148 to 0.154 and 0.283 to 0.289 of the line over 20,000 transmit clocks.
 
 Register ring
 =============

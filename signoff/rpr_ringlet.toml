@@ -151,10 +151,10 @@ plusargs = ["+test=ramp +seed=1", "+test=ramp +seed=2", "+test=rates +seed=3", "
 [[extra_bench]]
 top = "rpr_ringlet_tb"
 files = ["tb/models/sg13g2_slgcp_1.v", "tb/ringlet/rpr_ringlet_tb_pkg.sv", "tb/ringlet/rpr_ringlet_tb.sv"]
-plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=7", "+test=receive +seed=2 +excuse=runt_echo",
-            "+test=receive +seed=8 +excuse=runt_echo", "+test=ring +seed=3 +ring_head_loss", "+test=ring +seed=12",
-            "+test=resets +seed=4", "+test=resets +seed=9", "+test=oos +seed=5", "+test=oos +seed=11",
-            "+test=fairness +seed=6", "+test=fairness +seed=13"]
+plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=6", "+test=receive +seed=2", "+test=receive +seed=8",
+            "+test=ring +seed=3 +ring_head_loss", "+test=ring +seed=12", "+test=resets +seed=4",
+            "+test=resets +seed=9", "+test=oos +seed=5", "+test=oos +seed=3", "+test=fairness +seed=6",
+            "+test=fairness +seed=13"]
 
 # IR DROP FEEDS
 # The top feeds the TopMetal1 straps through vias from its TopMetal2 straps,

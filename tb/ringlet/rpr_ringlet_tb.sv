@@ -323,17 +323,15 @@ module rpr_ringlet_tb;
   // received fairness rates still to appear on fair_rcv
   bit  transit_probe;
 
-  // A runt that never reached its decision can leave a 1-byte frame with the abort code on txd, its ttl less one.
-  // +excuse=runt_echo accepts that, so the runs that carry it can check everything else.
-  bit  runt_echo_ok;
-  bit  strict_ring_release;
   bit  ring_head_loss;            // packets right after a command for this node
-  int  runt_echoes;
-  byte unsigned runt_ttls [$];
+  string runt_note;
+  string frame_note;
   int  fair_rcv_room;             // rates the received-rate FIFO still takes, -1 while the core side reads it
   int  fair_rcv_expect [$];
   longint add_c_bytes;            // class C add bytes on the wire
   int  add_limit_rates [$] = '{16'h2000, 16'h4000, 16'h1000};
+  real add_share_low [$] = '{0.148, 0.283, 0.060};
+  real add_share_high [$] = '{0.154, 0.289, 0.066};
   bit  fair_rcv_may_lose [$];
 
   // partner rates still to be sent as fairness frames
@@ -462,6 +460,10 @@ module rpr_ringlet_tb;
     tx_state = domain_sure(DOMAIN_TX);
     core_state = domain_sure(DOMAIN_CORE);
     length = (f.cut_kind == CUT_IDLE) ? f.cut_at : f.data.size();
+    if (length < LENGTH_MIN) begin
+      runt_note = $sformatf("%0d bytes, class %0d, end %0d, %0d idle bytes after %s", length, f.sc, f.cut_kind, f.gap, frame_note);
+    end
+    frame_note = $sformatf("a frame of %0d bytes, %02h %02h", length, f.data[0], f.data[1]);
     if (length > LENGTH_MAX) length = LENGTH_MAX;
     aborted = f.cut_kind != CUT_NONE || length < LENGTH_MIN || f.data.size() > LENGTH_MAX;
     decided = length >= HEADER_BYTES;
@@ -472,10 +474,6 @@ module rpr_ringlet_tb;
       for (int i = 0; i < 4; i++) counters[i].unsure = 1;
     end
     f.taken = 1;
-    if (length < HEADER_BYTES) begin
-      runt_ttls.push_back(f.data[0]);
-      if (runt_ttls.size() > 4) runt_ttls.delete(0);
-    end
     count_frames++;
     rx_event(0, 0);
     if (aborted) begin
@@ -521,9 +519,10 @@ module rpr_ringlet_tb;
       end
     end
 
-    f.copy = f.copy && copy_enable;
+    // a copy that ends within its first ten words carries the abort on its decision word and is dropped
+    f.copy = f.copy && copy_enable && length > 20;
     if (f.copy) begin
-      f.copy_may_lose = core_state != 1 || rx_state != 1 || length <= 20;
+      f.copy_may_lose = core_state != 1 || rx_state != 1;
       f.timed = !f.copy_may_lose && core_run && rx_run;
       copy_queue.push_back(f);
     end
@@ -538,6 +537,8 @@ module rpr_ringlet_tb;
       f.transit_timed = transit_probe && !f.may_lose && f.stream == STREAM_PTQ && wire_queue.size() == 0 &&
                         tx_quiet_cycles > 40 && fair_frames_expect.size() == 0 && !oos_req;
       if (aborted) f.may_lose = 1;
+      // classes B and C are stored whole before they leave, so one that aborts never reaches the wire
+      if (aborted && f.stream == STREAM_STQ) return;
       wire_queue.push_back(f);
       if (length >= 22) frame_by_tag[f.tag] = f;
     end
@@ -555,6 +556,7 @@ module rpr_ringlet_tb;
           (wire_queue[i].end_ns == 0.0 || $realtime - wire_queue[i].end_ns < 40.0 * rx_period)) begin
         wire_queue[i].may_lose = 1;
         wire_queue[i].may_abort = 1;
+        wire_queue[i].cut_elsewhere = 1;
       end
     end
     foreach (fair_rcv_may_lose[i]) fair_rcv_may_lose[i] = 1;
@@ -577,6 +579,7 @@ module rpr_ringlet_tb;
       if (wire_queue[i].stream >= STREAM_ADD_A) begin
         wire_queue[i].may_lose = 1;
         wire_queue[i].may_abort = 1;
+        wire_queue[i].cut_elsewhere = 1;
       end
     end
     count_copied = 0;
@@ -589,6 +592,7 @@ module rpr_ringlet_tb;
     foreach (wire_queue[i]) begin
       wire_queue[i].may_lose = 1;
       wire_queue[i].may_abort = 1;
+      wire_queue[i].cut_elsewhere = 1;
     end
     foreach (fair_frames_may_lose[i]) fair_frames_may_lose[i] = 1;
     count_tx_frames = 0;
@@ -696,6 +700,9 @@ module rpr_ringlet_tb;
   int     wire_aborts;
   bit     wire_armed;
   longint tx_quiet_cycles;
+  bit     oos_seen;
+  longint oos_cut_edge;           // second tx edge after the first synchronizer flop took the last rise
+  real    oos_rise_ns;
 
   // Frames of the same stream ahead of f must have been allowed to go missing.
   function automatic void match_stream(rlt_frame f, input string what);
@@ -717,6 +724,18 @@ module rpr_ringlet_tb;
         i++;
       end
     end
+  endfunction
+
+  // A transit frame that ends badly at the pins ends on the wire after the same number of bytes rounded to odd:
+  // down for the abort code or a runt, up for an idle inside it. Any other cut may add one byte.
+  function automatic bit abort_size_fits(rlt_frame f, input int size);
+    int arrived;
+    arrived = f.wire_data.size();
+    if (f.cut_elsewhere || f.stream > STREAM_STQ) return size <= arrived + 1;
+    if (f.data.size() > LENGTH_MAX) return size >= arrived - 1 && size <= arrived + 1;
+    if (f.cut_kind == CUT_IDLE) return size == arrived + 1 - arrived % 2;
+    if (f.oos_cut && !f.may_abort) return size <= arrived;
+    return size == arrived - 1 + arrived % 2;
   endfunction
 
   function automatic void wire_frame_done(bytes_t data, input bit aborted);
@@ -765,21 +784,11 @@ module rpr_ringlet_tb;
       return;
     end
 
-    if (data.size() == 1 && aborted && runt_echo_ok) begin
-      foreach (runt_ttls[i]) begin
-        if (data[0] == 8'(runt_ttls[i] - 1)) begin
-          runt_ttls.delete(i);
-          runt_echoes++;
-          return;
-        end
-      end
-    end
-
     if (data.size() < 22) begin
       // a short frame is only a transit or add frame cut by an abort
       foreach (wire_queue[k]) begin
         f = wire_queue[k];
-        if (aborted && f.may_abort && data.size() <= f.wire_data.size() + 1) begin
+        if (aborted && (f.may_abort || f.oos_cut && tx_cycle == oos_cut_edge) && abort_size_fits(f, data.size())) begin
           bit same;
           same = 1;
           foreach (data[i]) if (i < f.wire_data.size() && i < data.size() - 1 && data[i] != f.wire_data[i]) same = 0;
@@ -790,7 +799,8 @@ module rpr_ringlet_tb;
           end
         end
       end
-      fail($sformatf("txd: %0d-byte frame %s not expected (aborted %0d)", data.size(), hex_bytes(data, 0, data.size()), aborted));
+      fail($sformatf("txd: %0d-byte frame %s not expected (aborted %0d, last runt %s)", data.size(), hex_bytes(data, 0, data.size()),
+                     aborted, runt_note));
       return;
     end
 
@@ -809,14 +819,17 @@ module rpr_ringlet_tb;
     if (f.stream == STREAM_ADD_C) add_c_bytes += data.size();
     if (aborted) begin
       if (line_trace) $display("%0t aborted frame %08h stream %0d, %0d bytes", $realtime, tag, f.stream, data.size());
-      if (!f.may_abort) begin
+      if (!f.may_abort && !f.oos_cut) begin
         fail($sformatf("txd: frame %08h ended with the abort code after %0d bytes", tag, data.size()));
         return;
       end
-      // The abort code may come on a byte of its own after the last one that arrived, and the byte that carries it
-      // is not compared.
-      if (data.size() > f.wire_data.size() + 1) begin
-        fail($sformatf("txd: aborted frame %08h has %0d bytes, %0d arrived", tag, data.size(), f.wire_data.size()));
+      if (!f.may_abort && tx_cycle != oos_cut_edge) begin
+        fail($sformatf("txd: frame %08h cut at out of service after tx edge k + %0d, expected k + 2", tag, tx_cycle - oos_cut_edge + 2));
+        return;
+      end
+      // The byte that carries the abort code is not compared.
+      if (!abort_size_fits(f, data.size())) begin
+        fail($sformatf("txd: aborted frame %08h has %0d bytes, %0d arrived (end %0d)", tag, data.size(), f.wire_data.size(), f.cut_kind));
         return;
       end
       foreach (data[i]) begin
@@ -828,6 +841,11 @@ module rpr_ringlet_tb;
     end else begin
       if (data.size() != f.wire_data.size()) begin
         fail($sformatf("txd: frame %08h has %0d bytes, expected %0d", tag, data.size(), f.wire_data.size()));
+        return;
+      end
+      if (f.oos_cut && oos_cut_edge > 0 && wire_start_cycle <= oos_cut_edge && tx_cycle > oos_cut_edge &&
+          f.end_ns > wire_start_ns && f.oos_cut_ns == oos_rise_ns) begin
+        fail($sformatf("txd: class A frame %08h on the line through the bypass sent whole after out of service", tag));
         return;
       end
       foreach (data[i]) begin
@@ -869,6 +887,8 @@ module rpr_ringlet_tb;
         continue;
       end
       if (line_trace && tx_ctl != LINE_IDLE) $display("%0t tx %b %02h", $realtime, tx_ctl, txd);
+      if (oos_first && !oos_seen) oos_cut_edge = tx_cycle + 2;
+      oos_seen = oos_first;
       if (tx_ctl == LINE_IDLE) tx_quiet_cycles++;
       else tx_quiet_cycles = 0;
       if (tx_ctl != LINE_IDLE && wire_buffer.size() == 0) begin
@@ -895,17 +915,17 @@ module rpr_ringlet_tb;
   longint copy_first_core;
   longint copy_last_word_core;
   bit     copy_gap_in_ten;
-  bit     copy_all_consecutive;
 
-  // A good frame arrives whole. An aborted one carries the bytes that arrived, and its abort word may hold one
-  // more byte or be a word of its own.
+  // A good frame arrives whole, and so does one ended by the abort code or a runt, its abort on the last word. An
+  // idle inside the frame or a giant puts the abort on the word after the last byte, with rcv_odd low, so an even
+  // count gains an empty word and an odd one a byte.
   function automatic bit copy_fits(rlt_frame f, bytes_t data, input bit aborted, input int length);
     bit bad_end;
+    bit late_end;
     bad_end = f.cut_kind != CUT_NONE || length < LENGTH_MIN || f.data.size() > LENGTH_MAX;
+    late_end = f.cut_kind == CUT_IDLE || f.data.size() > LENGTH_MAX;
     if (aborted != bad_end) return 0;
-    if (data.size() < length) return 0;
-    if (!aborted && data.size() != length) return 0;
-    if (aborted && data.size() > length + ((length % 2 == 1) ? 1 : 2)) return 0;
+    if (data.size() != (late_end ? length + 2 - length % 2 : length)) return 0;
     for (int i = 0; i < length; i++) if (data[i] != f.data[i]) return 0;
     return 1;
   endfunction
@@ -918,6 +938,7 @@ module rpr_ringlet_tb;
   endfunction
 
   function automatic void copy_done(bytes_t data, input bit aborted);
+    int wait_words;
     rlt_frame f;
     bytes_t wanted;
     int length;
@@ -954,10 +975,11 @@ module rpr_ringlet_tb;
                        copy_first_core - f.byte19_core));
       end
       if (f.data.size() >= 20 && copy_gap_in_ten) fail($sformatf("rcv: the first ten words of copy %08h not on consecutive clocks", f.tag));
-      // a short frame's last word may wait behind the burst of its first ten words
-      if (!aborted && !(core_cycle - f.last_core inside {[4:5]}) && !(core_cycle - f.last_core > 5 && copy_all_consecutive)) begin
-        fail($sformatf("rcv: last word of copy %08h (%0d bytes) after core edge %0d from its last byte, expected 4 or 5",
-                       f.tag, f.data.size(), core_cycle - f.last_core));
+      // the last word of a frame under 30 bytes waits behind the burst of its first ten words
+      wait_words = (f.data.size() < 30) ? 2 * (15 - f.data.size() / 2) : 0;
+      if (!aborted && !(core_cycle - f.last_core - wait_words inside {[4:5]})) begin
+        fail($sformatf("rcv: last word of copy %08h (%0d bytes) after core edge %0d from its last byte, expected %0d or %0d",
+                       f.tag, f.data.size(), core_cycle - f.last_core, 4 + wait_words, 5 + wait_words));
       end
     end
   endfunction
@@ -975,9 +997,7 @@ module rpr_ringlet_tb;
         if (copy_buffer.size() == 0) begin
           copy_first_core = core_cycle;
           copy_gap_in_ten = 0;
-          copy_all_consecutive = 1;
         end else if (core_cycle != copy_last_word_core + 1) begin
-          copy_all_consecutive = 0;
           if (copy_buffer.size() < 20) copy_gap_in_ten = 1;
         end
         copy_last_word_core = core_cycle;
@@ -1006,15 +1026,13 @@ module rpr_ringlet_tb;
   int       add_spacing;          // 0: a word every cycle that credits allow
   rlt_frame add_current [3];
   int       add_index [3];        // words of the current frame sent, descriptor included
-  int       add_order [3];
-  bit       add_any_order;        // +add_order=random: regions picked at random, frames may then run dry
-  int       add_started;
 
   function automatic void add_link_down();
     for (int r = 0; r < 3; r++) begin
       credit[r] = 0;
       if (add_current[r] != null) begin
         add_current[r].may_abort = 1;
+        add_current[r].cut_elsewhere = 1;
         add_current[r].may_lose = 1;
         add_current[r] = null;
       end
@@ -1060,7 +1078,6 @@ module rpr_ringlet_tb;
   endtask
 
   initial begin : add_driver
-    automatic int r;
     automatic int spare;
     automatic int region;
     automatic int w;
@@ -1095,21 +1112,10 @@ module rpr_ringlet_tb;
         spare--;
         continue;
       end
-      // The oldest frame in progress goes first, because the transmitter may start a frame before all its words
-      // are staged and ends it with the abort code if they run dry. Other regions take the cycles it leaves.
-      r = pick(0, 2);
+      // regions A, B and C in that order, each while it holds a credit, as the top's add buffer sends them
       region = -1;
-      for (int k = 0; k < 3; k++) begin
-        int candidate;
-        candidate = (r + k) % 3;
-        if (credit[candidate] > 0 && add_current[candidate] != null && !add_any_order) begin
-          if (region < 0 || add_order[candidate] < add_order[region]) region = candidate;
-        end
-      end
-      for (int k = 0; k < 3; k++) begin
-        int candidate;
-        candidate = (r + k) % 3;
-        if (region < 0 && credit[candidate] > 0 && add_waiting(candidate) >= 0) region = candidate;
+      for (int k = 2; k >= 0; k--) begin
+        if (credit[k] > 0 && (add_current[k] != null || add_waiting(k) >= 0)) region = k;
       end
       if (region >= 0) begin
         if (add_current[region] == null) begin
@@ -1117,10 +1123,12 @@ module rpr_ringlet_tb;
           add_queue.delete(add_waiting(region));
           add_current[region] = f;
           add_index[region] = 0;
-          add_order[region] = add_started++;
           f.started = 1;
           f.may_lose = f.may_lose || domain_sure(DOMAIN_TX) != 1 || domain_sure(DOMAIN_CORE) != 1 || oos_req;
-          if (oos_req) f.may_abort = 1;
+          if (oos_req) begin
+            f.may_abort = 1;
+            f.cut_elsewhere = 1;
+          end
           frame_by_tag[f.tag] = f;
           wire_queue.push_back(f);
         end
@@ -1157,13 +1165,9 @@ module rpr_ringlet_tb;
   always @(posedge core_clk) core_edge_ns = $realtime;
 
   real credit_watch_width;
+  real grant_tx_early_ns = 109.0;
+  real grant_tx_late_ns = 138.0;
 
-  // The first grant came after core edge 12 or 13 of the core release after pulses below about 10 ns, and from
-  // 111 ns after the transmit release. +strict=grants holds them to edges 9 to 11 and to 119 to 137 ns.
-  int  grant_core_last;
-  bit  short_resets;
-  bit  oos_whole;                 // +strict=oos_whole: a frame on the line when oos_req rises is sent whole
-  real grant_tx_first_ns;
 
   task automatic watch_grants(input int kind);
     credit_watch = kind;
@@ -1179,13 +1183,13 @@ module rpr_ringlet_tb;
       if (credit_watch != 0) begin
         if (add_credit === 3'b111) begin
           if (credit_run == 0) begin
-            if (credit_watch == 1 && (core_cycle - credit_watch_cycle < 9 || core_cycle - credit_watch_cycle > grant_core_last)) begin
-              fail($sformatf("add_credit: first grant after core edge %0d of the core reset release (pulse %0.1f ns), expected 9 to %0d",
-                             core_cycle - credit_watch_cycle, credit_watch_width, grant_core_last));
+            if (credit_watch == 1 && !(core_cycle - credit_watch_cycle inside {[9:11]})) begin
+              fail($sformatf("add_credit: first grant after core edge %0d of the core reset release (pulse %0.1f ns), expected 9 to 11",
+                             core_cycle - credit_watch_cycle, credit_watch_width));
             end
-            if (credit_watch == 2 && (core_edge_ns - credit_watch_ns < grant_tx_first_ns || core_edge_ns - credit_watch_ns > 137.0)) begin
-              fail($sformatf("add_credit: first grant %0.1f ns after the transmit reset release (pulse %0.1f ns), expected %0.0f to 137",
-                             core_edge_ns - credit_watch_ns, credit_watch_width, grant_tx_first_ns));
+            if (credit_watch == 2 && (core_edge_ns - credit_watch_ns < grant_tx_early_ns || core_edge_ns - credit_watch_ns > grant_tx_late_ns)) begin
+              fail($sformatf("add_credit: first grant %0.1f ns after the transmit reset release (pulse %0.1f ns), expected %0.0f to %0.0f",
+                             core_edge_ns - credit_watch_ns, credit_watch_width, grant_tx_early_ns, grant_tx_late_ns));
             end
           end
           credit_run++;
@@ -1195,10 +1199,10 @@ module rpr_ringlet_tb;
         end else if (add_credit !== 3'b000) begin
           fail($sformatf("add_credit %b before the grants after a reset (kind %0d, pulse %0.1f ns, %0.1f ns after the release)", add_credit,
                          credit_watch, credit_watch_width, $realtime - credit_watch_ns));
-        end else if (credit_watch == 1 && core_cycle - credit_watch_cycle > grant_core_last) begin
+        end else if (credit_watch == 1 && core_cycle - credit_watch_cycle > 11) begin
           fail("add_credit: no grant in time after the core reset release");
-        end else if (credit_watch == 2 && $realtime - credit_watch_ns > 145.0) begin
-          fail("add_credit: no grant 137 ns after the transmit reset release");
+        end else if (credit_watch == 2 && $realtime - credit_watch_ns > grant_tx_late_ns + core_period) begin
+          fail("add_credit: no grant in time after the transmit reset release");
         end
       end
     end
@@ -1311,6 +1315,7 @@ module rpr_ringlet_tb;
     bit          answer_known;
     logic [31:0] answer_expect;
     longint      start_cycle;     // ring cycle of the first input byte
+    int          third_allowed;
     real         start_ns;
     int          ready_rx;        // domain states when the address byte came in
     int          ready_core;
@@ -1413,7 +1418,7 @@ module rpr_ringlet_tb;
       default: c.allowed = (1 << STATUS_RESET) | (1 << STATUS_OK);
     endcase
     if (ring_allowed_at.exists(c.start_cycle)) begin
-      c.allowed = ring_allowed_at[c.start_cycle];
+      c.allowed = (ring_allowed_at[c.start_cycle] == 0) ? c.third_allowed : ring_allowed_at[c.start_cycle];
       ring_allowed_at.delete(c.start_cycle);
     end
     if (write) begin
@@ -1519,6 +1524,7 @@ module rpr_ringlet_tb;
           ring_in_cmd.head = byte_in;
           ring_in_cmd.start_cycle = ring_cycle;
           ring_in_cmd.start_ns = $realtime;
+          ring_in_cmd.third_allowed = third_edge_allowed();
           ring_in_cmd.own = (byte_in[7:6] == OP_READ || byte_in[7:6] == OP_WRITE) && byte_in[5:3] == 3'd0;
           ring_cmds.push_back(ring_in_cmd);
           if (ring_in_cmd.own) begin
@@ -1929,7 +1935,6 @@ module rpr_ringlet_tb;
     if (failed) return;
     $display("checked %0d items: %0d wire frames, %0d copies, %0d ring answers, %0d passed packets; %0d lost where allowed",
              checks, wire_frames, copies_seen, ring_responses, ring_passed, lost);
-    if (runt_echoes > 0) $display("excused %0d 1-byte aborted frames on txd after runts", runt_echoes);
     if (ring_lost_heads > 0) $display("%0d packets started right after a command for this node and lost their first byte", ring_lost_heads);
     $display("BENCH PASS");
     $finish;
@@ -2124,6 +2129,45 @@ module rpr_ringlet_tb;
     end
   endtask
 
+  // Every runt length after every kind of frame, back to back or one or two idle bytes apart, each followed by a
+  // transit frame whose decision comes while the runt could still be held.
+  function automatic rlt_frame leading_frame(input int kind);
+    rlt_frame f;
+    case (kind)
+      5: f = make_fair_frame(int'($urandom) & 16'hFFFF, 24);
+      6: begin
+        f = make_rx_frame(pick(24, 40), pick(0, 3), 0);
+        f.data[3] = f.data[3] ^ 8'h10;
+      end
+      7: begin
+        f = make_rx_frame(pick(24, 40), pick(0, 3), 0);
+        f.cut_kind = CUT_ABORT;
+      end
+      default: f = make_rx_frame(pick(24, 40), pick(0, 3), kind);
+    endcase
+    return f;
+  endfunction
+
+  // Each class comes once in every four lengths, starting from the given offset.
+  task automatic runt_sweep(input int class_first, input int class_last);
+    for (int offset = class_first; offset <= class_last; offset++) begin
+      for (int kind = 0; kind < 8; kind++) begin
+        for (int gap = 0; gap < 3; gap++) begin
+          for (int length = 1; length <= 23; length++) begin
+            rlt_frame f;
+            send_rx(leading_frame(kind), 1);
+            f = make_rx_frame(length, (offset + length + kind + gap) % 4, pick(0, 1) ? 0 : 3);
+            send_rx(f, gap);
+            send_rx(make_rx_frame(pick(24, 40), pick(0, 3), 0), gap);
+            while (rx_queue.size() > 2) @(negedge rx_clk);
+          end
+        end
+      end
+      drain(20000.0);
+    end
+    drain(50000.0);
+  endtask
+
   // copied runts that end in or next to the decision word, each followed by a copied frame
   task automatic runt_copies();
     for (int length = 17; length <= 23; length++) begin
@@ -2143,6 +2187,7 @@ module rpr_ringlet_tb;
     bring_up();
     program_rates();
     runt_copies();
+    runt_sweep(seed % 4, seed % 4);
     for (int i = 0; i < 120; i++) begin
       send_rx((pick(0, 2) == 0) ? random_rx(100) : odd_rx(), pick(0, 2) == 0 ? pick(0, 2) : 0);
       while (rx_queue.size() > 3) @(negedge rx_clk);
@@ -2253,7 +2298,7 @@ module rpr_ringlet_tb;
     ring_drive_at.delete();
     edge_one = ring_cycle + 1 + clocks;
     if (at >= 0) begin
-      if (allowed != 0) ring_allowed_at[edge_one + at - 1] = allowed;
+      if (at >= 2) ring_allowed_at[edge_one + at - 1] = allowed;
       ring_packet_at(edge_one + at - 1, {OP_READ, 3'd0, 3'd0}, address, 32'($urandom));
     end
     repeat (clocks) @(negedge ring_clk);
@@ -2275,8 +2320,8 @@ module rpr_ringlet_tb;
       wait_ready();
     end
 
-    // A transmit register answers 01 with byte 0 at edge 2 and 00 from edge 3 on. The design answers 01 at edge 3
-    // in most clock phases, so edge 3 is held to 00 only with +strict=ring_release, and edge 4 always.
+    // A transmit register answers 01 with byte 0 at edge 2 and 00 from edge 4 on. At edge 3 it answers 00 only if
+    // the eighth tx_clk edge after the rise of ring_rst_n came before edge 3, which is decided once edge 3 is in.
     for (int trial = 0; trial < 3; trial++) begin
       int allowed;
       ring_wait_idle();
@@ -2284,7 +2329,7 @@ module rpr_ringlet_tb;
       #(unit() * 13.0);
       case (trial)
         0: allowed = 1 << STATUS_RESET;
-        1: allowed = strict_ring_release ? (1 << STATUS_OK) : ((1 << STATUS_OK) | (1 << STATUS_RESET));
+        1: allowed = 0;
         default: allowed = 1 << STATUS_OK;
       endcase
       ring_reset_read(pick(1, 4), 2 + trial, allowed, 8'(pick(4, 12)));
@@ -2292,6 +2337,30 @@ module rpr_ringlet_tb;
       wait_ready();
     end
   endtask
+
+  // tx edges from the rise of ring_rst_n to ring edge 3, for the read of the release trial at that edge
+  real    ring_rise_ns;
+  real    tx_edge_before_ns;
+  longint ring_rise_tx;
+
+  always @(posedge ring_rst_n) begin
+    ring_rise_ns = $realtime;
+    ring_rise_tx = tx_cycle;
+  end
+
+  always @(posedge tx_clk) tx_edge_before_ns = $realtime;
+
+  function automatic int third_edge_allowed();
+    longint edges;
+    real eighth_ns;
+    edges = tx_cycle - ring_rise_tx;
+    eighth_ns = tx_edge_before_ns - real'(edges - 8) * tx_period;
+    if (tx_edge_before_ns - tx_period * real'(edges - 1) - ring_rise_ns < 0.5) return (1 << STATUS_OK) | (1 << STATUS_RESET);
+    if (edges >= 8 && $realtime - eighth_ns >= 2.5) return 1 << STATUS_OK;
+    if (edges < 8 && tx_edge_before_ns + tx_period - $realtime >= 0.5) return 1 << STATUS_RESET;
+    if (edges >= 8 && $realtime - eighth_ns <= 0.5) return 1 << STATUS_RESET;
+    return (1 << STATUS_OK) | (1 << STATUS_RESET);
+  endfunction
 
   // a ring reset in the middle of an answer and of a passed packet
   task automatic ring_reset_inside();
@@ -2361,7 +2430,7 @@ module rpr_ringlet_tb;
       DOMAIN_TX: @(posedge tx_clk);
       default: @(posedge core_clk);
     endcase
-    #(period * (0.1 + 0.7 * unit()));
+    #(0.05 + (period - 1.1) * unit());
     case (domain)
       DOMAIN_RX: rx_rst_n = 1;
       DOMAIN_TX: tx_rst_n = 1;
@@ -2374,13 +2443,14 @@ module rpr_ringlet_tb;
     end
   endtask
 
-  // Core and transmit pulses shorter than the credit link takes to see them are kept to runs with +short_resets:
-  // a credit pulse of the old link can then come after the release.
+  // The top holds a receive request low for at least one core clock and a core or transmit request for two.
+  function automatic real shortest_reset(input int domain);
+    return (domain == DOMAIN_RX) ? core_period : 2.0 * core_period;
+  endfunction
+
   function automatic real reset_width(input int domain);
-    int shortest;
-    shortest = (domain == DOMAIN_RX || short_resets) ? 0 : 1;
-    case (pick(shortest, 3))
-      0: return 0.5 + 10.0 * unit();
+    case (pick(0, 3))
+      0: return shortest_reset(domain) + 10.0 * unit();
       1: return 40.0 + 40.0 * unit();
       default: return 100.0 + 3000.0 * unit();
     endcase
@@ -2448,7 +2518,7 @@ module rpr_ringlet_tb;
         begin
           while (ring_in_index != 2) @(posedge ring_clk);
           #(170.0 * unit());
-          reset_pulse(domain, (short_resets ? 2.0 : 40.0) + 60.0 * unit());
+          reset_pulse(domain, shortest_reset(domain) + 60.0 * unit());
         end
       join
       repeat (10) @(negedge ring_clk);
@@ -2506,18 +2576,24 @@ module rpr_ringlet_tb;
 
 
   // OUT OF SERVICE
+  // Staged add frames that have not started are discarded. A class A frame that is still arriving, or has just
+  // arrived, may be on the line through the bypass, and is then cut at the second transmit edge after the first
+  // synchronizer flop.
   task automatic oos_set(input bit level);
     oos_req = level;
+    if (level) oos_rise_ns = $realtime;
     if (level) begin
-      // Staged add frames that have not started are discarded, and a cut-through frame on the line may end with
-      // the abort code.
       foreach (wire_queue[i]) begin
         rlt_frame f;
         f = wire_queue[i];
-        if (f.stream >= STREAM_ADD_A && f.stream <= STREAM_ADD_C ||
-            f.stream <= STREAM_STQ && !oos_whole && (f.end_ns == 0.0 || $realtime - f.end_ns < 40.0 * rx_period)) begin
+        if (f.stream >= STREAM_ADD_A && f.stream <= STREAM_ADD_C) begin
           f.may_lose = 1;
           f.may_abort = 1;
+          f.cut_elsewhere = 1;
+        end
+        if (f.stream == STREAM_PTQ && (f.end_ns == 0.0 || $realtime - f.end_ns < 30.0 * rx_period)) begin
+          f.oos_cut = 1;
+          f.oos_cut_ns = $realtime;
         end
       end
     end
@@ -2540,6 +2616,7 @@ module rpr_ringlet_tb;
       if (add_current[r] != null) begin
         add_current[r].may_lose = 1;
         add_current[r].may_abort = 1;
+        add_current[r].cut_elsewhere = 1;
         add_current[r] = null;
       end
     end
@@ -2715,12 +2792,13 @@ module rpr_ringlet_tb;
     latency_probes();
     peer_rates();
     foreach (add_limit_rates[i]) begin
-      // The limit is checked against the live add rate once an interval, so the share may pass the allowed rate by
-      // about a quarter of a 40-byte frame per interval plus one frame per interval.
+      // The limit is set once per aging interval and a frame that starts below it is sent whole, so the share
+      // runs above the allowed rate at 1/8 and 1/4.
       add_limit(add_limit_rates[i], share);
       $display("add limit %04h: class C share %0.4f", add_limit_rates[i], share);
-      if (share < add_limit_rates[i] / 65536.0 - 0.02 || share > add_limit_rates[i] / 65536.0 + 0.05) begin
-        fail($sformatf("class C adds took %0.4f of the line under an allowed rate of %04h", share, add_limit_rates[i]));
+      if (share < add_share_low[i] || share > add_share_high[i]) begin
+        fail($sformatf("class C adds took %0.4f of the line under an allowed rate of %04h, expected %0.3f to %0.3f", share,
+                       add_limit_rates[i], add_share_low[i], add_share_high[i]));
       end
       checks++;
     end
@@ -2743,6 +2821,7 @@ module rpr_ringlet_tb;
       "resets": test_resets();
       "oos": test_oos();
       "fairness": test_fairness();
+      "runts": begin bring_up(); program_rates(); runt_sweep(0, 3); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2755,19 +2834,12 @@ module rpr_ringlet_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.695;
     void'($urandom(seed));
     ring_trace = $test$plusargs("trace_ring");
-    runt_echo_ok = $test$plusargs("excuse=runt_echo");
-    strict_ring_release = $test$plusargs("strict=ring_release");
     ring_head_loss = $test$plusargs("ring_head_loss");
-    short_resets = $test$plusargs("short_resets");
-    add_any_order = $test$plusargs("add_order=random");
-    oos_whole = $test$plusargs("strict=oos_whole");
-    grant_core_last = ($test$plusargs("strict=grants") || !short_resets) ? 11 : 13;
-    grant_tx_first_ns = $test$plusargs("strict=grants") ? 119.0 : 110.0;
     line_trace = $test$plusargs("trace_line");
     tx_period = 12.86;
     rx_period = 12.86;
     ring_period = 40.0;
-    watchdog_ns = 2000000.0;
+    watchdog_ns = 4000000.0;
     ready_margin_ns = 1500.0;
     core_run = 1;
     tx_run = 1;

@@ -150,6 +150,9 @@ package rpr_ringlet_tb_pkg;
     bit          may_abort;        // may end with the abort code on the wire or rcv_abort
     bit          copy_may_lose;
     bit          cut_by_reset;
+    bit          cut_elsewhere;    // may be cut on the wire by a reset, out of service or a dry staging
+    bit          oos_cut;          // class A bypass frame, cut if on the line when oos_req rises
+    real         oos_cut_ns;       // the rise it was marked at
     bit          seen_wire;
     bit          seen_copy;
     bit          started;
@@ -176,6 +179,9 @@ package rpr_ringlet_tb_pkg;
       may_abort = 0;
       copy_may_lose = 0;
       cut_by_reset = 0;
+      cut_elsewhere = 0;
+      oos_cut = 0;
+      oos_cut_ns = 0.0;
       seen_wire = 0;
       seen_copy = 0;
       started = 0;
