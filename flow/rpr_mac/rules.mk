@@ -7,8 +7,10 @@ MAC_RTL       := $(call rtl_files,rpr_mac,)
 RINGLET_VIEWS ?= $(BUILD)/rpr_ringlet/views
 export RINGLET_VIEWS
 MAC_SRAM      := RM_IHPSG13_1P_512x64_c2_bm_bist
-MAC_LIBS      := $(SRAM_VIEWS)/lib/$(MAC_SRAM)_slow_1p08V_125C.lib $(wildcard $(RINGLET_VIEWS)/rpr_ringlet_slow.lib)
-MAC_LEFS      := $(CELL_LEF) $(SRAM_VIEWS)/lef/$(MAC_SRAM).lef $(wildcard $(RINGLET_VIEWS)/rpr_ringlet.lef)
+# Synthesis takes the partitions without their views, so that it runs the
+# same from a clean checkout, where the views do not exist yet, as later.
+MAC_LIBS      := $(SRAM_VIEWS)/lib/$(MAC_SRAM)_slow_1p08V_125C.lib
+MAC_LEFS      := $(CELL_LEF) $(SRAM_VIEWS)/lef/$(MAC_SRAM).lef
 
 $(BUILD)/rpr_mac/synth.stamp: $(MAC_RTL) constraints/rpr_mac.func.sdc tools/synth.tcl FORCE
 	$(call stamp,$@,$(MAC_RTL) constraints/rpr_mac.func.sdc tools/synth.tcl $(MAC_LIBS),)
@@ -37,10 +39,15 @@ $(eval $(call stage_rules,rpr_mac,final,route,flow/rpr_mac/final.tcl))
 RINGLET_GDS ?= $(BUILD)/rpr_ringlet/final.gds
 MAC_GDS     := $(CELL_GDS) $(SRAM_VIEWS)/gds/$(MAC_SRAM).gds
 
-$(BUILD)/rpr_mac/final.gds: $(BUILD)/rpr_mac/final.odb flow/rpr_mac/gds.py $(RINGLET_GDS)
+# The partition's abstract gives the stream its size, without which a
+# mirrored copy lands one partition width off.
+RINGLET_LEF ?= $(RINGLET_VIEWS)/rpr_ringlet.lef
+
+$(BUILD)/rpr_mac/final.gds: $(BUILD)/rpr_mac/final.odb flow/rpr_mac/gds.py $(RINGLET_GDS) $(RINGLET_LEF)
 	$(STREAM_EXE) -zz -rd def_file=$(BUILD)/rpr_mac/final.def -rd gds_file=$@ -rd layer_map=$(PLATFORM)/sg13g2.map \
-	  -rd lef_files="$(abspath $(TECH_LEF) $(MAC_LEFS))" -rd gds_files="$(MAC_GDS)" -rd block_gds="$(RINGLET_GDS)" \
+	  -rd lef_files="$(abspath $(TECH_LEF) $(MAC_LEFS) $(RINGLET_LEF))" -rd gds_files="$(MAC_GDS)" -rd block_gds="$(RINGLET_GDS)" \
 	  -r flow/rpr_mac/gds.py > $(BUILD)/rpr_mac/gds.log 2>&1
+	@! grep 'creating dummy macro' $(BUILD)/rpr_mac/gds.log || { rm -f $@; echo "the stream lacks an abstract"; exit 1; }
 
 $(BUILD)/rpr_mac/final.png: $(BUILD)/rpr_mac/final.odb flow/lib/picture.tcl
 	$(call run_viewer,rpr_mac,final)
