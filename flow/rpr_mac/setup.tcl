@@ -67,7 +67,9 @@ set route_adjustments {Metal2 0.15 Metal3 0.1 Metal4 0.0 Metal5 0.0 TopMetal1 0.
 set route_setup_margin 0.1             ;# worst setup after global routing, ns
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell sg13g2_antennanp
-set route_cap_margin 10                ;# percent, for extraction over the global-route estimate
+# Sign-off's slow corner scales the extracted capacitance by 1.12, so the
+# margin must cover that as well as the route over its global estimate.
+set route_cap_margin 15                ;# percent
 set route_slew_margin 10
 set route_hold_margin 0.2              ;# ns, covers extraction and sign-off's min RC at SRAM inputs
 
