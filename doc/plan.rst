@@ -1480,3 +1480,11 @@ and branch coverage 94% at both levels, against the sign-off bar of 90%, and
 CI runs the coverage check. After the freeze, a change under ``rtl/`` needs a
 reason from a sign-off report, a review or a failing test, stated in its
 commit.
+
+Two changes were made after the freeze, each for a failing check:
+
+* ``mac_regs`` holds a read's value at the address byte, because a counter
+  read across a snapshot could return 256 too little (the second top
+  bench's ``counters`` run).
+* ``rlt_tx_intake`` drops a one-entry runt, which it otherwise released to
+  the wire as a 1-byte aborted frame (the runt sweep of ``+test=errors``).

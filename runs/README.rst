@@ -400,6 +400,22 @@ the run had the figure but it was not kept.
      - 0
      - 0
      - 1,050,071
+   * - ringlet-closure
+     - final, sign-off
+     - +1.92 / +3.75 / +4.84 / +16.68
+     - 0
+     - +0.080
+     - 15 tracks, 0 edges short
+     - 0
+     - 678,518
+   * - mac-closure
+     - final, sign-off
+     - +0.64
+     - 0
+     - +0.080
+     - 1
+     - 0
+     - 1,050,937
 
 Top hold before ``mac-cts1`` is with ideal clocks into the SRAM data pins,
 which the clock tree stage repairs. The top's overflow is the global
@@ -442,5 +458,8 @@ Records:
 * ``signoff-final.rst``: the whole sign-off runs of both levels on one
   commit (ringlet-signoff-final and mac-signoff-final), with the project's
   own checks on them (flat-final, scan-final, check-floorplan)
+* ``closure.rst``: ringlet-closure and mac-closure, built by ``make signoff``
+  in a clean clone, with their whole sign-off runs (ringlet-signoff-closure,
+  mac-signoff-closure, and the release runs) and the project's own checks
 
 Not yet done: the kit's density deck.

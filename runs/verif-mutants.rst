@@ -87,8 +87,8 @@ Three places in the RTL hold logic that no input can use. These are the HEC
 computed in ``mac_axis_in``, the replay branch of ``copy_end`` in
 ``rlt_copy``, and ``pending_q`` in the core domain's ``cfg_load``. The first
 class A0 add after ``RATE_A0`` is raised leaves about 88 us late on every
-ringlet, and we did not find the cause. The bench allows for it, and it is
-left to the transmit design.
+ringlet. The fourth round below found that this is the wait for the low
+limit of the A0 credit, which the specification now states.
 
 Third round (run verif-round3)
 ==============================
@@ -235,3 +235,108 @@ The control draw meets its bar at both levels. Its survivors ``rpr_mac`` 90,
 97 and 108 and ``rpr_ringlet`` 90, 96, 97 and 109 were looked at only
 briefly: ``rpr_mac`` 90 needs a full copy FIFO, which the core side never
 allows, and 108 needs a frame of one byte.
+
+Fourth round (run mac-signoff-closure, ringlet-signoff-closure)
+===============================================================
+
+This round differs from the first three in where and when the benches look.
+The partition got two benches of its own, with ``rpr_ringlet`` as the design
+under test, written from its boundary specification after that was completed
+(idle, reset and first-cycle values, input limits, the ring node, out of
+service and the four reset inputs). The boundary bench checks every output in
+every cycle and drives the inputs to the limits of the partition's interface,
+not to what the top happens to send. The fairness bench compares the
+advertised rate, the allowed rate and every add decision with a reference
+model at every interval. At the top, a second bench checks every reset
+release at its exact edge, with an access in the first accepting cycle and one
+in the cycle before, the status snapshot's round trip, and counter reads
+across a snapshot. The main bench gained out-of-service discard counting,
+a runt sweep and RESTART result lines.
+
+Two RTL faults came out of this work and were fixed, each with the check that
+fails on the old RTL: torn counter reads at the top node (``mac_regs``) and a
+one-entry runt released to the wire (``rlt_tx_intake``). The figures are from
+the mutant checks of the whole runs on the closing commit. The mutant netlist
+is drawn again from the changed RTL, so a few numbers moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 20 20 24
+
+   * - level
+     - draw
+     - before
+     - after
+     - bar
+   * - ``rpr_ringlet``
+     - all
+     - 24 of 30
+     - 27 of 30
+     - 26, met
+   * - ``rpr_ringlet``
+     - control
+     - 16 of 20
+     - 19 of 20
+     - 14, met
+   * - ``rpr_mac``
+     - all
+     - 22 of 30
+     - 25 of 30
+     - 26, not met
+   * - ``rpr_mac``
+     - control
+     - 17 of 20
+     - 18 of 20
+     - 14, met
+
+New catches and the run that makes them:
+
+* ``rpr_ringlet`` 1 (``own_start`` without ``!own_q``): a packet at the sixth
+  ring clock after a command for the node, whose stated outcome the boundary
+  bench checks (``+test=ring +ring_head_loss``).
+* ``rpr_ringlet`` 2 (the received-rate FIFO's full flag): fairness frames
+  back to back while the core clock is stopped (``+test=receive``).
+* ``rpr_ringlet`` 25 (``out_data_q`` not reset): ``rr_out_data`` checked in
+  reset (every boundary run).
+* ``rpr_ringlet`` 90 and 97 (control): a core reset between the address and
+  the last byte of a write, and the counter snapshot window.
+* ``rpr_ringlet`` 96 (control): the fairness bench's add decisions.
+* ``rpr_mac`` 6 (``drop_descriptor``): staged add frames counted at out of
+  service (``+test=oos``).
+* ``rpr_mac`` 25 (``started_q`` of a receive snapshot): the first read that
+  answers 00 after loss of signal must see the cleared count (second bench,
+  ``+test=los``).
+* ``rpr_mac`` 28 (a top core reset stage not reset): the power-on release at
+  a 20 ns core clock (second bench, ``+test=power_on``).
+* ``rpr_mac`` 97 (control): the soft-reset and restart boundaries.
+
+Survivors, each not caught, equivalence not shown:
+
+* ``rpr_ringlet`` 14 (PTQ read enable stuck at 1): the PTQ takes read data
+  on the same edge as the next write, and bursts of fairness frames against
+  class A traffic changed no output.
+* ``rpr_ringlet`` 21 (a stage of the transmit answer reset not reset): the
+  ring reset clears it one transmit clock later, still inside the reset.
+* ``rpr_ringlet`` 28 (``limit_open_q`` case match): it loads
+  ``open_next_q``, which equals the held value whenever that step runs.
+* ``rpr_ringlet`` 109 (control, the replay end of ``rlt_copy``): it needs a
+  copied frame whose last word is its decision word, and every such frame is
+  a runt, which is dropped before replay.
+* ``rpr_mac`` 10: the top's HEC, which the partition writes again
+  (redundant logic, a listed weakness).
+* ``rpr_mac`` 30: the inverted bit is on the hold path of
+  ``fair_adv_rate_q``, used only on cycles when a new rate is not taken.
+* ``rpr_mac`` 24: after a dropped frame the intake waits in HEAD instead of
+  SKIP with the same pointer. Since the runt fix the two differ only while
+  the hold buffer is full.
+* ``rpr_mac`` 19: extra clear pulses of a crossing link while the transmit
+  side comes up, which lose a partner rate only in the first core clock after
+  the link runs.
+* ``rpr_mac`` 15: class C bytes taken only while the transmit domain is not
+  loaded, which no reset or restart reached (25 to 129 ns of margin).
+* ``rpr_mac`` 90 and 108 (control): a full copy FIFO, which the core side
+  never allows, and a frame of one byte.
+
+The extra benches do not count at a release. By the design's own bench alone
+the partition catches 24 of 30 (80%) and 16 of 20, and the top 23 of 30
+(76.7%) and 17 of 20.
