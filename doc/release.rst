@@ -1,0 +1,104 @@
+===========
+Release 1.0
+===========
+
+Release 1.0 hands ``rpr_mac`` to chip integration as a hard block: the
+four-ringlet MAC datapath with four copies of the partition ``rpr_ringlet``
+and 18 SRAMs, in IHP SG13G2 at a 115 MHz core clock. The figures below come
+from ``make signoff`` in a clean clone of commit ``d1b4087`` (runs
+ringlet-signoff-closure and mac-signoff-closure), followed by
+``make handoff``.
+
+Status
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - level
+     - verdict
+     - open items
+   * - ``rpr_ringlet``
+     - SIGNOFF PASS
+     - none. At ``--release``, where only its own bench counts, its mutant
+       check catches 24 of 30 against 26 and the run ends SIGNOFF FAIL on
+       that check alone.
+   * - ``rpr_mac``
+     - SIGNOFF OPEN, not signed off
+     - the mutant check: 25 of 30 caught against 26. The five survivors are
+       not caught and their equivalence is not shown
+       (``runs/verif-mutants.rst``, fourth round, and ``signoff/pending``).
+
+The figures of both runs, the project's own checks and the release runs are
+in ``runs/closure.rst`` and the README.
+
+What is handed over
+===================
+
+``make handoff`` builds every view from the signed-off databases into
+``build/handoff/``, with a manifest that gives each file's corner, source
+database and checksum and the commit. None of them is kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - view
+     - contents
+     - made by
+   * - GDS
+     - ``rpr_mac`` with the four partitions and the 18 SRAMs merged in, one
+       top cell, and the partition's own GDS
+     - the top's GDS stream, checked by ``scripts/check_handoff_gds.py``
+   * - abstract
+     - LEF of ``rpr_mac``: pins on their layers and sides, obstructions
+       from Metal1 to TopMetal1, supply pins on TopMetal2, and the
+       partition's LEF
+     - ``scripts/handoff.tcl``, checked by ``scripts/check_abstract.py``
+   * - Liberty
+     - both levels at the slow, typical and fast corners, each written in a
+       session of its own
+     - ``scripts/handoff_liberty.tcl``, ``flow/lib/views.tcl``
+   * - netlists
+     - Verilog of both levels, with and without supply pins
+     - ``scripts/handoff.tcl``
+   * - parasitics
+     - SPEF of both levels at the slow, typical and fast corners
+     - ``scripts/handoff.tcl``
+   * - constraints
+     - each mode of each level, written out resolved by the timer and loaded
+       in a clean session with nothing of the sign-off command on the path
+     - ``scripts/handoff_sdc.tcl``, ``make check-handoff-sdc``
+   * - pin order
+     - every pin of ``rpr_mac`` with its direction, side, layer, position
+       and clock or domain, checked against the plan's pin sides
+     - ``scripts/pin_order.py``, ``scripts/check_pin_order.py``
+   * - reset results
+     - recovery and removal of the 15 reset domains, and the clock stop and
+       restart runs
+     - ``doc/reset_results.rst`` (``make reset-results``)
+
+How to place and connect the block, its power, clocks, resets and port
+timing are in ``doc/integration.rst``.
+
+Known weaknesses
+================
+
+* Classes A0 and A1 share one add region, so a held A1 frame delays A0
+  (``doc/design_review.rst``, DR-13).
+* The HEC and class byte that ``mac_axis_in`` writes never reach a pin,
+  because the partition writes both again. That logic is redundant.
+* A ring packet that starts at the sixth ring clock after a command for a
+  partition node loses its first byte. The master never sends one (CR-6).
+* At power-on a frame that arrives after the receive domain is loaded but
+  before the transmit domain is loaded is counted and not forwarded (CR-7).
+* An add frame that lies whole in the staging at out of service is lost
+  without a count (CR-8).
+* Hold margins are thin, and the hand-off parasitics, extracted with the
+  kit's via resistances, give the top 0.2 ns less setup slack than the
+  sign-off extraction does.
+* Both levels are well over their size estimates, though within the size
+  check.
+* The kit's density deck was not run.
