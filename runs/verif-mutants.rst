@@ -340,3 +340,45 @@ Survivors, each not caught, equivalence not shown:
 The extra benches do not count at a release. By the design's own bench alone
 the partition catches 24 of 30 (80%) and 16 of 20, and the top 23 of 30
 (76.7%) and 17 of 20.
+
+Top survivors read against the RTL
+----------------------------------
+
+After the fourth round the top's mutant check was run once more on commit
+``0848445`` (``--only mutants``), with the same draw and the same figures:
+25 of 30 and 18 of 20. The three survivors in the partition's logic were then
+read against the RTL to see whether any bench could reach them. What follows
+is an argument from the source, not a proof: the sign-off's own equivalence
+attempt did not decide any of them, so each stays "not caught, equivalence not
+shown", and the mutant row stays pending.
+
+* 24 changes the state after the last entry of a dropped (stripped) frame:
+  HEAD in place of SKIP, with the write pointer already moved back to that
+  frame's first entry. The two states treat the next entry alike except for
+  a one-entry runt while the hold buffer is full (SKIP drops it, HEAD waits
+  for room and then moves the pointer back again), and an entry that is not
+  a frame start or arrives while the domain is not loaded. The buffer cannot
+  be full at that point: the dropped frame's first entry was written only
+  with room, the pointer returns to it, and the read pointer only advances.
+  A domain that is not loaded restarts in SKIP through its reset, and a
+  frame start always follows a last entry while the link runs.
+* 15 lets region C count a byte as taken while no frame starts. That needs
+  class C to be picked while the domain is not loaded or out of service. The
+  add stage offers no frame out of service, and the pick needs the pass of
+  shaper D, whose register is cleared by the same transmit reset as the
+  domain's loaded flag and in every cycle after that flag is low; the flag
+  falls only at that reset.
+* 19 adds clear pulses on the core side of the partner-rate crossing whenever
+  it sees the transmit side outside RUN. They are harmless in READY, where
+  the pointers are already clear and nothing is written. In the few clocks
+  after the core side enters RUN and before it sees the transmit side in RUN
+  (about three transmit and three core clocks after a transmit reset), a
+  partner rate written then would be lost. Catching it needs a partner rate
+  in that window and a specified first cycle at which the crossing accepts
+  one after a transmit reset; the specification gives that cycle for the
+  partition's ports, not for this internal crossing, and no bench run
+  observes a rate lost there.
+
+10 (the top's HEC, rewritten by the partition) and 30 (a hold path of a rate
+register that the top reads only with its valid) are unchanged from the list
+above.
