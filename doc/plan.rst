@@ -969,11 +969,11 @@ Cells and registers by unit
 
 The counts below are taken from the synthesized netlists
 ``build/rpr_ringlet/synth.v`` and ``build/rpr_mac/synth.v``, which the sign-off
-runs ringlet-signoff-final and mac-signoff-final read. Synthesis flattens each
-level, and only the registers, SRAMs and clock gates keep their instance path
-(``u_tx.u_stq``, ``g_add[2].u_add_buf``), which names their unit. Each cell
-that synthesis named afresh is counted with the nearest named cells that it
-feeds, if cells of that unit are also in its fan-in, and otherwise with the
+runs ringlet-signoff-release and mac-signoff-release read. Synthesis flattens
+each level, and only the registers, SRAMs and clock gates keep their instance
+path (``u_tx.u_stq``, ``g_add[2].u_add_buf``), which names their unit. Each
+cell that synthesis named afresh is counted with the nearest named cells that
+it feeds, if cells of that unit are also in its fan-in, and otherwise with the
 nearest named cells that feed it. Logic that a unit computes only for a
 neighbour's registers therefore stays with it (``rlt_tx_sel`` in front of the
 pin registers of ``rlt_tx_if``), but logic at a boundary between two units may
@@ -995,81 +995,81 @@ only.
      - share of logic cells
      - SRAMs
    * - ``rlt_rx_if``
-     - 52
-     - 41
+     - 57
+     - 42
      - 10
-     - 873
+     - 916
      - 0.1%
      -
    * - ``rlt_rx_parse``
-     - 942
-     - 908
+     - 950
+     - 915
      - 190
-     - 16,417
+     - 16,424
      - 3.2%
      -
    * - ``rlt_rx_cross``
-     - 4,096
-     - 3,714
+     - 4,091
+     - 3,699
      - 941
-     - 73,645
+     - 73,513
      - 12.9%
      -
    * - ``rlt_tx_intake``
-     - 1,803
-     - 1,634
+     - 1,802
+     - 1,590
      - 377
-     - 30,834
-     - 5.7%
+     - 30,736
+     - 5.5%
      -
    * - ``rlt_ptq``
-     - 1,325
-     - 1,242
+     - 1,306
+     - 1,226
      - 283
-     - 23,074
+     - 22,949
      - 4.3%
      - 1
    * - ``rlt_stq``
-     - 3,232
-     - 2,997
+     - 3,233
+     - 2,991
      - 726
-     - 57,170
+     - 57,202
      - 10.4%
      - 2
    * - ``rlt_add_stage``
-     - 5,787
-     - 5,315
+     - 5,781
+     - 5,325
      - 1,324
-     - 104,092
-     - 18.4%
+     - 103,937
+     - 18.5%
      -
    * - ``rlt_fair_cross``
-     - 1,209
-     - 1,141
+     - 1,202
+     - 1,138
      - 329
-     - 23,583
+     - 23,529
      - 4.0%
      -
    * - ``rlt_shaper`` x4
-     - 2,033
-     - 2,016
+     - 2,039
+     - 2,018
      - 164
-     - 26,335
+     - 26,339
      - 7.0%
      -
    * - ``rlt_fairness``
-     - 3,588
-     - 3,349
+     - 3,610
+     - 3,358
      - 565
-     - 55,093
-     - 11.6%
+     - 55,266
+     - 11.7%
      -
    * - ``rlt_tx_sel`` own logic
-     - 770
      - 753
+     - 726
      - 75
-     - 10,239
-     - 2.6%
+     - 10,101
+     - 2.5%
      -
    * - ``rlt_tx_if``
      - 11
@@ -1079,24 +1079,24 @@ only.
      - 0.0%
      -
    * - ``rlt_copy``
-     - 976
-     - 892
+     - 969
+     - 884
      - 208
-     - 17,198
+     - 17,138
      - 3.1%
      -
    * - ``rlt_ring_node``
-     - 5,410
-     - 4,736
+     - 5,431
+     - 4,758
      - 1,366
-     - 102,797
-     - 16.4%
+     - 102,788
+     - 16.5%
      -
    * - ``rlt_tx`` own logic
      - 64
      - 64
      - 60
-     - 2,967
+     - 2,972
      - 0.2%
      -
    * - ``rpr_ringlet`` own logic
@@ -1107,10 +1107,10 @@ only.
      - 0.0%
      -
    * - total
-     - 31,311
-     - 28,822
+     - 31,312
+     - 28,754
      - 6,634
-     - 545,215
+     - 544,708
      - 100%
      - 3
 
@@ -1129,60 +1129,60 @@ cells of ``rpr_ringlet``.
      - share of logic cells
      - SRAMs
    * - ``mac_axis_in``
-     - 6,653
-     - 6,535
+     - 6,710
+     - 6,602
      - 2,501
-     - 164,808
-     - 17.4%
+     - 165,396
+     - 17.5%
      -
    * - ``mac_add_buf`` x4
-     - 16,748
-     - 16,011
+     - 16,788
+     - 16,087
      - 3,240
-     - 279,632
-     - 42.7%
+     - 280,079
+     - 42.6%
      - 4
    * - ``mac_rcv_buf``
-     - 7,721
-     - 7,254
+     - 7,825
+     - 7,354
      - 1,590
-     - 131,420
-     - 19.3%
+     - 132,140
+     - 19.5%
      - 2
    * - ``mac_axis_out``
-     - 1,391
-     - 1,285
+     - 1,393
+     - 1,286
      - 684
-     - 40,665
+     - 40,547
      - 3.4%
      -
    * - ``mac_ring_master``
-     - 2,069
-     - 1,882
+     - 2,084
+     - 1,893
      - 533
-     - 39,610
+     - 39,846
      - 5.0%
      -
    * - ``mac_regs``
-     - 3,600
-     - 3,365
-     - 714
-     - 60,768
+     - 3,640
+     - 3,414
+     - 746
+     - 62,266
      - 9.0%
      -
    * - ``mac_fair_xchg``
-     - 367
-     - 357
+     - 366
+     - 358
      - 276
-     - 14,328
-     - 1.0%
+     - 14,305
+     - 0.9%
      -
    * - ``mac_clkrst``
-     - 907
-     - 823
+     - 923
+     - 804
      - 170
-     - 14,803
-     - 2.2%
+     - 14,902
+     - 2.1%
      -
    * - ``rpr_mac`` own logic
      - 4
@@ -1192,10 +1192,10 @@ cells of ``rpr_ringlet``.
      - 0.0%
      -
    * - total
-     - 39,460
-     - 37,512
-     - 9,708
-     - 746,063
+     - 39,733
+     - 37,798
+     - 9,740
+     - 749,510
      - 100%
      - 6
 
