@@ -5,15 +5,18 @@ Integration notes
 We deliver ``rpr_mac`` as a hard block in IHP SG13G2. It holds four copies of
 the hardened partition ``rpr_ringlet`` (R0, MY, R0, MY from south to north)
 and 18 SRAMs, routes signals on Metal1 to TopMetal1 and carries its supply on
-TopMetal2. The die is 2649.12 um by 3833.16 um (run mac-final-4, as signed off
-in mac-signoff-final). The framers of the two rings sit at pads west and east of the block and the
+TopMetal2. The die is 2649.12 um by 3833.16 um (layout mac-closure, rebuilt and
+signed off in run mac-signoff-release). The framers of the two rings sit at pads west and east of the block and the
 packet switch to the south, so the ringlet ports are on the west and east
 edges, the client streams on the south edge and the register ring on the north
 edge.
 
 Port names, widths and meanings are in the interface specification. The block
-is not signed off yet. Figures below name the run that gave them, and the
-final figures will come from the next whole run of both levels.
+is not signed off: its sign-off ends OPEN on the mutant check alone, while the
+partition is signed off (release 1.0, in the release note). Figures below name
+the run that gave them: the release runs ringlet-signoff-release and
+mac-signoff-release, and the flat run flat-release on their databases, all
+from ``make signoff`` in a clean clone of commit ``0848445``.
 
 Placement and pins
 ==================
@@ -64,7 +67,7 @@ east edges and on Metal4 on the north and south edges. Within each span the
 pin placer orders the pins for the shortest wiring. The order that results is
 in the abstract and in the pin order file of the hand-off, which
 ``scripts/pin_order.py`` writes from the routed DEF. The top floorplan check
-found every pin on its side in mac-final-4.
+found every pin on its side in the release run.
 
 Power
 =====
@@ -103,12 +106,12 @@ own budget.
      - run
    * - ``rpr_ringlet``
      - 2.0%
-     - 0.063% / 0.052%
-     - ringlet-signoff-final
+     - 0.051% / 0.048%
+     - ringlet-signoff-release
    * - ``rpr_mac`` (own grid)
      - 1.0%
-     - 0.265% / 0.255%
-     - mac-signoff-final
+     - 0.263% / 0.246%
+     - mac-signoff-release
 
 Routing over the block
 ======================
@@ -165,8 +168,8 @@ at the block pin, as the block's own constraints do.
 For balancing the chip's clock trees, each clock enters at one pin and reaches
 its registers after the insertion delays below, measured from the pin to every
 register clock pin inside the partitions and the top. The figures are from the
-flat run flat-final on the databases of ringlet-signoff-final and
-mac-signoff-final, without derates, and ``scripts/clock_targets.tcl`` makes
+flat run flat-release on the databases of ringlet-signoff-release and
+mac-signoff-release, without derates, and ``scripts/clock_targets.tcl`` makes
 them again (``make check-clock-targets``). The slow corner is 1.08 V and
 125 C, the fast corner 1.32 V and -40 C.
 
@@ -181,44 +184,45 @@ them again (``make check-clock-targets``). The slow corner is 1.08 V and
      - skew, slow / fast (ns)
    * - ``core_clk``
      - south, Metal4, x = 1342.56 um
-     - 2.00 to 2.53
-     - 0.85 to 1.07
-     - 0.53 / 0.21
+     - 1.85 to 2.18
+     - 0.78 to 0.94
+     - 0.33 / 0.17
    * - ``tx_clk``
      - south, Metal4, x = 1344.48 um
-     - 1.82 to 2.18
-     - 0.74 to 0.90
-     - 0.36 / 0.16
+     - 1.78 to 2.25
+     - 0.72 to 0.95
+     - 0.46 / 0.23
    * - ``ring_clk``
-     - north, Metal4, x = 1264.80 um
-     - 1.41 to 1.79
-     - 0.61 to 0.77
-     - 0.37 / 0.16
+     - north, Metal4, x = 1366.56 um
+     - 1.63 to 1.96
+     - 0.80 to 0.93
+     - 0.33 / 0.13
    * - ``r0_rx_clk``
-     - west, Metal3, y = 1337.70 um
-     - 0.72 to 0.76
-     - 0.32 to 0.34
+     - west, Metal3, y = 1270.50 um
+     - 0.66 to 0.70
+     - 0.30 to 0.33
      - 0.04 / 0.03
    * - ``r1_rx_clk``
-     - east, Metal3, y = 2025.66 um
-     - 0.71 to 0.75
-     - 0.31 to 0.34
+     - east, Metal3, y = 1958.46 um
+     - 0.66 to 0.70
+     - 0.30 to 0.33
      - 0.04 / 0.03
    * - ``r2_rx_clk``
-     - west, Metal3, y = 2713.62 um
-     - 0.72 to 0.76
-     - 0.32 to 0.34
+     - west, Metal3, y = 2646.42 um
+     - 0.67 to 0.70
+     - 0.30 to 0.33
      - 0.04 / 0.03
    * - ``r3_rx_clk``
-     - east, Metal3, y = 3401.58 um
-     - 0.71 to 0.75
-     - 0.31 to 0.34
+     - east, Metal3, y = 3334.38 um
+     - 0.66 to 0.70
+     - 0.30 to 0.33
      - 0.04 / 0.03
 
 The client and register ring budgets count from the mean clock arrival at the
-port registers, which sign-off gives as 2.383 ns for ``core_clk`` and
-1.686 ns for ``ring_clk`` at the slow corner, and 1.016 ns and 0.714 ns at the
-fast corner (mac-signoff-final).
+port registers, which sign-off gives as 2.114 ns for ``core_clk`` and
+1.841 ns for ``ring_clk`` at the slow corner, and 0.891 ns and 0.867 ns at the
+fast corner (mac-signoff-release). The hand-off constraints refer these
+budgets to the clock pin of one port register by ``-reference_pin``.
 
 Resets and their release
 ========================
@@ -228,7 +232,7 @@ running clocks. Hold it low for at least two ``ring_clk`` periods (80 ns) with
 ``core_clk``, ``tx_clk`` and ``ring_clk`` running. Each domain then leaves reset
 on the second edge of its own clock after ``por_n`` rises, and the ring node
 loads each domain with its reset values. The release of every domain met
-recovery and removal at both corners in the flat run flat-final, and the
+recovery and removal at both corners in the flat run flat-release, and the
 figures by domain are in the reset results.
 
 ``rN_los`` high holds ringlet N's receive domain in reset. It may rise and fall
@@ -261,7 +265,7 @@ Constraints by mode
 There are two modes, each with its own SDC. Both use 5% derates on cell and
 net delays, early and late, with ``sg13g2_buf_4`` drivers and 10 fF loads on
 all ports, and set a hold uncertainty of 0.05 ns on every clock. The sign-off
-run mac-signoff-final found 30 exceptions in the top, each with its reason.
+run mac-signoff-release found 30 exceptions in the top, each with its reason.
 
 ``func`` holds ``test_mode`` and ``scan_en`` at 0 by case analysis, so that the
 reset synchronizers and clock gates are timed on their functional inputs. Its
@@ -363,10 +367,10 @@ Each budget is the time left outside the block, at the block pins.
      - asynchronous
      - none
 
-All port paths met these budgets in mac-signoff-final. The worst output setup
-was +1.334 ns (``scan_out[1]``, slow corner) and the worst output hold
-+0.225 ns (``m_axis_tdata[16]``, fast corner). The port registers of
-``core_clk`` lie within 0.160 ns of their mean arrival at the slow corner.
+All port paths met these budgets in mac-signoff-release. The worst output setup
+was +1.751 ns (``scan_out[1]``, slow corner) and the worst output hold
++0.234 ns (``m_axis_tdata[39]``, fast corner). The port registers of
+``core_clk`` lie within 0.068 ns of their mean arrival at the slow corner.
 
 Scan
 ====
