@@ -4,10 +4,14 @@ Release 1.0
 
 Release 1.0 hands ``rpr_mac`` to chip integration as a hard block: the
 four-ringlet MAC datapath with four copies of the partition ``rpr_ringlet``
-and 18 SRAMs, in IHP SG13G2 at a 115 MHz core clock. The figures below come
-from ``make signoff`` in a clean clone of commit ``d1b4087`` (runs
-ringlet-signoff-closure and mac-signoff-closure), followed by
-``make handoff``.
+and 18 SRAMs, in IHP SG13G2 at a 115 MHz core clock. The release is the
+design at commit ``0848445``. The figures below come from ``make signoff`` in
+a clean clone of that commit (runs ringlet-signoff-release,
+mac-signoff-release and the own checks flat-release), followed by
+``make handoff`` and one ``signoff run --release`` on each level
+(ringlet-release-bars, mac-release-bars), all in that clone. The layouts it
+rebuilt give the same recorded figures as the closing runs of commit
+``d1b4087``.
 
 Status
 ======
@@ -21,14 +25,16 @@ Status
      - open items
    * - ``rpr_ringlet``
      - SIGNOFF PASS
-     - none. At ``--release``, where only its own bench counts, its mutant
-       check catches 24 of 30 against 26 and the run ends SIGNOFF FAIL on
-       that check alone.
+     - none. At ``--release`` (ringlet-release-bars), where only its own
+       bench counts, its mutant check catches 24 of 30 against 26 and the run
+       ends SIGNOFF FAIL on that check alone.
    * - ``rpr_mac``
      - SIGNOFF OPEN, not signed off
      - the mutant check: 25 of 30 caught against 26. The five survivors are
        not caught and their equivalence is not shown
        (``runs/verif-mutants.rst``, fourth round, and ``signoff/pending``).
+       At ``--release`` (mac-release-bars) its own bench catches 23 of 30
+       and the run ends SIGNOFF FAIL on that check alone.
 
 The figures of both runs, the project's own checks and the release runs are
 in ``runs/closure.rst`` and the README.
@@ -102,3 +108,9 @@ Known weaknesses
 * Both levels are well over their size estimates, though within the size
   check.
 * The kit's density deck was not run.
+* The top's five mutant survivors are explained by reading the RTL, not by a
+  proof, so their equivalence is not shown (``runs/verif-mutants.rst``). One
+  of them (19) would lose a partner rate written in the few clocks after a
+  crossing's link comes up, a window that no bench places a rate in.
+* The extra benches do not count at ``--release``, and the gate-level runs
+  of the sign-off use the design's own bench only.

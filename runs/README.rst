@@ -459,7 +459,11 @@ Records:
   commit (ringlet-signoff-final and mac-signoff-final), with the project's
   own checks on them (flat-final, scan-final, check-floorplan)
 * ``closure.rst``: ringlet-closure and mac-closure, built by ``make signoff``
-  in a clean clone, with their whole sign-off runs (ringlet-signoff-closure,
-  mac-signoff-closure, and the release runs) and the project's own checks
+  in a clean clone of ``d1b4087``, with their whole sign-off runs
+  (ringlet-signoff-closure, mac-signoff-closure) and the project's own
+  checks; and the release runs from a clean clone of ``0848445``, which
+  rebuilt the same layouts: ringlet-signoff-release, mac-signoff-release,
+  the own checks flat-release and mac-restart-release, the hand-off, and the
+  release bars ringlet-release-bars and mac-release-bars
 
 Not yet done: the kit's density deck.

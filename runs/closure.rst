@@ -219,6 +219,60 @@ gives hold +0.070 ns (func, fast) and setup +0.620 ns (run flat-closure). The SR
 and the partition's shift-mode figures are port paths whose real source is a
 top register, which flat timing covers.
 
+Release runs
+============
+
+A machine replacement lost the build folder of the closing runs before the
+release runs had been recorded, so the release was run again from nothing:
+``make signoff`` in a clean clone of commit ``0848445`` (which differs from
+``d1b4087`` only in this record), then ``make handoff`` and one
+``signoff run --release`` on each level, each with its own ``--out``, in the
+same clone. The runs are ringlet-signoff-release, mac-signoff-release,
+flat-release, ringlet-release-bars and mac-release-bars. Both layouts were
+rebuilt, and every figure that the sign-off records came out equal to the
+closing runs' (its record check passed at both levels, and ``--record`` left
+``signoff.csv`` unchanged).
+
+.. code-block:: text
+
+   SIGNOFF PASS rpr_ringlet: 28 passed; not applicable: lock, frozen, rebuilt,
+     levels, faults, record
+   SIGNOFF OPEN rpr_mac (not signed off): 28 passed; open: mutants;
+     not applicable: lock, frozen, rebuilt, faults, record
+   flat timing: PASS        reset timing: PASS       clock targets: PASS
+   FLOORPLAN PASS           scan shift: 4 chains pass, 20 chains pass
+
+The project's own checks on these runs gave: flat setup +0.620 ns (func,
+slow, ``core_clk``) and hold +0.070 ns (func, fast, ``tx_clk``); worst
+recovery +2.748 ns (ringlet 0 core, slow) and removal +0.235 ns (top
+transmit, fast); clock skew and insertion from the port at the slow corner
+0.33 / 2.18 ns for ``core_clk``, 0.04 / 0.70 ns for each receive clock and
+0.46 / 2.25 ns for ``tx_clk``; channels of 37.96 um between the partitions;
+the four-state reset run of both levels with every output known. The
+hand-off ended with the four constraint files standing alone, ``ABSTRACT
+PASS`` and ``PIN ORDER PASS``, and 25 views in its manifest, which names the
+commit as clean.
+
+The release bars (``--release``) count only the design's own bench:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 745 s
+           fail all: 80 % (at least 85), 24 of 30 caught (3 others proved
+           equivalent)
+   SIGNOFF FAIL rpr_ringlet (not signed off): 28 passed; failed: mutants;
+     not applicable: lock, frozen, rebuilt, levels, faults
+
+   FAIL  mutants      1 of 2 items passed, 1197 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others
+           proved equivalent)
+   SIGNOFF FAIL rpr_mac (not signed off): 29 passed; failed: mutants;
+     not applicable: lock, frozen, rebuilt, faults
+
+At the release bars both levels therefore stay open on the mutant check
+alone: every other check passes. The control draw passes at both (16 of 20
+at the partition, 17 of 20 at the top, bar 14).
+
 Not run or not checked
 ======================
 
