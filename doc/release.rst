@@ -111,6 +111,6 @@ Known weaknesses
 * The top's five mutant survivors are explained by reading the RTL, not by a
   proof, so their equivalence is not shown (``runs/verif-mutants.rst``). One
   of them (19) would lose a partner rate written in the few clocks after a
-  crossing's link comes up, a window that no bench places a rate in.
+  crossing's link comes up, where no bench run observes one lost.
 * The extra benches do not count at ``--release``, and the gate-level runs
   of the sign-off use the design's own bench only.
