@@ -208,7 +208,8 @@ check-flat-timing-report-bad:
 # RESET RESULTS
 # The reset results are written from the flat run's reset lines, each level's
 # sign-off report and the bench's RESTART lines of the clock stop and
-# out-of-service runs. RESULTS_NAMES gives run names as PATH=NAME.
+# out-of-service runs. RESULTS_NAMES gives run names as PATH=NAME, and the
+# document is written only with them, so that it always names its runs.
 RESULTS_FLAT ?= $(CHECKS_DIR)
 RESULTS_SIGNOFF ?= $(BUILD)/signoff/rpr_ringlet $(BUILD)/signoff/rpr_mac
 RESULTS_NAMES ?=
@@ -230,6 +231,8 @@ $(CHECKS_DIR)/restart/%.log: FORCE
 
 .PHONY: reset-results check-reset-results-bad check-reset-results-lines
 reset-results: $(RESTART_LOGS)
+	@test "$(RESULTS_OUT)" != doc/reset_results.rst || test -n "$(RESULTS_NAMES)" \
+	  || { echo "reset-results: give RESULTS_NAMES (PATH=RUN ...) to write doc/reset_results.rst"; exit 1; }
 	python3 scripts/reset_results.py --flat $(RESULTS_FLAT) --signoff $(RESULTS_SIGNOFF) \
 	  --bench-logs $(RESTART_LOGS) $(addprefix --name ,$(RESULTS_NAMES)) --out $(RESULTS_OUT)
 

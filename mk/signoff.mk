@@ -2,7 +2,8 @@
 # Every level from its RTL to GDS, then the sign-off command on each level,
 # partition first because the top's check of levels reads its verdict, then
 # the project's own checks on those runs. One whole run at a time. The runs'
-# main figures are recorded in runs/signoff.csv.
+# main figures are recorded in runs/signoff.csv. The reset results go to
+# build/ here; 'make reset-results RESULTS_NAMES=...' writes the document.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CHECKS := check-floorplan-rpr_ringlet check-floorplan-rpr_mac check-xprop-rpr_ringlet check-xprop-rpr_mac \
@@ -15,7 +16,7 @@ signoff: final-rpr_ringlet views-rpr_ringlet final-rpr_mac
 	signoff run signoff/rpr_mac.toml --out $(SIGNOFF_OUT)/rpr_mac $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory FLAT_TOP_RUN=$(SIGNOFF_OUT)/rpr_mac FLAT_BLOCK_RUN=$(SIGNOFF_OUT)/rpr_ringlet \
-	    $$check || { echo "failed: $$check"; failed=1; }; \
+	    RESULTS_OUT=$(CHECKS_DIR)/reset_results.rst $$check || { echo "failed: $$check"; failed=1; }; \
 	done; \
 	exit $$failed
 
