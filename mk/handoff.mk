@@ -33,18 +33,24 @@ $(HANDOFF)/rpr_ringlet_%.lib: $(BUILD)/rpr_ringlet/views/rpr_ringlet_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-# PARASITICS, NETLISTS AND THE TOP'S ABSTRACT
-# One session a corner. The slow one also writes the netlists and, for the
-# top, the abstract.
+# PARASITICS
+# One session a corner, on the routed DEF with the extractor that sign-off
+# runs, so that the chip team times the block as it was signed off.
 define handoff_parasitics
-$(HANDOFF)/$(1)_%.spef: $(BUILD)/$(1)/final.odb scripts/handoff.tcl
+$(HANDOFF)/$(1)_%.spef: $(BUILD)/$(1)/final.odb scripts/handoff_parasitics.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	$$(call run_handoff,FLOW_BLOCK=$(1) FLOW_CORNER=$$* HANDOFF_DIR=$(HANDOFF) $(2),$(HANDOFF_WORK)/$(1)_$$*.parasitics.log,scripts/handoff.tcl)
-
-$(HANDOFF)/$(1).v $(HANDOFF)/$(1).pg.v $(if $(2),$(HANDOFF)/$(1).lef): $(HANDOFF)/$(1)_slow.spef
+	$$(call run_handoff_extraction,FLOW_BLOCK=$(1) FLOW_CORNER=$$* HANDOFF_DIR=$(HANDOFF),$(HANDOFF_WORK)/$(1)_$$*.parasitics.log,scripts/handoff_parasitics.tcl)
 endef
-$(eval $(call handoff_parasitics,rpr_ringlet,))
-$(eval $(call handoff_parasitics,rpr_mac,HANDOFF_ABSTRACT=1))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_parasitics,$(level))))
+
+# NETLISTS AND THE TOP'S ABSTRACT
+define handoff_netlists
+$(HANDOFF)/$(1).v $(HANDOFF)/$(1).pg.v $(if $(2),$(HANDOFF)/$(1).lef) &: $(BUILD)/$(1)/final.odb scripts/handoff.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$$(call run_handoff,FLOW_BLOCK=$(1) HANDOFF_DIR=$(HANDOFF) $(2),$(HANDOFF_WORK)/$(1).netlists.log,scripts/handoff.tcl)
+endef
+$(eval $(call handoff_netlists,rpr_ringlet,))
+$(eval $(call handoff_netlists,rpr_mac,HANDOFF_ABSTRACT=1))
 
 # CONSTRAINTS
 # The committed constraints are read on the extracted layout, where the

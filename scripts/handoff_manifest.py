@@ -27,7 +27,7 @@ def describe(name, build, views_stage):
          lambda level, corner: ("timing model", corner, f"{build}/{level}/{views_stage}.odb", views_stage)),
         (r"(\w+)\.pg\.v", lambda level: ("netlist with supplies", "-", f"{build}/{level}/final.odb", "final")),
         (r"(\w+)\.v", lambda level: ("netlist", "-", f"{build}/{level}/final.odb", "final")),
-        (r"(\w+)_(\w+)\.spef", lambda level, corner: ("parasitics", corner, f"{build}/{level}/final.odb", "final")),
+        (r"(\w+)_(\w+)\.spef", lambda level, corner: ("parasitics", corner, f"{build}/{level}/final.def", "final")),
         (r"(\w+)\.(\w+)\.sdc", lambda level, mode: (f"constraints, {mode} mode", "all",
                                                     f"constraints/{level}.{mode}.sdc on {build}/{level}/final.odb",
                                                     "final")),
