@@ -465,5 +465,8 @@ Records:
   rebuilt the same layouts: ringlet-signoff-release, mac-signoff-release,
   the own checks flat-release and mac-restart-release, the hand-off, and the
   release bars ringlet-release-bars and mac-release-bars
+* ``handoff-parasitics.rst``: the top's setup slack on the hand-off and
+  sign-off SPEF files, the cause of the 0.206 ns between them and the
+  hand-off extraction that now matches sign-off (run handoff-parasitics)
 
 Not yet done: the kit's density deck.
