@@ -414,7 +414,8 @@ kept in the repository.
      - Verilog of the routed block with the hierarchy kept at the partitions
        and the scan chains stitched, once without and once with supply pins
    * - SPEF
-     - parasitics of the routed block, one per corner
+     - parasitics of the routed block, one per corner, extracted as sign-off
+       does
    * - SDC
      - one per mode, ``func`` and ``shift``, resolved against the routed block
    * - pin order
@@ -422,6 +423,18 @@ kept in the repository.
        from the routed DEF
    * - manifest
      - every file handed over with its view, corner, source and checksum
+
+The SPEF files come from OpenROAD's extractor with the kit's pattern rules
+and the via resistances of the kit's technology LEF, as sign-off's do. Their
+capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast corner
+in the unit line of each file, so a reader must honour ``*C_UNIT``. Timed on
+the hand-off netlist with the functional SDC, the slow-corner file gives the
+top a worst setup slack of +0.618 ns (``core_clk``, from
+``u_axis_in.ring_q[1]`` to ``u_axis_in.headroom_q[21]``), the same as
+sign-off in mac-signoff-release (run handoff-parasitics). The hand-off folder
+of release 1.0 was extracted by the router instead, with about 4% more
+capacitance, and gives +0.413 ns on the same path. A chip team that holds that
+folder should expect the lower figure, or take a hand-off made again.
 
 The SRAM timing in these views comes from the kit's Liberty models and the
 SRAM geometry from its abstracts, so figures that rest on them are estimates

@@ -72,7 +72,7 @@ repository.
      - ``scripts/handoff.tcl``
    * - parasitics
      - SPEF of both levels at the slow, typical and fast corners
-     - ``scripts/handoff.tcl``
+     - ``scripts/handoff_parasitics.tcl``
    * - constraints
      - each mode of each level, written out resolved by the timer and loaded
        in a clean session with nothing of the sign-off command on the path
@@ -102,9 +102,13 @@ Known weaknesses
   before the transmit domain is loaded is counted and not forwarded (CR-7).
 * An add frame that lies whole in the staging at out of service is lost
   without a count (CR-8).
-* Hold margins are thin, and the hand-off parasitics, extracted with the
-  kit's via resistances, give the top 0.2 ns less setup slack than the
-  sign-off extraction does.
+* Hold margins are thin.
+* The SPEF files in the release 1.0 hand-off folder were extracted by the
+  router, not by sign-off's extractor, and give the top +0.413 ns of setup
+  slack at the slow corner, 0.206 ns less than sign-off's +0.618 ns
+  (mac-signoff-release). ``make handoff`` now extracts as sign-off does and
+  gives +0.618 ns (run handoff-parasitics), so the folder must be made again
+  before it is sent.
 * Both levels are well over their size estimates, though within the size
   check.
 * The kit's density deck was not run.
