@@ -24,6 +24,8 @@ module rpr_mac_tb;
   real  tx_resume_ns [4];               // first rN_tx_clk edge after the gated clock stood still
   real  tx_resume_phase_ns [4];         // that edge, after the last rN_rx_clk edge
   longint tx_cycles;
+  longint core_edges;                   // rising edges of core_clk so far
+  real  ring_rise_ns;
 
   // RINGLET PINS
   logic [7:0] rxd [4];
@@ -264,11 +266,13 @@ module rpr_mac_tb;
   initial begin : core_clock
     real edge_ns;
     core_clk = 0;
+    core_edges = 0;
     wait (clocks_ready);
     edge_ns = $realtime + core_period * (0.2 + 0.6 * board.random_unit());
     forever begin
       #(edge_ns - $realtime);
       core_clk = 1;
+      core_edges++;
       edge_ns = edge_ns + core_period / 2.0;
       #(edge_ns - $realtime);
       core_clk = 0;
@@ -295,11 +299,13 @@ module rpr_mac_tb;
   initial begin : ring_clock
     real edge_ns;
     ring_clk = 0;
+    ring_rise_ns = 0.0;
     wait (clocks_ready);
     edge_ns = $realtime + ring_period * (0.2 + 0.6 * board.random_unit());
     forever begin
       #(edge_ns - $realtime);
       ring_clk = 1;
+      ring_rise_ns = $realtime;
       edge_ns = edge_ns + ring_period / 2.0;
       #(edge_ns - $realtime);
       ring_clk = 0;
@@ -741,6 +747,8 @@ module rpr_mac_tb;
   end
 
   // REGISTER RING
+  longint      command_core_edges;      // core_clk edges up to the ring edge that sampled byte 0 of the last command
+
   initial begin : ring_monitor
     bit reset_seen;
     reset_seen = 0;
@@ -782,6 +790,14 @@ module rpr_mac_tb;
       @(negedge ring_clk);
       rr_in_valid = 1'b1;
       rr_in_data = packet[i];
+      if (i == 0) begin
+        fork
+          begin
+            #(ring_period / 2.0);
+            command_core_edges = core_edges;
+          end
+        join_none
+      end
     end
     @(negedge ring_clk);
     rr_in_valid = 1'b0;
@@ -1206,6 +1222,31 @@ module rpr_mac_tb;
   // OUT-OF-SERVICE CYCLE
   logic [3:0] oos_mask;
 
+  // The core edge after which each ringlet's three s_axis_send bits are first seen high after a low sample since
+  // send_watch_clear.
+  longint     send_rise_edge [4];
+  bit         send_low_seen [4];
+
+  function automatic void send_watch_clear();
+    for (int n = 0; n < 4; n++) begin
+      send_rise_edge[n] = -1;
+      send_low_seen[n] = 0;
+    end
+  endfunction
+
+  initial begin : send_watch
+    send_watch_clear();
+    wait (clocks_ready);
+    forever begin
+      @(posedge core_clk);
+      #0.1;
+      for (int n = 0; n < 4; n++) begin
+        if (s_axis_send[3*n +: 3] !== 3'b111) send_low_seen[n] = 1;
+        else if (send_low_seen[n] && send_rise_edge[n] < 0) send_rise_edge[n] = core_edges;
+      end
+    end
+  end
+
   task automatic wait_oos(input int n, input bit down);
     logic [31:0] data;
     real         deadline;
@@ -1267,6 +1308,7 @@ module rpr_mac_tb;
     int          aborts_before;
     bit          adds_only;
     real         restart_write_ns;
+    longint      restart_edge;
     logic [31:0] data;
     tb_restart   record;
     saved_add = background_add[n];
@@ -1308,10 +1350,23 @@ module rpr_mac_tb;
     oos_mask[n] = 1'b0;
     if (board.trace) $display("%0.1f back in service r%0d", $realtime, n);
     restart_write_ns = $realtime;
+    send_watch_clear();
     reg_write(NODE_TOP, REG_OOS_REQ, {28'd0, oos_mask});
+    restart_edge = command_core_edges;
     rx_restart_ns[n] = $realtime;
     record.restart_ns = $realtime;
     wait_oos(n, 0);
+
+    // Counted from the ring edge that sampled byte 0 of the restart write.
+    while (core_edges < restart_edge + 140) @(posedge core_clk);
+    if (send_rise_edge[n] < 0) begin
+      board.fail($sformatf("s_axis_send of ringlet %0d not all 1 140 core edges after the restart write", n));
+    end else if (send_rise_edge[n] - restart_edge < 128 || send_rise_edge[n] - restart_edge > 130) begin
+      board.fail($sformatf("s_axis_send of ringlet %0d first 1 after the restart at core edge %0d, expected 128 to 130", n,
+                           send_rise_edge[n] - restart_edge));
+    end else begin
+      $display("ringlet %0d restart: s_axis_send all 1 after core edge %0d of the OOS_REQ write", n, send_rise_edge[n] - restart_edge);
+    end
     if (tx_resume_ns[n] < oos_out_ns[n]) board.fail($sformatf("r%0d_tx_clk did not stop and restart with the gated clocks", n));
     record.phase_ns = tx_resume_phase_ns[n];
     restarts.push_back(record);
@@ -1522,6 +1577,95 @@ module rpr_mac_tb;
     abort_window_close(n);
   endtask
 
+  // Both edges of a clock stay at least 1 ns from a point placed this far after one of its rising edges.
+  function automatic real random_lead(input real period);
+    real lead;
+    do lead = 1.0 + (period - 2.0) * board.random_unit();
+    while (lead > period / 2.0 - 1.0 && lead < period / 2.0 + 1.0);
+    return lead;
+  endfunction
+
+  task automatic at_ns(input real when);
+    if (when > $realtime) #(when - $realtime);
+  endtask
+
+  // A quiet ringlet gets two frames, then rN_los high for 30 to 1000 ns. A read of RX_FRAMES whose byte 0 meets ring
+  // edge n - 5 of the fall (edge 0 the last one at or before it) must be answered 00 with the count cleared by the
+  // receive reset, never with the count from before.
+  task automatic los_count_read(input int n);
+    real         width;
+    real         fall_ns;
+    real         sample_ns;
+    int          status;
+    logic [31:0] count_before;
+    logic [31:0] data;
+    for (int i = 0; i < 2; i++) board.inject_rx(board.make_rx_frame(n, 64, KIND_TRANSIT, CLASS_A0));
+    wait_delivered(40000.0);
+    reg_read(n, REG_RX_FRAMES, count_before);
+    wait (ring_issued == ring_completed);
+    width = 30.0 + 970.0 * board.random_unit();
+    @(posedge rx_clk[n]);
+    fall_ns = $realtime + real'(4 + $rtoi((width + 24.0 * ring_period) / rx_period[n])) * rx_period[n] - random_lead(rx_period[n]);
+    sample_ns = ring_rise_ns + ($floor((fall_ns - ring_rise_ns) / ring_period) + real'(n - 5)) * ring_period;
+    fork
+      begin
+        at_ns(fall_ns - width);
+        los_pulse(n, width);
+      end
+      begin
+        at_ns(sample_ns - ring_period / 2.0 - 1.0);
+        ring_transfer({2'b01, 3'(node_hop(n)), 3'b000}, REG_RX_FRAMES, 32'd0, status, data);
+      end
+    join
+    if (board.trace) $display("r%0d los high %0.1f ns, RX_FRAMES %0d before, answer %0d with %0d", n, width, count_before[15:0], status, data[15:0]);
+    if (status != STATUS_OK) begin
+      board.fail($sformatf("ringlet %0d RX_FRAMES with byte 0 at ring edge %0d of the fall of r%0d_los answered %0d, expected 0",
+                           n, n - 5, n, status));
+    end else if (data[15:0] != 16'd0) begin
+      board.fail($sformatf("ringlet %0d RX_FRAMES with byte 0 at ring edge %0d of the fall of r%0d_los read %0d, %0d before the reset",
+                           n, n - 5, n, data[15:0], count_before[15:0]));
+    end
+    read_after_reset(n, REG_STATION_LO, board.station[n][31:0], 32'hFFFF_FFFF);
+  endtask
+
+  // With core_clk slower than about 15.2 ns the top core domain's own wait of 16 gated clocks ends after the transmit
+  // report has arrived, so the requests are released at core edge 20 in every phase and s_axis_send rises after edge
+  // 22 (edge 1 the first after por_n rises). The clock changes only while por_n is low.
+  task automatic power_on_slow_core();
+    for (int n = 0; n < 4; n++) begin
+      board.fair_relaxed[n] = 1;
+      board.abort_ok[n]++;
+      board.cut_ok[n]++;
+      rx_down[n] = 1;
+    end
+    for (int round = 0; round < 2 && !board.failed; round++) begin
+      longint release_edge;
+      por_n = 1'b0;
+      if (board.trace) $display("%0.1f por_n low", $realtime);
+      core_period = 20.0;
+      #(20.0 * ring_period);
+      @(posedge core_clk);
+      #(random_lead(core_period));
+      send_watch_clear();
+      egress_flush = 1;
+      for (int n = 0; n < 4; n++) wire_flush[n] = 1;
+      release_edge = core_edges;
+      por_n = 1'b1;
+      while (core_edges < release_edge + 40) @(posedge core_clk);
+      #1.0;
+      for (int n = 0; n < 4; n++) begin
+        if (send_rise_edge[n] < 0) begin
+          board.fail($sformatf("with core_clk at 20 ns, s_axis_send of ringlet %0d not all 1 40 core edges after por_n", n));
+        end else if (send_rise_edge[n] - release_edge != 22) begin
+          board.fail($sformatf("with core_clk at 20 ns, s_axis_send of ringlet %0d first 1 after por_n at edge %0d, expected 22",
+                               n, send_rise_edge[n] - release_edge));
+        end
+      end
+      $display("core_clk 20 ns: s_axis_send all 1 after core edge %0d %0d %0d %0d of por_n", send_rise_edge[0] - release_edge,
+               send_rise_edge[1] - release_edge, send_rise_edge[2] - release_edge, send_rise_edge[3] - release_edge);
+    end
+  endtask
+
   task automatic test_resets();
     int      discards_before [4];
     real     release_ns;
@@ -1665,6 +1809,8 @@ module rpr_mac_tb;
       end
     end
 
+    // por_n again, released at a slow core clock
+    power_on_slow_core();
     pass();
   endtask
 
@@ -2066,6 +2212,12 @@ module rpr_mac_tb;
       reg_write(n, REG_CORE_CTRL, 32'd1);
       board.copy_enable[n] = 1;
       board.inject_rx(board.make_rx_frame(n, 64, KIND_COPY, CLASS_C));
+    end
+    wait_delivered(40000.0);
+
+    // receive count read across the fall of rN_los, three pulses a ringlet
+    for (int round = 0; round < 3; round++) begin
+      for (int n = 0; n < 4; n++) los_count_read(n);
     end
     wait_delivered(40000.0);
     pass();
