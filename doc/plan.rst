@@ -1436,18 +1436,27 @@ of its own ringlet. Nothing of the other three ringlets may be lost.
    * - ``+test=clock_stop +seed=3``
      - each receive clock stopped with ``rN_los`` and restarted at random
        phase, then each ringlet out of service and back, a 1616-byte frame
-       exactly 512 periods after each restart, programmed values checked
+       exactly 512 periods after each restart, programmed values checked.
+       After every restart the ringlet's three ``s_axis_send`` bits must
+       first be 1 after core edge 128 to 130, counted from the ring edge
+       that samples byte 0 of the OOS_REQ write.
    * - ``+test=resets +seed=4``
      - ``por_n`` in mid-traffic, then for each ringlet a short ``rN_los`` pulse
        and each SOFT_RESET bit alone, status 01 during the reset, an access
-       and a client frame in the first cycle after it
+       and a client frame in the first cycle after it. The run ends with two
+       ``por_n`` releases at a 20 ns ``core_clk`` and random phase, where
+       every ringlet's ``s_axis_send`` must first be 1 after core edge 22.
    * - ``+test=fairness +seed=5``
      - a ringlet limited by received fairness frames, the others adding at
        full share, discards counted, and the shapers with committed rates up
        to the whole line
    * - ``+test=registers +seed=6``
      - reset values, write and read back, status 11 and 01, reload after a
-       100 ns ``rN_los`` pulse
+       100 ns ``rN_los`` pulse. Then three ``rN_los`` pulses of 30 to
+       1000 ns on each quiet ringlet N, each with a read of RX_FRAMES whose
+       byte 0 meets ring edge N-5 of the fall (edge 0 the last at or before
+       it). The read must be answered 00 with the count cleared by the
+       receive reset.
    * - ``+test=errors +seed=7``
      - bad HEC, ``ttl`` 1 and 0, abort code, idle inside, runts, a giant and a
        fairness frame, the receive counters exact, loss of signal mid-frame
@@ -1456,7 +1465,8 @@ of its own ringlet. Nothing of the other three ringlets may be lost.
        add path
    * - ``+test=oos +seed=4``
      - out of service with add frames held by zero credit, and during a
-       cut-through 1616-byte frame
+       cut-through 1616-byte frame, with the restart edge of ``s_axis_send``
+       checked as in ``clock_stop``
    * - ``+test=copy_burst +seed=10``
      - four 1616-byte copies finishing together and 60 short copies per
        ringlet with no drop, then client frames started with ``s_axis_send``
@@ -1464,9 +1474,10 @@ of its own ringlet. Nothing of the other three ringlets may be lost.
 
 Each run is given ``+period_ns`` last. Two more entries repeat a test with
 a seed that once found an RTL fault (``+test=resets +seed=10`` and
-``+test=oos +seed=18``). The bench drives inputs and samples outputs at
-falling clock edges, so it runs unchanged on the netlists, and it judges no
-output before reset has acted. It does not exercise a third command at the
+``+test=oos +seed=18``). Only the ``resets`` runs change a clock's period,
+and only while ``por_n`` is low. The bench drives inputs and samples outputs
+at falling clock edges, so it runs unchanged on the netlists, and it judges
+no output before reset has acted. It does not exercise a third command at the
 ring master, rounding at a ``RATE_WIDTH`` other than 24, the fairness rate
 values against the model, or scan. DR-6, DR-8, DR-10 and DR-12 are left to
 the layout scripts, the shift simulation and the timing reports. Testbench

@@ -1223,7 +1223,7 @@ module rpr_mac_tb;
   logic [3:0] oos_mask;
 
   // The core edge after which each ringlet's three s_axis_send bits are first seen high after a low sample since
-  // send_watch_clear.
+  // send_watch_clear, sampled at the falling edge that follows it.
   longint     send_rise_edge [4];
   bit         send_low_seen [4];
 
@@ -1238,8 +1238,7 @@ module rpr_mac_tb;
     send_watch_clear();
     wait (clocks_ready);
     forever begin
-      @(posedge core_clk);
-      #0.1;
+      @(negedge core_clk);
       for (int n = 0; n < 4; n++) begin
         if (s_axis_send[3*n +: 3] !== 3'b111) send_low_seen[n] = 1;
         else if (send_low_seen[n] && send_rise_edge[n] < 0) send_rise_edge[n] = core_edges;
@@ -1358,7 +1357,8 @@ module rpr_mac_tb;
     wait_oos(n, 0);
 
     // Counted from the ring edge that sampled byte 0 of the restart write.
-    while (core_edges < restart_edge + 140) @(posedge core_clk);
+    while (core_edges < restart_edge + 140) @(negedge core_clk);
+    #1.0;
     if (send_rise_edge[n] < 0) begin
       board.fail($sformatf("s_axis_send of ringlet %0d not all 1 140 core edges after the restart write", n));
     end else if (send_rise_edge[n] - restart_edge < 128 || send_rise_edge[n] - restart_edge > 130) begin
@@ -1651,7 +1651,7 @@ module rpr_mac_tb;
       for (int n = 0; n < 4; n++) wire_flush[n] = 1;
       release_edge = core_edges;
       por_n = 1'b1;
-      while (core_edges < release_edge + 40) @(posedge core_clk);
+      while (core_edges < release_edge + 40) @(negedge core_clk);
       #1.0;
       for (int n = 0; n < 4; n++) begin
         if (send_rise_edge[n] < 0) begin
