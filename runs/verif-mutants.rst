@@ -382,3 +382,179 @@ shown", and the mutant row stays pending.
 10 (the top's HEC, rewritten by the partition) and 30 (a hold path of a rate
 register that the top reads only with its valid) are unchanged from the list
 above.
+
+Release catches moved into the own bench (run mac-bench-own-release)
+====================================================================
+
+At a release only the design's own bench counts, and three of the top's
+catches were made by the second bench alone: 25 (``started_q`` of ringlet 1's
+receive snapshot), 28 (``stage1_q`` of the top core reset synchronizer never
+reset) and control 97 (``take`` of the top's configuration load inverted). We
+ported the three checks that catch them, not the whole tests, into
+``tb/rpr_mac_tb.sv``. The second bench keeps them too.
+
+* Every out-of-service cycle of ``clock_stop`` and ``oos`` times the restart.
+  The ringlet's three ``s_axis_send`` bits must first be 1 after core edge
+  128 to 130, counted from the ring edge that samples byte 0 of the OOS_REQ
+  write. With 97 the core domain takes the configuration word without waiting
+  for the request to pass its synchronizer, and the bits rise at 126 or 127.
+  No other run of the own bench measures that edge.
+* ``registers`` ends with three ``rN_los`` pulses of 30 to 1000 ns on each
+  quiet ringlet N, each with a read of RX_FRAMES whose byte 0 meets ring edge
+  N-5 of the fall. It must be answered 00 with a count of 0. With 25 the read
+  returned the count from before the pulse in 8 of the 11 pulses tried on
+  ringlet 1 (seeds 1 to 8), hence three pulses a ringlet.
+* ``resets`` ends with two ``por_n`` releases at a 20 ns ``core_clk``, set
+  while ``por_n`` is low, and every ringlet's ``s_axis_send`` must first be 1
+  after core edge 22. With 28 it rises after edge 21.
+
+Each catch was tried by building the own bench against the release draw's
+``mutated.v`` (the mutant check's own build command, with this bench and an
+object folder of its own) and running the new list with
+``+signoff_mutant=N`` on commit ``be96aa4``. Every mutant that the own bench
+caught in the sign-off run of the release build is still caught, each by the
+run that caught it before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - run
+     - mutants caught
+     - result
+   * - ``+test=workload +seed=1``
+     - 2, 7, 9, 11, 12, 16, 17, 18, 23, 26, 29, 91, 93, 94, 96, 99, 102,
+       104, 106, 109
+     - all caught
+   * - ``+test=latency +seed=2``
+     - 21, 101, 103
+     - all caught
+   * - ``+test=clock_stop +seed=3``
+     - 0, **97**, 100
+     - all caught
+   * - ``+test=resets +seed=4``
+     - 4, **28**
+     - all caught
+   * - ``+test=fairness +seed=5``
+     - 3
+     - caught
+   * - ``+test=registers +seed=6``
+     - **25**, 98, 107
+     - all caught
+   * - ``+test=errors +seed=7``
+     - 27, 105
+     - all caught
+   * - ``+test=lengths +seed=8``
+     - 1, 14, 92
+     - all caught
+   * - ``+test=oos +seed=4``
+     - 6 (and 97 again)
+     - all caught
+   * - ``+test=copy_burst +seed=10``
+     - 8, 13, 20, 95
+     - all caught
+   * - ``+test=resets +seed=10``
+     - 22 (and 28 again)
+     - all caught
+
+The own bench alone therefore catches 25 of 30 and 18 of 20, against bars of
+26 and 14. The survivors 10, 15, 19, 24 and 30 are unchanged, so the check
+over all modules is still not met at a release. A whole ``--only mutants``
+run was not made for this change.
+
+On the RTL the eleven runs pass, and so do ``registers`` with seeds 1 to 12,
+``resets`` with seeds 1 to 7 and 9 to 12, ``oos`` with seeds 1 to 7 and 18,
+and ``clock_stop`` with seeds 1 to 7. Over the ``oos`` and ``clock_stop``
+runs the restart edge was 128 (25 times), 129 (58) or 130 (9), and in every
+``resets`` run the slow release edge was 22. ``+test=resets +seed=8`` fails
+on this bench and on the bench before the change alike, at the same point
+(below).
+
+The gate-level check (``--only gatesim``, against the release's synthesized
+and final netlists) passed all 24 items, each run from three random starts
+and from all ones, in 462 s. There the restart edge was 128, 129 or 130 and
+the slow release edge 22 in every run. The sign-off's bench check passed 21
+of 21 items, with ``core_clk`` still applied at 8.695 ns.
+
+Standalone times, as the least of three runs of each bench on the same
+machine, interleaved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - run
+     - sim time (us)
+     - before (s)
+     - after (s)
+   * - ``+test=workload +seed=1``
+     - 122
+     - 1.94
+     - 2.12
+   * - ``+test=latency +seed=2``
+     - 145
+     - 2.11
+     - 2.48
+   * - ``+test=clock_stop +seed=3``
+     - 166
+     - 2.39
+     - 2.29
+   * - ``+test=resets +seed=4``
+     - 231, now 234
+     - 3.07
+     - 2.59
+   * - ``+test=fairness +seed=5``
+     - 355
+     - 3.69
+     - 5.09
+   * - ``+test=registers +seed=6``
+     - 242, now 325
+     - 2.32
+     - 3.15
+   * - ``+test=errors +seed=7``
+     - 249
+     - 2.81
+     - 2.73
+   * - ``+test=lengths +seed=8``
+     - 152
+     - 1.61
+     - 1.67
+   * - ``+test=oos +seed=4``
+     - 170
+     - 1.80
+     - 1.73
+   * - ``+test=copy_burst +seed=10``
+     - 287
+     - 3.01
+     - 3.00
+   * - ``+test=resets +seed=10``
+     - 231, now 234
+     - 2.56
+     - 2.51
+   * - ``+test=oos +seed=18``
+     - 178
+     - 1.87
+     - 1.90
+   * - all twelve
+     -
+     - 29.2
+     - 31.2
+
+Only ``registers`` and ``resets`` simulate longer. The other differences,
+fairness's 1.4 s among them, are the load of a shared machine, which also put
+the whole list at 29.2 s against the 26.5 s measured before on a quieter one.
+The added simulation costs about 0.8 s, so no stimulus was shortened. The
+twelfth entry, ``+test=oos +seed=18``, repeats ``oos`` with another seed, and
+the mutant figures above do not use it.
+
+``+test=resets +seed=8`` stops at the loss budget of a partition core reset,
+event 8 being ringlet 2's SOFT_RESET core bit::
+
+  lost at reset event 8: tag 610 ringlet 2 accepted at 147530.3 ns
+  lost at reset event 8: tag 618 ringlet 2 accepted at 148538.9 ns
+  BENCH FAIL reset event 8 lost 3 add frames of one region (at 227799.6 ns, test resets)
+
+This is the message of the fault that the partition's credit grant fixed
+(RTL credit grant), with another seed. It is not in the run list and was not
+read further here. It may be a functional fault of the frozen RTL or a bench
+budget that is too tight, so it stays open.
