@@ -473,7 +473,9 @@ on this bench and on the bench before the change alike, at the same point
 The gate-level check (``--only gatesim``, against the release's synthesized
 and final netlists) passed all 24 items, each run from three random starts
 and from all ones, in 462 s. There the restart edge was 128, 129 or 130 and
-the slow release edge 22 in every run. The sign-off's bench check passed 21
+the slow release edge 22 in every run. The same bench is the partition's own
+bench, and its gate-level check on the partition's release netlists at
+``dut.u_ringlet0`` also passed all 24 items, in 697 s. The sign-off's bench check passed 21
 of 21 items, with ``core_clk`` still applied at 8.695 ns.
 
 Standalone times, as the least of three runs of each bench on the same
