@@ -2576,6 +2576,396 @@ module rpr_mac_tb;
     pass();
   endtask
 
+  // TEST: PARTNER RATES ACROSS A TRANSMIT RESET
+  // Ringlet 2 advertises every 128 transmit clocks, and ringlet 3 sends each of its rates as a fairness frame. The
+  // bench finds the transmit edge of ringlet 2's advertisements from ringlet 3's frames, and from the clock edges it
+  // drives it works out the core edge at which each rate reaches ringlet 3's peer_adv pins.
+  localparam int PARTNER_CORE     = 0;
+  localparam int PARTNER_TX       = 1;
+  localparam int PARTNER_RING     = 2;
+  localparam int PARTNER_INTERVAL = 128;
+  localparam int PARTNER_ROUNDS   = 12;
+  localparam int PARTNER_SEARCH   = 16;     // advertisements tried for an offset not yet reached
+
+  bit  partner_on;
+  real partner_core_edges [$];
+  real partner_tx_edges [$];
+  real partner_ring_edges [$];
+  real partner_frames [$];              // tx edge after which byte 0 of a fairness frame is on r3_txd
+  int  partner_aborts;
+  real partner_command_ns;              // ring edge that sampled byte 0 of the last command
+  bit  partner_valid_before;
+
+  initial begin
+    partner_on = 0;
+    partner_aborts = 0;
+    partner_command_ns = 0.0;
+    partner_valid_before = 0;
+  end
+
+  always @(posedge core_clk) if (partner_on) partner_core_edges.push_back($realtime);
+  always @(posedge tx_clk) if (partner_on) partner_tx_edges.push_back($realtime);
+
+  always @(posedge ring_clk) begin
+    if (partner_on) begin
+      partner_ring_edges.push_back($realtime);
+      if (rr_in_valid === 1'b1 && !partner_valid_before) partner_command_ns = $realtime;
+    end
+    partner_valid_before = (rr_in_valid === 1'b1);
+  end
+
+  initial begin : partner_monitor
+    int  length;
+    bit  fairness;
+    real start_ns;
+    length = 0;
+    fairness = 0;
+    start_ns = 0.0;
+    forever begin
+      @(negedge tx_fwd[3]);
+      if (!partner_on || tx_ctl[3] !== LINE_DATA && tx_ctl[3] !== LINE_LAST && tx_ctl[3] !== LINE_ABORT) begin
+        length = 0;
+        continue;
+      end
+      if (length == 0) start_ns = tx_rise_ns[3];
+      if (length == 1) fairness = (txd[3][5:4] == TYPE_FAIRNESS);
+      length++;
+      if (tx_ctl[3] != LINE_DATA) begin
+        if (fairness && tx_ctl[3] == LINE_ABORT) partner_aborts++;
+        else if (fairness) partner_frames.push_back(start_ns);
+        length = 0;
+      end
+    end
+  end
+
+  // EDGE ARITHMETIC
+  // Recorded edges, and beyond the last one the clock's period.
+  function automatic real partner_period(input int clock);
+    case (clock)
+      PARTNER_CORE: return core_period;
+      PARTNER_TX:   return board.tx_period;
+      default:      return ring_period;
+    endcase
+  endfunction
+
+  function automatic int partner_count(input int clock);
+    case (clock)
+      PARTNER_CORE: return partner_core_edges.size();
+      PARTNER_TX:   return partner_tx_edges.size();
+      default:      return partner_ring_edges.size();
+    endcase
+  endfunction
+
+  function automatic real partner_recorded(input int clock, input int index);
+    case (clock)
+      PARTNER_CORE: return partner_core_edges[index];
+      PARTNER_TX:   return partner_tx_edges[index];
+      default:      return partner_ring_edges[index];
+    endcase
+  endfunction
+
+  function automatic real partner_edge(input int clock, input int index);
+    int last;
+    last = partner_count(clock) - 1;
+    if (index <= last) return partner_recorded(clock, index);
+    return partner_recorded(clock, last) + (index - last) * partner_period(clock);
+  endfunction
+
+  // first edge strictly after a time
+  function automatic int partner_after(input int clock, input real when);
+    int low;
+    int high;
+    int last;
+    last = partner_count(clock) - 1;
+    if (partner_recorded(clock, last) <= when) begin
+      return last + 1 + int'($floor((when - partner_recorded(clock, last)) / partner_period(clock)));
+    end
+    low = 0;
+    high = last;
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (partner_recorded(clock, middle) > when) high = middle;
+      else low = middle + 1;
+    end
+    return low;
+  endfunction
+
+  // An edge of the clock within 20 ps of the time leaves the order of the two open.
+  function automatic bit partner_close(input int clock, input real when);
+    int index;
+    index = partner_after(clock, when);
+    return (partner_edge(clock, index) - when < 0.02) || (index > 0 && when - partner_edge(clock, index - 1) < 0.02);
+  endfunction
+
+  // TIMING OF THE RATE PATH
+  // A rate written by ringlet 2's transmit side at tx edge t passes two synchronizer flops and the output register of
+  // ringlet 2 and two registers of the exchange, so ringlet 3 samples it at the fifth core edge after the first one
+  // after t.
+  function automatic int partner_arrival(input int t, output bit unsure);
+    real written;
+    written = partner_edge(PARTNER_TX, t);
+    unsure = partner_close(PARTNER_CORE, written);
+    return partner_after(PARTNER_CORE, written) + 5;
+  endfunction
+
+  // byte 0 of its fairness frame after the third tx edge, on an idle line
+  function automatic int partner_start(input int arrival, output bit unsure);
+    real sampled;
+    sampled = partner_edge(PARTNER_CORE, arrival);
+    unsure = partner_close(PARTNER_TX, sampled);
+    return partner_after(PARTNER_TX, sampled) + 2;
+  endfunction
+
+  // The top core domain takes a SOFT_RESET write at the third core edge after ring edge 20 of its byte 0, and the
+  // transmit request of the partition follows two core edges later.
+  function automatic int partner_request(input real command_ns, output bit unsure);
+    real load;
+    load = partner_edge(PARTNER_RING, partner_after(PARTNER_RING, command_ns - 0.01) + 20);
+    unsure = partner_close(PARTNER_CORE, load);
+    return partner_after(PARTNER_CORE, load) + 4;
+  endfunction
+
+  // First core edge whose rate is sent when the request rises at core edge rise. The link's transmit side is ready
+  // at tx edge 6 of the rise and runs at tx edge 7. The core side runs from the third core edge after the first one
+  // after tx edge 6 when the next core edge also comes before tx edge 7, and a core edge later otherwise.
+  function automatic int partner_first(input int rise, output bit unsure);
+    real rise_ns;
+    real ready_ns;
+    real run_ns;
+    int  first_core;
+    rise_ns = partner_edge(PARTNER_CORE, rise);
+    ready_ns = partner_edge(PARTNER_TX, partner_after(PARTNER_TX, rise_ns) + 5);
+    run_ns = ready_ns + board.tx_period;
+    first_core = partner_after(PARTNER_CORE, ready_ns);
+    unsure = partner_close(PARTNER_TX, rise_ns) || partner_close(PARTNER_CORE, ready_ns)
+             || partner_close(PARTNER_TX, partner_edge(PARTNER_CORE, first_core + 1));
+    return (partner_edge(PARTNER_CORE, first_core + 1) < run_ns) ? first_core + 4 : first_core + 5;
+  endfunction
+
+  // A write of SOFT_RESET whose byte 0 is sampled at ring edge ring0. The ring server sends it from the next falling
+  // edge, so it is queued just after the rising edge before ring0.
+  task automatic partner_soft_reset(input int ring0, input logic [31:0] value, output real command_ns);
+    real planned_ns;
+    planned_ns = partner_edge(PARTNER_RING, ring0);
+    if (partner_edge(PARTNER_RING, ring0 - 1) < $realtime || ring_issued != ring_completed) begin
+      board.fail("bench: the ring is not free for the SOFT_RESET write at its planned edge");
+      return;
+    end
+    #(partner_edge(PARTNER_RING, ring0 - 1) + 1.0 - $realtime);
+    reg_write(NODE_TOP, REG_SOFT_RESET, value);
+    command_ns = partner_command_ns;
+    if (command_ns < planned_ns - 0.01 || command_ns > planned_ns + 0.01) begin
+      board.fail($sformatf("bench: SOFT_RESET write sampled at %0.2f ns, planned %0.2f ns", command_ns, planned_ns));
+    end
+  endtask
+
+  task automatic test_partner_rate();
+    int  offsets [PARTNER_ROUNDS];
+    int  round_fall [PARTNER_ROUNDS];
+    int  round_rise [PARTNER_ROUNDS];
+    int  round_first [PARTNER_ROUNDS];
+    bit  round_unsure [PARTNER_ROUNDS];
+    int  round_target [PARTNER_ROUNDS];
+    int  calibration [$];
+    int  phase;
+    int  candidates;
+    int  next_advert;
+    real end_ns;
+    logic [31:0] intervals;
+
+    bring_up(0);
+    board.rate_full[3] = 1;
+    reg_read(2, REG_INTERVALS, intervals);
+    reg_write(2, REG_INTERVALS, {intervals[31:16], 16'(PARTNER_INTERVAL)});
+    partner_on = 1;
+    #(2.5 * PARTNER_INTERVAL * board.tx_period);
+    partner_frames.delete();
+
+    // PHASE OF THE ADVERTISEMENTS
+    // Each frame on ringlet 3 leaves a few tx edges open for ringlet 2's write. The phase is the one tx edge that
+    // explains eight frames in a row, 128 tx edges apart.
+    while (partner_frames.size() < 8) #(board.tx_period * PARTNER_INTERVAL);
+    for (int i = 0; i < 8; i++) calibration.push_back(partner_after(PARTNER_TX, partner_frames[i] - 0.01));
+    for (int i = 1; i < 8; i++) begin
+      if (calibration[i] - calibration[i - 1] < PARTNER_INTERVAL - 2 || calibration[i] - calibration[i - 1] > PARTNER_INTERVAL + 2) begin
+        board.fail($sformatf("r3_txd: fairness frames %0d tx clocks apart, ringlet 2 advertises every %0d",
+                             calibration[i] - calibration[i - 1], PARTNER_INTERVAL));
+      end
+    end
+    candidates = 0;
+    phase = 0;
+    for (int t = calibration[0] - 12; t <= calibration[0] - 3; t++) begin
+      int fits;
+      fits = 0;
+      for (int i = 0; i < 8; i++) begin
+        bit unsure_arrival;
+        bit unsure_start;
+        int start;
+        start = partner_start(partner_arrival(t + i * PARTNER_INTERVAL, unsure_arrival), unsure_start);
+        if (start == calibration[i] || unsure_arrival || unsure_start) fits++;
+      end
+      if (fits == 8) begin
+        candidates++;
+        phase = t;
+      end
+    end
+    if (candidates != 1) begin
+      board.fail($sformatf("bench: %0d phases of ringlet 2's advertisements explain ringlet 3's frames", candidates));
+      return;
+    end
+    next_advert = 9;
+
+    // RESETS
+    // Round r releases ringlet 3's transmit side so that an advertisement reaches it offsets[r] core edges after
+    // the first edge whose rate must be sent. The reset is requested half an interval before the advertisement
+    // ahead of that one, which must be lost.
+    for (int r = 0; r < PARTNER_ROUNDS; r++) offsets[r] = r - 6;
+    for (int r = 0; r < PARTNER_ROUNDS && !board.failed; r++) begin
+      int  chosen_advert;
+      int  chosen_ring;
+      int  set_ring;
+      real command_ns;
+      bit  unsure;
+      bit  edge_reached;
+      bit  before_reached;
+      edge_reached = 0;
+      before_reached = 0;
+      for (int i = 0; i < r; i++) begin
+        if (offsets[i] == 0) edge_reached = 1;
+        if (offsets[i] == -1) before_reached = 1;
+      end
+      chosen_advert = -1;
+      for (int k = next_advert; k < next_advert + 4 * PARTNER_SEARCH && chosen_advert < 0; k++) begin
+        int  arrival;
+        real arrival_ns;
+        int  center;
+        arrival = partner_arrival(phase + k * PARTNER_INTERVAL, unsure);
+        arrival_ns = partner_edge(PARTNER_CORE, arrival);
+        if (unsure || arrival_ns - 1.5 * PARTNER_INTERVAL * board.tx_period - 26.0 * ring_period - 6.0 * core_period < $realtime) continue;
+        center = partner_after(PARTNER_RING, arrival_ns - 24.0 * ring_period);
+        for (int ring0 = center - 3; ring0 <= center + 3 && chosen_advert < 0; ring0++) begin
+          int  rise;
+          int  first;
+          bit  unsure_rise;
+          bit  unsure_first;
+          rise = partner_request(partner_edge(PARTNER_RING, ring0), unsure_rise);
+          first = partner_first(rise, unsure_first);
+          for (int i = r; i < PARTNER_ROUNDS && chosen_advert < 0; i++) begin
+            if (!unsure_rise && !unsure_first && (arrival - first == offsets[i]
+                || k >= next_advert + PARTNER_SEARCH && edge_reached && before_reached && i == r
+                   && arrival - first >= -6 && arrival - first <= 5)) begin
+              chosen_advert = k;
+              chosen_ring = ring0;
+              offsets[i] = offsets[r];
+              offsets[r] = arrival - first;
+            end
+          end
+        end
+      end
+      if (chosen_advert < 0) begin
+        board.fail($sformatf("bench: no release found for round %0d", r));
+        break;
+      end
+      set_ring = partner_after(PARTNER_RING, partner_edge(PARTNER_CORE, partner_arrival(phase + chosen_advert * PARTNER_INTERVAL, unsure))
+                               - 1.5 * PARTNER_INTERVAL * board.tx_period - 20.0 * ring_period - 6.0 * core_period);
+      round_target[r] = partner_arrival(phase + chosen_advert * PARTNER_INTERVAL, unsure);
+
+      partner_soft_reset(set_ring, 32'h0000_0800, command_ns);
+      round_fall[r] = partner_request(command_ns, unsure);
+      partner_soft_reset(chosen_ring, 32'h0000_0000, command_ns);
+      round_rise[r] = partner_request(command_ns, round_unsure[r]);
+      round_first[r] = partner_first(round_rise[r], unsure);
+      round_unsure[r] = round_unsure[r] || unsure;
+      $display("partner_rate round %0d: request falls at core edge %0d and rises at %0d, rates sent from edge %0d (edge %0d of the partition), advertisement at offset %0d",
+               r, round_fall[r], round_rise[r], round_first[r], round_first[r] - round_rise[r], round_target[r] - round_first[r]);
+      next_advert = chosen_advert + 3;
+    end
+    #(2.2 * PARTNER_INTERVAL * board.tx_period);
+    end_ns = $realtime - 40.0 * board.tx_period;
+
+    // FRAME BY FRAME
+    // Each advertisement before a reset request or from the first edge after it leaves as a fairness frame, at its
+    // exact tx edge on an idle line or a little later while the transmit domain loads, and none in between does.
+    begin
+      int matched;
+      int lost;
+      int used [$];
+      foreach (partner_frames[i]) used.push_back(0);
+      matched = 0;
+      lost = 0;
+      for (int k = 0; !board.failed; k++) begin
+        int  arrival;
+        int  start;
+        int  frame_tx;
+        bit  unsure_arrival;
+        bit  unsure_start;
+        bit  send;
+        bit  optional;
+        int  latest;
+        int  round_of;
+        arrival = partner_arrival(phase + k * PARTNER_INTERVAL, unsure_arrival);
+        start = partner_start(arrival, unsure_start);
+        if (partner_edge(PARTNER_TX, start) > end_ns) break;
+        send = 1;
+        optional = unsure_arrival || unsure_start;
+        latest = start;
+        round_of = -1;
+        for (int r = 0; r < PARTNER_ROUNDS; r++) begin
+          if (arrival >= round_fall[r] - 48 && arrival < round_first[r] + 40) round_of = r;
+        end
+        if (round_of >= 0) begin
+          if (arrival < round_fall[round_of] + 48) begin
+            board.fail($sformatf("bench: an advertisement reached ringlet 3 at core edge %0d, near the reset request at %0d",
+                                 arrival, round_fall[round_of]));
+          end
+          send = (arrival >= round_first[round_of]);
+          latest = start + 14;
+          if (round_unsure[round_of] && (arrival - round_first[round_of] <= 1 && arrival - round_first[round_of] >= -1)) begin
+            optional = 1;
+          end
+        end
+        frame_tx = -1;
+        foreach (partner_frames[i]) begin
+          int index;
+          index = partner_after(PARTNER_TX, partner_frames[i] - 0.01);
+          if (!used[i] && frame_tx < 0 && index >= start - (optional ? 1 : 0) && index <= latest + (optional ? 1 : 0)) begin
+            frame_tx = index;
+            used[i] = 1;
+          end
+        end
+        if (send && frame_tx < 0 && !optional) begin
+          board.fail($sformatf("r3_txd: the partner rate that reached ringlet 3 at core edge %0d was not sent%s", arrival,
+                               (round_of >= 0) ? $sformatf(" (%0d core edges from the first edge of reset %0d)", arrival - round_first[round_of], round_of) : ""));
+        end
+        if (!send && frame_tx >= 0 && !optional) begin
+          board.fail($sformatf("r3_txd: the partner rate that reached ringlet 3 at core edge %0d, %0d core edges before the first edge of reset %0d, was sent at tx edge %0d",
+                               arrival, round_first[round_of] - arrival, round_of, frame_tx));
+        end
+        if (round_of >= 0 && arrival >= round_first[round_of] - 8) begin
+          $display("partner_rate reset %0d: rate at core edge %0d, offset %0d from the first edge: %s", round_of, arrival,
+                   arrival - round_first[round_of], (frame_tx >= 0) ? $sformatf("sent at tx edge %0d", frame_tx) : "lost");
+        end
+        if (frame_tx >= 0) matched++;
+        if (!send) lost++;
+      end
+      foreach (partner_frames[i]) begin
+        if (!used[i] && partner_frames[i] <= end_ns && !board.failed) begin
+          board.fail($sformatf("r3_txd: fairness frame at %0.1f ns carries no rate that the partner advertised", partner_frames[i]));
+        end
+      end
+      if (partner_aborts > 0) board.fail($sformatf("r3_txd: %0d fairness frames cut by a reset", partner_aborts));
+      $display("partner_rate: %0d fairness frames matched to the partner's advertisements, %0d advertisements lost in %0d resets",
+               matched, lost, PARTNER_ROUNDS);
+    end
+    pass();
+  endtask
+
+  initial begin : run_partner_rate
+    wait (tests_go);
+    if (board.test_name == "partner_rate") test_partner_rate();
+  end
+
   // SEQUENCE
   initial begin : main
     bytes_t check;
@@ -2595,7 +2985,8 @@ module rpr_mac_tb;
 
     $display("test %s, core_clk %0.3f ns", board.test_name, core_period);
     case (board.test_name)
-      "workload", "latency", "clock_stop", "resets", "fairness", "registers", "errors", "lengths", "oos", "copy_burst": ;
+      "workload", "latency", "clock_stop", "resets", "fairness", "registers", "errors", "lengths", "oos", "copy_burst",
+      "partner_rate": ;
       default: board.fail($sformatf("unknown test %s", board.test_name));
     endcase
     tests_go = 1;
