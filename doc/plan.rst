@@ -631,6 +631,81 @@ count at which the limit is reached. After one idle clock the count misses
 one byte, and after two idle clocks none. Comparing the aged rate alone
 lets such adds run 60% above a received limit of 1/8.
 
+Each ``peer_adv_*`` pulse is sent as one fairness frame carrying its rate,
+through a FIFO of depth 4 whose write side is in ``core_clk`` and whose read
+side is in the transmit domain. A transmit reset (SOFT_RESET tx bit, or the
+out-of-service sequence) takes the read side down at once. The write side
+sees it a few core edges later, clears its pointers and waits in ready, and
+drops the pulses that arrive meanwhile. So a rate whose fairness frame has
+not started on txd when ``tx_rst_n`` falls is lost, and a fairness frame on
+txd is cut as any frame is. Loss of signal requests only the receive reset,
+which holds neither side of this FIFO, so partner rates are sent throughout.
+
+After ``tx_rst_n`` rises, with core edge 1 and transmit edge 1 the first of
+each clock after the rise, the crossing comes up as follows:
+
+#. The partition's synchronizer ends the transmit reset at transmit edge 2.
+#. The read side samples the write side's ready state twice and once more
+   to see it stable, so it clears its pointers and is ready at transmit
+   edge 6. It runs at transmit edge 7, because the write side has been ready
+   since the reset.
+#. The write side samples the read side's state at every core edge, first
+   ready at c1, the first core edge after transmit edge 6. When c1 + 1 also
+   comes before transmit edge 7 it has seen ready twice and runs from core
+   edge c1 + 3. Otherwise it waits for run twice and runs from c1 + 4.
+#. The first pulse written is the one sampled at the next edge, E = c1 + 4 or
+   c1 + 5. At the nominal periods E is core edge 12 to 15.
+
+This holds when ``tx_rst_n`` has been low for at least four core clocks, so
+that the write side is ready before the read side first samples it (200
+releases each after pulses of 4, 6 and 8 core clocks matched it, and 2 of 200
+after pulses of 2 core clocks came 1 and 3 edges later). The top
+holds every transmit request far longer. After a shorter pulse the read side
+may first wait for the write side to leave run, and E can be later.
+
+Every pulse sampled at core edge E or later is sent as a fairness frame with
+its rate, and every pulse sampled from the fall of ``tx_rst_n`` to edge E - 1
+is lost. A rate written before the transmit domain is loaded (transmit edge 6
+to 15) waits in the FIFO and leaves at the first frame boundary after the
+load. At most four rates can wait, so a fifth pulse before the first of them
+has started on txd is lost, as under the partition's input limits. The top
+passes at most one partner rate per advertisement interval of the partner
+(at least 128 transmit clocks), so in the block the FIFO never overflows
+after a transmit reset.
+
+We measured E at the partition's pins over random clock phases, with a pulse
+on each of core edges 1 to 30 after the release, the first fairness frame
+naming the edge (``make partner-edge``, seeds 1 to 3, 500 releases of each
+kind per seed). The derived edge held in every transmit-only release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - release at the pins
+     - E (core edge)
+     - releases at each edge
+   * - ``tx_rst_n`` alone, core running (SOFT_RESET tx bit)
+     - 12 to 15
+     - 12: 148, 13: 503, 14: 510, 15: 339
+   * - ``core_rst_n`` and ``tx_rst_n`` together (out-of-service restart,
+       power-on)
+     - 12 to 17
+     - 12: 153, 13: 945, 15: 280, 16: 89, 17: 33
+
+In the block the top's transmit request is a register in ``core_clk``, so
+the pin rises at a core edge and the partition's core edge 1 is the next
+one. A partner's ``fair_adv_*`` pulse reaches ``peer_adv_*`` two core edges
+later. After a SOFT_RESET write that clears a transmit bit, whose byte 0 is
+sampled at ring edge 0, the transmit request rises at core edge 97 or 98 (two
+edges after the top core domain takes the write, under "SOFT_RESET" in the
+interface specification), so the first partner rate sent is one that reaches
+the partition at core edge 109 to 113. An out-of-service restart, power-on or
+SOFT_RESET core bit also resets the core domain, and the top then passes no
+``peer_adv_*`` to the partition until it unmasks ``fair_*`` 64 core clocks
+after the release, long after E. Every rate the top passes is then sent, and
+the top drops the partner's rates before it.
+
 Rounding
 --------
 
@@ -1471,6 +1546,18 @@ ring master, rounding at a ``RATE_WIDTH`` other than 24, the fairness rate
 values against the model, or scan. DR-6, DR-8, DR-10 and DR-12 are left to
 the layout scripts, the shift simulation and the timing reports. Testbench
 results are kept in the run records, not here.
+
+The bench has one run more, ``+test=partner_rate``. Ringlet 2 advertises
+every 128 transmit clocks, the smallest interval, while ringlet 3's transmit side is reset twelve
+times by SOFT_RESET, each release placed so that a partner rate reaches
+ringlet 3 between 6 core edges before and 5 after the first edge E of
+"Fairness", always including E - 1 and E. The bench finds the phase of the
+advertisements from ringlet 3's fairness frames and works out from the clock
+edges it drives at which core edge each rate reaches ringlet 3 and where E
+falls. It then checks frame by frame that every rate before a reset request
+and from E on leaves as a fairness frame, and that none in between does. The
+run is not in the design's run list, which already holds the twelve runs a
+bench may have, so it does not count at a release until it replaces one.
 
 RTL freeze
 ==========

@@ -264,8 +264,10 @@ check-reset-results-lines:
 # is sent, measured at the partition's pins over random clock phases: 500
 # transmit-only releases and 500 joint core and transmit releases per seed,
 # each against the edge derived from the crossing's handshake.
+# PARTNER_EDGE_ARGS=+hold_core=N makes each reset a pulse of N core clocks.
 PARTNER_EDGE_SEEDS ?= 1 2 3
 PARTNER_EDGE_TRIALS ?= 1000
+PARTNER_EDGE_ARGS ?=
 
 .PHONY: partner-edge
 partner-edge:
@@ -273,7 +275,7 @@ partner-edge:
 	@for seed in $(PARTNER_EDGE_SEEDS); do \
 	  log=$(CHECKS_DIR)/partner_edge/seed$$seed.log; \
 	  $(call simulate_check,partner_edge_tb,$(call check_rtl,rpr_ringlet) tb/rpr_tb_pkg.sv scripts/partner_edge_tb.sv,,$(KIT_DEFINES),\
-	    +seed=$$seed +trials=$(PARTNER_EDGE_TRIALS),$$log) || { tail -n 5 $$log; echo "partner edge seed $$seed: simulation failed"; exit 1; }; \
+	    +seed=$$seed +trials=$(PARTNER_EDGE_TRIALS) $(PARTNER_EDGE_ARGS),$$log) || { tail -n 5 $$log; echo "partner edge seed $$seed: simulation failed"; exit 1; }; \
 	  grep -E '^PARTNER (mode [a-z+]+:|derivation)' $$log | sed "s/^/seed $$seed: /"; \
 	  grep -q '^PARTNER PASS' $$log && ! grep -q '^PARTNER FAIL' $$log \
 	    || { grep '^PARTNER FAIL' $$log; echo "partner edge seed $$seed: failed"; exit 1; }; \

@@ -159,6 +159,7 @@ module partner_edge_tb;
   int first_high [2];
   int counts [2][int];
   int mismatches;
+  int hold_core;
 
   task automatic trial(input int mode, input int number);
     real rise_ns;
@@ -167,11 +168,12 @@ module partner_edge_tb;
     int  first;
     int  expect_first;
 
-    // reset held long, as a SOFT_RESET bit holds it
+    // reset held long, as a SOFT_RESET bit holds it, unless +hold_core sets a pulse of that many core clocks
     @(negedge core_clk);
     tx_rst_n = 1'b0;
     if (mode == 1) core_rst_n = 1'b0;
-    #(300.0 + draw(700));
+    if (hold_core > 0) #(hold_core * CORE_PERIOD - 10.2);
+    else #(300.0 + draw(700));
 
     // release at a random point at least 1 ns before the next core and tx edges
     do begin
@@ -220,6 +222,7 @@ module partner_edge_tb;
   initial begin
     int trials;
     if (!$value$plusargs("trials=%d", trials)) trials = 200;
+    if (!$value$plusargs("hold_core=%d", hold_core)) hold_core = 0;
     mismatches = 0;
     for (int mode = 0; mode < 2; mode++) begin
       first_low[mode] = 1000;
