@@ -382,3 +382,147 @@ shown", and the mutant row stays pending.
 10 (the top's HEC, rewritten by the partition) and 30 (a hold path of a rate
 register that the top reads only with its valid) are unchanged from the list
 above.
+
+Fifth round: the partner-rate crossing at link-up
+=================================================
+
+Survivor 19 holds ``state_q == DOWN`` at 1 in the ``clear`` term of the write
+(core) side of ``u_ringlet3.u_tx.u_fair_cross.u_peer_adv``. The first cycle
+from which this crossing takes a partner rate after a transmit reset was not
+specified, so we specified it ("Fairness" in the specification), measured it
+and wrote a top-level run that checks it frame by frame. The run passes on
+the RTL and also passes with mutant 19 switched on. The mutant stays a
+survivor.
+
+Derivation and measured edge
+----------------------------
+
+A transmit reset takes the read side of the FIFO down at once. The write side
+leaves run a few core edges later, clears its pointers and waits in ready. The
+partition's synchronizer ends the transmit reset at transmit edge 2 after
+``tx_rst_n`` rises. The read side then sees the write side ready (two flops and
+one more sample for a stable state), clears and is ready at transmit edge 6,
+and runs at edge 7 because the write side is already ready. The write side
+first samples ready at c1, the first core edge after transmit edge 6. It runs
+from c1 + 3 when c1 + 1 also comes before transmit edge 7, and from c1 + 4
+otherwise, so the first rate written is the one sampled at E = c1 + 4 or
+c1 + 5.
+
+``make partner-edge`` (commit ``1da7515``, seeds 1 to 3, the simulator) drives
+``rpr_ringlet`` at its pins with a rate on each of core edges 1 to 30 after
+each release and takes E from the first fairness frame on txd:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - release
+     - E
+     - releases at each edge
+   * - ``tx_rst_n`` alone (SOFT_RESET tx bit)
+     - 12 to 15
+     - 12: 148, 13: 503, 14: 510, 15: 339
+   * - ``core_rst_n`` and ``tx_rst_n`` together
+     - 12 to 17
+     - 12: 153, 13: 945, 15: 280, 16: 89, 17: 33
+
+In every transmit-only release E was the derived edge (``PARTNER derivation:
+0 of 500 transmit-only trials differ from the derived edge`` for each seed),
+and the first four frames carried the rates of E to E + 3. The check fails on
+a bad input: with a crossing whose write side runs one core edge early (a
+scratch copy of ``xing_link``, not committed) it reports ``PARTNER FAIL: the
+derived edge missed 50 trials``, and after reset pulses of two core clocks,
+which the top never gives, 2 of 200 releases came later than derived.
+
+The partner_rate run
+--------------------
+
+``+test=partner_rate`` in the top's own bench programs ringlet 2's
+advertisement interval to 128 transmit clocks and resets ringlet 3's transmit
+side twelve times by SOFT_RESET. From ringlet 3's fairness frames it finds the
+transmit edge of ringlet 2's advertisements, and from the clock edges it
+drives it predicts at which core edge each rate reaches ringlet 3 and the edge
+E of each release. Each release is placed so that a rate arrives 6 core edges
+before to 5 after E (E - 1 and E in every run), and the reset request falls
+half an interval before the advertisement ahead of it. It then checks that
+every rate before a request and from E on leaves as a fairness frame, at its
+exact transmit edge on an idle line, and that none in between does. Seed 2
+gave::
+
+    partner_rate reset 9: rate at core edge 8286, offset -1 from the first edge: lost
+    partner_rate reset 0: rate at core edge 2417, offset 0 from the first edge: sent at tx edge 1638
+    partner_rate: 55 fairness frames matched to the partner's advertisements, 18 advertisements lost in 12 resets
+
+It passes with seeds 1 to 9 (commit ``ce95e9e``, 150 to 183 us of simulated time, 1.4 to 1.8 s
+standalone in Verilator at a load of about 8 on the machine, 2.0 s at 15),
+and it fails on the early-running crossing above::
+
+    BENCH FAIL r3_txd: the partner rate that reached ringlet 3 at core edge 9232, 1 core edges before the first edge of reset 8, was sent at tx edge 6247 (at 168499.6 ns, test partner_rate)
+
+The run is not in the design's run list. That list already holds twelve runs,
+the most a bench may have, and it was left as it is, so the run does not
+count at a release yet.
+
+Mutant 19
+---------
+
+The bench was built against the release's ``mutated.v`` with the bench0
+build command of the release's mutant check, our bench file and an object folder of
+our own (``build/pr/obj_mut``), and run from the release's checkout::
+
+    bench +verilator+seed+1 +test=partner_rate +seed=1 +period_ns=8.695
+        BENCH PASS (66 fairness frames matched, 18 advertisements lost)
+    bench +verilator+seed+1 +test=partner_rate +seed=1 +period_ns=8.695 +signoff_mutant=19
+        BENCH PASS (66 fairness frames matched, 18 advertisements lost)
+
+The sign-off's mutant check was then run in this worktree at commit
+``ce95e9e`` with
+``+test=partner_rate +seed=1`` in place of ``+test=oos +seed=18`` for that run
+only (the swap was not committed): ``signoff run signoff/rpr_mac.toml --only
+mutants --out build/mutants-19``. It gave 25 of 30 as before, with 19 still
+``19,all,survived`` in ``mutants/mutants.csv``. ``mutants/runs/19.log.cmd``
+repeats its last run, the second bench's ``+test=los +seed=1``, which passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - without mutant
+     - mutant 19
+   * - ``partner_rate`` seed 1, release ``mutated.v``
+     - pass
+     - pass
+   * - mutant check, all benches (build/mutants-19)
+     - 25 of 30
+     - survived
+
+The earlier reading above placed the window right after a transmit reset.
+The RTL does not support that. After a transmit reset the write side has been
+ready long before the read side comes up, so the read side is ready for
+exactly one transmit clock. The write side samples that state at most twice
+and leaves ready only on the second sample, so its next sample already shows
+run, and the extra clear needs the read side seen ready twice while the write
+side runs. That takes three core edges within one transmit period, which
+needs a core clock faster than 6.43 ns. The window exists only when the write
+side comes up after the read side is ready, which means a reset of the core
+domain.
+
+We checked this at the partition's pins with a scratch copy of the RTL in
+which only ``u_peer_adv``'s write link carries the mutation (``make
+partner-edge`` sources, Verilator, seeds 1 to 3). In the 1500 transmit-only
+releases the first rate sent did not move. In 1076 of the 1500 joint core and
+transmit releases it moved one edge later (12 to 13 and 13 to 14), because
+the rate written in the first cycle of run was cleared. In the block every
+core reset (out-of-service restart, power-on, SOFT_RESET core bit) masks the
+partition's ``peer_adv_*`` for 64 core clocks after the release, long after
+E, so no pin of the block sees the mutant at the specified clock periods.
+This is an argument and a measurement, not a proof. 19 stays "not caught,
+equivalence not shown". A partition-level run that releases ``core_rst_n``
+after ``tx_rst_n`` with a rate at E would catch it, but the partition's
+benches do not count in the top's draw.
+
+Not done: ringlet 2's transmit side (partner ringlet 3) was not reset, the
+partner rates all carry 0xFFFF (the partners are uncongested, so the rates are
+told apart by time, not by value), and the run was not tried at a 20 ns core
+clock.
