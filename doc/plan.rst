@@ -694,13 +694,15 @@ kind per seed). The derived edge held in every transmit-only release.
      - 12: 153, 13: 945, 15: 280, 16: 89, 17: 33
 
 In the block the top's transmit request is a register in ``core_clk``, so
-the pin rises at a core edge and the partition's core edge 1 is the next
-one. A partner's ``fair_adv_*`` pulse reaches ``peer_adv_*`` two core edges
+the pin rises with a core edge, a full core period before the partition's
+core edge 1. Transmit edge 6 then comes before core edge 9, and E is 12 to
+14. A partner's ``fair_adv_*`` pulse reaches ``peer_adv_*`` two core edges
 later. After a SOFT_RESET write that clears a transmit bit, whose byte 0 is
 sampled at ring edge 0, the transmit request rises at core edge 97 or 98 (two
 edges after the top core domain takes the write, under "SOFT_RESET" in the
 interface specification), so the first partner rate sent is one that reaches
-the partition at core edge 109 to 113. An out-of-service restart, power-on or
+the partition at core edge 109 to 112. The 144 releases of ``partner_rate``
+with seeds 1 to 12 gave 109 (38), 110 (59) and 111 (47). An out-of-service restart, power-on or
 SOFT_RESET core bit also resets the core domain, and the top then passes no
 ``peer_adv_*`` to the partition until it unmasks ``fair_*`` 64 core clocks
 after the release, long after E. Every rate the top passes is then sent, and

@@ -459,6 +459,12 @@ and it fails on the early-running crossing above::
 
     BENCH FAIL r3_txd: the partner rate that reached ringlet 3 at core edge 9232, 1 core edges before the first edge of reset 8, was sent at tx edge 6247 (at 168499.6 ns, test partner_rate)
 
+In the block the transmit request rises with a core edge, so E is 12 to 14
+there. Seeds 1 to 12 of the run as committed with this paragraph gave E at
+12, 13 and 14 of the partition (38, 59 and 47 of 144
+releases), that is core edge 109, 110 and 111 after ring edge 0 of the
+write that clears the bit.
+
 The run is not in the design's run list. That list already holds twelve runs,
 the most a bench may have, and it was left as it is, so the run does not
 count at a release yet.

@@ -2877,8 +2877,9 @@ module rpr_mac_tb;
       round_rise[r] = partner_request(command_ns, round_unsure[r]);
       round_first[r] = partner_first(round_rise[r], unsure);
       round_unsure[r] = round_unsure[r] || unsure;
-      $display("partner_rate round %0d: request falls at core edge %0d and rises at %0d, rates sent from edge %0d (edge %0d of the partition), advertisement at offset %0d",
-               r, round_fall[r], round_rise[r], round_first[r], round_first[r] - round_rise[r], round_target[r] - round_first[r]);
+      $display("partner_rate round %0d: request falls at core edge %0d and rises at %0d, rates sent from edge %0d (edge %0d of the partition, %0d after ring edge 0), advertisement at offset %0d",
+               r, round_fall[r], round_rise[r], round_first[r], round_first[r] - round_rise[r],
+               round_first[r] - partner_after(PARTNER_CORE, command_ns) + 1, round_target[r] - round_first[r]);
       next_advert = chosen_advert + 3;
     end
     #(2.2 * PARTNER_INTERVAL * board.tx_period);
