@@ -1483,6 +1483,7 @@ module rpr_mac_tb;
     tb_frame     f;
     board.loss_events++;
     event_id = board.loss_events;
+    board.ringlet_event[n] = event_id;
     case (domain)
       0: begin address = REG_STATION_LO; value = board.station[n][31:0]; mask = 32'hFFFF_FFFF; end
       1: begin address = REG_CORE_CTRL; value = 32'd1; mask = 32'h1; end

@@ -249,6 +249,7 @@ package rpr_tb_pkg;
     real         latency_max;
     int          latency_count;
     int          loss_events;
+    int          ringlet_event [4];     // latest reset event of each ringlet
     real         tx_period;
     real         rx_nominal;
     bit          defer_duplicates;      // count duplicates for the restart report instead of stopping at once
@@ -604,6 +605,9 @@ package rpr_tb_pkg;
             return;
           end
           f.wire_cut = 1;
+          // A frame that a reset left queued is sent after the release and
+          // can be cut by the next reset, which then counts its loss.
+          if (f.from_client && f.loss_event > 0) f.loss_event = ringlet_event[n];
         end
         if (end_kind == CUT_IDLE && cut_ok[n] == 0) begin
           fail($sformatf("r%0d_txd: idle inside a frame after %0d bytes", n, data.size()));
