@@ -1569,8 +1569,9 @@ advertisements from ringlet 3's fairness frames and works out from the clock
 edges it drives at which core edge each rate reaches ringlet 3 and where E
 falls. It then checks frame by frame that every rate before a reset request
 and from E on leaves as a fairness frame, and that none in between does. The
-run is not in the design's run list, which already holds the twelve runs a
-bench may have, so it does not count at a release until it replaces one.
+design's run list already holds the twelve runs a bench may have, so the
+run stands in the top's sign-off as a bench entry of its own (seeds 1 and 2),
+which counts for the mutant check but not at a release.
 
 RTL freeze
 ==========

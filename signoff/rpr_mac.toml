@@ -237,3 +237,11 @@ plusargs = ["+test=ring_release +seed=1", "+test=ring_release +seed=2", "+test=s
             "+test=snapshot +seed=2", "+test=snapshot +seed=3", "+test=power_on +seed=1",
             "+test=power_on +seed=2", "+test=power_on +seed=3", "+test=counters +seed=1",
             "+test=los +seed=1", "+test=soft_reset +seed=1", "+test=oos_restart +seed=1"]
+
+# PARTNER RATES ACROSS A TRANSMIT RESET
+# The own bench's run list is full, so its partner_rate run stands here as a
+# bench entry of its own with the same files.
+[[extra_bench]]
+top = "rpr_mac_tb"
+files = ["tb/models/sg13g2_slgcp_1.v", "tb/rpr_tb_pkg.sv", "tb/rpr_mac_tb.sv"]
+plusargs = ["+test=partner_rate +seed=1", "+test=partner_rate +seed=2"]
