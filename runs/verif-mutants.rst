@@ -382,3 +382,142 @@ shown", and the mutant row stays pending.
 10 (the top's HEC, rewritten by the partition) and 30 (a hold path of a rate
 register that the top reads only with its valid) are unchanged from the list
 above.
+
+Proofs of the top survivors
+---------------------------
+
+We tried to settle survivors 10, 15, 24 and 30 by proof (19 is answered by a
+new test elsewhere). Each proof is a miter of the smallest unit that holds the
+drawn change and what its argument needs, built from the RTL with the change
+applied to the cell that ``mutants.csv`` of the release run names (type,
+source line, pin and bit, checked against ``mutated.v``). Only the cone of the
+change is held twice, both copies start in the same state, and every output
+of the cone is compared. The flow and its files are described in
+``verif/formal/README.rst``. The command is ``make mutant-proofs`` (Yosys
+0.69, SBY 0.68, Yices, ABC), which ran all ten tasks in 21 s on three cores.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 34 18 16
+
+   * - mutant
+     - unit
+     - assumptions
+     - engine
+     - result
+   * - 30
+     - ringlet 3's ``rlt_fair_cross``, ``mac_fair_xchg``, ringlet 2's
+       ``rlt_fair_cross``
+     - all resets asserted in the first step, free after it; five free clocks
+       (two partition cores, two partition transmit clocks, top core), which
+       cover every gating of the real ones; every other input free
+     - ``abc pdr``
+     - equivalent, 5 s
+   * - 15
+     - ``rlt_tx_sel`` with its four shapers, ``RATE_WIDTH`` 24
+     - power-on reset; ``loaded`` low in reset and never falling until the
+       next reset (``cfg_load`` clears it only by the domain reset, the same
+       ``tx_reset_n``); no region of the add stage ready while ``stop``
+       (``rlt_add_stage`` has ``!stop`` in ``out_ready``)
+     - ``abc pdr``
+     - equivalent, 2 s
+   * - 24
+     - ``rlt_tx_intake``
+     - power-on reset; the ``loaded`` rule; the transit FIFO offers entries
+       only while its link runs and its read side is down in reset; a first
+       entry comes exactly after a last entry or the link coming up
+       (``rlt_rx_cross`` writes a frame from its first entry and ends a cut
+       frame with an abort entry that is last); no decision on a first entry
+       (``rlt_rx_parse`` puts it on the entry of bytes 18 and 19); data
+       outputs compared while an entry is visible
+     - ``smtbmc yices``, k-induction at depth 8 with ten lemmas
+     - equivalent at the intake's pins, 4 s; not shown at the wire
+   * - 10
+     - ``rlt_tx_sel`` with a byte counter per region that swaps the add bytes
+       at byte numbers 16 and 17 in one copy
+     - power-on reset only
+     - ``smtbmc yices``, k-induction at depth 6 with two lemmas
+     - the partition's part holds, 1 s; the top's add path not shown
+
+Every proof was seen to fail on a bad input. The failing variants are tasks of
+the same scripts and run in the same make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - mutant
+     - variant
+     - difference found
+   * - 30
+     - the same bit inverted on the load path (pin A) of the same multiplexer
+     - ``dst_frame_rate``, step 34
+   * - 15
+     - without the rule on ``stop``
+     - ``add_take``, step 2
+   * - 15
+     - without the rule on ``loaded``
+     - ``add_take``, step 2
+   * - 24
+     - without the rule on ``loaded``
+     - ``out_stq_valid``, step 10
+   * - 24
+     - data outputs compared in every cycle
+     - ``out_last``, step 8
+   * - 10
+     - bytes 18 and 19 swapped in place of 16 and 17
+     - ``line_data``, step 38
+
+Steps are solver steps of the multi-clock model, about two to a clock edge.
+
+Survivor 30 is equivalent. Its cone is 15 cells: ``fair_adv_rate_q`` of
+ringlet 3, the exchange's rate registers and ringlet 2's partner-rate FIFO
+storage. The only output it reaches is ringlet 2's ``frame_rate``, which stays
+equal because the exchange carries the rate with its valid and the FIFO
+stores it only on a push. ``fair_adv_rate`` of a partition is read by nothing
+in the top but ``mac_fair_xchg``, and ``peer_adv_rate`` by nothing in the
+partition but ``rlt_fair_cross``, so the top's outputs are unchanged.
+
+Survivor 15 is equivalent. Its cone is ``add_take`` of region C alone, and
+that stays equal: class C wins the pick only with ``pass_d``, which the
+shaper clears in reset and holds low while ``loaded`` is low, and the add
+stage offers nothing while ``stop``.
+
+Survivor 24 is equivalent at the intake's pins only while data is read with
+its valid. The mutant's HEAD takes a one-entry runt after a dropped frame
+into the free slot at the write pointer and then moves the pointer back, so
+that slot differs while no entry is visible (the variant that compares data
+in every cycle fails). The PTQ's cut-through path reads ``in_data`` while
+``in_valid`` is low, to end a frame with the abort code, and ``rlt_tx_sel``
+puts that byte on ``txd``. Without a transmit reset the next push writes
+that slot before it can become the head. After a transmit reset the pointers restart at 0 and
+the slot can become the head of an empty buffer while a later frame is cut
+through, so, by our reading, the abort byte's data could then differ. We did
+not find that trace or rule it out: a bounded search at the intake with ABC's
+``bmc3`` reached 19 steps in 15 minutes, and a k-induction over the intake,
+PTQ and STQ with the SRAMs cut at their pins did not close (it failed on our
+lemma that only the slot at the write pointer may differ, which a transmit
+reset breaks). Survivor 24
+stays "not caught, equivalence not shown", and it may be a real difference in
+the data byte of an abort.
+
+Survivor 10 is shown only for the partition's part. ``hec_q`` of
+``mac_axis_in`` reaches only bytes 16 and 17 of a frame's third beat
+(``push_data`` under "HEADER EDITS"), and the proof shows that the line
+output of ``rlt_tx_sel`` does not depend on the add bytes it takes as bytes 16
+and 17 of a frame, since the header fill writes its own HEC there. That the
+two bytes keep their place through the ingress FIFO, the add buffer, the add
+interface and the add stage's crossing was not proved: a miter of that path
+holds an add buffer SRAM of 32,768 bits in the cone twice. Survivor 10 stays
+"not caught, equivalence not shown".
+
+A first miter for survivor 30 with both copies in full ran 15 minutes under
+``abc pdr`` without an answer, and cutting it to the cone of the change
+brought it to seconds. Without lemmas, ``abc pdr`` had no answer for 24 after
+15 minutes or for 10 after 10 minutes, and the lemmas closed both in seconds.
+
+These results do not change the sign-off's count. The mutant check of the
+release run stays at 25 of 30 with all benches and 23 of 30 by the own bench,
+and the project does not re-count its mutants. Survivors 15 and 30 are now
+shown equivalent, 10 and 24 are not caught and their equivalence is not
+shown, and 19 is left to the new test.
