@@ -86,7 +86,11 @@ module environment (
   // runs, a first entry therefore comes exactly after a last entry, or as the
   // first entry after the link came up.
   // A pop takes the entry that was offered before the clock edge.
+`ifdef SINGLE_CLOCK
+  assign between = !xt_run ? 1'b1 : popped_q ? popped_last_q : between_q;
+`else
   assign between = !xt_run ? 1'b1 : (clk && !clk_q && popped_q) ? popped_last_q : between_q;
+`endif
   always @* if (xt_valid) assume (xt_first == between);
 
   // The decision rides on the entry of header bytes 18 and 19, never on a
