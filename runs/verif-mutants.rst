@@ -394,7 +394,8 @@ source line, pin and bit, checked against ``mutated.v``). Only the cone of the
 change is held twice, both copies start in the same state, and every output
 of the cone is compared. The flow and its files are described in
 ``verif/formal/README.rst``. The command is ``make mutant-proofs`` (Yosys
-0.69, SBY 0.68, Yices, ABC), which ran all ten tasks in 21 s on three cores.
+0.69, SBY 0.68, Yices, ABC), which ran all eleven tasks in 92 s on three
+cores.
 
 .. list-table::
    :header-rows: 1
@@ -464,6 +465,10 @@ the same scripts and run in the same make target.
    * - 24
      - data outputs compared in every cycle
      - ``out_last``, step 8
+   * - 24
+     - ``cut_data``: one clock, data also compared in PASS, bounded to 20
+       clocks
+     - ``out_last``, clock 12
    * - 10
      - bytes 18 and 19 swapped in place of 16 and 17
      - ``line_data``, step 38
@@ -490,16 +495,24 @@ that slot differs while no entry is visible (the variant that compares data
 in every cycle fails). The PTQ's cut-through path reads ``in_data`` while
 ``in_valid`` is low, to end a frame with the abort code, and ``rlt_tx_sel``
 puts that byte on ``txd``. Without a transmit reset the next push writes
-that slot before it can become the head. After a transmit reset the pointers restart at 0 and
-the slot can become the head of an empty buffer while a later frame is cut
-through, so, by our reading, the abort byte's data could then differ. We did
-not find that trace or rule it out: a bounded search at the intake with ABC's
-``bmc3`` reached 19 steps in 15 minutes, and a k-induction over the intake,
-PTQ and STQ with the SRAMs cut at their pins did not close (it failed on our
-lemma that only the slot at the write pointer may differ, which a transmit
-reset breaks). Survivor 24
-stays "not caught, equivalence not shown", and it may be a real difference in
-the data byte of an abort.
+that slot before it can become the head. After a transmit reset the pointers
+restart at 0, and the slot can become the head of an empty buffer while a
+later frame is cut through, so the abort byte's data can then differ. A
+bounded check at the intake finds this (task ``cut_data``: one clock, data
+compared while an entry is visible or the intake is in PASS, 82 s). At clock
+12 the intake is in PASS with nothing visible and its head on that slot, and
+``out_last`` differs: a two-entry frame passes, a frame is dropped at its
+decision, the one-entry runt follows, the transmit reset restarts the
+pointers, and a new frame passes until the buffer is empty. On the wire this
+takes a PTQ cut-through frame that runs dry at that moment, or is stopped for
+out of service, so that the PTQ ends it with the abort code and that slot's
+byte. With the rates of the receive and transmit clocks a cut-through frame
+keeps about ten entries in hand, so we do not expect it in operation, but the
+interface of the unit allows it. A k-induction over the intake, PTQ and STQ
+with the SRAMs cut at their pins had not closed before this was found, and
+was not pursued. Survivor 24 stays "not caught, equivalence not shown". A
+bench could catch it with a runt after a dropped frame, a transmit reset, and
+a cut-through frame stopped or starved while the intake is empty.
 
 Survivor 10 is shown only for the partition's part. ``hec_q`` of
 ``mac_axis_in`` reaches only bytes 16 and 17 of a frame's third beat
@@ -520,4 +533,5 @@ These results do not change the sign-off's count. The mutant check of the
 release run stays at 25 of 30 with all benches and 23 of 30 by the own bench,
 and the project does not re-count its mutants. Survivors 15 and 30 are now
 shown equivalent, 10 and 24 are not caught and their equivalence is not
-shown, and 19 is left to the new test.
+shown, 24 with a difference at the intake that a bench can aim at, and 19 is
+left to the new test.
