@@ -75,37 +75,27 @@
     }
   ],
   "bench": {
-    "top": "rpr_mac_tb",
+    "top": "rpr_ringlet_tb",
     "files": [
-      "rtl/mac/mac_add_buf.sv",
-      "rtl/mac/mac_axis_in.sv",
-      "rtl/mac/mac_axis_out.sv",
-      "rtl/mac/mac_clkrst.sv",
-      "rtl/mac/mac_fair_xchg.sv",
-      "rtl/mac/mac_rcv_buf.sv",
-      "rtl/mac/mac_regs.sv",
-      "rtl/mac/mac_ring_master.sv",
-      "rtl/mac/rpr_mac.sv",
       "tb/models/sg13g2_slgcp_1.v",
-      "tb/rpr_tb_pkg.sv",
-      "tb/rpr_mac_tb.sv"
+      "tb/ringlet/rpr_ringlet_tb_pkg.sv",
+      "tb/ringlet/rpr_ringlet_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "instance": "dut.u_ringlet0",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=latency +seed=2",
-      "+test=clock_stop +seed=3",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=6",
+      "+test=receive +seed=2",
+      "+test=receive +seed=8",
+      "+test=ring +seed=3 +ring_head_loss",
+      "+test=ring +seed=12",
       "+test=resets +seed=4",
-      "+test=fairness +seed=5",
-      "+test=registers +seed=6",
-      "+test=errors +seed=7",
-      "+test=lengths +seed=8",
-      "+test=oos +seed=4",
-      "+test=copy_burst +seed=10",
-      "+test=resets +seed=10",
-      "+test=oos +seed=18"
+      "+test=resets +seed=9",
+      "+test=oos +seed=5",
+      "+test=oos +seed=3",
+      "+test=fairness +seed=6",
+      "+test=fairness +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

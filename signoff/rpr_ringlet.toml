@@ -135,9 +135,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# BENCHES AT THE PARTITION'S PINS
-# The partition is handed on as its own views, so it is also verified with
-# itself as the design under test. The fairness bench compares every
+# MORE BENCHES
+# The design's own bench is the boundary bench (designs/rpr_ringlet.json),
+# which drives every input to the limits of the partition's own interface
+# and checks every output in every cycle. The fairness bench compares every
 # advertised rate, allowed rate and add decision with a reference model.
 [[extra_bench]]
 top = "rpr_ringlet_fair_tb"
@@ -146,15 +147,15 @@ plusargs = ["+test=ramp +seed=1", "+test=ramp +seed=2", "+test=rates +seed=3", "
             "+test=limit +seed=5", "+test=limit +seed=6", "+test=limit +seed=8", "+test=queue +seed=7",
             "+test=limit_edge +seed=5", "+test=reenable +seed=1", "+test=disable_local +seed=1"]
 
-# The boundary bench drives every input to the limits of the partition's own
-# interface and checks every output in every cycle.
+# The top's bench, with the four partitions inside rpr_mac.
 [[extra_bench]]
-top = "rpr_ringlet_tb"
-files = ["tb/models/sg13g2_slgcp_1.v", "tb/ringlet/rpr_ringlet_tb_pkg.sv", "tb/ringlet/rpr_ringlet_tb.sv"]
-plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=6", "+test=receive +seed=2", "+test=receive +seed=8",
-            "+test=ring +seed=3 +ring_head_loss", "+test=ring +seed=12", "+test=resets +seed=4",
-            "+test=resets +seed=9", "+test=oos +seed=5", "+test=oos +seed=3", "+test=fairness +seed=6",
-            "+test=fairness +seed=13"]
+top = "rpr_mac_tb"
+files = ["rtl/mac/mac_add_buf.sv", "rtl/mac/mac_axis_in.sv", "rtl/mac/mac_axis_out.sv", "rtl/mac/mac_clkrst.sv",
+         "rtl/mac/mac_fair_xchg.sv", "rtl/mac/mac_rcv_buf.sv", "rtl/mac/mac_regs.sv", "rtl/mac/mac_ring_master.sv",
+         "rtl/mac/rpr_mac.sv", "tb/models/sg13g2_slgcp_1.v", "tb/rpr_tb_pkg.sv", "tb/rpr_mac_tb.sv"]
+plusargs = ["+test=workload +seed=1", "+test=latency +seed=2", "+test=clock_stop +seed=3", "+test=resets +seed=4",
+            "+test=fairness +seed=5", "+test=registers +seed=6", "+test=errors +seed=7", "+test=lengths +seed=8",
+            "+test=oos +seed=4", "+test=copy_burst +seed=10", "+test=resets +seed=10", "+test=oos +seed=18"]
 
 # IR DROP FEEDS
 # The top feeds the TopMetal1 straps through vias from its TopMetal2 straps,
@@ -234,3 +235,8 @@ sources.VSS = [
   ["TopMetal1", 2458.68, 78.36], ["TopMetal1", 2458.68, 153.96], ["TopMetal1", 2458.68, 229.56], ["TopMetal1", 2458.68, 305.16], ["TopMetal1", 2458.68, 380.76], ["TopMetal1", 2458.68, 456.36], ["TopMetal1", 2458.68, 531.96], ["TopMetal1", 2458.68, 607.56],
   ["TopMetal1", 2534.28, 78.36], ["TopMetal1", 2534.28, 153.96], ["TopMetal1", 2534.28, 229.56], ["TopMetal1", 2534.28, 305.16], ["TopMetal1", 2534.28, 380.76], ["TopMetal1", 2534.28, 456.36], ["TopMetal1", 2534.28, 531.96], ["TopMetal1", 2534.28, 607.56],
 ]
+
+# WORKLOAD
+# Power comes from the own bench's first run, with receive, transit and add
+# traffic, register reads and out-of-service sequences.
+workload = "test=traffic +seed=1"

@@ -817,6 +817,7 @@ module rpr_ringlet_tb;
     end
     f.seen_wire = 1;
     if (f.stream == STREAM_ADD_C) add_c_bytes += data.size();
+    if (f.stream == STREAM_ADD_C && !aborted) edge_add_seen(wire_start_cycle, data.size());
     if (aborted) begin
       if (line_trace) $display("%0t aborted frame %08h stream %0d, %0d bytes", $realtime, tag, f.stream, data.size());
       if (!f.may_abort && !f.oos_cut) begin
@@ -1245,7 +1246,8 @@ module rpr_ringlet_tb;
           checks++;
         end
         fair_adv_core = core_cycle;
-        fair_interval_valid = core_run && tx_run && core_cycle > fair_interval_hold && fair_interval_skip == 0;
+        // a rate sent just before a transmit reset can come out after it, and starts no interval
+        fair_interval_valid = core_run && tx_run && !tx_in_reset && core_cycle > fair_interval_hold && fair_interval_skip == 0;
         if (fair_interval_skip > 0) fair_interval_skip--;
         if (fair_adv_expect >= 0 && fair_adv_rate !== 16'(fair_adv_expect)) begin
           fail($sformatf("fair_adv_rate %04h, expected %04h", fair_adv_rate, fair_adv_expect));
@@ -2736,6 +2738,176 @@ module rpr_ringlet_tb;
     drain(100000.0);
   endtask
 
+  // ADD LIMIT AT ITS EDGE
+  // Class C adds one at a time, aimed so that a frame ends with the interval's count at or just past the count
+  // that closes the add limit. A start at transmit clock t is judged against the plan's rule: the add rate aged
+  // with the class C bytes on txd up to t - 3, in its upper 16 bits, must be below the allowed rate. The add rate
+  // before each interval comes from the same ageing of the counts on txd. No counted byte may come near an ageing
+  // tick, because the bench knows the tick only from fair_adv_valid, to a few clocks.
+  localparam int PULSE_LAG    = 2;     // transmit clocks from the tick to fair_adv_valid as sampled here
+  localparam int LIMIT_UPDATE = 95;    // first start decided by the limit of the new interval
+  localparam int TICK_GUARD   = 8;
+
+  bit     edge_on;
+  bit     edge_lost;
+  longint edge_tick0;
+  longint edge_pulse_tx;
+  longint edge_starts [$];
+  int     edge_lengths [$];
+  int     edge_pending;
+  int     edge_judged;
+  int     edge_held;         // frames offered with the count at the limit or up to two past it
+  logic [15:0] edge_allowed;
+
+  always @(posedge core_clk) begin
+    #0.5;
+    if (fair_adv_valid === 1'b1) edge_pulse_tx = tx_cycle;
+  end
+
+  function automatic longint edge_tick(input int k);
+    return edge_tick0 + longint'(k) * advert_clocks();
+  endfunction
+
+  function automatic int edge_interval_of(input longint t);
+    if (t < edge_tick0) return -1;
+    return int'((t - edge_tick0) / advert_clocks());
+  endfunction
+
+  // class C bytes on txd in interval k, at clocks up to last
+  function automatic longint edge_count(input int k, input longint last);
+    longint count;
+    longint first;
+    longint final_clock;
+    count = 0;
+    foreach (edge_starts[i]) begin
+      first = (edge_starts[i] > edge_tick(k)) ? edge_starts[i] : edge_tick(k) + 1;
+      final_clock = edge_starts[i] + edge_lengths[i] - 1;
+      if (final_clock > edge_tick(k + 1)) final_clock = edge_tick(k + 1);
+      if (final_clock > last) final_clock = last;
+      if (final_clock >= first) count += final_clock - first + 1;
+    end
+    return count;
+  endfunction
+
+  function automatic longint edge_sample(input longint count);
+    longint fraction;
+    fraction = (count <<< 16) / advert_clocks();
+    if (fraction > 64'hFFFF) fraction = 64'hFFFF;
+    return fraction <<< 8;
+  endfunction
+
+  function automatic longint edge_aged(input longint rate, input longint count);
+    int age;
+    age = reg_value[REG_FAIR_COEF][3:0];
+    return rate - (rate >>> age) + (edge_sample(count) >>> age);
+  endfunction
+
+  // add rate after the tick of interval k, asked for once that interval has begun; nothing was added before
+  // interval 0
+  longint edge_rates [int];
+  longint edge_thresholds [int];
+
+  function automatic longint edge_rate(input int k);
+    if (k <= 0) return 0;
+    if (!edge_rates.exists(k)) edge_rates[k] = edge_aged(edge_rate(k - 1), edge_count(k - 1, edge_tick(k)));
+    return edge_rates[k];
+  endfunction
+
+  function automatic bit edge_closed(input int k, input longint count);
+    return 16'(edge_aged(edge_rate(k), count) >>> 8) >= edge_allowed;
+  endfunction
+
+  function automatic longint edge_threshold(input int k);
+    longint count;
+    if (edge_thresholds.exists(k)) return edge_thresholds[k];
+    count = 0;
+    while (!edge_closed(k, count) && count <= 2 * advert_clocks()) count++;
+    edge_thresholds[k] = count;
+    return count;
+  endfunction
+
+  function automatic void edge_add_seen(input longint start, input int length);
+    int k;
+    longint count;
+    if (!edge_on) return;
+    edge_pending--;
+    k = edge_interval_of(start);
+    edge_starts.push_back(start);
+    edge_lengths.push_back(length);
+    if (line_trace && k >= 0) $display("%0t edge: start %0d into interval %0d, %0d bytes, count %0d, threshold %0d", $realtime, start - edge_tick(k), k, length, edge_count(k, start - 3), edge_threshold(k));
+    if (k < 1 || edge_lost) return;
+    if (start - edge_tick(k) >= LIMIT_UPDATE + 8) begin
+      count = edge_count(k, start - 3);
+      edge_judged++;
+      checks++;
+      if (edge_closed(k, count)) begin
+        fail($sformatf("class C add started %0d clocks into interval %0d with %0d bytes counted, the add limit closes at %0d (allowed %04h, add rate %06h)",
+                       start - edge_tick(k), k, count, edge_threshold(k), edge_allowed, edge_rate(k)));
+      end
+    end
+    if (start - edge_tick(k) < TICK_GUARD || edge_tick(k + 1) - (start + length - 1) < TICK_GUARD) edge_lost = 1;
+  endfunction
+
+  task automatic add_limit_edge(input int intervals);
+    int k;
+    longint count;
+    longint room;
+    int length;
+    drain(50000.0);
+
+    // a transmit reset clears the add rate, so the model starts from zero
+    reset_pulse(DOMAIN_TX, reset_width(DOMAIN_TX));
+    repeat (40) @(negedge ring_clk);
+    wait_ready();
+    edge_starts.delete();
+    edge_lengths.delete();
+    edge_rates.delete();
+    edge_thresholds.delete();
+    edge_pending = 0;
+    edge_judged = 0;
+    edge_held = 0;
+    edge_lost = 0;
+    edge_allowed = 16'h3000;
+    edge_pulse_tx = -1;
+    wait (edge_pulse_tx >= 0);
+    edge_tick0 = edge_pulse_tx - PULSE_LAG;
+    edge_on = 1;
+    while (tx_cycle < edge_tick(0) + 130) @(negedge tx_clk);
+    peer_receive(edge_allowed);
+    while (tx_cycle < edge_tick(1) + 20) @(negedge tx_clk);
+
+    // The next frame is offered once the last has ended on txd. One that finds the limit closed waits for the
+    // next interval. One that may start now must end well before the next tick.
+    while (edge_interval_of(tx_cycle) < intervals && !edge_lost && !failed) begin
+      @(negedge tx_clk);
+      if (edge_pending > 0) continue;
+      k = edge_interval_of(tx_cycle);
+      if (tx_cycle - edge_tick(k) < 20) continue;
+      count = edge_count(k, tx_cycle);
+      room = edge_threshold(k) - count;
+      if (room <= 0) begin
+        if (room >= -2) edge_held++;
+        length = pick(24, 40);
+      end else begin
+        if (room >= 48) length = pick(24, (room - 24 < 120) ? int'(room - 24) : 120);
+        else length = int'(room) + pick(-1, 2);
+        if (length < 24) length = 24;
+        if (tx_cycle + 80 + 2 * length > edge_tick(k + 1) - TICK_GUARD - 8) continue;
+      end
+      edge_pending++;
+      queue_add(make_add_frame(length, CLASS_C));
+    end
+    while (edge_pending > 0 && !edge_lost && !failed) @(negedge tx_clk);
+    edge_on = 0;
+    $display("add limit edge: %0d class C starts judged, %0d frames held at the limit", edge_judged, edge_held);
+    if (edge_lost) fail("bench timing: a class C add came within a few clocks of an ageing tick");
+    if (edge_judged < 2 * intervals || edge_held < intervals / 2) begin
+      fail($sformatf("add limit edge: only %0d starts judged and %0d frames held at the limit", edge_judged, edge_held));
+    end
+    peer_receive(16'hFFFF);
+    drain(50000.0);
+  endtask
+
   // Class A transit back to back while partner rates come in bursts, so the PTQ stores frames that lose to
   // fairness frames and reads them while new ones are written.
   task automatic ptq_stress();
@@ -2810,7 +2982,7 @@ module rpr_ringlet_tb;
     peer_burst();
     peer_burst();
     ptq_stress();
-    drain(50000.0);
+    add_limit_edge(14);
   endtask
 
   task automatic run_test();
