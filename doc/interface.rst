@@ -683,14 +683,19 @@ output takes that value at once.
      - ``rr_in_data`` of the edge before
      - ``rr_in_data`` of the edge before
    * - ``scan_out``
-     - 
-     - 0
-     - 0
-     - 0
+     - each chain's clock
+     - 0 in the RTL
+     - 0 in the RTL
+     - 0 in the RTL
 
 ``rr_out_data`` follows ``rr_in_data`` one ring clock late whether or not the
 byte is valid. The one exception is the ring clock between a command for this
 node and its response, in which ``rr_out_data`` is 0.
+
+After the chains are stitched, each bit of ``scan_out`` is the last flop of
+its chain (0 receive, 1 core, 2 transmit, 3 ring) and shows that flop's value
+while ``scan_en`` is 0. It then changes only at a rising edge of its chain's
+clock or when a reset input falls.
 
 Input limits
 ------------

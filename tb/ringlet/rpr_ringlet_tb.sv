@@ -1808,9 +1808,27 @@ module rpr_ringlet_tb;
     end
   end
 
-  always @(scan_out or posedge core_clk) begin
-    #0.1;
-    if (scan_out !== 4'b0000) fail($sformatf("scan_out %b, expected 0", scan_out));
+  // The RTL ties scan_out to 0, but after stitching each bit is the last flop of its chain (0 receive, 1 core,
+  // 2 transmit, 3 ring). With scan_en low a bit may therefore change only at a rising edge of its chain's clock or
+  // as a reset pin falls, which holds for both.
+  real scan_edge_ns [4];
+  real reset_fall_ns;
+
+  always @(posedge rx_clk) scan_edge_ns[0] = $realtime;
+  always @(posedge core_clk) scan_edge_ns[1] = $realtime;
+  always @(posedge tx_clk) scan_edge_ns[2] = $realtime;
+  always @(posedge ring_clk) scan_edge_ns[3] = $realtime;
+  always @(negedge rx_rst_n or negedge core_rst_n or negedge tx_rst_n or negedge ring_rst_n) reset_fall_ns = $realtime;
+
+  for (genvar chain = 0; chain < 4; chain++) begin : g_scan_out
+    always @(scan_out[chain]) begin
+      real changed_ns;
+      changed_ns = $realtime;
+      #0.01;
+      if (changed_ns > 1.0 && changed_ns != scan_edge_ns[chain] && changed_ns != reset_fall_ns) begin
+        fail($sformatf("scan_out[%0d] changed to %b between edges of its chain's clock", chain, scan_out[chain]));
+      end
+    end
   end
 
   always @(negedge core_rst_n) begin
