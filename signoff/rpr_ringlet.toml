@@ -239,4 +239,4 @@ sources.VSS = [
 # WORKLOAD
 # Power comes from the own bench's first run, with receive, transit and add
 # traffic, register reads and out-of-service sequences.
-workload = "test=traffic +seed=1"
+workload = "test=traffic,seed=1"
