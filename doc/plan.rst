@@ -610,6 +610,9 @@ The result stays at or below the unreserved rate. Each advertisement interval (a
 least 128 transmit clocks) one rate goes out on ``fair_adv_*``. It is 0xFFFF
 when fairness is disabled or the upper 16 bits of the local fair rate equal
 those of the unreserved rate, and those upper 16 bits otherwise.
+``fair_adv_rate`` changes only in the core clock cycle in which
+``fair_adv_valid`` is high, and holds the last rate sent between pulses. It
+is 0 from a core reset until the first pulse.
 
 The allowed rate is the last rate received on ``peer_rcv_*`` while
 fairness is enabled. It is 0xFFFF after reset and from the clock after
@@ -1471,6 +1474,72 @@ ring master, rounding at a ``RATE_WIDTH`` other than 24, the fairness rate
 values against the model, or scan. DR-6, DR-8, DR-10 and DR-12 are left to
 the layout scripts, the shift simulation and the timing reports. Testbench
 results are kept in the run records, not here.
+
+Partition bench
+---------------
+
+The partition is handed on as its own views, so its own bench is the
+boundary bench (``tb/ringlet/rpr_ringlet_tb.sv``), with ``rpr_ringlet`` as
+the design under test. It was written from the interface specification and
+this plan, drives every input to the limits of the partition's interface and
+checks every output in every cycle, valid or not. The top's bench sees the
+partition only through ``rpr_mac``, which takes ``fair_adv_rate`` only with
+its valid, for example, so a wrong value between pulses reaches no pin of the
+top. The choice has these consequences:
+
+* The partition's power comes from the boundary bench's ``+test=traffic
+  +seed=1`` run, not from the top's workload.
+* Gate-level simulation runs the twelve boundary runs on the partition's
+  synthesized and final netlists.
+* At a release only the boundary bench counts for the mutant and coverage
+  checks. The fairness bench (``tb/ringlet/rpr_ringlet_fair_tb.sv``) and the
+  top's bench stay as extra benches of the partition, and both count for the
+  mutant and coverage checks otherwise. The top's bench runs there with all
+  four partitions inside ``rpr_mac``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - run
+     - checks
+   * - ``+test=traffic +seed=1``
+     - class A transit latency and the fairness frame three clocks after
+       ``peer_adv_valid``, then receive traffic of every kind with adds of
+       all classes, partner rates and register reads, then four
+       out-of-service sequences as the top runs them. The power workload.
+   * - ``+test=traffic +seed=6``
+     - the same with another seed
+   * - ``+test=receive +seed=2``, ``+seed=8``
+     - copied runts that end at the decision word, the runt sweep after
+       every kind of frame, bad HEC, abort code, idle inside, giants, cut
+       and aborted fairness frames with exact receive counters, copying off
+       and on, and four received rates kept while the core clock is stopped
+   * - ``+test=ring +seed=3 +ring_head_loss``, ``+test=ring +seed=12``
+     - every register address, passed and own packets in every order,
+       commands at each edge of the ring reset release, a ring reset inside
+       an answer and while ``tx_clk`` is stopped. ``+ring_head_loss`` adds
+       packets right after a command for this node.
+   * - ``+test=resets +seed=4``, ``+seed=9``
+     - reset pulses of the three domains during traffic, the receive reset
+       release edge, and writes of CORE_CTRL and TX_CTRL that race a reset
+       of their domain
+   * - ``+test=oos +seed=5``, ``+seed=3``
+     - ``oos_req`` toggled at any time during transit and fairness frames,
+       then the top's out-of-service sequence with adds
+   * - ``+test=fairness +seed=6``, ``+seed=13``
+     - the advertised rate and TX_FAIR, partner bursts, class C shares under
+       three allowed rates, the ringlet id and enable, PTQ stress, and,
+       after a transmit reset, class C adds aimed at the count where the
+       add limit closes over 14 aging intervals, each start judged against
+       the add rate aged with the bytes on txd up to t - 3
+
+Each run is given ``+period_ns`` last and ends by reading every counter.
+The twelve runs take 6.6 s one after another. By itself the boundary bench
+catches 27 of the 30 mutants and 19 of the 20 in control logic, as many as
+all three benches together, and reaches 97.7% of the lines and 95.2% of the
+branches (run ringlet-own-final). The mutants it leaves are 14, 21, 28 and
+109 of the mutant record.
 
 RTL freeze
 ==========

@@ -465,5 +465,7 @@ Records:
   rebuilt the same layouts: ringlet-signoff-release, mac-signoff-release,
   the own checks flat-release and mac-restart-release, the hand-off, and the
   release bars ringlet-release-bars and mac-release-bars
+* ``verif-ringlet-bench.rst``: the boundary bench as the partition's own
+  bench, runs ringlet-boundary-alone to ringlet-own-final
 
 Not yet done: the kit's density deck.
