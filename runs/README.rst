@@ -468,5 +468,7 @@ Records:
 * ``handoff-parasitics.rst``: the top's setup slack on the hand-off and
   sign-off SPEF files, the cause of the 0.206 ns between them and the
   hand-off extraction that now matches sign-off (run handoff-parasitics)
+* ``verif-ringlet-bench.rst``: the boundary bench as the partition's own
+  bench, runs ringlet-boundary-alone to ringlet-own-final
 
 Not yet done: the kit's density deck.
