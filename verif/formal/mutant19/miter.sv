@@ -1,7 +1,13 @@
 // Partner-rate crossing beside the same crossing with survivor 19 in its write link.
 module mutant19_miter #(
-  parameter int CORE_EDGES_PER_TX = 2,   // core edges in one transmit period, ends included
-  parameter int TX_EDGES_PER_CORE = 1,   // transmit edges in one core period, ends included
+  // Edges of one clock in k periods of the other (nibble k-1), from the
+  // specified periods of 8.695 ns (core) and 12.86 ns (transmit): at most
+  // floor(k * ratio) + 1 with the ends included, at least floor(k * ratio)
+  // with the ends left out.
+  parameter logic [15:0] CORE_IN_TX_MOST  = 16'h6532,
+  parameter logic [15:0] CORE_IN_TX_LEAST = 16'h5421,
+  parameter logic [15:0] TX_IN_CORE_MOST  = 16'h3321,
+  parameter logic [15:0] TX_IN_CORE_LEAST = 16'h2210,
   parameter int MASK_EDGES        = 64,  // core edges without a write after the write side's release
   parameter int WIDTH             = 16
 ) (
@@ -84,20 +90,17 @@ module mutant19_miter #(
   end
 
   // CLOCK RATIO
-  // An edge that falls on the same step as an edge of the other clock is
-  // counted in the periods on both sides of it.
-  logic [2:0] core_in_tx_q = '0;
-  logic [2:0] tx_in_core_q = '0;
+  // An edge on the same step as an edge of the other clock counts as lying
+  // on the boundary: inside a closed interval, outside an open one.
+  edge_bounds #(.MOST(CORE_IN_TX_MOST), .LEAST(CORE_IN_TX_LEAST)) u_core_in_tx (
+    .period_edge  (tx_edge),
+    .counted_edge (core_edge)
+  );
 
-  always @($global_clock) begin
-    core_in_tx_q <= tx_edge   ? 3'(core_edge) : core_in_tx_q + 3'(core_edge);
-    tx_in_core_q <= core_edge ? 3'(tx_edge)   : tx_in_core_q + 3'(tx_edge);
-  end
-
-  always @* begin
-    assume (core_in_tx_q + 3'(core_edge) <= 3'(CORE_EDGES_PER_TX));
-    assume (tx_in_core_q + 3'(tx_edge)   <= 3'(TX_EDGES_PER_CORE));
-  end
+  edge_bounds #(.MOST(TX_IN_CORE_MOST), .LEAST(TX_IN_CORE_LEAST)) u_tx_in_core (
+    .period_edge  (core_edge),
+    .counted_edge (tx_edge)
+  );
 
   // WRITE MASK
   // The top holds peer_adv_valid low while the partition core domain is in
@@ -120,11 +123,9 @@ module mutant19_miter #(
 
   // OUTPUTS
   // The transmit selector reads frame_rate only with frame_pop, which needs frame_valid.
+  // One assertion, so that the solver works on a single output.
   always @* begin
-    assert (frame_valid_ref == frame_valid_mut);
-    if (frame_valid_ref) begin
-      assert (frame_rate_ref == frame_rate_mut);
-    end
+    assert (frame_valid_ref == frame_valid_mut && (!frame_valid_ref || frame_rate_ref == frame_rate_mut));
   end
 
 endmodule

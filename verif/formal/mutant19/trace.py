@@ -3,7 +3,7 @@
 import sys
 
 COLUMNS = [
-    ("step", "smt_step"),
+    ("time", "time"),
     ("cclk", "mutant19_miter.core_clk"),
     ("tclk", "mutant19_miter.tx_clk"),
     ("creq", "mutant19_miter.core_rst_req_n"),
@@ -47,7 +47,7 @@ def read_vcd(path):
                 codes.setdefault(words[3], []).append(name)
             elif words[0].startswith("#"):
                 if time is not None:
-                    rows.append(dict(values))
+                    rows.append(dict(values, time=time))
                 time = int(words[0][1:])
             elif words[0][0] in "01xz" and len(words) == 1:
                 for name in codes.get(words[0][1:], []):
@@ -55,16 +55,18 @@ def read_vcd(path):
             elif words[0][0] == "b":
                 for name in codes.get(words[1], []):
                     values[name] = words[0][1:]
-    rows.append(dict(values))
+    rows.append(dict(values, time=time))
     steps = {}
     for row in rows:
-        steps[row.get("smt_step")] = row
+        steps[row.get("smt_step", row["time"])] = row
     return list(steps.values())
 
 
 def show(value):
     if value is None:
         return "-"
+    if isinstance(value, int):
+        return str(value // 10)
     try:
         return str(int(value, 2))
     except ValueError:
