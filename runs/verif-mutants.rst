@@ -863,3 +863,47 @@ Not done: ringlet 2's transmit side (partner ringlet 3) was not reset, the
 partner rates all carry 0xFFFF (the partners are uncongested, so the rates are
 told apart by time, not by value), and the run was not tried at a 20 ns core
 clock.
+
+Proof attempt for 19
+--------------------
+
+We then tried to prove 19 equivalent at the crossing itself
+(``verif/formal/mutant19``, its ``RESULT.rst`` gives every assumption and
+run). The miter holds the partner-rate FIFO with its links and the
+partition's two reset synchronizers twice, once with the mutated write link,
+under both clocks at their specified periods (edge counts bounded over one to
+four periods of the other clock) and the top's write mask. The mask was
+proved on ``mac_clkrst`` and ``mac_fair_xchg`` as wired in ``rpr_mac``: the
+partition sees ``peer_adv_valid`` high no earlier than its 66th core edge
+with the reset request high, so the write side gets 64 edges after its
+release with no write, and asking for 67 fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - run
+     - result
+     - note
+   * - mask property
+     - proved
+     - 34 s, ABC ``pdr``
+   * - miter, mask 64, specified clocks
+     - undecided
+     - stopped after 29 min (frame 76 of ``pdr``), no difference found
+   * - miter without the mask
+     - difference, step 26
+     - a rate written while the read side is still ready is lost
+   * - miter allowing three core edges in one transmit period
+     - difference, step 137
+     - the first rate after the mask is lost after a transmit-only reset
+
+So 19 stays "not caught, equivalence not shown". The attempt also showed,
+with clock bounds of one period only, the two links of a crossing chasing
+each other through ready, run and down for six rounds after a release before
+they settle. Fixed periods of 8.695 and 12.86 ns don't allow that pattern for
+more than a period or two, and a simulation sweep of the two links alone at
+those periods (320 reset timings, not kept) always settled within 150 ns. It
+is not settled whether the chase can outlast the 64-clock mask at the real
+periods, which would let 19 show at the top. We list this as an open
+question, not a fault.
