@@ -434,7 +434,9 @@ top a worst setup slack of +0.618 ns (``core_clk``, from
 sign-off in mac-signoff-release (run handoff-parasitics). The hand-off folder
 of release 1.0 was extracted by the router instead, with about 4% more
 capacitance, and gives +0.413 ns on the same path. A chip team that holds that
-folder should expect the lower figure, or take a hand-off made again.
+folder should expect the lower figure, or take the hand-off of release 1.0.1,
+which is extracted as above and whose own constraint session reads +0.618 ns
+for ``core_clk`` at the slow corner.
 
 The SRAM timing in these views comes from the kit's Liberty models and the
 SRAM geometry from its abstracts, so figures that rest on them are estimates
