@@ -1,17 +1,18 @@
-===========
-Release 1.0
-===========
+=============
+Release 1.0.1
+=============
 
-Release 1.0 hands ``rpr_mac`` to chip integration as a hard block: the
+Release 1.0.1 hands ``rpr_mac`` to chip integration as a hard block: the
 four-ringlet MAC datapath with four copies of the partition ``rpr_ringlet``
-and 18 SRAMs, in IHP SG13G2 at a 115 MHz core clock. The release is the
-design at commit ``0848445``. The figures below come from ``make signoff`` in
-a clean clone of that commit (runs ringlet-signoff-release,
-mac-signoff-release and the own checks flat-release), followed by
-``make handoff`` and one ``signoff run --release`` on each level
-(ringlet-release-bars, mac-release-bars), all in that clone. The layouts it
-rebuilt give the same recorded figures as the closing runs of commit
-``d1b4087``.
+and 18 SRAMs, in IHP SG13G2 at a 115 MHz core clock. Its design is that of
+release 1.0: the RTL, constraints, floorplan and flow are unchanged from
+commit ``0848445``. What changed are the specification, the benches, the
+sign-off configurations, the hand-off extraction and the records. The
+release is commit ``3bcd0d4``. The figures below come from ``make signoff``
+in a clean clone of that commit (runs ringlet-signoff-101, mac-signoff-101
+and the own checks flat-101), followed by ``make handoff`` and one
+``signoff run --release`` on each level (ringlet-release-bars-101,
+mac-release-bars-101), all in that clone.
 
 Status
 ======
@@ -24,20 +25,73 @@ Status
      - verdict
      - open items
    * - ``rpr_ringlet``
-     - SIGNOFF PASS
-     - none. At ``--release`` (ringlet-release-bars), where only its own
-       bench counts, its mutant check catches 24 of 30 against 26 and the run
-       ends SIGNOFF FAIL on that check alone.
+     - SIGNOFF PASS, and SIGNOFF PASS at ``--release``
+     - none. Its own bench alone catches 27 of 30 mutants and 19 of 20 in
+       control logic (ringlet-release-bars-101).
    * - ``rpr_mac``
      - SIGNOFF OPEN, not signed off
-     - the mutant check: 25 of 30 caught against 26. The five survivors are
-       not caught and their equivalence is not shown
-       (``runs/verif-mutants.rst``, fourth round, and ``signoff/pending``).
-       At ``--release`` (mac-release-bars) its own bench catches 23 of 30
-       and the run ends SIGNOFF FAIL on that check alone.
+     - the mutant check: 25 of 30 caught against 26, after a fifth round.
+       Survivors 15 and 30 are proved equivalent by the project's own proofs,
+       which the sign-off does not count; 10, 19 and 24 are not caught and
+       their equivalence is not shown (``runs/verif-mutants.rst`` and
+       ``signoff/pending``). At ``--release`` (mac-release-bars-101) its own
+       bench catches the same 25 of 30 and the run ends SIGNOFF FAIL on that check alone.
 
-The figures of both runs, the project's own checks and the release runs are
-in ``runs/closure.rst`` and the README.
+Every layout figure equals release 1.0's. The recorded power of both levels
+moved by 0.2%, because the partition's power now comes from its own boundary
+bench, and the partition's IR drop with it (0.051% to 0.054%). The figures of
+the runs, the project's own checks and the release runs are in
+``runs/closure.rst`` ("Release 1.0.1 runs") and the README.
+
+Changes from release 1.0
+========================
+
+Specification (``doc/plan.rst``):
+
+* Partner rates across a transmit reset ("Fairness"). Every ``peer_adv_*``
+  pulse from core edge E after ``tx_rst_n`` rises at the partition pins is
+  sent as a fairness frame carrying its rate, and every pulse from the fall
+  of ``tx_rst_n`` to E - 1 is lost. E is derived from the crossing's
+  handshake and was measured at edge 12 to 15 over 1500 releases at random
+  clock phases (``make partner-edge``), 12 to 17 when the core side is
+  released too. Rates wait in the crossing's FIFO until the transmit domain
+  is loaded. Loss of signal leaves the crossing alone.
+* ``fair_adv_rate`` holds its value between ``fair_adv_valid`` pulses
+  ("Fairness"), and each ``scan_out`` bit changes only at its chain's clock
+  or a reset in functional mode (interface specification).
+* The partition's own bench is its boundary bench, with the reasons under
+  "Verification".
+
+Benches and sign-off configurations:
+
+* The top's own bench carries the three checks that only its second bench
+  made before (the first read after loss of signal, the power-on release at a
+  20 ns core clock, and the restart edge after out of service), so at a
+  release it catches 25 of 30 mutants instead of 23.
+* A ``partner_rate`` run of the top bench resets ringlet 3's transmit side
+  twelve times while ringlet 2 advertises at the smallest interval, with the
+  release swept across E, and checks every fairness frame. It stands as a
+  bench entry of its own in the top's sign-off, because the own bench's run
+  list is full.
+* The boundary bench gained a check of class C starts at the exact add-limit
+  edge after a transmit reset, moved from the fairness bench, and by itself
+  catches 27 of 30 and 19 of 20. The fairness bench and the top's bench stay
+  as extra benches of the partition.
+* The top bench charges a client frame that one reset left queued and the
+  next reset cut on the wire to that next reset. ``+test=resets +seed=8``
+  had failed on it; the RTL was right.
+
+Hand-off and records:
+
+* The hand-off SPEF is extracted as sign-off extracts it, so it gives the top
+  sign-off's setup slack (+0.618 ns at the slow corner) instead of the
+  router's extraction's +0.413 ns (run handoff-parasitics).
+* ``make signoff`` writes its reset tables into ``build/``, and ``make
+  reset-results`` with run names writes ``doc/reset_results.rst``.
+* ``make mutant-proofs`` runs the project's own proofs of the top survivors
+  (``verif/formal``): 15 and 30 are equivalent, 10 and 24 are not shown, and
+  19 is not shown (``runs/verif-mutants.rst``). The sign-off's count does not
+  change by them.
 
 What is handed over
 ===================
@@ -95,7 +149,8 @@ Known weaknesses
 * Classes A0 and A1 share one add region, so a held A1 frame delays A0
   (``doc/design_review.rst``, DR-13).
 * The HEC and class byte that ``mac_axis_in`` writes never reach a pin,
-  because the partition writes both again. That logic is redundant.
+  because the partition writes both again. That logic is redundant, and it
+  holds top survivor 10.
 * A ring packet that starts at the sixth ring clock after a command for a
   partition node loses its first byte. The master never sends one (CR-6).
 * At power-on a frame that arrives after the receive domain is loaded but
@@ -103,18 +158,22 @@ Known weaknesses
 * An add frame that lies whole in the staging at out of service is lost
   without a count (CR-8).
 * Hold margins are thin.
-* The SPEF files in the release 1.0 hand-off folder were extracted by the
-  router, not by sign-off's extractor, and give the top +0.413 ns of setup
-  slack at the slow corner, 0.206 ns less than sign-off's +0.618 ns
-  (mac-signoff-release). ``make handoff`` now extracts as sign-off does and
-  gives +0.618 ns (run handoff-parasitics), so the folder must be made again
-  before it is sent.
 * Both levels are well over their size estimates, though within the size
   check.
 * The kit's density deck was not run.
-* The top's five mutant survivors are explained by reading the RTL, not by a
-  proof, so their equivalence is not shown (``runs/verif-mutants.rst``). One
-  of them (19) would lose a partner rate written in the few clocks after a
-  crossing's link comes up, where no bench run observes one lost.
-* The extra benches do not count at ``--release``, and the gate-level runs
-  of the sign-off use the design's own bench only.
+* The top's survivors 10, 19 and 24 are not caught and their equivalence is
+  not shown. 24 differs from the design only in the byte that goes with an
+  abort code, which the interface specification leaves undefined. For 19 it
+  is not settled whether a crossing's two links can chase each other through
+  ready, run and down for longer than the top's 64-clock mask at the real
+  clock periods (``runs/verif-mutants.rst``, proof attempt for 19).
+* The partition's boundary bench fails its class C share window in
+  ``+test=fairness +seed=11`` (0.1477 of the line at an allowed rate of
+  0x2000, against 0.148 to 0.154), a seed that is not in its run list, on the
+  bench before and after this release's change.
+  The window was set from a few seeds and the exact add rule is checked
+  frame by frame elsewhere, but the cause was not read.
+* The partition's hand-off timing session reads +1.921 ns of setup where its
+  sign-off reads +1.914 ns on the same SPEF. The 7 ps were not read.
+* The extra benches do not count at ``--release``, and gate-level runs use
+  each design's own bench only.

@@ -464,11 +464,18 @@ Records:
   checks; and the release runs from a clean clone of ``0848445``, which
   rebuilt the same layouts: ringlet-signoff-release, mac-signoff-release,
   the own checks flat-release and mac-restart-release, the hand-off, and the
-  release bars ringlet-release-bars and mac-release-bars
+  release bars ringlet-release-bars and mac-release-bars; and the release
+  1.0.1 runs from a clean clone of ``3bcd0d4``, with the same layouts:
+  ringlet-signoff-101, mac-signoff-101, flat-101, mac-restart-101, the
+  hand-off, ringlet-release-bars-101 and mac-release-bars-101
 * ``handoff-parasitics.rst``: the top's setup slack on the hand-off and
   sign-off SPEF files, the cause of the 0.206 ns between them and the
   hand-off extraction that now matches sign-off (run handoff-parasitics)
 * ``verif-ringlet-bench.rst``: the boundary bench as the partition's own
   bench, runs ringlet-boundary-alone to ringlet-own-final
+* ``verif-mutants.rst`` also holds the fifth round (the partner-rate
+  crossing, runs partner-edge and partner_rate), the own bench's moved
+  catches (mac-bench-own-release) and the proofs of the top survivors
+  (``make mutant-proofs``, ``verif/formal/mutant19``)
 
 Not yet done: the kit's density deck.

@@ -281,3 +281,95 @@ Not run or not checked
   alone the partition catches 24 of 30 mutants (80%) and the top 23 of 30.
 * Gate-level runs of the extra benches: the sign-off's gatesim check runs the
   design's own bench only.
+
+Release 1.0.1 runs
+==================
+
+Release 1.0.1 keeps the design of release 1.0 and changes its benches,
+specification, sign-off configurations and hand-off extraction. We ran
+``make signoff`` in a clean clone of commit ``3bcd0d4``, then ``make
+handoff`` and one ``signoff run --release`` on each level, each with its own
+``--out``, in the same clone. The runs are ringlet-signoff-101,
+mac-signoff-101, flat-101, ringlet-release-bars-101 and
+mac-release-bars-101. ``make signoff`` took 74 minutes, the hand-off 3 and
+the two release runs side by side 19.
+
+.. code-block:: text
+
+   SIGNOFF PASS rpr_ringlet: 28 passed; not applicable: lock, frozen, rebuilt,
+     levels, faults, record
+   SIGNOFF OPEN rpr_mac (not signed off): 28 passed; open: mutants;
+     not applicable: lock, frozen, rebuilt, faults, record
+     fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved
+     equivalent)
+   flat timing: PASS        reset timing: PASS       clock targets: PASS
+   FLOORPLAN PASS           scan shift: 4 chains pass, 20 chains pass
+
+Both layouts were rebuilt with the same figures as release 1.0: slack,
+cells, areas, wire length, DRC and LVS, and the own checks' reports
+(``FLAT_TIMING.txt``, ``RESET_TIMING.txt`` and ``CLOCK_TARGETS.txt`` equal
+those of flat-release, and the reset tables differ only in the run names).
+Three recorded figures moved, each for a change of bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.0
+     - 1.0.1
+     - cause
+   * - partition power
+     - 29.43 mW
+     - 29.36 mW
+     - own bench's traffic run
+   * - top power
+     - 163.80 mW
+     - 163.55 mW
+     - each partition copy counts with the partition's own run
+   * - partition IR drop (VDD)
+     - 0.051%
+     - 0.054%
+     - the power it rests on
+   * - partition bench figures
+     - line 1000, burst 1000, latency 24
+     - not printed
+     - the boundary bench prints no throughput figures
+
+``--record`` wrote these into ``runs/signoff.csv``, which left the clone
+with that one file changed, and the hand-off manifest therefore names the
+commit as dirty. The file is committed after the run.
+
+The hand-off built 25 views with ``ABSTRACT PASS``, ``PIN ORDER PASS`` and
+all four constraint files standing alone; its constraint session reads
++0.618 ns of ``core_clk`` setup at the slow corner on the new SPEF, the same
+as sign-off (it read +0.412 ns on release 1.0's router-extracted SPEF).
+
+At ``--release`` only the design's own bench counts:
+
+.. code-block:: text
+
+   SIGNOFF PASS rpr_ringlet: 29 passed; not applicable: lock, frozen, rebuilt,
+     levels, faults
+     mutants all: 90 % (at least 85), 27 of 30 caught
+     mutants control: 95 % (at least 70), 19 of 20 caught
+     lines 97.673 %, branches 95.238 %
+   SIGNOFF FAIL rpr_mac (not signed off): 29 passed; failed: mutants;
+     not applicable: lock, frozen, rebuilt, faults
+     mutants all: 83.333 % (at least 85), 25 of 30 caught (1 others proved
+     equivalent)
+     mutants control: 90 % (at least 70), 18 of 20 caught
+     lines 97.272 %, branches 94.828 %
+
+The top's own bench now catches 25, 28 and control 97, which only its second
+bench caught at release 1.0, so it catches alone what all its benches catch.
+The sixth catch that the bar needs would have to be one of the five
+survivors, which no bench run reaches (``runs/verif-mutants.rst``).
+
+The own benches' runs took 6.9 s together in the partition's sign-off
+(``rtl_simulation_s``, ringlet-signoff-101) and 7.3 s in its release run,
+and 29.8 s in the top's sign-off (mac-signoff-101) and 33.8 s in its release
+run, against 40 s. Run one after another on the idle machine with the
+sign-off's own builds, the top's twelve runs took 29.7 s (26.5 s at release
+1.0; ``registers`` and ``resets`` carry the moved checks) and the partition's
+7.9 s.
