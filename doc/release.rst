@@ -35,10 +35,11 @@ Status
        which the sign-off does not count; 10, 19 and 24 are not caught and
        their equivalence is not shown (``runs/verif-mutants.rst`` and
        ``signoff/pending``). At ``--release`` (mac-release-bars-101) its own
-       bench catches the same 25 of 30 and the run ends SIGNOFF FAIL on that check alone.
+       bench catches the same 25 of 30, and the run ends SIGNOFF FAIL on
+       that check alone.
 
 Every layout figure equals release 1.0's. The recorded power of both levels
-moved by 0.2%, because the partition's power now comes from its own boundary
+moved by about 0.2%, because the partition's power now comes from its own boundary
 bench, and the partition's IR drop with it (0.051% to 0.054%). The figures of
 the runs, the project's own checks and the release runs are in
 ``runs/closure.rst`` ("Release 1.0.1 runs") and the README.
