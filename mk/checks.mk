@@ -284,6 +284,45 @@ partner-edge:
 	    || { grep '^PARTNER FAIL' $$log; echo "partner edge seed $$seed: failed"; exit 1; }; \
 	done
 
+# CROSSING SETTLE
+# The partner-rate crossing alone, with the partition's reset synchronizers,
+# at the specified periods: random single, joint, overlapping and repeated
+# reset pulses per trial, and the core edge after the last release from which
+# both links run for good. The bound is the top's mask, edge 66 counted from
+# the core request's rise. A link that leaves RUN with no reset behind it is a
+# chase and fails the check.
+XING_SETTLE_SEEDS ?= 1 2 3 4
+XING_SETTLE_TRIALS ?= 20000
+XING_SETTLE_MASK ?= 66
+XING_SETTLE_SOURCES := rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/xing_link.sv rtl/lib/async_fifo.sv \
+	scripts/xing_settle_tb.sv
+
+# $(1) seed, $(2) trials, $(3) mask edge, $(4) log
+xing_settle_run = $(call simulate_check,xing_settle_tb,$(XING_SETTLE_SOURCES),,,+seed=$(1) +trials=$(2) +mask_edge=$(3),$(4)) \
+	|| { tail -n 5 $(4); echo "crossing settle seed $(1): simulation failed"; exit 1; }
+
+.PHONY: xing-settle xing-settle-bad
+xing-settle:
+	@mkdir -p $(CHECKS_DIR)/xing_settle
+	@for seed in $(XING_SETTLE_SEEDS); do \
+	  log=$(CHECKS_DIR)/xing_settle/seed$$seed.log; \
+	  $(call xing_settle_run,$$seed,$(XING_SETTLE_TRIALS),$(XING_SETTLE_MASK),$$log); \
+	  grep -E '^XING (settle|worst|state|chases|periods)' $$log | sed "s/^/seed $$seed: /"; \
+	  grep -q '^XING PASS' $$log && ! grep -q '^XING FAIL' $$log \
+	    || { grep -m 20 -E '^XING (FAIL|LATE|CHASE)' $$log; echo "crossing settle seed $$seed: failed"; exit 1; }; \
+	done
+
+# A bound of edge 12, below most measured settle times, must fail.
+XING_SETTLE_BAD_MASK := 12
+xing-settle-bad:
+	@mkdir -p $(CHECKS_DIR)/xing_settle
+	@$(call xing_settle_run,1,600,$(XING_SETTLE_BAD_MASK),$(CHECKS_DIR)/xing_settle/bad.log)
+	@grep '^XING FAIL' $(CHECKS_DIR)/xing_settle/bad.log \
+	  && grep -q '^XING LATE: .* past edge $(XING_SETTLE_BAD_MASK)$$' $(CHECKS_DIR)/xing_settle/bad.log \
+	  && ! grep -q '^XING PASS' $(CHECKS_DIR)/xing_settle/bad.log \
+	  || { echo "the crossing settle check passed a bound of edge $(XING_SETTLE_BAD_MASK)"; exit 1; }
+	@echo "the crossing settle check refuses a bound of edge $(XING_SETTLE_BAD_MASK)"
+
 # CELLS BY UNIT
 # Each level's synthesized netlist, counted by unit against the sign-off run
 # that read it, is written into the plan between its markers. UNIT_RUN_NAMES
