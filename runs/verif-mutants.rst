@@ -907,3 +907,128 @@ those periods (320 reset timings, not kept) always settled within 150 ns. It
 is not settled whether the chase can outlast the 64-clock mask at the real
 periods, which would let 19 show at the top. We list this as an open
 question, not a fault.
+
+Settle time of a crossing at the specified periods
+--------------------------------------------------
+
+We then measured, in simulation, how long the partner-rate crossing takes to
+come up at the specified periods. ``scripts/xing_settle_tb.sv`` holds
+``async_fifo`` as ``rlt_fair_cross`` instantiates it for ``u_peer_adv`` (16
+bits, depth 4, write side on core_clk, read side on tx_clk) with a
+``reset_sync`` in front of each side as in the partition. The clocks run at
+exactly 8.695 and 12.86 ns (the time precision is 100 fs, and the bench
+prints the mean periods, 8.695000 and 12.860000 ns over 4.7 and 3.2 million
+edges) with a random phase per seed. The trials take six patterns of the two
+raw reset requests in turn:
+
+* a core pulse, a transmit pulse, or a joint pulse
+* overlapping core and transmit pulses
+* a first pulse followed by a second core reset 0 to 40 core periods after
+  its release, in the handshake
+* two to four pulses on random sides, with gaps and overlaps
+
+A pulse lasts from under one core period (such a pulse may miss every clock
+edge and still resets its side at once) to 100 core periods, and every edge
+of a pulse falls at a random time. After the last release the bench watches
+200 core edges and takes the first core edge from which both links stay in
+RUN. Edges are
+counted as the proved mask counts them: edge 1 is the first core edge after
+the release, so a write can first be sampled on edge 66, and that is the
+bound. The bench also counts each link's state changes after the last
+release, and it flags a chase when a link leaves RUN outside its own reset
+while none of the peer's down episodes since it entered RUN came from a
+reset. Verilator and the simulator gave the same 3,000 trials of seed 1, line
+for line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 12 14
+
+   * - run (commit ``0525fc7``)
+     - trials
+     - worst edge
+     - chases
+     - result
+   * - ``make xing-settle`` (seeds 1 to 4, 20,000 trials each, the simulator)
+     - 80,000
+     - 18
+     - 0
+     - PASS
+   * - the same with ``XING_SETTLE_SEEDS="11 ... 26"`` and
+       ``XING_SETTLE_TRIALS=100000``
+     - 1,600,000
+     - 18
+     - 0
+     - PASS
+
+The sweep gives this distribution of the edge from which both links run, and
+the 80,000 trials of the make run are within 0.2 points of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - edge
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+   * - share of trials
+     - 1.0%
+     - 18.7%
+     - 40.9%
+     - 13.4%
+     - 14.9%
+     - 7.7%
+     - 3.3%
+     - 0.2%
+
+The worst case is edge 18 after a core release, 17 after a transmit or a
+joint release, and 18 after a second core reset in the handshake. From
+seed 1::
+
+   XING settle: both sides run from core edge 18 at worst (trial 616) over 20000 trials (edge:trials 11:164 12:3719 13:8248 14:2660 15:2946 16:1567 17:656 18:40)
+   XING worst by last release: core 18/9408, tx 17/6134, joint 17/4458 (edge/trials)
+   XING chases: 0, trials past core edge 66: 0, not settled: 0
+
+A link changes state at most five times after the last release. Four or five
+changes (0.06% of the trials on the core side and 0.4% on the transmit side)
+come from a link that has not reached RUN when a short reset of its peer
+falls. It moves on to RUN on the peer's old state and leaves again when the
+down state arrives, which is the reset's own effect, never a second round. So at the
+specified periods the crossing is up 48 core edges before the mask ends, and
+the links never chased each other. This takes away a late handshake after a
+core reset as a way for 19 to show at the top. It does not decide 19, whose
+miter stays undecided, and says nothing new about a transmit-only reset,
+which the top does not mask.
+
+The check was seen to fail. ``make xing-settle-bad`` runs seed 1 against a
+bound of edge 12 and must fail (``XING FAIL: 0 chases, 485 trials past core
+edge 12``), and ``XING_SETTLE_MASK=17`` fails seed 1 on its 40 trials at
+edge 18. A scratch copy of ``xing_link`` that acts on a single sample of the
+peer (``peer_stable`` tied to 1, not committed) fails on chases in all four
+seeds (16, 6, 3 and 36, in 11 trials). Ten of those trials had a second core
+reset in the handshake and one a random run of pulses, with up to 26 state
+changes of a link and both links up only from edge 55 in seed 4. Acting only on a state seen twice is thus what keeps
+the links from chasing at these periods, besides the mix of bits it was
+written for.
+
+Not covered:
+
+* Only ``u_peer_adv`` as a unit. ``u_peer_rcv`` is the same, but ``u_adv``
+  has its write side on tx_clk and was not run, and neither was the partition
+  or the top around it.
+* No metastability. A flop that samples a changing input takes its value
+  before the edge, so the one-sample mix of the two state bits never occurs,
+  and edges of the two clocks coincide only on the 100 fs grid.
+* Free-running clocks with no jitter, gating or stop. The top's slow core
+  clock at power-on is not modelled.
+* The requests are free inputs, and the mask is taken from its proof, not
+  from ``mac_clkrst``. No data is written, so the check shows both links in
+  RUN but not a rate written on edge 66 arriving.
+* Random trials, not a proof. The relative phase of the clocks drifts through
+  the trials of a seed rather than being drawn for each trial.
