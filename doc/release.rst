@@ -164,10 +164,13 @@ Known weaknesses
 * The kit's density deck was not run.
 * The top's survivors 10, 19 and 24 are not caught and their equivalence is
   not shown. 24 differs from the design only in the byte that goes with an
-  abort code, which the interface specification leaves undefined. For 19 it
-  is not settled whether a crossing's two links can chase each other through
-  ready, run and down for longer than the top's 64-clock mask at the real
-  clock periods (``runs/verif-mutants.rst``, proof attempt for 19).
+  abort code, which the interface specification leaves undefined. For 19 a
+  looser clock model let a crossing's two links chase each other through
+  ready, run and down after a release. At the real periods the partner-rate
+  crossing came up by core edge 18 in 1.68 million random reset trials, with
+  no chase, against the top's 64-clock mask that ends at edge 66 (``make
+  xing-settle``, ``runs/verif-mutants.rst``). That is a measurement of one
+  crossing as a unit, not a proof.
 * The partition's boundary bench fails its class C share window in
   ``+test=fairness +seed=11`` (0.1477 of the line at an allowed rate of
   0x2000, against 0.148 to 0.154), a seed that is not in its run list, on the
