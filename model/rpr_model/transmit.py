@@ -7,6 +7,7 @@ from .queues import PrimaryQueue, SecondaryQueue
 from .rates import Shaper, committed_rate, unreserved_rate
 
 STAGING_BYTES = 32
+ADD_REGIONS = ("a0", "a1", "b", "c")
 
 
 @dataclass
@@ -33,7 +34,7 @@ class TxConfig:
 
 @dataclass
 class WireFrame:
-    source: str                 # fairness, ptq, stq, add_a, add_b, add_c
+    source: str                 # fairness, ptq, stq, add_a0, add_a1, add_b, add_c
     service_class: int
     start: int
     data: bytearray = field(default_factory=bytearray)
@@ -67,7 +68,8 @@ class Transmitter:
         self.ptq = PrimaryQueue()
         self.stq = SecondaryQueue(cfg.stq_low, cfg.stq_medium, cfg.stq_high, cfg.stq_full)
         self.ptq_bypass = deque()
-        self.add = {"a": deque(), "b": deque(), "c": deque()}
+        # one staging FIFO per add region, so no class waits on another's head
+        self.add = {region: deque() for region in ADD_REGIONS}
 
         unreserved = unreserved_rate(cfg.rate_a0, width)
         self.shapers = {
@@ -153,15 +155,14 @@ class Transmitter:
             return InFlight("ptq", frame, service_class, None, False, cut_through=bypass,
                             also_d=service_class != SC_A0)
 
-        if self.add["a"]:
-            frame, service_class = self.add["a"][0]
-            if service_class == SC_A0 and self.passed("a0"):
-                self.add["a"].popleft()
-                return InFlight("add_a", frame, service_class, "a0", False)
-            # A1 also pays D and waits while the STQ is full
-            if service_class != SC_A0 and self.passed("a1") and not self.stq.at_full:
-                self.add["a"].popleft()
-                return InFlight("add_a", frame, service_class, "a1", False, also_d=True)
+        if self.add["a0"] and self.passed("a0"):
+            frame, service_class = self.add["a0"].popleft()
+            return InFlight("add_a0", frame, service_class, "a0", False)
+
+        # A1 also pays D and waits while the STQ is full
+        if self.add["a1"] and self.passed("a1") and not self.stq.at_full:
+            frame, service_class = self.add["a1"].popleft()
+            return InFlight("add_a1", frame, service_class, "a1", False, also_d=True)
 
         if self.stq.at_high and self.passed("d") and len(self.stq):
             return self.take_stq()

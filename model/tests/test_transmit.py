@@ -7,6 +7,10 @@ from rpr_model.rates import RATE_WIDTHS, line_rate
 from rpr_model.transmit import Transmitter, TxConfig
 
 
+REGION_CLASS = {"a0": SC_A0, "a1": SC_A1, "b": SC_B, "c": SC_C}
+CLASS_REGION = {service_class: region for region, service_class in REGION_CLASS.items()}
+
+
 def frame(service_class, length=64, fill=0):
     return make_frame(Header(sc=service_class, da=1, sa=2), length, fill)
 
@@ -63,9 +67,8 @@ def test_no_frame_starts_without_credit(width):
     generator = random.Random(width)
     for clock in range(30000):
         if clock % 50 == 0:
-            for region, classes in (("a", (SC_A0, SC_A1)), ("b", (SC_B,)), ("c", (SC_C,))):
+            for region, service_class in REGION_CLASS.items():
                 if len(transmitter.add[region]) < 3:
-                    service_class = generator.choice(classes)
                     transmitter.offer_add(region, frame(service_class, generator.randrange(24, 300)), service_class)
         # transit below the unreserved rate, so the STQ never reaches full
         if clock % 197 == 0:
@@ -90,10 +93,10 @@ def test_committed_class_held_to_its_rate(width):
     config = TxConfig(rate_a0=0x2000_0000)
     transmitter = Transmitter(width, config)
     for clock in range(40000):
-        if len(transmitter.add["a"]) < 2:
-            transmitter.offer_add("a", frame(SC_A0, 200), SC_A0)
+        if len(transmitter.add["a0"]) < 2:
+            transmitter.offer_add("a0", frame(SC_A0, 200), SC_A0)
         transmitter.tick()
-    sent = sum(len(record.data) for record in transmitter.wire if record.source == "add_a")
+    sent = sum(len(record.data) for record in transmitter.wire if record.source == "add_a0")
     # the credit starts at 0 and a frame needs the low limit
     assert sent <= 40000 // 8 + 200
     assert sent >= 40000 // 8 - 1616 - 200
@@ -186,7 +189,7 @@ def test_every_frame_ends_and_queues_drain():
     for clock in range(5000):
         if generator.random() < 0.01:
             service_class = generator.choice((SC_A0, SC_A1, SC_B, SC_C))
-            region = {SC_A0: "a", SC_A1: "a", SC_B: "b", SC_C: "c"}[service_class]
+            region = CLASS_REGION[service_class]
             transmitter.offer_add(region, frame(service_class, generator.randrange(24, 400)), service_class)
             offered += 1
         if generator.random() < 0.01:
@@ -232,18 +235,55 @@ def test_bypass_frame_that_loses_is_stored():
 def test_committed_shapers_pass_at_low_limit(width):
     config = TxConfig(rate_a0=0x4000_0000, shaper_low_limit=100, shaper_high_limit=200)
     transmitter = Transmitter(width, config)
-    transmitter.offer_add("a", frame(SC_A0, 24), SC_A0)
+    transmitter.offer_add("a0", frame(SC_A0, 24), SC_A0)
     transmitter.run(390)
     assert not transmitter.wire
     transmitter.run(20)
-    assert transmitter.wire[0].source == "add_a"
+    assert transmitter.wire[0].source == "add_a0"
     assert transmitter.wire[0].credit >= 100 * line_rate(width)
 
 
 def test_crossed_limits_pass_nothing():
     config = TxConfig(rate_a0=0x4000_0000, shaper_low_limit=300, shaper_high_limit=200)
     transmitter = Transmitter(32, config)
-    transmitter.offer_add("a", frame(SC_A0, 24), SC_A0)
+    transmitter.offer_add("a0", frame(SC_A0, 24), SC_A0)
     transmitter.offer_transit(frame(SC_C, 24), SC_C)
     transmitter.run(2000)
     assert not transmitter.wire
+
+
+# A0 UNDER A HELD A1
+def backlog_a0_and_a1(transmitter, clocks, transit=None):
+    for clock in range(clocks):
+        # A1 first, so a shared staging FIFO would put it ahead of A0
+        for region, length in (("a1", 1616), ("a0", 512)):
+            if len(transmitter.add[region]) < 2:
+                transmitter.offer_add(region, frame(REGION_CLASS[region], length, clock), REGION_CLASS[region])
+        if transit and len(transmitter.stq) < 60:
+            transmitter.offer_transit(frame(SC_C, transit, clock), SC_C)
+        transmitter.tick()
+    return {source: sum(len(record.data) for record in transmitter.wire if record.source == source)
+            for source in ("add_a0", "add_a1", "stq")}
+
+
+@pytest.mark.parametrize("width", RATE_WIDTHS)
+def test_a0_keeps_its_rate_while_a1_is_held_by_its_shaper(width):
+    # A1 at 1/64 of the line never earns the 1616-byte low limit in the run
+    clocks = 40000
+    config = TxConfig(rate_a0=0x4000_0000, rate_a1=0x0400_0000)
+    sent = backlog_a0_and_a1(Transmitter(width, config), clocks)
+    assert sent["add_a1"] == 0
+    # the A0 credit starts at 0 and a frame starts at the low limit
+    assert sent["add_a0"] >= clocks // 4 - 1616 - 512
+    assert sent["add_a0"] <= clocks // 4 + 512
+
+
+def test_a0_keeps_its_rate_while_a1_waits_for_the_stq():
+    # transit keeps the STQ at or above full, which stops A1 and not A0
+    clocks = 40000
+    config = TxConfig(rate_a0=0x4000_0000, rate_a1=0x4000_0000)
+    transmitter = Transmitter(32, config)
+    sent = backlog_a0_and_a1(transmitter, clocks, transit=1000)
+    assert transmitter.stq.at_full
+    assert sent["add_a1"] == 0 and sent["stq"] > clocks // 2
+    assert sent["add_a0"] >= clocks // 4 - 1616 - 512
