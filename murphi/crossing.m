@@ -6,6 +6,7 @@ const
   RESETS: 2;
   VIEW_AFTER_RESET_RUN: true;    -- false: a side's view of its peer resets to DOWN
   ADD_STAGING: false;            -- true: writer is the add staging fed on credits
+  HOLDS_EMPTIED: true;           -- false: fetched add words survive a stop of the stream
 
 type
   pointer_t: 0..POINTERS-1;
@@ -43,6 +44,7 @@ var
 
   -- TOP CREDITS (add staging only)
   credits: credit_t;
+  held: credit_t;                -- words fetched on a credit, not yet sent
   top_waiting: boolean;          -- after a partition reset, until the link is up
 
   -- INTAKE
@@ -115,7 +117,7 @@ begin
   writer.peer_pointer := reader.pointer;
   if ADD_STAGING & writer.state = RUN & !top_waiting then
     -- one credit pulse per entry freed, as the writer sees the read pointer move
-    if credits + freed > DEPTH then
+    if credits + held + freed > DEPTH then
       error "add credit returned twice";
     end;
     credits := credits + freed;
@@ -176,6 +178,14 @@ end;
 -- RESETS AND CLOCK STOPS
 -- A stopped clock is a side that takes no step, so it needs no rule of its own.
 
+procedure stop_adding();
+begin
+  top_waiting := true;
+  if HOLDS_EMPTIED then
+    held := 0;
+  end;
+end;
+
 rule "writer reset asserted"
   resets_left > 0 & !writer.in_reset
 ==>
@@ -183,7 +193,7 @@ begin
   resets_left := resets_left - 1;
   reset_side(writer);
   drop_source_frame();
-  top_waiting := true;
+  stop_adding();
 end;
 
 rule "reader reset asserted"
@@ -196,7 +206,7 @@ begin
   intake := DISCARD;
   if ADD_STAGING then
     drop_source_frame();
-    top_waiting := true;
+    stop_adding();
   end;
 end;
 
@@ -322,10 +332,20 @@ begin
 end;
 
 -- WRITER
+-- The top fetches an add word only with a credit, which it takes at the fetch,
+-- and sends it later. Words still held when the stream stops are not sent.
+rule "fetch add word"
+  ADD_STAGING & credits > 0 & !top_waiting & next_frame <= FRAMES
+==>
+begin
+  credits := credits - 1;
+  held := held + 1;
+end;
+
 rule "write entry"
   !writer.in_reset & writer.state = RUN & next_frame <= FRAMES
   & (next_frame < FRAMES | (resets_left = 0 & reader.state = RUN & !reader.in_reset))
-  & (!ADD_STAGING | (credits > 0 & !top_waiting))
+  & (!ADD_STAGING | (held > 0 & !top_waiting))
 ==>
 var
   address: 0..DEPTH-1;
@@ -344,7 +364,7 @@ begin
     slot[address].index := next_index;
     writer.pointer := (writer.pointer + 1) % POINTERS;
     if ADD_STAGING then
-      credits := credits - 1;
+      held := held - 1;
     end;
     if next_index = ENTRIES-1 then
       next_index := 0;
@@ -414,6 +434,7 @@ begin
   next_index := 0;
   resets_left := RESETS;
   credits := DEPTH;
+  held := 0;
   top_waiting := ADD_STAGING;
   intake := IDLE;
   undefine taking_frame;
@@ -422,9 +443,9 @@ begin
 end;
 
 -- PROPERTIES
-invariant "credits never exceed the free staging entries"
+invariant "credits and held words never exceed the free staging entries"
   !ADD_STAGING | top_waiting | writer.state != RUN
-  | credits + used(writer.pointer, writer.peer_pointer) <= DEPTH;
+  | credits + held + used(writer.pointer, writer.peer_pointer) <= DEPTH;
 
 liveness "after the last reset the link runs and the last frame arrives"
   last_delivered = FRAMES & writer.state = RUN & reader.state = RUN;

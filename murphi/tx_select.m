@@ -12,12 +12,12 @@ const
   STQ_HIGH: 2;
   STQ_FULL: 3;
   SAME_CYCLE_CREDIT: true; -- false: selection reads last cycle's credit
+  SEPARATE_A: true;        -- false: A0 and A1 share one staging FIFO
 
 type
   credit_t: -8..HIGH;      -- the low end stands for the credit floor
   length_t: 0..LONG;
   source_t: enum { NONE, FAIRNESS, PTQ, STQ, ADD_A0, ADD_A1, ADD_C };
-  add_a_t: enum { EMPTY, A0, A1 };
 
 var
   -- WIRE
@@ -28,8 +28,10 @@ var
   -- QUEUES AND REQUESTS
   ptq: 0..PTQ_FRAMES;
   stq: 0..STQ_FRAMES;
-  add_a: add_a_t;
-  add_a_length: length_t;
+  add_a0: boolean;             -- head of staging region A0
+  add_a0_length: length_t;
+  add_a1: boolean;             -- A1 frames are LONG, A0 ones give the length mix
+  a1_ahead: boolean;           -- shared FIFO only: the A1 frame is at the head
   add_c: boolean;
   fair_pending: boolean;
   oos: boolean;                -- oos_req after its synchronizer
@@ -90,10 +92,10 @@ begin
   if ptq > 0 | bypass then
     return PTQ;
   end;
-  if add_a = A0 & a0 >= 0 then
+  if add_a0 & !a1_ahead & a0 >= 0 then
     return ADD_A0;
   end;
-  if add_a = A1 & a1 >= 0 & stq < STQ_FULL then
+  if add_a1 & (a1_ahead | !add_a0 | SEPARATE_A) & a1 >= 0 & stq < STQ_FULL then
     return ADD_A1;
   end;
   if stq >= STQ_HIGH & d >= LOW_D then
@@ -113,8 +115,8 @@ begin
   switch source
   case FAIRNESS:
     return 1;
-  case ADD_A0, ADD_A1:
-    return add_a_length;
+  case ADD_A0:
+    return add_a0_length;
   else
     return LONG;
   end;
@@ -122,12 +124,14 @@ end;
 
 -- ONE TX CLOCK
 -- Inputs of the cycle: a class A transit frame whose decision has crossed, a
--- class C transit frame, an add frame for region A, a class C add frame, a
--- partner rate to advertise, the oos_req level and the add limit of fairness.
-ruleset transit_a: boolean; transit_c: boolean; new_add_a: add_a_t; add_a_long: boolean;
-        new_add_c: boolean; advert: boolean; oos_in: boolean; fair_add: boolean do
+-- class C transit frame, add frames for regions A0 and A1, a class C add
+-- frame, a partner rate to advertise, the oos_req level and the add limit of
+-- fairness.
+ruleset transit_a: boolean; transit_c: boolean; new_a0: boolean; new_a1: boolean;
+        add_long: boolean; new_add_c: boolean; advert: boolean; oos_in: boolean;
+        fair_add: boolean do
 rule "tx clock"
-  (new_add_a = EMPTY | add_a = EMPTY) & (add_a_long | new_add_a != EMPTY)
+  (!new_a0 | !add_a0) & (!new_a1 | !add_a1) & (add_long | new_a0)
   & (!transit_a | ptq < PTQ_FRAMES) & (!transit_c | stq < STQ_FRAMES)
   & (!new_add_c | !add_c) & (!advert | !fair_pending)
 ==>
@@ -165,13 +169,16 @@ begin
   if advert then
     fair_pending := true;
   end;
-  if new_add_a != EMPTY then
-    add_a := new_add_a;
-    if add_a_long then
-      add_a_length := LONG;
-    else
-      add_a_length := 1;
-    end;
+  -- In a shared FIFO the older of the two frames is at the head.
+  if !SEPARATE_A & ((new_a0 & add_a1) | (new_a1 & !new_a0 & !add_a0)) then
+    a1_ahead := true;
+  end;
+  if new_a0 then
+    add_a0 := true;
+    add_a0_length := add_long ? LONG : 1;
+  end;
+  if new_a1 then
+    add_a1 := true;
   end;
   if new_add_c then
     add_c := true;
@@ -217,6 +224,9 @@ begin
     if (ptq > 0 | bypass) & choice != PTQ & choice != FAIRNESS & !oos then
       error "PTQ frame left waiting behind another queue";
     end;
+    if add_a0 & next_a0 >= 0 & ptq = 0 & !bypass & choice != FAIRNESS & choice != ADD_A0 & !oos then
+      error "A0 frame with credit left waiting behind another class";
+    end;
 
     if choice != NONE then
       remaining := length_of(choice);
@@ -235,9 +245,12 @@ begin
       end;
     case STQ:
       stq := stq - 1;
-    case ADD_A0, ADD_A1:
-      add_a := EMPTY;
-      undefine add_a_length;
+    case ADD_A0:
+      add_a0 := false;
+      undefine add_a0_length;
+    case ADD_A1:
+      add_a1 := false;
+      a1_ahead := false;
     case ADD_C:
       add_c := false;
     end;
@@ -251,8 +264,10 @@ begin
   -- OUT OF SERVICE
   -- Staged add frames that have not started are discarded.
   if oos then
-    add_a := EMPTY;
-    undefine add_a_length;
+    add_a0 := false;
+    undefine add_a0_length;
+    add_a1 := false;
+    a1_ahead := false;
     add_c := false;
     if on_wire = NONE then
       tx_idle := true;
@@ -273,8 +288,10 @@ begin
   cut_through := false;
   ptq := 0;
   stq := 0;
-  add_a := EMPTY;
-  undefine add_a_length;
+  add_a0 := false;
+  undefine add_a0_length;
+  add_a1 := false;
+  a1_ahead := false;
   add_c := false;
   fair_pending := false;
   oos := false;
@@ -290,6 +307,9 @@ invariant "one frame on the wire at a time"
 
 invariant "tx_idle only with a quiet wire"
   !tx_idle | on_wire = NONE;
+
+invariant "only a staged A1 frame of a shared FIFO is ahead of A0"
+  !a1_ahead | (add_a1 & !SEPARATE_A);
 
 invariant "committed credits stay above one frame below zero"
   credit_a0 >= -2 * UNIT & credit_a1 >= -2 * UNIT;
