@@ -466,10 +466,14 @@ Bring-up
 #. Write TX_CTRL (ringlet id 0 for ringlets 0 and 2, 1 for ringlets 1 and 3),
    the rates, thresholds, fairness coefficients, intervals and shaper limits.
 #. If the class regions or largest frames must differ from the reset values,
-   write REGION_Rn, MAX_LEN_AB and MAX_LEN_C, then take each ringlet out of
-   service and restart it (below) so that the add buffer takes them.
-#. Write CORE_CTRL, then start client traffic, sending a frame to a region only
-   while its ``s_axis_send`` bit is 1.
+   write REGION_Rn, MAX_LEN_AB, MAX_LEN_A1 and MAX_LEN_C, then take each
+   ringlet out of service and restart it (below) so that the add buffer takes
+   them. Each region must hold one largest frame of its class, as given under
+   "Top registers" in the interface specification.
+#. Write CORE_CTRL, then start client traffic, sending a frame to region r of
+   ringlet N only while ``s_axis_send[4N+r]`` is 1. Release 1.1 keeps classes
+   A0 and A1 in regions of their own, so the twelve send bits of release
+   1.0.1 (3N + r) change meaning and four bits are new.
 
 A write that answers 00 is delivered to its domain. A write that answers 01
 was not done and must be repeated once the domain is loaded.

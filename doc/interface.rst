@@ -156,11 +156,11 @@ budgets count from the mean clock arrival at the port registers.
      - service class coded as the header's sc, taken on the first beat
    * - ``s_axis_send``
      - out
-     - 12
+     - 16
      - ``core_clk``
      - south
      - out 3.3
-     - bit 3N+r: region r of ringlet N takes a largest frame
+     - bit 4N+r: region r of ringlet N takes a largest frame
    * - ``m_axis_tvalid``
      - out
      - 1
@@ -442,7 +442,7 @@ arrival. Of the 8.434 ns of a core period left after uncertainty, the top keeps
      - ``core_clk``
      - south, east third
      - in 4.3
-     - staging region of the word: 0 A, 1 B, 2 C
+     - staging region of the word: 0 A0, 1 A1, 2 B, 3 C
    * - ``add_data``
      - in
      - 16
@@ -452,7 +452,7 @@ arrival. Of the 8.434 ns of a core period left after uncertainty, the top keeps
      - descriptor or two frame bytes, first in [7:0]
    * - ``add_credit``
      - out
-     - 3
+     - 4
      - ``core_clk``
      - south, east third
      - out 4.3
@@ -649,9 +649,9 @@ output takes that value at once.
      - 0 while ``oos_req`` is low
    * - ``add_credit``
      - ``core_clk``
-     - 000
-     - 000
-     - 000
+     - 0000
+     - 0000
+     - 0000
    * - ``rcv_valid``, ``rcv_last``, ``rcv_odd``, ``rcv_abort``
      - ``core_clk``
      - 0
@@ -711,8 +711,8 @@ Input limits
        follow back to back, a new first byte in the clock after a last byte
    * - ``add_*``
      - one word per core clock, and only with a credit of its region, the
-       regions taken in the order A, B, C as under "Add stream". Each region
-       takes a descriptor and then the frame's data words
+       line's region first as under "Add stream". Each region takes a
+       descriptor and then the frame's data words
    * - ``peer_adv_*``
      - one pulse per rate. Four rates may wait for their fairness frames, and
        a fifth that comes before the first of them has started on ``txd`` is
@@ -871,18 +871,18 @@ domain starts no frame.
      - edge 16 or later: taken
      - edge 5 or earlier: ignored
    * - ``core_rst_n``, transmit running
-     - first ``add_credit`` pulse, 111, then 111 on each of the next 15 core
-       clocks
+     - first ``add_credit`` pulse, 1111, then 1111 on each of the next 15
+       core clocks
      - after edge 9 to 11
-     - 000
+     - 0000
    * - ``core_rst_n``
      - ``rcv_*`` and ``fair_rcv_*`` start once the core domain is loaded
      - edge 6 to 19
      - 
    * - ``tx_rst_n``, core running
-     - first ``add_credit`` pulse, 111, then 16 in all as above
+     - first ``add_credit`` pulse, 1111, then 16 in all as above
      - 109 to 138 ns after the rise
-     - 000
+     - 0000
    * - ``tx_rst_n``
      - the transmit domain is loaded, and frames may start on ``txd``
      - edge 6 to 15
@@ -1158,7 +1158,8 @@ The MAC writes sc from ``tuser`` into bits [3:2] of byte 1 and the HEC over
 bytes 0 to 15 into bytes 16 and 17. TTL, the parity bit and the other bytes
 are sent as given.
 
-Classes map to the three regions of each ringlet's add buffer:
+Each ringlet's add buffer has four regions, one per class, and region r
+holds class 3 - r:
 
 .. list-table::
    :header-rows: 1
@@ -1167,15 +1168,22 @@ Classes map to the three regions of each ringlet's add buffer:
    * - ``tuser``
      - region r
      - largest frame M
-   * - 3 (A0), 2 (A1)
-     - 0 (A)
+   * - 3 (A0)
+     - 0 (A0)
      - MAX_LEN_AB [10:0]
+   * - 2 (A1)
+     - 1 (A1)
+     - MAX_LEN_A1 [10:0]
    * - 1 (B)
-     - 1 (B)
+     - 2 (B)
      - MAX_LEN_AB [26:16]
    * - 0 (C)
-     - 2 (C)
+     - 3 (C)
      - MAX_LEN_C [10:0]
+
+Release 1.1 keeps classes A0 and A1 apart from the client port to transmit
+selection, so the send bits of release 1.0.1 (3N + r for three regions) now
+read 4N + r.
 
 A frame of L bytes takes ceil(L / 8) + 1 words of its region (a length word
 and the data). The largest frame of a region takes W = ceil(M / 8) + 1 words.
@@ -1189,7 +1197,7 @@ Reservation and send
   ADD_DISCARDS_Rn.
 * At the frame's last beat the reservation is replaced by the words the frame
   really takes.
-* ``s_axis_send[3N+r]`` is a register. It is 1 when region r of ringlet N has
+* ``s_axis_send[4N+r]`` is a register. It is 1 when region r of ringlet N has
   free words less reserved words of at least W, computed from the state after
   this cycle's reservation and frees, and ringlet N is in service.
 * A frame whose first beat is accepted in a cycle in which its send bit is 1,
@@ -1251,31 +1259,45 @@ The top sends a frame on ``add_*`` as a descriptor word with ``add_sof`` = 1,
 with the ``add_region`` of the frame. The last data word of an odd-length
 frame holds one byte in [7:0]. The header bytes are those the client gave.
 
-Each region has a staging FIFO of 16 entries, and the partition grants every
-credit the top holds. A word uses one credit, and ``add_credit[r]`` gives one.
-The top may send at most one word a cycle and only with a credit for its
-region. Words of different regions may interleave. The words of one region
-are one frame after another.
+Each of the four regions has a staging FIFO of 16 entries with a credit loop
+of its own, and the partition grants every credit the top holds. A word uses
+one credit, and ``add_credit[r]`` gives one. The top may send at most one word
+a cycle and only with a credit for its region. Words of different regions may
+interleave. The words of one region are one frame after another.
 
 The transmitter starts an add frame once the frame's descriptor and first
 data word have crossed into ``tx_clk`` and the frame wins the selection. It
 then takes one byte every transmit clock, so one word every two. If the next
 word has not crossed in time the frame ends with the abort code (see
 "Receive decisions" for where it lies). The top must therefore keep a frame's
-region fed from its descriptor to its last word. It does so by sending the
-regions in the fixed order A, B, C, one word a core clock, each while the
-region holds a credit. A region whose frame is not on the line uses up its 16
-credits within 16 clocks, which leaves every later clock to the region on
-the line.
+region fed from its descriptor to its last word.
+
+The top sends one word a core clock. The words of the line's region go
+first, then those of regions A0, A1, B and C in that order, each word only
+with a credit of its region. The line's region is the region of the latest
+``add_credit`` pulse, the lowest region when several pulse in one cycle, and
+region A0 after reset and after the add stream stops. Only the region whose
+frame is on the line frees staging entries steadily, so the top names it
+within a few clocks of the frame's start.
+
+A region whose frame is not on the line frees only the entries that its
+staging takes ahead of the line: the descriptor and the first two data words
+of its next frame. It therefore sends at most 19 words (its 16 credits and
+those 3) until its frame starts, and while one frame is on the line the three
+other regions take at most 57 clocks of the add stream. Every other clock
+goes to the line's region whenever it has a word and a credit. A region
+without a credit, such as one whose frame waits for its shaper, takes no
+clock and delays no word of another region.
 
 A partition core or transmit reset empties the staging. The top, which
-asserts those resets, discards the rest of the frame it was sending and holds
-each credit counter of the partition at 0, ignoring ``add_credit``, until it
-releases the reset. Once the core side of a region's staging link runs, the
-partition grants that region 16 credits, one pulse per core cycle, and then
-one per entry freed. It grants nothing while the link is down, and a word
-that reaches a link that is down is not taken and returns no credit. There is
-no fixed wait, and credits returned by the old link are never counted.
+asserts those resets, stops the add stream as under "Where requests meet" and
+holds each credit counter of the partition at 0, ignoring ``add_credit``,
+until it releases the reset. Once the core side of a region's staging link
+runs, the partition grants that region 16 credits, one pulse per core cycle,
+and then one per entry freed. It grants nothing while the link is down, and
+a word that reaches a link that is down is not taken and returns no credit.
+There is no fixed wait, and credits returned by the old link are never
+counted.
 
 .. list-table::
    :header-rows: 1
@@ -1692,7 +1714,7 @@ of the line needs no rounding. A 512-byte frame then ends 6978 clocks
 
 Because a frame starts only at a credit of Lo or more, class A0 sends at most
 rate x t + M - Lo bytes in the t clocks after the raise, M being the largest
-class A frame. With Lo at least M (1616 against 512 at reset) it never runs
+class A0 frame. With Lo at least M (1616 against 512 at reset) it never runs
 ahead of its reservation, so reserved and unreserved traffic together stay
 within the line.
 
@@ -1774,14 +1796,14 @@ or a counter answers 11, and so does an address not in the table.
      - REGION_R0 to REGION_R3
      - top core
      - RW
-     - [8:0] region A words, [24:16] region B words, region C has
-       512 - A - B
-     - A 100, B 206 (C 206)
+     - [8:0] region A0 words, [18:10] region A1 words, [28:20] region B
+       words, region C has 512 - A0 - A1 - B
+     - A0 68, A1 36, B 204 (C 204)
    * - 0x08
      - MAX_LEN_AB
      - top core
      - RW
-     - [10:0] largest class A frame, [26:16] largest class B frame, in bytes
+     - [10:0] largest class A0 frame, [26:16] largest class B frame, in bytes
      - 512, 1616
    * - 0x09
      - MAX_LEN_C
@@ -1789,12 +1811,18 @@ or a counter answers 11, and so does an address not in the table.
      - RW
      - [10:0] largest class C frame, in bytes
      - 1616
+   * - 0x0A
+     - MAX_LEN_A1
+     - top core
+     - RW
+     - [10:0] largest class A1 frame, in bytes
+     - 256
    * - 0x10 to 0x13
      - ADD_DISCARDS_R0 to _R3
      - top core
      - RO
-     - [15:0] ingress frames of ringlet N discarded, at ingress, at a flush
-       or when the add stream stopped inside a frame
+     - [15:0] ingress frames of ringlet N discarded, at ingress, at a flush,
+       and each frame stopped inside when the add stream stopped
      - 0
    * - 0x14 to 0x17
      - RCV_DROPS_R0 to _R3
@@ -1804,11 +1832,14 @@ or a counter answers 11, and so does an address not in the table.
      - 0
 
 Each region must hold at least one largest frame of its class (W words, as
-under "Client streams"). With the reset values region A holds 100 words against
-W = 65, and regions B and C hold 206 words against W = 203. The add buffer and
-the ingress accounting of a ringlet take REGION_Rn and MAX_LEN_AB and
-MAX_LEN_C only while that ringlet is out of service, which includes the restart
-after ``por_n``. A new value therefore applies to a ringlet after it has been
+under "Client streams"). At reset W is 65 for A0, 33 for A1 and 203 for B and
+C, 504 of the 512 words, against regions of 68, 36, 204 and 204 words. With
+class A0 at 512 bytes and classes B and C at 1616, region A1 can have at most
+512 - 65 - 203 - 203 = 41 words, so an A1 frame can be at most 320 bytes. A
+larger A1 setting needs a smaller B or C setting. The add buffer and the
+ingress accounting of a ringlet take REGION_Rn and the MAX_LEN registers only
+while that ringlet is out of service, which includes the restart after
+``por_n``. A new value therefore applies to a ringlet after it has been
 taken out of service and restarted, and its queued frames are discarded then.
 
 OOS_STATUS and the counters reach the top node as snapshots of the top core
@@ -1930,7 +1961,7 @@ phase when it is faster than 13.74 ns.
      - after core edge 13 to 18
      - low, no beat taken
    * - ``s_axis_send``
-     - the three bits of each ringlet first 1
+     - the four bits of each ringlet first 1
      - after core edge 32 to 34 (R + 2)
      - 0
    * - ``s_axis_*``
@@ -2043,10 +2074,10 @@ leaves on ``add_*`` three core clocks after the first credit.
      - byte 0 sampled at receive edge 78 or later (boundary 71 to 78)
      - edge 70 or earlier: ignored
    * - core
-     - first ``add_credit`` pulse, 111, then one on each of the next 15
+     - first ``add_credit`` pulse, 1111, then one on each of the next 15
        core clocks
      - after core edge 106 or 107
-     - 000
+     - 0000
    * - core
      - first word of a waiting frame on ``add_*``
      - after core edge 109 or 110
@@ -2056,9 +2087,9 @@ leaves on ``add_*`` three core clocks after the first credit.
      - after core edge 162 or 163
      - masked
    * - transmit
-     - first ``add_credit`` pulse, 111, then 16 in all as above
+     - first ``add_credit`` pulse, 1111, then 16 in all as above
      - after core edge 110 to 113
-     - 000
+     - 0000
    * - transmit
      - first word of a waiting frame on ``add_*``
      - after core edge 113 to 116
@@ -2105,7 +2136,7 @@ R + 2, and ``rcv_*`` and ``fair_*`` are unmasked after R + 65.
      - at or after
      - before
    * - ``s_axis_send``
-     - the three bits of ringlet N first 1
+     - the four bits of ringlet N first 1
      - after core edge 128 to 130
      - 0
    * - ``s_axis_*``
@@ -2122,9 +2153,9 @@ R + 2, and ``rcv_*`` and ``fair_*`` are unmasked after R + 65.
      - byte 0 sampled at ring edge 21 + N or later
      - edge 17 + N or earlier: 01
    * - ``add_credit``
-     - first pulse, 111
+     - first pulse, 1111
      - after core edge 140 to 142
-     - 000
+     - 0000
    * - ``rcv_*`` of ringlet N
      - unmasked, copied frames reach ``m_axis`` again
      - after core edge 191 to 193
@@ -2150,10 +2181,11 @@ Where requests meet
        send")
    * - ingress frame to an out-of-service ringlet
      - accepted, discarded and counted
-   * - out-of-service request while a frame of that ringlet is being added
-     - the rest of that frame and every queued frame of the ringlet in the add
-       buffer are discarded and counted, and if the frame has started on the
-       wire it ends with the abort code
+   * - out-of-service request while frames of that ringlet are being added
+     - the rest of each frame being added (one per region at most) and every
+       queued frame of the ringlet in the add buffer are discarded and
+       counted, and a frame that has started on the wire ends with the abort
+       code
    * - register access to a domain in reset or not loaded
      - status 01, nothing written, read data 0 from a partition node
    * - write to REGION_Rn or MAX_LEN while the ringlet is in service
@@ -2189,10 +2221,17 @@ Where requests meet
      - the domain is held in reset while either asks
    * - OOS_REQ bit cleared before its ringlet is out of service
      - the sequence finishes taking the ringlet out, then restarts it
-   * - SOFT_RESET core or tx bit set while a frame is on the add stream
-     - if its descriptor was sent, the rest of the frame is read out, dropped
-       and counted, and if not, the frame waits in the add buffer and is sent
-       whole once the partition's grants arrive after the release
+   * - SOFT_RESET core or tx bit set while frames are on the add stream
+     - in every region whose frame the top has begun to read from its add
+       buffer, the rest of that frame is read out, dropped and counted once
+       in ADD_DISCARDS_Rn, up to four frames at once. A frame whose descriptor
+       was sent is always among them. A frame whose descriptor was not sent is
+       either among them or waits in the add buffer and is sent whole once the
+       partition's grants arrive after the release
+   * - an A1 add frame held by its shaper, or by the STQ at full, while A0
+       add frames wait
+     - A0 frames leave as their own shaper allows, because each class has a
+       staging FIFO and a selection row of its own
    * - ``rcv_*`` mask clears while the partition is inside a copied frame
      - the tail is dropped without a count
    * - ``rN_los`` while the ringlet is out of service

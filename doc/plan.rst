@@ -313,7 +313,8 @@ Units, west to east in the unmirrored copy:
        a length word per frame, low, medium, high and full thresholds
    * - ``rlt_add_stage``
      - core to tx
-     - add staging per class (A, B, C), 16 entries each, with credit return
+     - add staging per region (A0, A1, B, C), 16 entries each, each with its
+       own credit loop, and one credit-return crossing with four counts
    * - ``rlt_fair_cross``
      - core to tx, tx to core
      - FIFOs (depth 4) for the advertised, partner and received fair rates
@@ -438,19 +439,19 @@ row that can start:
      - PTQ (stored, or the bypass)
      - a class A transit frame is ready
    * - 4
-     - add A0
+     - add A0, from region A0
      - passA0
    * - 5
-     - add A1
+     - add A1, from region A1
      - passA1, STQ below full
    * - 6
      - STQ
      - STQ at or above high, passD
    * - 7
-     - add B (committed)
+     - add B (committed), from region B
      - passB, STQ below high
    * - 8
-     - add B (above committed) or add C
+     - add B (above committed) from region B, or add C from region C
      - passD, add limit not reached, STQ below high
    * - 9
      - STQ
@@ -458,8 +459,8 @@ row that can start:
 
 The next frame is chosen in the cycle after the last byte of the current one
 has been taken, so frames leave back to back with no idle byte between them.
-Region A is one FIFO, so a frame of either A class at its head waits for its
-own shaper and holds back the frame behind it. The STQ conditions use
+Each add class has its own staging region and its own row, so the head of
+region A0 never waits on the head of another class. The STQ conditions use
 threshold flags registered a clock earlier, so they lag the STQ by one
 transmit clock, and a new shaper rate takes effect two clocks after it is
 loaded.
@@ -473,10 +474,6 @@ code. A fairness frame waits for the next boundary like any other and is not
 sent while out of service. An add frame whose staged words run dry ends with
 the abort code. Out of service cuts an add frame on the wire in this way,
 because the top stops the add stream and discards the rest of the frame.
-
-Region A is an open weakness. An A1 frame held by its shaper delays every A0
-frame behind it, so A0 can fall well below its committed rate while A1 is
-backlogged (DR-13 in the design review).
 
 Shapers
 -------
@@ -775,7 +772,7 @@ Top level
        class, a reservation per region, an ingress FIFO of 28 beats
    * - ``mac_add_buf`` x4
      - core
-     - one 512x64 per ringlet, per-class regions set by register, a length
+     - one 512x64 per ringlet, four class regions set by register, a length
        word per frame, a read slot every 8 cycles for the partition's staging
    * - ``mac_rcv_buf``
      - core
@@ -811,6 +808,45 @@ is discarded and counted, so ``tready`` never falls for one full region. The
 receive buffer is store and forward, so a frame cut by a reset is dropped
 there and does not reach the client.
 
+Add buffer
+----------
+
+Each ringlet's add buffer is one 512x64 SRAM with four regions, A0 from word
+0, then A1, B and C up to word 511, sized by REGION_Rn. A frame is stored as a
+length word followed by the client's bytes as given. The partition writes the
+class into byte 1 and the HEC, so the add buffer does not. Ingress writes
+have the SRAM first, and a waiting read is forced through after seven cycles,
+so reads get a slot at least every eight cycles.
+
+Each region has a read context that works on one frame at a time. A context
+may fetch an SRAM word only when its region holds a staging credit for every
+add-stream word that the SRAM word gives: one for the length word, which
+becomes the descriptor, and up to four for a data word. The credits are
+taken at the fetch, so a fetched word never waits for a credit, and no word
+waits on another region's shaper. Among the contexts that may fetch, the read
+slot goes to the line's region first, then to A0, A1, B and C.
+
+Fetched words wait in holds that the regions share, plus one hold that only
+the line's region may use, so the line's region can always fetch. The add
+stream sends one word a core clock from the holds, the line's region first,
+then A0, A1, B and C, and the words of one region in order. The line's region
+is defined under "Add stream" in the interface specification. The RTL chooses
+the hold sizes, but the region logic must cost far less than the 217
+registers a region had in release 1.0.1, where each region kept two 64-bit
+holds of its own.
+
+The line takes one SRAM word every 8 transmit clocks (102.9 ns, 11.8 core
+clocks). The line's region gets a read slot at least every eight core clocks
+even while ingress writes take seven cycles in eight, which is more than the
+line needs.
+
+The add stream stops while ``add_enable`` is low (the SOFT_RESET core or
+transmit bit, out of service, or a partition reset). Every context that has
+fetched its length word and not yet sent its last word is then stopped
+inside its frame. The rest of that frame is read out at the same pace and not
+sent, and each such frame counts once in ADD_DISCARDS_Rn, up to four at once.
+Words waiting in the holds are not sent.
+
 Reset of one domain alone
 =========================
 
@@ -832,9 +868,10 @@ Reset of one domain alone
      - The top masks ``rcv_*`` and ``fair_*`` of the partition and stops its
        add stream first. Add staging is emptied. A frame from the add
        staging that is on the wire ends with the abort code. The top
-       discards the rest of the frame it was sending and holds its credit
-       counters of the partition at 0. Frames still queued in the add buffer
-       are sent as the partition's grants arrive after the release.
+       discards the rest of every frame it had begun to read, as under "Add
+       buffer", and holds its credit counters of the partition at 0. Frames
+       still queued in the add buffer are sent as the partition's grants
+       arrive after the release.
    * - partition transmit
      - PTQ, STQ, staging and shaper state are lost. The receive side drops
        transit frames while the link is down. The top's add credits stay
@@ -854,9 +891,9 @@ Out of service and restart
 Writing a 1 to bit N of OOS_REQ takes ringlet N out of service, while the
 other three ringlets keep forwarding:
 
-#. Stop the ringlet's add stream at a word boundary, discard the rest of the
-   frame being sent and every queued frame of that ringlet in the add buffer,
-   and count them.
+#. Stop the ringlet's add stream at a word boundary, discard the rest of every
+   frame being read (one per region at most) and every queued frame of that
+   ringlet in the add buffer, and count them.
 #. Assert ``oos_req`` to the partition. The transmitter stops selecting,
    discards partly staged add frames that have not started, ends a
    cut-through frame with the abort code, lets a stored PTQ or STQ frame or a
@@ -1369,39 +1406,48 @@ The last recorded runs:
      - states
      - result
    * - reference model tests
-     - 88 cases
+     - 114 cases
      - 
-     - 88 passed
+     - 114 passed
    * - ``crossing`` (transit)
      - 2 entries, 2-bit pointers, 3 frames of 2 entries, 2 resets
      - 6,170
      - no error, liveness proved
    * - ``crossing_staging``
-     - as above, credits of 2
-     - 6,933
+     - as above, credits of 2 taken at the fetch, words held until sent
+     - 8,336
      - no error, liveness proved
    * - ``tx_select``
      - see below
-     - 1,847,272
-     - no error, 146 s
+     - 1,880,348
+     - no error, 156 s
    * - ``cfg_load``
      - 3 word versions, 2 writes, 2 domain resets after power-up
      - 3,132
      - no error, liveness proved
    * - ``crossing_view_down``, ``crossing_staging_view_down`` (controls)
      - the crossing models with the old link
-     - 723, 736
+     - 723, 1,071
      - each stops at its CX-1 error
+   * - ``crossing_staging_held`` (control)
+     - held add words kept when the add stream stops
+     - 1,460
+     - stops at the credit invariant
    * - ``tx_select_stale`` (control)
      - selection from the registered credit
-     - 345
+     - 609
      - stops at the CX-3 error
+   * - ``tx_select_shared_a`` (control)
+     - A0 and A1 in one staging FIFO, as in release 1.0.1
+     - 597
+     - stops at the A0 error of DR-13
    * - ``cfg_load_ack_cleared`` (control)
      - the domain's answer cleared by a domain reset
      - 1,783
      - stops at the CX-4 error
 
-All of these come from run model-final, in which ``make model`` passed.
+These come from ``make model`` on the release 1.1 models with 4 threads, in
+which every model passed and every control stopped at its own error.
 
 Findings:
 
@@ -1419,6 +1465,16 @@ Findings:
 * CX-3 (selection). Selecting on the registered credit instead of the credit
   after this cycle's update starts an A0 frame without credit. The same-cycle
   update of the plan passes.
+* DR-13 (selection). With A0 and A1 in one staging FIFO, an A0 frame with
+  credit waits behind an A1 frame held by its shaper or by the STQ at full.
+  With a staging region and a row for each class, ``tx_select`` checks at
+  every selection that an A0 frame with credit is taken unless a fairness
+  frame or the PTQ goes first.
+* Held add words. The top takes a staging credit when it fetches a word, so
+  a word still held when the add stream stops carries a credit of the old
+  link. Sent after the restart, it overfills the staging, which the
+  ``crossing_staging_held`` control shows. The holds are therefore emptied
+  whenever the add stream stops.
 
 The models' writer had to decide the bypass rule and the fairness-frame timing
 under "Transmit selection", the unspecified fairness-frame fields (fe 0,
@@ -1436,20 +1492,36 @@ What the models leave out:
   the write side's view of the read pointer. The transmit side's separate
   credit FIFO is safe because the top counts only credits granted after the
   link is up.
+* ``crossing_staging`` is the loop of one region. The four regions have a FIFO,
+  a link and a credit count each, and meet only in the resets they share,
+  which the model's resets stand for, on the add stream and in the return
+  crossing that carries their four counts. The last two are left out, and so
+  are the order of regions on the add stream and the read slot, which only
+  the Python model covers. The top's holds are one count of words fetched on
+  a credit.
 * ``tx_select`` uses credits in thirds of a byte, A0 and A1 at 1/3 of the line
-  and D at 2/3, a credit floor of -8 units, frames of one or two bytes, a PTQ
-  of 2 frames and an STQ of 3 with thresholds 1, 2 and 3. Class B is left out
-  because its rows repeat those of A1 and C. The committed shapers pass at 0
-  and D at one byte, which stand for the low limit. Its liveness pass ran past five
-  minutes and was cut, so progress is checked only as PTQ progress at each
-  selection.
+  and D at 2/3, a credit floor of -8 units, a PTQ of 2 frames and an STQ of 3
+  with thresholds 1, 2 and 3. Each of the add regions A0, A1 and C has one
+  staged frame at a time. A0 frames are one or two bytes and A1 frames two,
+  because a short A1 frame adds no case that A0 does not have. Class B is left
+  out because its rows repeat those of A1 and C. The committed shapers pass at
+  0 and D at one byte, which stand for the low limit. Its liveness pass ran
+  past five minutes and was cut, so progress is checked only as PTQ and A0
+  progress at each selection.
 * ``cfg_load`` takes words as versions and models both two-flop
   synchronizers flop by flop with freely interleaved edges. Ring resets, the
   domain's reset synchronizer and a stopped clock beyond what interleaving
   gives are left out.
 * The Python model leaves out byte timing across clocks, the SRAM read
   pipeline, register ring packets, scan and the counters other than the
-  receive ones.
+  receive ones. Its add stream (``AddStream``) fetches, holds and sends words
+  by the rules under "Add buffer", but without the SRAM's read latency or
+  the RTL's hold sizes, and ingress writes appear only as cycles in which the
+  SRAM is busy. Its transmitter takes staged add frames whole, so a frame that
+  runs dry is modelled only at out of service. The tests of the add stream
+  pass with a fixed order A0, A1, B, C as well, so they do not show that the
+  line's region must come first. They fail when words are fetched before
+  their credits.
 
 Each counterexample is a test:
 
@@ -1480,6 +1552,14 @@ Each counterexample is a test:
      - A0 rate 1/8 of the line, back-to-back 24-byte A0 add frames for 100,000
        transmit clocks. A0 bytes on the wire stay at most rate x clocks plus
        the high limit plus 24.
+   * - DR-13
+     - A0 and A1 add frames backlogged, A1 held by its shaper (RATE_A1 1/8)
+       and then by the STQ at full. A0 sends at least its committed bytes in
+       every window ("A0 under a held A1" in the own benches of both levels).
+   * - held add words
+     - A SOFT_RESET core or transmit bit while frames of all four regions are
+       on the add stream. Every frame stopped inside counts once in
+       ADD_DISCARDS_Rn, and no staging overfills after the release.
 
 Verification
 ============
@@ -1517,7 +1597,7 @@ of its own ringlet. Nothing of the other three ringlets may be lost.
      - each receive clock stopped with ``rN_los`` and restarted at random
        phase, then each ringlet out of service and back, a 1616-byte frame
        exactly 512 periods after each restart, programmed values checked.
-       After every restart the ringlet's three ``s_axis_send`` bits must
+       After every restart the ringlet's four ``s_axis_send`` bits must
        first be 1 after core edge 128 to 130, counted from the ring edge
        that samples byte 0 of the OOS_REQ write.
    * - ``+test=resets +seed=4``
