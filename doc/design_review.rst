@@ -7,9 +7,14 @@ finding was worked through as a concrete case, and only faults that could be
 shown were kept. The plan was then changed. Rows DR-1 to DR-12 come from the
 first review of the whole plan, and rows R2-1 to R2-5 from a second review of
 the plan as changed by the first. Row DR-13 was found by the testbench once
-the RTL ran, and it is still open. Rows CR-1 to CR-9 come from a review of
-the routed design and its bench at closure, and from the probes that the new
-benches and the completed specification made.
+the RTL ran, and release 1.1 closes it. Rows CR-1 to CR-9 come from a review
+of the routed design and its bench at closure, and from the probes that the
+new benches and the completed specification made. Rows DR-14 to DR-18 come
+from the review of the release 1.1 change.
+
+The release 1.1 change was reviewed before design work, against the plan and
+the RTL of release 1.0.1. The area figures in DR-15 and DR-16 are estimates
+from register counts, not from synthesis of the changed design.
 
 Severity is high where frames are lost, duplicated or misrouted, or the block
 hangs, medium where a target or a check fails, and "not a fault" where the case
@@ -214,9 +219,67 @@ was shown to pass.
        With RATE_A1 1/8 and A1 backlogged, A0 got 512 bytes in 4000 clocks
        against a committed quarter of 1000 (run bench-region-a).
      - medium
-     - still open. The plan keeps one FIFO for region A.
-     - none. ``+test=fairness`` adds A0, B and C only, so it does not show
-       the case
+     - Release 1.1 keeps A0 and A1 apart from the client port to transmit
+       selection. Each class has its own add region, staging FIFO and
+       selection row, so the A0 head never waits on another class.
+     - "A0 under a held A1" in the own benches of both levels, ``FIGURE
+       a0_committed_permille``, goal at least 1000. The Murphi ``tx_select``
+       model and its control ``tx_select_shared_a``
+   * - DR-14
+     - The read slot of the add buffer goes to the lowest-numbered region
+       that wants one. While a long frame of a higher-numbered region is on
+       the line and ingress writes take seven SRAM cycles in eight, the
+       other regions' reads take the slots and the line's staging can run
+       dry, so the frame ends with the abort code.
+     - high
+     - The read slot and the add stream serve the line's region first, then
+       A0, A1, B and C. The line's region is the region of the latest credit
+       pulse.
+     - "line's region starved" in the own benches of both levels
+   * - DR-15
+     - A fourth staging region costs the partition about a third of
+       ``rlt_add_stage`` (441 registers, about 34,600 um² of cells), which
+       takes the placed partition from about 53% to about 56%, outside
+       52 +- 2% in the present outline.
+     - medium
+     - The outlines are derived again from the placed area at 52%, with the
+       height kept.
+     - the floorplan check on the placed release 1.1 partition, and the
+       outline goals
+   * - DR-16
+     - As sketched, the four regions share their holds to save area. A region
+       whose frame waits for its shaper fills the shared holds with fetched
+       words that wait for credit, and the line's region can no longer
+       fetch, so A0 waits on A1 again as in DR-13. Kept per region as in
+       release 1.0.1 (217 registers a region, two 64-bit holds among them),
+       the fourth region adds 868 registers to the top, about 4,300 logic
+       cells at the add buffers' ratio, which takes the top over its ceiling
+       of 39,000 logic cells (37,798 in release 1.0.1).
+     - high as sketched, medium as planned
+     - A context fetches only with a staging credit for every word it
+       fetches, taken at the fetch, so no fetched word waits. The line's
+       region keeps a hold of its own beside the shared holds.
+     - "A0 under a held A1" on the release 1.1 RTL, with its shared holds,
+       and the synthesis count by unit (``mac_add_buf`` registers)
+   * - DR-17
+     - Pins placed from a sorted list of names put ``s_axis_send[15:12]`` and
+       ``add_credit[3]`` among the existing pins and shift the order of
+       release 1.0.1 that the chip's floorplan relies on.
+     - medium
+     - Pins follow the pin order of release 1.0.1, and the new pins go at
+       the ends of their groups (the south client group and the partition's
+       ``add_*`` group).
+     - the pin-order check against the order of release 1.0.1
+   * - DR-18
+     - One class A largest-frame field serves A0 and A1. At 512 bytes each,
+       the four regions need 65 + 65 + 203 + 203 = 536 words, so no layout of
+       the 512 words holds a largest frame of every class.
+     - medium
+     - MAX_LEN_A1 gives A1 a field of its own, 256 bytes at reset, so the
+       reset layout needs 65 + 33 + 203 + 203 = 504 words. With B and C at
+       1616 bytes an A1 frame can be at most 320 bytes.
+     - the register run over the reset values, and the A0 frame-length
+       sweep to 512 bytes in every allowed layout
    * - CR-1
      - The first class A0 frame after RATE_A0 is raised from 0 leaves about
        88 us late on every ringlet, and the bench allowed 100 us for it.
@@ -301,3 +364,8 @@ padding, the forwarded clock from the output registers' tree level, the
 rounding direction of committed and unreserved rates, partner defaults while a
 partner is in reset, the ring master in the north margin with the ring running
 down the stack, and the receive buffer as two banks interleaved by address.
+Release 1.1 also took in without a row: ADD_DISCARDS counting every frame
+stopped inside when the add stream stops (the count of such frames in one
+cycle wrapped at four), the twelve send bits of release 1.0.1 that change
+meaning, the third boundary of REGION_Rn, and the add-stream text, which now
+gives its bound for four regions with the line's region first.
