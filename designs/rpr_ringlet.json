@@ -88,14 +88,14 @@
       "+test=traffic +seed=6",
       "+test=receive +seed=2",
       "+test=receive +seed=8",
-      "+test=ring +seed=3 +ring_head_loss",
-      "+test=ring +seed=12",
+      "+test=ring +seed=3 +ring_head_loss +then_seed=12",
       "+test=resets +seed=4",
       "+test=resets +seed=9",
-      "+test=oos +seed=5",
-      "+test=oos +seed=3",
+      "+test=oos +seed=5 +then_seed=3",
       "+test=fairness +seed=6",
-      "+test=fairness +seed=13"
+      "+test=fairness +seed=13",
+      "+test=a0_held +seed=1",
+      "+test=line_region +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -157,6 +157,12 @@ plusargs = ["+test=workload +seed=1", "+test=latency +seed=2", "+test=clock_stop
             "+test=fairness +seed=5", "+test=registers +seed=6", "+test=errors +seed=7", "+test=lengths +seed=8",
             "+test=oos +seed=4", "+test=copy_burst +seed=10", "+test=resets +seed=10", "+test=oos +seed=18"]
 
+# GOALS
+# Reserved A0 bandwidth must not depend on what another class is waiting for.
+[[goal]]
+figure = "bench_a0_committed_permille"
+min = 1000
+
 # IR DROP FEEDS
 # The top feeds the TopMetal1 straps through vias from its TopMetal2 straps,
 # every 75.6 um, and each pair below is such a crossing. They are those of

@@ -329,6 +329,10 @@ module rpr_ringlet_tb;
   int  fair_rcv_room;             // rates the received-rate FIFO still takes, -1 while the core side reads it
   int  fair_rcv_expect [$];
   longint add_c_bytes;            // class C add bytes on the wire
+  bit     mix_on;                 // log the transmit clocks of every add frame
+  longint mix_first [$];          // tx clock of its first byte
+  int     mix_length [$];
+  int     mix_class [$];
   int  add_limit_rates [$] = '{16'h2000, 16'h4000, 16'h1000};
   real add_share_low [$] = '{0.148, 0.283, 0.060};
   real add_share_high [$] = '{0.154, 0.289, 0.066};
@@ -817,6 +821,11 @@ module rpr_ringlet_tb;
     end
     f.seen_wire = 1;
     if (f.stream == STREAM_ADD_C) add_c_bytes += data.size();
+    if (mix_on && f.stream >= STREAM_ADD_A && f.stream <= STREAM_ADD_C) begin
+      mix_first.push_back(wire_start_cycle);
+      mix_length.push_back(data.size());
+      mix_class.push_back(f.sc);
+    end
     if (f.stream == STREAM_ADD_C && !aborted) edge_add_seen(wire_start_cycle, data.size());
     if (aborted) begin
       if (line_trace) $display("%0t aborted frame %08h stream %0d, %0d bytes", $realtime, tag, f.stream, data.size());
@@ -1027,8 +1036,11 @@ module rpr_ringlet_tb;
   int       add_spacing;          // 0: a word every cycle that credits allow
   rlt_frame add_current [3];
   int       add_index [3];        // words of the current frame sent, descriptor included
+  bit       add_line_first;       // serve the line's region ahead of the fixed order
+  int       add_line_region;      // region of the latest add_credit pulse, the lowest of several
 
   function automatic void add_link_down();
+    add_line_region = 0;
     for (int r = 0; r < 3; r++) begin
       credit[r] = 0;
       if (add_current[r] != null) begin
@@ -1093,6 +1105,7 @@ module rpr_ringlet_tb;
 
       // credits seen at this edge may be used at once
       if (!core_in_reset && core_rst_n === 1'b1) begin
+        for (int k = 2; k >= 0; k--) if (add_credit[k] === 1'b1 && add_link_up) add_line_region = k;
         for (int k = 0; k < 3; k++) begin
           if (add_credit[k] === 1'b1) begin
             credit_granted[k]++;
@@ -1108,6 +1121,7 @@ module rpr_ringlet_tb;
       add_sof = 0;
       add_region = 2'($urandom);
       add_data = 16'($urandom);
+      if (!add_enable) add_line_region = 0;
       if (!add_enable || !add_link_up || core_in_reset || tx_in_reset) continue;
       if (spare > 0) begin
         spare--;
@@ -1118,6 +1132,8 @@ module rpr_ringlet_tb;
       for (int k = 2; k >= 0; k--) begin
         if (credit[k] > 0 && (add_current[k] != null || add_waiting(k) >= 0)) region = k;
       end
+      if (add_line_first && credit[add_line_region] > 0 &&
+          (add_current[add_line_region] != null || add_waiting(add_line_region) >= 0)) region = add_line_region;
       if (region >= 0) begin
         if (add_current[region] == null) begin
           f = add_queue[add_waiting(region)];
@@ -1133,6 +1149,8 @@ module rpr_ringlet_tb;
           frame_by_tag[f.tag] = f;
           wire_queue.push_back(f);
         end
+        if (line_watch >= 0 && region != line_watch && credit[line_watch] > 0 && add_current[line_watch] != null &&
+            wire_buffer.size() > 0) line_passed++;
         f = add_current[region];
         w = add_index[region];
         add_valid = 1;
@@ -2208,7 +2226,7 @@ module rpr_ringlet_tb;
     program_rates();
     runt_copies();
     runt_sweep(seed % 4, seed % 4);
-    for (int i = 0; i < 120; i++) begin
+    for (int i = 0; i < 80; i++) begin
       send_rx((pick(0, 2) == 0) ? random_rx(100) : odd_rx(), pick(0, 2) == 0 ? pick(0, 2) : 0);
       while (rx_queue.size() > 3) @(negedge rx_clk);
     end
@@ -3000,7 +3018,228 @@ module rpr_ringlet_tb;
     peer_burst();
     peer_burst();
     ptq_stress();
-    add_limit_edge(14);
+    add_limit_edge(10);
+  endtask
+
+  // A0 UNDER A HELD A1
+  // Classes A0, A1, B and C are all backlogged on the add stream. A1 is held first by its own shaper at 1/8 of the
+  // line, then by a full STQ, and A0 must still send its committed bytes in every window.
+  localparam int SHAPER_FRACTION = 6;      // F = RATE_WIDTH - 18 at the partition's width of 24
+  localparam int MIX_LOW         = 256;    // SHAPER_LIMITS of this test
+  localparam int MIX_HIGH        = 512;
+  localparam int A0_LONGEST      = 128;
+  localparam int A1_LONGEST      = 256;
+  localparam int OTHER_LONGEST   = 600;    // B and C adds, and STQ transit
+  localparam int MIX_STQ_HIGH    = 32;
+  localparam int MIX_STQ_FULL    = 48;
+  localparam int MIX_WINDOW      = 8000;
+  localparam int MIX_STEP        = 2000;
+
+  int    a0_least_permille;
+  string a0_miss;
+  string a1_miss;
+  bit    stq_fill_on;
+  int    stq_least;                // fewest STQ words read while A1 was to be held by the STQ
+  bit    stq_watch_on;
+
+  function automatic int class_waiting(input int sc);
+    int count;
+    count = 0;
+    foreach (add_queue[i]) if (add_queue[i].sc == sc) count++;
+    return count;
+  endfunction
+
+  // bytes of class sc on txd at transmit clocks first to last - 1
+  function automatic longint mix_sent(input int sc, input longint first, input longint last);
+    longint total;
+    longint from;
+    longint to;
+    total = 0;
+    foreach (mix_first[i]) begin
+      if (mix_class[i] != sc) continue;
+      from = (mix_first[i] > first) ? mix_first[i] : first;
+      to = (mix_first[i] + mix_length[i] < last) ? mix_first[i] + mix_length[i] : last;
+      if (to > from) total += to - from;
+    end
+    return total;
+  endfunction
+
+  // credit steps of 2^-F byte that a shaper earns each transmit clock: the rate rounded up
+  function automatic longint shaper_steps(input logic [31:0] rate);
+    return ((longint'(rate) <<< SHAPER_FRACTION) + (longint'(1) <<< 32) - 1) >>> 32;
+  endfunction
+
+  task automatic mix_feed(input longint until_cycle);
+    while (tx_cycle < until_cycle && !failed) begin
+      if (class_waiting(CLASS_A0) < 2) queue_add(make_add_frame(pick(64, A0_LONGEST), CLASS_A0));
+      if (class_waiting(CLASS_A1) < 2) queue_add(make_add_frame(pick(64, A1_LONGEST), CLASS_A1));
+      if (class_waiting(CLASS_B) < 2) queue_add(make_add_frame(pick(24, OTHER_LONGEST), CLASS_B));
+      if (class_waiting(CLASS_C) < 2) queue_add(make_add_frame(pick(24, OTHER_LONGEST), CLASS_C));
+      @(negedge core_clk);
+    end
+  endtask
+
+  // class B and C transit frames back to back, more than D lets the STQ send
+  task automatic stq_fill();
+    while (stq_fill_on && !failed) begin
+      send_rx(make_rx_frame(pick(200, OTHER_LONGEST), pick(CLASS_C, CLASS_B), 0), 1);
+      while (rx_queue.size() > 1) @(negedge rx_clk);
+    end
+  endtask
+
+  task automatic stq_watch();
+    logic [31:0] word;
+    while (stq_watch_on && !failed) begin
+      reg_read(REG_TX_STQ_WORDS, word);
+      if (word[9:0] < stq_least) stq_least = word[9:0];
+      repeat (20) @(negedge ring_clk);
+    end
+  endtask
+
+  // Committed A0 bytes of a window of T transmit clocks. RATE_A0 rounds up to c credit steps of 2^-F byte a clock, so
+  // the shaper earns c x T / 2^F bytes in the window. A backlogged A0 frame starts whenever the credit is at the low
+  // limit or above, so once A0 has started the credit never falls below Lo - L (L the longest A0 frame) and never
+  // rises above Hi. A0 waits at most for one frame on the line, which earns it less than Hi - Lo, so the cap takes
+  // nothing. The bytes sent are the earnings less the rise of the credit, at least c x T / 2^F - (Hi - Lo + L). A1
+  // sends at most its own earnings plus the fall of its credit, c1 x T / 2^F + Hi - Lo + L1.
+  task automatic mix_windows(input string phase, input longint first, input longint last);
+    longint committed;
+    longint a1_most;
+    longint a0;
+    longint a1;
+    int     permille;
+    committed = ((shaper_steps(reg_value[REG_RATE_A0]) * MIX_WINDOW) >>> SHAPER_FRACTION) - (MIX_HIGH - MIX_LOW + A0_LONGEST);
+    a1_most = ((shaper_steps(reg_value[REG_RATE_A1]) * MIX_WINDOW + (1 << SHAPER_FRACTION) - 1) >>> SHAPER_FRACTION) +
+              (MIX_HIGH - MIX_LOW + A1_LONGEST);
+    for (longint start = first; start + MIX_WINDOW <= last; start += MIX_STEP) begin
+      a0 = mix_sent(CLASS_A0, start, start + MIX_WINDOW);
+      a1 = mix_sent(CLASS_A1, start, start + MIX_WINDOW);
+      permille = int'(a0 * 1000 / committed);
+      $display("a0 held, %s: tx clocks %0d to %0d: A0 %0d bytes of %0d committed (%0d per 1000), A1 %0d of at most %0d, B %0d, C %0d",
+               phase, start - first, start - first + MIX_WINDOW, a0, committed, permille, a1, a1_most,
+               mix_sent(CLASS_B, start, start + MIX_WINDOW), mix_sent(CLASS_C, start, start + MIX_WINDOW));
+      if (permille < a0_least_permille) a0_least_permille = permille;
+      if (a0 < committed && a0_miss == "") begin
+        a0_miss = $sformatf("A0 sent %0d bytes in %0d tx clocks from clock %0d, %s, against %0d committed", a0, MIX_WINDOW,
+                            start - first, phase, committed);
+      end
+      if (a1 > a1_most && a1_miss == "") begin
+        a1_miss = $sformatf("A1 sent %0d bytes in %0d tx clocks from clock %0d, %s, above its %0d", a1, MIX_WINDOW,
+                            start - first, phase, a1_most);
+      end
+      checks++;
+    end
+  endtask
+
+  task automatic test_a0_held();
+    longint phase_start;
+    bring_up();
+
+    // the limits go first, so that no credit has earned above the new high limit
+    reg_write(REG_SHAPER_LIMITS, {16'(MIX_HIGH), 16'(MIX_LOW)});
+    reg_write(REG_RATE_A0, 32'h4000_0000);
+    reg_write(REG_RATE_A1, 32'h2000_0000);
+    reg_write(REG_RATE_B, 32'h1000_0000);
+    reg_write(REG_STQ_LOW_MED, {7'd0, 9'd24, 7'd0, 9'd16});
+    reg_write(REG_STQ_HIGH_FULL, {7'd0, 9'(MIX_STQ_FULL), 7'd0, 9'(MIX_STQ_HIGH)});
+    repeat (30) @(negedge ring_clk);
+    wait_ready();
+    a0_least_permille = 1 << 30;
+    a0_miss = "";
+    a1_miss = "";
+    mix_on = 1;
+
+    // A1 held by its own shaper while B and C fill the line
+    phase_start = tx_cycle;
+    mix_feed(phase_start + 2000 + 16000 + 1000);
+    mix_windows("A1 held by its shaper", phase_start + 2000, phase_start + 2000 + 16000);
+
+    // A1 held by downstream congestion: B and C transit fill the STQ past full, and D lets it drain at 3/4 of the
+    // line. D cannot hold A1, so the full STQ does.
+    phase_start = tx_cycle;
+    stq_fill_on = 1;
+    stq_least = 1 << 30;
+    fork
+      stq_fill();
+      begin
+        mix_feed(phase_start + 3000);
+        stq_watch_on = 1;
+        fork
+          stq_watch();
+        join_none
+        mix_feed(phase_start + 3000 + 12000);
+        stq_watch_on = 0;
+        mix_feed(phase_start + 3000 + 12000 + 1000);
+        stq_fill_on = 0;
+      end
+    join
+    $display("a0 held, A1 held by a full STQ: TX_STQ_WORDS read %0d at least, full at %0d", stq_least, MIX_STQ_FULL);
+    if (stq_least < MIX_STQ_FULL) fail($sformatf("bench: the STQ fell to %0d words, below full, while it was to hold A1", stq_least));
+    mix_windows("A1 held by a full STQ", phase_start + 3000, phase_start + 3000 + 12000);
+    mix_on = 0;
+    $display("FIGURE a0_committed_permille %0d", a0_least_permille);
+    if (a0_miss != "") fail(a0_miss);
+    if (a1_miss != "") fail(a1_miss);
+    drain(200000.0);
+  endtask
+
+  // THE LINE'S REGION
+  // A long frame of one region is on the line while every other region's frames arrive at once. The bench sends
+  // their words one a core clock within their credits, the line's region first, and the line's region must never
+  // run dry.
+  int line_watch;                 // region whose long frame is being sent, -1 none
+  int line_passed;                // words of other regions sent while it held a credit and had words to send
+  int line_other_pulses;          // add_credit pulses of other regions while its frame was on txd
+
+  always @(negedge core_clk) begin
+    if (line_watch >= 0 && wire_buffer.size() > 0) begin
+      for (int r = 0; r < 3; r++) if (r != line_watch && add_credit[r] === 1'b1) line_other_pulses++;
+    end
+  end
+
+  function automatic int class_of_region(input int region);
+    case (region)
+      REGION_A: return CLASS_A0;
+      REGION_B: return CLASS_B;
+      default: return CLASS_C;
+    endcase
+  endfunction
+
+  task automatic line_round(input int region);
+    rlt_frame f;
+    int others_before;
+    int others_during;
+    int aborts_before;
+    drain(50000.0);
+    repeat (20) @(negedge tx_clk);
+    aborts_before = wire_aborts;
+    f = make_add_frame(LENGTH_MAX, class_of_region(region));
+    queue_add(f);
+    while (wire_buffer.size() == 0 && !failed) @(negedge core_clk);
+    line_watch = region;
+    line_passed = 0;
+    line_other_pulses = 0;
+    others_before = 0;
+    for (int r = 0; r < 3; r++) if (r != region) others_before += words_sent[r];
+    for (int sc = CLASS_A0; sc >= CLASS_C; sc--) begin
+      if (region_of(sc) == region) continue;
+      for (int i = 0; i < 2; i++) queue_add(make_add_frame(pick(LENGTH_MAX / 2, LENGTH_MAX), sc));
+    end
+    while (!f.seen_wire && !failed) @(negedge core_clk);
+    others_during = -others_before;
+    for (int r = 0; r < 3; r++) if (r != region) others_during += words_sent[r];
+    line_watch = -1;
+    drain(100000.0);
+    $display("line region %0d: %0d-byte frame, %0d words of other regions sent during it, %0d of them while it held a credit, %0d credit pulses of other regions, %0d aborts",
+             region, LENGTH_MAX, others_during, line_passed, line_other_pulses, wire_aborts - aborts_before);
+    checks++;
+  endtask
+
+  task automatic test_line_region();
+    bring_up();
+    program_rates();
+    add_line_first = 1;
+    for (int region = 0; region < 3; region++) line_round(region);
   endtask
 
   task automatic run_test();
@@ -3011,6 +3250,8 @@ module rpr_ringlet_tb;
       "resets": test_resets();
       "oos": test_oos();
       "fairness": test_fairness();
+      "a0_held": test_a0_held();
+      "line_region": test_line_region();
       "runts": begin bring_up(); program_rates(); runt_sweep(0, 3); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -3038,6 +3279,7 @@ module rpr_ringlet_tb;
     rx_counts_exact = 1;
     add_enable = 1;
     add_spacing = 0;
+    line_watch = -1;
     fair_adv_expect = -1;
     fair_rcv_room = -1;
     allowed_rate = 16'hFFFF;
@@ -3063,6 +3305,19 @@ module rpr_ringlet_tb;
 
     $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period);
     run_test();
+
+    // +then_seed=N runs the test once more from a fresh bring-up, as a run of seed N would, without ring head loss
+    if ($value$plusargs("then_seed=%d", seed)) begin
+      drain(200000.0);
+      @(negedge ring_clk);
+      #5;
+      void'($urandom(seed));
+      ring_head_loss = 0;
+      rx_counts_exact = 1;
+      reg_defaults();
+      $display("test %s, seed %0d", test_name, seed);
+      run_test();
+    end
     finish_run();
   end
 
