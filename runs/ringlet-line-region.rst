@@ -1,0 +1,60 @@
+=====================
+Ringlet line's region
+=====================
+
+The run ``+test=line_region +seed=2`` of the partition's boundary bench puts
+a 1616-byte add frame of one region on the line, and at its first byte on
+``txd`` queues two frames of 808 to 1616 bytes of every class of the other
+regions. The bench then sends words as the top does, one a core clock within
+the credits of each region, serving the line's region first. The line's
+region is the region of the latest ``add_credit`` pulse (the lowest of
+several in one cycle), region 0 after reset and while the add stream is
+stopped. No add frame may end with the abort code, and every frame must
+arrive whole and in order, as the wire checker requires in every run.
+
+Release 1.0.1
+=============
+
+On the RTL of release 1.0.1 (commit ``3bcd0d4``) the three regions A, B and
+C each had their long frame on the line in turn, and the run passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 22 18
+
+   * - region on the line
+     - other regions' words during it
+     - of them while it held a credit
+     - other regions' credit pulses
+     - aborts
+   * - A (class A0)
+     - 38
+     - 0
+     - 6
+     - 0
+   * - B
+     - 38
+     - 6
+     - 6
+     - 0
+   * - C
+     - 38
+     - 5
+     - 6
+     - 0
+
+The other regions send 16 words each against their grants, and then three
+more each as the transmitter takes their heads (descriptor and two data
+words) while the long frame is on the line. These pulses name another region
+as the line's for a cycle or two, and the few words sent then are the ones
+counted in the third column. The long frame never came near running dry.
+
+Not checked
+===========
+
+At the partition's pins the starvation of the design review's DR-14 cannot
+arise with three regions, because a region whose frame is not on the line
+stops after 16 words. The run checks the credit loop and the line's-region
+rule under the heaviest interleaving the pins allow, not the top's add
+buffer. Frame lengths below 808 bytes for the other regions, and a line's
+region that changes inside a burst of pulses, were not tried.
