@@ -136,7 +136,8 @@ module rpr_mac_tb;
   bit          ingress_flush;           // por_n cut the frame at s_axis
 
   // TRAFFIC SOURCES
-  int          background_rx [4];       // 0 off, 1 back-to-back 64 bytes, 2 mixed lengths with gaps
+  int          background_rx [4];       // 0 off, 1 back-to-back 64 bytes, 2 mixed lengths with gaps, 3 STQ transit
+  int          transit_gap_permille [4];  // idle bytes ahead of each STQ transit frame, per 1000 of its bytes
   int          background_add [4];      // 0 off, 1 class C 64 bytes, 2 as 1 with a longest frame every 16th
   int          background_count [4];
   bit          client_respect_send [4];
@@ -147,6 +148,8 @@ module rpr_mac_tb;
 
   // MEASUREMENTS
   longint      wire_byte_total [4];
+  longint      wire_sent_bytes [4][4];  // bytes of data frames on txd by class, counted as they leave
+  int unsigned wire_tag_now [4];        // tag of the frame on txd once its byte 21 has left, else 0
   int          ingress_min_permille;
   int          egress_min_permille;
   int          ingress_frames_measured;
@@ -212,8 +215,11 @@ module rpr_mac_tb;
       background_rx[n] = 0;
       background_add[n] = 0;
       background_count[n] = 0;
+      transit_gap_permille[n] = 0;
       client_respect_send[n] = 1;
       wire_byte_total[n] = 0;
+      wire_tag_now[n] = 0;
+      for (int c = 0; c < 4; c++) wire_sent_bytes[n][c] = 0;
       board.wire_add_bytes[n] = 0;
       board.wire_fair_frames[n] = 0;
       board.wire_abort_frames[n] = 0;
@@ -469,6 +475,8 @@ module rpr_mac_tb;
       real    first_ns;
       bit     reset_seen;
       bit     armed;
+      int     frame_class;
+      frame_class = -1;
       first_ns = 0.0;
       reset_seen = 0;
       armed = 0;
@@ -495,24 +503,31 @@ module rpr_mac_tb;
           board.fail($sformatf("r%0d_tx_ctl not idle while the transmit domain is in reset", line));
         end
         if (tx_ctl[line] !== LINE_IDLE) wire_byte_total[line]++;
-        case (tx_ctl[line])
-          LINE_DATA: begin
-            if (buffer.size() == 0) first_ns = tx_rise_ns[line];
-            buffer.push_back(txd[line]);
+        if (tx_ctl[line] === LINE_IDLE) begin
+          if (buffer.size() > 0) board.wire_frame_done(line, buffer, CUT_IDLE, first_ns);
+          buffer.delete();
+        end else begin
+          if (buffer.size() == 0) first_ns = tx_rise_ns[line];
+          buffer.push_back(txd[line]);
+
+          // class bytes as they leave, from byte 1 of a data frame
+          if (buffer.size() == 2) begin
+            frame_class = (buffer[1][5:4] == TYPE_DATA) ? int'(buffer[1][3:2]) : -1;
+            if (frame_class >= 0) wire_sent_bytes[line][frame_class] += 2;
+          end else if (buffer.size() > 2 && frame_class >= 0) begin
+            wire_sent_bytes[line][frame_class]++;
           end
-          LINE_LAST, LINE_ABORT: begin
-            if (buffer.size() == 0) first_ns = tx_rise_ns[line];
-            buffer.push_back(txd[line]);
-            board.wire_frame_done(line, buffer, (tx_ctl[line] == LINE_ABORT) ? CUT_ABORT : CUT_NONE, first_ns);
+          if (buffer.size() == 22) wire_tag_now[line] = payload_tag(buffer);
+
+          if (tx_ctl[line] !== LINE_DATA) begin
+            board.wire_frame_done(line, buffer, (tx_ctl[line] === LINE_ABORT) ? CUT_ABORT : CUT_NONE, first_ns);
             buffer.delete();
           end
-          default: begin
-            if (buffer.size() > 0) begin
-              board.wire_frame_done(line, buffer, CUT_IDLE, first_ns);
-              buffer.delete();
-            end
-          end
-        endcase
+        end
+        if (buffer.size() == 0) begin
+          frame_class = -1;
+          wire_tag_now[line] = 0;
+        end
       end
     end
 
@@ -695,6 +710,7 @@ module rpr_mac_tb;
           stall_run = 0;
           beat++;
           if (beat == beats) begin
+            frame.last_in_ns = $realtime;
             if (burst_measure) begin
               int permille;
               permille = beats * 1000 / presented;
@@ -725,6 +741,9 @@ module rpr_mac_tb;
           tb_frame f;
           if (background_rx[n] == 1) begin
             f = board.mixed_rx_frame(n, 64);
+          end else if (background_rx[n] == 3) begin
+            f = board.make_rx_frame(n, board.random_range(64, 200), KIND_TRANSIT, (board.random32() % 2 == 0) ? CLASS_B : CLASS_C);
+            f.gap = f.data.size() * transit_gap_permille[n] / 1000;
           end else begin
             f = board.mixed_rx_frame(n, board.random_range(24, 200));
             f.gap = board.random_range(0, 12);
@@ -1792,7 +1811,7 @@ module rpr_mac_tb;
         domain_reset(n, domain);
       end
     end
-    #(10000.0);
+    #(5000.0);
     settle_traffic(40000.0);
     wait_delivered(100000.0);
     board.check_loss_budget();
@@ -1815,7 +1834,122 @@ module rpr_mac_tb;
     pass();
   endtask
 
+  // THE LINE'S REGION UNDER OTHER REGIONS' WRITES
+  // For each region in turn, a largest frame of that region is on the line of one ringlet while the client sends a
+  // largest frame of every other region to the same ringlet, one beat a cycle, lowest region first. The add buffer
+  // writes them while the line drains the long frame's staging, and it must still feed that staging in time, so
+  // no add frame may end with the abort code. Regions A, B and C take ringlets 1, 2 and 3, and the cases follow one
+  // another on the client port, each burst ending inside its long frame. Failures are kept for the end of the run.
+  localparam int LINE_REGIONS = 3;
+  string late_fault [$];                // checks that fail the run at its end
+  bit    line_region_busy;
+
+  function automatic int region_ringlet(input int r);
+    return r + 1;
+  endfunction
+
+  function automatic int region_class(input int r);
+    return (r == 0) ? CLASS_A0 : (r == 1) ? CLASS_B : CLASS_C;
+  endfunction
+
+  function automatic int region_largest(input int r);
+    return (r == 0) ? 512 : LENGTH_MAX;
+  endfunction
+
+  task automatic line_region_cases();
+    tb_frame long_frame [LINE_REGIONS];
+    tb_frame burst [$];
+    int      burst_case [$];
+    string   fault [$];
+    string   aborted [$];
+    for (int r = 0; r < LINE_REGIONS; r++) begin
+      int      n;
+      int      beats;
+      real     cycles;
+      tb_frame first;
+      tb_frame last;
+      string   note;
+      n = region_ringlet(r);
+      board.abort_ok[n]++;
+      long_frame[r] = board.make_add_frame(n, region_largest(r), region_class(r));
+      board.push_add(long_frame[r]);
+      while (wire_tag_now[n] != long_frame[r].tag && !long_frame[r].seen_wire && !long_frame[r].wire_cut && !board.failed) @(negedge core_clk);
+      first = null;
+      beats = 0;
+      for (int other = 0; other < LINE_REGIONS; other++) begin
+        if (other == r) continue;
+        last = board.make_add_frame(n, region_largest(other), region_class(other));
+        if (first == null) first = last;
+        beats += (last.data.size() + 7) / 8;
+        burst.push_back(last);
+        burst_case.push_back(r);
+        board.push_add(last);
+      end
+      while (last.last_in_ns == 0.0 && !board.failed) @(negedge core_clk);
+      cycles = (last.last_in_ns - first.first_in_ns) / core_period + 1.0;
+      note = long_frame[r].wire_cut ? ", which was cut meanwhile" : "";
+      $display("line's region %0d on ringlet %0d: %0d beats of the other regions in %0d cycles while the %0d-byte frame was on the line%s",
+               r, n, beats, $rtoi(cycles), long_frame[r].data.size(), note);
+      if (long_frame[r].seen_wire) fault.push_back($sformatf("bench: the burst of case %0d outlasted its long frame", r));
+    end
+
+    // outcome of each case, once every frame has left whole or cut
+    begin
+      real deadline;
+      bit  open_frames;
+      deadline = $realtime + 100000.0;
+      do begin
+        #(1000.0);
+        open_frames = 0;
+        for (int r = 0; r < LINE_REGIONS; r++) open_frames |= !(long_frame[r].seen_wire || long_frame[r].wire_cut);
+        foreach (burst[i]) open_frames |= !(burst[i].seen_wire || burst[i].wire_cut);
+      end while (open_frames && $realtime < deadline && !board.failed);
+    end
+    for (int r = 0; r < LINE_REGIONS; r++) begin
+      tb_frame cut [$];
+      int      n;
+      n = region_ringlet(r);
+      cut.delete();
+      if (long_frame[r].wire_cut) cut.push_back(long_frame[r]);
+      foreach (burst[i]) if (burst_case[i] == r && burst[i].wire_cut) cut.push_back(burst[i]);
+      $display("line's region %0d on ringlet %0d: %0d add frames ended with the abort code", r, n, cut.size());
+      foreach (cut[i]) begin
+        cut[i].may_lose = 1;
+        aborted.push_back($sformatf("r%0d_txd: class %0d add frame tag %0d of %0d bytes ended with the abort code after %0d bytes, region %0d on the line under the other regions' writes",
+                                    n, cut[i].sc, cut[i].tag, cut[i].data.size(), cut[i].wire_cut_bytes, r));
+      end
+      board.abort_ok[n]--;
+    end
+    fault = {aborted, fault};
+    foreach (fault[i]) begin
+      $display("line's region: %s", fault[i]);
+      late_fault.push_back(fault[i]);
+    end
+  endtask
+
   // TEST: SHAPERS AND FAIRNESS
+  localparam int          HELD_LENGTH     = 128;
+  localparam int          HELD_WINDOW     = 4000;
+  localparam int          HELD_STQ_WINDOW = 3000;
+  localparam int          HELD_LOW        = 256;
+  localparam int          HELD_HIGH       = 512;
+  localparam int          HELD_STQ_FULL   = 8;
+  localparam logic [31:0] HELD_RATE_A1    = 32'h2000_0000;
+
+  // credit steps of 1/64 byte a clock for a rate register, rounded up
+  function automatic int held_step(input logic [31:0] rate);
+    return int'(({1'b0, rate} + 33'h03FF_FFFF) >> 26);
+  endfunction
+
+  bit odd_rates_loaded;
+
+  task automatic held_rates(input int n, input logic [31:0] rate_a0, input logic [31:0] rate_b);
+    reg_write(n, REG_RATE_A0, rate_a0);
+    reg_write(n, REG_RATE_A1, HELD_RATE_A1);
+    if (rate_b != 0) reg_write(n, REG_RATE_B, rate_b);
+    reg_write(n, REG_SHAPER_LIMITS, {16'(HELD_HIGH), 16'(HELD_LOW)});
+  endtask
+
   task automatic test_fairness();
     longint start_class [4][4];
     longint start_add [4];
@@ -1825,6 +1959,16 @@ module rpr_mac_tb;
     logic [31:0] data;
     int discards_before;
     int lost_before;
+    logic [31:0] held_rate_a0 [4] = '{32'h4000_0000, 32'h3F00_0000, 32'h8000_0000, 32'h2A00_0000};
+    logic [31:0] held_rate_b [4] = '{32'h2000_0000, 32'h0000_0000, 32'h7FFF_FFFF, 32'h0000_0000};
+    longint held_start_a0 [4];
+    longint held_start_a1 [4];
+    longint held_a0 [2][4];
+    longint held_a1 [2][4];
+    longint held_clocks [2];
+    int     held_least;
+    string  held_fault [$];
+    string  held_later [$];
     bring_up(1);
 
     // congestion: ringlet 2 limited by the rate received on its partner, the others add at their full share
@@ -1885,8 +2029,17 @@ module rpr_mac_tb;
     fair_inject_on = 0;
     stall_check = 0;
     for (int n = 0; n < 4; n++) background_add[n] = 0;
-    // ringlet 0 back to the full rate for the shaper checks
+    // ringlets 0 and 2 back to the full rate for the shaper checks
     board.inject_rx(board.make_fair_frame(1, 16'hFFFF));
+    board.inject_rx(board.make_fair_frame(3, 16'hFFFF));
+    // Ringlets 1 and 3 take their committed rates for the windows below while the limited ringlets drain.
+    odd_rates_loaded = 0;
+    fork
+      begin
+        for (int n = 1; n < 4; n += 2) held_rates(n, held_rate_a0[n], held_rate_b[n]);
+        odd_rates_loaded = 1;
+      end
+    join_none
     settle_traffic(100000.0);
     foreach (board.frame_by_tag[tag]) begin
       tb_frame g;
@@ -1901,75 +2054,194 @@ module rpr_mac_tb;
     end
     if (int'(data) == discards_before) board.fail("congestion run discarded no frame on the full region");
 
-    // committed rates on ringlet 0, and on ringlet 2 committed rates that sum to the whole line
+    // COMMITTED RATES, A0 UNDER A HELD A1
+    // Every ringlet adds classes A0, A1, B and C from a backlog of 128-byte frames. Ringlet 0 commits a quarter of
+    // the line to A0 and an eighth to B, ringlet 2 commits the whole line to A0 and B, and ringlets 1 and 3 take A0
+    // rates that the shaper rounds up and no B rate. A1 is committed an eighth everywhere. In the first window A1 is
+    // held by its own shaper. Shaper D never stops an A1 add, only its own shaper and a full STQ do, so the second
+    // window holds A1 by transit frames that keep each STQ above its full threshold.
     reg_read(0, REG_TX_FAIR, data);
     if (data[31:16] != 16'hFFFF) board.fail($sformatf("ringlet 0 allowed rate %04h, expected the received FFFF", data[31:16]));
-    reg_write(0, REG_RATE_A0, 32'h4000_0000);
-    reg_write(0, REG_RATE_A1, 32'h0000_0000);
-    reg_write(0, REG_RATE_B,  32'h2000_0000);
-    reg_write(2, REG_RATE_A0, 32'h8000_0000);
-    reg_write(2, REG_RATE_B,  32'h7FFF_FFFF);
-    reg_write(0, REG_SHAPER_LIMITS, {16'd512, 16'd256});
-    reg_write(2, REG_SHAPER_LIMITS, {16'd512, 16'd256});
-    for (int n = 0; n < 4; n++) reg_write(NODE_TOP, REG_REGION + n, {7'd0, 9'd160, 7'd0, 9'd100});
-    reg_write(NODE_TOP, REG_MAX_LEN_AB, {5'd0, 11'd512, 5'd0, 11'd512});
-    wait_ring_cycles(32);
+    for (int n = 0; n < 4; n += 2) held_rates(n, held_rate_a0[n], held_rate_b[n]);
+    wait (odd_rates_loaded);
 
     // backlog of every class
     backlog_on = 1;
     fork
       begin
         while (backlog_on && !board.failed) begin
-          for (int n = 0; n < 4; n += 2) begin
+          for (int n = 0; n < 4; n++) begin
             // two frames of each class waiting, so a blocked class never starves the others
-            for (int c = 0; c < 3; c++) begin
-              int sc;
+            for (int sc = 0; sc < 4; sc++) begin
               int waiting;
-              sc = (c == 0) ? CLASS_A0 : (c == 1) ? CLASS_B : CLASS_C;
               waiting = 0;
               for (int i = 0; i < board.client_queue[n].size(); i++) if (board.client_queue[n][i].sc == sc) waiting++;
-              if (waiting < 2) board.push_add(board.make_add_frame(n, 128, sc));
+              if (waiting < 2) board.push_add(board.make_add_frame(n, HELD_LENGTH, sc));
             end
           end
           @(negedge core_clk);
         end
       end
     join_none
-    for (int n = 0; n < 4; n += 2) client_respect_send[n] = 1;
+    for (int n = 0; n < 4; n++) begin
+      client_respect_send[n] = 1;
+      held_start_a0[n] = wire_sent_bytes[n][CLASS_A0];
+    end
     repeat (1000) @(posedge tx_clk);
+    // The windows need a credit that has been through a frame start, so each ringlet first sends some A0.
+    begin
+      int waited;
+      bit started;
+      waited = 0;
+      do begin
+        started = 1;
+        for (int n = 0; n < 4; n++) started &= (wire_sent_bytes[n][CLASS_A0] > held_start_a0[n]);
+        if (!started) @(posedge tx_clk);
+        waited++;
+      end while (!started && waited < 3000);
+    end
+
+    // first window: A1 held by its own shaper
     start_cycle = tx_cycles;
     for (int n = 0; n < 4; n++) begin
       start_total[n] = wire_byte_total[n];
       start_add[n] = board.wire_add_bytes[n];
       for (int c = 0; c < 4; c++) start_class[n][c] = board.wire_class_bytes[n][c];
+      held_start_a0[n] = wire_sent_bytes[n][CLASS_A0];
+      held_start_a1[n] = wire_sent_bytes[n][CLASS_A1];
     end
-    repeat (4000) @(posedge tx_clk);
+    // The STQ thresholds of the second window are loaded meanwhile. With no transit frame the STQ stays empty, so
+    // they change nothing here.
+    fork
+      for (int n = 0; n < 4; n++) begin
+        reg_write(n, REG_STQ_LOW_MED, {7'd0, 9'(HELD_STQ_FULL - 2), 7'd0, 9'(HELD_STQ_FULL - 4)});
+        reg_write(n, REG_STQ_HIGH_FULL, {7'd0, 9'(HELD_STQ_FULL), 7'd0, 9'(HELD_STQ_FULL - 1)});
+      end
+      repeat (HELD_WINDOW) @(posedge tx_clk);
+    join
     window = tx_cycles - start_cycle;
-    backlog_on = 0;
+    for (int n = 0; n < 4; n++) begin
+      held_a0[0][n] = wire_sent_bytes[n][CLASS_A0] - held_start_a0[n];
+      held_a1[0][n] = wire_sent_bytes[n][CLASS_A1] - held_start_a1[n];
+    end
     begin
       longint a0;
-      longint a1;
       longint b;
       longint c;
       longint total;
       longint slack;
       slack = 512 + 2 * 128;
       a0 = board.wire_class_bytes[0][CLASS_A0] - start_class[0][CLASS_A0];
-      a1 = board.wire_class_bytes[0][CLASS_A1] - start_class[0][CLASS_A1];
       b  = board.wire_class_bytes[0][CLASS_B] - start_class[0][CLASS_B];
       c  = board.wire_class_bytes[0][CLASS_C] - start_class[0][CLASS_C];
       total = wire_byte_total[0] - start_total[0];
-      $display("ringlet 0 over %0d clocks: A0 %0d A1 %0d B %0d C %0d total %0d", window, a0, a1, b, c, total);
-      if (a0 < window / 4 - slack || a0 > window / 4 + slack) board.fail($sformatf("ringlet 0 class A0 sent %0d bytes, committed %0d", a0, window / 4));
-      if (b < window / 8 - slack) board.fail($sformatf("ringlet 0 class B sent %0d bytes, committed %0d", b, window / 8));
-      if (total * 100 < window * 97) board.fail($sformatf("ringlet 0 line not full with backlogged adds: %0d bytes in %0d clocks", total, window));
-      a0 = board.wire_class_bytes[2][CLASS_A0] - start_class[2][CLASS_A0];
+      $display("ringlet 0 over %0d clocks: A0 %0d A1 %0d B %0d C %0d total %0d", window, a0,
+               board.wire_class_bytes[0][CLASS_A1] - start_class[0][CLASS_A1], b, c, total);
+      if (a0 > window / 4 + slack) held_later.push_back($sformatf("ringlet 0 class A0 sent %0d bytes, committed %0d", a0, window / 4));
+      if (b < window / 8 - slack) held_later.push_back($sformatf("ringlet 0 class B sent %0d bytes, committed %0d", b, window / 8));
+      if (total * 100 < window * 97) held_later.push_back($sformatf("ringlet 0 line not full with backlogged adds: %0d bytes in %0d clocks", total, window));
       b  = board.wire_class_bytes[2][CLASS_B] - start_class[2][CLASS_B];
       c  = board.wire_class_bytes[2][CLASS_C] - start_class[2][CLASS_C];
-      $display("ringlet 2 over %0d clocks: A0 %0d B %0d C %0d", window, a0, b, c);
+      $display("ringlet 2 over %0d clocks: A0 %0d A1 %0d B %0d C %0d", window, board.wire_class_bytes[2][CLASS_A0] - start_class[2][CLASS_A0],
+               board.wire_class_bytes[2][CLASS_A1] - start_class[2][CLASS_A1], b, c);
       // The downstream shaper may still hold its high limit (512 bytes) when the window opens.
-      if (c > 512 + 128) board.fail($sformatf("ringlet 2 class C sent %0d bytes with the whole line committed", c));
-      if (a0 < window / 2 - slack) board.fail($sformatf("ringlet 2 class A0 sent %0d bytes, committed half the line", a0));
+      if (c > 512 + 128) held_later.push_back($sformatf("ringlet 2 class C sent %0d bytes with the whole line committed", c));
+    end
+
+    // second window: A1 held by a full STQ
+    // Transit frames of classes B and C arrive back to back until each STQ holds the words of a longest transit
+    // frame above full, then at an eighth of the line above what shaper D lets the STQ send, so it stays above full.
+    for (int n = 0; n < 4; n++) begin
+      transit_gap_permille[n] = 0;
+      background_rx[n] = 3;
+    end
+    begin
+      real deadline;
+      bit  filled;
+      deadline = $realtime + 60000.0;
+      do begin
+        filled = 1;
+        for (int n = 0; n < 4; n++) begin
+          reg_read(n, REG_TX_STQ_WORDS, data);
+          if (data[9:0] < HELD_STQ_FULL + 14) filled = 0;
+          else transit_gap_permille[n] = 1000 * (held_step(held_rate_a0[n]) - 8) / (72 - held_step(held_rate_a0[n]));
+        end
+      end while (!filled && $realtime < deadline && !board.failed);
+      if (!filled) board.fail($sformatf("bench: the STQ of some ringlet was not filled 60 us after transit began"));
+    end
+    start_cycle = tx_cycles;
+    for (int n = 0; n < 4; n++) begin
+      held_start_a0[n] = wire_sent_bytes[n][CLASS_A0];
+      held_start_a1[n] = wire_sent_bytes[n][CLASS_A1];
+    end
+    fork
+      for (int k = 0; k < 2; k++) begin
+        repeat (HELD_STQ_WINDOW / 2 - 400) @(posedge tx_clk);
+        for (int n = 0; n < 4; n++) begin
+          logic [31:0] words;
+          reg_read(n, REG_TX_STQ_WORDS, words);
+          if (words[9:0] < HELD_STQ_FULL) begin
+            board.fail($sformatf("bench: ringlet %0d STQ holds %0d words, below the full threshold of %0d, so A1 was not held", n, words[9:0], HELD_STQ_FULL));
+          end
+        end
+      end
+      repeat (HELD_STQ_WINDOW) @(posedge tx_clk);
+    join
+    for (int n = 0; n < 4; n++) begin
+      held_a0[1][n] = wire_sent_bytes[n][CLASS_A0] - held_start_a0[n];
+      held_a1[1][n] = wire_sent_bytes[n][CLASS_A1] - held_start_a1[n];
+      background_rx[n] = 0;
+    end
+    held_clocks[0] = window;
+    held_clocks[1] = tx_cycles - start_cycle;
+    backlog_on = 0;
+    // Ringlet 2 takes ringlet 0's rates, so its queued class C frames need not wait for the whole line's commitment.
+    held_rates(2, held_rate_a0[0], held_rate_b[0]);
+    reg_write(0, REG_STQ_LOW_MED, {7'd0, 9'd96, 7'd0, 9'd64});
+    reg_write(0, REG_STQ_HIGH_FULL, {7'd0, 9'd384, 7'd0, 9'd128});
+
+    // A0 committed bytes and A1 at its rate
+    // The shaper earns c = ceil(rate x 2^F / 2^32) steps of 2^-F byte a clock, F = 6 at the partition's rate width
+    // of 24, so c x T / 2^F bytes in a window of T clocks. With its class backlogged a shaper sends every byte it
+    // earns, less what its credit gains over the window. Nothing ahead of A0 holds the line long enough for its
+    // credit to climb from the low limit Lo to the high limit Hi, so no earned byte is lost at Hi. A frame starts
+    // at a credit of Lo or more, and a frame of L bytes takes the credit down by L less the c x L / 2^F it earns
+    // meanwhile, so the credit stays between Lo - L (2^F - c) / 2^F and Hi once a frame has started. Hence
+    //   committed = floor(c T / 2^F) - (Hi - Lo) - ceil(L (2^F - c) / 2^F)
+    // and, the other way round, A1 sends at most ceil(c T / 2^F) + (Hi - Lo) + ceil(L (2^F - c) / 2^F).
+    // The bytes are counted on txd, a fixed number of clocks after the shaper spends them.
+    held_least = 1000000;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int n = 0; n < 4; n++) begin
+        longint committed;
+        longint a1_most;
+        int     c0;
+        int     c1;
+        int     permille;
+        c0 = held_step(held_rate_a0[n]);
+        c1 = held_step(HELD_RATE_A1);
+        committed = (longint'(c0) * held_clocks[phase]) / 64 - (HELD_HIGH - HELD_LOW) - (HELD_LENGTH * (64 - c0) + 63) / 64;
+        a1_most = (longint'(c1) * held_clocks[phase] + 63) / 64 + (HELD_HIGH - HELD_LOW) + (HELD_LENGTH * (64 - c1) + 63) / 64;
+        permille = int'(held_a0[phase][n] * 1000 / committed);
+        if (permille < held_least) held_least = permille;
+        $display("A0 under A1 held by %s: ringlet %0d over %0d clocks, A0 %0d bytes against %0d committed (%0d per mille), A1 %0d bytes against at most %0d",
+                 (phase == 0) ? "its shaper" : "a full STQ", n, held_clocks[phase], held_a0[phase][n], committed, permille,
+                 held_a1[phase][n], a1_most);
+        if (held_a0[phase][n] < committed) begin
+          held_fault.push_back($sformatf("ringlet %0d class A0 sent %0d bytes in %0d clocks with A1 held by %s, committed %0d",
+                                         n, held_a0[phase][n], held_clocks[phase], (phase == 0) ? "its shaper" : "a full STQ", committed));
+        end
+        if (held_a1[phase][n] > a1_most) begin
+          held_fault.push_back($sformatf("ringlet %0d class A1 sent %0d bytes in %0d clocks, above its rate (at most %0d)",
+                                         n, held_a1[phase][n], held_clocks[phase], a1_most));
+        end
+      end
+    end
+    $display("FIGURE a0_committed_permille %0d", held_least);
+    held_fault = {held_fault, held_later};
+    foreach (held_fault[i]) begin
+      $display("committed rates: %s", held_fault[i]);
+      late_fault.push_back(held_fault[i]);
     end
 
     for (int n = 0; n < 4; n++) begin
@@ -1982,6 +2254,15 @@ module rpr_mac_tb;
     end
     settle_traffic(100000.0);
     wait_delivered(200000.0);
+
+    // The line's region cases take ringlets 1 to 3, which the ramp leaves idle, and add nothing on ringlet 0.
+    line_region_busy = 1;
+    fork
+      begin
+        line_region_cases();
+        line_region_busy = 0;
+      end
+    join_none
 
     // Ramp back up to the unreserved rate. A0 at 0000_FF00 leaves the unreserved rate with zeros below its upper
     // 16 bits at the partition's rate width of 24, so a ramp that stops short of it shows in TX_FAIR. At any other
@@ -2014,6 +2295,8 @@ module rpr_mac_tb;
     end
     board.rate_full[1] = 0;
 
+    while (line_region_busy && !board.failed) #(1000.0);
+
     // At the onset of congestion the rate drops to the low-pass add rate only if that is lower. The rate is first
     // brought down with no adds and held there by a slow ramp (2^15), then adds at the full line raise the
     // low-pass add rate (coefficient 2) above it before congestion returns.
@@ -2039,6 +2322,7 @@ module rpr_mac_tb;
     reg_write(0, REG_STQ_LOW_MED, {7'd0, 9'd96, 7'd0, 9'd64});
     settle_traffic(100000.0);
     wait_delivered(200000.0);
+    if (late_fault.size() > 0) board.fail($sformatf("%0d checks failed, the first: %s", late_fault.size(), late_fault[0]));
     pass();
   endtask
 
@@ -2564,37 +2848,125 @@ module rpr_mac_tb;
     end
   endtask
 
-  // TEST: COPIED FRAMES FINISHING TOGETHER, AND TWO CLIENT FRAMES OF ONE CLASS
-  task automatic test_copy_burst();
-    real         start_ns;
-    logic [31:0] data;
-    int          discards_before;
-    tb_frame     first;
-    tb_frame     second;
-    int          discards_b [4];
-    tb_frame     longest [4];
-    bring_up(1);
-    egress_ready_mode = 0;
+  // four longest copies finishing together, 60 short ones per ringlet, and the egress held at eight places
+  task automatic copy_bursts();
+    real     start_ns;
+    tb_frame longest [4];
+    tb_frame copies [$];
     start_ns = $realtime + 2000.0;
     for (int n = 0; n < 4; n++) begin
       longest[n] = board.make_rx_frame(n, LENGTH_MAX, KIND_COPY, CLASS_C);
       longest[n].start_after_ns = start_ns;
       board.inject_rx(longest[n]);
-      for (int i = 0; i < 60; i++) board.inject_rx(board.make_rx_frame(n, 24, KIND_COPY, board.random_range(0, 3)));
+      copies.push_back(longest[n]);
+      for (int i = 0; i < 60; i++) begin
+        copies.push_back(board.make_rx_frame(n, 24, KIND_COPY, board.random_range(0, 3)));
+        board.inject_rx(copies[$]);
+      end
     end
 
     // held egress
     // Mixed lengths behind the short frames keep copies arriving until the last hold ends.
     for (int n = 0; n < 4; n++) begin
-      for (int i = 0; i < 16; i++) board.inject_rx(board.make_rx_frame(n, board.random_range(24, 160), KIND_COPY, board.random_range(0, 3)));
-    end
-    fork
-      begin
-        while (!(longest[0].seen_client && longest[1].seen_client && longest[2].seen_client && longest[3].seen_client)) #(100.0);
-        egress_holds();
+      for (int i = 0; i < 16; i++) begin
+        copies.push_back(board.make_rx_frame(n, board.random_range(24, 160), KIND_COPY, board.random_range(0, 3)));
+        board.inject_rx(copies[$]);
       end
-      wait_delivered(100000.0);
+    end
+    while (!(longest[0].seen_client && longest[1].seen_client && longest[2].seen_client && longest[3].seen_client) && !board.failed) #(100.0);
+    egress_holds();
+    begin
+      real deadline;
+      int  waiting;
+      deadline = $realtime + 100000.0;
+      do begin
+        #(1000.0);
+        waiting = 0;
+        foreach (copies[i]) if (!copies[i].seen_client) waiting++;
+      end while (waiting > 0 && $realtime < deadline && !board.failed);
+      if (waiting > 0) board.fail($sformatf("%0d copied frames not delivered 100 us after the held egress", waiting));
+    end
+  endtask
+
+  // Class A0 frames over the largest class A frame (512 bytes) are discarded and counted, and each returns its
+  // reservation, so the 512-byte frame behind them still fits in region A (100 words against 65).
+  // The A0 credit stays at 0 while RATE_A0 is 0, so that frame starts only when a quarter of a byte a clock has
+  // earned the low limit of 1616 bytes, 6464 transmit clocks, and 3 more for the rate and pass registers. The bench
+  // sees the new rate loaded between the write and a few ring clocks after its response, and a fairness frame may
+  // go first.
+  task automatic first_a0_wait();
+    tb_frame first_a0 [4];
+    real     write_ns [4];
+    real     answer_ns [4];
+    real     end_ns [4];
+    int      wait_clocks;
+    int      waiting;
+    wait_clocks = 1616 * 4 + 3;
+    for (int n = 0; n < 4; n++) begin
+      write_ns[n] = $realtime;
+      reg_write(n, REG_RATE_A0, 32'h4000_0000);
+      answer_ns[n] = $realtime;
+      for (int i = 0; i < 2; i++) begin
+        tb_frame f;
+        f = board.make_add_frame(n, 600, CLASS_A0);
+        f.to_wire = 0;
+        board.push_add(f);
+      end
+      first_a0[n] = board.make_add_frame(n, 512, CLASS_A0);
+      board.push_add(first_a0[n]);
+      end_ns[n] = -1.0;
+    end
+    waiting = 4;
+    while (waiting > 0 && !board.failed && $realtime < answer_ns[3] + (wait_clocks + 24 + 512 + 16) * board.tx_period) begin
+      @(posedge tx_clk);
+      for (int n = 0; n < 4; n++) begin
+        if (end_ns[n] < 0.0 && first_a0[n].seen_wire) begin
+          end_ns[n] = $realtime;
+          waiting--;
+        end
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      real waited;
+      real latest;
+      if (end_ns[n] < 0.0) begin
+        board.fail($sformatf("r%0d_txd: first class A0 frame not sent %0d clocks after RATE_A0 was raised", n,
+                             wait_clocks + 24 + 512));
+        break;
+      end
+      // the first byte left 512 clocks before the edge that found the frame done
+      waited = (end_ns[n] - 512.0 * board.tx_period - write_ns[n]) / board.tx_period;
+      latest = (answer_ns[n] - write_ns[n] + 4.0 * ring_period) / board.tx_period + wait_clocks + 24;
+      $display("ringlet %0d: first class A0 frame started %0.1f transmit clocks after the write of RATE_A0", n, waited);
+      if (waited < wait_clocks) begin
+        board.fail($sformatf("r%0d_txd: first class A0 frame started %0.1f clocks after RATE_A0 was raised, before its credit reached the low limit at %0d",
+                             n, waited, wait_clocks));
+      end
+      if (waited > latest) begin
+        board.fail($sformatf("r%0d_txd: first class A0 frame started %0.1f clocks after RATE_A0 was raised, later than %0.1f",
+                             n, waited, latest));
+      end
+    end
+  endtask
+
+  // TEST: COPIED FRAMES FINISHING TOGETHER, AND TWO CLIENT FRAMES OF ONE CLASS
+  // The first class A0 frame after RATE_A0 is raised waits about 90 us for its credit. Copied frames use only the
+  // receive side and m_axis, so that wait runs beside the copy bursts.
+  task automatic test_copy_burst();
+    logic [31:0] data;
+    int          discards_before;
+    tb_frame     first;
+    tb_frame     second;
+    int          discards_b [4];
+    bring_up(1);
+    egress_ready_mode = 0;
+    fork
+      copy_bursts();
+      first_a0_wait();
     join
+    wait_delivered(20000.0);
+    // ADD_DISCARDS count from por_n, and only the two over-long class A0 frames of each ringlet were discarded.
+    for (int n = 0; n < 4; n++) reg_expect(NODE_TOP, REG_ADD_DISCARDS + n, 32'd2, 32'hFFFF_FFFF);
     for (int n = 0; n < 4; n++) reg_expect(NODE_TOP, REG_RCV_DROPS + n, 32'd0, 32'hFFFF_FFFF);
     for (int n = 0; n < 4; n++) begin
       int copied;
@@ -2624,69 +2996,6 @@ module rpr_mac_tb;
     end
     wait_delivered(100000.0);
     for (int n = 0; n < 4; n++) reg_expect(NODE_TOP, REG_ADD_DISCARDS + n, discards_b[n], 32'hFFFF_FFFF);
-
-    // Class A0 frames over the largest class A frame (512 bytes) are discarded and counted, and each returns its
-    // reservation, so the 512-byte frame behind them still fits in region A (100 words against 65).
-    // The A0 credit stays at 0 while RATE_A0 is 0, so that frame starts only when a quarter of a byte a clock has
-    // earned the low limit of 1616 bytes, 6464 transmit clocks, and 3 more for the rate and pass registers. The bench
-    // sees the new rate loaded between the write and a few ring clocks after its response, and a fairness frame may
-    // go first.
-    begin
-      tb_frame first_a0 [4];
-      real     write_ns [4];
-      real     answer_ns [4];
-      real     end_ns [4];
-      int      wait_clocks;
-      int      waiting;
-      wait_clocks = 1616 * 4 + 3;
-      for (int n = 0; n < 4; n++) begin
-        write_ns[n] = $realtime;
-        reg_write(n, REG_RATE_A0, 32'h4000_0000);
-        answer_ns[n] = $realtime;
-        for (int i = 0; i < 2; i++) begin
-          tb_frame f;
-          f = board.make_add_frame(n, 600, CLASS_A0);
-          f.to_wire = 0;
-          board.push_add(f);
-        end
-        first_a0[n] = board.make_add_frame(n, 512, CLASS_A0);
-        board.push_add(first_a0[n]);
-        end_ns[n] = -1.0;
-      end
-      waiting = 4;
-      while (waiting > 0 && !board.failed && $realtime < answer_ns[3] + (wait_clocks + 24 + 512 + 16) * board.tx_period) begin
-        @(posedge tx_clk);
-        for (int n = 0; n < 4; n++) begin
-          if (end_ns[n] < 0.0 && first_a0[n].seen_wire) begin
-            end_ns[n] = $realtime;
-            waiting--;
-          end
-        end
-      end
-      for (int n = 0; n < 4; n++) begin
-        real waited;
-        real latest;
-        if (end_ns[n] < 0.0) begin
-          board.fail($sformatf("r%0d_txd: first class A0 frame not sent %0d clocks after RATE_A0 was raised", n,
-                               wait_clocks + 24 + 512));
-          break;
-        end
-        // the first byte left 512 clocks before the edge that found the frame done
-        waited = (end_ns[n] - 512.0 * board.tx_period - write_ns[n]) / board.tx_period;
-        latest = (answer_ns[n] - write_ns[n] + 4.0 * ring_period) / board.tx_period + wait_clocks + 24;
-        $display("ringlet %0d: first class A0 frame started %0.1f transmit clocks after the write of RATE_A0", n, waited);
-        if (waited < wait_clocks) begin
-          board.fail($sformatf("r%0d_txd: first class A0 frame started %0.1f clocks after RATE_A0 was raised, before its credit reached the low limit at %0d",
-                               n, waited, wait_clocks));
-        end
-        if (waited > latest) begin
-          board.fail($sformatf("r%0d_txd: first class A0 frame started %0.1f clocks after RATE_A0 was raised, later than %0.1f",
-                               n, waited, latest));
-        end
-      end
-    end
-    wait_delivered(20000.0);
-    for (int n = 0; n < 4; n++) reg_expect(NODE_TOP, REG_ADD_DISCARDS + n, discards_b[n] + 2, 32'hFFFF_FFFF);
 
     // reservation returned after a class change
     // An over-long class A1 frame follows a class C frame, with tuser still at class C in the idle cycles between.
@@ -2724,7 +3033,7 @@ module rpr_mac_tb;
         end
         if (s_axis_send[9] !== 1'b1) board.fail("s_axis_send[9] still 0 after region A of ringlet 3 emptied");
       end
-      reg_expect(NODE_TOP, REG_ADD_DISCARDS + 3, discards_b[3] + 3, 32'hFFFF_FFFF);
+      reg_expect(NODE_TOP, REG_ADD_DISCARDS + 3, discards_b[3] + 1, 32'hFFFF_FFFF);
     end
     pass();
   endtask

@@ -146,6 +146,7 @@ package rpr_tb_pkg;
     bit          to_client;
     bit          may_cut;          // decided transit, then ended badly: may end on the wire with the abort code
     bit          wire_cut;         // cut or aborted on the wire
+    int          wire_cut_bytes;   // bytes on the wire up to the cut
     bit          may_lose;
     bit          copy_may_lose;    // the copy alone may be lost
     bit          seen_wire;
@@ -178,6 +179,7 @@ package rpr_tb_pkg;
       to_client = 0;
       may_cut = 0;
       wire_cut = 0;
+      wire_cut_bytes = 0;
       may_lose = 0;
       copy_may_lose = 0;
       seen_wire = 0;
@@ -605,6 +607,7 @@ package rpr_tb_pkg;
             return;
           end
           f.wire_cut = 1;
+          f.wire_cut_bytes = data.size();
           // A frame that a reset left queued is sent after the release and
           // can be cut by the next reset, which then counts its loss.
           if (f.from_client && f.loss_event > 0) f.loss_event = ringlet_event[n];
