@@ -225,6 +225,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# GOALS
+[[goal]]
+figure = "bench_a0_committed_permille"
+min = 1000                     # reserved A0 bandwidth must not depend on any other class
+
 # SECOND BENCH
 # Exact reset release after por_n, loss of signal, a soft reset and an
 # out-of-service restart, the status snapshot's round trip and counter reads
