@@ -333,9 +333,7 @@ module rpr_ringlet_tb;
   longint mix_first [$];          // tx clock of its first byte
   int     mix_length [$];
   int     mix_class [$];
-  int  add_limit_rates [$] = '{16'h2000, 16'h4000, 16'h1000};
-  real add_share_low [$] = '{0.148, 0.283, 0.060};
-  real add_share_high [$] = '{0.154, 0.289, 0.066};
+  int  add_limit_rates [$] = '{16'h1000, 16'h2000, 16'h4000};
   bit  fair_rcv_may_lose [$];
 
   // partner rates still to be sent as fairness frames
@@ -2753,27 +2751,6 @@ module rpr_ringlet_tb;
     reg_read(REG_TX_FAIR, word);
   endtask
 
-  // fairness-eligible adds (class C) held to a received rate: their share of the line over many aging intervals
-  task automatic add_limit(input int rate, output real share);
-    longint start_cycle;
-    longint bytes_before;
-    peer_receive(rate);
-    for (int i = 0; i < 6; i++) queue_add(make_add_frame(pick(24, 40), CLASS_C));
-    repeat (3000) @(negedge tx_clk);
-    bytes_before = add_c_bytes;
-    start_cycle = tx_cycle;
-    fork
-      begin
-        while (tx_cycle < start_cycle + 20000) begin
-          if (add_queue.size() < 6) queue_add(make_add_frame(pick(24, 40), CLASS_C));
-          @(negedge core_clk);
-        end
-      end
-    join
-    share = real'(add_c_bytes - bytes_before) / 20000.0;
-    drain(100000.0);
-  endtask
-
   // ADD LIMIT AT ITS EDGE
   // Class C adds one at a time, aimed so that a frame ends with the interval's count at or just past the count
   // that closes the add limit. A start at transmit clock t is judged against the plan's rule: the add rate aged
@@ -2884,6 +2861,62 @@ module rpr_ringlet_tb;
     if (start - edge_tick(k) < TICK_GUARD || edge_tick(k + 1) - (start + length - 1) < TICK_GUARD) edge_lost = 1;
   endfunction
 
+  // Fairness-eligible adds (class C) held to a received rate: their share of the line over many aging intervals. The
+  // class is backlogged from the rate's arrival, and the window starts 600 clocks after an aging tick, where no add
+  // is on the line once the rate has settled. The tick is taken from fair_adv_valid, whose interval equals the
+  // aging interval at the reset INTERVALS.
+  localparam int SHARE_INTERVALS = 20;
+  localparam int SHARE_LONGEST   = 40;
+
+  function automatic int age_clocks();
+    int interval;
+    interval = reg_value[REG_INTERVALS][31:16];
+    return (interval < 128) ? 128 : interval;
+  endfunction
+
+  task automatic add_limit(input int rate, output real share);
+    longint start_cycle;
+    longint bytes_before;
+    longint pulse;
+    peer_receive(rate);
+    start_cycle = tx_cycle;
+    while (tx_cycle < start_cycle + 2000) begin
+      if (add_queue.size() < 6) queue_add(make_add_frame(pick(24, SHARE_LONGEST), CLASS_C));
+      @(negedge core_clk);
+    end
+    pulse = edge_pulse_tx;
+    while (edge_pulse_tx == pulse || tx_cycle < edge_pulse_tx - PULSE_LAG + 600) begin
+      if (add_queue.size() < 6) queue_add(make_add_frame(pick(24, SHARE_LONGEST), CLASS_C));
+      @(negedge core_clk);
+    end
+    bytes_before = add_c_bytes;
+    start_cycle = tx_cycle;
+    while (tx_cycle < start_cycle + SHARE_INTERVALS * age_clocks()) begin
+      if (add_queue.size() < 6) queue_add(make_add_frame(pick(24, SHARE_LONGEST), CLASS_C));
+      @(negedge core_clk);
+    end
+    share = real'(add_c_bytes - bytes_before) / real'(SHARE_INTERVALS * age_clocks());
+    drain(100000.0);
+  endtask
+
+  // Bounds of that share. With age coefficient k = 2 and interval I, a start is allowed while
+  // 3/4 r + 1/4 c / I < a (r the add rate of the interval, c the bytes counted, a the allowed rate), that is while
+  // c < T = I (4a - 3r). The last start sees at most T - 1 counted bytes and two uncounted ones, and adds a frame
+  // of at most L bytes, so the interval takes n = T + o bytes with 0 <= o <= L + 2, one byte of it for the rounding
+  // of T to whole bytes and of the 16-bit compare. The next rate is 3/4 r + 1/4 n / I = a + o / 4I, so one interval
+  // after r has fallen below 4a/3 the rate has settled, and n(k) = a I - 3/4 o(k-1) + o(k). Over N intervals the
+  // bytes are N a I + o(N) - 3/4 o(0) + 1/4 (o(1) + ... + o(N-1)), between N a I - 3/4 (L + 2) and
+  // N a I + (N/4 + 3/4) (L + 2). One frame more or less at each end of the window covers its placement. The rates
+  // go from low to high, so each starts below 4a/3 and settles within the warm-up.
+  function automatic void share_bounds(input int rate, output real low, output real high);
+    real committed;
+    real over;
+    committed = real'(SHARE_INTERVALS) * real'(rate) / 65536.0 * real'(age_clocks());
+    over = real'(SHARE_LONGEST + 2);
+    low = (committed - 0.75 * over - SHARE_LONGEST) / real'(SHARE_INTERVALS * age_clocks());
+    high = (committed + (real'(SHARE_INTERVALS) / 4.0 + 0.75) * over + SHARE_LONGEST) / real'(SHARE_INTERVALS * age_clocks());
+  endfunction
+
   task automatic add_limit_edge(input int intervals);
     int k;
     longint count;
@@ -2913,8 +2946,10 @@ module rpr_ringlet_tb;
     while (tx_cycle < edge_tick(1) + 20) @(negedge tx_clk);
 
     // The next frame is offered once the last has ended on txd. One that finds the limit closed waits for the
-    // next interval. One that may start now must end well before the next tick.
-    while (edge_interval_of(tx_cycle) < intervals && !edge_lost && !failed) begin
+    // next interval. One that may start now must end well before the next tick. Up to twice the intervals are run
+    // while too few frames have met the limit.
+    while ((edge_interval_of(tx_cycle) < intervals || edge_held < intervals / 2) && edge_interval_of(tx_cycle) < 2 * intervals &&
+           !edge_lost && !failed) begin
       @(negedge tx_clk);
       if (edge_pending > 0) continue;
       k = edge_interval_of(tx_cycle);
@@ -3000,13 +3035,14 @@ module rpr_ringlet_tb;
     latency_probes();
     peer_rates();
     foreach (add_limit_rates[i]) begin
-      // The limit is set once per aging interval and a frame that starts below it is sent whole, so the share
-      // runs above the allowed rate at 1/8 and 1/4.
+      real low;
+      real high;
       add_limit(add_limit_rates[i], share);
-      $display("add limit %04h: class C share %0.4f", add_limit_rates[i], share);
-      if (share < add_share_low[i] || share > add_share_high[i]) begin
-        fail($sformatf("class C adds took %0.4f of the line under an allowed rate of %04h, expected %0.3f to %0.3f", share,
-                       add_limit_rates[i], add_share_low[i], add_share_high[i]));
+      share_bounds(add_limit_rates[i], low, high);
+      $display("add limit %04h: class C share %0.4f, %0.4f to %0.4f allowed", add_limit_rates[i], share, low, high);
+      if (share < low || share > high) begin
+        fail($sformatf("class C adds took %0.4f of the line under an allowed rate of %04h, expected %0.4f to %0.4f", share,
+                       add_limit_rates[i], low, high));
       end
       checks++;
     end
