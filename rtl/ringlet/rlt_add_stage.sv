@@ -3,27 +3,26 @@ module rlt_add_stage
   import rpr_pkg::*;
 (
   // CORE SIDE
-  input  logic            core_clk,
-  input  logic            core_rst_n,
-  input  logic            add_valid,
-  input  logic            add_sof,
-  input  logic [1:0]      add_region,
-  input  logic [15:0]     add_data,
-  output logic [2:0]      add_credit,
+  input  logic                    core_clk,
+  input  logic                    core_rst_n,
+  input  logic                    add_valid,
+  input  logic                    add_sof,
+  input  logic [1:0]              add_region,
+  input  logic [15:0]             add_data,
+  output logic [REGIONS-1:0]      add_credit,
 
   // TRANSMIT SIDE
-  input  logic            tx_clk,
-  input  logic            tx_rst_n,
-  input  logic            stop,
-  output logic [2:0]      out_ready,
-  output logic [2:0][1:0] out_class,
-  output logic [2:0][7:0] out_data,
-  output logic [2:0]      out_last,
-  output logic [2:0]      out_abort,    // staging ran dry inside a frame
-  input  logic [2:0]      out_take
+  input  logic                    tx_clk,
+  input  logic                    tx_rst_n,
+  input  logic                    stop,
+  output logic [REGIONS-1:0]      out_ready,
+  output logic [REGIONS-1:0][1:0] out_class,
+  output logic [REGIONS-1:0][7:0] out_data,
+  output logic [REGIONS-1:0]      out_last,
+  output logic [REGIONS-1:0]      out_abort,    // staging ran dry inside a frame
+  input  logic [REGIONS-1:0]      out_take
 );
 
-  localparam int REGIONS = 3;
   localparam int CREDITS = 16;              // staging entries per region
 
   // STAGING FIFOS
@@ -39,12 +38,12 @@ module rlt_add_stage
   logic                     return_ready;
   logic                     return_push;
   logic                     return_valid;
-  logic [3*5-1:0]           return_data;
+  logic [REGIONS*5-1:0]     return_data;
   logic                     return_run;
   logic [REGIONS-1:0][5:0]  owed_q;        // core side, freed entries still to give
   logic [REGIONS-1:0][4:0]  grant_q;       // core side, initial credits still to give
   logic [REGIONS-1:0]       was_run_q;
-  logic [2:0]               credit_q;
+  logic [REGIONS-1:0]       credit_q;
   logic                     unused_return_wr_run;
 
   for (genvar region = 0; region < REGIONS; region++) begin : g_region
@@ -182,7 +181,7 @@ module rlt_add_stage
   // never loses a credit.
   assign return_push = return_ready && (freed_q != '0);
 
-  async_fifo #(.WIDTH(3*5), .DEPTH_LOG2(2)) u_return (
+  async_fifo #(.WIDTH(REGIONS*5), .DEPTH_LOG2(2)) u_return (
     .wr_clk   (tx_clk),
     .wr_rst_n (tx_rst_n),
     .wr_valid (return_push),

@@ -38,7 +38,7 @@ module rlt_tx
   input  logic        add_sof,
   input  logic [1:0]  add_region,
   input  logic [15:0] add_data,
-  output logic [2:0]  add_credit,
+  output logic [3:0]  add_credit,
 
   // FAIRNESS EXCHANGE, core_clk
   output logic        fair_adv_valid,
@@ -80,12 +80,12 @@ module rlt_tx
   logic              stq_take;
   logic [9:0]        stq_words;
 
-  logic [2:0]        add_ready;
-  logic [2:0][1:0]   add_class;
-  logic [2:0][7:0]   add_byte_data;
-  logic [2:0]        add_last;
-  logic [2:0]        add_abort;
-  logic [2:0]        add_take;
+  logic [3:0]        add_ready;
+  logic [3:0][1:0]   add_class;
+  logic [3:0][7:0]   add_byte_data;
+  logic [3:0]        add_last;
+  logic [3:0]        add_abort;
+  logic [3:0]        add_take;
 
   logic              adv_valid;
   logic [15:0]       adv_rate;

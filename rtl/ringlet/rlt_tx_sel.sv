@@ -42,12 +42,12 @@ module rlt_tx_sel
   input  logic [9:0]        stq_words,
 
   // ADD STAGING, one lane per region
-  input  logic [2:0]        add_ready,
-  input  logic [2:0][1:0]   add_class,
-  input  logic [2:0][7:0]   add_data,
-  input  logic [2:0]        add_last,
-  input  logic [2:0]        add_abort,
-  output logic [2:0]        add_take,
+  input  logic [3:0]        add_ready,
+  input  logic [3:0][1:0]   add_class,
+  input  logic [3:0][7:0]   add_data,
+  input  logic [3:0]        add_last,
+  input  logic [3:0]        add_abort,
+  output logic [3:0]        add_take,
 
   // LINE
   output logic [7:0]        line_data,
@@ -62,12 +62,13 @@ module rlt_tx_sel
 );
 
   typedef enum logic [2:0] {
-    SOURCE_FAIR,
-    SOURCE_PTQ,
-    SOURCE_STQ,
-    SOURCE_ADD_A,
-    SOURCE_ADD_B,
-    SOURCE_ADD_C
+    SOURCE_FAIR   = 3'd0,
+    SOURCE_PTQ    = 3'd1,
+    SOURCE_STQ    = 3'd2,
+    SOURCE_ADD_A0 = 3'd3,
+    SOURCE_ADD_B  = 3'd4,
+    SOURCE_ADD_C  = 3'd5,
+    SOURCE_ADD_A1 = 3'd6
   } source_t;
 
   // Charges and counts that a frame makes per byte.
@@ -195,8 +196,8 @@ module rlt_tx_sel
 
   assign pick_fair        = fair_valid;
   assign pick_ptq         = ptq_ready;
-  assign pick_a0          = add_ready[REGION_A] && (add_class[REGION_A] == SC_A0) && pass_a0;
-  assign pick_a1          = add_ready[REGION_A] && (add_class[REGION_A] != SC_A0) && pass_a1 && !stq_at_full_q;
+  assign pick_a0          = add_ready[REGION_A0] && pass_a0;
+  assign pick_a1          = add_ready[REGION_A1] && pass_a1 && !stq_at_full_q;
   assign pick_stq_high    = stq_ready && stq_above_high_q && pass_d;
   assign pick_b_committed = add_ready[REGION_B] && pass_b && !stq_above_high_q;
   assign pick_b_excess    = add_ready[REGION_B] && !pass_b && pass_d && add_allowed && !stq_above_high_q;
@@ -215,11 +216,11 @@ module rlt_tx_sel
       start_charge.d       = (ptq_class != SC_A0);
       start_charge.forward = (ptq_class != SC_A0);
     end else if (pick_a0) begin
-      start_source      = SOURCE_ADD_A;
+      start_source      = SOURCE_ADD_A0;
       start_charge.a0   = 1'b1;
       start_charge.fill = 1'b1;
     end else if (pick_a1) begin
-      start_source      = SOURCE_ADD_A;
+      start_source      = SOURCE_ADD_A1;
       start_charge.a1   = 1'b1;
       start_charge.d    = 1'b1;
       start_charge.fill = 1'b1;
@@ -253,9 +254,10 @@ module rlt_tx_sel
 
   always_comb begin
     case (start_source)
-      SOURCE_ADD_B: start_class = add_class[REGION_B];
-      SOURCE_ADD_C: start_class = add_class[REGION_C];
-      default:      start_class = add_class[REGION_A];
+      SOURCE_ADD_A1: start_class = add_class[REGION_A1];
+      SOURCE_ADD_B:  start_class = add_class[REGION_B];
+      SOURCE_ADD_C:  start_class = add_class[REGION_C];
+      default:       start_class = add_class[REGION_A0];
     endcase
   end
 
@@ -303,10 +305,15 @@ module rlt_tx_sel
         raw_byte  = stq_data;
         raw_last  = stq_last;
       end
-      SOURCE_ADD_A: begin
-        raw_byte  = add_data[REGION_A];
-        raw_last  = add_last[REGION_A];
-        raw_abort = add_abort[REGION_A];
+      SOURCE_ADD_A0: begin
+        raw_byte  = add_data[REGION_A0];
+        raw_last  = add_last[REGION_A0];
+        raw_abort = add_abort[REGION_A0];
+      end
+      SOURCE_ADD_A1: begin
+        raw_byte  = add_data[REGION_A1];
+        raw_last  = add_last[REGION_A1];
+        raw_abort = add_abort[REGION_A1];
       end
       SOURCE_ADD_B: begin
         raw_byte  = add_data[REGION_B];
@@ -342,9 +349,10 @@ module rlt_tx_sel
   assign fair_pop    = start && !in_frame_q && (start_source == SOURCE_FAIR);
   assign ptq_take    = take && (source == SOURCE_PTQ);
   assign stq_take    = take && (source == SOURCE_STQ);
-  assign add_take[REGION_A] = take && (source == SOURCE_ADD_A);
-  assign add_take[REGION_B] = take && (source == SOURCE_ADD_B);
-  assign add_take[REGION_C] = take && (source == SOURCE_ADD_C);
+  assign add_take[REGION_A0] = take && (source == SOURCE_ADD_A0);
+  assign add_take[REGION_A1] = take && (source == SOURCE_ADD_A1);
+  assign add_take[REGION_B]  = take && (source == SOURCE_ADD_B);
+  assign add_take[REGION_C]  = take && (source == SOURCE_ADD_C);
   assign frame_end   = take && (raw_last || raw_abort);
 
   assign spend_a0 = take && charge.a0;

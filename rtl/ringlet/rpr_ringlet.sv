@@ -28,9 +28,9 @@ module rpr_ringlet #(
   // ADD STREAM, core_clk
   input  logic        add_valid,
   input  logic        add_sof,        // descriptor word {sc, 3'b000, length}
-  input  logic [1:0]  add_region,
+  input  logic [1:0]  add_region,     // 0 A0, 1 A1, 2 B, 3 C
   input  logic [15:0] add_data,
-  output logic [2:0]  add_credit,     // one staging word freed, per region
+  output logic [3:0]  add_credit,     // one staging word freed, per region
 
   // COPIED FRAMES, core_clk
   output logic        rcv_valid,
