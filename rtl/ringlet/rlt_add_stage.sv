@@ -25,6 +25,10 @@ module rlt_add_stage
 
   localparam int CREDITS = 16;              // staging entries per region
 
+  // ADD STREAM REGISTER
+  logic [REGIONS-1:0]       write_q;       // word for the region, a clock after the pins
+  logic [16:0]              word_q;
+
   // STAGING FIFOS
   logic [REGIONS-1:0]       stage_valid;
   logic [REGIONS-1:0][16:0] stage_data;
@@ -45,6 +49,25 @@ module rlt_add_stage
   logic [REGIONS-1:0]       was_run_q;
   logic [REGIONS-1:0]       credit_q;
   logic                     unused_return_wr_run;
+
+  // ADD STREAM REGISTER
+  // The add stream is registered at the pins. The port's input delay leaves
+  // too little of the core period for the write decode of four staging FIFOs.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_q <= '0;
+    end else begin
+      for (int region = 0; region < REGIONS; region++) begin
+        write_q[region] <= add_valid && (add_region == 2'(region));
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (add_valid) begin
+      word_q <= {add_sof, add_data};
+    end
+  end
 
   for (genvar region = 0; region < REGIONS; region++) begin : g_region
 
@@ -72,9 +95,9 @@ module rlt_add_stage
     async_fifo #(.WIDTH(17), .DEPTH_LOG2(4)) u_fifo (
       .wr_clk   (core_clk),
       .wr_rst_n (core_rst_n),
-      .wr_valid (add_valid && add_region == 2'(region)),
+      .wr_valid (write_q[region]),
       .wr_ready (unused_stage_ready[region]),
-      .wr_data  ({add_sof, add_data}),
+      .wr_data  (word_q),
       .wr_run   (stage_wr_run[region]),
       .rd_clk   (tx_clk),
       .rd_rst_n (tx_rst_n),
