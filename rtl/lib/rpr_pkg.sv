@@ -40,10 +40,12 @@ package rpr_pkg;
   localparam logic [1:0] SC_A1 = 2'd2;
   localparam logic [1:0] SC_A0 = 2'd3;
 
-  // ADD AND RECEIVE REGIONS, INDEXED BY REGION NUMBER
-  localparam logic [1:0] REGION_A = 2'd0;
-  localparam logic [1:0] REGION_B = 2'd1;
-  localparam logic [1:0] REGION_C = 2'd2;
+  // ADD REGIONS, INDEXED BY REGION NUMBER
+  localparam int         REGIONS   = 4;
+  localparam logic [1:0] REGION_A0 = 2'd0;
+  localparam logic [1:0] REGION_A1 = 2'd1;
+  localparam logic [1:0] REGION_B  = 2'd2;
+  localparam logic [1:0] REGION_C  = 2'd3;
 
   // HEC: CRC-16, x^16 + x^12 + x^5 + 1, preset to all ones, no final inversion
   localparam logic [15:0] HEC_POLY   = 16'h1021;

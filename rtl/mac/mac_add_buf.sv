@@ -1,4 +1,4 @@
-// Add buffer of one ringlet: three class regions in a 512x64 and the 16-bit add stream.
+// Add buffer of one ringlet: four class regions in a 512x64 and the 16-bit add stream.
 module mac_add_buf
   import rpr_pkg::*;
 (
@@ -6,7 +6,8 @@ module mac_add_buf
   input  logic        rst_n,
   input  logic        in_service,     // low: flush, take new regions
   input  logic        add_enable,     // low: add stream stopped, no credits
-  input  logic [8:0]  region_a,
+  input  logic [8:0]  region_a0,
+  input  logic [8:0]  region_a1,
   input  logic [8:0]  region_b,
 
   // INGRESS FIFO HEAD
@@ -30,10 +31,13 @@ module mac_add_buf
   output logic        add_sof,
   output logic [1:0]  add_region,
   output logic [15:0] add_data,
-  input  logic [2:0]  add_credit
+  input  logic [3:0]  add_credit
 );
 
   localparam int STARVE_LIMIT = 7;
+  localparam int HOLDS        = 4;
+  localparam int OTHER_HOLDS  = 3;    // holds open to regions off the line
+  localparam int AHEAD        = OTHER_HOLDS;   // data words fetched before a descriptor goes
 
   typedef enum logic [1:0] {
     CTX_IDLE,
@@ -41,48 +45,50 @@ module mac_add_buf
     CTX_ACTIVE
   } ctx_state_t;
 
-  function automatic logic [1:0] class_region(input logic [1:0] sc);
-    if (sc == SC_A0 || sc == SC_A1) begin
-      return REGION_A;
-    end else if (sc == SC_B) begin
-      return REGION_B;
-    end
-    return REGION_C;
-  endfunction
-
   // REGIONS
-  logic [2:1][8:0] start_q;          // first word of regions B and C
-  logic [2:0][8:0] region_base;
-  logic [2:0][8:0] region_last;
+  logic [3:0][8:0] cfg_start;
+  logic [3:1][8:0] start_q;           // first word of regions A1, B and C
+  logic [3:0][8:0] region_base;
+  logic [3:0][8:0] region_end;        // first word after the region, 0 for C
 
   // WRITE SIDE
-  logic [2:0][8:0] wr_ptr_q;
+  logic [3:0][8:0] wr_ptr_q;
   logic [8:0]      frame_head_q;
   logic [1:0]      frame_region_q;
   logic [11:0]     frame_bytes_q;
   logic            length_pending_q;
   logic [8:0]      length_addr_q;
-  logic [15:0]     length_word_q;
+  logic [1:0]      length_sc_q;
+  logic [10:0]     length_bytes_q;
   logic [1:0]      length_region_q;
-  logic [2:0][7:0] queued_q;
+  logic            length_done_q;     // length word written last cycle
 
   // READ CONTEXTS, one per region
-  ctx_state_t [2:0]       ctx_state_q;
-  logic [2:0][8:0]        rd_ptr_q;
-  logic [2:0][12:0]       desc_q;           // sc and length of the descriptor
-  logic [2:0]             desc_pending_q;
-  logic [2:0][8:0]        read_left_q;
-  logic [2:0][10:0]       emit_left_q;
-  logic [2:0][2:0]        last_lanes_q;
-  logic [2:0][63:0]       hold0_q;
-  logic [2:0][2:0]        hold0_lanes_q;
-  logic [2:0][63:0]       hold1_q;
-  logic [2:0][2:0]        hold1_lanes_q;
-  logic [2:0]             hold1_valid_q;
-  logic [2:0]             inflight_q;
-  logic [2:0]             drop_q;
-  logic [2:0][4:0]        credit_q;
-  logic [2:0]             credit_in_q;
+  ctx_state_t [3:0] ctx_state_q;
+  logic [3:0][8:0]  rd_ptr_q;
+  logic [3:0][8:0]  read_left_q;      // data words still to fetch
+  logic [3:0][1:0]  last_lane_q;      // lanes in the last data word, less one
+  logic [3:0][4:0]  credit_q;         // staging entries free in the partition
+  logic [3:0][6:0]  queued_q;         // frames stored whole, length word not fetched
+  logic [8:0]       stored_q;         // the same over all regions
+  logic [3:0]       drop_q;
+  logic [3:0][10:0] desc_len_q;
+  logic [3:0]       desc_pending_q;   // descriptor not yet sent
+  logic [3:0][1:0]  ahead_q;          // data words fetched behind the descriptor, up to two
+  logic [3:0]       desc_go;
+  logic [3:0]       half_started;     // descriptor waits for more data words
+  logic [3:0]       credit_in_q;
+  logic [1:0]       line_q;           // region on the line
+
+  // HOLDS, shared by the regions
+  logic [HOLDS-1:0]       hold_valid_q;     // taken at the fetch
+  logic [HOLDS-1:0]       hold_full_q;      // read data arrived
+  logic [HOLDS-1:0][1:0]  hold_region_q;
+  logic [HOLDS-1:0]       hold_last_q;      // last data word of its frame
+  logic [HOLDS-1:0][1:0]  hold_lane_q;
+  logic [HOLDS-1:0][1:0]  hold_end_q;
+  logic [HOLDS-1:0][63:0] hold_data_q;
+  logic [HOLDS-1:0][HOLDS-1:0] older;       // [i][j]: i taken before j
 
   // SRAM PORT
   logic        sram_enable;
@@ -91,9 +97,16 @@ module mac_add_buf
   logic [63:0] sram_write_data;
   logic [63:0] sram_read_data;
   logic [63:0] rdata_q;
-  logic [2:0]  read_request;
+  logic [3:0]  last_fetch;
+  logic [3:0][2:0] fetch_words;
+  logic [3:0]  room;
+  logic [3:0]  read_request;
   logic        read_wanted;
   logic [1:0]  read_ctx;
+  logic        read_length;
+  logic        hold_free;
+  logic [1:0]  hold_pick;
+  logic [2:0]  other_holds;
   logic [2:0]  starve_q;
   logic        grant_read;
   logic        grant_length;
@@ -107,20 +120,27 @@ module mac_add_buf
 
   // READ PIPELINE
   logic        fetch_valid_q;
-  logic [1:0]  fetch_ctx_q;
   logic        fetch_length_q;
-  logic [2:0]  fetch_lanes_q;
+  logic [1:0]  fetch_hold_q;
+  logic [1:0]  fetch_region_q;
   logic        cap_valid_q;
-  logic [1:0]  cap_ctx_q;
   logic        cap_length_q;
-  logic [2:0]  cap_lanes_q;
-  logic [2:0]  fetch_lanes;
+  logic [1:0]  cap_hold_q;
+  logic [1:0]  cap_region_q;
 
   // EMISSION
-  logic [2:0]  emit_ready;
+  logic [HOLDS-1:0] hold_head;
+  logic [3:0]  hold_ready;
+  logic [3:0]  region_ready;
   logic        emit;
-  logic [1:0]  emit_ctx;
+  logic [1:0]  pick_region;
+  logic [1:0]  emit_region;
+  logic        open_q;            // a hold is part sent
+  logic [1:0]  open_hold_q;
+  logic [1:0]  emit_hold;
   logic        emit_desc;
+  logic        emit_end;
+  logic        send;
   logic [15:0] emit_word;
   logic        add_valid_q;
   logic        add_sof_q;
@@ -131,51 +151,167 @@ module mac_add_buf
   logic        in_service_q;
   logic [15:0] discards_q;
   logic [9:0]  flush_frames;
-  logic [1:0]  drop_starts;
+  logic [2:0]  drop_starts;
   logic        fifo_drop_frame;
 
-  function automatic logic [8:0] next_addr(input logic [8:0] address, input logic [8:0] last, input logic [8:0] base);
-    return (address == last) ? base : address + 1'b1;
+  function automatic logic [1:0] class_region(input logic [1:0] sc);
+    case (sc)
+      SC_A0:   return REGION_A0;
+      SC_A1:   return REGION_A1;
+      SC_B:    return REGION_B;
+      default: return REGION_C;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] region_class(input logic [1:0] region);
+    case (region)
+      REGION_A0: return SC_A0;
+      REGION_A1: return SC_A1;
+      REGION_B:  return SC_B;
+      default:   return SC_C;
+    endcase
+  endfunction
+
+  function automatic logic [8:0] next_addr(input logic [8:0] address, input logic [8:0] region_stop, input logic [8:0] base);
+    logic [8:0] next;
+    next = address + 1'b1;
+    return (next == region_stop) ? base : next;
+  endfunction
+
+  // Lowest of regions 0 to 2 that is set, else region 3.
+  function automatic logic [1:0] lowest(input logic [2:0] bits);
+    if (bits[0]) begin
+      return 2'd0;
+    end else if (bits[1]) begin
+      return 2'd1;
+    end else if (bits[2]) begin
+      return 2'd2;
+    end
+    return 2'd3;
   endfunction
 
   // REGION BOUNDS
+  assign cfg_start[REGION_A0] = 9'd0;
+  assign cfg_start[REGION_A1] = region_a0;
+  assign cfg_start[REGION_B]  = region_a0 + region_a1;
+  assign cfg_start[REGION_C]  = region_a0 + region_a1 + region_b;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_q <= '0;
     end else if (!in_service) begin
-      start_q[REGION_B] <= region_a;
-      start_q[REGION_C] <= region_a + region_b;
+      start_q <= cfg_start[3:1];
     end
   end
 
-  assign region_base[REGION_A] = 9'd0;
-  assign region_base[REGION_B] = start_q[REGION_B];
-  assign region_base[REGION_C] = start_q[REGION_C];
-  assign region_last[REGION_A] = start_q[REGION_B] - 9'd1;
-  assign region_last[REGION_B] = start_q[REGION_C] - 9'd1;
-  assign region_last[REGION_C] = 9'd511;
+  assign region_base[REGION_A0] = 9'd0;
+  assign region_base[REGION_A1] = start_q[REGION_A1];
+  assign region_base[REGION_B]  = start_q[REGION_B];
+  assign region_base[REGION_C]  = start_q[REGION_C];
+  assign region_end[REGION_A0]  = start_q[REGION_A1];
+  assign region_end[REGION_A1]  = start_q[REGION_B];
+  assign region_end[REGION_B]   = start_q[REGION_C];
+  assign region_end[REGION_C]   = 9'd0;
 
-  // SRAM ARBITRATION
-  // Ingress writes come first, but a waiting read is forced through after
-  // seven cycles, so each context gets a slot at least every eight cycles.
-  assign head_region       = class_region(head_sc);
-  assign write_data_wanted = head_valid && !head_abort && in_service;
-
-  always_comb begin
-    read_request = '0;
-    for (int r = 0; r < 3; r++) begin
-      if (!inflight_q[r]) begin
-        if (ctx_state_q[r] == CTX_IDLE) begin
-          read_request[r] = (queued_q[r] != 8'd0);
-        end else if (ctx_state_q[r] == CTX_ACTIVE) begin
-          read_request[r] = (read_left_q[r] != 9'd0) && !hold1_valid_q[r];
-        end
+  // LINE REGION
+  // The region whose staging frees entries steadily is the one on the line.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_in_q <= '0;
+      line_q      <= REGION_A0;
+    end else begin
+      credit_in_q <= add_credit;
+      if (!add_enable) begin
+        line_q <= REGION_A0;
+      end else if (credit_in_q != 4'd0) begin
+        line_q <= lowest(credit_in_q[2:0]);
       end
     end
   end
 
-  assign read_wanted = in_service && (read_request != 3'd0);
-  assign read_ctx    = read_request[0] ? 2'd0 : (read_request[1] ? 2'd1 : 2'd2);
+  // HOLD ORDER
+  // One register per pair of holds tells which was taken first.
+  for (genvar i = 0; i < HOLDS; i++) begin : g_order
+    for (genvar j = 0; j < HOLDS; j++) begin : g_pair
+      if (i < j) begin : g_first
+        logic first_q;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            first_q <= 1'b0;
+          end else if (grant_read && !read_length) begin
+            if (hold_pick == 2'(i)) begin
+              first_q <= 1'b0;
+            end else if (hold_pick == 2'(j)) begin
+              first_q <= 1'b1;
+            end
+          end
+        end
+
+        assign older[i][j] = first_q;
+        assign older[j][i] = !first_q;
+      end else if (i == j) begin : g_self
+        assign older[i][j] = 1'b0;
+      end
+    end
+  end
+
+  // FETCH CONDITIONS
+  // A word is fetched only with a staging credit for each 16-bit word it
+  // gives, so that no fetched word ever waits for the partition. The length
+  // word goes into its context and takes no hold.
+  always_comb begin
+    hold_free   = 1'b0;
+    hold_pick   = 2'd0;
+    other_holds = 3'd0;
+    for (int h = HOLDS - 1; h >= 0; h--) begin
+      if (!hold_valid_q[h]) begin
+        hold_free = 1'b1;
+        hold_pick = 2'(h);
+      end
+      if (hold_valid_q[h] && hold_region_q[h] != line_q) begin
+        other_holds = other_holds + 3'd1;
+      end
+    end
+  end
+
+  // Only one frame at a time may wait for more data words while holding some,
+  // so that two starting frames never sit on the last free holds each waiting
+  // for the other. A frame starts fetching data only with the credits of all
+  // the words its descriptor waits for, so that the wait is never for credit.
+  for (genvar r = 0; r < 4; r++) begin : g_half
+    assign half_started[r] = desc_pending_q[r] && ahead_q[r] != 2'd0 && ahead_q[r] != 2'(AHEAD);
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_request
+    logic credit_ok;
+    logic start_held;
+
+    assign last_fetch[r]  = (read_left_q[r] == 9'd1);
+    assign fetch_words[r] = (ctx_state_q[r] == CTX_IDLE) ? 3'd1 : (last_fetch[r] ? {1'b0, last_lane_q[r]} + 3'd1 : 3'd4);
+    assign credit_ok      = (credit_q[r] >= ((desc_pending_q[r] && ahead_q[r] == 2'd0) ? 5'(4 * AHEAD) : 5'(fetch_words[r])));
+    assign room[r]        = hold_free && (line_q == 2'(r) || other_holds < 3'(OTHER_HOLDS));
+    assign start_held     = desc_pending_q[r] && ahead_q[r] == 2'd0 && ((half_started & ~(4'd1 << r)) != 4'd0);
+
+    always_comb begin
+      read_request[r] = 1'b0;
+      if (ctx_state_q[r] == CTX_IDLE) begin
+        read_request[r] = (queued_q[r] != 7'd0) && credit_ok;
+      end else if (ctx_state_q[r] == CTX_ACTIVE) begin
+        read_request[r] = (read_left_q[r] != 9'd0) && (drop_q[r] || credit_ok) && room[r] && !start_held;
+      end
+    end
+  end
+
+  // SRAM ARBITRATION
+  // Ingress writes come first, but a waiting read is forced through after
+  // seven cycles. The read goes to the line's region first.
+  assign head_region       = class_region(head_sc);
+  assign write_data_wanted = head_valid && !head_abort && in_service;
+
+  assign read_wanted = in_service && (read_request != 4'd0);
+  assign read_ctx    = read_request[line_q] ? line_q : lowest(read_request[2:0]);
+  assign read_length = (ctx_state_q[read_ctx] == CTX_IDLE);
 
   assign grant_read   = read_wanted && (starve_q == 3'(STARVE_LIMIT) || (!length_pending_q && !write_data_wanted));
   assign grant_length = !grant_read && length_pending_q && in_service;
@@ -195,9 +331,9 @@ module mac_add_buf
 
   // WRITE ADDRESS
   // A first beat leaves one word free ahead of it for the length word.
-  assign head_ptr       = wr_ptr_q[head_region];
-  assign head_ptr_next  = next_addr(head_ptr, region_last[head_region], region_base[head_region]);
-  assign head_ptr_after = next_addr(head_ptr_next, region_last[head_region], region_base[head_region]);
+  assign head_ptr        = wr_ptr_q[head_region];
+  assign head_ptr_next   = next_addr(head_ptr, region_end[head_region], region_base[head_region]);
+  assign head_ptr_after  = next_addr(head_ptr_next, region_end[head_region], region_base[head_region]);
   assign head_byte_count = (head_last && head_bytes != 3'd0) ? {1'b0, head_bytes} : 4'd8;
 
   always_comb begin
@@ -207,7 +343,7 @@ module mac_add_buf
     sram_write_data = head_data;
     if (grant_length) begin
       sram_address    = length_addr_q;
-      sram_write_data = {48'd0, length_word_q};
+      sram_write_data = {48'd0, length_sc_q, 3'b000, length_bytes_q};
     end else if (grant_data) begin
       sram_address = head_first ? head_ptr_next : head_ptr;
     end
@@ -232,14 +368,16 @@ module mac_add_buf
       frame_bytes_q    <= '0;
       length_pending_q <= 1'b0;
       length_addr_q    <= '0;
-      length_word_q    <= '0;
+      length_sc_q      <= '0;
+      length_bytes_q   <= '0;
       length_region_q  <= '0;
+      length_done_q    <= 1'b0;
     end else if (!in_service) begin
-      wr_ptr_q[REGION_A] <= 9'd0;
-      wr_ptr_q[REGION_B] <= region_a;
-      wr_ptr_q[REGION_C] <= region_a + region_b;
-      length_pending_q   <= 1'b0;
+      wr_ptr_q         <= cfg_start;
+      length_pending_q <= 1'b0;
+      length_done_q    <= 1'b0;
     end else begin
+      length_done_q <= grant_length;
       if (grant_length) begin
         length_pending_q <= 1'b0;
       end
@@ -248,61 +386,46 @@ module mac_add_buf
         wr_ptr_q[frame_region_q] <= frame_head_q;
       end else if (grant_data) begin
         if (head_first) begin
-          frame_head_q             <= head_ptr;
-          frame_region_q           <= head_region;
-          frame_bytes_q            <= 12'd8;
-          wr_ptr_q[head_region]    <= head_ptr_after;
+          frame_head_q          <= head_ptr;
+          frame_region_q        <= head_region;
+          frame_bytes_q         <= 12'd8;
+          wr_ptr_q[head_region] <= head_ptr_after;
         end else begin
-          frame_bytes_q            <= frame_bytes_q + 12'(head_byte_count);
-          wr_ptr_q[head_region]    <= head_ptr_next;
+          frame_bytes_q         <= frame_bytes_q + 12'(head_byte_count);
+          wr_ptr_q[head_region] <= head_ptr_next;
         end
         if (head_last) begin
           length_pending_q <= 1'b1;
           length_addr_q    <= frame_head_q;
-          length_word_q    <= {head_sc, 3'b000, 11'(frame_bytes_q + 12'(head_byte_count))};
+          length_sc_q      <= head_sc;
+          length_bytes_q   <= 11'(frame_bytes_q + 12'(head_byte_count));
           length_region_q  <= frame_region_q;
         end
       end
     end
   end
 
-  // QUEUED FRAMES
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queued_q <= '0;
-    end else if (!in_service) begin
-      queued_q <= '0;
-    end else begin
-      for (int r = 0; r < 3; r++) begin
-        queued_q[r] <= queued_q[r] + 8'(grant_length && length_region_q == 2'(r))
-                                   - 8'(grant_read && read_ctx == 2'(r) && ctx_state_q[r] == CTX_IDLE);
-      end
-    end
-  end
-
   // READ PIPELINE
   // Read data is captured at the SRAM pins with no logic in front.
-  assign fetch_lanes = (read_left_q[read_ctx] == 9'd1) ? last_lanes_q[read_ctx] : 3'd4;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid_q  <= 1'b0;
-      fetch_ctx_q    <= '0;
       fetch_length_q <= 1'b0;
-      fetch_lanes_q  <= '0;
+      fetch_hold_q   <= '0;
+      fetch_region_q <= '0;
       cap_valid_q    <= 1'b0;
-      cap_ctx_q      <= '0;
       cap_length_q   <= 1'b0;
-      cap_lanes_q    <= '0;
+      cap_hold_q     <= '0;
+      cap_region_q   <= '0;
     end else begin
       fetch_valid_q  <= grant_read;
-      fetch_ctx_q    <= read_ctx;
-      fetch_length_q <= (ctx_state_q[read_ctx] == CTX_IDLE);
-      fetch_lanes_q  <= fetch_lanes;
+      fetch_length_q <= read_length;
+      fetch_hold_q   <= hold_pick;
+      fetch_region_q <= read_ctx;
       cap_valid_q    <= fetch_valid_q && in_service;
-      cap_ctx_q      <= fetch_ctx_q;
       cap_length_q   <= fetch_length_q;
-      cap_lanes_q    <= fetch_lanes_q;
+      cap_hold_q     <= fetch_hold_q;
+      cap_region_q   <= fetch_region_q;
     end
   end
 
@@ -310,28 +433,73 @@ module mac_add_buf
     rdata_q <= sram_read_data;
   end
 
-  assign free_valid  = grant_read;
-  assign free_region = read_ctx;
+  assign free_valid  = fetch_valid_q;
+  assign free_region = fetch_region_q;
 
   // EMISSION
-  // Classes are served A, then B, then C, each only while its staging has a
-  // credit. A dropped frame is read out at the same pace but not sent.
+  // Each region sends its descriptor and then its oldest hold, the line's
+  // region first and then A0, A1, B, C. A descriptor waits until three data
+  // words of its frame are fetched. A frame can start on an idle line with
+  // little in its staging, and the line's region lags the line by a few
+  // clocks there, so the read slots may go elsewhere for a while. Twelve
+  // staged words carry the line over two lost slots under full ingress
+  // writes, where eight were seen to run it dry. Holds of a dropped frame are
+  // emptied at the same pace but not sent.
   always_comb begin
-    for (int r = 0; r < 3; r++) begin
-      if (ctx_state_q[r] != CTX_ACTIVE) begin
-        emit_ready[r] = 1'b0;
-      end else if (desc_pending_q[r]) begin
-        emit_ready[r] = add_enable && credit_q[r] != 5'd0;
-      end else begin
-        emit_ready[r] = (hold0_lanes_q[r] != 3'd0) && (drop_q[r] || (add_enable && credit_q[r] != 5'd0));
+    hold_ready = '0;
+    for (int h = 0; h < HOLDS; h++) begin
+      hold_head[h] = hold_valid_q[h] && hold_full_q[h];
+      for (int other = 0; other < HOLDS; other++) begin
+        if (hold_valid_q[other] && hold_region_q[other] == hold_region_q[h] && older[other][h]) begin
+          hold_head[h] = 1'b0;
+        end
+      end
+      if (hold_head[h]) begin
+        hold_ready[hold_region_q[h]] = 1'b1;
       end
     end
   end
 
-  assign emit      = in_service && (emit_ready != 3'd0);
-  assign emit_ctx  = emit_ready[0] ? 2'd0 : (emit_ready[1] ? 2'd1 : 2'd2);
-  assign emit_desc = desc_pending_q[emit_ctx];
-  assign emit_word = emit_desc ? {desc_q[emit_ctx][12:11], 3'b000, desc_q[emit_ctx][10:0]} : hold0_q[emit_ctx][15:0];
+  for (genvar r = 0; r < 4; r++) begin : g_ready
+    assign desc_go[r]      = desc_pending_q[r] && (ahead_q[r] == 2'(AHEAD) || read_left_q[r] == 9'd0);
+    assign region_ready[r] = desc_go[r] || (hold_ready[r] && !desc_pending_q[r]);
+  end
+
+  assign emit        = in_service && (open_q || region_ready != 4'd0);
+  assign pick_region = region_ready[line_q] ? line_q : lowest(region_ready[2:0]);
+  assign emit_region = open_q ? hold_region_q[open_hold_q] : pick_region;
+  assign emit_desc   = !open_q && desc_pending_q[pick_region];
+
+  always_comb begin
+    emit_hold = open_hold_q;
+    if (!open_q) begin
+      for (int h = HOLDS - 1; h >= 0; h--) begin
+        if (hold_head[h] && hold_region_q[h] == pick_region) begin
+          emit_hold = 2'(h);
+        end
+      end
+    end
+  end
+
+  // A hold once begun is sent to its end, so that the line's region, which
+  // can lag the line by a few clocks, never splits a word that a frame just
+  // started on the line is waiting for.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_q      <= 1'b0;
+      open_hold_q <= '0;
+    end else if (!in_service) begin
+      open_q      <= 1'b0;
+    end else if (emit) begin
+      open_q      <= !emit_end;
+      open_hold_q <= emit_hold;
+    end
+  end
+
+  assign emit_end  = emit_desc || (hold_lane_q[emit_hold] == hold_end_q[emit_hold]);
+  assign send      = emit && add_enable && !drop_q[emit_region];
+  assign emit_word = emit_desc ? {region_class(emit_region), 3'b000, desc_len_q[emit_region]}
+                               : hold_data_q[emit_hold][16 * hold_lane_q[emit_hold] +: 16];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -339,13 +507,11 @@ module mac_add_buf
       add_sof_q    <= 1'b0;
       add_region_q <= '0;
       add_data_q   <= '0;
-      credit_in_q  <= '0;
     end else begin
-      add_valid_q  <= emit && !drop_q[emit_ctx];
-      add_sof_q    <= emit && emit_desc;
-      add_region_q <= emit_ctx;
+      add_valid_q  <= send;
+      add_sof_q    <= send && emit_desc;
+      add_region_q <= emit_region;
       add_data_q   <= emit_word;
-      credit_in_q  <= add_credit;
     end
   end
 
@@ -354,116 +520,139 @@ module mac_add_buf
   assign add_region = add_region_q;
   assign add_data   = add_data_q;
 
-  // CONTEXTS
-  for (genvar r = 0; r < 3; r++) begin : g_ctx
-    logic        fetched;
-    logic        arrived;
-    logic        emitted;
-    logic        hold0_empty_next;
-    logic [10:0] length;
-    logic [10:0] words;
+  // HOLDS
+  for (genvar h = 0; h < HOLDS; h++) begin : g_hold
+    logic taken;
+    logic arrived;
+    logic emitted;
 
-    assign fetched  = grant_read && read_ctx == 2'(r);
-    assign arrived = cap_valid_q && cap_ctx_q == 2'(r);
-    assign emitted = emit && emit_ctx == 2'(r);
-    assign length  = rdata_q[10:0];
-    assign words   = (length + 11'd1) >> 1;
-
-    assign hold0_empty_next = (hold0_lanes_q[r] == 3'd0) || (hold0_lanes_q[r] == 3'd1 && emitted && !desc_pending_q[r]);
+    assign taken   = grant_read && !read_length && hold_pick == 2'(h);
+    assign arrived = cap_valid_q && !cap_length_q && cap_hold_q == 2'(h);
+    assign emitted = emit && !emit_desc && emit_hold == 2'(h);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        ctx_state_q[r]    <= CTX_IDLE;
-        rd_ptr_q[r]       <= '0;
-        desc_pending_q[r] <= 1'b0;
-        read_left_q[r]    <= '0;
-        emit_left_q[r]    <= '0;
-        last_lanes_q[r]   <= '0;
-        hold0_lanes_q[r]  <= '0;
-        hold1_lanes_q[r]  <= '0;
-        hold1_valid_q[r]  <= 1'b0;
-        inflight_q[r]     <= 1'b0;
-        drop_q[r]         <= 1'b0;
-        credit_q[r]       <= '0;
+        hold_valid_q[h]  <= 1'b0;
+        hold_full_q[h]   <= 1'b0;
+        hold_region_q[h] <= '0;
+        hold_last_q[h]   <= 1'b0;
+        hold_lane_q[h]   <= '0;
+        hold_end_q[h]    <= '0;
       end else if (!in_service) begin
-        ctx_state_q[r]    <= CTX_IDLE;
-        rd_ptr_q[r]       <= (r == 0) ? 9'd0 : ((r == 1) ? region_a : region_a + region_b);
+        hold_valid_q[h] <= 1'b0;
+        hold_full_q[h]  <= 1'b0;
+      end else begin
+        if (taken) begin
+          hold_valid_q[h]  <= 1'b1;
+          hold_full_q[h]   <= 1'b0;
+          hold_region_q[h] <= read_ctx;
+          hold_last_q[h]   <= last_fetch[read_ctx];
+          hold_lane_q[h]   <= 2'd0;
+          hold_end_q[h]    <= 2'(fetch_words[read_ctx] - 3'd1);
+        end
+        if (arrived) begin
+          hold_full_q[h] <= 1'b1;
+        end
+        if (emitted) begin
+          if (emit_end) begin
+            hold_valid_q[h] <= 1'b0;
+            hold_full_q[h]  <= 1'b0;
+          end else begin
+            hold_lane_q[h] <= hold_lane_q[h] + 2'd1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (arrived) begin
+        hold_data_q[h] <= rdata_q;
+      end
+    end
+  end
+
+  // CONTEXTS
+  for (genvar r = 0; r < 4; r++) begin : g_ctx
+    logic        fetched;
+    logic        length_fetched;
+    logic        described;
+    logic        finished;
+    logic [10:0] length;
+
+    assign fetched        = grant_read && read_ctx == 2'(r);
+    assign length_fetched = fetch_valid_q && fetch_length_q && fetch_region_q == 2'(r);
+    assign described = cap_valid_q && cap_length_q && cap_region_q == 2'(r);
+    assign finished  = emit && !emit_desc && emit_region == 2'(r) && hold_last_q[emit_hold] && emit_end;
+    assign length    = rdata_q[10:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ctx_state_q[r] <= CTX_IDLE;
+        rd_ptr_q[r]    <= '0;
+        read_left_q[r] <= '0;
+        last_lane_q[r] <= '0;
+        credit_q[r]    <= '0;
+        queued_q[r]    <= '0;
+        drop_q[r]      <= 1'b0;
+        desc_len_q[r]     <= '0;
         desc_pending_q[r] <= 1'b0;
-        read_left_q[r]    <= '0;
-        emit_left_q[r]    <= '0;
-        hold0_lanes_q[r]  <= '0;
-        hold1_valid_q[r]  <= 1'b0;
-        inflight_q[r]     <= 1'b0;
-        drop_q[r]         <= 1'b0;
-        credit_q[r]       <= '0;
+        ahead_q[r]        <= '0;
+      end else if (!in_service) begin
+        ctx_state_q[r] <= CTX_IDLE;
+        rd_ptr_q[r]    <= cfg_start[r];
+        read_left_q[r] <= '0;
+        credit_q[r]    <= '0;
+        queued_q[r]    <= '0;
+        drop_q[r]      <= 1'b0;
+        desc_pending_q[r] <= 1'b0;
       end else begin
         // Credits start from zero after a partition reset and are all granted
         // by the partition once its staging link runs.
         if (!add_enable) begin
           credit_q[r] <= '0;
         end else begin
-          credit_q[r] <= credit_q[r] + 5'(credit_in_q[r]) - 5'(emitted && !drop_q[r]);
+          credit_q[r] <= credit_q[r] + 5'(credit_in_q[r]) - ((fetched && !drop_q[r]) ? 5'(fetch_words[r]) : 5'd0);
         end
 
-        // read fetch
+        // Counted a cycle late, from registers, to keep the read grant off
+        // the adder.
+        queued_q[r] <= queued_q[r] + 7'(length_done_q && length_region_q == 2'(r))
+                                   - 7'(length_fetched);
+
         if (fetched) begin
-          rd_ptr_q[r]   <= next_addr(rd_ptr_q[r], region_last[r], region_base[r]);
-          inflight_q[r] <= 1'b1;
+          rd_ptr_q[r] <= next_addr(rd_ptr_q[r], region_end[r], region_base[r]);
           if (ctx_state_q[r] == CTX_IDLE) begin
             ctx_state_q[r] <= CTX_LENGTH;
           end else begin
-            read_left_q[r] <= read_left_q[r] - 1'b1;
+            read_left_q[r] <= read_left_q[r] - 9'd1;
+            if (ahead_q[r] != 2'(AHEAD)) begin
+              ahead_q[r] <= ahead_q[r] + 2'd1;
+            end
           end
         end
 
-        // read data placement
-        if (arrived) begin
-          inflight_q[r] <= 1'b0;
-          if (cap_length_q) begin
-            ctx_state_q[r]    <= CTX_ACTIVE;
-            desc_q[r]         <= {rdata_q[15:14], rdata_q[10:0]};
-            desc_pending_q[r] <= 1'b1;
-            read_left_q[r]    <= 9'((length + 11'd7) >> 3);
-            emit_left_q[r]    <= words;
-            last_lanes_q[r]   <= {1'b0, 2'(words - 11'd1)} + 3'd1;
-          end else if (hold0_empty_next) begin
-            hold0_q[r]       <= rdata_q;
-            hold0_lanes_q[r] <= cap_lanes_q;
-          end else begin
-            hold1_q[r]       <= rdata_q;
-            hold1_lanes_q[r] <= cap_lanes_q;
-            hold1_valid_q[r] <= 1'b1;
-          end
+        if (described) begin
+          ctx_state_q[r]    <= CTX_ACTIVE;
+          read_left_q[r]    <= 9'((12'(length) + 12'd7) >> 3);
+          last_lane_q[r]    <= 2'((length - 11'd1) >> 1);
+          desc_len_q[r]     <= length;
+          desc_pending_q[r] <= !drop_q[r];
+          ahead_q[r]        <= 2'd0;
         end
 
-        // emission
-        if (emitted) begin
-          if (desc_pending_q[r]) begin
-            desc_pending_q[r] <= 1'b0;
-          end else begin
-            emit_left_q[r] <= emit_left_q[r] - 1'b1;
-            if (emit_left_q[r] == 11'd1) begin
-              ctx_state_q[r] <= CTX_IDLE;
-              drop_q[r]      <= 1'b0;
-            end
-            if (hold0_lanes_q[r] == 3'd1 && hold1_valid_q[r]) begin
-              hold0_q[r]       <= hold1_q[r];
-              hold0_lanes_q[r] <= hold1_lanes_q[r];
-              hold1_valid_q[r] <= 1'b0;
-            end else if (!(arrived && hold0_empty_next)) begin
-              hold0_q[r]       <= {16'd0, hold0_q[r][63:16]};
-              hold0_lanes_q[r] <= hold0_lanes_q[r] - 1'b1;
-            end
-          end
-        end else if (hold0_lanes_q[r] == 3'd0 && hold1_valid_q[r]) begin
-          hold0_q[r]       <= hold1_q[r];
-          hold0_lanes_q[r] <= hold1_lanes_q[r];
-          hold1_valid_q[r] <= 1'b0;
+        if (emit && emit_desc && emit_region == 2'(r)) begin
+          desc_pending_q[r] <= 1'b0;
         end
 
         // The add stream stopped inside a frame: the rest of it is dropped.
-        if (!add_enable && ctx_state_q[r] == CTX_ACTIVE && !desc_pending_q[r] && !drop_q[r]) begin
-          drop_q[r] <= 1'b1;
+        if (!add_enable && ctx_state_q[r] != CTX_IDLE) begin
+          drop_q[r]         <= 1'b1;
+          desc_pending_q[r] <= 1'b0;
+        end
+
+        if (finished) begin
+          ctx_state_q[r] <= CTX_IDLE;
+          drop_q[r]      <= 1'b0;
         end
       end
     end
@@ -471,19 +660,31 @@ module mac_add_buf
 
   // DISCARD COUNT
   always_comb begin
-    flush_frames = 10'(queued_q[0]) + 10'(queued_q[1]) + 10'(queued_q[2]) + 10'(length_pending_q);
+    flush_frames = 10'(stored_q) + 10'(length_pending_q) + 10'(length_done_q);
     drop_starts  = '0;
-    for (int r = 0; r < 3; r++) begin
+    for (int r = 0; r < 4; r++) begin
       if (ctx_state_q[r] != CTX_IDLE && !drop_q[r]) begin
-        flush_frames = flush_frames + 10'd1;
-      end
-      if (in_service && !add_enable && ctx_state_q[r] == CTX_ACTIVE && !desc_pending_q[r] && !drop_q[r]) begin
-        drop_starts = drop_starts + 2'd1;
+        if (!(fetch_valid_q && fetch_length_q && fetch_region_q == 2'(r))) begin
+          flush_frames = flush_frames + 10'd1;
+        end
+        if (in_service && !add_enable) begin
+          drop_starts = drop_starts + 3'd1;
+        end
       end
     end
   end
 
   assign fifo_drop_frame = head_valid && !in_service && head_last && !head_abort;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_q <= '0;
+    end else if (!in_service) begin
+      stored_q <= '0;
+    end else begin
+      stored_q <= stored_q + 9'(length_done_q) - 9'(fetch_valid_q && fetch_length_q);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

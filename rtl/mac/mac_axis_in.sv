@@ -9,9 +9,11 @@ module mac_axis_in
   input  logic [3:0]       in_service,
 
   // CONFIGURATION, applied to a ringlet while it is out of service
-  input  logic [3:0][8:0]  region_a,
+  input  logic [3:0][8:0]  region_a0,
+  input  logic [3:0][8:0]  region_a1,
   input  logic [3:0][8:0]  region_b,
-  input  logic [10:0]      max_len_a,
+  input  logic [10:0]      max_len_a0,
+  input  logic [10:0]      max_len_a1,
   input  logic [10:0]      max_len_b,
   input  logic [10:0]      max_len_c,
 
@@ -23,7 +25,7 @@ module mac_axis_in
   input  logic             s_axis_tlast,
   input  logic [1:0]       s_axis_tdest,
   input  logic [1:0]       s_axis_tuser,
-  output logic [11:0]      s_axis_send,
+  output logic [15:0]      s_axis_send,
 
   // WORDS FREED BY THE ADD BUFFERS
   input  logic [3:0]       free_valid,
@@ -55,25 +57,16 @@ module mac_axis_in
   localparam int READY_LIMIT  = FIFO_DEPTH - 2;
 
   function automatic logic [1:0] class_region(input logic [1:0] sc);
-    if (sc == SC_A0 || sc == SC_A1) begin
-      return REGION_A;
-    end else if (sc == SC_B) begin
-      return REGION_B;
-    end
-    return REGION_C;
+    case (sc)
+      SC_A0:   return REGION_A0;
+      SC_A1:   return REGION_A1;
+      SC_B:    return REGION_B;
+      default: return REGION_C;
+    endcase
   endfunction
 
   function automatic logic [FIFO_LOG2-1:0] next_slot(input logic [FIFO_LOG2-1:0] slot);
     return (slot == FIFO_LOG2'(FIFO_DEPTH - 1)) ? '0 : slot + 1'b1;
-  endfunction
-
-  function automatic logic [15:0] hec_word(input logic [15:0] crc, input logic [63:0] data);
-    logic [15:0] next;
-    next = crc;
-    for (int lane = 0; lane < 8; lane++) begin
-      next = hec_byte(next, data[8 * lane +: 8]);
-    end
-    return next;
   endfunction
 
   // PORT REGISTERS
@@ -84,12 +77,12 @@ module mac_axis_in
   logic [1:0]  in_dest_q;
   logic [1:0]  in_user_q;
   logic        tready_q;
-  logic [11:0] send_q;
+  logic [15:0] send_q;
 
   // PER-RINGLET LIMITS AND ACCOUNTING
-  logic [3:0][2:0][10:0] max_bytes_q;
-  logic [3:0][2:0][10:0] headroom_q;      // free words less the largest frame, signed
-  logic [3:0][2:0][10:0] headroom_next;
+  logic [3:0][3:0][10:0] max_bytes_q;
+  logic [3:0][3:0][10:0] headroom_q;      // free words less the largest frame, signed
+  logic [3:0][3:0][10:0] headroom_next;
 
   // FRAME STATE
   logic        active_q;
@@ -99,8 +92,6 @@ module mac_axis_in
   logic [11:0] bytes_q;
   logic [8:0]  reserved_q;
   logic [8:0]  unused_q;                  // words returned if the next beat is the last
-  logic [1:0]  beat_index_q;
-  logic [15:0] hec_q;
 
   // DECISION
   logic        first;
@@ -116,7 +107,6 @@ module mac_axis_in
   logic        bad_length;
   logic        push;
   logic        push_abort;
-  logic [63:0] push_data;
   logic        ev_valid;
   logic [10:0] ev_amount;
   logic        drop_frame;
@@ -169,7 +159,7 @@ module mac_axis_in
   assign total       = (first ? 12'd0 : bytes_q) + 12'(beat_bytes);
   assign limit_bytes = max_bytes_q[ring][region];
   assign limit_words = 9'((12'(limit_bytes) + 12'd7) >> 3) + 9'd1;
-  assign fits        = send_q[3 * ring + region] && in_service[ring];
+  assign fits        = send_q[{ring, region}] && in_service[ring];
   assign bad_length  = (total > 12'(limit_bytes)) || (in_last_q && total < 12'(FRAME_MIN));
 
   // FRAME DECISION
@@ -220,8 +210,6 @@ module mac_axis_in
       bytes_q      <= '0;
       reserved_q   <= '0;
       unused_q     <= '0;
-      beat_index_q <= '0;
-      hec_q        <= HEC_PRESET;
       discard      <= '0;
     end else begin
       discard <= '0;
@@ -241,36 +229,15 @@ module mac_axis_in
         end
 
         if (first) begin
-          ring_q       <= in_dest_q;
-          sc_q         <= in_user_q;
-          reserved_q   <= limit_words;
-          unused_q     <= limit_words - 9'd3;
-          beat_index_q <= 2'd1;
-          hec_q        <= hec_word(HEC_PRESET, push_data);
+          ring_q     <= in_dest_q;
+          sc_q       <= in_user_q;
+          reserved_q <= limit_words;
+          unused_q   <= limit_words - 9'd3;
         end else begin
           unused_q <= unused_q - 1'b1;
-          if (beat_index_q != 2'd3) begin
-            beat_index_q <= beat_index_q + 1'b1;
-          end
-          if (beat_index_q == 2'd1) begin
-            hec_q <= hec_word(hec_q, in_data_q);
-          end
         end
         bytes_q <= total;
       end
-    end
-  end
-
-  // HEADER EDITS
-  // The service class goes into byte 1 from tuser, and the HEC of bytes 0..15
-  // into bytes 16 and 17, high byte first.
-  always_comb begin
-    push_data = in_data_q;
-    if (first) begin
-      push_data[8 + BRC_SC_MSB -: 2] = in_user_q;
-    end else if (beat_index_q == 2'd2) begin
-      push_data[7:0]  = hec_q[15:8];
-      push_data[15:8] = hec_q[7:0];
     end
   end
 
@@ -278,19 +245,21 @@ module mac_axis_in
   // s_axis_send is a register made from the headroom after this cycle's
   // reservation, so a frame started while it is 1 always fits.
   for (genvar n = 0; n < 4; n++) begin : g_ring
-    logic [2:0][9:0]  size;
-    logic [2:0][10:0] limit_bytes_cfg;
-    logic [2:0][8:0]  limit_words_cfg;
+    logic [3:0][9:0]  size;
+    logic [3:0][10:0] limit_bytes_cfg;
+    logic [3:0][8:0]  limit_words_cfg;
 
-    assign size[0] = 10'(region_a[n]);
-    assign size[1] = 10'(region_b[n]);
-    assign size[2] = 10'd512 - 10'(region_a[n]) - 10'(region_b[n]);
+    assign size[REGION_A0] = 10'(region_a0[n]);
+    assign size[REGION_A1] = 10'(region_a1[n]);
+    assign size[REGION_B]  = 10'(region_b[n]);
+    assign size[REGION_C]  = 10'd512 - 10'(region_a0[n]) - 10'(region_a1[n]) - 10'(region_b[n]);
 
-    assign limit_bytes_cfg[0] = max_len_a;
-    assign limit_bytes_cfg[1] = max_len_b;
-    assign limit_bytes_cfg[2] = max_len_c;
+    assign limit_bytes_cfg[REGION_A0] = max_len_a0;
+    assign limit_bytes_cfg[REGION_A1] = max_len_a1;
+    assign limit_bytes_cfg[REGION_B]  = max_len_b;
+    assign limit_bytes_cfg[REGION_C]  = max_len_c;
 
-    for (genvar r = 0; r < 3; r++) begin : g_region
+    for (genvar r = 0; r < REGIONS; r++) begin : g_region
       logic ev_hit;
       logic free_hit;
 
@@ -303,14 +272,14 @@ module mac_axis_in
         if (!rst_n) begin
           max_bytes_q[n][r] <= '0;
           headroom_q[n][r]  <= '0;
-          send_q[3 * n + r] <= 1'b0;
+          send_q[4 * n + r] <= 1'b0;
         end else if (!in_service[n]) begin
           max_bytes_q[n][r] <= limit_bytes_cfg[r];
           headroom_q[n][r]  <= 11'(size[r]) - 11'(limit_words_cfg[r]);
-          send_q[3 * n + r] <= 1'b0;
+          send_q[4 * n + r] <= 1'b0;
         end else begin
           headroom_q[n][r]  <= headroom_next[n][r];
-          send_q[3 * n + r] <= !headroom_next[n][r][10];
+          send_q[4 * n + r] <= !headroom_next[n][r][10];
         end
       end
     end
@@ -342,7 +311,7 @@ module mac_axis_in
   // FIFO ENTRIES
   // Each entry has its own clock gate, which takes the place of a hold
   // multiplexer in front of every one of its flops.
-  assign push_entry = {ring, sc, first, in_last_q, push_abort, beat_bytes[2:0], push_data};
+  assign push_entry = {ring, sc, first, in_last_q, push_abort, beat_bytes[2:0], in_data_q};
 
   for (genvar slot = 0; slot < FIFO_DEPTH; slot++) begin : g_entry
     logic                   write;

@@ -18,9 +18,11 @@ module mac_regs
   output logic             cfg_loaded,
   output logic [3:0]       oos_request,
   output logic [11:0]      soft_reset,
-  output logic [3:0][8:0]  region_a,
+  output logic [3:0][8:0]  region_a0,
+  output logic [3:0][8:0]  region_a1,
   output logic [3:0][8:0]  region_b,
-  output logic [10:0]      max_len_a,
+  output logic [10:0]      max_len_a0,
+  output logic [10:0]      max_len_a1,
   output logic [10:0]      max_len_b,
   output logic [10:0]      max_len_c,
   input  logic [3:0]       oos_status,
@@ -29,7 +31,7 @@ module mac_regs
   input  logic [3:0][15:0] rcv_drops
 );
 
-  localparam int CFG_WIDTH  = 4 + 12 + 36 + 36 + 33;
+  localparam int CFG_WIDTH  = 4 + 12 + 36 + 36 + 36 + 44;
   localparam int STAT_WIDTH = 4 + 4 + 64 + 64;
 
   localparam logic [31:0] TOP_ID = 32'h5250_1001;
@@ -41,15 +43,18 @@ module mac_regs
   localparam logic [7:0] ADDR_REGION     = 8'h04;  // 0x04..0x07
   localparam logic [7:0] ADDR_MAX_LEN_AB = 8'h08;
   localparam logic [7:0] ADDR_MAX_LEN_C  = 8'h09;
+  localparam logic [7:0] ADDR_MAX_LEN_A1 = 8'h0A;
   localparam logic [7:0] ADDR_DISCARDS   = 8'h10;  // 0x10..0x13
   localparam logic [7:0] ADDR_DROPS      = 8'h14;  // 0x14..0x17
 
   // REGISTERS, ring side
   logic [3:0]      oos_q;
   logic [11:0]     soft_q;
-  logic [3:0][8:0] region_a_q;
+  logic [3:0][8:0] region_a0_q;
+  logic [3:0][8:0] region_a1_q;
   logic [3:0][8:0] region_b_q;
-  logic [10:0]     max_a_q;
+  logic [10:0]     max_a0_q;
+  logic [10:0]     max_a1_q;
   logic [10:0]     max_b_q;
   logic [10:0]     max_c_q;
   logic            load_q;
@@ -96,7 +101,7 @@ module mac_regs
   logic [3:0][15:0]      stat_discards;
   logic [3:0][15:0]      stat_drops;
 
-  assign ring_cfg = {oos_q, soft_q, region_a_q, region_b_q, max_a_q, max_b_q, max_c_q};
+  assign ring_cfg = {oos_q, soft_q, region_a0_q, region_a1_q, region_b_q, max_a0_q, max_a1_q, max_b_q, max_c_q};
 
   cfg_load #(.WIDTH(CFG_WIDTH)) u_cfg_load (
     .ring_clk    (ring_clk),
@@ -112,7 +117,7 @@ module mac_regs
     .test_mode   (test_mode)
   );
 
-  assign {oos_request, soft_reset, region_a, region_b, max_len_a, max_len_b, max_len_c} = core_cfg;
+  assign {oos_request, soft_reset, region_a0, region_a1, region_b, max_len_a0, max_len_a1, max_len_b, max_len_c} = core_cfg;
 
   assign core_stat = {oos_status, oos_busy, add_discards, rcv_drops};
 
@@ -170,7 +175,7 @@ module mac_regs
   assign head_mine = in_valid_q && (in_pos_q == 3'd0) && head_cmd && (head_hop == 3'd0);
   assign head_addr = rr_in_data;
 
-  assign addr_known = (head_addr <= ADDR_MAX_LEN_C) || (head_addr[7:3] == 5'b00010);
+  assign addr_known = (head_addr <= ADDR_MAX_LEN_A1) || (head_addr[7:3] == 5'b00010);
   assign addr_ro    = (head_addr == ADDR_ID) || (head_addr == ADDR_OOS_STATUS) || (head_addr[7:3] == 5'b00010);
 
   always_comb begin
@@ -211,11 +216,12 @@ module mac_regs
       ADDR_OOS_REQ:    read_data = {28'd0, oos_q};
       ADDR_OOS_STATUS: read_data = {24'd0, stat_busy, stat_oos};
       ADDR_SOFT_RESET: read_data = {20'd0, soft_q};
-      ADDR_MAX_LEN_AB: read_data = {5'd0, max_b_q, 5'd0, max_a_q};
+      ADDR_MAX_LEN_AB: read_data = {5'd0, max_b_q, 5'd0, max_a0_q};
       ADDR_MAX_LEN_C:  read_data = {21'd0, max_c_q};
+      ADDR_MAX_LEN_A1: read_data = {21'd0, max_a1_q};
       default: begin
         if (addr_q[7:2] == ADDR_REGION[7:2]) begin
-          read_data = {7'd0, region_b_q[addr_q[1:0]], 7'd0, region_a_q[addr_q[1:0]]};
+          read_data = {3'd0, region_b_q[addr_q[1:0]], 1'b0, region_a1_q[addr_q[1:0]], 1'b0, region_a0_q[addr_q[1:0]]};
         end else if (addr_q[7:2] == ADDR_DISCARDS[7:2]) begin
           read_data = {16'd0, stat_discards[addr_q[1:0]]};
         end else if (addr_q[7:2] == ADDR_DROPS[7:2]) begin
@@ -275,12 +281,14 @@ module mac_regs
     if (!ring_rst_n) begin
       oos_q      <= '0;
       soft_q     <= '0;
-      region_a_q <= {4{9'd100}};
-      region_b_q <= {4{9'd206}};
-      max_a_q    <= 11'd512;
-      max_b_q    <= 11'd1616;
-      max_c_q    <= 11'd1616;
-      load_q     <= 1'b0;
+      region_a0_q <= {4{9'd68}};
+      region_a1_q <= {4{9'd36}};
+      region_b_q  <= {4{9'd204}};
+      max_a0_q    <= 11'd512;
+      max_a1_q    <= 11'd256;
+      max_b_q     <= 11'd1616;
+      max_c_q     <= 11'd1616;
+      load_q      <= 1'b0;
     end else begin
       load_q <= write_commit;
       if (write_commit) begin
@@ -288,14 +296,16 @@ module mac_regs
           ADDR_OOS_REQ:    oos_q  <= write_data[3:0];
           ADDR_SOFT_RESET: soft_q <= write_data[11:0];
           ADDR_MAX_LEN_AB: begin
-            max_a_q <= write_data[10:0];
-            max_b_q <= write_data[26:16];
+            max_a0_q <= write_data[10:0];
+            max_b_q  <= write_data[26:16];
           end
-          ADDR_MAX_LEN_C:  max_c_q <= write_data[10:0];
+          ADDR_MAX_LEN_C:  max_c_q  <= write_data[10:0];
+          ADDR_MAX_LEN_A1: max_a1_q <= write_data[10:0];
           default: begin
             if (addr_q[7:2] == ADDR_REGION[7:2]) begin
-              region_a_q[addr_q[1:0]] <= write_data[8:0];
-              region_b_q[addr_q[1:0]] <= write_data[24:16];
+              region_a0_q[addr_q[1:0]] <= write_data[8:0];
+              region_a1_q[addr_q[1:0]] <= write_data[18:10];
+              region_b_q[addr_q[1:0]]  <= write_data[28:20];
             end
           end
         endcase

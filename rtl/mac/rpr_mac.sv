@@ -50,7 +50,7 @@ module rpr_mac (
   input  logic        s_axis_tlast,
   input  logic [1:0]  s_axis_tdest,   // ringlet
   input  logic [1:0]  s_axis_tuser,   // service class, coded as in the header
-  output logic [11:0] s_axis_send,    // per ringlet and region: a largest frame fits
+  output logic [15:0] s_axis_send,    // 4N+r: region r of ringlet N takes a largest frame
 
   // CLIENT EGRESS
   output logic        m_axis_tvalid,
@@ -95,9 +95,11 @@ module rpr_mac (
   logic             cfg_loaded;
   logic [3:0]       oos_request;
   logic [11:0]      soft_reset;
-  logic [3:0][8:0]  region_a;
+  logic [3:0][8:0]  region_a0;
+  logic [3:0][8:0]  region_a1;
   logic [3:0][8:0]  region_b;
-  logic [10:0]      max_len_a;
+  logic [10:0]      max_len_a0;
+  logic [10:0]      max_len_a1;
   logic [10:0]      max_len_b;
   logic [10:0]      max_len_c;
 
@@ -112,7 +114,7 @@ module rpr_mac (
   logic [3:0]       add_sof;
   logic [3:0][1:0]  add_region;
   logic [3:0][15:0] add_data;
-  logic [3:0][2:0]  add_credit;
+  logic [3:0][3:0]  add_credit;
   logic [3:0]       rcv_valid;
   logic [3:0][15:0] rcv_data;
   logic [3:0]       rcv_last;
@@ -407,9 +409,11 @@ module rpr_mac (
     .cfg_loaded     (cfg_loaded),
     .oos_request    (oos_request),
     .soft_reset     (soft_reset),
-    .region_a       (region_a),
+    .region_a0      (region_a0),
+    .region_a1      (region_a1),
     .region_b       (region_b),
-    .max_len_a      (max_len_a),
+    .max_len_a0     (max_len_a0),
+    .max_len_a1     (max_len_a1),
     .max_len_b      (max_len_b),
     .max_len_c      (max_len_c),
     .oos_status     (oos_status),
@@ -425,9 +429,11 @@ module rpr_mac (
     .scan_en        (scan_en),
     .cfg_loaded     (cfg_loaded),
     .in_service     (in_service),
-    .region_a       (region_a),
+    .region_a0      (region_a0),
+    .region_a1      (region_a1),
     .region_b       (region_b),
-    .max_len_a      (max_len_a),
+    .max_len_a0     (max_len_a0),
+    .max_len_a1     (max_len_a1),
     .max_len_b      (max_len_b),
     .max_len_c      (max_len_c),
     .s_axis_tvalid  (s_axis_tvalid),
@@ -458,7 +464,8 @@ module rpr_mac (
       .rst_n           (core_rst_n),
       .in_service      (in_service[n]),
       .add_enable      (add_enable[n]),
-      .region_a        (region_a[n]),
+      .region_a0       (region_a0[n]),
+      .region_a1       (region_a1[n]),
       .region_b        (region_b[n]),
       .head_valid      (head_valid && head_ringlet == 2'(n)),
       .head_sc         (head_sc),
