@@ -12,9 +12,11 @@ of the routed design and its bench at closure, and from the probes that the
 new benches and the completed specification made. Rows DR-14 to DR-18 come
 from the review of the release 1.1 change.
 
-The release 1.1 change was reviewed before design work, against the plan and
-the RTL of release 1.0.1. The area figures in DR-15 and DR-16 are estimates
-from register counts, not from synthesis of the changed design.
+The release 1.1 change was reviewed before design work, against the
+requirements, the plan and the specification and RTL of release 1.0.1. Where
+a finding rests on the released RTL (the read slot, the discard counter, the
+pin grouping) it was traced there. The area figures in DR-15 and DR-16 are
+estimates from register counts, not from synthesis of the changed design.
 
 Severity is high where frames are lost, duplicated or misrouted, or the block
 hangs, medium where a target or a check fails, and "not a fault" where the case
@@ -226,58 +228,72 @@ was shown to pass.
        a0_committed_permille``, goal at least 1000. The Murphi ``tx_select``
        model and its control ``tx_select_shared_a``
    * - DR-14
-     - The read slot of the add buffer goes to the lowest-numbered region
-       that wants one. While a long frame of a higher-numbered region is on
-       the line and ingress writes take seven SRAM cycles in eight, the
-       other regions' reads take the slots and the line's staging can run
-       dry, so the frame ends with the abort code.
+     - Ringlet 0 sends a 1616-byte B frame while the client bursts a 64-byte
+       A0, a 64-byte A1 and a 1616-byte C frame to it at one beat a cycle.
+       Ingress writes leave the add buffer one forced read in eight cycles,
+       and it goes to the lowest-numbered region that asks. A0 and A1 take
+       six slots each (96 cycles, 835 ns), while the B frame has at most
+       about 30 words staged (772 ns), so it runs dry and ends with the
+       abort code. Release 1.0.1 has the same case for region C behind A and
+       B, and its fixed add-stream order A, B, C has the same fault. The run
+       on release 1.0.1's RTL confirmed it for B and C: both frames ended
+       with the abort code after 113 bytes (run mac-line-region).
      - high
      - The read slot and the add stream serve the line's region first, then
        A0, A1, B and C. The line's region is the region of the latest credit
        pulse.
      - "line's region starved" in the own benches of both levels
    * - DR-15
-     - A fourth staging region costs the partition about a third of
-       ``rlt_add_stage`` (441 registers, about 34,600 um² of cells), which
-       takes the placed partition from about 53% to about 56%, outside
-       52 +- 2% in the present outline.
+     - The fourth staging region adds about 400 registers (a 16 x 17 FIFO,
+       pointers, synchronizers, link and credit counters) to the partition,
+       which takes its placed utilization from 52.4% to about 54.9%, outside
+       the floorplan check's 52 +- 2%. At 52% the partition needs about
+       1,743,500 um², over its outline goal of 1,723,000 um², and the top's
+       outline moves with it.
      - medium
-     - The outlines are derived again from the placed area at 52%, with the
-       height kept.
+     - The partition's outline is derived again from its placed cell area
+       at 52% with its height kept, and the top's follows. The outline goals
+       move at the RTL freeze of release 1.1.
      - the floorplan check on the placed release 1.1 partition, and the
        outline goals
    * - DR-16
-     - As sketched, the four regions share their holds to save area. A region
-       whose frame waits for its shaper fills the shared holds with fetched
-       words that wait for credit, and the line's region can no longer
-       fetch, so A0 waits on A1 again as in DR-13. Kept per region as in
-       release 1.0.1 (217 registers a region, two 64-bit holds among them),
-       the fourth region adds 868 registers to the top, about 4,300 logic
-       cells at the add buffers' ratio, which takes the top over its ceiling
-       of 39,000 logic cells (37,798 in release 1.0.1).
+     - Each add-buffer region costs about 217 registers (128 of them in its
+       two holds), so a fourth region in four buffers, with the ingress and
+       register changes, adds 2,000 to 4,300 cells against the top's 1,202
+       cells of room. Sharing the holds as first sketched brings DR-13 back:
+       with A1 backlogged at RATE_A1 1/8, the A1 context fills the shared
+       holds with words that wait about 26 us for A1 credit, and A0 cannot
+       fetch.
      - high as sketched, medium as planned
      - A context fetches only with a staging credit for every word it
-       fetches, taken at the fetch, so no fetched word waits. The line's
-       region keeps a hold of its own beside the shared holds.
+       fetches, taken at the fetch, so no fetched word waits on a shaper. The
+       line's region keeps a hold of its own beside the shared holds. Cells
+       are counted by unit at the first synthesis, and the planned size is
+       corrected from that count if no function can be cut.
      - "A0 under a held A1" on the release 1.1 RTL, with its shared holds,
-       and the synthesis count by unit (``mac_add_buf`` registers)
+       and the synthesis count by unit
    * - DR-17
-     - Pins placed from a sorted list of names put ``s_axis_send[15:12]`` and
-       ``add_credit[3]`` among the existing pins and shift the order of
-       release 1.0.1 that the chip's floorplan relies on.
+     - Pins are constrained in groups from a sorted list of names, so
+       ``s_axis_send[12]`` to ``[15]`` sort in after ``[11]`` and shift all 79
+       ``s_axis_t*`` pins four slots, and ``add_credit[3]`` shifts 20
+       ``add_*`` pins one slot in every partition copy. The pin order already
+       handed over no longer holds.
      - medium
-     - Pins follow the pin order of release 1.0.1, and the new pins go at
-       the ends of their groups (the south client group and the partition's
-       ``add_*`` group).
-     - the pin-order check against the order of release 1.0.1
+     - Every existing pin keeps its edge and its order from release 1.0.1's
+       pin order, and the new pins go at the ends of their groups (the south
+       client group and the partition's ``add_*`` group).
+     - the pin-order check against release 1.0.1's pin order, which lists
+       only the added pins
    * - DR-18
-     - One class A largest-frame field serves A0 and A1. At 512 bytes each,
-       the four regions need 65 + 65 + 203 + 203 = 536 words, so no layout of
-       the 512 words holds a largest frame of every class.
+     - One class A largest-frame field serves A0 and A1. With B and C at
+       1616 bytes, A0 and A1 share 106 words, so no class A frame over 416
+       bytes fits, and at a 256-byte reset value every A0 frame of 257 to 512
+       bytes is discarded, a cut of release 1.0's function.
      - medium
-     - MAX_LEN_A1 gives A1 a field of its own, 256 bytes at reset, so the
-       reset layout needs 65 + 33 + 203 + 203 = 504 words. With B and C at
-       1616 bytes an A1 frame can be at most 320 bytes.
+     - MAX_LEN_A1 gives A1 a field of its own. A0 keeps 512 bytes at reset
+       and A1 resets to 256, so the reset layout needs 65 + 33 + 203 + 203 =
+       504 of 512 words. With B and C at 1616 bytes an A1 frame can be at
+       most 320 bytes.
      - the register run over the reset values, and the A0 frame-length
        sweep to 512 bytes in every allowed layout
    * - CR-1
@@ -365,7 +381,7 @@ rounding direction of committed and unreserved rates, partner defaults while a
 partner is in reset, the ring master in the north margin with the ring running
 down the stack, and the receive buffer as two banks interleaved by address.
 Release 1.1 also took in without a row: ADD_DISCARDS counting every frame
-stopped inside when the add stream stops (the count of such frames in one
-cycle wrapped at four), the twelve send bits of release 1.0.1 that change
+stopped inside when the add stream stops (a two-bit count of such frames in
+one cycle would wrap with four contexts and count four too few), the twelve send bits of release 1.0.1 that change
 meaning, the third boundary of REGION_Rn, and the add-stream text, which now
 gives its bound for four regions with the line's region first.
