@@ -74,7 +74,7 @@ $(BUILD)/$(1)/synth.counts.txt: $(BUILD)/$(1)/synth.v
 	  END { printf "cells %d\nmacros %d\nbuffers and ties %d\nlogic cells %d\nlogic cells with buffers and ties %d\n", \
 	  all, macros, spare, all - macros - spare, all - macros }' $(BUILD)/$(1)/synth.cells.txt > $$@
 
-$(call stage_rules,$(1),floorplan,synth,flow/lib/run.tcl flow/lib/procs.tcl flow/$(1)/setup.tcl tools/tools.mk flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl scripts/scan_swap.tcl constraints/$(1).func.sdc)
+$(call stage_rules,$(1),floorplan,synth,flow/lib/run.tcl flow/lib/procs.tcl flow/$(1)/setup.tcl tools/tools.mk flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pin_order_101.tsv scripts/scan_swap.tcl constraints/$(1).func.sdc)
 $(call stage_rules,$(1),global,floorplan,flow/$(1)/global.tcl scripts/scan_stitch.tcl)
 $(call stage_rules,$(1),place,global,flow/$(1)/place.tcl)
 $(call stage_rules,$(1),cts,place,flow/$(1)/cts.tcl)
@@ -142,7 +142,7 @@ check-floorplan-rpr_mac-bad: $(BUILD)/rpr_mac/final.odb
 	@mkdir -p $(BUILD)/checks
 	sed -e 's/^\(    - u_ringlet1 rpr_ringlet + FIXED ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' \
 	  -e '0,/RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( \([0-9]*\) \([0-9]*\) ) N ;/s//RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( \1 \2 ) FS ;/' \
-	  -e '/^    - r1_rxd\[0\] /,/PLACED/s/PLACED ( [0-9]* \([0-9]*\) )/PLACED ( 360 \1 )/' \
+	  -e '/^    - r1_rxd\[0\] /,/\(PLACED\|FIXED\)/s/\(PLACED\|FIXED\) ( [0-9]* \([0-9]*\) )/\1 ( 360 \2 )/' \
 	  $(BUILD)/rpr_mac/final.def > $(BUILD)/checks/bad_mac.def
 	@status=0; $(MAC_FLOORPLAN_CHECK) --def $(BUILD)/checks/bad_mac.def --channel-limit 30 \
 	  > $(BUILD)/checks/bad_mac_floorplan.txt || status=$$?; cat $(BUILD)/checks/bad_mac_floorplan.txt; \

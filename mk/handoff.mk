@@ -155,7 +155,8 @@ HANDOFF_PINS_CHECK = python3 scripts/check_pin_order.py --settings flow/rpr_mac/
 
 check-handoff-pins: $(HANDOFF)/rpr_mac.pins.tsv
 	@mkdir -p $(HANDOFF_WORK)
-	$(HANDOFF_PINS_CHECK) --pins $< > $(HANDOFF_WORK)/rpr_mac.pins.txt || { cat $(HANDOFF_WORK)/rpr_mac.pins.txt; exit 1; }
+	$(HANDOFF_PINS_CHECK) --pins $< --reference $(PIN_ORDER_101_rpr_mac) > $(HANDOFF_WORK)/rpr_mac.pins.txt \
+	  || { cat $(HANDOFF_WORK)/rpr_mac.pins.txt; exit 1; }
 	@cat $(HANDOFF_WORK)/rpr_mac.pins.txt
 
 BAD_HANDOFF_PINS_FAULTS := "pin centre: tx_clk" "pin side: ring_clk" "pin side: r1_rxd\[0\]" "pin layer: r2_txd\[0\]" \
@@ -168,6 +169,43 @@ check-handoff-pins-bad:
 	@for fault in $(BAD_HANDOFF_PINS_FAULTS); do \
 	  grep -q "^FAIL $$fault" $(HANDOFF_WORK)/bad_pins.txt || { echo "the pin order check missed: $$fault"; exit 1; }; \
 	done
+	@echo "the pin order check refuses the bad pin order"
+
+# PIN ORDER OF RELEASE 1.0.1
+# Every pin of release 1.0.1 keeps its edge and its order within its group,
+# and the check lists the pins that it lacks. Each level is held to it on its
+# placed DEF. The bad case plants its faults in the top's order of 1.0.1.
+PIN_ORDER_101_rpr_ringlet := flow/rpr_ringlet/pin_order_101.tsv
+PIN_ORDER_101_rpr_mac := flow/rpr_mac/pin_order_101.tsv
+PIN_CHECK_STAGE_rpr_ringlet := global
+PIN_CHECK_STAGE_rpr_mac := place
+
+define pin_order_check
+.PHONY: check-pins-$(1)
+check-pins-$(1): $(BUILD)/$(1)/$(PIN_CHECK_STAGE_$(1)).odb
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/check_pin_order.py --def $(BUILD)/$(1)/$(PIN_CHECK_STAGE_$(1)).def --reference $(PIN_ORDER_101_$(1)) \
+	  > $(BUILD)/checks/$(1).pins.txt || { cat $(BUILD)/checks/$(1).pins.txt; exit 1; }
+	@cat $(BUILD)/checks/$(1).pins.txt
+endef
+$(foreach level,rpr_ringlet rpr_mac,$(eval $(call pin_order_check,$(level))))
+
+BAD_PIN_ORDER_FAULTS := "pin order: s_axis_tdata\[" "pin edge: r0_rxd\[0\] moved from the west to the east" \
+	"pin gone: m_axis_tlast" "added pin: s_axis_send\[13\]"
+.PHONY: check-pins-bad
+check-pins-bad:
+	@mkdir -p $(BUILD)/checks
+	awk -f tests/cases/pin_order_faults.awk $(PIN_ORDER_101_rpr_mac) > $(BUILD)/checks/bad_pin_order_101.tsv
+	@status=0; python3 scripts/check_pin_order.py --pins $(BUILD)/checks/bad_pin_order_101.tsv \
+	  --reference $(PIN_ORDER_101_rpr_mac) > $(BUILD)/checks/bad_pin_order_101.txt || status=$$?; \
+	  cat $(BUILD)/checks/bad_pin_order_101.txt; \
+	  test $$status -eq 1 || { echo "the pin order check ended with $$status on the bad pin order"; exit 1; }
+	@for fault in $(BAD_PIN_ORDER_FAULTS); do \
+	  grep -q "^FAIL $$fault" $(BUILD)/checks/bad_pin_order_101.txt || { echo "the pin order check missed: $$fault"; exit 1; }; \
+	done
+	@grep -q "^added: s_axis_send\[12\] " $(BUILD)/checks/bad_pin_order_101.txt \
+	  && ! grep -q "^FAIL added pin: s_axis_send\[12\]" $(BUILD)/checks/bad_pin_order_101.txt \
+	  || { echo "the pin order check did not list s_axis_send[12] as added at the end of its group"; exit 1; }
 	@echo "the pin order check refuses the bad pin order"
 
 # STAND-ALONE CONSTRAINTS

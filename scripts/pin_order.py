@@ -74,12 +74,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("output")
-    parser.add_argument("--sdc", required=True, help="functional constraints as written by write_sdc")
+    parser.add_argument("--sdc", help="functional constraints as written by write_sdc")
+    parser.add_argument("--note", help="a comment line on where the layout came from")
     arguments = parser.parse_args()
     pins, (width, height) = read_def(arguments.def_file)
-    domains = read_domains(arguments.sdc)
+    domains = read_domains(arguments.sdc) if arguments.sdc else {}
     with open(arguments.output, "w") as file:
         file.write(f"# die {width:.3f} x {height:.3f} um, positions from the south-west corner along each edge\n")
+        if arguments.note:
+            file.write(f"# {arguments.note}\n")
         file.write("pin\tdirection\tside\tlayer\tposition_um\tkind\tclock\n")
         for pin in sorted(pins, key=lambda pin: (SIDE_ORDER[pin["side"]], pin["position"])):
             kind, clock = domains.get(pin["pin"], ("-", "-"))

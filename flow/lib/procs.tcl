@@ -138,12 +138,127 @@ proc stage_utilization {} {
   return [expr {[stage_cell_area] / $free}]
 }
 
+# PIN ORDER
+# The pin table of an earlier release, as scripts/pin_order.py writes it: the
+# edge of each port and its place along that edge.
+proc read_pin_order {path} {
+  global pin_order pin_order_edges
+  set pin_order {}
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^# die ([0-9.]+) x ([0-9.]+)} $line -> width height]} {
+      set pin_order_edges [dict create south $width north $width west $height east $height]
+    }
+    set fields [split $line \t]
+    if {[string match #* $line] || [llength $fields] < 5 || [lindex $fields 0] eq "pin"} {
+      continue
+    }
+    dict set pin_order [lindex $fields 0] [list [lindex $fields 2] [lindex $fields 4]]
+  }
+  close $file
+  if {![info exists pin_order_edges] || ![dict size $pin_order]} {
+    error "$path holds no die line or no pins"
+  }
+}
+
 # PIN GROUPS
-# Keeps the ports of each group together, in index order, within a stretch of one edge.
-proc constrain_pins {edge from to patterns} {
+# Places the ports of one group on a stretch of one edge. Ports of the earlier
+# release keep their edge, their order and their spacing, and the group keeps
+# its start, scaled to the new edge and kept inside the stretch. Ports that
+# the earlier release lacks follow at the end, in index order.
+proc place_pin_group {edge from to patterns} {
+  global pin_order pin_order_edges pin_layer_vertical pin_layer_horizontal
   set names [port_names $patterns]
   if {![llength $names]} {
     error "no port matches $patterns"
   }
-  set_io_pin_constraint -pin_names $names -region $edge:[format %.2f $from]-[format %.2f $to] -group -order
+  set side [dict get {bottom south top north left west right east} $edge]
+  set old {}
+  set added {}
+  foreach name $names {
+    if {![dict exists $pin_order $name]} {
+      lappend added $name
+      continue
+    }
+    lassign [dict get $pin_order $name] old_side position
+    if {$old_side ne $side} {
+      error "pin $name was on the $old_side edge, but its group is on the $side edge"
+    }
+    lappend old [list $name $position]
+  }
+  set old [lsort -real -index 1 $old]
+
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  set width [expr {[$die dx] / double($dbu)}]
+  set height [expr {[$die dy] / double($dbu)}]
+  set vertical [expr {$side in {south north}}]
+  set length [expr {$vertical ? $width : $height}]
+  set track [expr {$vertical ? 0.48 : 0.42}]
+  set layer [expr {$vertical ? $pin_layer_vertical : $pin_layer_horizontal}]
+
+  # Offsets from the group's first pin, in tracks
+  set offsets {}
+  set pitch 2
+  if {[llength $old]} {
+    set first [lindex $old 0 1]
+    foreach entry $old {
+      lappend offsets [expr {round(([lindex $entry 1] - $first) / $track)}]
+    }
+    if {[llength $old] > 1} {
+      set pitch [expr {[lindex $offsets end] - [lindex $offsets end-1]}]
+    }
+    set start [expr {$first * $length / [dict get $pin_order_edges $side]}]
+  } else {
+    set start $from
+  }
+  foreach name $added {
+    lappend offsets [expr {[llength $offsets] ? [lindex $offsets end] + $pitch : 0}]
+  }
+
+  set span [expr {[lindex $offsets end] * $track}]
+  if {$span > $to - $from} {
+    error "pins $patterns need [format %.2f $span] um, more than the stretch of [format %.2f [expr {$to - $from}]] um"
+  }
+  set start [expr {min(max($start, $from), $to - $span)}]
+  set start [expr {ceil($start / $track - 1e-6) * $track}]
+  if {$start + $span > $to + 1e-6} {
+    set start [expr {$start - $track}]
+  }
+
+  foreach entry $old {
+    lappend order [lindex $entry 0]
+  }
+  lappend order {*}$added
+  foreach name $order offset $offsets {
+    set along [expr {$start + $offset * $track}]
+    set location [dict get [list south [list $along 0] north [list $along $height] \
+      west [list 0 $along] east [list $width $along]] $side]
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+  }
+  if {[llength $added]} {
+    puts "pins: $added added at the end of the group of [lindex $order 0]"
+  }
+}
+
+# Every signal port must have a place by now.
+proc check_pins_placed {} {
+  set loose {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set placed 0
+    foreach bpin [$bterm getBPins] {
+      if {[$bpin getPlacementStatus] ni {NONE UNPLACED}} {
+        set placed 1
+      }
+    }
+    if {!$placed} {
+      lappend loose [$bterm getName]
+    }
+  }
+  if {[llength $loose]} {
+    error "[llength $loose] ports have no pin group: [lrange $loose 0 9]"
+  }
 }

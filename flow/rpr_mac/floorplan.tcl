@@ -106,6 +106,10 @@ foreach row [[ord::get_db_block] getRows] {
 }
 
 # PINS
+# Each group keeps the order of release 1.0.1's pins, with new ports at its
+# end.
+read_pin_order $pin_order_file
+
 # Each ringlet's ports face its partition's short ends: receive on the west
 # for ringlets 0 and 2 and on the east for 1 and 3, transmit opposite.
 foreach index {0 1 2 3} {
@@ -113,18 +117,17 @@ foreach index {0 1 2 3} {
   set high [expr {$ringlet_y($index) + 0.60 * $ringlet_height}]
   set receive [expr {$index % 2 ? "right" : "left"}]
   set transmit [expr {$index % 2 ? "left" : "right"}]
-  constrain_pins $receive $low $high "r${index}_rx_clk r${index}_rxd* r${index}_rx_ctl* r${index}_los"
-  constrain_pins $transmit $low $high "r${index}_tx_clk r${index}_txd* r${index}_tx_ctl*"
+  place_pin_group $receive $low $high "r${index}_rx_clk r${index}_rxd* r${index}_rx_ctl* r${index}_los"
+  place_pin_group $transmit $low $high "r${index}_tx_clk r${index}_txd* r${index}_tx_ctl*"
 }
 
 set middle [expr {$die_width / 2}]
-constrain_pins bottom [expr {$middle - 20}] [expr {$middle + 20}] {core_clk tx_clk por_n}
-constrain_pins bottom [expr {$middle - 700}] [expr {$middle - 60}] {s_axis_*}
-constrain_pins bottom [expr {$middle + 60}] [expr {$middle + 600}] {m_axis_*}
-constrain_pins bottom [expr {$middle + 640}] [expr {$middle + 800}] {test_mode scan_en scan_in* scan_out*}
-constrain_pins top [expr {$middle - 60}] [expr {$middle + 60}] {ring_clk rr_in_* rr_out_*}
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20
+place_pin_group bottom [expr {$middle - 20}] [expr {$middle + 20}] {core_clk tx_clk por_n}
+place_pin_group bottom [expr {$middle - 700}] [expr {$middle - 60}] {s_axis_*}
+place_pin_group bottom [expr {$middle + 60}] [expr {$middle + 600}] {m_axis_*}
+place_pin_group bottom [expr {$middle + 640}] [expr {$middle + 800}] {test_mode scan_en scan_in* scan_out*}
+place_pin_group top [expr {$middle - 60}] [expr {$middle + 60}] {ring_clk rr_in_* rr_out_*}
+check_pins_placed
 
 # SCAN SWAP
 source scripts/scan_swap.tcl

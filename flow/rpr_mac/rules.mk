@@ -25,7 +25,7 @@ $(BUILD)/rpr_mac/synth.v: $(BUILD)/rpr_mac/synth.stamp
 	  || { echo "synthesis did not keep the four partitions as black boxes"; exit 1; }
 
 $(eval $(call stage_rules,rpr_mac,floorplan,synth,$(wildcard flow/lib/*.tcl) flow/rpr_mac/setup.tcl tools/tools.mk \
-	flow/rpr_mac/floorplan.tcl flow/rpr_mac/pdn.tcl scripts/scan_swap.tcl constraints/rpr_mac.func.sdc \
+	flow/rpr_mac/floorplan.tcl flow/rpr_mac/pdn.tcl flow/rpr_mac/pin_order_101.tsv scripts/scan_swap.tcl constraints/rpr_mac.func.sdc \
 	$(RINGLET_VIEWS)/rpr_ringlet.lef $(wildcard $(RINGLET_VIEWS)/rpr_ringlet_slow.lib)))
 $(eval $(call stage_rules,rpr_mac,global,floorplan,flow/rpr_mac/global.tcl scripts/scan_stitch.tcl))
 $(eval $(call stage_rules,rpr_mac,place,global,flow/rpr_mac/place.tcl))
@@ -92,7 +92,7 @@ $(eval $(call placed_check,rpr_mac,place))
 # out of a local run.
 CI_MUTANTS ?= 1
 CI_STEPS := signoff-rpr_ringlet signoff-rpr_mac $(if $(filter 1,$(CI_MUTANTS)),mutants-rpr_ringlet mutants-rpr_mac) \
-	place-rpr_ringlet equiv-rpr_ringlet early-rpr_ringlet early-rpr_mac floorplan-rpr_ringlet
+	place-rpr_ringlet equiv-rpr_ringlet early-rpr_ringlet early-rpr_mac floorplan-rpr_ringlet pins-rpr_ringlet
 
 .PHONY: ci ci-tools $(addprefix ci-step-,$(CI_STEPS))
 ci-tools:
@@ -133,3 +133,6 @@ ci-step-early-rpr_mac: $(BUILD)/rpr_mac/synth.v
 
 ci-step-floorplan-rpr_ringlet:
 	$(MAKE) --no-print-directory check-floorplan-rpr_ringlet
+
+ci-step-pins-rpr_ringlet:
+	$(MAKE) --no-print-directory check-pins-rpr_ringlet

@@ -58,8 +58,11 @@ set third [expr {$die_width / 3}]
 set end_low [expr {0.25 * $die_height}]
 set end_high [expr {0.60 * $die_height}]
 
-constrain_pins left $end_low $end_high {rx_clk rxd* rx_ctl*}
-constrain_pins right $end_low $end_high {tx_clk_fwd txd* tx_ctl*}
+# Every group keeps the order of release 1.0.1's pins, with new ports at
+# its end, so the top's wiring to each copy keeps its order too.
+read_pin_order $pin_order_file
+place_pin_group left $end_low $end_high {rx_clk rxd* rx_ctl*}
+place_pin_group right $end_low $end_high {tx_clk_fwd txd* tx_ctl*}
 
 # Each rr_out pin sits exactly at the mirror image of its rr_in pin, four
 # tracks apart, so R0 and MY neighbours meet pin for pin.
@@ -73,17 +76,16 @@ foreach name {data[0] data[1] data[2] data[3] data[4] data[5] data[6] data[7] va
     -force_to_die_boundary
 }
 
-constrain_pins bottom 40 100 {rx_rst_n scan_in?0? scan_out?0?}
-constrain_pins bottom 120 [expr {$third - 40}] {rcv_*}
-constrain_pins bottom [expr {$ring_out_x - 300}] [expr {$ring_out_x - 20}] {fair_adv_* fair_rcv_*}
-constrain_pins bottom [expr {$ring_out_x + 20}] [expr {$ring_out_x + 44}] {core_clk tx_clk ring_clk}
-constrain_pins bottom [expr {$ring_out_x + 60}] [expr {$middle + 100}] \
+place_pin_group bottom 40 100 {rx_rst_n scan_in?0? scan_out?0?}
+place_pin_group bottom 120 [expr {$third - 40}] {rcv_*}
+place_pin_group bottom [expr {$ring_out_x - 300}] [expr {$ring_out_x - 20}] {fair_adv_* fair_rcv_*}
+place_pin_group bottom [expr {$ring_out_x + 20}] [expr {$ring_out_x + 44}] {core_clk tx_clk ring_clk}
+place_pin_group bottom [expr {$ring_out_x + 60}] [expr {$middle + 100}] \
   {core_rst_n ring_rst_n test_mode scan_en scan_in?1? scan_out?1? scan_in?3? scan_out?3?}
-constrain_pins bottom [expr {$middle + 110}] [expr {2 * $third - 20}] {peer_adv_* peer_rcv_*}
-constrain_pins bottom [expr {2 * $third}] [expr {2 * $third + 60}] {tx_rst_n oos_req tx_idle scan_in?2? scan_out?2?}
-constrain_pins bottom [expr {2 * $third + 80}] [expr {$die_width - 120}] {add_*}
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20
+place_pin_group bottom [expr {$middle + 110}] [expr {2 * $third - 20}] {peer_adv_* peer_rcv_*}
+place_pin_group bottom [expr {2 * $third}] [expr {2 * $third + 60}] {tx_rst_n oos_req tx_idle scan_in?2? scan_out?2?}
+place_pin_group bottom [expr {2 * $third + 80}] [expr {$die_width - 120}] {add_*}
+check_pins_placed
 
 # SCAN SWAP
 # Flops become scan flops before the grid is built, since the cell swap
