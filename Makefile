@@ -75,7 +75,7 @@ $(BUILD)/$(1)/synth.counts.txt: $(BUILD)/$(1)/synth.v
 	  all, macros, spare, all - macros - spare, all - macros }' $(BUILD)/$(1)/synth.cells.txt > $$@
 
 $(call stage_rules,$(1),floorplan,synth,flow/lib/run.tcl flow/lib/procs.tcl flow/$(1)/setup.tcl tools/tools.mk flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pin_order_101.tsv scripts/scan_swap.tcl constraints/$(1).func.sdc)
-$(call stage_rules,$(1),global,floorplan,flow/$(1)/global.tcl scripts/scan_stitch.tcl)
+$(call stage_rules,$(1),global,floorplan,flow/$(1)/global.tcl flow/lib/spares.tcl scripts/scan_stitch.tcl)
 $(call stage_rules,$(1),place,global,flow/$(1)/place.tcl)
 $(call stage_rules,$(1),cts,place,flow/$(1)/cts.tcl)
 $(call stage_rules,$(1),route,cts,flow/$(1)/route.tcl)
@@ -127,23 +127,30 @@ check-floorplan-rpr_ringlet: $(BUILD)/rpr_ringlet/global.odb
 feed-points: $(BUILD)/rpr_mac/final.odb
 	python3 scripts/feed_points.py --def $(BUILD)/rpr_mac/final.def --config signoff/rpr_mac.toml
 
-# The top's routed layout, measured against its floorplan targets.
+# The top's routed layout, measured against its floorplan targets. An earlier
+# stage can stand in (MAC_FLOORPLAN_STAGE=place).
+MAC_FLOORPLAN_STAGE ?= final
 .PHONY: check-floorplan-rpr_mac check-floorplan-rpr_mac-bad
 MAC_FLOORPLAN_CHECK = python3 scripts/check_mac_floorplan.py --settings flow/rpr_mac/setup.tcl \
 	--ringlet-lef $(BUILD)/rpr_ringlet/views/rpr_ringlet.lef
-check-floorplan-rpr_mac: $(BUILD)/rpr_mac/final.odb
-	$(MAC_FLOORPLAN_CHECK) --def $(BUILD)/rpr_mac/final.def
+check-floorplan-rpr_mac: $(BUILD)/rpr_mac/$(MAC_FLOORPLAN_STAGE).odb
+	$(MAC_FLOORPLAN_CHECK) --def $(BUILD)/rpr_mac/$(MAC_FLOORPLAN_STAGE).def
 
 # A copy of that layout with u_ringlet1 unmirrored, one SRAM of the lower row
-# flipped, r1_rxd[0] moved to the west edge and a channel limit under the
-# built channels must be refused for each of these faults.
-BAD_MAC_FLOORPLAN_FAULTS := "partition orientation: u_ringlet1" "SRAM orientation" "pin side: r1_rxd\[0\]" "channel"
-check-floorplan-rpr_mac-bad: $(BUILD)/rpr_mac/final.odb
+# flipped, r1_rxd[0] moved to the west edge, a channel limit under the built
+# channels, the north band's spares renamed to a region that does not exist
+# and one south spare moved up into the SRAM rows (y 450 um) must be refused
+# for each of these faults.
+BAD_MAC_FLOORPLAN_FAULTS := "partition orientation: u_ringlet1" "SRAM orientation" "pin side: r1_rxd\[0\]" "channel" \
+	"spares: region north has none" "spare place: spare_south_000_inv"
+check-floorplan-rpr_mac-bad: $(BUILD)/rpr_mac/$(MAC_FLOORPLAN_STAGE).odb
 	@mkdir -p $(BUILD)/checks
 	sed -e 's/^\(    - u_ringlet1 rpr_ringlet + FIXED ( [0-9]* [0-9]* )\) FN ;/\1 N ;/' \
 	  -e '0,/RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( \([0-9]*\) \([0-9]*\) ) N ;/s//RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( \1 \2 ) FS ;/' \
 	  -e '/^    - r1_rxd\[0\] /,/\(PLACED\|FIXED\)/s/\(PLACED\|FIXED\) ( [0-9]* \([0-9]*\) )/\1 ( 360 \2 )/' \
-	  $(BUILD)/rpr_mac/final.def > $(BUILD)/checks/bad_mac.def
+	  -e 's/spare_north_/spare_roof_/g' \
+	  -e 's/^\(    - spare_south_000_inv sg13g2_inv_2 + PLACED ( [0-9]*\) [0-9]* )/\1 450000 )/' \
+	  $(BUILD)/rpr_mac/$(MAC_FLOORPLAN_STAGE).def > $(BUILD)/checks/bad_mac.def
 	@status=0; $(MAC_FLOORPLAN_CHECK) --def $(BUILD)/checks/bad_mac.def --channel-limit 30 \
 	  > $(BUILD)/checks/bad_mac_floorplan.txt || status=$$?; cat $(BUILD)/checks/bad_mac_floorplan.txt; \
 	  test $$status -eq 1 || { echo "the top floorplan check ended with $$status on the bad layout"; exit 1; }
@@ -153,8 +160,12 @@ check-floorplan-rpr_mac-bad: $(BUILD)/rpr_mac/final.odb
 	@echo "the top floorplan check refuses the bad layout"
 
 # The kept bad floorplan must be refused for its known faults, and by a clean
-# verdict (exit 1), not by a crash.
-BAD_FLOORPLAN_FAULTS := "macro orientation" "macro order" "keep-out" "pin side" "supply symmetry" "ring pins" "scan chain 0: clocked by"
+# verdict (exit 1), not by a crash. Its spares leave two regions empty, a
+# spare input open, another on a port and a spare output driving a flop.
+BAD_FLOORPLAN_FAULTS := "macro orientation" "macro order" "keep-out" "pin side" "supply symmetry" "ring pins" "scan chain 0: clocked by" \
+	"spares: region transmit has none" "spares: region add has none" "spares: region receive has no inv" \
+	"spare tie: spare_receive_000_nand2 B is open" "spare tie: spare_core_000_inv A is not on a tie cell" \
+	"spare output: spare_core_000_inv Y"
 check-floorplan-bad:
 	@mkdir -p $(BUILD)/checks
 	@status=0; python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --settings flow/rpr_ringlet/setup.tcl \
@@ -163,6 +174,11 @@ check-floorplan-bad:
 	@for fault in $(BAD_FLOORPLAN_FAULTS); do \
 	  grep -q "^FAIL $$fault" $(BUILD)/checks/bad_floorplan.txt || { echo "the floorplan check missed: $$fault"; exit 1; }; \
 	done
+	@grep -v spare_ tests/cases/bad_floorplan.def > $(BUILD)/checks/bad_floorplan_no_spares.def
+	@python3 scripts/check_floorplan.py --def $(BUILD)/checks/bad_floorplan_no_spares.def --settings flow/rpr_ringlet/setup.tcl \
+	  > $(BUILD)/checks/bad_floorplan_no_spares.txt || true
+	@grep -q "^FAIL spares: none in the layout" $(BUILD)/checks/bad_floorplan_no_spares.txt \
+	  || { echo "the floorplan check missed a layout without spares"; exit 1; }
 	@echo "the floorplan check refuses the bad floorplan"
 
 -include flow/rpr_mac/rules.mk

@@ -56,6 +56,84 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_inputs(path, masters):
+    """Input pins of the named cells, from their LEF."""
+    inputs, macro, pin = {}, None, None
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1] if words[1] in masters else None
+        elif macro and len(words) >= 2 and words[0] == "PIN":
+            pin = words[1]
+        elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "INPUT":
+            inputs.setdefault(macro, set()).add(pin)
+        elif macro and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+            inputs.get(macro, set()).discard(pin)
+    return inputs
+
+
+SPARE_NAME = re.compile(r"spare_([a-z]+)_(\d+)_([a-z0-9]+)$")
+
+
+def check_spares(design, settings, cell_lef, region_of=None):
+    """Failures and counts of the spare cells: every region of the settings holds
+    each kind of the kit, inputs are tied and outputs open. region_of, if given,
+    names the region that a spare's place lies in."""
+    failures = []
+    kit = settings["spare_kit"].split()
+    kinds = {re.sub(r"^sg13g2_(.*)_\d+$", r"\1", master): master for master in kit[0::2]}
+    regions = settings["spare_regions"].split()
+    inputs = read_lef_inputs(cell_lef, set(kit[0::2]))
+    netlist = Netlist(design)
+    pins_of = {}
+    for net, pins in design["nets"].items():
+        for owner, pin in pins:
+            pins_of.setdefault(owner, []).append((pin, net))
+    counts = {region: {kind: 0 for kind in kinds} for region in regions}
+    spares = [(name, master, place) for name, (master, place) in design["components"].items()
+              if name.startswith("spare_") and not name.endswith("_tie")]
+    if not spares:
+        failures.append("spares: none in the layout")
+    strangers = []
+    for name, master, place in sorted(spares):
+        match = SPARE_NAME.match(name)
+        if not match or match.group(1) not in regions or match.group(3) not in kinds:
+            strangers.append(name)
+            continue
+        region, kind = match.group(1), match.group(3)
+        counts[region][kind] += 1
+        if master != kinds[kind]:
+            failures.append(f"spares: {name} is a {master}, not {kinds[kind]}")
+        if region_of and place and region_of(place) != region:
+            failures.append(f"spare place: {name} lies in {region_of(place)}, not in {region}")
+        connected = dict(pins_of.get(name, []))
+        for pin in sorted(inputs.get(master, ())):
+            net = connected.get(pin)
+            driver = netlist.driver(net) if net else None
+            if driver is None or not design["components"].get(driver, ("",))[0].startswith("sg13g2_tie"):
+                failures.append(f"spare tie: {name} {pin} is {'open' if net is None else 'not on a tie cell'}")
+        for pin, net in connected.items():
+            others = [f"{owner} {other}" for owner, other in design["nets"][net] if owner != name]
+            if pin in OUTPUT_PINS and others:
+                failures.append(f"spare output: {name} {pin} drives {others[0]}")
+    if strangers:
+        failures.append(f"spares: {len(strangers)} name no region of {regions} or kind of the kit, first {strangers[0]}")
+    for region in regions:
+        if not sum(counts[region].values()):
+            failures.append(f"spares: region {region} has none")
+        else:
+            missing = [kind for kind, count in counts[region].items() if not count]
+            if missing:
+                failures.append(f"spares: region {region} has no {', '.join(missing)}")
+    return failures, counts
+
+
+def report_spares(counts):
+    kinds = list(next(iter(counts.values())))
+    print("spares: " + "; ".join(f"{region} " + ", ".join(f"{count[kind]} {kind}" for kind in kinds)
+                                  for region, count in counts.items()))
+
+
 def read_def(path):
     """Die, components, pins and net connections of a DEF file."""
     text = open(path).read().replace("\\", "")
@@ -258,7 +336,7 @@ def check(design, settings, sizes, args):
     # SCAN CHAINS
     netlist = Netlist(design)
     chains = dict(zip(settings["scan_chains"].split()[1::2], settings["scan_chains"].split()[0::2]))
-    scan_flops = {n for n, (m, _) in design["components"].items() if re.match(r"sg13g2_sdf", m)}
+    scan_flops = {n for n, (m, _) in design["components"].items() if re.match(r"sg13g2_sdf", m) and not n.startswith("spare_")}
     latches = [n for n, (m, _) in design["components"].items() if re.match(r"sg13g2_dl[lh]", m)]
     if latches:
         failures.append(f"scan: {len(latches)} latches, first {latches[0]}")
@@ -301,6 +379,11 @@ def check(design, settings, sizes, args):
     loose = scan_flops - stitched
     if loose:
         failures.append(f"scan: {len(loose)} scan flops on no chain, first {sorted(loose)[0]}")
+
+    # SPARE CELLS
+    spare_failures, counts = check_spares(design, settings, settings["cell_lef"])
+    failures += spare_failures
+    report_spares(counts)
 
     print(f"utilization {utilization:.3f}, cell area {cell_area:.0f} um2, die {width:.1f} x {height:.1f} um")
     return failures

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from check_floorplan import DEF_ORIENTATIONS, read_def, read_lef_sizes, read_settings
+from check_floorplan import DEF_ORIENTATIONS, check_spares, read_def, read_lef_sizes, read_settings, report_spares
 
 SUPPLY_NETS = {"VDD", "VSS"}
 
@@ -98,6 +98,23 @@ def check(design, settings, sizes, args):
             wanted = kind
         if side != wanted:
             failures.append(f"pin side: {name} is on the {side} edge, not the {wanted}")
+
+    # SPARE CELLS
+    # The south band lies below the lower SRAM row, the north band between the
+    # upper row and the partition stack.
+    if len(srams) == 6:
+        lower_y = srams[0][0]
+        upper_top = srams[3][0] + sizes[settings["buffer_master"]][1]
+        stack_y = ringlets["u_ringlet0"][1]
+
+        def band(place):
+            if place[1] < lower_y:
+                return "south"
+            return "north" if upper_top <= place[1] < stack_y else "no band"
+
+        spare_failures, counts = check_spares(design, settings, settings["cell_lef"], band)
+        failures += spare_failures
+        report_spares(counts)
 
     figures = {
         "die": f"{width:.2f} x {y1 - y0:.2f} um",

@@ -129,6 +129,31 @@ foreach index {0 1 2 3} {
   }
 }
 
+# SPARE CELLS
+# After the stitch, which would take the spare flops into the chains. Each
+# logic band gets clusters evenly along its centre line: the south band from
+# the core edge to the lower SRAM row, the north band from the upper row to
+# the partition stack.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set sram_low {}
+set sram_high {}
+foreach sram [find_macros $buffer_master] {
+  lappend sram_low [[$sram getBBox] yMin]
+  lappend sram_high [[$sram getBBox] yMax]
+}
+set band_edges [dict create \
+  south [list [$core yMin] [expr {[tcl::mathfunc::min {*}$sram_low] - $halo}]] \
+  north [list [expr {[tcl::mathfunc::max {*}$sram_high] + $halo}] [expr {[tcl::mathfunc::min {*}$stack_low] - $halo}]]]
+set spare_clusters {}
+foreach region $spare_regions {
+  lassign [dict get $band_edges $region] band_low band_high
+  for {set index 0} {$index < $spare_band_clusters} {incr index} {
+    set x [expr {[$core xMin] + ($index + 0.5) * [$core dx] / $spare_band_clusters}]
+    lappend spare_clusters $region [expr {$x / $dbu}] [expr {($band_low + $band_high) / 2.0 / $dbu}]
+  }
+}
+source flow/lib/spares.tcl
+
 # ELECTRICAL REPAIR
 # The bands are wide, so weak gates end up driving long wires. Slew and load
 # repair comes before any timing figure is read.

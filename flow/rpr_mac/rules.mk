@@ -27,7 +27,7 @@ $(BUILD)/rpr_mac/synth.v: $(BUILD)/rpr_mac/synth.stamp
 $(eval $(call stage_rules,rpr_mac,floorplan,synth,$(wildcard flow/lib/*.tcl) flow/rpr_mac/setup.tcl tools/tools.mk \
 	flow/rpr_mac/floorplan.tcl flow/rpr_mac/pdn.tcl flow/rpr_mac/pin_order_101.tsv scripts/scan_swap.tcl constraints/rpr_mac.func.sdc \
 	$(RINGLET_VIEWS)/rpr_ringlet.lef $(wildcard $(RINGLET_VIEWS)/rpr_ringlet_slow.lib)))
-$(eval $(call stage_rules,rpr_mac,global,floorplan,flow/rpr_mac/global.tcl scripts/scan_stitch.tcl))
+$(eval $(call stage_rules,rpr_mac,global,floorplan,flow/rpr_mac/global.tcl flow/lib/spares.tcl scripts/scan_stitch.tcl))
 $(eval $(call stage_rules,rpr_mac,place,global,flow/rpr_mac/place.tcl))
 $(eval $(call stage_rules,rpr_mac,cts,place,flow/rpr_mac/cts.tcl))
 $(eval $(call stage_rules,rpr_mac,route,cts,flow/rpr_mac/route.tcl))
@@ -85,6 +85,26 @@ check-placed-$(1): $(BUILD)/$(1)/$(2).odb
 endef
 $(eval $(call placed_check,rpr_ringlet,global))
 $(eval $(call placed_check,rpr_mac,place))
+
+# A copy of the placed partition whose spares tests/cases/spares_broken.tcl
+# breaks must be refused for each fault, by a clean verdict.
+BAD_PLACED_FAULTS := "spares: region add has none" "spare gates are not dont_touch" "spare flops are dont_touch" \
+	"spare tie cells are not dont_touch" "spare inputs are not on a tie cell" "spare outputs drive a load"
+.PHONY: check-placed-bad
+check-placed-bad: $(BUILD)/rpr_ringlet/global.odb
+	@mkdir -p $(BUILD)/checks
+	$(call run_layout_script,BAD_SOURCE=$< BAD_OUT=$(BUILD)/checks/spares_broken.odb,$(BUILD)/checks/spares_broken.log,\
+	  tests/cases/spares_broken.tcl) > /dev/null
+	$(call run_layout_script,CHECK_BLOCK=rpr_ringlet CHECK_STAGE=global CHECK_DB=$(BUILD)/checks/spares_broken.odb,\
+	  $(BUILD)/checks/spares_broken.checks.log,scripts/ci_placed_checks.tcl) > /dev/null
+	@grep "^placed checks:" $(BUILD)/checks/spares_broken.checks.log
+	@grep -q "^placed checks: [0-9]* failed" $(BUILD)/checks/spares_broken.checks.log \
+	  || { echo "the placed checks gave no verdict on the broken spares"; exit 1; }
+	@for fault in $(BAD_PLACED_FAULTS); do \
+	  grep -q "^placed checks: FAIL .*$$fault" $(BUILD)/checks/spares_broken.checks.log \
+	    || { echo "the placed checks missed: $$fault"; exit 1; }; \
+	done
+	@echo "the placed checks refuse the broken spares"
 
 # CONTINUOUS INTEGRATION
 # Each step runs on its own and leaves a result file, so one failure does not

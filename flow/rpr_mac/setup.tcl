@@ -78,6 +78,16 @@ set route_hold_margin 0.2              ;# ns, covers extraction and sign-off's m
 set place_density 0.60
 set place_seed 1
 
+# SPARE CELLS
+# About 1% of the placed cells, in kits of ten, in clusters spread along both
+# logic bands.
+set spare_share 0.01
+set spare_kit {sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_mux2_2 1 sg13g2_sdfrbpq_1 1}
+set spare_tie sg13g2_tielo
+set spare_column_pitch 12.0            ;# um between spares before legalizing
+set spare_regions {south north}
+set spare_band_clusters 4
+
 # SCAN
 set scan_chains {core_clk 16 tx_clk 18 ring_clk 19}
 set core_chains {16 17}

@@ -60,6 +60,19 @@ set max_route_layer Metal5
 set place_density 0.60
 set place_seed 1
 
+# SPARE CELLS
+# About 1% of the placed cells, in kits of ten. Each region gets one cluster
+# at the centre of the registers whose names match its patterns.
+set spare_share 0.01
+set spare_kit {sg13g2_inv_2 2 sg13g2_buf_2 1 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_2 1 sg13g2_mux2_2 1 sg13g2_sdfrbpq_1 1}
+set spare_tie sg13g2_tielo
+set spare_column_pitch 12.0            ;# um between spares before legalizing
+set spare_regions {receive core transmit add}
+set spare_cells(receive) {u_rx* u_copy.*}
+set spare_cells(core) {u_ring_node.* u_tx.u_fairness.* u_tx.u_fair_cross.*}
+set spare_cells(transmit) {u_tx.u_tx_sel.* u_tx.u_tx_if.* u_tx.u_stq.* u_tx.u_ptq.*}
+set spare_cells(add) {u_tx.u_add_stage.*}
+
 # SCAN
 set scan_chains {rx_clk 0 core_clk 1 tx_clk 2 ring_clk 3}
 set scan_band 60.0                     ;# column width of the serpentine order
