@@ -115,6 +115,20 @@ endef
 
 $(eval $(call block_rules,rpr_ringlet,$(RINGLET_RTL),$(RINGLET_PARAMS)))
 
+# SLACK BY MODE
+# Setup of one stage at the slow corner, in each mode in a session of its own
+# ('make slack-LEVEL', SLACK_STAGE=place by default).
+SLACK_STAGE ?= place
+SLACK_MODES := func shift
+define slack_rules
+.PHONY: slack-$(1)
+slack-$(1): $(BUILD)/$(1)/$(SLACK_STAGE).odb flow/lib/mode_timing.tcl
+	$(foreach mode,$(SLACK_MODES),$$(call run_layout_script,FLOW_BLOCK=$(1) FLOW_STAGE=$(SLACK_STAGE) FLOW_MODE=$(mode),\
+	  $(BUILD)/$(1)/$(SLACK_STAGE).$(mode).slack.log,flow/lib/mode_timing.tcl) > /dev/null;)
+	@cat $(foreach mode,$(SLACK_MODES),$(BUILD)/$(1)/$(SLACK_STAGE).$(mode).slack.txt)
+endef
+$(foreach level,rpr_ringlet rpr_mac,$(eval $(call slack_rules,$(level))))
+
 # CHECKS
 .PHONY: check-floorplan-rpr_ringlet check-floorplan-bad
 check-floorplan-rpr_ringlet: $(BUILD)/rpr_ringlet/global.odb
