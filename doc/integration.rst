@@ -63,11 +63,20 @@ from its centre:
 
 ``ring_clk``, ``rr_in_*`` and ``rr_out_*`` lie within 60 um of the centre of
 the north edge, next to the ring master. Pins are on Metal3 on the west and
-east edges and on Metal4 on the north and south edges. Within each span the
-pin placer orders the pins for the shortest wiring. The order that results is
-in the abstract and in the pin order file of the hand-off, which
+east edges and on Metal4 on the north and south edges, two tracks apart. The
+order is in the abstract and in the pin order file of the hand-off, which
 ``scripts/pin_order.py`` writes from the routed DEF. The top floorplan check
 found every pin on its side in the release run.
+
+From release 1.1 on, the order within each group is that of release 1.0.1,
+so the chip's wiring to the block keeps its order. Every pin of release 1.0.1
+keeps its edge and its order, and a group moves along its edge only as far as
+the new die scales it. The pins that release 1.1 adds, ``s_axis_send[15:12]``,
+follow ``s_axis_tvalid`` at the end of the client group. In the placed layout
+of release 1.1 (2800.32 um by 3795.36 um) they stand at 982.08 um to
+984.96 um from the south-west corner, and the client group starts at
+894.72 um (846.24 um in release 1.0.1). The hand-off's pin order check
+compares the hand-off with release 1.0.1's order and lists the added pins.
 
 Power
 =====

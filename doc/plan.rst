@@ -934,9 +934,11 @@ Floorplan
 Partition
 ---------
 
-The first estimate, with scan flops counted, was 2.44 mm by 0.65 mm. The
-outline is now 2573.76 um by 650 um, derived from the placed cell area at
-``RATE_WIDTH`` 24 at 52% (run ringlet-r23).
+The first estimate, with scan flops counted, was 2.44 mm by 0.65 mm. Release
+1.0.1 is 2573.76 um by 650 um, derived from the placed cell area at
+``RATE_WIDTH`` 24 at 52% (run ringlet-r23). Release 1.1 is 2724.96 um by
+650 um, derived again from its placed cell area with the spare cells
+(release 1.1 outlines, below).
 
 * The three SRAMs sit in a row along the north edge with their pins facing
   south into the logic (orientation R0 in the unmirrored copy). The STQ pair
@@ -949,7 +951,8 @@ outline is now 2573.76 um by 650 um, derived from the placed cell area at
   ``rr_in_*`` on the north edge and ``rr_out_*`` on the south edge, both on
   the centre line, so the ring runs straight down the stack, and everything
   else on the south edge.
-  The pin table is in the interface specification.
+  The pin table is in the interface specification, and the order of the
+  pins within each group is that of release 1.0.1 (Pins, below).
 
 Block
 -----
@@ -957,6 +960,8 @@ Block
 The block was planned at about 2.5 mm by 3.5 mm. Built with partition views
 2573.76 um wide (run mac-final-4) it is 2649.12 um by 3833.16 um, 0.33 mm
 taller than planned because the top's own logic is 2.9 times its estimate.
+With the release 1.1 partition it is 2800.32 um by 3795.36 um (run
+mac-place-11).
 
 * We stack the partitions south to north: ``u_ringlet0`` (R0), ``u_ringlet1``
   (MY), ``u_ringlet2`` (R0), ``u_ringlet3`` (MY). Each partition's short ends
@@ -978,6 +983,173 @@ taller than planned because the top's own logic is 2.9 times its estimate.
 * Top signals to partitions 1 to 3 run over the partitions on TopMetal1
   between the partitions' straps and drop into the channel below each
   partition.
+
+Pins
+----
+
+Both levels place their pins from the pin tables of release 1.0.1
+(``flow/rpr_ringlet/pin_order_101.tsv`` and ``flow/rpr_mac/pin_order_101.tsv``),
+which ``scripts/pin_order.py`` wrote from the routed layouts of commit
+``3bcd0d4``. The floorplan scripts keep their pin groups and the stretch of
+edge that each group may use, but no longer let the pin placer choose the
+order within a group.
+
+* Every pin of release 1.0.1 keeps its edge, its order within its group and
+  its spacing (two tracks on every edge).
+* A group keeps the start it had, scaled to the new length of its edge and
+  held inside its stretch.
+* Ports that release 1.0.1 lacks follow at the end of their group at the
+  group's pitch, in index order: ``add_credit[3]`` after ``add_valid`` in the
+  partition and ``s_axis_send[15:12]`` after ``s_axis_tvalid`` in the top.
+* The partition's ``rr_in_*`` and ``rr_out_*`` pins are still placed as mirror
+  pairs about the centre line, from the channel between the STQ halves.
+
+The pin order check (``scripts/check_pin_order.py``) compares a layout with a
+table of release 1.0.1. A group of the table is a run of pins along one edge
+with no gap wider than 10 um. The check fails on a pin that is gone, that
+changed its edge or its place in the order of its group, and on an added pin
+that does not stand at the end of the group whose names it shares. It lists
+the added pins. ``make check-pins-rpr_ringlet`` runs it on the partition's
+placed DEF, ``make check-pins-rpr_mac`` on the top's, and
+``make check-handoff-pins`` on the hand-off's pin order.
+``make check-pins-bad`` plants a swapped pair, a pin moved to another edge, a
+missing pin and a new pin inside another group, and must see each refused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 40
+
+   * - level
+     - added pins
+     - edge
+     - place in release 1.1 (run)
+   * - partition
+     - ``add_credit[3]``
+     - south
+     - 2365.44 um, after ``add_valid`` (ringlet-place-11)
+   * - top
+     - ``s_axis_send[12]`` to ``[15]``
+     - south
+     - 982.08 um to 984.96 um, after ``s_axis_tvalid`` (mac-place-11)
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only fixes. They are added in the
+global placement stage right after the scan stitch (``flow/lib/spares.tcl``).
+The stitch takes every cell with a scan input into the chain of its clock, and
+a spare flop, whose clock is tied, would stop it, so the spares come after it
+and need no exception there. The legalizer then moves them into free sites
+near their cluster's point, so the placement stage and the utilization count
+them.
+
+Spares come in kits of ten: two inverters (``sg13g2_inv_2``), a buffer
+(``sg13g2_buf_2``), two NAND2, two NOR2 (``_2``), an AOI21
+(``sg13g2_a21oi_2``), a MUX2 (``sg13g2_mux2_2``) and a scan flop
+(``sg13g2_sdfrbpq_1``). Each cluster of a level gets the same number of kits,
+so that the spares are about 1% of the level's placed cells. Every input of a
+spare is tied low by a ``sg13g2_tielo`` of its own next to it, and every
+output is open. A spare flop is therefore held in reset with its clock low.
+Spares are named ``spare_REGION_NNN_KIND`` and their tie cells add ``_tie``.
+Gates and tie cells are dont_touch, so repair neither sizes nor removes them.
+Flops are left free, because the clock tree builder stops at a dont_touch
+flop.
+
+* Partition: one cluster in each of four regions, at the centre of the
+  registers of the units that make up the region: receive (``u_rx_*``,
+  ``u_copy``), core (``u_ring_node``, fairness and its crossing), transmit
+  (transmit selection, STQ, PTQ and transmit interface) and add (add
+  staging).
+* Top: four clusters evenly along the centre line of each logic band, the
+  south band below the SRAM rows and the north band between the SRAM rows
+  and the partition stack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 8 8 8 8 8 8 8
+
+   * - level
+     - regions
+     - INV
+     - BUF
+     - NAND2
+     - NOR2
+     - AOI21
+     - MUX2
+     - flop
+     - all
+   * - partition
+     - each of 4 (9 kits)
+     - 18
+     - 9
+     - 18
+     - 18
+     - 9
+     - 9
+     - 9
+     - 90
+   * - partition
+     - in all
+     - 72
+     - 36
+     - 72
+     - 72
+     - 36
+     - 36
+     - 36
+     - 360
+   * - top
+     - each of 2 bands (24 kits)
+     - 48
+     - 24
+     - 48
+     - 48
+     - 24
+     - 24
+     - 24
+     - 240
+   * - top
+     - in all
+     - 96
+     - 48
+     - 96
+     - 96
+     - 48
+     - 48
+     - 48
+     - 480
+
+The kit size and the cell count give these numbers, and they were the same on
+the RTL of release 1.0.1 and of release 1.1. With their tie cells the spares
+take 8,557 um² in the partition (1.2% of its cell area) and 11,409 um² in the
+top.
+
+A metal-only fix uses them as follows:
+
+* Pick the spare of the needed kind nearest to the cells of the fault, in
+  the cluster of the fault's region. The placed or routed DEF gives every
+  spare's place, and the name gives its kind.
+* Open the ties. Each input that the fix uses is disconnected from the
+  spare's tie net and connected to the fix's net. The inputs it leaves unused
+  stay on the tie, and the tie cell stays in place, so no cell is added or
+  moved. A spare flop's clock pin goes to the nearest leaf net of its new
+  clock and its reset pin to that domain's reset, and that adds a load to the
+  clock tree, so skew and hold are timed again.
+* Route. On the final database: global_route -start_incremental, the
+  connections, odb::dbWire_destroy on every net whose pins changed,
+  global_route -end_incremental and detailed_route, then fill and the GDS
+  again. Only metal and via layers change. The whole sign-off runs again on
+  the patched layout.
+
+The floorplan checks (``scripts/check_floorplan.py`` for the partition,
+``scripts/check_mac_floorplan.py`` for the top) and the placed checks
+(``scripts/ci_placed_checks.tcl``) count the spares by region and kind. They
+fail when there are none, when a region has none or lacks a kind, when an
+input is not on a tie cell and when an output drives anything. The top's check
+also holds each spare to its band, and the placed checks hold gates and tie
+cells to dont_touch and flops to free. ``make check-floorplan-bad``,
+``check-floorplan-rpr_mac-bad`` and ``check-placed-bad`` plant each of these
+faults and must see them refused.
 
 Derived sizes
 -------------
@@ -1078,6 +1250,46 @@ die area.
 
 The layouts of commit ``82c68d8`` meet both goals, with 1,672,944 um² for the
 partition and 10,154,501 um² for the block.
+
+Release 1.1 outlines
+~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 RTL, placed in the outline of release 1.0.1 (run
+ringlet-place-11a), has 710,089 um² of standard cells, its 720 spare and tie
+cells included, at 56.4%. We derived the partition's width again from it, with
+the 650 um height kept:
+
+* At 52% the cells need 1,365,556 um² of core outside the SRAMs. With the
+  three SRAMs (379,925 um²) the core is 1,745,480 um².
+* The core is 650 - 2 x 3.78 = 642.44 um tall, so 2716.95 um wide.
+* With the core margins of 3.78 um the die is 2724.51 um wide, rounded up to
+  the 0.48 um track pitch 2724.96 um. The partition's die is 2724.96 um by
+  650 um, 1,771,224 um².
+* Placed again in that outline (run ringlet-place-11) the cells take
+  712,303 um² at 52.5%.
+
+The top's die follows from the partition's abstract and the top's own cell
+area, as the floorplan script derives it at every run:
+
+* Width: the partition's 2724.96 um, side margins of 30 um on each side and
+  core margins of 7.68 um give 2724.96 + 2 x 30 + 2 x 7.68 = 2800.32 um.
+* Logic bands: the top's synthesized cells take 752,368 um² (the netlist's
+  1,652,980 um² less six 512x64 SRAMs). Grown by 30% for scan, tree and repair
+  cells and placed at 55% they need 1,778,324 um², half in each band, so
+  319.27 um across the 2784.96 um core, 317.52 um in whole rows.
+* Partition pitch: 650 um and a channel of at most 40 um give 687.96 um in
+  whole rows, so channels of 37.96 um.
+* Height: 2 x 317.52 for the bands, 2 x 191.34 + 7.56 for the SRAM rows,
+  3 x 687.96 + 650 for the stack and the 40 um north margin make 3779.16 um,
+  3780.00 um in whole rows. With the core margins the die is 3795.36 um tall.
+* The block's die is 2800.32 um by 3795.36 um, 10,628,223 um². Placed (run
+  mac-place-11), the top's cells take 37.9% of the core less the partitions
+  and SRAMs.
+
+Both die areas are over the goals of the RTL freeze that the sign-off limits
+carry, the partition's 1,771,224 um² by 2.8% over 1,723,000 um² and the
+block's 10,628,223 um² by 1.2% over 10,503,000 um². The goal check fails on
+both until the goals are set again for release 1.1.
 
 Cells and registers by unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
