@@ -416,6 +416,62 @@ the run had the figure but it was not kept.
      - 1
      - 0
      - 1,050,937
+   * - ringlet-spares-101
+     - place
+     - +2.02 / +3.47 / +4.35 / +16.27
+     - 0
+     - -0.54 tx, ideal clocks
+     - not recorded
+     - not run
+     - 668,118
+   * - ringlet-place-11a
+     - place
+     - +2.52 / +3.86 / +4.48 / +16.44
+     - 0
+     - -0.54 tx, ideal clocks
+     - not recorded
+     - not run
+     - 710,089
+   * - ringlet-place-11
+     - place
+     - +2.53 / +3.70 / +4.32 / +16.76
+     - 0
+     - -0.57 tx, ideal clocks
+     - 0.0986
+     - not run
+     - 712,303
+   * - ringlet-cts-11
+     - clock tree
+     - +2.47 / +3.04 / +4.26 / +16.44
+     - 0
+     - +0.10 tx
+     - 0.0986
+     - not run
+     - 730,980
+   * - mac-spares-101
+     - place
+     - -1.64
+     - -4.07
+     - 0.000
+     - not recorded
+     - not run
+     - 962,049
+   * - mac-place-11a
+     - place
+     - -2.15
+     - -5.58
+     - -0.83
+     - not recorded
+     - not run
+     - 960,204
+   * - mac-place-11
+     - place
+     - +0.68
+     - 0
+     - -0.46
+     - 0.0992
+     - not run
+     - 958,575
 
 Top hold before ``mac-cts1`` is with ideal clocks into the SRAM data pins,
 which the clock tree stage repairs. The top's overflow is the global
@@ -477,5 +533,11 @@ Records:
   crossing, runs partner-edge and partner_rate), the own bench's moved
   catches (mac-bench-own-release) and the proofs of the top survivors
   (``make mutant-proofs``, ``verif/formal/mutant19``)
+* ``ringlet-placement-11.rst``: pins from release 1.0.1's order and spare
+  cells on the 1.0.1 RTL (ringlet-spares-101), and the release 1.1 outline,
+  ringlet-place-11a, ringlet-place-11 and ringlet-cts-11
+* ``mac-placement-11.rst``: the same for the top (mac-spares-101) and the
+  release 1.1 top, mac-place-11a and mac-place-11, with the partition's
+  placement and clock-tree views
 
 Not yet done: the kit's density deck.
