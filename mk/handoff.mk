@@ -173,8 +173,11 @@ check-handoff-pins-bad:
 
 # PIN ORDER OF RELEASE 1.0.1
 # Every pin of release 1.0.1 keeps its edge and its order within its group,
-# and the check lists the pins that it lacks. Each level is held to it on its
-# placed DEF. The bad case plants its faults in the top's order of 1.0.1.
+# and the check lists the pins that release lacks. Each level is held to it on
+# its placed DEF. The bad case is the top's order of 1.0.1 with two client data
+# pins swapped, r0_rxd[0] moved to the east edge, m_axis_tlast left out,
+# s_axis_send[12] at the end of its group and s_axis_send[13] among the
+# m_axis pins.
 PIN_ORDER_101_rpr_ringlet := flow/rpr_ringlet/pin_order_101.tsv
 PIN_ORDER_101_rpr_mac := flow/rpr_mac/pin_order_101.tsv
 PIN_CHECK_STAGE_rpr_ringlet := global

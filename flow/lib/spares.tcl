@@ -1,8 +1,3 @@
-# Spare cells for metal-only fixes, in clusters at the points that the level
-# gives in spare_clusters (region, x and y in um). Each cluster holds the same
-# number of kits, sized so that the spares are spare_share of the placed
-# cells. Every input of a spare is tied low by a tie cell of its own, and the
-# outputs stay open.
 set block_db [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -12,6 +7,8 @@ set site_width [$site getWidth]
 set row_height [$site getHeight]
 
 # SIZE
+# Every cluster in spare_clusters (region, x and y in um) gets the same number
+# of kits, so that the spares come to spare_share of the placed cells.
 set kit_size 0
 foreach {master count} $spare_kit {
   if {[$db findMaster $master] eq "NULL"} {
@@ -46,6 +43,8 @@ proc spare_spot {x y column row} {
 }
 
 # CELLS
+# Every input of a spare is tied low by a tie cell of its own, so that a fix
+# opens one short tie net, and the outputs stay open.
 set made {}
 foreach {region x_um y_um} $spare_clusters {
   set x [expr {round($x_um * $dbu)}]

@@ -86,8 +86,10 @@ endef
 $(eval $(call placed_check,rpr_ringlet,global))
 $(eval $(call placed_check,rpr_mac,place))
 
-# A copy of the placed partition whose spares tests/cases/spares_broken.tcl
-# breaks must be refused for each fault, by a clean verdict.
+# A copy of the placed partition, in which tests/cases/spares_broken.tcl
+# empties the add region, frees a receive gate and a transmit tie cell, sets a
+# receive flop dont_touch, cuts a core input from its tie and wires a core
+# output to the next spare, must be refused for each fault by a clean verdict.
 BAD_PLACED_FAULTS := "spares: region add has none" "spare gates are not dont_touch" "spare flops are dont_touch" \
 	"spare tie cells are not dont_touch" "spare inputs are not on a tie cell" "spare outputs drive a load"
 .PHONY: check-placed-bad

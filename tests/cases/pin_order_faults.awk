@@ -1,6 +1,3 @@
-# Plants faults in release 1.0.1's pin order of the top: two client data
-# pins swapped, a receive pin moved to the other edge, a pin left out, one
-# new pin at the end of its group and one inside another group.
 BEGIN { FS = OFS = "\t" }
 $1 == "s_axis_tdata[3]" { $5 = "861.600" }
 $1 == "s_axis_tdata[4]" { $5 = "860.640" }

@@ -1,7 +1,3 @@
-# A copy of a placed partition with its spare cells broken: the add region
-# emptied, a receive gate and a transmit tie cell freed, a receive flop set
-# dont_touch, a core input cut from its tie and a core output wired to the
-# next spare.
 read_db $::env(BAD_SOURCE)
 set block [ord::get_db_block]
 
