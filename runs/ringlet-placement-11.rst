@@ -59,9 +59,15 @@ regions. The early sign-off on its placed DEF (``build/so-early-ringlet-11``)
 ended SIGNOFF PARTIAL with sdc 23 of 23, constrained 19 of 19 and exceptions
 3 of 3 passed, and the same on ringlet-spares-101's global DEF.
 
+Each region's 90 spares and their ties lie within about 140 um by 80 um
+around the centre of the region's registers (receive at x 231 um, core at
+926 um, transmit at 1774 um, add at 2241 um). The global placement netlist of
+ringlet-place-11, spares included, was proved equal to the release 1.1 RTL by
+``make equiv-rpr_ringlet`` (registers free, ``scan_en`` at 0, 6 s).
+
 The partition was then taken through its clock tree (ringlet-cts-11: 730,980
 um², 53.9%, +2.47 / +3.04 / +4.26 / +16.44 ns, hold +0.10 ns) only to write
-views for the top. It was not routed. The feed points of the partition's
-sign-off configuration still follow the 2573.76 um die and must be written
-again for the new width before a whole sign-off run. Both whole sign-off and
-equivalence were not run on these layouts.
+views for the top. It was not routed, and no whole sign-off ran on it. The
+feed points of the partition's sign-off configuration still follow the
+2573.76 um die and must be written again for the new width before a whole
+sign-off run.
