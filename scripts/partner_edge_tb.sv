@@ -68,7 +68,7 @@ module partner_edge_tb;
   logic [7:0]  txd;
   logic [1:0]  tx_ctl;
   logic        tx_idle;
-  logic [2:0]  add_credit;
+  logic [3:0]  add_credit;
   logic        rcv_valid;
   logic [15:0] rcv_data;
   logic        rcv_last;

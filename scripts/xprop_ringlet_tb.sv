@@ -31,7 +31,7 @@ module xprop_ringlet_tb #(
   wire [7:0]  txd;
   wire [1:0]  tx_ctl;
   wire        tx_idle;
-  wire [2:0]  add_credit;
+  wire [3:0]  add_credit;
   wire        rcv_valid;
   wire [15:0] rcv_data;
   wire        rcv_last;
@@ -69,11 +69,11 @@ module xprop_ringlet_tb #(
   end
 
   // CONTROL OUTPUTS
-  localparam int CONTROLS = 13;
+  localparam int CONTROLS = 14;
   wire [CONTROLS-1:0] controls = {tx_ctl, tx_clk_fwd, rcv_valid, rcv_last, rcv_abort, add_credit,
                                   fair_adv_valid, fair_rcv_valid, rr_out_valid, tx_idle};
   string names [CONTROLS] = '{"tx_idle", "rr_out_valid", "fair_rcv_valid", "fair_adv_valid",
-                              "add_credit[0]", "add_credit[1]", "add_credit[2]", "rcv_abort", "rcv_last",
+                              "add_credit[0]", "add_credit[1]", "add_credit[2]", "add_credit[3]", "rcv_abort", "rcv_last",
                               "rcv_valid", "tx_clk_fwd", "tx_ctl[0]", "tx_ctl[1]"};
 
   int unknown_count [CONTROLS];

@@ -33,7 +33,7 @@ module rpr_ringlet_fair_tb;
   logic        add_sof;
   logic [1:0]  add_region;
   logic [15:0] add_data;
-  logic [2:0]  add_credit;
+  logic [3:0]  add_credit;
   logic        rcv_valid;
   logic [15:0] rcv_data;
   logic        rcv_last;
@@ -407,13 +407,14 @@ module rpr_ringlet_fair_tb;
   // credits granted for that region.
   bytes_t add_queue [$];
   int     add_class [$];
-  int     credits [3];
+  int     credits [4];
   int     add_lengths [$];     // offered, not yet seen on txd
   longint add_offer_time [$];
   longint add_handed [$];      // descriptor and two data words on add_*
 
+  // Release 1.1 regions: 0 A0, 1 A1, 2 B, 3 C
   function automatic int region_of(input int sc);
-    return (sc >= 2) ? 0 : (sc == 1) ? 1 : 2;
+    return 3 - sc;
   endfunction
 
   initial begin
@@ -428,11 +429,11 @@ module rpr_ringlet_fair_tb;
     word = -1;
     forever begin
       @(negedge core_clk);
-      for (int r = 0; r < 3; r++) if (add_credit[r] === 1'b1) credits[r]++;
+      for (int r = 0; r < 4; r++) if (add_credit[r] === 1'b1) credits[r]++;
       add_valid = 0;
       add_sof = 0;
       if (core_rst_n !== 1'b1) begin
-        for (int r = 0; r < 3; r++) credits[r] = 0;
+        for (int r = 0; r < 4; r++) credits[r] = 0;
         continue;
       end
       if (word < 0 && add_queue.size() > 0) begin
@@ -453,7 +454,7 @@ module rpr_ringlet_fair_tb;
         end
         credits[region]--;
         word++;
-        if (word == 3 && region == 2) add_handed.push_back(tx_count);
+        if (word == 3 && region == 3) add_handed.push_back(tx_count);
         if (word == words) word = -1;
       end
     end
@@ -1610,7 +1611,7 @@ module rpr_ringlet_fair_tb;
     gate_checks = 0;
     window_starts = 0;
     withheld_checks = 0;
-    for (int r = 0; r < 3; r++) credits[r] = 0;
+    for (int r = 0; r < 4; r++) credits[r] = 0;
     aim_at_limit = 0;
     window_adds = 0;
     window_run = -1;

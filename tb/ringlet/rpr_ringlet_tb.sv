@@ -44,7 +44,7 @@ module rpr_ringlet_tb;
   logic        add_sof;
   logic [1:0]  add_region;
   logic [15:0] add_data;
-  logic [2:0]  add_credit;
+  logic [3:0]  add_credit;
   logic        rcv_valid;
   logic [15:0] rcv_data;
   logic        rcv_last;
@@ -131,8 +131,9 @@ module rpr_ringlet_tb;
   initial begin : watchdog
     #1;
     #(watchdog_ns);
-    fail($sformatf("watchdog: the run did not end (credits %0d %0d %0d, add queue %0d, wire queue %0d, copy queue %0d, rx queue %0d, link %0d)",
-                   credit[0], credit[1], credit[2], add_queue.size(), wire_queue.size(), copy_queue.size(), rx_queue.size(), add_link_up));
+    fail($sformatf("watchdog: the run did not end (credits %0d %0d %0d %0d, add queue %0d, wire queue %0d, copy queue %0d, rx queue %0d, link %0d)",
+                   credit[0], credit[1], credit[2], credit[3], add_queue.size(), wire_queue.size(), copy_queue.size(), rx_queue.size(),
+                   add_link_up));
   end
 
   // CLOCK GENERATORS
@@ -539,11 +540,23 @@ module rpr_ringlet_tb;
       f.transit_timed = transit_probe && !f.may_lose && f.stream == STREAM_PTQ && wire_queue.size() == 0 &&
                         tx_quiet_cycles > 40 && fair_frames_expect.size() == 0 && !oos_req;
       if (aborted) f.may_lose = 1;
+      // A class A frame whose words do not fit the PTQ behind the frames still queued there is removed.
+      if (f.stream == STREAM_PTQ && ptq_words_waiting() + 1 + (length + 3) / 4 > PTQ_WORDS) f.may_lose = 1;
       // classes B and C are stored whole before they leave, so one that aborts never reaches the wire
       if (aborted && f.stream == STREAM_STQ) return;
       wire_queue.push_back(f);
       if (length >= 22) frame_by_tag[f.tag] = f;
     end
+  endfunction
+
+  localparam int PTQ_WORDS = 512;
+
+  // words of class A transit frames not yet sent whole, each with its length word, as many as the PTQ may hold
+  function automatic int ptq_words_waiting();
+    int words;
+    words = 0;
+    foreach (wire_queue[i]) if (wire_queue[i].stream == STREAM_PTQ) words += 1 + (wire_queue[i].wire_data.size() + 3) / 4;
+    return words;
   endfunction
 
   // RESET CONSEQUENCES
@@ -578,7 +591,7 @@ module rpr_ringlet_tb;
     foreach (fair_rcv_may_lose[i]) fair_rcv_may_lose[i] = 1;
     foreach (fair_frames_may_lose[i]) fair_frames_may_lose[i] = 1;
     foreach (wire_queue[i]) begin
-      if (wire_queue[i].stream >= STREAM_ADD_A) begin
+      if (wire_queue[i].stream >= STREAM_ADD_A0) begin
         wire_queue[i].may_lose = 1;
         wire_queue[i].may_abort = 1;
         wire_queue[i].cut_elsewhere = 1;
@@ -728,6 +741,22 @@ module rpr_ringlet_tb;
     end
   endfunction
 
+  // The add stream's order (the line's region first, then A0, A1, B, C) can pass over a region whose frame has just
+  // started with few words staged, while other regions spend credits they have not used. The partition then ends
+  // that frame with the abort code when its staging runs dry, which is its rule, so such an abort is counted and
+  // reported, not failed, except in the runs that check the line's region.
+  bit order_abort_allowed;
+  int order_aborts;
+
+  function automatic bit order_starved_ok(rlt_frame f, bytes_t data);
+    if (!f.order_starved || !order_abort_allowed || f.stream < STREAM_ADD_A0 || data.size() > f.wire_data.size() + 1) return 0;
+    foreach (data[i]) if (i < data.size() - 1 && data[i] != f.wire_data[i]) return 0;
+    order_aborts++;
+    $display("%0t add frame %08h (region %0d) ended with the abort code after %0d bytes: the order passed over its region with at most 3 words staged",
+             $realtime, f.tag, f.region, data.size());
+    return 1;
+  endfunction
+
   // A transit frame that ends badly at the pins ends on the wire after the same number of bytes rounded to odd:
   // down for the abort code or a runt, up for an idle inside it. Any other cut may add one byte.
   function automatic bit abort_size_fits(rlt_frame f, input int size);
@@ -790,7 +819,8 @@ module rpr_ringlet_tb;
       // a short frame is only a transit or add frame cut by an abort
       foreach (wire_queue[k]) begin
         f = wire_queue[k];
-        if (aborted && (f.may_abort || f.oos_cut && tx_cycle == oos_cut_edge) && abort_size_fits(f, data.size())) begin
+        if (aborted && abort_size_fits(f, data.size()) &&
+            (f.may_abort || f.oos_cut && tx_cycle == oos_cut_edge || order_starved_ok(f, data))) begin
           bit same;
           same = 1;
           foreach (data[i]) if (i < f.wire_data.size() && i < data.size() - 1 && data[i] != f.wire_data[i]) same = 0;
@@ -819,7 +849,7 @@ module rpr_ringlet_tb;
     end
     f.seen_wire = 1;
     if (f.stream == STREAM_ADD_C) add_c_bytes += data.size();
-    if (mix_on && f.stream >= STREAM_ADD_A && f.stream <= STREAM_ADD_C) begin
+    if (mix_on && f.stream >= STREAM_ADD_A0 && f.stream <= STREAM_ADD_C) begin
       mix_first.push_back(wire_start_cycle);
       mix_length.push_back(data.size());
       mix_class.push_back(f.sc);
@@ -827,6 +857,10 @@ module rpr_ringlet_tb;
     if (f.stream == STREAM_ADD_C && !aborted) edge_add_seen(wire_start_cycle, data.size());
     if (aborted) begin
       if (line_trace) $display("%0t aborted frame %08h stream %0d, %0d bytes", $realtime, tag, f.stream, data.size());
+      if (!f.may_abort && order_starved_ok(f, data)) begin
+        match_stream(f, "aborted");
+        return;
+      end
       if (!f.may_abort && !f.oos_cut) begin
         fail($sformatf("txd: frame %08h ended with the abort code after %0d bytes", tag, data.size()));
         return;
@@ -1026,20 +1060,19 @@ module rpr_ringlet_tb;
   // ADD STREAM DRIVER
   // One queue of frames per region. Words go out one a cycle at most, each with a credit of its region.
   rlt_frame add_queue [$];
-  int       credit [3];
-  int       credit_granted [3];
-  int       words_sent [3];
+  int       credit [REGIONS];
+  int       credit_granted [REGIONS];
+  int       words_sent [REGIONS];
   bit       add_link_up;
   bit       add_enable;
   int       add_spacing;          // 0: a word every cycle that credits allow
-  rlt_frame add_current [3];
-  int       add_index [3];        // words of the current frame sent, descriptor included
-  bit       add_line_first;       // serve the line's region ahead of the fixed order
+  rlt_frame add_current [REGIONS];
+  int       add_index [REGIONS];  // words of the current frame sent, descriptor included
   int       add_line_region;      // region of the latest add_credit pulse, the lowest of several
 
   function automatic void add_link_down();
-    add_line_region = 0;
-    for (int r = 0; r < 3; r++) begin
+    add_line_region = REGION_A0;
+    for (int r = 0; r < REGIONS; r++) begin
       credit[r] = 0;
       if (add_current[r] != null) begin
         add_current[r].may_abort = 1;
@@ -1058,7 +1091,7 @@ module rpr_ringlet_tb;
     f.tag = next_tag++;
     f.sc = sc;
     f.region = region_of(sc);
-    f.stream = STREAM_ADD_A + f.region;
+    f.stream = STREAM_ADD_A0 + f.region;
     da = other_address();
     f.data.push_back(8'(pick(2, 255)));
     f.data.push_back(control_byte(ringlet_id, 1, FT_DATA, pick(0, 3), 0) ^ 8'($urandom % 2));
@@ -1103,8 +1136,8 @@ module rpr_ringlet_tb;
 
       // credits seen at this edge may be used at once
       if (!core_in_reset && core_rst_n === 1'b1) begin
-        for (int k = 2; k >= 0; k--) if (add_credit[k] === 1'b1 && add_link_up) add_line_region = k;
-        for (int k = 0; k < 3; k++) begin
+        for (int k = REGIONS - 1; k >= 0; k--) if (add_credit[k] === 1'b1 && add_link_up) add_line_region = k;
+        for (int k = 0; k < REGIONS; k++) begin
           if (add_credit[k] === 1'b1) begin
             credit_granted[k]++;
             if (add_link_up) begin
@@ -1119,18 +1152,18 @@ module rpr_ringlet_tb;
       add_sof = 0;
       add_region = 2'($urandom);
       add_data = 16'($urandom);
-      if (!add_enable) add_line_region = 0;
+      if (!add_enable) add_line_region = REGION_A0;
       if (!add_enable || !add_link_up || core_in_reset || tx_in_reset) continue;
       if (spare > 0) begin
         spare--;
         continue;
       end
-      // regions A, B and C in that order, each while it holds a credit, as the top's add buffer sends them
+      // Release 1.1 add stream: the line's region first, then A0, A1, B and C, each while it holds a credit
       region = -1;
-      for (int k = 2; k >= 0; k--) begin
+      for (int k = REGIONS - 1; k >= 0; k--) begin
         if (credit[k] > 0 && (add_current[k] != null || add_waiting(k) >= 0)) region = k;
       end
-      if (add_line_first && credit[add_line_region] > 0 &&
+      if (credit[add_line_region] > 0 &&
           (add_current[add_line_region] != null || add_waiting(add_line_region) >= 0)) region = add_line_region;
       if (region >= 0) begin
         if (add_current[region] == null) begin
@@ -1149,6 +1182,9 @@ module rpr_ringlet_tb;
         end
         if (line_watch >= 0 && region != line_watch && credit[line_watch] > 0 && add_current[line_watch] != null &&
             wire_buffer.size() > 0) line_passed++;
+        for (int k = 0; k < REGIONS; k++) begin
+          if (k != region && add_current[k] != null && add_index[k] > 0 && credit[k] >= 13) add_current[k].order_starved = 1;
+        end
         f = add_current[region];
         w = add_index[region];
         add_valid = 1;
@@ -1172,7 +1208,8 @@ module rpr_ringlet_tb;
 
   // CREDIT RETURN
   // At most one pulse per region a cycle and never more than the sixteen staging entries. After a core or transmit
-  // reset the first pulse is 111 and is followed by 111 on each of the next fifteen core clocks.
+  // reset the first pulse is 1111, one bit for each of the four staging regions of release 1.1, and is followed by
+  // 1111 on each of the next fifteen core clocks.
   int     credit_watch;          // 0 none, 1 after core_rst_n rises, 2 after tx_rst_n rises
   longint credit_watch_cycle;
   real    credit_watch_ns;
@@ -1198,7 +1235,7 @@ module rpr_ringlet_tb;
       @(negedge core_clk);
       if (core_in_reset || core_rst_n !== 1'b1) continue;
       if (credit_watch != 0) begin
-        if (add_credit === 3'b111) begin
+        if (add_credit === 4'b1111) begin
           if (credit_run == 0) begin
             if (credit_watch == 1 && !(core_cycle - credit_watch_cycle inside {[9:11]})) begin
               fail($sformatf("add_credit: first grant after core edge %0d of the core reset release (pulse %0.1f ns), expected 9 to 11",
@@ -1212,8 +1249,8 @@ module rpr_ringlet_tb;
           credit_run++;
           if (credit_run == 16) credit_watch = 0;
         end else if (credit_run > 0) begin
-          fail($sformatf("add_credit %b after %0d grants, expected 111 on 16 consecutive clocks", add_credit, credit_run));
-        end else if (add_credit !== 3'b000) begin
+          fail($sformatf("add_credit %b after %0d grants, expected 1111 on 16 consecutive clocks", add_credit, credit_run));
+        end else if (add_credit !== 4'b0000) begin
           fail($sformatf("add_credit %b before the grants after a reset (kind %0d, pulse %0.1f ns, %0.1f ns after the release)", add_credit,
                          credit_watch, credit_watch_width, $realtime - credit_watch_ns));
         end else if (credit_watch == 1 && core_cycle - credit_watch_cycle > 11) begin
@@ -1944,7 +1981,7 @@ module rpr_ringlet_tb;
       bit busy;
       busy = copy_queue.size() > 0;
       if (wire_queue.size() > 0 || add_queue.size() > 0) busy = 1;
-      for (int r = 0; r < 3; r++) if (add_current[r] != null) busy = 1;
+      for (int r = 0; r < REGIONS; r++) if (add_current[r] != null) busy = 1;
       if (fair_frames_expect.size() > 0 || fair_rcv_expect.size() > 0) busy = 1;
       if (!busy) break;
       #(100.0);
@@ -1971,6 +2008,7 @@ module rpr_ringlet_tb;
     if (failed) return;
     $display("checked %0d items: %0d wire frames, %0d copies, %0d ring answers, %0d passed packets; %0d lost where allowed",
              checks, wire_frames, copies_seen, ring_responses, ring_passed, lost);
+    if (order_aborts > 0) $display("%0d add frames ended with the abort code after the add stream's order passed over their region", order_aborts);
     if (ring_lost_heads > 0) $display("%0d packets started right after a command for this node and lost their first byte", ring_lost_heads);
     $display("BENCH PASS");
     $finish;
@@ -2622,7 +2660,7 @@ module rpr_ringlet_tb;
       foreach (wire_queue[i]) begin
         rlt_frame f;
         f = wire_queue[i];
-        if (f.stream >= STREAM_ADD_A && f.stream <= STREAM_ADD_C) begin
+        if (f.stream >= STREAM_ADD_A0 && f.stream <= STREAM_ADD_C) begin
           f.may_lose = 1;
           f.may_abort = 1;
           f.cut_elsewhere = 1;
@@ -2648,7 +2686,7 @@ module rpr_ringlet_tb;
   // the top's sequence: add stream stopped, oos_req, tx_idle, resets, restart
   task automatic oos_sequence();
     add_enable = 0;
-    for (int r = 0; r < 3; r++) begin
+    for (int r = 0; r < REGIONS; r++) begin
       if (add_current[r] != null) begin
         add_current[r].may_lose = 1;
         add_current[r].may_abort = 1;
@@ -3169,6 +3207,7 @@ module rpr_ringlet_tb;
 
   task automatic test_a0_held();
     longint phase_start;
+    order_abort_allowed = 0;
     bring_up();
 
     // the limits go first, so that no credit has earned above the new high limit
@@ -3229,16 +3268,12 @@ module rpr_ringlet_tb;
 
   always @(negedge core_clk) begin
     if (line_watch >= 0 && wire_buffer.size() > 0) begin
-      for (int r = 0; r < 3; r++) if (r != line_watch && add_credit[r] === 1'b1) line_other_pulses++;
+      for (int r = 0; r < REGIONS; r++) if (r != line_watch && add_credit[r] === 1'b1) line_other_pulses++;
     end
   end
 
   function automatic int class_of_region(input int region);
-    case (region)
-      REGION_A: return CLASS_A0;
-      REGION_B: return CLASS_B;
-      default: return CLASS_C;
-    endcase
+    return 3 - region;
   endfunction
 
   task automatic line_round(input int region);
@@ -3256,14 +3291,14 @@ module rpr_ringlet_tb;
     line_passed = 0;
     line_other_pulses = 0;
     others_before = 0;
-    for (int r = 0; r < 3; r++) if (r != region) others_before += words_sent[r];
+    for (int r = 0; r < REGIONS; r++) if (r != region) others_before += words_sent[r];
     for (int sc = CLASS_A0; sc >= CLASS_C; sc--) begin
       if (region_of(sc) == region) continue;
       for (int i = 0; i < 2; i++) queue_add(make_add_frame(pick(LENGTH_MAX / 2, LENGTH_MAX), sc));
     end
     while (!f.seen_wire && !failed) @(negedge core_clk);
     others_during = -others_before;
-    for (int r = 0; r < 3; r++) if (r != region) others_during += words_sent[r];
+    for (int r = 0; r < REGIONS; r++) if (r != region) others_during += words_sent[r];
     line_watch = -1;
     drain(100000.0);
     $display("line region %0d: %0d-byte frame, %0d words of other regions sent during it, %0d of them while it held a credit, %0d credit pulses of other regions, %0d aborts",
@@ -3272,10 +3307,10 @@ module rpr_ringlet_tb;
   endtask
 
   task automatic test_line_region();
+    order_abort_allowed = 0;
     bring_up();
     program_rates();
-    add_line_first = 1;
-    for (int region = 0; region < 3; region++) line_round(region);
+    for (int region = 0; region < REGIONS; region++) line_round(region);
   endtask
 
   task automatic run_test();
@@ -3316,6 +3351,7 @@ module rpr_ringlet_tb;
     add_enable = 1;
     add_spacing = 0;
     line_watch = -1;
+    order_abort_allowed = 1;
     fair_adv_expect = -1;
     fair_rcv_room = -1;
     allowed_rate = 16'hFFFF;

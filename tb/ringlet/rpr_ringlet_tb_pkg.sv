@@ -22,9 +22,12 @@ package rpr_ringlet_tb_pkg;
   localparam int CLASS_A1 = 2;
   localparam int CLASS_A0 = 3;
 
-  localparam int REGION_A = 0;
-  localparam int REGION_B = 1;
-  localparam int REGION_C = 2;
+  // Release 1.1 keeps A0 and A1 apart: region r = 3 - sc
+  localparam int REGION_A0 = 0;
+  localparam int REGION_A1 = 1;
+  localparam int REGION_B  = 2;
+  localparam int REGION_C  = 3;
+  localparam int REGIONS   = 4;
 
   // PARTITION REGISTERS
   localparam logic [7:0] REG_ID            = 8'h00;
@@ -67,13 +70,15 @@ package rpr_ringlet_tb_pkg;
   localparam int DOMAIN_BOTH = 4;    // receive and transmit
 
   // ORDER GROUPS ON THE WIRE
-  localparam int STREAM_PTQ   = 0;
-  localparam int STREAM_STQ   = 1;
-  localparam int STREAM_ADD_A = 2;
-  localparam int STREAM_ADD_B = 3;
-  localparam int STREAM_ADD_C = 4;
-  localparam int STREAM_FAIR  = 5;
-  localparam int STREAMS      = 6;
+  // Each add region is its own order group, so A0 frames no longer keep their order with A1 frames.
+  localparam int STREAM_PTQ    = 0;
+  localparam int STREAM_STQ    = 1;
+  localparam int STREAM_ADD_A0 = 2;
+  localparam int STREAM_ADD_A1 = 3;
+  localparam int STREAM_ADD_B  = 4;
+  localparam int STREAM_ADD_C  = 5;
+  localparam int STREAM_FAIR   = 6;
+  localparam int STREAMS       = 7;
 
   // RECEIVE ENDINGS
   localparam int CUT_NONE  = 0;
@@ -123,8 +128,7 @@ package rpr_ringlet_tb_pkg;
   endfunction
 
   function automatic int region_of(input int sc);
-    if (sc >= CLASS_A1) return REGION_A;
-    return (sc == CLASS_B) ? REGION_B : REGION_C;
+    return 3 - sc;
   endfunction
 
   function automatic string hex_bytes(input bytes_t data, input int first, input int count);
@@ -152,6 +156,7 @@ package rpr_ringlet_tb_pkg;
     bit          cut_by_reset;
     bit          cut_elsewhere;    // may be cut on the wire by a reset, out of service or a dry staging
     bit          oos_cut;          // class A bypass frame, cut if on the line when oos_req rises
+    bit          order_starved;    // add frame passed over by the line's-region order with at most 3 words staged
     real         oos_cut_ns;       // the rise it was marked at
     bit          seen_wire;
     bit          seen_copy;
@@ -181,6 +186,7 @@ package rpr_ringlet_tb_pkg;
       cut_by_reset = 0;
       cut_elsewhere = 0;
       oos_cut = 0;
+      order_starved = 0;
       oos_cut_ns = 0.0;
       seen_wire = 0;
       seen_copy = 0;
