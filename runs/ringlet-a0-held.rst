@@ -58,6 +58,31 @@ failure, 11 of 12 runs passing. It takes no figure from a failed run, so
 ``bench_a0_committed_permille`` stays unrecorded until the run passes, and
 the goal of at least 1000 in the partition's configuration is judged then.
 
+Release 1.1
+===========
+
+On the merged release 1.1 RTL (partition at ``6858620``) A0 and A1 have
+regions and transmit rows of their own, and the run passes. The sign-off's
+bench check records ``bench_a0_committed_permille`` 1213 against the goal
+of 1000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - phase
+     - A0 bytes per window
+     - per 1000 committed
+     - A1 bytes per window
+   * - A1 held by its shaper
+     - 1961 to 2063
+     - 1213 to 1276
+     - 991 to 1171
+   * - A1 held by a full STQ (84 words at least)
+     - 2012 to 2042
+     - 1245 to 1263
+     - 0
+
 Not checked
 ===========
 

@@ -49,6 +49,23 @@ words) while the long frame is on the line. These pulses name another region
 as the line's for a cycle or two, and the few words sent then are the ones
 counted in the third column. The long frame never came near running dry.
 
+Release 1.1
+===========
+
+On the merged release 1.1 RTL the four regions A0, A1, B and C each had
+their long frame on the line in turn, and the run passed with no abort. With
+three other regions they sent 57 words during the long frame (38 while C was
+on the line, one class's frames having left before), and 0 to 12 of them
+while the line's region held a credit.
+
+The same order starved a frame elsewhere. In the resets and out-of-service
+runs, a class C frame that starts right after a transmit reset, with two
+data words staged, is passed over while A0 spends its 16 fresh grants, and
+ends with the abort code. The partition keeps to its rule there, so the bench
+counts such aborts in those runs and fails them only in this run and in the
+A0 run. The conflict between the add stream's order and the rule that the
+top keeps a started frame fed is open with the specification.
+
 Not checked
 ===========
 
