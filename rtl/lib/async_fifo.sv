@@ -16,6 +16,7 @@ module async_fifo #(
   output logic             rd_valid,
   input  logic             rd_pop,
   output logic [WIDTH-1:0] rd_data,
+  output logic [DEPTH_LOG2:0] rd_count,  // entries the read side sees
   output logic             rd_run     // link up on the read side
 );
 
@@ -33,6 +34,7 @@ module async_fifo #(
   logic [PTR_WIDTH-1:0] rd_gray_q;
   logic [PTR_WIDTH-1:0] rd_gray_at_wr;
   logic [PTR_WIDTH-1:0] wr_gray_at_rd;
+  logic [PTR_WIDTH-1:0] wr_bin_at_rd;
   logic [PTR_WIDTH-1:0] wr_bin_next;
   logic [PTR_WIDTH-1:0] rd_bin_next;
   logic                 full;
@@ -94,6 +96,15 @@ module async_fifo #(
   assign pop = rd_pop && rd_valid;
   assign rd_bin_next = rd_bin_q + 1'b1;
   assign rd_data = storage_q[rd_bin_q[DEPTH_LOG2-1:0]];
+
+  always_comb begin
+    wr_bin_at_rd[PTR_WIDTH-1] = wr_gray_at_rd[PTR_WIDTH-1];
+    for (int index = PTR_WIDTH - 2; index >= 0; index--) begin
+      wr_bin_at_rd[index] = wr_bin_at_rd[index + 1] ^ wr_gray_at_rd[index];
+    end
+  end
+
+  assign rd_count = rd_run ? (wr_bin_at_rd - rd_bin_q) : '0;
 
   always_ff @(posedge rd_clk) begin
     if (rd_clear) begin

@@ -24,6 +24,7 @@ module rlt_add_stage
 );
 
   localparam int CREDITS = 16;              // staging entries per region
+  localparam int START_WORDS = 12;          // data words staged before an add frame starts
 
   // ADD STREAM REGISTER
   logic [REGIONS-1:0]       write_q;       // word for the region, a clock after the pins
@@ -36,6 +37,7 @@ module rlt_add_stage
   logic [REGIONS-1:0]       stage_run;
   logic [REGIONS-1:0]       unused_stage_ready;   // the top keeps to its credits
   logic [REGIONS-1:0]       stage_wr_run;         // link up on the core side
+  logic [REGIONS-1:0][4:0]  stage_count;          // entries behind the two slots
 
   // CREDIT RETURN
   logic [REGIONS-1:0][4:0]  freed_q;       // tx side, not yet sent back
@@ -49,6 +51,7 @@ module rlt_add_stage
   logic [REGIONS-1:0]       was_run_q;
   logic [REGIONS-1:0]       credit_q;
   logic                     unused_return_wr_run;
+  logic [2:0]               unused_return_count;
 
   // ADD STREAM REGISTER
   // The add stream is registered at the pins. The port's input delay leaves
@@ -79,6 +82,8 @@ module rlt_add_stage
     logic        active_q;        // frame on the line
     logic [10:0] left_q;          // bytes after the current one
     logic        high_q;
+    logic [3:0]  need_q;          // data words staged before the frame may start
+    logic [5:0]  staged;
     logic        skip_q;          // data words of a frame that will not be sent
     logic        head_sof;
     logic [15:0] head_word;
@@ -104,6 +109,7 @@ module rlt_add_stage
       .rd_valid (stage_valid[region]),
       .rd_pop   (stage_pop[region]),
       .rd_data  (stage_data[region]),
+      .rd_count (stage_count[region]),
       .rd_run   (stage_run[region])
     );
 
@@ -119,7 +125,14 @@ module rlt_add_stage
     assign consume   = out_take[region] && !dry && (high_q || last_byte);
     assign kept      = count_q - 2'(consume);
 
-    assign out_ready[region] = next_q && !active_q && !stop && !dry;
+    // A frame starts with twelve data words staged, or all of a shorter one,
+    // so that the top can name this region as the line's and feed it before
+    // the staging runs dry. While no frame is active the slots and the FIFO
+    // hold this frame's words first, so a count past its end only follows
+    // words that are all there.
+    assign staged = 6'(count_q) + 6'(stage_count[region]);
+
+    assign out_ready[region] = next_q && !active_q && !stop && !dry && (staged >= 6'(need_q));
     assign out_class[region] = class_q;
     assign out_data[region]  = high_q ? slot_q[0][15:8] : slot_q[0][7:0];
     assign out_last[region]  = !dry && last_byte;
@@ -131,7 +144,8 @@ module rlt_add_stage
     assign flush           = (stop || !stage_run[region]) && !active_q;
     assign take_descriptor = stage_valid[region] && head_sof && !next_q && !stop;
     assign drop_descriptor = stage_valid[region] && head_sof && stop;
-    assign take_word       = stage_valid[region] && !head_sof && !skip_q && !flush && (kept != 2'd2);
+    assign take_word       = stage_valid[region] && !head_sof && !skip_q && !flush && (kept != 2'd2)
+                             && !(out_take[region] && dry);
     assign drop_word       = stage_valid[region] && !head_sof && (skip_q || flush);
 
     assign stage_pop[region] = take_descriptor || drop_descriptor || take_word || drop_word;
@@ -154,6 +168,7 @@ module rlt_add_stage
         active_q <= 1'b0;
         left_q   <= '0;
         high_q   <= 1'b0;
+        need_q   <= '0;
         skip_q   <= 1'b0;
       end else begin
         count_q <= flush ? 2'd0 : kept + 2'(take_word);
@@ -172,6 +187,7 @@ module rlt_add_stage
           next_q   <= 1'b1;
           length_q <= head_word[10:0];
           class_q  <= head_word[15:14];
+          need_q   <= (head_word[10:0] >= 11'(2 * START_WORDS)) ? 4'(START_WORDS) : 4'((head_word[10:0] + 11'd1) >> 1);
         end
 
         if (out_take[region] && dry) begin
@@ -216,6 +232,7 @@ module rlt_add_stage
     .rd_valid (return_valid),
     .rd_pop   (return_valid),
     .rd_data  (return_data),
+    .rd_count (unused_return_count),
     .rd_run   (return_run)
   );
 

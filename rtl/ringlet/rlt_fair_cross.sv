@@ -30,6 +30,7 @@ module rlt_fair_cross (
   logic [2:0]  unused_wr_ready;   // rates are sent without back-pressure
   logic [2:0]  unused_wr_run;
   logic [2:0]  unused_rd_run;
+  logic [2:0][2:0] unused_rd_count;
 
   // LOCAL FAIR RATE, tx to core
   async_fifo #(.WIDTH(16), .DEPTH_LOG2(2)) u_adv (
@@ -44,6 +45,7 @@ module rlt_fair_cross (
     .rd_valid (adv_out_valid),
     .rd_pop   (adv_out_valid),
     .rd_data  (adv_out_rate),
+    .rd_count (unused_rd_count[0]),
     .rd_run   (unused_rd_run[0])
   );
 
@@ -75,6 +77,7 @@ module rlt_fair_cross (
     .rd_valid (frame_valid),
     .rd_pop   (frame_pop),
     .rd_data  (frame_rate),
+    .rd_count (unused_rd_count[1]),
     .rd_run   (unused_rd_run[1])
   );
 
@@ -91,6 +94,7 @@ module rlt_fair_cross (
     .rd_valid (rcv_valid),
     .rd_pop   (rcv_valid),
     .rd_data  (rcv_rate),
+    .rd_count (unused_rd_count[2]),
     .rd_run   (unused_rd_run[2])
   );
 

@@ -90,6 +90,10 @@ module rlt_rx_cross (
     end
   end
 
+  logic [4:0]  unused_transit_count;
+  logic [4:0]  unused_copy_count;
+  logic [2:0]  unused_fair_count;
+
   async_fifo #(
     .WIDTH      (TRANSIT_WIDTH),
     .DEPTH_LOG2 (4)
@@ -105,6 +109,7 @@ module rlt_rx_cross (
     .rd_valid (xt_valid),
     .rd_pop   (xt_pop),
     .rd_data  (transit_rd_data),
+    .rd_count (unused_transit_count),
     .rd_run   (xt_run)
   );
 
@@ -168,6 +173,7 @@ module rlt_rx_cross (
     .rd_valid (cp_valid),
     .rd_pop   (cp_pop),
     .rd_data  (copy_rd_data),
+    .rd_count (unused_copy_count),
     .rd_run   (cp_run)
   );
 
@@ -206,6 +212,7 @@ module rlt_rx_cross (
     .rd_valid (fair_rd_valid),
     .rd_pop   (fair_rd_valid),
     .rd_data  (fair_rd_data),
+    .rd_count (unused_fair_count),
     .rd_run   (fair_rd_run)
   );
 
