@@ -741,22 +741,6 @@ module rpr_ringlet_tb;
     end
   endfunction
 
-  // The add stream's order (the line's region first, then A0, A1, B, C) can pass over a region whose frame has just
-  // started with few words staged, while other regions spend credits they have not used. The partition then ends
-  // that frame with the abort code when its staging runs dry, which is its rule, so such an abort is counted and
-  // reported, not failed, except in the runs that check the line's region.
-  bit order_abort_allowed;
-  int order_aborts;
-
-  function automatic bit order_starved_ok(rlt_frame f, bytes_t data);
-    if (!f.order_starved || !order_abort_allowed || f.stream < STREAM_ADD_A0 || data.size() > f.wire_data.size() + 1) return 0;
-    foreach (data[i]) if (i < data.size() - 1 && data[i] != f.wire_data[i]) return 0;
-    order_aborts++;
-    $display("%0t add frame %08h (region %0d) ended with the abort code after %0d bytes: the order passed over its region with at most 3 words staged",
-             $realtime, f.tag, f.region, data.size());
-    return 1;
-  endfunction
-
   // A transit frame that ends badly at the pins ends on the wire after the same number of bytes rounded to odd:
   // down for the abort code or a runt, up for an idle inside it. Any other cut may add one byte.
   function automatic bit abort_size_fits(rlt_frame f, input int size);
@@ -820,7 +804,7 @@ module rpr_ringlet_tb;
       foreach (wire_queue[k]) begin
         f = wire_queue[k];
         if (aborted && abort_size_fits(f, data.size()) &&
-            (f.may_abort || f.oos_cut && tx_cycle == oos_cut_edge || order_starved_ok(f, data))) begin
+            (f.may_abort || f.oos_cut && tx_cycle == oos_cut_edge)) begin
           bit same;
           same = 1;
           foreach (data[i]) if (i < f.wire_data.size() && i < data.size() - 1 && data[i] != f.wire_data[i]) same = 0;
@@ -857,10 +841,6 @@ module rpr_ringlet_tb;
     if (f.stream == STREAM_ADD_C && !aborted) edge_add_seen(wire_start_cycle, data.size());
     if (aborted) begin
       if (line_trace) $display("%0t aborted frame %08h stream %0d, %0d bytes", $realtime, tag, f.stream, data.size());
-      if (!f.may_abort && order_starved_ok(f, data)) begin
-        match_stream(f, "aborted");
-        return;
-      end
       if (!f.may_abort && !f.oos_cut) begin
         fail($sformatf("txd: frame %08h ended with the abort code after %0d bytes", tag, data.size()));
         return;
@@ -1182,9 +1162,6 @@ module rpr_ringlet_tb;
         end
         if (line_watch >= 0 && region != line_watch && credit[line_watch] > 0 && add_current[line_watch] != null &&
             wire_buffer.size() > 0) line_passed++;
-        for (int k = 0; k < REGIONS; k++) begin
-          if (k != region && add_current[k] != null && add_index[k] > 0 && credit[k] >= 13) add_current[k].order_starved = 1;
-        end
         f = add_current[region];
         w = add_index[region];
         add_valid = 1;
@@ -2008,7 +1985,6 @@ module rpr_ringlet_tb;
     if (failed) return;
     $display("checked %0d items: %0d wire frames, %0d copies, %0d ring answers, %0d passed packets; %0d lost where allowed",
              checks, wire_frames, copies_seen, ring_responses, ring_passed, lost);
-    if (order_aborts > 0) $display("%0d add frames ended with the abort code after the add stream's order passed over their region", order_aborts);
     if (ring_lost_heads > 0) $display("%0d packets started right after a command for this node and lost their first byte", ring_lost_heads);
     $display("BENCH PASS");
     $finish;
@@ -3207,7 +3183,6 @@ module rpr_ringlet_tb;
 
   task automatic test_a0_held();
     longint phase_start;
-    order_abort_allowed = 0;
     bring_up();
 
     // the limits go first, so that no credit has earned above the new high limit
@@ -3307,7 +3282,6 @@ module rpr_ringlet_tb;
   endtask
 
   task automatic test_line_region();
-    order_abort_allowed = 0;
     bring_up();
     program_rates();
     for (int region = 0; region < REGIONS; region++) line_round(region);
@@ -3351,7 +3325,6 @@ module rpr_ringlet_tb;
     add_enable = 1;
     add_spacing = 0;
     line_watch = -1;
-    order_abort_allowed = 1;
     fair_adv_expect = -1;
     fair_rcv_room = -1;
     allowed_rate = 16'hFFFF;

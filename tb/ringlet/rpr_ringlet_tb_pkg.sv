@@ -156,7 +156,6 @@ package rpr_ringlet_tb_pkg;
     bit          cut_by_reset;
     bit          cut_elsewhere;    // may be cut on the wire by a reset, out of service or a dry staging
     bit          oos_cut;          // class A bypass frame, cut if on the line when oos_req rises
-    bit          order_starved;    // add frame passed over by the line's-region order with at most 3 words staged
     real         oos_cut_ns;       // the rise it was marked at
     bit          seen_wire;
     bit          seen_copy;
@@ -186,7 +185,6 @@ package rpr_ringlet_tb_pkg;
       cut_by_reset = 0;
       cut_elsewhere = 0;
       oos_cut = 0;
-      order_starved = 0;
       oos_cut_ns = 0.0;
       seen_wire = 0;
       seen_copy = 0;
