@@ -471,8 +471,9 @@ the line is free. A frame that loses to a fairness frame, or arrives during
 out of service, is written to the PTQ and sent from there, which keeps class A
 order. A cut-through frame whose next entry is missing ends with the abort
 code. A fairness frame waits for the next boundary like any other and is not
-sent while out of service. An add frame whose staged words run dry ends with
-the abort code. Out of service cuts an add frame on the wire in this way,
+sent while out of service. An add frame is ready for selection once its
+descriptor and twelve of its data words (all of a shorter frame) are staged,
+and one whose staged words run dry ends with the abort code. Out of service cuts an add frame on the wire in this way,
 because the top stops the add stream and discards the rest of the frame.
 
 Shapers

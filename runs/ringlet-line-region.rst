@@ -62,9 +62,36 @@ The same order starved a frame elsewhere. In the resets and out-of-service
 runs, a class C frame that starts right after a transmit reset, with two
 data words staged, is passed over while A0 spends its 16 fresh grants, and
 ends with the abort code. The partition keeps to its rule there, so the bench
-counts such aborts in those runs and fails them only in this run and in the
-A0 run. The conflict between the add stream's order and the rule that the
-top keeps a started frame fed is open with the specification.
+counted such aborts in those runs and failed them only in this run and in
+the A0 run.
+
+The conflict was settled in the design: an add frame now starts only with
+twelve of its data words staged (all of a shorter one), which lasts 35 core
+clocks, long enough for the top to name the region from its first freed
+entries and feed it. The same change stopped a late word of a dry frame from
+being taken into a slot in the clock that the frame ran dry, which had sent
+the next class C frame of ``+test=resets +seed=9`` with a word of the aborted
+one before its own bytes. With both, the bench fails every add abort again
+outside the cases that the specification allows, and the twelve own runs
+pass, as do the unlisted seeds that had shown the starvation (resets 1, 2, 4,
+11 and 12, out of service 3, 5, 7 and 9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - release 1.1 RTL as first written
+     - with the twelve-word start
+   * - ``+test=resets +seed=9``
+     - fails, leaked word in the next frame
+     - passes
+   * - resets 1 and 4, out of service 3, 5 and 7
+     - just-started frames aborted
+     - pass, with every abort failed
+   * - ``+test=a0_held``, ``+test=line_region``
+     - pass, figure 1213
+     - pass, figure 1219
 
 Not checked
 ===========
