@@ -1265,16 +1265,18 @@ one credit, and ``add_credit[r]`` gives one. The top may send at most one word
 a cycle and only with a credit for its region. Words of different regions may
 interleave. The words of one region are one frame after another.
 
-The transmitter starts an add frame once the frame's descriptor and twelve
-of its data words (all of them for a frame of fewer than twelve) have crossed
+The transmitter starts an add frame once the frame's descriptor and eight
+of its data words (all of them for a frame of fewer than eight) have crossed
 into ``tx_clk`` and the frame wins the selection. It then takes one byte
 every transmit clock, so one word every two. If the next word has not crossed
 in time the frame ends with the abort code (see "Receive decisions" for where
 it lies). The top must therefore keep a frame's region fed from its
-descriptor to its last word. The twelve staged words last 24 transmit clocks
-(309 ns, 35 core clocks), which covers the time the top takes to name the
+descriptor to its last word. The eight staged words last 16 transmit clocks
+(206 ns, 23 core clocks), which covers the time the top takes to name the
 frame's region as the line's region from its first freed entries and to
-fetch and send its next words.
+fetch and send its next words. A larger number would stall add frames of one
+region back to back, because the staging of the region on the line holds
+about eight words while the top keeps pace with the line.
 
 The top sends one word a core clock. The words of the line's region go
 first, then those of regions A0, A1, B and C in that order, each word only

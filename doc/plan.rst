@@ -472,7 +472,7 @@ out of service, is written to the PTQ and sent from there, which keeps class A
 order. A cut-through frame whose next entry is missing ends with the abort
 code. A fairness frame waits for the next boundary like any other and is not
 sent while out of service. An add frame is ready for selection once its
-descriptor and twelve of its data words (all of a shorter frame) are staged,
+descriptor and eight of its data words (all of a shorter frame) are staged,
 and one whose staged words run dry ends with the abort code. Out of service cuts an add frame on the wire in this way,
 because the top stops the add stream and discards the rest of the frame.
 
@@ -827,14 +827,17 @@ taken at the fetch, so a fetched word never waits for a credit, and no word
 waits on another region's shaper. Among the contexts that may fetch, the read
 slot goes to the line's region first, then to A0, A1, B and C.
 
-Fetched words wait in holds that the regions share, plus one hold that only
-the line's region may use, so the line's region can always fetch. The add
-stream sends one word a core clock from the holds, the line's region first,
-then A0, A1, B and C, and the words of one region in order. The line's region
-is defined under "Add stream" in the interface specification. The RTL chooses
-the hold sizes, but the region logic must cost far less than the 217
-registers a region had in release 1.0.1, where each region kept two 64-bit
-holds of its own.
+Fetched words wait in four 64-bit holds. Three are open to every region and
+the fourth only to the line's region, so the line's region can always fetch.
+The add stream sends one word a core clock, the line's region first, then A0,
+A1, B and C, each region its descriptor first and then its oldest hold. A
+hold once begun is sent to its end, so a region waits at most three clocks
+for another's hold. The line's region is defined under "Add stream" in the
+interface specification. The length word of a frame goes into its region's
+context, which sends the descriptor once the length is read. Each region
+costs about 124 registers (49 in its context, and a quarter of the 301 in the
+shared holds and their order), against 217 in release 1.0.1, where each
+region kept two holds of its own.
 
 The line takes one SRAM word every 8 transmit clocks (102.9 ns, 11.8 core
 clocks). The line's region gets a read slot at least every eight core clocks

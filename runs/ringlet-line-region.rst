@@ -66,15 +66,21 @@ counted such aborts in those runs and failed them only in this run and in
 the A0 run.
 
 The conflict was settled in the design: an add frame now starts only with
-twelve of its data words staged (all of a shorter one), which lasts 35 core
+eight of its data words staged (all of a shorter one), which lasts 23 core
 clocks, long enough for the top to name the region from its first freed
-entries and feed it. The same change stopped a late word of a dry frame from
+entries and feed it. Twelve words were tried first and passed this bench,
+but the top's bench then lost line rate (994 per mille), because a region on
+the line keeps only about eight words staged, so a next frame of the same
+region waited two or three clocks for its twelfth. The same change stopped a late word of a dry frame from
 being taken into a slot in the clock that the frame ran dry, which had sent
 the next class C frame of ``+test=resets +seed=9`` with a word of the aborted
 one before its own bytes. With both, the bench fails every add abort again
 outside the cases that the specification allows, and the twelve own runs
 pass, as do the unlisted seeds that had shown the starvation (resets 1, 2, 4,
-11 and 12, out of service 3, 5, 7 and 9).
+11, 12, 13 and 14, out of service 3, 5, 7, 9, 10 and 11). The unlisted
+``+test=line_region +seed=4`` fails: its last A1 frame, held by its shaper at
+1/8 with the credit at -338 bytes, is not sent within the run's 200 us drain.
+The partition keeps to its rules there, and the listed seed passes.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +88,7 @@ pass, as do the unlisted seeds that had shown the starvation (resets 1, 2, 4,
 
    * - run
      - release 1.1 RTL as first written
-     - with the twelve-word start
+     - with the eight-word start
    * - ``+test=resets +seed=9``
      - fails, leaked word in the next frame
      - passes
@@ -91,7 +97,7 @@ pass, as do the unlisted seeds that had shown the starvation (resets 1, 2, 4,
      - pass, with every abort failed
    * - ``+test=a0_held``, ``+test=line_region``
      - pass, figure 1213
-     - pass, figure 1219
+     - pass, figure 1184
 
 Not checked
 ===========

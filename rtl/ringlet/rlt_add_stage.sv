@@ -24,7 +24,7 @@ module rlt_add_stage
 );
 
   localparam int CREDITS = 16;              // staging entries per region
-  localparam int START_WORDS = 12;          // data words staged before an add frame starts
+  localparam int START_WORDS = 8;           // data words staged before an add frame starts
 
   // ADD STREAM REGISTER
   logic [REGIONS-1:0]       write_q;       // word for the region, a clock after the pins
@@ -125,11 +125,12 @@ module rlt_add_stage
     assign consume   = out_take[region] && !dry && (high_q || last_byte);
     assign kept      = count_q - 2'(consume);
 
-    // A frame starts with twelve data words staged, or all of a shorter one,
+    // A frame starts with eight data words staged, or all of a shorter one,
     // so that the top can name this region as the line's and feed it before
-    // the staging runs dry. While no frame is active the slots and the FIFO
-    // hold this frame's words first, so a count past its end only follows
-    // words that are all there.
+    // the staging runs dry. More would stall frames of one region back to
+    // back, since a region on the line keeps only about eight words staged.
+    // While no frame is active the slots and the FIFO hold this frame's words
+    // first, so a count past its end only follows words that are all there.
     assign staged = 6'(count_q) + 6'(stage_count[region]);
 
     assign out_ready[region] = next_q && !active_q && !stop && !dry && (staged >= 6'(need_q));
