@@ -37,7 +37,6 @@ module mac_add_buf
   localparam int STARVE_LIMIT = 7;
   localparam int HOLDS        = 4;
   localparam int OTHER_HOLDS  = 3;    // holds open to regions off the line
-  localparam int AHEAD        = OTHER_HOLDS;   // data words fetched before a descriptor goes
 
   typedef enum logic [1:0] {
     CTX_IDLE,
@@ -74,9 +73,6 @@ module mac_add_buf
   logic [3:0]       drop_q;
   logic [3:0][10:0] desc_len_q;
   logic [3:0]       desc_pending_q;   // descriptor not yet sent
-  logic [3:0][1:0]  ahead_q;          // data words fetched behind the descriptor, up to two
-  logic [3:0]       desc_go;
-  logic [3:0]       half_started;     // descriptor waits for more data words
   logic [3:0]       credit_in_q;
   logic [1:0]       line_q;           // region on the line
 
@@ -275,30 +271,20 @@ module mac_add_buf
     end
   end
 
-  // Only one frame at a time may wait for more data words while holding some,
-  // so that two starting frames never sit on the last free holds each waiting
-  // for the other. A frame starts fetching data only with the credits of all
-  // the words its descriptor waits for, so that the wait is never for credit.
-  for (genvar r = 0; r < 4; r++) begin : g_half
-    assign half_started[r] = desc_pending_q[r] && ahead_q[r] != 2'd0 && ahead_q[r] != 2'(AHEAD);
-  end
-
   for (genvar r = 0; r < 4; r++) begin : g_request
     logic credit_ok;
-    logic start_held;
 
     assign last_fetch[r]  = (read_left_q[r] == 9'd1);
     assign fetch_words[r] = (ctx_state_q[r] == CTX_IDLE) ? 3'd1 : (last_fetch[r] ? {1'b0, last_lane_q[r]} + 3'd1 : 3'd4);
-    assign credit_ok      = (credit_q[r] >= ((desc_pending_q[r] && ahead_q[r] == 2'd0) ? 5'(4 * AHEAD) : 5'(fetch_words[r])));
+    assign credit_ok      = (credit_q[r] >= 5'(fetch_words[r]));
     assign room[r]        = hold_free && (line_q == 2'(r) || other_holds < 3'(OTHER_HOLDS));
-    assign start_held     = desc_pending_q[r] && ahead_q[r] == 2'd0 && ((half_started & ~(4'd1 << r)) != 4'd0);
 
     always_comb begin
       read_request[r] = 1'b0;
       if (ctx_state_q[r] == CTX_IDLE) begin
         read_request[r] = (queued_q[r] != 7'd0) && credit_ok;
       end else if (ctx_state_q[r] == CTX_ACTIVE) begin
-        read_request[r] = (read_left_q[r] != 9'd0) && (drop_q[r] || credit_ok) && room[r] && !start_held;
+        read_request[r] = (read_left_q[r] != 9'd0) && (drop_q[r] || credit_ok) && room[r];
       end
     end
   end
@@ -438,13 +424,10 @@ module mac_add_buf
 
   // EMISSION
   // Each region sends its descriptor and then its oldest hold, the line's
-  // region first and then A0, A1, B, C. A descriptor waits until three data
-  // words of its frame are fetched. A frame can start on an idle line with
-  // little in its staging, and the line's region lags the line by a few
-  // clocks there, so the read slots may go elsewhere for a while. Twelve
-  // staged words carry the line over two lost slots under full ingress
-  // writes, where eight were seen to run it dry. Holds of a dropped frame are
-  // emptied at the same pace but not sent.
+  // region first and then A0, A1, B, C. The partition starts a frame only
+  // with twelve words staged, which covers the clocks that the line's region
+  // lags the line at a frame start. Holds of a dropped frame are emptied at
+  // the same pace but not sent.
   always_comb begin
     hold_ready = '0;
     for (int h = 0; h < HOLDS; h++) begin
@@ -461,8 +444,7 @@ module mac_add_buf
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_ready
-    assign desc_go[r]      = desc_pending_q[r] && (ahead_q[r] == 2'(AHEAD) || read_left_q[r] == 9'd0);
-    assign region_ready[r] = desc_go[r] || (hold_ready[r] && !desc_pending_q[r]);
+    assign region_ready[r] = desc_pending_q[r] || hold_ready[r];
   end
 
   assign emit        = in_service && (open_q || region_ready != 4'd0);
@@ -596,7 +578,6 @@ module mac_add_buf
         drop_q[r]      <= 1'b0;
         desc_len_q[r]     <= '0;
         desc_pending_q[r] <= 1'b0;
-        ahead_q[r]        <= '0;
       end else if (!in_service) begin
         ctx_state_q[r] <= CTX_IDLE;
         rd_ptr_q[r]    <= cfg_start[r];
@@ -625,9 +606,6 @@ module mac_add_buf
             ctx_state_q[r] <= CTX_LENGTH;
           end else begin
             read_left_q[r] <= read_left_q[r] - 9'd1;
-            if (ahead_q[r] != 2'(AHEAD)) begin
-              ahead_q[r] <= ahead_q[r] + 2'd1;
-            end
           end
         end
 
@@ -637,7 +615,6 @@ module mac_add_buf
           last_lane_q[r]    <= 2'((length - 11'd1) >> 1);
           desc_len_q[r]     <= length;
           desc_pending_q[r] <= !drop_q[r];
-          ahead_q[r]        <= 2'd0;
         end
 
         if (emit && emit_desc && emit_region == 2'(r)) begin
