@@ -15,6 +15,18 @@ if [ -z "$tasks" ]; then
   exit 1
 fi
 
+# RELEASE
+# The survivors are those of release 1.0.1's mutant draw, whose cells are
+# found by their source lines, so the units must be that release's RTL.
+release=3bcd0d4
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["sources"]))' "$config")
+for source in $sources; do
+  if [ "$(git hash-object "$source" 2>/dev/null)" != "$(git rev-parse "$release:$source" 2>/dev/null)" ]; then
+    echo "$proof: $source is not release 1.0.1's ($release); run the proofs in a checkout of that commit"
+    exit 1
+  fi
+done
+
 mkdir -p "$out"
 status=0
 for task in $tasks; do
