@@ -32,7 +32,7 @@ module xprop_mac_tb #(
   wire [7:0]  txd [4];
   wire [1:0]  tx_ctl [4];
   wire        s_axis_tready;
-  wire [11:0] s_axis_send;
+  wire [15:0] s_axis_send;
   wire        m_axis_tvalid;
   wire [63:0] m_axis_tdata;
   wire [7:0]  m_axis_tkeep;
@@ -63,7 +63,7 @@ module xprop_mac_tb #(
   );
 
   // CONTROL OUTPUTS
-  localparam int CONTROLS = 28;
+  localparam int CONTROLS = 32;
   wire [CONTROLS-1:0] controls = {tx_clk_out, tx_ctl[3], tx_ctl[2], tx_ctl[1], tx_ctl[0], s_axis_tready,
                                   s_axis_send, m_axis_tvalid, m_axis_tlast, rr_out_valid};
 
@@ -74,13 +74,13 @@ module xprop_mac_tb #(
       return "m_axis_tlast";
     if (index == 2)
       return "m_axis_tvalid";
-    if (index < 15)
+    if (index < 19)
       return $sformatf("s_axis_send[%0d]", index - 3);
-    if (index == 15)
+    if (index == 19)
       return "s_axis_tready";
-    if (index < 24)
-      return $sformatf("r%0d_tx_ctl[%0d]", (index - 16) / 2, (index - 16) % 2);
-    return $sformatf("r%0d_tx_clk", index - 24);
+    if (index < 28)
+      return $sformatf("r%0d_tx_ctl[%0d]", (index - 20) / 2, (index - 20) % 2);
+    return $sformatf("r%0d_tx_clk", index - 28);
   endfunction
 
   int unknown_count [CONTROLS];

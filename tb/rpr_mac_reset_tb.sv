@@ -50,7 +50,7 @@ module rpr_mac_reset_tb;
   logic        s_axis_tlast;
   logic [1:0]  s_axis_tdest;
   logic [1:0]  s_axis_tuser;
-  logic [11:0] s_axis_send;
+  logic [15:0] s_axis_send;
   logic        m_axis_tvalid;
   logic        m_axis_tready;
   logic [63:0] m_axis_tdata;
@@ -654,8 +654,8 @@ module rpr_mac_reset_tb;
   end
 
   // CLIENT PINS AFTER A RELEASE
-  // The core edge after which s_axis_tready, and each ringlet's three s_axis_send bits, are first seen high after a
-  // low sample since watch_clear.
+  // The core edge after which s_axis_tready, and each ringlet's four s_axis_send bits (bit 4N + r in release 1.1), are
+  // first seen high after a low sample since watch_clear.
   real tready_rise_ns;
   bit  tready_low_seen;
   real send_rise_ns [4];
@@ -677,7 +677,7 @@ module rpr_mac_reset_tb;
   endfunction
 
   initial begin : client_pin_watch
-    logic [11:0] send_last;
+    logic [15:0] send_last;
     send_last = '0;
     wait (clocks_ready);
     watch_clear();
@@ -687,13 +687,13 @@ module rpr_mac_reset_tb;
       if (s_axis_tready !== 1'b1) tready_low_seen = 1;
       else if (tready_low_seen && tready_rise_ns < 0.0) tready_rise_ns = clock_rise_ns[CLOCK_CORE];
       for (int n = 0; n < 4; n++) begin
-        logic [2:0] bits;
-        bits = s_axis_send[3*n +: 3];
-        if (bits !== 3'b111) send_low_seen[n] = 1;
+        logic [3:0] bits;
+        bits = s_axis_send[4*n +: 4];
+        if (bits !== 4'b1111) send_low_seen[n] = 1;
         else if (send_low_seen[n] && send_rise_ns[n] < 0.0) send_rise_ns[n] = clock_rise_ns[CLOCK_CORE];
-        if (bits === 3'b000) send_any_low_seen[n] = 1;
+        if (bits === 4'b0000) send_any_low_seen[n] = 1;
         else if (send_any_low_seen[n] && send_any_rise_ns[n] < 0.0) send_any_rise_ns[n] = clock_rise_ns[CLOCK_CORE];
-        if (por_n === 1'b1 && !$isunknown(bits) && !$isunknown(send_last[3*n +: 3]) && (send_last[3*n +: 3] & ~bits) != 3'b000) begin
+        if (por_n === 1'b1 && !$isunknown(bits) && !$isunknown(send_last[4*n +: 4]) && (send_last[4*n +: 4] & ~bits) != 4'b0000) begin
           send_fell[n] = 1;
         end
       end

@@ -43,7 +43,7 @@ module rpr_mac_tb;
   logic        s_axis_tlast;
   logic [1:0]  s_axis_tdest;
   logic [1:0]  s_axis_tuser;
-  logic [11:0] s_axis_send;
+  logic [15:0] s_axis_send;
   logic        m_axis_tvalid;
   logic        m_axis_tready;
   logic [63:0] m_axis_tdata;
@@ -658,7 +658,7 @@ module rpr_mac_tb;
           r = (ingress_rotate + k) % 4;
           // The first frame whose region has room, so a full region holds back only its own class.
           for (int i = 0; i < board.client_queue[r].size() && frame == null; i++) begin
-            if (!client_respect_send[r] || s_axis_send[3 * r + board.region_of_class(board.client_queue[r][i].sc)] === 1'b1) begin
+            if (!client_respect_send[r] || s_axis_send[4 * r + region_of_class(board.client_queue[r][i].sc)] === 1'b1) begin
               frame = board.client_queue[r][i];
               board.client_queue[r].delete(i);
               ingress_rotate = (r + 1) % 4;
@@ -689,7 +689,8 @@ module rpr_mac_tb;
           end
         end
         presented++;
-        send_index = 3 * frame.ringlet + board.region_of_class(frame.sc);
+        // release 1.1: four regions, send bit 4N + r
+        send_index = 4 * frame.ringlet + region_of_class(frame.sc);
         #0.1;
         if (s_axis_tready === 1'b1) begin
           if (beat == 0) begin
@@ -703,7 +704,7 @@ module rpr_mac_tb;
               urgent_unsent[frame.ringlet].push_back(frame);
             end
             if (board.trace) begin
-              $display("%0.1f client r%0d sc %0d tag %0d %0d bytes, send %03h", $realtime, frame.ringlet, frame.sc,
+              $display("%0.1f client r%0d sc %0d tag %0d %0d bytes, send %04h", $realtime, frame.ringlet, frame.sc,
                        frame.tag, frame.data.size(), s_axis_send);
             end
           end
@@ -971,6 +972,11 @@ module rpr_mac_tb;
     end
   endtask
 
+  // REGION_Rn: [8:0] A0, [18:10] A1 and [28:20] B words, C the rest of 512
+  function automatic logic [31:0] region_word(input int a0, input int a1, input int b);
+    return {3'd0, 9'(b), 1'b0, 9'(a1), 1'b0, 9'(a0)};
+  endfunction
+
   // BRING-UP AND CONFIGURATION
   task automatic wait_ring_cycles(input int count);
     repeat (count) @(negedge ring_clk);
@@ -1097,9 +1103,10 @@ module rpr_mac_tb;
     int     line_min;
     phase_check = 1;
     bring_up(1);
-    // Class C only: a small class B region leaves C room for a longest frame and a queue of short ones.
+    // Class C only: a small class B region leaves C room for a longest frame and a queue of short ones. The
+    // regions follow release 1.1's three boundaries.
     reg_write(NODE_TOP, REG_MAX_LEN_AB, {5'd0, 11'd256, 5'd0, 11'd512});
-    for (int n = 0; n < 4; n++) reg_write(NODE_TOP, REG_REGION + n, {7'd0, 9'd33, 7'd0, 9'd65});
+    for (int n = 0; n < 4; n++) reg_write(NODE_TOP, REG_REGION + n, region_word(65, 33, 33));
     wait_ring_cycles(32);
 
     burst_measure = 1;
@@ -1241,7 +1248,7 @@ module rpr_mac_tb;
   // OUT-OF-SERVICE CYCLE
   logic [3:0] oos_mask;
 
-  // The core edge after which each ringlet's three s_axis_send bits are first seen high after a low sample since
+  // The core edge after which each ringlet's four s_axis_send bits are first seen high after a low sample since
   // send_watch_clear, sampled at the falling edge that follows it.
   longint     send_rise_edge [4];
   bit         send_low_seen [4];
@@ -1259,7 +1266,7 @@ module rpr_mac_tb;
     forever begin
       @(negedge core_clk);
       for (int n = 0; n < 4; n++) begin
-        if (s_axis_send[3*n +: 3] !== 3'b111) send_low_seen[n] = 1;
+        if (s_axis_send[4*n +: 4] !== 4'b1111) send_low_seen[n] = 1;
         else if (send_low_seen[n] && send_rise_edge[n] < 0) send_rise_edge[n] = core_edges;
       end
     end
@@ -1838,22 +1845,25 @@ module rpr_mac_tb;
   // For each region in turn, a largest frame of that region is on the line of one ringlet while the client sends a
   // largest frame of every other region to the same ringlet, one beat a cycle, lowest region first. The add buffer
   // writes them while the line drains the long frame's staging, and it must still feed that staging in time, so
-  // no add frame may end with the abort code. Regions A, B and C take ringlets 1, 2 and 3, and the cases follow one
-  // another on the client port, each burst ending inside its long frame. Failures are kept for the end of the run.
-  localparam int LINE_REGIONS = 3;
+  // no add frame may end with the abort code. Release 1.1 has four regions: A0 and B take ringlet 2, A1 and C
+  // ringlet 3, each case once the one before it on the ringlet has left. Ringlet 1 stays free, because it carries
+  // the fair rates that the ramp on ringlet 0 checks. The cases follow one another on the client port, each burst
+  // ending inside its long frame. Failures are kept for the end of the run.
+  localparam int LINE_REGIONS = REGIONS;
   string late_fault [$];                // checks that fail the run at its end
   bit    line_region_busy;
 
   function automatic int region_ringlet(input int r);
-    return r + 1;
+    return 2 + r % 2;
   endfunction
 
   function automatic int region_class(input int r);
-    return (r == 0) ? CLASS_A0 : (r == 1) ? CLASS_B : CLASS_C;
+    return class_of_region(r);
   endfunction
 
+  // largest frames at reset: A0 512, A1 256, B and C 1616 bytes
   function automatic int region_largest(input int r);
-    return (r == 0) ? 512 : LENGTH_MAX;
+    return (r == REGION_A0) ? 512 : (r == REGION_A1) ? 256 : LENGTH_MAX;
   endfunction
 
   task automatic line_region_cases();
@@ -1870,6 +1880,14 @@ module rpr_mac_tb;
       tb_frame last;
       string   note;
       n = region_ringlet(r);
+      // an earlier case on the same ringlet leaves first
+      for (int k = 0; k < r; k++) begin
+        if (region_ringlet(k) != n) continue;
+        while (!(long_frame[k].seen_wire || long_frame[k].wire_cut) && !board.failed) #(1000.0);
+        foreach (burst[i]) begin
+          if (burst_case[i] == k) while (!(burst[i].seen_wire || burst[i].wire_cut) && !board.failed) #(1000.0);
+        end
+      end
       board.abort_ok[n]++;
       long_frame[r] = board.make_add_frame(n, region_largest(r), region_class(r));
       board.push_add(long_frame[r]);
@@ -1887,10 +1905,13 @@ module rpr_mac_tb;
       end
       while (last.last_in_ns == 0.0 && !board.failed) @(negedge core_clk);
       cycles = (last.last_in_ns - first.first_in_ns) / core_period + 1.0;
-      note = long_frame[r].wire_cut ? ", which was cut meanwhile" : "";
+      // A1's largest frame is shorter than the burst, which then covers the whole of it after byte 21.
+      note = long_frame[r].wire_cut ? ", which was cut meanwhile" : long_frame[r].seen_wire ? ", which ended first" : "";
       $display("line's region %0d on ringlet %0d: %0d beats of the other regions in %0d cycles while the %0d-byte frame was on the line%s",
                r, n, beats, $rtoi(cycles), long_frame[r].data.size(), note);
-      if (long_frame[r].seen_wire) fault.push_back($sformatf("bench: the burst of case %0d outlasted its long frame", r));
+      if (long_frame[r].seen_wire && long_frame[r].wire_ns < first.first_in_ns) begin
+        fault.push_back($sformatf("bench: the burst of case %0d began after its long frame had left", r));
+      end
     end
 
     // outcome of each case, once every frame has left whole or cut
@@ -2016,10 +2037,11 @@ module rpr_mac_tb;
       sent = board.wire_add_bytes[n] - start_add[n];
       limit = (window + 6 * 1000) * ((n == 0) ? 16'h1000 : 16'h2000) / 65536 + 128 * (window / 1000 + 2);
       $display("congestion: ringlet %0d added %0d bytes in %0d clocks", n, sent, window);
+      // Failures are kept for the end of the run, so the committed-rate windows below still run.
       if (n == 0 || n == 2) begin
-        if (sent > limit || sent == 0) board.fail($sformatf("ringlet %0d added %0d bytes at its received fair rate, at most %0d allowed", n, sent, limit));
+        if (sent > limit || sent == 0) late_fault.push_back($sformatf("ringlet %0d added %0d bytes at its received fair rate, at most %0d allowed", n, sent, limit));
       end else if (n != 3) begin
-        if (sent * 100 < window * 95) board.fail($sformatf("ringlet %0d added %0d bytes in %0d clocks, not its full share", n, sent, window));
+        if (sent * 100 < window * 95) late_fault.push_back($sformatf("ringlet %0d added %0d bytes in %0d clocks, not its full share", n, sent, window));
       end
     end
     reg_read(2, REG_TX_FAIR, data);
@@ -2255,7 +2277,7 @@ module rpr_mac_tb;
     settle_traffic(100000.0);
     wait_delivered(200000.0);
 
-    // The line's region cases take ringlets 1 to 3, which the ramp leaves idle, and add nothing on ringlet 0.
+    // The line's region cases take ringlets 2 and 3, which the ramp leaves idle.
     line_region_busy = 1;
     fork
       begin
@@ -2350,13 +2372,15 @@ module rpr_mac_tb;
     reg_expect(NODE_TOP, REG_TOP_ID, 32'h5250_1001, 32'hFFFF_FFFF);
     reg_expect(NODE_TOP, REG_OOS_REQ, 32'd0, 32'hFFFF_FFFF);
     reg_expect(NODE_TOP, REG_SOFT_RESET, 32'd0, 32'hFFFF_FFFF);
+    // Release 1.1: REGION_Rn has three boundaries (A0 68, A1 36, B 204 words) and MAX_LEN_A1 at 0x0A is 256.
     for (int n = 0; n < 4; n++) begin
-      reg_expect(NODE_TOP, REG_REGION + n, {7'd0, 9'd206, 7'd0, 9'd100}, 32'hFFFF_FFFF);
+      reg_expect(NODE_TOP, REG_REGION + n, region_word(68, 36, 204), 32'hFFFF_FFFF);
       reg_expect(NODE_TOP, REG_ADD_DISCARDS + n, 32'd0, 32'hFFFF_FFFF);
       reg_expect(NODE_TOP, REG_RCV_DROPS + n, 32'd0, 32'hFFFF_FFFF);
     end
     reg_expect(NODE_TOP, REG_MAX_LEN_AB, {5'd0, 11'd1616, 5'd0, 11'd512}, 32'hFFFF_FFFF);
     reg_expect(NODE_TOP, REG_MAX_LEN_C, 32'd1616, 32'hFFFF_FFFF);
+    reg_expect(NODE_TOP, REG_MAX_LEN_A1, 32'd256, 32'hFFFF_FFFF);
     for (int n = 0; n < 4; n++) begin
       wait_loaded(n);
       reg_expect(n, REG_ID, 32'h5250_0001, 32'hFFFF_FFFF);
@@ -2396,11 +2420,14 @@ module rpr_mac_tb;
       reg_expect(n, REG_CORE_CTRL, 32'd0, 32'hFFFF_FFFF);
       reg_write(n, REG_CORE_CTRL, 32'd1);
     end
+    // Layouts that hold a largest frame of each class at the reset lengths (65, 33, 203 and 203 words).
     for (int n = 0; n < 4; n++) begin
       begin
-        int a;
-        a = board.random_range(65, 100);
-        value = {7'd0, 9'(board.random_range(203, 309 - a)), 7'd0, 9'(a)};
+        int a0;
+        int a1;
+        a0 = board.random_range(65, 73);
+        a1 = board.random_range(33, 309 - 203 - a0);
+        value = region_word(a0, a1, board.random_range(203, 309 - a0 - a1));
       end
       reg_write(NODE_TOP, REG_REGION + n, value);
       reg_expect(NODE_TOP, REG_REGION + n, value, 32'hFFFF_FFFF);
@@ -2411,12 +2438,17 @@ module rpr_mac_tb;
     value = 32'(board.random_range(24, 1616));
     reg_write(NODE_TOP, REG_MAX_LEN_C, value);
     reg_expect(NODE_TOP, REG_MAX_LEN_C, value, 32'hFFFF_FFFF);
+    value = 32'(board.random_range(24, 1616));
+    reg_write(NODE_TOP, REG_MAX_LEN_A1, value);
+    reg_expect(NODE_TOP, REG_MAX_LEN_A1, value, 32'hFFFF_FFFF);
 
     // unknown registers and nodes
     expect_status(0, 0, 8'h0E, 32'd0, STATUS_NOREG);
     expect_status(1, 0, 8'h18, 32'd0, STATUS_NOREG);
     expect_status(2, 1, 8'hFF, 32'h1234_5678, STATUS_NOREG);
-    expect_status(NODE_TOP, 0, 8'h0A, 32'd0, STATUS_NOREG);
+    // Release 1.1 takes 0x0A for MAX_LEN_A1, and 0x0B to 0x0F stay unknown.
+    expect_status(NODE_TOP, 0, 8'h0B, 32'd0, STATUS_NOREG);
+    expect_status(NODE_TOP, 1, 8'h0F, 32'h0000_0100, STATUS_NOREG);
     for (int hop = 5; hop < 8; hop++) begin
       logic [31:0] echo;
       ring_send({2'b01, 3'(hop), 3'b000}, REG_ID, 32'd0, status, echo);
@@ -2435,9 +2467,10 @@ module rpr_mac_tb;
       reg_write(n, REG_INTERVALS, {16'd1000, 16'd1000});
       program_ringlet(n, 1);
     end
-    for (int n = 0; n < 4; n++) reg_write(NODE_TOP, REG_REGION + n, {7'd0, 9'd206, 7'd0, 9'd100});
+    for (int n = 0; n < 4; n++) reg_write(NODE_TOP, REG_REGION + n, region_word(68, 36, 204));
     reg_write(NODE_TOP, REG_MAX_LEN_AB, {5'd0, 11'd1616, 5'd0, 11'd512});
     reg_write(NODE_TOP, REG_MAX_LEN_C, 32'd1616);
+    reg_write(NODE_TOP, REG_MAX_LEN_A1, 32'd256);
     for (int n = focus; n <= focus; n++) begin
       logic [31:0] soft_bits;
       // rx domain: status of STATUS during the reset, error on a station access, reload afterwards
@@ -2708,7 +2741,7 @@ module rpr_mac_tb;
       reg_write(n, REG_RATE_A1, (n == 1) ? 32'h0400_0000 : 32'h2000_0000);
       reg_write(n, REG_RATE_B, 32'h2000_0000);
       reg_write(n, REG_SHAPER_LIMITS, {16'd1616, 16'd32});
-      reg_write(NODE_TOP, REG_REGION + n, {7'd0, 9'd223, 7'd0, 9'd66});
+      reg_write(NODE_TOP, REG_REGION + n, region_word(66, 33, 207));
     end
     wait_ring_cycles(32);
 
@@ -2727,7 +2760,8 @@ module rpr_mac_tb;
         int sc;
         n = i % 4;
         sc = add_class[(i / 4) % 4];
-        if (sc >= CLASS_A1 && length > 512) sc = CLASS_B;
+        // release 1.1: the largest class A1 frame is 256 bytes at reset, A0's 512
+        if (sc == CLASS_A0 && length > 512 || sc == CLASS_A1 && length > 256) sc = CLASS_B;
         add = board.make_add_frame(n, length, sc);
         if (n == 1 && sc == CLASS_A1) slow_a1 = add;
         board.push_add(add);
@@ -2777,11 +2811,19 @@ module rpr_mac_tb;
     reg_write(2, REG_RATE_A0, 32'd0);
     reg_write(2, REG_SHAPER_LIMITS, {16'd3232, 16'd1616});
 
-    // ringlet 1: class A1 adds with no committed rate stay blocked by shaper credit
+    // ringlet 1: every region stopped inside a frame
+    // Class A0 and A1 adds with no committed rate stay blocked by shaper credit, a longest class C frame is on the
+    // line and a longest class B frame waits behind it, so each of the four regions has fetched a descriptor and not
+    // sent its last word when the ringlet goes out. Release 1.1 counts each of them in ADD_DISCARDS, four at once,
+    // and its A1 frames are at most 256 bytes. None of these frames can lie whole in the staging, so the discard
+    // check below needs the count to match the lost frames exactly.
     reg_read(NODE_TOP, REG_ADD_DISCARDS + 1, data);
     discards_before = data;
-    for (int i = 0; i < 4; i++) begin
-      f = board.make_add_frame(1, 500, CLASS_A1);
+    for (int i = 0; i < 2; i++) begin
+      f = board.make_add_frame(1, 250, CLASS_A0);
+      f.may_lose = 1;
+      board.push_add(f);
+      f = board.make_add_frame(1, 250, CLASS_A1);
       f.may_lose = 1;
       board.push_add(f);
     end
@@ -2789,11 +2831,25 @@ module rpr_mac_tb;
     background_add[0] = 1;
     background_add[3] = 1;
     #(4000.0);
+    begin
+      tb_frame on_line;
+      tb_frame behind;
+      on_line = board.make_add_frame(1, LENGTH_MAX, CLASS_C);
+      on_line.may_lose = 1;
+      board.push_add(on_line);
+      while (wire_tag_now[1] != on_line.tag && !on_line.seen_wire && !board.failed) @(negedge core_clk);
+      behind = board.make_add_frame(1, LENGTH_MAX, CLASS_B);
+      behind.may_lose = 1;
+      board.push_add(behind);
+      while (behind.last_in_ns == 0.0 && !board.failed) @(negedge core_clk);
+      repeat (64) @(negedge core_clk);
+      if (on_line.seen_wire) board.fail("bench: the class C frame left before ringlet 1 went out of service");
+    end
     lost_before = board.lost_count(1, 1);
     oos_cycle(1, 1);
     reg_read(NODE_TOP, REG_ADD_DISCARDS + 1, data);
     $display("ringlet 1: ADD_DISCARDS rose by %0d", int'(data) - discards_before);
-    if (data == discards_before) board.fail("blocked class A1 adds were not discarded and counted at out of service");
+    if (int'(data) - discards_before < 4) board.fail($sformatf("ADD_DISCARDS_R1 rose by %0d with all four regions stopped inside a frame", int'(data) - discards_before));
 
     // ringlet 2: out of service while a cut-through class A frame is on the wire
     background_rx[2] = 0;
@@ -2888,8 +2944,8 @@ module rpr_mac_tb;
     end
   endtask
 
-  // Class A0 frames over the largest class A frame (512 bytes) are discarded and counted, and each returns its
-  // reservation, so the 512-byte frame behind them still fits in region A (100 words against 65).
+  // Class A0 frames over the largest class A0 frame (512 bytes) are discarded and counted, and each returns its
+  // reservation, so the 512-byte frame behind them still fits in region A0 (68 words against 65).
   // The A0 credit stays at 0 while RATE_A0 is 0, so that frame starts only when a quarter of a byte a clock has
   // earned the low limit of 1616 bytes, 6464 transmit clocks, and 3 more for the rate and pass registers. The bench
   // sees the new rate loaded between the write and a few ring clocks after its response, and a fairness frame may
@@ -2987,7 +3043,7 @@ module rpr_mac_tb;
     if (!first.sent_with_send || !second.sent_with_send) board.fail("s_axis_send fell between the 24-byte and the longest frame");
     reg_expect(NODE_TOP, REG_ADD_DISCARDS + 3, discards_before, 32'hFFFF_FFFF);
 
-    // Longest class B frames fill region B (206 words) one at a time: each must be started only when it fits.
+    // Longest class B frames fill region B (204 words) one at a time: each must be started only when it fits.
     for (int n = 0; n < 4; n++) begin
       reg_read(NODE_TOP, REG_ADD_DISCARDS + n, data);
       discards_b[n] = data;
@@ -2999,8 +3055,9 @@ module rpr_mac_tb;
 
     // reservation returned after a class change
     // An over-long class A1 frame follows a class C frame, with tuser still at class C in the idle cycles between.
-    // Its discard must return the class A reservation (65 words), not the class C one. Class A1 has no committed
-    // rate here, so a 512-byte A1 frame stays in region A and leaves 35 of its 100 words, too few for another.
+    // Its discard must return the class A1 reservation, not the class C one. Release 1.1 gives A1 a region of its
+    // own (36 words) and a largest frame of its own (256 bytes, 33 words). A1 has no committed rate here, so a
+    // 256-byte A1 frame stays in its region and leaves 3 of the 36 words, too few for another.
     begin
       tb_frame leader;
       tb_frame held;
@@ -3010,28 +3067,28 @@ module rpr_mac_tb;
       repeat (4) @(negedge core_clk);
       begin
         tb_frame f;
-        f = board.make_add_frame(3, 600, CLASS_A1);
+        f = board.make_add_frame(3, 300, CLASS_A1);
         f.to_wire = 0;
         board.push_add(f);
       end
-      held = board.make_add_frame(3, 512, CLASS_A1);
+      held = board.make_add_frame(3, 256, CLASS_A1);
       board.push_add(held);
       while (!held.started || s_axis_tvalid) @(negedge core_clk);
       repeat (8) @(negedge core_clk);
       repeat (64) begin
         @(negedge core_clk);
-        if (s_axis_send[9] !== 1'b0) board.fail("s_axis_send[9] is 1 with 35 words of region A free, fewer than a largest frame");
+        if (s_axis_send[13] !== 1'b0) board.fail("s_axis_send[13] is 1 with 3 words of region A1 free, fewer than a largest frame");
       end
       reg_write(3, REG_SHAPER_LIMITS, {16'd3232, 16'd0});
       wait_delivered(40000.0);
       begin
         int waited;
         waited = 0;
-        while (s_axis_send[9] !== 1'b1 && waited < 512) begin
+        while (s_axis_send[13] !== 1'b1 && waited < 512) begin
           @(negedge core_clk);
           waited++;
         end
-        if (s_axis_send[9] !== 1'b1) board.fail("s_axis_send[9] still 0 after region A of ringlet 3 emptied");
+        if (s_axis_send[13] !== 1'b1) board.fail("s_axis_send[13] still 0 after region A1 of ringlet 3 emptied");
       end
       reg_expect(NODE_TOP, REG_ADD_DISCARDS + 3, discards_b[3] + 1, 32'hFFFF_FFFF);
     end

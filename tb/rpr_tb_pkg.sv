@@ -53,6 +53,7 @@ package rpr_tb_pkg;
   localparam logic [7:0] REG_REGION        = 8'h04;   // plus ringlet
   localparam logic [7:0] REG_MAX_LEN_AB    = 8'h08;
   localparam logic [7:0] REG_MAX_LEN_C     = 8'h09;
+  localparam logic [7:0] REG_MAX_LEN_A1    = 8'h0A;
   localparam logic [7:0] REG_ADD_DISCARDS  = 8'h10;   // plus ringlet
   localparam logic [7:0] REG_RCV_DROPS     = 8'h14;   // plus ringlet
 
@@ -67,11 +68,19 @@ package rpr_tb_pkg;
   // ORDER GROUPS ON THE WIRE AND AT THE CLIENT
   localparam int STREAM_PTQ   = 0;
   localparam int STREAM_STQ   = 1;
-  localparam int STREAM_ADD_A = 2;
-  localparam int STREAM_ADD_B = 3;
-  localparam int STREAM_ADD_C = 4;
-  localparam int STREAM_COPY  = 5;
-  localparam int STREAMS      = 6;
+  localparam int STREAM_ADD_A0 = 2;
+  localparam int STREAM_ADD_A1 = 3;
+  localparam int STREAM_ADD_B  = 4;
+  localparam int STREAM_ADD_C  = 5;
+  localparam int STREAM_COPY   = 6;
+  localparam int STREAMS       = 7;
+
+  // ADD REGIONS
+  localparam int REGION_A0 = 0;
+  localparam int REGION_A1 = 1;
+  localparam int REGION_B  = 2;
+  localparam int REGION_C  = 3;
+  localparam int REGIONS   = 4;
 
   // RECEIVE ERRORS
   localparam int CUT_NONE  = 0;
@@ -124,11 +133,24 @@ package rpr_tb_pkg;
     return brc;
   endfunction
 
+  // Each add region keeps its own order. A0 and A1 have regions of their own, so their frames may pass each other.
   function automatic int stream_of_class(input int sc, input bit add);
     if (!add) return (sc >= CLASS_A1) ? STREAM_PTQ : STREAM_STQ;
-    if (sc >= CLASS_A1) return STREAM_ADD_A;
-    if (sc == CLASS_B) return STREAM_ADD_B;
-    return STREAM_ADD_C;
+    return STREAM_ADD_A0 + (3 - sc);
+  endfunction
+
+  // region r of a class, r = 3 - sc
+  function automatic int region_of_class(input int sc);
+    return 3 - sc;
+  endfunction
+
+  function automatic int class_of_region(input int r);
+    return 3 - r;
+  endfunction
+
+  // words of a region that a frame of length bytes takes, a length word and the data
+  function automatic int frame_words(input int length);
+    return (length + 7) / 8 + 1;
   endfunction
 
   // ONE FRAME AND WHAT IS EXPECTED OF IT
@@ -455,11 +477,6 @@ package rpr_tb_pkg;
       client_urgent.push_back(f);
     endfunction
 
-    function int region_of_class(input int sc);
-      if (sc >= CLASS_A1) return 0;
-      if (sc == CLASS_B) return 1;
-      return 2;
-    endfunction
 
     // LOSS ALLOWANCES
     function void allow_loss_rx(input int n);
