@@ -1626,8 +1626,15 @@ module rpr_mac_tb;
     int          status;
     logic [31:0] count_before;
     logic [31:0] data;
-    for (int i = 0; i < 2; i++) board.inject_rx(board.make_rx_frame(n, 64, KIND_TRANSIT, CLASS_A0));
-    wait_delivered(40000.0);
+    tb_frame     quiet [2];
+    real         deadline;
+    for (int i = 0; i < 2; i++) begin
+      quiet[i] = board.make_rx_frame(n, 64, KIND_TRANSIT, CLASS_A0);
+      board.inject_rx(quiet[i]);
+    end
+    deadline = $realtime + 40000.0;
+    while (!(quiet[0].seen_wire && quiet[1].seen_wire) && $realtime < deadline && !board.failed) #(200.0);
+    if (!(quiet[0].seen_wire && quiet[1].seen_wire)) board.fail($sformatf("r%0d_txd: transit frames ahead of the loss of signal not sent in 40 us", n));
     reg_read(n, REG_RX_FRAMES, count_before);
     wait (ring_issued == ring_completed);
     width = 30.0 + 970.0 * board.random_unit();
@@ -2348,6 +2355,60 @@ module rpr_mac_tb;
     pass();
   endtask
 
+  // The add buffers take REGION_Rn and the largest frames only while out of service, so a quiet block applies them
+  // by taking every ringlet out of service and back. Each ringlet's four send bits must rise after the restart.
+  task automatic apply_layouts();
+    logic [31:0] data;
+    real         deadline;
+    longint      restart_edge;
+    reg_write(NODE_TOP, REG_OOS_REQ, 32'h0000_000F);
+    deadline = $realtime + 40000.0;
+    do begin
+      reg_read(NODE_TOP, REG_OOS_STATUS, data);
+      if ($realtime > deadline) board.fail($sformatf("out-of-service sequences not finished (OOS_STATUS %08h)", data));
+    end while ((data[3:0] != 4'hF || data[7:4] != 4'h0) && !board.failed);
+    send_watch_clear();
+    reg_write(NODE_TOP, REG_OOS_REQ, 32'd0);
+    restart_edge = command_core_edges;
+    for (int n = 0; n < 4; n++) rx_restart_ns[n] = $realtime;
+    while (core_edges < restart_edge + 140) @(negedge core_clk);
+    #1.0;
+    for (int n = 0; n < 4; n++) begin
+      if (send_rise_edge[n] < 0) board.fail($sformatf("s_axis_send of ringlet %0d not all 1 after the restart that applies the layouts", n));
+    end
+    // received frames are forwarded again from 512 ringlet periods after the restart
+    at_ns(rx_restart_ns[0] + 512.0 * board.rx_nominal);
+  endtask
+
+  // REGION LAYOUTS
+  // With the largest frames at reset (A0 512, A1 256, B and C 1616 bytes, so 65, 33, 203 and 203 words) the regions
+  // have 8 of the 512 words to spare. Ringlet n takes the corner of the allowed layouts that gives all of them to
+  // region n, so one region ends at each of its limits, and every other region holds exactly one largest frame.
+  function automatic logic [31:0] corner_layout(input int n);
+    return region_word(65 + ((n == 0) ? 8 : 0), 33 + ((n == 1) ? 8 : 0), 203 + ((n == 2) ? 8 : 0));
+  endfunction
+
+  // Release 1.1 keeps a largest-frame field of A1 apart from A0's. The layouts apply at an out-of-service cycle of
+  // all four ringlets, after which every region takes a largest frame, so each ringlet's four send bits rise. Then
+  // A0 frames of 24 to 512 bytes, a 256-byte A1 frame and longest B and C frames go to every ringlet, and a 257-byte
+  // A1 frame, one byte over its largest frame, is discarded and counted.
+  task automatic layout_sweep();
+    int          lengths [$];
+    lengths = '{24, 25, 26, 27, 28, 29, 30, 31, 65, 255, 320, 505, 511, 512};
+    apply_layouts();
+    for (int n = 0; n < 4; n++) begin
+      tb_frame f;
+      client_respect_send[n] = 1;
+      foreach (lengths[i]) board.push_add(board.make_add_frame(n, lengths[i], CLASS_A0));
+      board.push_add(board.make_add_frame(n, 256, CLASS_A1));
+      f = board.make_add_frame(n, 257, CLASS_A1);
+      f.to_wire = 0;
+      board.push_add(f);
+      board.push_add(board.make_add_frame(n, LENGTH_MAX, CLASS_B));
+      board.push_add(board.make_add_frame(n, LENGTH_MAX, CLASS_C));
+    end
+  endtask
+
   // TEST: REGISTER RING
   task automatic test_registers();
     logic [31:0] data;
@@ -2456,18 +2517,19 @@ module rpr_mac_tb;
     end
 
     // programmed values, then domain resets with access errors and reload
+    // The committed rates are those of the layout sweep further on.
     for (int n = 0; n < 4; n++) begin
-      reg_write(n, REG_RATE_A0, 32'd0);
-      reg_write(n, REG_RATE_A1, 32'd0);
+      reg_write(n, REG_RATE_A0, 32'h8000_0000);
+      reg_write(n, REG_RATE_A1, 32'h2000_0000);
       reg_write(n, REG_RATE_B, 32'd0);
-      reg_write(n, REG_SHAPER_LIMITS, {16'd3232, 16'd1616});
+      reg_write(n, REG_SHAPER_LIMITS, {16'd3232, 16'd32});
       reg_write(n, REG_STQ_LOW_MED, {7'd0, 9'd96, 7'd0, 9'd64});
       reg_write(n, REG_STQ_HIGH_FULL, {7'd0, 9'd384, 7'd0, 9'd128});
       reg_write(n, REG_FAIR_COEF, 32'h0000_6662);
       reg_write(n, REG_INTERVALS, {16'd1000, 16'd1000});
       program_ringlet(n, 1);
     end
-    for (int n = 0; n < 4; n++) reg_write(NODE_TOP, REG_REGION + n, region_word(68, 36, 204));
+    for (int n = 0; n < 4; n++) reg_write(NODE_TOP, REG_REGION + n, corner_layout(n));
     reg_write(NODE_TOP, REG_MAX_LEN_AB, {5'd0, 11'd1616, 5'd0, 11'd512});
     reg_write(NODE_TOP, REG_MAX_LEN_C, 32'd1616);
     reg_write(NODE_TOP, REG_MAX_LEN_A1, 32'd256);
@@ -2533,11 +2595,15 @@ module rpr_mac_tb;
     end
     wait_delivered(40000.0);
 
+    // region layouts, sent while the receive counts below are read
+    layout_sweep();
+
     // receive count read across the fall of rN_los, three pulses a ringlet
     for (int round = 0; round < 3; round++) begin
       for (int n = 0; n < 4; n++) los_count_read(n);
     end
-    wait_delivered(40000.0);
+    wait_delivered(100000.0);
+    for (int n = 0; n < 4; n++) reg_expect(NODE_TOP, REG_ADD_DISCARDS + n, 32'd1, 32'hFFFF_FFFF);
     pass();
   endtask
 
