@@ -155,6 +155,7 @@ module rpr_mac_tb;
   int          ingress_frames_measured;
   int          egress_spans_measured;
   bit          burst_measure;
+  bit          egress_measure;          // egress spans count toward the burst figure
   bit          backlog_on;
   bit          fair_inject_on;
 
@@ -197,6 +198,7 @@ module rpr_mac_tb;
     ingress_frames_measured = 0;
     egress_spans_measured = 0;
     burst_measure = 0;
+    egress_measure = 0;
     egress_ready_mode = 0;
     egress_hold = 0;
     phase_check = 0;
@@ -595,7 +597,7 @@ module rpr_mac_tb;
           egress_buffer[tid].delete();
           egress_open--;
           if (egress_open == 0) begin
-            if (burst_measure && egress_ready_mode == 0 && egress_span_cycles > 0) begin
+            if (burst_measure && egress_measure && egress_ready_mode == 0 && egress_span_cycles > 0) begin
               int permille;
               permille = egress_span_beats * 1000 / egress_span_cycles;
               if (permille < egress_min_permille) egress_min_permille = permille;
@@ -1139,7 +1141,10 @@ module rpr_mac_tb;
     repeat (600) @(posedge tx_clk);
 
     // longest copied frames for the egress figure
+    // Each copied frame costs m_axis a read cycle for its length word, so short copies that follow one another
+    // cannot leave one beat a cycle. The egress figure is taken on the longest copies alone.
     settle_traffic(40000.0);
+    egress_measure = 1;
     for (int n = 0; n < 4; n++) board.inject_rx(board.make_rx_frame(n, LENGTH_MAX, KIND_COPY, CLASS_C));
     wait_delivered(60000.0);
     if (ingress_frames_measured == 0 || egress_spans_measured == 0) board.fail("no client burst was measured");
