@@ -63,6 +63,7 @@ module xprop_mac_tb #(
   );
 
   // CONTROL OUTPUTS
+  // s_axis_send has four bits per ringlet from release 1.1.
   localparam int CONTROLS = 32;
   wire [CONTROLS-1:0] controls = {tx_clk_out, tx_ctl[3], tx_ctl[2], tx_ctl[1], tx_ctl[0], s_axis_tready,
                                   s_axis_send, m_axis_tvalid, m_axis_tlast, rr_out_valid};

@@ -1253,8 +1253,8 @@ module rpr_mac_tb;
   // OUT-OF-SERVICE CYCLE
   logic [3:0] oos_mask;
 
-  // The core edge after which each ringlet's four s_axis_send bits are first seen high after a low sample since
-  // send_watch_clear, sampled at the falling edge that follows it.
+  // The core edge after which each ringlet's four s_axis_send bits (4N + r from release 1.1) are first seen high
+  // after a low sample since send_watch_clear, sampled at the falling edge that follows it.
   longint     send_rise_edge [4];
   bit         send_low_seen [4];
 
