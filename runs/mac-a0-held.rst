@@ -114,6 +114,48 @@ Seven of the ten failures are A0 windows and one is the full line. The other
 two are those of the line's region check (run mac-line-region), which shares
 this run.
 
+Results on release 1.1
+======================
+
+On the release 1.1 RTL (merge ``1fd5e5f``, the add path of ``74d9dec`` and the
+partition of ``6858620``) the same run gives ``FIGURE a0_committed_permille
+1207``. A1 stays within its rate, and it sends nothing while the STQ is full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - ringlet
+     - A0 / committed, own shaper
+     - per mille
+     - A0 / committed, full STQ
+     - per mille
+   * - 0
+     - 1001 / 648
+     - 1544
+     - 768 / 398
+     - 1929
+   * - 1
+     - 1024 / 648
+     - 1580
+     - 691 / 398
+     - 1736
+   * - 2
+     - 2029 / 1680
+     - 1207
+     - 1536 / 1180
+     - 1301
+   * - 3
+     - 738 / 325
+     - 2270
+     - 538 / 153
+     - 3516
+
+Every committed-rate check of the run passes there. The run still fails, on
+the congestion window before it, because ringlet 1 adds 2368 bytes in 2500
+clocks against the 95% that the run asks: consecutive add frames of one region
+now leave 2 or 3 idle bytes between them.
+
 What is not checked
 ===================
 

@@ -56,6 +56,39 @@ wins every read slot, passes. The failing lines of the log::
 The run's BENCH FAIL line names the first failure of the run, which is an A0
 window of the check "A0 under a held A1" (run mac-a0-held).
 
+Results on release 1.1
+======================
+
+Release 1.1 has four regions, and the check now runs all four on ringlets 2
+and 3. On the release 1.1 RTL (merge ``1fd5e5f``) no add frame ends with the
+abort code:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 24 46
+
+   * - region on the line
+     - ringlet
+     - long frame
+     - burst
+   * - A0
+     - 2
+     - A0, 512 bytes
+     - A1 256, B and C 1616 bytes, 436 beats in 462 cycles
+   * - A1
+     - 3
+     - A1, 256 bytes
+     - A0 512, B and C 1616 bytes, 468 beats in 491 cycles, which cover the
+       rest of the A1 frame
+   * - B
+     - 2
+     - B, 1616 bytes
+     - A0 512, A1 256 and C 1616 bytes, 298 beats in 309 cycles
+   * - C
+     - 3
+     - C, 1616 bytes
+     - A0 512, A1 256 and B 1616 bytes, 298 beats in 310 cycles
+
 What is not checked
 ===================
 
@@ -65,4 +98,6 @@ What is not checked
 * The region layout and largest frames are the reset values. The run does
   not check how far the staging of the line's region falls, only that no add
   frame is aborted.
-* Ringlet 0 does not run the case, because it ramps its fair rate meanwhile.
+* Ringlet 0 does not run the case, because it ramps its fair rate meanwhile,
+  and on release 1.1 ringlet 1 does not either, because it carries the rates
+  that the ramp checks.
