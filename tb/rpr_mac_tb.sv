@@ -1728,6 +1728,29 @@ module rpr_mac_tb;
       background_rx[n] = 0;
       background_add[n] = 0;
     end
+    // por_n comes while the ingress FIFO is full. Longest class B and C frames go to every ringlet back to back while
+    // the first of them are on the lines, so the add buffers take read cycles and s_axis_tready falls. Every domain
+    // starts over at por_n, so the frame that the client sends after the release must be taken whole.
+    begin
+      int waited;
+      for (int n = 0; n < 4; n++) begin
+        board.push_urgent_add(board.make_add_frame(n, LENGTH_MAX, CLASS_C));
+        board.push_urgent_add(board.make_add_frame(n, LENGTH_MAX, CLASS_B));
+      end
+      waited = 0;
+      while (!(s_axis_tvalid && s_axis_tready === 1'b0) && waited < 4000 && !board.failed) begin
+        @(negedge core_clk);
+        #0.2;
+        waited++;
+      end
+      if (board.trace) $display("%0.1f tready low with the ingress FIFO full: %0d", $realtime, waited < 4000);
+      while (board.client_urgent.size() > 0) begin
+        tb_frame g;
+        g = board.client_urgent.pop_front();
+        g.to_wire = 0;
+        g.may_lose = 1;
+      end
+    end
     for (int n = 0; n < 4; n++) begin
       board.allow_loss_rx(n);
       board.allow_loss_add(n, 0);
