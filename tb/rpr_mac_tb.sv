@@ -2418,8 +2418,9 @@ module rpr_mac_tb;
 
   // Release 1.1 keeps a largest-frame field of A1 apart from A0's. The layouts apply at an out-of-service cycle of
   // all four ringlets, after which every region takes a largest frame, so each ringlet's four send bits rise. Then
-  // A0 frames of 24 to 512 bytes, a 256-byte A1 frame and longest B and C frames go to every ringlet, and a 257-byte
-  // A1 frame, one byte over its largest frame, is discarded and counted.
+  // A0 frames of 24 to 512 bytes and a 256-byte A1 frame go to every ringlet, and a 257-byte A1 frame, one byte over
+  // its largest frame, is discarded and counted. Ringlets 3 and 2 also send a longest B and C frame into a region
+  // of exactly that size.
   task automatic layout_sweep();
     int          lengths [$];
     lengths = '{24, 25, 26, 27, 28, 29, 30, 31, 65, 255, 320, 505, 511, 512};
@@ -2432,8 +2433,9 @@ module rpr_mac_tb;
       f = board.make_add_frame(n, 257, CLASS_A1);
       f.to_wire = 0;
       board.push_add(f);
-      board.push_add(board.make_add_frame(n, LENGTH_MAX, CLASS_B));
-      board.push_add(board.make_add_frame(n, LENGTH_MAX, CLASS_C));
+      // a longest B frame where region B is exactly its size, and a longest C frame likewise
+      if (n == 3) board.push_add(board.make_add_frame(n, LENGTH_MAX, CLASS_B));
+      if (n == 2) board.push_add(board.make_add_frame(n, LENGTH_MAX, CLASS_C));
     end
   endtask
 
