@@ -835,7 +835,7 @@ hold once begun is sent to its end, so a region waits at most three clocks
 for another's hold. The line's region is defined under "Add stream" in the
 interface specification. The length word of a frame goes into its region's
 context, which sends the descriptor once the length is read. Each region
-costs about 124 registers (49 in its context, and a quarter of the 301 in the
+costs about 122 registers (47 in its context, and a quarter of the 301 in the
 shared holds and their order), against 217 in release 1.0.1, where each
 region kept two holds of its own.
 
@@ -1302,11 +1302,11 @@ Cells and registers by unit
 
 The counts below are taken from the synthesized netlists
 ``build/rpr_ringlet/synth.v`` and ``build/rpr_mac/synth.v``, which the sign-off
-runs ringlet-signoff-release and mac-signoff-release read. Synthesis flattens
-each level, and only the registers, SRAMs and clock gates keep their instance
-path (``u_tx.u_stq``, ``g_add[2].u_add_buf``), which names their unit. Each
-cell that synthesis named afresh is counted with the nearest named cells that
-it feeds, if cells of that unit are also in its fan-in, and otherwise with the
+runs ringlet-size-11 and mac-size-11 read. Synthesis flattens each level, and
+only the registers, SRAMs and clock gates keep their instance path
+(``u_tx.u_stq``, ``g_add[2].u_add_buf``), which names their unit. Each cell
+that synthesis named afresh is counted with the nearest named cells that it
+feeds, if cells of that unit are also in its fan-in, and otherwise with the
 nearest named cells that feed it. Logic that a unit computes only for a
 neighbour's registers therefore stays with it (``rlt_tx_sel`` in front of the
 pin registers of ``rlt_tx_if``), but logic at a boundary between two units may
@@ -1328,81 +1328,81 @@ only.
      - share of logic cells
      - SRAMs
    * - ``rlt_rx_if``
-     - 57
+     - 51
      - 42
      - 10
-     - 916
+     - 858
      - 0.1%
      -
    * - ``rlt_rx_parse``
-     - 950
-     - 915
+     - 926
+     - 895
      - 190
-     - 16,424
-     - 3.2%
+     - 16,399
+     - 2.9%
      -
    * - ``rlt_rx_cross``
-     - 4,091
-     - 3,699
+     - 4,063
+     - 3,723
      - 941
-     - 73,513
-     - 12.9%
+     - 73,022
+     - 12.0%
      -
    * - ``rlt_tx_intake``
-     - 1,802
-     - 1,590
+     - 1,814
+     - 1,623
      - 377
-     - 30,736
-     - 5.5%
+     - 30,961
+     - 5.2%
      -
    * - ``rlt_ptq``
-     - 1,306
-     - 1,226
+     - 1,299
+     - 1,220
      - 283
-     - 22,949
-     - 4.3%
+     - 22,893
+     - 3.9%
      - 1
    * - ``rlt_stq``
      - 3,233
-     - 2,991
+     - 2,992
      - 726
-     - 57,202
-     - 10.4%
+     - 57,419
+     - 9.7%
      - 2
    * - ``rlt_add_stage``
-     - 5,781
-     - 5,325
-     - 1,324
-     - 103,937
-     - 18.5%
+     - 8,053
+     - 7,342
+     - 1,789
+     - 143,056
+     - 23.7%
      -
    * - ``rlt_fair_cross``
-     - 1,202
-     - 1,138
+     - 1,198
+     - 1,132
      - 329
-     - 23,529
-     - 4.0%
+     - 23,491
+     - 3.7%
      -
    * - ``rlt_shaper`` x4
-     - 2,039
-     - 2,018
+     - 2,027
+     - 2,020
      - 164
-     - 26,339
-     - 7.0%
+     - 26,291
+     - 6.5%
      -
    * - ``rlt_fairness``
-     - 3,610
-     - 3,358
+     - 3,622
+     - 3,369
      - 565
-     - 55,266
-     - 11.7%
+     - 55,164
+     - 10.9%
      -
    * - ``rlt_tx_sel`` own logic
-     - 753
-     - 726
+     - 771
+     - 745
      - 75
-     - 10,101
-     - 2.5%
+     - 10,153
+     - 2.4%
      -
    * - ``rlt_tx_if``
      - 11
@@ -1412,24 +1412,24 @@ only.
      - 0.0%
      -
    * - ``rlt_copy``
-     - 969
-     - 884
+     - 944
+     - 907
      - 208
-     - 17,138
-     - 3.1%
+     - 16,927
+     - 2.9%
      -
    * - ``rlt_ring_node``
-     - 5,431
-     - 4,758
+     - 5,534
+     - 4,849
      - 1,366
-     - 102,788
-     - 16.5%
+     - 103,291
+     - 15.7%
      -
    * - ``rlt_tx`` own logic
-     - 64
+     - 65
      - 64
      - 60
-     - 2,972
+     - 2,985
      - 0.2%
      -
    * - ``rpr_ringlet`` own logic
@@ -1440,14 +1440,14 @@ only.
      - 0.0%
      -
    * - total
-     - 31,312
-     - 28,754
-     - 6,634
-     - 544,708
+     - 33,624
+     - 30,943
+     - 7,099
+     - 583,808
      - 100%
      - 3
 
-``rlt_add_stage``, ``rlt_ring_node`` and ``rlt_rx_cross`` hold 48% of the logic
+``rlt_add_stage``, ``rlt_ring_node`` and ``rlt_rx_cross`` hold 51% of the logic
 cells of ``rpr_ringlet``.
 
 .. list-table:: ``rpr_mac``
@@ -1462,59 +1462,59 @@ cells of ``rpr_ringlet``.
      - share of logic cells
      - SRAMs
    * - ``mac_axis_in``
-     - 6,710
-     - 6,602
-     - 2,501
-     - 165,396
-     - 17.5%
+     - 6,680
+     - 6,544
+     - 2,575
+     - 166,133
+     - 17.1%
      -
    * - ``mac_add_buf`` x4
-     - 16,788
-     - 16,087
-     - 3,240
-     - 280,079
-     - 42.6%
+     - 16,094
+     - 15,547
+     - 2,924
+     - 261,726
+     - 40.7%
      - 4
    * - ``mac_rcv_buf``
-     - 7,825
-     - 7,354
+     - 7,793
+     - 7,378
      - 1,590
-     - 132,140
-     - 19.5%
+     - 131,500
+     - 19.3%
      - 2
    * - ``mac_axis_out``
-     - 1,393
-     - 1,286
+     - 1,395
+     - 1,273
      - 684
-     - 40,547
-     - 3.4%
+     - 40,657
+     - 3.3%
      -
    * - ``mac_ring_master``
-     - 2,084
-     - 1,893
+     - 2,059
+     - 1,872
      - 533
-     - 39,846
-     - 5.0%
+     - 39,547
+     - 4.9%
      -
    * - ``mac_regs``
-     - 3,640
-     - 3,414
-     - 746
-     - 62,266
-     - 9.0%
+     - 4,735
+     - 4,458
+     - 889
+     - 77,373
+     - 11.7%
      -
    * - ``mac_fair_xchg``
-     - 366
-     - 358
+     - 368
+     - 356
      - 276
-     - 14,305
+     - 14,323
      - 0.9%
      -
    * - ``mac_clkrst``
-     - 923
-     - 804
+     - 979
+     - 808
      - 170
-     - 14,902
+     - 15,342
      - 2.1%
      -
    * - ``rpr_mac`` own logic
@@ -1525,14 +1525,14 @@ cells of ``rpr_ringlet``.
      - 0.0%
      -
    * - total
-     - 39,733
-     - 37,798
-     - 9,740
-     - 749,510
+     - 40,107
+     - 38,236
+     - 9,641
+     - 746,631
      - 100%
      - 6
 
-``mac_add_buf`` (x4), ``mac_rcv_buf`` and ``mac_axis_in`` hold 79% of the logic
+``mac_add_buf`` (x4), ``mac_rcv_buf`` and ``mac_axis_in`` hold 77% of the logic
 cells of ``rpr_mac``.
 
 .. END UNIT COUNTS
