@@ -1729,13 +1729,17 @@ module rpr_mac_tb;
       background_add[n] = 0;
     end
     // por_n comes while the ingress FIFO is full. Longest class B and C frames go to every ringlet back to back while
-    // the first of them are on the lines, so the add buffers take read cycles and s_axis_tready falls. Every domain
-    // starts over at por_n, so the frame that the client sends after the release must be taken whole.
+    // the first of them are on the lines, so the add buffers take read cycles and s_axis_tready falls, and shortest
+    // frames follow, so that the FIFO holds last beats at por_n. Every domain starts over at por_n: nothing queued
+    // in the FIFO may be counted after the release, and the frame that the client sends then must be taken whole.
     begin
       int waited;
       for (int n = 0; n < 4; n++) begin
         board.push_urgent_add(board.make_add_frame(n, LENGTH_MAX, CLASS_C));
         board.push_urgent_add(board.make_add_frame(n, LENGTH_MAX, CLASS_B));
+      end
+      for (int k = 0; k < 16; k++) begin
+        for (int n = 0; n < 4; n++) board.push_urgent_add(board.make_add_frame(n, LENGTH_MIN, CLASS_C));
       end
       waited = 0;
       while (!(s_axis_tvalid && s_axis_tready === 1'b0) && waited < 4000 && !board.failed) begin
