@@ -1954,3 +1954,40 @@ Two changes were made after the freeze, each for a failing check:
   bench's ``counters`` run).
 * ``rlt_tx_intake`` drops a one-entry runt, which it otherwise released to
   the wire as a 1-byte aborted frame (the runt sweep of ``+test=errors``).
+
+RTL freeze of release 1.1
+=========================
+
+The RTL of release 1.1 is frozen at commit ``0450d07``. From there on a change
+under ``rtl/`` needs a reason from a sign-off report, a review or a failing
+test, stated in its commit, as for release 1.0.
+
+At the freeze (``runs/release-11-freeze.rst``):
+
+* Every run of both benches passes, with the new runs "A0 under a held A1"
+  (``bench_a0_committed_permille`` 1184 at the partition and 1205 at the top,
+  goal at least 1000) and "the line's region under other regions' bursts" (no
+  aborted add frame in any region). Both failed or were recorded on release
+  1.0.1's RTL first.
+* Coverage by the own benches is 97.8% of lines and 95.3% of branches at the
+  partition, 97.5% and 95.0% at the top.
+* The partition's own bench catches 27 of 30 mutants and 17 of 20 in control
+  logic. The top's catches 25 of 30, one short of its bar, and 17 of 20.
+* Synthesis gives 30,943 logic cells at the partition and 38,236 at the top,
+  within the top's 39,000.
+* Both levels are placed in the outlines under "Release 1.1 outlines", with
+  every clock at least 10% of its period clear at the slow corner, and their
+  early sign-off passes.
+
+Three changes to the release 1.1 RTL came from its benches before the
+freeze, each for a failing run:
+
+* The partition starts an add frame only with eight of its data words staged,
+  because the add stream's order let a frame that had just started with two
+  words run dry (``+test=resets`` seeds 1 and 4 of the boundary bench).
+* The staging takes no word into a slot in the clock that a frame runs dry,
+  which had carried a word of the aborted frame into the next frame
+  (``+test=resets +seed=9``).
+* The add buffer sends a descriptor once its length word is read, in place of
+  waiting for three fetched words and twelve credits, which had left add
+  frames of one region two or three idle bytes apart (``+test=workload``).

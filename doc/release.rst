@@ -147,6 +147,14 @@ timing are in ``doc/integration.rst``.
 Known weaknesses
 ================
 
+* Found after the release by a release 1.1 run (DR-14): while a long class B
+  or C frame is on the line and the client bursts frames of lower-numbered
+  regions to the same ringlet at one beat a cycle, the add buffer gives its
+  read slots to those regions, and the frame on the line ends with the abort
+  code. The top bench's ``line_region`` check cut a 1616-byte B frame and a
+  1616-byte C frame after 113 bytes each on this release's RTL
+  (``runs/mac-line-region.rst``). Release 1.1 serves the line's region first.
+
 * Classes A0 and A1 share one add region, so a held A1 frame delays A0
   (``doc/design_review.rst``, DR-13).
 * The HEC and class byte that ``mac_axis_in`` writes never reach a pin,

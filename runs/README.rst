@@ -448,6 +448,22 @@ the run had the figure but it was not kept.
      - 0.0986
      - not run
      - 730,980
+   * - ringlet-place-11b
+     - place
+     - +2.49 / +3.82 / +4.44 / +16.07
+     - 0
+     - -0.55 tx, ideal clocks
+     - 0.0999
+     - not run
+     - 713,556
+   * - ringlet-cts-11b
+     - clock tree
+     - +2.41 / +3.71 / +4.34 / +16.03
+     - 0
+     - +0.10 core, tx
+     - 0.0999
+     - not run
+     - 734,159
    * - mac-spares-101
      - place
      - -1.64
@@ -472,6 +488,14 @@ the run had the figure but it was not kept.
      - 0.0992
      - not run
      - 958,575
+   * - mac-place-11b
+     - place
+     - +0.87
+     - 0
+     - -0.47
+     - 0.0999
+     - not run
+     - 954,603
 
 Top hold before ``mac-cts1`` is with ideal clocks into the SRAM data pins,
 which the clock tree stage repairs. The top's overflow is the global
@@ -535,9 +559,16 @@ Records:
   (``make mutant-proofs``, ``verif/formal/mutant19``)
 * ``ringlet-placement-11.rst``: pins from release 1.0.1's order and spare
   cells on the 1.0.1 RTL (ringlet-spares-101), and the release 1.1 outline,
-  ringlet-place-11a, ringlet-place-11 and ringlet-cts-11
+  ringlet-place-11a, ringlet-place-11 and ringlet-cts-11, and the frozen
+  RTL's ringlet-place-11b and ringlet-cts-11b
 * ``mac-placement-11.rst``: the same for the top (mac-spares-101) and the
   release 1.1 top, mac-place-11a and mac-place-11, with the partition's
-  placement and clock-tree views
+  placement and clock-tree views, and the frozen RTL's mac-place-11b and the
+  early sign-off of both levels (ringlet-early-11, mac-early-11)
+* ``synthesis-11.rst``: cells by unit at release 1.1's synthesis,
+  ringlet-size-11 and mac-size-11
+* ``release-11-freeze.rst``: the runs at release 1.1's RTL freeze
+  (ringlet-cm-11, mac-cm-11, the size, placement and early runs), with the
+  mutant survivors
 
 Not yet done: the kit's density deck.

@@ -151,10 +151,47 @@ partition of ``6858620``) the same run gives ``FIGURE a0_committed_permille
      - 538 / 153
      - 3516
 
-Every committed-rate check of the run passes there. The run still fails, on
-the congestion window before it, because ringlet 1 adds 2368 bytes in 2500
+Every committed-rate check of the run passes there. The run still failed, on
+the congestion window before it, because ringlet 1 added 2368 bytes in 2500
 clocks against the 95% that the run asks: consecutive add frames of one region
-now leave 2 or 3 idle bytes between them.
+left 2 or 3 idle bytes between them. The add buffer then held a descriptor
+until three data words were fetched and a frame's first data word until it
+had twelve credits, and the partition started a frame with few words staged.
+The RTL at the freeze sends a descriptor once its length word is read, and
+the partition starts an add frame with eight data words staged (commits
+``50edfbe`` and ``0450d07``). With it (run mac-cm-11) the run passes,
+ringlet 1 adds 2432 bytes in the congestion window as on release 1.0.1, and
+the figure is 1205:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - ringlet
+     - A0 / committed, own shaper
+     - per mille
+     - A0 / committed, full STQ
+     - per mille
+   * - 0
+     - 1003 / 648
+     - 1547
+     - 768 / 398
+     - 1929
+   * - 1
+     - 1024 / 648
+     - 1580
+     - 768 / 398
+     - 1929
+   * - 2
+     - 2026 / 1680
+     - 1205
+     - 1495 / 1180
+     - 1266
+   * - 3
+     - 735 / 325
+     - 2261
+     - 538 / 153
+     - 3516
 
 What is not checked
 ===================

@@ -89,6 +89,10 @@ abort code:
      - C, 1616 bytes
      - A0 512, A1 256 and B 1616 bytes, 298 beats in 310 cycles
 
+The RTL at the freeze, with the partition's eight-word start and the add
+buffer's descriptor sent at once (run mac-cm-11), gives the same result: no
+add frame ends with the abort code in any of the four regions.
+
 What is not checked
 ===================
 

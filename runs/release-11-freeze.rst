@@ -1,0 +1,138 @@
+=============================
+Release 1.1 at its RTL freeze
+=============================
+
+The RTL of release 1.1 is frozen at commit ``0450d07``. These runs judged it
+on that RTL, each with an output folder of its own. The functional runs are
+``signoff run ... --only bench,coverage,mutants``, the size runs ``--only
+size``, and the early runs ``--early`` on the placed DEF. The layout runs are
+the flow's stages through placement, the partition's also through its clock
+tree for the views that the top's placement reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what ran
+   * - ringlet-cm-11
+     - the partition's bench, coverage and mutants
+   * - mac-cm-11
+     - the top's bench, coverage and mutants, with the resets run that
+       catches the ingress count without a reset (commit ``1aec14a``)
+   * - ringlet-size-11, mac-size-11
+     - the size check on each level's synthesized netlist
+   * - ringlet-place-11b, ringlet-cts-11b
+     - the partition through placement and its clock tree
+   * - mac-place-11b
+     - the top through placement, with views of ringlet-cts-11b
+   * - ringlet-early-11, mac-early-11
+     - the early sign-off on the two placed DEFs
+
+Function
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ringlet-cm-11
+     - mac-cm-11
+   * - bench items (own runs, extra benches, clocks)
+     - 18 of 18 pass
+     - 21 of 21 pass
+   * - ``bench_a0_committed_permille`` (goal at least 1000)
+     - 1184
+     - 1205
+   * - line rate, client bursts, class A transit
+     - 
+     - 1000, 1000 per mille, 24 periods
+   * - lines / branches by the own bench
+     - 97.8% / 95.3%
+     - 97.5% / 95.0%
+   * - mutants by the own bench, all / control
+     - 27 of 30 / 17 of 20
+     - **25 of 30** (bar 26) / 17 of 20
+
+Survivors of the partition's draw, as the run names them. None was given a
+new test in this round, because the bars are met, and their causes were not
+read:
+
+* 14: the PTQ SRAM wrapper's read enable stuck at 1 during writes.
+* 21: the second stage of the ring node's load-answer reset synchronizer
+  without its reset.
+* 28 and 109: the phase test of the fairness add limit's step, stuck and
+  inverted.
+* 97: the core status snapshot's request stuck at 0 in its handshake.
+* 107: the end condition of a copy replay stuck at 0.
+
+Survivors of the top's draw. The sign-off proved one more mutant equivalent
+itself, and the top stays one catch short of its bar:
+
+* 23: the ingress FIFO's count without its reset. In the drawn netlist the
+  count goes on counting while the core domain is held in reset, and every
+  queued beat is popped and dropped during the reset, so after a por_n of
+  more than 28 core clocks the count and the pointers agree again. The resets
+  run now fills the FIFO with last beats before por_n (commit ``1aec14a``),
+  which catches the same fault when the count stands still in reset, but not
+  this one. A por_n pulse shorter than the FIFO's depth would show it; the
+  specification gives no least width of ``por_n``, and no run pulses it so
+  briefly yet.
+* 19: the first synchronizer stage of bit 0 of the region C staging FIFO's
+  read pointer, stuck at 0 on the write side. It changes only the write
+  side's full flag, which matters only when that staging holds 15 or 16
+  entries; whether a run reaches that with the wrong bit was not read.
+* 30: bit 3 of the local fair rate as ringlet 3 takes it into the core
+  domain. It reaches the pins only in the partner's fairness frames, and the
+  top's bench does not know the exact local rate to compare them with.
+* 18: the clear of the partner-rate crossing's write link while it is down.
+  Not read further.
+* 25: the transmit intake's next state after PASS. Not read further.
+
+Control logic: 17 of 20, survivors 90, 92 and 108, not read further.
+
+Layout
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - partition
+     - top
+   * - die (um)
+     - 2724.96 x 650
+     - 2800.32 x 3795.36
+   * - placed utilization
+     - 52.6% (52.0% at global placement)
+     - 37.9% of the core less partitions and SRAMs
+   * - worst setup slack, functional mode, slow corner, ideal clocks
+     - core_clk +2.49, tx_clk +3.82, rx_clk +4.44, ring_clk +16.07,
+       tx_clk_fwd +4.72 ns
+     - core_clk +0.87, tx_clk +2.02, rN_rx_clk +2.34, rN_tx_clk +4.05,
+       ring_clk +11.90 ns
+   * - worst setup slack, shift mode
+     - +12.07 ns of 40 (ring_clk)
+     - +11.90 ns of 40 (ring_clk)
+   * - spare cells
+     - 360 in four regions
+     - 480 in two bands
+   * - pins of release 1.0.1 in order, pins added
+     - pass, ``add_credit[3]``
+     - pass, ``s_axis_send[15:12]``
+   * - early sign-off
+     - PARTIAL: lock, sdc 23, constrained 19, exceptions 3 passed
+     - PARTIAL: lock, sdc 26, constrained 19, exceptions 3 passed
+
+Every clock of both levels has more than 5% of its period to spare at
+placement, the worst being the top's ``core_clk`` at 10.0%, into a receive
+bank's SRAM. Placed hold is negative with ideal clocks (partition tx_clk
+-0.55 ns, top core_clk -0.47 ns into SRAM data pins) and repaired by the
+clock tree stage, which at the partition leaves +0.10 ns. The placed
+partition is 0.1% over ringlet-place-11 in cell area, so the outline derived
+from that run stands.
+
+Not run: routing, extraction, the whole sign-off and the hand-off of release
+1.1, and the top's clock tree.
