@@ -6,7 +6,11 @@ We deliver ``rpr_mac`` as a hard block in IHP SG13G2. It holds four copies of
 the hardened partition ``rpr_ringlet`` (R0, MY, R0, MY from south to north)
 and 18 SRAMs, routes signals on Metal1 to TopMetal1 and carries its supply on
 TopMetal2. The die is 2649.12 um by 3833.16 um (layout mac-closure, rebuilt and
-signed off in run mac-signoff-release). The framers of the two rings sit at pads west and east of the block and the
+signed off in run mac-signoff-release). Release 1.1 grows it to 2800.32 um by
+3795.36 um (10,628,223 um²), with each partition 2724.96 um by 650 um
+(1,771,224 um²) to hold its fourth staging region, as derived in the plan
+under "Release 1.1 outlines". These are the placed outlines of its RTL
+freeze; its routed layout is still to come. The framers of the two rings sit at pads west and east of the block and the
 packet switch to the south, so the ringlet ports are on the west and east
 edges, the client streams on the south edge and the register ring on the north
 edge.
