@@ -24,3 +24,7 @@ signoff: final-rpr_ringlet views-rpr_ringlet final-rpr_mac
 # A small copy of the top's layout picture, committed with the README.
 doc/images/rpr_mac.png: $(BUILD)/rpr_mac/final.png
 	convert $< -resize 420x -strip PNG8:$@
+
+# The placed top of a release before its routing, for its records.
+doc/images/rpr_mac_place.png: $(BUILD)/rpr_mac/place.png
+	convert $< -resize 420x -strip PNG8:$@

@@ -95,6 +95,13 @@ Control logic: 17 of 20, survivors 90, 92 and 108, not read further.
 Layout
 ======
 
+.. image:: ../doc/images/rpr_mac_place.png
+   :width: 420
+
+The picture is the placed top of mac-place-11b (``make
+doc/images/rpr_mac_place.png``): the four partitions stacked south to north,
+the six SRAMs of the top between its south and north logic bands.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30

@@ -52,6 +52,9 @@ $(BUILD)/rpr_mac/final.gds: $(BUILD)/rpr_mac/final.odb flow/rpr_mac/gds.py $(RIN
 $(BUILD)/rpr_mac/final.png: $(BUILD)/rpr_mac/final.odb flow/lib/picture.tcl
 	$(call run_viewer,rpr_mac,final)
 
+$(BUILD)/rpr_mac/place.png: $(BUILD)/rpr_mac/place.odb flow/lib/picture.tcl
+	$(call run_viewer,rpr_mac,place)
+
 # CLOCK ARRIVALS
 # The tree's insertion delay at the partitions' clock pins and the top's
 # registers, one corner a session, on the extracted final database.
