@@ -123,7 +123,7 @@
       "+test=lengths +seed=8",
       "+test=oos +seed=4",
       "+test=copy_burst +seed=10",
-      "+test=resets +seed=10",
+      "+test=resets +seed=10 +short_por_n",
       "+test=oos +seed=18"
     ]
   },

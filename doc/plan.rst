@@ -1850,7 +1850,9 @@ of its own ringlet. Nothing of the other three ringlets may be lost.
 
 Each run is given ``+period_ns`` last. Two more entries repeat a test with
 a seed that once found an RTL fault (``+test=resets +seed=10`` and
-``+test=oos +seed=18``). Only the ``resets`` runs change a clock's period,
+``+test=oos +seed=18``). The second ``resets`` run takes its first ``por_n``
+as a pulse of two core periods (``+short_por_n``), while the ingress FIFO is
+full, so that no queued beat can drain while the top is in reset. Only the ``resets`` runs change a clock's period,
 and only while ``por_n`` is low. The bench drives inputs and samples outputs
 at falling clock edges, so it runs unchanged on the netlists, and it judges
 no output before reset has acted. It does not exercise a third command at the

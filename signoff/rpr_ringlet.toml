@@ -155,7 +155,7 @@ files = ["rtl/mac/mac_add_buf.sv", "rtl/mac/mac_axis_in.sv", "rtl/mac/mac_axis_o
          "rtl/mac/rpr_mac.sv", "tb/models/sg13g2_slgcp_1.v", "tb/rpr_tb_pkg.sv", "tb/rpr_mac_tb.sv"]
 plusargs = ["+test=workload +seed=1", "+test=latency +seed=2", "+test=clock_stop +seed=3", "+test=resets +seed=4",
             "+test=fairness +seed=5", "+test=registers +seed=6", "+test=errors +seed=7", "+test=lengths +seed=8",
-            "+test=oos +seed=4", "+test=copy_burst +seed=10", "+test=resets +seed=10", "+test=oos +seed=18"]
+            "+test=oos +seed=4", "+test=copy_burst +seed=10", "+test=resets +seed=10 +short_por_n", "+test=oos +seed=18"]
 
 # GOALS
 # Reserved A0 bandwidth must not depend on what another class is waiting for.

@@ -134,6 +134,7 @@ module rpr_mac_tb;
   bit          wire_flush [4];          // por_n cut the frame on the wire
   bit          egress_flush;            // por_n cut the frame at m_axis
   bit          ingress_flush;           // por_n cut the frame at s_axis
+  bit          short_por_n;             // the resets run's first por_n lasts two core periods
 
   // TRAFFIC SOURCES
   int          background_rx [4];       // 0 off, 1 back-to-back 64 bytes, 2 mixed lengths with gaps, 3 STQ transit
@@ -247,6 +248,7 @@ module rpr_mac_tb;
     if (!$value$plusargs("test=%s", board.test_name)) board.test_name = "workload";
     if (!$value$plusargs("seed=%d", board.seed_state)) board.seed_state = 1;
     board.trace = $test$plusargs("trace");
+    short_por_n = $test$plusargs("short_por_n");
     board.seed_state = board.seed_state * 32'h9E3779B9 + 32'h7F4A7C15;
     if (board.seed_state == 0) board.seed_state = 32'h1234_5678;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.695;
@@ -1773,9 +1775,15 @@ module rpr_mac_tb;
       board.allow_loss_rx(n);
       board.allow_loss_add(n, 0);
     end
-    // A frame held at s_axis through the reset must wait for tready and then be sent.
-    wait (!s_axis_tvalid || reset_settled);
-    wait (reset_settled);
+    // A frame held at s_axis through the reset must wait for tready and then be sent. With +short_por_n the pulse
+    // lasts two core periods, far less than the 28 beats that the full ingress FIFO holds, so that no queued beat
+    // can drain while the top is still in reset.
+    if (short_por_n) begin
+      #(2.0 * core_period);
+    end else begin
+      wait (!s_axis_tvalid || reset_settled);
+      wait (reset_settled);
+    end
     for (int n = 0; n < 4; n++) begin
       board.allow_loss_add(n, 0);
       while (board.client_queue[n].size() > 0) begin
@@ -1787,8 +1795,10 @@ module rpr_mac_tb;
     urgent = board.make_add_frame(1, 64, CLASS_C);
     board.push_urgent_add(urgent);
     // Short frames that start and end inside the reset must be ignored.
-    for (int n = 0; n < 4; n++) board.inject_rx(board.make_rx_frame(n, 24, KIND_TRANSIT, CLASS_A0));
-    #(20.0 * ring_period);
+    if (!short_por_n) begin
+      for (int n = 0; n < 4; n++) board.inject_rx(board.make_rx_frame(n, 24, KIND_TRANSIT, CLASS_A0));
+      #(20.0 * ring_period);
+    end
     for (int n = 0; n < 4; n++) begin
       rx_down[n] = 0;
       tx_reset_hold[n] = 0;
