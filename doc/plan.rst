@@ -1934,11 +1934,11 @@ top. The choice has these consequences:
        the add rate aged with the bytes on txd up to t - 3
 
 Each run is given ``+period_ns`` last and ends by reading every counter.
-The twelve runs take 6.6 s one after another. By itself the boundary bench
-catches 27 of the 30 mutants and 19 of the 20 in control logic, as many as
-all three benches together, and reaches 97.7% of the lines and 95.2% of the
-branches (run ringlet-own-final). The mutants it leaves are 14, 21, 28 and
-109 of the mutant record.
+On the release 1.1 RTL the twelve runs take 11.9 s one after another, on a
+machine shared with other runs (run ringlet-cm-11; 6.6 s on release 1.0.1).
+By itself the boundary bench catches 27 of the 30 mutants and 17 of the 20 in
+control logic, and reaches 97.8% of the lines and 95.3% of the branches. The
+mutants it leaves are 14, 21, 28, 97, 107 and 109 of that run's draw.
 
 RTL freeze
 ==========
