@@ -18,8 +18,8 @@ tree for the views that the top's placement reads.
    * - ringlet-cm-11
      - the partition's bench, coverage and mutants
    * - mac-cm-11
-     - the top's bench, coverage and mutants, with the resets run that
-       catches the ingress count without a reset (commit ``1aec14a``)
+     - the top's bench, coverage and mutants at commit ``a76f967``, whose
+       second resets run takes a two-period ``por_n``
    * - ringlet-size-11, mac-size-11
      - the size check on each level's synthesized netlist
    * - ringlet-place-11b, ringlet-cts-11b
@@ -53,7 +53,7 @@ Function
      - 97.5% / 95.0%
    * - mutants by the own bench, all / control
      - 27 of 30 / 17 of 20
-     - **25 of 30** (bar 26) / 17 of 20
+     - 26 of 30 / 17 of 20
 
 Survivors of the partition's draw, as the run names them. None was given a
 new test in this round, because the bars are met, and their causes were not
@@ -68,17 +68,17 @@ read:
 * 107: the end condition of a copy replay stuck at 0.
 
 Survivors of the top's draw. The sign-off proved one more mutant equivalent
-itself, and the top stays one catch short of its bar:
+itself.
 
-* 23: the ingress FIFO's count without its reset. In the drawn netlist the
-  count goes on counting while the core domain is held in reset, and every
-  queued beat is popped and dropped during the reset, so after a por_n of
-  more than 28 core clocks the count and the pointers agree again. The resets
-  run now fills the FIFO with last beats before por_n (commit ``1aec14a``),
-  which catches the same fault when the count stands still in reset, but not
-  this one. A por_n pulse shorter than the FIFO's depth would show it; the
-  specification gives no least width of ``por_n``, and no run pulses it so
-  briefly yet.
+* 23, the ingress FIFO's count without its reset, was caught in this round.
+  In the drawn netlist the count goes on counting while the core domain is
+  held in reset, and every queued beat is popped and dropped during the
+  reset, so after a ``por_n`` of more than 28 core clocks the count and the
+  pointers agree again. The resets runs now fill the FIFO with last beats
+  before ``por_n`` (commit ``1aec14a``), and the second resets run takes that
+  ``por_n`` as a pulse of two core periods (``+short_por_n``, commit
+  ``a76f967``), after which the mutant loses a frame. Before that change the
+  top caught 25 of 30 (runs of ``1aec14a``).
 * 19: the first synchronizer stage of bit 0 of the region C staging FIFO's
   read pointer, stuck at 0 on the write side. It changes only the write
   side's full flag, which matters only when that staging holds 15 or 16
@@ -140,6 +140,10 @@ bank's SRAM. Placed hold is negative with ideal clocks (partition tx_clk
 clock tree stage, which at the partition leaves +0.10 ns. The placed
 partition is 0.1% over ringlet-place-11 in cell area, so the outline derived
 from that run stands.
+
+The top's twelve own runs take 45 s one after another on a quiet machine
+(2,689 us simulated, 2,617 us on release 1.0.1), over the 40 s that the
+sign-off advises.
 
 Not run: routing, extraction, the whole sign-off and the hand-off of release
 1.1, and the top's clock tree.
