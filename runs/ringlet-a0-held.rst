@@ -83,6 +83,26 @@ of 1000.
      - 1245 to 1263
      - 0
 
+On the RTL at the freeze, where an add frame starts only with eight data
+words staged (run ringlet-cm-11), the run passes with a figure of 1184:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - phase
+     - A0 bytes per window
+     - per 1000 committed
+     - A1 bytes per window
+   * - A1 held by its shaper
+     - 1914 to 2122
+     - 1184 to 1313
+     - 944 to 1101
+   * - A1 held by a full STQ
+     - 1953 to 2059
+     - 1208 to 1274
+     - 0
+
 Not checked
 ===========
 
