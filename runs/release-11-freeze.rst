@@ -141,9 +141,11 @@ clock tree stage, which at the partition leaves +0.10 ns. The placed
 partition is 0.1% over ringlet-place-11 in cell area, so the outline derived
 from that run stands.
 
-The top's twelve own runs take 45 s one after another on a quiet machine
-(2,689 us simulated, 2,617 us on release 1.0.1), over the 40 s that the
-sign-off advises.
+The top's twelve own runs take 49 s one after another on a quiet machine,
+and 45 s as the sign-off counts them, over the 40 s that it advises. Release
+1.0.1's bench took 36.6 s the same way on the same machine. The simulated
+time grew only from 2,617 us to 2,689 us, so the rest is the design with four
+regions, which simulates about 30% slower.
 
 Not run: routing, extraction, the whole sign-off and the hand-off of release
 1.1, and the top's clock tree.
