@@ -147,5 +147,13 @@ and 45 s as the sign-off counts them, over the 40 s that it advises. Release
 time grew only from 2,617 us to 2,689 us, so the rest is the design with four
 regions, which simulates about 30% slower.
 
+The project's own checks that need no routing were run on the same
+databases: the four-state reset run passes on the RTL and the synthesized
+netlist of both levels (``make check-xprop-rpr_ringlet check-xprop-rpr_mac``,
+every control output known), and the scan shift passes through every chain
+of the placed partition (4 chains, on its clock-tree netlist) and the placed
+top (20 chains, with the partition's netlist), spares outside the chains
+(``make check-scan-rpr_ringlet check-scan-rpr_mac``).
+
 Not run: routing, extraction, the whole sign-off and the hand-off of release
 1.1, and the top's clock tree.
