@@ -567,6 +567,8 @@ Records:
   early sign-off of both levels (ringlet-early-11, mac-early-11)
 * ``synthesis-11.rst``: cells by unit at release 1.1's synthesis,
   ringlet-size-11 and mac-size-11
+* ``model-regions.rst``: the Murphi models at four add regions and their
+  negative controls
 * ``release-11-freeze.rst``: the runs at release 1.1's RTL freeze
   (ringlet-cm-11, mac-cm-11, the size, placement and early runs), with the
   mutant survivors
