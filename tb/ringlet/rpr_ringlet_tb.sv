@@ -347,6 +347,16 @@ module rpr_ringlet_tb;
   real write_ns [5];
   real ready_margin_ns;
 
+  // A ring reset while tx_clk is stopped leaves a load to the transmit domain under way until the clock runs again.
+  bit  tx_load_held;
+
+  always @(negedge ring_rst_n) if (!tx_run) tx_load_held = 1;
+
+  always @(posedge tx_run) begin
+    if (tx_load_held) write_ns[DOMAIN_TX] = $realtime;
+    tx_load_held = 0;
+  end
+
   function automatic int domain_sure(input int domain);
     real entered;
     real left;
@@ -359,6 +369,7 @@ module rpr_ringlet_tb;
     endcase
     if (resetting) return ($realtime - entered > 4.0 * ring_period) ? 0 : 2;
     if (ring_rst_n !== 1'b1) return 0;
+    if (domain == DOMAIN_TX && tx_load_held) return 0;
     if ($realtime - left < ready_margin_ns) return 2;
     if ($realtime - ring_out_ns < ready_margin_ns) return 2;
     if ($realtime - write_ns[domain] < 16.0 * ring_period) return 2;
@@ -2232,11 +2243,30 @@ module rpr_ringlet_tb;
     drain(50000.0);
   endtask
 
+  // A read of CORE_COPIED with byte 0 at the first or second ring edge after the last word of a copy still returns
+  // the old count. The read is placed from the core edge that shows rcv_last, the edge at which the count changes.
+  task automatic copied_count_early(input int trials);
+    for (int trial = 0; trial < trials; trial++) begin
+      longint first;
+      while (ring_lock) @(negedge ring_clk);
+      ring_lock = 1;
+      ring_wait_idle();
+      send_rx(make_rx_frame(pick(24, 60), pick(0, 3), 1), 0);
+      do @(negedge core_clk); while (!(rcv_valid === 1'b1 && rcv_last === 1'b1 && rcv_abort === 1'b0));
+      first = (ring_clk === 1'b1) ? ring_cycle + 1 : ring_cycle + 2;
+      ring_packet_at(first, {OP_READ, 3'd0, 3'd0}, REG_CORE_COPIED, 32'($urandom));
+      repeat (20) @(negedge ring_clk);
+      ring_cmds.delete();
+      ring_lock = 0;
+    end
+  endtask
+
   task automatic test_receive();
     logic [31:0] word;
     bring_up();
     program_rates();
     runt_copies();
+    copied_count_early(12);
     runt_sweep(seed % 4, seed % 4);
     for (int i = 0; i < 80; i++) begin
       send_rx((pick(0, 2) == 0) ? random_rx(100) : odd_rx(), pick(0, 2) == 0 ? pick(0, 2) : 0);
@@ -2425,8 +2455,10 @@ module rpr_ringlet_tb;
     end
   endtask
 
-  // The top gates tx_clk, so a ring reset can come while the transmit clock is stopped. Once the clock runs
-  // again the transmit domain must load the reset values.
+  // The top gates tx_clk, so a ring reset can come while the transmit clock is stopped. Until the clock runs
+  // again the transmit domain is not ready, and then it must load the reset values.
+  // The even trials load the domain once more, so that the ring reset comes after an odd and after an even number
+  // of loads, with the domain's last answer at either level.
   task automatic ring_reset_tx_stopped();
     logic [31:0] word;
     for (int trial = 0; trial < 4; trial++) begin
@@ -2436,6 +2468,9 @@ module rpr_ringlet_tb;
       fair_interval_valid = 0;
       repeat (pick(2, 6)) @(negedge ring_clk);
       ring_reset_read(pick(1, 4), -1, 0, 8'd0);
+      repeat (8) @(negedge ring_clk);
+      reg_read(REG_STATUS, word);
+      reg_read(8'(pick(4, 12)), word);
       repeat (pick(1, 8)) @(negedge ring_clk);
       #(unit() * 40.0);
       tx_run = 1;
@@ -2446,6 +2481,10 @@ module rpr_ringlet_tb;
       repeat (20) @(negedge ring_clk);
       wait_ready();
       reg_read(REG_RATE_B, word);
+      if (trial % 2 == 0) begin
+        reg_write(REG_RATE_B, 32'($urandom));
+        wait_ready();
+      end
     end
   endtask
 
@@ -2993,6 +3032,60 @@ module rpr_ringlet_tb;
     drain(50000.0);
   endtask
 
+  // OVERLOAD AT ITS BOUNDARY
+  // After a transmit reset one class C frame of L bytes in an otherwise quiet interval gives the aged add rate
+  // edge_aged(0, L), with no forward bytes, and RATE_A0 makes the unreserved rate exactly equal to it. Add plus
+  // forward does not exceed the unreserved rate, so the update after that interval is not congested, the local
+  // fair rate stays at the unreserved rate and the next advertisement is 0xFFFF. L is the shortest length whose
+  // aged rate ends in twelve zero bits without being a multiple of 2^16 units, so that an error in the lower half
+  // of the sum alone crosses the boundary.
+  task automatic overload_boundary();
+    longint rate;
+    longint committed;
+    int     length;
+    drain(50000.0);
+    length = 24;
+    rate = edge_aged(0, length);
+    while (length < 400 && !(rate % 4096 == 0 && rate % 65536 != 0)) begin
+      length++;
+      rate = edge_aged(0, length);
+    end
+    committed = (longint'(1) << 24) - 1 - rate;
+    reg_write(REG_RATE_A0, 32'(committed << 8));
+    reset_pulse(DOMAIN_TX, reset_width(DOMAIN_TX));
+    repeat (40) @(negedge ring_clk);
+    wait_ready();
+
+    edge_starts.delete();
+    edge_lengths.delete();
+    edge_rates.delete();
+    edge_thresholds.delete();
+    edge_lost = 0;
+    edge_allowed = 16'hFFFF;
+    edge_pulse_tx = -1;
+    wait (edge_pulse_tx >= 0);
+    edge_tick0 = edge_pulse_tx - PULSE_LAG;
+    edge_on = 1;
+    while (tx_cycle < edge_tick(0) + 200) @(negedge tx_clk);
+    edge_pending = 1;
+    queue_add(make_add_frame(length, CLASS_C));
+    while (edge_pending > 0 && !failed) @(negedge tx_clk);
+    edge_on = 0;
+    if (edge_starts.size() != 1 || edge_starts[0] < edge_tick(0) + TICK_GUARD ||
+        edge_starts[0] + length - 1 > edge_tick(1) - TICK_GUARD) begin
+      fail("bench timing: the class C frame of the overload boundary left its interval");
+    end
+
+    // the advertisement after the next tick carries the update of this interval
+    repeat (2) @(posedge fair_adv_valid);
+    @(negedge core_clk);
+    checks++;
+    if (fair_adv_rate !== 16'hFFFF) begin
+      fail($sformatf("fair_adv_rate %04h after an add rate of %06h equal to the unreserved rate, expected ffff",
+                     fair_adv_rate, rate));
+    end
+  endtask
+
   // Class A transit back to back while partner rates come in bursts, so the PTQ stores frames that lose to
   // fairness frames and reads them while new ones are written.
   task automatic ptq_stress();
@@ -3069,6 +3162,7 @@ module rpr_ringlet_tb;
     peer_burst();
     ptq_stress();
     add_limit_edge(10);
+    overload_boundary();
   endtask
 
   // A0 UNDER A HELD A1
