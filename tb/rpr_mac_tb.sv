@@ -1186,6 +1186,25 @@ module rpr_mac_tb;
       reg_expect(n, REG_TX_FAIR, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
     end
 
+    // class C adds held behind transit
+    // Each 36-byte class C add is queued once a class A transit frame has started on r3_txd. The top writes the
+    // descriptor and twelve words with its 16 credits, the staging takes the descriptor and two words and waits,
+    // and the three credits they return let the top write the last six words. All 16 staging entries are then
+    // full just before the frame starts. A frame takes 19 entries, so over four frames the read pointer stands at
+    // every place modulo 4 at that moment.
+    board.latency_on = 0;
+    for (int i = 0; i < 4; i++) begin
+      tb_frame transit;
+      tb_frame held;
+      transit = board.make_rx_frame(3, 160, KIND_TRANSIT, CLASS_A0);
+      board.inject_rx(transit);
+      while (wire_tag_now[3] != transit.tag && !transit.seen_wire && !board.failed) @(negedge core_clk);
+      held = board.make_add_frame(3, 36, CLASS_C);
+      board.push_add(held);
+      while (!held.seen_wire && !board.failed) @(negedge core_clk);
+    end
+    wait_delivered(20000.0);
+
     // congestion by forward traffic
     // Ringlet 2 reserves half the line for class A0 and forwards class A1 frames back to back, with nothing added
     // and the STQ empty. The aged forward rate soon exceeds the unreserved half, and at that first congested
@@ -2974,8 +2993,19 @@ module rpr_mac_tb;
     oos_cycle(2, 1);
     background_rx[2] = 2;
 
-    // ringlet 0: plain cycle under traffic, then quick cycles of ringlets 3 and 1 while copies arrive
+    // ringlet 0: out of service while a longest class A0 add is on the wire, under traffic
+    // The top stops the add stream, so the staging of region A0 runs dry inside the frame and the frame must end
+    // with the abort code. Then quick cycles of ringlets 3 and 1 while copies arrive.
+    reg_write(0, REG_RATE_A0, 32'hC000_0000);
+    reg_write(0, REG_SHAPER_LIMITS, {16'd3232, 16'd32});
+    f = board.make_add_frame(0, 512, CLASS_A0);
+    board.push_add(f);
+    while (wire_tag_now[0] != f.tag && !f.seen_wire && !board.failed) @(negedge core_clk);
+    if (f.seen_wire) board.fail("bench: the class A0 frame left before ringlet 0 went out of service");
     oos_cycle(0, 1);
+    if (f.seen_wire) board.fail("r0_txd: the class A0 add on the wire at out of service was sent whole after the add stream stopped");
+    reg_write(0, REG_RATE_A0, 32'd0);
+    reg_write(0, REG_SHAPER_LIMITS, {16'd3232, 16'd1616});
     #(1000.0 * board.random_unit());
     oos_cycle(3, 0);
     #(1000.0 * board.random_unit());
