@@ -1937,8 +1937,9 @@ Each run is given ``+period_ns`` last and ends by reading every counter.
 On the release 1.1 RTL the twelve runs take 11.9 s one after another, on a
 machine shared with other runs (run ringlet-cm-11; 6.6 s on release 1.0.1).
 By itself the boundary bench catches 27 of the 30 mutants and 17 of the 20 in
-control logic, and reaches 97.8% of the lines and 95.3% of the branches. The
-mutants it leaves are 14, 21, 28, 97, 107 and 109 of that run's draw.
+control logic, and reaches 97.8% of the lines and 95.3% of the branches.
+Three more checks then caught 21, 97 and 109 of that draw, which leaves 14,
+28 and 107, each shown to reach no pin (``runs/release-11-freeze.rst``).
 
 RTL freeze
 ==========
@@ -1973,10 +1974,10 @@ At the freeze (``runs/release-11-freeze.rst``):
   1.0.1's RTL first.
 * Coverage by the own benches is 97.8% of lines and 95.3% of branches at the
   partition, 97.5% and 95.0% at the top.
-* The partition's own bench catches 27 of 30 mutants and 17 of 20 in control
-  logic, and the top's 26 of 30 and 17 of 20, each level at its bars. The
-  top's 26th catch came from a two-period ``por_n`` in its second resets run,
-  a bench change after the freeze.
+* The partition's own bench catches 28 of 30 mutants and 19 of 20 in control
+  logic, and the top's 27 of 30 and 18 of 20, each level at its bars. The
+  catches beyond 27 and 25 came from bench changes after the freeze, and each
+  survivor left has a reason that no pin shows it.
 * Synthesis gives 30,943 logic cells at the partition and 38,236 at the top,
   within the top's 39,000.
 * Both levels are placed in the outlines under "Release 1.1 outlines", with

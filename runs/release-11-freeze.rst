@@ -20,6 +20,9 @@ tree for the views that the top's placement reads.
    * - mac-cm-11
      - the top's bench, coverage and mutants at commit ``a76f967``, whose
        second resets run takes a two-period ``por_n``
+   * - ringlet-mut-11b, mac-mut-11b
+     - the mutant check again on the same draws, with the second round's
+       tests (commits ``28055e6`` and ``4226e96``)
    * - ringlet-size-11, mac-size-11
      - the size check on each level's synthesized netlist
    * - ringlet-place-11b, ringlet-cts-11b
@@ -52,45 +55,73 @@ Function
      - 97.8% / 95.3%
      - 97.5% / 95.0%
    * - mutants by the own bench, all / control
-     - 27 of 30 / 17 of 20
-     - 26 of 30 / 17 of 20
+     - 27 of 30 / 17 of 20, then 28 of 30 / 19 of 20 with the second round
+     - 26 of 30 / 17 of 20, then 27 of 30 / 18 of 20 with the second round
 
-Survivors of the partition's draw, as the run names them. None was given a
-new test in this round, because the bars are met, and their causes were not
-read:
+A second round after the freeze gave a better test for each survivor that
+a pin can show, or the reason that none can (commits ``28055e6`` and
+``4226e96``). The own benches then catch 28 of 30 and 19 of 20 at the
+partition, and 27 of 30 and 18 of 20 at the top, on the same draws (runs
+ringlet-mut-11b and mac-mut-11b, and again in the CI run on a fresh clone of
+``4226e96``). Each new test
+was seen to fail with its mutant and to pass on the design.
 
-* 14: the PTQ SRAM wrapper's read enable stuck at 1 during writes.
-* 21: the second stage of the ring node's load-answer reset synchronizer
-  without its reset.
-* 28 and 109: the phase test of the fairness add limit's step, stuck and
-  inverted.
-* 97: the core status snapshot's request stuck at 0 in its handshake.
-* 107: the end condition of a copy replay stuck at 0.
+Partition survivors:
 
-Survivors of the top's draw. The sign-off proved one more mutant equivalent
-itself.
+* 21, the ring node's load-answer reset synchronizer without its reset:
+  caught. It shows only when a ring reset comes while ``tx_clk`` is stopped
+  after an odd number of loads. The ring run now reads STATUS and a transmit
+  register while the clock is stopped and flips the answer in every other
+  trial (``STATUS 00000007, bit 2 should be clear``).
+* 97, the core status snapshot no longer waiting for its round trip: caught.
+  The receive runs read CORE_COPIED within two ring edges of the count's
+  change, where the specification gives the old value.
+* 109, the fairness transmit sum taken a phase early: caught. The fairness
+  runs end with one class C frame whose aged add rate equals the unreserved
+  rate exactly, which the specification does not call overload, so the next
+  advertisement must be 0xFFFF (the mutant sends 0x000A).
+* 14, the PTQ SRAM's read enable stuck at 1 during writes: no test, shown.
+  A write then also loads the SRAM's output register, but the PTQ takes each
+  read word at the edge where such a write would replace it.
+* 28, the add limit's open flag also loaded at the transmit step: no test,
+  shown. At that step it already equals the value loaded.
+* 107, the copy replay's end term stuck at 0: no test, shown. The term needs
+  a frame that ends on its decision word, at most 20 bytes, and every such
+  frame is marked aborted.
 
-* 23, the ingress FIFO's count without its reset, was caught in this round.
+Top survivors:
+
+* 23, the ingress FIFO's count without its reset: caught in the first round.
   In the drawn netlist the count goes on counting while the core domain is
-  held in reset, and every queued beat is popped and dropped during the
-  reset, so after a ``por_n`` of more than 28 core clocks the count and the
-  pointers agree again. The resets runs now fill the FIFO with last beats
-  before ``por_n`` (commit ``1aec14a``), and the second resets run takes that
-  ``por_n`` as a pulse of two core periods (``+short_por_n``, commit
-  ``a76f967``), after which the mutant loses a frame. Before that change the
-  top caught 25 of 30 (runs of ``1aec14a``).
-* 19: the first synchronizer stage of bit 0 of the region C staging FIFO's
-  read pointer, stuck at 0 on the write side. It changes only the write
-  side's full flag, which matters only when that staging holds 15 or 16
-  entries; whether a run reaches that with the wrong bit was not read.
-* 30: bit 3 of the local fair rate as ringlet 3 takes it into the core
-  domain. It reaches the pins only in the partner's fairness frames, and the
-  top's bench does not know the exact local rate to compare them with.
-* 18: the clear of the partner-rate crossing's write link while it is down.
-  Not read further.
-* 25: the transmit intake's next state after PASS. Not read further.
-
-Control logic: 17 of 20, survivors 90, 92 and 108, not read further.
+  held in reset and drains every queued beat there, so the second resets run
+  takes its first ``por_n`` as a pulse of two core periods with the FIFO full
+  of last beats (``+short_por_n``, commits ``1aec14a`` and ``a76f967``).
+* 19, bit 0 of the region C staging's read pointer stuck in its first
+  synchronizer stage on the write side: caught. The writer then drops a word
+  pushed at 15 entries, which the top's four-word fetches never reached. The
+  latency run now refills ringlet 3's class C staging to exactly 16 entries
+  at each read-pointer place modulo 4 (``frame aborted after 35 bytes``).
+* 92 (control), the A0 staging's dry flag stuck at 0: caught. The
+  out-of-service runs take ringlet 0 out of service while a 512-byte A0 add
+  is on the wire, and the frame must end with the abort code.
+* 18, the partner-rate crossing's write-side clear: no test, shown. It
+  differs only in a window that closes about 15 core clocks after a core
+  reset request, while the top passes no ``peer_adv_*`` for 64.
+* 30, bit 3 of the core-side copy of the local fair rate: no test, shown.
+  The drawn change inverts the bit on the hold path only, so the value is
+  right whenever ``fair_adv_valid`` is 1, which is the only time the top and
+  the partner read it. The partition's rule that the rate holds between
+  pulses is checked by the partition's own bench.
+* 90 (control), the copy writer's abort entry: no test, shown at the
+  specified clocks. It matters only when the 16-entry copy FIFO refuses an
+  entry, and at 115 MHz it stays under 10 entries.
+* 108 (control), the start test of a frame's last byte at length 0: no test,
+  shown. The top never sends a descriptor under 24 bytes.
+* 25, the transmit intake's state after a stripped frame: no test, partly
+  shown. The only difference is a runt of one or two bytes right after a
+  stripped frame while the hold buffer is full, which moves later entries by
+  one transmit clock. The specification gives no timing for a backed-up
+  transit path, so that this is invisible is likely, not shown.
 
 Layout
 ======
@@ -146,6 +177,14 @@ and 45 s as the sign-off counts them, over the 40 s that it advises. Release
 1.0.1's bench took 36.6 s the same way on the same machine. The simulated
 time grew only from 2,617 us to 2,689 us, so the rest is the design with four
 regions, which simulates about 30% slower.
+
+A probe of the second round found a likely fault of the partition, in
+release 1.0.1 as well: the boundary bench's unlisted ``+test=receive +seed=28``
+fails on the design. A copied frame cut by an idle right after its byte 19
+(20 bytes in all) still leaves on ``rcv_*``, ending in an aborted word 0x0011,
+where the interface specification ("Copied-frame stream") drops frames of 18
+to 20 bytes. The decision entry in ``rlt_rx_parse`` is written before the
+idle is seen. It was found after the freeze and is not fixed.
 
 The project's own checks that need no routing were run on the same
 databases: the four-state reset run passes on the RTL and the synthesized
