@@ -89,10 +89,11 @@ min = 1000                     # one beat per core cycle within a burst
 figure = "bench_max_classa_latency_cycles"
 max = 32                       # class A transit, first byte in to first byte out
 
-# OUTLINE, from RTL freeze
-# Four partitions at their own outline ceiling, three 40 um channels, 30 um
-# side margins, a 40 um north margin and the top's own routed cell area
-# (1,050,071 um²) at 52% of its band less its six SRAMs.
+# OUTLINE, from the RTL freeze of release 1.1
+# Four partitions of 2724.96 x 650 um, three channels of 37.96 um, 30 um side
+# margins, a 40 um north margin, the six SRAM rows and two logic bands for
+# the top's synthesized cell area (752,368 um²) grown by 30% at 55%:
+# 2800.32 x 3795.36 um.
 [[goal]]
 figure = "die_area_um2"
-max = 10503000
+max = 10628223

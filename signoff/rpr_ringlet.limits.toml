@@ -36,9 +36,11 @@ modes = ["shift"]
 period_ns = 40.0               # 25 MHz on every clock port
 uncertainty_ns = [0.05, 1.2]
 
-# OUTLINE, from RTL freeze
-# The frozen design's routed standard-cell area (680,848 um²) at 52% of the
-# core less its three SRAMs (379,925 um²), plus the present core margins.
+# OUTLINE, from the RTL freeze of release 1.1
+# The frozen design's placed standard-cell area, spare cells included
+# (710,089 um²), at 52% of the core less its three SRAMs (379,925 um²), with
+# the 650 um height kept and the width rounded up to the track pitch:
+# 2724.96 x 650 um.
 [[goal]]
 figure = "die_area_um2"
-max = 1723000
+max = 1771224
