@@ -773,15 +773,17 @@ Timing at the pins
    * - from
      - to
    * - ``rx_clk`` edge that samples byte 19 of a copied frame
-     - first ``rcv_valid`` after the 5th or 6th ``core_clk`` edge after it.
+     - first ``rcv_valid`` after the 6th or 7th ``core_clk`` edge after it.
        The first ten words then leave on consecutive core clocks, and later
        words one per word received
    * - ``rx_clk`` edge that samples the last byte of a copied frame
-     - ``rcv_last`` after the 4th or 5th ``core_clk`` edge after it. A frame
-       of L = 24 to 29 bytes waits behind the burst of its first ten words,
-       so ``rcv_last`` comes 2 x (15 - floor(L / 2)) core clocks later: after
-       edge 10 or 11 for 24 and 25 bytes, 8 or 9 for 26 and 27, and 6 or 7
-       for 28 and 29
+     - ``rcv_last`` after the 5th, 6th or 7th ``core_clk`` edge after it. A
+       frame of L = 24 to 29 bytes waits behind the burst of its first ten
+       words, so ``rcv_last`` comes 2 x (15 - floor(L / 2)) core clocks
+       later. For an even L it comes after edge 6 or 7 plus that wait (12 or
+       13 for 24 bytes, 10 or 11 for 26, 8 or 9 for 28), and for an odd L
+       after edge 5 or 6 plus the wait (11 or 12 for 25 bytes, 9 or 10 for
+       27, 7 or 8 for 29)
    * - ``rx_clk`` edge that samples byte 0 of a class A transit frame, idle
        line
      - byte 0 on ``txd`` 23 to 24 transmit periods later
@@ -1330,10 +1332,12 @@ word per ``rcv_valid``. The first word after reset or after a word with
 ``rcv_last`` starts a frame. ``rcv_odd`` with ``rcv_last`` says the last word
 holds one byte in [7:0]. ``rcv_abort`` with ``rcv_last`` means drop the frame.
 
-A frame appears only once its decision is known. A copied frame of 18 to 20
-bytes ends before or on its decision word (bytes 18 and 19), so it is dropped
-and never appears on ``rcv_*``. A copied frame of 21 to 23 bytes is sent and
-ends with ``rcv_abort``. The partition holds the first ten words (bytes 0 to
+A frame appears only once its decision is known and the byte after byte 19
+has been seen. A copied frame of 18 to 20 bytes ends before or on its decision
+word (bytes 18 and 19), so it is dropped and never appears on ``rcv_*``. This
+holds for a frame cut by an idle right after byte 19 as well, whose end is
+seen one receive clock after the decision word. A copied frame of 21 to 23
+bytes is sent and ends with ``rcv_abort``. The partition holds the first ten words (bytes 0 to
 19) and then sends them one a cycle, followed by the rest as it arrives. A
 frame that has started on ``rcv_*`` ends with ``rcv_last`` and ``rcv_abort``
 when it aborts at the pins, when the receive-to-core link goes down, or when

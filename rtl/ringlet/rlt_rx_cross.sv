@@ -5,14 +5,20 @@ module rlt_rx_cross (
   input  logic        rx_rst_n,
   input  logic        entry_valid,
   input  logic [15:0] entry_transit_data,
-  input  logic [15:0] entry_copy_data,
   input  logic        entry_first,
   input  logic        entry_last,
   input  logic        entry_odd,
   input  logic        entry_abort,
   input  logic        entry_dec,
   input  logic        entry_transit,
-  input  logic        entry_copy,
+  input  logic        copy_entry_valid,
+  input  logic [15:0] copy_entry_data,
+  input  logic        copy_entry_first,
+  input  logic        copy_entry_last,
+  input  logic        copy_entry_odd,
+  input  logic        copy_entry_abort,
+  input  logic        copy_entry_dec,
+  input  logic        copy_entry_copy,
   input  logic        fair_valid,
   input  logic [15:0] fair_rate,
 
@@ -134,9 +140,9 @@ module rlt_rx_cross (
   logic [COPY_WIDTH-1:0] copy_wr_data;
   logic [COPY_WIDTH-1:0] copy_rd_data;
 
-  assign copy_keep    = entry_valid && (entry_first ? (copy_run && !copy_abort_q) : copy_on_q);
+  assign copy_keep    = copy_entry_valid && (copy_entry_first ? (copy_run && !copy_abort_q) : copy_on_q);
   assign copy_valid   = copy_keep || copy_abort_q;
-  assign copy_entry   = {entry_copy, entry_dec, entry_abort, entry_odd, entry_last, entry_first, entry_copy_data};
+  assign copy_entry   = {copy_entry_copy, copy_entry_dec, copy_entry_abort, copy_entry_odd, copy_entry_last, copy_entry_first, copy_entry_data};
   assign copy_abort_entry = {1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 16'h0000};
   assign copy_wr_data     = copy_abort_q ? copy_abort_entry : copy_entry;
 
@@ -151,9 +157,9 @@ module rlt_rx_cross (
       copy_on_q    <= 1'b0;
       copy_abort_q <= !copy_ready;
     end else if (copy_keep) begin
-      copy_on_q    <= copy_ready && !entry_last && !(entry_dec && !entry_copy);
-      copy_abort_q <= !copy_ready && !entry_first;
-    end else if (entry_valid && entry_first) begin
+      copy_on_q    <= copy_ready && !copy_entry_last && !(copy_entry_dec && !copy_entry_copy);
+      copy_abort_q <= !copy_ready && !copy_entry_first;
+    end else if (copy_entry_valid && copy_entry_first) begin
       copy_on_q    <= 1'b0;
     end
   end

@@ -17,14 +17,22 @@ module rlt_rx_parse
   // TWO-BYTE ENTRIES, one frame after another
   output logic        entry_valid,
   output logic [15:0] entry_transit_data,  // ttl-1 and the new HEC in place
-  output logic [15:0] entry_copy_data,     // bytes as received
   output logic        entry_first,
   output logic        entry_last,
   output logic        entry_odd,
   output logic        entry_abort,
   output logic        entry_dec,           // entry of bytes 18 and 19
   output logic        entry_transit,
-  output logic        entry_copy,
+
+  // COPY ENTRIES, one period behind, bytes as received
+  output logic        copy_entry_valid,
+  output logic [15:0] copy_entry_data,
+  output logic        copy_entry_first,
+  output logic        copy_entry_last,
+  output logic        copy_entry_odd,
+  output logic        copy_entry_abort,
+  output logic        copy_entry_dec,
+  output logic        copy_entry_copy,
 
   // RECEIVED FAIR RATE
   output logic        fair_valid,
@@ -58,6 +66,15 @@ module rlt_rx_parse
   logic                 copy_q;
   logic                 consume_q;
 
+  logic                 copy_valid_q;
+  logic [15:0]          copy_data_q;
+  logic                 copy_first_q;
+  logic                 copy_last_q;
+  logic                 copy_odd_q;
+  logic                 copy_abort_q;
+  logic                 copy_dec_q;
+  logic                 copy_copy_q;
+
   logic                 fair_valid_q;
   logic [15:0]          fair_rate_q;
   rx_stat_t             stat_q;
@@ -72,6 +89,8 @@ module rlt_rx_parse
   logic                 idle_cut;
   logic                 take;
   logic [LEN_WIDTH-2:0] entry_number;
+  logic [15:0]          entry_copy_data;
+  logic                 entry_copy;
   logic [7:0]           transit_byte;
   logic [7:0]           station_byte;
   logic                 station_equal;
@@ -159,6 +178,46 @@ module rlt_rx_parse
       entry_copy_data    = {8'h00, rx_data};
     end
   end
+
+  // COPY ENTRIES
+  // A copied frame cut by an idle right after byte 19 has 20 bytes and must be
+  // dropped, but its decision entry is formed before the idle is seen. Copy
+  // entries therefore leave one period late, and the decision entry loses its
+  // copy flag when the cut follows it, so the core side drops the frame.
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      copy_valid_q <= 1'b0;
+      copy_first_q <= 1'b0;
+      copy_last_q  <= 1'b0;
+      copy_odd_q   <= 1'b0;
+      copy_abort_q <= 1'b0;
+      copy_dec_q   <= 1'b0;
+      copy_copy_q  <= 1'b0;
+    end else begin
+      copy_valid_q <= entry_valid;
+      copy_first_q <= entry_first;
+      copy_last_q  <= entry_last;
+      copy_odd_q   <= entry_odd;
+      copy_abort_q <= entry_abort;
+      copy_dec_q   <= entry_dec;
+      copy_copy_q  <= entry_copy;
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (entry_valid) begin
+      copy_data_q <= entry_copy_data;
+    end
+  end
+
+  assign copy_entry_valid = copy_valid_q;
+  assign copy_entry_data  = copy_data_q;
+  assign copy_entry_first = copy_first_q;
+  assign copy_entry_last  = copy_last_q;
+  assign copy_entry_odd   = copy_odd_q;
+  assign copy_entry_abort = copy_abort_q;
+  assign copy_entry_dec   = copy_dec_q;
+  assign copy_entry_copy  = copy_copy_q && !(copy_valid_q && copy_dec_q && !copy_last_q && idle_cut);
 
   // ADDRESS COMPARE
   always_comb begin

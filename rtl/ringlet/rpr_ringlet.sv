@@ -136,14 +136,20 @@ module rpr_ringlet #(
   logic [1:0]  rx_code;
   logic        entry_valid;
   logic [15:0] entry_transit_data;
-  logic [15:0] entry_copy_data;
   logic        entry_first;
   logic        entry_last;
   logic        entry_odd;
   logic        entry_abort;
   logic        entry_dec;
   logic        entry_transit;
-  logic        entry_copy;
+  logic        copy_entry_valid;
+  logic [15:0] copy_entry_data;
+  logic        copy_entry_first;
+  logic        copy_entry_last;
+  logic        copy_entry_odd;
+  logic        copy_entry_abort;
+  logic        copy_entry_dec;
+  logic        copy_entry_copy;
   logic        fair_valid;
   logic [15:0] fair_rate;
 
@@ -165,14 +171,20 @@ module rpr_ringlet #(
     .rx_loaded          (rx_loaded),
     .entry_valid        (entry_valid),
     .entry_transit_data (entry_transit_data),
-    .entry_copy_data    (entry_copy_data),
     .entry_first        (entry_first),
     .entry_last         (entry_last),
     .entry_odd          (entry_odd),
     .entry_abort        (entry_abort),
     .entry_dec          (entry_dec),
     .entry_transit      (entry_transit),
-    .entry_copy         (entry_copy),
+    .copy_entry_valid   (copy_entry_valid),
+    .copy_entry_data    (copy_entry_data),
+    .copy_entry_first   (copy_entry_first),
+    .copy_entry_last    (copy_entry_last),
+    .copy_entry_odd     (copy_entry_odd),
+    .copy_entry_abort   (copy_entry_abort),
+    .copy_entry_dec     (copy_entry_dec),
+    .copy_entry_copy    (copy_entry_copy),
     .fair_valid         (fair_valid),
     .fair_rate          (fair_rate),
     .rx_stat            (rx_stat)
@@ -205,14 +217,20 @@ module rpr_ringlet #(
     .rx_rst_n           (rx_reset_n),
     .entry_valid        (entry_valid),
     .entry_transit_data (entry_transit_data),
-    .entry_copy_data    (entry_copy_data),
     .entry_first        (entry_first),
     .entry_last         (entry_last),
     .entry_odd          (entry_odd),
     .entry_abort        (entry_abort),
     .entry_dec          (entry_dec),
     .entry_transit      (entry_transit),
-    .entry_copy         (entry_copy),
+    .copy_entry_valid   (copy_entry_valid),
+    .copy_entry_data    (copy_entry_data),
+    .copy_entry_first   (copy_entry_first),
+    .copy_entry_last    (copy_entry_last),
+    .copy_entry_odd     (copy_entry_odd),
+    .copy_entry_abort   (copy_entry_abort),
+    .copy_entry_dec     (copy_entry_dec),
+    .copy_entry_copy    (copy_entry_copy),
     .fair_valid         (fair_valid),
     .fair_rate          (fair_rate),
     .tx_clk             (tx_clk),
