@@ -54,6 +54,19 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
+# A partition's three clock pins stand two tracks apart on Metal2, so a wire
+# with the tree's double spacing leaves too few tracks for the other two.
+# The leaf nets into the partitions take the default rule.
+foreach index {0 1 2 3} {
+  foreach pin {core_clk tx_clk ring_clk} {
+    set net [[[$block findInst u_ringlet$index] findITerm $pin] getNet]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      puts "clock net [$net getName] into u_ringlet$index/$pin: default rule"
+    }
+  }
+}
+
 # Port budgets now count from the mean arrival of each tree.
 set ::clock_tree_built 1
 read_sdc $func_sdc
