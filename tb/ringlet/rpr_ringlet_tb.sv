@@ -972,6 +972,8 @@ module rpr_ringlet_tb;
 
   function automatic void copy_done(bytes_t data, input bit aborted);
     int wait_words;
+    int last_early;
+    int last_late;
     rlt_frame f;
     bytes_t wanted;
     int length;
@@ -1003,16 +1005,26 @@ module rpr_ringlet_tb;
     end
     counter_change[DOMAIN_CORE] = ring_cycle + 1;
     if (f.timed && !f.copy_may_lose) begin
-      if (f.data.size() >= 20 && !(copy_first_core - f.byte19_core inside {[5:6]})) begin
-        fail($sformatf("rcv: first word of copy %08h after core edge %0d from byte 19, expected 5 or 6", f.tag,
+      if (f.data.size() >= 20 && !(copy_first_core - f.byte19_core inside {[6:7]})) begin
+        fail($sformatf("rcv: first word of copy %08h after core edge %0d from byte 19, expected 6 or 7", f.tag,
                        copy_first_core - f.byte19_core));
       end
       if (f.data.size() >= 20 && copy_gap_in_ten) fail($sformatf("rcv: the first ten words of copy %08h not on consecutive clocks", f.tag));
-      // the last word of a frame under 30 bytes waits behind the burst of its first ten words
-      wait_words = (f.data.size() < 30) ? 2 * (15 - f.data.size() / 2) : 0;
-      if (!aborted && !(core_cycle - f.last_core - wait_words inside {[4:5]})) begin
-        fail($sformatf("rcv: last word of copy %08h (%0d bytes) after core edge %0d from its last byte, expected %0d or %0d",
-                       f.tag, f.data.size(), core_cycle - f.last_core, 4 + wait_words, 5 + wait_words));
+
+      // The last word of a frame of 24 to 29 bytes waits behind the burst of its first ten words, and its window
+      // narrows to two edges, an even length one edge later than an odd one.
+      if (f.data.size() inside {[LENGTH_MIN:29]}) begin
+        wait_words = 2 * (15 - f.data.size() / 2);
+        last_early = (f.data.size() % 2 == 0) ? 6 : 5;
+        last_late = last_early + 1;
+      end else begin
+        wait_words = 0;
+        last_early = 5;
+        last_late = 7;
+      end
+      if (!aborted && !(core_cycle - f.last_core - wait_words inside {[last_early:last_late]})) begin
+        fail($sformatf("rcv: last word of copy %08h (%0d bytes) after core edge %0d from its last byte, expected %0d to %0d",
+                       f.tag, f.data.size(), core_cycle - f.last_core, last_early + wait_words, last_late + wait_words));
       end
     end
   endfunction
