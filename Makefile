@@ -52,7 +52,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp $(if $(filter synth,$(3)),$(BUI
 endef
 
 # The abstract and timing views come from this stage's database.
-VIEWS_STAGE ?= route
+VIEWS_STAGE ?= final
 
 # BLOCK RULES
 # $(1) block, $(2) RTL files, $(3) parameters
@@ -79,7 +79,8 @@ $(call stage_rules,$(1),global,floorplan,flow/$(1)/global.tcl flow/lib/spares.tc
 $(call stage_rules,$(1),place,global,flow/$(1)/place.tcl)
 $(call stage_rules,$(1),cts,place,flow/$(1)/cts.tcl)
 $(call stage_rules,$(1),route,cts,flow/$(1)/route.tcl)
-$(call stage_rules,$(1),final,route,flow/$(1)/final.tcl)
+$(call stage_rules,$(1),eco,route,flow/lib/eco.tcl)
+$(call stage_rules,$(1),final,eco,flow/$(1)/final.tcl)
 
 # GDS
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/lib/gds.py
@@ -103,13 +104,14 @@ views-$(1): $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner
 $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb flow/lib/picture.tcl
 	$$(call run_viewer,$(1),$$*)
 
-.PHONY: synth-$(1) floorplan-$(1) ci-place-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
+.PHONY: synth-$(1) floorplan-$(1) ci-place-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/synth.counts.txt
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 ci-place-$(1): $(BUILD)/$(1)/global.odb
 place-$(1): $(BUILD)/$(1)/place.odb
 cts-$(1): $(BUILD)/$(1)/cts.odb
 route-$(1): $(BUILD)/$(1)/route.odb
+eco-$(1): $(BUILD)/$(1)/eco.odb
 final-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 endef
 

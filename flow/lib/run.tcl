@@ -1,7 +1,7 @@
 set block $::env(FLOW_BLOCK)
 set stage $::env(FLOW_STAGE)
 set build build/$block
-set stages {floorplan global place cts route final}
+set stages {floorplan global place cts route eco final}
 
 source flow/lib/procs.tcl
 source flow/$block/setup.tcl
@@ -40,7 +40,12 @@ if {[info exists ::clock_tree_built]} {
 source $platform/setRC.tcl
 
 # STAGE
-source flow/$block/$stage.tcl
+# A stage that both levels run alike has its script in flow/lib.
+if {[file exists flow/$block/$stage.tcl]} {
+  source flow/$block/$stage.tcl
+} else {
+  source flow/lib/$stage.tcl
+}
 
 write_def $build/$stage.def
 write_verilog $build/$stage.v

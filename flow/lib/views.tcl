@@ -23,7 +23,7 @@ set ::clock_tree_built 1
 read_sdc $build/views/$block.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-if {$stage in {route final}} {
+if {$stage in {route eco final}} {
   extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
 } else {
   estimate_parasitics -placement

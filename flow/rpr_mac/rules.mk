@@ -31,7 +31,8 @@ $(eval $(call stage_rules,rpr_mac,global,floorplan,flow/rpr_mac/global.tcl flow/
 $(eval $(call stage_rules,rpr_mac,place,global,flow/rpr_mac/place.tcl))
 $(eval $(call stage_rules,rpr_mac,cts,place,flow/rpr_mac/cts.tcl))
 $(eval $(call stage_rules,rpr_mac,route,cts,flow/rpr_mac/route.tcl))
-$(eval $(call stage_rules,rpr_mac,final,route,flow/rpr_mac/final.tcl))
+$(eval $(call stage_rules,rpr_mac,eco,route,flow/lib/eco.tcl))
+$(eval $(call stage_rules,rpr_mac,final,eco,flow/rpr_mac/final.tcl))
 
 # TOP GDS
 # The partitions' and SRAMs' own layouts go under the top's empty cells.

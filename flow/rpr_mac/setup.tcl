@@ -99,3 +99,10 @@ set cts_max_skew 0.3
 set hold_margin 0.1                    ;# SRAM data and address pins
 set spine_clocks {core_clk tx_clk}
 set spine_buffer sg13g2_buf_16
+
+# ECO
+# The routed database is mended to these margins. Sign-off's slow corner
+# scales the extracted capacitance by 1.12, which the flow's extraction
+# does not, so setup keeps a margin over it.
+set eco_setup_margin 0.15              ;# ns
+set eco_hold_margin 0.05               ;# ns

@@ -86,3 +86,10 @@ set hold_margin 0.1                    ;# hold into the SRAMs at the fast corner
 # ROUTE
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# The routed database is mended to these margins. Sign-off's slow corner
+# scales the extracted capacitance by 1.12, which the flow's extraction
+# does not, so setup keeps a margin over it.
+set eco_setup_margin 0.15              ;# ns
+set eco_hold_margin 0.05               ;# ns
