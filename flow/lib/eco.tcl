@@ -1,18 +1,12 @@
 # ROUTED TIMING
-# The last misses are mended on the routed database. Only the nets of cells
-# that the repair adds, resizes or moves lose their wires, and the router
-# mends those alone.
+# The last misses are mended on the routed database, with its extracted
+# parasitics: long wires whose load the global-route estimate put under the
+# limits, and setup or hold short of the margins below. Only the nets of
+# cells that the repair adds, resizes or moves lose their wires, and the
+# router mends those alone.
 extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
-set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
 puts [format "eco: routed setup %.3f ns, hold %.3f ns, margins %.3f and %.3f ns" \
-  $setup_before $hold_before $eco_setup_margin $eco_hold_margin]
-
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
-  puts "eco: nothing to mend"
-  report_stage eco
-  return
-}
+  [sta::worst_slack -max] [sta::worst_slack -min] $eco_setup_margin $eco_hold_margin]
 
 # SNAPSHOT
 proc signal_net_pins {} {
@@ -45,8 +39,18 @@ set nets_before [signal_net_pins]
 remove_fillers
 set cells_before [cell_places]
 global_route -start_incremental
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Shift mode times the ports against its own slow source with no hold
+# window, so its hold is mended too, and the functional constraints come
+# back last.
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $eco_hold_margin
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement
 
@@ -102,6 +106,6 @@ repair_antennas
 detailed_route -output_drc $build/eco.drc.rpt -verbose 0
 check_antennas -report_file $build/eco.antenna.rpt
 
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
-puts [format "eco: setup %.3f ns, hold %.3f ns after the repair" [sta::worst_slack -max] [sta::worst_slack -min]]
-report_stage eco
+# The shift constraints stay loaded in this session under the functional
+# ones, so timing is reported by the final stage, which reads only the
+# functional constraints.

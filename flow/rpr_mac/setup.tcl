@@ -103,6 +103,11 @@ set spine_buffer sg13g2_buf_16
 # ECO
 # The routed database is mended to these margins. Sign-off's slow corner
 # scales the extracted capacitance by 1.12, which the flow's extraction
-# does not, so setup keeps a margin over it.
-set eco_setup_margin 0.15              ;# ns
-set eco_hold_margin 0.05               ;# ns
+# does not, so load and setup keep a margin over it.
+set eco_cap_margin 15                  ;# percent
+set eco_slew_margin 10
+# On the first routed top of release 1.1 the worst sign-off path, an inv_1
+# driving 220 fF towards an SRAM, read 0.57 ns better in the flow, so the
+# top's setup margin covers that.
+set eco_setup_margin 0.6               ;# ns
+set eco_hold_margin 0.1                ;# ns

@@ -24,6 +24,7 @@ foreach {corner cells macros} {
 # DESIGN
 set top rpr_ringlet
 set func_sdc constraints/rpr_ringlet.func.sdc
+set shift_sdc constraints/rpr_ringlet.shift.sdc
 
 # FLOORPLAN
 # The height stays at the first estimate so that four copies and their
@@ -90,6 +91,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO
 # The routed database is mended to these margins. Sign-off's slow corner
 # scales the extracted capacitance by 1.12, which the flow's extraction
-# does not, so setup keeps a margin over it.
+# does not, so load and setup keep a margin over it.
+set eco_cap_margin 15                  ;# percent
+set eco_slew_margin 10
 set eco_setup_margin 0.15              ;# ns
-set eco_hold_margin 0.05               ;# ns
+# Sign-off read shift-mode hold at a port 25 ps under the flow's figure.
+set eco_hold_margin 0.1                ;# ns
