@@ -886,7 +886,9 @@ module rpr_mac_tb;
     ring_queue_head.push_back(head);
     ring_queue_address.push_back(address);
     ring_queue_data.push_back(data);
-    wait (ring_completed > id);
+    // Each caller gets its own copy of this task in a Verilator build, and a wait on a comparison with the copy's id
+    // is then an event of its own, tested in every time step. A wait on the count itself is one event for all.
+    while (ring_completed <= id) @(ring_completed);
     status = ring_result_status[id];
     read_data = ring_result_data[id];
     ring_result_status.delete(id);
