@@ -572,5 +572,9 @@ Records:
 * ``release-11-freeze.rst``: the runs at release 1.1's RTL freeze
   (ringlet-cm-11, mac-cm-11, the size, placement and early runs), with the
   mutant survivors
+* ``mac-bench-time.rst``: the top bench's time, where it went and the
+  change that took the twelve runs from 42.8 s to 19.6 s as the sign-off
+  counts them (mac-bench-before, mac-bench-after, mac-bench-seq,
+  mac-cov-before, mac-cov-after)
 
 Not yet done: the kit's density deck.
