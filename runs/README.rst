@@ -574,7 +574,7 @@ Records:
   mutant survivors
 * ``mac-bench-time.rst``: the top bench's time, where it went and the
   change that took the twelve runs from 42.8 s to 19.6 s as the sign-off
-  counts them (mac-bench-before, mac-bench-after, mac-bench-seq,
-  mac-cov-before, mac-cov-after)
+  counts them (mac-bench-before, mac-bench-after, mac-bench-final,
+  mac-bench-seq, mac-cov-before, mac-cov-after)
 
 Not yet done: the kit's density deck.

@@ -202,6 +202,9 @@ Checks
 
     PASS  bench        21 of 21 items passed, 44 s
 
+  A repeat on ``44d72c0`` (mac-bench-final, load average 5.8) passed
+  again, with 15.6 s of runs in a 34 s check.
+
 * mac-cov-before and mac-cov-after give the same coverage and the same list
   of uncovered points: lines 97.494% (2,451 of 2,514), branches 95.044%
   (1,074 of 1,130).
