@@ -1904,7 +1904,9 @@ module rpr_ringlet_tb;
   always @(posedge tx_clk) begin
     oos_ready_before = oos_ready;
     oos_ready = oos_second;
-    if (tx_rst_n !== 1'b1 || tx_in_reset) begin
+    // At the edge that ends the reset the domain's flops are still held, but the reset model may have cleared
+    // tx_in_reset earlier in the same time step, so that edge counts as in reset whichever block runs first.
+    if (tx_rst_n !== 1'b1 || tx_in_reset || tx_out_ns == $realtime) begin
       oos_first = 0;
       oos_second = 0;
     end else begin
