@@ -1975,6 +1975,30 @@ module rpr_ringlet_tb;
     repeat (30) @(negedge ring_clk);
   endtask
 
+  // A held A1 frame starts once its credit is back at the low limit. The A1 frame ahead of it started at that
+  // limit at the least, so its M bytes leave the credit M x (1 - rate) below it, and the next start follows at
+  // most ceil(M / rate) + 1 transmit clocks after the previous one, the extra clock being the registered pass flag.
+  // Any other frame still queued may hold the line for its length ahead of an A1 start.
+  function automatic real a1_backlog_ns();
+    longint a1_clocks;
+    longint other_clocks;
+    real per_byte;
+    a1_clocks = 0;
+    other_clocks = 0;
+    if (reg_value[REG_RATE_A1] == 0) return 0.0;
+    per_byte = 4294967296.0 / real'(reg_value[REG_RATE_A1]);
+    foreach (wire_queue[i]) begin
+      if (wire_queue[i].stream == STREAM_ADD_A1) a1_clocks += longint'($ceil(LENGTH_MAX * per_byte)) + 1;
+      else other_clocks += LENGTH_MAX;
+    end
+    foreach (add_queue[i]) begin
+      if (add_queue[i].stream == STREAM_ADD_A1) a1_clocks += longint'($ceil(LENGTH_MAX * per_byte)) + 1;
+      else other_clocks += LENGTH_MAX;
+    end
+    if (a1_clocks == 0) return 0.0;
+    return real'(a1_clocks + other_clocks) * tx_period;
+  endfunction
+
   task automatic drain(input real timeout_ns);
     real deadline;
     deadline = $realtime + timeout_ns;
@@ -1994,7 +2018,7 @@ module rpr_ringlet_tb;
   task automatic finish_run();
     int lost;
     lost = 0;
-    drain(200000.0);
+    drain((a1_backlog_ns() > 200000.0) ? a1_backlog_ns() : 200000.0);
     foreach (wire_queue[i]) begin
       if (!wire_queue[i].may_lose) fail($sformatf("frame %08h of stream %0d never sent", wire_queue[i].tag, wire_queue[i].stream));
       lost++;
