@@ -1842,6 +1842,8 @@ module rpr_ringlet_tb;
     forever begin
       @(negedge core_clk);
       if (core_rst_n === 1'b0 || core_in_reset) begin
+        // A reset that falls at this edge reaches the outputs later in the same time step.
+        #0.2;
         core_outputs_zero(core_rst_n === 1'b0 ? "in reset" : "leaving reset");
         rcv_data_rest = 16'd0;
         fair_adv_rest = 16'd0;
