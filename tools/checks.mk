@@ -15,3 +15,10 @@ run_flat_session = cd $(ROOT) && env $(3) $(PNR_EXE) -no_init -no_splash -thread
 # UNMATCHED NAMES
 # Fails when the timer's log $(1) warns that a constraint names nothing.
 no_unmatched_names = ! grep -E "^\[WARNING STA-[0-9]+\].*not found" $(1)
+
+# BENCH SEED SWEEP
+# $(1) bench top. One thread a run, so that runs pinned side by side take one
+# core each. The bench's sources and plusargs follow.
+SWEEP_SIM_THREADS := 1
+sweep_simulator = $(SIM_EXE) sim -nospecify --threads $(SWEEP_SIM_THREADS) --build-threads $(SWEEP_SIM_THREADS) \
+	$(addprefix -D,$(KIT_DEFINES)) $(addprefix -v ,$(SWEEP_MODELS)) --top $(1)
