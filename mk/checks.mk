@@ -362,3 +362,20 @@ check-unit-counts-bad:
 	  && grep -q '^problem: registers: 6634 counted' $(CHECKS_DIR)/units_bad/problems.txt \
 	  || { echo "the unit counts did not refuse the partition's netlist against the top's report"; exit 1; }
 	@echo "the unit counts refuse a netlist that the sign-off report did not read"
+
+# BENCH SEED SWEEP
+# Every listed test of one bench, once for each seed of SWEEP_SEEDS, with the
+# listed extra plusargs and then_seed one above the seed. The runs go side by
+# side, each pinned to one of SWEEP_CORES. Not part of CI.
+SWEEP_CONFIG ?= signoff/rpr_ringlet.toml
+SWEEP_TOP    ?= rpr_ringlet_tb
+SWEEP_SEEDS  ?= 1-30
+SWEEP_CORES  ?= 9-14
+SWEEP_OUT    ?= $(BUILD)/sweep/$(SWEEP_TOP)
+SWEEP_MODELS  = $(foreach memory,$(SRAMS),$(SRAM_VIEWS)/verilog/$(memory).v) \
+	$(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: bench-sweep
+bench-sweep:
+	python3 scripts/bench_sweep.py --config $(SWEEP_CONFIG) --top $(SWEEP_TOP) --seeds $(SWEEP_SEEDS) \
+	  --cores $(SWEEP_CORES) --out $(SWEEP_OUT) --sim "$(call sweep_simulator,$(SWEEP_TOP))"
