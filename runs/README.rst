@@ -496,6 +496,14 @@ the run had the figure but it was not kept.
      - 0.0999
      - not run
      - 954,603
+   * - bench-seed-sweep
+     - bench, seeds 1 to 30
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Top hold before ``mac-cts1`` is with ideal clocks into the SRAM data pins,
 which the clock tree stage repairs. The top's overflow is the global
@@ -503,7 +511,9 @@ placement figure up to ``mac-cts1``. From ``mac-final-1`` on it is the
 global router's count of edges over capacity, and the DRC count is the
 detailed router's, both from the route run before each final run. The
 partition's "0" after routing is the global router's overflow in tracks.
-Run ringlet-r22 is synthesis alone, with 31,314 cells.
+Run ringlet-r22 is synthesis alone, with 31,314 cells. Run bench-seed-sweep
+is the own benches' tests over seeds 1 to 30 on the release 1.1 RTL, with no
+layout.
 
 Records:
 
@@ -576,5 +586,9 @@ Records:
   change that took the twelve runs from 42.8 s to 19.6 s as the sign-off
   counts them (mac-bench-before, mac-bench-after, mac-bench-final,
   mac-bench-seq, mac-cov-before, mac-cov-after)
+* ``bench-seed-sweep.rst``: bench-seed-sweep, every listed test of both own
+  benches and of the two extra benches with seeds 1 to 30, the three bench
+  fixes it led to, the two design faults it found and a restart edge
+  outside the specification's measured range
 
 Not yet done: the kit's density deck.
