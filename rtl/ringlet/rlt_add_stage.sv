@@ -5,6 +5,7 @@ module rlt_add_stage
   // CORE SIDE
   input  logic                    core_clk,
   input  logic                    core_rst_n,
+  input  logic                    tx_reset_core_n,  // transmit reset, synchronized to core_clk
   input  logic                    add_valid,
   input  logic                    add_sof,
   input  logic [1:0]              add_region,
@@ -241,15 +242,18 @@ module rlt_add_stage
   // The top starts from zero credits after any reset of this partition. Each
   // region's initial credits are granted once its staging link runs on the
   // core side, because a word written before that is not taken. While the
-  // link is down nothing is granted and owed counts are dropped.
+  // link is down nothing is granted and owed counts are dropped. The link
+  // sees a transmit reset only some core clocks late, so from the reset's
+  // first edge until its synchronized release nothing is given either, and
+  // returns already in flight are dropped.
   for (genvar region = 0; region < REGIONS; region++) begin : g_credit
     logic link_rise;
     logic give_grant;
     logic give_owed;
 
     assign link_rise  = stage_wr_run[region] && !was_run_q[region];
-    assign give_grant = (grant_q[region] != '0);
-    assign give_owed  = !give_grant && (owed_q[region] != '0);
+    assign give_grant = tx_reset_core_n && (grant_q[region] != '0);
+    assign give_owed  = tx_reset_core_n && !give_grant && (owed_q[region] != '0);
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
@@ -268,7 +272,7 @@ module rlt_add_stage
           grant_q[region] <= grant_q[region] - 5'(give_grant);
         end
 
-        if (!stage_wr_run[region] || !return_run) begin
+        if (!stage_wr_run[region] || !return_run || !tx_reset_core_n) begin
           owed_q[region] <= '0;
         end else begin
           owed_q[region] <= owed_q[region] - 6'(give_owed)

@@ -179,9 +179,22 @@ module rlt_tx
   );
 
   // ADD STAGING
+  // A transmit reset empties the staging, so the core side must stop its
+  // credit pulses at once, not only when the staging link has seen it.
+  logic tx_reset_core_n;
+
+  reset_sync u_tx_reset_core (
+    .clk       (core_clk),
+    .rst_req_n (tx_rst_n),
+    .test_mode (test_mode),
+    .por_n     (core_rst_n),
+    .rst_n     (tx_reset_core_n)
+  );
+
   rlt_add_stage u_add_stage (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
+    .tx_reset_core_n (tx_reset_core_n),
     .add_valid  (add_valid),
     .add_sof    (add_sof),
     .add_region (add_region),
