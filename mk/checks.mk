@@ -379,3 +379,43 @@ SWEEP_MODELS  = $(foreach memory,$(SRAMS),$(SRAM_VIEWS)/verilog/$(memory).v) \
 bench-sweep:
 	python3 scripts/bench_sweep.py --config $(SWEEP_CONFIG) --top $(SWEEP_TOP) --seeds $(SWEEP_SEEDS) \
 	  --cores $(SWEEP_CORES) --out $(SWEEP_OUT) --sim "$(call sweep_simulator,$(SWEEP_TOP))"
+
+# SPARE CELLS
+# Each level's spares by region and kind in its routed layout, its final and
+# hand-off netlists and its GDS, and none in a scan chain. The hand-off
+# netlists are built first, so this runs after 'make handoff' or builds them.
+SPARE_COUNTS = python3 scripts/spare_counts.py --lef $(CELL_LEF)
+define spare_rules
+.PHONY: spare-counts-$(1)
+spare-counts-$(1): $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1).v
+	@mkdir -p $(CHECKS_DIR)
+	$(SPARE_COUNTS) --level $(1) --def $(BUILD)/$(1)/final.def --netlist final=$(BUILD)/$(1)/final.v \
+	  --netlist handoff=$(HANDOFF)/$(1).v --gds $(BUILD)/$(1)/final.gds --chains $(BUILD)/$(1)/scan_chains.tsv \
+	  | tee $(CHECKS_DIR)/spares_$(1).txt
+endef
+$(foreach level,rpr_ringlet rpr_mac,$(eval $(call spare_rules,$(level))))
+.PHONY: spare-counts
+spare-counts: spare-counts-rpr_ringlet spare-counts-rpr_mac
+
+# A copy of the partition's layout with one spare moved a site, a netlist
+# without another and a chain table that holds a third must be refused for
+# each, by a clean verdict (exit 1).
+BAD_SPARE_FAULTS := "gds: no sg13g2_inv_2 at the place of spare_add_000_inv" "bad: spare_core_001_inv is missing" \
+	"scan: spare_receive_009_sdfrbpq is in chain 0"
+.PHONY: check-spare-counts-bad
+check-spare-counts-bad: $(BUILD)/rpr_ringlet/final.gds
+	@mkdir -p $(CHECKS_DIR)/spares_bad
+	awk '$$2 == "spare_add_000_inv" && $$5 == "PLACED" { $$7 += 480; print "    " $$0; next } { print }' \
+	  $(BUILD)/rpr_ringlet/final.def > $(CHECKS_DIR)/spares_bad/final.def
+	grep -v 'spare_core_001_inv ' $(BUILD)/rpr_ringlet/final.v > $(CHECKS_DIR)/spares_bad/final.v
+	{ cat $(BUILD)/rpr_ringlet/scan_chains.tsv; printf '0\t9999\tspare_receive_009_sdfrbpq\trx_clk\t0\t0\n'; } \
+	  > $(CHECKS_DIR)/spares_bad/scan_chains.tsv
+	@status=0; $(SPARE_COUNTS) --level rpr_ringlet --def $(CHECKS_DIR)/spares_bad/final.def \
+	  --netlist bad=$(CHECKS_DIR)/spares_bad/final.v --gds $(BUILD)/rpr_ringlet/final.gds \
+	  --chains $(CHECKS_DIR)/spares_bad/scan_chains.tsv > $(CHECKS_DIR)/spares_bad/result.txt || status=$$?; \
+	  tail -n 5 $(CHECKS_DIR)/spares_bad/result.txt; \
+	  test $$status -eq 1 || { echo "the spare count ended with $$status on the bad copies"; exit 1; }
+	@for fault in $(BAD_SPARE_FAULTS); do \
+	  grep -q "^FAIL $$fault" $(CHECKS_DIR)/spares_bad/result.txt || { echo "the spare count missed: $$fault"; exit 1; }; \
+	done
+	@echo "the spare count refuses the bad copies"
