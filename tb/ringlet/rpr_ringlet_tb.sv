@@ -1029,6 +1029,43 @@ module rpr_ringlet_tb;
     end
   endfunction
 
+  // DECISION-WORD CUTS
+  // While a case runs, its frame is judged here word by word, ahead of the scoreboard, so that a fault names the case.
+  string       cut_name;            // empty outside a case
+  rlt_frame    cut_frame;
+  int          cut_arrived;
+  int          cut_words;           // 0 when the frame is dropped
+  bit          cut_odd;
+  bit          cut_abort;
+  logic [15:0] cut_seen [$];
+  int          cut_ends;
+
+  function automatic void cut_word(input logic [15:0] data, input bit last, input bit odd, input bit abort);
+    string seen;
+    cut_seen.push_back(data);
+    if (!last) return;
+    cut_ends++;
+    seen = $sformatf("%0d words ending in word %04h with rcv_odd %b, rcv_abort %b", cut_seen.size(), data, odd, abort);
+    if (cut_words == 0) begin
+      fail($sformatf("rcv: %s must be dropped, but it left as %s", cut_name, seen));
+      return;
+    end
+    if (cut_ends > 1 || cut_seen.size() != cut_words || odd != cut_odd || abort != cut_abort) begin
+      fail($sformatf("rcv: %s left as %s, expected %0d words with rcv_odd %b, rcv_abort %b", cut_name, seen, cut_words,
+                     cut_odd, cut_abort));
+      return;
+    end
+    for (int i = 0; i < cut_arrived; i++) begin
+      if (cut_seen[i / 2][8 * (i % 2) +: 8] != cut_frame.data[i]) begin
+        fail($sformatf("rcv: %s has byte %0d %02h, expected %02h", cut_name, i, cut_seen[i / 2][8 * (i % 2) +: 8],
+                       cut_frame.data[i]));
+        return;
+      end
+    end
+    cut_seen.delete();
+    checks++;
+  endfunction
+
   initial begin : copy_monitor
     copy_buffer.delete();
     forever begin
@@ -1046,6 +1083,7 @@ module rpr_ringlet_tb;
           if (copy_buffer.size() < 20) copy_gap_in_ten = 1;
         end
         copy_last_word_core = core_cycle;
+        if (cut_name != "") cut_word(rcv_data, rcv_last, rcv_odd, rcv_abort);
         if (rcv_last && rcv_odd) begin
           copy_buffer.push_back(rcv_data[7:0]);
         end else begin
@@ -2301,6 +2339,79 @@ module rpr_ringlet_tb;
     end
   endtask
 
+  // One copied frame ended at a boundary around its decision word, alone on the line. Frames of 18 to 20 bytes are
+  // dropped. Longer ones leave with the abort on the word of the last byte for the end or abort code, and on the word
+  // after it with rcv_odd low for an idle.
+  task automatic cut_case(input int kind, input int arrived);
+    rlt_frame f;
+    f = make_rx_frame((kind == CUT_IDLE) ? arrived + pick(1, 8) : arrived, pick(0, 3), 1);
+    f.cut_kind = kind;
+    case (kind)
+      CUT_IDLE: begin
+        f.cut_at = arrived;
+        cut_name = $sformatf("%0d-byte copied frame cut by an idle after byte %0d", arrived, arrived - 1);
+      end
+      CUT_ABORT: cut_name = $sformatf("%0d-byte copied frame ended by the abort code", arrived);
+      default: cut_name = $sformatf("%0d-byte copied frame ended by the end code", arrived);
+    endcase
+    cut_frame = f;
+    cut_arrived = arrived;
+    cut_ends = 0;
+    cut_seen.delete();
+    cut_abort = kind != CUT_NONE || arrived < LENGTH_MIN;
+    cut_odd = 0;
+    if (arrived <= 20) begin
+      cut_words = 0;
+    end else if (kind == CUT_IDLE) begin
+      cut_words = arrived / 2 + 1;
+    end else begin
+      cut_words = (arrived + 1) / 2;
+      cut_odd = arrived % 2;
+    end
+
+    send_rx(f, pick(1, 3));
+    wait_rx_done();
+    repeat (60) @(negedge core_clk);
+    if (cut_words == 0 && cut_seen.size() > 0) begin
+      fail($sformatf("rcv: %s must be dropped, but %0d words left with no rcv_last", cut_name, cut_seen.size()));
+    end
+    if (cut_words > 0 && cut_ends == 0) begin
+      fail($sformatf("rcv: %s did not end on rcv_* (%0d words), expected %0d words with rcv_abort %b", cut_name,
+                     cut_seen.size(), cut_words, cut_abort));
+    end
+    cut_name = "";
+  endtask
+
+  // An idle after byte 17 to 22, and the end or abort code on byte 17 to 23. Only the 24-byte frame with the end code
+  // counts in CORE_COPIED, and the other 19 count in RX_ABORTS.
+  task automatic decision_cuts();
+    logic [31:0] copied_before;
+    logic [31:0] copied_after;
+    logic [31:0] aborts_before;
+    logic [31:0] aborts_after;
+    wait_rx_done();
+    repeat (100) @(negedge core_clk);
+    repeat (12) @(negedge ring_clk);
+    reg_read(REG_CORE_COPIED, copied_before);
+    reg_read(REG_RX_ABORTS, aborts_before);
+
+    for (int arrived = 18; arrived <= 23; arrived++) cut_case(CUT_IDLE, arrived);
+    for (int arrived = 18; arrived <= 24; arrived++) cut_case(CUT_NONE, arrived);
+    for (int arrived = 18; arrived <= 24; arrived++) cut_case(CUT_ABORT, arrived);
+
+    repeat (12) @(negedge ring_clk);
+    reg_read(REG_CORE_COPIED, copied_after);
+    reg_read(REG_RX_ABORTS, aborts_after);
+    if (16'(copied_after - copied_before) != 16'd1) begin
+      fail($sformatf("CORE_COPIED went from %0d to %0d over the decision-word cuts, expected one more", copied_before,
+                     copied_after));
+    end
+    if (16'(aborts_after - aborts_before) != 16'd19) begin
+      fail($sformatf("RX_ABORTS went from %0d to %0d over the decision-word cuts, expected 19 more", aborts_before,
+                     aborts_after));
+    end
+  endtask
+
   task automatic test_receive();
     logic [31:0] word;
     bring_up();
@@ -2326,6 +2437,7 @@ module rpr_ringlet_tb;
     read_all_counters();
 
     fair_fifo_full();
+    decision_cuts();
   endtask
 
 
