@@ -44,7 +44,8 @@ proc spare_spot {x y column row} {
 
 # CELLS
 # Every input of a spare is tied low by a tie cell of its own, so that a fix
-# opens one short tie net, and the outputs stay open.
+# opens one short tie net, and the outputs stay open. The net's name differs
+# from the tie cell's, since a Verilog netlist can't hold both.
 set made {}
 foreach {region x_um y_um} $spare_clusters {
   set x [expr {round($x_um * $dbu)}]
@@ -62,7 +63,7 @@ foreach {region x_um y_um} $spare_clusters {
         incr next($region)
         set inst [odb::dbInst_create $block_db $master $name]
         set tie_inst [odb::dbInst_create $block_db $tie ${name}_tie]
-        set net [odb::dbNet_create $block_db ${name}_tie]
+        set net [odb::dbNet_create $block_db ${name}_low]
         [$tie_inst findITerm L_LO] connect $net
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
