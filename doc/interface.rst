@@ -1883,6 +1883,10 @@ output that changes "after edge k" is first seen by edge k + 1. The figures
 were measured in simulations of the whole block at the nominal periods over
 random phases of all the clocks (600 to 1000 phases for the internal events,
 12 to 100 for each access boundary), and each was traced through the RTL.
+The release edge R of the power-on and out-of-service sequences and the
+edges counted from it are derived from the steps below and hold for every
+phase, because the phases that give the ends of those ranges are too rare for
+random phases to find.
 Where a figure is a range over phases, an access at its upper bound always
 sees the released behaviour and one before its lower bound never does.
 
@@ -1915,7 +1919,7 @@ core edge after transmit edge 19,
 and ``s_axis_send`` rises after core edge R + 2. With ``tx_clk`` at 12.86 ns,
 transmit edge 19 comes 232.5 to 243.3 ns after ``por_n`` rises, so R is 20 in
 every phase when ``core_clk`` is slower than 15.15 ns, and above 20 in every
-phase when it is faster than 13.74 ns.
+phase when it is faster than 13.73 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1934,8 +1938,8 @@ phase when it is faster than 13.74 ns.
      - 23 to 25
      - 25 to 27
    * - 13
-     - 22 or 23
-     - 24 or 25
+     - 21 to 23
+     - 23 to 25
    * - 14
      - 20 to 22
      - 22 to 24
@@ -2131,11 +2135,20 @@ Out-of-service restart
 The reference is ring edge 0, the edge that samples byte 0 of the write that
 clears bit N of OOS_REQ, with ringlet N out of service and an idle master.
 The top core domain takes the new value at core edge 95 or 96 and opens the
-gates one clock later. The transmit side sees the open gate at transmit edge
-66 or 67 and reports 16 gated cycles later, at transmit edge 83 or 84. The
-top core domain then releases the partition's requests at core edge R, 126
-to 128. The ringlet is in service from R + 1, ``s_axis_send`` rises after
-R + 2, and ``rcv_*`` and ``fair_*`` are unmasked after R + 65.
+gates one clock later, at core edge G. The transmit side sees the open gate at
+transmit edge 66 or 67 and reports 16 gated cycles later, at transmit edge 83
+or 84. The top core domain then releases the partition's requests at core
+edge R, 126 to 129. The ringlet is in service from R + 1, ``s_axis_send``
+rises after R + 2, and ``rcv_*`` and ``fair_*`` are unmasked after R + 65.
+
+The gate enable passes a two-flop synchronizer in ``tx_clk``, so the report
+comes 18 transmit periods after the first transmit edge that follows core
+edge G. That is 231.5 to 244.3 ns, or 26.62 to 28.10 core periods, after G.
+As after power-on, R = k + 3 with k the first core edge after the report, so
+k lies from G + 27 to G + 29 and R from G + 30 to G + 32 over the phases of
+``tx_clk``. G is 96, or 97 when core edge 1 comes within 0.06 ns of ring
+edge 0. R is 129 only with G at 97 and the report in the first 0.88 ns after
+core edge 125.
 
 .. list-table::
    :header-rows: 1
@@ -2147,12 +2160,12 @@ R + 2, and ``rcv_*`` and ``fair_*`` are unmasked after R + 65.
      - before
    * - ``s_axis_send``
      - the four bits of ringlet N first 1
-     - after core edge 128 to 130
+     - after core edge 128 to 131
      - 0
    * - ``s_axis_*``
      - frame to ringlet N stored and sent
      - first beat taken at the edge at which its ``s_axis_send`` bit first
-       rises (128 to 130), or later
+       rises (128 to 131), or later
      - one edge earlier: discarded and counted in ADD_DISCARDS_Rn
    * - ``rN_rxd`` to ``rN_txd``
      - transit frame forwarded
@@ -2168,7 +2181,7 @@ R + 2, and ``rcv_*`` and ``fair_*`` are unmasked after R + 65.
      - 0000
    * - ``rcv_*`` of ringlet N
      - unmasked, copied frames reach ``m_axis`` again
-     - after core edge 191 to 193
+     - after core edge 191 to 194
      - a frame begun while masked is dropped
 
 The partition domains are ready after ring edge 30 to 33 (receive), 32

@@ -1814,7 +1814,7 @@ of its own ringlet. Nothing of the other three ringlets may be lost.
        phase, then each ringlet out of service and back, a 1616-byte frame
        exactly 512 periods after each restart, programmed values checked.
        After every restart the ringlet's four ``s_axis_send`` bits must
-       first be 1 after core edge 128 to 130, counted from the ring edge
+       first be 1 after core edge 128 to 131, counted from the ring edge
        that samples byte 0 of the OOS_REQ write.
    * - ``+test=resets +seed=4``
      - ``por_n`` in mid-traffic, then for each ringlet a short ``rN_los`` pulse

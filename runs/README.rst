@@ -504,6 +504,14 @@ the run had the figure but it was not kept.
      - not run
      - not run
      - not run
+   * - restart-edge
+     - bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Top hold before ``mac-cts1`` is with ideal clocks into the SRAM data pins,
 which the clock tree stage repairs. The top's overflow is the global
@@ -512,7 +520,8 @@ global router's count of edges over capacity, and the DRC count is the
 detailed router's, both from the route run before each final run. The
 partition's "0" after routing is the global router's overflow in tracks.
 Run ringlet-r22 is synthesis alone, with 31,314 cells. Run bench-seed-sweep
-is the own benches' tests over seeds 1 to 30 on the release 1.1 RTL, with no
+is the own benches' tests over seeds 1 to 30 on the release 1.1 RTL, and run
+restart-edge the top benches against the derived restart edges, both with no
 layout.
 
 Records:
@@ -590,5 +599,7 @@ Records:
   benches and of the two extra benches with seeds 1 to 30, the three bench
   fixes it led to, the two design faults it found and a restart edge
   outside the specification's measured range
+* ``restart-edge.rst``: restart-edge, the out-of-service release edge
+  derived from its steps, and the benches checking the derived range
 
 Not yet done: the kit's density deck.

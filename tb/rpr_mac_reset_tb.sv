@@ -1283,7 +1283,7 @@ module rpr_mac_reset_tb;
         at_ns(zero_ns + 140.0 * core_period);
         if (round == 0) begin
           send_edge = edge_index(CLOCK_CORE, zero_ns, send_rise_ns[ringlet]);
-          expect_range($sformatf("s_axis_send of ringlet %0d first 1 after the restart", ringlet), send_edge, 128, 130);
+          expect_range($sformatf("s_axis_send of ringlet %0d first 1 after the restart", ringlet), send_edge, 128, 131);
           if (send_any_rise_ns[ringlet] != send_rise_ns[ringlet]) board.fail($sformatf("s_axis_send bits of ringlet %0d rose apart", ringlet));
           widen(send_low, send_high, send_edge);
         end else if (edge_index(CLOCK_CORE, zero_ns, send_rise_ns[ringlet]) != send_edge) begin

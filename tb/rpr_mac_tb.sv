@@ -1415,8 +1415,8 @@ module rpr_mac_tb;
     #1.0;
     if (send_rise_edge[n] < 0) begin
       board.fail($sformatf("s_axis_send of ringlet %0d not all 1 140 core edges after the restart write", n));
-    end else if (send_rise_edge[n] - restart_edge < 128 || send_rise_edge[n] - restart_edge > 130) begin
-      board.fail($sformatf("s_axis_send of ringlet %0d first 1 after the restart at core edge %0d, expected 128 to 130", n,
+    end else if (send_rise_edge[n] - restart_edge < 128 || send_rise_edge[n] - restart_edge > 131) begin
+      board.fail($sformatf("s_axis_send of ringlet %0d first 1 after the restart at core edge %0d, expected 128 to 131", n,
                            send_rise_edge[n] - restart_edge));
     end else begin
       $display("ringlet %0d restart: s_axis_send all 1 after core edge %0d of the OOS_REQ write", n, send_rise_edge[n] - restart_edge);
