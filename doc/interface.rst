@@ -1993,8 +1993,8 @@ phase when it is faster than 13.73 ns.
      - edge 28 or earlier: not forwarded
    * - ``rN_rxd`` to ``m_axis_*``
      - copied frame delivered
-     - byte 0 at receive edge 44 or later (boundary 42 to 44)
-     - edge 41 or earlier: dropped without a count
+     - byte 0 at receive edge 43 or later (boundary 41 to 43)
+     - edge 40 or earlier: dropped without a count
    * - ``rN_txd``
      - frames may start
      - transmit domain loaded after transmit edge 28 to 31
