@@ -1996,3 +1996,31 @@ freeze, each for a failing run:
 * The add buffer sends a descriptor once its length word is read, in place of
   waiting for three fetched words and twelve credits, which had left add
   frames of one region two or three idle bytes apart (``+test=workload``).
+
+Changes after the freeze
+------------------------
+
+Two faults found after the freeze changed the partition's RTL. Each change
+was made for a run that fails on ``0450d07`` and passes after it, and the
+freeze now stands at the second commit, ``82dc40f``. The top's RTL is
+unchanged.
+
+* ``cc736ad``: a copied frame cut by an idle right after its byte 19 left on
+  ``rcv_*`` as 20 bytes and an aborted empty word, where the interface drops
+  copied frames of 18 to 20 bytes (the directed cases of ``+test=receive``,
+  and seeds 9, 20 and 28 of the seed sweep). ``rlt_rx_parse`` wrote the
+  decision entry before it could see the idle. Copy entries now leave it one
+  receive clock later, and the decision entry loses its copy flag when the cut
+  follows. The copy path's timing at the pins and the power-on boundary of
+  delivery on ``m_axis`` moved by that clock, and the interface says so. At
+  the top the fault showed only as one count too many in RCV_DROPS_Rn, since
+  the top drops an aborted frame.
+* ``82dc40f``: a transmit reset held 22 to 31 ns, within the input limits,
+  could leave a stray ``add_credit`` pulse after its release, because the core
+  side stopped giving credits only when the staging link had seen the reset
+  (``+test=resets`` seeds 1, 10, 23 and 30 of the sweep). The transmit reset
+  now reaches the core clock through a reset synchronizer of its own, and no
+  credit is given from its first edge until its release.
+
+Releases 1.0 and 1.0.1 have both faults, since their receive parse and credit
+logic are the same.
