@@ -93,6 +93,13 @@ reason = "raw reset requests from the top, released through each domain's reset 
 
 [[crossing]]
 scheme = "reset"
+from = ["u_tx_reset.stage2_q"]
+to = ["u_tx.u_tx_reset_core.stage1_q", "u_tx.u_tx_reset_core.stage2_q"]
+modes = ["func"]
+reason = "the synchronized transmit reset stops the add staging's credit pulses in the core clock at once, and is released there through a reset synchronizer of its own"
+
+[[crossing]]
+scheme = "reset"
 from = ["ring_rst_n"]
 to = ["*.u_answer_rst.stage1_q", "*.u_answer_rst.stage2_q"]
 modes = ["func"]
