@@ -874,7 +874,7 @@ module rpr_mac_reset_tb;
       copy_line = (setting + 3) % 4;
       take_below = 27; take_from = 31;
       forward_below = 28; forward_from = 31;
-      copy_below = 41; copy_from = 44;
+      copy_below = 40; copy_from = 43;
       for (int round = 0; round < 4 && !board.failed; round++) begin
         tb_frame take_frame, forward_frame, copy_frame, add_frame;
         int take_edge, forward_edge, copy_edge, taken_edge, count;
