@@ -512,6 +512,14 @@ the run had the figure but it was not kept.
      - not run
      - not run
      - not run
+   * - reset-bench-copy-boundary
+     - bench, seeds 1 to 30
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Top hold before ``mac-cts1`` is with ideal clocks into the SRAM data pins,
 which the clock tree stage repairs. The top's overflow is the global
@@ -521,8 +529,9 @@ detailed router's, both from the route run before each final run. The
 partition's "0" after routing is the global router's overflow in tracks.
 Run ringlet-r22 is synthesis alone, with 31,314 cells. Run bench-seed-sweep
 is the own benches' tests over seeds 1 to 30 on the release 1.1 RTL, and run
-restart-edge the top benches against the derived restart edges, both with no
-layout.
+restart-edge the top benches against the derived restart edges, and run
+reset-bench-copy-boundary the reset bench against the power-on copy
+boundary, all with no layout.
 
 Records:
 
@@ -601,5 +610,8 @@ Records:
   outside the specification's measured range
 * ``restart-edge.rst``: restart-edge, the out-of-service release edge
   derived from its steps, and the benches checking the derived range
+* ``reset-bench-copy-boundary.rst``: reset-bench-copy-boundary, the reset
+  bench's power-on copy boundary moved to the specification's, and the first
+  add credits after power-on and a restart derived and measured
 
 Not yet done: the kit's density deck.
