@@ -5,22 +5,155 @@ Integration notes
 We deliver ``rpr_mac`` as a hard block in IHP SG13G2. It holds four copies of
 the hardened partition ``rpr_ringlet`` (R0, MY, R0, MY from south to north)
 and 18 SRAMs, routes signals on Metal1 to TopMetal1 and carries its supply on
-TopMetal2. The die is 2649.12 um by 3833.16 um (layout mac-closure, rebuilt and
-signed off in run mac-signoff-release). Release 1.1 grows it to 2800.32 um by
-3795.36 um (10,628,223 um²), with each partition 2724.96 um by 650 um
-(1,771,224 um²) to hold its fourth staging region, as derived in the plan
-under "Release 1.1 outlines". These are the placed outlines of its RTL
-freeze; its routed layout is still to come. The framers of the two rings sit at pads west and east of the block and the
-packet switch to the south, so the ringlet ports are on the west and east
-edges, the client streams on the south edge and the register ring on the north
-edge.
+TopMetal2. In release 1.1 the die is 2800.32 um by 3795.36 um
+(10,628,223 um²) and each partition 2724.96 um by 650 um (1,771,224 um²), as
+derived in the plan under "Release 1.1 outlines". The pins and supply straps
+below are read from the routed top layout of release 1.1. The framers of the
+two rings sit at pads west and east of the block and the packet switch to the
+south, so the ringlet ports are on the west and east edges, the client streams
+on the south edge and the register ring on the north edge.
 
-Port names, widths and meanings are in the interface specification. The block
-is not signed off: its sign-off ends OPEN on the mutant check alone, while the
-partition is signed off (release 1.0, in the release note). Figures below name
-the run that gave them: the release runs ringlet-signoff-release and
-mac-signoff-release, and the flat run flat-release on their databases, all
-from ``make signoff`` in a clean clone of commit ``0848445``.
+Port names, widths and meanings are in the interface specification. Release
+1.1 is not signed off yet at either level. In release 1.0.1 the partition was
+signed off and the block's sign-off ended OPEN on the mutant check alone (see
+the release note). Until the sign-off runs of release 1.1 are made, the
+timing, IR-drop and parasitic figures below are those of release 1.0.1, and
+each says so. Release 1.0.1 kept the layout of release 1.0, so they come from
+the release runs ringlet-signoff-release and mac-signoff-release and the flat
+run flat-release on their databases, all from ``make signoff`` in a clean
+clone of commit ``0848445``. The runs of release 1.0.1 (commit ``3bcd0d4``)
+rebuilt both layouts with the same timing figures.
+
+Changes from release 1.0.1
+==========================
+
+Release 1.1 gives classes A0 and A1 add regions of their own, so a held A1
+frame no longer delays A0 (design review, DR-13), and it carries spare cells
+at both levels for metal-only fixes. The chip must change the following:
+
+* The outline. The block and its partitions are wider, and the block is
+  shorter:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 24 38 38
+
+     * - outline
+       - release 1.0.1
+       - release 1.1
+     * - ``rpr_mac``
+       - 2649.12 um by 3833.16 um (10,154,501 um²)
+       - 2800.32 um by 3795.36 um (10,628,223 um²)
+     * - ``rpr_ringlet``
+       - 2573.76 um by 650 um (1,672,944 um²)
+       - 2724.96 um by 650 um (1,771,224 um²)
+
+* The pins. Every pin of release 1.0.1 keeps its edge, its layer and its
+  order within its group, but every group moves along its edge (positions
+  under "Placement and pins"). Four pins are added, ``s_axis_send[15:12]``,
+  after ``s_axis_tvalid`` at the end of the client group.
+* The supply. There are 50 VDD and 50 VSS TopMetal2 straps in place of 51 and
+  50, and they end at x = 2792.64 um in place of 2641.44 um ("Power").
+* The send bits. ``s_axis_send`` is 16 bits wide, and the meaning of the
+  twelve bits of release 1.0.1 changes (below).
+* The top registers. REGION_Rn has a third boundary and MAX_LEN_A1 is new
+  (below). Software that sets the regions or the largest frames must be
+  changed.
+
+``s_axis_send[4N+r]`` is 1 when region r of ringlet N can take a largest
+frame of its class, and region r holds the service class whose code
+(``s_axis_tuser``) is 3 - r. In release 1.0.1 classes A0 and A1 shared one
+region, and bit 3N + r served three regions (A, B and C):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - class (``s_axis_tuser``)
+     - region r
+     - bit, release 1.1
+     - bit, release 1.0.1
+   * - A0 (3)
+     - 0
+     - 4N
+     - 3N
+   * - A1 (2)
+     - 1
+     - 4N + 1
+     - 3N
+   * - B (1)
+     - 2
+     - 4N + 2
+     - 3N + 1
+   * - C (0)
+     - 3
+     - 4N + 3
+     - 3N + 2
+
+The bit is a register. It is 1 when the free words of the region less the
+words already reserved are at least W = ceil(M / 8) + 1, M being the largest
+frame of the region's class, after this cycle's reservation and frees, and
+while ringlet N is in service. A frame whose first beat is taken while its
+bit is 1, and that is no longer than M, is never discarded for space. The
+switch must therefore judge class A1 frames by their own bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - register
+     - release 1.0.1
+     - release 1.1
+   * - REGION_R0 to REGION_R3 (0x04 to 0x07)
+     - [8:0] region A words, [24:16] region B words, region C has
+       512 - A - B. Reset A 100, B 206 (C 206)
+     - [8:0] region A0 words, [18:10] region A1 words, [28:20] region B
+       words, region C has 512 - A0 - A1 - B. Reset A0 68, A1 36, B 204
+       (C 204)
+   * - MAX_LEN_AB (0x08)
+     - [10:0] largest class A frame, [26:16] largest class B frame
+     - [10:0] largest class A0 frame, [26:16] largest class B frame
+   * - MAX_LEN_A1 (0x0A)
+     - not present, the address answers status 11
+     - [10:0] largest class A1 frame in bytes, reset 256
+   * - ADD_DISCARDS_R0 to _R3 (0x10 to 0x13)
+     - frames discarded at ingress, at a flush or when the add stream
+       stopped inside a frame
+     - frames discarded at ingress, at a flush, and each frame stopped inside
+       when the add stream stopped, up to four at once (one per region)
+
+ID reads 0x5250_1001 in both releases, so software cannot tell them apart by
+it. At reset the largest frames take 65
+words for A0, 33 for A1 and 203 for B and C, 504 of the 512 words of a
+ringlet. With class A0 at 512 bytes and classes B and C at 1616, region A1
+can have at most 41 words, so an A1 frame can be at most 320 bytes. A larger
+A1 setting needs a smaller B or C setting. RCV_DROPS_Rn no longer counts a
+copied frame cut by an idle right after its byte 19. In release 1.0.1 the
+partition passed such a frame on with an abort, and the top dropped and
+counted it (plan, "Changes after the freeze").
+
+Timing and release edges that the chip team may rely on moved as follows
+(interface specification, "Timing at the pins" and "Reset release of the
+block"):
+
+* The partition passes a copied frame on one receive clock later, because it
+  now waits for the byte after byte 19. At the partition's pins the first
+  ``rcv_valid`` comes after the 6th or 7th core edge after the receive edge
+  that samples byte 19, in place of the 5th or 6th, and copied frames reach
+  ``m_axis`` correspondingly later.
+* After power-on a copied frame reaches ``m_axis`` if its byte 0 is sampled
+  at receive edge 43 or later (boundary 41 to 43), in place of edge 44
+  (boundary 42 to 44).
+* After an out-of-service restart the four ``s_axis_send`` bits of the
+  ringlet first rise after core edge 128 to 131 in place of 128 to 130, and
+  its copied frames reach ``m_axis`` again after core edge 191 to 194 in
+  place of 191 to 193. Both are counted from the ring edge that samples byte
+  0 of the write that clears the ringlet's OOS_REQ bit.
+
+For a chip that uses the partition's own views, ``add_credit`` grows to
+``add_credit[3:0]``, one bit per staging region (``add_region`` 0 A0, 1 A1,
+2 B, 3 C). ``add_credit[3]`` follows ``add_valid`` on the partition's south
+edge at 2365.44 um.
 
 Placement and pins
 ==================
@@ -70,61 +203,120 @@ the north edge, next to the ring master. Pins are on Metal3 on the west and
 east edges and on Metal4 on the north and south edges, two tracks apart. The
 order is in the abstract and in the pin order file of the hand-off, which
 ``scripts/pin_order.py`` writes from the routed DEF. The top floorplan check
-found every pin on its side in the release run.
+found every pin on its side in the release 1.0.1 runs.
 
 From release 1.1 on, the order within each group is that of release 1.0.1,
-so the chip's wiring to the block keeps its order. Every pin of release 1.0.1
-keeps its edge and its order, and a group moves along its edge only as far as
-the new die scales it. The pins that release 1.1 adds, ``s_axis_send[15:12]``,
-follow ``s_axis_tvalid`` at the end of the client group. In the placed layout
-of release 1.1 (2800.32 um by 3795.36 um) they stand at 982.08 um to
-984.96 um from the south-west corner, and the client group starts at
-894.72 um (846.24 um in release 1.0.1). The hand-off's pin order check
-compares the hand-off with release 1.0.1's order and lists the added pins.
+so the chip's wiring to the block keeps its order. Each group moves along its
+edge by the rule given in the plan under "Pins". Positions are pin centres from
+the south-west corner along the edge (x on the south and north edges, y on the
+west and east edges):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 27 27
+
+   * - edge
+     - group
+     - release 1.1
+     - release 1.0.1
+   * - south
+     - client, ``s_axis_send[0]`` to ``s_axis_tvalid``, then
+       ``s_axis_send[15:12]``
+     - 894.72 um to 984.96 um
+     - 846.24 um to 932.64 um
+   * - south
+     - ``core_clk``, ``por_n``, ``tx_clk``
+     - 1417.92 um to 1419.84 um
+     - 1342.56 um to 1344.48 um
+   * - south
+     - ``m_axis_*``
+     - 1580.64 um to 1653.60 um
+     - 1495.20 um to 1568.16 um
+   * - south
+     - test and scan
+     - 2076.96 um to 2116.32 um
+     - 1964.64 um to 2004.00 um
+   * - west
+     - receive of ringlet 0
+     - 1257.48 um to 1266.72 um
+     - 1269.66 um to 1278.90 um
+   * - west
+     - transmit of ringlet 1
+     - 1926.96 um to 1935.36 um
+     - 1945.86 um to 1954.26 um
+   * - west
+     - receive of ringlet 2
+     - 2619.54 um to 2628.78 um
+     - 2645.58 um to 2654.82 um
+   * - west
+     - transmit of ringlet 3
+     - 3289.44 um to 3297.84 um
+     - 3321.78 um to 3330.18 um
+   * - east
+     - transmit of ringlet 0
+     - 1245.72 um to 1254.12 um
+     - 1257.90 um to 1266.30 um
+   * - east
+     - receive of ringlet 1
+     - 1938.72 um to 1947.96 um
+     - 1957.62 um to 1966.86 um
+   * - east
+     - transmit of ringlet 2
+     - 2608.20 um to 2616.60 um
+     - 2633.82 um to 2642.22 um
+   * - east
+     - receive of ringlet 3
+     - 3300.78 um to 3310.02 um
+     - 3333.54 um to 3342.78 um
+   * - north
+     - ``ring_clk``, ``rr_in_*``, ``rr_out_*``
+     - 1442.88 um to 1460.16 um
+     - 1366.56 um to 1383.84 um
+
+The added pins ``s_axis_send[12]`` to ``[15]`` stand at 982.08 um to
+984.96 um, right after ``s_axis_tvalid`` at 981.12 um. The pin order check
+compares a layout with release 1.0.1's table. On the routed top of release
+1.1 it passes and lists exactly these four pins as added. ``make
+check-handoff-pins`` runs it on the hand-off's pin order.
 
 Power
 =====
 
 The block's supply pins are its TopMetal2 straps. They run east to west across
 the whole core, 4.0 um wide, VDD and VSS alternating every 37.8 um, so each net
-repeats at a pitch of 75.6 um. There are 51 VDD straps (the first centred at
-y = 30.24 um) and 50 VSS straps (the first at y = 68.04 um), each from
-x = 7.68 um to 2641.44 um. The abstract adds five shorter TopMetal2 pieces
-between x = 712.8 um and 2087.24 um. Below them the top has Metal1 rails and
-TopMetal1 straps in close VDD and VSS pairs at a pitch of 76.58 um, and each
-partition has Metal1 rails, Metal5 straps over its SRAMs and TopMetal1 straps.
+repeats at a pitch of 75.6 um. In release 1.1 there are 50 VDD straps (the
+first centred at y = 30.24 um) and 50 VSS straps (the first at y = 68.04 um),
+each from x = 7.68 um to 2792.64 um. Release 1.0.1 had 51 VDD and 50 VSS
+straps with the same first centres, each from x = 7.68 um to 2641.44 um.
+Five shorter TopMetal2 pieces, two of VDD and three of VSS, lie between
+x = 712.35 um and 2238.95 um and are part of the supply pins as well (712.8 um
+to 2087.24 um in release 1.0.1). Below them the top has Metal1 rails and
+TopMetal1 straps in close VDD and VSS pairs at a pitch of 76.53 um (76.58 um
+in release 1.0.1), and each partition has Metal1 rails, Metal5 straps over
+its SRAMs and TopMetal1 straps.
 
 The chip's core ring must meet every TopMetal2 strap at its west and east ends.
-The static IR-drop analysis of sign-off took ideal supplies at 150 VDD and 148
-VSS points: both ends of every full-length TopMetal2 strap (x = 8.68 um and
-2640.44 um) and both ends of each full-length TopMetal1 strap at the south and
-north core edges. The abstract gives only the TopMetal2 straps as pins. A chip
-that feeds the TopMetal2 ends alone therefore feeds fewer points than sign-off
-assumed, and must then check the drop again with the block's GDS. The points
-are written from the routed DEF by ``scripts/feed_points.py`` (``make
-feed-points``) whenever the die changes.
+The static IR-drop analysis of release 1.0.1's sign-off took ideal supplies at
+150 VDD and 148 VSS points: both ends of every full-length TopMetal2 strap
+(x = 8.68 um and 2640.44 um) and both ends of each full-length TopMetal1 strap
+at the south and north core edges. The abstract gives only the TopMetal2
+straps as pins. A chip that feeds the TopMetal2 ends alone therefore feeds
+fewer points than sign-off assumed, and must then check the drop again with
+the block's GDS. The points are written from the routed DEF by
+``scripts/feed_points.py`` (``make feed-points``) whenever the die changes.
+On the routed layout of release 1.1 the script gives 150 VDD and 150 VSS
+points, those on TopMetal2 at x = 8.68 um and 2791.64 um.
 
 We split the static IR-drop limit of 3% per rail between the levels, because
 their drops add. Each partition keeps 2.0% and the top 1.0%, counted from the
 TopMetal2 straps. The chip must deliver the supply to the straps within its
 own budget.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 27 27
-
-   * - level
-     - share
-     - worst static drop, VDD / VSS
-     - run
-   * - ``rpr_ringlet``
-     - 2.0%
-     - 0.051% / 0.048%
-     - ringlet-signoff-release
-   * - ``rpr_mac`` (own grid)
-     - 1.0%
-     - 0.263% / 0.246%
-     - mac-signoff-release
+In release 1.0.1 the worst static drop, VDD / VSS, was 0.051% / 0.048% in the
+partition (ringlet-signoff-release) and 0.263% / 0.246% in the top's own grid
+(mac-signoff-release). The release 1.0.1 runs read 0.054% on the partition's
+VDD (ringlet-signoff-101), because the partition's power came from its own
+boundary bench from then on.
 
 Routing over the block
 ======================
@@ -180,62 +372,95 @@ at the block pin, as the block's own constraints do.
 
 For balancing the chip's clock trees, each clock enters at one pin and reaches
 its registers after the insertion delays below, measured from the pin to every
-register clock pin inside the partitions and the top. The figures are from the
-flat run flat-release on the databases of ringlet-signoff-release and
-mac-signoff-release, without derates, and ``scripts/clock_targets.tcl`` makes
+register clock pin inside the partitions and the top. The entry pins moved
+with their groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - clock
+     - edge, layer
+     - entry pin, release 1.1
+     - entry pin, release 1.0.1
+   * - ``core_clk``
+     - south, Metal4
+     - x = 1417.92 um
+     - x = 1342.56 um
+   * - ``tx_clk``
+     - south, Metal4
+     - x = 1419.84 um
+     - x = 1344.48 um
+   * - ``ring_clk``
+     - north, Metal4
+     - x = 1442.88 um
+     - x = 1366.56 um
+   * - ``r0_rx_clk``
+     - west, Metal3
+     - y = 1258.32 um
+     - y = 1270.50 um
+   * - ``r1_rx_clk``
+     - east, Metal3
+     - y = 1939.56 um
+     - y = 1958.46 um
+   * - ``r2_rx_clk``
+     - west, Metal3
+     - y = 2620.38 um
+     - y = 2646.42 um
+   * - ``r3_rx_clk``
+     - east, Metal3
+     - y = 3301.62 um
+     - y = 3334.38 um
+
+The insertion and skew figures are those of release 1.0.1, from the flat run
+flat-release on the databases of ringlet-signoff-release and
+mac-signoff-release, without derates. ``scripts/clock_targets.tcl`` makes
 them again (``make check-clock-targets``). The slow corner is 1.08 V and
 125 C, the fast corner 1.32 V and -40 C.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 18 18 20
+   :widths: 20 26 26 28
 
    * - clock
-     - entry pin (layer, position)
      - insertion, slow (ns)
      - insertion, fast (ns)
      - skew, slow / fast (ns)
    * - ``core_clk``
-     - south, Metal4, x = 1342.56 um
      - 1.85 to 2.18
      - 0.78 to 0.94
      - 0.33 / 0.17
    * - ``tx_clk``
-     - south, Metal4, x = 1344.48 um
      - 1.78 to 2.25
      - 0.72 to 0.95
      - 0.46 / 0.23
    * - ``ring_clk``
-     - north, Metal4, x = 1366.56 um
      - 1.63 to 1.96
      - 0.80 to 0.93
      - 0.33 / 0.13
    * - ``r0_rx_clk``
-     - west, Metal3, y = 1270.50 um
      - 0.66 to 0.70
      - 0.30 to 0.33
      - 0.04 / 0.03
    * - ``r1_rx_clk``
-     - east, Metal3, y = 1958.46 um
      - 0.66 to 0.70
      - 0.30 to 0.33
      - 0.04 / 0.03
    * - ``r2_rx_clk``
-     - west, Metal3, y = 2646.42 um
      - 0.67 to 0.70
      - 0.30 to 0.33
      - 0.04 / 0.03
    * - ``r3_rx_clk``
-     - east, Metal3, y = 3334.38 um
      - 0.66 to 0.70
      - 0.30 to 0.33
      - 0.04 / 0.03
 
 The client and register ring budgets count from the mean clock arrival at the
-port registers, which sign-off gives as 2.114 ns for ``core_clk`` and
-1.841 ns for ``ring_clk`` at the slow corner, and 0.891 ns and 0.867 ns at the
-fast corner (mac-signoff-release). The hand-off constraints refer these
-budgets to the clock pin of one port register by ``-reference_pin``.
+port registers. Release 1.0.1's sign-off gave these as 2.114 ns for
+``core_clk`` and 1.841 ns for ``ring_clk`` at the slow corner, and 0.891 ns
+and 0.867 ns at the fast corner (mac-signoff-release). The hand-off
+constraints refer these budgets to the clock pin of one port register by
+``-reference_pin``.
 
 Resets and their release
 ========================
@@ -244,9 +469,9 @@ Resets and their release
 running clocks. Hold it low for at least two ``ring_clk`` periods (80 ns) with
 ``core_clk``, ``tx_clk`` and ``ring_clk`` running. Each domain then leaves reset
 on the second edge of its own clock after ``por_n`` rises, and the ring node
-loads each domain with its reset values. The release of every domain met
-recovery and removal at both corners in the flat run flat-release, and the
-figures by domain are in the reset results.
+loads each domain with its reset values. In release 1.0.1 the release of
+every domain met recovery and removal at both corners (flat run flat-release),
+and the figures by domain are in the reset results.
 
 ``rN_los`` high holds ringlet N's receive domain in reset. It may rise and fall
 at any time. It passes a two-flop synchronizer in ``core_clk`` before it
@@ -277,8 +502,9 @@ Constraints by mode
 
 There are two modes, each with its own SDC. Both use 5% derates on cell and
 net delays, early and late, with ``sg13g2_buf_4`` drivers and 10 fF loads on
-all ports, and set a hold uncertainty of 0.05 ns on every clock. The sign-off
-run mac-signoff-release found 30 exceptions in the top, each with its reason.
+all ports, and set a hold uncertainty of 0.05 ns on every clock. The
+constraints of release 1.1 are those of release 1.0.1, whose sign-off run
+mac-signoff-release found 30 exceptions in the top, each with its reason.
 
 ``func`` holds ``test_mode`` and ``scan_en`` at 0 by case analysis, so that the
 reset synchronizers and clock gates are timed on their functional inputs. Its
@@ -380,10 +606,12 @@ Each budget is the time left outside the block, at the block pins.
      - asynchronous
      - none
 
-All port paths met these budgets in mac-signoff-release. The worst output setup
-was +1.751 ns (``scan_out[1]``, slow corner) and the worst output hold
-+0.234 ns (``m_axis_tdata[39]``, fast corner). The port registers of
-``core_clk`` lie within 0.068 ns of their mean arrival at the slow corner.
+The constraints take the added ``s_axis_send[15:12]`` with the other client
+outputs (``s_axis_send[*]``), so they have the client budget. In release
+1.0.1 all port paths met these budgets (mac-signoff-release). Its worst output
+setup was +1.751 ns (``scan_out[1]``, slow corner) and its worst output hold
++0.234 ns (``m_axis_tdata[39]``, fast corner). Its port registers of
+``core_clk`` lay within 0.068 ns of their mean arrival at the slow corner.
 
 Scan
 ====
@@ -398,6 +626,80 @@ run all clock ports at 25 MHz. In ``test_mode`` the domains' resets come from
 ``por_n`` and the clock gates are open, so shifting resets no flop. In ``func``
 tie ``test_mode`` and ``scan_en`` to 0. Chain lengths are given with the
 stitched netlist.
+
+Spare cells
+===========
+
+From release 1.1 both levels carry spare cells for metal-only fixes, 360 in
+each partition and 480 in the top, so 1,920 in the block. They come in kits of
+ten: two inverters (``sg13g2_inv_2``), a buffer (``sg13g2_buf_2``), two NAND2,
+two NOR2 (``_2``), an AOI21 (``sg13g2_a21oi_2``), a MUX2 (``sg13g2_mux2_2``)
+and a scan flop (``sg13g2_sdfrbpq_1``). A partition has one cluster in each
+of its receive, core, transmit and add regions. The top has four clusters
+evenly along the centre line of each logic band, the south band below the
+SRAM rows and the north band between the SRAM rows and the partition stack.
+Each cluster of a level gets the same number of kits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 8 8 8 10 8
+
+   * - region
+     - inv
+     - buf
+     - nand2
+     - nor2
+     - a21oi
+     - mux2
+     - sdfrbpq
+     - all
+   * - each of the 4 in a partition
+     - 18
+     - 9
+     - 18
+     - 18
+     - 9
+     - 9
+     - 9
+     - 90
+   * - each of the 2 top bands
+     - 48
+     - 24
+     - 48
+     - 48
+     - 24
+     - 24
+     - 24
+     - 240
+
+The routed layouts of release 1.1 hold these counts by region and kind.
+Spares are named ``spare_REGION_NNN_KIND``. Every input of a spare is tied
+low by a ``sg13g2_tielo`` of its own (``spare_REGION_NNN_KIND_tie``) on the
+net ``spare_REGION_NNN_KIND_low``, and every output is open, so a spare flop
+is held in reset with its clock low. Gates and tie cells are dont_touch.
+Flops are left free, because the clock tree builder stops at a dont_touch
+flop. The spares are added after the scan stitch, so no spare flop is in a
+scan chain and the chain lengths do not count them.
+
+A metal-only fix uses them as follows:
+
+* We pick the spare of the needed kind nearest to the cells of the fault, in
+  the cluster of the fault's region. The routed DEF gives every spare's
+  place, and the name gives its kind.
+* Each input that the fix uses is taken off the spare's tie net and connected
+  to the fix's net. The inputs it leaves unused stay on the tie, and the tie
+  cell stays in place, so no cell is added or moved. A spare flop's clock pin
+  goes to the nearest leaf net of its new clock and its reset pin to that
+  domain's reset. That adds a load to the clock tree, so skew and hold are
+  timed again.
+* The changed nets are routed again incrementally on the final database, and
+  fill and the GDS are made again. Only metal and via layers change. The whole
+  sign-off runs again on the patched layout.
+
+``make spare-counts`` counts each level's spares by region and kind in its
+routed layout, its final and hand-off netlists and its GDS. Every netlist must
+hold the same spares with the same cells, the GDS must hold each cell at its
+place, and no spare may stand in a scan chain.
 
 Hand-off views
 ==============
@@ -440,9 +742,9 @@ kept in the repository.
 The SPEF files come from OpenROAD's extractor with the kit's pattern rules
 and the via resistances of the kit's technology LEF, as sign-off's do. Their
 capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast corner
-in the unit line of each file, so a reader must honour ``*C_UNIT``. Timed on
-the hand-off netlist with the functional SDC, the slow-corner file gives the
-top a worst setup slack of +0.618 ns (``core_clk``, from
+in the unit line of each file, so a reader must honour ``*C_UNIT``. In release
+1.0.1, timed on the hand-off netlist with the functional SDC, the slow-corner
+file gives the top a worst setup slack of +0.618 ns (``core_clk``, from
 ``u_axis_in.ring_q[1]`` to ``u_axis_in.headroom_q[21]``), the same as
 sign-off in mac-signoff-release (run handoff-parasitics). The hand-off folder
 of release 1.0 was extracted by the router instead, with about 4% more
@@ -484,9 +786,8 @@ Bring-up
    them. Each region must hold one largest frame of its class, as given under
    "Top registers" in the interface specification.
 #. Write CORE_CTRL, then start client traffic, sending a frame to region r of
-   ringlet N only while ``s_axis_send[4N+r]`` is 1. Release 1.1 keeps classes
-   A0 and A1 in regions of their own, so the twelve send bits of release
-   1.0.1 (3N + r) change meaning and four bits are new.
+   ringlet N only while ``s_axis_send[4N+r]`` is 1. Region r holds the class
+   whose code is 3 - r, as under "Changes from release 1.0.1".
 
 A write that answers 00 is delivered to its domain. A write that answers 01
 was not done and must be repeated once the domain is loaded.
@@ -511,5 +812,10 @@ Restart
    has then been reloaded, and the partition's counters start again at 0.
 
 Every frame whose first byte reaches the ringlet's pins 512 or more of its
-clock periods after the restart is forwarded. The bench results of stopping
-and restarting each ringlet are in the reset results.
+clock periods after the restart is forwarded. Counted from the ring edge that
+samples byte 0 of the write that clears bit N, the four ``s_axis_send`` bits
+of ringlet N first rise after core edge 128 to 131. A client frame whose
+first beat is taken at the edge at which its bit first rises, or later, is
+stored and sent, and one taken earlier is discarded and counted in
+ADD_DISCARDS_Rn. The bench results of stopping and restarting each ringlet
+are in the reset results.
