@@ -137,11 +137,13 @@ check-floorplan-rpr_ringlet: $(BUILD)/rpr_ringlet/global.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/rpr_ringlet/global.def --settings flow/rpr_ringlet/setup.tcl
 
 # SUPPLY FEED POINTS
-# The top's sign-off configuration takes its feed points from the routed DEF.
+# Both sign-off configurations take their feed points from the top's routed
+# DEF, the partition's from the vias that feed its straps.
 # They are written again, and committed, whenever the die changes size.
 .PHONY: feed-points
 feed-points: $(BUILD)/rpr_mac/final.odb
-	python3 scripts/feed_points.py --def $(BUILD)/rpr_mac/final.def --config signoff/rpr_mac.toml
+	python3 scripts/feed_points.py --def $(BUILD)/rpr_mac/final.def --config signoff/rpr_mac.toml \
+	  --partition-config signoff/rpr_ringlet.toml --partition-lef $(BUILD)/rpr_ringlet/views/rpr_ringlet.lef
 
 # The top's routed layout, measured against its floorplan targets. An earlier
 # stage can stand in (MAC_FLOORPLAN_STAGE=place).

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Writes the supply feed points of the top's sign-off configuration from its routed DEF."""
+"""Writes the supply feed points of the top's sign-off configuration from its routed DEF.
+
+With --partition-config it also writes the partition's: the vias by which
+the top feeds a partition's TopMetal1 straps from its TopMetal2 straps, in
+the partition's own coordinates, taken for each net from the copy whose
+feeds stop furthest from its south or north edge."""
 
 import argparse
 import re
@@ -30,6 +35,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--inset", type=float, default=1.0, help="um inside each strap end")
     parser.add_argument("--slack", type=float, default=5.0, help="um that a full strap may stop short of the core edge")
+    parser.add_argument("--partition-config", help="the partition's sign-off configuration")
+    parser.add_argument("--partition-lef", help="the partition's abstract, for its size")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -58,15 +65,59 @@ def main():
         lines.append("]")
     lines.append(END)
 
-    config = open(args.config).read()
+    write_between_markers(args.config, lines)
+    if args.partition_config:
+        if not args.partition_lef:
+            raise SystemExit("feed points: --partition-config needs --partition-lef")
+        write_between_markers(args.partition_config, partition_lines(text, dbu, args))
+    return 0
+
+
+def write_between_markers(path, lines):
+    config = open(path).read()
     if config.count(BEGIN) != 1 or config.count(END) != 1:
-        raise SystemExit(f"feed points: {args.config} needs one '{BEGIN}' and one '{END}' line")
+        raise SystemExit(f"feed points: {path} needs one '{BEGIN}' and one '{END}' line")
     head, rest = config.split(BEGIN + "\n", 1)
     _, tail = rest.split(END + "\n", 1)
-    open(args.config, "w").write(head + "\n".join(lines) + "\n" + tail)
+    open(path, "w").write(head + "\n".join(lines) + "\n" + tail)
     count = sum(line.count("TopMetal") for line in lines)
-    print(f"feed points: {count} points written to {args.config}")
-    return 0
+    print(f"feed points: {count} points written to {path}")
+
+
+def partition_lines(text, dbu, args):
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", open(args.partition_lef).read(), re.M)
+    if size is None:
+        raise SystemExit(f"feed points: no SIZE in {args.partition_lef}")
+    width, height = (round(float(value) * dbu) for value in size.groups())
+    copies = re.findall(r"^\s+- (\S+) rpr_ringlet \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M)
+    if not copies:
+        raise SystemExit("feed points: no partition in the DEF")
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M).group(1)
+    lines = [BEGIN, f"# Written by scripts/feed_points.py from {args.def_file}: 'make feed-points'.", "[power]"]
+    for net in ("VDD", "VSS"):
+        entry = re.search(rf"^\s+- {net} (.*?);\s*$", section, re.S | re.M)
+        vias = [(int(x), int(y)) for x, y in re.findall(r"\( (\d+) (\d+) \) via6_7_\S+", entry.group(1))]
+        worst = None
+        for name, x0, y0, orient in copies:
+            x0, y0 = int(x0), int(y0)
+            if orient not in ("N", "FN"):
+                raise SystemExit(f"feed points: {name} at {orient}, which this script does not read")
+            points = sorted({((x0 + width - x) if orient == "FN" else (x - x0), y - y0)
+                             for x, y in vias if x0 <= x <= x0 + width and y0 <= y <= y0 + height})
+            if not points:
+                raise SystemExit(f"feed points: no feed via over {name} on {net}")
+            rows = [y for _, y in points]
+            gap = max(min(rows), height - max(rows))
+            if worst is None or gap > worst[0]:
+                worst = (gap, name, points)
+        gap, name, points = worst
+        lines.append(f"# {net}: {name}, whose feeds stop {gap / dbu:.2f} um from an edge")
+        lines.append(f"sources.{net} = [")
+        for index in range(0, len(points), 5):
+            lines.append("  " + " ".join(f'["TopMetal1", {x / dbu:.2f}, {y / dbu:.2f}],' for x, y in points[index:index + 5]))
+        lines.append("]")
+    lines.append(END)
+    return lines
 
 
 if __name__ == "__main__":

@@ -16,108 +16,108 @@ gds = "build/rpr_mac/final.gds"
 # Written by scripts/feed_points.py from build/rpr_mac/final.def: 'make feed-points'.
 [power]
 sources.VDD = [
-  ["TopMetal2", 8.68, 30.24], ["TopMetal2", 2640.44, 30.24], ["TopMetal2", 8.68, 105.84],
-  ["TopMetal2", 2640.44, 105.84], ["TopMetal2", 8.68, 181.44], ["TopMetal2", 2640.44, 181.44],
-  ["TopMetal2", 8.68, 257.04], ["TopMetal2", 2640.44, 257.04], ["TopMetal2", 8.68, 332.64],
-  ["TopMetal2", 2640.44, 332.64], ["TopMetal2", 8.68, 408.24], ["TopMetal2", 2640.44, 408.24],
-  ["TopMetal2", 8.68, 483.84], ["TopMetal2", 2640.44, 483.84], ["TopMetal2", 8.68, 559.44],
-  ["TopMetal2", 2640.44, 559.44], ["TopMetal2", 8.68, 635.04], ["TopMetal2", 2640.44, 635.04],
-  ["TopMetal2", 8.68, 710.64], ["TopMetal2", 2640.44, 710.64], ["TopMetal2", 8.68, 786.24],
-  ["TopMetal2", 2640.44, 786.24], ["TopMetal2", 8.68, 861.84], ["TopMetal2", 2640.44, 861.84],
-  ["TopMetal2", 8.68, 937.44], ["TopMetal2", 2640.44, 937.44], ["TopMetal2", 8.68, 1013.04],
-  ["TopMetal2", 2640.44, 1013.04], ["TopMetal2", 8.68, 1088.64], ["TopMetal2", 2640.44, 1088.64],
-  ["TopMetal2", 8.68, 1164.24], ["TopMetal2", 2640.44, 1164.24], ["TopMetal2", 8.68, 1239.84],
-  ["TopMetal2", 2640.44, 1239.84], ["TopMetal2", 8.68, 1315.44], ["TopMetal2", 2640.44, 1315.44],
-  ["TopMetal2", 8.68, 1391.04], ["TopMetal2", 2640.44, 1391.04], ["TopMetal2", 8.68, 1466.64],
-  ["TopMetal2", 2640.44, 1466.64], ["TopMetal2", 8.68, 1542.24], ["TopMetal2", 2640.44, 1542.24],
-  ["TopMetal2", 8.68, 1617.84], ["TopMetal2", 2640.44, 1617.84], ["TopMetal2", 8.68, 1693.44],
-  ["TopMetal2", 2640.44, 1693.44], ["TopMetal2", 8.68, 1769.04], ["TopMetal2", 2640.44, 1769.04],
-  ["TopMetal2", 8.68, 1844.64], ["TopMetal2", 2640.44, 1844.64], ["TopMetal2", 8.68, 1920.24],
-  ["TopMetal2", 2640.44, 1920.24], ["TopMetal2", 8.68, 1995.84], ["TopMetal2", 2640.44, 1995.84],
-  ["TopMetal2", 8.68, 2071.44], ["TopMetal2", 2640.44, 2071.44], ["TopMetal2", 8.68, 2147.04],
-  ["TopMetal2", 2640.44, 2147.04], ["TopMetal2", 8.68, 2222.64], ["TopMetal2", 2640.44, 2222.64],
-  ["TopMetal2", 8.68, 2298.24], ["TopMetal2", 2640.44, 2298.24], ["TopMetal2", 8.68, 2373.84],
-  ["TopMetal2", 2640.44, 2373.84], ["TopMetal2", 8.68, 2449.44], ["TopMetal2", 2640.44, 2449.44],
-  ["TopMetal2", 8.68, 2525.04], ["TopMetal2", 2640.44, 2525.04], ["TopMetal2", 8.68, 2600.64],
-  ["TopMetal2", 2640.44, 2600.64], ["TopMetal2", 8.68, 2676.24], ["TopMetal2", 2640.44, 2676.24],
-  ["TopMetal2", 8.68, 2751.84], ["TopMetal2", 2640.44, 2751.84], ["TopMetal2", 8.68, 2827.44],
-  ["TopMetal2", 2640.44, 2827.44], ["TopMetal2", 8.68, 2903.04], ["TopMetal2", 2640.44, 2903.04],
-  ["TopMetal2", 8.68, 2978.64], ["TopMetal2", 2640.44, 2978.64], ["TopMetal2", 8.68, 3054.24],
-  ["TopMetal2", 2640.44, 3054.24], ["TopMetal2", 8.68, 3129.84], ["TopMetal2", 2640.44, 3129.84],
-  ["TopMetal2", 8.68, 3205.44], ["TopMetal2", 2640.44, 3205.44], ["TopMetal2", 8.68, 3281.04],
-  ["TopMetal2", 2640.44, 3281.04], ["TopMetal2", 8.68, 3356.64], ["TopMetal2", 2640.44, 3356.64],
-  ["TopMetal2", 8.68, 3432.24], ["TopMetal2", 2640.44, 3432.24], ["TopMetal2", 8.68, 3507.84],
-  ["TopMetal2", 2640.44, 3507.84], ["TopMetal2", 8.68, 3583.44], ["TopMetal2", 2640.44, 3583.44],
-  ["TopMetal2", 8.68, 3659.04], ["TopMetal2", 2640.44, 3659.04], ["TopMetal2", 8.68, 3734.64],
-  ["TopMetal2", 2640.44, 3734.64], ["TopMetal2", 8.68, 3810.24], ["TopMetal2", 2640.44, 3810.24],
-  ["TopMetal1", 18.48, 15.49], ["TopMetal1", 18.48, 3824.99], ["TopMetal1", 95.06, 15.49],
-  ["TopMetal1", 95.06, 3824.99], ["TopMetal1", 171.64, 15.49], ["TopMetal1", 171.64, 3824.99],
-  ["TopMetal1", 248.22, 15.49], ["TopMetal1", 248.22, 3824.99], ["TopMetal1", 324.80, 15.49],
-  ["TopMetal1", 324.80, 3824.99], ["TopMetal1", 401.38, 15.49], ["TopMetal1", 401.38, 3824.99],
-  ["TopMetal1", 477.96, 15.49], ["TopMetal1", 477.96, 3824.99], ["TopMetal1", 554.54, 15.49],
-  ["TopMetal1", 554.54, 3824.99], ["TopMetal1", 631.12, 15.49], ["TopMetal1", 631.12, 3824.99],
-  ["TopMetal1", 707.70, 15.49], ["TopMetal1", 707.70, 3824.99], ["TopMetal1", 784.28, 15.49],
-  ["TopMetal1", 784.28, 3824.99], ["TopMetal1", 860.86, 15.49], ["TopMetal1", 860.86, 3824.99],
-  ["TopMetal1", 937.44, 15.49], ["TopMetal1", 937.44, 3824.99], ["TopMetal1", 1014.02, 15.49],
-  ["TopMetal1", 1014.02, 3824.99], ["TopMetal1", 1090.60, 15.49], ["TopMetal1", 1090.60, 3824.99],
-  ["TopMetal1", 1167.18, 15.49], ["TopMetal1", 1167.18, 3824.99], ["TopMetal1", 2086.14, 15.49],
-  ["TopMetal1", 2086.14, 3824.99], ["TopMetal1", 2162.72, 15.49], ["TopMetal1", 2162.72, 3824.99],
-  ["TopMetal1", 2239.30, 15.49], ["TopMetal1", 2239.30, 3824.99], ["TopMetal1", 2315.88, 15.49],
-  ["TopMetal1", 2315.88, 3824.99], ["TopMetal1", 2392.46, 15.49], ["TopMetal1", 2392.46, 3824.99],
-  ["TopMetal1", 2469.04, 15.49], ["TopMetal1", 2469.04, 3824.99], ["TopMetal1", 2545.62, 15.49],
-  ["TopMetal1", 2545.62, 3824.99], ["TopMetal1", 2622.20, 15.49], ["TopMetal1", 2622.20, 3824.99],
+  ["TopMetal2", 8.68, 30.24], ["TopMetal2", 2791.64, 30.24], ["TopMetal2", 8.68, 105.84],
+  ["TopMetal2", 2791.64, 105.84], ["TopMetal2", 8.68, 181.44], ["TopMetal2", 2791.64, 181.44],
+  ["TopMetal2", 8.68, 257.04], ["TopMetal2", 2791.64, 257.04], ["TopMetal2", 8.68, 332.64],
+  ["TopMetal2", 2791.64, 332.64], ["TopMetal2", 8.68, 408.24], ["TopMetal2", 2791.64, 408.24],
+  ["TopMetal2", 8.68, 483.84], ["TopMetal2", 2791.64, 483.84], ["TopMetal2", 8.68, 559.44],
+  ["TopMetal2", 2791.64, 559.44], ["TopMetal2", 8.68, 635.04], ["TopMetal2", 2791.64, 635.04],
+  ["TopMetal2", 8.68, 710.64], ["TopMetal2", 2791.64, 710.64], ["TopMetal2", 8.68, 786.24],
+  ["TopMetal2", 2791.64, 786.24], ["TopMetal2", 8.68, 861.84], ["TopMetal2", 2791.64, 861.84],
+  ["TopMetal2", 8.68, 937.44], ["TopMetal2", 2791.64, 937.44], ["TopMetal2", 8.68, 1013.04],
+  ["TopMetal2", 2791.64, 1013.04], ["TopMetal2", 8.68, 1088.64], ["TopMetal2", 2791.64, 1088.64],
+  ["TopMetal2", 8.68, 1164.24], ["TopMetal2", 2791.64, 1164.24], ["TopMetal2", 8.68, 1239.84],
+  ["TopMetal2", 2791.64, 1239.84], ["TopMetal2", 8.68, 1315.44], ["TopMetal2", 2791.64, 1315.44],
+  ["TopMetal2", 8.68, 1391.04], ["TopMetal2", 2791.64, 1391.04], ["TopMetal2", 8.68, 1466.64],
+  ["TopMetal2", 2791.64, 1466.64], ["TopMetal2", 8.68, 1542.24], ["TopMetal2", 2791.64, 1542.24],
+  ["TopMetal2", 8.68, 1617.84], ["TopMetal2", 2791.64, 1617.84], ["TopMetal2", 8.68, 1693.44],
+  ["TopMetal2", 2791.64, 1693.44], ["TopMetal2", 8.68, 1769.04], ["TopMetal2", 2791.64, 1769.04],
+  ["TopMetal2", 8.68, 1844.64], ["TopMetal2", 2791.64, 1844.64], ["TopMetal2", 8.68, 1920.24],
+  ["TopMetal2", 2791.64, 1920.24], ["TopMetal2", 8.68, 1995.84], ["TopMetal2", 2791.64, 1995.84],
+  ["TopMetal2", 8.68, 2071.44], ["TopMetal2", 2791.64, 2071.44], ["TopMetal2", 8.68, 2147.04],
+  ["TopMetal2", 2791.64, 2147.04], ["TopMetal2", 8.68, 2222.64], ["TopMetal2", 2791.64, 2222.64],
+  ["TopMetal2", 8.68, 2298.24], ["TopMetal2", 2791.64, 2298.24], ["TopMetal2", 8.68, 2373.84],
+  ["TopMetal2", 2791.64, 2373.84], ["TopMetal2", 8.68, 2449.44], ["TopMetal2", 2791.64, 2449.44],
+  ["TopMetal2", 8.68, 2525.04], ["TopMetal2", 2791.64, 2525.04], ["TopMetal2", 8.68, 2600.64],
+  ["TopMetal2", 2791.64, 2600.64], ["TopMetal2", 8.68, 2676.24], ["TopMetal2", 2791.64, 2676.24],
+  ["TopMetal2", 8.68, 2751.84], ["TopMetal2", 2791.64, 2751.84], ["TopMetal2", 8.68, 2827.44],
+  ["TopMetal2", 2791.64, 2827.44], ["TopMetal2", 8.68, 2903.04], ["TopMetal2", 2791.64, 2903.04],
+  ["TopMetal2", 8.68, 2978.64], ["TopMetal2", 2791.64, 2978.64], ["TopMetal2", 8.68, 3054.24],
+  ["TopMetal2", 2791.64, 3054.24], ["TopMetal2", 8.68, 3129.84], ["TopMetal2", 2791.64, 3129.84],
+  ["TopMetal2", 8.68, 3205.44], ["TopMetal2", 2791.64, 3205.44], ["TopMetal2", 8.68, 3281.04],
+  ["TopMetal2", 2791.64, 3281.04], ["TopMetal2", 8.68, 3356.64], ["TopMetal2", 2791.64, 3356.64],
+  ["TopMetal2", 8.68, 3432.24], ["TopMetal2", 2791.64, 3432.24], ["TopMetal2", 8.68, 3507.84],
+  ["TopMetal2", 2791.64, 3507.84], ["TopMetal2", 8.68, 3583.44], ["TopMetal2", 2791.64, 3583.44],
+  ["TopMetal2", 8.68, 3659.04], ["TopMetal2", 2791.64, 3659.04], ["TopMetal2", 8.68, 3734.64],
+  ["TopMetal2", 2791.64, 3734.64], ["TopMetal1", 18.48, 15.49], ["TopMetal1", 18.48, 3787.19],
+  ["TopMetal1", 95.01, 15.49], ["TopMetal1", 95.01, 3787.19], ["TopMetal1", 171.54, 15.49],
+  ["TopMetal1", 171.54, 3787.19], ["TopMetal1", 248.07, 15.49], ["TopMetal1", 248.07, 3787.19],
+  ["TopMetal1", 324.60, 15.49], ["TopMetal1", 324.60, 3787.19], ["TopMetal1", 401.13, 15.49],
+  ["TopMetal1", 401.13, 3787.19], ["TopMetal1", 477.66, 15.49], ["TopMetal1", 477.66, 3787.19],
+  ["TopMetal1", 554.19, 15.49], ["TopMetal1", 554.19, 3787.19], ["TopMetal1", 630.72, 15.49],
+  ["TopMetal1", 630.72, 3787.19], ["TopMetal1", 707.25, 15.49], ["TopMetal1", 707.25, 3787.19],
+  ["TopMetal1", 783.78, 15.49], ["TopMetal1", 783.78, 3787.19], ["TopMetal1", 860.31, 15.49],
+  ["TopMetal1", 860.31, 3787.19], ["TopMetal1", 936.84, 15.49], ["TopMetal1", 936.84, 3787.19],
+  ["TopMetal1", 1013.37, 15.49], ["TopMetal1", 1013.37, 3787.19], ["TopMetal1", 1089.90, 15.49],
+  ["TopMetal1", 1089.90, 3787.19], ["TopMetal1", 1166.43, 15.49], ["TopMetal1", 1166.43, 3787.19],
+  ["TopMetal1", 1242.96, 15.49], ["TopMetal1", 1242.96, 3787.19], ["TopMetal1", 2237.85, 15.49],
+  ["TopMetal1", 2237.85, 3787.19], ["TopMetal1", 2314.38, 15.49], ["TopMetal1", 2314.38, 3787.19],
+  ["TopMetal1", 2390.91, 15.49], ["TopMetal1", 2390.91, 3787.19], ["TopMetal1", 2467.44, 15.49],
+  ["TopMetal1", 2467.44, 3787.19], ["TopMetal1", 2543.97, 15.49], ["TopMetal1", 2543.97, 3787.19],
+  ["TopMetal1", 2620.50, 15.49], ["TopMetal1", 2620.50, 3787.19], ["TopMetal1", 2697.03, 15.49],
+  ["TopMetal1", 2697.03, 3787.19], ["TopMetal1", 2773.56, 15.49], ["TopMetal1", 2773.56, 3787.19],
 ]
 sources.VSS = [
-  ["TopMetal2", 8.68, 68.04], ["TopMetal2", 2640.44, 68.04], ["TopMetal2", 8.68, 143.64],
-  ["TopMetal2", 2640.44, 143.64], ["TopMetal2", 8.68, 219.24], ["TopMetal2", 2640.44, 219.24],
-  ["TopMetal2", 8.68, 294.84], ["TopMetal2", 2640.44, 294.84], ["TopMetal2", 8.68, 370.44],
-  ["TopMetal2", 2640.44, 370.44], ["TopMetal2", 8.68, 446.04], ["TopMetal2", 2640.44, 446.04],
-  ["TopMetal2", 8.68, 521.64], ["TopMetal2", 2640.44, 521.64], ["TopMetal2", 8.68, 597.24],
-  ["TopMetal2", 2640.44, 597.24], ["TopMetal2", 8.68, 672.84], ["TopMetal2", 2640.44, 672.84],
-  ["TopMetal2", 8.68, 748.44], ["TopMetal2", 2640.44, 748.44], ["TopMetal2", 8.68, 824.04],
-  ["TopMetal2", 2640.44, 824.04], ["TopMetal2", 8.68, 899.64], ["TopMetal2", 2640.44, 899.64],
-  ["TopMetal2", 8.68, 975.24], ["TopMetal2", 2640.44, 975.24], ["TopMetal2", 8.68, 1050.84],
-  ["TopMetal2", 2640.44, 1050.84], ["TopMetal2", 8.68, 1126.44], ["TopMetal2", 2640.44, 1126.44],
-  ["TopMetal2", 8.68, 1202.04], ["TopMetal2", 2640.44, 1202.04], ["TopMetal2", 8.68, 1277.64],
-  ["TopMetal2", 2640.44, 1277.64], ["TopMetal2", 8.68, 1353.24], ["TopMetal2", 2640.44, 1353.24],
-  ["TopMetal2", 8.68, 1428.84], ["TopMetal2", 2640.44, 1428.84], ["TopMetal2", 8.68, 1504.44],
-  ["TopMetal2", 2640.44, 1504.44], ["TopMetal2", 8.68, 1580.04], ["TopMetal2", 2640.44, 1580.04],
-  ["TopMetal2", 8.68, 1655.64], ["TopMetal2", 2640.44, 1655.64], ["TopMetal2", 8.68, 1731.24],
-  ["TopMetal2", 2640.44, 1731.24], ["TopMetal2", 8.68, 1806.84], ["TopMetal2", 2640.44, 1806.84],
-  ["TopMetal2", 8.68, 1882.44], ["TopMetal2", 2640.44, 1882.44], ["TopMetal2", 8.68, 1958.04],
-  ["TopMetal2", 2640.44, 1958.04], ["TopMetal2", 8.68, 2033.64], ["TopMetal2", 2640.44, 2033.64],
-  ["TopMetal2", 8.68, 2109.24], ["TopMetal2", 2640.44, 2109.24], ["TopMetal2", 8.68, 2184.84],
-  ["TopMetal2", 2640.44, 2184.84], ["TopMetal2", 8.68, 2260.44], ["TopMetal2", 2640.44, 2260.44],
-  ["TopMetal2", 8.68, 2336.04], ["TopMetal2", 2640.44, 2336.04], ["TopMetal2", 8.68, 2411.64],
-  ["TopMetal2", 2640.44, 2411.64], ["TopMetal2", 8.68, 2487.24], ["TopMetal2", 2640.44, 2487.24],
-  ["TopMetal2", 8.68, 2562.84], ["TopMetal2", 2640.44, 2562.84], ["TopMetal2", 8.68, 2638.44],
-  ["TopMetal2", 2640.44, 2638.44], ["TopMetal2", 8.68, 2714.04], ["TopMetal2", 2640.44, 2714.04],
-  ["TopMetal2", 8.68, 2789.64], ["TopMetal2", 2640.44, 2789.64], ["TopMetal2", 8.68, 2865.24],
-  ["TopMetal2", 2640.44, 2865.24], ["TopMetal2", 8.68, 2940.84], ["TopMetal2", 2640.44, 2940.84],
-  ["TopMetal2", 8.68, 3016.44], ["TopMetal2", 2640.44, 3016.44], ["TopMetal2", 8.68, 3092.04],
-  ["TopMetal2", 2640.44, 3092.04], ["TopMetal2", 8.68, 3167.64], ["TopMetal2", 2640.44, 3167.64],
-  ["TopMetal2", 8.68, 3243.24], ["TopMetal2", 2640.44, 3243.24], ["TopMetal2", 8.68, 3318.84],
-  ["TopMetal2", 2640.44, 3318.84], ["TopMetal2", 8.68, 3394.44], ["TopMetal2", 2640.44, 3394.44],
-  ["TopMetal2", 8.68, 3470.04], ["TopMetal2", 2640.44, 3470.04], ["TopMetal2", 8.68, 3545.64],
-  ["TopMetal2", 2640.44, 3545.64], ["TopMetal2", 8.68, 3621.24], ["TopMetal2", 2640.44, 3621.24],
-  ["TopMetal2", 8.68, 3696.84], ["TopMetal2", 2640.44, 3696.84], ["TopMetal2", 8.68, 3772.44],
-  ["TopMetal2", 2640.44, 3772.44], ["TopMetal1", 24.68, 11.71], ["TopMetal1", 24.68, 3821.21],
-  ["TopMetal1", 101.26, 11.71], ["TopMetal1", 101.26, 3821.21], ["TopMetal1", 177.84, 11.71],
-  ["TopMetal1", 177.84, 3821.21], ["TopMetal1", 254.42, 11.71], ["TopMetal1", 254.42, 3821.21],
-  ["TopMetal1", 331.00, 11.71], ["TopMetal1", 331.00, 3821.21], ["TopMetal1", 407.58, 11.71],
-  ["TopMetal1", 407.58, 3821.21], ["TopMetal1", 484.16, 11.71], ["TopMetal1", 484.16, 3821.21],
-  ["TopMetal1", 560.74, 11.71], ["TopMetal1", 560.74, 3821.21], ["TopMetal1", 637.32, 11.71],
-  ["TopMetal1", 637.32, 3821.21], ["TopMetal1", 713.90, 11.71], ["TopMetal1", 713.90, 3821.21],
-  ["TopMetal1", 1632.86, 11.71], ["TopMetal1", 1632.86, 3821.21], ["TopMetal1", 1709.44, 11.71],
-  ["TopMetal1", 1709.44, 3821.21], ["TopMetal1", 1786.02, 11.71], ["TopMetal1", 1786.02, 3821.21],
-  ["TopMetal1", 1862.60, 11.71], ["TopMetal1", 1862.60, 3821.21], ["TopMetal1", 1939.18, 11.71],
-  ["TopMetal1", 1939.18, 3821.21], ["TopMetal1", 2015.76, 11.71], ["TopMetal1", 2015.76, 3821.21],
-  ["TopMetal1", 2092.34, 11.71], ["TopMetal1", 2092.34, 3821.21], ["TopMetal1", 2168.92, 11.71],
-  ["TopMetal1", 2168.92, 3821.21], ["TopMetal1", 2245.50, 11.71], ["TopMetal1", 2245.50, 3821.21],
-  ["TopMetal1", 2322.08, 11.71], ["TopMetal1", 2322.08, 3821.21], ["TopMetal1", 2398.66, 11.71],
-  ["TopMetal1", 2398.66, 3821.21], ["TopMetal1", 2475.24, 11.71], ["TopMetal1", 2475.24, 3821.21],
-  ["TopMetal1", 2551.82, 11.71], ["TopMetal1", 2551.82, 3821.21], ["TopMetal1", 2628.40, 11.71],
-  ["TopMetal1", 2628.40, 3821.21],
+  ["TopMetal2", 8.68, 68.04], ["TopMetal2", 2791.64, 68.04], ["TopMetal2", 8.68, 143.64],
+  ["TopMetal2", 2791.64, 143.64], ["TopMetal2", 8.68, 219.24], ["TopMetal2", 2791.64, 219.24],
+  ["TopMetal2", 8.68, 294.84], ["TopMetal2", 2791.64, 294.84], ["TopMetal2", 8.68, 370.44],
+  ["TopMetal2", 2791.64, 370.44], ["TopMetal2", 8.68, 446.04], ["TopMetal2", 2791.64, 446.04],
+  ["TopMetal2", 8.68, 521.64], ["TopMetal2", 2791.64, 521.64], ["TopMetal2", 8.68, 597.24],
+  ["TopMetal2", 2791.64, 597.24], ["TopMetal2", 8.68, 672.84], ["TopMetal2", 2791.64, 672.84],
+  ["TopMetal2", 8.68, 748.44], ["TopMetal2", 2791.64, 748.44], ["TopMetal2", 8.68, 824.04],
+  ["TopMetal2", 2791.64, 824.04], ["TopMetal2", 8.68, 899.64], ["TopMetal2", 2791.64, 899.64],
+  ["TopMetal2", 8.68, 975.24], ["TopMetal2", 2791.64, 975.24], ["TopMetal2", 8.68, 1050.84],
+  ["TopMetal2", 2791.64, 1050.84], ["TopMetal2", 8.68, 1126.44], ["TopMetal2", 2791.64, 1126.44],
+  ["TopMetal2", 8.68, 1202.04], ["TopMetal2", 2791.64, 1202.04], ["TopMetal2", 8.68, 1277.64],
+  ["TopMetal2", 2791.64, 1277.64], ["TopMetal2", 8.68, 1353.24], ["TopMetal2", 2791.64, 1353.24],
+  ["TopMetal2", 8.68, 1428.84], ["TopMetal2", 2791.64, 1428.84], ["TopMetal2", 8.68, 1504.44],
+  ["TopMetal2", 2791.64, 1504.44], ["TopMetal2", 8.68, 1580.04], ["TopMetal2", 2791.64, 1580.04],
+  ["TopMetal2", 8.68, 1655.64], ["TopMetal2", 2791.64, 1655.64], ["TopMetal2", 8.68, 1731.24],
+  ["TopMetal2", 2791.64, 1731.24], ["TopMetal2", 8.68, 1806.84], ["TopMetal2", 2791.64, 1806.84],
+  ["TopMetal2", 8.68, 1882.44], ["TopMetal2", 2791.64, 1882.44], ["TopMetal2", 8.68, 1958.04],
+  ["TopMetal2", 2791.64, 1958.04], ["TopMetal2", 8.68, 2033.64], ["TopMetal2", 2791.64, 2033.64],
+  ["TopMetal2", 8.68, 2109.24], ["TopMetal2", 2791.64, 2109.24], ["TopMetal2", 8.68, 2184.84],
+  ["TopMetal2", 2791.64, 2184.84], ["TopMetal2", 8.68, 2260.44], ["TopMetal2", 2791.64, 2260.44],
+  ["TopMetal2", 8.68, 2336.04], ["TopMetal2", 2791.64, 2336.04], ["TopMetal2", 8.68, 2411.64],
+  ["TopMetal2", 2791.64, 2411.64], ["TopMetal2", 8.68, 2487.24], ["TopMetal2", 2791.64, 2487.24],
+  ["TopMetal2", 8.68, 2562.84], ["TopMetal2", 2791.64, 2562.84], ["TopMetal2", 8.68, 2638.44],
+  ["TopMetal2", 2791.64, 2638.44], ["TopMetal2", 8.68, 2714.04], ["TopMetal2", 2791.64, 2714.04],
+  ["TopMetal2", 8.68, 2789.64], ["TopMetal2", 2791.64, 2789.64], ["TopMetal2", 8.68, 2865.24],
+  ["TopMetal2", 2791.64, 2865.24], ["TopMetal2", 8.68, 2940.84], ["TopMetal2", 2791.64, 2940.84],
+  ["TopMetal2", 8.68, 3016.44], ["TopMetal2", 2791.64, 3016.44], ["TopMetal2", 8.68, 3092.04],
+  ["TopMetal2", 2791.64, 3092.04], ["TopMetal2", 8.68, 3167.64], ["TopMetal2", 2791.64, 3167.64],
+  ["TopMetal2", 8.68, 3243.24], ["TopMetal2", 2791.64, 3243.24], ["TopMetal2", 8.68, 3318.84],
+  ["TopMetal2", 2791.64, 3318.84], ["TopMetal2", 8.68, 3394.44], ["TopMetal2", 2791.64, 3394.44],
+  ["TopMetal2", 8.68, 3470.04], ["TopMetal2", 2791.64, 3470.04], ["TopMetal2", 8.68, 3545.64],
+  ["TopMetal2", 2791.64, 3545.64], ["TopMetal2", 8.68, 3621.24], ["TopMetal2", 2791.64, 3621.24],
+  ["TopMetal2", 8.68, 3696.84], ["TopMetal2", 2791.64, 3696.84], ["TopMetal2", 8.68, 3772.44],
+  ["TopMetal2", 2791.64, 3772.44], ["TopMetal1", 24.68, 11.71], ["TopMetal1", 24.68, 3783.41],
+  ["TopMetal1", 101.21, 11.71], ["TopMetal1", 101.21, 3783.41], ["TopMetal1", 177.74, 11.71],
+  ["TopMetal1", 177.74, 3783.41], ["TopMetal1", 254.27, 11.71], ["TopMetal1", 254.27, 3783.41],
+  ["TopMetal1", 330.80, 11.71], ["TopMetal1", 330.80, 3783.41], ["TopMetal1", 407.33, 11.71],
+  ["TopMetal1", 407.33, 3783.41], ["TopMetal1", 483.86, 11.71], ["TopMetal1", 483.86, 3783.41],
+  ["TopMetal1", 560.39, 11.71], ["TopMetal1", 560.39, 3783.41], ["TopMetal1", 636.92, 11.71],
+  ["TopMetal1", 636.92, 3783.41], ["TopMetal1", 713.45, 11.71], ["TopMetal1", 713.45, 3783.41],
+  ["TopMetal1", 1708.34, 11.71], ["TopMetal1", 1708.34, 3783.41], ["TopMetal1", 1784.87, 11.71],
+  ["TopMetal1", 1784.87, 3783.41], ["TopMetal1", 1861.40, 11.71], ["TopMetal1", 1861.40, 3783.41],
+  ["TopMetal1", 1937.93, 11.71], ["TopMetal1", 1937.93, 3783.41], ["TopMetal1", 2014.46, 11.71],
+  ["TopMetal1", 2014.46, 3783.41], ["TopMetal1", 2090.99, 11.71], ["TopMetal1", 2090.99, 3783.41],
+  ["TopMetal1", 2167.52, 11.71], ["TopMetal1", 2167.52, 3783.41], ["TopMetal1", 2244.05, 11.71],
+  ["TopMetal1", 2244.05, 3783.41], ["TopMetal1", 2320.58, 11.71], ["TopMetal1", 2320.58, 3783.41],
+  ["TopMetal1", 2397.11, 11.71], ["TopMetal1", 2397.11, 3783.41], ["TopMetal1", 2473.64, 11.71],
+  ["TopMetal1", 2473.64, 3783.41], ["TopMetal1", 2550.17, 11.71], ["TopMetal1", 2550.17, 3783.41],
+  ["TopMetal1", 2626.70, 11.71], ["TopMetal1", 2626.70, 3783.41], ["TopMetal1", 2703.23, 11.71],
+  ["TopMetal1", 2703.23, 3783.41], ["TopMetal1", 2779.76, 11.71], ["TopMetal1", 2779.76, 3783.41],
 ]
 # END FEED POINTS
 
