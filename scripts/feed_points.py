@@ -93,8 +93,20 @@ def partition_lines(text, dbu, args):
     if not copies:
         raise SystemExit("feed points: no partition in the DEF")
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M).group(1)
+    lef = open(args.partition_lef).read()
     lines = [BEGIN, f"# Written by scripts/feed_points.py from {args.def_file}: 'make feed-points'.", "[power]"]
     for net in ("VDD", "VSS"):
+        # Only vias on the partition's own straps feed it.
+        pin = re.search(rf"^\s*PIN {net}\b(.*?)^\s*END {net}\b", lef, re.S | re.M)
+        if pin is None:
+            raise SystemExit(f"feed points: no pin {net} in {args.partition_lef}")
+        straps = []
+        for layer, body in re.findall(r"LAYER (\S+) ;((?:\s*RECT[^;]*;)+)", pin.group(1)):
+            if layer == "TopMetal1":
+                for rect in re.findall(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", body):
+                    straps.append(tuple(round(float(value) * dbu) for value in rect))
+        if not straps:
+            raise SystemExit(f"feed points: pin {net} has no TopMetal1 shape in {args.partition_lef}")
         entry = re.search(rf"^\s+- {net} (.*?);\s*$", section, re.S | re.M)
         vias = [(int(x), int(y)) for x, y in re.findall(r"\( (\d+) (\d+) \) via6_7_\S+", entry.group(1))]
         worst = None
@@ -104,6 +116,8 @@ def partition_lines(text, dbu, args):
                 raise SystemExit(f"feed points: {name} at {orient}, which this script does not read")
             points = sorted({((x0 + width - x) if orient == "FN" else (x - x0), y - y0)
                              for x, y in vias if x0 <= x <= x0 + width and y0 <= y <= y0 + height})
+            points = [(x, y) for x, y in points
+                      if any(left <= x <= right and bottom <= y <= top for left, bottom, right, top in straps)]
             if not points:
                 raise SystemExit(f"feed points: no feed via over {name} on {net}")
             rows = [y for _, y in points]

@@ -177,199 +177,125 @@ min = 1000
 # BEGIN FEED POINTS
 # Written by scripts/feed_points.py from build/rpr_mac/final.def: 'make feed-points'.
 [power]
-# VDD: u_ringlet1, whose feeds stop 72.68 um from an edge
+# VDD: u_ringlet2, whose feeds stop 80.24 um from an edge
 sources.VDD = [
-  ["TopMetal1", 65.37, 48.12], ["TopMetal1", 65.37, 123.72], ["TopMetal1", 65.37, 199.32], ["TopMetal1", 65.37, 274.92], ["TopMetal1", 65.37, 350.52],
-  ["TopMetal1", 65.37, 426.12], ["TopMetal1", 65.37, 501.72], ["TopMetal1", 65.37, 577.32], ["TopMetal1", 77.28, 48.12], ["TopMetal1", 77.28, 123.72],
-  ["TopMetal1", 77.28, 199.32], ["TopMetal1", 77.28, 274.92], ["TopMetal1", 77.28, 350.52], ["TopMetal1", 77.28, 426.12], ["TopMetal1", 77.28, 501.72],
-  ["TopMetal1", 77.28, 577.32], ["TopMetal1", 141.90, 48.12], ["TopMetal1", 141.90, 123.72], ["TopMetal1", 141.90, 199.32], ["TopMetal1", 141.90, 274.92],
-  ["TopMetal1", 141.90, 350.52], ["TopMetal1", 141.90, 426.12], ["TopMetal1", 141.90, 501.72], ["TopMetal1", 141.90, 577.32], ["TopMetal1", 152.88, 48.12],
-  ["TopMetal1", 152.88, 123.72], ["TopMetal1", 152.88, 199.32], ["TopMetal1", 152.88, 274.92], ["TopMetal1", 152.88, 350.52], ["TopMetal1", 152.88, 426.12],
-  ["TopMetal1", 152.88, 501.72], ["TopMetal1", 152.88, 577.32], ["TopMetal1", 218.43, 48.12], ["TopMetal1", 218.43, 123.72], ["TopMetal1", 218.43, 199.32],
-  ["TopMetal1", 218.43, 274.92], ["TopMetal1", 218.43, 350.52], ["TopMetal1", 218.43, 426.12], ["TopMetal1", 218.43, 501.72], ["TopMetal1", 218.43, 577.32],
-  ["TopMetal1", 228.48, 48.12], ["TopMetal1", 228.48, 123.72], ["TopMetal1", 228.48, 199.32], ["TopMetal1", 228.48, 274.92], ["TopMetal1", 228.48, 350.52],
-  ["TopMetal1", 228.48, 426.12], ["TopMetal1", 228.48, 501.72], ["TopMetal1", 228.48, 577.32], ["TopMetal1", 294.96, 48.12], ["TopMetal1", 294.96, 123.72],
-  ["TopMetal1", 294.96, 199.32], ["TopMetal1", 294.96, 274.92], ["TopMetal1", 294.96, 350.52], ["TopMetal1", 294.96, 426.12], ["TopMetal1", 294.96, 501.72],
-  ["TopMetal1", 294.96, 577.32], ["TopMetal1", 304.08, 48.12], ["TopMetal1", 304.08, 123.72], ["TopMetal1", 304.08, 199.32], ["TopMetal1", 304.08, 274.92],
-  ["TopMetal1", 304.08, 350.52], ["TopMetal1", 304.08, 426.12], ["TopMetal1", 304.08, 501.72], ["TopMetal1", 304.08, 577.32], ["TopMetal1", 371.49, 48.12],
-  ["TopMetal1", 371.49, 123.72], ["TopMetal1", 371.49, 199.32], ["TopMetal1", 371.49, 274.92], ["TopMetal1", 371.49, 350.52], ["TopMetal1", 371.49, 426.12],
-  ["TopMetal1", 371.49, 501.72], ["TopMetal1", 371.49, 577.32], ["TopMetal1", 379.68, 48.12], ["TopMetal1", 379.68, 123.72], ["TopMetal1", 379.68, 199.32],
-  ["TopMetal1", 379.68, 274.92], ["TopMetal1", 379.68, 350.52], ["TopMetal1", 379.68, 426.12], ["TopMetal1", 379.68, 501.72], ["TopMetal1", 379.68, 577.32],
-  ["TopMetal1", 448.02, 48.12], ["TopMetal1", 448.02, 123.72], ["TopMetal1", 448.02, 199.32], ["TopMetal1", 448.02, 274.92], ["TopMetal1", 448.02, 350.52],
-  ["TopMetal1", 448.02, 426.12], ["TopMetal1", 448.02, 501.72], ["TopMetal1", 448.02, 577.32], ["TopMetal1", 455.28, 48.12], ["TopMetal1", 455.28, 123.72],
-  ["TopMetal1", 455.28, 199.32], ["TopMetal1", 455.28, 274.92], ["TopMetal1", 455.28, 350.52], ["TopMetal1", 455.28, 426.12], ["TopMetal1", 455.28, 501.72],
-  ["TopMetal1", 455.28, 577.32], ["TopMetal1", 524.55, 48.12], ["TopMetal1", 524.55, 123.72], ["TopMetal1", 524.55, 199.32], ["TopMetal1", 524.55, 274.92],
-  ["TopMetal1", 524.55, 350.52], ["TopMetal1", 524.55, 426.12], ["TopMetal1", 524.55, 501.72], ["TopMetal1", 524.55, 577.32], ["TopMetal1", 530.88, 48.12],
-  ["TopMetal1", 530.88, 123.72], ["TopMetal1", 530.88, 199.32], ["TopMetal1", 530.88, 274.92], ["TopMetal1", 530.88, 350.52], ["TopMetal1", 530.88, 426.12],
-  ["TopMetal1", 530.88, 501.72], ["TopMetal1", 530.88, 577.32], ["TopMetal1", 606.48, 48.12], ["TopMetal1", 606.48, 123.72], ["TopMetal1", 606.48, 199.32],
-  ["TopMetal1", 606.48, 274.92], ["TopMetal1", 606.48, 350.52], ["TopMetal1", 606.48, 426.12], ["TopMetal1", 606.48, 501.72], ["TopMetal1", 606.48, 577.32],
-  ["TopMetal1", 682.08, 48.12], ["TopMetal1", 682.08, 123.72], ["TopMetal1", 682.08, 199.32], ["TopMetal1", 682.08, 274.92], ["TopMetal1", 682.08, 350.52],
-  ["TopMetal1", 682.08, 426.12], ["TopMetal1", 682.08, 501.72], ["TopMetal1", 682.08, 577.32], ["TopMetal1", 757.68, 48.12], ["TopMetal1", 757.68, 123.72],
-  ["TopMetal1", 757.68, 199.32], ["TopMetal1", 757.68, 274.92], ["TopMetal1", 757.68, 350.52], ["TopMetal1", 757.68, 426.12], ["TopMetal1", 757.68, 501.72],
-  ["TopMetal1", 757.68, 577.32], ["TopMetal1", 833.28, 48.12], ["TopMetal1", 833.28, 123.72], ["TopMetal1", 833.28, 199.32], ["TopMetal1", 833.28, 274.92],
-  ["TopMetal1", 833.28, 350.52], ["TopMetal1", 833.28, 426.12], ["TopMetal1", 833.28, 501.72], ["TopMetal1", 833.28, 577.32], ["TopMetal1", 908.88, 48.12],
-  ["TopMetal1", 908.88, 123.72], ["TopMetal1", 908.88, 199.32], ["TopMetal1", 908.88, 274.92], ["TopMetal1", 908.88, 350.52], ["TopMetal1", 908.88, 426.12],
-  ["TopMetal1", 908.88, 501.72], ["TopMetal1", 908.88, 577.32], ["TopMetal1", 984.48, 48.12], ["TopMetal1", 984.48, 123.72], ["TopMetal1", 984.48, 199.32],
-  ["TopMetal1", 984.48, 274.92], ["TopMetal1", 984.48, 350.52], ["TopMetal1", 984.48, 426.12], ["TopMetal1", 984.48, 501.72], ["TopMetal1", 984.48, 577.32],
-  ["TopMetal1", 1060.08, 48.12], ["TopMetal1", 1060.08, 123.72], ["TopMetal1", 1060.08, 199.32], ["TopMetal1", 1060.08, 274.92], ["TopMetal1", 1060.08, 350.52],
-  ["TopMetal1", 1060.08, 426.12], ["TopMetal1", 1060.08, 501.72], ["TopMetal1", 1060.08, 577.32], ["TopMetal1", 1135.68, 48.12], ["TopMetal1", 1135.68, 123.72],
-  ["TopMetal1", 1135.68, 199.32], ["TopMetal1", 1135.68, 274.92], ["TopMetal1", 1135.68, 350.52], ["TopMetal1", 1135.68, 426.12], ["TopMetal1", 1135.68, 501.72],
-  ["TopMetal1", 1135.68, 577.32], ["TopMetal1", 1211.28, 48.12], ["TopMetal1", 1211.28, 123.72], ["TopMetal1", 1211.28, 199.32], ["TopMetal1", 1211.28, 274.92],
-  ["TopMetal1", 1211.28, 350.52], ["TopMetal1", 1211.28, 426.12], ["TopMetal1", 1211.28, 501.72], ["TopMetal1", 1211.28, 577.32], ["TopMetal1", 1286.88, 48.12],
-  ["TopMetal1", 1286.88, 123.72], ["TopMetal1", 1286.88, 199.32], ["TopMetal1", 1286.88, 274.92], ["TopMetal1", 1286.88, 350.52], ["TopMetal1", 1286.88, 426.12],
-  ["TopMetal1", 1286.88, 501.72], ["TopMetal1", 1286.88, 577.32], ["TopMetal1", 1362.48, 48.12], ["TopMetal1", 1362.48, 123.72], ["TopMetal1", 1362.48, 199.32],
-  ["TopMetal1", 1362.48, 274.92], ["TopMetal1", 1362.48, 350.52], ["TopMetal1", 1362.48, 426.12], ["TopMetal1", 1362.48, 501.72], ["TopMetal1", 1362.48, 577.32],
-  ["TopMetal1", 1438.08, 48.12], ["TopMetal1", 1438.08, 123.72], ["TopMetal1", 1438.08, 199.32], ["TopMetal1", 1438.08, 274.92], ["TopMetal1", 1438.08, 350.52],
-  ["TopMetal1", 1438.08, 426.12], ["TopMetal1", 1438.08, 501.72], ["TopMetal1", 1438.08, 577.32], ["TopMetal1", 1513.68, 48.12], ["TopMetal1", 1513.68, 123.72],
-  ["TopMetal1", 1513.68, 199.32], ["TopMetal1", 1513.68, 274.92], ["TopMetal1", 1513.68, 350.52], ["TopMetal1", 1513.68, 426.12], ["TopMetal1", 1513.68, 501.72],
-  ["TopMetal1", 1513.68, 577.32], ["TopMetal1", 1519.44, 48.12], ["TopMetal1", 1519.44, 123.72], ["TopMetal1", 1519.44, 199.32], ["TopMetal1", 1519.44, 274.92],
-  ["TopMetal1", 1519.44, 350.52], ["TopMetal1", 1519.44, 426.12], ["TopMetal1", 1519.44, 501.72], ["TopMetal1", 1519.44, 577.32], ["TopMetal1", 1589.28, 48.12],
-  ["TopMetal1", 1589.28, 123.72], ["TopMetal1", 1589.28, 199.32], ["TopMetal1", 1589.28, 274.92], ["TopMetal1", 1589.28, 350.52], ["TopMetal1", 1589.28, 426.12],
-  ["TopMetal1", 1589.28, 501.72], ["TopMetal1", 1589.28, 577.32], ["TopMetal1", 1595.97, 48.12], ["TopMetal1", 1595.97, 123.72], ["TopMetal1", 1595.97, 199.32],
-  ["TopMetal1", 1595.97, 274.92], ["TopMetal1", 1595.97, 350.52], ["TopMetal1", 1595.97, 426.12], ["TopMetal1", 1595.97, 501.72], ["TopMetal1", 1595.97, 577.32],
-  ["TopMetal1", 1664.88, 48.12], ["TopMetal1", 1664.88, 123.72], ["TopMetal1", 1664.88, 199.32], ["TopMetal1", 1664.88, 274.92], ["TopMetal1", 1664.88, 350.52],
-  ["TopMetal1", 1664.88, 426.12], ["TopMetal1", 1664.88, 501.72], ["TopMetal1", 1664.88, 577.32], ["TopMetal1", 1672.50, 48.12], ["TopMetal1", 1672.50, 123.72],
-  ["TopMetal1", 1672.50, 199.32], ["TopMetal1", 1672.50, 274.92], ["TopMetal1", 1672.50, 350.52], ["TopMetal1", 1672.50, 426.12], ["TopMetal1", 1672.50, 501.72],
-  ["TopMetal1", 1672.50, 577.32], ["TopMetal1", 1740.48, 48.12], ["TopMetal1", 1740.48, 123.72], ["TopMetal1", 1740.48, 199.32], ["TopMetal1", 1740.48, 274.92],
-  ["TopMetal1", 1740.48, 350.52], ["TopMetal1", 1740.48, 426.12], ["TopMetal1", 1740.48, 501.72], ["TopMetal1", 1740.48, 577.32], ["TopMetal1", 1749.03, 48.12],
-  ["TopMetal1", 1749.03, 123.72], ["TopMetal1", 1749.03, 199.32], ["TopMetal1", 1749.03, 274.92], ["TopMetal1", 1749.03, 350.52], ["TopMetal1", 1749.03, 426.12],
-  ["TopMetal1", 1749.03, 501.72], ["TopMetal1", 1749.03, 577.32], ["TopMetal1", 1816.08, 48.12], ["TopMetal1", 1816.08, 123.72], ["TopMetal1", 1816.08, 199.32],
-  ["TopMetal1", 1816.08, 274.92], ["TopMetal1", 1816.08, 350.52], ["TopMetal1", 1816.08, 426.12], ["TopMetal1", 1816.08, 501.72], ["TopMetal1", 1816.08, 577.32],
-  ["TopMetal1", 1825.56, 48.12], ["TopMetal1", 1825.56, 123.72], ["TopMetal1", 1825.56, 199.32], ["TopMetal1", 1825.56, 274.92], ["TopMetal1", 1825.56, 350.52],
-  ["TopMetal1", 1825.56, 426.12], ["TopMetal1", 1825.56, 501.72], ["TopMetal1", 1825.56, 577.32], ["TopMetal1", 1891.68, 48.12], ["TopMetal1", 1891.68, 123.72],
-  ["TopMetal1", 1891.68, 199.32], ["TopMetal1", 1891.68, 274.92], ["TopMetal1", 1891.68, 350.52], ["TopMetal1", 1891.68, 426.12], ["TopMetal1", 1891.68, 501.72],
-  ["TopMetal1", 1891.68, 577.32], ["TopMetal1", 1902.09, 48.12], ["TopMetal1", 1902.09, 123.72], ["TopMetal1", 1902.09, 199.32], ["TopMetal1", 1902.09, 274.92],
-  ["TopMetal1", 1902.09, 350.52], ["TopMetal1", 1902.09, 426.12], ["TopMetal1", 1902.09, 501.72], ["TopMetal1", 1902.09, 577.32], ["TopMetal1", 1967.28, 48.12],
-  ["TopMetal1", 1967.28, 123.72], ["TopMetal1", 1967.28, 199.32], ["TopMetal1", 1967.28, 274.92], ["TopMetal1", 1967.28, 350.52], ["TopMetal1", 1967.28, 426.12],
-  ["TopMetal1", 1967.28, 501.72], ["TopMetal1", 1967.28, 577.32], ["TopMetal1", 1978.62, 48.12], ["TopMetal1", 1978.62, 123.72], ["TopMetal1", 1978.62, 199.32],
-  ["TopMetal1", 1978.62, 274.92], ["TopMetal1", 1978.62, 350.52], ["TopMetal1", 1978.62, 426.12], ["TopMetal1", 1978.62, 501.72], ["TopMetal1", 1978.62, 577.32],
-  ["TopMetal1", 2042.88, 48.12], ["TopMetal1", 2042.88, 123.72], ["TopMetal1", 2042.88, 199.32], ["TopMetal1", 2042.88, 274.92], ["TopMetal1", 2042.88, 350.52],
-  ["TopMetal1", 2042.88, 426.12], ["TopMetal1", 2042.88, 501.72], ["TopMetal1", 2042.88, 577.32], ["TopMetal1", 2055.15, 48.12], ["TopMetal1", 2055.15, 123.72],
-  ["TopMetal1", 2055.15, 199.32], ["TopMetal1", 2055.15, 274.92], ["TopMetal1", 2055.15, 350.52], ["TopMetal1", 2055.15, 426.12], ["TopMetal1", 2055.15, 501.72],
-  ["TopMetal1", 2055.15, 577.32], ["TopMetal1", 2118.48, 48.12], ["TopMetal1", 2118.48, 123.72], ["TopMetal1", 2118.48, 199.32], ["TopMetal1", 2118.48, 274.92],
-  ["TopMetal1", 2118.48, 350.52], ["TopMetal1", 2118.48, 426.12], ["TopMetal1", 2118.48, 501.72], ["TopMetal1", 2118.48, 577.32], ["TopMetal1", 2131.68, 48.12],
-  ["TopMetal1", 2131.68, 123.72], ["TopMetal1", 2131.68, 199.32], ["TopMetal1", 2131.68, 274.92], ["TopMetal1", 2131.68, 350.52], ["TopMetal1", 2131.68, 426.12],
-  ["TopMetal1", 2131.68, 501.72], ["TopMetal1", 2131.68, 577.32], ["TopMetal1", 2194.08, 48.12], ["TopMetal1", 2194.08, 123.72], ["TopMetal1", 2194.08, 199.32],
-  ["TopMetal1", 2194.08, 274.92], ["TopMetal1", 2194.08, 350.52], ["TopMetal1", 2194.08, 426.12], ["TopMetal1", 2194.08, 501.72], ["TopMetal1", 2194.08, 577.32],
-  ["TopMetal1", 2208.21, 48.12], ["TopMetal1", 2208.21, 123.72], ["TopMetal1", 2208.21, 199.32], ["TopMetal1", 2208.21, 274.92], ["TopMetal1", 2208.21, 350.52],
-  ["TopMetal1", 2208.21, 426.12], ["TopMetal1", 2208.21, 501.72], ["TopMetal1", 2208.21, 577.32], ["TopMetal1", 2269.68, 48.12], ["TopMetal1", 2269.68, 123.72],
-  ["TopMetal1", 2269.68, 199.32], ["TopMetal1", 2269.68, 274.92], ["TopMetal1", 2269.68, 350.52], ["TopMetal1", 2269.68, 426.12], ["TopMetal1", 2269.68, 501.72],
-  ["TopMetal1", 2269.68, 577.32], ["TopMetal1", 2284.74, 48.12], ["TopMetal1", 2284.74, 123.72], ["TopMetal1", 2284.74, 199.32], ["TopMetal1", 2284.74, 274.92],
-  ["TopMetal1", 2284.74, 350.52], ["TopMetal1", 2284.74, 426.12], ["TopMetal1", 2284.74, 501.72], ["TopMetal1", 2284.74, 577.32], ["TopMetal1", 2345.28, 48.12],
-  ["TopMetal1", 2345.28, 123.72], ["TopMetal1", 2345.28, 199.32], ["TopMetal1", 2345.28, 274.92], ["TopMetal1", 2345.28, 350.52], ["TopMetal1", 2345.28, 426.12],
-  ["TopMetal1", 2345.28, 501.72], ["TopMetal1", 2345.28, 577.32], ["TopMetal1", 2361.27, 48.12], ["TopMetal1", 2361.27, 123.72], ["TopMetal1", 2361.27, 199.32],
-  ["TopMetal1", 2361.27, 274.92], ["TopMetal1", 2361.27, 350.52], ["TopMetal1", 2361.27, 426.12], ["TopMetal1", 2361.27, 501.72], ["TopMetal1", 2361.27, 577.32],
-  ["TopMetal1", 2420.88, 48.12], ["TopMetal1", 2420.88, 123.72], ["TopMetal1", 2420.88, 199.32], ["TopMetal1", 2420.88, 274.92], ["TopMetal1", 2420.88, 350.52],
-  ["TopMetal1", 2420.88, 426.12], ["TopMetal1", 2420.88, 501.72], ["TopMetal1", 2420.88, 577.32], ["TopMetal1", 2437.80, 48.12], ["TopMetal1", 2437.80, 123.72],
-  ["TopMetal1", 2437.80, 199.32], ["TopMetal1", 2437.80, 274.92], ["TopMetal1", 2437.80, 350.52], ["TopMetal1", 2437.80, 426.12], ["TopMetal1", 2437.80, 501.72],
-  ["TopMetal1", 2437.80, 577.32], ["TopMetal1", 2496.48, 48.12], ["TopMetal1", 2496.48, 123.72], ["TopMetal1", 2496.48, 199.32], ["TopMetal1", 2496.48, 274.92],
-  ["TopMetal1", 2496.48, 350.52], ["TopMetal1", 2496.48, 426.12], ["TopMetal1", 2496.48, 501.72], ["TopMetal1", 2496.48, 577.32], ["TopMetal1", 2514.33, 48.12],
-  ["TopMetal1", 2514.33, 123.72], ["TopMetal1", 2514.33, 199.32], ["TopMetal1", 2514.33, 274.92], ["TopMetal1", 2514.33, 350.52], ["TopMetal1", 2514.33, 426.12],
-  ["TopMetal1", 2514.33, 501.72], ["TopMetal1", 2514.33, 577.32], ["TopMetal1", 2572.08, 48.12], ["TopMetal1", 2572.08, 123.72], ["TopMetal1", 2572.08, 199.32],
-  ["TopMetal1", 2572.08, 274.92], ["TopMetal1", 2572.08, 350.52], ["TopMetal1", 2572.08, 426.12], ["TopMetal1", 2572.08, 501.72], ["TopMetal1", 2572.08, 577.32],
-  ["TopMetal1", 2590.86, 48.12], ["TopMetal1", 2590.86, 123.72], ["TopMetal1", 2590.86, 199.32], ["TopMetal1", 2590.86, 274.92], ["TopMetal1", 2590.86, 350.52],
-  ["TopMetal1", 2590.86, 426.12], ["TopMetal1", 2590.86, 501.72], ["TopMetal1", 2590.86, 577.32], ["TopMetal1", 2647.68, 48.12], ["TopMetal1", 2647.68, 123.72],
-  ["TopMetal1", 2647.68, 199.32], ["TopMetal1", 2647.68, 274.92], ["TopMetal1", 2647.68, 350.52], ["TopMetal1", 2647.68, 426.12], ["TopMetal1", 2647.68, 501.72],
-  ["TopMetal1", 2647.68, 577.32], ["TopMetal1", 2667.39, 48.12], ["TopMetal1", 2667.39, 123.72], ["TopMetal1", 2667.39, 199.32], ["TopMetal1", 2667.39, 274.92],
-  ["TopMetal1", 2667.39, 350.52], ["TopMetal1", 2667.39, 426.12], ["TopMetal1", 2667.39, 501.72], ["TopMetal1", 2667.39, 577.32],
+  ["TopMetal1", 77.28, 40.56], ["TopMetal1", 77.28, 116.16], ["TopMetal1", 77.28, 191.76], ["TopMetal1", 77.28, 267.36], ["TopMetal1", 77.28, 342.96],
+  ["TopMetal1", 77.28, 418.56], ["TopMetal1", 77.28, 494.16], ["TopMetal1", 77.28, 569.76], ["TopMetal1", 152.88, 40.56], ["TopMetal1", 152.88, 116.16],
+  ["TopMetal1", 152.88, 191.76], ["TopMetal1", 152.88, 267.36], ["TopMetal1", 152.88, 342.96], ["TopMetal1", 152.88, 418.56], ["TopMetal1", 152.88, 494.16],
+  ["TopMetal1", 152.88, 569.76], ["TopMetal1", 228.48, 40.56], ["TopMetal1", 228.48, 116.16], ["TopMetal1", 228.48, 191.76], ["TopMetal1", 228.48, 267.36],
+  ["TopMetal1", 228.48, 342.96], ["TopMetal1", 228.48, 418.56], ["TopMetal1", 228.48, 494.16], ["TopMetal1", 228.48, 569.76], ["TopMetal1", 304.08, 40.56],
+  ["TopMetal1", 304.08, 116.16], ["TopMetal1", 304.08, 191.76], ["TopMetal1", 304.08, 267.36], ["TopMetal1", 304.08, 342.96], ["TopMetal1", 304.08, 418.56],
+  ["TopMetal1", 304.08, 494.16], ["TopMetal1", 304.08, 569.76], ["TopMetal1", 379.68, 40.56], ["TopMetal1", 379.68, 116.16], ["TopMetal1", 379.68, 191.76],
+  ["TopMetal1", 379.68, 267.36], ["TopMetal1", 379.68, 342.96], ["TopMetal1", 379.68, 418.56], ["TopMetal1", 379.68, 494.16], ["TopMetal1", 379.68, 569.76],
+  ["TopMetal1", 455.28, 40.56], ["TopMetal1", 455.28, 116.16], ["TopMetal1", 455.28, 191.76], ["TopMetal1", 455.28, 267.36], ["TopMetal1", 455.28, 342.96],
+  ["TopMetal1", 455.28, 418.56], ["TopMetal1", 455.28, 494.16], ["TopMetal1", 455.28, 569.76], ["TopMetal1", 530.88, 40.56], ["TopMetal1", 530.88, 116.16],
+  ["TopMetal1", 530.88, 191.76], ["TopMetal1", 530.88, 267.36], ["TopMetal1", 530.88, 342.96], ["TopMetal1", 530.88, 418.56], ["TopMetal1", 530.88, 494.16],
+  ["TopMetal1", 530.88, 569.76], ["TopMetal1", 606.48, 40.56], ["TopMetal1", 606.48, 116.16], ["TopMetal1", 606.48, 191.76], ["TopMetal1", 606.48, 267.36],
+  ["TopMetal1", 606.48, 342.96], ["TopMetal1", 606.48, 418.56], ["TopMetal1", 606.48, 494.16], ["TopMetal1", 606.48, 569.76], ["TopMetal1", 682.08, 40.56],
+  ["TopMetal1", 682.08, 116.16], ["TopMetal1", 682.08, 191.76], ["TopMetal1", 682.08, 267.36], ["TopMetal1", 682.08, 342.96], ["TopMetal1", 682.08, 418.56],
+  ["TopMetal1", 682.08, 494.16], ["TopMetal1", 682.08, 569.76], ["TopMetal1", 757.68, 40.56], ["TopMetal1", 757.68, 116.16], ["TopMetal1", 757.68, 191.76],
+  ["TopMetal1", 757.68, 267.36], ["TopMetal1", 757.68, 342.96], ["TopMetal1", 757.68, 418.56], ["TopMetal1", 757.68, 494.16], ["TopMetal1", 757.68, 569.76],
+  ["TopMetal1", 833.28, 40.56], ["TopMetal1", 833.28, 116.16], ["TopMetal1", 833.28, 191.76], ["TopMetal1", 833.28, 267.36], ["TopMetal1", 833.28, 342.96],
+  ["TopMetal1", 833.28, 418.56], ["TopMetal1", 833.28, 494.16], ["TopMetal1", 833.28, 569.76], ["TopMetal1", 908.88, 40.56], ["TopMetal1", 908.88, 116.16],
+  ["TopMetal1", 908.88, 191.76], ["TopMetal1", 908.88, 267.36], ["TopMetal1", 908.88, 342.96], ["TopMetal1", 908.88, 418.56], ["TopMetal1", 908.88, 494.16],
+  ["TopMetal1", 908.88, 569.76], ["TopMetal1", 984.48, 40.56], ["TopMetal1", 984.48, 116.16], ["TopMetal1", 984.48, 191.76], ["TopMetal1", 984.48, 267.36],
+  ["TopMetal1", 984.48, 342.96], ["TopMetal1", 984.48, 418.56], ["TopMetal1", 984.48, 494.16], ["TopMetal1", 984.48, 569.76], ["TopMetal1", 1060.08, 40.56],
+  ["TopMetal1", 1060.08, 116.16], ["TopMetal1", 1060.08, 191.76], ["TopMetal1", 1060.08, 267.36], ["TopMetal1", 1060.08, 342.96], ["TopMetal1", 1060.08, 418.56],
+  ["TopMetal1", 1060.08, 494.16], ["TopMetal1", 1060.08, 569.76], ["TopMetal1", 1135.68, 40.56], ["TopMetal1", 1135.68, 116.16], ["TopMetal1", 1135.68, 191.76],
+  ["TopMetal1", 1135.68, 267.36], ["TopMetal1", 1135.68, 342.96], ["TopMetal1", 1135.68, 418.56], ["TopMetal1", 1135.68, 494.16], ["TopMetal1", 1135.68, 569.76],
+  ["TopMetal1", 1211.28, 40.56], ["TopMetal1", 1211.28, 116.16], ["TopMetal1", 1211.28, 191.76], ["TopMetal1", 1211.28, 267.36], ["TopMetal1", 1211.28, 342.96],
+  ["TopMetal1", 1211.28, 418.56], ["TopMetal1", 1211.28, 494.16], ["TopMetal1", 1211.28, 569.76], ["TopMetal1", 1286.88, 40.56], ["TopMetal1", 1286.88, 116.16],
+  ["TopMetal1", 1286.88, 191.76], ["TopMetal1", 1286.88, 267.36], ["TopMetal1", 1286.88, 342.96], ["TopMetal1", 1286.88, 418.56], ["TopMetal1", 1286.88, 494.16],
+  ["TopMetal1", 1286.88, 569.76], ["TopMetal1", 1362.48, 40.56], ["TopMetal1", 1362.48, 116.16], ["TopMetal1", 1362.48, 191.76], ["TopMetal1", 1362.48, 267.36],
+  ["TopMetal1", 1362.48, 342.96], ["TopMetal1", 1362.48, 418.56], ["TopMetal1", 1362.48, 494.16], ["TopMetal1", 1362.48, 569.76], ["TopMetal1", 1438.08, 40.56],
+  ["TopMetal1", 1438.08, 116.16], ["TopMetal1", 1438.08, 191.76], ["TopMetal1", 1438.08, 267.36], ["TopMetal1", 1438.08, 342.96], ["TopMetal1", 1438.08, 418.56],
+  ["TopMetal1", 1438.08, 494.16], ["TopMetal1", 1438.08, 569.76], ["TopMetal1", 1513.68, 40.56], ["TopMetal1", 1513.68, 116.16], ["TopMetal1", 1513.68, 191.76],
+  ["TopMetal1", 1513.68, 267.36], ["TopMetal1", 1513.68, 342.96], ["TopMetal1", 1513.68, 418.56], ["TopMetal1", 1513.68, 494.16], ["TopMetal1", 1513.68, 569.76],
+  ["TopMetal1", 1589.28, 40.56], ["TopMetal1", 1589.28, 116.16], ["TopMetal1", 1589.28, 191.76], ["TopMetal1", 1589.28, 267.36], ["TopMetal1", 1589.28, 342.96],
+  ["TopMetal1", 1589.28, 418.56], ["TopMetal1", 1589.28, 494.16], ["TopMetal1", 1589.28, 569.76], ["TopMetal1", 1664.88, 40.56], ["TopMetal1", 1664.88, 116.16],
+  ["TopMetal1", 1664.88, 191.76], ["TopMetal1", 1664.88, 267.36], ["TopMetal1", 1664.88, 342.96], ["TopMetal1", 1664.88, 418.56], ["TopMetal1", 1664.88, 494.16],
+  ["TopMetal1", 1664.88, 569.76], ["TopMetal1", 1740.48, 40.56], ["TopMetal1", 1740.48, 116.16], ["TopMetal1", 1740.48, 191.76], ["TopMetal1", 1740.48, 267.36],
+  ["TopMetal1", 1740.48, 342.96], ["TopMetal1", 1740.48, 418.56], ["TopMetal1", 1740.48, 494.16], ["TopMetal1", 1740.48, 569.76], ["TopMetal1", 1816.08, 40.56],
+  ["TopMetal1", 1816.08, 116.16], ["TopMetal1", 1816.08, 191.76], ["TopMetal1", 1816.08, 267.36], ["TopMetal1", 1816.08, 342.96], ["TopMetal1", 1816.08, 418.56],
+  ["TopMetal1", 1816.08, 494.16], ["TopMetal1", 1816.08, 569.76], ["TopMetal1", 1891.68, 40.56], ["TopMetal1", 1891.68, 116.16], ["TopMetal1", 1891.68, 191.76],
+  ["TopMetal1", 1891.68, 267.36], ["TopMetal1", 1891.68, 342.96], ["TopMetal1", 1891.68, 418.56], ["TopMetal1", 1891.68, 494.16], ["TopMetal1", 1891.68, 569.76],
+  ["TopMetal1", 1967.28, 40.56], ["TopMetal1", 1967.28, 116.16], ["TopMetal1", 1967.28, 191.76], ["TopMetal1", 1967.28, 267.36], ["TopMetal1", 1967.28, 342.96],
+  ["TopMetal1", 1967.28, 418.56], ["TopMetal1", 1967.28, 494.16], ["TopMetal1", 1967.28, 569.76], ["TopMetal1", 2042.88, 40.56], ["TopMetal1", 2042.88, 116.16],
+  ["TopMetal1", 2042.88, 191.76], ["TopMetal1", 2042.88, 267.36], ["TopMetal1", 2042.88, 342.96], ["TopMetal1", 2042.88, 418.56], ["TopMetal1", 2042.88, 494.16],
+  ["TopMetal1", 2042.88, 569.76], ["TopMetal1", 2118.48, 40.56], ["TopMetal1", 2118.48, 116.16], ["TopMetal1", 2118.48, 191.76], ["TopMetal1", 2118.48, 267.36],
+  ["TopMetal1", 2118.48, 342.96], ["TopMetal1", 2118.48, 418.56], ["TopMetal1", 2118.48, 494.16], ["TopMetal1", 2118.48, 569.76], ["TopMetal1", 2194.08, 40.56],
+  ["TopMetal1", 2194.08, 116.16], ["TopMetal1", 2194.08, 191.76], ["TopMetal1", 2194.08, 267.36], ["TopMetal1", 2194.08, 342.96], ["TopMetal1", 2194.08, 418.56],
+  ["TopMetal1", 2194.08, 494.16], ["TopMetal1", 2194.08, 569.76], ["TopMetal1", 2269.68, 40.56], ["TopMetal1", 2269.68, 116.16], ["TopMetal1", 2269.68, 191.76],
+  ["TopMetal1", 2269.68, 267.36], ["TopMetal1", 2269.68, 342.96], ["TopMetal1", 2269.68, 418.56], ["TopMetal1", 2269.68, 494.16], ["TopMetal1", 2269.68, 569.76],
+  ["TopMetal1", 2345.28, 40.56], ["TopMetal1", 2345.28, 116.16], ["TopMetal1", 2345.28, 191.76], ["TopMetal1", 2345.28, 267.36], ["TopMetal1", 2345.28, 342.96],
+  ["TopMetal1", 2345.28, 418.56], ["TopMetal1", 2345.28, 494.16], ["TopMetal1", 2345.28, 569.76], ["TopMetal1", 2420.88, 40.56], ["TopMetal1", 2420.88, 116.16],
+  ["TopMetal1", 2420.88, 191.76], ["TopMetal1", 2420.88, 267.36], ["TopMetal1", 2420.88, 342.96], ["TopMetal1", 2420.88, 418.56], ["TopMetal1", 2420.88, 494.16],
+  ["TopMetal1", 2420.88, 569.76], ["TopMetal1", 2496.48, 40.56], ["TopMetal1", 2496.48, 116.16], ["TopMetal1", 2496.48, 191.76], ["TopMetal1", 2496.48, 267.36],
+  ["TopMetal1", 2496.48, 342.96], ["TopMetal1", 2496.48, 418.56], ["TopMetal1", 2496.48, 494.16], ["TopMetal1", 2496.48, 569.76], ["TopMetal1", 2572.08, 40.56],
+  ["TopMetal1", 2572.08, 116.16], ["TopMetal1", 2572.08, 191.76], ["TopMetal1", 2572.08, 267.36], ["TopMetal1", 2572.08, 342.96], ["TopMetal1", 2572.08, 418.56],
+  ["TopMetal1", 2572.08, 494.16], ["TopMetal1", 2572.08, 569.76], ["TopMetal1", 2647.68, 40.56], ["TopMetal1", 2647.68, 116.16], ["TopMetal1", 2647.68, 191.76],
+  ["TopMetal1", 2647.68, 267.36], ["TopMetal1", 2647.68, 342.96], ["TopMetal1", 2647.68, 418.56], ["TopMetal1", 2647.68, 494.16], ["TopMetal1", 2647.68, 569.76],
 ]
-# VSS: u_ringlet3, whose feeds stop 70.80 um from an edge
+# VSS: u_ringlet2, whose feeds stop 78.36 um from an edge
 sources.VSS = [
-  ["TopMetal1", 39.48, 70.80], ["TopMetal1", 39.48, 146.40], ["TopMetal1", 39.48, 222.00], ["TopMetal1", 39.48, 297.60], ["TopMetal1", 39.48, 373.20],
-  ["TopMetal1", 39.48, 448.80], ["TopMetal1", 39.48, 524.40], ["TopMetal1", 39.48, 600.00], ["TopMetal1", 59.17, 70.80], ["TopMetal1", 59.17, 146.40],
-  ["TopMetal1", 59.17, 222.00], ["TopMetal1", 59.17, 297.60], ["TopMetal1", 59.17, 373.20], ["TopMetal1", 59.17, 448.80], ["TopMetal1", 59.17, 524.40],
-  ["TopMetal1", 59.17, 600.00], ["TopMetal1", 115.08, 70.80], ["TopMetal1", 115.08, 146.40], ["TopMetal1", 115.08, 222.00], ["TopMetal1", 115.08, 297.60],
-  ["TopMetal1", 115.08, 373.20], ["TopMetal1", 115.08, 448.80], ["TopMetal1", 115.08, 524.40], ["TopMetal1", 115.08, 600.00], ["TopMetal1", 135.70, 70.80],
-  ["TopMetal1", 135.70, 146.40], ["TopMetal1", 135.70, 222.00], ["TopMetal1", 135.70, 297.60], ["TopMetal1", 135.70, 373.20], ["TopMetal1", 135.70, 448.80],
-  ["TopMetal1", 135.70, 524.40], ["TopMetal1", 135.70, 600.00], ["TopMetal1", 190.68, 70.80], ["TopMetal1", 190.68, 146.40], ["TopMetal1", 190.68, 222.00],
-  ["TopMetal1", 190.68, 297.60], ["TopMetal1", 190.68, 373.20], ["TopMetal1", 190.68, 448.80], ["TopMetal1", 190.68, 524.40], ["TopMetal1", 190.68, 600.00],
-  ["TopMetal1", 212.23, 70.80], ["TopMetal1", 212.23, 146.40], ["TopMetal1", 212.23, 222.00], ["TopMetal1", 212.23, 297.60], ["TopMetal1", 212.23, 373.20],
-  ["TopMetal1", 212.23, 448.80], ["TopMetal1", 212.23, 524.40], ["TopMetal1", 212.23, 600.00], ["TopMetal1", 266.28, 70.80], ["TopMetal1", 266.28, 146.40],
-  ["TopMetal1", 266.28, 222.00], ["TopMetal1", 266.28, 297.60], ["TopMetal1", 266.28, 373.20], ["TopMetal1", 266.28, 448.80], ["TopMetal1", 266.28, 524.40],
-  ["TopMetal1", 266.28, 600.00], ["TopMetal1", 288.76, 70.80], ["TopMetal1", 288.76, 146.40], ["TopMetal1", 288.76, 222.00], ["TopMetal1", 288.76, 297.60],
-  ["TopMetal1", 288.76, 373.20], ["TopMetal1", 288.76, 448.80], ["TopMetal1", 288.76, 524.40], ["TopMetal1", 288.76, 600.00], ["TopMetal1", 341.88, 70.80],
-  ["TopMetal1", 341.88, 146.40], ["TopMetal1", 341.88, 222.00], ["TopMetal1", 341.88, 297.60], ["TopMetal1", 341.88, 373.20], ["TopMetal1", 341.88, 448.80],
-  ["TopMetal1", 341.88, 524.40], ["TopMetal1", 341.88, 600.00], ["TopMetal1", 365.29, 70.80], ["TopMetal1", 365.29, 146.40], ["TopMetal1", 365.29, 222.00],
-  ["TopMetal1", 365.29, 297.60], ["TopMetal1", 365.29, 373.20], ["TopMetal1", 365.29, 448.80], ["TopMetal1", 365.29, 524.40], ["TopMetal1", 365.29, 600.00],
-  ["TopMetal1", 417.48, 70.80], ["TopMetal1", 417.48, 146.40], ["TopMetal1", 417.48, 222.00], ["TopMetal1", 417.48, 297.60], ["TopMetal1", 417.48, 373.20],
-  ["TopMetal1", 417.48, 448.80], ["TopMetal1", 417.48, 524.40], ["TopMetal1", 417.48, 600.00], ["TopMetal1", 441.82, 70.80], ["TopMetal1", 441.82, 146.40],
-  ["TopMetal1", 441.82, 222.00], ["TopMetal1", 441.82, 297.60], ["TopMetal1", 441.82, 373.20], ["TopMetal1", 441.82, 448.80], ["TopMetal1", 441.82, 524.40],
-  ["TopMetal1", 441.82, 600.00], ["TopMetal1", 493.08, 70.80], ["TopMetal1", 493.08, 146.40], ["TopMetal1", 493.08, 222.00], ["TopMetal1", 493.08, 297.60],
-  ["TopMetal1", 493.08, 373.20], ["TopMetal1", 493.08, 448.80], ["TopMetal1", 493.08, 524.40], ["TopMetal1", 493.08, 600.00], ["TopMetal1", 518.35, 70.80],
-  ["TopMetal1", 518.35, 146.40], ["TopMetal1", 518.35, 222.00], ["TopMetal1", 518.35, 297.60], ["TopMetal1", 518.35, 373.20], ["TopMetal1", 518.35, 448.80],
-  ["TopMetal1", 518.35, 524.40], ["TopMetal1", 518.35, 600.00], ["TopMetal1", 568.68, 70.80], ["TopMetal1", 568.68, 146.40], ["TopMetal1", 568.68, 222.00],
-  ["TopMetal1", 568.68, 297.60], ["TopMetal1", 568.68, 373.20], ["TopMetal1", 568.68, 448.80], ["TopMetal1", 568.68, 524.40], ["TopMetal1", 568.68, 600.00],
-  ["TopMetal1", 594.88, 70.80], ["TopMetal1", 594.88, 146.40], ["TopMetal1", 594.88, 222.00], ["TopMetal1", 594.88, 297.60], ["TopMetal1", 594.88, 373.20],
-  ["TopMetal1", 594.88, 448.80], ["TopMetal1", 594.88, 524.40], ["TopMetal1", 594.88, 600.00], ["TopMetal1", 644.28, 70.80], ["TopMetal1", 644.28, 146.40],
-  ["TopMetal1", 644.28, 222.00], ["TopMetal1", 644.28, 297.60], ["TopMetal1", 644.28, 373.20], ["TopMetal1", 644.28, 448.80], ["TopMetal1", 644.28, 524.40],
-  ["TopMetal1", 644.28, 600.00], ["TopMetal1", 671.41, 70.80], ["TopMetal1", 671.41, 146.40], ["TopMetal1", 671.41, 222.00], ["TopMetal1", 671.41, 297.60],
-  ["TopMetal1", 671.41, 373.20], ["TopMetal1", 671.41, 448.80], ["TopMetal1", 671.41, 524.40], ["TopMetal1", 671.41, 600.00], ["TopMetal1", 719.88, 70.80],
-  ["TopMetal1", 719.88, 146.40], ["TopMetal1", 719.88, 222.00], ["TopMetal1", 719.88, 297.60], ["TopMetal1", 719.88, 373.20], ["TopMetal1", 719.88, 448.80],
-  ["TopMetal1", 719.88, 524.40], ["TopMetal1", 719.88, 600.00], ["TopMetal1", 747.94, 70.80], ["TopMetal1", 747.94, 146.40], ["TopMetal1", 747.94, 222.00],
-  ["TopMetal1", 747.94, 297.60], ["TopMetal1", 747.94, 373.20], ["TopMetal1", 747.94, 448.80], ["TopMetal1", 747.94, 524.40], ["TopMetal1", 747.94, 600.00],
-  ["TopMetal1", 795.48, 70.80], ["TopMetal1", 795.48, 146.40], ["TopMetal1", 795.48, 222.00], ["TopMetal1", 795.48, 297.60], ["TopMetal1", 795.48, 373.20],
-  ["TopMetal1", 795.48, 448.80], ["TopMetal1", 795.48, 524.40], ["TopMetal1", 795.48, 600.00], ["TopMetal1", 824.47, 70.80], ["TopMetal1", 824.47, 146.40],
-  ["TopMetal1", 824.47, 222.00], ["TopMetal1", 824.47, 297.60], ["TopMetal1", 824.47, 373.20], ["TopMetal1", 824.47, 448.80], ["TopMetal1", 824.47, 524.40],
-  ["TopMetal1", 824.47, 600.00], ["TopMetal1", 871.08, 70.80], ["TopMetal1", 871.08, 146.40], ["TopMetal1", 871.08, 222.00], ["TopMetal1", 871.08, 297.60],
-  ["TopMetal1", 871.08, 373.20], ["TopMetal1", 871.08, 448.80], ["TopMetal1", 871.08, 524.40], ["TopMetal1", 871.08, 600.00], ["TopMetal1", 901.00, 70.80],
-  ["TopMetal1", 901.00, 146.40], ["TopMetal1", 901.00, 222.00], ["TopMetal1", 901.00, 297.60], ["TopMetal1", 901.00, 373.20], ["TopMetal1", 901.00, 448.80],
-  ["TopMetal1", 901.00, 524.40], ["TopMetal1", 901.00, 600.00], ["TopMetal1", 946.68, 70.80], ["TopMetal1", 946.68, 146.40], ["TopMetal1", 946.68, 222.00],
-  ["TopMetal1", 946.68, 297.60], ["TopMetal1", 946.68, 373.20], ["TopMetal1", 946.68, 448.80], ["TopMetal1", 946.68, 524.40], ["TopMetal1", 946.68, 600.00],
-  ["TopMetal1", 977.53, 70.80], ["TopMetal1", 977.53, 146.40], ["TopMetal1", 977.53, 222.00], ["TopMetal1", 977.53, 297.60], ["TopMetal1", 977.53, 373.20],
-  ["TopMetal1", 977.53, 448.80], ["TopMetal1", 977.53, 524.40], ["TopMetal1", 977.53, 600.00], ["TopMetal1", 1022.28, 70.80], ["TopMetal1", 1022.28, 146.40],
-  ["TopMetal1", 1022.28, 222.00], ["TopMetal1", 1022.28, 297.60], ["TopMetal1", 1022.28, 373.20], ["TopMetal1", 1022.28, 448.80], ["TopMetal1", 1022.28, 524.40],
-  ["TopMetal1", 1022.28, 600.00], ["TopMetal1", 1054.06, 70.80], ["TopMetal1", 1054.06, 146.40], ["TopMetal1", 1054.06, 222.00], ["TopMetal1", 1054.06, 297.60],
-  ["TopMetal1", 1054.06, 373.20], ["TopMetal1", 1054.06, 448.80], ["TopMetal1", 1054.06, 524.40], ["TopMetal1", 1054.06, 600.00], ["TopMetal1", 1097.88, 70.80],
-  ["TopMetal1", 1097.88, 146.40], ["TopMetal1", 1097.88, 222.00], ["TopMetal1", 1097.88, 297.60], ["TopMetal1", 1097.88, 373.20], ["TopMetal1", 1097.88, 448.80],
-  ["TopMetal1", 1097.88, 524.40], ["TopMetal1", 1097.88, 600.00], ["TopMetal1", 1173.48, 70.80], ["TopMetal1", 1173.48, 146.40], ["TopMetal1", 1173.48, 222.00],
-  ["TopMetal1", 1173.48, 297.60], ["TopMetal1", 1173.48, 373.20], ["TopMetal1", 1173.48, 448.80], ["TopMetal1", 1173.48, 524.40], ["TopMetal1", 1173.48, 600.00],
-  ["TopMetal1", 1249.08, 70.80], ["TopMetal1", 1249.08, 146.40], ["TopMetal1", 1249.08, 222.00], ["TopMetal1", 1249.08, 297.60], ["TopMetal1", 1249.08, 373.20],
-  ["TopMetal1", 1249.08, 448.80], ["TopMetal1", 1249.08, 524.40], ["TopMetal1", 1249.08, 600.00], ["TopMetal1", 1324.68, 70.80], ["TopMetal1", 1324.68, 146.40],
-  ["TopMetal1", 1324.68, 222.00], ["TopMetal1", 1324.68, 297.60], ["TopMetal1", 1324.68, 373.20], ["TopMetal1", 1324.68, 448.80], ["TopMetal1", 1324.68, 524.40],
-  ["TopMetal1", 1324.68, 600.00], ["TopMetal1", 1400.28, 70.80], ["TopMetal1", 1400.28, 146.40], ["TopMetal1", 1400.28, 222.00], ["TopMetal1", 1400.28, 297.60],
-  ["TopMetal1", 1400.28, 373.20], ["TopMetal1", 1400.28, 448.80], ["TopMetal1", 1400.28, 524.40], ["TopMetal1", 1400.28, 600.00], ["TopMetal1", 1475.88, 70.80],
-  ["TopMetal1", 1475.88, 146.40], ["TopMetal1", 1475.88, 222.00], ["TopMetal1", 1475.88, 297.60], ["TopMetal1", 1475.88, 373.20], ["TopMetal1", 1475.88, 448.80],
-  ["TopMetal1", 1475.88, 524.40], ["TopMetal1", 1475.88, 600.00], ["TopMetal1", 1551.48, 70.80], ["TopMetal1", 1551.48, 146.40], ["TopMetal1", 1551.48, 222.00],
-  ["TopMetal1", 1551.48, 297.60], ["TopMetal1", 1551.48, 373.20], ["TopMetal1", 1551.48, 448.80], ["TopMetal1", 1551.48, 524.40], ["TopMetal1", 1551.48, 600.00],
-  ["TopMetal1", 1627.08, 70.80], ["TopMetal1", 1627.08, 146.40], ["TopMetal1", 1627.08, 222.00], ["TopMetal1", 1627.08, 297.60], ["TopMetal1", 1627.08, 373.20],
-  ["TopMetal1", 1627.08, 448.80], ["TopMetal1", 1627.08, 524.40], ["TopMetal1", 1627.08, 600.00], ["TopMetal1", 1702.68, 70.80], ["TopMetal1", 1702.68, 146.40],
-  ["TopMetal1", 1702.68, 222.00], ["TopMetal1", 1702.68, 297.60], ["TopMetal1", 1702.68, 373.20], ["TopMetal1", 1702.68, 448.80], ["TopMetal1", 1702.68, 524.40],
-  ["TopMetal1", 1702.68, 600.00], ["TopMetal1", 1778.28, 70.80], ["TopMetal1", 1778.28, 146.40], ["TopMetal1", 1778.28, 222.00], ["TopMetal1", 1778.28, 297.60],
-  ["TopMetal1", 1778.28, 373.20], ["TopMetal1", 1778.28, 448.80], ["TopMetal1", 1778.28, 524.40], ["TopMetal1", 1778.28, 600.00], ["TopMetal1", 1853.88, 70.80],
-  ["TopMetal1", 1853.88, 146.40], ["TopMetal1", 1853.88, 222.00], ["TopMetal1", 1853.88, 297.60], ["TopMetal1", 1853.88, 373.20], ["TopMetal1", 1853.88, 448.80],
-  ["TopMetal1", 1853.88, 524.40], ["TopMetal1", 1853.88, 600.00], ["TopMetal1", 1929.48, 70.80], ["TopMetal1", 1929.48, 146.40], ["TopMetal1", 1929.48, 222.00],
-  ["TopMetal1", 1929.48, 297.60], ["TopMetal1", 1929.48, 373.20], ["TopMetal1", 1929.48, 448.80], ["TopMetal1", 1929.48, 524.40], ["TopMetal1", 1929.48, 600.00],
-  ["TopMetal1", 2005.08, 70.80], ["TopMetal1", 2005.08, 146.40], ["TopMetal1", 2005.08, 222.00], ["TopMetal1", 2005.08, 297.60], ["TopMetal1", 2005.08, 373.20],
-  ["TopMetal1", 2005.08, 448.80], ["TopMetal1", 2005.08, 524.40], ["TopMetal1", 2005.08, 600.00], ["TopMetal1", 2048.95, 70.80], ["TopMetal1", 2048.95, 146.40],
-  ["TopMetal1", 2048.95, 222.00], ["TopMetal1", 2048.95, 297.60], ["TopMetal1", 2048.95, 373.20], ["TopMetal1", 2048.95, 448.80], ["TopMetal1", 2048.95, 524.40],
-  ["TopMetal1", 2048.95, 600.00], ["TopMetal1", 2080.68, 70.80], ["TopMetal1", 2080.68, 146.40], ["TopMetal1", 2080.68, 222.00], ["TopMetal1", 2080.68, 297.60],
-  ["TopMetal1", 2080.68, 373.20], ["TopMetal1", 2080.68, 448.80], ["TopMetal1", 2080.68, 524.40], ["TopMetal1", 2080.68, 600.00], ["TopMetal1", 2125.48, 70.80],
-  ["TopMetal1", 2125.48, 146.40], ["TopMetal1", 2125.48, 222.00], ["TopMetal1", 2125.48, 297.60], ["TopMetal1", 2125.48, 373.20], ["TopMetal1", 2125.48, 448.80],
-  ["TopMetal1", 2125.48, 524.40], ["TopMetal1", 2125.48, 600.00], ["TopMetal1", 2156.28, 70.80], ["TopMetal1", 2156.28, 146.40], ["TopMetal1", 2156.28, 222.00],
-  ["TopMetal1", 2156.28, 297.60], ["TopMetal1", 2156.28, 373.20], ["TopMetal1", 2156.28, 448.80], ["TopMetal1", 2156.28, 524.40], ["TopMetal1", 2156.28, 600.00],
-  ["TopMetal1", 2202.01, 70.80], ["TopMetal1", 2202.01, 146.40], ["TopMetal1", 2202.01, 222.00], ["TopMetal1", 2202.01, 297.60], ["TopMetal1", 2202.01, 373.20],
-  ["TopMetal1", 2202.01, 448.80], ["TopMetal1", 2202.01, 524.40], ["TopMetal1", 2202.01, 600.00], ["TopMetal1", 2231.88, 70.80], ["TopMetal1", 2231.88, 146.40],
-  ["TopMetal1", 2231.88, 222.00], ["TopMetal1", 2231.88, 297.60], ["TopMetal1", 2231.88, 373.20], ["TopMetal1", 2231.88, 448.80], ["TopMetal1", 2231.88, 524.40],
-  ["TopMetal1", 2231.88, 600.00], ["TopMetal1", 2278.54, 70.80], ["TopMetal1", 2278.54, 146.40], ["TopMetal1", 2278.54, 222.00], ["TopMetal1", 2278.54, 297.60],
-  ["TopMetal1", 2278.54, 373.20], ["TopMetal1", 2278.54, 448.80], ["TopMetal1", 2278.54, 524.40], ["TopMetal1", 2278.54, 600.00], ["TopMetal1", 2307.48, 70.80],
-  ["TopMetal1", 2307.48, 146.40], ["TopMetal1", 2307.48, 222.00], ["TopMetal1", 2307.48, 297.60], ["TopMetal1", 2307.48, 373.20], ["TopMetal1", 2307.48, 448.80],
-  ["TopMetal1", 2307.48, 524.40], ["TopMetal1", 2307.48, 600.00], ["TopMetal1", 2355.07, 70.80], ["TopMetal1", 2355.07, 146.40], ["TopMetal1", 2355.07, 222.00],
-  ["TopMetal1", 2355.07, 297.60], ["TopMetal1", 2355.07, 373.20], ["TopMetal1", 2355.07, 448.80], ["TopMetal1", 2355.07, 524.40], ["TopMetal1", 2355.07, 600.00],
-  ["TopMetal1", 2383.08, 70.80], ["TopMetal1", 2383.08, 146.40], ["TopMetal1", 2383.08, 222.00], ["TopMetal1", 2383.08, 297.60], ["TopMetal1", 2383.08, 373.20],
-  ["TopMetal1", 2383.08, 448.80], ["TopMetal1", 2383.08, 524.40], ["TopMetal1", 2383.08, 600.00], ["TopMetal1", 2431.60, 70.80], ["TopMetal1", 2431.60, 146.40],
-  ["TopMetal1", 2431.60, 222.00], ["TopMetal1", 2431.60, 297.60], ["TopMetal1", 2431.60, 373.20], ["TopMetal1", 2431.60, 448.80], ["TopMetal1", 2431.60, 524.40],
-  ["TopMetal1", 2431.60, 600.00], ["TopMetal1", 2458.68, 70.80], ["TopMetal1", 2458.68, 146.40], ["TopMetal1", 2458.68, 222.00], ["TopMetal1", 2458.68, 297.60],
-  ["TopMetal1", 2458.68, 373.20], ["TopMetal1", 2458.68, 448.80], ["TopMetal1", 2458.68, 524.40], ["TopMetal1", 2458.68, 600.00], ["TopMetal1", 2508.13, 70.80],
-  ["TopMetal1", 2508.13, 146.40], ["TopMetal1", 2508.13, 222.00], ["TopMetal1", 2508.13, 297.60], ["TopMetal1", 2508.13, 373.20], ["TopMetal1", 2508.13, 448.80],
-  ["TopMetal1", 2508.13, 524.40], ["TopMetal1", 2508.13, 600.00], ["TopMetal1", 2534.28, 70.80], ["TopMetal1", 2534.28, 146.40], ["TopMetal1", 2534.28, 222.00],
-  ["TopMetal1", 2534.28, 297.60], ["TopMetal1", 2534.28, 373.20], ["TopMetal1", 2534.28, 448.80], ["TopMetal1", 2534.28, 524.40], ["TopMetal1", 2534.28, 600.00],
-  ["TopMetal1", 2584.66, 70.80], ["TopMetal1", 2584.66, 146.40], ["TopMetal1", 2584.66, 222.00], ["TopMetal1", 2584.66, 297.60], ["TopMetal1", 2584.66, 373.20],
-  ["TopMetal1", 2584.66, 448.80], ["TopMetal1", 2584.66, 524.40], ["TopMetal1", 2584.66, 600.00], ["TopMetal1", 2609.88, 70.80], ["TopMetal1", 2609.88, 146.40],
-  ["TopMetal1", 2609.88, 222.00], ["TopMetal1", 2609.88, 297.60], ["TopMetal1", 2609.88, 373.20], ["TopMetal1", 2609.88, 448.80], ["TopMetal1", 2609.88, 524.40],
-  ["TopMetal1", 2609.88, 600.00], ["TopMetal1", 2661.19, 70.80], ["TopMetal1", 2661.19, 146.40], ["TopMetal1", 2661.19, 222.00], ["TopMetal1", 2661.19, 297.60],
-  ["TopMetal1", 2661.19, 373.20], ["TopMetal1", 2661.19, 448.80], ["TopMetal1", 2661.19, 524.40], ["TopMetal1", 2661.19, 600.00], ["TopMetal1", 2685.48, 70.80],
-  ["TopMetal1", 2685.48, 146.40], ["TopMetal1", 2685.48, 222.00], ["TopMetal1", 2685.48, 297.60], ["TopMetal1", 2685.48, 373.20], ["TopMetal1", 2685.48, 448.80],
-  ["TopMetal1", 2685.48, 524.40], ["TopMetal1", 2685.48, 600.00],
+  ["TopMetal1", 39.48, 78.36], ["TopMetal1", 39.48, 153.96], ["TopMetal1", 39.48, 229.56], ["TopMetal1", 39.48, 305.16], ["TopMetal1", 39.48, 380.76],
+  ["TopMetal1", 39.48, 456.36], ["TopMetal1", 39.48, 531.96], ["TopMetal1", 39.48, 607.56], ["TopMetal1", 115.08, 78.36], ["TopMetal1", 115.08, 153.96],
+  ["TopMetal1", 115.08, 229.56], ["TopMetal1", 115.08, 305.16], ["TopMetal1", 115.08, 380.76], ["TopMetal1", 115.08, 456.36], ["TopMetal1", 115.08, 531.96],
+  ["TopMetal1", 115.08, 607.56], ["TopMetal1", 190.68, 78.36], ["TopMetal1", 190.68, 153.96], ["TopMetal1", 190.68, 229.56], ["TopMetal1", 190.68, 305.16],
+  ["TopMetal1", 190.68, 380.76], ["TopMetal1", 190.68, 456.36], ["TopMetal1", 190.68, 531.96], ["TopMetal1", 190.68, 607.56], ["TopMetal1", 266.28, 78.36],
+  ["TopMetal1", 266.28, 153.96], ["TopMetal1", 266.28, 229.56], ["TopMetal1", 266.28, 305.16], ["TopMetal1", 266.28, 380.76], ["TopMetal1", 266.28, 456.36],
+  ["TopMetal1", 266.28, 531.96], ["TopMetal1", 266.28, 607.56], ["TopMetal1", 341.88, 78.36], ["TopMetal1", 341.88, 153.96], ["TopMetal1", 341.88, 229.56],
+  ["TopMetal1", 341.88, 305.16], ["TopMetal1", 341.88, 380.76], ["TopMetal1", 341.88, 456.36], ["TopMetal1", 341.88, 531.96], ["TopMetal1", 341.88, 607.56],
+  ["TopMetal1", 417.48, 78.36], ["TopMetal1", 417.48, 153.96], ["TopMetal1", 417.48, 229.56], ["TopMetal1", 417.48, 305.16], ["TopMetal1", 417.48, 380.76],
+  ["TopMetal1", 417.48, 456.36], ["TopMetal1", 417.48, 531.96], ["TopMetal1", 417.48, 607.56], ["TopMetal1", 493.08, 78.36], ["TopMetal1", 493.08, 153.96],
+  ["TopMetal1", 493.08, 229.56], ["TopMetal1", 493.08, 305.16], ["TopMetal1", 493.08, 380.76], ["TopMetal1", 493.08, 456.36], ["TopMetal1", 493.08, 531.96],
+  ["TopMetal1", 493.08, 607.56], ["TopMetal1", 568.68, 78.36], ["TopMetal1", 568.68, 153.96], ["TopMetal1", 568.68, 229.56], ["TopMetal1", 568.68, 305.16],
+  ["TopMetal1", 568.68, 380.76], ["TopMetal1", 568.68, 456.36], ["TopMetal1", 568.68, 531.96], ["TopMetal1", 568.68, 607.56], ["TopMetal1", 644.28, 78.36],
+  ["TopMetal1", 644.28, 153.96], ["TopMetal1", 644.28, 229.56], ["TopMetal1", 644.28, 305.16], ["TopMetal1", 644.28, 380.76], ["TopMetal1", 644.28, 456.36],
+  ["TopMetal1", 644.28, 531.96], ["TopMetal1", 644.28, 607.56], ["TopMetal1", 719.88, 78.36], ["TopMetal1", 719.88, 153.96], ["TopMetal1", 719.88, 229.56],
+  ["TopMetal1", 719.88, 305.16], ["TopMetal1", 719.88, 380.76], ["TopMetal1", 719.88, 456.36], ["TopMetal1", 719.88, 531.96], ["TopMetal1", 719.88, 607.56],
+  ["TopMetal1", 795.48, 78.36], ["TopMetal1", 795.48, 153.96], ["TopMetal1", 795.48, 229.56], ["TopMetal1", 795.48, 305.16], ["TopMetal1", 795.48, 380.76],
+  ["TopMetal1", 795.48, 456.36], ["TopMetal1", 795.48, 531.96], ["TopMetal1", 795.48, 607.56], ["TopMetal1", 871.08, 78.36], ["TopMetal1", 871.08, 153.96],
+  ["TopMetal1", 871.08, 229.56], ["TopMetal1", 871.08, 305.16], ["TopMetal1", 871.08, 380.76], ["TopMetal1", 871.08, 456.36], ["TopMetal1", 871.08, 531.96],
+  ["TopMetal1", 871.08, 607.56], ["TopMetal1", 946.68, 78.36], ["TopMetal1", 946.68, 153.96], ["TopMetal1", 946.68, 229.56], ["TopMetal1", 946.68, 305.16],
+  ["TopMetal1", 946.68, 380.76], ["TopMetal1", 946.68, 456.36], ["TopMetal1", 946.68, 531.96], ["TopMetal1", 946.68, 607.56], ["TopMetal1", 1022.28, 78.36],
+  ["TopMetal1", 1022.28, 153.96], ["TopMetal1", 1022.28, 229.56], ["TopMetal1", 1022.28, 305.16], ["TopMetal1", 1022.28, 380.76], ["TopMetal1", 1022.28, 456.36],
+  ["TopMetal1", 1022.28, 531.96], ["TopMetal1", 1022.28, 607.56], ["TopMetal1", 1097.88, 78.36], ["TopMetal1", 1097.88, 153.96], ["TopMetal1", 1097.88, 229.56],
+  ["TopMetal1", 1097.88, 305.16], ["TopMetal1", 1097.88, 380.76], ["TopMetal1", 1097.88, 456.36], ["TopMetal1", 1097.88, 531.96], ["TopMetal1", 1097.88, 607.56],
+  ["TopMetal1", 1173.48, 78.36], ["TopMetal1", 1173.48, 153.96], ["TopMetal1", 1173.48, 229.56], ["TopMetal1", 1173.48, 305.16], ["TopMetal1", 1173.48, 380.76],
+  ["TopMetal1", 1173.48, 456.36], ["TopMetal1", 1173.48, 531.96], ["TopMetal1", 1173.48, 607.56], ["TopMetal1", 1249.08, 78.36], ["TopMetal1", 1249.08, 153.96],
+  ["TopMetal1", 1249.08, 229.56], ["TopMetal1", 1249.08, 305.16], ["TopMetal1", 1249.08, 380.76], ["TopMetal1", 1249.08, 456.36], ["TopMetal1", 1249.08, 531.96],
+  ["TopMetal1", 1249.08, 607.56], ["TopMetal1", 1324.68, 78.36], ["TopMetal1", 1324.68, 153.96], ["TopMetal1", 1324.68, 229.56], ["TopMetal1", 1324.68, 305.16],
+  ["TopMetal1", 1324.68, 380.76], ["TopMetal1", 1324.68, 456.36], ["TopMetal1", 1324.68, 531.96], ["TopMetal1", 1324.68, 607.56], ["TopMetal1", 1400.28, 78.36],
+  ["TopMetal1", 1400.28, 153.96], ["TopMetal1", 1400.28, 229.56], ["TopMetal1", 1400.28, 305.16], ["TopMetal1", 1400.28, 380.76], ["TopMetal1", 1400.28, 456.36],
+  ["TopMetal1", 1400.28, 531.96], ["TopMetal1", 1400.28, 607.56], ["TopMetal1", 1475.88, 78.36], ["TopMetal1", 1475.88, 153.96], ["TopMetal1", 1475.88, 229.56],
+  ["TopMetal1", 1475.88, 305.16], ["TopMetal1", 1475.88, 380.76], ["TopMetal1", 1475.88, 456.36], ["TopMetal1", 1475.88, 531.96], ["TopMetal1", 1475.88, 607.56],
+  ["TopMetal1", 1551.48, 78.36], ["TopMetal1", 1551.48, 153.96], ["TopMetal1", 1551.48, 229.56], ["TopMetal1", 1551.48, 305.16], ["TopMetal1", 1551.48, 380.76],
+  ["TopMetal1", 1551.48, 456.36], ["TopMetal1", 1551.48, 531.96], ["TopMetal1", 1551.48, 607.56], ["TopMetal1", 1627.08, 78.36], ["TopMetal1", 1627.08, 153.96],
+  ["TopMetal1", 1627.08, 229.56], ["TopMetal1", 1627.08, 305.16], ["TopMetal1", 1627.08, 380.76], ["TopMetal1", 1627.08, 456.36], ["TopMetal1", 1627.08, 531.96],
+  ["TopMetal1", 1627.08, 607.56], ["TopMetal1", 1702.68, 78.36], ["TopMetal1", 1702.68, 153.96], ["TopMetal1", 1702.68, 229.56], ["TopMetal1", 1702.68, 305.16],
+  ["TopMetal1", 1702.68, 380.76], ["TopMetal1", 1702.68, 456.36], ["TopMetal1", 1702.68, 531.96], ["TopMetal1", 1702.68, 607.56], ["TopMetal1", 1778.28, 78.36],
+  ["TopMetal1", 1778.28, 153.96], ["TopMetal1", 1778.28, 229.56], ["TopMetal1", 1778.28, 305.16], ["TopMetal1", 1778.28, 380.76], ["TopMetal1", 1778.28, 456.36],
+  ["TopMetal1", 1778.28, 531.96], ["TopMetal1", 1778.28, 607.56], ["TopMetal1", 1853.88, 78.36], ["TopMetal1", 1853.88, 153.96], ["TopMetal1", 1853.88, 229.56],
+  ["TopMetal1", 1853.88, 305.16], ["TopMetal1", 1853.88, 380.76], ["TopMetal1", 1853.88, 456.36], ["TopMetal1", 1853.88, 531.96], ["TopMetal1", 1853.88, 607.56],
+  ["TopMetal1", 1929.48, 78.36], ["TopMetal1", 1929.48, 153.96], ["TopMetal1", 1929.48, 229.56], ["TopMetal1", 1929.48, 305.16], ["TopMetal1", 1929.48, 380.76],
+  ["TopMetal1", 1929.48, 456.36], ["TopMetal1", 1929.48, 531.96], ["TopMetal1", 1929.48, 607.56], ["TopMetal1", 2005.08, 78.36], ["TopMetal1", 2005.08, 153.96],
+  ["TopMetal1", 2005.08, 229.56], ["TopMetal1", 2005.08, 305.16], ["TopMetal1", 2005.08, 380.76], ["TopMetal1", 2005.08, 456.36], ["TopMetal1", 2005.08, 531.96],
+  ["TopMetal1", 2005.08, 607.56], ["TopMetal1", 2080.68, 78.36], ["TopMetal1", 2080.68, 153.96], ["TopMetal1", 2080.68, 229.56], ["TopMetal1", 2080.68, 305.16],
+  ["TopMetal1", 2080.68, 380.76], ["TopMetal1", 2080.68, 456.36], ["TopMetal1", 2080.68, 531.96], ["TopMetal1", 2080.68, 607.56], ["TopMetal1", 2156.28, 78.36],
+  ["TopMetal1", 2156.28, 153.96], ["TopMetal1", 2156.28, 229.56], ["TopMetal1", 2156.28, 305.16], ["TopMetal1", 2156.28, 380.76], ["TopMetal1", 2156.28, 456.36],
+  ["TopMetal1", 2156.28, 531.96], ["TopMetal1", 2156.28, 607.56], ["TopMetal1", 2231.88, 78.36], ["TopMetal1", 2231.88, 153.96], ["TopMetal1", 2231.88, 229.56],
+  ["TopMetal1", 2231.88, 305.16], ["TopMetal1", 2231.88, 380.76], ["TopMetal1", 2231.88, 456.36], ["TopMetal1", 2231.88, 531.96], ["TopMetal1", 2231.88, 607.56],
+  ["TopMetal1", 2307.48, 78.36], ["TopMetal1", 2307.48, 153.96], ["TopMetal1", 2307.48, 229.56], ["TopMetal1", 2307.48, 305.16], ["TopMetal1", 2307.48, 380.76],
+  ["TopMetal1", 2307.48, 456.36], ["TopMetal1", 2307.48, 531.96], ["TopMetal1", 2307.48, 607.56], ["TopMetal1", 2383.08, 78.36], ["TopMetal1", 2383.08, 153.96],
+  ["TopMetal1", 2383.08, 229.56], ["TopMetal1", 2383.08, 305.16], ["TopMetal1", 2383.08, 380.76], ["TopMetal1", 2383.08, 456.36], ["TopMetal1", 2383.08, 531.96],
+  ["TopMetal1", 2383.08, 607.56], ["TopMetal1", 2458.68, 78.36], ["TopMetal1", 2458.68, 153.96], ["TopMetal1", 2458.68, 229.56], ["TopMetal1", 2458.68, 305.16],
+  ["TopMetal1", 2458.68, 380.76], ["TopMetal1", 2458.68, 456.36], ["TopMetal1", 2458.68, 531.96], ["TopMetal1", 2458.68, 607.56], ["TopMetal1", 2534.28, 78.36],
+  ["TopMetal1", 2534.28, 153.96], ["TopMetal1", 2534.28, 229.56], ["TopMetal1", 2534.28, 305.16], ["TopMetal1", 2534.28, 380.76], ["TopMetal1", 2534.28, 456.36],
+  ["TopMetal1", 2534.28, 531.96], ["TopMetal1", 2534.28, 607.56], ["TopMetal1", 2609.88, 78.36], ["TopMetal1", 2609.88, 153.96], ["TopMetal1", 2609.88, 229.56],
+  ["TopMetal1", 2609.88, 305.16], ["TopMetal1", 2609.88, 380.76], ["TopMetal1", 2609.88, 456.36], ["TopMetal1", 2609.88, 531.96], ["TopMetal1", 2609.88, 607.56],
+  ["TopMetal1", 2685.48, 78.36], ["TopMetal1", 2685.48, 153.96], ["TopMetal1", 2685.48, 229.56], ["TopMetal1", 2685.48, 305.16], ["TopMetal1", 2685.48, 380.76],
+  ["TopMetal1", 2685.48, 456.36], ["TopMetal1", 2685.48, 531.96], ["TopMetal1", 2685.48, 607.56],
 ]
 # END FEED POINTS
 
