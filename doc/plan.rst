@@ -1840,8 +1840,10 @@ of its own ringlet. Nothing of the other three ringlets may be lost.
      - lengths 24 to 40 and 65 to 1616 through PTQ, STQ, receive buffer and
        add path
    * - ``+test=oos +seed=4``
-     - out of service with add frames held by zero credit, and during a
-       cut-through 1616-byte frame, with the restart edge of ``s_axis_send``
+     - out of service with add frames held by zero credit, during a
+       cut-through 1616-byte frame, and three times on ringlet 2 while
+       28-byte class A0 adds leave back to back, each small enough to lie
+       whole in the staging, with the restart edge of ``s_axis_send``
        checked as in ``clock_stop``
    * - ``+test=copy_burst +seed=10``
      - four 1616-byte copies finishing together and 60 short copies per

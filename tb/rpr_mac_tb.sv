@@ -1355,7 +1355,29 @@ module rpr_mac_tb;
     end
   endtask
 
-  task automatic oos_cycle(input int n, input bit restart_checks_on);
+  // Short class A0 adds of ringlet n queued back to back, and the first of them on the wire. The OOS_REQ write that
+  // follows reaches the partition while a later one is on the line, and each is short enough to lie whole in the
+  // staging, so that one must still be sent to its end.
+  tb_frame     aimed_adds [$];
+
+  task automatic a0_on_line(input int n);
+    real deadline;
+    aimed_adds.delete();
+    for (int k = 0; k < 6; k++) begin
+      tb_frame f;
+      f = board.make_add_frame(n, 28, CLASS_A0);
+      f.may_lose = 1;
+      board.push_add(f);
+      aimed_adds.push_back(f);
+    end
+    deadline = $realtime + 20000.0;
+    while (wire_tag_now[n] != aimed_adds[0].tag && !aimed_adds[0].seen_wire && !aimed_adds[0].wire_cut && !board.failed) begin
+      if ($realtime > deadline) board.fail($sformatf("r%0d_txd: class A0 add tag %0d not on the wire 20 us after it was queued", n, aimed_adds[0].tag));
+      @(negedge tx_clk);
+    end
+  endtask
+
+  task automatic oos_cycle(input int n, input bit restart_checks_on, input bit aim_a0 = 0);
     int          saved_add;
     int          discards_before;
     int          aborts_before;
@@ -1385,6 +1407,7 @@ module rpr_mac_tb;
     record.stop_ns = $realtime;
     adds_only = (background_rx[n] == 0 && !transit_pending(n));
     oos_mask[n] = 1'b1;
+    if (aim_a0) a0_on_line(n);
     if (board.trace) $display("%0.1f out of service r%0d", $realtime, n);
     reg_write(NODE_TOP, REG_OOS_REQ, {28'd0, oos_mask});
     board.allow_loss_add(n, 0);
@@ -1427,6 +1450,17 @@ module rpr_mac_tb;
     board.abort_ok[n]--;
     read_after_reset(n, REG_STATION_LO, board.station[n][31:0], 32'hFFFF_FFFF);
     oos_discard_check(n, discards_before, aborts_before, adds_only, restart_write_ns);
+    if (aim_a0) begin
+      int sent;
+      int cut;
+      sent = 0;
+      cut = 0;
+      foreach (aimed_adds[i]) begin
+        sent += aimed_adds[i].seen_wire;
+        cut += aimed_adds[i].wire_cut;
+      end
+      $display("ringlet %0d out of service behind class A0 adds: %0d of %0d sent whole, %0d cut", n, sent, aimed_adds.size(), cut);
+    end
     background_add[n] = saved_add;
     if (restart_checks_on) restart_checks(n, 1);
   endtask
@@ -2932,7 +2966,7 @@ module rpr_mac_tb;
     for (int i = 0; i < 3; i++) begin
       #(2000.0 * board.random_unit());
       a0_feed[2] = 0;
-      oos_cycle(2, 0);
+      oos_cycle(2, 0, 1);
       a0_feed[2] = 1;
       forward_probe(2);
     end
