@@ -1460,6 +1460,9 @@ module rpr_mac_tb;
         cut += aimed_adds[i].wire_cut;
       end
       $display("ringlet %0d out of service behind class A0 adds: %0d of %0d sent whole, %0d cut", n, sent, aimed_adds.size(), cut);
+      if (sent == aimed_adds.size()) begin
+        board.fail($sformatf("bench: all %0d class A0 adds of ringlet %0d left before it went out of service", sent, n));
+      end
     end
     background_add[n] = saved_add;
     if (restart_checks_on) restart_checks(n, 1);
