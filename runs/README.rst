@@ -613,5 +613,10 @@ Records:
 * ``reset-bench-copy-boundary.rst``: reset-bench-copy-boundary, the reset
   bench's power-on copy boundary moved to the specification's, and the first
   add credits after power-on and a restart derived and measured
+* ``mac-mutants-11.rst``: the top's mutant survivors on the release 1.1 RTL,
+  the out-of-service stimulus that catches mutant 8 (26 of 30, from 25) and
+  the reason mutant 28 changes no output (mac-mut-11c, mac-mut-a0,
+  mac-mut-a0-final, mac-bench-a0-before, mac-bench-a0-after,
+  ringlet-bench-a0, mut8-hand)
 
 Not yet done: the kit's density deck.
