@@ -1431,6 +1431,19 @@ module rpr_mac_tb;
     restart_edge = command_core_edges;
     rx_restart_ns[n] = $realtime;
     record.restart_ns = $realtime;
+    // The restart rule (design review, DR-7) forwards every frame whose first byte reaches the pins 512 or more
+    // periods after the restart. The frame due at 512 periods is queued now: queued after the register reads
+    // below, it reached the pins up to 11 periods late and the run read a late restart.
+    // A quick cycle offers one short transit frame there, so that its row too reads the design and not the
+    // traffic; the aimed cycles are followed by their own forward probe.
+    if (restart_checks_on) begin
+      restart_checks(n, 1);
+    end else if (!aim_a0) begin
+      tb_frame due;
+      due = board.make_rx_frame(n, 64, KIND_TRANSIT, CLASS_C);
+      due.start_after_ns = rx_restart_ns[n] + 512.0 * board.rx_nominal;
+      board.inject_rx(due);
+    end
     wait_oos(n, 0);
 
     // Counted from the ring edge that sampled byte 0 of the restart write.
@@ -1465,7 +1478,6 @@ module rpr_mac_tb;
       end
     end
     background_add[n] = saved_add;
-    if (restart_checks_on) restart_checks(n, 1);
   endtask
 
   // A received frame of the ringlet may still be on its wire.
