@@ -67,14 +67,18 @@ repair_antennas
 global_route -start_incremental
 
 # TRANSMIT REGISTERS
-# The tree builder balances the top's tx_clk registers to the longest clock
-# path inside the partitions, so they arrive after every partition sink and
-# set the flat skew. Buffers of the delay chain above all of them are taken
-# out until they arrive with the partition's latest sink as its timing view
-# gives it (max clock tree path at tx_clk). The view's paths are shorter
-# than the flat figures by about 0.2 ns, so this puts the registers inside
-# the partition's own range. This is done on global routes, since the
-# placement estimate puts the long spine nets about 0.5 ns late.
+# The tree builder reaches the top's tx_clk registers, which the placer
+# scatters along the partitions' south edges, through a long wandering
+# chain, and they arrive well after every partition sink; that sets the
+# flat skew. The target is the partition's latest sink as its timing view
+# gives it (max clock tree path at tx_clk) behind the latest partition pin.
+# The chain above all of these registers is shortened one step at a time
+# and timed again on fresh global routes after each step: a weak buffer
+# that drives a long wire is sized up, and a delay buffer whose load sits
+# beside it is taken out. Both keep every branch below the chain as it is,
+# so the registers stay balanced among themselves. Timing is read on global
+# routes, since the placement estimate puts the long spine nets about
+# 0.5 ns late.
 set view [open $ringlet_views/${ringlet_master}_slow.lib]
 set text [read $view]
 close $view
@@ -112,49 +116,121 @@ proc clock_buffers {iterm} {
   return $found
 }
 
-set latest 0.0
-set chain {}
-set registers 0
-foreach pin [get_pins -of_objects [all_registers -clock tx_clk] -filter "is_clock"] {
-  set name [get_full_name $pin]
-  if {[string match u_ringlet* $name]} {
-    continue
-  }
-  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-  set buffers [clock_buffers [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]]
-  if {$registers == 0} {
-    set chain $buffers
-  } else {
-    set chain [lmap buffer $chain {expr {$buffer in $buffers ? $buffer : [continue]}}]
-  }
-  incr registers
-}
-puts [format "tx_clk trim: partition pins %.3f ns, view tree path %s ns, target %.3f ns, %d top registers at %.3f ns, %d shared buffers" \
-  $pin_arrival $tree_path $target $registers $latest [llength $chain]]
-
-set removed 0
-foreach buffer $chain {
-  if {$latest - $target < 0.1} {
-    break
-  }
-  set output [[$buffer findITerm X] getNet]
-  if {[llength [$output getITerms]] != 2} {
-    continue
-  }
-  set input [[$buffer findITerm A] getNet]
-  set delay [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $input
+proc top_tx_registers {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -clock tx_clk] -filter "is_clock"] {
+    if {![string match u_ringlet* [get_full_name $pin]]} {
+      lappend pins $pin
     }
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-  set latest [expr {$latest - $delay}]
-  incr removed
+  return $pins
 }
-puts [format "tx_clk trim: %d buffers taken out, top registers expected at %.3f ns" $removed $latest]
+
+proc top_tx_latest {} {
+  set latest 0.0
+  foreach pin [top_tx_registers] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+proc shared_chain {} {
+  global block
+  set chain {}
+  set first 1
+  foreach pin [top_tx_registers] {
+    set buffers [clock_buffers [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK]]
+    if {$first} {
+      set chain $buffers
+      set first 0
+    } else {
+      set chain [lmap buffer $chain {expr {$buffer in $buffers ? $buffer : [continue]}}]
+    }
+  }
+  return $chain
+}
+
+proc pin_delay {buffer} {
+  set name [$buffer getName]
+  return [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+}
+
+# The one load of a buffer whose output net has no other pin, else "".
+proc single_load {buffer} {
+  set output [[$buffer findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set latest [top_tx_latest]
+puts [format "tx_clk trim: partition pins %.3f ns, view tree path %s ns, target %.3f ns, %d top registers at %.3f ns" \
+  $pin_arrival $tree_path $target [llength [top_tx_registers]] $latest]
+for {set step 0} {$step < 8 && $latest - $target >= 0.1} {incr step} {
+  set excess [expr {$latest - $target}]
+  # A weak buffer on a long wire: its output slew gives it away.
+  set weak ""
+  set removable ""
+  foreach buffer [shared_chain] {
+    set master [[$buffer getMaster] getName]
+    set delay [pin_delay $buffer]
+    set slew [get_property [get_pins [$buffer getName]/X] slew_max]
+    if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} && $slew > 0.25} {
+      if {$weak eq "" || $delay > [lindex $weak 1]} {
+        set weak [list $buffer $delay $slew]
+      }
+      continue
+    }
+    set load [single_load $buffer]
+    if {$load eq "" || $delay > $excess + 0.1} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    lassign [[$load getInst] getLocation] load_x load_y
+    if {abs($x - $load_x) + abs($y - $load_y) > 30 * $dbu} {
+      continue
+    }
+    if {$removable eq "" || $delay > [lindex $removable 1]} {
+      set removable [list $buffer $delay]
+    }
+  }
+  if {$weak ne ""} {
+    lassign $weak buffer delay slew
+    puts [format "tx_clk trim: %s (%s, %.3f ns, slew %.3f ns) sized up" [$buffer getName] [[$buffer getMaster] getName] $delay $slew]
+    $buffer swapMaster $strong_buffer
+  } elseif {$removable ne ""} {
+    lassign $removable buffer delay
+    puts [format "tx_clk trim: %s (%s, %.3f ns) taken out" [$buffer getName] [[$buffer getMaster] getName] $delay]
+    set output [[$buffer findITerm X] getNet]
+    set input [[$buffer findITerm A] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  } else {
+    puts "tx_clk trim: nothing left to shorten on the shared chain"
+    break
+  }
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  set latest [top_tx_latest]
+  puts [format "tx_clk trim: top registers now at %.3f ns" $latest]
+}
+puts [format "tx_clk trim: %d steps, top registers at %.3f ns against %.3f ns" $step $latest $target]
 
 repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin
 repair_timing -setup
