@@ -384,6 +384,9 @@ bench-sweep:
 # Each level's spares by region and kind in its routed layout, its final and
 # hand-off netlists and its GDS, and none in a scan chain. The hand-off
 # netlists are built first, so this runs after 'make handoff' or builds them.
+# The rules below are expanded here, before mk/handoff.mk is read, so the
+# hand-off folder is named here too.
+HANDOFF ?= $(BUILD)/handoff
 SPARE_COUNTS = python3 scripts/spare_counts.py --lef $(CELL_LEF)
 define spare_rules
 .PHONY: spare-counts-$(1)
