@@ -1302,8 +1302,8 @@ Cells and registers by unit
 
 The counts below are taken from the synthesized netlists
 ``build/rpr_ringlet/synth.v`` and ``build/rpr_mac/synth.v``, which the sign-off
-runs ringlet-size-11 and mac-size-11 read. Synthesis flattens each level, and
-only the registers, SRAMs and clock gates keep their instance path
+runs ringlet-signoff-11 and mac-signoff-11 read. Synthesis flattens each level,
+and only the registers, SRAMs and clock gates keep their instance path
 (``u_tx.u_stq``, ``g_add[2].u_add_buf``), which names their unit. Each cell
 that synthesis named afresh is counted with the nearest named cells that it
 feeds, if cells of that unit are also in its fan-in, and otherwise with the
@@ -1331,78 +1331,78 @@ only.
      - 51
      - 42
      - 10
-     - 858
+     - 844
      - 0.1%
      -
    * - ``rlt_rx_parse``
-     - 926
-     - 895
-     - 190
-     - 16,399
-     - 2.9%
+     - 1,010
+     - 968
+     - 213
+     - 18,039
+     - 3.1%
      -
    * - ``rlt_rx_cross``
-     - 4,063
-     - 3,723
+     - 4,074
+     - 3,693
      - 941
-     - 73,022
+     - 73,185
      - 12.0%
      -
    * - ``rlt_tx_intake``
-     - 1,814
-     - 1,623
+     - 1,788
+     - 1,596
      - 377
-     - 30,961
+     - 30,656
      - 5.2%
      -
    * - ``rlt_ptq``
-     - 1,299
-     - 1,220
+     - 1,300
+     - 1,223
      - 283
-     - 22,893
-     - 3.9%
+     - 22,936
+     - 4.0%
      - 1
    * - ``rlt_stq``
-     - 3,233
-     - 2,992
+     - 3,223
+     - 2,990
      - 726
-     - 57,419
+     - 57,313
      - 9.7%
      - 2
    * - ``rlt_add_stage``
-     - 8,053
-     - 7,342
+     - 8,095
+     - 7,347
      - 1,789
-     - 143,056
-     - 23.7%
+     - 143,902
+     - 23.8%
      -
    * - ``rlt_fair_cross``
-     - 1,198
-     - 1,132
+     - 1,207
+     - 1,142
      - 329
-     - 23,491
+     - 23,551
      - 3.7%
      -
    * - ``rlt_shaper`` x4
-     - 2,027
-     - 2,020
+     - 2,011
+     - 2,003
      - 164
-     - 26,291
+     - 26,142
      - 6.5%
      -
    * - ``rlt_fairness``
-     - 3,622
-     - 3,369
+     - 3,591
+     - 3,347
      - 565
-     - 55,164
-     - 10.9%
+     - 54,892
+     - 10.8%
      -
    * - ``rlt_tx_sel`` own logic
-     - 771
-     - 745
+     - 789
+     - 760
      - 75
-     - 10,153
-     - 2.4%
+     - 10,369
+     - 2.5%
      -
    * - ``rlt_tx_if``
      - 11
@@ -1412,38 +1412,38 @@ only.
      - 0.0%
      -
    * - ``rlt_copy``
-     - 944
-     - 907
+     - 987
+     - 948
      - 208
-     - 16,927
-     - 2.9%
+     - 17,198
+     - 3.1%
      -
    * - ``rlt_ring_node``
-     - 5,534
-     - 4,849
+     - 5,396
+     - 4,717
      - 1,366
-     - 103,291
-     - 15.7%
+     - 102,520
+     - 15.3%
      -
    * - ``rlt_tx`` own logic
-     - 65
-     - 64
-     - 60
-     - 2,985
+     - 69
+     - 67
+     - 62
+     - 3,103
      - 0.2%
      -
    * - ``rpr_ringlet`` own logic
-     - 13
-     - 9
+     - 14
+     - 10
      - 6
-     - 377
+     - 396
      - 0.0%
      -
    * - total
-     - 33,624
-     - 30,943
-     - 7,099
-     - 583,808
+     - 33,616
+     - 30,864
+     - 7,124
+     - 585,565
      - 100%
      - 3
 

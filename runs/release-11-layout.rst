@@ -107,3 +107,43 @@ Other faults found on the way
 
 Not done here: the ECO found nothing to mend below its margins at the
 partition beyond 16 to 28 rewired nets, and no metal-only change was tried.
+
+Whole runs before the release
+=============================
+
+``make signoff`` in a clean clone of ``6550aeb`` (runs ringlet-signoff-11a
+and mac-signoff-11a) ended ``SIGNOFF PASS`` at both levels, but two of the
+project's own checks failed on it:
+
+* Clock targets: ``tx_clk`` read 0.83 ns of skew and 2.70 ns of insertion at
+  the slow corner, against 0.5 and 4.6 ns. The earliest sink was an STQ SRAM
+  in ``u_ringlet0`` and the latest the top's ``u_clkrst.g_part[0].tx_count_q[2]``.
+  The tree builder reaches the top's 34 ``tx_clk`` registers, which the
+  placer spreads from x = 450 um to 2530 um along the partitions' south
+  edges, through a chain that runs 700 um west of the spine and back, and
+  the trim in ``flow/rpr_mac/route.tcl`` had taken out the chain's first
+  single-load buffers: the strong drivers of that wire. A ``buf_1`` was left
+  to drive it (0.54 ns, slew 0.64 ns), so the registers stayed at 2.68 ns in
+  the flow's extraction. The trim now sizes up a weak buffer on a long wire
+  or takes out a delay buffer whose load sits beside it, one step at a time,
+  timed again on fresh global routes after each (``1b0a528``). On the top it
+  took out four delay buffers, from 2.553 to 2.113 ns at global route, and
+  the registers arrive at 1.981 ns in the final stage's extraction. The flat
+  check on the work tree's runs of ``1b0a528`` (ringlet-signoff-w11 and
+  mac-signoff-w11, ``build/so-ringlet`` and ``build/so-mac``) then read
+  0.44 ns of skew and 2.28 ns of insertion at the slow corner, set by the
+  partition's own sinks (an STQ SRAM of ``u_ringlet0`` to a fairness counter
+  of ``u_ringlet3``). The top's setup and hold did not change in the final
+  report.
+* Clock stop and restart: ringlet 0's out-of-service cycle in ``+test=oos
+  +seed=4`` read 523 periods to forward again, against 512. The bench queued
+  the frame due 512 periods after the restart only after the register reads
+  that follow the restart, and that frame reached the pins 11 periods late;
+  no other transit frame was offered before it. The rule (design review,
+  DR-7) forwards every frame whose first byte reaches the pins 512 or more
+  periods after the restart, so the bench now queues that frame at the
+  restart, and a quick cycle without the restart checks offers one short
+  transit frame at 512 periods (``2c129e1``). Seeds 1 to 30 of
+  ``+test=oos`` and ``+test=clock_stop`` then read at most 512 periods on
+  every row and all pass. The top's mutant check on the changed bench still
+  catches 26 of 30 and 19 of 20 (mac-signoff-w11).
