@@ -138,7 +138,7 @@ and ``make handoff`` run again, which rewrote only the manifest.
 
 ``make spare-counts`` (run with ``HANDOFF=build/handoff`` on the make
 command line, since the rule named no folder at ``1b0a528``; fixed in
-``43e97ef``):
+``ec850c3``):
 
 .. code-block:: text
 
