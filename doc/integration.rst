@@ -14,15 +14,12 @@ south, so the ringlet ports are on the west and east edges, the client streams
 on the south edge and the register ring on the north edge.
 
 Port names, widths and meanings are in the interface specification. Release
-1.1 is not signed off yet at either level. In release 1.0.1 the partition was
-signed off and the block's sign-off ended OPEN on the mutant check alone (see
-the release note). Until the sign-off runs of release 1.1 are made, the
-timing, IR-drop and parasitic figures below are those of release 1.0.1, and
-each says so. Release 1.0.1 kept the layout of release 1.0, so they come from
-the release runs ringlet-signoff-release and mac-signoff-release and the flat
-run flat-release on their databases, all from ``make signoff`` in a clean
-clone of commit ``0848445``. The runs of release 1.0.1 (commit ``3bcd0d4``)
-rebuilt both layouts with the same timing figures.
+1.1 (commit ``1b0a528``) is signed off at both levels. The timing, IR-drop and
+parasitic figures below come from ``make signoff`` in a clean clone of that
+commit: the sign-off runs ringlet-signoff-11 and mac-signoff-11, the flat run
+flat-11 on their databases and the hand-off views built from them
+(handoff-11). Where a figure of release 1.0.1 is given beside them, it says
+so.
 
 Changes from release 1.0.1
 ==========================
@@ -305,18 +302,19 @@ fewer points than sign-off assumed, and must then check the drop again with
 the block's GDS. The points are written from the routed DEF by
 ``scripts/feed_points.py`` (``make feed-points``) whenever the die changes.
 On the routed layout of release 1.1 the script gives 150 VDD and 150 VSS
-points, those on TopMetal2 at x = 8.68 um and 2791.64 um.
+points, those on TopMetal2 at x = 8.68 um and 2791.64 um, and 280 VDD and 288
+VSS points for the partition, the vias on its own TopMetal1 straps.
 
 We split the static IR-drop limit of 3% per rail between the levels, because
 their drops add. Each partition keeps 2.0% and the top 1.0%, counted from the
 TopMetal2 straps. The chip must deliver the supply to the straps within its
 own budget.
 
-In release 1.0.1 the worst static drop, VDD / VSS, was 0.051% / 0.048% in the
-partition (ringlet-signoff-release) and 0.263% / 0.246% in the top's own grid
-(mac-signoff-release). The release 1.0.1 runs read 0.054% on the partition's
-VDD (ringlet-signoff-101), because the partition's power came from its own
-boundary bench from then on.
+In release 1.1 the worst static drop, VDD / VSS, is 0.056% / 0.045% in the
+partition at 31.5 mW (ringlet-signoff-11) and 0.266% / 0.265% in the top's
+own grid at 170.9 mW for the whole block (mac-signoff-11), each on its
+sign-off workload at the typical corner. Release 1.0.1 read 0.054% / 0.048%
+and 0.263% / 0.246%.
 
 Routing over the block
 ======================
@@ -412,9 +410,9 @@ with their groups:
      - y = 3301.62 um
      - y = 3334.38 um
 
-The insertion and skew figures are those of release 1.0.1, from the flat run
-flat-release on the databases of ringlet-signoff-release and
-mac-signoff-release, without derates. ``scripts/clock_targets.tcl`` makes
+The insertion and skew figures are those of release 1.1, from the flat run
+flat-11 on the databases of ringlet-signoff-11 and mac-signoff-11, without
+derates. ``scripts/clock_targets.tcl`` makes
 them again (``make check-clock-targets``). The slow corner is 1.08 V and
 125 C, the fast corner 1.32 V and -40 C.
 
@@ -427,38 +425,43 @@ them again (``make check-clock-targets``). The slow corner is 1.08 V and
      - insertion, fast (ns)
      - skew, slow / fast (ns)
    * - ``core_clk``
-     - 1.85 to 2.18
-     - 0.78 to 0.94
-     - 0.33 / 0.17
+     - 1.97 to 2.34
+     - 0.82 to 1.02
+     - 0.37 / 0.19
    * - ``tx_clk``
-     - 1.78 to 2.25
-     - 0.72 to 0.95
-     - 0.46 / 0.23
+     - 1.85 to 2.28
+     - 0.73 to 0.95
+     - 0.44 / 0.22
    * - ``ring_clk``
-     - 1.63 to 1.96
-     - 0.80 to 0.93
-     - 0.33 / 0.13
+     - 1.98 to 2.26
+     - 0.86 to 0.99
+     - 0.29 / 0.13
    * - ``r0_rx_clk``
-     - 0.66 to 0.70
-     - 0.30 to 0.33
-     - 0.04 / 0.03
+     - 0.71 to 0.76
+     - 0.33 to 0.36
+     - 0.05 / 0.03
    * - ``r1_rx_clk``
-     - 0.66 to 0.70
-     - 0.30 to 0.33
-     - 0.04 / 0.03
+     - 0.71 to 0.76
+     - 0.33 to 0.36
+     - 0.05 / 0.03
    * - ``r2_rx_clk``
-     - 0.67 to 0.70
-     - 0.30 to 0.33
-     - 0.04 / 0.03
+     - 0.71 to 0.76
+     - 0.33 to 0.36
+     - 0.05 / 0.03
    * - ``r3_rx_clk``
-     - 0.66 to 0.70
-     - 0.30 to 0.33
-     - 0.04 / 0.03
+     - 0.70 to 0.75
+     - 0.32 to 0.35
+     - 0.05 / 0.03
+
+Release 1.0.1 read 0.33, 0.46 and 0.33 ns of skew at the slow corner for
+``core_clk``, ``tx_clk`` and ``ring_clk``, and 0.04 ns for the receive
+clocks.
 
 The client and register ring budgets count from the mean clock arrival at the
-port registers. Release 1.0.1's sign-off gave these as 2.114 ns for
-``core_clk`` and 1.841 ns for ``ring_clk`` at the slow corner, and 0.891 ns
-and 0.867 ns at the fast corner (mac-signoff-release). The hand-off
+port registers. Release 1.1's sign-off gives these as 2.225 ns for
+``core_clk`` and 2.206 ns for ``ring_clk`` at the slow corner, and 0.947 ns
+and 0.933 ns at the fast corner (mac-signoff-11); release 1.0.1 gave 2.114,
+1.841, 0.891 and 0.867 ns. The hand-off
 constraints refer these budgets to the clock pin of one port register by
 ``-reference_pin``.
 
@@ -469,9 +472,10 @@ Resets and their release
 running clocks. Hold it low for at least two ``ring_clk`` periods (80 ns) with
 ``core_clk``, ``tx_clk`` and ``ring_clk`` running. Each domain then leaves reset
 on the second edge of its own clock after ``por_n`` rises, and the ring node
-loads each domain with its reset values. In release 1.0.1 the release of
-every domain met recovery and removal at both corners (flat run flat-release),
-and the figures by domain are in the reset results.
+loads each domain with its reset values. In release 1.1 the release of every
+domain meets recovery and removal at both corners, worst +1.782 ns and
++0.284 ns (flat run flat-11), and the figures by domain are in the reset
+results.
 
 ``rN_los`` high holds ringlet N's receive domain in reset. It may rise and fall
 at any time. It passes a two-flop synchronizer in ``core_clk`` before it
@@ -503,8 +507,8 @@ Constraints by mode
 There are two modes, each with its own SDC. Both use 5% derates on cell and
 net delays, early and late, with ``sg13g2_buf_4`` drivers and 10 fF loads on
 all ports, and set a hold uncertainty of 0.05 ns on every clock. The
-constraints of release 1.1 are those of release 1.0.1, whose sign-off run
-mac-signoff-release found 30 exceptions in the top, each with its reason.
+constraints of release 1.1 are those of release 1.0.1, and its sign-off run
+mac-signoff-11 found 30 exceptions in the top, each with its reason.
 
 ``func`` holds ``test_mode`` and ``scan_en`` at 0 by case analysis, so that the
 reset synchronizers and clock gates are timed on their functional inputs. Its
@@ -608,10 +612,12 @@ Each budget is the time left outside the block, at the block pins.
 
 The constraints take the added ``s_axis_send[15:12]`` with the other client
 outputs (``s_axis_send[*]``), so they have the client budget. In release
-1.0.1 all port paths met these budgets (mac-signoff-release). Its worst output
-setup was +1.751 ns (``scan_out[1]``, slow corner) and its worst output hold
-+0.234 ns (``m_axis_tdata[39]``, fast corner). Its port registers of
-``core_clk`` lay within 0.068 ns of their mean arrival at the slow corner.
+1.1 all port paths meet these budgets (mac-signoff-11). The worst output setup
+is +1.501 ns (``scan_out[13]``, slow corner) and the worst output hold
++0.235 ns (``m_axis_tdata[27]``, fast corner). The port registers of
+``core_clk`` lie within 0.213 ns of their mean arrival at the slow corner,
+against sign-off's 0.5 ns. Release 1.0.1 read +1.751 ns, +0.234 ns and
+0.068 ns.
 
 Scan
 ====
@@ -743,6 +749,9 @@ The SPEF files come from OpenROAD's extractor with the kit's pattern rules
 and the via resistances of the kit's technology LEF, as sign-off's do. Their
 capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast corner
 in the unit line of each file, so a reader must honour ``*C_UNIT``. In release
+1.1, timed on the hand-off netlist with the functional SDC, the slow-corner
+file gives the top a worst ``core_clk`` setup slack of +0.604 ns, the same as
+sign-off in mac-signoff-11 (handoff-11). In release
 1.0.1, timed on the hand-off netlist with the functional SDC, the slow-corner
 file gives the top a worst setup slack of +0.618 ns (``core_clk``, from
 ``u_axis_in.ring_q[1]`` to ``u_axis_in.headroom_q[21]``), the same as
@@ -754,8 +763,8 @@ which is extracted as above and whose own constraint session reads +0.618 ns
 for ``core_clk`` at the slow corner.
 
 The SRAM timing in these views comes from the kit's Liberty models and the
-SRAM geometry from its abstracts, so figures that rest on them are estimates
-until the block is signed off.
+SRAM geometry from its abstracts. Sign-off times the SRAMs by those models and
+checks no SRAM inside, so figures that rest on them are estimates.
 
 Software sequences
 ==================
