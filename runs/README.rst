@@ -496,6 +496,78 @@ the run had the figure but it was not kept.
      - 0.0999
      - not run
      - 954,603
+   * - ringlet-signoff-11
+     - final, sign-off
+     - +2.74 / +3.73 / +4.83 / +16.06
+     - 0
+     - +0.050 (removal, shift)
+     - 0
+     - 0
+     - 738,602
+   * - mac-signoff-11
+     - final, sign-off
+     - +0.61
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 1,058,189
+   * - ringlet-release-11
+     - sign-off ``--release``
+     - as ringlet-signoff-11
+     - 0
+     - as ringlet-signoff-11
+     - 0
+     - 0
+     - 738,602
+   * - mac-release-11
+     - sign-off ``--release``
+     - as mac-signoff-11
+     - 0
+     - as mac-signoff-11
+     - 0
+     - 0
+     - 1,058,189
+   * - flat-11
+     - flat timing
+     - +0.60
+     - 0
+     - +0.130
+     - not run
+     - not run
+     - not run
+   * - ringlet-signoff-w11
+     - final, sign-off
+     - +2.74 / +3.73 / +4.83 / +16.06
+     - 0
+     - +0.050 (removal, shift)
+     - 0
+     - 0
+     - 738,602
+   * - mac-signoff-w11
+     - final, sign-off
+     - +0.61
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 1,058,189
+   * - ringlet-signoff-11a
+     - final, sign-off
+     - +2.74 / +3.73 / +4.83 / +16.06
+     - 0
+     - +0.050 (removal, shift)
+     - 0
+     - 0
+     - 738,602
+   * - mac-signoff-11a
+     - final, sign-off
+     - +0.159
+     - 0
+     - +0.131
+     - 0
+     - 0
+     - not recorded
    * - bench-seed-sweep
      - bench, seeds 1 to 30
      - not run
@@ -613,10 +685,29 @@ Records:
 * ``reset-bench-copy-boundary.rst``: reset-bench-copy-boundary, the reset
   bench's power-on copy boundary moved to the specification's, and the first
   add credits after power-on and a restart derived and measured
+* ``release-11-layout.rst``: release 1.1's layout from the placed
+  databases to routing, the route trials (ringlet-route-trial-11,
+  mac-route-trial-11, 11b, 11c), the ECO stage and its margins (layout-11a,
+  11c, 11d, 11e), and the whole runs before the release (ringlet-signoff-11a
+  and mac-signoff-11a on ``6550aeb``, ringlet-signoff-w11 and mac-signoff-w11
+  on ``1b0a528``) with the ``tx_clk`` trim and the restart frame that they
+  led to
+* ``ringlet-mutants-11.rst``: the partition's mutant survivors on the
+  release 1.1 RTL after the fixes of the freeze
+* ``signoff-11.rst``: release 1.1's runs in one clean clone of ``1b0a528``
+  (ringlet-signoff-11, mac-signoff-11, flat-11, ringlet-release-11,
+  mac-release-11, handoff-11, spares-11, mac-restart-11), with excerpts
 * ``mac-mutants-11.rst``: the top's mutant survivors on the release 1.1 RTL,
   the out-of-service stimulus that catches mutant 8 (26 of 30, from 25) and
   the reason mutant 28 changes no output (mac-mut-11c, mac-mut-a0,
   mac-mut-a0-final, mac-bench-a0-before, mac-bench-a0-after,
   ringlet-bench-a0, mut8-hand)
+
+The release 1.1 sign-off rows give the final stage's setup by clock from
+the flow's extraction (partition ``core_clk`` / ``tx_clk`` / ``rx_clk`` /
+``ring_clk``, top ``core_clk``), and hold from sign-off. The partition's
+worst hold figure in sign-off is a removal check in shift mode. Overflow and
+DRC are those of the route stage. Run mac-signoff-11a's top area was not
+kept; its layout was lost with its machine.
 
 Not yet done: the kit's density deck.
