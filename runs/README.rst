@@ -554,7 +554,7 @@ the run had the figure but it was not kept.
      - 1,058,189
    * - ringlet-signoff-11a
      - final, sign-off
-     - +2.74 / +3.73 / +4.83 / +16.06
+     - +2.462 (sign-off, worst clock)
      - 0
      - +0.050 (removal, shift)
      - 0
@@ -562,9 +562,9 @@ the run had the figure but it was not kept.
      - 738,602
    * - mac-signoff-11a
      - final, sign-off
-     - +0.159
+     - not recorded
      - 0
-     - +0.131
+     - not recorded
      - 0
      - 0
      - not recorded
@@ -707,7 +707,7 @@ The release 1.1 sign-off rows give the final stage's setup by clock from
 the flow's extraction (partition ``core_clk`` / ``tx_clk`` / ``rx_clk`` /
 ``ring_clk``, top ``core_clk``), and hold from sign-off. The partition's
 worst hold figure in sign-off is a removal check in shift mode. Overflow and
-DRC are those of the route stage. Run mac-signoff-11a's top area was not
+DRC are those of the route stage. Run mac-signoff-11a's top figures were not
 kept; its layout was lost with its machine.
 
 Not yet done: the kit's density deck.
