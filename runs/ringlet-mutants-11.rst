@@ -1,6 +1,6 @@
-=======================================
+========================================
 Partition mutants on the release 1.1 RTL
-=======================================
+========================================
 
 The two partition fixes after the freeze (``cc736ad`` and ``82dc40f``)
 changed the RTL, so the sign-off command drew its 30 and 20 mutants again.
