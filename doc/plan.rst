@@ -2026,3 +2026,216 @@ unchanged.
 
 Releases 1.0 and 1.0.1 have both faults, since their receive parse and credit
 logic are the same.
+
+Clock gating of release 1.2
+===========================
+
+Release 1.2 keeps the function of release 1.1 and puts banks of registers
+behind clock gates, to bring each level's power on the sign-off workload at
+least 15% below release 1.1: at most 26.8 mW for ``rpr_ringlet`` (31.53 mW)
+and 145.3 mW for ``rpr_mac`` (170.9 mW). Every target that release 1.1 meets
+stays met, and neither level gets more logic cells than in release 1.1
+(30,864 and 38,236).
+
+Where the power goes
+--------------------
+
+The breakdown of release 1.1 (``runs/power-breakdown-11.rst``) was made on
+its routed layouts with the sign-off's workloads, window and typical corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - group
+     - partition (mW)
+     - top's own (mW)
+   * - clock tree buffers and wire
+     - 8.70
+     - 13.34
+   * - clock gates
+     - 0.01
+     - 0.16
+   * - register clock pins
+     - 21.02
+     - 27.74
+   * - register data and outputs
+     - 0.50
+     - 1.36
+   * - combinational logic
+     - 1.10
+     - 1.40
+   * - SRAM macros
+     - 0.18
+     - 0.81
+   * - leakage
+     - 0.01
+     - 0.02
+   * - total
+     - 31.53
+     - 44.82
+
+The top's 170.9 mW is its own 44.82 mW and four partitions at 31.53 mW
+each. Register clock pins and the tree above them are 94% of the partition
+and 92% of the top's own power. Most registers hold their value through a
+multiplexer, so they draw clock power in every cycle whether or not they
+load.
+
+Banks to gate
+-------------
+
+A bank is at least 8 flops of one domain that load together. It gets one
+``clock_gate`` for each slice of at most eight flops, all with the bank's
+enable, so that a gate drives its flops directly and the tree needs no
+buffer below it. The enable holds every condition that can change the bank:
+the load itself, synchronous clears, pointer clears by a link's ``clear``
+and the configuration reload after a domain reset. The hold multiplexers go,
+the asynchronous resets stay, and the test enable is ``scan_en``, so shift
+clocks every flop.
+
+The banks, by unit, with the duty and saving from the breakdown (saving at
+the highest duty, less the gates, counting register clock pins only):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 10 14 14
+
+   * - unit
+     - clock
+     - banks
+     - flops
+     - highest duty
+     - saving (mW)
+   * - ``rlt_add_stage`` staging words and contexts
+     - core
+     - 64
+     - 1,088
+     - 0.02
+     - 3.90
+   * - ``rlt_rx_cross`` copy, transit and fairness FIFO words, received rate
+     - rx, core
+     - 37
+     - 784
+     - 0.07
+     - 1.82
+   * - ``rlt_copy`` frame heads and counts
+     - core
+     - 12
+     - 192
+     - 0.01
+     - 0.66
+   * - ``rlt_fair_cross`` peer FIFO words
+     - core
+     - 9
+     - 144
+     - 0.01
+     - 0.61
+   * - ``rlt_rx_parse`` rates, HEC and counts
+     - rx
+     - 7
+     - 144
+     - 0.05
+     - 0.37
+   * - ``rlt_ring_node`` registers, loads and snapshots
+     - ring, rx, core
+     - 12
+     - 926
+     - 0.03
+     - 1.17
+   * - partition, outside ``tx_clk``
+     -
+     - 141
+     - 3,278
+     -
+     - 8.52
+   * - ``rlt_stq``, ``rlt_ptq``, ``rlt_tx_intake``, ``rlt_fairness``,
+       ``rlt_tx_sel``, staging read side, transmit loads and snapshots
+     - tx
+     - 97
+     - 2,293
+     - 0.29
+     - 5.15
+   * - ``mac_add_buf`` x4 descriptors, pointers and contexts
+     - core
+     - 56
+     - 1,036
+     - 0.07
+     - 4.38
+   * - ``mac_rcv_buf`` next words, lengths and counts
+     - core
+     - 16
+     - 752
+     - 0.17
+     - 2.95
+   * - ``mac_axis_in`` largest-frame settings and accounts
+     - core
+     - 4
+     - 206
+     - 0.01
+     - 0.92
+   * - ``mac_regs`` configuration and status crossings
+     - core, ring
+     - 15
+     - 833
+     - 0.03
+     - 1.90
+   * - ``mac_ring_master`` command and answer
+     - ring
+     - 9
+     - 416
+     - 0.20
+     - 0.35
+   * - ``mac_axis_out`` one word
+     - core
+     - 1
+     - 8
+     - 0.01
+     - 0.03
+   * - top's own, all
+     -
+     - 101
+     - 3,251
+     -
+     - 10.54
+
+Against the goals: the partition needs 4.73 mW, and the banks outside
+``tx_clk`` give 8.52 mW, so the transmit banks are a margin that is taken
+only as far as the trial tree allows. The top needs 25.6 mW, of which the
+four partitions at 26.8 mW give 18.9 and its own banks the rest. Registers
+written in every cycle that hardly change (the fair-rate copies of
+``mac_fair_xchg``, the add buffers' ``queued_q``, ``discards_q`` and
+``credit_q``, the fairness periods) are gated where an exact enable is cheap.
+
+Never gated
+-----------
+
+* Synchronizer and reset-synchronizer stages, because a gate in front of
+  them would lengthen the settling time they are there to give.
+* Gray pointers and their synchronizers, for the same reason and because
+  each is under 8 flops.
+* The enable registers of the partitions' core and transmit gates in
+  ``mac_clkrst``, which must see every edge of their clocks to stop and
+  restart the partitions without a runt pulse.
+* The forwarded transmit clock's path (``rlt_tx_if``), whose output
+  registers and clock come from one tree level.
+* Registers whose enable is true in most cycles (the add buffers'
+  ``hold_data_q``, the transmit timers, the line registers), where the gate
+  would cost more than it saves.
+* SRAMs and their reads. Release 1.1 already enables each one only in cycles
+  that read or write it, and the drain reads of a dropped add frame carry the
+  add buffer's space accounting and ``s_axis_send`` (DR-19).
+
+Clock trees and enables with gates
+----------------------------------
+
+The tree builder balances the branches behind gates against the rest of the
+tree, so the gate's delay does not by itself become skew. A trial tree with
+the first gated units placed gives every clock's skew and insertion before
+the other units are converted (``runs/gating-trial-tree.rst``), and transmit
+banks are gated only as far as its ``tx_clk`` skew stays within 0.5 ns.
+
+Each enable reaches its gate in the period less uncertainty, the gate's
+clock arrival ahead of its flops and the gate's setup. The top's add-buffer
+enables hang on the ingress FIFO's read path, the top's worst path in
+release 1.1 (+0.604 ns), so they are built from registered signals and
+timed first.
