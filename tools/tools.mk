@@ -34,3 +34,9 @@ EQUIV_EXE ?= eqcheck
 
 # The programs that CI must find on the path.
 ci_tool_names = $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(VIEWER_EXE)
+
+# POWER SPLIT
+# The stock OpenROAD reads the sign-off's own database of the power run.
+# $(1) run folder, $(2) Liberty files, $(3) output, $(4) log
+run_power_split = POWER_RUN=$(1) POWER_LIBS="$(2)" POWER_OUT=$(3) $(VIEWER_EXE) -no_init -no_splash -threads 4 -exit \
+	-log $(4) scripts/power_split.tcl > /dev/null
