@@ -10,13 +10,19 @@ the plan as changed by the first. Row DR-13 was found by the testbench once
 the RTL ran, and release 1.1 closes it. Rows CR-1 to CR-9 come from a review
 of the routed design and its bench at closure, and from the probes that the
 new benches and the completed specification made. Rows DR-14 to DR-18 come
-from the review of the release 1.1 change.
+from the review of the release 1.1 change, and rows DR-19 to DR-21 from the
+review of the release 1.2 change.
 
 The release 1.1 change was reviewed before design work, against the
 requirements, the plan and the specification and RTL of release 1.0.1. Where
 a finding rests on the released RTL (the read slot, the discard counter, the
 pin grouping) it was traced there. The area figures in DR-15 and DR-16 are
 estimates from register counts, not from synthesis of the changed design.
+
+The release 1.2 change, clock gates in front of register banks, was reviewed
+before design work against the requirements, the plan and release 1.1's
+specification, RTL, flow and run records. DR-19 was traced in the RTL, and
+DR-20 is an estimate from the kit's Liberty tables and the 1.1 clock records.
 
 Severity is high where frames are lost, duplicated or misrouted, or the block
 hangs, medium where a target or a check fails, and "not a fault" where the case
@@ -296,6 +302,50 @@ was shown to pass.
        most 320 bytes.
      - the register run over the reset values, and the A0 frame-length
        sweep to 512 bytes in every allowed layout
+   * - DR-19
+     - Ringlet 2's B context is 182 words into a 1616-byte frame when
+       SOFT_RESET bit 10 resets its transmit domain. ``add_enable_q[2]``
+       drops while ``in_service_q[2]`` stays 1, and the context drains the
+       rest of the frame through ``drop_q``. Each drain read frees a word and
+       refills the region's headroom, so ``s_axis_send[10]`` returns to 1. A
+       plan that issued no read whose data nobody takes would leave those
+       words unfreed and ``s_axis_send[10]`` at 0 until the next out of
+       service.
+     - high
+     - SRAMs and their reads stay as in release 1.1, which already enables
+       each SRAM only in cycles that read or write it, and the drain reads
+       stay. The breakdown counts no SRAM saving.
+     - the frozen top bench's reset runs (``+test=resets``), unchanged
+   * - DR-20
+     - The gate cell has drive 1 and clock nets are held to fanout 8, so a
+       wider bank needs a buffer below its gate. If the tree builder took the
+       gate's clock pin as one sink, gated flops would arrive 0.3 to 0.45 ns
+       after ungated ones at the slow corner, which would take the
+       partition's ``tx_clk`` skew from 0.44 to about 0.74 ns and its core
+       skew past 0.7 ns. The enable also loses that delay and the gate's
+       setup, on the top's worst path (+0.604 ns). Estimate.
+     - medium
+     - One gate drives at most eight flops, and the tree balances the
+       branches behind gates against the rest of its clock. A trial tree
+       with the first gated units gives every clock's spread before the
+       other units change, transmit banks are gated only as far as it
+       allows, and each enable's budget counts the gate's arrival and setup.
+     - the trial tree record (``runs/gating-trial-tree.rst``), the flat skew
+       and insertion of every clock on the release 1.2 layouts, and the
+       sign-off's gating and setup checks at both levels
+   * - DR-21
+     - Mutants are drawn from the changed RTL, where a stuck term of an
+       enable (``push`` at 1 in ``push && wr_ptr == slot``) only reloads an
+       empty slot and changes no output. The top is at its bar (26 of 30),
+       so one such survivor fails its mutant check, and the frozen bench
+       cannot take a better test.
+     - medium
+     - Mutants run on the first gated units before the rest are converted.
+       A better test is written as a patch under ``tb/additions/`` by the
+       bench's author, with every existing check kept, and joins the bench
+       at its next revision. The survivor is listed pending until then.
+     - the mutant runs on the first gated units and at the release 1.2
+       freeze, by each level's own bench
    * - CR-1
      - The first class A0 frame after RATE_A0 is raised from 0 leaves about
        88 us late on every ringlet, and the bench allowed 100 us for it.

@@ -230,6 +230,11 @@ reason = "scan chains are stitched by location after global placement"
 figure = "bench_a0_committed_permille"
 min = 1000                     # reserved A0 bandwidth must not depend on any other class
 
+# Release 1.2: at least 15% below release 1.1's 170.9 mW on the same workload
+[[goal]]
+figure = "power_mw"
+max = 145.3
+
 # SECOND BENCH
 # Exact reset release after por_n, loss of signal, a soft reset and an
 # out-of-service restart, the status snapshot's round trip and counter reads

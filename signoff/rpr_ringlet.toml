@@ -170,6 +170,11 @@ plusargs = ["+test=workload +seed=1", "+test=latency +seed=2", "+test=clock_stop
 figure = "bench_a0_committed_permille"
 min = 1000
 
+# Release 1.2: at least 15% below release 1.1's 31.53 mW on the same workload
+[[goal]]
+figure = "power_mw"
+max = 26.8
+
 # IR DROP FEEDS
 # The top feeds the TopMetal1 straps through vias from its TopMetal2 straps,
 # every 75.6 um, and each point below is such a via. For each net they are
