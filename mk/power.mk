@@ -42,3 +42,13 @@ power-breakdown-bad: $(POWER_OUT)/rpr_ringlet.clock_pins.tsv
 	  test $$status -eq 1 && grep -q '^FAIL bad input: .*instances.tsv:5: total_w is not a number' $(POWER_OUT)/bad/err.txt \
 	  || { echo "the power breakdown took a bad input (exit $$status)"; exit 1; }
 	@echo "the power breakdown refuses the bad input"
+
+# CLOCK SPREAD
+# Clock arrivals at a stage's registers, those behind bank gates apart from
+# the rest ('make clock-spread-LEVEL SPREAD_STAGE=cts').
+SPREAD_STAGE ?= cts
+.PHONY: clock-spread-rpr_ringlet clock-spread-rpr_mac
+clock-spread-rpr_ringlet clock-spread-rpr_mac: clock-spread-%: $(BUILD)/%/$(SPREAD_STAGE).odb scripts/clock_spread.tcl
+	$(call run_layout_script,FLOW_BLOCK=$* FLOW_STAGE=$(SPREAD_STAGE) SPREAD_BUILD=$(BUILD)/$* \
+	  SPREAD_OUT=$(BUILD)/$*/$(SPREAD_STAGE).spread.txt,$(BUILD)/$*/$(SPREAD_STAGE).spread.log,scripts/clock_spread.tcl) > /dev/null
+	@cat $(BUILD)/$*/$(SPREAD_STAGE).spread.txt
