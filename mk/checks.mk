@@ -294,8 +294,8 @@ partner-edge:
 XING_SETTLE_SEEDS ?= 1 2 3 4
 XING_SETTLE_TRIALS ?= 20000
 XING_SETTLE_MASK ?= 66
-XING_SETTLE_SOURCES := rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/xing_link.sv rtl/lib/async_fifo.sv \
-	scripts/xing_settle_tb.sv
+XING_SETTLE_SOURCES := rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv rtl/lib/xing_link.sv rtl/lib/clock_gate.sv rtl/lib/async_fifo.sv \
+	tb/models/sg13g2_slgcp_1.v scripts/xing_settle_tb.sv
 
 # $(1) seed, $(2) trials, $(3) mask edge, $(4) log
 xing_settle_run = $(call simulate_check,xing_settle_tb,$(XING_SETTLE_SOURCES),,,+seed=$(1) +trials=$(2) +mask_edge=$(3),$(4)) \

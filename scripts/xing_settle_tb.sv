@@ -108,7 +108,8 @@ module xing_settle_tb;
     .rd_valid (rd_valid),
     .rd_pop   (1'b0),
     .rd_data  (rd_data),
-    .rd_run   (rd_run)
+    .rd_run   (rd_run),
+    .scan_en  (1'b0)
   );
 
   // LINK STATES

@@ -17,11 +17,13 @@ module async_fifo #(
   input  logic             rd_pop,
   output logic [WIDTH-1:0] rd_data,
   output logic [DEPTH_LOG2:0] rd_count,  // entries the read side sees
-  output logic             rd_run     // link up on the read side
+  output logic             rd_run,    // link up on the read side
+  input  logic             scan_en
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int PTR_WIDTH = DEPTH_LOG2 + 1;
+  localparam int SLICES = (WIDTH + 7) / 8;
 
   logic [1:0]           wr_state;
   logic [1:0]           rd_state;
@@ -80,9 +82,30 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (push) begin
-      storage_q[wr_bin_q[DEPTH_LOG2-1:0]] <= wr_data;
+  // STORAGE
+  // Each entry is clocked only by a push to its slot, one gate per slice of
+  // at most eight bits.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic write;
+
+    assign write = push && (wr_bin_q[DEPTH_LOG2-1:0] == DEPTH_LOG2'(entry));
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      localparam int LOW  = slice * WIDTH / SLICES;
+      localparam int HIGH = (slice + 1) * WIDTH / SLICES - 1;
+
+      logic storage_clk;
+
+      clock_gate u_gate (
+        .clk         (wr_clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (storage_clk)
+      );
+
+      always_ff @(posedge storage_clk) begin
+        storage_q[entry][HIGH:LOW] <= wr_data[HIGH:LOW];
+      end
     end
   end
 

@@ -21,7 +21,9 @@ module rlt_add_stage
   output logic [REGIONS-1:0][7:0] out_data,
   output logic [REGIONS-1:0]      out_last,
   output logic [REGIONS-1:0]      out_abort,    // staging ran dry inside a frame
-  input  logic [REGIONS-1:0]      out_take
+  input  logic [REGIONS-1:0]      out_take,
+
+  input  logic                    scan_en
 );
 
   localparam int CREDITS = 16;              // staging entries per region
@@ -42,6 +44,8 @@ module rlt_add_stage
 
   // CREDIT RETURN
   logic [REGIONS-1:0][4:0]  freed_q;       // tx side, not yet sent back
+  logic [REGIONS-1:0]       freed_change;
+  logic                     freed_enable;
   logic                     return_ready;
   logic                     return_push;
   logic                     return_valid;
@@ -49,6 +53,9 @@ module rlt_add_stage
   logic                     return_run;
   logic [REGIONS-1:0][5:0]  owed_q;        // core side, freed entries still to give
   logic [REGIONS-1:0][4:0]  grant_q;       // core side, initial credits still to give
+  logic [REGIONS-1:0]       grant_change;
+  logic                     grant_enable;
+  logic                     owed_enable;
   logic [REGIONS-1:0]       was_run_q;
   logic [REGIONS-1:0]       credit_q;
   logic                     unused_return_wr_run;
@@ -97,6 +104,14 @@ module rlt_add_stage
     logic        take_word;
     logic        drop_word;
     logic [1:0]  kept;
+    logic        slot_enable [2];
+    logic        line_enable;
+    logic [10:0] left_next;
+    logic        descriptor_enable;
+    logic [15:0] slot_next [2];
+    logic [1:0]  line_clk;
+    logic [2:0]  descriptor_clk;
+    logic        freed_clk;
 
     async_fifo #(.WIDTH(17), .DEPTH_LOG2(4)) u_fifo (
       .wr_clk   (core_clk),
@@ -111,7 +126,8 @@ module rlt_add_stage
       .rd_pop   (stage_pop[region]),
       .rd_data  (stage_data[region]),
       .rd_count (stage_count[region]),
-      .rd_run   (stage_run[region])
+      .rd_run   (stage_run[region]),
+      .scan_en  (scan_en)
     );
 
     assign head_sof  = stage_data[region][16];
@@ -152,44 +168,117 @@ module rlt_add_stage
 
     assign stage_pop[region] = take_descriptor || drop_descriptor || take_word || drop_word;
 
-    always_ff @(posedge tx_clk) begin
-      if (consume) begin
-        slot_q[0] <= slot_q[1];
+    // SLOTS
+    // The word taken goes to the first free slot, which is slot 0 when the
+    // line consumes in the same cycle.
+    assign slot_enable[0] = consume || (take_word && !kept[0]);
+    assign slot_enable[1] = take_word && kept[0];
+
+    assign slot_next[0] = (take_word && !kept[0]) ? head_word : slot_q[1];
+    assign slot_next[1] = head_word;
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      for (genvar slice = 0; slice < 2; slice++) begin : g_slice
+        logic slot_clk;
+
+        clock_gate u_gate (
+          .clk         (tx_clk),
+          .enable      (slot_enable[slot]),
+          .test_enable (scan_en),
+          .gated_clk   (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+          slot_q[slot][8*slice +: 8] <= slot_next[slot][8*slice +: 8];
+        end
       end
-      if (take_word) begin
-        slot_q[kept[0]] <= head_word;
+    end
+
+    // LINE POSITION
+    assign line_enable = out_take[region];
+    assign left_next   = (active_q ? left_q : length_q) - 11'd1;
+
+    for (genvar slice = 0; slice < 2; slice++) begin : g_line
+      clock_gate u_gate (
+        .clk         (tx_clk),
+        .enable      (line_enable),
+        .test_enable (scan_en),
+        .gated_clk   (line_clk[slice])
+      );
+    end
+
+    always_ff @(posedge line_clk[0] or negedge tx_rst_n) begin
+      if (!tx_rst_n) begin
+        left_q[7:0] <= '0;
+      end else begin
+        left_q[7:0] <= left_next[7:0];
+      end
+    end
+
+    always_ff @(posedge line_clk[1] or negedge tx_rst_n) begin
+      if (!tx_rst_n) begin
+        active_q     <= 1'b0;
+        left_q[10:8] <= '0;
+        high_q       <= 1'b0;
+      end else begin
+        active_q     <= !dry && !last_byte;
+        left_q[10:8] <= left_next[10:8];
+        high_q       <= !dry && !last_byte && !high_q;
+      end
+    end
+
+    // DESCRIPTOR
+    assign descriptor_enable = take_descriptor && stage_run[region] && !(out_take[region] && !active_q);
+
+    for (genvar slice = 0; slice < 3; slice++) begin : g_descriptor
+      clock_gate u_gate (
+        .clk         (tx_clk),
+        .enable      (descriptor_enable),
+        .test_enable (scan_en),
+        .gated_clk   (descriptor_clk[slice])
+      );
+    end
+
+    always_ff @(posedge descriptor_clk[0] or negedge tx_rst_n) begin
+      if (!tx_rst_n) begin
+        length_q[7:0] <= '0;
+      end else begin
+        length_q[7:0] <= head_word[7:0];
+      end
+    end
+
+    always_ff @(posedge descriptor_clk[1] or negedge tx_rst_n) begin
+      if (!tx_rst_n) begin
+        length_q[10:8] <= '0;
+        class_q        <= SC_C;
+      end else begin
+        length_q[10:8] <= head_word[10:8];
+        class_q        <= head_word[15:14];
+      end
+    end
+
+    always_ff @(posedge descriptor_clk[2] or negedge tx_rst_n) begin
+      if (!tx_rst_n) begin
+        need_q <= '0;
+      end else begin
+        need_q <= (head_word[10:0] >= 11'(2 * START_WORDS)) ? 4'(START_WORDS) : 4'((head_word[10:0] + 11'd1) >> 1);
       end
     end
 
     always_ff @(posedge tx_clk or negedge tx_rst_n) begin
       if (!tx_rst_n) begin
         next_q   <= 1'b0;
-        length_q <= '0;
-        class_q  <= SC_C;
         count_q  <= '0;
-        active_q <= 1'b0;
-        left_q   <= '0;
-        high_q   <= 1'b0;
-        need_q   <= '0;
         skip_q   <= 1'b0;
       end else begin
         count_q <= flush ? 2'd0 : kept + 2'(take_word);
-
-        if (out_take[region]) begin
-          active_q <= !dry && !last_byte;
-          left_q   <= (active_q ? left_q : length_q) - 11'd1;
-          high_q   <= !dry && !last_byte && !high_q;
-        end
 
         if (out_take[region] && !active_q) begin
           next_q <= 1'b0;
         end else if (!stage_run[region] || stop) begin
           next_q <= 1'b0;
         end else if (take_descriptor) begin
-          next_q   <= 1'b1;
-          length_q <= head_word[10:0];
-          class_q  <= head_word[15:14];
-          need_q   <= (head_word[10:0] >= 11'(2 * START_WORDS)) ? 4'(START_WORDS) : 4'((head_word[10:0] + 11'd1) >> 1);
+          next_q <= 1'b1;
         end
 
         if (out_take[region] && dry) begin
@@ -205,7 +294,16 @@ module rlt_add_stage
     // FREED ENTRIES, tx side
     // Counts wait here while the return crossing is still coming up, and are
     // dropped only with the staging link that freed them.
-    always_ff @(posedge tx_clk or negedge tx_rst_n) begin
+    assign freed_change[region] = stage_run[region] ? stage_pop[region] : (freed_q[region] != '0);
+
+    clock_gate u_gate_freed (
+      .clk         (tx_clk),
+      .enable      (freed_enable),
+      .test_enable (scan_en),
+      .gated_clk   (freed_clk)
+    );
+
+    always_ff @(posedge freed_clk or negedge tx_rst_n) begin
       if (!tx_rst_n) begin
         freed_q[region] <= '0;
       end else if (!stage_run[region]) begin
@@ -216,6 +314,8 @@ module rlt_add_stage
     end
 
   end
+
+  assign freed_enable = return_push || (freed_change != '0);
 
   // CREDIT RETURN CROSSING
   // Freed entries travel back as counts, so that a crossing that is busy
@@ -235,7 +335,8 @@ module rlt_add_stage
     .rd_pop   (return_valid),
     .rd_data  (return_data),
     .rd_count (unused_return_count),
-    .rd_run   (return_run)
+    .rd_run   (return_run),
+    .scan_en  (scan_en)
   );
 
   // CREDIT PULSES, core side
@@ -250,39 +351,67 @@ module rlt_add_stage
     logic link_rise;
     logic give_grant;
     logic give_owed;
+    logic grant_clk;
+    logic owed_clk;
 
     assign link_rise  = stage_wr_run[region] && !was_run_q[region];
     assign give_grant = tx_reset_core_n && (grant_q[region] != '0);
     assign give_owed  = tx_reset_core_n && !give_grant && (owed_q[region] != '0);
 
+    assign grant_change[region] = stage_wr_run[region] ? (link_rise || give_grant) : (grant_q[region] != '0);
+
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         was_run_q[region] <= 1'b0;
-        grant_q[region]   <= '0;
-        owed_q[region]    <= '0;
         credit_q[region]  <= 1'b0;
       end else begin
         was_run_q[region] <= stage_wr_run[region];
+        credit_q[region]  <= stage_wr_run[region] && (give_grant || give_owed);
+      end
+    end
 
-        if (!stage_wr_run[region]) begin
-          grant_q[region] <= '0;
-        end else if (link_rise) begin
-          grant_q[region] <= 5'(CREDITS);
-        end else begin
-          grant_q[region] <= grant_q[region] - 5'(give_grant);
-        end
+    clock_gate u_gate_grant (
+      .clk         (core_clk),
+      .enable      (grant_enable),
+      .test_enable (scan_en),
+      .gated_clk   (grant_clk)
+    );
 
-        if (!stage_wr_run[region] || !return_run || !tx_reset_core_n) begin
-          owed_q[region] <= '0;
-        end else begin
-          owed_q[region] <= owed_q[region] - 6'(give_owed)
-                            + (return_valid ? 6'(return_data[5*region +: 5]) : 6'd0);
-        end
+    always_ff @(posedge grant_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        grant_q[region] <= '0;
+      end else if (!stage_wr_run[region]) begin
+        grant_q[region] <= '0;
+      end else if (link_rise) begin
+        grant_q[region] <= 5'(CREDITS);
+      end else begin
+        grant_q[region] <= grant_q[region] - 5'(give_grant);
+      end
+    end
 
-        credit_q[region] <= stage_wr_run[region] && (give_grant || give_owed);
+    clock_gate u_gate_owed (
+      .clk         (core_clk),
+      .enable      (owed_enable),
+      .test_enable (scan_en),
+      .gated_clk   (owed_clk)
+    );
+
+    always_ff @(posedge owed_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        owed_q[region] <= '0;
+      end else if (!stage_wr_run[region] || !return_run || !tx_reset_core_n) begin
+        owed_q[region] <= '0;
+      end else begin
+        owed_q[region] <= owed_q[region] - 6'(give_owed)
+                          + (return_valid ? 6'(return_data[5*region +: 5]) : 6'd0);
       end
     end
   end
+
+  // CREDIT GATES
+  // Owed counts move only with a return or while one of them is not zero.
+  assign grant_enable = (grant_change != '0);
+  assign owed_enable  = return_valid || (owed_q != '0);
 
   assign add_credit = credit_q;
 

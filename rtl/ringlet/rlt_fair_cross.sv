@@ -4,6 +4,7 @@ module rlt_fair_cross (
   input  logic        core_rst_n,
   input  logic        tx_clk,
   input  logic        tx_rst_n,
+  input  logic        scan_en,
 
   // CORE SIDE
   output logic        fair_adv_valid,
@@ -46,7 +47,8 @@ module rlt_fair_cross (
     .rd_pop   (adv_out_valid),
     .rd_data  (adv_out_rate),
     .rd_count (unused_rd_count[0]),
-    .rd_run   (unused_rd_run[0])
+    .rd_run   (unused_rd_run[0]),
+    .scan_en  (scan_en)
   );
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -78,7 +80,8 @@ module rlt_fair_cross (
     .rd_pop   (frame_pop),
     .rd_data  (frame_rate),
     .rd_count (unused_rd_count[1]),
-    .rd_run   (unused_rd_run[1])
+    .rd_run   (unused_rd_run[1]),
+    .scan_en  (scan_en)
   );
 
   // RATE RECEIVED BY THE PARTNER, core to tx
@@ -95,7 +98,8 @@ module rlt_fair_cross (
     .rd_pop   (rcv_valid),
     .rd_data  (rcv_rate),
     .rd_count (unused_rd_count[2]),
-    .rd_run   (unused_rd_run[2])
+    .rd_run   (unused_rd_run[2]),
+    .scan_en  (scan_en)
   );
 
 endmodule

@@ -51,7 +51,9 @@ module rlt_rx_cross (
   output logic        cp_copy,
   output logic        cp_run,
   output logic        fair_rcv_valid,
-  output logic [15:0] fair_rcv_rate
+  output logic [15:0] fair_rcv_rate,
+
+  input  logic        scan_en
 );
 
   localparam int TRANSIT_WIDTH = 22;
@@ -116,7 +118,8 @@ module rlt_rx_cross (
     .rd_pop   (xt_pop),
     .rd_data  (transit_rd_data),
     .rd_count (unused_transit_count),
-    .rd_run   (xt_run)
+    .rd_run   (xt_run),
+    .scan_en  (scan_en)
   );
 
   assign xt_data    = transit_rd_data[15:0];
@@ -180,7 +183,8 @@ module rlt_rx_cross (
     .rd_pop   (cp_pop),
     .rd_data  (copy_rd_data),
     .rd_count (unused_copy_count),
-    .rd_run   (cp_run)
+    .rd_run   (cp_run),
+    .scan_en  (scan_en)
   );
 
   assign cp_data  = copy_rd_data[15:0];
@@ -219,7 +223,8 @@ module rlt_rx_cross (
     .rd_pop   (fair_rd_valid),
     .rd_data  (fair_rd_data),
     .rd_count (unused_fair_count),
-    .rd_run   (fair_rd_run)
+    .rd_run   (fair_rd_run),
+    .scan_en  (scan_en)
   );
 
   assign unused_fair = fair_ready ^ fair_wr_run ^ fair_rd_run;

@@ -11,6 +11,7 @@ module rlt_tx
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // CONFIGURATION AND STATUS, tx_clk
   input  tx_cfg_t     tx_cfg,
@@ -208,7 +209,8 @@ module rlt_tx
     .out_data   (add_byte_data),
     .out_last   (add_last),
     .out_abort  (add_abort),
-    .out_take   (add_take)
+    .out_take   (add_take),
+    .scan_en    (scan_en)
   );
 
   // FAIRNESS
@@ -217,6 +219,7 @@ module rlt_tx
     .core_rst_n     (core_rst_n),
     .tx_clk         (tx_clk),
     .tx_rst_n       (tx_rst_n),
+    .scan_en        (scan_en),
     .fair_adv_valid (fair_adv_valid),
     .fair_adv_rate  (fair_adv_rate),
     .peer_adv_valid (peer_adv_valid),

@@ -259,7 +259,8 @@ module rpr_ringlet #(
     .cp_copy            (cp_copy),
     .cp_run             (cp_run),
     .fair_rcv_valid     (fair_rcv_valid),
-    .fair_rcv_rate      (fair_rcv_rate)
+    .fair_rcv_rate      (fair_rcv_rate),
+    .scan_en            (scan_en)
   );
 
   // COPY TO THE TOP
@@ -295,6 +296,7 @@ module rpr_ringlet #(
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .tx_cfg         (tx_cfg),
     .tx_loaded      (tx_loaded),
     .tx_stat        (tx_stat),
