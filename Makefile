@@ -74,7 +74,7 @@ $(BUILD)/$(1)/synth.counts.txt: $(BUILD)/$(1)/synth.v
 	  END { printf "cells %d\nmacros %d\nbuffers and ties %d\nlogic cells %d\nlogic cells with buffers and ties %d\n", \
 	  all, macros, spare, all - macros - spare, all - macros }' $(BUILD)/$(1)/synth.cells.txt > $$@
 
-$(call stage_rules,$(1),floorplan,synth,flow/lib/run.tcl flow/lib/procs.tcl flow/$(1)/setup.tcl tools/tools.mk flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pin_order_101.tsv scripts/scan_swap.tcl constraints/$(1).func.sdc)
+$(call stage_rules,$(1),floorplan,synth,flow/lib/run.tcl flow/lib/procs.tcl flow/$(1)/setup.tcl tools/tools.mk flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/$(1)/pin_order_11.tsv scripts/scan_swap.tcl constraints/$(1).func.sdc)
 $(call stage_rules,$(1),global,floorplan,flow/$(1)/global.tcl flow/lib/spares.tcl scripts/scan_stitch.tcl)
 $(call stage_rules,$(1),place,global,flow/$(1)/place.tcl)
 $(call stage_rules,$(1),cts,place,flow/$(1)/cts.tcl)

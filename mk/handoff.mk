@@ -172,7 +172,7 @@ check-handoff-pins-bad:
 	@echo "the pin order check refuses the bad pin order"
 
 # PIN ORDER OF RELEASE 1.0.1
-# Every pin of release 1.0.1 keeps its edge and its order within its group,
+# Every pin of release 1.1 keeps its edge and its order within its group,
 # and the check lists the pins that release lacks. Each level is held to it on
 # its placed DEF. The bad case is the top's order of 1.0.1 with two client data
 # pins swapped, r0_rxd[0] moved to the east edge, m_axis_tlast left out,
@@ -180,6 +180,8 @@ check-handoff-pins-bad:
 # m_axis pins.
 PIN_ORDER_101_rpr_ringlet := flow/rpr_ringlet/pin_order_101.tsv
 PIN_ORDER_101_rpr_mac := flow/rpr_mac/pin_order_101.tsv
+PIN_ORDER_11_rpr_ringlet := flow/rpr_ringlet/pin_order_11.tsv
+PIN_ORDER_11_rpr_mac := flow/rpr_mac/pin_order_11.tsv
 PIN_CHECK_STAGE_rpr_ringlet := global
 PIN_CHECK_STAGE_rpr_mac := place
 
@@ -187,7 +189,7 @@ define pin_order_check
 .PHONY: check-pins-$(1)
 check-pins-$(1): $(BUILD)/$(1)/$(PIN_CHECK_STAGE_$(1)).odb
 	@mkdir -p $(BUILD)/checks
-	python3 scripts/check_pin_order.py --def $(BUILD)/$(1)/$(PIN_CHECK_STAGE_$(1)).def --reference $(PIN_ORDER_101_$(1)) \
+	python3 scripts/check_pin_order.py --def $(BUILD)/$(1)/$(PIN_CHECK_STAGE_$(1)).def --reference $(PIN_ORDER_11_$(1)) \
 	  > $(BUILD)/checks/$(1).pins.txt || { cat $(BUILD)/checks/$(1).pins.txt; exit 1; }
 	@cat $(BUILD)/checks/$(1).pins.txt
 endef

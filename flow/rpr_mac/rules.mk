@@ -25,7 +25,7 @@ $(BUILD)/rpr_mac/synth.v: $(BUILD)/rpr_mac/synth.stamp
 	  || { echo "synthesis did not keep the four partitions as black boxes"; exit 1; }
 
 $(eval $(call stage_rules,rpr_mac,floorplan,synth,$(wildcard flow/lib/*.tcl) flow/rpr_mac/setup.tcl tools/tools.mk \
-	flow/rpr_mac/floorplan.tcl flow/rpr_mac/pdn.tcl flow/rpr_mac/pin_order_101.tsv scripts/scan_swap.tcl constraints/rpr_mac.func.sdc \
+	flow/rpr_mac/floorplan.tcl flow/rpr_mac/pdn.tcl flow/rpr_mac/pin_order_11.tsv scripts/scan_swap.tcl constraints/rpr_mac.func.sdc \
 	$(RINGLET_VIEWS)/rpr_ringlet.lef $(wildcard $(RINGLET_VIEWS)/rpr_ringlet_slow.lib)))
 $(eval $(call stage_rules,rpr_mac,global,floorplan,flow/rpr_mac/global.tcl flow/lib/spares.tcl scripts/scan_stitch.tcl))
 $(eval $(call stage_rules,rpr_mac,place,global,flow/rpr_mac/place.tcl))

@@ -46,7 +46,7 @@ set south_share 0.5                    ;# of the top logic area, below the SRAM 
 set ringlet_orientations {u_ringlet0 R0 u_ringlet1 MY u_ringlet2 R0 u_ringlet3 MY}
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
-set pin_order_file flow/rpr_mac/pin_order_101.tsv
+set pin_order_file flow/rpr_mac/pin_order_11.tsv
 
 # POWER GRID
 set rail_width 0.44

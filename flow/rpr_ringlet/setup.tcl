@@ -42,7 +42,7 @@ set macro_halo 10.0
 set macro_channel 20.0                 ;# two halos: routes only, no rows
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
-set pin_order_file flow/rpr_ringlet/pin_order_101.tsv
+set pin_order_file flow/rpr_ringlet/pin_order_11.tsv
 
 # POWER GRID
 set rail_width 0.44
