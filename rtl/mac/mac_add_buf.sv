@@ -4,6 +4,7 @@ module mac_add_buf
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_service,     // low: flush, take new regions
   input  logic        add_enable,     // low: add stream stopped, no credits
   input  logic [8:0]  region_a0,
@@ -113,8 +114,19 @@ module mac_add_buf
   logic [8:0]  head_ptr_next;
   logic [8:0]  head_ptr_after;
   logic [3:0]  head_byte_count;
+  logic        write_slot;        // a data write would win the SRAM
+  logic        head_write;
+  logic        abort_taken;
+  logic        data_taken;
 
   // READ PIPELINE
+  logic        hold_take;         // a hold may be taken
+  logic        lane_load;
+  logic        ctx_state_load;
+  logic        ctx_state_clk;
+  logic        count_load;
+  logic        discards_load;
+
   logic        fetch_valid_q;
   logic        fetch_length_q;
   logic [1:0]  fetch_hold_q;
@@ -192,11 +204,27 @@ module mac_add_buf
   assign cfg_start[REGION_B]  = region_a0 + region_a1;
   assign cfg_start[REGION_C]  = region_a0 + region_a1 + region_b;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_q <= '0;
-    end else if (!in_service) begin
-      start_q <= cfg_start[3:1];
+  for (genvar e = 1; e < 4; e++) begin : g_start
+    for (genvar s = 0; s < 2; s++) begin : g_slice
+      localparam int LOW  = 5 * s;
+      localparam int HIGH = (s == 0) ? 4 : 8;
+
+      logic start_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (!in_service),
+        .test_enable (scan_en),
+        .gated_clk   (start_clk)
+      );
+
+      always_ff @(posedge start_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          start_q[e][HIGH:LOW] <= '0;
+        end else begin
+          start_q[e][HIGH:LOW] <= cfg_start[e][HIGH:LOW];
+        end
+      end
     end
   end
 
@@ -346,20 +374,19 @@ module mac_add_buf
   );
 
   // WRITE SIDE
+  // The gate loads here and in the contexts are built from registers and
+  // the head bits alone, not from the grants, to keep the ingress FIFO's read
+  // path short. data_taken equals grant_data.
+  assign write_slot  = in_service && !length_pending_q && !(read_wanted && starve_q == 3'(STARVE_LIMIT));
+  assign head_write  = head_valid && !head_abort;
+  assign abort_taken = head_valid && head_abort;
+  assign data_taken  = head_write && write_slot;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_ptr_q         <= '0;
-      frame_head_q     <= '0;
-      frame_region_q   <= '0;
-      frame_bytes_q    <= '0;
       length_pending_q <= 1'b0;
-      length_addr_q    <= '0;
-      length_sc_q      <= '0;
-      length_bytes_q   <= '0;
-      length_region_q  <= '0;
       length_done_q    <= 1'b0;
     end else if (!in_service) begin
-      wr_ptr_q         <= cfg_start;
       length_pending_q <= 1'b0;
       length_done_q    <= 1'b0;
     end else begin
@@ -367,27 +394,154 @@ module mac_add_buf
       if (grant_length) begin
         length_pending_q <= 1'b0;
       end
+      if (grant_data && head_last) begin
+        length_pending_q <= 1'b1;
+      end
+    end
+  end
 
-      if (head_valid && head_abort) begin
-        wr_ptr_q[frame_region_q] <= frame_head_q;
-      end else if (grant_data) begin
-        if (head_first) begin
-          frame_head_q          <= head_ptr;
-          frame_region_q        <= head_region;
-          frame_bytes_q         <= 12'd8;
-          wr_ptr_q[head_region] <= head_ptr_after;
+  // Write pointers
+  for (genvar r = 0; r < 4; r++) begin : g_wr_ptr
+    logic       wr_ptr_load;
+    logic [8:0] wr_ptr_next;
+
+    assign wr_ptr_load = !in_service
+                      || (abort_taken && frame_region_q == 2'(r))
+                      || (data_taken && head_region == 2'(r));
+
+    always_comb begin
+      if (!in_service) begin
+        wr_ptr_next = cfg_start[r];
+      end else if (abort_taken) begin
+        wr_ptr_next = frame_head_q;
+      end else if (head_first) begin
+        wr_ptr_next = head_ptr_after;
+      end else begin
+        wr_ptr_next = head_ptr_next;
+      end
+    end
+
+    for (genvar s = 0; s < 2; s++) begin : g_slice
+      localparam int LOW  = 5 * s;
+      localparam int HIGH = (s == 0) ? 4 : 8;
+
+      logic wr_ptr_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (wr_ptr_load),
+        .test_enable (scan_en),
+        .gated_clk   (wr_ptr_clk)
+      );
+
+      always_ff @(posedge wr_ptr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          wr_ptr_q[r][HIGH:LOW] <= '0;
         end else begin
-          frame_bytes_q         <= frame_bytes_q + 12'(head_byte_count);
-          wr_ptr_q[head_region] <= head_ptr_next;
-        end
-        if (head_last) begin
-          length_pending_q <= 1'b1;
-          length_addr_q    <= frame_head_q;
-          length_sc_q      <= head_sc;
-          length_bytes_q   <= 11'(frame_bytes_q + 12'(head_byte_count));
-          length_region_q  <= frame_region_q;
+          wr_ptr_q[r][HIGH:LOW] <= wr_ptr_next[HIGH:LOW];
         end
       end
+    end
+  end
+
+  // Frame start
+  logic [1:0] frame_head_clk;
+
+  for (genvar s = 0; s < 2; s++) begin : g_frame_head
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (data_taken && head_first),
+      .test_enable (scan_en),
+      .gated_clk   (frame_head_clk[s])
+    );
+  end
+
+  always_ff @(posedge frame_head_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_head_q[7:0] <= '0;
+    end else begin
+      frame_head_q[7:0] <= head_ptr[7:0];
+    end
+  end
+
+  always_ff @(posedge frame_head_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_head_q[8] <= 1'b0;
+      frame_region_q  <= '0;
+    end else begin
+      frame_head_q[8] <= head_ptr[8];
+      frame_region_q  <= head_region;
+    end
+  end
+
+  // Frame byte count
+  for (genvar s = 0; s < 2; s++) begin : g_frame_bytes
+    localparam int LOW  = 6 * s;
+    localparam int HIGH = LOW + 5;
+
+    logic        frame_bytes_clk;
+    logic [11:0] frame_bytes_next;
+
+    assign frame_bytes_next = head_first ? 12'd8 : frame_bytes_q + 12'(head_byte_count);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (data_taken),
+      .test_enable (scan_en),
+      .gated_clk   (frame_bytes_clk)
+    );
+
+    always_ff @(posedge frame_bytes_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frame_bytes_q[HIGH:LOW] <= '0;
+      end else begin
+        frame_bytes_q[HIGH:LOW] <= frame_bytes_next[HIGH:LOW];
+      end
+    end
+  end
+
+  // Length word
+  logic [2:0]  length_clk;
+  logic [10:0] length_total;
+
+  assign length_total = 11'(frame_bytes_q + 12'(head_byte_count));
+
+  for (genvar s = 0; s < 3; s++) begin : g_length
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (data_taken && head_last),
+      .test_enable (scan_en),
+      .gated_clk   (length_clk[s])
+    );
+  end
+
+  always_ff @(posedge length_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      length_addr_q[7:0] <= '0;
+    end else begin
+      length_addr_q[7:0] <= frame_head_q[7:0];
+    end
+  end
+
+  always_ff @(posedge length_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      length_bytes_q[7:0] <= '0;
+    end else begin
+      length_bytes_q[7:0] <= length_total[7:0];
+    end
+  end
+
+  always_ff @(posedge length_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      length_addr_q[8]     <= 1'b0;
+      length_bytes_q[10:8] <= '0;
+      length_sc_q          <= '0;
+      length_region_q      <= '0;
+    end else begin
+      length_addr_q[8]     <= frame_head_q[8];
+      length_bytes_q[10:8] <= length_total[10:8];
+      length_sc_q          <= head_sc;
+      length_region_q      <= frame_region_q;
     end
   end
 
@@ -503,6 +657,37 @@ module mac_add_buf
   assign add_data   = add_data_q;
 
   // HOLDS
+  // A hold is only taken by a read request for data, and its lane only moves
+  // while a hold is full. Both loads are kept off the emission logic, which
+  // is deep, so they are wider than the changes.
+  assign hold_take = read_wanted && !read_length;
+  assign lane_load = hold_take || (hold_full_q != '0);
+
+  logic hold_region_clk;
+  logic hold_end_clk;
+  logic hold_lane_clk;
+
+  clock_gate u_gate_hold_region (
+    .clk         (clk),
+    .enable      (hold_take),
+    .test_enable (scan_en),
+    .gated_clk   (hold_region_clk)
+  );
+
+  clock_gate u_gate_hold_end (
+    .clk         (clk),
+    .enable      (hold_take),
+    .test_enable (scan_en),
+    .gated_clk   (hold_end_clk)
+  );
+
+  clock_gate u_gate_hold_lane (
+    .clk         (clk),
+    .enable      (lane_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_lane_clk)
+  );
+
   for (genvar h = 0; h < HOLDS; h++) begin : g_hold
     logic taken;
     logic arrived;
@@ -514,34 +699,53 @@ module mac_add_buf
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        hold_valid_q[h]  <= 1'b0;
-        hold_full_q[h]   <= 1'b0;
-        hold_region_q[h] <= '0;
-        hold_last_q[h]   <= 1'b0;
-        hold_lane_q[h]   <= '0;
-        hold_end_q[h]    <= '0;
+        hold_valid_q[h] <= 1'b0;
+        hold_full_q[h]  <= 1'b0;
+        hold_last_q[h]  <= 1'b0;
       end else if (!in_service) begin
         hold_valid_q[h] <= 1'b0;
         hold_full_q[h]  <= 1'b0;
       end else begin
         if (taken) begin
-          hold_valid_q[h]  <= 1'b1;
-          hold_full_q[h]   <= 1'b0;
-          hold_region_q[h] <= read_ctx;
-          hold_last_q[h]   <= last_fetch[read_ctx];
-          hold_lane_q[h]   <= 2'd0;
-          hold_end_q[h]    <= 2'(fetch_words[read_ctx] - 3'd1);
+          hold_valid_q[h] <= 1'b1;
+          hold_full_q[h]  <= 1'b0;
+          hold_last_q[h]  <= last_fetch[read_ctx];
         end
         if (arrived) begin
           hold_full_q[h] <= 1'b1;
         end
-        if (emitted) begin
-          if (emit_end) begin
-            hold_valid_q[h] <= 1'b0;
-            hold_full_q[h]  <= 1'b0;
-          end else begin
-            hold_lane_q[h] <= hold_lane_q[h] + 2'd1;
-          end
+        if (emitted && emit_end) begin
+          hold_valid_q[h] <= 1'b0;
+          hold_full_q[h]  <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge hold_region_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_region_q[h] <= '0;
+      end else if (taken) begin
+        hold_region_q[h] <= read_ctx;
+      end
+    end
+
+    always_ff @(posedge hold_end_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_end_q[h] <= '0;
+      end else if (taken) begin
+        hold_end_q[h] <= 2'(fetch_words[read_ctx] - 3'd1);
+      end
+    end
+
+    always_ff @(posedge hold_lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_lane_q[h] <= '0;
+      end else begin
+        if (taken) begin
+          hold_lane_q[h] <= 2'd0;
+        end
+        if (emitted && !emit_end) begin
+          hold_lane_q[h] <= hold_lane_q[h] + 2'd1;
         end
       end
     end
@@ -554,14 +758,44 @@ module mac_add_buf
   end
 
   // CONTEXTS
+  // The context states share one gate. Its load covers every fetch that can
+  // be granted to an idle context and every full last hold, so the states
+  // keep their hold terms.
+  assign ctx_state_load = !in_service
+                       || (read_wanted && read_length)
+                       || (cap_valid_q && cap_length_q)
+                       || ((hold_full_q & hold_last_q) != '0);
+  assign count_load     = !in_service || length_done_q || (fetch_valid_q && fetch_length_q);
+
+  clock_gate u_gate_ctx_state (
+    .clk         (clk),
+    .enable      (ctx_state_load),
+    .test_enable (scan_en),
+    .gated_clk   (ctx_state_clk)
+  );
+
   for (genvar r = 0; r < 4; r++) begin : g_ctx
     logic        fetched;
+    logic        read_force;
+    logic        read_yield;
+    logic        fetch_load;
     logic        length_fetched;
     logic        described;
     logic        finished;
     logic [10:0] length;
+    ctx_state_t  ctx_state_next;
+    logic        rd_ptr_load;
+    logic [8:0]  rd_ptr_next;
+    logic        read_left_load;
+    logic [8:0]  read_left_next;
+    logic        desc_load;
+    logic [1:0]  desc_clk;
+    logic        queued_clk;
 
     assign fetched        = grant_read && read_ctx == 2'(r);
+    assign read_force     = read_wanted && read_ctx == 2'(r) && starve_q == 3'(STARVE_LIMIT);
+    assign read_yield     = read_wanted && read_ctx == 2'(r) && !length_pending_q;
+    assign fetch_load     = read_force || (read_yield && !head_write);
     assign length_fetched = fetch_valid_q && fetch_length_q && fetch_region_q == 2'(r);
     assign described = cap_valid_q && cap_length_q && cap_region_q == 2'(r);
     assign finished  = emit && !emit_desc && emit_region == 2'(r) && hold_last_q[emit_hold] && emit_end;
@@ -569,22 +803,12 @@ module mac_add_buf
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        ctx_state_q[r] <= CTX_IDLE;
-        rd_ptr_q[r]    <= '0;
-        read_left_q[r] <= '0;
-        last_lane_q[r] <= '0;
-        credit_q[r]    <= '0;
-        queued_q[r]    <= '0;
-        drop_q[r]      <= 1'b0;
-        desc_len_q[r]     <= '0;
+        credit_q[r]       <= '0;
+        drop_q[r]         <= 1'b0;
         desc_pending_q[r] <= 1'b0;
       end else if (!in_service) begin
-        ctx_state_q[r] <= CTX_IDLE;
-        rd_ptr_q[r]    <= cfg_start[r];
-        read_left_q[r] <= '0;
-        credit_q[r]    <= '0;
-        queued_q[r]    <= '0;
-        drop_q[r]      <= 1'b0;
+        credit_q[r]       <= '0;
+        drop_q[r]         <= 1'b0;
         desc_pending_q[r] <= 1'b0;
       end else begin
         // Credits start from zero after a partition reset and are all granted
@@ -595,25 +819,7 @@ module mac_add_buf
           credit_q[r] <= credit_q[r] + 5'(credit_in_q[r]) - ((fetched && !drop_q[r]) ? 5'(fetch_words[r]) : 5'd0);
         end
 
-        // Counted a cycle late, from registers, to keep the read grant off
-        // the adder.
-        queued_q[r] <= queued_q[r] + 7'(length_done_q && length_region_q == 2'(r))
-                                   - 7'(length_fetched);
-
-        if (fetched) begin
-          rd_ptr_q[r] <= next_addr(rd_ptr_q[r], region_end[r], region_base[r]);
-          if (ctx_state_q[r] == CTX_IDLE) begin
-            ctx_state_q[r] <= CTX_LENGTH;
-          end else begin
-            read_left_q[r] <= read_left_q[r] - 9'd1;
-          end
-        end
-
         if (described) begin
-          ctx_state_q[r]    <= CTX_ACTIVE;
-          read_left_q[r]    <= 9'((12'(length) + 12'd7) >> 3);
-          last_lane_q[r]    <= 2'((length - 11'd1) >> 1);
-          desc_len_q[r]     <= length;
           desc_pending_q[r] <= !drop_q[r];
         end
 
@@ -628,9 +834,138 @@ module mac_add_buf
         end
 
         if (finished) begin
-          ctx_state_q[r] <= CTX_IDLE;
-          drop_q[r]      <= 1'b0;
+          drop_q[r] <= 1'b0;
         end
+      end
+    end
+
+    // State
+    always_comb begin
+      ctx_state_next = ctx_state_q[r];
+      if (!in_service) begin
+        ctx_state_next = CTX_IDLE;
+      end else begin
+        if (fetched && ctx_state_q[r] == CTX_IDLE) begin
+          ctx_state_next = CTX_LENGTH;
+        end
+        if (described) begin
+          ctx_state_next = CTX_ACTIVE;
+        end
+        if (finished) begin
+          ctx_state_next = CTX_IDLE;
+        end
+      end
+    end
+
+    always_ff @(posedge ctx_state_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ctx_state_q[r] <= CTX_IDLE;
+      end else begin
+        ctx_state_q[r] <= ctx_state_next;
+      end
+    end
+
+    // Read pointer and words left
+    assign rd_ptr_load    = !in_service || fetch_load;
+    assign rd_ptr_next    = !in_service ? cfg_start[r] : next_addr(rd_ptr_q[r], region_end[r], region_base[r]);
+    assign read_left_load = !in_service || described || (fetch_load && ctx_state_q[r] != CTX_IDLE);
+
+    always_comb begin
+      if (!in_service) begin
+        read_left_next = '0;
+      end else if (described) begin
+        read_left_next = 9'((12'(length) + 12'd7) >> 3);
+      end else begin
+        read_left_next = read_left_q[r] - 9'd1;
+      end
+    end
+
+    for (genvar s = 0; s < 2; s++) begin : g_slice
+      localparam int LOW  = 5 * s;
+      localparam int HIGH = (s == 0) ? 4 : 8;
+
+      logic rd_ptr_clk;
+      logic read_left_clk;
+
+      clock_gate u_gate_rd_ptr (
+        .clk         (clk),
+        .enable      (rd_ptr_load),
+        .test_enable (scan_en),
+        .gated_clk   (rd_ptr_clk)
+      );
+
+      clock_gate u_gate_read_left (
+        .clk         (clk),
+        .enable      (read_left_load),
+        .test_enable (scan_en),
+        .gated_clk   (read_left_clk)
+      );
+
+      always_ff @(posedge rd_ptr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          rd_ptr_q[r][HIGH:LOW] <= '0;
+        end else begin
+          rd_ptr_q[r][HIGH:LOW] <= rd_ptr_next[HIGH:LOW];
+        end
+      end
+
+      always_ff @(posedge read_left_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          read_left_q[r][HIGH:LOW] <= '0;
+        end else begin
+          read_left_q[r][HIGH:LOW] <= read_left_next[HIGH:LOW];
+        end
+      end
+    end
+
+    // Descriptor
+    assign desc_load = in_service && described;
+
+    for (genvar s = 0; s < 2; s++) begin : g_desc
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (desc_load),
+        .test_enable (scan_en),
+        .gated_clk   (desc_clk[s])
+      );
+    end
+
+    always_ff @(posedge desc_clk[0] or negedge rst_n) begin
+      if (!rst_n) begin
+        desc_len_q[r][7:0] <= '0;
+      end else begin
+        desc_len_q[r][7:0] <= length[7:0];
+      end
+    end
+
+    always_ff @(posedge desc_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        desc_len_q[r][10:8] <= '0;
+        last_lane_q[r]      <= '0;
+      end else begin
+        desc_len_q[r][10:8] <= length[10:8];
+        last_lane_q[r]      <= 2'((length - 11'd1) >> 1);
+      end
+    end
+
+    // Queued frames
+    // Counted a cycle late, from registers, to keep the read grant off the
+    // adder.
+    clock_gate u_gate_queued (
+      .clk         (clk),
+      .enable      (count_load),
+      .test_enable (scan_en),
+      .gated_clk   (queued_clk)
+    );
+
+    always_ff @(posedge queued_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queued_q[r] <= '0;
+      end else if (!in_service) begin
+        queued_q[r] <= '0;
+      end else begin
+        queued_q[r] <= queued_q[r] + 7'(length_done_q && length_region_q == 2'(r))
+                                   - 7'(length_fetched);
       end
     end
   end
@@ -653,24 +988,65 @@ module mac_add_buf
 
   assign fifo_drop_frame = head_valid && !in_service && head_last && !head_abort;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stored_q <= '0;
-    end else if (!in_service) begin
-      stored_q <= '0;
-    end else begin
-      stored_q <= stored_q + 9'(length_done_q) - 9'(fetch_valid_q && fetch_length_q);
+  logic [1:0] stored_clk;
+  logic [1:0] discards_clk;
+
+  // Every change of the count needs a discard, a flush or a stopped add stream.
+  assign discards_load = ingress_discard || !in_service || !add_enable;
+
+  for (genvar s = 0; s < 2; s++) begin : g_count_gate
+    clock_gate u_gate_stored (
+      .clk         (clk),
+      .enable      (count_load),
+      .test_enable (scan_en),
+      .gated_clk   (stored_clk[s])
+    );
+
+    clock_gate u_gate_discards (
+      .clk         (clk),
+      .enable      (discards_load),
+      .test_enable (scan_en),
+      .gated_clk   (discards_clk[s])
+    );
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_stored
+    localparam int LOW  = 5 * s;
+    localparam int HIGH = (s == 0) ? 4 : 8;
+
+    logic [8:0] stored_next;
+
+    assign stored_next = !in_service ? 9'd0 : stored_q + 9'(length_done_q) - 9'(fetch_valid_q && fetch_length_q);
+
+    always_ff @(posedge stored_clk[s] or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_q[HIGH:LOW] <= '0;
+      end else begin
+        stored_q[HIGH:LOW] <= stored_next[HIGH:LOW];
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_service_q <= 1'b0;
-      discards_q   <= '0;
     end else begin
       in_service_q <= in_service;
-      discards_q   <= discards_q + 16'(ingress_discard) + 16'(fifo_drop_frame) + 16'(drop_starts)
-                    + ((in_service_q && !in_service) ? 16'(flush_frames) : 16'd0);
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_discards
+    logic [15:0] discards_next;
+
+    assign discards_next = discards_q + 16'(ingress_discard) + 16'(fifo_drop_frame) + 16'(drop_starts)
+                         + ((in_service_q && !in_service) ? 16'(flush_frames) : 16'd0);
+
+    always_ff @(posedge discards_clk[s] or negedge rst_n) begin
+      if (!rst_n) begin
+        discards_q[8 * s +: 8] <= '0;
+      end else begin
+        discards_q[8 * s +: 8] <= discards_next[8 * s +: 8];
+      end
     end
   end
 

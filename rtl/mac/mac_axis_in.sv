@@ -124,16 +124,33 @@ module mac_axis_in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid_q <= 1'b0;
-      in_keep_q  <= '0;
       in_last_q  <= 1'b0;
       in_dest_q  <= '0;
       in_user_q  <= '0;
     end else begin
       in_valid_q <= s_axis_tvalid && tready_q;
-      in_keep_q  <= s_axis_tkeep;
       in_last_q  <= s_axis_tlast;
       in_dest_q  <= s_axis_tdest;
       in_user_q  <= s_axis_tuser;
+    end
+  end
+
+  // The keep register follows the port, so it is clocked only when the port
+  // differs from it.
+  logic in_keep_clk;
+
+  clock_gate u_gate_in_keep (
+    .clk         (clk),
+    .enable      (s_axis_tkeep != in_keep_q),
+    .test_enable (scan_en),
+    .gated_clk   (in_keep_clk)
+  );
+
+  always_ff @(posedge in_keep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_keep_q <= '0;
+    end else begin
+      in_keep_q <= s_axis_tkeep;
     end
   end
 
@@ -203,14 +220,9 @@ module mac_axis_in
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_q     <= 1'b0;
-      dropping_q   <= 1'b0;
-      ring_q       <= '0;
-      sc_q         <= '0;
-      bytes_q      <= '0;
-      reserved_q   <= '0;
-      unused_q     <= '0;
-      discard      <= '0;
+      active_q   <= 1'b0;
+      dropping_q <= 1'b0;
+      discard    <= '0;
     end else begin
       discard <= '0;
       if (in_valid_q) begin
@@ -227,16 +239,83 @@ module mac_axis_in
             dropping_q <= 1'b1;
           end
         end
+      end
+    end
+  end
 
-        if (first) begin
-          ring_q     <= in_dest_q;
-          sc_q       <= in_user_q;
-          reserved_q <= limit_words;
-          unused_q   <= limit_words - 9'd3;
-        end else begin
-          unused_q <= unused_q - 1'b1;
-        end
-        bytes_q <= total;
+  // Frame start
+  logic [1:0] reserved_clk;
+
+  for (genvar s = 0; s < 2; s++) begin : g_reserved
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid_q && first),
+      .test_enable (scan_en),
+      .gated_clk   (reserved_clk[s])
+    );
+  end
+
+  always_ff @(posedge reserved_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved_q[7:0] <= '0;
+    end else begin
+      reserved_q[7:0] <= limit_words[7:0];
+    end
+  end
+
+  always_ff @(posedge reserved_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved_q[8] <= 1'b0;
+      ring_q        <= '0;
+      sc_q          <= '0;
+    end else begin
+      reserved_q[8] <= limit_words[8];
+      ring_q        <= in_dest_q;
+      sc_q          <= in_user_q;
+    end
+  end
+
+  // Byte count and words left
+  logic [8:0] unused_next;
+
+  assign unused_next = first ? limit_words - 9'd3 : unused_q - 1'b1;
+
+  for (genvar s = 0; s < 2; s++) begin : g_beat
+    localparam int BYTES_LOW   = 6 * s;
+    localparam int BYTES_HIGH  = BYTES_LOW + 5;
+    localparam int UNUSED_LOW  = 5 * s;
+    localparam int UNUSED_HIGH = (s == 0) ? 4 : 8;
+
+    logic bytes_clk;
+    logic unused_clk;
+
+    clock_gate u_gate_bytes (
+      .clk         (clk),
+      .enable      (in_valid_q),
+      .test_enable (scan_en),
+      .gated_clk   (bytes_clk)
+    );
+
+    clock_gate u_gate_unused (
+      .clk         (clk),
+      .enable      (in_valid_q),
+      .test_enable (scan_en),
+      .gated_clk   (unused_clk)
+    );
+
+    always_ff @(posedge bytes_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bytes_q[BYTES_HIGH:BYTES_LOW] <= '0;
+      end else begin
+        bytes_q[BYTES_HIGH:BYTES_LOW] <= total[BYTES_HIGH:BYTES_LOW];
+      end
+    end
+
+    always_ff @(posedge unused_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        unused_q[UNUSED_HIGH:UNUSED_LOW] <= '0;
+      end else begin
+        unused_q[UNUSED_HIGH:UNUSED_LOW] <= unused_next[UNUSED_HIGH:UNUSED_LOW];
       end
     end
   end
@@ -270,16 +349,37 @@ module mac_axis_in
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          max_bytes_q[n][r] <= '0;
           headroom_q[n][r]  <= '0;
           send_q[4 * n + r] <= 1'b0;
         end else if (!in_service[n]) begin
-          max_bytes_q[n][r] <= limit_bytes_cfg[r];
           headroom_q[n][r]  <= 11'(size[r]) - 11'(limit_words_cfg[r]);
           send_q[4 * n + r] <= 1'b0;
         end else begin
           headroom_q[n][r]  <= headroom_next[n][r];
           send_q[4 * n + r] <= !headroom_next[n][r][10];
+        end
+      end
+
+      // Class limits, taken only while the ringlet is out of service
+      for (genvar s = 0; s < 2; s++) begin : g_slice
+        localparam int LOW  = 6 * s;
+        localparam int HIGH = (s == 0) ? 5 : 10;
+
+        logic max_bytes_clk;
+
+        clock_gate u_gate (
+          .clk         (clk),
+          .enable      (!in_service[n]),
+          .test_enable (scan_en),
+          .gated_clk   (max_bytes_clk)
+        );
+
+        always_ff @(posedge max_bytes_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            max_bytes_q[n][r][HIGH:LOW] <= '0;
+          end else begin
+            max_bytes_q[n][r][HIGH:LOW] <= limit_bytes_cfg[r][HIGH:LOW];
+          end
         end
       end
     end

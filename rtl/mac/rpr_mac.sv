@@ -462,6 +462,7 @@ module rpr_mac (
     mac_add_buf u_add_buf (
       .clk             (core_clk),
       .rst_n           (core_rst_n),
+      .scan_en         (scan_en),
       .in_service      (in_service[n]),
       .add_enable      (add_enable[n]),
       .region_a0       (region_a0[n]),
