@@ -29,7 +29,7 @@ module async_fifo #(
   logic [1:0]           rd_state;
   logic                 wr_clear;
   logic                 rd_clear;
-  logic [WIDTH-1:0]     storage_q [DEPTH];
+  logic [WIDTH-1:0]     stored [DEPTH];
   logic [PTR_WIDTH-1:0] wr_bin_q;
   logic [PTR_WIDTH-1:0] wr_gray_q;
   logic [PTR_WIDTH-1:0] rd_bin_q;
@@ -103,9 +103,14 @@ module async_fifo #(
         .gated_clk   (storage_clk)
       );
 
+      // One register per slice, so that no array is written from several clocks.
+      logic [HIGH-LOW:0] storage_q;
+
       always_ff @(posedge storage_clk) begin
-        storage_q[entry][HIGH:LOW] <= wr_data[HIGH:LOW];
+        storage_q <= wr_data[HIGH:LOW];
       end
+
+      assign stored[entry][HIGH:LOW] = storage_q;
     end
   end
 
@@ -118,7 +123,7 @@ module async_fifo #(
   assign rd_valid = !empty;
   assign pop = rd_pop && rd_valid;
   assign rd_bin_next = rd_bin_q + 1'b1;
-  assign rd_data = storage_q[rd_bin_q[DEPTH_LOG2-1:0]];
+  assign rd_data = stored[rd_bin_q[DEPTH_LOG2-1:0]];
 
   always_comb begin
     wr_bin_at_rd[PTR_WIDTH-1] = wr_gray_at_rd[PTR_WIDTH-1];

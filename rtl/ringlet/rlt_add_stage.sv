@@ -188,9 +188,13 @@ module rlt_add_stage
           .gated_clk   (slot_clk)
         );
 
+        logic [7:0] word_q;
+
         always_ff @(posedge slot_clk) begin
-          slot_q[slot][8*slice +: 8] <= slot_next[slot][8*slice +: 8];
+          word_q <= slot_next[slot][8*slice +: 8];
         end
+
+        assign slot_q[slot][8*slice +: 8] = word_q;
       end
     end
 
