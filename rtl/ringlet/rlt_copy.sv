@@ -4,6 +4,7 @@ module rlt_copy
 (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  core_cfg_t   core_cfg,
   input  logic        core_loaded,
   output core_stat_t  core_stat,
@@ -55,6 +56,14 @@ module rlt_copy
   logic        take_copy;
   logic        replay_end;
   logic        copy_end;
+  logic        replay;
+  logic        store;
+  logic [3:0]  store_index;
+  logic        rcv_data_enable;
+  logic [15:0] rcv_data_next;
+  logic [1:0]  rcv_data_clk;
+  logic [1:0]  stat_clk;
+  logic [15:0] frames_next;
 
   // The entries are never held back except while the header is replayed,
   // which the 16-entry FIFO absorbs because this side reads faster than
@@ -65,14 +74,37 @@ module rlt_copy
   assign replay_end = (replay_index_q == head_count_q - 1'b1);
 
   // HEADER STORE
-  // The replay shifts the held entries down and sends entry 0.
-  always_ff @(posedge core_clk) begin
-    if (state_q == REPLAY) begin
-      for (int index = 0; index < HEAD_ENTRIES - 1; index++) begin
-        head_q[index] <= head_q[index + 1];
+  // The replay shifts the held entries down and sends entry 0. The last
+  // entry has nothing to shift in, so it holds during the replay.
+  assign replay      = (state_q == REPLAY);
+  assign store       = take && (state_q == HEAD || cp_first) && head_count_q < 4'(HEAD_ENTRIES);
+  assign store_index = cp_first ? 4'd0 : head_count_q;
+
+  for (genvar entry = 0; entry < HEAD_ENTRIES; entry++) begin : g_head
+    logic        head_enable;
+    logic [15:0] head_next;
+
+    if (entry < HEAD_ENTRIES - 1) begin : g_shift
+      assign head_enable = replay || (store && store_index == 4'(entry));
+      assign head_next   = replay ? head_q[entry + 1] : cp_data;
+    end else begin : g_last
+      assign head_enable = store && store_index == 4'(entry);
+      assign head_next   = cp_data;
+    end
+
+    for (genvar slice = 0; slice < 2; slice++) begin : g_slice
+      logic head_clk;
+
+      clock_gate u_gate (
+        .clk         (core_clk),
+        .enable      (head_enable),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+      );
+
+      always_ff @(posedge head_clk) begin
+        head_q[entry][8*slice +: 8] <= head_next[8*slice +: 8];
       end
-    end else if (take && (state_q == HEAD || cp_first) && head_count_q < 4'(HEAD_ENTRIES)) begin
-      head_q[cp_first ? 4'd0 : head_count_q] <= cp_data;
     end
   end
 
@@ -138,7 +170,6 @@ module rlt_copy
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rcv_valid_q <= 1'b0;
-      rcv_data_q  <= '0;
       rcv_last_q  <= 1'b0;
       rcv_odd_q   <= 1'b0;
       rcv_abort_q <= 1'b0;
@@ -149,20 +180,47 @@ module rlt_copy
       rcv_abort_q <= 1'b0;
       if (state_q == REPLAY) begin
         rcv_valid_q <= 1'b1;
-        rcv_data_q  <= head_q[0];
         rcv_last_q  <= replay_end && dec_last_q;
         rcv_odd_q   <= replay_end && dec_last_q && dec_odd_q;
       end else if (state_q == STREAM && (!cp_run || (take && cp_first))) begin
         rcv_valid_q <= 1'b1;
-        rcv_data_q  <= '0;
         rcv_last_q  <= 1'b1;
         rcv_abort_q <= 1'b1;
       end else if (state_q == STREAM && take) begin
         rcv_valid_q <= 1'b1;
-        rcv_data_q  <= cp_data;
         rcv_last_q  <= cp_last;
         rcv_odd_q   <= cp_odd;
         rcv_abort_q <= cp_abort;
+      end
+    end
+  end
+
+  // The data word loads with every valid word and holds in between.
+  assign rcv_data_enable = replay || (state_q == STREAM && (!cp_run || take));
+
+  always_comb begin
+    if (replay) begin
+      rcv_data_next = head_q[0];
+    end else if (!cp_run || cp_first) begin
+      rcv_data_next = '0;
+    end else begin
+      rcv_data_next = cp_data;
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_rcv_data
+    clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (rcv_data_enable),
+      .test_enable (scan_en),
+      .gated_clk   (rcv_data_clk[slice])
+    );
+
+    always_ff @(posedge rcv_data_clk[slice] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        rcv_data_q[8*slice +: 8] <= '0;
+      end else begin
+        rcv_data_q[8*slice +: 8] <= rcv_data_next[8*slice +: 8];
       end
     end
   end
@@ -176,12 +234,22 @@ module rlt_copy
   // COUNTER
   assign copy_end = (state_q == STREAM && take && !cp_first && cp_last && !cp_abort)
                  || (state_q == REPLAY && replay_end && dec_last_q);
+  assign frames_next = stat_q.frames_copied + 1'b1;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      stat_q <= '0;
-    end else if (copy_end) begin
-      stat_q.frames_copied <= stat_q.frames_copied + 1'b1;
+  for (genvar slice = 0; slice < 2; slice++) begin : g_stat
+    clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (copy_end),
+      .test_enable (scan_en),
+      .gated_clk   (stat_clk[slice])
+    );
+
+    always_ff @(posedge stat_clk[slice] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        stat_q.frames_copied[8*slice +: 8] <= '0;
+      end else begin
+        stat_q.frames_copied[8*slice +: 8] <= frames_next[8*slice +: 8];
+      end
     end
   end
 

@@ -54,11 +54,26 @@ module rlt_fair_cross (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fair_adv_valid_q <= 1'b0;
-      fair_adv_rate_q  <= '0;
     end else begin
       fair_adv_valid_q <= adv_out_valid;
-      if (adv_out_valid) begin
-        fair_adv_rate_q <= adv_out_rate;
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_fair_adv_rate
+    logic fair_adv_rate_clk;
+
+    clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (adv_out_valid),
+      .test_enable (scan_en),
+      .gated_clk   (fair_adv_rate_clk)
+    );
+
+    always_ff @(posedge fair_adv_rate_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        fair_adv_rate_q[8*slice +: 8] <= '0;
+      end else begin
+        fair_adv_rate_q[8*slice +: 8] <= adv_out_rate[8*slice +: 8];
       end
     end
   end

@@ -232,11 +232,26 @@ module rlt_rx_cross (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fair_rcv_valid_q <= 1'b0;
-      fair_rcv_rate_q  <= '0;
     end else begin
       fair_rcv_valid_q <= fair_rd_valid && core_loaded;
-      if (fair_rd_valid) begin
-        fair_rcv_rate_q <= fair_rd_data;
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_fair_rcv_rate
+    logic fair_rcv_rate_clk;
+
+    clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (fair_rd_valid),
+      .test_enable (scan_en),
+      .gated_clk   (fair_rcv_rate_clk)
+    );
+
+    always_ff @(posedge fair_rcv_rate_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        fair_rcv_rate_q[8*slice +: 8] <= '0;
+      end else begin
+        fair_rcv_rate_q[8*slice +: 8] <= fair_rd_data[8*slice +: 8];
       end
     end
   end

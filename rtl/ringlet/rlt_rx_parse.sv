@@ -5,6 +5,7 @@ module rlt_rx_parse
 (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
+  input  logic        scan_en,
 
   // PIN REGISTERS
   input  logic [7:0]  rx_data,
@@ -98,6 +99,17 @@ module rlt_rx_parse
   logic                 hec_ok;
   logic                 fairness;
   logic                 ttl_ok;
+  logic                 hec_enable;
+  logic                 hec_high_enable;
+  logic                 rate_high_enable;
+  logic                 rate_enable;
+  logic [15:0]          rate_next;
+  logic [15:0]          hec_next;
+  logic [15:0]          new_hec_next;
+  logic                 hec_high_clk;
+  logic                 rate_high_clk;
+  logic                 fair_load;
+  logic [3:0]           stat_enable;  // frames in bit 3 down to aborts in bit 0
 
   // BYTE POSITION
   assign byte_in  = (rx_code != CTL_IDLE);
@@ -241,11 +253,6 @@ module rlt_rx_parse
       da_match_q   <= 1'b0;
       sa_match_q   <= 1'b0;
       group_q      <= 1'b0;
-      hec_q        <= HEC_PRESET;
-      new_hec_q    <= HEC_PRESET;
-      hec_high_q   <= '0;
-      rate_high_q  <= '0;
-      rate_q       <= '0;
     end else if (take) begin
       if (index == LEN_WIDTH'(HDR_TTL)) begin
         ttl_q <= rx_data;
@@ -264,21 +271,112 @@ module rlt_rx_parse
       end else if (index > LEN_WIDTH'(HDR_SA) && index < LEN_WIDTH'(HDR_TTL_BASE)) begin
         sa_match_q <= sa_match_q && station_equal;
       end
-      if (index == '0) begin
-        hec_q     <= hec_byte(HEC_PRESET, rx_data);
-        new_hec_q <= hec_byte(HEC_PRESET, transit_byte);
-      end else if (index < LEN_WIDTH'(HDR_HEC)) begin
-        hec_q     <= hec_byte(hec_q, rx_data);
-        new_hec_q <= hec_byte(new_hec_q, rx_data);
+    end
+  end
+
+  // HEC WORDS
+  assign hec_enable = take && (index < LEN_WIDTH'(HDR_HEC));
+
+  always_comb begin
+    if (index == '0) begin
+      hec_next     = hec_byte(HEC_PRESET, rx_data);
+      new_hec_next = hec_byte(HEC_PRESET, transit_byte);
+    end else begin
+      hec_next     = hec_byte(hec_q, rx_data);
+      new_hec_next = hec_byte(new_hec_q, rx_data);
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_hec
+    logic hec_clk;
+
+    clock_gate u_gate (
+      .clk         (rx_clk),
+      .enable      (hec_enable),
+      .test_enable (scan_en),
+      .gated_clk   (hec_clk)
+    );
+
+    always_ff @(posedge hec_clk or negedge rx_rst_n) begin
+      if (!rx_rst_n) begin
+        hec_q[8*slice +: 8] <= HEC_PRESET[8*slice +: 8];
+      end else begin
+        hec_q[8*slice +: 8] <= hec_next[8*slice +: 8];
       end
-      if (index == LEN_WIDTH'(HDR_HEC)) begin
-        hec_high_q <= rx_data;
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_new_hec
+    logic new_hec_clk;
+
+    clock_gate u_gate (
+      .clk         (rx_clk),
+      .enable      (hec_enable),
+      .test_enable (scan_en),
+      .gated_clk   (new_hec_clk)
+    );
+
+    always_ff @(posedge new_hec_clk or negedge rx_rst_n) begin
+      if (!rx_rst_n) begin
+        new_hec_q[8*slice +: 8] <= HEC_PRESET[8*slice +: 8];
+      end else begin
+        new_hec_q[8*slice +: 8] <= new_hec_next[8*slice +: 8];
       end
-      if (index == LEN_WIDTH'(HDR_BYTES)) begin
-        rate_high_q <= rx_data;
-      end
-      if (index == LEN_WIDTH'(HDR_BYTES + 1)) begin
-        rate_q <= {rate_high_q, rx_data};
+    end
+  end
+
+  assign hec_high_enable = take && (index == LEN_WIDTH'(HDR_HEC));
+
+  clock_gate u_gate_hec_high (
+    .clk         (rx_clk),
+    .enable      (hec_high_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hec_high_clk)
+  );
+
+  always_ff @(posedge hec_high_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      hec_high_q <= '0;
+    end else begin
+      hec_high_q <= rx_data;
+    end
+  end
+
+  // RATE WORDS
+  assign rate_high_enable = take && (index == LEN_WIDTH'(HDR_BYTES));
+  assign rate_enable      = take && (index == LEN_WIDTH'(HDR_BYTES + 1));
+  assign rate_next        = {rate_high_q, rx_data};
+
+  clock_gate u_gate_rate_high (
+    .clk         (rx_clk),
+    .enable      (rate_high_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rate_high_clk)
+  );
+
+  always_ff @(posedge rate_high_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      rate_high_q <= '0;
+    end else begin
+      rate_high_q <= rx_data;
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_rate
+    logic rate_clk;
+
+    clock_gate u_gate (
+      .clk         (rx_clk),
+      .enable      (rate_enable),
+      .test_enable (scan_en),
+      .gated_clk   (rate_clk)
+    );
+
+    always_ff @(posedge rate_clk or negedge rx_rst_n) begin
+      if (!rx_rst_n) begin
+        rate_q[8*slice +: 8] <= '0;
+      end else begin
+        rate_q[8*slice +: 8] <= rate_next[8*slice +: 8];
       end
     end
   end
@@ -307,14 +405,31 @@ module rlt_rx_parse
 
   // FAIR RATE
   // Only a fairness frame that ends cleanly hands its rate on.
+  assign fair_load = entry_last && !entry_abort && consume_q;
+
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       fair_valid_q <= 1'b0;
-      fair_rate_q  <= '0;
     end else begin
-      fair_valid_q <= entry_last && !entry_abort && consume_q;
-      if (entry_last && !entry_abort && consume_q) begin
-        fair_rate_q <= rate_q;
+      fair_valid_q <= fair_load;
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_fair_rate
+    logic fair_rate_clk;
+
+    clock_gate u_gate (
+      .clk         (rx_clk),
+      .enable      (fair_load),
+      .test_enable (scan_en),
+      .gated_clk   (fair_rate_clk)
+    );
+
+    always_ff @(posedge fair_rate_clk or negedge rx_rst_n) begin
+      if (!rx_rst_n) begin
+        fair_rate_q[8*slice +: 8] <= '0;
+      end else begin
+        fair_rate_q[8*slice +: 8] <= rate_q[8*slice +: 8];
       end
     end
   end
@@ -323,21 +438,33 @@ module rlt_rx_parse
   assign fair_rate  = fair_rate_q;
 
   // COUNTERS
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
-      stat_q <= '0;
-    end else begin
-      if (start && rx_loaded) begin
-        stat_q.frames <= stat_q.frames + 1'b1;
-      end
-      if (decide && !hec_ok) begin
-        stat_q.hec_errors <= stat_q.hec_errors + 1'b1;
-      end
-      if (decide && hec_ok && !fairness && !sa_match_q && !da_match_q && !ttl_ok) begin
-        stat_q.ttl_expired <= stat_q.ttl_expired + 1'b1;
-      end
-      if (entry_valid && entry_last && entry_abort) begin
-        stat_q.aborts <= stat_q.aborts + 1'b1;
+  // Each counter is a bank of its own, clocked only when it counts.
+  assign stat_enable[3] = start && rx_loaded;
+  assign stat_enable[2] = decide && !hec_ok;
+  assign stat_enable[1] = decide && hec_ok && !fairness && !sa_match_q && !da_match_q && !ttl_ok;
+  assign stat_enable[0] = entry_valid && entry_last && entry_abort;
+
+  for (genvar counter = 0; counter < 4; counter++) begin : g_stat
+    logic [15:0] count_next;
+
+    assign count_next = stat_q[16*counter +: 16] + 1'b1;
+
+    for (genvar slice = 0; slice < 2; slice++) begin : g_slice
+      logic stat_clk;
+
+      clock_gate u_gate (
+        .clk         (rx_clk),
+        .enable      (stat_enable[counter]),
+        .test_enable (scan_en),
+        .gated_clk   (stat_clk)
+      );
+
+      always_ff @(posedge stat_clk or negedge rx_rst_n) begin
+        if (!rx_rst_n) begin
+          stat_q[16*counter + 8*slice +: 8] <= '0;
+        end else begin
+          stat_q[16*counter + 8*slice +: 8] <= count_next[8*slice +: 8];
+        end
       end
     end
   end

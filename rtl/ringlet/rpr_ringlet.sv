@@ -165,6 +165,7 @@ module rpr_ringlet #(
   rlt_rx_parse u_rx_parse (
     .rx_clk             (rx_clk),
     .rx_rst_n           (rx_reset_n),
+    .scan_en            (scan_en),
     .rx_data            (rx_data),
     .rx_code            (rx_code),
     .rx_cfg             (rx_cfg),
@@ -267,6 +268,7 @@ module rpr_ringlet #(
   rlt_copy u_copy (
     .core_clk    (core_clk),
     .core_rst_n  (core_reset_n),
+    .scan_en     (scan_en),
     .core_cfg    (core_cfg),
     .core_loaded (core_loaded),
     .core_stat   (core_stat),
