@@ -16,8 +16,11 @@ module cfg_load #(
   output logic [WIDTH-1:0] dom_cfg,
   output logic             dom_loaded,      // low from reset until the first load ends
 
-  input  logic             test_mode
+  input  logic             test_mode,
+  input  logic             scan_en
 );
+
+  localparam int SLICES = (WIDTH + 7) / 8;
 
   logic [WIDTH-1:0] hold_q;
   logic             request_q;
@@ -46,13 +49,45 @@ module cfg_load #(
     if (!ring_rst_n) begin
       request_q <= 1'b0;
       pending_q <= 1'b0;
-      hold_q    <= '0;
     end else if (start) begin
-      hold_q    <= ring_cfg;
       request_q <= ~request_q;
       pending_q <= 1'b0;
     end else if (ring_load) begin
       pending_q <= 1'b1;
+    end
+  end
+
+  // HOLD WORD
+  // A word narrower than a slice keeps its hold multiplexer.
+  if (WIDTH >= 8) begin : g_hold
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      localparam int LOW  = slice * WIDTH / SLICES;
+      localparam int HIGH = (slice + 1) * WIDTH / SLICES - 1;
+
+      logic hold_clk;
+
+      clock_gate u_gate (
+        .clk         (ring_clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+      );
+
+      always_ff @(posedge hold_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+          hold_q[HIGH:LOW] <= '0;
+        end else begin
+          hold_q[HIGH:LOW] <= ring_cfg[HIGH:LOW];
+        end
+      end
+    end
+  end else begin : g_hold_narrow
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        hold_q <= '0;
+      end else if (start) begin
+        hold_q <= ring_cfg;
+      end
     end
   end
 
@@ -100,11 +135,36 @@ module cfg_load #(
     end
   end
 
-  always_ff @(posedge dom_clk or negedge dom_rst_n) begin
-    if (!dom_rst_n) begin
-      cfg_q <= '0;
-    end else if (take) begin
-      cfg_q <= hold_q;
+  // DOMAIN WORD
+  if (WIDTH >= 8) begin : g_cfg
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      localparam int LOW  = slice * WIDTH / SLICES;
+      localparam int HIGH = (slice + 1) * WIDTH / SLICES - 1;
+
+      logic cfg_clk;
+
+      clock_gate u_gate (
+        .clk         (dom_clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (cfg_clk)
+      );
+
+      always_ff @(posedge cfg_clk or negedge dom_rst_n) begin
+        if (!dom_rst_n) begin
+          cfg_q[HIGH:LOW] <= '0;
+        end else begin
+          cfg_q[HIGH:LOW] <= hold_q[HIGH:LOW];
+        end
+      end
+    end
+  end else begin : g_cfg_narrow
+    always_ff @(posedge dom_clk or negedge dom_rst_n) begin
+      if (!dom_rst_n) begin
+        cfg_q <= '0;
+      end else if (take) begin
+        cfg_q <= hold_q;
+      end
     end
   end
 

@@ -10,8 +10,12 @@ module stat_sync #(
   // DOMAIN SIDE
   input  logic             dom_clk,
   input  logic             dom_rst_n,
-  input  logic [WIDTH-1:0] dom_stat
+  input  logic [WIDTH-1:0] dom_stat,
+
+  input  logic             scan_en
 );
+
+  localparam int SLICES = (WIDTH + 7) / 8;
 
   logic             request_q;
   logic             started_q;
@@ -20,21 +24,43 @@ module stat_sync #(
   logic             request_at_dom;
   logic             ack_q;
   logic [WIDTH-1:0] held_q;
+  logic             keep;
+  logic             hold;
 
   // RING SIDE
   // The word is taken only when the answer has come back, while held_q is
   // still. The first round after a ring reset only starts the exchange,
   // because held_q may not have been loaded yet.
+  assign keep = started_q && (ack_at_ring == request_q);
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       request_q <= 1'b0;
       started_q <= 1'b0;
-      kept_q    <= '0;
     end else if (ack_at_ring == request_q) begin
       request_q <= ~request_q;
       started_q <= 1'b1;
-      if (started_q) begin
-        kept_q <= held_q;
+    end
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_kept
+    localparam int LOW  = slice * WIDTH / SLICES;
+    localparam int HIGH = (slice + 1) * WIDTH / SLICES - 1;
+
+    logic kept_clk;
+
+    clock_gate u_gate (
+      .clk         (ring_clk),
+      .enable      (keep),
+      .test_enable (scan_en),
+      .gated_clk   (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        kept_q[HIGH:LOW] <= '0;
+      end else begin
+        kept_q[HIGH:LOW] <= held_q[HIGH:LOW];
       end
     end
   end
@@ -56,9 +82,23 @@ module stat_sync #(
     end
   end
 
-  always_ff @(posedge dom_clk) begin
-    if (request_at_dom != ack_q) begin
-      held_q <= dom_stat;
+  assign hold = (request_at_dom != ack_q);
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_held
+    localparam int LOW  = slice * WIDTH / SLICES;
+    localparam int HIGH = (slice + 1) * WIDTH / SLICES - 1;
+
+    logic held_clk;
+
+    clock_gate u_gate (
+      .clk         (dom_clk),
+      .enable      (hold),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_q[HIGH:LOW] <= dom_stat[HIGH:LOW];
     end
   end
 

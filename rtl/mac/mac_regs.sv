@@ -28,7 +28,9 @@ module mac_regs
   input  logic [3:0]       oos_status,
   input  logic [3:0]       oos_busy,
   input  logic [3:0][15:0] add_discards,
-  input  logic [3:0][15:0] rcv_drops
+  input  logic [3:0][15:0] rcv_drops,
+
+  input  logic             scan_en
 );
 
   localparam int CFG_WIDTH  = 4 + 12 + 36 + 36 + 36 + 44;
@@ -46,6 +48,15 @@ module mac_regs
   localparam logic [7:0] ADDR_MAX_LEN_A1 = 8'h0A;
   localparam logic [7:0] ADDR_DISCARDS   = 8'h10;  // 0x10..0x13
   localparam logic [7:0] ADDR_DROPS      = 8'h14;  // 0x14..0x17
+
+  // RESET VALUES
+  localparam logic [8:0]  REGION_A0_RESET = 9'd68;
+  localparam logic [8:0]  REGION_A1_RESET = 9'd36;
+  localparam logic [8:0]  REGION_B_RESET  = 9'd204;
+  localparam logic [10:0] MAX_A0_RESET    = 11'd512;
+  localparam logic [10:0] MAX_A1_RESET    = 11'd256;
+  localparam logic [10:0] MAX_B_RESET     = 11'd1616;
+  localparam logic [10:0] MAX_C_RESET     = 11'd1616;
 
   // REGISTERS, ring side
   logic [3:0]      oos_q;
@@ -74,6 +85,17 @@ module mac_regs
   logic [23:0] wbytes_q;
   logic [31:0] read_data;
   logic [31:0] read_q;
+  logic        head_load;
+  logic        bytes_load;
+  logic        read_load;
+  logic        addr_clk;
+  logic [23:0] wbytes_next;
+  logic [2:0]  wbytes_clk;
+  logic [3:0]  read_clk;
+  logic        soft_write;
+  logic        max_ab_write;
+  logic        max_c_write;
+  logic        max_a1_write;
 
   // DECODE OF THE BYTE IN in_data_q
   logic [1:0]  head_op;
@@ -114,7 +136,8 @@ module mac_regs
     .dom_rst_n   (core_rst_n),
     .dom_cfg     (core_cfg),
     .dom_loaded  (cfg_loaded),
-    .test_mode   (test_mode)
+    .test_mode   (test_mode),
+    .scan_en     (scan_en)
   );
 
   assign {oos_request, soft_reset, region_a0, region_a1, region_b, max_len_a0, max_len_a1, max_len_b, max_len_c} = core_cfg;
@@ -127,7 +150,8 @@ module mac_regs
     .ring_stat  (ring_stat),
     .dom_clk    (core_clk),
     .dom_rst_n  (core_rst_n),
-    .dom_stat   (core_stat)
+    .dom_stat   (core_stat),
+    .scan_en    (scan_en)
   );
 
   assign {stat_oos, stat_busy, stat_discards, stat_drops} = ring_stat;
@@ -188,22 +212,50 @@ module mac_regs
     end
   end
 
+  assign head_load   = in_valid_q && (in_pos_q == 3'd0);
+  assign bytes_load  = in_valid_q && (in_pos_q >= 3'd2) && (in_pos_q <= 3'd4);
+  assign wbytes_next = {wbytes_q[15:0], in_data_q};
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       mine_q   <= 1'b0;
       op_q     <= '0;
       status_q <= '0;
-      addr_q   <= '0;
-      wbytes_q <= '0;
+    end else if (head_load) begin
+      mine_q   <= head_mine;
+      op_q     <= head_op;
+      status_q <= head_status;
+    end
+  end
+
+  clock_gate u_gate_addr (
+    .clk         (ring_clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (addr_clk)
+  );
+
+  always_ff @(posedge addr_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      addr_q <= '0;
     end else begin
-      if (in_valid_q && in_pos_q == 3'd0) begin
-        mine_q   <= head_mine;
-        op_q     <= head_op;
-        status_q <= head_status;
-        addr_q   <= head_addr;
-      end
-      if (in_valid_q && in_pos_q >= 3'd2 && in_pos_q <= 3'd4) begin
-        wbytes_q <= {wbytes_q[15:0], in_data_q};
+      addr_q <= head_addr;
+    end
+  end
+
+  for (genvar slice = 0; slice < 3; slice++) begin : g_wbytes
+    clock_gate u_gate (
+      .clk         (ring_clk),
+      .enable      (bytes_load),
+      .test_enable (scan_en),
+      .gated_clk   (wbytes_clk[slice])
+    );
+
+    always_ff @(posedge wbytes_clk[slice] or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        wbytes_q[8*slice +: 8] <= '0;
+      end else begin
+        wbytes_q[8*slice +: 8] <= wbytes_next[8*slice +: 8];
       end
     end
   end
@@ -233,11 +285,22 @@ module mac_regs
 
   // The value is held at the address byte, so that a snapshot taken while the
   // data bytes leave cannot mix two counter values in one response.
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      read_q <= '0;
-    end else if (in_valid_q && in_pos_q == 3'd1) begin
-      read_q <= read_data;
+  assign read_load = in_valid_q && (in_pos_q == 3'd1);
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_read
+    clock_gate u_gate (
+      .clk         (ring_clk),
+      .enable      (read_load),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk[slice])
+    );
+
+    always_ff @(posedge read_clk[slice] or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        read_q[8*slice +: 8] <= '0;
+      end else begin
+        read_q[8*slice +: 8] <= read_data[8*slice +: 8];
+      end
     end
   end
 
@@ -279,36 +342,192 @@ module mac_regs
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      oos_q      <= '0;
-      soft_q     <= '0;
-      region_a0_q <= {4{9'd68}};
-      region_a1_q <= {4{9'd36}};
-      region_b_q  <= {4{9'd204}};
-      max_a0_q    <= 11'd512;
-      max_a1_q    <= 11'd256;
-      max_b_q     <= 11'd1616;
-      max_c_q     <= 11'd1616;
-      load_q      <= 1'b0;
+      oos_q  <= '0;
+      load_q <= 1'b0;
     end else begin
       load_q <= write_commit;
-      if (write_commit) begin
-        case (addr_q)
-          ADDR_OOS_REQ:    oos_q  <= write_data[3:0];
-          ADDR_SOFT_RESET: soft_q <= write_data[11:0];
-          ADDR_MAX_LEN_AB: begin
-            max_a0_q <= write_data[10:0];
-            max_b_q  <= write_data[26:16];
-          end
-          ADDR_MAX_LEN_C:  max_c_q  <= write_data[10:0];
-          ADDR_MAX_LEN_A1: max_a1_q <= write_data[10:0];
-          default: begin
-            if (addr_q[7:2] == ADDR_REGION[7:2]) begin
-              region_a0_q[addr_q[1:0]] <= write_data[8:0];
-              region_a1_q[addr_q[1:0]] <= write_data[18:10];
-              region_b_q[addr_q[1:0]]  <= write_data[28:20];
-            end
-          end
-        endcase
+      if (write_commit && addr_q == ADDR_OOS_REQ) begin
+        oos_q <= write_data[3:0];
+      end
+    end
+  end
+
+  // Gated registers, each clocked by a write to its own address. Gates of
+  // registers with a reset value other than zero are also open while
+  // ring_rst_n is low, because a reset that is low from power-up has no
+  // falling edge in simulation.
+  assign soft_write   = write_commit && (addr_q == ADDR_SOFT_RESET);
+  assign max_ab_write = (write_commit && (addr_q == ADDR_MAX_LEN_AB)) || !ring_rst_n;
+  assign max_c_write  = (write_commit && (addr_q == ADDR_MAX_LEN_C)) || !ring_rst_n;
+  assign max_a1_write = (write_commit && (addr_q == ADDR_MAX_LEN_A1)) || !ring_rst_n;
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_soft
+    localparam int LOW  = slice * 12 / 2;
+    localparam int HIGH = (slice + 1) * 12 / 2 - 1;
+
+    logic soft_clk;
+
+    clock_gate u_gate (
+      .clk         (ring_clk),
+      .enable      (soft_write),
+      .test_enable (scan_en),
+      .gated_clk   (soft_clk)
+    );
+
+    always_ff @(posedge soft_clk or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        soft_q[HIGH:LOW] <= '0;
+      end else begin
+        soft_q[HIGH:LOW] <= write_data[HIGH:LOW];
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_max_a0
+    localparam int LOW  = slice * 11 / 2;
+    localparam int HIGH = (slice + 1) * 11 / 2 - 1;
+
+    logic max_a0_clk;
+
+    clock_gate u_gate (
+      .clk         (ring_clk),
+      .enable      (max_ab_write),
+      .test_enable (scan_en),
+      .gated_clk   (max_a0_clk)
+    );
+
+    always_ff @(posedge max_a0_clk or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        max_a0_q[HIGH:LOW] <= MAX_A0_RESET[HIGH:LOW];
+      end else begin
+        max_a0_q[HIGH:LOW] <= write_data[HIGH:LOW];
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_max_b
+    localparam int LOW  = slice * 11 / 2;
+    localparam int HIGH = (slice + 1) * 11 / 2 - 1;
+
+    logic max_b_clk;
+
+    clock_gate u_gate (
+      .clk         (ring_clk),
+      .enable      (max_ab_write),
+      .test_enable (scan_en),
+      .gated_clk   (max_b_clk)
+    );
+
+    always_ff @(posedge max_b_clk or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        max_b_q[HIGH:LOW] <= MAX_B_RESET[HIGH:LOW];
+      end else begin
+        max_b_q[HIGH:LOW] <= write_data[16 + HIGH:16 + LOW];
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_max_c
+    localparam int LOW  = slice * 11 / 2;
+    localparam int HIGH = (slice + 1) * 11 / 2 - 1;
+
+    logic max_c_clk;
+
+    clock_gate u_gate (
+      .clk         (ring_clk),
+      .enable      (max_c_write),
+      .test_enable (scan_en),
+      .gated_clk   (max_c_clk)
+    );
+
+    always_ff @(posedge max_c_clk or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        max_c_q[HIGH:LOW] <= MAX_C_RESET[HIGH:LOW];
+      end else begin
+        max_c_q[HIGH:LOW] <= write_data[HIGH:LOW];
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_max_a1
+    localparam int LOW  = slice * 11 / 2;
+    localparam int HIGH = (slice + 1) * 11 / 2 - 1;
+
+    logic max_a1_clk;
+
+    clock_gate u_gate (
+      .clk         (ring_clk),
+      .enable      (max_a1_write),
+      .test_enable (scan_en),
+      .gated_clk   (max_a1_clk)
+    );
+
+    always_ff @(posedge max_a1_clk or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        max_a1_q[HIGH:LOW] <= MAX_A1_RESET[HIGH:LOW];
+      end else begin
+        max_a1_q[HIGH:LOW] <= write_data[HIGH:LOW];
+      end
+    end
+  end
+
+  // REGION SHARES
+  for (genvar index = 0; index < 4; index++) begin : g_region
+    logic write;
+
+    assign write = (write_commit && (addr_q == ADDR_REGION + 8'(index))) || !ring_rst_n;
+
+    for (genvar slice = 0; slice < 2; slice++) begin : g_slice
+      localparam int LOW  = slice * 9 / 2;
+      localparam int HIGH = (slice + 1) * 9 / 2 - 1;
+
+      logic region_a0_clk;
+      logic region_a1_clk;
+      logic region_b_clk;
+
+      clock_gate u_gate_region_a0 (
+        .clk         (ring_clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (region_a0_clk)
+      );
+
+      always_ff @(posedge region_a0_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+          region_a0_q[index][HIGH:LOW] <= REGION_A0_RESET[HIGH:LOW];
+        end else begin
+          region_a0_q[index][HIGH:LOW] <= write_data[HIGH:LOW];
+        end
+      end
+
+      clock_gate u_gate_region_a1 (
+        .clk         (ring_clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (region_a1_clk)
+      );
+
+      always_ff @(posedge region_a1_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+          region_a1_q[index][HIGH:LOW] <= REGION_A1_RESET[HIGH:LOW];
+        end else begin
+          region_a1_q[index][HIGH:LOW] <= write_data[10 + HIGH:10 + LOW];
+        end
+      end
+
+      clock_gate u_gate_region_b (
+        .clk         (ring_clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (region_b_clk)
+      );
+
+      always_ff @(posedge region_b_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+          region_b_q[index][HIGH:LOW] <= REGION_B_RESET[HIGH:LOW];
+        end else begin
+          region_b_q[index][HIGH:LOW] <= write_data[20 + HIGH:20 + LOW];
+        end
       end
     end
   end

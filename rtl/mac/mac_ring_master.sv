@@ -15,7 +15,9 @@ module mac_ring_master
   output logic [7:0] ring_out_data,
   output logic       ring_out_valid,
   input  logic [7:0] ring_in_data,
-  input  logic       ring_in_valid
+  input  logic       ring_in_valid,
+
+  input  logic       scan_en
 );
 
   localparam int TIMEOUT_CLOCKS = 256;
@@ -35,12 +37,16 @@ module mac_ring_master
   logic        host_done;
   logic [47:0] host_packet;
   logic        host_cmd;
+  logic [39:0] host_bytes_next;
 
   // COMMAND QUEUE
   logic [1:0]  cmd_count_q;
   logic [47:0] cmd_q [2];
   logic        cmd_push;
   logic        cmd_pop;
+  logic        cmd_slot;        // entry a pushed command goes to
+  logic [1:0]  cmd_load;
+  logic [47:0] cmd_next [2];
 
   // SENDER
   send_state_t state_q;
@@ -72,6 +78,8 @@ module mac_ring_master
   logic [1:0]  resp_rd_q;
   logic [2:0]  resp_count_q;
   logic        resp_pop;
+  logic        out_load;
+  logic [47:0] out_packet_next;
   logic [47:0] out_packet_q;
   logic [2:0]  out_left_q;
   logic [7:0]  out_data_q;
@@ -84,7 +92,6 @@ module mac_ring_master
       host_data_q  <= '0;
       host_valid_q <= 1'b0;
       host_count_q <= '0;
-      host_bytes_q <= '0;
     end else begin
       host_data_q  <= host_in_data;
       host_valid_q <= host_in_valid;
@@ -93,8 +100,26 @@ module mac_ring_master
       end else begin
         host_count_q <= host_count_q + 1'b1;
       end
-      if (host_valid_q) begin
-        host_bytes_q <= {host_bytes_q[31:0], host_data_q};
+    end
+  end
+
+  assign host_bytes_next = {host_bytes_q[31:0], host_data_q};
+
+  for (genvar slice = 0; slice < 5; slice++) begin : g_host_bytes
+    logic host_bytes_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (host_valid_q),
+      .test_enable (scan_en),
+      .gated_clk   (host_bytes_clk)
+    );
+
+    always_ff @(posedge host_bytes_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        host_bytes_q[8*slice +: 8] <= '0;
+      end else begin
+        host_bytes_q[8*slice +: 8] <= host_bytes_next[8*slice +: 8];
       end
     end
   end
@@ -119,15 +144,26 @@ module mac_ring_master
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cmd_pop) begin
-      cmd_q[0] <= cmd_q[1];
-    end
-    if (cmd_push) begin
-      if (cmd_pop) begin
-        cmd_q[cmd_count_q[1]] <= host_packet;
-      end else begin
-        cmd_q[cmd_count_q[0]] <= host_packet;
+  // Entry 0 moves up on every pop unless the push lands there.
+  assign cmd_slot    = cmd_pop ? cmd_count_q[1] : cmd_count_q[0];
+  assign cmd_load[0] = cmd_pop || (cmd_push && !cmd_slot);
+  assign cmd_load[1] = cmd_push && cmd_slot;
+  assign cmd_next[0] = (cmd_push && !cmd_slot) ? host_packet : cmd_q[1];
+  assign cmd_next[1] = host_packet;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_cmd
+    for (genvar slice = 0; slice < 6; slice++) begin : g_slice
+      logic cmd_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (cmd_load[entry]),
+        .test_enable (scan_en),
+        .gated_clk   (cmd_clk)
+      );
+
+      always_ff @(posedge cmd_clk) begin
+        cmd_q[entry][8*slice +: 8] <= cmd_next[entry][8*slice +: 8];
       end
     end
   end
@@ -269,33 +305,67 @@ module mac_ring_master
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (resp_push) begin
-      resp_fifo_q[resp_wr_q] <= resp_data;
+  for (genvar entry = 0; entry < RESP_DEPTH; entry++) begin : g_resp
+    logic write;
+
+    assign write = resp_push && (resp_wr_q == 2'(entry));
+
+    for (genvar slice = 0; slice < 6; slice++) begin : g_slice
+      logic resp_fifo_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (resp_fifo_clk)
+      );
+
+      always_ff @(posedge resp_fifo_clk) begin
+        resp_fifo_q[entry][8*slice +: 8] <= resp_data[8*slice +: 8];
+      end
     end
   end
 
   // HOST OUTPUT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_packet_q <= '0;
-      out_left_q   <= '0;
-      out_data_q   <= '0;
-      out_valid_q  <= 1'b0;
+      out_left_q  <= '0;
+      out_data_q  <= '0;
+      out_valid_q <= 1'b0;
     end else begin
       if (resp_pop) begin
-        out_packet_q <= {resp_fifo_q[resp_rd_q][39:0], 8'd0};
-        out_left_q   <= 3'(RR_BYTES - 1);
-        out_data_q   <= resp_fifo_q[resp_rd_q][47:40];
-        out_valid_q  <= 1'b1;
+        out_left_q  <= 3'(RR_BYTES - 1);
+        out_data_q  <= resp_fifo_q[resp_rd_q][47:40];
+        out_valid_q <= 1'b1;
       end else if (out_left_q != 3'd0) begin
-        out_packet_q <= {out_packet_q[39:0], 8'd0};
-        out_left_q   <= out_left_q - 1'b1;
-        out_data_q   <= out_packet_q[47:40];
-        out_valid_q  <= 1'b1;
+        out_left_q  <= out_left_q - 1'b1;
+        out_data_q  <= out_packet_q[47:40];
+        out_valid_q <= 1'b1;
       end else begin
         out_data_q  <= '0;
         out_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  assign out_load        = resp_pop || (out_left_q != 3'd0);
+  assign out_packet_next = resp_pop ? {resp_fifo_q[resp_rd_q][39:0], 8'd0} : {out_packet_q[39:0], 8'd0};
+
+  for (genvar slice = 0; slice < 6; slice++) begin : g_out_packet
+    logic out_packet_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (out_load),
+      .test_enable (scan_en),
+      .gated_clk   (out_packet_clk)
+    );
+
+    always_ff @(posedge out_packet_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_packet_q[8*slice +: 8] <= '0;
+      end else begin
+        out_packet_q[8*slice +: 8] <= out_packet_next[8*slice +: 8];
       end
     end
   end

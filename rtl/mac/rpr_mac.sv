@@ -393,7 +393,8 @@ module rpr_mac (
     .ring_out_data  (ring_data[4]),
     .ring_out_valid (ring_valid[4]),
     .ring_in_data   (node_out_data),
-    .ring_in_valid  (node_out_valid)
+    .ring_in_valid  (node_out_valid),
+    .scan_en        (scan_en)
   );
 
   mac_regs u_regs (
@@ -419,7 +420,8 @@ module rpr_mac (
     .oos_status     (oos_status),
     .oos_busy       (oos_busy),
     .add_discards   (add_discards),
-    .rcv_drops      (rcv_drops)
+    .rcv_drops      (rcv_drops),
+    .scan_en        (scan_en)
   );
 
   // INGRESS

@@ -32,7 +32,8 @@ module rlt_ring_node
   output logic       core_loaded,
   input  core_stat_t core_stat,
 
-  input  logic       test_mode
+  input  logic       test_mode,
+  input  logic       scan_en
 );
 
   localparam logic [31:0] NODE_ID = 32'h5250_0001;
@@ -65,6 +66,25 @@ module rlt_ring_node
   rx_cfg_t    rx_reg_q;
   tx_cfg_t    tx_reg_q;
   core_cfg_t  core_reg_q;
+  rx_cfg_t    rx_write;       // write data placed in every register's field
+  tx_cfg_t    tx_write;
+
+  // Reset values of tx_reg_q, field by field from station down
+  localparam tx_cfg_t TX_RESET = {48'd0, 1'b0, 1'b1, 9'd64, 9'd96, 9'd128, 9'd384, 32'd0, 32'd0, 32'd0,
+                                  4'd2, 4'd6, 4'd6, 4'd6, 16'd1000, 16'd1000, 16'd1616, 16'd3232};
+
+  // Writable registers of each word that have a clock gate: address, lowest bit and width
+  localparam int RX_GROUPS = 2;
+  localparam logic [RX_GROUPS-1:0][7:0] RX_ADDR  = {ADDR_STATION_HI, ADDR_STATION_LO};
+  localparam logic [RX_GROUPS-1:0][8:0] RX_LOW   = {9'd32, 9'd0};
+  localparam logic [RX_GROUPS-1:0][5:0] RX_WIDTH = {6'd16, 6'd32};
+
+  localparam int TX_GROUPS = 10;
+  localparam logic [TX_GROUPS-1:0][7:0] TX_ADDR  = {ADDR_STATION_HI, ADDR_STATION_LO, ADDR_STQ_LOW_MED, ADDR_STQ_HIGH_FULL,
+                                                    ADDR_RATE_A0, ADDR_RATE_A1, ADDR_RATE_B, ADDR_FAIR_COEF,
+                                                    ADDR_INTERVALS, ADDR_SHAPER_LIMITS};
+  localparam logic [TX_GROUPS-1:0][8:0] TX_LOW   = {9'd246, 9'd214, 9'd194, 9'd176, 9'd144, 9'd112, 9'd80, 9'd64, 9'd32, 9'd0};
+  localparam logic [TX_GROUPS-1:0][5:0] TX_WIDTH = {6'd16, 6'd32, 6'd18, 6'd18, 6'd32, 6'd32, 6'd32, 6'd16, 6'd32, 6'd32};
 
   // PACKET STATE
   logic [2:0]  in_pos_q;       // position of the next input byte
@@ -89,6 +109,8 @@ module rlt_ring_node
   logic [7:0]  address;
   logic [31:0] write_data;
   logic        write_now;
+  logic        address_load;
+  logic        address_clk;
 
   // DOMAIN STATUS IN ring_clk
   rx_stat_t    rx_stat_ring;
@@ -128,7 +150,8 @@ module rlt_ring_node
     .dom_rst_n   (rx_rst_n),
     .dom_cfg     (rx_cfg),
     .dom_loaded  (rx_loaded),
-    .test_mode   (test_mode)
+    .test_mode   (test_mode),
+    .scan_en     (scan_en)
   );
 
   cfg_load #(
@@ -144,7 +167,8 @@ module rlt_ring_node
     .dom_rst_n   (tx_rst_n),
     .dom_cfg     (tx_cfg),
     .dom_loaded  (tx_loaded),
-    .test_mode   (test_mode)
+    .test_mode   (test_mode),
+    .scan_en     (scan_en)
   );
 
   cfg_load #(
@@ -160,7 +184,8 @@ module rlt_ring_node
     .dom_rst_n   (core_rst_n),
     .dom_cfg     (core_cfg),
     .dom_loaded  (core_loaded),
-    .test_mode   (test_mode)
+    .test_mode   (test_mode),
+    .scan_en     (scan_en)
   );
 
   assign unused_busy = rx_busy ^ tx_busy ^ core_busy;
@@ -174,7 +199,8 @@ module rlt_ring_node
     .ring_stat  (rx_stat_ring),
     .dom_clk    (rx_clk),
     .dom_rst_n  (rx_rst_n),
-    .dom_stat   (rx_stat)
+    .dom_stat   (rx_stat),
+    .scan_en    (scan_en)
   );
 
   stat_sync #(
@@ -185,7 +211,8 @@ module rlt_ring_node
     .ring_stat  (tx_stat_ring),
     .dom_clk    (tx_clk),
     .dom_rst_n  (tx_rst_n),
-    .dom_stat   (tx_stat)
+    .dom_stat   (tx_stat),
+    .scan_en    (scan_en)
   );
 
   stat_sync #(
@@ -196,7 +223,8 @@ module rlt_ring_node
     .ring_stat  (core_stat_ring),
     .dom_clk    (core_clk),
     .dom_rst_n  (core_rst_n),
-    .dom_stat   (core_stat)
+    .dom_stat   (core_stat),
+    .scan_en    (scan_en)
   );
 
   // BYTE POSITION
@@ -357,7 +385,6 @@ module rlt_ring_node
       own_pos_q    <= '0;
       own_write_q  <= 1'b0;
       own_status_q <= RR_ST_OK;
-      address_q    <= '0;
       read_data_q  <= '0;
       write_high_q <= '0;
     end else if (own_start) begin
@@ -371,7 +398,6 @@ module rlt_ring_node
       end
       if (own_pos_q == 3'd1) begin
         own_status_q <= status;
-        address_q    <= address;
         read_data_q  <= (status == RR_ST_OK && !own_write_q) ? reg_value : 32'd0;
       end else if (own_pos_q >= 3'd3) begin
         read_data_q <= {read_data_q[23:0], 8'd0};
@@ -382,95 +408,149 @@ module rlt_ring_node
     end
   end
 
+  assign address_load = own_q && (own_pos_q == 3'd1);
+
+  clock_gate u_gate_address (
+    .clk         (ring_clk),
+    .enable      (address_load),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      address_q <= '0;
+    end else begin
+      address_q <= address;
+    end
+  end
+
   assign write_data = {write_high_q, rr_in_data};
   assign write_now  = own_q && own_write_q && (own_pos_q == 3'd5) && (own_status_q == RR_ST_OK) && rr_in_valid;
 
   // REGISTER WRITES
-  // The load pulses follow the write by one clock, so each cfg_load takes
-  // the new value.
+  // Each writable register has its own gates, opened by a write to its
+  // address. The load pulses follow the write by one clock, so each cfg_load
+  // takes the new value.
+  //
+  // The tx_reg_q gates are also open while ring_rst_n is low. A reset that is
+  // low from power-up has no falling edge in simulation, and most of these
+  // reset values are not zero.
+  always_comb begin
+    rx_write.station = {write_data[15:0], write_data};
+
+    tx_write.station           = {write_data[15:0], write_data};
+    tx_write.ringlet_id        = write_data[0];
+    tx_write.fair_enable       = write_data[1];
+    tx_write.stq_low           = write_data[8:0];
+    tx_write.stq_med           = write_data[24:16];
+    tx_write.stq_high          = write_data[8:0];
+    tx_write.stq_full          = write_data[24:16];
+    tx_write.rate_a0           = write_data;
+    tx_write.rate_a1           = write_data;
+    tx_write.rate_b            = write_data;
+    tx_write.age_coef          = write_data[3:0];
+    tx_write.lp_coef           = write_data[7:4];
+    tx_write.ramp_up_coef      = write_data[11:8];
+    tx_write.ramp_down_coef    = write_data[15:12];
+    tx_write.advert_interval   = write_data[15:0];
+    tx_write.age_interval      = write_data[31:16];
+    tx_write.shaper_low_limit  = write_data[15:0];
+    tx_write.shaper_high_limit = write_data[31:16];
+  end
+
+  for (genvar group = 0; group < RX_GROUPS; group++) begin : g_rx_reg
+    localparam int GROUP_LOW   = int'(RX_LOW[group]);
+    localparam int GROUP_WIDTH = int'(RX_WIDTH[group]);
+    localparam int SLICES      = (GROUP_WIDTH + 7) / 8;
+
+    logic write;
+
+    assign write = write_now && (address_q == RX_ADDR[group]);
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      localparam int LOW  = GROUP_LOW + slice * GROUP_WIDTH / SLICES;
+      localparam int HIGH = GROUP_LOW + (slice + 1) * GROUP_WIDTH / SLICES - 1;
+
+      logic rx_reg_clk;
+
+      clock_gate u_gate (
+        .clk         (ring_clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (rx_reg_clk)
+      );
+
+      always_ff @(posedge rx_reg_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+          rx_reg_q[HIGH:LOW] <= '0;
+        end else begin
+          rx_reg_q[HIGH:LOW] <= rx_write[HIGH:LOW];
+        end
+      end
+    end
+  end
+
+  for (genvar group = 0; group < TX_GROUPS; group++) begin : g_tx_reg
+    localparam int GROUP_LOW   = int'(TX_LOW[group]);
+    localparam int GROUP_WIDTH = int'(TX_WIDTH[group]);
+    localparam int SLICES      = (GROUP_WIDTH + 7) / 8;
+
+    logic write;
+
+    assign write = (write_now && (address_q == TX_ADDR[group])) || !ring_rst_n;
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      localparam int LOW  = GROUP_LOW + slice * GROUP_WIDTH / SLICES;
+      localparam int HIGH = GROUP_LOW + (slice + 1) * GROUP_WIDTH / SLICES - 1;
+
+      logic tx_reg_clk;
+
+      clock_gate u_gate (
+        .clk         (ring_clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (tx_reg_clk)
+      );
+
+      always_ff @(posedge tx_reg_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+          tx_reg_q[HIGH:LOW] <= TX_RESET[HIGH:LOW];
+        end else begin
+          tx_reg_q[HIGH:LOW] <= tx_write[HIGH:LOW];
+        end
+      end
+    end
+  end
+
+  // Control bits and load pulses, too few for a gate
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      rx_reg_q                   <= '0;
-      tx_reg_q                   <= '0;
-      tx_reg_q.fair_enable       <= 1'b1;
-      tx_reg_q.stq_low           <= 9'd64;
-      tx_reg_q.stq_med           <= 9'd96;
-      tx_reg_q.stq_high          <= 9'd128;
-      tx_reg_q.stq_full          <= 9'd384;
-      tx_reg_q.age_coef          <= 4'd2;
-      tx_reg_q.lp_coef           <= 4'd6;
-      tx_reg_q.ramp_up_coef      <= 4'd6;
-      tx_reg_q.ramp_down_coef    <= 4'd6;
-      tx_reg_q.advert_interval   <= 16'd1000;
-      tx_reg_q.age_interval      <= 16'd1000;
-      tx_reg_q.shaper_low_limit  <= 16'd1616;
-      tx_reg_q.shaper_high_limit <= 16'd3232;
-      core_reg_q                 <= '0;
-      core_reg_q.copy_enable     <= 1'b1;
-      rx_load_q                  <= 1'b0;
-      tx_load_q                  <= 1'b0;
-      core_load_q                <= 1'b0;
+      tx_reg_q.ringlet_id    <= TX_RESET.ringlet_id;
+      tx_reg_q.fair_enable   <= TX_RESET.fair_enable;
+      core_reg_q             <= '0;
+      core_reg_q.copy_enable <= 1'b1;
+      rx_load_q              <= 1'b0;
+      tx_load_q              <= 1'b0;
+      core_load_q            <= 1'b0;
     end else begin
       rx_load_q   <= 1'b0;
       tx_load_q   <= 1'b0;
       core_load_q <= 1'b0;
       if (write_now) begin
         case (address_q)
-          ADDR_STATION_LO: begin
-            rx_reg_q.station[31:0] <= write_data;
-            tx_reg_q.station[31:0] <= write_data;
-            rx_load_q              <= 1'b1;
-            tx_load_q              <= 1'b1;
-          end
-          ADDR_STATION_HI: begin
-            rx_reg_q.station[47:32] <= write_data[15:0];
-            tx_reg_q.station[47:32] <= write_data[15:0];
-            rx_load_q               <= 1'b1;
-            tx_load_q               <= 1'b1;
+          ADDR_STATION_LO, ADDR_STATION_HI: begin
+            rx_load_q <= 1'b1;
+            tx_load_q <= 1'b1;
           end
           ADDR_TX_CTRL: begin
-            tx_reg_q.ringlet_id  <= write_data[0];
-            tx_reg_q.fair_enable <= write_data[1];
+            tx_reg_q.ringlet_id  <= tx_write.ringlet_id;
+            tx_reg_q.fair_enable <= tx_write.fair_enable;
             tx_load_q            <= 1'b1;
           end
-          ADDR_STQ_LOW_MED: begin
-            tx_reg_q.stq_low <= write_data[8:0];
-            tx_reg_q.stq_med <= write_data[24:16];
-            tx_load_q        <= 1'b1;
-          end
-          ADDR_STQ_HIGH_FULL: begin
-            tx_reg_q.stq_high <= write_data[8:0];
-            tx_reg_q.stq_full <= write_data[24:16];
-            tx_load_q         <= 1'b1;
-          end
-          ADDR_RATE_A0: begin
-            tx_reg_q.rate_a0 <= write_data;
-            tx_load_q        <= 1'b1;
-          end
-          ADDR_RATE_A1: begin
-            tx_reg_q.rate_a1 <= write_data;
-            tx_load_q        <= 1'b1;
-          end
-          ADDR_RATE_B: begin
-            tx_reg_q.rate_b <= write_data;
-            tx_load_q       <= 1'b1;
-          end
-          ADDR_FAIR_COEF: begin
-            tx_reg_q.age_coef       <= write_data[3:0];
-            tx_reg_q.lp_coef        <= write_data[7:4];
-            tx_reg_q.ramp_up_coef   <= write_data[11:8];
-            tx_reg_q.ramp_down_coef <= write_data[15:12];
-            tx_load_q               <= 1'b1;
-          end
-          ADDR_INTERVALS: begin
-            tx_reg_q.advert_interval <= write_data[15:0];
-            tx_reg_q.age_interval    <= write_data[31:16];
-            tx_load_q                <= 1'b1;
-          end
-          ADDR_SHAPER_LIMITS: begin
-            tx_reg_q.shaper_low_limit  <= write_data[15:0];
-            tx_reg_q.shaper_high_limit <= write_data[31:16];
-            tx_load_q                  <= 1'b1;
+          ADDR_STQ_LOW_MED, ADDR_STQ_HIGH_FULL, ADDR_RATE_A0, ADDR_RATE_A1, ADDR_RATE_B,
+          ADDR_FAIR_COEF, ADDR_INTERVALS, ADDR_SHAPER_LIMITS: begin
+            tx_load_q <= 1'b1;
           end
           ADDR_CORE_CTRL: begin
             core_reg_q.copy_enable <= write_data[0];

@@ -128,7 +128,8 @@ module rpr_ringlet #(
     .core_cfg     (core_cfg),
     .core_loaded  (core_loaded),
     .core_stat    (core_stat),
-    .test_mode    (test_mode)
+    .test_mode    (test_mode),
+    .scan_en      (scan_en)
   );
 
   // RECEIVE
