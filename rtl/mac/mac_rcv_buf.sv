@@ -2,6 +2,7 @@
 module mac_rcv_buf (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       stream_mask,     // partition core domain in reset or settling
   input  logic [3:0]       core_reset,      // partition core reset requested
 
@@ -85,7 +86,13 @@ module mac_rcv_buf (
   logic [63:0]      cap_word;
   logic [3:0]       expect_length_q;
   logic [3:0][10:0] left_q;
+  logic [10:0]      cap_left;            // bytes left of the captured word's frame
   logic             length_parsed;
+  logic             beat_load;
+  logic             beat_short;          // fewer than eight bytes left
+  logic             beat_keep_enable;
+  logic [7:0]       beat_keep_next;
+  logic             beat_keep_clk;
   logic             beat_valid_q;
   logic [63:0]      beat_data_q;
   logic [7:0]       beat_keep_q;
@@ -198,6 +205,22 @@ module mac_rcv_buf (
     logic        fail;
     logic        drop_now;
     logic        cut;
+    logic        take;
+    logic        store;
+    logic        store_first;
+    logic        store_next;
+    logic        frame_drop;
+    logic        frame_end;
+    logic        wr_enable;
+    logic [8:0]  wr_next;
+    logic        head_enable;
+    logic        dp_addr_enable;
+    logic [7:0]  dp_addr_next;
+    logic        dp_addr_clk;
+    logic        dp_next_addr_clk;
+    logic        lp_addr_clk;
+    logic        drops_enable;
+    logic [15:0] drops_next;
 
     // A frame that the partition began while the mask was set is still
     // running when the mask clears; its tail is dropped here without a count.
@@ -223,26 +246,24 @@ module mac_rcv_buf (
       end
     end
 
+    // LOAD CONDITIONS
+    assign take        = word_in && !cut;
+    assign store       = take && complete && !dropping_q[n] && !fail && !drop_now;
+    assign store_first = store && (dp_count == 2'd0);
+    assign store_next  = store && (dp_count != 2'd0);
+    assign frame_drop  = take && in_last_q[n] && drop_now;
+    assign frame_end   = take && in_last_q[n] && !drop_now;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        wr_q[n]        <= '0;
-        head_q[n]      <= '0;
-        commit_q[n]    <= '0;
         active_q[n]    <= 1'b0;
         head_done_q[n] <= 1'b0;
         dropping_q[n]  <= 1'b0;
         lane_q[n]      <= '0;
-        bytes_q[n]     <= '0;
         dp_valid_q[n]  <= 1'b0;
-        dp_addr_q[n]   <= '0;
         dp_next_valid_q[n] <= 1'b0;
-        dp_next_addr_q[n]  <= '0;
         lp_valid_q[n]  <= 1'b0;
         lp_wait_q[n]   <= '0;
-        lp_addr_q[n]   <= '0;
-        lp_length_q[n] <= '0;
-        lp_end_q[n]    <= '0;
-        drops_q[n]     <= '0;
         raw_active_q[n] <= 1'b0;
       end else begin
         if (core_reset[n]) begin
@@ -253,8 +274,6 @@ module mac_rcv_buf (
 
         if (dp_grant[n]) begin
           dp_valid_q[n]      <= dp_next_valid_q[n];
-          dp_data_q[n]       <= dp_next_data_q[n];
-          dp_addr_q[n]       <= dp_next_addr_q[n];
           dp_next_valid_q[n] <= 1'b0;
           if (lp_wait_q[n] != 2'd0) begin
             lp_wait_q[n] <= lp_wait_q[n] - 1'b1;
@@ -262,7 +281,6 @@ module mac_rcv_buf (
         end
         if (lp_grant[n]) begin
           lp_valid_q[n] <= 1'b0;
-          commit_q[n]   <= lp_end_q[n];
         end
 
         // A frame cut by a partition reset is rolled back and counted.
@@ -271,51 +289,276 @@ module mac_rcv_buf (
           dropping_q[n]  <= 1'b0;
           head_done_q[n] <= 1'b0;
           lane_q[n]      <= '0;
-          if (head_done_q[n]) begin
-            wr_q[n] <= head_q[n];
-          end
-          drops_q[n] <= drops_q[n] + 1'b1;
         end else if (word_in) begin
-          asm_q[n]    <= asm_next;
           lane_q[n]   <= in_last_q[n] ? 2'd0 : lane_q[n] + 1'b1;
-          bytes_q[n]  <= bytes_next;
           active_q[n] <= !in_last_q[n];
 
           if (fail && !in_last_q[n]) begin
             dropping_q[n] <= 1'b1;
           end
 
-          if (complete && !dropping_q[n] && !fail && !drop_now) begin
-            if (dp_count == 2'd0) begin
-              dp_valid_q[n] <= 1'b1;
-              dp_data_q[n]  <= asm_next;
-              dp_addr_q[n]  <= data_addr;
-            end else begin
-              dp_next_valid_q[n] <= 1'b1;
-              dp_next_data_q[n]  <= asm_next;
-              dp_next_addr_q[n]  <= data_addr;
-            end
-            wr_q[n] <= wr_after;
-            if (!head_done_q[n]) begin
-              head_q[n]      <= wr_q[n];
-              head_done_q[n] <= 1'b1;
-            end
+          if (store_first) begin
+            dp_valid_q[n] <= 1'b1;
+          end
+          if (store_next) begin
+            dp_next_valid_q[n] <= 1'b1;
+          end
+          if (store && !head_done_q[n]) begin
+            head_done_q[n] <= 1'b1;
           end
 
           if (in_last_q[n]) begin
             dropping_q[n]  <= 1'b0;
             head_done_q[n] <= 1'b0;
-            if (drop_now) begin
-              drops_q[n] <= drops_q[n] + 1'b1;
-              wr_q[n]    <= head_done_q[n] ? head_q[n] : wr_q[n];
-            end else begin
-              lp_valid_q[n]  <= 1'b1;
-              lp_wait_q[n]   <= dp_count + 2'd1;
-              lp_addr_q[n]   <= head_done_q[n] ? head_q[n][7:0] : wr_q[n][7:0];
-              lp_length_q[n] <= bytes_next[10:0];
-              lp_end_q[n]    <= wr_after;
+            if (!drop_now) begin
+              lp_valid_q[n] <= 1'b1;
+              lp_wait_q[n]  <= dp_count + 2'd1;
             end
           end
+        end
+      end
+    end
+
+    // ASSEMBLY AND FIRST DATA WORD
+    always_ff @(posedge clk) begin
+      if (take) begin
+        asm_q[n] <= asm_next;
+      end
+      if (store_first) begin
+        dp_data_q[n] <= asm_next;
+      end else if (dp_grant[n]) begin
+        dp_data_q[n] <= dp_next_data_q[n];
+      end
+    end
+
+    // WRITE POINTER
+    // A store moves it on, a drop or cut rolls it back to the frame's head.
+    assign wr_enable = store || ((cut || frame_drop) && head_done_q[n]);
+    assign wr_next   = store ? wr_after : head_q[n];
+
+    for (genvar slice = 0; slice < 2; slice++) begin : g_wr
+      localparam int LOW  = slice * 9 / 2;
+      localparam int HIGH = (slice + 1) * 9 / 2 - 1;
+
+      logic wr_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (wr_enable),
+        .test_enable (scan_en),
+        .gated_clk   (wr_clk)
+      );
+
+      always_ff @(posedge wr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          wr_q[n][HIGH:LOW] <= '0;
+        end else begin
+          wr_q[n][HIGH:LOW] <= wr_next[HIGH:LOW];
+        end
+      end
+    end
+
+    // FRAME HEAD
+    assign head_enable = store && !head_done_q[n];
+
+    for (genvar slice = 0; slice < 2; slice++) begin : g_head
+      localparam int LOW  = slice * 9 / 2;
+      localparam int HIGH = (slice + 1) * 9 / 2 - 1;
+
+      logic head_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (head_enable),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+      );
+
+      always_ff @(posedge head_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          head_q[n][HIGH:LOW] <= '0;
+        end else begin
+          head_q[n][HIGH:LOW] <= wr_q[n][HIGH:LOW];
+        end
+      end
+    end
+
+    // COMMIT POINTER
+    for (genvar slice = 0; slice < 2; slice++) begin : g_commit
+      localparam int LOW  = slice * 9 / 2;
+      localparam int HIGH = (slice + 1) * 9 / 2 - 1;
+
+      logic commit_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (lp_grant[n]),
+        .test_enable (scan_en),
+        .gated_clk   (commit_clk)
+      );
+
+      always_ff @(posedge commit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          commit_q[n][HIGH:LOW] <= '0;
+        end else begin
+          commit_q[n][HIGH:LOW] <= lp_end_q[n][HIGH:LOW];
+        end
+      end
+    end
+
+    // BYTE COUNT
+    for (genvar slice = 0; slice < 2; slice++) begin : g_bytes
+      localparam int LOW  = slice * 6;
+      localparam int HIGH = slice * 6 + 5;
+
+      logic bytes_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (bytes_clk)
+      );
+
+      always_ff @(posedge bytes_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          bytes_q[n][HIGH:LOW] <= '0;
+        end else begin
+          bytes_q[n][HIGH:LOW] <= bytes_next[HIGH:LOW];
+        end
+      end
+    end
+
+    // PENDING DATA WORDS
+    // The first word's address comes from the second on a grant, unless a
+    // word stored in the same cycle takes its place.
+    assign dp_addr_enable = store_first || dp_grant[n];
+    assign dp_addr_next   = store_first ? data_addr : dp_next_addr_q[n];
+
+    clock_gate u_gate_dp_addr (
+      .clk         (clk),
+      .enable      (dp_addr_enable),
+      .test_enable (scan_en),
+      .gated_clk   (dp_addr_clk)
+    );
+
+    always_ff @(posedge dp_addr_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dp_addr_q[n] <= '0;
+      end else begin
+        dp_addr_q[n] <= dp_addr_next;
+      end
+    end
+
+    clock_gate u_gate_dp_next_addr (
+      .clk         (clk),
+      .enable      (store_next),
+      .test_enable (scan_en),
+      .gated_clk   (dp_next_addr_clk)
+    );
+
+    always_ff @(posedge dp_next_addr_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dp_next_addr_q[n] <= '0;
+      end else begin
+        dp_next_addr_q[n] <= data_addr;
+      end
+    end
+
+    for (genvar slice = 0; slice < 8; slice++) begin : g_dp_next_data
+      logic dp_next_data_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (store_next),
+        .test_enable (scan_en),
+        .gated_clk   (dp_next_data_clk)
+      );
+
+      always_ff @(posedge dp_next_data_clk) begin
+        dp_next_data_q[n][8*slice +: 8] <= asm_next[8*slice +: 8];
+      end
+    end
+
+    // PENDING LENGTH WORD
+    clock_gate u_gate_lp_addr (
+      .clk         (clk),
+      .enable      (frame_end),
+      .test_enable (scan_en),
+      .gated_clk   (lp_addr_clk)
+    );
+
+    always_ff @(posedge lp_addr_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lp_addr_q[n] <= '0;
+      end else begin
+        lp_addr_q[n] <= head_done_q[n] ? head_q[n][7:0] : wr_q[n][7:0];
+      end
+    end
+
+    for (genvar slice = 0; slice < 2; slice++) begin : g_lp_length
+      localparam int LOW  = slice * 11 / 2;
+      localparam int HIGH = (slice + 1) * 11 / 2 - 1;
+
+      logic lp_length_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (frame_end),
+        .test_enable (scan_en),
+        .gated_clk   (lp_length_clk)
+      );
+
+      always_ff @(posedge lp_length_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          lp_length_q[n][HIGH:LOW] <= '0;
+        end else begin
+          lp_length_q[n][HIGH:LOW] <= bytes_next[HIGH:LOW];
+        end
+      end
+    end
+
+    for (genvar slice = 0; slice < 2; slice++) begin : g_lp_end
+      localparam int LOW  = slice * 9 / 2;
+      localparam int HIGH = (slice + 1) * 9 / 2 - 1;
+
+      logic lp_end_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (frame_end),
+        .test_enable (scan_en),
+        .gated_clk   (lp_end_clk)
+      );
+
+      always_ff @(posedge lp_end_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          lp_end_q[n][HIGH:LOW] <= '0;
+        end else begin
+          lp_end_q[n][HIGH:LOW] <= wr_after[HIGH:LOW];
+        end
+      end
+    end
+
+    // DROP COUNT
+    assign drops_enable = cut || frame_drop;
+    assign drops_next   = drops_q[n] + 1'b1;
+
+    for (genvar slice = 0; slice < 2; slice++) begin : g_drops
+      logic drops_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (drops_enable),
+        .test_enable (scan_en),
+        .gated_clk   (drops_clk)
+      );
+
+      always_ff @(posedge drops_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          drops_q[n][8*slice +: 8] <= '0;
+        end else begin
+          drops_q[n][8*slice +: 8] <= drops_next[8*slice +: 8];
         end
       end
     end
@@ -326,7 +569,6 @@ module mac_rcv_buf (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rr_last_q     <= '0;
-      rd_q          <= '0;
       fetch_valid_q <= 1'b0;
       fetch_ring_q  <= '0;
       fetch_bank_q  <= 1'b0;
@@ -336,8 +578,7 @@ module mac_rcv_buf (
       out_credit_q  <= 4'(OUT_CREDITS);
     end else begin
       if (read_grant) begin
-        rr_last_q       <= read_ring;
-        rd_q[read_ring] <= rd_q[read_ring] + 1'b1;
+        rr_last_q <= read_ring;
       end
       fetch_valid_q <= read_grant;
       fetch_ring_q  <= read_ring;
@@ -346,6 +587,37 @@ module mac_rcv_buf (
       cap_ring_q    <= fetch_ring_q;
       cap_bank_q    <= fetch_bank_q;
       out_credit_q  <= out_credit_q - 4'(read_grant) + 4'(beat_pop) + 4'(length_parsed);
+    end
+  end
+
+  // READ POINTERS
+  for (genvar n = 0; n < 4; n++) begin : g_read
+    logic       rd_enable;
+    logic [8:0] rd_next;
+
+    assign rd_enable = read_grant && (read_ring == 2'(n));
+    assign rd_next   = rd_q[n] + 1'b1;
+
+    for (genvar slice = 0; slice < 2; slice++) begin : g_rd
+      localparam int LOW  = slice * 9 / 2;
+      localparam int HIGH = (slice + 1) * 9 / 2 - 1;
+
+      logic rd_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (rd_enable),
+        .test_enable (scan_en),
+        .gated_clk   (rd_clk)
+      );
+
+      always_ff @(posedge rd_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          rd_q[n][HIGH:LOW] <= '0;
+        end else begin
+          rd_q[n][HIGH:LOW] <= rd_next[HIGH:LOW];
+        end
+      end
     end
   end
 
@@ -359,30 +631,82 @@ module mac_rcv_buf (
   assign cap_word      = rdata_q[cap_bank_q];
   assign length_parsed = cap_valid_q && expect_length_q[cap_ring_q];
 
+  assign cap_left    = left_q[cap_ring_q];
+  assign beat_load   = cap_valid_q && !expect_length_q[cap_ring_q];
+  assign beat_short  = (cap_left < 11'd8);
+  assign beat_keep_enable = beat_load && (beat_short || beat_keep_q != 8'hFF);
+  assign beat_keep_next   = beat_short ? 8'((9'd1 << cap_left[2:0]) - 9'd1) : 8'hFF;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_length_q <= '1;
-      left_q          <= '0;
       beat_valid_q    <= 1'b0;
-      beat_keep_q     <= '0;
       beat_last_q     <= 1'b0;
       beat_ringlet_q  <= '0;
     end else begin
-      beat_valid_q <= cap_valid_q && !expect_length_q[cap_ring_q];
+      beat_valid_q <= beat_load;
       if (cap_valid_q) begin
         if (expect_length_q[cap_ring_q]) begin
           expect_length_q[cap_ring_q] <= 1'b0;
-          left_q[cap_ring_q]          <= cap_word[10:0];
         end else begin
           beat_ringlet_q <= cap_ring_q;
-          beat_last_q    <= (left_q[cap_ring_q] <= 11'd8);
-          beat_keep_q    <= (left_q[cap_ring_q] >= 11'd8) ? 8'hFF : 8'((9'd1 << left_q[cap_ring_q][2:0]) - 9'd1);
-          left_q[cap_ring_q] <= left_q[cap_ring_q] - 11'd8;
-          if (left_q[cap_ring_q] <= 11'd8) begin
+          beat_last_q    <= (cap_left <= 11'd8);
+          if (cap_left <= 11'd8) begin
             expect_length_q[cap_ring_q] <= 1'b1;
           end
         end
       end
+    end
+  end
+
+  // BYTES LEFT
+  // A ringlet's count loads from its length word and then counts down a
+  // beat at a time.
+  for (genvar n = 0; n < 4; n++) begin : g_left
+    logic        left_enable;
+    logic [10:0] left_next;
+
+    assign left_enable = cap_valid_q && (cap_ring_q == 2'(n));
+    assign left_next   = expect_length_q[n] ? cap_word[10:0] : left_q[n] - 11'd8;
+
+    for (genvar slice = 0; slice < 2; slice++) begin : g_slice
+      localparam int LOW  = slice * 11 / 2;
+      localparam int HIGH = (slice + 1) * 11 / 2 - 1;
+
+      logic left_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (left_enable),
+        .test_enable (scan_en),
+        .gated_clk   (left_clk)
+      );
+
+      always_ff @(posedge left_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          left_q[n][HIGH:LOW] <= '0;
+        end else begin
+          left_q[n][HIGH:LOW] <= left_next[HIGH:LOW];
+        end
+      end
+    end
+  end
+
+  // BYTE ENABLES
+  // Almost every beat is full, so the register is clocked only for a short
+  // beat or for the first full beat after one.
+  clock_gate u_gate_beat_keep (
+    .clk         (clk),
+    .enable      (beat_keep_enable),
+    .test_enable (scan_en),
+    .gated_clk   (beat_keep_clk)
+  );
+
+  always_ff @(posedge beat_keep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_keep_q <= '0;
+    end else begin
+      beat_keep_q <= beat_keep_next;
     end
   end
 

@@ -494,6 +494,7 @@ module rpr_mac (
   mac_rcv_buf u_rcv_buf (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .stream_mask    (stream_mask),
     .core_reset     (~core_rst_req_n),
     .rcv_valid      (rcv_valid),
@@ -532,6 +533,7 @@ module rpr_mac (
   mac_fair_xchg u_fair_xchg (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .stream_mask    (stream_mask),
     .fair_adv_valid (fair_adv_valid),
     .fair_adv_rate  (fair_adv_rate),

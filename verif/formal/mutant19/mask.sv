@@ -66,6 +66,7 @@ module mutant19_mask #(
   mac_fair_xchg u_fair_xchg (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (1'b0),
     .stream_mask    (stream_mask),
     .fair_adv_valid (fair_adv_valid),
     .fair_adv_rate  (fair_adv_rate),
