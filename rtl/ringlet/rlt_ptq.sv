@@ -23,13 +23,16 @@ module rlt_ptq
   output logic [7:0]  out_data,
   output logic        out_last,
   output logic        out_abort,
-  input  logic        out_take
+  input  logic        out_take,
+
+  input  logic        scan_en
 );
 
   localparam int ADDRESS_WIDTH = 9;
   localparam int WORDS         = 1 << ADDRESS_WIDTH;
   localparam int BUFFER_LOG2   = 2;
   localparam int BUFFER        = 1 << BUFFER_LOG2;
+  localparam int POINTER_SLICES = 2;
 
   typedef enum logic [1:0] {
     WRITE_IDLE,
@@ -106,6 +109,24 @@ module rlt_ptq
   logic [10:0]              entry_bytes;
   logic [10:0]              frame_bytes;
   logic [8:0]               frame_words;
+  logic                     length_arrives;
+  logic [ADDRESS_WIDTH:0]   read_next;
+  logic                     words_enable;
+  logic [8:0]               words_next;
+  logic                     frame_first;
+  logic                     frame_start;
+  logic                     data_entry;
+  logic                     frame_back;
+  logic                     word_stored;
+  logic                     entry_packed;
+  logic                     write_enable;
+  logic [ADDRESS_WIDTH:0]   write_next;
+  logic                     bytes_enable;
+  logic [10:0]              bytes_next;
+  logic                     pack_full_next;
+  logic                     frames_enable;
+  logic [ADDRESS_WIDTH:0]   frames_next;
+  logic [1:0]               bytes_clk;
 
   sram_512x32 u_ram (
     .clk        (clk),
@@ -141,17 +162,16 @@ module rlt_ptq
   assign frame_bytes = capture_q[10:0];
   assign frame_words = 9'((frame_bytes + 11'd3) >> 2);
 
+  assign length_arrives = flight2_q && length2_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_q         <= '0;
       reading_q      <= 1'b0;
-      words_left_q   <= '0;
       flight1_q      <= 1'b0;
       flight2_q      <= 1'b0;
       length1_q      <= 1'b0;
       length2_q      <= 1'b0;
       length_valid_q <= 1'b0;
-      length_q       <= '0;
       length_class_q <= SC_A0;
       buffer_write_q <= '0;
     end else begin
@@ -159,20 +179,12 @@ module rlt_ptq
       length1_q <= fetch_length;
       flight2_q <= flight1_q;
       length2_q <= length1_q;
-      if (fetch) begin
-        read_q <= read_q + 1'b1;
+      if (fetch_data && words_left_q == 9'd1) begin
+        reading_q <= 1'b0;
       end
-      if (fetch_data) begin
-        words_left_q <= words_left_q - 9'd1;
-        if (words_left_q == 9'd1) begin
-          reading_q <= 1'b0;
-        end
-      end
-      if (flight2_q && length2_q) begin
+      if (length_arrives) begin
         length_valid_q <= 1'b1;
-        length_q       <= frame_bytes;
         length_class_q <= capture_q[13:12];
-        words_left_q   <= frame_words;
         reading_q      <= (frame_words != '0);
       end else if (stored_take && !active_q) begin
         length_valid_q <= 1'b0;
@@ -183,9 +195,99 @@ module rlt_ptq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flight2_q && !length2_q) begin
-      buffer_q[buffer_write_q[BUFFER_LOG2-1:0]] <= capture_q;
+  // READ POINTER
+  assign read_next = read_q + 1'b1;
+
+  for (genvar slice = 0; slice < POINTER_SLICES; slice++) begin : g_read
+    localparam int LOW  = slice * (ADDRESS_WIDTH + 1) / POINTER_SLICES;
+    localparam int HIGH = (slice + 1) * (ADDRESS_WIDTH + 1) / POINTER_SLICES - 1;
+
+    logic read_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fetch),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_q[HIGH:LOW] <= '0;
+      end else begin
+        read_q[HIGH:LOW] <= read_next[HIGH:LOW];
+      end
+    end
+  end
+
+  // WORDS LEFT TO READ
+  assign words_enable = fetch_data || length_arrives;
+  assign words_next   = length_arrives ? frame_words : words_left_q - 9'd1;
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_words_left
+    localparam int LOW  = slice * 9 / 2;
+    localparam int HIGH = (slice + 1) * 9 / 2 - 1;
+
+    logic words_left_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (words_enable),
+      .test_enable (scan_en),
+      .gated_clk   (words_left_clk)
+    );
+
+    always_ff @(posedge words_left_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        words_left_q[HIGH:LOW] <= '0;
+      end else begin
+        words_left_q[HIGH:LOW] <= words_next[HIGH:LOW];
+      end
+    end
+  end
+
+  // FRAME LENGTH
+  for (genvar slice = 0; slice < 2; slice++) begin : g_length
+    localparam int LOW  = slice * 11 / 2;
+    localparam int HIGH = (slice + 1) * 11 / 2 - 1;
+
+    logic length_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (length_arrives),
+      .test_enable (scan_en),
+      .gated_clk   (length_clk)
+    );
+
+    always_ff @(posedge length_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        length_q[HIGH:LOW] <= '0;
+      end else begin
+        length_q[HIGH:LOW] <= frame_bytes[HIGH:LOW];
+      end
+    end
+  end
+
+  // READ BUFFER
+  for (genvar index = 0; index < BUFFER; index++) begin : g_buffer
+    logic write;
+
+    assign write = flight2_q && !length2_q && (buffer_write_q[BUFFER_LOG2-1:0] == BUFFER_LOG2'(index));
+
+    for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+      logic buffer_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk)
+      );
+
+      always_ff @(posedge buffer_clk) begin
+        buffer_q[index][8*slice +: 8] <= capture_q[8*slice +: 8];
+      end
     end
   end
 
@@ -279,26 +381,26 @@ module rlt_ptq
     endcase
   end
 
+  // WRITE EVENTS
+  assign frame_first  = (write_state_q == WRITE_IDLE) && in_valid && in_first && !bypass_path && !discard_q;
+  assign frame_start  = frame_first && has_room;
+  assign data_entry   = (write_state_q == WRITE_DATA) && in_valid;
+  assign frame_back   = data_entry && (in_abort || (write_word && !has_room));
+  assign word_stored  = write_word && has_room && !fetch;
+  assign entry_packed = data_entry && !in_abort && !write_word;
+
+  // WRITE STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_state_q <= WRITE_IDLE;
-      write_q       <= '0;
-      start_q       <= '0;
       pack_q        <= '0;
-      pack_full_q   <= 1'b0;
-      bytes_q       <= '0;
       store_class_q <= SC_A0;
-      frames_q      <= '0;
     end else begin
       case (write_state_q)
         WRITE_IDLE: begin
-          if (in_valid && in_first && !bypass_path && !discard_q) begin
-            pack_full_q   <= 1'b0;
-            bytes_q       <= '0;
+          if (frame_first) begin
             store_class_q <= in_class;
             if (has_room) begin
-              start_q       <= write_q;
-              write_q       <= write_q + 1'b1;
               write_state_q <= WRITE_DATA;
             end else begin
               write_state_q <= WRITE_DROP;
@@ -308,22 +410,15 @@ module rlt_ptq
         WRITE_DATA: begin
           if (in_valid) begin
             if (in_abort) begin
-              write_q       <= start_q;
               write_state_q <= WRITE_IDLE;
             end else if (write_word && !has_room) begin
-              write_q       <= start_q;
               write_state_q <= in_last ? WRITE_IDLE : WRITE_DROP;
             end else if (write_word && !fetch) begin
-              write_q     <= write_q + 1'b1;
-              pack_full_q <= 1'b0;
-              bytes_q     <= bytes_q + entry_bytes;
               if (in_last) begin
                 write_state_q <= WRITE_LENGTH;
               end
             end else if (!write_word) begin
-              pack_q      <= in_data;
-              pack_full_q <= 1'b1;
-              bytes_q     <= bytes_q + entry_bytes;
+              pack_q <= in_data;
             end
           end
         end
@@ -338,11 +433,113 @@ module rlt_ptq
           end
         end
       endcase
+    end
+  end
 
-      if (write_length && !fetch_length) begin
-        frames_q <= frames_q + 1'b1;
-      end else if (fetch_length && !write_length) begin
-        frames_q <= frames_q - 1'b1;
+  // WRITE POINTERS
+  assign write_enable = frame_start || frame_back || word_stored;
+  assign write_next   = frame_back ? start_q : write_q + 1'b1;
+
+  for (genvar slice = 0; slice < POINTER_SLICES; slice++) begin : g_write
+    localparam int LOW  = slice * (ADDRESS_WIDTH + 1) / POINTER_SLICES;
+    localparam int HIGH = (slice + 1) * (ADDRESS_WIDTH + 1) / POINTER_SLICES - 1;
+
+    logic write_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_q[HIGH:LOW] <= '0;
+      end else begin
+        write_q[HIGH:LOW] <= write_next[HIGH:LOW];
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < POINTER_SLICES; slice++) begin : g_start
+    localparam int LOW  = slice * (ADDRESS_WIDTH + 1) / POINTER_SLICES;
+    localparam int HIGH = (slice + 1) * (ADDRESS_WIDTH + 1) / POINTER_SLICES - 1;
+
+    logic start_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (frame_start),
+      .test_enable (scan_en),
+      .gated_clk   (start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_q[HIGH:LOW] <= '0;
+      end else begin
+        start_q[HIGH:LOW] <= write_q[HIGH:LOW];
+      end
+    end
+  end
+
+  // FRAME BYTE COUNT
+  // The packing flag moves with every change of the byte count, so it
+  // shares the count's gate.
+  assign bytes_enable   = frame_first || word_stored || entry_packed;
+  assign bytes_next     = frame_first ? 11'd0 : bytes_q + entry_bytes;
+  assign pack_full_next = entry_packed;
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_bytes
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bytes_enable),
+      .test_enable (scan_en),
+      .gated_clk   (bytes_clk[slice])
+    );
+  end
+
+  always_ff @(posedge bytes_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      bytes_q[7:0] <= '0;
+    end else begin
+      bytes_q[7:0] <= bytes_next[7:0];
+    end
+  end
+
+  always_ff @(posedge bytes_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      bytes_q[10:8] <= '0;
+      pack_full_q   <= 1'b0;
+    end else begin
+      bytes_q[10:8] <= bytes_next[10:8];
+      pack_full_q   <= pack_full_next;
+    end
+  end
+
+  // STORED FRAMES
+  assign frames_enable = write_length ^ fetch_length;
+  assign frames_next   = write_length ? frames_q + 1'b1 : frames_q - 1'b1;
+
+  for (genvar slice = 0; slice < POINTER_SLICES; slice++) begin : g_frames
+    localparam int LOW  = slice * (ADDRESS_WIDTH + 1) / POINTER_SLICES;
+    localparam int HIGH = (slice + 1) * (ADDRESS_WIDTH + 1) / POINTER_SLICES - 1;
+
+    logic frames_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (frames_enable),
+      .test_enable (scan_en),
+      .gated_clk   (frames_clk)
+    );
+
+    always_ff @(posedge frames_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frames_q[HIGH:LOW] <= '0;
+      end else begin
+        frames_q[HIGH:LOW] <= frames_next[HIGH:LOW];
       end
     end
   end

@@ -10,7 +10,9 @@ module rlt_shaper #(
   input  logic [15:0] low_limit,       // bytes
   input  logic [15:0] high_limit,      // bytes
   input  logic        spend,           // one byte charged this cycle
-  output logic        pass             // credit at or above low_limit
+  output logic        pass,            // credit at or above low_limit
+
+  input  logic        scan_en
 );
 
   // The credit is signed, in units of 2^-FRAC byte, with 18 integer bits so
@@ -18,6 +20,7 @@ module rlt_shaper #(
   localparam int INT_WIDTH = 18;
   localparam int FRAC      = RATE_WIDTH - INT_WIDTH;
   localparam int SHIFT     = 32 - FRAC;
+  localparam int SLICES    = (FRAC + 8) / 8;
 
   localparam logic signed [INT_WIDTH-1:0] FLOOR_BYTES = -INT_WIDTH'(65536);
 
@@ -29,6 +32,8 @@ module rlt_shaper #(
   logic [FRAC:0]               committed_q;
   logic [FRAC:0]               earn_q;
   logic [FRAC:0]               committed;
+  logic [FRAC:0]               earn;
+  logic                        earning_enable;
   logic [FRAC-1:0]             part_sum;
   logic [FRAC+1:0]             lookahead;
   logic                        carry_after;
@@ -49,16 +54,53 @@ module rlt_shaper #(
   // The committed share is rounded up and the unreserved share is the line
   // less that rounded value, so the two never add up to more than the line.
   // Both are registered, so a rate written by the ring node takes effect two
-  // clocks later.
-  assign committed = (FRAC+1)'(({1'b0, rate} + ((33'd1 << SHIFT) - 33'd1)) >> SHIFT);
+  // clocks later. They change only with the rate and share one gate enable,
+  // true while either differs from its next value.
+  assign committed      = (FRAC+1)'(({1'b0, rate} + ((33'd1 << SHIFT) - 33'd1)) >> SHIFT);
+  assign earn           = UNRESERVED ? ((FRAC+1)'(1) << FRAC) - committed_q : committed_q;
+  assign earning_enable = (committed != committed_q) || (earn != earn_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      committed_q <= '0;
-      earn_q      <= '0;
-    end else begin
-      committed_q <= committed;
-      earn_q      <= UNRESERVED ? ((FRAC+1)'(1) << FRAC) - committed_q : committed_q;
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_committed
+    localparam int LOW  = slice * (FRAC + 1) / SLICES;
+    localparam int HIGH = (slice + 1) * (FRAC + 1) / SLICES - 1;
+
+    logic committed_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (earning_enable),
+      .test_enable (scan_en),
+      .gated_clk   (committed_clk)
+    );
+
+    always_ff @(posedge committed_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        committed_q[HIGH:LOW] <= '0;
+      end else begin
+        committed_q[HIGH:LOW] <= committed[HIGH:LOW];
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_earn
+    localparam int LOW  = slice * (FRAC + 1) / SLICES;
+    localparam int HIGH = (slice + 1) * (FRAC + 1) / SLICES - 1;
+
+    logic earn_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (earning_enable),
+      .test_enable (scan_en),
+      .gated_clk   (earn_clk)
+    );
+
+    always_ff @(posedge earn_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        earn_q[HIGH:LOW] <= '0;
+      end else begin
+        earn_q[HIGH:LOW] <= earn[HIGH:LOW];
+      end
     end
   end
 

@@ -20,12 +20,15 @@ module rlt_stq
   output logic        out_last,
   input  logic        out_take,
 
-  output logic [9:0]  words             // occupied words, length words included
+  output logic [9:0]  words,            // occupied words, length words included
+
+  input  logic        scan_en
 );
 
   localparam int ADDRESS_WIDTH = 9;
   localparam int WORDS         = 1 << ADDRESS_WIDTH;
   localparam int BUFFER        = 3;
+  localparam int POINTER_SLICES = 2;
 
   typedef enum logic [1:0] {
     WRITE_IDLE,
@@ -88,6 +91,23 @@ module rlt_stq
   logic [10:0]              entry_bytes;
   logic [10:0]              frame_bytes;
   logic [6:0]               frame_words;
+  logic                     length_arrives;
+  logic [ADDRESS_WIDTH:0]   read_next;
+  logic [10:0]              left_next;
+  logic [1:0]               line_clk;
+  logic                     pack_write;
+  logic                     frame_first;
+  logic                     frame_start;
+  logic                     data_entry;
+  logic                     frame_back;
+  logic                     word_stored;
+  logic                     entry_packed;
+  logic                     write_enable;
+  logic [ADDRESS_WIDTH:0]   write_next;
+  logic                     bytes_enable;
+  logic [10:0]              bytes_next;
+  logic                     frames_enable;
+  logic [ADDRESS_WIDTH:0]   frames_next;
 
   sram_512x64 u_ram_low (
     .clk        (clk),
@@ -125,13 +145,13 @@ module rlt_stq
   assign fetch_data   = reading_q && (words_left_q != '0) && ((3'(buffer_count_q) + in_flight) < 3'(BUFFER));
   assign fetch        = fetch_length || fetch_data;
 
-  assign frame_bytes = capture_q[10:0];
-  assign frame_words = 7'((frame_bytes + 11'd15) >> 4);
-  assign buffer_push = flight2_q && !length2_q;
+  assign frame_bytes    = capture_q[10:0];
+  assign frame_words    = 7'((frame_bytes + 11'd15) >> 4);
+  assign buffer_push    = flight2_q && !length2_q;
+  assign length_arrives = flight2_q && length2_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_q         <= '0;
       reading_q      <= 1'b0;
       words_left_q   <= '0;
       flight1_q      <= 1'b0;
@@ -139,25 +159,20 @@ module rlt_stq
       length1_q      <= 1'b0;
       length2_q      <= 1'b0;
       length_valid_q <= 1'b0;
-      length_q       <= '0;
       buffer_write_q <= '0;
     end else begin
       flight1_q <= fetch;
       length1_q <= fetch_length;
       flight2_q <= flight1_q;
       length2_q <= length1_q;
-      if (fetch) begin
-        read_q <= read_q + 1'b1;
-      end
       if (fetch_data) begin
         words_left_q <= words_left_q - 7'd1;
         if (words_left_q == 7'd1) begin
           reading_q <= 1'b0;
         end
       end
-      if (flight2_q && length2_q) begin
+      if (length_arrives) begin
         length_valid_q <= 1'b1;
-        length_q       <= frame_bytes;
         words_left_q   <= frame_words;
         reading_q      <= (frame_words != '0);
       end else if (stored_take && !active_q) begin
@@ -169,12 +184,74 @@ module rlt_stq
     end
   end
 
+  // READ POINTER
+  assign read_next = read_q + 1'b1;
+
+  for (genvar slice = 0; slice < POINTER_SLICES; slice++) begin : g_read
+    localparam int LOW  = slice * (ADDRESS_WIDTH + 1) / POINTER_SLICES;
+    localparam int HIGH = (slice + 1) * (ADDRESS_WIDTH + 1) / POINTER_SLICES - 1;
+
+    logic read_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fetch),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_q[HIGH:LOW] <= '0;
+      end else begin
+        read_q[HIGH:LOW] <= read_next[HIGH:LOW];
+      end
+    end
+  end
+
+  // FRAME LENGTH
+  for (genvar slice = 0; slice < 2; slice++) begin : g_length
+    localparam int LOW  = slice * 11 / 2;
+    localparam int HIGH = (slice + 1) * 11 / 2 - 1;
+
+    logic length_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (length_arrives),
+      .test_enable (scan_en),
+      .gated_clk   (length_clk)
+    );
+
+    always_ff @(posedge length_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        length_q[HIGH:LOW] <= '0;
+      end else begin
+        length_q[HIGH:LOW] <= frame_bytes[HIGH:LOW];
+      end
+    end
+  end
+
+  // READ BUFFER
   // The three entries are addressed by explicit decodes because their
   // two-bit pointers never take the value 3.
   for (genvar index = 0; index < BUFFER; index++) begin : g_buffer
-    always_ff @(posedge clk) begin
-      if (buffer_push && buffer_write_q == 2'(index)) begin
-        buffer_q[index] <= capture_q;
+    logic write;
+
+    assign write = buffer_push && (buffer_write_q == 2'(index));
+
+    for (genvar slice = 0; slice < 16; slice++) begin : g_slice
+      logic buffer_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk)
+      );
+
+      always_ff @(posedge buffer_clk) begin
+        buffer_q[index][8*slice +: 8] <= capture_q[8*slice +: 8];
       end
     end
   end
@@ -196,17 +273,9 @@ module rlt_stq
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_q       <= 1'b0;
-      left_q         <= '0;
-      lane_q         <= '0;
       buffer_read_q  <= '0;
       buffer_count_q <= '0;
     end else begin
-      if (stored_take) begin
-        active_q <= !out_last;
-        left_q   <= (active_q ? left_q : length_q) - 11'd1;
-        lane_q   <= buffer_pop ? 4'd0 : lane_q + 4'd1;
-      end
       if (buffer_pop) begin
         buffer_read_q <= (buffer_read_q == 2'(BUFFER - 1)) ? 2'd0 : buffer_read_q + 2'd1;
       end
@@ -215,6 +284,38 @@ module rlt_stq
       end else if (buffer_pop && !buffer_push) begin
         buffer_count_q <= buffer_count_q - 2'd1;
       end
+    end
+  end
+
+  // LINE POSITION
+  assign left_next = (active_q ? left_q : length_q) - 11'd1;
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_line
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stored_take),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk[slice])
+    );
+  end
+
+  always_ff @(posedge line_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      left_q[7:0] <= '0;
+    end else begin
+      left_q[7:0] <= left_next[7:0];
+    end
+  end
+
+  always_ff @(posedge line_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q     <= 1'b0;
+      left_q[10:8] <= '0;
+      lane_q       <= '0;
+    end else begin
+      active_q     <= !out_last;
+      left_q[10:8] <= left_next[10:8];
+      lane_q       <= buffer_pop ? 4'd0 : lane_q + 4'd1;
     end
   end
 
@@ -249,29 +350,49 @@ module rlt_stq
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (write_state_q == WRITE_DATA && in_valid && !write_word) begin
-      pack_q[packed_q] <= in_data;
+  // PACKED ENTRIES
+  assign pack_write = (write_state_q == WRITE_DATA) && in_valid && !write_word;
+
+  for (genvar index = 0; index < 7; index++) begin : g_pack
+    logic write;
+
+    assign write = pack_write && (packed_q == 3'(index));
+
+    for (genvar slice = 0; slice < 2; slice++) begin : g_slice
+      logic pack_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (pack_clk)
+      );
+
+      always_ff @(posedge pack_clk) begin
+        pack_q[index][8*slice +: 8] <= in_data[8*slice +: 8];
+      end
     end
   end
 
+  // WRITE EVENTS
+  assign frame_first  = (write_state_q == WRITE_IDLE) && in_valid && in_first;
+  assign frame_start  = frame_first && has_room;
+  assign data_entry   = (write_state_q == WRITE_DATA) && in_valid;
+  assign frame_back   = data_entry && (in_abort || (write_word && !has_room));
+  assign word_stored  = write_word && has_room && !fetch;
+  assign entry_packed = data_entry && !in_abort && !write_word;
+
+  // WRITE STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_state_q <= WRITE_IDLE;
-      write_q       <= '0;
-      start_q       <= '0;
       packed_q      <= '0;
-      bytes_q       <= '0;
-      frames_q      <= '0;
     end else begin
       case (write_state_q)
         WRITE_IDLE: begin
           if (in_valid && in_first) begin
             packed_q <= '0;
-            bytes_q  <= '0;
             if (has_room) begin
-              start_q       <= write_q;
-              write_q       <= write_q + 1'b1;
               write_state_q <= WRITE_DATA;
             end else begin
               write_state_q <= WRITE_DROP;
@@ -281,21 +402,16 @@ module rlt_stq
         WRITE_DATA: begin
           if (in_valid) begin
             if (in_abort) begin
-              write_q       <= start_q;
               write_state_q <= WRITE_IDLE;
             end else if (write_word && !has_room) begin
-              write_q       <= start_q;
               write_state_q <= in_last ? WRITE_IDLE : WRITE_DROP;
             end else if (write_word && !fetch) begin
-              write_q  <= write_q + 1'b1;
               packed_q <= '0;
-              bytes_q  <= bytes_q + entry_bytes;
               if (in_last) begin
                 write_state_q <= WRITE_LENGTH;
               end
             end else if (!write_word) begin
               packed_q <= packed_q + 3'd1;
-              bytes_q  <= bytes_q + entry_bytes;
             end
           end
         end
@@ -310,11 +426,105 @@ module rlt_stq
           end
         end
       endcase
+    end
+  end
 
-      if (write_length && !fetch_length) begin
-        frames_q <= frames_q + 1'b1;
-      end else if (fetch_length && !write_length) begin
-        frames_q <= frames_q - 1'b1;
+  // WRITE POINTERS
+  assign write_enable = frame_start || frame_back || word_stored;
+  assign write_next   = frame_back ? start_q : write_q + 1'b1;
+
+  for (genvar slice = 0; slice < POINTER_SLICES; slice++) begin : g_write
+    localparam int LOW  = slice * (ADDRESS_WIDTH + 1) / POINTER_SLICES;
+    localparam int HIGH = (slice + 1) * (ADDRESS_WIDTH + 1) / POINTER_SLICES - 1;
+
+    logic write_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_q[HIGH:LOW] <= '0;
+      end else begin
+        write_q[HIGH:LOW] <= write_next[HIGH:LOW];
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < POINTER_SLICES; slice++) begin : g_start
+    localparam int LOW  = slice * (ADDRESS_WIDTH + 1) / POINTER_SLICES;
+    localparam int HIGH = (slice + 1) * (ADDRESS_WIDTH + 1) / POINTER_SLICES - 1;
+
+    logic start_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (frame_start),
+      .test_enable (scan_en),
+      .gated_clk   (start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_q[HIGH:LOW] <= '0;
+      end else begin
+        start_q[HIGH:LOW] <= write_q[HIGH:LOW];
+      end
+    end
+  end
+
+  // FRAME BYTE COUNT
+  assign bytes_enable = frame_first || word_stored || entry_packed;
+  assign bytes_next   = frame_first ? 11'd0 : bytes_q + entry_bytes;
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_bytes
+    localparam int LOW  = slice * 11 / 2;
+    localparam int HIGH = (slice + 1) * 11 / 2 - 1;
+
+    logic bytes_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bytes_enable),
+      .test_enable (scan_en),
+      .gated_clk   (bytes_clk)
+    );
+
+    always_ff @(posedge bytes_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bytes_q[HIGH:LOW] <= '0;
+      end else begin
+        bytes_q[HIGH:LOW] <= bytes_next[HIGH:LOW];
+      end
+    end
+  end
+
+  // STORED FRAMES
+  assign frames_enable = write_length ^ fetch_length;
+  assign frames_next   = write_length ? frames_q + 1'b1 : frames_q - 1'b1;
+
+  for (genvar slice = 0; slice < POINTER_SLICES; slice++) begin : g_frames
+    localparam int LOW  = slice * (ADDRESS_WIDTH + 1) / POINTER_SLICES;
+    localparam int HIGH = (slice + 1) * (ADDRESS_WIDTH + 1) / POINTER_SLICES - 1;
+
+    logic frames_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (frames_enable),
+      .test_enable (scan_en),
+      .gated_clk   (frames_clk)
+    );
+
+    always_ff @(posedge frames_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frames_q[HIGH:LOW] <= '0;
+      end else begin
+        frames_q[HIGH:LOW] <= frames_next[HIGH:LOW];
       end
     end
   end

@@ -105,6 +105,8 @@ module rlt_tx
   logic [7:0]        line_data;
   logic [1:0]        line_code;
   tx_stat_t          stat_q;
+  tx_stat_t          stat_next;
+  logic [3:0]        stat_enable;
 
   // OUT OF SERVICE
   sync_bit u_sync_oos (
@@ -138,7 +140,8 @@ module rlt_tx
     .out_abort     (transit_abort),
     .out_class     (transit_class),
     .ptq_pop       (ptq_pop),
-    .stq_pop       (stq_pop)
+    .stq_pop       (stq_pop),
+    .scan_en       (scan_en)
   );
 
   rlt_ptq u_ptq (
@@ -159,7 +162,8 @@ module rlt_tx
     .out_data  (ptq_data),
     .out_last  (ptq_last),
     .out_abort (ptq_abort),
-    .out_take  (ptq_take)
+    .out_take  (ptq_take),
+    .scan_en   (scan_en)
   );
 
   rlt_stq u_stq (
@@ -176,7 +180,8 @@ module rlt_tx
     .out_data  (stq_data),
     .out_last  (stq_last),
     .out_take  (stq_take),
-    .words     (stq_words)
+    .words     (stq_words),
+    .scan_en   (scan_en)
   );
 
   // ADD STAGING
@@ -259,7 +264,8 @@ module rlt_tx
     .peer_rcv_rate   (rcv_rate),
     .add_allowed     (add_allowed),
     .local_fair_rate (local_fair_rate),
-    .allowed_rate    (allowed_rate)
+    .allowed_rate    (allowed_rate),
+    .scan_en         (scan_en)
   );
 
   // SELECTION
@@ -304,7 +310,8 @@ module rlt_tx
     .tx_idle           (tx_idle),
     .add_byte          (add_byte),
     .forward_byte      (forward_byte),
-    .frames_sent       (frames_sent)
+    .frames_sent       (frames_sent),
+    .scan_en           (scan_en)
   );
 
   // LINE OUTPUT
@@ -320,14 +327,99 @@ module rlt_tx
   );
 
   // STATUS
-  always_ff @(posedge tx_clk or negedge tx_rst_n) begin
-    if (!tx_rst_n) begin
-      stat_q <= '0;
-    end else begin
-      stat_q.local_fair_rate <= local_fair_rate;
-      stat_q.allowed_rate    <= allowed_rate;
-      stat_q.stq_words       <= stq_words;
-      stat_q.frames_sent     <= frames_sent;
+  // Each field is a bank of its own that loads only when its source has
+  // moved away from it.
+  assign stat_next.local_fair_rate = local_fair_rate;
+  assign stat_next.allowed_rate    = allowed_rate;
+  assign stat_next.stq_words       = stq_words;
+  assign stat_next.frames_sent     = frames_sent;
+
+  assign stat_enable[0] = (stat_next.local_fair_rate != stat_q.local_fair_rate);
+  assign stat_enable[1] = (stat_next.allowed_rate != stat_q.allowed_rate);
+  assign stat_enable[2] = (stat_next.stq_words != stat_q.stq_words);
+  assign stat_enable[3] = (stat_next.frames_sent != stat_q.frames_sent);
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_stat_fair
+    localparam int LOW = 42 + 8 * slice;
+
+    logic stat_clk;
+
+    clock_gate u_gate (
+      .clk         (tx_clk),
+      .enable      (stat_enable[0]),
+      .test_enable (scan_en),
+      .gated_clk   (stat_clk)
+    );
+
+    always_ff @(posedge stat_clk or negedge tx_rst_n) begin
+      if (!tx_rst_n) begin
+        stat_q[LOW +: 8] <= '0;
+      end else begin
+        stat_q[LOW +: 8] <= stat_next[LOW +: 8];
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_stat_allowed
+    localparam int LOW = 26 + 8 * slice;
+
+    logic stat_clk;
+
+    clock_gate u_gate (
+      .clk         (tx_clk),
+      .enable      (stat_enable[1]),
+      .test_enable (scan_en),
+      .gated_clk   (stat_clk)
+    );
+
+    always_ff @(posedge stat_clk or negedge tx_rst_n) begin
+      if (!tx_rst_n) begin
+        stat_q[LOW +: 8] <= '0;
+      end else begin
+        stat_q[LOW +: 8] <= stat_next[LOW +: 8];
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_stat_words
+    localparam int LOW = 16 + 5 * slice;
+
+    logic stat_clk;
+
+    clock_gate u_gate (
+      .clk         (tx_clk),
+      .enable      (stat_enable[2]),
+      .test_enable (scan_en),
+      .gated_clk   (stat_clk)
+    );
+
+    always_ff @(posedge stat_clk or negedge tx_rst_n) begin
+      if (!tx_rst_n) begin
+        stat_q[LOW +: 5] <= '0;
+      end else begin
+        stat_q[LOW +: 5] <= stat_next[LOW +: 5];
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_stat_frames
+    localparam int LOW = 8 * slice;
+
+    logic stat_clk;
+
+    clock_gate u_gate (
+      .clk         (tx_clk),
+      .enable      (stat_enable[3]),
+      .test_enable (scan_en),
+      .gated_clk   (stat_clk)
+    );
+
+    always_ff @(posedge stat_clk or negedge tx_rst_n) begin
+      if (!tx_rst_n) begin
+        stat_q[LOW +: 8] <= '0;
+      end else begin
+        stat_q[LOW +: 8] <= stat_next[LOW +: 8];
+      end
     end
   end
 

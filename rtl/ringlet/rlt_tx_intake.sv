@@ -28,7 +28,9 @@ module rlt_tx_intake
   output logic        out_abort,
   output logic [1:0]  out_class,
   input  logic        ptq_pop,
-  input  logic        stq_pop
+  input  logic        stq_pop,
+
+  input  logic        scan_en
 );
 
   // The hold buffer keeps a frame's entries invisible until the entry with
@@ -52,6 +54,9 @@ module rlt_tx_intake
     logic        aborted;
     logic [1:0]  sc;
   } entry_t;
+
+  localparam int WIDTH  = $bits(entry_t);
+  localparam int SLICES = (WIDTH + 7) / 8;
 
   state_t               state_q;
   entry_t               hold_q [HOLD];
@@ -139,9 +144,27 @@ module rlt_tx_intake
   assign xt_pop      = accept;
   assign hold_write  = push_marker || (xt_run && push);
 
-  always_ff @(posedge clk) begin
-    if (hold_write) begin
-      hold_q[write_q[HOLD_LOG2-1:0]] <= incoming;
+  for (genvar slot = 0; slot < HOLD; slot++) begin : g_entry
+    logic write;
+
+    assign write = hold_write && (write_q[HOLD_LOG2-1:0] == HOLD_LOG2'(slot));
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      localparam int LOW  = slice * WIDTH / SLICES;
+      localparam int HIGH = (slice + 1) * WIDTH / SLICES - 1;
+
+      logic hold_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+      );
+
+      always_ff @(posedge hold_clk) begin
+        hold_q[slot][HIGH:LOW] <= incoming[HIGH:LOW];
+      end
     end
   end
 

@@ -58,7 +58,9 @@ module rlt_tx_sel
   // FAIRNESS AND STATUS COUNTS
   output logic              add_byte,       // fairness-eligible add byte sent
   output logic              forward_byte,   // transit byte other than class A0 sent
-  output logic [15:0]       frames_sent
+  output logic [15:0]       frames_sent,
+
+  input  logic              scan_en
 );
 
   typedef enum logic [2:0] {
@@ -131,6 +133,8 @@ module rlt_tx_sel
   logic [7:0]     fair_byte;
   logic [7:0]     out_byte;
   logic           frame_end;
+  logic           fair_load;
+  logic [15:0]    frames_next;
 
   // SHAPERS
   rlt_shaper #(.RATE_WIDTH(RATE_WIDTH), .UNRESERVED(1'b0)) u_shaper_a0 (
@@ -141,7 +145,8 @@ module rlt_tx_sel
     .low_limit  (shaper_low_limit),
     .high_limit (shaper_high_limit),
     .spend      (spend_a0),
-    .pass       (pass_a0)
+    .pass       (pass_a0),
+    .scan_en    (scan_en)
   );
 
   rlt_shaper #(.RATE_WIDTH(RATE_WIDTH), .UNRESERVED(1'b0)) u_shaper_a1 (
@@ -152,7 +157,8 @@ module rlt_tx_sel
     .low_limit  (shaper_low_limit),
     .high_limit (shaper_high_limit),
     .spend      (spend_a1),
-    .pass       (pass_a1)
+    .pass       (pass_a1),
+    .scan_en    (scan_en)
   );
 
   rlt_shaper #(.RATE_WIDTH(RATE_WIDTH), .UNRESERVED(1'b0)) u_shaper_b (
@@ -163,7 +169,8 @@ module rlt_tx_sel
     .low_limit  (shaper_low_limit),
     .high_limit (shaper_high_limit),
     .spend      (spend_b),
-    .pass       (pass_b)
+    .pass       (pass_b),
+    .scan_en    (scan_en)
   );
 
   // The downstream shaper earns the line rate less the reserved class A0 rate.
@@ -175,7 +182,8 @@ module rlt_tx_sel
     .low_limit  (shaper_low_limit),
     .high_limit (shaper_high_limit),
     .spend      (spend_d),
-    .pass       (pass_d)
+    .pass       (pass_d),
+    .scan_en    (scan_en)
   );
 
   // STQ THRESHOLDS
@@ -388,8 +396,6 @@ module rlt_tx_sel
       class_q     <= SC_A0;
       index_q     <= '0;
       hec_q       <= HEC_PRESET;
-      fair_rate_q <= '0;
-      frames_q    <= '0;
       tx_idle_q   <= 1'b0;
     end else begin
       tx_idle_q <= stop && !in_frame_q;
@@ -405,11 +411,51 @@ module rlt_tx_sel
           hec_q <= hec_byte((index == '0) ? HEC_PRESET : hec_q, out_byte);
         end
       end
-      if (fair_pop) begin
-        fair_rate_q <= fair_rate;
+    end
+  end
+
+  // FAIRNESS FRAME RATE
+  // A fairness frame starts whenever one waits at a frame boundary, so the
+  // load is taken from the inputs of the decision, not from its result.
+  assign fair_load = fair_valid && start_allowed;
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_fair_rate
+    logic fair_rate_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fair_load),
+      .test_enable (scan_en),
+      .gated_clk   (fair_rate_clk)
+    );
+
+    always_ff @(posedge fair_rate_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fair_rate_q[8*slice +: 8] <= '0;
+      end else begin
+        fair_rate_q[8*slice +: 8] <= fair_rate[8*slice +: 8];
       end
-      if (frame_end) begin
-        frames_q <= frames_q + 16'd1;
+    end
+  end
+
+  // FRAMES SENT
+  assign frames_next = frames_q + 16'd1;
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_frames
+    logic frames_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (frame_end),
+      .test_enable (scan_en),
+      .gated_clk   (frames_clk)
+    );
+
+    always_ff @(posedge frames_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frames_q[8*slice +: 8] <= '0;
+      end else begin
+        frames_q[8*slice +: 8] <= frames_next[8*slice +: 8];
       end
     end
   end
