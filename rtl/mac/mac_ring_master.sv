@@ -162,9 +162,13 @@ module mac_ring_master
         .gated_clk   (cmd_clk)
       );
 
+      logic [7:0] part_q;
+
       always_ff @(posedge cmd_clk) begin
-        cmd_q[entry][8*slice +: 8] <= cmd_next[entry][8*slice +: 8];
+        part_q <= cmd_next[entry][8*slice +: 8];
       end
+
+      assign cmd_q[entry][8*slice +: 8] = part_q;
     end
   end
 
@@ -320,9 +324,13 @@ module mac_ring_master
         .gated_clk   (resp_fifo_clk)
       );
 
+      logic [7:0] part_q;
+
       always_ff @(posedge resp_fifo_clk) begin
-        resp_fifo_q[entry][8*slice +: 8] <= resp_data[8*slice +: 8];
+        part_q <= resp_data[8*slice +: 8];
       end
+
+      assign resp_fifo_q[entry][8*slice +: 8] = part_q;
     end
   end
 

@@ -102,9 +102,13 @@ module rlt_copy
         .gated_clk   (head_clk)
       );
 
+      logic [7:0] part_q;
+
       always_ff @(posedge head_clk) begin
-        head_q[entry][8*slice +: 8] <= head_next[8*slice +: 8];
+        part_q <= head_next[8*slice +: 8];
       end
+
+      assign head_q[entry][8*slice +: 8] = part_q;
     end
   end
 
