@@ -285,9 +285,13 @@ module rlt_ptq
         .gated_clk   (buffer_clk)
       );
 
+      logic [7:0] part_q;
+
       always_ff @(posedge buffer_clk) begin
-        buffer_q[index][8*slice +: 8] <= capture_q[8*slice +: 8];
+        part_q <= capture_q[8*slice +: 8];
       end
+
+      assign buffer_q[index][8*slice +: 8] = part_q;
     end
   end
 

@@ -250,9 +250,13 @@ module rlt_stq
         .gated_clk   (buffer_clk)
       );
 
+      logic [7:0] part_q;
+
       always_ff @(posedge buffer_clk) begin
-        buffer_q[index][8*slice +: 8] <= capture_q[8*slice +: 8];
+        part_q <= capture_q[8*slice +: 8];
       end
+
+      assign buffer_q[index][8*slice +: 8] = part_q;
     end
   end
 
@@ -368,9 +372,13 @@ module rlt_stq
         .gated_clk   (pack_clk)
       );
 
+      logic [7:0] part_q;
+
       always_ff @(posedge pack_clk) begin
-        pack_q[index][8*slice +: 8] <= in_data[8*slice +: 8];
+        part_q <= in_data[8*slice +: 8];
       end
+
+      assign pack_q[index][8*slice +: 8] = part_q;
     end
   end
 

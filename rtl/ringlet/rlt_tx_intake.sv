@@ -162,9 +162,13 @@ module rlt_tx_intake
         .gated_clk   (hold_clk)
       );
 
+      logic [HIGH-LOW:0] part_q;
+
       always_ff @(posedge hold_clk) begin
-        hold_q[slot][HIGH:LOW] <= incoming[HIGH:LOW];
+        part_q <= incoming[HIGH:LOW];
       end
+
+      assign hold_q[slot][HIGH:LOW] = part_q;
     end
   end
 
