@@ -202,7 +202,9 @@ class Netlist:
             if ports:
                 return ports[0]
             driver = self.driver(net)
-            net = None if driver is None else self.net_of.get((driver, "A"))
+            # A bank gate passes its clock from CLK to GCLK.
+            input_pin = "CLK" if driver is not None and (driver, "GCLK") in self.net_of else "A"
+            net = None if driver is None else self.net_of.get((driver, input_pin))
         return None
 
     def loads_through_buffers(self, net):

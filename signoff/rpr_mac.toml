@@ -2,9 +2,12 @@ include = "signoff/rpr_mac.limits.toml"
 design = "designs/rpr_mac.json"
 patience = 3
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/rpr_mac/synth.v"
-def = "build/rpr_mac/final.def"
+def = "build/rpr_mac/$stage.def"   # an earlier stage with -D stage=cts, for checks before routing
 gds = "build/rpr_mac/final.gds"
 
 # SUPPLY FEEDS

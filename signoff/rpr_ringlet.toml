@@ -1,9 +1,12 @@
 include = "signoff/rpr_ringlet.limits.toml"
 design = "designs/rpr_ringlet.json"
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/rpr_ringlet/synth.v"
-def = "build/rpr_ringlet/final.def"
+def = "build/rpr_ringlet/$stage.def"   # an earlier stage with -D stage=cts, for checks before routing
 gds = "build/rpr_ringlet/final.gds"
 
 # MODES

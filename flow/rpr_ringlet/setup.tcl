@@ -29,11 +29,11 @@ set shift_sdc constraints/rpr_ringlet.shift.sdc
 # FLOORPLAN
 # The height stays at the first estimate so that four copies and their
 # channels stack within the block. The width follows from the placed cell
-# area of release 1.1 with its spares, 710,100 um2 in the outline of
-# release 1.0.1: at 52% it needs 1,365,600 um2 beside the SRAMs'
-# 379,900 um2, so a core of 1,745,500 um2, 2717.0 um wide by 642.4 um.
+# area of release 1.2 with its spares, 648,000 um2 in the outline of
+# release 1.1: at 52% it needs 1,246,200 um2 beside the SRAMs'
+# 379,900 um2, so a core of 1,626,100 um2, 2531.2 um wide by 642.4 um.
 # The die adds the core margins and keeps to the 0.48 um track pitch.
-set die_width 2724.96
+set die_width 2538.72
 set die_height 650.0
 set core_margin 3.78                   ;# one row all round
 set utilization 0.52
