@@ -21,6 +21,27 @@ flat-11 on their databases and the hand-off views built from them
 (handoff-11). Where a figure of release 1.0.1 is given beside them, it says
 so.
 
+Release 1.2 in progress
+-----------------------
+
+Release 1.2 has the function and pins of release 1.1 with banks of
+registers behind clock gates. Its RTL is frozen and placed; it is not routed
+or signed off, so every figure in the sections below is still release
+1.1's. What chip integration must plan for now:
+
+* The outlines shrink. The partition is 2538.72 um by 650 um
+  (1,650,168 um²) and the block 2614.08 um by 3810.48 um (9,960,913 um²),
+  with channels of 37.96 um (the plan, "Release 1.2 outlines"). The block is
+  186.24 um narrower and 15.12 um taller than release 1.1's.
+* Every pin keeps its edge and its order within its group from release
+  1.1's hand-off, and each group's start is scaled to the new edge, so pin
+  positions along the south and north edges move.
+* The supply feed points and straps follow the routed layout of release
+  1.2 and are given with its hand-off.
+* The trial route of the release 1.2 RTL drew 13.1 mW in each partition and
+  81.6 mW for the block on the sign-off workloads, against 31.5 and
+  170.9 mW in release 1.1 (run trial-route-12, not a sign-off figure).
+
 Changes from release 1.0.1
 ==========================
 

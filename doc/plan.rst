@@ -1295,6 +1295,35 @@ carry, the partition's 1,771,224 um² by 2.8% over 1,723,000 um² and the
 block's 10,628,223 um² by 1.2% over 10,503,000 um². The goal check fails on
 both until the goals are set again for release 1.1.
 
+Release 1.2 outlines
+~~~~~~~~~~~~~~~~~~~~
+
+The gated RTL of release 1.2 has the same flops as release 1.1 and no hold
+multiplexers in front of them, so it needs less area. Placed in the outline
+of release 1.1 it has 648,018 um² of standard cells, its spare and tie cells
+included, at 47.8%, under the floorplan check's 50%. We derived the
+partition's width again in the same way, with the 650 um height kept:
+
+* At 52% the cells need 1,246,188 um² of core outside the SRAMs. With the
+  three SRAMs (379,925 um²) the core is 1,626,113 um².
+* The core is 642.44 um tall, so 2531.15 um wide.
+* With the core margins of 3.78 um the die is 2538.71 um wide, rounded up to
+  the 0.48 um track pitch 2538.72 um. The partition's die is 2538.72 um by
+  650 um, 1,650,168 um², 6.8% less than release 1.1's.
+* Placed again in that outline the cells take 643,958 um² at 51.7% after
+  global placement and 651,039 um² at 52.6% after legal placement.
+
+The top's die follows from the partition's abstract and its own cells, as
+before. The width is 2538.72 + 2 x 30 + 2 x 7.68 = 2614.08 um. The bands
+take the narrower core at 325.08 um each, and with the SRAM rows, the stack
+and the north margin the die is 3810.48 um tall. The block's die is
+2614.08 um by 3810.48 um, 9,960,913 um², 6.3% less than release 1.1's, with
+channels of 37.96 um. Placed, the top's own cells take 39.5% of its core
+less the partitions and SRAMs. Both dies are inside the outline goals of
+release 1.1, and chip integration gets the new sizes. The supply feed points
+of both sign-off configurations follow the routed top and are written again
+once it is routed.
+
 Cells and registers by unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1302,8 +1331,8 @@ Cells and registers by unit
 
 The counts below are taken from the synthesized netlists
 ``build/rpr_ringlet/synth.v`` and ``build/rpr_mac/synth.v``, which the sign-off
-runs ringlet-signoff-11 and mac-signoff-11 read. Synthesis flattens each level,
-and only the registers, SRAMs and clock gates keep their instance path
+runs ringlet-size-12 and mac-size-12 read. Synthesis flattens each level, and
+only the registers, SRAMs and clock gates keep their instance path
 (``u_tx.u_stq``, ``g_add[2].u_add_buf``), which names their unit. Each cell
 that synthesis named afresh is counted with the nearest named cells that it
 feeds, if cells of that unit are also in its fan-in, and otherwise with the
@@ -1328,109 +1357,109 @@ only.
      - share of logic cells
      - SRAMs
    * - ``rlt_rx_if``
-     - 51
-     - 42
+     - 52
+     - 46
      - 10
-     - 844
-     - 0.1%
+     - 847
+     - 0.2%
      -
    * - ``rlt_rx_parse``
-     - 1,010
-     - 968
+     - 876
+     - 854
      - 213
-     - 18,039
-     - 3.1%
+     - 17,295
+     - 3.9%
      -
    * - ``rlt_rx_cross``
-     - 4,074
-     - 3,693
+     - 2,265
+     - 2,158
      - 941
-     - 73,185
-     - 12.0%
+     - 60,805
+     - 10.0%
      -
    * - ``rlt_tx_intake``
-     - 1,788
-     - 1,596
+     - 1,022
+     - 972
      - 377
-     - 30,656
-     - 5.2%
+     - 25,286
+     - 4.5%
      -
    * - ``rlt_ptq``
-     - 1,300
-     - 1,223
+     - 941
+     - 900
      - 283
-     - 22,936
-     - 4.0%
+     - 20,562
+     - 4.2%
      - 1
    * - ``rlt_stq``
-     - 3,223
-     - 2,990
+     - 2,022
+     - 1,957
      - 726
-     - 57,313
-     - 9.7%
+     - 48,958
+     - 9.0%
      - 2
    * - ``rlt_add_stage``
-     - 8,095
-     - 7,347
+     - 4,945
+     - 4,755
      - 1,789
-     - 143,902
-     - 23.8%
+     - 122,807
+     - 21.9%
      -
    * - ``rlt_fair_cross``
-     - 1,207
-     - 1,142
+     - 815
+     - 798
      - 329
-     - 23,551
+     - 21,041
      - 3.7%
      -
    * - ``rlt_shaper`` x4
-     - 2,011
-     - 2,003
+     - 2,116
+     - 2,094
      - 164
-     - 26,142
-     - 6.5%
+     - 27,537
+     - 9.7%
      -
    * - ``rlt_fairness``
-     - 3,591
-     - 3,347
+     - 3,130
+     - 2,966
      - 565
-     - 54,892
-     - 10.8%
+     - 52,549
+     - 13.7%
      -
    * - ``rlt_tx_sel`` own logic
-     - 789
-     - 760
+     - 687
+     - 669
      - 75
-     - 10,369
-     - 2.5%
+     - 9,456
+     - 3.1%
      -
    * - ``rlt_tx_if``
      - 11
      - 11
      - 10
      - 521
-     - 0.0%
+     - 0.1%
      -
    * - ``rlt_copy``
-     - 987
-     - 948
+     - 763
+     - 731
      - 208
-     - 17,198
-     - 3.1%
+     - 15,198
+     - 3.4%
      -
    * - ``rlt_ring_node``
-     - 5,396
-     - 4,717
+     - 2,862
+     - 2,606
      - 1,366
-     - 102,520
-     - 15.3%
+     - 83,857
+     - 12.0%
      -
    * - ``rlt_tx`` own logic
-     - 69
-     - 67
+     - 150
+     - 150
      - 62
-     - 3,103
-     - 0.2%
+     - 4,356
+     - 0.7%
      -
    * - ``rpr_ringlet`` own logic
      - 14
@@ -1440,14 +1469,14 @@ only.
      - 0.0%
      -
    * - total
-     - 33,616
-     - 30,864
+     - 22,671
+     - 21,677
      - 7,124
-     - 585,565
+     - 511,470
      - 100%
      - 3
 
-``rlt_add_stage``, ``rlt_ring_node`` and ``rlt_rx_cross`` hold 51% of the logic
+``rlt_add_stage``, ``rlt_fairness`` and ``rlt_ring_node`` hold 48% of the logic
 cells of ``rpr_ringlet``.
 
 .. list-table:: ``rpr_mac``
@@ -1462,60 +1491,60 @@ cells of ``rpr_ringlet``.
      - share of logic cells
      - SRAMs
    * - ``mac_axis_in``
-     - 6,680
-     - 6,544
+     - 6,482
+     - 6,394
      - 2,575
-     - 166,133
-     - 17.1%
+     - 164,972
+     - 19.0%
      -
    * - ``mac_add_buf`` x4
-     - 16,094
-     - 15,547
+     - 14,357
+     - 13,910
      - 2,924
-     - 261,726
-     - 40.7%
+     - 253,145
+     - 41.3%
      - 4
    * - ``mac_rcv_buf``
-     - 7,793
-     - 7,378
+     - 6,679
+     - 6,361
      - 1,590
-     - 131,500
-     - 19.3%
+     - 124,708
+     - 18.9%
      - 2
    * - ``mac_axis_out``
-     - 1,395
-     - 1,273
+     - 1,397
+     - 1,293
      - 684
-     - 40,657
-     - 3.3%
+     - 40,630
+     - 3.8%
      -
    * - ``mac_ring_master``
-     - 2,059
-     - 1,872
+     - 1,357
+     - 1,269
      - 533
-     - 39,547
-     - 4.9%
+     - 34,608
+     - 3.8%
      -
    * - ``mac_regs``
-     - 4,735
-     - 4,458
+     - 2,933
+     - 2,911
      - 889
-     - 77,373
-     - 11.7%
+     - 65,608
+     - 8.6%
      -
    * - ``mac_fair_xchg``
-     - 368
-     - 356
+     - 735
+     - 728
      - 276
-     - 14,323
-     - 0.9%
+     - 19,879
+     - 2.2%
      -
    * - ``mac_clkrst``
-     - 979
-     - 808
+     - 874
+     - 788
      - 170
-     - 15,342
-     - 2.1%
+     - 14,478
+     - 2.3%
      -
    * - ``rpr_mac`` own logic
      - 4
@@ -1525,14 +1554,14 @@ cells of ``rpr_ringlet``.
      - 0.0%
      -
    * - total
-     - 40,107
-     - 38,236
+     - 34,818
+     - 33,654
      - 9,641
-     - 746,631
+     - 718,057
      - 100%
      - 6
 
-``mac_add_buf`` (x4), ``mac_rcv_buf`` and ``mac_axis_in`` hold 77% of the logic
+``mac_add_buf`` (x4), ``mac_axis_in`` and ``mac_rcv_buf`` hold 79% of the logic
 cells of ``rpr_mac``.
 
 .. END UNIT COUNTS
@@ -2239,3 +2268,36 @@ clock arrival ahead of its flops and the gate's setup. The top's add-buffer
 enables hang on the ingress FIFO's read path, the top's worst path in
 release 1.1 (+0.604 ns), so they are built from registered signals and
 timed first.
+
+RTL freeze of release 1.2
+=========================
+
+The RTL of release 1.2 is frozen at commit ``14c8092``, and its layout
+settings (the new partition outline) at ``67d6251``. From there on a change
+under ``rtl/`` needs a reason from a sign-off report, a review or a failing
+test, stated in its commit.
+
+At the freeze (``runs/release-12-freeze.rst``):
+
+* Every run of the frozen benches passes at both levels, with the figures of
+  release 1.1. Coverage is 98.1% of lines and 95.8% of branches at the
+  partition, 98.1% and 96.3% at the top.
+* Each level's own bench catches 26 of 30 mutants, and 18 of 20 (partition)
+  and 16 of 20 (top) in control logic, at or above the bars. The top's
+  survivors 22, 95, 101 and 106 have better tests written as a patch beside
+  the frozen bench.
+* The sign-off's equivalence, crossing, structure and RTL checks pass at
+  both levels, and the equivalence checker proves the partition's placed
+  netlist equal to its RTL. The four-state reset runs and the scan shift
+  pass at both levels.
+* Synthesis gives 21,677 logic cells at the partition and 33,654 at the top,
+  with 820 and 625 clock gates.
+* Both levels are placed in the outlines under "Release 1.2 outlines",
+  every clock at least 8% of its period clear at the slow corner, and the
+  partition's clock tree is built. Both early sign-off runs pass.
+* The estimated power at the tree stage is 13.7 mW for the partition and
+  84.3 mW for the block, against goals of 26.8 and 145.3 mW.
+
+Open at the freeze: the top's twelve bench runs take 248 s in the simulator
+against the sign-off's 40 s guidance, because every gate is a clock of its
+own there.

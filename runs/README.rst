@@ -592,6 +592,78 @@ the run had the figure but it was not kept.
      - not run
      - not run
      - not run
+   * - ringlet-power-11, mac-power-11
+     - final of ``1b0a528``, power check
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - ringlet-trial-tree
+     - cts
+     - +2.56 / +3.30 / +4.21 / +16.06
+     - 0
+     - +0.10
+     - not run
+     - not run
+     - 711,452
+   * - mac-trial-tree
+     - cts
+     - +0.29
+     - 0
+     - +0.10
+     - not run
+     - not run
+     - 987,968
+   * - ringlet-mutants-12a, mac-mutants-12a
+     - mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - ringlet-place-11b
+     - cts, in release 1.1's outline
+     - +2.33 / +2.81 / +4.32 / +15.58
+     - 0
+     - +0.10
+     - not run
+     - not run
+     - 673,556
+   * - ringlet-place-12
+     - cts
+     - +2.65 / +3.56 / +4.52 / +14.91
+     - 0
+     - +0.10
+     - not run
+     - not run
+     - 676,947
+   * - mac-place-12
+     - place
+     - +0.71
+     - 0
+     - -0.41, ideal clocks
+     - not run
+     - not run
+     - 929,234
+   * - ringlet-mutants-12, mac-mutants-12
+     - mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - trial-route-12
+     - final, power check only
+     - +2.53 / +3.73 / +4.99 / +15.50; top +0.62
+     - 0
+     - +0.14 / +0.16
+     - 0 / 0 (2 edges short at first routes)
+     - 0 / 0
+     - 678,604 / 1,048,324
 
 Top hold before ``mac-cts1`` is with ideal clocks into the SRAM data pins,
 which the clock tree stage repairs. The top's overflow is the global
@@ -697,6 +769,16 @@ Records:
 * ``signoff-11.rst``: release 1.1's runs in one clean clone of ``1b0a528``
   (ringlet-signoff-11, mac-signoff-11, flat-11, ringlet-release-11,
   mac-release-11, handoff-11, spares-11, mac-restart-11), with excerpts
+* ``power-breakdown-11.rst``: release 1.1's power by group and by register
+  bank (ringlet-power-11, mac-power-11, power-breakdown-11)
+* ``gating-trial-tree.rst``: the clock trees with the first gated units
+  (ringlet-trial-tree, mac-trial-tree)
+* ``mutants-first-gated-12.rst``: the mutants on the first gated units
+  (ringlet-mutants-12a, mac-mutants-12a)
+* ``release-12-freeze.rst``: release 1.2 at its RTL freeze: benches,
+  mutants (ringlet-mutants-12, mac-mutants-12), logic checks, the outlines
+  derived again (ringlet-place-11b, ringlet-place-12, mac-place-12), the
+  power estimate and the trial route (trial-route-12), and the bench time
 * ``mac-mutants-11.rst``: the top's mutant survivors on the release 1.1 RTL,
   the out-of-service stimulus that catches mutant 8 (26 of 30, from 25) and
   the reason mutant 28 changes no output (mac-mut-11c, mac-mut-a0,

@@ -18,7 +18,7 @@ foreach lib [concat $cell_libs(typical) $macro_libs(typical)] {
 }
 
 # DESIGN
-read_db $build/$stage.odb
+read_def $build/$stage.def
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
