@@ -40,3 +40,8 @@ ci_tool_names = $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(VIEWER_EXE)
 # $(1) run folder, $(2) Liberty files, $(3) output, $(4) log
 run_power_split = POWER_RUN=$(1) POWER_LIBS="$(2)" POWER_OUT=$(3) $(VIEWER_EXE) -no_init -no_splash -threads 4 -exit \
 	-log $(4) scripts/power_split.tcl > /dev/null
+
+# POWER ESTIMATE
+# $(1) level, $(2) stage, $(3) activity file, $(4) output, $(5) log
+run_power_estimate = FLOW_BLOCK=$(1) FLOW_STAGE=$(2) ESTIMATE_BUILD=$(BUILD)/$(1) ESTIMATE_ACTIVITY=$(3) ESTIMATE_OUT=$(4) \
+	$(VIEWER_EXE) -no_init -no_splash -threads 4 -exit -log $(5) scripts/power_estimate.tcl > /dev/null
