@@ -52,3 +52,14 @@ clock-spread-rpr_ringlet clock-spread-rpr_mac: clock-spread-%: $(BUILD)/%/$(SPRE
 	$(call run_layout_script,FLOW_BLOCK=$* FLOW_STAGE=$(SPREAD_STAGE) SPREAD_BUILD=$(BUILD)/$* \
 	  SPREAD_OUT=$(BUILD)/$*/$(SPREAD_STAGE).spread.txt,$(BUILD)/$*/$(SPREAD_STAGE).spread.log,scripts/clock_spread.tcl) > /dev/null
 	@cat $(BUILD)/$*/$(SPREAD_STAGE).spread.txt
+
+# POWER ESTIMATE
+# A placed or tree-stage database with wires estimated from the placement,
+# and the activity of a sign-off power run on the same RTL
+# ('make power-estimate-LEVEL ESTIMATE_STAGE=cts ESTIMATE_RUN=...').
+ESTIMATE_STAGE ?= cts
+ESTIMATE_RUN ?= $(BUILD)/signoff/$*
+.PHONY: power-estimate-rpr_ringlet power-estimate-rpr_mac
+power-estimate-rpr_ringlet power-estimate-rpr_mac: power-estimate-%: $(BUILD)/%/$(ESTIMATE_STAGE).odb scripts/power_estimate.tcl
+	$(call run_power_estimate,$*,$(ESTIMATE_STAGE),$(ESTIMATE_RUN)/activity/activity.tcl,$(BUILD)/$*/$(ESTIMATE_STAGE).power.txt,$(BUILD)/$*/$(ESTIMATE_STAGE).power.log)
+	@cat $(BUILD)/$*/$(ESTIMATE_STAGE).power.txt
