@@ -28,3 +28,7 @@ doc/images/rpr_mac.png: $(BUILD)/rpr_mac/final.png
 # The placed top of a release before its routing, for its records.
 doc/images/rpr_mac_place.png: $(BUILD)/rpr_mac/place.png
 	convert $< -resize 420x -strip PNG8:$@
+
+# The placed top of release 1.2 at its RTL freeze.
+doc/images/rpr_mac_place_12.png: $(BUILD)/rpr_mac/place.png
+	convert $< -resize 420x -strip PNG8:$@

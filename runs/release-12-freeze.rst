@@ -116,6 +116,13 @@ pass:
    rpr_mac (place.def)       PASS lock, exceptions 3 of 3, constrained 19 of 19, sdc 26 of 26
    FLOORPLAN PASS (both), PIN ORDER PASS (171 and 328 pins)
 
+.. image:: ../doc/images/rpr_mac_place_12.png
+   :width: 300
+
+The placed top of release 1.2 (run mac-place-12, ``make
+doc/images/rpr_mac_place_12.png``): the four narrower partitions stacked
+south to north over the top's band of six SRAMs between its logic bands.
+
 Placed worst setup slack at the slow corner, with scan, gates, OCV and the
 limits' uncertainty, ideal clocks (ns, share of the period in brackets);
 paths to the gates' enable pins are in their clock's figure:
