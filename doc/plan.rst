@@ -2284,7 +2284,7 @@ At the freeze (``runs/release-12-freeze.rst``):
   partition, 98.1% and 96.3% at the top.
 * Each level's own bench catches 26 of 30 mutants, and 18 of 20 (partition)
   and 16 of 20 (top) in control logic, at or above the bars. The top's
-  survivors 22, 95, 101 and 106 have better tests written as a patch beside
+  survivors 19, 22, 95, 101 and 106 have better tests written as a patch beside
   the frozen bench.
 * The sign-off's equivalence, crossing, structure and RTL checks pass at
   both levels, and the equivalence checker proves the partition's placed

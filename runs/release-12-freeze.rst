@@ -40,16 +40,20 @@ Mutants (runs ringlet-mutants-12 and mac-mutants-12, both at their bars):
   after the ring has stopped changing it for that load, and a later write
   starts another load, so we found no sequence at the pins that shows it.
   We have not proved that none exists.
-* Top 19 is the gate enable of one largest-frame setting inverted, which
-  loads the same value while the ringlet is in service: a power-only
-  enable, as the review foresaw (DR-21).
+* Top 19 is the gate enable of one largest-frame setting inverted, so that
+  setting loads while its ringlet is in service. The interface has a
+  MAX_LEN_A1 write in service take effect only at the next restart, which the
+  frozen bench never tries.
 * Top 22 drops bit 0 from the compare that enables a partition's transmit
   frame count, so that count misses every increment that changes only bit
-  0. The partition's own bench reads those counts; the top's bench does not
-  read them closely enough. Top 101 (the receive buffer's pending-word store
-  of ringlet 2) and 95 and 106 (the enable of a partition's add-rate filter
-  step) need better tests too. Their additions are written as a patch beside
-  the bench (``tb/additions/``), not applied, since the bench is frozen.
+  0, which the top's bench does not read closely enough. Top 101 (the
+  receive buffer's pending-word store of ringlet 2) and 95 and 106 (the
+  enable of a partition's add-rate filter step) also need better tests.
+* The additions for 19, 22, 95, 101 and 106 are written as a patch beside
+  the frozen bench (``tb/additions/rpr_mac_tb-survivors.patch``, not
+  applied), with its note. Each changed run fails with its mutant applied by
+  hand to a scratch copy of the RTL and passes on the freeze RTL; the
+  sign-off's own mutant run has not been repeated with the patch.
 * Top 21, 29 and control 109 are in logic that release 1.2 did not change
   (the crossing link's clear, a constant of the transit abort entry and the
   one-byte add frame, which the bench never sends).
