@@ -712,7 +712,9 @@ Input limits
    * - ``add_*``
      - one word per core clock, and only with a credit of its region, the
        line's region first as under "Add stream". Each region takes a
-       descriptor and then the frame's data words
+       descriptor and then the frame's data words. The add stream is stopped
+       before ``oos_req`` rises and sends no word until a core or transmit
+       reset has ended
    * - ``peer_adv_*``
      - one pulse per rate. Four rates may wait for their fairness frames, and
        a fifth that comes before the first of them has started on ``txd`` is
@@ -1075,6 +1077,7 @@ class B or C transit frame that aborts is dropped. A class A transit frame can
 leave through the PTQ bypass before it has ended, and one that aborts then
 ends on ``txd`` as below, N being the bytes that arrived (1616 for a giant).
 A class A frame that aborts without having taken the bypass can be dropped.
+A class A frame of 18 or 19 bytes that ends badly is dropped.
 
 .. list-table::
    :header-rows: 1
@@ -1082,10 +1085,10 @@ A class A frame that aborts without having taken the bypass can be dropped.
 
    * - end at ``rxd``, or on the add stream
      - end on ``txd``
-   * - abort code, or a runt of 18 to 23 bytes
+   * - abort code, or a runt of 20 to 23 bytes
      - N bytes if N is odd, N - 1 if N is even, the abort code on the last
        of them
-   * - idle inside the frame
+   * - idle inside the frame, or a giant
      - N bytes if N is odd, the abort code on the last of them. If N is
        even, N + 1 bytes, the abort code on the extra byte, whose value is
        undefined
@@ -1377,8 +1380,9 @@ meet".
 The add limit is set once per aging interval from the add rate that the next
 aging would give, and a fairness-eligible frame that starts below it is sent
 whole. Class C adds of 24 to 40 bytes under an allowed rate of 1/16, 1/8 and
-1/4 of the line, with the reset INTERVALS and FAIR_COEF, take 0.060 to 0.066,
-0.148 to 0.154 and 0.283 to 0.289 of the line over 20,000 transmit clocks.
+1/4 of the line, with the reset INTERVALS and FAIR_COEF, take 0.059 to 0.077,
+0.121 to 0.139 and 0.246 to 0.264 of the line over 20,000 transmit clocks, with
+the class backlogged from the arrival of the rate.
 
 Register ring
 =============
@@ -1706,14 +1710,15 @@ nothing while RATE_A0 is 0. After RATE_A0 is raised from 0, the first class
 A0 frame therefore waits until the credit has reached the low limit of
 SHAPER_LIMITS, even if no A0 frame was ever sent. With F = ``RATE_WIDTH`` - 18,
 c = ceil(RATE_A0 x 2^F / 2^32) credit steps of 2^-F byte per transmit clock
-and a low limit Lo above 0, its first byte is on ``txd``
+and a low limit Lo above 0, its first byte is on ``txd`` after transmit edge
+L + W, L being the edge at which the transmit domain loads the new rate, with
 
    W = ceil(Lo x 2^F / c) + 3
 
-transmit clocks after the new rate is loaded, and its last byte L - 1 clocks
-later for a frame of L bytes. Two of the three clocks are the registered rate
-and one is the registered pass flag. The high limit does not change W while
-it is at least Lo, and no A0 frame starts while it is below Lo. W assumes that
+and each further byte of the frame one clock later. Two of the three clocks
+are the registered rate and one is the registered pass flag. The high limit
+does not change W while it is at least Lo, and no A0 frame starts while it is
+below Lo. W assumes that
 the frame is staged and that nothing of a higher row of transmit selection is
 on the line or pending, so a fairness frame or class A transit delays it by
 its own length. Classes A1 and B wait for their own credit in the same way.
@@ -2177,7 +2182,7 @@ core edge 125.
      - edge 17 + N or earlier: 01
    * - ``add_credit``
      - first pulse, 1111
-     - after core edge 140 to 142
+     - after core edge 140 to 143 (R + 14)
      - 0000
    * - ``rcv_*`` of ringlet N
      - unmasked, copied frames reach ``m_axis`` again

@@ -80,8 +80,8 @@ All 30 seeds of ``+test=fairness`` passed, with at least 32 starts judged and
 Open
 ====
 
-The interface specification still states the measured figures (0.060 to
-0.066, 0.148 to 0.154 and 0.283 to 0.289). They hold only for the old
-stimulus and should give way to the derived bound. The window assumes the
+The interface specification stated the measured figures (0.060 to 0.066,
+0.148 to 0.154 and 0.283 to 0.289), which hold only for the old stimulus.
+It now gives the derived bound under "Fairness exchange". The window assumes the
 reset FAIR_COEF and INTERVALS, and an aging tick that coincides with the
 advertisement tick, as both intervals are 1000 at reset.
