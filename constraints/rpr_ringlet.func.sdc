@@ -64,20 +64,23 @@ set_output_delay {*}$tx_time -max 6.43 [get_ports tx_idle]
 set_output_delay {*}$tx_time -min 0.0 [get_ports tx_idle]
 
 # REGISTER RING
-# Neighbouring partitions share each 40 ns ring period: 16 ns on each side
-# leaves 6.8 ns for the wire between them and the uncertainty.
+# The ring passes from one partition's rr_out_* straight to the next one's
+# rr_in_*, with no top register between them. Of the 40 ns ring period less
+# 1.2 ns of uncertainty, each partition keeps 16 ns inside on its side of
+# the hop and the wire between them 6.8 ns, so each port's delay, the time
+# outside the partition, is 40 - 1.2 - 16 = 22.8 ns.
 set ring_time [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {rr_in_* ring_rst_n}]
-set_input_delay {*}$ring_time -max 16.0 $ring_inputs
+set_input_delay {*}$ring_time -max 22.8 $ring_inputs
 set_input_delay {*}$ring_time -min 0.0 $ring_inputs
-set_output_delay {*}$ring_time -max 16.0 [get_ports rr_out_*]
+set_output_delay {*}$ring_time -max 22.8 [get_ports rr_out_*]
 set_output_delay {*}$ring_time -min 0.0 [get_ports rr_out_*]
 
 # ring_rst_n also clears the configuration loads' answer synchronizers in
-# the other domains. Those paths keep the ring's 16 ns outside and get the
+# the other domains. Those paths keep the ring's 22.8 ns outside and get the
 # same 4 ns of wire as the other reset requests, with no removal check.
 set ring_reset_domains [get_clocks {core_clk rx_clk tx_clk}]
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports ring_rst_n] -to $ring_reset_domains
+set_max_delay -ignore_clock_latency 26.8 -from [get_ports ring_rst_n] -to $ring_reset_domains
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_domains
 
 # SCAN PORTS

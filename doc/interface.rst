@@ -304,7 +304,11 @@ are the block's, tightened by 0.2 ns each way to leave room for the skew
 between data and clock through the top's port buffers. Core and ring budgets count from the mean clock
 arrival. Of the 8.434 ns of a core period left after uncertainty, the top keeps
 4.3 ns for its register, the buffered wire and setup, and the partition keeps
-4.1 ns. Flat timing across the hierarchy checks the sum.
+4.1 ns. The register ring runs from one partition's ``rr_out_*`` straight to
+the next one's ``rr_in_*``: of the 38.8 ns of a ring period left after
+uncertainty, each partition keeps 16 ns inside on its side of the hop and the
+wire between them 6.8 ns, so the ring budgets, the time outside the
+partition, are 22.8 ns. Flat timing across the hierarchy checks the sum.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +410,7 @@ arrival. Of the 8.434 ns of a core period left after uncertainty, the top keeps
      - 1
      - ``ring_clk``
      - south
-     - in 16
+     - in 22.8
      - ring reset, already synchronized in the top
    * - ``oos_req``
      - in
@@ -554,28 +558,28 @@ arrival. Of the 8.434 ns of a core period left after uncertainty, the top keeps
      - 8
      - ``ring_clk``
      - north
-     - in 16
+     - in 22.8
      - register ring byte in
    * - ``rr_in_valid``
      - in
      - 1
      - ``ring_clk``
      - north
-     - in 16
+     - in 22.8
      - byte valid
    * - ``rr_out_data``
      - out
      - 8
      - ``ring_clk``
      - south
-     - out 16
+     - out 22.8
      - register ring byte out
    * - ``rr_out_valid``
      - out
      - 1
      - ``ring_clk``
      - south
-     - out 16
+     - out 22.8
      - byte valid
    * - ``test_mode``
      - in

@@ -149,11 +149,11 @@ if {$mode in {func shift}} {
 
   # The ring's reset also clears each configuration load's answer
   # synchronizer in the partitions' other domains. The partition gives that
-  # path 20 ns (16 ns outside, 4 ns of wire) and no removal check.
+  # path 26.8 ns (22.8 ns outside, 4 ns of wire) and no removal check.
   foreach instance $instances {
     set through [get_pins $instance/ring_rst_n]
     set domains [get_clocks {core_clk tx_clk r*_rx_clk}]
-    set_max_delay -ignore_clock_latency 20.0 -from [get_clocks ring_clk] -through $through -to $domains
+    set_max_delay -ignore_clock_latency 26.8 -from [get_clocks ring_clk] -through $through -to $domains
     set_false_path -hold -from [get_clocks ring_clk] -through $through -to $domains
   }
 }

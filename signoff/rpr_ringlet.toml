@@ -59,12 +59,12 @@ output_ns = [0.0, 6.43]
 [[timing.port]]
 name = ["rr_in_*", "ring_rst_n"]
 modes = ["func"]
-input_ns = [0.0, 16.0]
+input_ns = [0.0, 22.8]
 
 [[timing.port]]
 name = ["rr_out_*"]
 modes = ["func"]
-output_ns = [0.0, 16.0]
+output_ns = [0.0, 22.8]
 
 [[timing.port]]
 name = ["scan_in*"]
