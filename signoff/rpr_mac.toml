@@ -19,108 +19,78 @@ gds = "build/rpr_mac/final.gds"
 # Written by scripts/feed_points.py from build/rpr_mac/final.def: 'make feed-points'.
 [power]
 sources.VDD = [
-  ["TopMetal2", 8.68, 30.24], ["TopMetal2", 2791.64, 30.24], ["TopMetal2", 8.68, 105.84],
-  ["TopMetal2", 2791.64, 105.84], ["TopMetal2", 8.68, 181.44], ["TopMetal2", 2791.64, 181.44],
-  ["TopMetal2", 8.68, 257.04], ["TopMetal2", 2791.64, 257.04], ["TopMetal2", 8.68, 332.64],
-  ["TopMetal2", 2791.64, 332.64], ["TopMetal2", 8.68, 408.24], ["TopMetal2", 2791.64, 408.24],
-  ["TopMetal2", 8.68, 483.84], ["TopMetal2", 2791.64, 483.84], ["TopMetal2", 8.68, 559.44],
-  ["TopMetal2", 2791.64, 559.44], ["TopMetal2", 8.68, 635.04], ["TopMetal2", 2791.64, 635.04],
-  ["TopMetal2", 8.68, 710.64], ["TopMetal2", 2791.64, 710.64], ["TopMetal2", 8.68, 786.24],
-  ["TopMetal2", 2791.64, 786.24], ["TopMetal2", 8.68, 861.84], ["TopMetal2", 2791.64, 861.84],
-  ["TopMetal2", 8.68, 937.44], ["TopMetal2", 2791.64, 937.44], ["TopMetal2", 8.68, 1013.04],
-  ["TopMetal2", 2791.64, 1013.04], ["TopMetal2", 8.68, 1088.64], ["TopMetal2", 2791.64, 1088.64],
-  ["TopMetal2", 8.68, 1164.24], ["TopMetal2", 2791.64, 1164.24], ["TopMetal2", 8.68, 1239.84],
-  ["TopMetal2", 2791.64, 1239.84], ["TopMetal2", 8.68, 1315.44], ["TopMetal2", 2791.64, 1315.44],
-  ["TopMetal2", 8.68, 1391.04], ["TopMetal2", 2791.64, 1391.04], ["TopMetal2", 8.68, 1466.64],
-  ["TopMetal2", 2791.64, 1466.64], ["TopMetal2", 8.68, 1542.24], ["TopMetal2", 2791.64, 1542.24],
-  ["TopMetal2", 8.68, 1617.84], ["TopMetal2", 2791.64, 1617.84], ["TopMetal2", 8.68, 1693.44],
-  ["TopMetal2", 2791.64, 1693.44], ["TopMetal2", 8.68, 1769.04], ["TopMetal2", 2791.64, 1769.04],
-  ["TopMetal2", 8.68, 1844.64], ["TopMetal2", 2791.64, 1844.64], ["TopMetal2", 8.68, 1920.24],
-  ["TopMetal2", 2791.64, 1920.24], ["TopMetal2", 8.68, 1995.84], ["TopMetal2", 2791.64, 1995.84],
-  ["TopMetal2", 8.68, 2071.44], ["TopMetal2", 2791.64, 2071.44], ["TopMetal2", 8.68, 2147.04],
-  ["TopMetal2", 2791.64, 2147.04], ["TopMetal2", 8.68, 2222.64], ["TopMetal2", 2791.64, 2222.64],
-  ["TopMetal2", 8.68, 2298.24], ["TopMetal2", 2791.64, 2298.24], ["TopMetal2", 8.68, 2373.84],
-  ["TopMetal2", 2791.64, 2373.84], ["TopMetal2", 8.68, 2449.44], ["TopMetal2", 2791.64, 2449.44],
-  ["TopMetal2", 8.68, 2525.04], ["TopMetal2", 2791.64, 2525.04], ["TopMetal2", 8.68, 2600.64],
-  ["TopMetal2", 2791.64, 2600.64], ["TopMetal2", 8.68, 2676.24], ["TopMetal2", 2791.64, 2676.24],
-  ["TopMetal2", 8.68, 2751.84], ["TopMetal2", 2791.64, 2751.84], ["TopMetal2", 8.68, 2827.44],
-  ["TopMetal2", 2791.64, 2827.44], ["TopMetal2", 8.68, 2903.04], ["TopMetal2", 2791.64, 2903.04],
-  ["TopMetal2", 8.68, 2978.64], ["TopMetal2", 2791.64, 2978.64], ["TopMetal2", 8.68, 3054.24],
-  ["TopMetal2", 2791.64, 3054.24], ["TopMetal2", 8.68, 3129.84], ["TopMetal2", 2791.64, 3129.84],
-  ["TopMetal2", 8.68, 3205.44], ["TopMetal2", 2791.64, 3205.44], ["TopMetal2", 8.68, 3281.04],
-  ["TopMetal2", 2791.64, 3281.04], ["TopMetal2", 8.68, 3356.64], ["TopMetal2", 2791.64, 3356.64],
-  ["TopMetal2", 8.68, 3432.24], ["TopMetal2", 2791.64, 3432.24], ["TopMetal2", 8.68, 3507.84],
-  ["TopMetal2", 2791.64, 3507.84], ["TopMetal2", 8.68, 3583.44], ["TopMetal2", 2791.64, 3583.44],
-  ["TopMetal2", 8.68, 3659.04], ["TopMetal2", 2791.64, 3659.04], ["TopMetal2", 8.68, 3734.64],
-  ["TopMetal2", 2791.64, 3734.64], ["TopMetal1", 18.48, 15.49], ["TopMetal1", 18.48, 3787.19],
-  ["TopMetal1", 95.01, 15.49], ["TopMetal1", 95.01, 3787.19], ["TopMetal1", 171.54, 15.49],
-  ["TopMetal1", 171.54, 3787.19], ["TopMetal1", 248.07, 15.49], ["TopMetal1", 248.07, 3787.19],
-  ["TopMetal1", 324.60, 15.49], ["TopMetal1", 324.60, 3787.19], ["TopMetal1", 401.13, 15.49],
-  ["TopMetal1", 401.13, 3787.19], ["TopMetal1", 477.66, 15.49], ["TopMetal1", 477.66, 3787.19],
-  ["TopMetal1", 554.19, 15.49], ["TopMetal1", 554.19, 3787.19], ["TopMetal1", 630.72, 15.49],
-  ["TopMetal1", 630.72, 3787.19], ["TopMetal1", 707.25, 15.49], ["TopMetal1", 707.25, 3787.19],
-  ["TopMetal1", 783.78, 15.49], ["TopMetal1", 783.78, 3787.19], ["TopMetal1", 860.31, 15.49],
-  ["TopMetal1", 860.31, 3787.19], ["TopMetal1", 936.84, 15.49], ["TopMetal1", 936.84, 3787.19],
-  ["TopMetal1", 1013.37, 15.49], ["TopMetal1", 1013.37, 3787.19], ["TopMetal1", 1089.90, 15.49],
-  ["TopMetal1", 1089.90, 3787.19], ["TopMetal1", 1166.43, 15.49], ["TopMetal1", 1166.43, 3787.19],
-  ["TopMetal1", 1242.96, 15.49], ["TopMetal1", 1242.96, 3787.19], ["TopMetal1", 2237.85, 15.49],
-  ["TopMetal1", 2237.85, 3787.19], ["TopMetal1", 2314.38, 15.49], ["TopMetal1", 2314.38, 3787.19],
-  ["TopMetal1", 2390.91, 15.49], ["TopMetal1", 2390.91, 3787.19], ["TopMetal1", 2467.44, 15.49],
-  ["TopMetal1", 2467.44, 3787.19], ["TopMetal1", 2543.97, 15.49], ["TopMetal1", 2543.97, 3787.19],
-  ["TopMetal1", 2620.50, 15.49], ["TopMetal1", 2620.50, 3787.19], ["TopMetal1", 2697.03, 15.49],
-  ["TopMetal1", 2697.03, 3787.19], ["TopMetal1", 2773.56, 15.49], ["TopMetal1", 2773.56, 3787.19],
+  ["TopMetal2", 8.68, 30.24], ["TopMetal2", 2605.40, 30.24], ["TopMetal2", 8.68, 105.84],
+  ["TopMetal2", 2605.40, 105.84], ["TopMetal2", 8.68, 181.44], ["TopMetal2", 2605.40, 181.44],
+  ["TopMetal2", 8.68, 257.04], ["TopMetal2", 2605.40, 257.04], ["TopMetal2", 8.68, 332.64],
+  ["TopMetal2", 2605.40, 332.64], ["TopMetal2", 8.68, 408.24], ["TopMetal2", 2605.40, 408.24],
+  ["TopMetal2", 8.68, 483.84], ["TopMetal2", 2605.40, 483.84], ["TopMetal2", 8.68, 559.44],
+  ["TopMetal2", 2605.40, 559.44], ["TopMetal2", 8.68, 635.04], ["TopMetal2", 2605.40, 635.04],
+  ["TopMetal2", 8.68, 710.64], ["TopMetal2", 2605.40, 710.64], ["TopMetal2", 8.68, 786.24],
+  ["TopMetal2", 2605.40, 786.24], ["TopMetal2", 8.68, 861.84], ["TopMetal2", 2605.40, 861.84],
+  ["TopMetal2", 8.68, 937.44], ["TopMetal2", 2605.40, 937.44], ["TopMetal2", 8.68, 1013.04],
+  ["TopMetal2", 2605.40, 1013.04], ["TopMetal2", 8.68, 1088.64], ["TopMetal2", 2605.40, 1088.64],
+  ["TopMetal2", 8.68, 1164.24], ["TopMetal2", 2605.40, 1164.24], ["TopMetal2", 8.68, 1239.84],
+  ["TopMetal2", 2605.40, 1239.84], ["TopMetal2", 8.68, 1315.44], ["TopMetal2", 2605.40, 1315.44],
+  ["TopMetal2", 8.68, 1391.04], ["TopMetal2", 2605.40, 1391.04], ["TopMetal2", 8.68, 1466.64],
+  ["TopMetal2", 2605.40, 1466.64], ["TopMetal2", 8.68, 1542.24], ["TopMetal2", 2605.40, 1542.24],
+  ["TopMetal2", 8.68, 1617.84], ["TopMetal2", 2605.40, 1617.84], ["TopMetal2", 8.68, 1693.44],
+  ["TopMetal2", 2605.40, 1693.44], ["TopMetal2", 8.68, 1769.04], ["TopMetal2", 2605.40, 1769.04],
+  ["TopMetal2", 8.68, 1844.64], ["TopMetal2", 2605.40, 1844.64], ["TopMetal2", 8.68, 1920.24],
+  ["TopMetal2", 2605.40, 1920.24], ["TopMetal2", 8.68, 1995.84], ["TopMetal2", 2605.40, 1995.84],
+  ["TopMetal2", 8.68, 2071.44], ["TopMetal2", 2605.40, 2071.44], ["TopMetal2", 8.68, 2147.04],
+  ["TopMetal2", 2605.40, 2147.04], ["TopMetal2", 8.68, 2222.64], ["TopMetal2", 2605.40, 2222.64],
+  ["TopMetal2", 8.68, 2298.24], ["TopMetal2", 2605.40, 2298.24], ["TopMetal2", 8.68, 2373.84],
+  ["TopMetal2", 2605.40, 2373.84], ["TopMetal2", 8.68, 2449.44], ["TopMetal2", 2605.40, 2449.44],
+  ["TopMetal2", 8.68, 2525.04], ["TopMetal2", 2605.40, 2525.04], ["TopMetal2", 8.68, 2600.64],
+  ["TopMetal2", 2605.40, 2600.64], ["TopMetal2", 8.68, 2676.24], ["TopMetal2", 2605.40, 2676.24],
+  ["TopMetal2", 8.68, 2751.84], ["TopMetal2", 2605.40, 2751.84], ["TopMetal2", 8.68, 2827.44],
+  ["TopMetal2", 2605.40, 2827.44], ["TopMetal2", 8.68, 2903.04], ["TopMetal2", 2605.40, 2903.04],
+  ["TopMetal2", 8.68, 2978.64], ["TopMetal2", 2605.40, 2978.64], ["TopMetal2", 8.68, 3054.24],
+  ["TopMetal2", 2605.40, 3054.24], ["TopMetal2", 8.68, 3129.84], ["TopMetal2", 2605.40, 3129.84],
+  ["TopMetal2", 8.68, 3205.44], ["TopMetal2", 2605.40, 3205.44], ["TopMetal2", 8.68, 3281.04],
+  ["TopMetal2", 2605.40, 3281.04], ["TopMetal2", 8.68, 3356.64], ["TopMetal2", 2605.40, 3356.64],
+  ["TopMetal2", 8.68, 3432.24], ["TopMetal2", 2605.40, 3432.24], ["TopMetal2", 8.68, 3507.84],
+  ["TopMetal2", 2605.40, 3507.84], ["TopMetal2", 8.68, 3583.44], ["TopMetal2", 2605.40, 3583.44],
+  ["TopMetal2", 8.68, 3659.04], ["TopMetal2", 2605.40, 3659.04], ["TopMetal2", 8.68, 3734.64],
+  ["TopMetal2", 2605.40, 3734.64], ["TopMetal1", 18.48, 15.49], ["TopMetal1", 18.48, 3802.31],
+  ["TopMetal1", 2587.18, 15.49], ["TopMetal1", 2587.18, 3802.31],
 ]
 sources.VSS = [
-  ["TopMetal2", 8.68, 68.04], ["TopMetal2", 2791.64, 68.04], ["TopMetal2", 8.68, 143.64],
-  ["TopMetal2", 2791.64, 143.64], ["TopMetal2", 8.68, 219.24], ["TopMetal2", 2791.64, 219.24],
-  ["TopMetal2", 8.68, 294.84], ["TopMetal2", 2791.64, 294.84], ["TopMetal2", 8.68, 370.44],
-  ["TopMetal2", 2791.64, 370.44], ["TopMetal2", 8.68, 446.04], ["TopMetal2", 2791.64, 446.04],
-  ["TopMetal2", 8.68, 521.64], ["TopMetal2", 2791.64, 521.64], ["TopMetal2", 8.68, 597.24],
-  ["TopMetal2", 2791.64, 597.24], ["TopMetal2", 8.68, 672.84], ["TopMetal2", 2791.64, 672.84],
-  ["TopMetal2", 8.68, 748.44], ["TopMetal2", 2791.64, 748.44], ["TopMetal2", 8.68, 824.04],
-  ["TopMetal2", 2791.64, 824.04], ["TopMetal2", 8.68, 899.64], ["TopMetal2", 2791.64, 899.64],
-  ["TopMetal2", 8.68, 975.24], ["TopMetal2", 2791.64, 975.24], ["TopMetal2", 8.68, 1050.84],
-  ["TopMetal2", 2791.64, 1050.84], ["TopMetal2", 8.68, 1126.44], ["TopMetal2", 2791.64, 1126.44],
-  ["TopMetal2", 8.68, 1202.04], ["TopMetal2", 2791.64, 1202.04], ["TopMetal2", 8.68, 1277.64],
-  ["TopMetal2", 2791.64, 1277.64], ["TopMetal2", 8.68, 1353.24], ["TopMetal2", 2791.64, 1353.24],
-  ["TopMetal2", 8.68, 1428.84], ["TopMetal2", 2791.64, 1428.84], ["TopMetal2", 8.68, 1504.44],
-  ["TopMetal2", 2791.64, 1504.44], ["TopMetal2", 8.68, 1580.04], ["TopMetal2", 2791.64, 1580.04],
-  ["TopMetal2", 8.68, 1655.64], ["TopMetal2", 2791.64, 1655.64], ["TopMetal2", 8.68, 1731.24],
-  ["TopMetal2", 2791.64, 1731.24], ["TopMetal2", 8.68, 1806.84], ["TopMetal2", 2791.64, 1806.84],
-  ["TopMetal2", 8.68, 1882.44], ["TopMetal2", 2791.64, 1882.44], ["TopMetal2", 8.68, 1958.04],
-  ["TopMetal2", 2791.64, 1958.04], ["TopMetal2", 8.68, 2033.64], ["TopMetal2", 2791.64, 2033.64],
-  ["TopMetal2", 8.68, 2109.24], ["TopMetal2", 2791.64, 2109.24], ["TopMetal2", 8.68, 2184.84],
-  ["TopMetal2", 2791.64, 2184.84], ["TopMetal2", 8.68, 2260.44], ["TopMetal2", 2791.64, 2260.44],
-  ["TopMetal2", 8.68, 2336.04], ["TopMetal2", 2791.64, 2336.04], ["TopMetal2", 8.68, 2411.64],
-  ["TopMetal2", 2791.64, 2411.64], ["TopMetal2", 8.68, 2487.24], ["TopMetal2", 2791.64, 2487.24],
-  ["TopMetal2", 8.68, 2562.84], ["TopMetal2", 2791.64, 2562.84], ["TopMetal2", 8.68, 2638.44],
-  ["TopMetal2", 2791.64, 2638.44], ["TopMetal2", 8.68, 2714.04], ["TopMetal2", 2791.64, 2714.04],
-  ["TopMetal2", 8.68, 2789.64], ["TopMetal2", 2791.64, 2789.64], ["TopMetal2", 8.68, 2865.24],
-  ["TopMetal2", 2791.64, 2865.24], ["TopMetal2", 8.68, 2940.84], ["TopMetal2", 2791.64, 2940.84],
-  ["TopMetal2", 8.68, 3016.44], ["TopMetal2", 2791.64, 3016.44], ["TopMetal2", 8.68, 3092.04],
-  ["TopMetal2", 2791.64, 3092.04], ["TopMetal2", 8.68, 3167.64], ["TopMetal2", 2791.64, 3167.64],
-  ["TopMetal2", 8.68, 3243.24], ["TopMetal2", 2791.64, 3243.24], ["TopMetal2", 8.68, 3318.84],
-  ["TopMetal2", 2791.64, 3318.84], ["TopMetal2", 8.68, 3394.44], ["TopMetal2", 2791.64, 3394.44],
-  ["TopMetal2", 8.68, 3470.04], ["TopMetal2", 2791.64, 3470.04], ["TopMetal2", 8.68, 3545.64],
-  ["TopMetal2", 2791.64, 3545.64], ["TopMetal2", 8.68, 3621.24], ["TopMetal2", 2791.64, 3621.24],
-  ["TopMetal2", 8.68, 3696.84], ["TopMetal2", 2791.64, 3696.84], ["TopMetal2", 8.68, 3772.44],
-  ["TopMetal2", 2791.64, 3772.44], ["TopMetal1", 24.68, 11.71], ["TopMetal1", 24.68, 3783.41],
-  ["TopMetal1", 101.21, 11.71], ["TopMetal1", 101.21, 3783.41], ["TopMetal1", 177.74, 11.71],
-  ["TopMetal1", 177.74, 3783.41], ["TopMetal1", 254.27, 11.71], ["TopMetal1", 254.27, 3783.41],
-  ["TopMetal1", 330.80, 11.71], ["TopMetal1", 330.80, 3783.41], ["TopMetal1", 407.33, 11.71],
-  ["TopMetal1", 407.33, 3783.41], ["TopMetal1", 483.86, 11.71], ["TopMetal1", 483.86, 3783.41],
-  ["TopMetal1", 560.39, 11.71], ["TopMetal1", 560.39, 3783.41], ["TopMetal1", 636.92, 11.71],
-  ["TopMetal1", 636.92, 3783.41], ["TopMetal1", 713.45, 11.71], ["TopMetal1", 713.45, 3783.41],
-  ["TopMetal1", 1708.34, 11.71], ["TopMetal1", 1708.34, 3783.41], ["TopMetal1", 1784.87, 11.71],
-  ["TopMetal1", 1784.87, 3783.41], ["TopMetal1", 1861.40, 11.71], ["TopMetal1", 1861.40, 3783.41],
-  ["TopMetal1", 1937.93, 11.71], ["TopMetal1", 1937.93, 3783.41], ["TopMetal1", 2014.46, 11.71],
-  ["TopMetal1", 2014.46, 3783.41], ["TopMetal1", 2090.99, 11.71], ["TopMetal1", 2090.99, 3783.41],
-  ["TopMetal1", 2167.52, 11.71], ["TopMetal1", 2167.52, 3783.41], ["TopMetal1", 2244.05, 11.71],
-  ["TopMetal1", 2244.05, 3783.41], ["TopMetal1", 2320.58, 11.71], ["TopMetal1", 2320.58, 3783.41],
-  ["TopMetal1", 2397.11, 11.71], ["TopMetal1", 2397.11, 3783.41], ["TopMetal1", 2473.64, 11.71],
-  ["TopMetal1", 2473.64, 3783.41], ["TopMetal1", 2550.17, 11.71], ["TopMetal1", 2550.17, 3783.41],
-  ["TopMetal1", 2626.70, 11.71], ["TopMetal1", 2626.70, 3783.41], ["TopMetal1", 2703.23, 11.71],
-  ["TopMetal1", 2703.23, 3783.41], ["TopMetal1", 2779.76, 11.71], ["TopMetal1", 2779.76, 3783.41],
+  ["TopMetal2", 8.68, 68.04], ["TopMetal2", 2605.40, 68.04], ["TopMetal2", 8.68, 143.64],
+  ["TopMetal2", 2605.40, 143.64], ["TopMetal2", 8.68, 219.24], ["TopMetal2", 2605.40, 219.24],
+  ["TopMetal2", 8.68, 294.84], ["TopMetal2", 2605.40, 294.84], ["TopMetal2", 8.68, 370.44],
+  ["TopMetal2", 2605.40, 370.44], ["TopMetal2", 8.68, 446.04], ["TopMetal2", 2605.40, 446.04],
+  ["TopMetal2", 8.68, 521.64], ["TopMetal2", 2605.40, 521.64], ["TopMetal2", 8.68, 597.24],
+  ["TopMetal2", 2605.40, 597.24], ["TopMetal2", 8.68, 672.84], ["TopMetal2", 2605.40, 672.84],
+  ["TopMetal2", 8.68, 748.44], ["TopMetal2", 2605.40, 748.44], ["TopMetal2", 8.68, 824.04],
+  ["TopMetal2", 2605.40, 824.04], ["TopMetal2", 8.68, 899.64], ["TopMetal2", 2605.40, 899.64],
+  ["TopMetal2", 8.68, 975.24], ["TopMetal2", 2605.40, 975.24], ["TopMetal2", 8.68, 1050.84],
+  ["TopMetal2", 2605.40, 1050.84], ["TopMetal2", 8.68, 1126.44], ["TopMetal2", 2605.40, 1126.44],
+  ["TopMetal2", 8.68, 1202.04], ["TopMetal2", 2605.40, 1202.04], ["TopMetal2", 8.68, 1277.64],
+  ["TopMetal2", 2605.40, 1277.64], ["TopMetal2", 8.68, 1353.24], ["TopMetal2", 2605.40, 1353.24],
+  ["TopMetal2", 8.68, 1428.84], ["TopMetal2", 2605.40, 1428.84], ["TopMetal2", 8.68, 1504.44],
+  ["TopMetal2", 2605.40, 1504.44], ["TopMetal2", 8.68, 1580.04], ["TopMetal2", 2605.40, 1580.04],
+  ["TopMetal2", 8.68, 1655.64], ["TopMetal2", 2605.40, 1655.64], ["TopMetal2", 8.68, 1731.24],
+  ["TopMetal2", 2605.40, 1731.24], ["TopMetal2", 8.68, 1806.84], ["TopMetal2", 2605.40, 1806.84],
+  ["TopMetal2", 8.68, 1882.44], ["TopMetal2", 2605.40, 1882.44], ["TopMetal2", 8.68, 1958.04],
+  ["TopMetal2", 2605.40, 1958.04], ["TopMetal2", 8.68, 2033.64], ["TopMetal2", 2605.40, 2033.64],
+  ["TopMetal2", 8.68, 2109.24], ["TopMetal2", 2605.40, 2109.24], ["TopMetal2", 8.68, 2184.84],
+  ["TopMetal2", 2605.40, 2184.84], ["TopMetal2", 8.68, 2260.44], ["TopMetal2", 2605.40, 2260.44],
+  ["TopMetal2", 8.68, 2336.04], ["TopMetal2", 2605.40, 2336.04], ["TopMetal2", 8.68, 2411.64],
+  ["TopMetal2", 2605.40, 2411.64], ["TopMetal2", 8.68, 2487.24], ["TopMetal2", 2605.40, 2487.24],
+  ["TopMetal2", 8.68, 2562.84], ["TopMetal2", 2605.40, 2562.84], ["TopMetal2", 8.68, 2638.44],
+  ["TopMetal2", 2605.40, 2638.44], ["TopMetal2", 8.68, 2714.04], ["TopMetal2", 2605.40, 2714.04],
+  ["TopMetal2", 8.68, 2789.64], ["TopMetal2", 2605.40, 2789.64], ["TopMetal2", 8.68, 2865.24],
+  ["TopMetal2", 2605.40, 2865.24], ["TopMetal2", 8.68, 2940.84], ["TopMetal2", 2605.40, 2940.84],
+  ["TopMetal2", 8.68, 3016.44], ["TopMetal2", 2605.40, 3016.44], ["TopMetal2", 8.68, 3092.04],
+  ["TopMetal2", 2605.40, 3092.04], ["TopMetal2", 8.68, 3167.64], ["TopMetal2", 2605.40, 3167.64],
+  ["TopMetal2", 8.68, 3243.24], ["TopMetal2", 2605.40, 3243.24], ["TopMetal2", 8.68, 3318.84],
+  ["TopMetal2", 2605.40, 3318.84], ["TopMetal2", 8.68, 3394.44], ["TopMetal2", 2605.40, 3394.44],
+  ["TopMetal2", 8.68, 3470.04], ["TopMetal2", 2605.40, 3470.04], ["TopMetal2", 8.68, 3545.64],
+  ["TopMetal2", 2605.40, 3545.64], ["TopMetal2", 8.68, 3621.24], ["TopMetal2", 2605.40, 3621.24],
+  ["TopMetal2", 8.68, 3696.84], ["TopMetal2", 2605.40, 3696.84], ["TopMetal2", 8.68, 3772.44],
+  ["TopMetal2", 2605.40, 3772.44], ["TopMetal1", 24.68, 11.71], ["TopMetal1", 24.68, 3798.53],
+  ["TopMetal1", 2593.38, 11.71], ["TopMetal1", 2593.38, 3798.53],
 ]
 # END FEED POINTS
 

@@ -185,125 +185,119 @@ max = 26.8
 # BEGIN FEED POINTS
 # Written by scripts/feed_points.py from build/rpr_mac/final.def: 'make feed-points'.
 [power]
-# VDD: u_ringlet2, whose feeds stop 80.24 um from an edge
+# VDD: u_ringlet0, whose feeds stop 80.24 um from an edge
 sources.VDD = [
-  ["TopMetal1", 77.28, 40.56], ["TopMetal1", 77.28, 116.16], ["TopMetal1", 77.28, 191.76], ["TopMetal1", 77.28, 267.36], ["TopMetal1", 77.28, 342.96],
-  ["TopMetal1", 77.28, 418.56], ["TopMetal1", 77.28, 494.16], ["TopMetal1", 77.28, 569.76], ["TopMetal1", 152.88, 40.56], ["TopMetal1", 152.88, 116.16],
-  ["TopMetal1", 152.88, 191.76], ["TopMetal1", 152.88, 267.36], ["TopMetal1", 152.88, 342.96], ["TopMetal1", 152.88, 418.56], ["TopMetal1", 152.88, 494.16],
-  ["TopMetal1", 152.88, 569.76], ["TopMetal1", 228.48, 40.56], ["TopMetal1", 228.48, 116.16], ["TopMetal1", 228.48, 191.76], ["TopMetal1", 228.48, 267.36],
-  ["TopMetal1", 228.48, 342.96], ["TopMetal1", 228.48, 418.56], ["TopMetal1", 228.48, 494.16], ["TopMetal1", 228.48, 569.76], ["TopMetal1", 304.08, 40.56],
-  ["TopMetal1", 304.08, 116.16], ["TopMetal1", 304.08, 191.76], ["TopMetal1", 304.08, 267.36], ["TopMetal1", 304.08, 342.96], ["TopMetal1", 304.08, 418.56],
-  ["TopMetal1", 304.08, 494.16], ["TopMetal1", 304.08, 569.76], ["TopMetal1", 379.68, 40.56], ["TopMetal1", 379.68, 116.16], ["TopMetal1", 379.68, 191.76],
-  ["TopMetal1", 379.68, 267.36], ["TopMetal1", 379.68, 342.96], ["TopMetal1", 379.68, 418.56], ["TopMetal1", 379.68, 494.16], ["TopMetal1", 379.68, 569.76],
-  ["TopMetal1", 455.28, 40.56], ["TopMetal1", 455.28, 116.16], ["TopMetal1", 455.28, 191.76], ["TopMetal1", 455.28, 267.36], ["TopMetal1", 455.28, 342.96],
-  ["TopMetal1", 455.28, 418.56], ["TopMetal1", 455.28, 494.16], ["TopMetal1", 455.28, 569.76], ["TopMetal1", 530.88, 40.56], ["TopMetal1", 530.88, 116.16],
-  ["TopMetal1", 530.88, 191.76], ["TopMetal1", 530.88, 267.36], ["TopMetal1", 530.88, 342.96], ["TopMetal1", 530.88, 418.56], ["TopMetal1", 530.88, 494.16],
-  ["TopMetal1", 530.88, 569.76], ["TopMetal1", 606.48, 40.56], ["TopMetal1", 606.48, 116.16], ["TopMetal1", 606.48, 191.76], ["TopMetal1", 606.48, 267.36],
-  ["TopMetal1", 606.48, 342.96], ["TopMetal1", 606.48, 418.56], ["TopMetal1", 606.48, 494.16], ["TopMetal1", 606.48, 569.76], ["TopMetal1", 682.08, 40.56],
-  ["TopMetal1", 682.08, 116.16], ["TopMetal1", 682.08, 191.76], ["TopMetal1", 682.08, 267.36], ["TopMetal1", 682.08, 342.96], ["TopMetal1", 682.08, 418.56],
-  ["TopMetal1", 682.08, 494.16], ["TopMetal1", 682.08, 569.76], ["TopMetal1", 757.68, 40.56], ["TopMetal1", 757.68, 116.16], ["TopMetal1", 757.68, 191.76],
-  ["TopMetal1", 757.68, 267.36], ["TopMetal1", 757.68, 342.96], ["TopMetal1", 757.68, 418.56], ["TopMetal1", 757.68, 494.16], ["TopMetal1", 757.68, 569.76],
-  ["TopMetal1", 833.28, 40.56], ["TopMetal1", 833.28, 116.16], ["TopMetal1", 833.28, 191.76], ["TopMetal1", 833.28, 267.36], ["TopMetal1", 833.28, 342.96],
-  ["TopMetal1", 833.28, 418.56], ["TopMetal1", 833.28, 494.16], ["TopMetal1", 833.28, 569.76], ["TopMetal1", 908.88, 40.56], ["TopMetal1", 908.88, 116.16],
-  ["TopMetal1", 908.88, 191.76], ["TopMetal1", 908.88, 267.36], ["TopMetal1", 908.88, 342.96], ["TopMetal1", 908.88, 418.56], ["TopMetal1", 908.88, 494.16],
-  ["TopMetal1", 908.88, 569.76], ["TopMetal1", 984.48, 40.56], ["TopMetal1", 984.48, 116.16], ["TopMetal1", 984.48, 191.76], ["TopMetal1", 984.48, 267.36],
-  ["TopMetal1", 984.48, 342.96], ["TopMetal1", 984.48, 418.56], ["TopMetal1", 984.48, 494.16], ["TopMetal1", 984.48, 569.76], ["TopMetal1", 1060.08, 40.56],
-  ["TopMetal1", 1060.08, 116.16], ["TopMetal1", 1060.08, 191.76], ["TopMetal1", 1060.08, 267.36], ["TopMetal1", 1060.08, 342.96], ["TopMetal1", 1060.08, 418.56],
-  ["TopMetal1", 1060.08, 494.16], ["TopMetal1", 1060.08, 569.76], ["TopMetal1", 1135.68, 40.56], ["TopMetal1", 1135.68, 116.16], ["TopMetal1", 1135.68, 191.76],
-  ["TopMetal1", 1135.68, 267.36], ["TopMetal1", 1135.68, 342.96], ["TopMetal1", 1135.68, 418.56], ["TopMetal1", 1135.68, 494.16], ["TopMetal1", 1135.68, 569.76],
-  ["TopMetal1", 1211.28, 40.56], ["TopMetal1", 1211.28, 116.16], ["TopMetal1", 1211.28, 191.76], ["TopMetal1", 1211.28, 267.36], ["TopMetal1", 1211.28, 342.96],
-  ["TopMetal1", 1211.28, 418.56], ["TopMetal1", 1211.28, 494.16], ["TopMetal1", 1211.28, 569.76], ["TopMetal1", 1286.88, 40.56], ["TopMetal1", 1286.88, 116.16],
-  ["TopMetal1", 1286.88, 191.76], ["TopMetal1", 1286.88, 267.36], ["TopMetal1", 1286.88, 342.96], ["TopMetal1", 1286.88, 418.56], ["TopMetal1", 1286.88, 494.16],
-  ["TopMetal1", 1286.88, 569.76], ["TopMetal1", 1362.48, 40.56], ["TopMetal1", 1362.48, 116.16], ["TopMetal1", 1362.48, 191.76], ["TopMetal1", 1362.48, 267.36],
-  ["TopMetal1", 1362.48, 342.96], ["TopMetal1", 1362.48, 418.56], ["TopMetal1", 1362.48, 494.16], ["TopMetal1", 1362.48, 569.76], ["TopMetal1", 1438.08, 40.56],
-  ["TopMetal1", 1438.08, 116.16], ["TopMetal1", 1438.08, 191.76], ["TopMetal1", 1438.08, 267.36], ["TopMetal1", 1438.08, 342.96], ["TopMetal1", 1438.08, 418.56],
-  ["TopMetal1", 1438.08, 494.16], ["TopMetal1", 1438.08, 569.76], ["TopMetal1", 1513.68, 40.56], ["TopMetal1", 1513.68, 116.16], ["TopMetal1", 1513.68, 191.76],
-  ["TopMetal1", 1513.68, 267.36], ["TopMetal1", 1513.68, 342.96], ["TopMetal1", 1513.68, 418.56], ["TopMetal1", 1513.68, 494.16], ["TopMetal1", 1513.68, 569.76],
-  ["TopMetal1", 1589.28, 40.56], ["TopMetal1", 1589.28, 116.16], ["TopMetal1", 1589.28, 191.76], ["TopMetal1", 1589.28, 267.36], ["TopMetal1", 1589.28, 342.96],
-  ["TopMetal1", 1589.28, 418.56], ["TopMetal1", 1589.28, 494.16], ["TopMetal1", 1589.28, 569.76], ["TopMetal1", 1664.88, 40.56], ["TopMetal1", 1664.88, 116.16],
-  ["TopMetal1", 1664.88, 191.76], ["TopMetal1", 1664.88, 267.36], ["TopMetal1", 1664.88, 342.96], ["TopMetal1", 1664.88, 418.56], ["TopMetal1", 1664.88, 494.16],
-  ["TopMetal1", 1664.88, 569.76], ["TopMetal1", 1740.48, 40.56], ["TopMetal1", 1740.48, 116.16], ["TopMetal1", 1740.48, 191.76], ["TopMetal1", 1740.48, 267.36],
-  ["TopMetal1", 1740.48, 342.96], ["TopMetal1", 1740.48, 418.56], ["TopMetal1", 1740.48, 494.16], ["TopMetal1", 1740.48, 569.76], ["TopMetal1", 1816.08, 40.56],
-  ["TopMetal1", 1816.08, 116.16], ["TopMetal1", 1816.08, 191.76], ["TopMetal1", 1816.08, 267.36], ["TopMetal1", 1816.08, 342.96], ["TopMetal1", 1816.08, 418.56],
-  ["TopMetal1", 1816.08, 494.16], ["TopMetal1", 1816.08, 569.76], ["TopMetal1", 1891.68, 40.56], ["TopMetal1", 1891.68, 116.16], ["TopMetal1", 1891.68, 191.76],
-  ["TopMetal1", 1891.68, 267.36], ["TopMetal1", 1891.68, 342.96], ["TopMetal1", 1891.68, 418.56], ["TopMetal1", 1891.68, 494.16], ["TopMetal1", 1891.68, 569.76],
-  ["TopMetal1", 1967.28, 40.56], ["TopMetal1", 1967.28, 116.16], ["TopMetal1", 1967.28, 191.76], ["TopMetal1", 1967.28, 267.36], ["TopMetal1", 1967.28, 342.96],
-  ["TopMetal1", 1967.28, 418.56], ["TopMetal1", 1967.28, 494.16], ["TopMetal1", 1967.28, 569.76], ["TopMetal1", 2042.88, 40.56], ["TopMetal1", 2042.88, 116.16],
-  ["TopMetal1", 2042.88, 191.76], ["TopMetal1", 2042.88, 267.36], ["TopMetal1", 2042.88, 342.96], ["TopMetal1", 2042.88, 418.56], ["TopMetal1", 2042.88, 494.16],
-  ["TopMetal1", 2042.88, 569.76], ["TopMetal1", 2118.48, 40.56], ["TopMetal1", 2118.48, 116.16], ["TopMetal1", 2118.48, 191.76], ["TopMetal1", 2118.48, 267.36],
-  ["TopMetal1", 2118.48, 342.96], ["TopMetal1", 2118.48, 418.56], ["TopMetal1", 2118.48, 494.16], ["TopMetal1", 2118.48, 569.76], ["TopMetal1", 2194.08, 40.56],
-  ["TopMetal1", 2194.08, 116.16], ["TopMetal1", 2194.08, 191.76], ["TopMetal1", 2194.08, 267.36], ["TopMetal1", 2194.08, 342.96], ["TopMetal1", 2194.08, 418.56],
-  ["TopMetal1", 2194.08, 494.16], ["TopMetal1", 2194.08, 569.76], ["TopMetal1", 2269.68, 40.56], ["TopMetal1", 2269.68, 116.16], ["TopMetal1", 2269.68, 191.76],
-  ["TopMetal1", 2269.68, 267.36], ["TopMetal1", 2269.68, 342.96], ["TopMetal1", 2269.68, 418.56], ["TopMetal1", 2269.68, 494.16], ["TopMetal1", 2269.68, 569.76],
-  ["TopMetal1", 2345.28, 40.56], ["TopMetal1", 2345.28, 116.16], ["TopMetal1", 2345.28, 191.76], ["TopMetal1", 2345.28, 267.36], ["TopMetal1", 2345.28, 342.96],
-  ["TopMetal1", 2345.28, 418.56], ["TopMetal1", 2345.28, 494.16], ["TopMetal1", 2345.28, 569.76], ["TopMetal1", 2420.88, 40.56], ["TopMetal1", 2420.88, 116.16],
-  ["TopMetal1", 2420.88, 191.76], ["TopMetal1", 2420.88, 267.36], ["TopMetal1", 2420.88, 342.96], ["TopMetal1", 2420.88, 418.56], ["TopMetal1", 2420.88, 494.16],
-  ["TopMetal1", 2420.88, 569.76], ["TopMetal1", 2496.48, 40.56], ["TopMetal1", 2496.48, 116.16], ["TopMetal1", 2496.48, 191.76], ["TopMetal1", 2496.48, 267.36],
-  ["TopMetal1", 2496.48, 342.96], ["TopMetal1", 2496.48, 418.56], ["TopMetal1", 2496.48, 494.16], ["TopMetal1", 2496.48, 569.76], ["TopMetal1", 2572.08, 40.56],
-  ["TopMetal1", 2572.08, 116.16], ["TopMetal1", 2572.08, 191.76], ["TopMetal1", 2572.08, 267.36], ["TopMetal1", 2572.08, 342.96], ["TopMetal1", 2572.08, 418.56],
-  ["TopMetal1", 2572.08, 494.16], ["TopMetal1", 2572.08, 569.76], ["TopMetal1", 2647.68, 40.56], ["TopMetal1", 2647.68, 116.16], ["TopMetal1", 2647.68, 191.76],
-  ["TopMetal1", 2647.68, 267.36], ["TopMetal1", 2647.68, 342.96], ["TopMetal1", 2647.68, 418.56], ["TopMetal1", 2647.68, 494.16], ["TopMetal1", 2647.68, 569.76],
+  ["TopMetal1", 59.76, 40.56], ["TopMetal1", 59.76, 116.16], ["TopMetal1", 59.76, 191.76], ["TopMetal1", 59.76, 267.36], ["TopMetal1", 59.76, 342.96],
+  ["TopMetal1", 59.76, 418.56], ["TopMetal1", 59.76, 494.16], ["TopMetal1", 59.76, 569.76], ["TopMetal1", 135.36, 40.56], ["TopMetal1", 135.36, 116.16],
+  ["TopMetal1", 135.36, 191.76], ["TopMetal1", 135.36, 267.36], ["TopMetal1", 135.36, 342.96], ["TopMetal1", 135.36, 418.56], ["TopMetal1", 135.36, 494.16],
+  ["TopMetal1", 135.36, 569.76], ["TopMetal1", 210.96, 40.56], ["TopMetal1", 210.96, 116.16], ["TopMetal1", 210.96, 191.76], ["TopMetal1", 210.96, 267.36],
+  ["TopMetal1", 210.96, 342.96], ["TopMetal1", 210.96, 418.56], ["TopMetal1", 210.96, 494.16], ["TopMetal1", 210.96, 569.76], ["TopMetal1", 286.56, 40.56],
+  ["TopMetal1", 286.56, 116.16], ["TopMetal1", 286.56, 191.76], ["TopMetal1", 286.56, 267.36], ["TopMetal1", 286.56, 342.96], ["TopMetal1", 286.56, 418.56],
+  ["TopMetal1", 286.56, 494.16], ["TopMetal1", 286.56, 569.76], ["TopMetal1", 362.16, 40.56], ["TopMetal1", 362.16, 116.16], ["TopMetal1", 362.16, 191.76],
+  ["TopMetal1", 362.16, 267.36], ["TopMetal1", 362.16, 342.96], ["TopMetal1", 362.16, 418.56], ["TopMetal1", 362.16, 494.16], ["TopMetal1", 362.16, 569.76],
+  ["TopMetal1", 437.76, 40.56], ["TopMetal1", 437.76, 116.16], ["TopMetal1", 437.76, 191.76], ["TopMetal1", 437.76, 267.36], ["TopMetal1", 437.76, 342.96],
+  ["TopMetal1", 437.76, 418.56], ["TopMetal1", 437.76, 494.16], ["TopMetal1", 437.76, 569.76], ["TopMetal1", 513.36, 40.56], ["TopMetal1", 513.36, 116.16],
+  ["TopMetal1", 513.36, 191.76], ["TopMetal1", 513.36, 267.36], ["TopMetal1", 513.36, 342.96], ["TopMetal1", 513.36, 418.56], ["TopMetal1", 513.36, 494.16],
+  ["TopMetal1", 513.36, 569.76], ["TopMetal1", 588.96, 40.56], ["TopMetal1", 588.96, 116.16], ["TopMetal1", 588.96, 191.76], ["TopMetal1", 588.96, 267.36],
+  ["TopMetal1", 588.96, 342.96], ["TopMetal1", 588.96, 418.56], ["TopMetal1", 588.96, 494.16], ["TopMetal1", 588.96, 569.76], ["TopMetal1", 664.56, 40.56],
+  ["TopMetal1", 664.56, 116.16], ["TopMetal1", 664.56, 191.76], ["TopMetal1", 664.56, 267.36], ["TopMetal1", 664.56, 342.96], ["TopMetal1", 664.56, 418.56],
+  ["TopMetal1", 664.56, 494.16], ["TopMetal1", 664.56, 569.76], ["TopMetal1", 740.16, 40.56], ["TopMetal1", 740.16, 116.16], ["TopMetal1", 740.16, 191.76],
+  ["TopMetal1", 740.16, 267.36], ["TopMetal1", 740.16, 342.96], ["TopMetal1", 740.16, 418.56], ["TopMetal1", 740.16, 494.16], ["TopMetal1", 740.16, 569.76],
+  ["TopMetal1", 815.76, 40.56], ["TopMetal1", 815.76, 116.16], ["TopMetal1", 815.76, 191.76], ["TopMetal1", 815.76, 267.36], ["TopMetal1", 815.76, 342.96],
+  ["TopMetal1", 815.76, 418.56], ["TopMetal1", 815.76, 494.16], ["TopMetal1", 815.76, 569.76], ["TopMetal1", 891.36, 40.56], ["TopMetal1", 891.36, 116.16],
+  ["TopMetal1", 891.36, 191.76], ["TopMetal1", 891.36, 267.36], ["TopMetal1", 891.36, 342.96], ["TopMetal1", 891.36, 418.56], ["TopMetal1", 891.36, 494.16],
+  ["TopMetal1", 891.36, 569.76], ["TopMetal1", 966.96, 40.56], ["TopMetal1", 966.96, 116.16], ["TopMetal1", 966.96, 191.76], ["TopMetal1", 966.96, 267.36],
+  ["TopMetal1", 966.96, 342.96], ["TopMetal1", 966.96, 418.56], ["TopMetal1", 966.96, 494.16], ["TopMetal1", 966.96, 569.76], ["TopMetal1", 1042.56, 40.56],
+  ["TopMetal1", 1042.56, 116.16], ["TopMetal1", 1042.56, 191.76], ["TopMetal1", 1042.56, 267.36], ["TopMetal1", 1042.56, 342.96], ["TopMetal1", 1042.56, 418.56],
+  ["TopMetal1", 1042.56, 494.16], ["TopMetal1", 1042.56, 569.76], ["TopMetal1", 1118.16, 40.56], ["TopMetal1", 1118.16, 116.16], ["TopMetal1", 1118.16, 191.76],
+  ["TopMetal1", 1118.16, 267.36], ["TopMetal1", 1118.16, 342.96], ["TopMetal1", 1118.16, 418.56], ["TopMetal1", 1118.16, 494.16], ["TopMetal1", 1118.16, 569.76],
+  ["TopMetal1", 1193.76, 40.56], ["TopMetal1", 1193.76, 116.16], ["TopMetal1", 1193.76, 191.76], ["TopMetal1", 1193.76, 267.36], ["TopMetal1", 1193.76, 342.96],
+  ["TopMetal1", 1193.76, 418.56], ["TopMetal1", 1193.76, 494.16], ["TopMetal1", 1193.76, 569.76], ["TopMetal1", 1269.36, 40.56], ["TopMetal1", 1269.36, 116.16],
+  ["TopMetal1", 1269.36, 191.76], ["TopMetal1", 1269.36, 267.36], ["TopMetal1", 1269.36, 342.96], ["TopMetal1", 1269.36, 418.56], ["TopMetal1", 1269.36, 494.16],
+  ["TopMetal1", 1269.36, 569.76], ["TopMetal1", 1344.96, 40.56], ["TopMetal1", 1344.96, 116.16], ["TopMetal1", 1344.96, 191.76], ["TopMetal1", 1344.96, 267.36],
+  ["TopMetal1", 1344.96, 342.96], ["TopMetal1", 1344.96, 418.56], ["TopMetal1", 1344.96, 494.16], ["TopMetal1", 1344.96, 569.76], ["TopMetal1", 1420.56, 40.56],
+  ["TopMetal1", 1420.56, 116.16], ["TopMetal1", 1420.56, 191.76], ["TopMetal1", 1420.56, 267.36], ["TopMetal1", 1420.56, 342.96], ["TopMetal1", 1420.56, 418.56],
+  ["TopMetal1", 1420.56, 494.16], ["TopMetal1", 1420.56, 569.76], ["TopMetal1", 1496.16, 40.56], ["TopMetal1", 1496.16, 116.16], ["TopMetal1", 1496.16, 191.76],
+  ["TopMetal1", 1496.16, 267.36], ["TopMetal1", 1496.16, 342.96], ["TopMetal1", 1496.16, 418.56], ["TopMetal1", 1496.16, 494.16], ["TopMetal1", 1496.16, 569.76],
+  ["TopMetal1", 1571.76, 40.56], ["TopMetal1", 1571.76, 116.16], ["TopMetal1", 1571.76, 191.76], ["TopMetal1", 1571.76, 267.36], ["TopMetal1", 1571.76, 342.96],
+  ["TopMetal1", 1571.76, 418.56], ["TopMetal1", 1571.76, 494.16], ["TopMetal1", 1571.76, 569.76], ["TopMetal1", 1647.36, 40.56], ["TopMetal1", 1647.36, 116.16],
+  ["TopMetal1", 1647.36, 191.76], ["TopMetal1", 1647.36, 267.36], ["TopMetal1", 1647.36, 342.96], ["TopMetal1", 1647.36, 418.56], ["TopMetal1", 1647.36, 494.16],
+  ["TopMetal1", 1647.36, 569.76], ["TopMetal1", 1722.96, 40.56], ["TopMetal1", 1722.96, 116.16], ["TopMetal1", 1722.96, 191.76], ["TopMetal1", 1722.96, 267.36],
+  ["TopMetal1", 1722.96, 342.96], ["TopMetal1", 1722.96, 418.56], ["TopMetal1", 1722.96, 494.16], ["TopMetal1", 1722.96, 569.76], ["TopMetal1", 1798.56, 40.56],
+  ["TopMetal1", 1798.56, 116.16], ["TopMetal1", 1798.56, 191.76], ["TopMetal1", 1798.56, 267.36], ["TopMetal1", 1798.56, 342.96], ["TopMetal1", 1798.56, 418.56],
+  ["TopMetal1", 1798.56, 494.16], ["TopMetal1", 1798.56, 569.76], ["TopMetal1", 1874.16, 40.56], ["TopMetal1", 1874.16, 116.16], ["TopMetal1", 1874.16, 191.76],
+  ["TopMetal1", 1874.16, 267.36], ["TopMetal1", 1874.16, 342.96], ["TopMetal1", 1874.16, 418.56], ["TopMetal1", 1874.16, 494.16], ["TopMetal1", 1874.16, 569.76],
+  ["TopMetal1", 1949.76, 40.56], ["TopMetal1", 1949.76, 116.16], ["TopMetal1", 1949.76, 191.76], ["TopMetal1", 1949.76, 267.36], ["TopMetal1", 1949.76, 342.96],
+  ["TopMetal1", 1949.76, 418.56], ["TopMetal1", 1949.76, 494.16], ["TopMetal1", 1949.76, 569.76], ["TopMetal1", 2025.36, 40.56], ["TopMetal1", 2025.36, 116.16],
+  ["TopMetal1", 2025.36, 191.76], ["TopMetal1", 2025.36, 267.36], ["TopMetal1", 2025.36, 342.96], ["TopMetal1", 2025.36, 418.56], ["TopMetal1", 2025.36, 494.16],
+  ["TopMetal1", 2025.36, 569.76], ["TopMetal1", 2100.96, 40.56], ["TopMetal1", 2100.96, 116.16], ["TopMetal1", 2100.96, 191.76], ["TopMetal1", 2100.96, 267.36],
+  ["TopMetal1", 2100.96, 342.96], ["TopMetal1", 2100.96, 418.56], ["TopMetal1", 2100.96, 494.16], ["TopMetal1", 2100.96, 569.76], ["TopMetal1", 2176.56, 40.56],
+  ["TopMetal1", 2176.56, 116.16], ["TopMetal1", 2176.56, 191.76], ["TopMetal1", 2176.56, 267.36], ["TopMetal1", 2176.56, 342.96], ["TopMetal1", 2176.56, 418.56],
+  ["TopMetal1", 2176.56, 494.16], ["TopMetal1", 2176.56, 569.76], ["TopMetal1", 2252.16, 40.56], ["TopMetal1", 2252.16, 116.16], ["TopMetal1", 2252.16, 191.76],
+  ["TopMetal1", 2252.16, 267.36], ["TopMetal1", 2252.16, 342.96], ["TopMetal1", 2252.16, 418.56], ["TopMetal1", 2252.16, 494.16], ["TopMetal1", 2252.16, 569.76],
+  ["TopMetal1", 2327.76, 40.56], ["TopMetal1", 2327.76, 116.16], ["TopMetal1", 2327.76, 191.76], ["TopMetal1", 2327.76, 267.36], ["TopMetal1", 2327.76, 342.96],
+  ["TopMetal1", 2327.76, 418.56], ["TopMetal1", 2327.76, 494.16], ["TopMetal1", 2327.76, 569.76], ["TopMetal1", 2403.36, 40.56], ["TopMetal1", 2403.36, 116.16],
+  ["TopMetal1", 2403.36, 191.76], ["TopMetal1", 2403.36, 267.36], ["TopMetal1", 2403.36, 342.96], ["TopMetal1", 2403.36, 418.56], ["TopMetal1", 2403.36, 494.16],
+  ["TopMetal1", 2403.36, 569.76], ["TopMetal1", 2478.96, 40.56], ["TopMetal1", 2478.96, 116.16], ["TopMetal1", 2478.96, 191.76], ["TopMetal1", 2478.96, 267.36],
+  ["TopMetal1", 2478.96, 342.96], ["TopMetal1", 2478.96, 418.56], ["TopMetal1", 2478.96, 494.16], ["TopMetal1", 2478.96, 569.76],
 ]
-# VSS: u_ringlet2, whose feeds stop 78.36 um from an edge
+# VSS: u_ringlet0, whose feeds stop 78.36 um from an edge
 sources.VSS = [
-  ["TopMetal1", 39.48, 78.36], ["TopMetal1", 39.48, 153.96], ["TopMetal1", 39.48, 229.56], ["TopMetal1", 39.48, 305.16], ["TopMetal1", 39.48, 380.76],
-  ["TopMetal1", 39.48, 456.36], ["TopMetal1", 39.48, 531.96], ["TopMetal1", 39.48, 607.56], ["TopMetal1", 115.08, 78.36], ["TopMetal1", 115.08, 153.96],
-  ["TopMetal1", 115.08, 229.56], ["TopMetal1", 115.08, 305.16], ["TopMetal1", 115.08, 380.76], ["TopMetal1", 115.08, 456.36], ["TopMetal1", 115.08, 531.96],
-  ["TopMetal1", 115.08, 607.56], ["TopMetal1", 190.68, 78.36], ["TopMetal1", 190.68, 153.96], ["TopMetal1", 190.68, 229.56], ["TopMetal1", 190.68, 305.16],
-  ["TopMetal1", 190.68, 380.76], ["TopMetal1", 190.68, 456.36], ["TopMetal1", 190.68, 531.96], ["TopMetal1", 190.68, 607.56], ["TopMetal1", 266.28, 78.36],
-  ["TopMetal1", 266.28, 153.96], ["TopMetal1", 266.28, 229.56], ["TopMetal1", 266.28, 305.16], ["TopMetal1", 266.28, 380.76], ["TopMetal1", 266.28, 456.36],
-  ["TopMetal1", 266.28, 531.96], ["TopMetal1", 266.28, 607.56], ["TopMetal1", 341.88, 78.36], ["TopMetal1", 341.88, 153.96], ["TopMetal1", 341.88, 229.56],
-  ["TopMetal1", 341.88, 305.16], ["TopMetal1", 341.88, 380.76], ["TopMetal1", 341.88, 456.36], ["TopMetal1", 341.88, 531.96], ["TopMetal1", 341.88, 607.56],
-  ["TopMetal1", 417.48, 78.36], ["TopMetal1", 417.48, 153.96], ["TopMetal1", 417.48, 229.56], ["TopMetal1", 417.48, 305.16], ["TopMetal1", 417.48, 380.76],
-  ["TopMetal1", 417.48, 456.36], ["TopMetal1", 417.48, 531.96], ["TopMetal1", 417.48, 607.56], ["TopMetal1", 493.08, 78.36], ["TopMetal1", 493.08, 153.96],
-  ["TopMetal1", 493.08, 229.56], ["TopMetal1", 493.08, 305.16], ["TopMetal1", 493.08, 380.76], ["TopMetal1", 493.08, 456.36], ["TopMetal1", 493.08, 531.96],
-  ["TopMetal1", 493.08, 607.56], ["TopMetal1", 568.68, 78.36], ["TopMetal1", 568.68, 153.96], ["TopMetal1", 568.68, 229.56], ["TopMetal1", 568.68, 305.16],
-  ["TopMetal1", 568.68, 380.76], ["TopMetal1", 568.68, 456.36], ["TopMetal1", 568.68, 531.96], ["TopMetal1", 568.68, 607.56], ["TopMetal1", 644.28, 78.36],
-  ["TopMetal1", 644.28, 153.96], ["TopMetal1", 644.28, 229.56], ["TopMetal1", 644.28, 305.16], ["TopMetal1", 644.28, 380.76], ["TopMetal1", 644.28, 456.36],
-  ["TopMetal1", 644.28, 531.96], ["TopMetal1", 644.28, 607.56], ["TopMetal1", 719.88, 78.36], ["TopMetal1", 719.88, 153.96], ["TopMetal1", 719.88, 229.56],
-  ["TopMetal1", 719.88, 305.16], ["TopMetal1", 719.88, 380.76], ["TopMetal1", 719.88, 456.36], ["TopMetal1", 719.88, 531.96], ["TopMetal1", 719.88, 607.56],
-  ["TopMetal1", 795.48, 78.36], ["TopMetal1", 795.48, 153.96], ["TopMetal1", 795.48, 229.56], ["TopMetal1", 795.48, 305.16], ["TopMetal1", 795.48, 380.76],
-  ["TopMetal1", 795.48, 456.36], ["TopMetal1", 795.48, 531.96], ["TopMetal1", 795.48, 607.56], ["TopMetal1", 871.08, 78.36], ["TopMetal1", 871.08, 153.96],
-  ["TopMetal1", 871.08, 229.56], ["TopMetal1", 871.08, 305.16], ["TopMetal1", 871.08, 380.76], ["TopMetal1", 871.08, 456.36], ["TopMetal1", 871.08, 531.96],
-  ["TopMetal1", 871.08, 607.56], ["TopMetal1", 946.68, 78.36], ["TopMetal1", 946.68, 153.96], ["TopMetal1", 946.68, 229.56], ["TopMetal1", 946.68, 305.16],
-  ["TopMetal1", 946.68, 380.76], ["TopMetal1", 946.68, 456.36], ["TopMetal1", 946.68, 531.96], ["TopMetal1", 946.68, 607.56], ["TopMetal1", 1022.28, 78.36],
-  ["TopMetal1", 1022.28, 153.96], ["TopMetal1", 1022.28, 229.56], ["TopMetal1", 1022.28, 305.16], ["TopMetal1", 1022.28, 380.76], ["TopMetal1", 1022.28, 456.36],
-  ["TopMetal1", 1022.28, 531.96], ["TopMetal1", 1022.28, 607.56], ["TopMetal1", 1097.88, 78.36], ["TopMetal1", 1097.88, 153.96], ["TopMetal1", 1097.88, 229.56],
-  ["TopMetal1", 1097.88, 305.16], ["TopMetal1", 1097.88, 380.76], ["TopMetal1", 1097.88, 456.36], ["TopMetal1", 1097.88, 531.96], ["TopMetal1", 1097.88, 607.56],
-  ["TopMetal1", 1173.48, 78.36], ["TopMetal1", 1173.48, 153.96], ["TopMetal1", 1173.48, 229.56], ["TopMetal1", 1173.48, 305.16], ["TopMetal1", 1173.48, 380.76],
-  ["TopMetal1", 1173.48, 456.36], ["TopMetal1", 1173.48, 531.96], ["TopMetal1", 1173.48, 607.56], ["TopMetal1", 1249.08, 78.36], ["TopMetal1", 1249.08, 153.96],
-  ["TopMetal1", 1249.08, 229.56], ["TopMetal1", 1249.08, 305.16], ["TopMetal1", 1249.08, 380.76], ["TopMetal1", 1249.08, 456.36], ["TopMetal1", 1249.08, 531.96],
-  ["TopMetal1", 1249.08, 607.56], ["TopMetal1", 1324.68, 78.36], ["TopMetal1", 1324.68, 153.96], ["TopMetal1", 1324.68, 229.56], ["TopMetal1", 1324.68, 305.16],
-  ["TopMetal1", 1324.68, 380.76], ["TopMetal1", 1324.68, 456.36], ["TopMetal1", 1324.68, 531.96], ["TopMetal1", 1324.68, 607.56], ["TopMetal1", 1400.28, 78.36],
-  ["TopMetal1", 1400.28, 153.96], ["TopMetal1", 1400.28, 229.56], ["TopMetal1", 1400.28, 305.16], ["TopMetal1", 1400.28, 380.76], ["TopMetal1", 1400.28, 456.36],
-  ["TopMetal1", 1400.28, 531.96], ["TopMetal1", 1400.28, 607.56], ["TopMetal1", 1475.88, 78.36], ["TopMetal1", 1475.88, 153.96], ["TopMetal1", 1475.88, 229.56],
-  ["TopMetal1", 1475.88, 305.16], ["TopMetal1", 1475.88, 380.76], ["TopMetal1", 1475.88, 456.36], ["TopMetal1", 1475.88, 531.96], ["TopMetal1", 1475.88, 607.56],
-  ["TopMetal1", 1551.48, 78.36], ["TopMetal1", 1551.48, 153.96], ["TopMetal1", 1551.48, 229.56], ["TopMetal1", 1551.48, 305.16], ["TopMetal1", 1551.48, 380.76],
-  ["TopMetal1", 1551.48, 456.36], ["TopMetal1", 1551.48, 531.96], ["TopMetal1", 1551.48, 607.56], ["TopMetal1", 1627.08, 78.36], ["TopMetal1", 1627.08, 153.96],
-  ["TopMetal1", 1627.08, 229.56], ["TopMetal1", 1627.08, 305.16], ["TopMetal1", 1627.08, 380.76], ["TopMetal1", 1627.08, 456.36], ["TopMetal1", 1627.08, 531.96],
-  ["TopMetal1", 1627.08, 607.56], ["TopMetal1", 1702.68, 78.36], ["TopMetal1", 1702.68, 153.96], ["TopMetal1", 1702.68, 229.56], ["TopMetal1", 1702.68, 305.16],
-  ["TopMetal1", 1702.68, 380.76], ["TopMetal1", 1702.68, 456.36], ["TopMetal1", 1702.68, 531.96], ["TopMetal1", 1702.68, 607.56], ["TopMetal1", 1778.28, 78.36],
-  ["TopMetal1", 1778.28, 153.96], ["TopMetal1", 1778.28, 229.56], ["TopMetal1", 1778.28, 305.16], ["TopMetal1", 1778.28, 380.76], ["TopMetal1", 1778.28, 456.36],
-  ["TopMetal1", 1778.28, 531.96], ["TopMetal1", 1778.28, 607.56], ["TopMetal1", 1853.88, 78.36], ["TopMetal1", 1853.88, 153.96], ["TopMetal1", 1853.88, 229.56],
-  ["TopMetal1", 1853.88, 305.16], ["TopMetal1", 1853.88, 380.76], ["TopMetal1", 1853.88, 456.36], ["TopMetal1", 1853.88, 531.96], ["TopMetal1", 1853.88, 607.56],
-  ["TopMetal1", 1929.48, 78.36], ["TopMetal1", 1929.48, 153.96], ["TopMetal1", 1929.48, 229.56], ["TopMetal1", 1929.48, 305.16], ["TopMetal1", 1929.48, 380.76],
-  ["TopMetal1", 1929.48, 456.36], ["TopMetal1", 1929.48, 531.96], ["TopMetal1", 1929.48, 607.56], ["TopMetal1", 2005.08, 78.36], ["TopMetal1", 2005.08, 153.96],
-  ["TopMetal1", 2005.08, 229.56], ["TopMetal1", 2005.08, 305.16], ["TopMetal1", 2005.08, 380.76], ["TopMetal1", 2005.08, 456.36], ["TopMetal1", 2005.08, 531.96],
-  ["TopMetal1", 2005.08, 607.56], ["TopMetal1", 2080.68, 78.36], ["TopMetal1", 2080.68, 153.96], ["TopMetal1", 2080.68, 229.56], ["TopMetal1", 2080.68, 305.16],
-  ["TopMetal1", 2080.68, 380.76], ["TopMetal1", 2080.68, 456.36], ["TopMetal1", 2080.68, 531.96], ["TopMetal1", 2080.68, 607.56], ["TopMetal1", 2156.28, 78.36],
-  ["TopMetal1", 2156.28, 153.96], ["TopMetal1", 2156.28, 229.56], ["TopMetal1", 2156.28, 305.16], ["TopMetal1", 2156.28, 380.76], ["TopMetal1", 2156.28, 456.36],
-  ["TopMetal1", 2156.28, 531.96], ["TopMetal1", 2156.28, 607.56], ["TopMetal1", 2231.88, 78.36], ["TopMetal1", 2231.88, 153.96], ["TopMetal1", 2231.88, 229.56],
-  ["TopMetal1", 2231.88, 305.16], ["TopMetal1", 2231.88, 380.76], ["TopMetal1", 2231.88, 456.36], ["TopMetal1", 2231.88, 531.96], ["TopMetal1", 2231.88, 607.56],
-  ["TopMetal1", 2307.48, 78.36], ["TopMetal1", 2307.48, 153.96], ["TopMetal1", 2307.48, 229.56], ["TopMetal1", 2307.48, 305.16], ["TopMetal1", 2307.48, 380.76],
-  ["TopMetal1", 2307.48, 456.36], ["TopMetal1", 2307.48, 531.96], ["TopMetal1", 2307.48, 607.56], ["TopMetal1", 2383.08, 78.36], ["TopMetal1", 2383.08, 153.96],
-  ["TopMetal1", 2383.08, 229.56], ["TopMetal1", 2383.08, 305.16], ["TopMetal1", 2383.08, 380.76], ["TopMetal1", 2383.08, 456.36], ["TopMetal1", 2383.08, 531.96],
-  ["TopMetal1", 2383.08, 607.56], ["TopMetal1", 2458.68, 78.36], ["TopMetal1", 2458.68, 153.96], ["TopMetal1", 2458.68, 229.56], ["TopMetal1", 2458.68, 305.16],
-  ["TopMetal1", 2458.68, 380.76], ["TopMetal1", 2458.68, 456.36], ["TopMetal1", 2458.68, 531.96], ["TopMetal1", 2458.68, 607.56], ["TopMetal1", 2534.28, 78.36],
-  ["TopMetal1", 2534.28, 153.96], ["TopMetal1", 2534.28, 229.56], ["TopMetal1", 2534.28, 305.16], ["TopMetal1", 2534.28, 380.76], ["TopMetal1", 2534.28, 456.36],
-  ["TopMetal1", 2534.28, 531.96], ["TopMetal1", 2534.28, 607.56], ["TopMetal1", 2609.88, 78.36], ["TopMetal1", 2609.88, 153.96], ["TopMetal1", 2609.88, 229.56],
-  ["TopMetal1", 2609.88, 305.16], ["TopMetal1", 2609.88, 380.76], ["TopMetal1", 2609.88, 456.36], ["TopMetal1", 2609.88, 531.96], ["TopMetal1", 2609.88, 607.56],
-  ["TopMetal1", 2685.48, 78.36], ["TopMetal1", 2685.48, 153.96], ["TopMetal1", 2685.48, 229.56], ["TopMetal1", 2685.48, 305.16], ["TopMetal1", 2685.48, 380.76],
-  ["TopMetal1", 2685.48, 456.36], ["TopMetal1", 2685.48, 531.96], ["TopMetal1", 2685.48, 607.56],
+  ["TopMetal1", 21.96, 78.36], ["TopMetal1", 21.96, 153.96], ["TopMetal1", 21.96, 229.56], ["TopMetal1", 21.96, 305.16], ["TopMetal1", 21.96, 380.76],
+  ["TopMetal1", 21.96, 456.36], ["TopMetal1", 21.96, 531.96], ["TopMetal1", 21.96, 607.56], ["TopMetal1", 97.56, 78.36], ["TopMetal1", 97.56, 153.96],
+  ["TopMetal1", 97.56, 229.56], ["TopMetal1", 97.56, 305.16], ["TopMetal1", 97.56, 380.76], ["TopMetal1", 97.56, 456.36], ["TopMetal1", 97.56, 531.96],
+  ["TopMetal1", 97.56, 607.56], ["TopMetal1", 173.16, 78.36], ["TopMetal1", 173.16, 153.96], ["TopMetal1", 173.16, 229.56], ["TopMetal1", 173.16, 305.16],
+  ["TopMetal1", 173.16, 380.76], ["TopMetal1", 173.16, 456.36], ["TopMetal1", 173.16, 531.96], ["TopMetal1", 173.16, 607.56], ["TopMetal1", 248.76, 78.36],
+  ["TopMetal1", 248.76, 153.96], ["TopMetal1", 248.76, 229.56], ["TopMetal1", 248.76, 305.16], ["TopMetal1", 248.76, 380.76], ["TopMetal1", 248.76, 456.36],
+  ["TopMetal1", 248.76, 531.96], ["TopMetal1", 248.76, 607.56], ["TopMetal1", 324.36, 78.36], ["TopMetal1", 324.36, 153.96], ["TopMetal1", 324.36, 229.56],
+  ["TopMetal1", 324.36, 305.16], ["TopMetal1", 324.36, 380.76], ["TopMetal1", 324.36, 456.36], ["TopMetal1", 324.36, 531.96], ["TopMetal1", 324.36, 607.56],
+  ["TopMetal1", 399.96, 78.36], ["TopMetal1", 399.96, 153.96], ["TopMetal1", 399.96, 229.56], ["TopMetal1", 399.96, 305.16], ["TopMetal1", 399.96, 380.76],
+  ["TopMetal1", 399.96, 456.36], ["TopMetal1", 399.96, 531.96], ["TopMetal1", 399.96, 607.56], ["TopMetal1", 475.56, 78.36], ["TopMetal1", 475.56, 153.96],
+  ["TopMetal1", 475.56, 229.56], ["TopMetal1", 475.56, 305.16], ["TopMetal1", 475.56, 380.76], ["TopMetal1", 475.56, 456.36], ["TopMetal1", 475.56, 531.96],
+  ["TopMetal1", 475.56, 607.56], ["TopMetal1", 551.16, 78.36], ["TopMetal1", 551.16, 153.96], ["TopMetal1", 551.16, 229.56], ["TopMetal1", 551.16, 305.16],
+  ["TopMetal1", 551.16, 380.76], ["TopMetal1", 551.16, 456.36], ["TopMetal1", 551.16, 531.96], ["TopMetal1", 551.16, 607.56], ["TopMetal1", 626.76, 78.36],
+  ["TopMetal1", 626.76, 153.96], ["TopMetal1", 626.76, 229.56], ["TopMetal1", 626.76, 305.16], ["TopMetal1", 626.76, 380.76], ["TopMetal1", 626.76, 456.36],
+  ["TopMetal1", 626.76, 531.96], ["TopMetal1", 626.76, 607.56], ["TopMetal1", 702.36, 78.36], ["TopMetal1", 702.36, 153.96], ["TopMetal1", 702.36, 229.56],
+  ["TopMetal1", 702.36, 305.16], ["TopMetal1", 702.36, 380.76], ["TopMetal1", 702.36, 456.36], ["TopMetal1", 702.36, 531.96], ["TopMetal1", 702.36, 607.56],
+  ["TopMetal1", 777.96, 78.36], ["TopMetal1", 777.96, 153.96], ["TopMetal1", 777.96, 229.56], ["TopMetal1", 777.96, 305.16], ["TopMetal1", 777.96, 380.76],
+  ["TopMetal1", 777.96, 456.36], ["TopMetal1", 777.96, 531.96], ["TopMetal1", 777.96, 607.56], ["TopMetal1", 853.56, 78.36], ["TopMetal1", 853.56, 153.96],
+  ["TopMetal1", 853.56, 229.56], ["TopMetal1", 853.56, 305.16], ["TopMetal1", 853.56, 380.76], ["TopMetal1", 853.56, 456.36], ["TopMetal1", 853.56, 531.96],
+  ["TopMetal1", 853.56, 607.56], ["TopMetal1", 929.16, 78.36], ["TopMetal1", 929.16, 153.96], ["TopMetal1", 929.16, 229.56], ["TopMetal1", 929.16, 305.16],
+  ["TopMetal1", 929.16, 380.76], ["TopMetal1", 929.16, 456.36], ["TopMetal1", 929.16, 531.96], ["TopMetal1", 929.16, 607.56], ["TopMetal1", 1004.76, 78.36],
+  ["TopMetal1", 1004.76, 153.96], ["TopMetal1", 1004.76, 229.56], ["TopMetal1", 1004.76, 305.16], ["TopMetal1", 1004.76, 380.76], ["TopMetal1", 1004.76, 456.36],
+  ["TopMetal1", 1004.76, 531.96], ["TopMetal1", 1004.76, 607.56], ["TopMetal1", 1080.36, 78.36], ["TopMetal1", 1080.36, 153.96], ["TopMetal1", 1080.36, 229.56],
+  ["TopMetal1", 1080.36, 305.16], ["TopMetal1", 1080.36, 380.76], ["TopMetal1", 1080.36, 456.36], ["TopMetal1", 1080.36, 531.96], ["TopMetal1", 1080.36, 607.56],
+  ["TopMetal1", 1155.96, 78.36], ["TopMetal1", 1155.96, 153.96], ["TopMetal1", 1155.96, 229.56], ["TopMetal1", 1155.96, 305.16], ["TopMetal1", 1155.96, 380.76],
+  ["TopMetal1", 1155.96, 456.36], ["TopMetal1", 1155.96, 531.96], ["TopMetal1", 1155.96, 607.56], ["TopMetal1", 1231.56, 78.36], ["TopMetal1", 1231.56, 153.96],
+  ["TopMetal1", 1231.56, 229.56], ["TopMetal1", 1231.56, 305.16], ["TopMetal1", 1231.56, 380.76], ["TopMetal1", 1231.56, 456.36], ["TopMetal1", 1231.56, 531.96],
+  ["TopMetal1", 1231.56, 607.56], ["TopMetal1", 1307.16, 78.36], ["TopMetal1", 1307.16, 153.96], ["TopMetal1", 1307.16, 229.56], ["TopMetal1", 1307.16, 305.16],
+  ["TopMetal1", 1307.16, 380.76], ["TopMetal1", 1307.16, 456.36], ["TopMetal1", 1307.16, 531.96], ["TopMetal1", 1307.16, 607.56], ["TopMetal1", 1382.76, 78.36],
+  ["TopMetal1", 1382.76, 153.96], ["TopMetal1", 1382.76, 229.56], ["TopMetal1", 1382.76, 305.16], ["TopMetal1", 1382.76, 380.76], ["TopMetal1", 1382.76, 456.36],
+  ["TopMetal1", 1382.76, 531.96], ["TopMetal1", 1382.76, 607.56], ["TopMetal1", 1458.36, 78.36], ["TopMetal1", 1458.36, 153.96], ["TopMetal1", 1458.36, 229.56],
+  ["TopMetal1", 1458.36, 305.16], ["TopMetal1", 1458.36, 380.76], ["TopMetal1", 1458.36, 456.36], ["TopMetal1", 1458.36, 531.96], ["TopMetal1", 1458.36, 607.56],
+  ["TopMetal1", 1533.96, 78.36], ["TopMetal1", 1533.96, 153.96], ["TopMetal1", 1533.96, 229.56], ["TopMetal1", 1533.96, 305.16], ["TopMetal1", 1533.96, 380.76],
+  ["TopMetal1", 1533.96, 456.36], ["TopMetal1", 1533.96, 531.96], ["TopMetal1", 1533.96, 607.56], ["TopMetal1", 1609.56, 78.36], ["TopMetal1", 1609.56, 153.96],
+  ["TopMetal1", 1609.56, 229.56], ["TopMetal1", 1609.56, 305.16], ["TopMetal1", 1609.56, 380.76], ["TopMetal1", 1609.56, 456.36], ["TopMetal1", 1609.56, 531.96],
+  ["TopMetal1", 1609.56, 607.56], ["TopMetal1", 1685.16, 78.36], ["TopMetal1", 1685.16, 153.96], ["TopMetal1", 1685.16, 229.56], ["TopMetal1", 1685.16, 305.16],
+  ["TopMetal1", 1685.16, 380.76], ["TopMetal1", 1685.16, 456.36], ["TopMetal1", 1685.16, 531.96], ["TopMetal1", 1685.16, 607.56], ["TopMetal1", 1760.76, 78.36],
+  ["TopMetal1", 1760.76, 153.96], ["TopMetal1", 1760.76, 229.56], ["TopMetal1", 1760.76, 305.16], ["TopMetal1", 1760.76, 380.76], ["TopMetal1", 1760.76, 456.36],
+  ["TopMetal1", 1760.76, 531.96], ["TopMetal1", 1760.76, 607.56], ["TopMetal1", 1836.36, 78.36], ["TopMetal1", 1836.36, 153.96], ["TopMetal1", 1836.36, 229.56],
+  ["TopMetal1", 1836.36, 305.16], ["TopMetal1", 1836.36, 380.76], ["TopMetal1", 1836.36, 456.36], ["TopMetal1", 1836.36, 531.96], ["TopMetal1", 1836.36, 607.56],
+  ["TopMetal1", 1911.96, 78.36], ["TopMetal1", 1911.96, 153.96], ["TopMetal1", 1911.96, 229.56], ["TopMetal1", 1911.96, 305.16], ["TopMetal1", 1911.96, 380.76],
+  ["TopMetal1", 1911.96, 456.36], ["TopMetal1", 1911.96, 531.96], ["TopMetal1", 1911.96, 607.56], ["TopMetal1", 1987.56, 78.36], ["TopMetal1", 1987.56, 153.96],
+  ["TopMetal1", 1987.56, 229.56], ["TopMetal1", 1987.56, 305.16], ["TopMetal1", 1987.56, 380.76], ["TopMetal1", 1987.56, 456.36], ["TopMetal1", 1987.56, 531.96],
+  ["TopMetal1", 1987.56, 607.56], ["TopMetal1", 2063.16, 78.36], ["TopMetal1", 2063.16, 153.96], ["TopMetal1", 2063.16, 229.56], ["TopMetal1", 2063.16, 305.16],
+  ["TopMetal1", 2063.16, 380.76], ["TopMetal1", 2063.16, 456.36], ["TopMetal1", 2063.16, 531.96], ["TopMetal1", 2063.16, 607.56], ["TopMetal1", 2138.76, 78.36],
+  ["TopMetal1", 2138.76, 153.96], ["TopMetal1", 2138.76, 229.56], ["TopMetal1", 2138.76, 305.16], ["TopMetal1", 2138.76, 380.76], ["TopMetal1", 2138.76, 456.36],
+  ["TopMetal1", 2138.76, 531.96], ["TopMetal1", 2138.76, 607.56], ["TopMetal1", 2214.36, 78.36], ["TopMetal1", 2214.36, 153.96], ["TopMetal1", 2214.36, 229.56],
+  ["TopMetal1", 2214.36, 305.16], ["TopMetal1", 2214.36, 380.76], ["TopMetal1", 2214.36, 456.36], ["TopMetal1", 2214.36, 531.96], ["TopMetal1", 2214.36, 607.56],
+  ["TopMetal1", 2289.96, 78.36], ["TopMetal1", 2289.96, 153.96], ["TopMetal1", 2289.96, 229.56], ["TopMetal1", 2289.96, 305.16], ["TopMetal1", 2289.96, 380.76],
+  ["TopMetal1", 2289.96, 456.36], ["TopMetal1", 2289.96, 531.96], ["TopMetal1", 2289.96, 607.56], ["TopMetal1", 2365.56, 78.36], ["TopMetal1", 2365.56, 153.96],
+  ["TopMetal1", 2365.56, 229.56], ["TopMetal1", 2365.56, 305.16], ["TopMetal1", 2365.56, 380.76], ["TopMetal1", 2365.56, 456.36], ["TopMetal1", 2365.56, 531.96],
+  ["TopMetal1", 2365.56, 607.56], ["TopMetal1", 2441.16, 78.36], ["TopMetal1", 2441.16, 153.96], ["TopMetal1", 2441.16, 229.56], ["TopMetal1", 2441.16, 305.16],
+  ["TopMetal1", 2441.16, 380.76], ["TopMetal1", 2441.16, 456.36], ["TopMetal1", 2441.16, 531.96], ["TopMetal1", 2441.16, 607.56], ["TopMetal1", 2516.76, 78.36],
+  ["TopMetal1", 2516.76, 153.96], ["TopMetal1", 2516.76, 229.56], ["TopMetal1", 2516.76, 305.16], ["TopMetal1", 2516.76, 380.76], ["TopMetal1", 2516.76, 456.36],
+  ["TopMetal1", 2516.76, 531.96], ["TopMetal1", 2516.76, 607.56],
 ]
 # END FEED POINTS
 
