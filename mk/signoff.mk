@@ -27,12 +27,12 @@ signoff: final-rpr_ringlet views-rpr_ringlet final-rpr_mac
 # main figures: whole runs of both levels with --record rewrite
 # runs/signoff.csv, which is then committed with the reason in its commit
 # message. Every other run, 'make signoff' among them, is judged against it.
-RECORD_OUT := $(BUILD)/record
-
+# The runs go where 'make signoff' puts them, because the top's levels check
+# reads the partition's verdict from there.
 .PHONY: signoff-record
 signoff-record: final-rpr_ringlet views-rpr_ringlet final-rpr_mac
-	signoff run signoff/rpr_ringlet.toml --out $(RECORD_OUT)/rpr_ringlet --record
-	signoff run signoff/rpr_mac.toml --out $(RECORD_OUT)/rpr_mac --record
+	signoff run signoff/rpr_ringlet.toml --out $(SIGNOFF_OUT)/rpr_ringlet --record
+	signoff run signoff/rpr_mac.toml --out $(SIGNOFF_OUT)/rpr_mac --record
 	@git diff --stat -- runs/signoff.csv
 	@echo "runs/signoff.csv rewritten: commit it with the change that moved the figures"
 
