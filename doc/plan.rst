@@ -2120,7 +2120,10 @@ buffer below it. The enable holds every condition that can change the bank:
 the load itself, synchronous clears, pointer clears by a link's ``clear``
 and the configuration reload after a domain reset. The hold multiplexers go,
 the asynchronous resets stay, and the test enable is ``scan_en``, so shift
-clocks every flop.
+clocks every flop. Each gate is also open while the reset of its flops is
+low: a simulator applies an asynchronous reset only on an event, and a reset
+that is low from power-up has none, so the flops take it at a clock edge.
+Gates of flops without a reset, and the clock-stop gates, are not.
 
 The banks, by unit, with the duty and saving from the breakdown (saving at
 the highest duty, less the gates, counting register clock pins only):

@@ -99,6 +99,7 @@ module async_fifo #(
       clock_gate u_gate (
         .clk         (wr_clk),
         .enable      (write),
+        .rst_n       (1'b1),
         .test_enable (scan_en),
         .gated_clk   (storage_clk)
       );

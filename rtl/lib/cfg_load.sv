@@ -69,6 +69,7 @@ module cfg_load #(
       clock_gate u_gate (
         .clk         (ring_clk),
         .enable      (start),
+        .rst_n       (ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (hold_clk)
       );
@@ -146,6 +147,7 @@ module cfg_load #(
       clock_gate u_gate (
         .clk         (dom_clk),
         .enable      (take),
+        .rst_n       (dom_rst_n),
         .test_enable (scan_en),
         .gated_clk   (cfg_clk)
       );

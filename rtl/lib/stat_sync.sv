@@ -52,6 +52,7 @@ module stat_sync #(
     clock_gate u_gate (
       .clk         (ring_clk),
       .enable      (keep),
+      .rst_n       (ring_rst_n),
       .test_enable (scan_en),
       .gated_clk   (kept_clk)
     );
@@ -93,6 +94,7 @@ module stat_sync #(
     clock_gate u_gate (
       .clk         (dom_clk),
       .enable      (hold),
+      .rst_n       (1'b1),
       .test_enable (scan_en),
       .gated_clk   (held_clk)
     );

@@ -214,6 +214,7 @@ module mac_add_buf
       clock_gate u_gate (
         .clk         (clk),
         .enable      (!in_service),
+        .rst_n       (rst_n),
         .test_enable (scan_en),
         .gated_clk   (start_clk)
       );
@@ -430,6 +431,7 @@ module mac_add_buf
       clock_gate u_gate (
         .clk         (clk),
         .enable      (wr_ptr_load),
+        .rst_n       (rst_n),
         .test_enable (scan_en),
         .gated_clk   (wr_ptr_clk)
       );
@@ -451,6 +453,7 @@ module mac_add_buf
     clock_gate u_gate (
       .clk         (clk),
       .enable      (data_taken && head_first),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (frame_head_clk[s])
     );
@@ -487,6 +490,7 @@ module mac_add_buf
     clock_gate u_gate (
       .clk         (clk),
       .enable      (data_taken),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (frame_bytes_clk)
     );
@@ -510,6 +514,7 @@ module mac_add_buf
     clock_gate u_gate (
       .clk         (clk),
       .enable      (data_taken && head_last),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (length_clk[s])
     );
@@ -670,6 +675,7 @@ module mac_add_buf
   clock_gate u_gate_hold_region (
     .clk         (clk),
     .enable      (hold_take),
+    .rst_n       (rst_n),
     .test_enable (scan_en),
     .gated_clk   (hold_region_clk)
   );
@@ -677,6 +683,7 @@ module mac_add_buf
   clock_gate u_gate_hold_end (
     .clk         (clk),
     .enable      (hold_take),
+    .rst_n       (rst_n),
     .test_enable (scan_en),
     .gated_clk   (hold_end_clk)
   );
@@ -684,6 +691,7 @@ module mac_add_buf
   clock_gate u_gate_hold_lane (
     .clk         (clk),
     .enable      (lane_load),
+    .rst_n       (rst_n),
     .test_enable (scan_en),
     .gated_clk   (hold_lane_clk)
   );
@@ -770,6 +778,7 @@ module mac_add_buf
   clock_gate u_gate_ctx_state (
     .clk         (clk),
     .enable      (ctx_state_load),
+    .rst_n       (rst_n),
     .test_enable (scan_en),
     .gated_clk   (ctx_state_clk)
   );
@@ -890,6 +899,7 @@ module mac_add_buf
       clock_gate u_gate_rd_ptr (
         .clk         (clk),
         .enable      (rd_ptr_load),
+        .rst_n       (rst_n),
         .test_enable (scan_en),
         .gated_clk   (rd_ptr_clk)
       );
@@ -897,6 +907,7 @@ module mac_add_buf
       clock_gate u_gate_read_left (
         .clk         (clk),
         .enable      (read_left_load),
+        .rst_n       (rst_n),
         .test_enable (scan_en),
         .gated_clk   (read_left_clk)
       );
@@ -925,6 +936,7 @@ module mac_add_buf
       clock_gate u_gate (
         .clk         (clk),
         .enable      (desc_load),
+        .rst_n       (rst_n),
         .test_enable (scan_en),
         .gated_clk   (desc_clk[s])
       );
@@ -954,6 +966,7 @@ module mac_add_buf
     clock_gate u_gate_queued (
       .clk         (clk),
       .enable      (count_load),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (queued_clk)
     );
@@ -998,6 +1011,7 @@ module mac_add_buf
     clock_gate u_gate_stored (
       .clk         (clk),
       .enable      (count_load),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (stored_clk[s])
     );
@@ -1005,6 +1019,7 @@ module mac_add_buf
     clock_gate u_gate_discards (
       .clk         (clk),
       .enable      (discards_load),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (discards_clk[s])
     );

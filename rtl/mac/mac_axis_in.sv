@@ -142,6 +142,7 @@ module mac_axis_in
   clock_gate u_gate_in_keep (
     .clk         (clk),
     .enable      (s_axis_tkeep != in_keep_q),
+    .rst_n       (rst_n),
     .test_enable (scan_en),
     .gated_clk   (in_keep_clk)
   );
@@ -250,6 +251,7 @@ module mac_axis_in
     clock_gate u_gate (
       .clk         (clk),
       .enable      (in_valid_q && first),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (reserved_clk[s])
     );
@@ -292,6 +294,7 @@ module mac_axis_in
     clock_gate u_gate_bytes (
       .clk         (clk),
       .enable      (in_valid_q),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (bytes_clk)
     );
@@ -299,6 +302,7 @@ module mac_axis_in
     clock_gate u_gate_unused (
       .clk         (clk),
       .enable      (in_valid_q),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (unused_clk)
     );
@@ -370,6 +374,7 @@ module mac_axis_in
         clock_gate u_gate (
           .clk         (clk),
           .enable      (!in_service[n]),
+          .rst_n       (rst_n),
           .test_enable (scan_en),
           .gated_clk   (max_bytes_clk)
         );
@@ -423,6 +428,7 @@ module mac_axis_in
     clock_gate u_gate (
       .clk         (clk),
       .enable      (write),
+      .rst_n       (1'b1),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

@@ -68,6 +68,7 @@ module mac_axis_out (
     clock_gate u_gate (
       .clk         (clk),
       .enable      (write),
+      .rst_n       (1'b1),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

@@ -254,8 +254,8 @@ module mac_clkrst (
 
     sync_bit u_sync_ready (.clk(core_clk), .rst_n(core_rst_n), .async_in(tx_ready_q), .sync_out(tx_ready_sync));
 
-    clock_gate u_core_gate (.clk(core_clk), .enable(core_gate_q), .test_enable(test_mode), .gated_clk(part_core_clk[n]));
-    clock_gate u_tx_gate   (.clk(tx_clk),   .enable(tx_gate_en),  .test_enable(test_mode), .gated_clk(part_tx_clk[n]));
+    clock_gate u_core_gate (.clk(core_clk), .enable(core_gate_q), .rst_n(1'b1), .test_enable(test_mode), .gated_clk(part_core_clk[n]));
+    clock_gate u_tx_gate   (.clk(tx_clk),   .enable(tx_gate_en),  .rst_n(1'b1), .test_enable(test_mode), .gated_clk(part_tx_clk[n]));
 
     // OUTPUTS
     // In test mode every request follows por_n, so scan controls the partition resets.

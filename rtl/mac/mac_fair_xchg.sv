@@ -60,6 +60,7 @@ module mac_fair_xchg (
       clock_gate u_gate_adv_rate (
         .clk         (clk),
         .enable      (adv_rate_enable),
+        .rst_n       (1'b1),
         .test_enable (scan_en),
         .gated_clk   (adv_rate_clk)
       );
@@ -67,6 +68,7 @@ module mac_fair_xchg (
       clock_gate u_gate_rcv_rate (
         .clk         (clk),
         .enable      (rcv_rate_enable),
+        .rst_n       (1'b1),
         .test_enable (scan_en),
         .gated_clk   (rcv_rate_clk)
       );
@@ -114,6 +116,7 @@ module mac_fair_xchg (
       clock_gate u_gate_peer_adv_rate (
         .clk         (clk),
         .enable      (peer_adv_rate_enable),
+        .rst_n       (1'b1),
         .test_enable (scan_en),
         .gated_clk   (peer_adv_rate_clk)
       );
@@ -121,6 +124,7 @@ module mac_fair_xchg (
       clock_gate u_gate_peer_rcv_rate (
         .clk         (clk),
         .enable      (peer_rcv_rate_enable),
+        .rst_n       (1'b1),
         .test_enable (scan_en),
         .gated_clk   (peer_rcv_rate_clk)
       );

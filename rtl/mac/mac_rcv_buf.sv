@@ -345,6 +345,7 @@ module mac_rcv_buf (
       clock_gate u_gate (
         .clk         (clk),
         .enable      (wr_enable),
+        .rst_n       (rst_n),
         .test_enable (scan_en),
         .gated_clk   (wr_clk)
       );
@@ -370,6 +371,7 @@ module mac_rcv_buf (
       clock_gate u_gate (
         .clk         (clk),
         .enable      (head_enable),
+        .rst_n       (rst_n),
         .test_enable (scan_en),
         .gated_clk   (head_clk)
       );
@@ -393,6 +395,7 @@ module mac_rcv_buf (
       clock_gate u_gate (
         .clk         (clk),
         .enable      (lp_grant[n]),
+        .rst_n       (rst_n),
         .test_enable (scan_en),
         .gated_clk   (commit_clk)
       );
@@ -416,6 +419,7 @@ module mac_rcv_buf (
       clock_gate u_gate (
         .clk         (clk),
         .enable      (take),
+        .rst_n       (rst_n),
         .test_enable (scan_en),
         .gated_clk   (bytes_clk)
       );
@@ -438,6 +442,7 @@ module mac_rcv_buf (
     clock_gate u_gate_dp_addr (
       .clk         (clk),
       .enable      (dp_addr_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (dp_addr_clk)
     );
@@ -453,6 +458,7 @@ module mac_rcv_buf (
     clock_gate u_gate_dp_next_addr (
       .clk         (clk),
       .enable      (store_next),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (dp_next_addr_clk)
     );
@@ -471,6 +477,7 @@ module mac_rcv_buf (
       clock_gate u_gate (
         .clk         (clk),
         .enable      (store_next),
+        .rst_n       (1'b1),
         .test_enable (scan_en),
         .gated_clk   (dp_next_data_clk)
       );
@@ -484,6 +491,7 @@ module mac_rcv_buf (
     clock_gate u_gate_lp_addr (
       .clk         (clk),
       .enable      (frame_end),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (lp_addr_clk)
     );
@@ -505,6 +513,7 @@ module mac_rcv_buf (
       clock_gate u_gate (
         .clk         (clk),
         .enable      (frame_end),
+        .rst_n       (rst_n),
         .test_enable (scan_en),
         .gated_clk   (lp_length_clk)
       );
@@ -527,6 +536,7 @@ module mac_rcv_buf (
       clock_gate u_gate (
         .clk         (clk),
         .enable      (frame_end),
+        .rst_n       (rst_n),
         .test_enable (scan_en),
         .gated_clk   (lp_end_clk)
       );
@@ -550,6 +560,7 @@ module mac_rcv_buf (
       clock_gate u_gate (
         .clk         (clk),
         .enable      (drops_enable),
+        .rst_n       (rst_n),
         .test_enable (scan_en),
         .gated_clk   (drops_clk)
       );
@@ -607,6 +618,7 @@ module mac_rcv_buf (
       clock_gate u_gate (
         .clk         (clk),
         .enable      (rd_enable),
+        .rst_n       (rst_n),
         .test_enable (scan_en),
         .gated_clk   (rd_clk)
       );
@@ -678,6 +690,7 @@ module mac_rcv_buf (
       clock_gate u_gate (
         .clk         (clk),
         .enable      (left_enable),
+        .rst_n       (rst_n),
         .test_enable (scan_en),
         .gated_clk   (left_clk)
       );
@@ -698,6 +711,7 @@ module mac_rcv_buf (
   clock_gate u_gate_beat_keep (
     .clk         (clk),
     .enable      (beat_keep_enable),
+    .rst_n       (rst_n),
     .test_enable (scan_en),
     .gated_clk   (beat_keep_clk)
   );

@@ -231,6 +231,7 @@ module mac_regs
   clock_gate u_gate_addr (
     .clk         (ring_clk),
     .enable      (head_load),
+    .rst_n       (ring_rst_n),
     .test_enable (scan_en),
     .gated_clk   (addr_clk)
   );
@@ -247,6 +248,7 @@ module mac_regs
     clock_gate u_gate (
       .clk         (ring_clk),
       .enable      (bytes_load),
+      .rst_n       (ring_rst_n),
       .test_enable (scan_en),
       .gated_clk   (wbytes_clk[slice])
     );
@@ -291,6 +293,7 @@ module mac_regs
     clock_gate u_gate (
       .clk         (ring_clk),
       .enable      (read_load),
+      .rst_n       (ring_rst_n),
       .test_enable (scan_en),
       .gated_clk   (read_clk[slice])
     );
@@ -352,14 +355,11 @@ module mac_regs
     end
   end
 
-  // Gated registers, each clocked by a write to its own address. Gates of
-  // registers with a reset value other than zero are also open while
-  // ring_rst_n is low, because a reset that is low from power-up has no
-  // falling edge in simulation.
+  // Gated registers, each clocked by a write to its own address.
   assign soft_write   = write_commit && (addr_q == ADDR_SOFT_RESET);
-  assign max_ab_write = (write_commit && (addr_q == ADDR_MAX_LEN_AB)) || !ring_rst_n;
-  assign max_c_write  = (write_commit && (addr_q == ADDR_MAX_LEN_C)) || !ring_rst_n;
-  assign max_a1_write = (write_commit && (addr_q == ADDR_MAX_LEN_A1)) || !ring_rst_n;
+  assign max_ab_write = write_commit && (addr_q == ADDR_MAX_LEN_AB);
+  assign max_c_write  = write_commit && (addr_q == ADDR_MAX_LEN_C);
+  assign max_a1_write = write_commit && (addr_q == ADDR_MAX_LEN_A1);
 
   for (genvar slice = 0; slice < 2; slice++) begin : g_soft
     localparam int LOW  = slice * 12 / 2;
@@ -370,6 +370,7 @@ module mac_regs
     clock_gate u_gate (
       .clk         (ring_clk),
       .enable      (soft_write),
+      .rst_n       (ring_rst_n),
       .test_enable (scan_en),
       .gated_clk   (soft_clk)
     );
@@ -392,6 +393,7 @@ module mac_regs
     clock_gate u_gate (
       .clk         (ring_clk),
       .enable      (max_ab_write),
+      .rst_n       (ring_rst_n),
       .test_enable (scan_en),
       .gated_clk   (max_a0_clk)
     );
@@ -414,6 +416,7 @@ module mac_regs
     clock_gate u_gate (
       .clk         (ring_clk),
       .enable      (max_ab_write),
+      .rst_n       (ring_rst_n),
       .test_enable (scan_en),
       .gated_clk   (max_b_clk)
     );
@@ -436,6 +439,7 @@ module mac_regs
     clock_gate u_gate (
       .clk         (ring_clk),
       .enable      (max_c_write),
+      .rst_n       (ring_rst_n),
       .test_enable (scan_en),
       .gated_clk   (max_c_clk)
     );
@@ -458,6 +462,7 @@ module mac_regs
     clock_gate u_gate (
       .clk         (ring_clk),
       .enable      (max_a1_write),
+      .rst_n       (ring_rst_n),
       .test_enable (scan_en),
       .gated_clk   (max_a1_clk)
     );
@@ -475,7 +480,7 @@ module mac_regs
   for (genvar index = 0; index < 4; index++) begin : g_region
     logic write;
 
-    assign write = (write_commit && (addr_q == ADDR_REGION + 8'(index))) || !ring_rst_n;
+    assign write = write_commit && (addr_q == ADDR_REGION + 8'(index));
 
     for (genvar slice = 0; slice < 2; slice++) begin : g_slice
       localparam int LOW  = slice * 9 / 2;
@@ -488,6 +493,7 @@ module mac_regs
       clock_gate u_gate_region_a0 (
         .clk         (ring_clk),
         .enable      (write),
+        .rst_n       (ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (region_a0_clk)
       );
@@ -503,6 +509,7 @@ module mac_regs
       clock_gate u_gate_region_a1 (
         .clk         (ring_clk),
         .enable      (write),
+        .rst_n       (ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (region_a1_clk)
       );
@@ -518,6 +525,7 @@ module mac_regs
       clock_gate u_gate_region_b (
         .clk         (ring_clk),
         .enable      (write),
+        .rst_n       (ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (region_b_clk)
       );

@@ -111,6 +111,7 @@ module mac_ring_master
     clock_gate u_gate (
       .clk         (clk),
       .enable      (host_valid_q),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (host_bytes_clk)
     );
@@ -158,6 +159,7 @@ module mac_ring_master
       clock_gate u_gate (
         .clk         (clk),
         .enable      (cmd_load[entry]),
+        .rst_n       (1'b1),
         .test_enable (scan_en),
         .gated_clk   (cmd_clk)
       );
@@ -320,6 +322,7 @@ module mac_ring_master
       clock_gate u_gate (
         .clk         (clk),
         .enable      (write),
+        .rst_n       (1'b1),
         .test_enable (scan_en),
         .gated_clk   (resp_fifo_clk)
       );
@@ -365,6 +368,7 @@ module mac_ring_master
     clock_gate u_gate (
       .clk         (clk),
       .enable      (out_load),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (out_packet_clk)
     );

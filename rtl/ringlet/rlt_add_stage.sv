@@ -184,6 +184,7 @@ module rlt_add_stage
         clock_gate u_gate (
           .clk         (tx_clk),
           .enable      (slot_enable[slot]),
+          .rst_n       (1'b1),
           .test_enable (scan_en),
           .gated_clk   (slot_clk)
         );
@@ -206,6 +207,7 @@ module rlt_add_stage
       clock_gate u_gate (
         .clk         (tx_clk),
         .enable      (line_enable),
+        .rst_n       (tx_rst_n),
         .test_enable (scan_en),
         .gated_clk   (line_clk[slice])
       );
@@ -238,6 +240,7 @@ module rlt_add_stage
       clock_gate u_gate (
         .clk         (tx_clk),
         .enable      (descriptor_enable),
+        .rst_n       (tx_rst_n),
         .test_enable (scan_en),
         .gated_clk   (descriptor_clk[slice])
       );
@@ -303,6 +306,7 @@ module rlt_add_stage
     clock_gate u_gate_freed (
       .clk         (tx_clk),
       .enable      (freed_enable),
+      .rst_n       (tx_rst_n),
       .test_enable (scan_en),
       .gated_clk   (freed_clk)
     );
@@ -377,6 +381,7 @@ module rlt_add_stage
     clock_gate u_gate_grant (
       .clk         (core_clk),
       .enable      (grant_enable),
+      .rst_n       (core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (grant_clk)
     );
@@ -396,6 +401,7 @@ module rlt_add_stage
     clock_gate u_gate_owed (
       .clk         (core_clk),
       .enable      (owed_enable),
+      .rst_n       (core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (owed_clk)
     );

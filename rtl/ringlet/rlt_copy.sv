@@ -98,6 +98,7 @@ module rlt_copy
       clock_gate u_gate (
         .clk         (core_clk),
         .enable      (head_enable),
+        .rst_n       (1'b1),
         .test_enable (scan_en),
         .gated_clk   (head_clk)
       );
@@ -216,6 +217,7 @@ module rlt_copy
     clock_gate u_gate (
       .clk         (core_clk),
       .enable      (rcv_data_enable),
+      .rst_n       (core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (rcv_data_clk[slice])
     );
@@ -244,6 +246,7 @@ module rlt_copy
     clock_gate u_gate (
       .clk         (core_clk),
       .enable      (copy_end),
+      .rst_n       (core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (stat_clk[slice])
     );

@@ -65,6 +65,7 @@ module rlt_fair_cross (
     clock_gate u_gate (
       .clk         (core_clk),
       .enable      (adv_out_valid),
+      .rst_n       (core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (fair_adv_rate_clk)
     );

@@ -234,6 +234,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (age_period_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (age_period_clk)
     );
@@ -253,6 +254,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (age_last_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (age_last_clk)
     );
@@ -272,6 +274,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (advert_last_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (advert_last_clk)
     );
@@ -332,6 +335,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (add_count_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (add_count_clk)
     );
@@ -351,6 +355,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (age_tick),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (sample_clk)
     );
@@ -370,6 +375,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (age_tick),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (forward_sample_clk)
     );
@@ -413,6 +419,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (remainder_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (remainder_clk)
     );
@@ -438,6 +445,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (divide_step),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (quotient_clk)
     );
@@ -460,6 +468,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (add_fraction_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (add_fraction_clk)
     );
@@ -479,6 +488,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (forward_fraction_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (forward_fraction_clk)
     );
@@ -513,6 +523,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (unreserved_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (unreserved_clk)
     );
@@ -626,6 +637,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (operand_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (operand_a_clk)
     );
@@ -648,6 +660,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (operand_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (operand_b_clk)
     );
@@ -683,6 +696,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (low_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (low_clk[slice])
     );
@@ -936,6 +950,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (add_rate_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (add_rate_clk)
     );
@@ -958,6 +973,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (forward_rate_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (forward_rate_clk)
     );
@@ -980,6 +996,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (lp_add_rate_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (lp_add_rate_clk)
     );
@@ -1025,6 +1042,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (work_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (work_clk)
     );
@@ -1056,6 +1074,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (fair_rate_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (fair_rate_clk)
     );
@@ -1078,6 +1097,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (ramp_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (ramp_shifted_clk)
     );
@@ -1106,6 +1126,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (multiply_step),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (multiplier_clk)
     );
@@ -1125,6 +1146,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (multiply_step),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (product_clk)
     );
@@ -1144,6 +1166,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (limit_step),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (count_limit_clk)
     );
@@ -1180,6 +1203,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (adv_rate_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (adv_rate_clk)
     );
@@ -1205,6 +1229,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (allowed_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (allowed_clk)
     );
@@ -1239,6 +1264,7 @@ module rlt_fairness #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (limit_count_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (limit_count_clk)
     );

@@ -207,6 +207,7 @@ module rlt_ptq
     clock_gate u_gate (
       .clk         (clk),
       .enable      (fetch),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (read_clk)
     );
@@ -233,6 +234,7 @@ module rlt_ptq
     clock_gate u_gate (
       .clk         (clk),
       .enable      (words_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (words_left_clk)
     );
@@ -256,6 +258,7 @@ module rlt_ptq
     clock_gate u_gate (
       .clk         (clk),
       .enable      (length_arrives),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (length_clk)
     );
@@ -281,6 +284,7 @@ module rlt_ptq
       clock_gate u_gate (
         .clk         (clk),
         .enable      (write),
+        .rst_n       (1'b1),
         .test_enable (scan_en),
         .gated_clk   (buffer_clk)
       );
@@ -453,6 +457,7 @@ module rlt_ptq
     clock_gate u_gate (
       .clk         (clk),
       .enable      (write_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (write_clk)
     );
@@ -475,6 +480,7 @@ module rlt_ptq
     clock_gate u_gate (
       .clk         (clk),
       .enable      (frame_start),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (start_clk)
     );
@@ -499,6 +505,7 @@ module rlt_ptq
     clock_gate u_gate (
       .clk         (clk),
       .enable      (bytes_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (bytes_clk[slice])
     );
@@ -535,6 +542,7 @@ module rlt_ptq
     clock_gate u_gate (
       .clk         (clk),
       .enable      (frames_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (frames_clk)
     );

@@ -413,6 +413,7 @@ module rlt_ring_node
   clock_gate u_gate_address (
     .clk         (ring_clk),
     .enable      (address_load),
+    .rst_n       (ring_rst_n),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
@@ -432,10 +433,6 @@ module rlt_ring_node
   // Each writable register has its own gates, opened by a write to its
   // address. The load pulses follow the write by one clock, so each cfg_load
   // takes the new value.
-  //
-  // The tx_reg_q gates are also open while ring_rst_n is low. A reset that is
-  // low from power-up has no falling edge in simulation, and most of these
-  // reset values are not zero.
   always_comb begin
     rx_write.station = {write_data[15:0], write_data};
 
@@ -477,6 +474,7 @@ module rlt_ring_node
       clock_gate u_gate (
         .clk         (ring_clk),
         .enable      (write),
+        .rst_n       (ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (rx_reg_clk)
       );
@@ -498,7 +496,7 @@ module rlt_ring_node
 
     logic write;
 
-    assign write = (write_now && (address_q == TX_ADDR[group])) || !ring_rst_n;
+    assign write = write_now && (address_q == TX_ADDR[group]);
 
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
       localparam int LOW  = GROUP_LOW + slice * GROUP_WIDTH / SLICES;
@@ -509,6 +507,7 @@ module rlt_ring_node
       clock_gate u_gate (
         .clk         (ring_clk),
         .enable      (write),
+        .rst_n       (ring_rst_n),
         .test_enable (scan_en),
         .gated_clk   (tx_reg_clk)
       );

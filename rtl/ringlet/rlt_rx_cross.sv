@@ -243,6 +243,7 @@ module rlt_rx_cross (
     clock_gate u_gate (
       .clk         (core_clk),
       .enable      (fair_rd_valid),
+      .rst_n       (core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (fair_rcv_rate_clk)
     );

@@ -293,6 +293,7 @@ module rlt_rx_parse
     clock_gate u_gate (
       .clk         (rx_clk),
       .enable      (hec_enable),
+      .rst_n       (rx_rst_n),
       .test_enable (scan_en),
       .gated_clk   (hec_clk)
     );
@@ -312,6 +313,7 @@ module rlt_rx_parse
     clock_gate u_gate (
       .clk         (rx_clk),
       .enable      (hec_enable),
+      .rst_n       (rx_rst_n),
       .test_enable (scan_en),
       .gated_clk   (new_hec_clk)
     );
@@ -330,6 +332,7 @@ module rlt_rx_parse
   clock_gate u_gate_hec_high (
     .clk         (rx_clk),
     .enable      (hec_high_enable),
+    .rst_n       (rx_rst_n),
     .test_enable (scan_en),
     .gated_clk   (hec_high_clk)
   );
@@ -350,6 +353,7 @@ module rlt_rx_parse
   clock_gate u_gate_rate_high (
     .clk         (rx_clk),
     .enable      (rate_high_enable),
+    .rst_n       (rx_rst_n),
     .test_enable (scan_en),
     .gated_clk   (rate_high_clk)
   );
@@ -368,6 +372,7 @@ module rlt_rx_parse
     clock_gate u_gate (
       .clk         (rx_clk),
       .enable      (rate_enable),
+      .rst_n       (rx_rst_n),
       .test_enable (scan_en),
       .gated_clk   (rate_clk)
     );
@@ -421,6 +426,7 @@ module rlt_rx_parse
     clock_gate u_gate (
       .clk         (rx_clk),
       .enable      (fair_load),
+      .rst_n       (rx_rst_n),
       .test_enable (scan_en),
       .gated_clk   (fair_rate_clk)
     );
@@ -455,6 +461,7 @@ module rlt_rx_parse
       clock_gate u_gate (
         .clk         (rx_clk),
         .enable      (stat_enable[counter]),
+        .rst_n       (rx_rst_n),
         .test_enable (scan_en),
         .gated_clk   (stat_clk)
       );

@@ -69,6 +69,7 @@ module rlt_shaper #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (earning_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (committed_clk)
     );
@@ -91,6 +92,7 @@ module rlt_shaper #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (earning_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (earn_clk)
     );

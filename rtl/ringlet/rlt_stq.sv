@@ -196,6 +196,7 @@ module rlt_stq
     clock_gate u_gate (
       .clk         (clk),
       .enable      (fetch),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (read_clk)
     );
@@ -219,6 +220,7 @@ module rlt_stq
     clock_gate u_gate (
       .clk         (clk),
       .enable      (length_arrives),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (length_clk)
     );
@@ -246,6 +248,7 @@ module rlt_stq
       clock_gate u_gate (
         .clk         (clk),
         .enable      (write),
+        .rst_n       (1'b1),
         .test_enable (scan_en),
         .gated_clk   (buffer_clk)
       );
@@ -298,6 +301,7 @@ module rlt_stq
     clock_gate u_gate (
       .clk         (clk),
       .enable      (stored_take),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (line_clk[slice])
     );
@@ -368,6 +372,7 @@ module rlt_stq
       clock_gate u_gate (
         .clk         (clk),
         .enable      (write),
+        .rst_n       (1'b1),
         .test_enable (scan_en),
         .gated_clk   (pack_clk)
       );
@@ -450,6 +455,7 @@ module rlt_stq
     clock_gate u_gate (
       .clk         (clk),
       .enable      (write_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (write_clk)
     );
@@ -472,6 +478,7 @@ module rlt_stq
     clock_gate u_gate (
       .clk         (clk),
       .enable      (frame_start),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (start_clk)
     );
@@ -498,6 +505,7 @@ module rlt_stq
     clock_gate u_gate (
       .clk         (clk),
       .enable      (bytes_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (bytes_clk)
     );
@@ -524,6 +532,7 @@ module rlt_stq
     clock_gate u_gate (
       .clk         (clk),
       .enable      (frames_enable),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (frames_clk)
     );

@@ -347,6 +347,7 @@ module rlt_tx
     clock_gate u_gate (
       .clk         (tx_clk),
       .enable      (stat_enable[0]),
+      .rst_n       (tx_rst_n),
       .test_enable (scan_en),
       .gated_clk   (stat_clk)
     );
@@ -368,6 +369,7 @@ module rlt_tx
     clock_gate u_gate (
       .clk         (tx_clk),
       .enable      (stat_enable[1]),
+      .rst_n       (tx_rst_n),
       .test_enable (scan_en),
       .gated_clk   (stat_clk)
     );
@@ -389,6 +391,7 @@ module rlt_tx
     clock_gate u_gate (
       .clk         (tx_clk),
       .enable      (stat_enable[2]),
+      .rst_n       (tx_rst_n),
       .test_enable (scan_en),
       .gated_clk   (stat_clk)
     );
@@ -410,6 +413,7 @@ module rlt_tx
     clock_gate u_gate (
       .clk         (tx_clk),
       .enable      (stat_enable[3]),
+      .rst_n       (tx_rst_n),
       .test_enable (scan_en),
       .gated_clk   (stat_clk)
     );

@@ -34,6 +34,7 @@ module rlt_tx_if
   clock_gate u_forward (
     .clk         (clk),
     .enable      (1'b1),
+    .rst_n       (1'b1),
     .test_enable (test_mode),
     .gated_clk   (tx_clk_fwd)
   );

@@ -158,6 +158,7 @@ module rlt_tx_intake
       clock_gate u_gate (
         .clk         (clk),
         .enable      (write),
+        .rst_n       (1'b1),
         .test_enable (scan_en),
         .gated_clk   (hold_clk)
       );

@@ -425,6 +425,7 @@ module rlt_tx_sel
     clock_gate u_gate (
       .clk         (clk),
       .enable      (fair_load),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (fair_rate_clk)
     );
@@ -447,6 +448,7 @@ module rlt_tx_sel
     clock_gate u_gate (
       .clk         (clk),
       .enable      (frame_end),
+      .rst_n       (rst_n),
       .test_enable (scan_en),
       .gated_clk   (frames_clk)
     );
