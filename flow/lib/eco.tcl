@@ -4,7 +4,7 @@
 # limits, and setup or hold short of the margins below. Only the nets of
 # cells that the repair adds, resizes or moves lose their wires, and the
 # router mends those alone.
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_routed $tech_lef $platform/IHP_rcx_patterns.rules
 puts [format "eco: routed setup %.3f ns, hold %.3f ns, margins %.3f and %.3f ns" \
   [sta::worst_slack -max] [sta::worst_slack -min] $eco_setup_margin $eco_hold_margin]
 
@@ -51,6 +51,9 @@ set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $eco_hold_margin
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+# Timing repair remaps and rebuffers without regard to load or slew, and
+# its new cells can drive long wires: the limits are mended once more.
+repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 detailed_placement
 check_placement
 

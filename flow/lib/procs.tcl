@@ -262,3 +262,47 @@ proc check_pins_placed {} {
     error "[llength $loose] ports have no pin group: [lrange $loose 0 9]"
   }
 }
+
+# EXTRACTION
+# The platform's estimate settings give each cut layer a resistance of its
+# own (2 ohm for Via1 to Via4, a tenth of the kit's), and the database keeps
+# it from stage to stage. Routed wires are extracted with the cut
+# resistances of the technology LEF, so that long nets with many vias are
+# timed and repaired at their real slew.
+proc lef_cut_resistances {lef} {
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set found {}
+  set layer ""
+  set cut 0
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$cut && $layer ne "" && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set found $layer $ohms
+    }
+  }
+  if {[dict size $found] == 0} {
+    error "$lef gives no cut layer a resistance"
+  }
+  return $found
+}
+
+proc extract_routed {tech_lef rules} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} [lef_cut_resistances $tech_lef] {
+    set cut [$tech findLayer $layer]
+    if {$cut eq "NULL"} {
+      error "cut layer $layer of $tech_lef is not in the database"
+    }
+    $cut setResistance $ohms
+  }
+  extract_parasitics -for_timing -ext_model_file $rules
+}

@@ -24,7 +24,7 @@ read_sdc $build/views/$block.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {$stage in {route eco final}} {
-  extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+  extract_routed $tech_lef $platform/IHP_rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

@@ -21,7 +21,7 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_routed $tech_lef $platform/IHP_rcx_patterns.rules
 
 # ARRIVALS
 # Rising edges, early and late derates as the SDC sets them. Macros (SRAMs

@@ -1,5 +1,5 @@
 # EXTRACTED TIMING
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_routed $tech_lef $platform/IHP_rcx_patterns.rules
 report_stage final
 report_clock_skew > $build/final.skew.rpt
 foreach corner {slow fast} {
