@@ -17,16 +17,16 @@ rpr_mac,synth_cells,40107
 rpr_mac,timed_endpoints,48275
 rpr_mac,wire_length_um,4.48709e+06
 rpr_ringlet,bench_a0_committed_permille,1184
-rpr_ringlet,cell_area_um2,679099
+rpr_ringlet,cell_area_um2,680124
 rpr_ringlet,core_area_um2,1.61688e+06
 rpr_ringlet,die_area_um2,1.65017e+06
 rpr_ringlet,excepted_endpoints,6614
 rpr_ringlet,exceptions,12
-rpr_ringlet,hold_slack_ns,0.059025
+rpr_ringlet,hold_slack_ns,0.059006
 rpr_ringlet,max_delays_ns,92.355
 rpr_ringlet,period_ns,8.695
-rpr_ringlet,power_mw,13.5206
-rpr_ringlet,setup_slack_ns,2.40205
+rpr_ringlet,power_mw,13.5223
+rpr_ringlet,setup_slack_ns,2.38388
 rpr_ringlet,synth_cells,22646
 rpr_ringlet,timed_endpoints,37087
-rpr_ringlet,wire_length_um,1.63851e+06
+rpr_ringlet,wire_length_um,1.63946e+06
