@@ -25,9 +25,10 @@ Release 1.2 in progress
 -----------------------
 
 Release 1.2 has the function and pins of release 1.1 with banks of
-registers behind clock gates. Its RTL is frozen and placed; it is not routed
-or signed off, so every figure in the sections below is still release
-1.1's. What chip integration must plan for now:
+registers behind clock gates. It is routed and signed off at both levels
+(layout commit ``e5360ac``), but its hand-off views are not yet built, so
+every figure in the sections below is still release 1.1's. What chip
+integration must plan for now:
 
 * The outlines shrink. The partition is 2538.72 um by 650 um
   (1,650,168 um²) and the block 2614.08 um by 3810.48 um (9,960,913 um²),
@@ -38,9 +39,9 @@ or signed off, so every figure in the sections below is still release
   positions along the south and north edges move.
 * The supply feed points and straps follow the routed layout of release
   1.2 and are given with its hand-off.
-* The trial route of the release 1.2 RTL drew 13.1 mW in each partition and
-  81.6 mW for the block on the sign-off workloads, against 31.5 and
-  170.9 mW in release 1.1 (run trial-route-12, not a sign-off figure).
+* The signed-off layouts draw 13.52 mW in each partition and 83.01 mW for
+  the block on the sign-off workloads at the typical corner, against 31.5
+  and 170.9 mW in release 1.1 (runs ringlet-record-12 and mac-record-12).
 
 Changes from release 1.0.1
 ==========================

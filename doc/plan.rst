@@ -2304,3 +2304,21 @@ At the freeze (``runs/release-12-freeze.rst``):
 Open at the freeze: the top's twelve bench runs take 248 s in the simulator
 against the sign-off's 40 s guidance, because every gate is a clock of its
 own there.
+
+Changes after the release 1.2 freeze
+------------------------------------
+
+One fault found by the sign-off's gate-level runs changed the RTL of both
+levels, and the freeze now stands at ``f769c8d``. The change was made for a
+run that fails on ``532896d`` and passes after it: the top's twelve
+sign-off bench runs from random register starts (``+verilator+rand+reset+2``,
+seeds 1 to 3) failed 36 of 36, and pass 36 of 36.
+
+* ``f769c8d``: a bank behind a clock gate kept its random start after
+  power-up in simulation, since an asynchronous reset that is low from time
+  zero has no event, and the gate stayed closed until the bank's first
+  load. Register reads returned the random start and frames left with a
+  random station address. Every bank gate is now also open while the reset
+  of its flops is low ("Banks to gate"). An asynchronous reset needs no
+  clock in the circuit itself; the change makes the simulated power-up
+  match it.

@@ -664,6 +664,70 @@ the run had the figure but it was not kept.
      - 0 / 0 (2 edges short at first routes)
      - 0 / 0
      - 678,604 / 1,048,324
+   * - ringlet-record-12a
+     - final, sign-off (``532896d``)
+     - +2.66 / +3.27 / +4.91 / +11.15
+     - 0
+     - +0.026 (removal, shift)
+     - 0
+     - 0
+     - 677,470
+   * - mac-record-12a
+     - final, sign-off, gatesim 0 of 24
+     - +0.51
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 1,045,107
+   * - ringlet-record-12b
+     - final, sign-off (``f769c8d``)
+     - +2.47 / +3.57 / +4.92 / +10.80
+     - 0
+     - +0.059 (shift)
+     - 0
+     - 0
+     - 679,099
+   * - mac-record-12b
+     - final, sign-off, electrical failed, stopped
+     - +0.39
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - 1,046,969
+   * - ringlet-record-12
+     - final, sign-off (``e5360ac``)
+     - +2.38 / +3.57 / +4.92 / +10.78
+     - 0
+     - +0.059 (shift)
+     - 0
+     - 0
+     - 680,124
+   * - mac-record-12
+     - final, sign-off (``e5360ac``)
+     - +0.56
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 1,048,257
+   * - ringlet-signoff-12, mac-signoff-12
+     - sign-off, clean clone, judged against the record
+     - as ringlet-record-12, mac-record-12
+     - 0
+     - as ringlet-record-12, mac-record-12
+     - 0
+     - 0
+     - as the record runs
+   * - flat-12w, flat-12
+     - flat timing
+     - +0.26
+     - 0
+     - +0.110
+     - not run
+     - not run
+     - not run
 
 Top hold before ``mac-cts1`` is with ideal clocks into the SRAM data pins,
 which the clock tree stage repairs. The top's overflow is the global
@@ -784,12 +848,26 @@ Records:
   the reason mutant 28 changes no output (mac-mut-11c, mac-mut-a0,
   mac-mut-a0-final, mac-bench-a0-before, mac-bench-a0-after,
   ringlet-bench-a0, mut8-hand)
+* ``signoff-12.rst``: release 1.2 from its first routed layouts to the
+  runs that sign it off: the ring-port budgets (ring-budget-12), the record
+  step (record-step-12), the top's gate-level failure from random starts
+  and the clock-gate fix (ringlet-record-12a, mac-record-12a,
+  rtl-random-before, rtl-random-after), the via resistance of the flow's
+  extraction (ringlet-record-12b, mac-record-12b, mac-elec-12), the
+  recorded runs (ringlet-record-12, mac-record-12) and the judging runs in
+  a clean clone (ringlet-signoff-12, mac-signoff-12, flat-12), with the
+  own checks (flat-12w)
 
 The release 1.1 sign-off rows give the final stage's setup by clock from
 the flow's extraction (partition ``core_clk`` / ``tx_clk`` / ``rx_clk`` /
 ``ring_clk``, top ``core_clk``), and hold from sign-off. The partition's
 worst hold figure in sign-off is a removal check in shift mode. Overflow and
 DRC are those of the route stage. Run mac-signoff-11a's top figures were not
-kept; its layout was lost with its machine.
+kept; its layout was lost with its machine. The release 1.2 record rows
+follow the same rule; the flow's extraction of ringlet-record-12a, 12b
+and mac-record-12a, 12b used a tenth of the kit's via resistance (fixed
+in ``e5360ac``), and the top's sign-off setup of mac-record-12 is
++0.266 ns against the flow's +0.56 ns. Area is the sign-off's cell area
+for the partition and the flow's for the top.
 
 Not yet done: the kit's density deck.
