@@ -1229,10 +1229,11 @@ add buffer's write pointer returns to the frame's start.
 ``s_axis_tready`` and ``s_axis_send`` are registers. ``s_axis_tready`` never
 falls because one region is full. It falls only while the 28-beat ingress FIFO
 holds more than 26 beats after this cycle's push and pop, and while the top
-core domain is in reset or not yet loaded. The FIFO fills only while add buffers give SRAM cycles to reads (one in
-eight at most). A single maximum-length frame into an empty FIFO sees no
-stall, but back-to-back maximum-length frames to a ringlet that is also adding
-can see ``tready`` fall for single cycles.
+core domain is in reset or not yet loaded. The FIFO fills only while an add
+buffer gives the SRAM to a read (one cycle in eight at most) or to a frame's
+length word (one cycle per frame). A single maximum-length frame into an empty
+FIFO sees no stall, but back-to-back maximum-length frames to a ringlet that
+is also adding can see ``tready`` fall for single cycles.
 
 Egress
 ------
